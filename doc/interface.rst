@@ -20,11 +20,13 @@ section       0 to 63    section table, one word per section
 LSP           0 to 1023  LSP tables, even indices in the first
 PW            0 to 1023  PW tables, even indices in the first
 group         0 to 255   protection table
-CC session    0 to 2047  lane banks, for ``CC_LANES`` = 4
+CC session    0 to 1535  lane banks, for ``CC_LANES`` = 3
 ============  =========  ==========================================
 
 A CC session ``s`` is held in lane ``s mod CC_LANES`` at bank word
-``s div CC_LANES``. Sessions exist from 0 to ``CC_LANES * 512 - 1``.
+``s div CC_LANES``. Sessions exist from 0 to ``CC_LANES * 512 - 1``. The block
+is built with three lanes, so it has 1,536 sessions for 1,024 LSPs and 1,024
+PWs, and not every LSP and PW can be monitored at once.
 
 Every entity has an own defect. An LSP or PW also has a server defect, which
 its parent passes to it, and an effective defect, which is the OR of the two.
@@ -47,44 +49,44 @@ Every port is synchronous to ``clk`` except the JTAG ports, which belong to
 ``jtag_tck``, and the two resets. Every input is registered at the block edge,
 and every output comes straight from a register.
 
-================  ===  =====  ========================================
-port              dir  width  use
-================  ===  =====  ========================================
-``clk``           in   1      core clock, 115 MHz
-``rst_n``         in   1      core reset, asserted low, asynchronous
-``cc_rx_valid``   in   1      CC receive event offered
-``cc_rx_ready``   out  1      CC receive event accepted
-``cc_rx_data``    in   64     CC receive event
-``sec_fault``     in   64     link-fault level of each section
-``cfg_in_valid``  in   1      configuration beat offered
-``cfg_in_ready``  out  1      configuration beat accepted
-``cfg_in_data``   in   64     configuration beat
-``cfg_in_sop``    in   1      first beat of a request packet
-``cfg_in_eop``    in   1      last beat of a request packet
-``cfg_out_valid`` out  1      response beat offered
-``cfg_out_ready`` in   1      response beat accepted
-``cfg_out_data``  out  64     response beat
-``cfg_out_sop``   out  1      first beat of a response packet
-``cfg_out_eop``   out  1      last beat of a response packet
-``act_valid``     out  1      action word offered
-``act_ready``     in   1      action word accepted
-``act_data``      out  32     action word
-``acf_valid``     out  1      AC-fault word offered
-``acf_ready``     in   1      AC-fault word accepted
-``acf_data``      out  32     AC-fault word
-``prot_valid``    out  1      protection command offered
-``prot_ready``    in   1      protection command accepted
-``prot_data``     out  32     protection command
-``jtag_tck``      in   1      test clock, 25 MHz
-``jtag_tms``      in   1      test mode select
-``jtag_tdi``      in   1      test data in
-``jtag_tdo``      out  1      test data out, changes on the falling edge
-``jtag_trst_n``   in   1      TAP reset, asserted low, asynchronous
-``test_mode``     in   1      0 in function and MBIST, 1 in scan
-``scan_en``       in   1      scan shift enable
-``scan_in``       in   8      scan chain inputs
-``scan_out``      out  8      scan chain outputs, 0 in the RTL
-================  ===  =====  ========================================
+=================  ===  =====  ========================================
+port               dir  width  use
+=================  ===  =====  ========================================
+``clk``            in   1      core clock, 115 MHz
+``rst_n``          in   1      core reset, asserted low, asynchronous
+``cc_rx_valid``    in   1      CC receive event offered
+``cc_rx_ready``    out  1      CC receive event accepted
+``cc_rx_data``     in   64     CC receive event
+``sec_fault``      in   64     link-fault level of each section
+``cfg_in_valid``   in   1      configuration beat offered
+``cfg_in_ready``   out  1      configuration beat accepted
+``cfg_in_data``    in   64     configuration beat
+``cfg_in_sop``     in   1      first beat of a request packet
+``cfg_in_eop``     in   1      last beat of a request packet
+``cfg_out_valid``  out  1      response beat offered
+``cfg_out_ready``  in   1      response beat accepted
+``cfg_out_data``   out  64     response beat
+``cfg_out_sop``    out  1      first beat of a response packet
+``cfg_out_eop``    out  1      last beat of a response packet
+``act_valid``      out  1      action word offered
+``act_ready``      in   1      action word accepted
+``act_data``       out  32     action word
+``acf_valid``      out  1      AC-fault word offered
+``acf_ready``      in   1      AC-fault word accepted
+``acf_data``       out  32     AC-fault word
+``prot_valid``     out  1      protection command offered
+``prot_ready``     in   1      protection command accepted
+``prot_data``      out  32     protection command
+``jtag_tck``       in   1      test clock, 25 MHz
+``jtag_tms``       in   1      test mode select
+``jtag_tdi``       in   1      test data in
+``jtag_tdo``       out  1      test data out, changes on the falling edge
+``jtag_trst_n``    in   1      TAP reset, asserted low, asynchronous
+``test_mode``      in   1      0 in function and MBIST, 1 in scan
+``scan_en``        in   1      scan shift enable
+``scan_in``        in   8      scan chain inputs
+``scan_out``       out  8      scan chain outputs, 0 in the RTL
+=================  ===  =====  ========================================
 
 A word moves on a valid/ready port at each rising edge of ``clk`` at which
 both are high. Once valid is high, the sender holds the word and valid until
@@ -141,7 +143,7 @@ Tables
 table  content                      index range  word
 =====  ===========================  ===========  =================
 0      control registers            0 to 5       64 bits
-1      CC sessions                  0 to 2047    session word
+1      CC sessions                  0 to 1535    session word
 2      sections                     0 to 63      section word
 3      LSPs                         0 to 1023    LSP word
 4      PWs                          0 to 1023    PW word
@@ -513,7 +515,7 @@ instruction  code    data register
 ===========  ======  ===========================================
 IDCODE       0b0001  32 bits, 0x1CF9E001
 MBIST_CTRL   0b1000  1 bit, the MBIST request level
-MBIST_STAT   0b1001  16 bits, the MBIST status
+MBIST_STAT   0b1001  15 bits, the MBIST status
 BYPASS       0b1111  1 bit
 other        any     BYPASS
 ===========  ======  ===========================================
@@ -525,7 +527,7 @@ the acknowledge seen low before the next run.
 
 A run acts on the functional logic as ``rst_n`` does: ports, queues, timers
 and the packet parser are reset, a packet in progress is cut and the
-configuration is lost. The run applies March C- to all 12 macros at once,
+configuration is lost. The run applies March C- to all 11 macros at once,
 then writes 0 to every word, and then releases functional access as after a
 reset. An abort goes straight to the clear.
 
@@ -536,14 +538,18 @@ bits   content
 =====  ============================================================
 0      done: the last run completed
 1      fail: some macro failed in the last run
-13:2   fail per macro: cc_bank 0 to 3, sec_tab, lsp_tab 0 and 1,
+12:2   fail per macro: cc_bank 0 to 2, sec_tab, lsp_tab 0 and 1,
        pw_tab 0 and 1, prot_tab, evq_ram, actq_ram
-14     acknowledge, synchronized to ``jtag_tck``
+13     acknowledge, synchronized to ``jtag_tck``
+14     0
 =====  ============================================================
 
-Bits 13:0 are copied into a ``jtag_tck`` register when the synchronized done
-flag rises, and read from there. A new run clears done in the ``clk``
-domain, and the copy keeps the previous result until the new run ends.
+The fail flags hold one bit for each lane bank and then the eight other
+macros, so with another ``CC_LANES`` the acknowledge sits at bit
+``CC_LANES + 10`` and the register is ``CC_LANES + 12`` bits long. Bits 12:0
+are copied into a ``jtag_tck`` register when the synchronized done flag
+rises, and read from there. A new run clears done in the ``clk`` domain, and
+the copy keeps the previous result until the new run ends.
 
 Figures
 -------
@@ -553,8 +559,8 @@ change to the transfer of the last action or AC-fault word of that section's
 pass and of the group events it causes, with every ready high and an aging
 sweep running in every lane. It is measured on the largest tree: one section
 over 512 tunnels in 256 groups (working members first), with 512 inner LSPs
-and 1,024 PWs below the working members, and every LSP and PW monitored by a
-CC session. The limit is 4,200 cycles.
+and 1,024 PWs below the working members, and all 1,536 sessions enabled on
+LSPs and PWs of that tree. The limit is 4,200 cycles.
 
 ``ais_cycles`` is counted from the clock edge that samples a ``sec_fault``
 change to the edge at which ``act_valid`` first carries AIS for that

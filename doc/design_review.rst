@@ -1,0 +1,196 @@
+Congo-FPE design review
+=======================
+
+Findings R1 to R15 come from the review of the plan, made before design work by
+reviewers who had no part in it and were given only the requirements and the
+plan. Findings S1 to S6 come from a second review of the revised design. Each
+finding is a failing case worked step by step, and each fix is part of the
+specification. Tests are the testbench runs, named by their ``+test`` argument.
+The first review also recomputed, and found consistent, the macro area and
+outline, the pins per edge, the SRAM read path, the port budgets, the derating
+of the EM limits, the IR figure and the peak macro power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A section fails while a long pass or an AIS refresh pass runs with
+       both queues empty, and its first AIS comes thousands of cycles late. A
+       second section that fails on the same edge waits for the first one's
+       pass.
+     - serious
+     - AIS refresh is a scan in idle cycles that gives way to an event within
+       two cycles. Events stay in order, and the wait behind other passes is
+       bounded in the specification.
+     - ``ais``
+   * - R2
+     - The aging sweep writes loss of continuity for a session while a
+       receive event for that session writes back the word it read before,
+       so the bank shows the session up and its LSP stays in AIS. The
+       protection sweep and a walker request collide the same way.
+     - serious
+     - Each read-modify-write pipeline compares its address with the writes
+       in flight on its macro and takes the newer word.
+     - ``cc`` (receive at -3 to +3 cycles around the sweep), ``prot``
+       (request at each offset around the timer sweep)
+   * - R3
+     - The host writes back a session or LSP word read before a state
+       change, so a clear is not sent or AIS stops. A section already down
+       when its tables are loaded does not reach its children.
+     - serious
+     - Configuration writes change only configuration fields, through the
+       bit mask. A write that sets a range, or any section word, is followed
+       by a pass.
+     - ``config``
+   * - R4
+     - The working tunnel fails and protection switches after hold-off, but
+       the PWs under the group stay in defect with no clear.
+     - serious
+     - Members pass their group's client defect, and protection queues a
+       group event when the client defect or the selected path changes.
+     - ``prot``
+   * - R5
+     - MBIST started in mid-traffic drops valid during transfers, cuts
+       packets, and leaves the queues popping zero words after the clear.
+     - serious
+     - An MBIST request resets the functional logic as ``rst_n`` does, as the
+       interface states.
+     - ``mbist``, ``resets``
+   * - R6
+     - ``BIST_EN`` changes at reset release, at the end of the clear and at
+       MBIST start with accesses in the neighbouring cycles, which the kit
+       forbids and no sign-off check sees.
+     - serious
+     - One idle cycle on each side of every change, one clock net for both
+       ports, and an assertion in each wrapper.
+     - every run (wrapper assertion), ``mbist``
+   * - R7
+     - A range of 40 from LSP 1000 wraps onto LSPs 0 to 15. Overlapping
+       ranges, a tree of a million visits and an inner LSP with an inner range
+       of its own break the walker.
+     - serious
+     - Configuration rejects ranges past the end and range fields of the wrong
+       level, the walker reads ranges by level, and a pass ends after 2,049
+       visits with a sticky status bit.
+     - ``unprotected``
+   * - R8
+     - With the protection sweep running the walker waits for protection,
+       and a legal full-table failure takes about 4,590 cycles. With
+       ``acf_ready`` low each action word waits behind an AC-fault word.
+     - serious
+     - Signal-fail updates set per-group flags and do not stall the walker.
+       Action and AC-fault words have separate regions and pointers in the
+       one macro.
+     - ``prot``, ``backpressure``
+   * - R9
+     - With even and odd interleave and the write two edges after the read,
+       siblings run at two in three cycles and each descent adds a cycle. The
+       worst trees take 3,075 to 3,840 cycles, not about 2,100.
+     - serious
+     - A write buffer on each macro within the hazard compare, next-sibling
+       reads during descents, and budgets derived for the worst trees.
+     - ``workload`` (``walk_cycles``), ``unprotected`` (both worst trees at or
+       under 4,200 cycles)
+   * - R10
+     - An SRAM clock offset of 0.5 ns leaves about -0.2 ns of hold at slow and
+       -0.1 ns at fast on about 3,300 SRAM inputs.
+     - minor
+     - An offset of at least 0.75 ns at slow, 0.85 ns planned, checked at both
+       corners before the tree is built.
+     - routed hold at both corners in the run records
+   * - R11
+     - With 3, 5 or 6 lanes some session numbers name no lane and hang
+       ``cc_rx``.
+     - minor
+     - Session ``s`` goes to lane ``s mod CC_LANES`` at word
+       ``s div CC_LANES``. Sessions above the lanes are dropped and counted.
+     - ``cc``, and every run at the lane count chosen
+   * - R12
+     - A two-port queue read of the address being written in the same cycle
+       is undefined in the macro and hidden by its model. An event can bypass
+       one that is still being read out.
+     - minor
+     - Bypass only when the queue is empty and nothing is being read, a read
+       no earlier than the edge after the write, and an assertion in the
+       two-port wrapper.
+     - ``backpressure`` (queue near full), ``cc``, every run (wrapper
+       assertion)
+   * - R13
+     - A configuration read waits for the response port inside the walker, so
+       a stalled ``cfg_out_ready`` stops defect handling.
+     - minor
+     - ``cfg`` reserves a response slot before it queues a read.
+     - ``backpressure``
+   * - R14
+     - Smaller limits and mode changes. The stall threshold ignored words in
+       the pipeline, a divider below one sweep overran it, a receive burst
+       starved aging, and PWs after inner LSPs needed four ranges. An MBIST
+       request held across a core reset restarted MBIST, a status read across
+       a core reset sampled changing bits, and the reset bypass was missing in
+       shift.
+     - minor
+     - Each is fixed in the specification.
+     - ``backpressure``, ``cc``, ``resets``, and the scan shift simulation
+   * - R15
+     - Macro signal pins are on Metal2 only, the array supply band of
+       ``sec_tab`` is 18.9 um tall and a sparse strap pitch misses it, the
+       ``clk`` pin location contradicted itself, and a south tap far from the
+       keep-out did not match the stated current crowding.
+     - minor
+     - Corrected in *Congo-FPE floorplan and power*.
+     - floorplan check in CI, IR and EM reports
+   * - S1
+     - A configuration write to a lane bank or to ``prot_tab`` meets an update
+       of the same word by the unit that owns it, and one of the two is lost
+       or corrupts the other's fields.
+     - serious
+     - Configuration accesses to these tables enter the owner's
+       read-modify-write pipeline. Each write-back is masked to its fields,
+       and forwarding is bit by bit.
+     - ``cc`` (configuration write against the sweep, both orders). The
+       ``prot_tab`` case has no bench case yet.
+   * - S2
+     - A full section failure over protected LSPs takes more than 4,200
+       cycles, while ``walk_cycles`` stopped at the end of the first pass and
+       missed the group passes.
+     - serious
+     - A member's subtree is skipped while the client defect it passed is
+       unchanged. ``walk_cycles`` counts to the last word of the group events
+       and is measured with 256 groups.
+     - ``workload``
+   * - S3
+     - An LSP joins a group while it is down. The group does not see the
+       failure and can switch to that path.
+     - serious
+     - A change of an LSP's group fields is followed by a pass that sets the
+       signal fail of the new group and clears that of the old. Every write to
+       ``prot_tab`` marks the group.
+     - ``prot`` (an LSP made a member while it is down)
+   * - S4
+     - A write that completes between another read of the same word and that
+       read's update is missed by the walker's forwarding, and the stale word
+       is written back.
+     - serious
+     - A written word stays in the comparison until every read issued before
+       it has updated.
+     - ``unprotected`` (inner LSPs on the tunnel's macro), ``workload``
+   * - S5
+     - An expired CC session is moved to another entity with loss of
+       continuity still set. The old entity is not cleared, and the new
+       one's failure goes undetected.
+     - serious
+     - The old entity gets a clear, and the session restarts.
+     - ``cc`` (entity change in loss of continuity)
+   * - S6
+     - Children removed from the range of a failed parent keep their server
+       defect and stay in AIS.
+     - serious
+     - Before the new range is written, each leaving child gets a pass with
+       server defect 0.
+     - ``refresh`` (children removed from a failed parent's range)

@@ -1,0 +1,643 @@
+Congo-FPE specification
+=======================
+
+Congo-FPE (``congo_fpe``) tracks continuity for the 64 sections, 1,024 LSPs and
+1,024 pseudowires of the switch and propagates their defects down the label
+stack, from section to tunnel LSP, inner LSP and PW, as MPLS-TP OAM defines it.
+It is one flat digital block in IHP SG13G2 with 12 SRAM macros and about 30,000
+standard cells, clocked at 115 MHz. It is placed, routed and signed off as one
+level.
+
+Everything seen at the ports and in the registers, including the word formats,
+is specified in *Congo-FPE interface*, which is binding. The outline, macro and
+pin placement, power grid and clock tree are given in *Congo-FPE floorplan and
+power*.
+
+Operation
+---------
+
+Continuity is monitored by CC sessions held in the lane banks. A receive event
+on ``cc_rx_*`` reloads the countdown of its session, and on each aging tick
+each lane sweeps its bank and decrements the countdowns of the enabled
+sessions. When a session runs out or recovers, its lane queues an own-defect
+event for the LSP or PW that the session monitors. A change of a ``sec_fault``
+level becomes a section event.
+
+These events, group events from protection and configuration accesses to the
+section, LSP and PW tables enter one event queue and are applied in order by
+the walker. For each event the walker updates the entity and then visits its
+subtree (a pass). At each LSP and PW that it visits it forms the effective
+defect and sends AIS, LDI or CLEAR on ``act_*`` and, for a PW, a raise or clear
+on ``acf_*``. At a member of a protection group it reports the member's signal
+fail to protection, which runs the group state machines and queues a group
+event when a group's client defect or selected path changes. Between passes the
+walker scans the tables on each refresh tick and repeats AIS for the entries
+still in AIS.
+
+Units
+-----
+
+===============  ================  ===========================  ===========================================
+unit             module            macros                       function
+===============  ================  ===========================  ===========================================
+CC receive       ``cc_rx``         none                         skid buffer on ``cc_rx_*``, dispatch to a
+                                                                lane
+CC lane          ``cc_lane``       ``cc_bank`` (512x64)         session update, aging sweep, own-defect
+                                                                events, session configuration
+section monitor  ``sec_mon``       none                         ``sec_fault`` register, one event per
+                                                                changed section
+sequencer        ``seq``           ``evq_ram`` (two-port        event queue and in-order issue to the
+                                   512x32)                      walker
+walker           ``walker``        ``sec_tab`` (64x64),         passes and the AIS refresh scan
+                                   ``lsp_tab`` 0 and 1,
+                                   ``pw_tab`` 0 and 1 (512x64)
+protection       ``prot``          ``prot_tab`` (256x48)        groups, hold-off and wait-to-restore,
+                                                                ``prot_*``, group events
+actions          ``act``           ``actq_ram`` (two-port       action and AC-fault queues, ``act_*`` and
+                                   512x32)                      ``acf_*``
+configuration    ``cfg``           none                         packet parser and responses, control
+                                                                registers, ticks and counters
+MBIST            ``mbist``,        none                         March C- and clear on all macros  
+                 ``mbist_collar``
+TAP              ``tap``           none                         IEEE 1149.1 TAP with MBIST control
+reset control    ``rst_ctrl``      none                         core and functional resets
+===============  ================  ===========================  ===========================================
+
+There is one ``cc_lane`` for each lane, ``CC_LANES`` in all (4 by default).
+Units are instantiated in ``congo_fpe`` as ``u_<unit>``, and the lanes as
+``u_lane0`` upward. SRAMs, clock gates and synchronizers are used only through
+their wrappers (``sram_sp_512x64``, ``sram_sp_64x64``, ``sram_sp_256x48``,
+``sram_2p_512x32``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``).
+
+Clocks, resets and modes
+------------------------
+
+============  ==============  ==========  ============================================
+clock         port            period      use
+============  ==============  ==========  ============================================
+``clk``       ``clk``         8.695 ns    function and MBIST, scan capture at speed,
+                                          scan shift at 40 ns
+``jtag_tck``  ``jtag_tck``    40 ns       TAP, asynchronous to ``clk``
+============  ==============  ==========  ============================================
+
+There is no divided or generated clock. The aging tick, the protection tick and
+the refresh tick are one-cycle enables in the ``clk`` domain, made by dividers
+in ``cfg`` whose counts are the control registers ``cc_div``, ``prot_div`` and
+``ais_div``. The SRAM clock pins are clocked earlier than the logic by the
+offset derived under `SRAM clock offset`_.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``clock_gate``. Each unit has
+separate gates, and ``scan_en`` drives their test enables.
+
+===============  ==============================  ==========================================
+reset            acts on                         release
+===============  ==============================  ==========================================
+``rst_n``        the whole ``clk`` domain        two-stage reset synchronizer, then the
+                                                 memory clear
+MBIST request    the functional logic            after the run's clear
+``jtag_trst_n``  the TAP alone                   asynchronous
+===============  ==============================  ==========================================
+
+``rst_ctrl`` makes two resets. ``core_rst_n`` is the synchronized ``rst_n`` and
+resets ``mbist`` and ``rst_ctrl`` itself. ``func_rst_n`` resets the functional
+units. It is asserted asynchronously with ``core_rst_n`` and held while
+``mbist`` asserts its functional hold, which lasts through the clear after
+reset and through each MBIST run, until one cycle after ``BIST_EN`` falls. What
+each reset does at the ports is specified in *Congo-FPE interface*, section
+"Resets and the memory clear".
+
+When ``test_mode`` is 1, ``rst_n`` drives both resets directly and the
+functional hold is ignored, so the tester controls reset and shifted data
+cannot reset the domain.
+
+=============  =========  ===============================================
+mode           ``clk``    held by case analysis
+=============  =========  ===============================================
+``func``       8.695 ns   ``test_mode`` 0, ``scan_en`` 0
+``shift``      40 ns      ``test_mode`` 1, ``scan_en`` 1
+``capture``    8.695 ns   ``test_mode`` 1, ``scan_en`` 0
+``mbist``      8.695 ns   ``test_mode`` 0, ``scan_en`` 0, MBIST running
+=============  =========  ===============================================
+
+The only clock-domain crossings are between the TAP and the core and at the two
+reset inputs.
+
+=====================  ==========================  ==========================================
+signal                 direction                   scheme
+=====================  ==========================  ==========================================
+MBIST request          ``jtag_tck`` to ``clk``     level, two-flop synchronizer, four-phase
+                                                   handshake
+MBIST acknowledge      ``clk`` to ``jtag_tck``     level, two-flop synchronizer
+MBIST done             ``clk`` to ``jtag_tck``     level, two-flop synchronizer
+MBIST status           ``clk`` to ``jtag_tck``     held stable, copied on the rising edge of
+                                                   the synchronized done flag
+``rst_n``              input to ``clk``            asserted asynchronously, released through
+                                                   ``reset_sync``
+``jtag_trst_n``        input to ``jtag_tck``       asynchronous
+=====================  ==========================  ==========================================
+
+The edge detector on the synchronized request is loaded with the request level
+when ``core_rst_n`` is released. A core reset alone therefore never starts a
+run, and a falling request aborts only a run in progress.
+
+Memories
+--------
+
+==============  ==================================  ==========  =============================
+table           macro                               unit        content
+==============  ==================================  ==========  =============================
+``cc_bank`` 0   RM_IHPSG13_1P_512x64_c2_bm_bist     lane        sessions of the lane
+to 3
+``sec_tab``     RM_IHPSG13_1P_64x64_c2_bm_bist      walker      sections
+``lsp_tab`` 0   RM_IHPSG13_1P_512x64_c2_bm_bist     walker      even and odd LSPs
+and 1
+``pw_tab`` 0    RM_IHPSG13_1P_512x64_c2_bm_bist     walker      even and odd PWs
+and 1
+``prot_tab``    RM_IHPSG13_1P_256x48_c2_bm_bist     protection  groups and their timers
+``evq_ram``     RM_IHPSG13_2P_512x32_c2_bm_bist     sequencer   event queue
+``actq_ram``    RM_IHPSG13_2P_512x32_c2_bm_bist     actions     action region (words 0 to
+                                                                255) and AC-fault region
+                                                                (256 to 511)
+==============  ==================================  ==========  =============================
+
+LSP ``i`` is held in ``lsp_tab`` ``i mod 2`` at word ``i div 2``, and PWs are
+split the same way. Session ``s`` is held in lane ``s mod CC_LANES`` at word
+``s div CC_LANES``. Sections and groups are held at the word of their index.
+The word layouts are those of the interface tables.
+
+Each wrapper ties ``*_DLY`` to 1 and drives the functional and BIST clock pins
+from one net. The macros hold no defined data at power-up. After each release
+of ``core_rst_n``, and after each MBIST run or abort, ``mbist`` writes 0 to all
+words of all macros at once. Each change of ``BIST_EN`` is framed by one cycle
+with ``MEN`` and ``BIST_MEN`` low on each side, as the kit requires. The
+wrappers check this rule in simulation, and the two-port wrapper also checks
+that no cycle reads and writes one address.
+
+Read data is registered at the macro pins with no logic in front of the
+register, because the slow-corner access time takes most of the period (see
+`SRAM clock offset`_).
+
+Shared tables
+-------------
+
+Each single-port table belongs to one unit, which is the only one to access it:
+the lane for its bank, protection for ``prot_tab`` and the walker for the
+section, LSP and PW tables. Each access is a read-modify-write with the same
+timing.
+
+=======  ========================================================
+edge     stage
+=======  ========================================================
+t        the macro samples the read address
+t+1      the word read is captured in the pin register
+t+2      the updated word is written to the macro
+=======  ========================================================
+
+A lane and protection keep the write slot of each access free when they issue
+its read. The walker reads one of its five macros in most cycles, so each of
+them has a one-word write buffer. A write that finds its macro busy with a read
+goes to buffer, which drains in the next cycle in which the macro is idle. When
+a write falls due while the buffer is still full, the macro takes a write in
+that cycle and the walker holds back its next read to that macro.
+
+At its update the pipeline compares the address that it read with the writes to
+the same macro that its read may have missed. These are the write in the same
+cycle, the word in the write buffer and the writes done since its read was
+issued. A written word stays in the comparison until every read issued before
+it has updated. Matching words are merged bit by bit under the bit mask of each
+write, oldest first.
+
+The owner writes only the state fields of a word, and configuration writes only
+the configuration fields, through the macro's bit mask. Configuration accesses
+to a lane bank or to ``prot_tab`` are requests to the owner, which applies them
+on the same pipeline as its updates, in order with them, and answers each with
+the word after the access. A configuration write and an owner update to one
+word therefore both take effect, in either order. Configuration accesses to the
+section, LSP and PW tables are events and travel through the event queue.
+
+A lane serves receive events and configuration requests first, but reserves one
+bank slot in eight for its sweep, so that a burst of receive events cannot stop
+aging. Protection serves marked groups ahead of its timer sweep.
+
+Units in detail
+---------------
+
+CC receive and lanes
+~~~~~~~~~~~~~~~~~~~~
+
+``cc_rx`` holds a two-entry skid buffer at the ``cc_rx_*`` pins, so that
+``cc_rx_ready`` comes from a register. It divides the session number by
+``CC_LANES`` in a registered stage, since the lane count need not be a power of
+two, and offers the event to its lane. Sessions at or above ``CC_LANES * 512``
+are accepted, dropped and counted.
+
+A lane updates one session word for each receive event, sweep step or
+configuration request. Each takes two bank cycles, a read and a write, and a
+sweep of 512 words therefore takes 1,024 bank cycles. A tick that arrives
+during a sweep is held once and counted as an overrun. Own-defect events leave
+through a register to the sequencer, and the lane stops when the sequencer does
+not take them.
+
+A configuration write that changes ``enable``, ``level`` or ``entity`` restarts
+the session. If the session was enabled and in loss of continuity, the lane
+first queues a clear (own defect 0) for the entity that it monitored.
+
+Section monitor
+~~~~~~~~~~~~~~~
+
+``sec_mon`` registers ``sec_fault`` at the block edge and compares each bit
+with the level last applied for that section. Changed sections are served one a
+cycle, round robin from the section after the one last served, and each queues
+an event with the new level. The applied level is updated when the event is
+taken, so a level that returns before it is served queues nothing.
+
+Sequencer
+~~~~~~~~~
+
+``seq`` takes at most one event a cycle from the lanes, the section monitor,
+protection and configuration, round robin, and writes it into ``evq_ram``. It
+offers the oldest event to the walker through a command register. An event
+bypasses the queue straight into the command register only when nothing is
+stored in the queue or being read from it. A word is read no earlier than the
+edge after it was written, which keeps reads and writes of one address out of
+the same cycle. When the queue is full the sources wait, and no event is lost.
+
+Walker
+~~~~~~
+
+An event names an entity and its new own defect, a group and its new client
+defect, or a configuration access. The walker updates the named entity and then
+visits its subtree depth first. A section's tunnel LSPs, an LSP's inner LSPs
+and an LSP's PWs are each one contiguous range (first index, count) in the
+parent's word. A tunnel's PWs are visited before its inner LSPs. Range fields
+are read by level. The walker therefore does not descend below an inner LSP,
+and its cursor stack holds three ranges: the section's tunnels, the tunnel's
+PWs or inner LSPs, and the inner LSP's PWs.
+
+Each visit is one read-modify-write on the pipeline above. The merge forms the
+server and effective defects, updates ``reported`` and ``passed``, and produces
+at most one action word and one AC-fault word. A child can be read two edges
+after its parent was read, once the parent's ranges have been captured. To fill
+the cycle in between, the walker reads the next sibling of the parent whose
+children it waits for. The prefetched sibling is updated at once, and its
+ranges wait in a sibling register until the walker returns to its level.
+
+A member of an enabled protection group passes the client defect of its group,
+taken from the 256-bit array that protection keeps, and stores it in
+``passed``. When a pass reaches a member whose client defect equals ``passed``,
+the member's subtree is skipped, except in a pass that follows a configuration
+write. At each member visited, the walker sends the member's effective defect
+as the signal fail of its group for its role. The walker does not wait for
+protection.
+
+A configuration write to an LSP that changes a range first runs a pass with
+server defect 0 from each child that leaves a range, so that their inherited
+defects are withdrawn. It then writes the new word and runs a pass from the LSP
+with its stored server defect. When the group fields change, the old group's
+signal fail for the old role is cleared and the old group is marked. A write to
+a section is followed by a pass from that section, so that a section already
+down when the tables are loaded still reaches its children.
+
+A pass ends after 2,049 visits, which is one section and every LSP and PW. Only
+overlapping or cyclic ranges reach that limit. Such a pass sets the sticky
+status bit and leaves the defects of the entries concerned undefined, but its
+time stays bounded.
+
+The walker stops issuing reads while the free space of either action region is
+at or below the number of words that can still arrive from the visits in
+flight.
+
+On each refresh tick the walker scans the LSP tables and then the PW tables,
+reading one word a cycle in cycles in which no pass runs, and queues an AIS
+refresh word for each entry whose ``reported`` bit is set. The scan only reads.
+It gives way to an event within two cycles and resumes where it stopped. A scan
+takes at least 2,048 cycles, so ``ais_div`` must be at least 2,048 for a scan
+on an idle engine to end before the next tick.
+
+Protection
+~~~~~~~~~~
+
+``prot`` holds in registers, for each of the 256 groups, a signal-fail bit for
+each path, a mark and the client defect, and keeps the rest of the group state
+in ``prot_tab``. Signal-fail updates from the walker arrive at most one a cycle
+and are taken at once. Each update, and each configuration write to a group,
+marks the group. Marked groups are evaluated, one read-modify-write of
+``prot_tab`` each, ahead of the timer sweep. A group is evaluated with the
+signal-fail bits as they stand in its update cycle.
+
+On each protection tick protection sweeps all 256 groups, which takes 512
+cycles, and steps their hold-off and wait-to-restore timers. A switch or revert
+sends a protection command on ``prot_*``. A change of client defect or selected
+path queues a group event with the working member and the new client defect.
+
+Actions
+~~~~~~~
+
+``act`` keeps the action region and the AC-fault region in ``actq_ram``, each
+with separate pointers, and feeds the ``act_*`` and ``acf_*`` output registers.
+The write port takes one word a cycle and the read port gives one word a cycle.
+A word bypasses the macro into its output register when its region is empty and
+nothing of that region is being read. A stalled port stops only its region.
+
+Configuration
+~~~~~~~~~~~~~
+
+``cfg`` parses one request packet at a time, checks the index, range and kind
+fields, and routes the access to a lane, to protection or, as an event, to the
+walker. It reserves a slot for the response before it queues a read, so that a
+stalled ``cfg_out_ready`` cannot stop the walker. It also holds the control
+registers, the three tick dividers and the counters.
+
+Cycle budgets
+-------------
+
+The figures below are derivations from the pipeline above. They assume one read
+issued a cycle, a write two edges after its read, a one-word write buffer for
+each macro, one prefetched sibling, and an action queue that moves one word a
+cycle. The measured figures come from the testbench runs ``+test=ais`` and
+``+test=workload``.
+
+Section defect to first AIS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ais_cycles`` is defined in *Congo-FPE interface*, section "Figures". With the
+queues empty the planned path takes 8 cycles.
+
+====  =============================================================
+edge  event
+====  =============================================================
+1     ``sec_fault`` bit captured at the block edge
+2     change detected, event word registered
+3     event bypasses the empty event queue into the command register
+4     ``sec_tab`` samples the section address
+5     section word captured at the pins
+6     section merged, ``lsp_tab`` samples the first tunnel
+7     tunnel word captured
+8     tunnel merged, AIS word bypasses the empty action region
+9     ``act_valid`` with AIS
+====  =============================================================
+
+A refresh scan in progress gives way within two cycles, which moves the section
+read from edge 4 to edge 6 at most. Refresh words from the reads already issued
+leave by edge 9 with every ready high, so the action region is empty again when
+the AIS word arrives at edge 10, and ``act_valid`` carries it at edge 11. The
+aging sweeps use only the lane banks and do not delay the path. The worst case
+is therefore 10 cycles against the limit of 14.
+
+Full section failure
+~~~~~~~~~~~~~~~~~~~~
+
+``walk_cycles`` is defined in *Congo-FPE interface*, section "Figures". Each
+tree below has 1,024 LSPs and 1,024 PWs under one section and causes 2,048
+action words and 1,024 AC-fault words. Both regions drain through the one read
+port of ``actq_ram``. The last word therefore cannot leave before 3,071 cycles
+after the first, and the first leaves at edge 9. That floor is about 3,080
+cycles, and the walker's schedule must stay under it. The table below counts
+read cycles from the section read, and its ``walk_cycles`` include two cycles
+of queue latency on the first word.
+
+In the unprotected trees a pair of tunnels takes ten issue cycles. The walker
+reads both tunnels, the second in the cycle in which it waits for the first
+one's ranges. Each tunnel then takes its PW, its inner LSP, one empty cycle
+while the inner LSP's range is captured, and the inner LSP's PW. With 1,024
+tunnels of one PW each, the tunnel reads and the PW reads interleave at one
+visit a cycle. A write that finds its macro busy goes to the write buffer and
+drains in the next idle cycle of that macro. An inner LSP on its tunnel's macro
+therefore costs no stall.
+
+In the protected tree of the interface the first pass visits the section and
+the 512 tunnels at one a cycle and sends 512 AIS words. Each member passes its
+group's client defect, which is still 0, and its subtree is skipped. Protection
+sees both members of each group fail and raises its client defect, which queues
+256 group events. The derivation takes each working member with two inner LSPs
+and two PWs under each inner LSP. A group pass then has 7 visits, one empty
+cycle after the root and 10 words.
+
+The time between passes is the pass gap ``h``, counted from the last read of
+one pass to the first read of the next (1 means back to back). A group pass
+issues in ``7 + h`` cycles and produces 10 words, so it is bound by the action
+queue while ``h`` is 3 or less.
+
+=====================================  ======  ========  ===========  ============
+tree                                   visits  ``h``     last read    walk_cycles
+=====================================  ======  ========  ===========  ============
+512 tunnels, each with one PW and one  2,049   any       2,561        3,082
+inner LSP with one PW
+the same, each inner LSP on its        2,049   any       2,561        3,082
+tunnel's macro
+1,024 tunnels with one PW each         2,049   any       2,049        3,082
+protected, each working member just    2,305   1 to 3    2,561 to     3,084 to
+before its protection member                             3,073        3,086
+protected, the same                    2,305   5         3,585        3,598
+protected, the same                    2,305   7         4,097        4,110
+protected, all working members first,  2,561   1         2,817        3,340
+hold-off 0
+protected, the same                    2,561   3         3,841        3,854
+=====================================  ======  ========  ===========  ============
+
+The pass gap must be 3 cycles or less. At that gap all trees above are within
+the 4,200-cycle limit, and the trees in which each working member comes before
+its protection member stay on the action-queue floor.
+
+When all 256 working members come before the protection members and hold-off is
+0, protection evaluates each group while only its working path has failed. The
+group switches, which queues a group event whose pass visits only the working
+member, and it queues a second event when the protection member fails. The 256
+extra passes add about ``256 * h`` cycles. With a hold-off above 0 the group
+enters hold-off, raises its client defect at once and queues one event, as in
+the adjacent arrangement.
+
+No CC session may reach loss of continuity during the measurement, because each
+expiry adds a pass. With ``cc_div`` at its minimum of 1,024 cycles, a session
+started with an interval of 2 or more first expires after 6 ticks, or 6,144
+cycles.
+
+Waits behind other events
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Events are applied in order, so a section defect that arrives while another
+event is applied waits for that pass and for the events queued before it. With
+every ready high, its first AIS leaves within 14 cycles after the last of those
+passes has ended and the last action word of those passes has left. A pass ends
+at the update of its last visit. The same holds for the second of two sections
+that fail on one edge. Behind a full-table failure the first AIS therefore
+comes within 4,214 cycles of the section's ``sec_fault`` change.
+
+SRAM clock offset
+-----------------
+
+The SRAM clock pins are clocked earlier than the logic flops by an offset
+``d``. The SRAM inputs are sampled in a window that lies after the clock edge
+(negative setup, long hold), so the offset moves that window towards the
+launching edge of the logic and gives the read path the same amount of time.
+The figures below are read from the kit's SRAM Liberty (slow at 1.08 V and 125
+C, fast at 1.32 V and -55 C) and its standard-cell Liberty (slow at 1.08 V and
+125 C, fast at 1.32 V and -40 C). They are taken at a clock slew of 0.1 ns, a
+data slew of 0.1 ns and a 5 fF load on the read data.
+
+==========================  ==========  ==========  ==========  ==========
+figure (ns)                 512x64      64x64       256x48      2P 512x32
+==========================  ==========  ==========  ==========  ==========
+hold, address, slow         0.85        0.85        0.85        0.85
+hold, data and mask, slow   0.99        0.99        1.02        0.98
+hold, enables, slow         0.41        0.41        0.41        0.41
+hold, address, fast         0.34        0.34        0.34        0.34
+hold, data and mask, fast   0.35        0.35        0.36        0.33
+setup, address, slow        -0.60       -0.60       -0.60       -0.60
+setup, data and mask, slow  -0.77       -0.77       -0.86       -0.80
+setup, enables, slow        0.45        0.45        0.45        0.45
+access, slow                6.47        5.21        5.31        6.61
+access, fast                2.38        1.91        1.95        2.42
+==========================  ==========  ==========  ==========  ==========
+
+At the smallest slews in the tables the data and mask holds reach 1.08 ns at
+slow and 0.42 ns at fast. The scan flop ``sg13g2_sdfrbp_1``, which all flops
+become, has a clock-to-output delay of 0.33 to 0.36 ns at slow and 0.155 ns at
+fast, and a setup time of 0.35 ns at slow. A clock buffer takes about 0.52
+times as long at the fast corner as at slow. An offset built from buffer stages
+shrinks in that ratio.
+
+The hold slack at an SRAM input driven straight from a register is
+``t_cq + d - t_hold - 0.05``, with 0.05 ns of hold uncertainty. For the worst
+data pin at slow it is 0 when ``d`` is 0.74 ns, which sets the lower bound of
+0.75 ns. The clock tree aims at 0.85 ns at slow, which leaves about 0.1 ns for
+on-chip variation on the unshared clock branches, and gives about 0.44 ns at
+fast.
+
+=============================================  ==========  ==========
+check at ``d`` = 0.85 ns slow, 0.44 ns fast    slow (ns)   fast (ns)
+=============================================  ==========  ==========
+hold, data and mask, from a register           +0.11       +0.19
+hold, address, from a register                 +0.28       +0.21
+setup, read data into the pin register         +2.00       n/a
+logic time left before an enable pin           6.78        n/a
+logic time left before a data pin              8.00        n/a
+=============================================  ==========  ==========
+
+The read path includes a 5% derate on the access time and 0.26 ns of setup
+uncertainty. Without the offset its slack would be 1.15 ns. The offset is paid
+for by the paths into the macros, which must arrive ``d`` earlier. The enable
+pins (``MEN``, ``WEN``, ``REN``) set the upper bound, since their setup time is
+positive. The offset is kept at or below 1.1 ns, where these paths still have
+6.5 ns of logic time, about 13 gate levels at the slow corner. Hold into the
+worst data pins is checked after routing at both corners, and the hold repair
+covers any pin whose minimum path and clock skew leave less than the margin
+above.
+
+About 3,300 SRAM input pins carry a hold check (8 x 280, 274, 214 and 2 x 304
+across the macros, functional and BIST pins together). Without the offset the
+data and mask pins would need up to 0.74 ns of hold buffering at slow, and the
+address pins up to 0.57 ns.
+
+Peak power
+----------
+
+The requirements take the larger of two workloads as the peak: a full-table
+section failure during a full CC sweep, and MBIST on all 12 macros. The
+estimate below uses the typical Liberty (1.2 V, 25 C) at 115 MHz. The macro
+energies are the clock-pin internal power of each access.
+
+=========================  ===========  ============
+macro                      read (pJ)    write (pJ)
+=========================  ===========  ============
+512x64                     68.9         80.0
+64x64                      39.1         50.5
+256x48                     37.8         48.4
+2P 512x32, one port        36.0         42.3
+=========================  ===========  ============
+
+March C- makes five reads and five writes at each address, and each macro takes
+part while the address is below its size. The clear after the march writes all
+macros in each cycle and draws the most. In the functional workload each lane
+bank is busy in each cycle with its sweep, the walker reads and writes one
+visit a cycle at its fastest, ``actq_ram`` writes and reads one word a cycle,
+``evq_ram`` takes a group event every second cycle and ``prot_tab`` serves one
+group access a cycle.
+
+The logic is estimated from the planned size, taking about 6,000 of the 30,000
+cells as scan flops. A flop costs about 38 fJ a cycle in its clock pin, clock
+wiring and share of the clock tree. Data flops and gates are taken to toggle
+0.15 times a cycle. During MBIST the functional units are held in reset, and
+their clocks are either gated or still running, which gives a range.
+
+=======================================  ================  ===========  ==========
+workload                                 macros (pJ/cyc)   macros (mW)  total (mW)
+=======================================  ================  ===========  ==========
+MBIST march, all 12 macros active        762               87.6         96 to 116
+MBIST clear, all 12 macros writing       824               94.7         103 to 123
+full section failure during CC sweeps    589               67.8         103
+=======================================  ================  ===========  ==========
+
+The logic adds about 35 mW to the functional workload (26.5 mW clock, 4.3 mW
+flop data, 4.6 mW gates) and 8 to 28 mW to MBIST. The two workloads are within
+the accuracy of the estimate of each other, and the MBIST clear is the larger
+unless the functional clocks are gated while their units are held in reset.
+Peak power is therefore estimated at 103 to 123 mW, or 86 to 103 mA a rail at
+1.2 V. The power grid is sized for 150 mW (125 mA a rail), which leaves at
+least 20% above the estimate. The fast corner raises the access energies by
+about 30%, but it is cold and is not the electromigration case.
+
+The sign-off power and IR checks take their activity from a simulated workload.
+Both workloads must be simulated, and the grid is judged on the larger.
+
+Test
+----
+
+Every flop is a scan flop. There are eight chains. Chains 0 to 6 hold the
+``clk`` domain and are balanced, at about 860 flops each for the estimated
+6,000 flops, which is 34 us a load at the 40 ns shift period. Chain 7 holds the
+``jtag_tck`` domain with its falling-edge flops at its head. No chain ends on
+the first stage of a synchronizer. The RTL carries ``scan_in``, ``scan_out``
+and ``scan_en`` with the outputs tied low, and the flow swaps the flops after
+the floorplan and stitches the chains by location after global placement. The
+macros are not in the chains. Their read paths are covered by MBIST.
+
+``mbist`` drives all macros through their BIST ports with a 15-bit control bus,
+and a collar beside each macro generates the data, compares the registered read
+data two edges after the read and holds a fail flag. The collar suppresses
+accesses above its macro's size, and the 64x64 and 256x48 macros see the march
+on their address range. The smaller macros therefore idle for part of each
+march element.
+
+==============================  =========  ===================================
+phase                           cycles     derivation
+==============================  =========  ===================================
+clear after a core reset        about 516  512 words, one framing cycle on
+                                           each side, two synchronizer stages
+MBIST run                       about      10 accesses for each of 512
+                                5,640      addresses, then the clear, framing
+                                           and the request synchronizer
+==============================  =========  ===================================
+
+An MBIST run therefore lasts about 49 us. It is started, aborted and read
+through the TAP as *Congo-FPE interface*, section "MBIST and TAP", specifies.
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register and no
+boundary register.
+
+Sizing by CC_LANES
+------------------
+
+``CC_LANES`` is the sizing parameter, 4 by default, with 2 to 6 accepted. At
+the first synthesis it is set within that range to come nearest 30,000 cells.
+Each lane adds one 512x64 macro (0.150 mm2 by its Liberty area) and 512
+sessions.
+
+==========  ========  ======  =============  =====================================
+lanes       sessions  macros  macro area     notes
+                              (mm2)
+==========  ========  ======  =============  =====================================
+2           1,024     10      1.323          one session for every second LSP or
+                                             PW
+3           1,536     11      1.473          not every LSP and PW can be monitored
+4           2,048     12      1.623          one session for every LSP and PW
+5           2,560     13      1.774          MBIST status needs 13 fail bits
+6           3,072     14      1.924          MBIST status needs 14 fail bits
+==========  ========  ======  =============  =====================================
+
+Fewer than 4 lanes leave some LSPs and PWs without a CC session, and this
+must then be stated to the users of the block. The MBIST status register of
+the interface has room for 12 fail flags (bits 13 to 2), so a count above 4
+needs a change of the interface first. The aging minimum of each lane does not
+depend on the lane count, because each lane sweeps only its 512 words. The
+outline and grid in *Congo-FPE floorplan and power* are derived for 4 lanes
+and must be derived again for any other count.
