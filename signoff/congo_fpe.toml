@@ -1,0 +1,114 @@
+include = "signoff/congo_fpe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/congo_fpe.v"
+def = "build/route/congo_fpe.def"
+gds = "build/final/congo_fpe.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[allow]]
+what = "constant_output"
+names = [
+    "prot_data[18]", "prot_data[19]", "prot_data[20]", "prot_data[21]", "prot_data[22]", "prot_data[23]", "prot_data[25]", "prot_data[28]",
+    "prot_data[29]", "prot_data[30]", "prot_data[31]",
+]
+reason = "bits 31:28 of a protection command always hold the code 7, and bits 25 and 23:18 are reserved and read as 0"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "cc_rx_data[12]", "cc_rx_data[13]", "cc_rx_data[14]", "cc_rx_data[15]", "cc_rx_data[33]", "cc_rx_data[34]", "cc_rx_data[35]", "cc_rx_data[36]",
+    "cc_rx_data[37]", "cc_rx_data[38]", "cc_rx_data[39]", "cc_rx_data[40]", "cc_rx_data[41]", "cc_rx_data[42]", "cc_rx_data[43]", "cc_rx_data[44]",
+    "cc_rx_data[45]", "cc_rx_data[46]", "cc_rx_data[47]", "cc_rx_data[48]", "cc_rx_data[49]", "cc_rx_data[50]", "cc_rx_data[51]", "cc_rx_data[52]",
+    "cc_rx_data[53]", "cc_rx_data[54]", "cc_rx_data[55]", "cc_rx_data[56]", "cc_rx_data[57]", "cc_rx_data[58]", "cc_rx_data[59]", "cc_rx_data[60]",
+    "cc_rx_data[61]", "cc_rx_data[62]", "cc_rx_data[63]",
+]
+reason = "bits 15:12 and 63:33 of a CC receive event are reserved and ignored"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into eight chains after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.request*"]
+to = ["u_mbist.u_request_sync.meta*"]
+reason = "the MBIST request level crosses from jtag_tck into a two-flop synchronizer in the controller"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.u_request_sync.stable*", "u_mbist.done_q*"]
+to = ["u_tap.u_status_sync.meta*"]
+reason = "acknowledge and done levels cross from clk into a two-flop synchronizer in the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail_q*"]
+to = ["u_tap.status*"]
+reason = "the fail flags are settled before done rises and are copied into the status register on the rising edge of the synchronized done"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode routes rst_n around the reset synchronizer to every reset pin, so the tester controls reset and holds it steady while shifting and capturing"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "jtag_trst_n resets the TAP flops directly and asynchronously, as IEEE 1149.1 asks, and touches nothing in the clk domain"
+
+# The supplies enter only at the five TopMetal1 taps of each net, three on the
+# north edge and two on the south edge. Each point is the centre of a tap pin
+# placed by the power grid stage, so the list must follow the outline.
+[power]
+mode = "func"
+workload = "test=workload"
+sources.VDD = [["TopMetal1", 435.08, 1679.66], ["TopMetal1", 1335.08, 1679.66], ["TopMetal1", 2235.08, 1679.66],
+               ["TopMetal1", 935.08, 10.00], ["TopMetal1", 2335.08, 10.00]]
+sources.VSS = [["TopMetal1", 459.08, 1679.66], ["TopMetal1", 1359.08, 1679.66], ["TopMetal1", 2259.08, 1679.66],
+               ["TopMetal1", 859.08, 10.00], ["TopMetal1", 2359.08, 10.00]]
+
+[[fault]]
+patch = "tests/faults/sram_stuck_bit.patch"
+fails = "bench:test=mbist"
