@@ -1,0 +1,117 @@
+module prot_pick (
+    input  wire       clk,
+    input  wire       rst_n,
+    input  wire       walker_mark,
+    input  wire [7:0] walker_group,
+    input  wire       config_mark,
+    input  wire [7:0] config_group,
+    input  wire       take,
+    output reg        pick_valid,
+    output reg  [7:0] pick_group
+);
+
+    reg [255:0] dirty;
+
+    // first stage: round robin over sixteen chunks of sixteen groups
+    reg        chunk_valid;
+    reg [3:0]  chunk_chosen;
+    reg [15:0] chunk_above;
+
+    reg [15:0] chunk_any;
+    reg [15:0] chunk_high;
+    reg [15:0] chunk_before_high;
+    reg [15:0] chunk_before_all;
+    reg        use_high;
+    reg [15:0] chunk_first;
+    reg [3:0]  chunk_index;
+    integer i;
+    integer k;
+
+    always @(*) begin
+        for (i = 0; i < 16; i = i + 1)
+            chunk_any[i] = |dirty[i*16 +: 16];
+        chunk_high = chunk_any & chunk_above;
+        chunk_before_high = chunk_high << 1;
+        chunk_before_all = chunk_any << 1;
+        for (k = 1; k < 16; k = k * 2) begin
+            chunk_before_high = chunk_before_high | (chunk_before_high << k);
+            chunk_before_all = chunk_before_all | (chunk_before_all << k);
+        end
+        use_high = |chunk_high;
+        chunk_first = use_high ? (chunk_high & ~chunk_before_high) : (chunk_any & ~chunk_before_all);
+        chunk_index = 4'd0;
+        for (i = 0; i < 16; i = i + 1)
+            if (chunk_first[i])
+                chunk_index = chunk_index | i[3:0];
+    end
+
+    // second stage: lowest dirty group in the chosen chunk
+    wire        pick_free = !pick_valid || take;
+    wire        pick_fire = chunk_valid && pick_free;
+    wire        chunk_load = !chunk_valid || pick_fire;
+    wire [15:0] member_dirty = dirty[chunk_chosen*16 +: 16];
+
+    reg [15:0] member_before;
+    reg [15:0] member_first;
+    reg [3:0]  member_index;
+
+    always @(*) begin
+        member_before = member_dirty << 1;
+        for (k = 1; k < 16; k = k * 2)
+            member_before = member_before | (member_before << k);
+        member_first = member_dirty & ~member_before;
+        member_index = 4'd0;
+        for (i = 0; i < 16; i = i + 1)
+            if (member_first[i])
+                member_index = member_index | i[3:0];
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chunk_valid <= 1'b0;
+            chunk_chosen <= 4'd0;
+            chunk_above <= 16'd0;
+        end else if (chunk_load) begin
+            chunk_valid <= |chunk_any;
+            if (|chunk_any) begin
+                chunk_chosen <= chunk_index;
+                chunk_above <= use_high ? chunk_before_high : chunk_before_all;
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pick_valid <= 1'b0;
+            pick_group <= 8'd0;
+        end else if (pick_fire) begin
+            pick_valid <= |member_dirty;
+            pick_group <= {chunk_chosen, member_index};
+        end else if (take) begin
+            pick_valid <= 1'b0;
+        end
+    end
+
+    // a mark in the cycle of the pick wins, so the group is served again
+    reg [255:0] clear;
+    reg [255:0] mark;
+
+    always @(*) begin
+        clear = 256'd0;
+        if (pick_fire)
+            clear[chunk_chosen*16 +: 16] = member_first;
+        mark = 256'd0;
+        if (walker_mark)
+            mark[walker_group] = 1'b1;
+        if (config_mark)
+            mark[config_group] = 1'b1;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            dirty <= 256'd0;
+        else
+            dirty <= (dirty & ~clear) | mark;
+    end
+
+endmodule
