@@ -41,6 +41,8 @@ its parent passes to it, and an effective defect, which is the OR of the two.
   an enabled protection group. A member passes its group's client defect
   instead, which is the effective defect of the path that the group selects.
 - A section passes its own defect to its tunnels.
+- A member of a disabled group passes its own effective defect, as any other
+  LSP does.
 
 Ports
 -----
@@ -183,7 +185,8 @@ status  meaning
 A packet with status 4 is answered once, when its last beat (``eop``) has been
 taken. Its response carries opcode 9 when the request opcode was 1 and 10
 otherwise. A beat that arrives outside a packet (no ``sop`` while idle) is
-dropped without a response. A rejected write changes nothing.
+dropped without a response. A beat with ``sop`` inside an unfinished packet
+ends that packet with status 4 and starts a new one. A rejected write changes nothing.
 
 A write changes only the configuration fields of an entry. The state fields
 are kept by the unit that owns the table, and write data in those bit
@@ -245,7 +248,14 @@ bits     field          kind    meaning
 =======  =============  ======  ==========================================
 
 An inner LSP (``kind`` 1) must have ``inner_count`` 0, or the write is
-rejected with status 3.
+rejected with status 3. Its ``inner_first`` is ignored. When a write breaks
+more than one rule, the status is 1 before 3, and 3 before 2.
+
+A pass that starts at an LSP takes its ``kind`` field to tell a tunnel from an
+inner LSP. Within a pass an LSP is read by the depth at which it is met: an
+LSP in a section's tunnel range is a tunnel, and an LSP in an inner range is
+an inner LSP whose inner range is not visited, whatever its ``kind``. The
+``passed`` bit is defined only for members of a group.
 
 PW word (table 4)
 ~~~~~~~~~~~~~~~~~
@@ -302,8 +312,11 @@ index  name         access  reset         content
 =====  ===========  ======  ============  ====================================
 
 A divider counts ``clk`` cycles and gives a one-cycle tick when the count is
-reached. A divider value of 0 acts as 1. Counters saturate at their maximum.
-Writing a 1 to a status bit clears it.
+reached, so a value of N gives a tick every N cycles. A divider value of 0
+acts as 1, and a write to a divider restarts its count. Counters saturate at
+their maximum. Each lane counts its own aging overruns into ``counters``
+39:32, so a late tick adds one for every lane still sweeping. Writing a 1 to
+a status bit clears it.
 
 Each divider has a minimum at which its sweep always ends before the next
 tick. An aging sweep takes 1,024 bank cycles, and a lane gives receive events
@@ -342,8 +355,8 @@ Section status
 ``sec_fault`` is sampled at every edge. When a bit differs from the level
 last applied for that section, one section event is queued with the new
 level. Sections that change together are queued one per cycle in index order,
-starting after the section last served. A level that toggles back before it
-is served queues nothing.
+starting after the section last served, and from section 0 after a reset. A
+level that toggles back before it is served queues nothing.
 
 Events and passes
 -----------------
@@ -384,7 +397,9 @@ AC-fault word leave for an entity in one pass.
 Configuration accesses to the section, LSP and PW tables travel through the
 event queue, so they are applied in order with the defect events.
 
-- A write to a section is followed by a pass from that section.
+- A write to a section is followed by a pass from that section. When the
+  write changes the tunnel range, every tunnel that leaves the range first
+  gets a pass in which its server defect is 0, as for an LSP below.
 - A write to an LSP that changes ``pw_first``, ``pw_count``, ``inner_first``,
   ``inner_count``, ``member``, ``group`` or ``role`` first clears the server
   defect of every child that leaves a range, with a pass from each such child
@@ -474,7 +489,10 @@ protection, WTR        tick with timer 1 and working still good      revert
 protection, WTR        working fails                                 idle
 =====================  ============================================  =========
 
-Hold-off and wait-to-restore load ``timer`` with their time. Each protection
+A wait-to-restore time of 0 reverts at once, with reason 1. A protection path
+that fails during wait-to-restore while the working path is good reverts at
+once, with reason 2. Hold-off and wait-to-restore load ``timer`` with their
+time, and ``timer`` has no meaning in the idle phase. Each protection
 tick decreases it. A switch or a revert sends a protection command and changes
 ``selected``. Whenever the client defect of a group (the signal-fail bit of
 the selected path) or its selected path changes, a group event is queued. Its
@@ -549,7 +567,9 @@ macros, so with another ``CC_LANES`` the acknowledge sits at bit
 ``CC_LANES + 10`` and the register is ``CC_LANES + 12`` bits long. Bits 12:0
 are copied into a ``jtag_tck`` register when the synchronized done flag
 rises, and read from there. A new run clears done in the ``clk`` domain, and
-the copy keeps the previous result until the new run ends.
+the copy keeps the previous result until the new run ends. ``jtag_trst_n``
+clears the copy, and it is copied again while done is still 1 in the ``clk``
+domain.
 
 Figures
 -------

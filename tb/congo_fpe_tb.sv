@@ -1,0 +1,2227 @@
+`timescale 1ns/1ps
+
+module congo_fpe_tb;
+
+  import fpe_model_pkg::*;
+  import fpe_scoreboard_pkg::*;
+
+  localparam int T_CONTROL = 0;
+  localparam int T_SESSION = 1;
+  localparam int T_SECTION = 2;
+  localparam int T_LSP = 3;
+  localparam int T_PW = 4;
+  localparam int T_GROUP = 5;
+
+  localparam int READY_ACT = 0;
+  localparam int READY_ACF = 1;
+  localparam int READY_PROT = 2;
+  localparam int READY_CFG = 3;
+  localparam int HIGH = 0;
+  localparam int LOW = 1;
+  localparam int RANDOM = 2;
+
+  localparam bit [3:0] IR_IDCODE = 4'b0001;
+  localparam bit [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam bit [3:0] IR_MBIST_STAT = 4'b1001;
+  localparam bit [3:0] IR_BYPASS = 4'b1111;
+  localparam bit [31:0] IDCODE = 32'h1CF9E001;
+
+  localparam int CC_SWEEP_LAG = 1;
+  localparam int PROT_SWEEP_LAG = 1;
+
+  // ports
+  logic        clk = 0;
+  logic        rst_n = 0;
+  logic        cc_rx_valid = 0;
+  wire         cc_rx_ready;
+  logic [63:0] cc_rx_data = '0;
+  logic [63:0] sec_fault = '0;
+  logic        cfg_in_valid = 0;
+  wire         cfg_in_ready;
+  logic [63:0] cfg_in_data = '0;
+  logic        cfg_in_sop = 0;
+  logic        cfg_in_eop = 0;
+  wire         cfg_out_valid;
+  logic        cfg_out_ready = 0;
+  wire  [63:0] cfg_out_data;
+  wire         cfg_out_sop;
+  wire         cfg_out_eop;
+  wire         act_valid;
+  logic        act_ready = 0;
+  wire  [31:0] act_data;
+  wire         acf_valid;
+  logic        acf_ready = 0;
+  wire  [31:0] acf_data;
+  wire         prot_valid;
+  logic        prot_ready = 0;
+  wire  [31:0] prot_data;
+  logic        jtag_tck = 0;
+  logic        jtag_tms = 1;
+  logic        jtag_tdi = 0;
+  wire         jtag_tdo;
+  logic        jtag_trst_n = 0;
+  logic        test_mode = 0;
+  logic        scan_en = 0;
+  logic [7:0]  scan_in = '0;
+  wire  [7:0]  scan_out;
+
+  congo_fpe dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cc_rx_valid   (cc_rx_valid),
+    .cc_rx_ready   (cc_rx_ready),
+    .cc_rx_data    (cc_rx_data),
+    .sec_fault     (sec_fault),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_in_ready  (cfg_in_ready),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_in_sop    (cfg_in_sop),
+    .cfg_in_eop    (cfg_in_eop),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_out_ready (cfg_out_ready),
+    .cfg_out_data  (cfg_out_data),
+    .cfg_out_sop   (cfg_out_sop),
+    .cfg_out_eop   (cfg_out_eop),
+    .act_valid     (act_valid),
+    .act_ready     (act_ready),
+    .act_data      (act_data),
+    .acf_valid     (acf_valid),
+    .acf_ready     (acf_ready),
+    .acf_data      (acf_data),
+    .prot_valid    (prot_valid),
+    .prot_ready    (prot_ready),
+    .prot_data     (prot_data),
+    .jtag_tck      (jtag_tck),
+    .jtag_tms      (jtag_tms),
+    .jtag_tdi      (jtag_tdi),
+    .jtag_tdo      (jtag_tdo),
+    .jtag_trst_n   (jtag_trst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  fpe_model model;
+  string test_name = "";
+  real period_ns = 8.695;
+
+  // clocks
+  initial begin
+    $timeformat(-9, 0, " ns", 0);
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial forever #20 jtag_tck = ~jtag_tck;
+
+  longint cycle = 0;
+  longint watchdog_cycles = 400000;
+  event sampled;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog_cycles) fail($sformatf("watchdog: no verdict after %0d cycles", cycle));
+  end
+
+  int failures = 0;
+
+  function automatic void fail(string message);
+    $display("%s: %s at cycle %0d (%0t)", test_name, message, cycle, $time);
+    $display("BENCH FAIL %s", test_name);
+    failures++;
+    $finish;
+  endfunction
+
+  function automatic void note(string message);
+    $display("%s: %s", test_name, message);
+  endfunction
+
+  // figure and timing checks fail at the end of the run
+  int deferred = 0;
+  bit trace = 0;
+  function automatic void defer(string message);
+    $display("%s: check failed: %s at cycle %0d", test_name, message, cycle);
+    deferred++;
+  endfunction
+
+  // run state
+  bit     functional = 0;
+  bit     clear_check = 0;
+  bit     cut_allowed = 0;
+  bit     expect_drop = 0;
+  longint drop_deadline = 0;
+  longint clear_start = 0;
+  longint release_cycle = 0;
+  longint release_min = 512;
+  longint release_max = 560;
+  int     releases = 0;
+  int     ready_mode[4] = '{HIGH, HIGH, HIGH, HIGH};
+  longint cc_count = 0;
+  longint prot_count = 0;
+  longint ais_count = 0;
+  longint cc_ticks = 0;
+  longint prot_ticks = 0;
+  longint ais_ticks = 0;
+  bit     cc_sweep_active = 0;
+  bit     cc_sweep_held = 0;
+  longint cc_sweep_start = 0;
+  int     cc_sweep_word = 0;
+  bit     prot_sweep_active = 0;
+  bit     prot_sweep_held = 0;
+  longint prot_sweep_start = 0;
+  int     prot_sweep_group = 0;
+
+  fpe_scoreboard board;
+  bit output_busy = 0;
+
+  // configuration traffic
+  typedef struct packed {
+    bit [63:0] data;
+    bit        sop;
+    bit        eop;
+    int        id;
+  } beat_t;
+
+  beat_t     cfg_queue[$];
+  bit        cfg_pending = 0;
+  int        cfg_next_id = 1;
+  response_t response_expected[$];
+  int        response_id[$];
+  bit [63:0] response_data[int];
+  bit [7:0]  response_status[int];
+  longint    response_cycle[int];
+  longint    request_cycle[int];
+  bit        response_second = 0;
+  bit [63:0] response_header = '0;
+  longint    cfg_first_transfer = 0;
+
+  bit [63:0] cc_queue[$];
+  bit        cc_pending = 0;
+  longint    cc_first_transfer = 0;
+  longint    cc_last_transfer = 0;
+  longint    cc_transfer_cycles[$];
+
+  function automatic void beat_taken(beat_t beat);
+    response_t response;
+    if (cfg_first_transfer == 0) cfg_first_transfer = cycle;
+    if (model.config_beat(beat.data, beat.sop, beat.eop, response)) begin
+      response_expected.push_back(response);
+      response_id.push_back(beat.id);
+      request_cycle[beat.id] = cycle;
+    end
+  endfunction
+
+  function automatic void response_taken(bit [63:0] data, bit sop, bit eop);
+    if (!response_second) begin
+      if (!sop || eop) fail($sformatf("response header beat with sop %0d eop %0d", sop, eop));
+      response_header = data;
+      response_second = 1;
+    end else begin
+      response_t expected;
+      int id;
+      if (sop || !eop) fail($sformatf("response data beat with sop %0d eop %0d", sop, eop));
+      response_second = 0;
+      if (response_expected.size() == 0)
+        fail($sformatf("unexpected response %h %h on cfg_out_data", response_header, data));
+      expected = response_expected[0];
+      response_expected.delete(0);
+      id = response_id[0];
+      response_id.delete(0);
+      if (response_header != expected.header)
+        fail($sformatf("mismatch on cfg_out_data header: expected %h, seen %h", expected.header, response_header));
+      if ((data & expected.care) != (expected.data & expected.care))
+        fail($sformatf("mismatch on cfg_out_data for table %0d index %0d: expected %h (care %h), seen %h",
+                       expected.header[59:56], expected.header[11:0], expected.data, expected.care, data));
+      response_data[id] = data;
+      response_status[id] = response_header[47:40];
+      response_cycle[id] = cycle + 1;
+    end
+  endfunction
+
+
+  // monitors and drivers, at the falling edge
+  bit [65:0] previous_data[4];
+  bit        previous_valid[4];
+  bit        previous_taken[4];
+
+  function automatic bit ready_value(int port);
+    case (ready_mode[port])
+      HIGH: return 1;
+      LOW: return 0;
+      default: return $urandom_range(0, 1);
+    endcase
+  endfunction
+
+  function automatic void check_held(int port, bit valid, bit [65:0] data, bit ready, string name);
+    if (!cut_allowed && !clear_check && previous_valid[port] && !previous_taken[port])
+      if (!valid || data != previous_data[port])
+        fail($sformatf("%s changed or dropped valid before its transfer (was %h)", name, previous_data[port]));
+    previous_valid[port] = valid;
+    previous_data[port] = data;
+    previous_taken[port] = valid && ready;
+  endfunction
+
+  always @(negedge clk) begin
+    if (board != null) board.now = cycle;
+    act_ready = ready_value(READY_ACT);
+    acf_ready = ready_value(READY_ACF);
+    prot_ready = ready_value(READY_PROT);
+    cfg_out_ready = ready_value(READY_CFG);
+    output_busy = act_valid || acf_valid || prot_valid;
+
+    // reset and clear
+    if (clear_check) begin
+      if (cc_rx_ready || cfg_in_ready) begin
+        if (!(cc_rx_ready && cfg_in_ready))
+          fail($sformatf("not every input port accepts in the first cycle after release (cc_rx_ready %0d cfg_in_ready %0d)",
+                         cc_rx_ready, cfg_in_ready));
+        if (act_valid || acf_valid || prot_valid || cfg_out_valid) fail("an output is valid in the release cycle");
+        if (cycle - clear_start < release_min || cycle - clear_start > release_max)
+          fail($sformatf("functional access released %0d cycles after the reset or run began, expected %0d to %0d",
+                         cycle - clear_start, release_min, release_max));
+        clear_check = 0;
+        cut_allowed = 0;
+        functional = 1;
+        release_cycle = cycle;
+        releases++;
+        cc_count = 0;
+        prot_count = 0;
+        ais_count = 0;
+        cc_ticks = 0;
+        prot_ticks = 0;
+        ais_ticks = 0;
+        cc_sweep_active = 0;
+        cc_sweep_held = 0;
+        prot_sweep_active = 0;
+        prot_sweep_held = 0;
+        previous_valid = '{0, 0, 0, 0};
+      end else if (act_valid || acf_valid || prot_valid || cfg_out_valid) begin
+        fail("an output is valid during reset or the memory clear");
+      end
+    end
+
+    // MBIST start
+    if (expect_drop && !cc_rx_ready && !cfg_in_ready && !act_valid && !acf_valid && !prot_valid && !cfg_out_valid) begin
+      expect_drop = 0;
+      begin_clear(5000, 8000);
+    end else if (expect_drop && cycle > drop_deadline) begin
+      fail("the ports did not drop to idle after the MBIST request");
+    end
+
+    if (functional) begin
+      // outputs
+      check_held(READY_ACT, act_valid, {34'b0, act_data}, act_ready, "act_data");
+      check_held(READY_ACF, acf_valid, {34'b0, acf_data}, acf_ready, "acf_data");
+      check_held(READY_PROT, prot_valid, {34'b0, prot_data}, prot_ready, "prot_data");
+      check_held(READY_CFG, cfg_out_valid, {cfg_out_sop, cfg_out_eop, cfg_out_data}, cfg_out_ready, "cfg_out_data");
+      board.pull();
+      if (act_valid) board.offered(act_data);
+      if (act_valid && act_ready) board.record(PORT_ACT, act_data);
+      if (acf_valid && acf_ready) board.record(PORT_ACF, acf_data);
+      if (prot_valid && prot_ready) board.record(PORT_PROT, prot_data);
+      if (cfg_out_valid && cfg_out_ready) response_taken(cfg_out_data, cfg_out_sop, cfg_out_eop);
+
+      // configuration requests
+      if (cfg_pending) begin
+        beat_taken(cfg_queue[0]);
+        cfg_queue.delete(0);
+        cfg_pending = 0;
+      end
+      if (cfg_queue.size() > 0) begin
+        cfg_in_valid = 1;
+        cfg_in_data = cfg_queue[0].data;
+        cfg_in_sop = cfg_queue[0].sop;
+        cfg_in_eop = cfg_queue[0].eop;
+        cfg_pending = cfg_in_ready;
+      end else begin
+        cfg_in_valid = 0;
+      end
+
+      // receive events
+      if (cc_pending) begin
+        bit [63:0] word;
+        word = cc_queue[0];
+        cc_queue.delete(0);
+        if (cc_first_transfer == 0) cc_first_transfer = cycle;
+        cc_last_transfer = cycle;
+        cc_transfer_cycles.push_back(cycle);
+        model.receive(word);
+        cc_pending = 0;
+      end
+      if (cc_queue.size() > 0) begin
+        cc_rx_valid = 1;
+        cc_rx_data = cc_queue[0];
+        cc_pending = cc_rx_ready;
+      end else begin
+        cc_rx_valid = 0;
+      end
+    end else begin
+      // requests offered during reset wait for the release
+      if (cfg_queue.size() > 0) begin
+        cfg_in_valid = 1;
+        cfg_in_data = cfg_queue[0].data;
+        cfg_in_sop = cfg_queue[0].sop;
+        cfg_in_eop = cfg_queue[0].eop;
+      end else begin
+        cfg_in_valid = 0;
+      end
+      if (cc_queue.size() > 0) begin
+        cc_rx_valid = 1;
+        cc_rx_data = cc_queue[0];
+      end else begin
+        cc_rx_valid = 0;
+      end
+    end
+    -> sampled;
+  end
+
+  // model inputs at the sampling edge
+  always @(posedge clk) begin
+    if (functional) begin
+      model.section_sample(sec_fault);
+      cc_count++;
+      if (cc_count >= ((model.cc_div == 0) ? 1 : model.cc_div)) begin
+        cc_count = 0;
+        cc_ticks++;
+        if (!cc_sweep_active) begin
+          cc_sweep_active = 1;
+          cc_sweep_start = cycle;
+          cc_sweep_word = 0;
+        end else begin
+          cc_sweep_held = 1;
+        end
+      end
+      while (cc_sweep_active && cycle - cc_sweep_start >= 2 * cc_sweep_word + CC_SWEEP_LAG) begin
+        for (int lane = 0; lane < model.lanes; lane++) model.aging(lane, cc_sweep_word);
+        cc_sweep_word++;
+        if (cc_sweep_word == 512) begin
+          cc_sweep_active = cc_sweep_held;
+          cc_sweep_held = 0;
+          cc_sweep_start = cycle;
+          cc_sweep_word = 0;
+        end
+      end
+      prot_count++;
+      if (prot_count >= ((model.prot_div == 0) ? 1 : model.prot_div)) begin
+        prot_count = 0;
+        prot_ticks++;
+        if (!prot_sweep_active) begin
+          prot_sweep_active = 1;
+          prot_sweep_start = cycle;
+          prot_sweep_group = 0;
+        end else begin
+          prot_sweep_held = 1;
+        end
+      end
+      while (prot_sweep_active && cycle - prot_sweep_start >= 2 * prot_sweep_group + PROT_SWEEP_LAG) begin
+        model.protection_tick(prot_sweep_group);
+        prot_sweep_group++;
+        if (prot_sweep_group == 256) begin
+          prot_sweep_active = prot_sweep_held;
+          prot_sweep_held = 0;
+          prot_sweep_start = cycle;
+          prot_sweep_group = 0;
+        end
+      end
+      ais_count++;
+      if (ais_count >= ((model.ais_div == 0) ? 1 : model.ais_div)) begin
+        ais_count = 0;
+        ais_ticks++;
+      end
+    end
+  end
+
+  // reset or MBIST start
+  function automatic void begin_clear(longint minimum, longint maximum);
+    board.flush();
+    cfg_queue.delete();
+    cfg_pending = 0;
+    response_expected.delete();
+    response_id.delete();
+    response_second = 0;
+    cc_queue.delete();
+    cc_pending = 0;
+    model.reset();
+    functional = 0;
+    clear_check = 1;
+    cut_allowed = 1;
+    clear_start = cycle;
+    release_min = minimum;
+    release_max = maximum;
+    cfg_first_transfer = 0;
+    cc_first_transfer = 0;
+  endfunction
+
+  // bench state, also for random starts
+  bit watch_cc_ready = 0;
+  bit scan_done = 0;
+  bit [63:0] scan_result = '0;
+
+  function automatic void initialize_bench();
+    functional = 0;
+    clear_check = 0;
+    cut_allowed = 0;
+    expect_drop = 0;
+    watch_cc_ready = 0;
+    cfg_pending = 0;
+    cc_pending = 0;
+    response_second = 0;
+    cfg_next_id = 1;
+    releases = 0;
+    failures = 0;
+    deferred = 0;
+    trace = $test$plusargs("trace");
+    ready_mode = '{HIGH, HIGH, HIGH, HIGH};
+    previous_valid = '{0, 0, 0, 0};
+    previous_taken = '{0, 0, 0, 0};
+  endfunction
+
+  always @(negedge clk)
+    if (watch_cc_ready && functional && !cc_rx_ready) fail("cc_rx_ready dropped while the core should be running");
+
+  // test procedures sit in a class because the simulator copies a module task into every call site
+  class procedures;
+
+    function automatic void fail(string message);
+      $display("%s: %s at cycle %0d (%0t)", test_name, message, cycle, $time);
+      $display("BENCH FAIL %s", test_name);
+      failures++;
+      $finish;
+    endfunction
+
+    function automatic void note(string message);
+      $display("%s: %s", test_name, message);
+    endfunction
+
+    // session of a lane and word
+    function automatic int sid(int lane, int word);
+      return word * model.lanes + lane;
+    endfunction
+
+    // next loss word time
+    function automatic longint next_loss(longint anchor, longint period);
+      longint at;
+      at = anchor;
+      while (at < cycle + 100) at += period;
+      return at;
+    endfunction
+
+    // offsets -3 to +3 tried
+    function automatic bit pair_done(int first_late, int tried[$]);
+      if (first_late == 1000) return 0;
+      for (int d = -3; d <= 3; d++) begin
+        bit covered;
+        covered = 0;
+        foreach (tried[i]) if (tried[i] == first_late + d) covered = 1;
+        if (!covered) return 0;
+      end
+      return 1;
+    endfunction
+
+    // race sessions and PWs
+    function automatic int race_word(int lane, int turn);
+      return 8 + 3 * lane + turn;
+    endfunction
+
+    function automatic int race_pw(int word);
+      return 32 + word - 8;
+    endfunction
+
+    function automatic bit [63:0] header(int opcode, int table_number, int tag, int index);
+      bit [63:0] word;
+      word = '0;
+      word[63:60] = opcode[3:0];
+      word[59:56] = table_number[3:0];
+      word[55:48] = tag[7:0];
+      word[11:0] = index[11:0];
+      return word;
+    endfunction
+
+    function automatic int post_read(int table_number, int index);
+      beat_t beat;
+      int id;
+      id = cfg_next_id++;
+      beat.data = header(2, table_number, id, index);
+      beat.sop = 1;
+      beat.eop = 1;
+      beat.id = id;
+      cfg_queue.push_back(beat);
+      return id;
+    endfunction
+
+    function automatic int post_write(int table_number, int index, bit [63:0] data);
+      beat_t beat;
+      int id;
+      id = cfg_next_id++;
+      beat.data = header(1, table_number, id, index);
+      beat.sop = 1;
+      beat.eop = 0;
+      beat.id = id;
+      cfg_queue.push_back(beat);
+      beat.data = data;
+      beat.sop = 0;
+      beat.eop = 1;
+      cfg_queue.push_back(beat);
+      return id;
+    endfunction
+
+    function automatic int post_beat(bit [63:0] data, bit sop, bit eop, bit answered);
+      beat_t beat;
+      int id;
+      id = answered ? cfg_next_id : 0;
+      if (answered && eop) cfg_next_id++;
+      beat.data = data;
+      beat.sop = sop;
+      beat.eop = eop;
+      beat.id = id;
+      cfg_queue.push_back(beat);
+      return id;
+    endfunction
+
+    function automatic int post_receive(int session, int mep, bit rdi);
+      bit [63:0] word;
+      word = '0;
+      word[11:0] = session[11:0];
+      word[31:16] = mep[15:0];
+      word[32] = rdi;
+      cc_queue.push_back(word);
+      return cc_queue.size();
+    endfunction
+
+    // waiting
+    task automatic wait_cycles(longint count);
+      repeat (count) @(sampled);
+    endtask
+
+    task automatic wait_until(longint target);
+      while (cycle < target) @(sampled);
+    endtask
+
+    task automatic wait_release(longint limit = 20000);
+      longint start;
+      start = cycle;
+      while (!functional) begin
+        @(sampled);
+        if (cycle - start > limit) fail("functional access never released");
+      end
+    endtask
+
+    // wait for every predicted word
+    task automatic settle(longint limit = 30000, int quiet = 48);
+      longint start;
+      int idle;
+      int id;
+      start = cycle;
+      idle = 0;
+      id = 0;
+      forever begin
+        @(sampled);
+        board.pull();
+        if (output_busy || cfg_queue.size() > 0 || cc_queue.size() > 0 || cfg_pending || cc_pending) idle = 0;
+        else idle++;
+        // a read through the event queue is answered after every earlier event is applied, which a write response is not
+        if (idle >= quiet && board.complete() && id == 0) id = post_read(T_LSP, 0);
+        if (id != 0 && response_status.exists(id) && idle >= quiet && board.complete()) break;
+        if (cycle - start > limit) begin
+          board.compare();
+          board.report_missing();
+          fail($sformatf("outputs did not settle within %0d cycles", limit));
+        end
+      end
+      board.compare();
+    endtask
+
+    task automatic settle_ports(bit act_port, bit acf_port, longint limit);
+      longint start;
+      start = cycle;
+      forever begin
+        @(sampled);
+        board.pull();
+        if ((!act_port || board.total_got[PORT_ACT] >= board.total_expected[PORT_ACT]) &&
+            (!acf_port || board.total_got[PORT_ACF] >= board.total_expected[PORT_ACF])) break;
+        if (cycle - start > limit) begin
+          board.compare();
+          fail($sformatf("words did not leave within %0d cycles (act %0d of %0d, acf %0d of %0d)", limit,
+                         board.total_got[PORT_ACT], board.total_expected[PORT_ACT], board.total_got[PORT_ACF], board.total_expected[PORT_ACF]));
+        end
+      end
+      board.compare();
+    endtask
+
+    // configuration access
+    task automatic wait_response(int id, longint limit = 30000);
+      longint start;
+      start = cycle;
+      while (!response_status.exists(id)) begin
+        @(sampled);
+        if (cycle - start > limit) fail($sformatf("no response to request %0d within %0d cycles", id, limit));
+      end
+    endtask
+
+    task automatic cfg_write(int table_number, int index, bit [63:0] data, int status = 0);
+      int id;
+      id = post_write(table_number, index, data);
+      wait_response(id);
+      if (response_status[id] != status)
+        fail($sformatf("write of table %0d index %0d answered status %0d, the test expects %0d", table_number, index,
+                       response_status[id], status));
+    endtask
+
+    task automatic cfg_read(int table_number, int index, output bit [63:0] data, input int status = 0);
+      int id;
+      id = post_read(table_number, index);
+      wait_response(id);
+      if (response_status[id] != status)
+        fail($sformatf("read of table %0d index %0d answered status %0d, the test expects %0d", table_number, index,
+                       response_status[id], status));
+      data = response_data[id];
+    endtask
+
+    task automatic cfg_check(int table_number, int index);
+      bit [63:0] data;
+      cfg_read(table_number, index, data);
+    endtask
+
+    task automatic cfg_drain(longint limit = 200000);
+      longint start;
+      start = cycle;
+      while (cfg_queue.size() > 0 || response_expected.size() > 0 || cfg_pending) begin
+        @(sampled);
+        if (cycle - start > limit) fail("configuration requests not answered");
+      end
+    endtask
+
+    task automatic cc_drain(longint limit = 100000);
+      longint start;
+      start = cycle;
+      while (cc_queue.size() > 0 || cc_pending) begin
+        @(sampled);
+        if (cycle - start > limit) fail("receive events not taken");
+      end
+    endtask
+
+    // returns the sampling edge
+    function automatic longint sec_set(int index, bit level);
+      sec_fault[index] = level;
+      return cycle + 1;
+    endfunction
+
+    // dividers are written just after a tick, so that the count in progress never lies beyond the new value
+    task automatic set_divider(int index, int value);
+      longint count;
+      forever begin
+        @(sampled);
+        count = (index == 1) ? cc_count : (index == 2) ? prot_count : ais_count;
+        if (count >= 24 && count < 40) break;
+      end
+      cfg_write(T_CONTROL, index, value);
+    endtask
+
+    // cycles since the last tick
+    function automatic longint phase_of(int index);
+      return (index == 1) ? cc_count : (index == 2) ? prot_count : ais_count;
+    endfunction
+
+    task automatic wait_phase(int index, longint low, longint high);
+      forever begin
+        @(sampled);
+        if (phase_of(index) >= low && phase_of(index) <= high) break;
+      end
+    endtask
+
+    // table words
+    function automatic bit [63:0] lsp_word(int pw_first, int pw_count, int inner_first = 0, int inner_count = 0,
+                                           bit kind = 0, bit member = 0, int group = 0, bit role = 0);
+      lsp_word_t word;
+      word = '0;
+      word.pw_first = pw_first[9:0];
+      word.pw_count = pw_count[10:0];
+      word.inner_first = inner_first[9:0];
+      word.inner_count = inner_count[10:0];
+      word.kind = kind;
+      word.member = member;
+      word.group = group[7:0];
+      word.role = role;
+      return word;
+    endfunction
+
+    function automatic bit [63:0] section_word(int first, int count);
+      section_word_t word;
+      word = '0;
+      word.tunnel_first = first[9:0];
+      word.tunnel_count = count[10:0];
+      return word;
+    endfunction
+
+    function automatic bit [63:0] session_word(int mep, int interval, bit enable, bit level, int entity);
+      session_word_t word;
+      word = '0;
+      word.mep_id = mep[15:0];
+      word.interval = interval[7:0];
+      word.enable = enable;
+      word.level = level;
+      word.entity = entity[9:0];
+      return word;
+    endfunction
+
+    function automatic bit [63:0] group_word(int working, int protection, int hold_off, int wtr, bit enable);
+      group_word_t word;
+      word = '0;
+      word.working = working[9:0];
+      word.protection = protection[9:0];
+      word.hold_off = hold_off[7:0];
+      word.wtr = wtr[7:0];
+      word.enable = enable;
+      return word;
+    endfunction
+
+    // JTAG
+    task automatic tap_step(bit tms, bit tdi, output bit tdo);
+      @(negedge jtag_tck);
+      jtag_tms = tms;
+      jtag_tdi = tdi;
+      @(posedge jtag_tck);
+      tdo = jtag_tdo;
+    endtask
+
+    task automatic tap_idle(int count);
+      bit tdo;
+      for (int i = 0; i < count; i++) begin
+        tap_step(0, 0, tdo);
+        if (tdo !== 1'b0) fail("jtag_tdo is not 0 in Run-Test/Idle");
+      end
+    endtask
+
+    task automatic tap_reset();
+      bit tdo;
+      repeat (5) tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+    endtask
+
+    task automatic tap_ir(bit [3:0] value, output bit [3:0] captured_ir);
+      bit tdo;
+      tap_step(1, 0, tdo);
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(0, 0, tdo);
+      for (int i = 0; i < 4; i++) begin
+        tap_step(i == 3, value[i], tdo);
+        captured_ir[i] = tdo;
+      end
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+    endtask
+
+    task automatic tap_dr(bit [63:0] value, int width, output bit [63:0] captured_dr);
+      bit tdo;
+      captured_dr = '0;
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(0, 0, tdo);
+      for (int i = 0; i < width; i++) begin
+        tap_step(i == width - 1, value[i], tdo);
+        captured_dr[i] = tdo;
+      end
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+    endtask
+
+    task automatic tap_instruction(bit [3:0] value);
+      bit [3:0] captured_ir;
+      tap_ir(value, captured_ir);
+      if (captured_ir != 4'b0101) fail($sformatf("instruction register captured %b, expected 0101", captured_ir));
+    endtask
+
+    task automatic mbist_status(output bit [15:0] status);
+      bit [63:0] captured_dr;
+      tap_instruction(IR_MBIST_STAT);
+      tap_dr('0, 16, captured_dr);
+      status = captured_dr[15:0];
+    endtask
+
+    // request level at Update-DR
+    task automatic mbist_request(bit level);
+      bit [63:0] captured_dr;
+      tap_instruction(IR_MBIST_CTRL);
+      if (level) begin
+        expect_drop = 1;
+        drop_deadline = cycle + 40 * 5 + 64;
+      end
+      tap_dr({63'b0, level}, 1, captured_dr);
+    endtask
+
+    task automatic mbist_wait_status(bit [15:0] mask, bit [15:0] value, longint limit, output bit [15:0] status);
+      longint start;
+      start = cycle;
+      forever begin
+        mbist_status(status);
+        if ((status & mask) == value) break;
+        if (cycle - start > limit)
+          fail($sformatf("MBIST status %h did not reach %h under mask %h", status, value, mask));
+        tap_idle(20);
+      end
+    endtask
+
+    // resets
+    task automatic power_on();
+      model = new();
+      board = new(model, test_name);
+      rst_n = 0;
+      jtag_trst_n = 0;
+      repeat (3) @(negedge clk);
+      begin_clear(512, 560);
+      repeat (3) @(negedge clk);
+      jtag_trst_n = 1;
+      @(negedge clk);
+      #1 rst_n = 1;
+      clear_start = cycle;
+      wait_release();
+      begin
+        bit [63:0] id_word;
+        cfg_read(T_CONTROL, 0, id_word);
+        if (id_word[7:0] < 2 || id_word[7:0] > 6) fail($sformatf("id register reports %0d CC lanes", id_word[7:0]));
+        model.set_lanes(id_word[7:0]);
+        note($sformatf("the design has %0d CC lanes, %0d sessions", model.lanes, model.sessions));
+      end
+    endtask
+
+    task automatic core_reset(int low_cycles);
+      @(sampled);
+      #2 rst_n = 0;
+      begin_clear(512, 560);
+      repeat (low_cycles) @(sampled);
+      #1 rst_n = 1;
+      clear_start = cycle;
+    endtask
+
+
+
+
+    task automatic read_counters(output bit [63:0] counters);
+      cfg_read(T_CONTROL, 4, counters);
+    endtask
+
+
+    task automatic core_reset_begin();
+      @(sampled);
+      #2 rst_n = 0;
+      begin_clear(512, 560);
+    endtask
+
+    task automatic core_reset_end();
+      @(sampled);
+      #1 rst_n = 1;
+      clear_start = cycle;
+    endtask
+
+
+    task automatic wait_words(int port, int key, int count, longint limit);
+      longint start;
+      start = cycle;
+      while (board.got_list[port][key].size() < count) begin
+        @(sampled);
+        if (cycle - start > limit)
+          fail($sformatf("%0d words on %s for %s expected within %0d cycles, %0d seen", count, port_name(port),
+                         key_name(port, key), limit, board.got_list[port][key].size()));
+      end
+    endtask
+
+    task automatic wait_session_loc(int session, longint limit);
+      longint start;
+      start = cycle;
+      while (!model.sess[session].loc) begin
+        @(sampled);
+        if (cycle - start > limit) fail($sformatf("session %0d never lost continuity in the model", session));
+      end
+    endtask
+
+    task automatic check_window(string what, longint value, longint low, longint high);
+      if (value < low || value > high) defer($sformatf("%s took %0d cycles, expected %0d to %0d", what, value, low, high));
+      note($sformatf("%s took %0d cycles (allowed %0d to %0d)", what, value, low, high));
+    endtask
+
+    task automatic walk_section(int section, bit level, string label, bit check_limit, output longint walk);
+      longint sampled_edge;
+      sampled_edge = sec_set(section, level);
+      settle(20000);
+      walk = board.last_word_cycle - sampled_edge;
+      note($sformatf("%s: %0d cycles from the sampling edge to the last word", label, walk));
+      if (check_limit && walk > 4200) defer($sformatf("%s took %0d cycles, limit 4200", label, walk));
+    endtask
+
+    // workload
+    task automatic test_workload();
+      bit [63:0] counters_then;
+      bit [63:0] counters_now;
+      longint walk;
+      longint first_ns;
+      power_on();
+      cfg_write(T_CONTROL, 1, 2048);
+      cfg_write(T_CONTROL, 2, 512);
+      for (int g = 0; g < 256; g++) void'(post_write(T_GROUP, g, group_word(g, 256 + g, 10, 10, 1)));
+      for (int n = 0; n < 512; n++) void'(post_write(T_LSP, 512 + n, lsp_word(2 * n, 2, 0, 0, 1)));
+      for (int g = 0; g < 256; g++) void'(post_write(T_LSP, 256 + g, lsp_word(0, 0, 0, 0, 0, 1, g, 1)));
+      for (int g = 0; g < 256; g++) void'(post_write(T_LSP, g, lsp_word(0, 0, 512 + 2 * g, 2, 0, 1, g, 0)));
+      for (int s = 0; s < model.sessions; s++)
+        void'(post_write(T_SESSION, s, session_word(s ^ 16'h5A5A, 255, 1, s >= 1024, s % 1024)));
+      void'(post_write(T_SECTION, 0, section_word(0, 512)));
+      cfg_drain();
+      settle();
+      set_divider(1, 1024);
+      read_counters(counters_then);
+
+      first_ns = $time;
+      // the walks are also the power workload, so they take most of the run
+      for (int round = 0; round < 10; round++) begin
+        walk_section(0, 1, "protected tree failure", 1, walk);
+        if (round == 0) begin
+          $display("FIGURE walk_cycles %0d", walk);
+          cfg_check(T_GROUP, 0);
+          cfg_check(T_GROUP, 255);
+          cfg_check(T_LSP, 0);
+          cfg_check(T_LSP, 511);
+          cfg_check(T_LSP, 1023);
+          cfg_check(T_PW, 1023);
+        end
+        walk_section(0, 0, "protected tree recovery", 0, walk);
+      end
+      note($sformatf("failures and recoveries from %0t to %0t", first_ns, $time));
+
+      read_counters(counters_now);
+      if (counters_now[39:32] != counters_then[39:32])
+        fail($sformatf("aging overruns went from %0d to %0d at the minimum divider with no receive load", counters_then[39:32],
+                       counters_now[39:32]));
+    endtask
+
+    // ais
+    task automatic test_ais();
+      longint sampled_edge;
+      longint last;
+      longint first;
+      int seen;
+      power_on();
+      cfg_write(T_CONTROL, 1, 1024);
+      cfg_write(T_CONTROL, 3, 6000);
+      for (int s = 0; s < 64; s++) void'(post_write(T_SESSION, s, session_word(s, 255, 1, 0, s)));
+      for (int k = 0; k < 64; k++) void'(post_write(T_LSP, 210 + k, lsp_word(k, 1)));
+      for (int k = 0; k < 480; k++) void'(post_write(T_LSP, 400 + k, lsp_word(64 + 2 * k, 2)));
+      void'(post_write(T_SECTION, 0, section_word(320, 2)));
+      void'(post_write(T_SECTION, 1, section_word(200, 4)));
+      void'(post_write(T_SECTION, 2, section_word(100, 1)));
+      void'(post_write(T_SECTION, 3, section_word(390, 1)));
+      void'(post_write(T_SECTION, 4, section_word(210, 64)));
+      void'(post_write(T_SECTION, 5, section_word(300, 2)));
+      void'(post_write(T_SECTION, 7, section_word(330, 2)));
+      void'(post_write(T_SECTION, 8, section_word(400, 624)));
+      void'(post_write(T_SECTION, 9, section_word(380, 1)));
+      cfg_drain();
+      settle();
+
+      // entries for the refresh scan
+      sampled_edge = cycle + 1;
+      sec_fault[2] = 1;
+      sec_fault[3] = 1;
+      settle();
+
+      // defect during a refresh scan
+      seen = board.refresh_key.size();
+      forever begin
+        @(sampled);
+        if (board.refresh_key.size() > seen && board.refresh_key[$] == 1024 + 100 && board.refresh_cycle[$] == cycle + 1) break;
+        if (cycle - sampled_edge > 3 * 6000 + 3000) fail("no AIS refresh word for LSP 100");
+      end
+      board.first_valid[1024 + 200] = 0;
+      sampled_edge = sec_set(1, 1);
+      while (board.first_valid[1024 + 200] == 0) begin
+        @(sampled);
+        if (cycle - sampled_edge > 200) fail("no AIS for the first tunnel of section 1");
+      end
+      $display("FIGURE ais_cycles %0d", board.first_valid[1024 + 200] - sampled_edge);
+      check_window("section defect to first AIS during a refresh scan", board.first_valid[1024 + 200] - sampled_edge, 1, 14);
+      settle();
+
+      // two sections on one edge
+      board.first_valid[1024 + 210] = 0;
+      board.first_valid[1024 + 300] = 0;
+      sampled_edge = cycle + 1;
+      sec_fault[4] = 1;
+      sec_fault[5] = 1;
+      settle();
+      check_window("first of two sections to first AIS", board.first_valid[1024 + 210] - sampled_edge, 1, 14);
+      last = board.last_cycle_of(PORT_ACT, 1024 + 210, 64);
+      if (board.last_cycle_of(PORT_ACT, 2048, 64) > last) last = board.last_cycle_of(PORT_ACT, 2048, 64);
+      note($sformatf("second of two sections: first AIS %0d cycles after the change",
+                     board.first_valid[1024 + 300] - sampled_edge));
+      check_window("second section's first AIS after the last word of the first pass", board.first_valid[1024 + 300] - last,
+                   -3100, 14);
+
+      // round robin wraps
+      board.first_valid[1024 + 320] = 0;
+      board.first_valid[1024 + 330] = 0;
+      sampled_edge = cycle + 1;
+      sec_fault[0] = 1;
+      sec_fault[7] = 1;
+      settle();
+      if (board.first_valid[1024 + 330] >= board.first_valid[1024 + 320])
+        fail("section 0 was served before section 7 although section 5 was served last");
+
+      // defect behind a long pass
+      sampled_edge = sec_set(8, 1);
+      wait_cycles(400);
+      board.first_valid[1024 + 380] = 0;
+      first = sec_set(9, 1);
+      settle(20000);
+      last = board.last_cycle_of(PORT_ACT, 1024 + 400, 624);
+      if (board.last_cycle_of(PORT_ACT, 2048 + 64, 960) > last) last = board.last_cycle_of(PORT_ACT, 2048 + 64, 960);
+      note($sformatf("defect behind a pass of 1,585 visits: first AIS %0d cycles after its change",
+                     board.first_valid[1024 + 380] - first));
+      check_window("first AIS after the last word of the pass ahead", board.first_valid[1024 + 380] - last, -4200, 14);
+      check_window("first AIS behind a long pass, from its change", board.first_valid[1024 + 380] - first, 1, 4214);
+    endtask
+
+    // unprotected
+    task automatic test_unprotected();
+      longint walk;
+      longint sampled_edge;
+      int id;
+      int act_before;
+      int acf_before;
+      power_on();
+      for (int p = 0; p < 1024; p += 8) void'(post_write(T_PW, p, 64'(p * 3 + 7)));
+      for (int n = 512; n < 1024; n++) void'(post_write(T_LSP, n, lsp_word(n, 1, 0, 0, 1)));
+      for (int t = 0; t < 512; t++) void'(post_write(T_LSP, t, lsp_word(t, 1, 512 + (t ^ 1), 1)));
+      void'(post_write(T_SECTION, 0, section_word(0, 512)));
+      cfg_drain();
+      settle();
+
+      walk_section(0, 1, "unprotected tree failure", 1, walk);
+      cfg_check(T_CONTROL, 5);
+      cfg_check(T_LSP, 0);
+      cfg_check(T_LSP, 513);
+      cfg_check(T_PW, 1023);
+      walk_section(0, 0, "unprotected tree recovery", 0, walk);
+
+      // same-parity inner LSPs
+      for (int t = 0; t < 512; t++) void'(post_write(T_LSP, t, lsp_word(t, 1, 512 + t, 1)));
+      cfg_drain();
+      settle();
+      walk_section(0, 1, "same-parity tree failure", 1, walk);
+      cfg_check(T_CONTROL, 5);
+      walk_section(0, 0, "same-parity tree recovery", 0, walk);
+
+      // malformed ranges
+      cfg_write(T_LSP, 5, lsp_word(1000, 40), 2);
+      cfg_write(T_LSP, 6, lsp_word(6, 1, 1020, 5), 2);
+      cfg_write(T_LSP, 7, lsp_word(0, 1025), 2);
+      cfg_write(T_SECTION, 10, section_word(1000, 40), 2);
+      cfg_write(T_LSP, 600, lsp_word(600, 1, 0, 1, 1), 3);
+      cfg_check(T_LSP, 5);
+      cfg_check(T_LSP, 6);
+      cfg_check(T_LSP, 7);
+      cfg_check(T_LSP, 600);
+      cfg_check(T_SECTION, 10);
+
+      // overlapping ranges and the visit limit
+      board.undefined_possible = 1;
+      cfg_write(T_LSP, 0, lsp_word(0, 1024, 512, 1));
+      settle();
+      cfg_check(T_CONTROL, 5);
+      act_before = board.transfers[PORT_ACT];
+      acf_before = board.transfers[PORT_ACF];
+      sampled_edge = sec_set(0, 1);
+      wait_cycles(2);
+      id = post_read(T_LSP, 1);
+      wait_response(id, 10000);
+      check_window("pass at the visit limit, read queued behind it", response_cycle[id] - sampled_edge, 1, 4400);
+      settle(20000);
+      if (model.caps == 0) fail("the model did not reach the visit limit");
+      cfg_check(T_CONTROL, 5);
+      if (board.transfers[PORT_ACT] - act_before > 2049 || board.transfers[PORT_ACF] - acf_before > 2049)
+        fail($sformatf("the pass at the visit limit sent %0d action and %0d AC-fault words",
+                       board.transfers[PORT_ACT] - act_before, board.transfers[PORT_ACF] - acf_before));
+      cfg_write(T_CONTROL, 5, 1);
+      cfg_check(T_CONTROL, 5);
+    endtask
+
+    task automatic malformed(bit [63:0] beats[$]);
+      int id;
+      foreach (beats[i]) id = post_beat(beats[i], i == 0, i == beats.size() - 1, i == beats.size() - 1);
+      wait_response(id);
+      if (response_status[id] != 4) fail($sformatf("malformed request %h answered status %0d", beats[0], response_status[id]));
+    endtask
+
+    // config
+    task automatic test_config();
+      bit [63:0] word;
+      bit [63:0] stale;
+      int sessions[6];
+      sec_fault[7] = 1;
+      power_on();
+      sessions = '{0, 1, 2, 3, 5, model.sessions - 1};
+      model.exact_overruns = 1;
+      for (int i = 0; i < 6; i++) cfg_check(T_CONTROL, i);
+      cfg_write(T_CONTROL, 1, 2048);
+      cfg_write(T_CONTROL, 1, 64'hFFFF_FFFF_FF00_0800);
+      cfg_check(T_CONTROL, 1);
+      cfg_write(T_CONTROL, 2, '1);
+      cfg_write(T_CONTROL, 3, '1);
+      cfg_check(T_CONTROL, 2);
+      cfg_check(T_CONTROL, 3);
+      cfg_write(T_CONTROL, 2, 115000);
+      cfg_write(T_CONTROL, 3, 115000000);
+      cfg_write(T_CONTROL, 0, '1, 5);
+      cfg_write(T_CONTROL, 4, '1, 5);
+      cfg_write(T_CONTROL, 5, '1);
+      for (int i = 0; i < 6; i++) cfg_check(T_CONTROL, i);
+
+      // index out of range
+      cfg_read(T_CONTROL, 6, word, 1);
+      cfg_read(T_SESSION, model.sessions, word, 1);
+      cfg_read(T_SESSION, 4095, word, 1);
+      cfg_read(T_SECTION, 64, word, 1);
+      cfg_read(T_LSP, 1024, word, 1);
+      cfg_read(T_PW, 1024, word, 1);
+      cfg_read(T_GROUP, 256, word, 1);
+      cfg_write(T_CONTROL, 9, 0, 1);
+      cfg_write(T_SESSION, 4000, '1, 1);
+      cfg_write(T_SECTION, 64, section_word(0, 1), 1);
+      cfg_write(T_GROUP, 300, '1, 1);
+      model.exact_overruns = 0;
+
+      // table load under a failed section
+      for (int k = 0; k < 4; k++) begin
+        void'(post_write(T_PW, 300 + k, 64'(16'hA000 + k)));
+        void'(post_write(T_LSP, 300 + k, lsp_word(300 + k, 1)));
+      end
+      cfg_write(T_SECTION, 7, section_word(300, 4));
+      settle();
+      cfg_check(T_SECTION, 7);
+      cfg_check(T_LSP, 301);
+      cfg_check(T_PW, 302);
+
+      // every table, state bits set
+      foreach (sessions[i]) begin
+        int s;
+        s = sessions[i];
+        cfg_write(T_SESSION, s, session_word(16'h1234 + s, (s == 5) ? 255 : 7 + s % 5, s == 5, s % 2, 1023 - s % 1024) |
+                                64'hFFFF_FFF0_0000_0000);
+        cfg_check(T_SESSION, s);
+      end
+      cfg_write(T_SECTION, 0, section_word(10, 2) | 64'hFFFF_FFFF_FFE0_0000);
+      cfg_write(T_SECTION, 63, section_word(1000, 24) | 64'hFFFF_FFFF_FFE0_0000);
+      cfg_write(T_LSP, 0, lsp_word(10, 5, 600, 3) | 64'hFFE0_0000_0000_0000);
+      cfg_write(T_LSP, 1, lsp_word(20, 4, 0, 0, 1, 1, 200, 1) | 64'hFFE0_0000_0000_0000);
+      cfg_write(T_LSP, 1023, lsp_word(1000, 24, 0, 0, 0, 0, 255, 0) | 64'hFFE0_0000_0000_0000);
+      cfg_write(T_PW, 0, 64'hBEE0 | 64'hFFFF_FFFF_FFFF_0000);
+      cfg_write(T_PW, 1, 64'hBEE1 | 64'hFFFF_FFFF_FFFF_0000);
+      cfg_write(T_PW, 1023, 64'hBEEF | 64'hFFFF_FFFF_FFFF_0000);
+      cfg_write(T_GROUP, 0, group_word(2, 3, 4, 5, 1) | 64'hFFFF_FFE0_0000_0000);
+      cfg_write(T_GROUP, 255, group_word(1023, 1022, 0, 255, 0) | 64'hFFFF_FFE0_0000_0000);
+      foreach (sessions[i]) cfg_check(T_SESSION, sessions[i]);
+      cfg_check(T_SECTION, 0);
+      cfg_check(T_SECTION, 63);
+      cfg_check(T_LSP, 0);
+      cfg_check(T_LSP, 1);
+      cfg_check(T_LSP, 1023);
+      cfg_check(T_PW, 0);
+      cfg_check(T_PW, 1);
+      cfg_check(T_PW, 1023);
+      cfg_check(T_GROUP, 0);
+      cfg_check(T_GROUP, 255);
+      settle();
+
+      // stale write-back on a session
+      cfg_write(T_PW, 20, 64'h2020);
+      wait_phase(1, 1200, 1800);
+      cfg_write(T_SESSION, 9, session_word(16'h0909, 1, 1, 1, 20));
+      wait_session_loc(9, 12000);
+      settle();
+      wait_phase(1, 1200, 1800);
+      cfg_read(T_SESSION, 9, stale);
+      if (!stale[56]) fail("session 9 read without loss of continuity");
+      void'(post_receive(9, 16'h0909, 0));
+      cc_drain();
+      wait_cycles(20);
+      cfg_write(T_SESSION, 9, stale);
+      cfg_check(T_SESSION, 9);
+      settle();
+      wait_phase(1, 1200, 1800);
+      cfg_read(T_SESSION, 9, stale);
+      wait_session_loc(9, 12000);
+      settle();
+      wait_phase(1, 1200, 1800);
+      cfg_write(T_SESSION, 9, stale);
+      cfg_check(T_SESSION, 9);
+      void'(post_receive(9, 16'h0909, 0));
+      cc_drain();
+      settle();
+      wait_phase(1, 1200, 1800);
+      cfg_write(T_SESSION, 9, session_word(16'h0909, 1, 0, 1, 20));
+      settle();
+
+      // stale write-back on an LSP
+      void'(post_write(T_PW, 400, 64'h4444));
+      void'(post_write(T_LSP, 400, lsp_word(400, 1)));
+      cfg_write(T_SECTION, 11, section_word(400, 1));
+      settle();
+      cfg_read(T_LSP, 400, stale);
+      void'(sec_set(11, 1));
+      settle();
+      cfg_write(T_LSP, 400, stale);
+      cfg_check(T_LSP, 400);
+      settle();
+      void'(sec_set(11, 0));
+      settle();
+      cfg_check(T_LSP, 400);
+
+      // section held down across reset
+      core_reset(4);
+      wait_release();
+      cfg_check(T_SECTION, 7);
+      for (int k = 0; k < 4; k++) begin
+        void'(post_write(T_PW, 300 + k, 64'(16'hA100 + k)));
+        void'(post_write(T_LSP, 300 + k, lsp_word(300 + k, 1)));
+      end
+      cfg_write(T_SECTION, 7, section_word(300, 4));
+      settle();
+      cfg_check(T_SECTION, 7);
+      cfg_check(T_LSP, 303);
+
+      // malformed packets
+      malformed('{header(3, 1, 8'h31, 5)});
+      malformed('{header(0, 2, 8'h32, 5)});
+      malformed('{header(15, 0, 8'h33, 1), 64'h1234});
+      malformed('{header(2, 6, 8'h34, 0)});
+      malformed('{header(1, 15, 8'h35, 0), 64'h55});
+      malformed('{header(2, 0, 8'h36, 1), 64'h0});
+      malformed('{header(1, 0, 8'h37, 1)});
+      malformed('{header(1, 0, 8'h38, 1), 64'h5, 64'h6});
+      void'(post_beat(header(2, 0, 8'h39, 1), 0, 0, 0));
+      void'(post_beat(header(2, 0, 8'h3A, 1), 0, 1, 0));
+      cfg_check(T_CONTROL, 1);
+      cfg_check(T_CONTROL, 3);
+    endtask
+
+    // cc
+    task automatic test_cc();
+      int s_loss;
+      int s_mep;
+      int s_entity;
+      int trial_lanes;
+      longint restart;
+      longint received;
+      longint t1;
+      longint t2;
+      longint period;
+      longint tick;
+      longint tick_cycle;
+      longint written;
+      int id;
+      int hi;
+      int late_count[64];
+      int first_late[12];
+      int last_early[12];
+      int next_offset[12];
+      int tried[12][$];
+      bit [63:0] counters_then;
+      bit [63:0] counters_now;
+
+      power_on();
+      cfg_write(T_CONTROL, 1, 2048);
+      s_loss = sid(0, 1);
+      s_mep = sid(1, 1);
+      s_entity = sid(1, 3);
+      trial_lanes = (model.lanes < 4) ? model.lanes : 4;
+      foreach (late_count[i]) late_count[i] = 0;
+      foreach (first_late[i]) begin
+        first_late[i] = 1000;
+        last_early[i] = -1000;
+      end
+      for (int p = 1; p <= 4; p++) void'(post_write(T_PW, p, 64'(16'hC000 + p)));
+      for (int p = 32; p <= 51; p++) void'(post_write(T_PW, p, 64'(16'hC000 + p)));
+      for (int p = 64; p <= 80; p++) void'(post_write(T_PW, p, 64'(16'hC000 + p)));
+      cfg_drain();
+      settle();
+
+      // loss, mismatch, entity change
+      wait_phase(1, 1300, 1400);
+      void'(post_write(T_SESSION, s_loss, session_word(16'h1004, 1, 1, 1, 1)));
+      void'(post_write(T_SESSION, s_mep, session_word(16'h1006, 1, 1, 1, 4)));
+      void'(post_write(T_SESSION, s_entity, session_word(16'h100D, 1, 1, 1, 2)));
+      cfg_drain();
+      restart = cycle;
+      tick = cc_ticks;
+      while (cc_ticks == tick) @(sampled);
+      wait_phase(1, 1300, 1400);
+      void'(post_receive(s_mep, 16'h1006, 0));
+      cc_drain();
+      received = cc_last_transfer;
+      while (cc_ticks == tick + 1) @(sampled);
+      wait_phase(1, 1300, 1400);
+      void'(post_receive(s_mep, 16'h7777, 0));
+      cc_drain();
+      cfg_check(T_SESSION, s_mep);
+
+      wait_words(PORT_ACT, 2048 + 1, 1, 8000);
+      t1 = board.got_cycle[PORT_ACT][2048 + 1][0];
+      check_window("loss of continuity at interval 1 after the restart", t1 - restart, 2 * 2048, 3 * 2048 + 100);
+      wait_words(PORT_ACT, 2048 + 4, 1, 8000);
+      check_window("loss of continuity after a mismatching receive", board.got_cycle[PORT_ACT][2048 + 4][0] - received,
+                   2 * 2048, 3 * 2048 + 100);
+      settle();
+
+      // recovery
+      wait_phase(1, 1300, 1400);
+      void'(post_receive(s_loss, 16'h1004, 1));
+      void'(post_receive(s_mep, 16'h1006, 0));
+      cc_drain();
+      received = cc_last_transfer;
+      settle();
+      check_window("recovery to CLEAR", board.got_cycle[PORT_ACT][2048 + 1][1] - received, 1, 60);
+      cfg_check(T_SESSION, s_loss);
+      cfg_check(T_SESSION, s_mep);
+
+      // entity change in loss
+      wait_phase(1, 1300, 1400);
+      id = post_write(T_SESSION, s_entity, session_word(16'h100D, 1, 1, 1, 3));
+      wait_response(id);
+      written = request_cycle[id];
+      settle();
+      check_window("CLEAR for the old entity after the entity change", board.got_cycle[PORT_ACT][2048 + 2][1] - written, 1, 60);
+      wait_words(PORT_ACT, 2048 + 3, 1, 8000);
+      check_window("loss of continuity of the new entity", board.got_cycle[PORT_ACT][2048 + 3][0] - written, 2 * 2048,
+                   3 * 2048 + 100);
+
+      // tick period and loss latency
+      wait_words(PORT_ACT, 2048 + 1, 3, 8000);
+      t2 = board.got_cycle[PORT_ACT][2048 + 1][2];
+      begin
+        longint ticks;
+        ticks = (t2 - t1 + 1024) / 2048;
+        period = (t2 - t1 + ticks / 2) / ticks;
+        if (t2 - t1 != ticks * 2048)
+          defer($sformatf("two losses of one session %0d cycles apart, %0d ticks of %0d cycles instead of 2048", t2 - t1,
+                          ticks, period));
+      end
+      tick_cycle = cycle - cc_count;
+      while (tick_cycle > t2) tick_cycle -= 2048;
+      note($sformatf("loss word of session word 1 leaves %0d cycles after the bench's tick", t2 - tick_cycle));
+      settle();
+
+      // disabled and out-of-range sessions
+      void'(post_receive(model.sessions, 16'h0001, 0));
+      void'(post_receive(model.sessions + s_loss, 16'h1004, 0));
+      void'(post_receive(4095, 16'h0001, 0));
+      void'(post_receive(30, 16'h0000, 0));
+      cc_drain();
+      wait_cycles(20);
+      cfg_check(T_CONTROL, 4);
+      wait_phase(1, 1300, 1400);
+      cfg_write(T_SESSION, s_loss, session_word(16'h1004, 1, 0, 1, 1));
+      cfg_write(T_SESSION, s_mep, session_word(16'h1006, 1, 0, 1, 4));
+      cfg_write(T_SESSION, s_entity, session_word(16'h100D, 1, 0, 1, 3));
+      settle();
+
+      // receive against sweep
+      for (int p = 32; p < 44; p++) begin
+        board.capture(PORT_ACT, 2048 + p, 1);
+        board.capture(PORT_ACF, p, 1);
+      end
+      for (int turn = 0; turn < 3; turn++) begin
+        if (turn > 0) begin
+          tick = cc_ticks;
+          while (cc_ticks == tick) @(sampled);
+        end
+        wait_phase(1, 1300, 1400);
+        for (int lane = 0; lane < trial_lanes; lane++)
+          void'(post_write(T_SESSION, sid(lane, race_word(lane, turn)),
+                           session_word(16'h2000 + sid(lane, race_word(lane, turn)), 1, 1, 1, race_pw(race_word(lane, turn)))));
+        cfg_drain();
+      end
+      // three coarse turns find the crossing, then each session steps through the offsets around its own
+      hi = 100;
+      for (int round = 0; round < 36; round++) begin
+        int offsets[$];
+        int requested[$];
+        int words[$];
+        longint loss;
+        bit [63:0] read_word;
+        offsets.delete();
+        words.delete();
+        for (int lane = 0; lane < trial_lanes; lane++) begin
+          int w;
+          w = race_word(lane, round % 3);
+          words.push_back(w);
+          if (round < 3) offsets.push_back(-35 + 38 * (round * trial_lanes + lane) / (3 * trial_lanes));
+          else if (pair_done(first_late[w - 8], tried[w - 8])) offsets.push_back(-60);
+          else offsets.push_back(next_offset[w - 8]);
+        end
+        if (round >= 3) begin
+          bit all_done;
+          all_done = 1;
+          for (int lane = 0; lane < trial_lanes; lane++)
+            for (int turn = 0; turn < 3; turn++)
+              if (!pair_done(first_late[race_word(lane, turn) - 8], tried[race_word(lane, turn) - 8]))
+                all_done = 0;
+          if (all_done) break;
+        end
+        // word w is swept 2 (w - 1) cycles after word 1
+        loss = next_loss(t2, period) - 2;
+        requested = offsets;
+        begin
+          int first;
+          int order[$];
+          first = cc_transfer_cycles.size();
+          for (int i = 0; i < offsets.size(); i++) order.push_back(i);
+          order.sort() with (2 * words[item] + offsets[item]);
+          // posted two edges ahead
+          foreach (order[k]) begin
+            wait_until(loss + 2 * (words[order[k]] - 1) + offsets[order[k]] - 2);
+            void'(post_receive(sid(order[k], words[order[k]]), 16'h2000 + sid(order[k], words[order[k]]), 0));
+          end
+          cc_drain();
+          foreach (order[k]) offsets[order[k]] = cc_transfer_cycles[first + k] - loss - 2 * (words[order[k]] - 1);
+        end
+        wait_until(loss + 120);
+        for (int lane = 0; lane < trial_lanes; lane++) begin
+          int s;
+          int w;
+          bit late;
+          w = words[lane];
+          s = sid(lane, w);
+          cfg_read(T_SESSION, s, read_word);
+          if (read_word[56] || read_word[58])
+            fail($sformatf("session %0d left in loss of continuity or mismatch after a receive at offset %0d", s,
+                           offsets[lane]));
+          if (read_word[49:40] == 2) late = 0;
+          else if (read_word[49:40] == 3) late = 1;
+          else
+            fail($sformatf("session %0d countdown %0d after a receive at offset %0d, expected 2 or 3", s,
+                           read_word[49:40], offsets[lane]));
+          model.sess[s].countdown = read_word[49:40];
+          if (trace) note($sformatf("receive against sweep: session %0d offset %0d, the %s won", s, offsets[lane],
+                                    late ? "sweep" : "receive"));
+          begin
+            int pw_index;
+            pw_index = race_pw(w) - 32;
+            late_count[pw_index] += late;
+          end
+          if (late && round < 3 && offsets[lane] < hi) hi = offsets[lane];
+          if (round >= 3 && offsets[lane] > -50) begin
+            int list[$];
+            int pair;
+            pair = w - 8;
+            list = tried[pair];
+            list.push_back(offsets[lane]);
+            tried[pair] = list;
+            if (late && offsets[lane] < first_late[pair]) first_late[pair] = offsets[lane];
+            if (!late && offsets[lane] > last_early[pair]) last_early[pair] = offsets[lane];
+            if (offsets[lane] != requested[lane]) next_offset[pair] = requested[lane];
+            else if (late && last_early[pair] == -1000) next_offset[pair] = offsets[lane] - 4;
+            else next_offset[pair] = offsets[lane] + 1;
+          end
+        end
+        if (round == 2) begin
+          if (hi == 100) fail("no receive came after the sweep of its session");
+          foreach (next_offset[pair]) next_offset[pair] = hi - 6;
+        end
+        // reload
+        wait_phase(1, 1500, 1600);
+        for (int lane = 0; lane < trial_lanes; lane++) void'(post_receive(sid(lane, words[lane]), 16'h2000 + sid(lane, words[lane]), 0));
+        cc_drain();
+      end
+      // the sessions are disabled before the next sweep finds this turn's sessions at countdown 1
+      for (int lane = 0; lane < trial_lanes; lane++)
+        for (int turn = 0; turn < 3; turn++)
+          void'(post_write(T_SESSION, sid(lane, race_word(lane, turn)),
+                           session_word(0, 1, 0, 1, race_pw(race_word(lane, turn)))));
+      cfg_drain();
+      settle();
+      for (int lane = 0; lane < trial_lanes; lane++)
+        for (int turn = 0; turn < 3; turn++) begin
+          int w;
+          w = race_word(lane, turn);
+          if (!pair_done(first_late[w - 8], tried[w - 8]))
+            fail($sformatf("session %0d: offsets -3 to +3 around its sweep not all tried", sid(lane, w)));
+          note($sformatf("session %0d: first receive after the sweep at offset %0d, last before it at %0d", sid(lane, w),
+                         first_late[w - 8], last_early[w - 8]));
+        end
+      // one LDI and one CLEAR per late receive
+      for (int p = 32; p < 44; p++) begin
+        bit [31:0] words[$];
+        bit [31:0] faults[$];
+        void'(board.captured_words(PORT_ACT, 2048 + p, words));
+        void'(board.captured_words(PORT_ACF, p, faults));
+        if (words.size() != 2 * late_count[p - 32] || faults.size() != 2 * late_count[p - 32])
+          fail($sformatf("PW %0d: %0d action and %0d AC-fault words for %0d late receives", p, words.size(), faults.size(),
+                         late_count[p - 32]));
+        for (int i = 0; i < words.size(); i += 2) begin
+          if (words[i] != action_word(CODE_LDI, 1, p, 1, 0) || words[i + 1] != action_word(CODE_CLEAR, 1, p, 0, 0))
+            fail($sformatf("PW %0d: words %h %h around a late receive", p, words[i], words[i + 1]));
+          if (faults[i] != ac_fault_word(1, p, 16'hC000 + p) || faults[i + 1] != ac_fault_word(0, p, 16'hC000 + p))
+            fail($sformatf("PW %0d: AC-fault words %h %h around a late receive", p, faults[i], faults[i + 1]));
+        end
+        board.capture(PORT_ACT, 2048 + p, 0);
+        board.capture(PORT_ACF, p, 0);
+      end
+
+      // configuration write against sweep
+      wait_phase(1, 1300, 1400);
+      for (int lane = 0; lane < trial_lanes; lane++)
+        void'(post_write(T_SESSION, sid(lane, 20 + 20 * lane), session_word(16'h3000 + lane, 10, 1, 1, 48 + lane)));
+      cfg_drain();
+      for (int round = 0; round * trial_lanes < 16; round++) begin
+        longint base;
+        base = next_loss(t2, period) - 2;
+        for (int lane = 0; lane < trial_lanes; lane++) begin
+          int w;
+          w = 20 + 20 * lane;
+          wait_until(base + 2 * (w - 1) + hi - 8 + round * trial_lanes + lane - 3);
+          id = post_write(T_SESSION, sid(lane, w), session_word(16'h3100 + round * 4 + lane, 10, 1, 1, 48 + lane));
+          wait_response(id);
+        end
+        wait_until(base + 2 * 79 + 60);
+        model.exact_countdown = 1;
+        for (int lane = 0; lane < trial_lanes; lane++) cfg_check(T_SESSION, sid(lane, 20 + 20 * lane));
+        model.exact_countdown = 0;
+      end
+      wait_phase(1, 1300, 1400);
+      for (int lane = 0; lane < trial_lanes; lane++)
+        void'(post_write(T_SESSION, sid(lane, 20 + 20 * lane), session_word(0, 10, 0, 1, 48 + lane)));
+      cfg_drain();
+      settle();
+
+      // receive burst to lane 1
+      set_divider(1, 8192);
+      wait_phase(1, 1200, 1300);
+      for (int k = 0; k < 16; k++) void'(post_write(T_SESSION, sid(1, 100 + k), session_word(16'h4000 + k, 1, 1, 1, 64 + k)));
+      void'(post_write(T_SESSION, sid(1, 200), session_word(16'h4801, 1, 1, 1, 80)));
+      cfg_drain();
+      restart = cycle;
+      read_counters(counters_then);
+      begin
+        int k;
+        k = 0;
+        while (board.got_list[PORT_ACT][2048 + 80].size() == 0) begin
+          while (cc_queue.size() < 8) begin
+            void'(post_receive(sid(1, 100 + k % 16), 16'h4000 + k % 16, k % 2));
+            k++;
+          end
+          @(sampled);
+          if (cycle - restart > 4 * 8192 + 2000) fail("the aging witness never lost continuity under the receive burst");
+        end
+      end
+      check_window("loss of continuity in a lane under full receive load", board.got_cycle[PORT_ACT][2048 + 80][0] - restart,
+                   2 * 8192, 4 * 8192);
+      cc_drain();
+      read_counters(counters_now);
+      if (counters_now[39:32] != counters_then[39:32])
+        fail($sformatf("aging overruns went from %0d to %0d at 8192 cycles under full receive load", counters_then[39:32],
+                       counters_now[39:32]));
+      wait_phase(1, 1200, 1300);
+      for (int k = 0; k < 16; k++) void'(post_write(T_SESSION, sid(1, 100 + k), session_word(16'h4000 + k, 1, 0, 1, 64 + k)));
+      void'(post_write(T_SESSION, sid(1, 200), session_word(16'h4801, 1, 0, 1, 80)));
+      cfg_drain();
+      settle();
+
+      // divider at and below minimum
+      set_divider(1, 1024);
+      read_counters(counters_then);
+      wait_cycles(5 * 1024);
+      read_counters(counters_now);
+      if (counters_now[39:32] != counters_then[39:32])
+        fail($sformatf("aging overruns went from %0d to %0d at 1024 cycles with no receive load", counters_then[39:32], counters_now[39:32]));
+      set_divider(1, 600);
+      wait_cycles(4000);
+      read_counters(counters_now);
+      if (counters_now[39:32] <= counters_then[39:32]) fail("no aging overrun before with the divider below its minimum");
+      note($sformatf("aging overruns after 4000 cycles at 600: %0d", counters_now[39:32] - counters_then[39:32]));
+      set_divider(1, 0);
+      wait_cycles(3000);
+      read_counters(counters_now);
+      if (counters_now[39:32] != 8'hFF) fail($sformatf("aging overruns read %0d with the divider at 0, expected 255 (saturated)",
+                                               counters_now[39:32]));
+    endtask
+
+    // prot
+    task automatic test_prot();
+      longint sampled_edge;
+      longint tick;
+      longint base;
+      int commands;
+      power_on();
+      cfg_write(T_CONTROL, 2, 512);
+      void'(post_write(T_GROUP, 1, group_word(10, 11, 2, 3, 1)));
+      void'(post_write(T_GROUP, 5, group_word(60, 61, 0, 3, 1)));
+      for (int k = 0; k < 4; k++) void'(post_write(T_GROUP, 8 + k, group_word(70 + k, 74 + k, 0, 5, 1)));
+      void'(post_write(T_GROUP, 40, group_word(40, 41, 0, 200, 1)));
+      void'(post_write(T_GROUP, 80, group_word(80, 81, 0, 200, 1)));
+      void'(post_write(T_GROUP, 120, group_word(120, 121, 200, 5, 1)));
+      void'(post_write(T_GROUP, 160, group_word(160, 161, 200, 5, 1)));
+      for (int p = 100; p < 110; p++) void'(post_write(T_PW, p, 64'(p)));
+      void'(post_write(T_LSP, 10, lsp_word(100, 10, 0, 0, 0, 1, 1, 0)));
+      void'(post_write(T_LSP, 11, lsp_word(0, 0, 0, 0, 0, 1, 1, 1)));
+      void'(post_write(T_LSP, 60, lsp_word(200, 4)));
+      void'(post_write(T_LSP, 61, lsp_word(0, 0, 0, 0, 0, 1, 5, 1)));
+      for (int k = 0; k < 4; k++) begin
+        void'(post_write(T_LSP, 70 + k, lsp_word(300 + 4 * k, 4, 0, 0, 0, 1, 8 + k, 0)));
+        void'(post_write(T_LSP, 74 + k, lsp_word(0, 0, 0, 0, 0, 1, 8 + k, 1)));
+      end
+      for (int k = 0; k < 16; k++) void'(post_write(T_LSP, 500 + k, lsp_word(400 + k, 1)));
+      void'(post_write(T_LSP, 40, lsp_word(0, 0, 0, 0, 0, 1, 40, 0)));
+      void'(post_write(T_LSP, 41, lsp_word(0, 0, 0, 0, 0, 1, 40, 1)));
+      void'(post_write(T_LSP, 80, lsp_word(0, 0, 0, 0, 0, 1, 80, 0)));
+      void'(post_write(T_LSP, 81, lsp_word(0, 0, 0, 0, 0, 1, 80, 1)));
+      void'(post_write(T_LSP, 120, lsp_word(0, 0, 0, 0, 0, 1, 120, 0)));
+      void'(post_write(T_LSP, 121, lsp_word(0, 0, 0, 0, 0, 1, 120, 1)));
+      void'(post_write(T_LSP, 160, lsp_word(0, 0, 0, 0, 0, 1, 160, 0)));
+      void'(post_write(T_LSP, 161, lsp_word(0, 0, 0, 0, 0, 1, 160, 1)));
+      void'(post_write(T_SECTION, 10, section_word(10, 1)));
+      void'(post_write(T_SECTION, 11, section_word(11, 1)));
+      void'(post_write(T_SECTION, 60, section_word(60, 1)));
+      void'(post_write(T_SECTION, 61, section_word(61, 1)));
+      void'(post_write(T_SECTION, 30, section_word(70, 4)));
+      void'(post_write(T_SECTION, 31, section_word(74, 4)));
+      void'(post_write(T_SECTION, 32, section_word(500, 16)));
+      void'(post_write(T_SECTION, 40, section_word(40, 1)));
+      void'(post_write(T_SECTION, 41, section_word(41, 1)));
+      void'(post_write(T_SECTION, 42, section_word(80, 1)));
+      void'(post_write(T_SECTION, 43, section_word(81, 1)));
+      void'(post_write(T_SECTION, 20, section_word(120, 1)));
+      void'(post_write(T_SECTION, 21, section_word(121, 1)));
+      void'(post_write(T_SECTION, 22, section_word(160, 1)));
+      void'(post_write(T_SECTION, 23, section_word(161, 1)));
+      cfg_drain();
+      settle();
+
+      // hold-off and switch
+      wait_phase(2, 100, 300);
+      sampled_edge = sec_set(10, 1);
+      wait_words(PORT_PROT, 1, 1, 3000);
+      check_window("hold-off of 2 ticks to the switch", board.got_cycle[PORT_PROT][1][0] - sampled_edge, 512, 1024 + 64);
+      settle();
+
+      // wait-to-restore
+      wait_phase(2, 100, 300);
+      sampled_edge = sec_set(10, 0);
+      wait_words(PORT_PROT, 1, 2, 3000);
+      check_window("wait-to-restore of 3 ticks to the revert", board.got_cycle[PORT_PROT][1][1] - sampled_edge, 1024, 1536 + 64);
+      settle();
+
+      // both paths fail
+      wait_phase(2, 100, 300);
+      void'(sec_set(10, 1));
+      wait_words(PORT_PROT, 1, 3, 3000);
+      settle();
+      wait_phase(2, 100, 300);
+      void'(sec_set(11, 1));
+      settle();
+      wait_cycles(4 * 512);
+      settle();
+      cfg_check(T_GROUP, 1);
+      cfg_check(T_PW, 105);
+      wait_phase(2, 100, 300);
+      void'(sec_set(10, 0));
+      settle();
+      wait_phase(2, 100, 300);
+      void'(sec_set(11, 0));
+      settle();
+      cfg_check(T_GROUP, 1);
+
+      // member joins while down
+      wait_phase(2, 350, 450);
+      void'(sec_set(60, 1));
+      settle();
+      cfg_write(T_LSP, 60, lsp_word(200, 4, 0, 0, 0, 1, 5, 0));
+      settle();
+      if (board.got_list[PORT_PROT][5].size() != 1) fail("the group of an LSP that joined while down did not switch");
+      cfg_check(T_GROUP, 5);
+      wait_phase(2, 350, 450);
+      void'(sec_set(60, 0));
+      wait_cycles(4 * 512);
+      settle();
+
+      // prot_ready held low
+      ready_mode[READY_PROT] = LOW;
+      commands = board.transfers[PORT_PROT];
+      void'(sec_set(30, 1));
+      wait_cycles(100);
+      void'(sec_set(32, 1));
+      settle_ports(1, 1, 2000);
+      wait_cycles(200);
+      if (board.transfers[PORT_PROT] != commands) fail("a protection command moved with prot_ready low");
+      ready_mode[READY_PROT] = HIGH;
+      settle();
+      void'(sec_set(30, 0));
+      wait_cycles(20);
+      void'(sec_set(32, 0));
+      wait_cycles(6 * 512);
+      settle();
+
+      // the timer sweep race runs at a divider that the sweep never overruns, so that ticks stay periodic
+      set_divider(2, 1024);
+      wait_phase(2, 650, 750);
+      void'(sec_set(40, 1));
+      wait_cycles(10);
+      void'(sec_set(42, 1));
+      wait_cycles(10);
+      void'(sec_set(20, 1));
+      wait_cycles(10);
+      void'(sec_set(22, 1));
+      settle();
+      wait_phase(2, 650, 750);
+      void'(sec_set(40, 0));
+      wait_cycles(10);
+      void'(sec_set(42, 0));
+      settle();
+      for (int round = 0; round < 13; round++) begin
+        int groups[4] = '{40, 80, 120, 160};
+        int sections[4] = '{40, 42, 21, 23};
+        tick = prot_ticks;
+        while (prot_ticks == tick) @(sampled);
+        base = cycle - prot_count + PROT_SWEEP_LAG - 7;
+        for (int k = 0; k < 4; k++) begin
+          wait_until(base + 2 * groups[k] - 12 + 2 * round + k % 2 - 1);
+          void'(sec_set(sections[k], 1));
+        end
+        wait_until(base + 600);
+        for (int k = 0; k < 4; k++) cfg_check(T_GROUP, groups[k]);
+        for (int k = 0; k < 4; k++) begin
+          wait_until(base + 700 + 4 * k);
+          void'(sec_set(sections[k], 0));
+        end
+      end
+      settle();
+      for (int k = 0; k < 4; k++) cfg_check(T_GROUP, 40 * (k + 1));
+    endtask
+
+    // refresh
+    task automatic refresh_bins(int scans, string label);
+      longint first_tick;
+      longint edges[$];
+      longint period;
+      int counts[4096];
+      period = model.ais_div;
+      while (ais_count < 200 || ais_count > 300) @(sampled);
+      first_tick = cycle - ais_count;
+      for (int i = 0; i <= scans; i++) edges.push_back(first_tick + period * (i + 1));
+      wait_until(edges[scans] + 100);
+      for (int bin = 0; bin < scans; bin++) begin
+        foreach (counts[i]) counts[i] = 0;
+        foreach (board.refresh_cycle[i]) begin
+          if (board.refresh_cycle[i] >= edges[bin] - 50 && board.refresh_cycle[i] < edges[bin] + 50)
+            fail("an AIS refresh word left next to a refresh tick, so scans cannot be told apart");
+          if (board.refresh_cycle[i] >= edges[bin] && board.refresh_cycle[i] < edges[bin + 1]) begin
+            counts[board.refresh_key[i]]++;
+            if (board.refresh_data[i][31:16] != {CODE_REFRESH, board.refresh_data[i][27:16]})
+              fail($sformatf("malformed refresh word %h", board.refresh_data[i]));
+          end
+        end
+        for (int i = 0; i < 1024; i++) begin
+          int lsp_expected;
+          int pw_expected;
+          lsp_expected = model.lsp[i].reported && !model.lsp_undefined(i);
+          pw_expected = model.pw[i].reported && !model.pw_undefined(i);
+          if (counts[1024 + i] != lsp_expected)
+            fail($sformatf("%s: %0d refresh words for LSP %0d in one scan, expected %0d", label, counts[1024 + i], i, lsp_expected));
+          if (counts[2048 + i] != pw_expected)
+            fail($sformatf("%s: %0d refresh words for PW %0d in one scan, expected %0d", label, counts[2048 + i], i, pw_expected));
+        end
+      end
+      note($sformatf("%s: %0d scans checked", label, scans));
+    endtask
+
+    task automatic test_refresh();
+      power_on();
+      cfg_write(T_CONTROL, 1, 2048);
+      cfg_write(T_CONTROL, 3, 5000);
+      board.refresh_check_state = 1;
+      for (int k = 0; k < 8; k++) void'(post_write(T_LSP, 700 + k, lsp_word(600 + 2 * k, 2)));
+      void'(post_write(T_LSP, 1000, lsp_word(880, 20)));
+      for (int p = 600; p < 616; p++) void'(post_write(T_PW, p, 64'(p + 16'hD000)));
+      for (int p = 880; p < 900; p++) void'(post_write(T_PW, p, 64'(p + 16'hD000)));
+      void'(post_write(T_PW, 620, 64'hD620));
+      void'(post_write(T_SECTION, 30, section_word(700, 8)));
+      cfg_drain();
+      settle();
+      void'(sec_set(30, 1));
+      settle();
+
+      // LSP and last PW lose continuity together
+      wait_phase(1, 1200, 1300);
+      void'(post_write(T_SESSION, sid(0, 10), session_word(16'h0040, 1, 1, 0, 1000)));
+      void'(post_write(T_SESSION, sid(0, 11), session_word(16'h0044, 1, 1, 1, 899)));
+      void'(post_write(T_SESSION, sid(0, 12), session_word(16'h0048, 1, 1, 1, 620)));
+      cfg_drain();
+      wait_session_loc(sid(0, 11), 8000);
+      wait_session_loc(sid(0, 12), 8000);
+      settle();
+      cfg_check(T_PW, 899);
+      cfg_check(T_LSP, 1000);
+      cfg_check(T_PW, 880);
+      refresh_bins(2, "entries in AIS and LDI");
+
+      // child leaves a failed range
+      cfg_write(T_LSP, 700, lsp_word(600, 1));
+      settle();
+      cfg_check(T_PW, 601);
+      refresh_bins(2, "after PW 601 left its tunnel");
+
+      // recovery
+      void'(sec_set(30, 0));
+      settle();
+      wait_phase(1, 1200, 1300);
+      void'(post_receive(sid(0, 10), 16'h0040, 0));
+      cc_drain();
+      settle();
+      cfg_check(T_PW, 899);
+      cfg_check(T_LSP, 1000);
+      refresh_bins(1, "after recovery");
+    endtask
+
+    // backpressure
+    task automatic test_backpressure();
+      int from;
+      int needed;
+      int taken;
+      int id;
+      power_on();
+      cfg_write(T_CONTROL, 1, 4096);
+      for (int t = 0; t < 384; t++) void'(post_write(T_LSP, t, lsp_word(t, 1)));
+      for (int p = 0; p < 384; p += 3) void'(post_write(T_PW, p, 64'(p + 16'hE000)));
+      for (int k = 0; k < 4; k++) begin
+        void'(post_write(T_GROUP, k, group_word(400 + k, 404 + k, 0, 5, 1)));
+        void'(post_write(T_LSP, 400 + k, lsp_word(0, 0, 0, 0, 0, 1, k, 0)));
+        void'(post_write(T_LSP, 404 + k, lsp_word(0, 0, 0, 0, 0, 1, k, 1)));
+      end
+      void'(post_write(T_SECTION, 0, section_word(0, 384)));
+      void'(post_write(T_SECTION, 1, section_word(400, 4)));
+      void'(post_write(T_SECTION, 2, section_word(404, 4)));
+      void'(post_write(T_SECTION, 3, section_word(390, 1)));
+      cfg_drain();
+      settle();
+
+      // act_ready low
+      ready_mode[READY_ACT] = LOW;
+      from = model.order;
+      taken = board.transfers[PORT_ACF];
+      void'(sec_set(0, 1));
+      wait_cycles(3000);
+      needed = board.words_before(PORT_ACF, PORT_ACT, 256 - 16, from);
+      note($sformatf("act_ready low: %0d AC-fault words left, at least %0d required", board.transfers[PORT_ACF] - taken, needed));
+      if (board.transfers[PORT_ACF] - taken < needed) fail("AC-fault words stopped before the action region was full");
+      ready_mode[READY_ACT] = HIGH;
+      settle();
+
+      // acf_ready low
+      ready_mode[READY_ACF] = LOW;
+      from = model.order;
+      taken = board.transfers[PORT_ACT];
+      void'(sec_set(0, 0));
+      wait_cycles(3000);
+      needed = board.words_before(PORT_ACT, PORT_ACF, 256 - 16, from);
+      note($sformatf("acf_ready low: %0d action words left, at least %0d required", board.transfers[PORT_ACT] - taken, needed));
+      if (board.transfers[PORT_ACT] - taken < needed) fail("action words stopped before the AC-fault region was full");
+      ready_mode[READY_ACF] = HIGH;
+      settle();
+
+      // prot_ready low
+      ready_mode[READY_PROT] = LOW;
+      taken = board.transfers[PORT_PROT];
+      void'(sec_set(1, 1));
+      wait_cycles(50);
+      void'(sec_set(0, 1));
+      settle_ports(1, 1, 6000);
+      if (board.transfers[PORT_PROT] != taken) fail("a protection command moved with prot_ready low");
+      ready_mode[READY_PROT] = HIGH;
+      settle();
+      void'(sec_set(1, 0));
+      wait_cycles(20);
+      void'(sec_set(0, 0));
+      settle();
+
+      // cfg_out_ready low
+      ready_mode[READY_CFG] = LOW;
+      id = post_read(T_LSP, 5);
+      wait_cycles(40);
+      void'(sec_set(0, 1));
+      settle_ports(1, 1, 6000);
+      if (response_status.exists(id)) fail("a response moved with cfg_out_ready low");
+      ready_mode[READY_CFG] = HIGH;
+      wait_response(id);
+      settle();
+      void'(sec_set(0, 0));
+      settle();
+
+      // event queue full
+      for (int s = 0; s < 900; s++)
+        void'(post_write(T_SESSION, s, session_word(s, 1, 1, s < 624, (s < 624) ? 400 + s : 500 + s - 624)));
+      cfg_drain();
+      ready_mode[READY_ACT] = LOW;
+      wait_cycles(4 * 4096);
+      void'(sec_set(3, 1));
+      wait_cycles(2000);
+      ready_mode[READY_ACT] = HIGH;
+      settle(40000);
+      for (int s = 0; s < 900; s += 299) cfg_check(T_SESSION, s);
+
+      // random readies
+      ready_mode = '{RANDOM, RANDOM, RANDOM, RANDOM};
+      void'(sec_set(0, 1));
+      wait_cycles(20);
+      void'(sec_set(1, 1));
+      void'(post_read(T_LSP, 7));
+      settle(30000);
+      void'(sec_set(0, 0));
+      wait_cycles(20);
+      void'(sec_set(1, 0));
+      settle(30000);
+      ready_mode = '{HIGH, HIGH, HIGH, HIGH};
+    endtask
+
+    // mbist
+    task automatic test_mbist();
+      bit [63:0] captured_dr;
+      bit [15:0] status;
+      int id;
+      longint length;
+      power_on();
+      tap_reset();
+      tap_dr('0, 32, captured_dr);
+      if (captured_dr[31:0] != IDCODE) fail($sformatf("IDCODE after TAP reset read %h", captured_dr[31:0]));
+      tap_idle(2);
+      tap_instruction(IR_IDCODE);
+      tap_dr('0, 32, captured_dr);
+      if (captured_dr[31:0] != IDCODE) fail($sformatf("IDCODE read %h", captured_dr[31:0]));
+      tap_instruction(IR_BYPASS);
+      tap_dr(64'hA5, 8, captured_dr);
+      if (captured_dr[7:0] != 8'h4A) fail($sformatf("BYPASS shifted %h out for A5 in", captured_dr[7:0]));
+      tap_instruction(4'b0011);
+      tap_dr(64'h3C, 8, captured_dr);
+      if (captured_dr[7:0] != 8'h78) fail($sformatf("an unknown instruction shifted %h out for 3C in", captured_dr[7:0]));
+      mbist_status(status);
+      if (status[15:14] != 0) fail($sformatf("MBIST status %h before any request", status));
+      tap_idle(4);
+
+      // full run
+      cfg_write(T_CONTROL, 1, 4321);
+      cfg_write(T_LSP, 3, lsp_word(3, 1));
+      cfg_write(T_SESSION, 7, session_word(7, 9, 0, 0, 7));
+      cfg_write(T_GROUP, 9, group_word(1, 2, 3, 4, 0));
+      settle();
+      mbist_request(1);
+      while (functional) @(sampled);
+      mbist_wait_status(16'h4001, 16'h4001, 40000, status);
+      if (status[13:1] != 0) fail($sformatf("MBIST reports a failure: status %h", status));
+      wait_release(10000);
+      length = release_cycle - clear_start;
+      note($sformatf("MBIST run with the clear: %0d cycles", length));
+      cfg_check(T_CONTROL, 1);
+      cfg_check(T_LSP, 3);
+      cfg_check(T_SESSION, 7);
+      cfg_check(T_GROUP, 9);
+      mbist_request(0);
+      mbist_wait_status(16'h4000, 16'h0000, 4000, status);
+      wait_cycles(100);
+      if (!functional || releases != 2) fail("lowering the request after a run disturbed the core");
+
+      // run started under backpressure
+      for (int t = 0; t < 300; t++) void'(post_write(T_LSP, t, lsp_word(t, 1)));
+      void'(post_write(T_SECTION, 0, section_word(0, 300)));
+      cfg_drain();
+      settle();
+      ready_mode = '{LOW, LOW, LOW, LOW};
+      void'(sec_set(0, 1));
+      wait_cycles(1500);
+      void'(post_beat(header(1, T_LSP, 8'h77, 9), 1, 0, 0));
+      wait_cycles(50);
+      for (int k = 0; k < 8; k++) void'(post_receive(100, 1, 0));
+      wait_cycles(200);
+      mbist_request(1);
+      while (functional) @(sampled);
+      ready_mode = '{HIGH, HIGH, HIGH, HIGH};
+      id = post_read(T_CONTROL, 1);
+      void'(post_receive(3000, 5, 0));
+      mbist_wait_status(16'h4001, 16'h4001, 40000, status);
+      if (status[13:1] != 0) fail($sformatf("MBIST reports a failure: status %h", status));
+      wait_release(10000);
+      wait_cycles(2);
+      if (cfg_first_transfer != release_cycle + 1 || cc_first_transfer != release_cycle + 1)
+        fail($sformatf("first board.transfers at cycles %0d and %0d after a release at %0d", cfg_first_transfer,
+                       cc_first_transfer, release_cycle));
+      wait_response(id);
+      wait_cycles(10);
+      cfg_check(T_CONTROL, 4);
+      cfg_check(T_LSP, 5);
+      settle();
+      mbist_request(0);
+      mbist_wait_status(16'h4000, 16'h0000, 4000, status);
+
+      // abort by jtag_trst_n
+      mbist_request(1);
+      while (functional) @(sampled);
+      wait_cycles(1500);
+      @(negedge jtag_tck);
+      jtag_trst_n = 0;
+      clear_start = cycle;
+      release_min = 512;
+      release_max = 800;
+      @(negedge jtag_tck);
+      @(negedge jtag_tck);
+      jtag_trst_n = 1;
+      jtag_tms = 0;
+      tap_dr('0, 32, captured_dr);
+      if (captured_dr[31:0] != IDCODE) fail($sformatf("IDCODE in the first access after jtag_trst_n read %h", captured_dr[31:0]));
+      wait_release(2000);
+      mbist_wait_status(16'h4000, 16'h0000, 4000, status);
+      cfg_check(T_CONTROL, 1);
+      mbist_request(1);
+      while (functional) @(sampled);
+      mbist_wait_status(16'h4001, 16'h4001, 40000, status);
+      if (status[13:1] != 0) fail($sformatf("MBIST reports a failure after an abort: status %h", status));
+      wait_release(10000);
+      mbist_request(0);
+      mbist_wait_status(16'h4000, 16'h0000, 4000, status);
+    endtask
+
+    // resets
+    task automatic test_resets();
+      bit [63:0] captured_dr;
+      bit [15:0] status;
+      bit [15:0] kept;
+      bit tdo;
+      power_on();
+      tap_reset();
+      tap_instruction(IR_BYPASS);
+      cfg_write(T_CONTROL, 1, 1024);
+      for (int t = 0; t < 256; t++) void'(post_write(T_LSP, t, lsp_word(t, 1)));
+      void'(post_write(T_SECTION, 0, section_word(0, 256)));
+      for (int s = 0; s < 8; s++) void'(post_write(T_SESSION, s, session_word(s, 255, 1, 1, 600 + s)));
+      cfg_drain();
+      settle();
+
+      // rst_n alone in mid-traffic
+      void'(sec_set(0, 1));
+      wait_cycles(300);
+      for (int k = 0; k < 4; k++) void'(post_read(T_LSP, k));
+      for (int k = 0; k < 16; k++) void'(post_receive(k % 8, k % 8, 0));
+      scan_done = 0;
+      fork
+        begin
+          tap_dr(64'hDEAD_BEEF_1234_5678, 64, scan_result);
+          scan_done = 1;
+        end
+      join_none
+      wait_cycles(60);
+      core_reset_begin();
+      wait_cycles(5);
+      void'(post_read(T_CONTROL, 1));
+      void'(post_receive(3000, 1, 0));
+      core_reset_end();
+      wait_release();
+      wait_cycles(2);
+      if (cfg_first_transfer != release_cycle + 1 || cc_first_transfer != release_cycle + 1)
+        fail($sformatf("first board.transfers at cycles %0d and %0d after a release at %0d", cfg_first_transfer,
+                       cc_first_transfer, release_cycle));
+      cfg_drain();
+      cfg_check(T_CONTROL, 4);
+      while (!scan_done) @(sampled);
+      if (scan_result != 64'hBD5B_7DDE_2468_ACF0)
+        fail($sformatf("BYPASS scan across a core reset shifted out %h", scan_result));
+
+      // jtag_trst_n alone in mid-traffic
+      cfg_write(T_CONTROL, 1, 1024);
+      for (int t = 0; t < 256; t++) void'(post_write(T_LSP, t, lsp_word(t, 1)));
+      void'(post_write(T_SECTION, 0, section_word(0, 256)));
+      cfg_drain();
+      settle();
+      tap_instruction(IR_MBIST_STAT);
+      void'(sec_set(0, 0));
+      watch_cc_ready = 1;
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(0, 0, tdo);
+      for (int i = 0; i < 5; i++) tap_step(0, 0, tdo);
+      @(negedge jtag_tck);
+      jtag_trst_n = 0;
+      @(negedge jtag_tck);
+      jtag_trst_n = 1;
+      jtag_tms = 0;
+      tap_dr('0, 32, captured_dr);
+      if (captured_dr[31:0] != IDCODE) fail($sformatf("IDCODE in the first access after jtag_trst_n read %h", captured_dr[31:0]));
+      settle();
+      watch_cc_ready = 0;
+
+      // core reset with MBIST requested
+      mbist_request(1);
+      while (functional) @(sampled);
+      mbist_wait_status(16'h4001, 16'h4001, 40000, status);
+      wait_release(10000);
+      kept = status;
+      core_reset_begin();
+      wait_cycles(5);
+      core_reset_end();
+      wait_release();
+      watch_cc_ready = 1;
+      cfg_check(T_CONTROL, 1);
+      wait_cycles(7000);
+      watch_cc_ready = 0;
+      mbist_status(status);
+      if (status[13:0] != kept[13:0]) fail($sformatf("MBIST status %h after a core reset, %h before", status, kept));
+
+      // status read across a core reset
+      tap_instruction(IR_MBIST_STAT);
+      core_reset_begin();
+      tap_dr('0, 16, captured_dr);
+      if (captured_dr[13:0] != kept[13:0])
+        fail($sformatf("MBIST status %h captured during a core reset, %h before", captured_dr[15:0], kept));
+      core_reset_end();
+      wait_release();
+      tap_dr('0, 16, captured_dr);
+      if (captured_dr[13:0] != kept[13:0])
+        fail($sformatf("MBIST status %h after a core reset, %h before", captured_dr[15:0], kept));
+      mbist_request(0);
+      mbist_wait_status(16'h4000, 16'h0000, 4000, status);
+      cfg_check(T_CONTROL, 1);
+    endtask
+
+  endclass
+
+  procedures run;
+
+  initial begin
+    initialize_bench();
+    run = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    case (test_name)
+      "workload": run.test_workload();
+      "ais": run.test_ais();
+      "unprotected": run.test_unprotected();
+      "config": run.test_config();
+      "cc": run.test_cc();
+      "prot": run.test_prot();
+      "refresh": run.test_refresh();
+      "backpressure": run.test_backpressure();
+      "mbist": run.test_mbist();
+      "resets": run.test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    board.compare();
+    if (functional) begin
+      run.settle(40000);
+      board.report_missing();
+      if (response_expected.size() > 0) fail("configuration responses missing at the end");
+    end
+    $display("%s: %0d cycles, %0d act, %0d acf and %0d prot words", test_name, cycle, board.transfers[PORT_ACT],
+             board.transfers[PORT_ACF], board.transfers[PORT_PROT]);
+    if (deferred > 0) begin
+      $display("%s: %0d checks failed", test_name, deferred);
+      $display("BENCH FAIL %s", test_name);
+    end else if (failures == 0 && board.failures == 0) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
