@@ -1,0 +1,18 @@
+# synthesis, the router, the simulator and the equivalence checker
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+THREADS ?= 4
+
+SYNTH_RUN = THREADS=$(THREADS) $(SYNTH) tools/synth.tcl
+# options of the router's own, added to the OpenROAD stages
+ROUTER_HOOK = tools/hooks/router.tcl
+PNR_RUN = ROUTER_HOOK=$(ROUTER_HOOK) $(PNR) -threads $(THREADS) -no_splash -exit
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) --version 2>&1 | head -1)
+
+# constraints that match nothing are warnings in the router, so the stage log is read afterwards
+UNMATCHED_CONSTRAINTS = tools/hooks/unmatched_constraints.sh
