@@ -13,20 +13,19 @@ source $here/jtag_ports.tcl
 source $here/scan_ports.tcl
 
 # test_mode only changes between test sessions
-set_input_delay {*}$core -max 8.0 [get_ports test_mode]
 set_input_delay {*}$core -min 0.0 [get_ports test_mode]
 
 # The core's scan ports move data only in shift, at 40 ns, and test_mode is
-# static. Four core periods stand in for the shift period, and hold stays on
-# the launch edge, so repair fixes hold on the shift paths without chasing
-# setup that shift never sees.
-set shift_rate_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_multicycle_path 4 -setup -from $shift_rate_inputs
-# shift rate of the core's scan inputs, see the setup multicycle above
-set_multicycle_path 3 -hold -from $shift_rate_inputs
-# shift rate of the core's scan outputs, as for the inputs
-set_multicycle_path 4 -setup -to $core_scan_outputs
-# shift rate of the core's scan outputs, hold on the launch edge
-set_multicycle_path 3 -hold -to $core_scan_outputs
+# static. Here the ports are timed against the core period with the shift
+# budget's 8 ns left inside the block, which is tighter than shift needs, so
+# no multicycle path is required.
+set shift_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -max [expr {$clk_period - 8.0}] $shift_inputs
+set_output_delay {*}$core -max [expr {$clk_period - 8.0}] $core_scan_outputs
+
+# scan_en also reaches the jtag_tck flops of chain 7, and its clk-based delay
+# is not a real hold case there: in shift both clocks come from the tester and
+# scan_en is static around them, and sign-off holds it by case analysis.
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks jtag_tck]
 
 source $here/crossings.tcl

@@ -1,0 +1,122 @@
+SHELL := /bin/bash
+
+include tools/tools.mk
+
+DESIGN := congo_fpe
+BUILD := build
+SDC := constraints/flow.sdc
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl)) /opt/signoff/sdc.tcl
+SETTINGS := flow/config.tcl flow/libraries.tcl $(ROUTER_HOOK)
+
+.PHONY: all synth floorplan place cts route finish image ir-estimate early ci ci-flow check-floorplan check-floorplan-fails clean-flow FORCE
+
+all: cts
+
+synth: $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/grid/$(DESIGN).odb
+place: $(BUILD)/place/$(DESIGN).odb
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+finish: $(BUILD)/final/$(DESIGN).gds
+
+# A stage reruns when the content of its inputs changes. Each stamp is rewritten only when the
+# hash of the tools, the thread count and the input files differs from the one it holds.
+define stamp
+$(BUILD)/$(1)/inputs.sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$(TOOL_VERSIONS) threads $(THREADS)"; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+define stage
+$(call stamp,$(1),$(2) $(3) $(SETTINGS))
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
+	@rm -f $$@
+	@echo "$(1): $(firstword $(2))"
+	@STAGE_DIR=$(BUILD)/$(1) INPUT=$(firstword $(3)) NETLIST=$(BUILD)/synth/$(DESIGN).v SDC=$(SDC) \
+	    $(PNR_RUN) $(firstword $(2)) > $(BUILD)/$(1)/log 2>&1 || { tail -20 $(BUILD)/$(1)/log; rm -f $$@; exit 1; }
+	@$(UNMATCHED_CONSTRAINTS) $(BUILD)/$(1)/log || { rm -f $$@; exit 1; }
+endef
+
+# synthesis
+$(eval $(call stamp,synth,tools/synth.tcl $(RTL) $(CONSTRAINTS) design.json))
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
+	@echo "synth: $(words $(RTL)) files"
+	@rm -f $@ $@.new
+	@$(SYNTH_RUN) $@.new $(SDC) $(RTL) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@grep -E '^(cells|registers|area) ' $(@D)/log > $(@D)/cells.rpt
+	@cat $(@D)/cells.rpt
+	@mv $@.new $@
+
+# layout stages, each from the database of the one before
+$(eval $(call stage,floorplan,flow/floorplan.tcl,$(BUILD)/synth/$(DESIGN).v $(CONSTRAINTS)))
+$(eval $(call stage,scan,flow/scan_swap.tcl,$(BUILD)/floorplan/$(DESIGN).odb))
+$(eval $(call stage,grid,flow/pdn.tcl,$(BUILD)/scan/$(DESIGN).odb))
+$(eval $(call stage,gplace,flow/global_place.tcl flow/scan_stitch.tcl,$(BUILD)/grid/$(DESIGN).odb $(CONSTRAINTS)))
+$(eval $(call stage,place,flow/place.tcl,$(BUILD)/gplace/$(DESIGN).odb $(CONSTRAINTS)))
+$(eval $(call stage,cts,flow/cts.tcl,$(BUILD)/place/$(DESIGN).odb $(CONSTRAINTS)))
+$(eval $(call stage,route,flow/route.tcl,$(BUILD)/cts/$(DESIGN).odb $(CONSTRAINTS)))
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).odb flow/finish.tcl
+	@mkdir -p $(@D)
+	@STAGE_DIR=$(@D) INPUT=$< $(PNR_RUN) flow/finish.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+
+# static drop and current density of the grid at the planned peak power, on the placed design
+ir-estimate: $(BUILD)/place/$(DESIGN).odb flow/ir_estimate.tcl scripts/grid_em.py
+	@mkdir -p $(BUILD)/ir
+	@STAGE_DIR=$(BUILD)/ir INPUT=$< SDC=$(SDC) $(PNR_RUN) flow/ir_estimate.tcl > $(BUILD)/ir/log 2>&1; \
+	    status=$$?; cat $(BUILD)/ir/ir.rpt 2>/dev/null; test $$status -eq 0 || { tail -5 $(BUILD)/ir/log; exit 1; }
+	@python3 scripts/grid_em.py $(BUILD)/place/$(DESIGN).def $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	    $(BUILD)/ir/current_VDD.csv $(BUILD)/ir/current_VSS.csv | tee $(BUILD)/ir/em.rpt; exit $${PIPESTATUS[0]}
+
+# constraints and taps of the placed design, as sign-off reads them
+early: $(BUILD)/gplace/$(DESIGN).odb
+	@signoff run signoff/$(DESIGN).toml --early $(BUILD)/gplace/$(DESIGN).def
+
+# picture of the placed layout
+image: $(BUILD)/place/$(DESIGN).odb flow/image.tcl
+	@DEF=$(BUILD)/place/$(DESIGN).def IMAGE=doc/layout.png $(IMAGE_RUN) flow/image.tcl > $(BUILD)/place/image.log 2>&1 \
+	    || { tail -20 $(BUILD)/place/image.log; exit 1; }
+	@test -s doc/layout.png
+
+# floorplan and scan check of the placed design and the settings
+CHECK_INPUT ?= $(BUILD)/gplace/$(DESIGN).odb
+check-floorplan: $(CHECK_INPUT) scripts/check_floorplan.tcl
+	@mkdir -p $(BUILD)/check
+	@INPUT=$(CHECK_INPUT) $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/check/floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|     |floorplan check)' $(BUILD)/check/floorplan.log; \
+	    grep -q '^floorplan check: all' $(BUILD)/check/floorplan.log && exit $$status; \
+	    tail -5 $(BUILD)/check/floorplan.log; exit 1
+
+# the same check must fail on a floorplan broken on purpose, and on each planted fault
+BAD_FLOORPLAN := tests/cases/floorplan_bad.tcl
+BAD_FLOORPLAN_FAULTS := settings keep-out pins macros scan
+check-floorplan-fails: $(CHECK_INPUT) scripts/check_floorplan.tcl $(BAD_FLOORPLAN)
+	@mkdir -p $(BUILD)/check
+	@if EDIT=$(BAD_FLOORPLAN) INPUT=$(CHECK_INPUT) $(PNR_RUN) scripts/check_floorplan.tcl \
+	        > $(BUILD)/check/floorplan_bad.log 2>&1; then \
+	    echo "check-floorplan passed $(BAD_FLOORPLAN)"; exit 1; fi
+	@grep -q '^floorplan check: [0-9] of 8 groups failed' $(BUILD)/check/floorplan_bad.log \
+	    || { tail -20 $(BUILD)/check/floorplan_bad.log; echo "check-floorplan did not run to the end"; exit 1; }
+	@for group in $(BAD_FLOORPLAN_FAULTS); do \
+	    grep -q "^FAIL $$group\$$" $(BUILD)/check/floorplan_bad.log || { echo "no FAIL $$group"; exit 1; }; done
+	@echo "check-floorplan fails $(BAD_FLOORPLAN) as planned: $(BAD_FLOORPLAN_FAULTS)"
+
+# synthesis through global placement for continuous integration, with the floorplan check both ways
+ci-flow: $(BUILD)/gplace/$(DESIGN).odb
+	@$(MAKE) --no-print-directory check-floorplan
+	@$(MAKE) --no-print-directory check-floorplan-fails
+
+ci:
+	@signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	@$(MAKE) --no-print-directory ci-flow
+	@$(MAKE) --no-print-directory early
+
+clean-flow:
+	rm -rf $(addprefix $(BUILD)/,synth floorplan scan grid gplace place cts route final check)
+
+FORCE:

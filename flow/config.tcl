@@ -1,0 +1,184 @@
+# design and kit
+set design congo_fpe
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_masters {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+    RM_IHPSG13_1P_256x48_c2_bm_bist
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+set timing_corner slow
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# floorplan
+set utilization 0.54
+set aspect_ratio 1.6
+set repair_allowance 0.15
+set core_margin {10.08 11.34}
+set keepout_size 250.0
+set macro_halo 10.0
+set channel_min 80.0
+set edge_channel_min 100.0
+set channel_fill 0.55
+set column_gaps {west 0.25 west_centre 0.30 centre_east 0.30 east 0.15}
+
+# macro roles by instance name and master
+set macro_roles {
+    cc_bank0 {^u_lane\[0\]\.}        RM_IHPSG13_1P_512x64_c2_bm_bist
+    cc_bank1 {^u_lane\[1\]\.}        RM_IHPSG13_1P_512x64_c2_bm_bist
+    cc_bank2 {^u_lane\[2\]\.}        RM_IHPSG13_1P_512x64_c2_bm_bist
+    cc_bank3 {^u_lane\[3\]\.}        RM_IHPSG13_1P_512x64_c2_bm_bist
+    sec_tab  {^u_walker\.}           RM_IHPSG13_1P_64x64_c2_bm_bist
+    lsp_tab0 {^u_walker\.u_lsp0\.}   RM_IHPSG13_1P_512x64_c2_bm_bist
+    lsp_tab1 {^u_walker\.u_lsp1\.}   RM_IHPSG13_1P_512x64_c2_bm_bist
+    pw_tab0  {^u_walker\.u_pw0\.}    RM_IHPSG13_1P_512x64_c2_bm_bist
+    pw_tab1  {^u_walker\.u_pw1\.}    RM_IHPSG13_1P_512x64_c2_bm_bist
+    prot_tab {^u_prot\.}             RM_IHPSG13_1P_256x48_c2_bm_bist
+    evq_ram  {^u_seq\.}              RM_IHPSG13_2P_512x32_c2_bm_bist
+    actq_ram {^u_act\.}              RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+
+# banks of lanes 2 and 3 are left out when CC_LANES is smaller
+set lane_roles {cc_bank2 cc_bank3}
+
+# columns from north to south, with MX turning a pin edge north
+set columns {
+    west {
+        {channel west_top}
+        {macro cc_bank0 R0}
+        {channel lanes_01}
+        {macro cc_bank1 MX}
+        {gap}
+        {macro cc_bank2 R0}
+        {channel lanes_23}
+        {macro cc_bank3 MX}
+        {gap}
+        {macro actq_ram R0}
+        {channel actions}
+    }
+    centre {
+        {channel sections}
+        {macro sec_tab R0}
+        {channel section_strip}
+        {macro lsp_tab0 R0}
+        {channel lsp_strip}
+        {macro lsp_tab1 MX}
+        {gap}
+        {macro pw_tab0 R0}
+        {channel pw_strip}
+        {macro pw_tab1 MX}
+        {gap}
+        {macro evq_ram R0}
+        {channel events}
+    }
+    east {
+        {channel east_top}
+        {macro prot_tab R0}
+        {channel control}
+    }
+}
+
+# The west column's spare height goes above its macros, so that its back-to-back pair sits lower
+# than the centre column's pair and the two overlap less.
+set spare_channel {west west_top centre events east control}
+
+# logic groups by register name, the first match counting, and the channels they fill
+set label_fanout 16
+set logic_groups {
+    lanes_01      {^u_lane\[[01]\]\.}
+    lanes_23      {^u_lane\[[23]\]\.|^u_cc_rx\.}
+    actions       {^u_act\.|^g_out_port\[[01]\]}
+    sections      {^u_sec_mon\.|^sec_fault_q}
+    walker        {^u_walker\.}
+    events        {^u_seq\.}
+    protection    {^u_prot\.|^g_out_port\[2\]}
+    control       {.}
+}
+set group_channels {walker {section_strip lsp_strip pw_strip} protection control}
+
+# pins by edge
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_groups {
+    {left   {slots lanes_01 lanes_23} {cc_rx_*}}
+    {left   {slots actions}           {act_*}}
+    {top    {column centre}           {sec_fault*}}
+    {top    {column east}             {prot_*}}
+    {bottom {column west}             {acf_*}}
+    {bottom {column centre}           {scan_* test_mode jtag_*}}
+    {bottom {keepout_west}            {cfg_*}}
+}
+set centre_pins {clk rst_n}
+
+# power grid
+set rail_width 0.44
+set rail_via_columns 4
+set metal5_width 4.0
+set metal5_pitch 30.24
+set metal5_offset 26.46
+set metal5_net_distance 11.34
+set metal5_edge_band 120.0
+set topmetal1_width 18.0
+set topmetal1_pitch 100.0
+set topmetal1_net_distance 24.0
+set macro_strap_width 3.0
+set macro_strap_pitch 38.0
+set macro_strap_offset 12.0
+set macro_strap_net_distance 10.0
+set tap_length 20.0
+set peak_power 0.150
+set supply_voltage 1.2
+set ir_limit 1.6
+set north_taps {0.1667 0.5 0.8333}
+set south_taps {0.3333 keepout}
+set south_tap_keepout_distance 80.0
+
+# scan
+set scan_chains 8
+set scan_clock_chains 7
+set scan_flops {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_band 40.0
+set sync_first_stage {\.meta(\[[0-9]+\])?(\$|$)}
+
+# placement
+set place_density 0.5
+set dont_use {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1
+    sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_ebufn_* sg13g2_einvn_*
+}
+set max_fanout 8
+
+# clock tree
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_max_skew 0.15
+set sram_clock_offset 0.85
+set sram_clock_offset_min 0.75
+set sram_clock_offset_max 1.00
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_buffer_delay 0.15
+set sram_clock_wire_delay 0.0002
+set sram_clock_rounds 10
+set setup_margin 0.0
+set hold_margin 0.1
+
+# routing
+set signal_layers {Metal2 TopMetal1}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set track_pitch_x 0.48
+set track_pitch_y 0.42

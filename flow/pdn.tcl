@@ -1,0 +1,112 @@
+source flow/config.tcl
+source flow/libraries.tcl
+set out $::env(STAGE_DIR)
+
+read_db $::env(INPUT)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# supply connections
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
+    -offset $metal5_offset -spacing [expr {$metal5_net_distance - $metal5_width}]
+
+# twice the metal5 straps near the north and south edges, where the tap current spreads sideways
+set core_height [expr {[[$block getCoreArea] dy] / double($dbu)}]
+set edge_count [expr {int($metal5_edge_band / $metal5_pitch)}]
+set top_first [expr {ceil(($core_height - $metal5_edge_band - $metal5_offset) / $metal5_pitch)}]
+foreach offset [list [expr {$metal5_offset + $metal5_pitch / 2}] \
+        [expr {$metal5_offset + ($top_first + 0.5) * $metal5_pitch}]] {
+    add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
+        -offset $offset -spacing [expr {$metal5_net_distance - $metal5_width}] -number_of_straps $edge_count
+}
+
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
+    -offset [expr {$topmetal1_pitch / 4}] -spacing [expr {$topmetal1_net_distance - $topmetal1_width}] \
+    -extend_to_boundary
+
+# Rail vias under the topmetal1 straps stay a few cuts long, since each lays bars of Metal2 to Metal4
+# across the vertical tracks. Under the metal5 straps they run the full length of the rail, because
+# limited there the rails hang on a single via and the drop reaches most of the supply.
+add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# sram grids, metal5 across the macro's metal4 supply pins in every supply band
+define_pdn_grid -name sram -macro -cells {^RM_IHPSG13_} -voltage_domains CORE -starts_with POWER \
+    -halo $macro_halo
+add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch \
+    -offset $macro_strap_offset -spacing [expr {$macro_strap_net_distance - $macro_strap_width}]
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen -dont_add_pins
+
+# taps, a topmetal1 pin at the end of the strap nearest each planned position
+set die [$block getDieArea]
+set width [expr {[$die dx] / double($dbu)}]
+set keepout_west [expr {$width - $keepout_size}]
+set taps {}
+foreach share $north_taps {
+    lappend taps north [expr {$share * $width}]
+}
+foreach share $south_taps {
+    if {$share eq "keepout"} {
+        lappend taps south [expr {$keepout_west - $south_tap_keepout_distance}]
+    } else {
+        lappend taps south [expr {$share * $width}]
+    }
+}
+set tap_report [open $out/taps.rpt w]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    foreach {edge target} $taps {
+        set best {}
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1" || [$box yMax] - [$box yMin] < [$box xMax] - [$box xMin]} {
+                    continue
+                }
+                if {($edge eq "north" && [$box yMax] != [$die yMax]) || ($edge eq "south" && [$box yMin] != [$die yMin])} {
+                    continue
+                }
+                set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $target)}]
+                if {$best eq {} || $distance < [lindex $best 0]} {
+                    set best [list $distance $box]
+                }
+            }
+        }
+        if {$best eq {}} {
+            error "no $net_name strap reaches the $edge edge near $target"
+        }
+        set box [lindex $best 1]
+        set length [expr {round($tap_length * $dbu)}]
+        set y_low [expr {$edge eq "north" ? [$box yMax] - $length : [$box yMin]}]
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [$box getTechLayer] [$box xMin] $y_low [$box xMax] [expr {$y_low + $length}]
+        $pin setPlacementStatus FIRM
+        puts $tap_report [format "%s %s %.2f %.2f %.2f" $net_name $edge [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] $target]
+    }
+}
+close $tap_report
+
+# every supply shape joined to a tap
+foreach net_name {VDD VSS} {
+    check_power_grid -net $net_name -floorplanning -error_file $out/grid_$net_name.rpt
+}
+
+write_db $out/$design.odb
+write_def $out/$design.def
