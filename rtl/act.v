@@ -185,6 +185,7 @@ module act (
 
     sram_2p_512x32 u_actq_ram (
         .clk         (clk),
+        .rst_n       (core_rst_n),
         .wr_men      (write),
         .wr_addr     (write_addr),
         .wr_din      (write_word),

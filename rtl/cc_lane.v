@@ -229,6 +229,7 @@ module cc_lane #(
 
     sram_sp_512x64 u_bank (
         .clk       (clk),
+        .rst_n     (core_rst_n),
         .men       (bank_men),
         .wen       (bank_wen),
         .ren       (bank_ren),

@@ -149,6 +149,7 @@ module congo_fpe #(
   wire                   sf_role;
   wire                   sf_value;
   wire [255:0]           client_defect;
+  wire [255:0]           group_enable;
 
   wire                   prot_req_valid;
   wire                   prot_req_write;
@@ -271,6 +272,7 @@ module congo_fpe #(
     .sf_role               (sf_role),
     .sf_value              (sf_value),
     .client_defect         (client_defect),
+    .group_enable          (group_enable),
     .ais_tick              (ais_tick),
     .refresh_overrun_pulse (refresh_overrun_pulse),
     .cap_pulse             (cap_pulse),
@@ -287,6 +289,7 @@ module congo_fpe #(
     .sf_role       (sf_role),
     .sf_value      (sf_value),
     .client_defect (client_defect),
+    .group_enable  (group_enable),
     .tick          (prot_tick),
     .overrun_pulse (prot_overrun_pulse),
     .ev_valid      (prot_ev_valid),

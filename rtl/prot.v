@@ -8,6 +8,7 @@ module prot (
     input  wire         sf_role,
     input  wire         sf_value,
     output reg  [255:0] client_defect,
+    output reg  [255:0] group_enable,
 
     input  wire         tick,
     output reg          overrun_pulse,
@@ -222,6 +223,7 @@ module prot (
 
     sram_sp_256x48 u_table (
         .clk       (clk),
+        .rst_n     (core_rst_n),
         .men       (table_men),
         .wen       (table_wen),
         .ren       (table_ren),
@@ -431,7 +433,8 @@ module prot (
         end
     end
 
-    wire        new_client = new_selected ? protection_fails : working_fails;
+    // a disabled group has no client defect, so its signal-fail updates queue no group events
+    wire        new_client = new_config[36] && (new_selected ? protection_fails : working_fails);
     wire [47:0] new_word = {new_timer, new_phase, new_selected, new_config};
 
     assign update_marks = update_valid && (update_op == OP_WRITE);
@@ -473,12 +476,15 @@ module prot (
         end
     end
 
-    // client defect to the walker
+    // client defect and enable to the walker
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             client_defect <= 256'd0;
-        else if (write_valid)
+            group_enable <= 256'd0;
+        end else if (write_valid) begin
             client_defect[write_word] <= write_client;
+            group_enable[write_word] <= write_data[36];
+        end
     end
 
     always @(posedge clk or negedge rst_n) begin

@@ -154,6 +154,7 @@ module seq #(
 
     sram_2p_512x32 u_evq_ram (
         .clk         (clk),
+        .rst_n       (core_rst_n),
         .wr_men      (write),
         .wr_addr     (write_pointer),
         .wr_din      (word_in),

@@ -1,5 +1,6 @@
 module sram_2p_512x32 (
   input         clk,
+  input         rst_n,
   input         wr_men,
   input  [8:0]  wr_addr,
   input  [31:0] wr_din,
@@ -54,14 +55,25 @@ module sram_2p_512x32 (
     .B_BIST_BM   ({32{1'b0}})
   );
 
+  // the rules apply once the core has been out of reset for two cycles, and are checked at the falling edge on
+  // the values that the next rising edge samples, because from a random start the reset has only acted by then
+  reg [1:0] reset_age;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_age <= 2'b00;
+    else
+      reset_age <= {reset_age[0], 1'b1};
+  end
+
   // the macro forbids any access in the cycle before and the cycle after a change of BIST_EN
   reg bist_en_last;
   reg access_last;
   wire access = wr_men | rd_men | bist_a_men | bist_b_men;
   wire framing_broken = (bist_en != bist_en_last) && (access || access_last);
 
-  always @(posedge clk) begin
-    bist_en_framing: assert (framing_broken !== 1'b1);
+  always @(negedge clk) begin
+    bist_en_framing: assert (reset_age[1] !== 1'b1 || framing_broken !== 1'b1);
     bist_en_last <= bist_en;
     access_last <= access;
   end
@@ -70,8 +82,8 @@ module sram_2p_512x32 (
   wire same_word = !bist_en && wr_men && rd_men && wr_addr == rd_addr;
   wire same_test_word = bist_en && bist_a_men && bist_a_wen && bist_b_men && bist_b_ren && bist_a_addr == bist_b_addr;
 
-  always @(posedge clk) begin
-    read_write_one_word: assert ((same_word || same_test_word) !== 1'b1);
+  always @(negedge clk) begin
+    read_write_one_word: assert (reset_age[1] !== 1'b1 || (same_word || same_test_word) !== 1'b1);
   end
 
 endmodule

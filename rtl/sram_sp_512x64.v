@@ -1,5 +1,6 @@
 module sram_sp_512x64 (
   input          clk,
+  input          rst_n,
   input          men,
   input          wen,
   input          ren,
@@ -36,14 +37,25 @@ module sram_sp_512x64 (
     .A_BIST_BM   (bist_bm)
   );
 
+  // the rules apply once the core has been out of reset for two cycles, and are checked at the falling edge on
+  // the values that the next rising edge samples, because from a random start the reset has only acted by then
+  reg [1:0] reset_age;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_age <= 2'b00;
+    else
+      reset_age <= {reset_age[0], 1'b1};
+  end
+
   // the macro forbids any access in the cycle before and the cycle after a change of BIST_EN
   reg bist_en_last;
   reg access_last;
   wire access = men | bist_men;
   wire framing_broken = (bist_en != bist_en_last) && (access || access_last);
 
-  always @(posedge clk) begin
-    bist_en_framing: assert (framing_broken !== 1'b1);
+  always @(negedge clk) begin
+    bist_en_framing: assert (reset_age[1] !== 1'b1 || framing_broken !== 1'b1);
     bist_en_last <= bist_en;
     access_last <= access;
   end

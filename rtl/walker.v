@@ -26,6 +26,7 @@ module walker #(
     output reg          sf_role,
     output reg          sf_value,
     input  wire [255:0] client_defect,
+    input  wire [255:0] group_enable,
 
     input  wire         ais_tick,
     output reg          refresh_overrun_pulse,
@@ -449,13 +450,17 @@ module walker #(
     wire        lsp_role = lsp_word[52];
 
     // look up both macros' groups before the even/odd select, to keep the select off the skip path
+    // a member of a disabled group passes its effective defect and is never skipped
     wire group_client_even = client_defect[capture_lsp0[51:44]];
     wire group_client_odd = client_defect[capture_lsp1[51:44]];
+    wire protected_even = capture_lsp0[43] & group_enable[capture_lsp0[51:44]];
+    wire protected_odd = capture_lsp1[43] & group_enable[capture_lsp1[51:44]];
     wire group_client = s2_index[0] ? group_client_odd : group_client_even;
+    wire lsp_protected = s2_index[0] ? protected_odd : protected_even;
     wire event_client = s2_group_root & (lsp_group == s2_event_group);
     wire client = event_client ? s2_value : group_client;
-    wire pass_value = lsp_member ? client : effective;
-    wire skip = lsp_member & ~s2_noskip & (pass_value == passed_old);
+    wire pass_value = lsp_protected ? client : effective;
+    wire skip = lsp_protected & ~s2_noskip & (client == passed_old);
     wire wide = s2_root ? ~lsp_kind : s2_wide;
     wire has_pw = (lsp_pw_count != 11'd0);
     wire has_inner = wide & (lsp_inner_count != 11'd0);
@@ -670,8 +675,13 @@ module walker #(
     wire [10:0] tunnel_count_next = tunnel_count - 11'd1;
     wire        tunnel_last = (tunnel_count == 11'd1) | (tunnel_first[9:0] == 10'h3FF);
 
+    // a tunnel or inner lsp that leaves a range gets a pass of its own, so that its subtree's words leave ahead of the
+    // next one's, while the pws of a segment have no subtree and go in one push
+    wire cs_single = (cs_table == TABLE_SECTION) | cs_segment[1];
     wire cs_push_now = (cs_state == CS_PUSH) & (cs_segment_end > cs_segment_start);
-    wire [10:0] cs_segment_count = cs_segment_end - cs_segment_start;
+    wire [10:0] cs_segment_count = cs_single ? 11'd1 : (cs_segment_end - cs_segment_start);
+    wire [10:0] cs_segment_next = cs_segment_start + 11'd1;
+    wire cs_segment_more = cs_single & (cs_segment_end > cs_segment_next);
     wire cs_push_tunnel = cs_push_now & (cs_table == TABLE_SECTION);
     wire cs_push_child = cs_push_now & (cs_table == TABLE_LSP) & cs_segment[1];
     wire cs_push_leaf = cs_push_now & (cs_table == TABLE_LSP) & ~cs_segment[1];
@@ -869,7 +879,10 @@ module walker #(
                     end
                 end
                 CS_DRAIN: begin
-                    if (pipe_idle) begin
+                    if (pipe_idle & cs_segment_more) begin
+                        cs_segment_start <= cs_segment_next;
+                        cs_state <= CS_PUSH;
+                    end else if (pipe_idle) begin
                         cs_segment <= cs_segment + 2'd1;
                         cs_state <= after_segment;
                     end
@@ -907,6 +920,7 @@ module walker #(
             cfg_rsp_valid <= (s2_live & (s2_op == OP_READ)) | pick_cs_root | (config_write & (cs_table == TABLE_PW));
             response_word <= (s2_live & (s2_op == OP_READ)) ? read_word : 57'd0;
 
+            // members of disabled groups report too, so a group that is enabled later starts from its paths' states
             sf_valid <= (s2_visit_lsp & lsp_member) | (config_write & group_moved);
             if (config_write) begin
                 sf_group <= cs_old_group;

@@ -69,6 +69,7 @@ module walker_port #(
         if (ADDR_BITS == 6) begin : g_section
             sram_sp_64x64 u_ram (
                 .clk       (clk),
+                .rst_n     (core_rst_n),
                 .men       (men),
                 .wen       (wen),
                 .ren       (read),
@@ -87,6 +88,7 @@ module walker_port #(
         end else begin : g_entry
             sram_sp_512x64 u_ram (
                 .clk       (clk),
+                .rst_n     (core_rst_n),
                 .men       (men),
                 .wen       (wen),
                 .ren       (read),
