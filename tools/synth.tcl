@@ -34,7 +34,8 @@ set_keep_registers
 read_rtl -top congo_fpe {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# stages of the mapping, which guide the equivalence check
+synthesize -stages [file join [file dirname $netlist] stages]
 report_results
 stat
 write_netlist $netlist

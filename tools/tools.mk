@@ -16,3 +16,6 @@ TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) --version 2>&
 
 # constraints that match nothing are warnings in the router, so the stage log is read afterwards
 UNMATCHED_CONSTRAINTS = tools/hooks/unmatched_constraints.sh
+
+# equivalence of a layout netlist with the RTL, guided by the synthesis stages
+EQUIV_RUN = tools/equiv.sh
