@@ -321,7 +321,9 @@ a status bit clears it.
 Each divider has a minimum at which its sweep always ends before the next
 tick. An aging sweep takes 1,024 bank cycles, and a lane gives receive events
 at most seven of every eight bank cycles, so the aging minimum is 8,192
-cycles under full receive load and 1,024 with none. The protection sweep
+cycles under full receive load and 1,024 with none. The sweep takes its
+reserved slot as it starts, so under full receive load its last word is read
+16 cycles before the next tick of an 8,192-cycle divider. The protection sweep
 takes 512 cycles. A tick that arrives while the sweep before it still runs is
 held once, starts the next sweep when the current one ends, and counts as an
 overrun. A further tick during that time is lost and also counted.

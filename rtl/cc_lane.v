@@ -200,11 +200,14 @@ module cc_lane #(
         end
     end
 
-    // one grant in eight goes to the sweep while it runs
+    // one grant in eight goes to the sweep while it runs, the first of them as the sweep starts,
+    // so that 512 words under full receive load end 16 cycles before an 8,192-cycle tick
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            sweep_wait <= 3'd0;
-        else if (!sweep_active || grant_sweep)
+            sweep_wait <= 3'd7;
+        else if (!sweep_active)
+            sweep_wait <= 3'd7;
+        else if (grant_sweep)
             sweep_wait <= 3'd0;
         else if (grant_cfg || grant_rx)
             sweep_wait <= sweep_wait + 3'd1;
