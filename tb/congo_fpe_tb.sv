@@ -164,6 +164,8 @@ module congo_fpe_tb;
   longint prot_ticks = 0;
   longint ais_ticks = 0;
   bit     cc_sweep_active = 0;
+  longint cc_sweep_end = 0;
+  longint cc_tick_margin = 1000000;
   bit     cc_sweep_held = 0;
   longint cc_sweep_start = 0;
   int     cc_sweep_word = 0;
@@ -181,6 +183,7 @@ module congo_fpe_tb;
     bit        sop;
     bit        eop;
     int        id;
+    int        cut_id;
   } beat_t;
 
   beat_t     cfg_queue[$];
@@ -203,9 +206,17 @@ module congo_fpe_tb;
   longint    cc_transfer_cycles[$];
 
   function automatic void beat_taken(beat_t beat);
+    response_t cut;
     response_t response;
+    int ended;
     if (cfg_first_transfer == 0) cfg_first_transfer = cycle;
-    if (model.config_beat(beat.data, beat.sop, beat.eop, response)) begin
+    ended = model.config_beat(beat.data, beat.sop, beat.eop, cut, response);
+    if (ended[0]) begin
+      response_expected.push_back(cut);
+      response_id.push_back(beat.cut_id);
+      request_cycle[beat.cut_id] = cycle;
+    end
+    if (ended[1]) begin
       response_expected.push_back(response);
       response_id.push_back(beat.id);
       request_cycle[beat.id] = cycle;
@@ -380,6 +391,10 @@ module congo_fpe_tb;
   always @(posedge clk) begin
     if (functional) begin
       model.section_sample(sec_fault);
+      if (model.divider_written[1]) cc_count = 0;
+      if (model.divider_written[2]) prot_count = 0;
+      if (model.divider_written[3]) ais_count = 0;
+      model.divider_written = '{0, 0, 0, 0};
       cc_count++;
       if (cc_count >= ((model.cc_div == 0) ? 1 : model.cc_div)) begin
         cc_count = 0;
@@ -388,14 +403,18 @@ module congo_fpe_tb;
           cc_sweep_active = 1;
           cc_sweep_start = cycle;
           cc_sweep_word = 0;
+          if (cycle - cc_sweep_end < cc_tick_margin) cc_tick_margin = cycle - cc_sweep_end;
         end else begin
           cc_sweep_held = 1;
+          model.aging_overrun();
+          if (cc_sweep_start + 2 * 512 - cycle < cc_tick_margin) cc_tick_margin = cc_sweep_start + 2 * 512 - cycle;
         end
       end
       while (cc_sweep_active && cycle - cc_sweep_start >= 2 * cc_sweep_word + CC_SWEEP_LAG) begin
         for (int lane = 0; lane < model.lanes; lane++) model.aging(lane, cc_sweep_word);
         cc_sweep_word++;
         if (cc_sweep_word == 512) begin
+          cc_sweep_end = cycle;
           cc_sweep_active = cc_sweep_held;
           cc_sweep_held = 0;
           cc_sweep_start = cycle;
@@ -479,6 +498,26 @@ module congo_fpe_tb;
 
   always @(negedge clk)
     if (watch_cc_ready && functional && !cc_rx_ready) fail("cc_rx_ready dropped while the core should be running");
+
+  // the test procedures set these and the ports follow on their edges, because the simulator does not re-evaluate
+  // combinational logic, in the flattened design or here, after a write made inside a class
+  logic [63:0] sec_request = '0;
+  logic        sec_written = 0;
+  logic        rst_request = 0;
+  logic        trst_request = 0;
+  logic        tms_request = 1;
+  logic        tdi_request = 0;
+
+  always @(posedge sec_written) begin
+    sec_fault = sec_request;
+    sec_written = 0;
+  end
+  always @(posedge rst_request or negedge rst_request) rst_n = rst_request;
+  always @(posedge trst_request or negedge trst_request) jtag_trst_n = trst_request;
+  always @(posedge tms_request or negedge tms_request or posedge tdi_request or negedge tdi_request) begin
+    jtag_tms = tms_request;
+    jtag_tdi = tdi_request;
+  end
 
   // test procedures sit in a class because the simulator copies a module task into every call site
   class procedures;
@@ -701,13 +740,18 @@ module congo_fpe_tb;
       end
     endtask
 
+    function automatic void sec_write(int index, bit level);
+      sec_request[index] = level;
+      sec_written = 1;
+    endfunction
+
     // returns the sampling edge
     function automatic longint sec_set(int index, bit level);
-      sec_fault[index] = level;
+      sec_write(index, level);
       return cycle + 1;
     endfunction
 
-    // dividers are written just after a tick, so that the count in progress never lies beyond the new value
+    // written early in a tick period, away from the tick itself
     task automatic set_divider(int index, int value);
       longint count;
       forever begin
@@ -779,8 +823,8 @@ module congo_fpe_tb;
     // JTAG
     task automatic tap_step(bit tms, bit tdi, output bit tdo);
       @(negedge jtag_tck);
-      jtag_tms = tms;
-      jtag_tdi = tdi;
+      tms_request = tms;
+      tdi_request = tdi;
       @(posedge jtag_tck);
       tdo = jtag_tdo;
     endtask
@@ -833,10 +877,23 @@ module congo_fpe_tb;
       if (captured_ir != 4'b0101) fail($sformatf("instruction register captured %b, expected 0101", captured_ir));
     endtask
 
+    // status layout for the lane count
+    function automatic bit [15:0] ack_bit();
+      return 16'(1) << (model.lanes + 10);
+    endfunction
+
+    function automatic int status_length();
+      return model.lanes + 12;
+    endfunction
+
+    function automatic bit [15:0] fail_flags(bit [15:0] status);
+      return status & (ack_bit() - 16'd2);
+    endfunction
+
     task automatic mbist_status(output bit [15:0] status);
       bit [63:0] captured_dr;
       tap_instruction(IR_MBIST_STAT);
-      tap_dr('0, 16, captured_dr);
+      tap_dr('0, status_length(), captured_dr);
       status = captured_dr[15:0];
     endtask
 
@@ -849,6 +906,88 @@ module congo_fpe_tb;
         drop_deadline = cycle + 40 * 5 + 64;
       end
       tap_dr({63'b0, level}, 1, captured_dr);
+    endtask
+
+    // pause states, a skipped shift and Select-IR to Test-Logic-Reset
+    task automatic tap_walk();
+      bit tdo;
+      bit [63:0] captured_dr;
+      bit [31:0] value;
+      tap_instruction(IR_BYPASS);
+      tap_step(1, 0, tdo);
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(0, IR_IDCODE[0], tdo);
+      tap_step(1, IR_IDCODE[1], tdo);
+      tap_step(0, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(0, 0, tdo);
+      if (tdo !== 1'b0) fail("jtag_tdo is not 0 in Pause-IR");
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(0, IR_IDCODE[2], tdo);
+      tap_step(1, IR_IDCODE[3], tdo);
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(0, 0, tdo);
+      for (int i = 0; i < 16; i++) begin
+        tap_step(i == 15, 0, tdo);
+        value[i] = tdo;
+      end
+      tap_step(0, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(0, 0, tdo);
+      if (tdo !== 1'b0) fail("jtag_tdo is not 0 in Pause-DR");
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      for (int i = 16; i < 32; i++) begin
+        tap_step(i == 31, 0, tdo);
+        value[i] = tdo;
+      end
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      if (value != IDCODE) fail($sformatf("IDCODE read with a pause in Shift-IR and Shift-DR: %h", value));
+
+      // capture straight to update, then Select-DR again from Update-DR
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(1, 0, tdo);
+      tap_step(1, 0, tdo);
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(0, 0, tdo);
+      for (int i = 0; i < 32; i++) begin
+        tap_step(i == 31, 0, tdo);
+        value[i] = tdo;
+      end
+      tap_step(0, 0, tdo);
+      tap_step(1, 0, tdo);
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      if (value != IDCODE) fail($sformatf("IDCODE read after a skipped shift: %h", value));
+
+      // update of the captured instruction 0101, an unlisted code
+      tap_step(1, 0, tdo);
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(1, 0, tdo);
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_dr(64'h3C, 8, captured_dr);
+      if (captured_dr[7:0] != 8'h78) fail($sformatf("instruction 0101 shifted %h out for 3C in", captured_dr[7:0]));
+
+      tap_step(1, 0, tdo);
+      tap_step(1, 0, tdo);
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_dr('0, 32, captured_dr);
+      if (captured_dr[31:0] != IDCODE) fail($sformatf("IDCODE after Select-IR to Test-Logic-Reset read %h", captured_dr[31:0]));
     endtask
 
     task automatic mbist_wait_status(bit [15:0] mask, bit [15:0] value, longint limit, output bit [15:0] status);
@@ -867,14 +1006,14 @@ module congo_fpe_tb;
     task automatic power_on();
       model = new();
       board = new(model, test_name);
-      rst_n = 0;
-      jtag_trst_n = 0;
+      rst_request = 0;
+      trst_request = 0;
       repeat (3) @(negedge clk);
       begin_clear(512, 560);
       repeat (3) @(negedge clk);
-      jtag_trst_n = 1;
+      trst_request = 1;
       @(negedge clk);
-      #1 rst_n = 1;
+      #1 rst_request = 1;
       clear_start = cycle;
       wait_release();
       begin
@@ -888,10 +1027,10 @@ module congo_fpe_tb;
 
     task automatic core_reset(int low_cycles);
       @(sampled);
-      #2 rst_n = 0;
+      #2 rst_request = 0;
       begin_clear(512, 560);
       repeat (low_cycles) @(sampled);
-      #1 rst_n = 1;
+      #1 rst_request = 1;
       clear_start = cycle;
     endtask
 
@@ -905,13 +1044,13 @@ module congo_fpe_tb;
 
     task automatic core_reset_begin();
       @(sampled);
-      #2 rst_n = 0;
+      #2 rst_request = 0;
       begin_clear(512, 560);
     endtask
 
     task automatic core_reset_end();
       @(sampled);
-      #1 rst_n = 1;
+      #1 rst_request = 1;
       clear_start = cycle;
     endtask
 
@@ -1015,13 +1154,15 @@ module congo_fpe_tb;
       void'(post_write(T_SECTION, 7, section_word(330, 2)));
       void'(post_write(T_SECTION, 8, section_word(400, 624)));
       void'(post_write(T_SECTION, 9, section_word(380, 1)));
+      void'(post_write(T_SECTION, 13, section_word(150, 1)));
+      void'(post_write(T_SECTION, 14, section_word(150, 1)));
       cfg_drain();
       settle();
 
       // entries for the refresh scan
       sampled_edge = cycle + 1;
-      sec_fault[2] = 1;
-      sec_fault[3] = 1;
+      sec_write(2, 1);
+      sec_write(3, 1);
       settle();
 
       // defect during a refresh scan
@@ -1045,8 +1186,8 @@ module congo_fpe_tb;
       board.first_valid[1024 + 210] = 0;
       board.first_valid[1024 + 300] = 0;
       sampled_edge = cycle + 1;
-      sec_fault[4] = 1;
-      sec_fault[5] = 1;
+      sec_write(4, 1);
+      sec_write(5, 1);
       settle();
       check_window("first of two sections to first AIS", board.first_valid[1024 + 210] - sampled_edge, 1, 14);
       last = board.last_cycle_of(PORT_ACT, 1024 + 210, 64);
@@ -1060,8 +1201,8 @@ module congo_fpe_tb;
       board.first_valid[1024 + 320] = 0;
       board.first_valid[1024 + 330] = 0;
       sampled_edge = cycle + 1;
-      sec_fault[0] = 1;
-      sec_fault[7] = 1;
+      sec_write(0, 1);
+      sec_write(7, 1);
       settle();
       if (board.first_valid[1024 + 330] >= board.first_valid[1024 + 320])
         fail("section 0 was served before section 7 although section 5 was served last");
@@ -1078,6 +1219,40 @@ module congo_fpe_tb;
                      board.first_valid[1024 + 380] - first));
       check_window("first AIS after the last word of the pass ahead", board.first_valid[1024 + 380] - last, -4200, 14);
       check_window("first AIS behind a long pass, from its change", board.first_valid[1024 + 380] - first, 1, 4214);
+
+      // configuration accesses right behind a short pass
+      cfg_write(T_SECTION, 15, section_word(152, 1));
+      settle();
+      for (int offset = -8; offset <= 8; offset++)
+        for (int kind = 0; kind < 3; kind++) begin
+          longint base;
+          base = cycle + 20;
+          if (offset < 0) wait_until(base + offset);
+          else begin
+            wait_until(base);
+            void'(sec_set(15, !sec_request[15]));
+            wait_until(base + offset);
+          end
+          case (kind)
+            0: void'(post_read(T_LSP, 154));
+            1: void'(post_write(T_LSP, 154, lsp_word(0, 0)));
+            default: void'(post_write(T_PW, 154, 64'h0));
+          endcase
+          if (offset < 0) begin
+            wait_until(base);
+            void'(sec_set(15, !sec_request[15]));
+          end
+          settle();
+        end
+
+      // back-to-back passes over one tunnel
+      sec_write(13, 1);
+      sec_write(14, 1);
+      settle();
+      sec_write(13, 0);
+      sec_write(14, 0);
+      settle();
+      cfg_check(T_LSP, 150);
     endtask
 
     // unprotected
@@ -1110,6 +1285,28 @@ module congo_fpe_tb;
       cfg_check(T_CONTROL, 5);
       walk_section(0, 0, "same-parity tree recovery", 0, walk);
 
+      // ranges read by depth
+      cfg_write(T_LSP, 6, lsp_word(6, 1));
+      cfg_write(T_LSP, 517, lsp_word(517, 1, 518, 1, 0));
+      settle();
+      walk_section(0, 1, "tree with a tunnel-kind entry at inner depth", 0, walk);
+      cfg_check(T_LSP, 517);
+      cfg_check(T_LSP, 518);
+      cfg_check(T_PW, 518);
+      cfg_write(T_LSP, 517, lsp_word(517, 0, 518, 1, 0));
+      settle();
+      cfg_check(T_LSP, 518);
+      cfg_check(T_PW, 518);
+      walk_section(0, 0, "recovery with the entry at inner depth", 0, walk);
+      cfg_check(T_LSP, 518);
+      cfg_write(T_LSP, 517, lsp_word(517, 1, 0, 0, 1));
+      settle();
+      cfg_check(T_LSP, 518);
+      cfg_write(T_LSP, 518, lsp_word(518, 0, 0, 0, 1));
+      cfg_write(T_LSP, 518, lsp_word(518, 1, 0, 0, 1));
+      cfg_write(T_LSP, 6, lsp_word(6, 1, 518, 1));
+      settle();
+
       // malformed ranges
       cfg_write(T_LSP, 5, lsp_word(1000, 40), 2);
       cfg_write(T_LSP, 6, lsp_word(6, 1, 1020, 5), 2);
@@ -1124,6 +1321,18 @@ module congo_fpe_tb;
 
       // overlapping ranges and the visit limit
       board.undefined_possible = 1;
+      cfg_write(T_LSP, 701, lsp_word(700, 1, 0, 0, 1));
+      cfg_write(T_SECTION, 20, section_word(700, 2));
+      void'(sec_set(20, 1));
+      settle();
+      void'(sec_set(20, 0));
+      settle();
+      cfg_write(T_LSP, 703, lsp_word(0, 0, 703, 1));
+      cfg_write(T_SECTION, 21, section_word(703, 1));
+      void'(sec_set(21, 1));
+      settle();
+      void'(sec_set(21, 0));
+      settle();
       cfg_write(T_LSP, 0, lsp_word(0, 1024, 512, 1));
       settle();
       cfg_check(T_CONTROL, 5);
@@ -1144,6 +1353,30 @@ module congo_fpe_tb;
       cfg_check(T_CONTROL, 5);
     endtask
 
+    // an unfinished packet, then a request whose sop ends it
+    task automatic cut_packet(bit [63:0] beats[$], bit [63:0] next_beats[$]);
+      beat_t beat;
+      int cut_id;
+      int id;
+      cut_id = cfg_next_id++;
+      foreach (beats[i]) void'(post_beat(beats[i], i == 0, 0, 0));
+      id = cfg_next_id++;
+      foreach (next_beats[i]) begin
+        beat.data = next_beats[i];
+        beat.sop = i == 0;
+        beat.eop = i == next_beats.size() - 1;
+        beat.id = id;
+        beat.cut_id = (i == 0) ? cut_id : 0;
+        cfg_queue.push_back(beat);
+      end
+      wait_response(cut_id);
+      wait_response(id);
+      if (response_status[cut_id] != 4)
+        fail($sformatf("packet %h cut by a sop answered status %0d", beats[0], response_status[cut_id]));
+      if (response_status[id] != 0)
+        fail($sformatf("request %h after a cut packet answered status %0d", next_beats[0], response_status[id]));
+    endtask
+
     task automatic malformed(bit [63:0] beats[$]);
       int id;
       foreach (beats[i]) id = post_beat(beats[i], i == 0, i == beats.size() - 1, i == beats.size() - 1);
@@ -1156,7 +1389,7 @@ module congo_fpe_tb;
       bit [63:0] word;
       bit [63:0] stale;
       int sessions[6];
-      sec_fault[7] = 1;
+      sec_write(7, 1);
       power_on();
       sessions = '{0, 1, 2, 3, 5, model.sessions - 1};
       model.exact_overruns = 1;
@@ -1297,10 +1530,47 @@ module congo_fpe_tb;
       malformed('{header(2, 0, 8'h36, 1), 64'h0});
       malformed('{header(1, 0, 8'h37, 1)});
       malformed('{header(1, 0, 8'h38, 1), 64'h5, 64'h6});
+      malformed('{header(1, 0, 8'h3B, 1), 64'h5, 64'h6, 64'h7});
       void'(post_beat(header(2, 0, 8'h39, 1), 0, 0, 0));
       void'(post_beat(header(2, 0, 8'h3A, 1), 0, 1, 0));
       cfg_check(T_CONTROL, 1);
       cfg_check(T_CONTROL, 3);
+
+      // sop inside a packet
+      cut_packet('{header(1, T_LSP, 8'h41, 9)}, '{header(2, T_LSP, 8'h42, 9)});
+      cut_packet('{header(1, T_LSP, 8'h43, 9), lsp_word(9, 1)}, '{header(2, T_LSP, 8'h44, 9)});
+      cut_packet('{header(2, T_PW, 8'h45, 3)}, '{header(1, T_PW, 8'h46, 3), 64'h1357});
+      cut_packet('{header(7, T_PW, 8'h47, 3), 64'h2468}, '{header(2, T_PW, 8'h48, 3)});
+
+      // status priority
+      cfg_write(T_LSP, 601, lsp_word(1000, 40, 0, 3, 1), 3);
+      cfg_write(T_LSP, 602, lsp_word(2, 1, 1000, 40, 1), 3);
+      cfg_write(T_LSP, 1024, lsp_word(1000, 40, 0, 3, 1), 1);
+      cfg_write(T_SECTION, 64, section_word(1000, 40), 1);
+      cfg_write(T_LSP, 603, lsp_word(603, 1, 1023, 0, 1));
+      cfg_check(T_LSP, 601);
+      cfg_check(T_LSP, 602);
+      cfg_check(T_LSP, 603);
+
+      // counters saturate
+      cfg_write(T_CONTROL, 2, 0);
+      cfg_write(T_CONTROL, 3, 0);
+      wait_cycles(3000);
+      cfg_write(T_CONTROL, 2, 115000);
+      cfg_write(T_CONTROL, 3, 115000000);
+      begin
+        bit [63:0] counters;
+        read_counters(counters);
+        if (counters[47:40] != 8'hFF || counters[55:48] != 8'hFF)
+          fail($sformatf("protection and refresh overruns read %0d and %0d with their dividers at 0, expected 255",
+                         counters[47:40], counters[55:48]));
+      end
+      cfg_write(T_SESSION, 2, session_word(16'h0202, 255, 1, 0, 2));
+      for (int k = 0; k < 2 * 65600; k++) void'(post_receive(k[0] ? 4095 : 2, 16'h0303, 0));
+      cc_drain(200000);
+      wait_cycles(20);
+      cfg_check(T_CONTROL, 4);
+      cfg_write(T_SESSION, 2, session_word(16'h0202, 255, 0, 0, 2));
     endtask
 
     // cc
@@ -1592,6 +1862,47 @@ module congo_fpe_tb;
       cfg_drain();
       settle();
 
+      // divider write restarts the aging count
+      wait_phase(1, 900, 1100);
+      id = post_write(T_CONTROL, 1, 3000);
+      wait_response(id);
+      written = request_cycle[id];
+      begin
+        int words_then;
+        words_then = board.got_list[PORT_ACT][2048 + 1].size();
+        cfg_write(T_SESSION, s_loss, session_word(16'h1004, 1, 1, 1, 1));
+        wait_words(PORT_ACT, 2048 + 1, words_then + 1, 12000);
+        check_window("loss at interval 1 after cc_div was rewritten with 3000",
+                     board.got_cycle[PORT_ACT][2048 + 1][words_then] - written, 9000, 9000 + 48);
+      end
+      cfg_write(T_SESSION, s_loss, session_word(16'h1004, 1, 0, 1, 1));
+      settle();
+
+      // divider at and below minimum
+      set_divider(1, 1024);
+      read_counters(counters_then);
+      wait_cycles(5 * 1024);
+      read_counters(counters_now);
+      if (counters_now[39:32] != counters_then[39:32])
+        fail($sformatf("aging overruns went from %0d to %0d at 1024 cycles with no receive load", counters_then[39:32], counters_now[39:32]));
+      set_divider(1, 600);
+      wait_phase(1, 200, 300);
+      begin
+        int model_then;
+        model_then = model.aging_overruns;
+        read_counters(counters_then);
+        cc_tick_margin = 1000000;
+        wait_cycles(3000);
+        wait_phase(1, 200, 300);
+        read_counters(counters_now);
+        if (cc_tick_margin < 8) fail($sformatf("a tick came %0d cycles from the end of a sweep, too close to judge", cc_tick_margin));
+        if (counters_now[39:32] - counters_then[39:32] != model.aging_overruns - model_then)
+          fail($sformatf("aging overruns rose by %0d at cc_div 600, expected %0d (one for each lane at each late tick)",
+                         counters_now[39:32] - counters_then[39:32], model.aging_overruns - model_then));
+        note($sformatf("aging overruns at cc_div 600: %0d, tick margin %0d cycles", counters_now[39:32] - counters_then[39:32],
+                       cc_tick_margin));
+      end
+
       // receive burst to lane 1
       set_divider(1, 8192);
       wait_phase(1, 1200, 1300);
@@ -1625,18 +1936,7 @@ module congo_fpe_tb;
       cfg_drain();
       settle();
 
-      // divider at and below minimum
-      set_divider(1, 1024);
-      read_counters(counters_then);
-      wait_cycles(5 * 1024);
-      read_counters(counters_now);
-      if (counters_now[39:32] != counters_then[39:32])
-        fail($sformatf("aging overruns went from %0d to %0d at 1024 cycles with no receive load", counters_then[39:32], counters_now[39:32]));
-      set_divider(1, 600);
-      wait_cycles(4000);
-      read_counters(counters_now);
-      if (counters_now[39:32] <= counters_then[39:32]) fail("no aging overrun before with the divider below its minimum");
-      note($sformatf("aging overruns after 4000 cycles at 600: %0d", counters_now[39:32] - counters_then[39:32]));
+      // divider at 0
       set_divider(1, 0);
       wait_cycles(3000);
       read_counters(counters_now);
@@ -1692,14 +1992,36 @@ module congo_fpe_tb;
       void'(post_write(T_SECTION, 21, section_word(121, 1)));
       void'(post_write(T_SECTION, 22, section_word(160, 1)));
       void'(post_write(T_SECTION, 23, section_word(161, 1)));
+      void'(post_write(T_GROUP, 200, group_word(90, 91, 0, 3, 0)));
+      void'(post_write(T_GROUP, 12, group_word(92, 93, 0, 0, 1)));
+      void'(post_write(T_GROUP, 13, group_word(94, 95, 0, 50, 1)));
+      for (int p = 600; p < 624; p++) void'(post_write(T_PW, p, 64'(p)));
+      void'(post_write(T_LSP, 90, lsp_word(600, 4, 0, 0, 0, 1, 200, 0)));
+      void'(post_write(T_LSP, 91, lsp_word(604, 4, 0, 0, 0, 1, 200, 1)));
+      void'(post_write(T_LSP, 92, lsp_word(610, 4, 0, 0, 0, 1, 12, 0)));
+      void'(post_write(T_LSP, 93, lsp_word(0, 0, 0, 0, 0, 1, 12, 1)));
+      void'(post_write(T_LSP, 94, lsp_word(620, 4, 0, 0, 0, 1, 13, 0)));
+      void'(post_write(T_LSP, 95, lsp_word(0, 0, 0, 0, 0, 1, 13, 1)));
+      void'(post_write(T_SECTION, 50, section_word(90, 2)));
+      void'(post_write(T_SECTION, 52, section_word(92, 1)));
+      void'(post_write(T_SECTION, 53, section_word(93, 1)));
+      void'(post_write(T_SECTION, 54, section_word(94, 1)));
+      void'(post_write(T_SECTION, 55, section_word(95, 1)));
       cfg_drain();
       settle();
 
-      // hold-off and switch
-      wait_phase(2, 100, 300);
-      sampled_edge = sec_set(10, 1);
+      // hold-off and switch, the divider rewritten first
+      wait_phase(2, 300, 310);
+      begin
+        int id;
+        id = post_write(T_CONTROL, 2, 512);
+        wait_response(id);
+        sampled_edge = request_cycle[id];
+      end
+      void'(sec_set(10, 1));
       wait_words(PORT_PROT, 1, 1, 3000);
-      check_window("hold-off of 2 ticks to the switch", board.got_cycle[PORT_PROT][1][0] - sampled_edge, 512, 1024 + 64);
+      check_window("hold-off of 2 ticks to the switch, after prot_div was rewritten", board.got_cycle[PORT_PROT][1][0] - sampled_edge,
+                   1024, 1024 + 48);
       settle();
 
       // wait-to-restore
@@ -1740,6 +2062,48 @@ module congo_fpe_tb;
       wait_phase(2, 350, 450);
       void'(sec_set(60, 0));
       wait_cycles(4 * 512);
+      settle();
+
+      // member of a disabled group
+      void'(sec_set(50, 1));
+      settle();
+      cfg_check(T_LSP, 90);
+      cfg_check(T_PW, 601);
+      cfg_check(T_PW, 605);
+      void'(sec_set(50, 0));
+      settle();
+
+      // wait-to-restore of 0
+      wait_phase(2, 100, 300);
+      void'(sec_set(52, 1));
+      wait_words(PORT_PROT, 12, 1, 2000);
+      settle();
+      wait_phase(2, 100, 300);
+      sampled_edge = sec_set(52, 0);
+      wait_words(PORT_PROT, 12, 2, 2000);
+      check_window("revert with a wait-to-restore time of 0", board.got_cycle[PORT_PROT][12][1] - sampled_edge, 1, 100);
+      settle();
+      cfg_check(T_GROUP, 12);
+
+      // protection fails in wait-to-restore
+      wait_phase(2, 100, 300);
+      void'(sec_set(54, 1));
+      wait_words(PORT_PROT, 13, 1, 2000);
+      settle();
+      wait_phase(2, 100, 300);
+      void'(sec_set(54, 0));
+      settle();
+      cfg_check(T_GROUP, 13);
+      cfg_write(T_GROUP, 13, group_word(94, 95, 0, 50, 1));
+      cfg_check(T_GROUP, 13);
+      wait_phase(2, 100, 300);
+      sampled_edge = sec_set(55, 1);
+      wait_words(PORT_PROT, 13, 2, 2000);
+      check_window("revert when the protection path fails in wait-to-restore", board.got_cycle[PORT_PROT][13][1] - sampled_edge,
+                   1, 100);
+      settle();
+      cfg_check(T_GROUP, 13);
+      void'(sec_set(55, 0));
       settle();
 
       // prot_ready held low
@@ -1868,7 +2232,33 @@ module congo_fpe_tb;
       cfg_check(T_PW, 601);
       refresh_bins(2, "after PW 601 left its tunnel");
 
-      // recovery
+      // tunnels leave a failed section
+      cfg_write(T_SECTION, 30, section_word(700, 6));
+      settle();
+      cfg_check(T_LSP, 706);
+      cfg_check(T_LSP, 707);
+      cfg_check(T_PW, 615);
+      refresh_bins(2, "after tunnels 706 and 707 left their section");
+
+      // divider write restarts the refresh count
+      wait_phase(3, 2400, 2600);
+      begin
+        int id;
+        int seen;
+        longint written;
+        seen = board.refresh_cycle.size();
+        id = post_write(T_CONTROL, 3, 5000);
+        wait_response(id);
+        written = request_cycle[id];
+        while (board.refresh_cycle.size() == seen) begin
+          @(sampled);
+          if (cycle - written > 8000) fail("no AIS refresh word after ais_div was rewritten");
+        end
+        check_window("first refresh word after ais_div was rewritten with 5000", board.refresh_cycle[seen] - written, 5000, 7200);
+      end
+
+      // recovery, between two scans
+      wait_phase(3, 2400, 2600);
       void'(sec_set(30, 0));
       settle();
       wait_phase(1, 1200, 1300);
@@ -1882,6 +2272,7 @@ module congo_fpe_tb;
 
     // backpressure
     task automatic test_backpressure();
+      longint drained;
       int from;
       int needed;
       int taken;
@@ -1899,6 +2290,7 @@ module congo_fpe_tb;
       void'(post_write(T_SECTION, 1, section_word(400, 4)));
       void'(post_write(T_SECTION, 2, section_word(404, 4)));
       void'(post_write(T_SECTION, 3, section_word(390, 1)));
+      void'(post_write(T_SECTION, 4, section_word(0, 128)));
       cfg_drain();
       settle();
 
@@ -1941,9 +2333,21 @@ module congo_fpe_tb;
       void'(sec_set(0, 0));
       settle();
 
+      // action region filled exactly by a pass, with a configuration write behind it
+      ready_mode[READY_ACT] = LOW;
+      void'(sec_set(4, 1));
+      wait_cycles(2);
+      void'(post_write(T_LSP, 398, lsp_word(398, 1)));
+      wait_cycles(1500);
+      ready_mode[READY_ACT] = HIGH;
+      settle();
+      void'(sec_set(4, 0));
+      settle();
+
       // cfg_out_ready low
       ready_mode[READY_CFG] = LOW;
       id = post_read(T_LSP, 5);
+      void'(post_read(T_CONTROL, 1));
       wait_cycles(40);
       void'(sec_set(0, 1));
       settle_ports(1, 1, 6000);
@@ -1954,17 +2358,49 @@ module congo_fpe_tb;
       void'(sec_set(0, 0));
       settle();
 
-      // event queue full
-      for (int s = 0; s < 900; s++)
-        void'(post_write(T_SESSION, s, session_word(s, 1, 1, s < 624, (s < 624) ? 400 + s : 500 + s - 624)));
-      cfg_drain();
+      // event queue full, so the lanes hold their configuration accesses until it drains
+      // a lane that waits on the queue sweeps late and then catches up on held ticks, so the loss words of this step
+      // are collected and counted instead of timed by the model
+      for (int p = 384; p < 1024; p++) begin
+        board.capture(PORT_ACT, 2048 + p, 1);
+        board.capture(PORT_ACF, p, 1);
+      end
+      for (int l = 500; l < 1024; l++) board.capture(PORT_ACT, 1024 + l, 1);
       ready_mode[READY_ACT] = LOW;
-      wait_cycles(4 * 4096);
+      for (int s = 0; s < 1164; s++)
+        void'(post_write(T_SESSION, s, session_word(s, 1, 1, s < 640, (s < 640) ? 384 + s : 500 + s - 640)));
+      wait_cycles(8 * 4096);
       void'(sec_set(3, 1));
       wait_cycles(2000);
       ready_mode[READY_ACT] = HIGH;
+      cfg_drain();
+      drained = cycle;
+      for (int s = 0; s < 1164; s++) wait_session_loc(s, 40000);
+      while (board.captured_data.size() < 1164 + 640) begin
+        @(sampled);
+        if (cycle - drained > 60000) fail("loss words missing after the event queue drained");
+      end
       settle(40000);
-      for (int s = 0; s < 900; s += 299) cfg_check(T_SESSION, s);
+      if (board.captured_data.size() != 1164 + 640)
+        fail($sformatf("%0d words for the 1,164 sessions that lost continuity, expected %0d", board.captured_data.size(),
+                       1164 + 640));
+      foreach (board.captured_data[i]) begin
+        bit [31:0] word;
+        int index;
+        word = board.captured_data[i];
+        index = word[25:16];
+        if (board.captured_port[i] == PORT_ACF) begin
+          if (word != ac_fault_word(1, index, 16'h0)) fail($sformatf("AC-fault word %h for a PW that lost continuity", word));
+        end else if (word != action_word(CODE_LDI, word[27:26] == 2'd2, index, 1, 0)) begin
+          fail($sformatf("action word %h for an entity that lost continuity", word));
+        end
+      end
+      for (int p = 384; p < 1024; p++) begin
+        board.capture(PORT_ACT, 2048 + p, 0);
+        board.capture(PORT_ACF, p, 0);
+      end
+      for (int l = 500; l < 1024; l++) board.capture(PORT_ACT, 1024 + l, 0);
+      for (int s = 0; s < 1164; s += 291) cfg_check(T_SESSION, s);
 
       // random readies
       ready_mode = '{RANDOM, RANDOM, RANDOM, RANDOM};
@@ -1972,6 +2408,7 @@ module congo_fpe_tb;
       wait_cycles(20);
       void'(sec_set(1, 1));
       void'(post_read(T_LSP, 7));
+      for (int l = 395; l < 398; l++) void'(post_write(T_LSP, l, lsp_word(l, 1)));
       settle(30000);
       void'(sec_set(0, 0));
       wait_cycles(20);
@@ -2001,7 +2438,12 @@ module congo_fpe_tb;
       tap_dr(64'h3C, 8, captured_dr);
       if (captured_dr[7:0] != 8'h78) fail($sformatf("an unknown instruction shifted %h out for 3C in", captured_dr[7:0]));
       mbist_status(status);
-      if (status[15:14] != 0) fail($sformatf("MBIST status %h before any request", status));
+      if (status != 0) fail($sformatf("MBIST status %h before any request", status));
+      tap_instruction(IR_MBIST_STAT);
+      tap_dr({32'hFFFF_FFFF, 32'hFFFF_FFFF}, status_length() + 4, captured_dr);
+      if (captured_dr[status_length() +: 4] != 4'hF || captured_dr[status_length() - 1] != 1'b0)
+        fail($sformatf("MBIST_STAT is not %0d bits long: %h shifted out for ones in", status_length(), captured_dr));
+      tap_walk();
       tap_idle(4);
 
       // full run
@@ -2012,8 +2454,8 @@ module congo_fpe_tb;
       settle();
       mbist_request(1);
       while (functional) @(sampled);
-      mbist_wait_status(16'h4001, 16'h4001, 40000, status);
-      if (status[13:1] != 0) fail($sformatf("MBIST reports a failure: status %h", status));
+      mbist_wait_status(ack_bit() | 16'd1, ack_bit() | 16'd1, 40000, status);
+      if (fail_flags(status) != 0) fail($sformatf("MBIST reports a failure: status %h", status));
       wait_release(10000);
       length = release_cycle - clear_start;
       note($sformatf("MBIST run with the clear: %0d cycles", length));
@@ -2022,9 +2464,16 @@ module congo_fpe_tb;
       cfg_check(T_SESSION, 7);
       cfg_check(T_GROUP, 9);
       mbist_request(0);
-      mbist_wait_status(16'h4000, 16'h0000, 4000, status);
+      mbist_wait_status(ack_bit(), 16'd0, 4000, status);
       wait_cycles(100);
       if (!functional || releases != 2) fail("lowering the request after a run disturbed the core");
+      @(negedge jtag_tck);
+      trst_request = 0;
+      @(negedge jtag_tck);
+      trst_request = 1;
+      tms_request = 0;
+      mbist_status(status);
+      if (status != 16'd1) fail($sformatf("MBIST status %h after jtag_trst_n with done still 1, expected 0001", status));
 
       // run started under backpressure
       for (int t = 0; t < 300; t++) void'(post_write(T_LSP, t, lsp_word(t, 1)));
@@ -2043,8 +2492,8 @@ module congo_fpe_tb;
       ready_mode = '{HIGH, HIGH, HIGH, HIGH};
       id = post_read(T_CONTROL, 1);
       void'(post_receive(3000, 5, 0));
-      mbist_wait_status(16'h4001, 16'h4001, 40000, status);
-      if (status[13:1] != 0) fail($sformatf("MBIST reports a failure: status %h", status));
+      mbist_wait_status(ack_bit() | 16'd1, ack_bit() | 16'd1, 40000, status);
+      if (fail_flags(status) != 0) fail($sformatf("MBIST reports a failure: status %h", status));
       wait_release(10000);
       wait_cycles(2);
       if (cfg_first_transfer != release_cycle + 1 || cc_first_transfer != release_cycle + 1)
@@ -2056,33 +2505,34 @@ module congo_fpe_tb;
       cfg_check(T_LSP, 5);
       settle();
       mbist_request(0);
-      mbist_wait_status(16'h4000, 16'h0000, 4000, status);
+      mbist_wait_status(ack_bit(), 16'd0, 4000, status);
 
       // abort by jtag_trst_n
       mbist_request(1);
       while (functional) @(sampled);
       wait_cycles(1500);
       @(negedge jtag_tck);
-      jtag_trst_n = 0;
+      trst_request = 0;
       clear_start = cycle;
       release_min = 512;
       release_max = 800;
       @(negedge jtag_tck);
       @(negedge jtag_tck);
-      jtag_trst_n = 1;
-      jtag_tms = 0;
+      trst_request = 1;
+      tms_request = 0;
       tap_dr('0, 32, captured_dr);
       if (captured_dr[31:0] != IDCODE) fail($sformatf("IDCODE in the first access after jtag_trst_n read %h", captured_dr[31:0]));
       wait_release(2000);
-      mbist_wait_status(16'h4000, 16'h0000, 4000, status);
+      mbist_wait_status(ack_bit(), 16'd0, 4000, status);
+      if (status != 0) fail($sformatf("MBIST status %h after a run aborted by jtag_trst_n, expected 0", status));
       cfg_check(T_CONTROL, 1);
       mbist_request(1);
       while (functional) @(sampled);
-      mbist_wait_status(16'h4001, 16'h4001, 40000, status);
-      if (status[13:1] != 0) fail($sformatf("MBIST reports a failure after an abort: status %h", status));
+      mbist_wait_status(ack_bit() | 16'd1, ack_bit() | 16'd1, 40000, status);
+      if (fail_flags(status) != 0) fail($sformatf("MBIST reports a failure after an abort: status %h", status));
       wait_release(10000);
       mbist_request(0);
-      mbist_wait_status(16'h4000, 16'h0000, 4000, status);
+      mbist_wait_status(ack_bit(), 16'd0, 4000, status);
     endtask
 
     // resets
@@ -2116,6 +2566,7 @@ module congo_fpe_tb;
       wait_cycles(60);
       core_reset_begin();
       wait_cycles(5);
+      sec_write(0, 0);
       void'(post_read(T_CONTROL, 1));
       void'(post_receive(3000, 1, 0));
       core_reset_end();
@@ -2130,12 +2581,22 @@ module congo_fpe_tb;
       if (scan_result != 64'hBD5B_7DDE_2468_ACF0)
         fail($sformatf("BYPASS scan across a core reset shifted out %h", scan_result));
 
-      // jtag_trst_n alone in mid-traffic
+      // round robin from section 0 after the reset
       cfg_write(T_CONTROL, 1, 1024);
       for (int t = 0; t < 256; t++) void'(post_write(T_LSP, t, lsp_word(t, 1)));
       void'(post_write(T_SECTION, 0, section_word(0, 256)));
+      void'(post_write(T_SECTION, 63, section_word(300, 1)));
       cfg_drain();
       settle();
+      board.first_valid[1024 + 0] = 0;
+      board.first_valid[1024 + 300] = 0;
+      sec_write(0, 1);
+      sec_write(63, 1);
+      settle();
+      if (board.first_valid[1024 + 300] < board.first_valid[1024 + 0])
+        fail("section 63 was served before section 0 in the first section events after a reset");
+
+      // jtag_trst_n alone in mid-traffic
       tap_instruction(IR_MBIST_STAT);
       void'(sec_set(0, 0));
       watch_cc_ready = 1;
@@ -2144,10 +2605,10 @@ module congo_fpe_tb;
       tap_step(0, 0, tdo);
       for (int i = 0; i < 5; i++) tap_step(0, 0, tdo);
       @(negedge jtag_tck);
-      jtag_trst_n = 0;
+      trst_request = 0;
       @(negedge jtag_tck);
-      jtag_trst_n = 1;
-      jtag_tms = 0;
+      trst_request = 1;
+      tms_request = 0;
       tap_dr('0, 32, captured_dr);
       if (captured_dr[31:0] != IDCODE) fail($sformatf("IDCODE in the first access after jtag_trst_n read %h", captured_dr[31:0]));
       settle();
@@ -2156,7 +2617,7 @@ module congo_fpe_tb;
       // core reset with MBIST requested
       mbist_request(1);
       while (functional) @(sampled);
-      mbist_wait_status(16'h4001, 16'h4001, 40000, status);
+      mbist_wait_status(ack_bit() | 16'd1, ack_bit() | 16'd1, 40000, status);
       wait_release(10000);
       kept = status;
       core_reset_begin();
@@ -2168,21 +2629,34 @@ module congo_fpe_tb;
       wait_cycles(7000);
       watch_cc_ready = 0;
       mbist_status(status);
-      if (status[13:0] != kept[13:0]) fail($sformatf("MBIST status %h after a core reset, %h before", status, kept));
+      if (status[12:0] != kept[12:0]) fail($sformatf("MBIST status %h after a core reset, %h before", status, kept));
 
       // status read across a core reset
       tap_instruction(IR_MBIST_STAT);
       core_reset_begin();
-      tap_dr('0, 16, captured_dr);
-      if (captured_dr[13:0] != kept[13:0])
+      tap_dr('0, status_length(), captured_dr);
+      if (captured_dr[12:0] != kept[12:0])
         fail($sformatf("MBIST status %h captured during a core reset, %h before", captured_dr[15:0], kept));
       core_reset_end();
       wait_release();
-      tap_dr('0, 16, captured_dr);
-      if (captured_dr[13:0] != kept[13:0])
+      tap_dr('0, status_length(), captured_dr);
+      if (captured_dr[12:0] != kept[12:0])
         fail($sformatf("MBIST status %h after a core reset, %h before", captured_dr[15:0], kept));
       mbist_request(0);
-      mbist_wait_status(16'h4000, 16'h0000, 4000, status);
+      mbist_wait_status(ack_bit(), 16'd0, 4000, status);
+      cfg_check(T_CONTROL, 1);
+
+      // request rising during the clear after a core reset
+      core_reset_begin();
+      wait_cycles(5);
+      core_reset_end();
+      wait_cycles(20);
+      mbist_request(1);
+      mbist_wait_status(ack_bit() | 16'd1, ack_bit() | 16'd1, 40000, status);
+      if (fail_flags(status) != 0) fail($sformatf("MBIST reports a failure: status %h", status));
+      wait_release(10000);
+      mbist_request(0);
+      mbist_wait_status(ack_bit(), 16'd0, 4000, status);
       cfg_check(T_CONTROL, 1);
     endtask
 

@@ -180,6 +180,7 @@ package fpe_model_pkg;
 
     bit exact_countdown;
     bit exact_overruns;
+    bit divider_written[4];
     bit [7:0] aging_overruns;
     bit [7:0] prot_overruns;
     bit [7:0] refresh_overruns;
@@ -204,8 +205,8 @@ package fpe_model_pkg;
     int caps;
 
     function new();
-      lanes = 4;
-      sessions = 4 * 512;
+      lanes = 3;
+      sessions = 3 * 512;
       lanes_known = 0;
       pass_id = 0;
       order = 0;
@@ -247,6 +248,7 @@ package fpe_model_pkg;
       packet_beats = 0;
       exact_countdown = 0;
       exact_overruns = 0;
+      divider_written = '{0, 0, 0, 0};
       touched_lsp.delete();
       touched_pw.delete();
       group_events.delete();
@@ -572,6 +574,8 @@ package fpe_model_pkg;
           if (!working_fails) begin
             if (protection_fails) begin
               switch_path(g, 0, 2'd2);
+            end else if (grp[g].wtr == 0) begin
+              switch_path(g, 0, 2'd1);
             end else begin
               grp[g].phase = PHASE_WTR;
               grp[g].timer = grp[g].wtr;
@@ -579,6 +583,7 @@ package fpe_model_pkg;
           end
         end else if (grp[g].phase == PHASE_WTR) begin
           if (working_fails) grp[g].phase = PHASE_IDLE;
+          else if (protection_fails) switch_path(g, 0, 2'd2);
         end
       end
       finish_group(g, old_selected, after);
@@ -677,6 +682,11 @@ package fpe_model_pkg;
       drain();
     endfunction
 
+    function void aging_overrun();
+      for (int lane = 0; lane < lanes; lane++)
+        if (aging_overruns != 8'hFF) aging_overruns++;
+    endfunction
+
     // cc sessions
     function bit [9:0] reload(int s);
       return 10'(3 * ((sess[s].interval == 0) ? 1 : int'(sess[s].interval)));
@@ -733,8 +743,17 @@ package fpe_model_pkg;
     // walker tables
     function bit [7:0] write_section(int s, bit [63:0] data);
       section_word_t next;
+      section_word_t old;
       next = data;
+      old = sec[s];
       if (int'(next.tunnel_first) + int'(next.tunnel_count) > 1024) return 8'd2;
+      if (next.tunnel_first != old.tunnel_first || next.tunnel_count != old.tunnel_count)
+        for (int t = old.tunnel_first; t < old.tunnel_first + old.tunnel_count; t++)
+          if (!inside_range(t, next.tunnel_first, next.tunnel_count)) begin
+            begin_pass(1, -1, 1);
+            visit_lsp_root(t, 0, 0, 0);
+            end_pass();
+          end
       sec[s] = (sec[s] & ~SECTION_CONFIG) | (data & SECTION_CONFIG);
       begin_pass(1, -1, 1);
       section_pass(s);
@@ -753,9 +772,9 @@ package fpe_model_pkg;
       bit changed;
       next = data;
       old = lsp[l];
+      if (next.kind && next.inner_count != 0) return 8'd3;
       if (int'(next.pw_first) + int'(next.pw_count) > 1024) return 8'd2;
       if (int'(next.inner_first) + int'(next.inner_count) > 1024) return 8'd2;
-      if (next.kind && next.inner_count != 0) return 8'd3;
       changed = next.pw_first != old.pw_first || next.pw_count != old.pw_count ||
                 next.inner_first != old.inner_first || next.inner_count != old.inner_count ||
                 next.member != old.member || next.group != old.group || next.role != old.role;
@@ -772,9 +791,7 @@ package fpe_model_pkg;
           for (int n = old.inner_first; n < old.inner_first + old.inner_count; n++)
             if (!inside_range(n, next.inner_first, next.inner_count)) begin
               begin_pass(1, -1, 1);
-              pass_root_kind = 2;
-              pass_root_index = n;
-              visit_inner(n, 0, undefined_lsp[n], 0, 0);
+              visit_lsp_root(n, 0, 0, 0);
               end_pass();
             end
         if (old.member && (!next.member || next.group != old.group || next.role != old.role)) begin
@@ -860,8 +877,7 @@ package fpe_model_pkg;
           lsp_word_t word;
           word = lsp[index];
           if (undefined_lsp[index]) care[59:56] = '0;
-          if (!(word.member && grp[word.group].enable) && word.pw_count == 0 && (word.kind || word.inner_count == 0))
-            care[59] = 0;
+          if (!word.member) care[59] = 0;
           return word;
         end
         4: begin
@@ -878,6 +894,7 @@ package fpe_model_pkg;
     function bit [7:0] write_word(int table_number, int index, bit [63:0] data);
       case (table_number)
         0: begin
+          if (index >= 1 && index <= 3) divider_written[index] = 1;
           case (index)
             0, 4: return 8'd5;
             1: cc_div = data[23:0];
@@ -904,7 +921,7 @@ package fpe_model_pkg;
       endcase
     endfunction
 
-    function response_t request(bit [63:0] header, bit [63:0] data, int beats);
+    function response_t request(bit [63:0] header, bit [63:0] data, int beats, bit cut);
       response_t response;
       bit [3:0] opcode;
       int table_number;
@@ -918,7 +935,7 @@ package fpe_model_pkg;
       status = 0;
       word = '0;
       care = '1;
-      if (!(opcode == 1 || opcode == 2) || table_number > 5 || (opcode == 2 && beats != 1) || (opcode == 1 && beats != 2))
+      if (cut || !(opcode == 1 || opcode == 2) || table_number > 5 || (opcode == 2 && beats != 1) || (opcode == 1 && beats != 2))
         status = 8'd4;
       else if (index >= table_size(table_number))
         status = 8'd1;
@@ -937,11 +954,19 @@ package fpe_model_pkg;
       return response;
     endfunction
 
-    // one cfg_in beat, 1 at the end of a packet
-    function bit config_beat(bit [63:0] data, bit sop, bit eop, output response_t response);
+    // one cfg_in beat, bit 0 a packet cut by sop, bit 1 a packet ended by eop
+    function int config_beat(bit [63:0] data, bit sop, bit eop, output response_t cut, output response_t response);
+      int ended;
+      ended = 0;
+      cut = '0;
       response = '0;
+      if (in_packet && sop) begin
+        in_packet = 0;
+        cut = request(packet_header, packet_data, packet_beats, 1);
+        ended = 1;
+      end
       if (!in_packet) begin
-        if (!sop) return 0;
+        if (!sop) return ended;
         in_packet = 1;
         packet_header = data;
         packet_data = '0;
@@ -950,10 +975,10 @@ package fpe_model_pkg;
         packet_beats++;
         if (packet_beats == 2) packet_data = data;
       end
-      if (!eop) return 0;
+      if (!eop) return ended;
       in_packet = 0;
-      response = request(packet_header, packet_data, packet_beats);
-      return 1;
+      response = request(packet_header, packet_data, packet_beats, 0);
+      return ended | 2;
     endfunction
 
   endclass
