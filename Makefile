@@ -13,7 +13,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl)) /opt/signoff/sdc.tcl
 SETTINGS := flow/config.tcl flow/libraries.tcl $(ROUTER_HOOK)
 
-.PHONY: all synth floorplan place cts route finish image ir-estimate early ci ci-flow check-floorplan check-floorplan-fails clean-flow FORCE
+.PHONY: all synth floorplan place cts route finish image ir-estimate early equiv ci ci-flow check-floorplan check-floorplan-fails clean-flow FORCE
 
 all: cts
 
@@ -59,11 +59,23 @@ $(eval $(call stage,scan,flow/scan_swap.tcl,$(BUILD)/floorplan/$(DESIGN).odb))
 $(eval $(call stage,grid,flow/pdn.tcl,$(BUILD)/scan/$(DESIGN).odb))
 $(eval $(call stage,gplace,flow/global_place.tcl flow/scan_stitch.tcl,$(BUILD)/grid/$(DESIGN).odb $(CONSTRAINTS)))
 $(eval $(call stage,place,flow/place.tcl,$(BUILD)/gplace/$(DESIGN).odb $(CONSTRAINTS)))
-$(eval $(call stage,cts,flow/cts.tcl,$(BUILD)/place/$(DESIGN).odb $(CONSTRAINTS)))
-$(eval $(call stage,route,flow/route.tcl,$(BUILD)/cts/$(DESIGN).odb $(CONSTRAINTS)))
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).odb flow/finish.tcl
+$(eval $(call stage,cts,flow/cts.tcl flow/sram_clock_report.tcl,$(BUILD)/place/$(DESIGN).odb $(CONSTRAINTS)))
+$(eval $(call stage,route,flow/route.tcl flow/sram_clock_report.tcl,$(BUILD)/cts/$(DESIGN).odb $(CONSTRAINTS)))
+
+# detailed routing is most of the run time, so it gets eight threads
+$(BUILD)/route/inputs.sha256: private THREADS = 8
+$(BUILD)/route/$(DESIGN).odb: private THREADS = 8
+
+# routed netlist, then the GDS merged from the routed DEF and the kit's cell and macro layouts
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).odb flow/finish.tcl scripts/def_to_gds.py
 	@mkdir -p $(@D)
+	@rm -f $@
 	@STAGE_DIR=$(@D) INPUT=$< $(PNR_RUN) flow/finish.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@klayout -zz -r scripts/def_to_gds.py -rd def_file=$(BUILD)/route/$(DESIGN).def -rd gds_file=$@.new \
+	    -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 -rd kit=$(PDK_ROOT)/ihp-sg13g2/libs.ref \
+	    > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(@D)/gds.log
 
 # static drop and current density of the grid at the planned peak power, on the placed design
 ir-estimate: $(BUILD)/place/$(DESIGN).odb flow/ir_estimate.tcl scripts/grid_em.py
@@ -77,10 +89,10 @@ ir-estimate: $(BUILD)/place/$(DESIGN).odb flow/ir_estimate.tcl scripts/grid_em.p
 early: $(BUILD)/gplace/$(DESIGN).odb
 	@signoff run signoff/$(DESIGN).toml --early $(BUILD)/gplace/$(DESIGN).def
 
-# picture of the placed layout
-image: $(BUILD)/place/$(DESIGN).odb flow/image.tcl
-	@DEF=$(BUILD)/place/$(DESIGN).def IMAGE=doc/layout.png $(IMAGE_RUN) flow/image.tcl > $(BUILD)/place/image.log 2>&1 \
-	    || { tail -20 $(BUILD)/place/image.log; exit 1; }
+# picture of the routed layout
+image: $(BUILD)/route/$(DESIGN).odb flow/image.tcl
+	@DEF=$(BUILD)/route/$(DESIGN).def IMAGE=doc/layout.png $(IMAGE_RUN) flow/image.tcl > $(BUILD)/route/image.log 2>&1 \
+	    || { tail -20 $(BUILD)/route/image.log; exit 1; }
 	@test -s doc/layout.png
 
 # floorplan and scan check of the placed design and the settings
@@ -111,10 +123,21 @@ ci-flow: $(BUILD)/gplace/$(DESIGN).odb
 	@$(MAKE) --no-print-directory check-floorplan
 	@$(MAKE) --no-print-directory check-floorplan-fails
 
+# the last netlist of the CI flow, proved equal to the RTL
+$(BUILD)/gplace/$(DESIGN).v: $(BUILD)/gplace/$(DESIGN).odb flow/write_netlist.tcl
+	@INPUT=$< NETLIST_OUT=$@ $(PNR_RUN) flow/write_netlist.tcl > $(BUILD)/gplace/netlist.log 2>&1 \
+	    || { tail -20 $(BUILD)/gplace/netlist.log; exit 1; }
+equiv: $(BUILD)/gplace/$(DESIGN).v
+	@$(EQUIV_RUN) $(BUILD)/equiv $< $(BUILD)/synth/stages $(RTL)
+
+# the checks of every landing; each step stops the run when it fails
+CI_STEPS := function ci-flow equiv early
 ci:
-	@signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	@signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 	@$(MAKE) --no-print-directory ci-flow
+	@$(MAKE) --no-print-directory equiv
 	@$(MAKE) --no-print-directory early
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan scan grid gplace place cts route final check)

@@ -23,9 +23,10 @@ set shift_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] 
 set_input_delay {*}$core -max [expr {$clk_period - 8.0}] $shift_inputs
 set_output_delay {*}$core -max [expr {$clk_period - 8.0}] $core_scan_outputs
 
-# scan_en also reaches the jtag_tck flops of chain 7, and its clk-based delay
-# is not a real hold case there: in shift both clocks come from the tester and
-# scan_en is static around them, and sign-off holds it by case analysis.
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks jtag_tck]
+# scan_en also reaches the jtag_tck flops of chain 7, where its clk-based delay
+# sets neither a setup nor a hold case: in shift both clocks come from the
+# tester and scan_en is static around them, and sign-off holds it by case
+# analysis. Timed against clk, it met jtag_tck 15 ps after a clk edge.
+set_false_path -from [get_ports scan_en] -to [get_clocks jtag_tck]
 
 source $here/crossings.tcl

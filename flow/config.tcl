@@ -120,9 +120,9 @@ set centre_pins {clk rst_n}
 # power grid
 set rail_width 0.44
 set rail_via_columns 4
-set metal5_width 4.0
+set metal5_width 2.6
 set metal5_pitch 30.24
-set metal5_offset 26.46
+set metal5_offset 28.35
 set metal5_net_distance 11.34
 set metal5_edge_band 120.0
 set topmetal1_width 18.0
@@ -165,18 +165,20 @@ set max_fanout 8
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_max_skew 0.15
-set sram_clock_offset 0.85
-set sram_clock_offset_min 0.75
-set sram_clock_offset_max 1.00
+set sram_clock_offset_required 0.75
+set sram_clock_offset_min 0.85
 set sram_clock_buffer sg13g2_buf_8
-set sram_clock_buffer_delay 0.15
-set sram_clock_wire_delay 0.0002
+set sram_clock_feeder sg13g2_buf_16
+set clock_delay_buffer sg13g2_buf_8
 set sram_clock_rounds 10
 set setup_margin 0.0
-set hold_margin 0.1
+set hold_margin 0.15
 
 # routing
 set signal_layers {Metal2 TopMetal1}
+set layer_adjustments {Metal2 0.4 Metal3 0.2}
+set slew_margin 10
+set cap_margin 10
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

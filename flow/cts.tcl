@@ -23,115 +23,113 @@ foreach iterm [$clock_net getITerms] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $max_fanout -apply_ndr none {*}$clock_tree_options
 
-# double width and spacing from the root through the second buffer level
+proc mean_flop_latency {} {
+    set latency {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin is_register_clock] && [get_name [get_property $pin clocks]] eq "clk"} {
+            lappend latency [get_property $pin arrival_max_rise]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$latency] / [llength $latency]}]
+}
+
+proc add_buffer {master name x y input} {
+    global block lib
+    set buffer [odb::dbInst_create $block [$lib findMaster $master] $name]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    return $buffer
+}
+
+# The sram branch leaves the clk pin ahead of the register tree: a feeder beside the pin drives one
+# feeder in each third of the die width, placed among the srams of that third, and each of these
+# drives the buffers beside its srams. The first levels of the register tree already drive the
+# fanout limit, so the branch does not tap them.
+set dbu [$block getDbUnitsPerMicron]
+set die_width [[$block getDieArea] dx]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [$port_box xMin]
+set pin_row_y [expr {[[$block getCoreArea] yMin] + 2 * $row_height * $dbu}]
+if {[llength [$clock_net getITerms]] != 1} {
+    error "clk drives [llength [$clock_net getITerms]] pins after the tree, not its root buffer alone"
+}
+set head [[lindex [$clock_net getITerms] 0] getInst]
+set fixed {}
+lappend fixed [add_buffer $sram_clock_feeder sram_clock_feeder $port_x $pin_row_y $clock_net]
+set feeder_net [[[lindex $fixed end] findITerm X] getNet]
+set thirds {}
+dict for {macro pins} $sram_pins {
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    dict lappend thirds [expr {3 * $x / $die_width}] [list $macro $x $y]
+}
+dict for {third members} $thirds {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    lappend fixed [add_buffer $sram_clock_feeder sram_clock_feeder_$third $x $y $feeder_net]
+    set third_net [[[lindex $fixed end] findITerm X] getNet]
+    foreach member $members {
+        lassign $member macro x y
+        set step [expr {round(($macro_halo + 2) * $dbu)}]
+        set y [expr {[$macro getOrient] eq "MX" ? $y + $step : $y - $step}]
+        set name "sram_clock_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]"
+        lappend fixed [add_buffer $sram_clock_buffer $name $x $y $third_net]
+        set sram_net [[[lindex $fixed end] findITerm X] getNet]
+        foreach iterm [dict get $sram_pins $macro] {
+            $iterm connect $sram_net
+        }
+    }
+}
+detailed_placement
+
+# Buffers between the pin and the register tree delay every flop until the latest sram leads
+# them by the planned offset. Each new buffer goes in next to the pin.
+set delay_nets {}
+for {set round 0} {$round < $sram_clock_rounds} {incr round} {
+    estimate_parasitics -placement
+    set flop_latency [mean_flop_latency]
+    set latest 0.0
+    dict for {macro pins} $sram_pins {
+        set pin [get_pins [$macro getName]/[[[lindex $pins 0] getMTerm] getName]]
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    puts [format "sram clock: flops %.3f ns, latest sram %.3f ns, %d delay buffers" $flop_latency $latest $round]
+    if {$flop_latency - $latest >= $sram_clock_offset_min} {
+        break
+    }
+    set delay [add_buffer $clock_delay_buffer clock_delay_$round $port_x $pin_row_y $clock_net]
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect [[$delay findITerm X] getNet]
+    set head $delay
+    lappend delay_nets [[$delay findITerm X] getNet]
+    lappend fixed $delay
+    detailed_placement
+}
+foreach buffer $fixed {
+    $buffer setDoNotTouch 1
+}
+
+# double width and spacing from the root through the second buffer level, the delay buffers
+# counting as part of the root
 create_ndr -name clock_trunk -width [list Metal2:TopMetal1 *2] -spacing [list Metal2:TopMetal1 *2]
-set level_nets [list $clock_net]
+set level_nets [concat [list $clock_net] $delay_nets]
 for {set level 0} {$level <= 2} {incr level} {
     set next_nets {}
     foreach net $level_nets {
         assign_ndr -ndr clock_trunk -net [$net getName]
         foreach iterm [$net getITerms] {
             set driver [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$driver getMaster] getName]]
+                    || [string match clock_delay_* [$driver getName]]} {
                 continue
             }
             lappend next_nets [[$driver findITerm X] getNet]
         }
     }
     set level_nets $next_nets
-}
-
-# tap for each sram, the clk tree net nearest the macro whose arrival leaves room for the offset
-estimate_parasitics -placement
-set flop_latency {}
-foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin is_register_clock] && [get_name [get_property $pin clocks]] eq "clk"} {
-        lappend flop_latency [get_property $pin arrival_max_rise]
-    }
-}
-set flop_latency [expr {[tcl::mathop::+ {*}$flop_latency] / [llength $flop_latency]}]
-set taps {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-            set pin [get_pins [[$iterm getInst] getName]/X]
-            if {[get_name [get_property $pin clocks]] eq "clk"} {
-                lappend taps $net [lrange [$iterm getAvgXY] 1 2] [get_property $pin arrival_max_rise]
-            }
-        }
-    }
-}
-
-proc best_tap {x y wanted} {
-    global taps sram_clock_wire_delay dbu
-    set best {}
-    foreach {net place tap_arrival} $taps {
-        lassign $place tap_x tap_y
-        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-        set predicted [expr {$tap_arrival + $sram_clock_wire_delay * $distance}]
-        set error [expr {abs($predicted - $wanted)}]
-        if {$best eq {} || $error < [lindex $best 0]} {
-            set best [list $error $net $predicted]
-        }
-    }
-    return [lrange $best 1 2]
-}
-
-set dbu [$block getDbUnitsPerMicron]
-set buffer_master [$lib findMaster $sram_clock_buffer]
-set wanted [expr {$flop_latency - $sram_clock_offset - $sram_clock_buffer_delay}]
-set sram_buffers {}
-dict for {macro pins} $sram_pins {
-    lassign [[lindex $pins 0] getAvgXY] found x y
-    set name "sram_clock_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set step [expr {round(($macro_halo + 2) * $dbu)}]
-    $buffer setLocation $x [expr {[$macro getOrient] eq "MX" ? $y + $step : $y - $step}]
-    $buffer setPlacementStatus PLACED
-    set sram_net [odb::dbNet_create $block $name]
-    $sram_net setSigType CLOCK
-    [$buffer findITerm X] connect $sram_net
-    foreach iterm $pins {
-        $iterm connect $sram_net
-    }
-    dict set sram_buffers $macro [list $buffer 0.0 0.0]
-}
-
-# each sram moves to another tap until its offset lies in the planned window, learning its own wire delay
-for {set round 0} {$round < $sram_clock_rounds} {incr round} {
-    set missed 0
-    if {$round > 0} {
-        estimate_parasitics -placement
-    }
-    dict for {macro entry} $sram_buffers {
-        lassign $entry buffer bias predicted
-        set input [$buffer findITerm A]
-        if {$round > 0} {
-            set pin [get_pins [$macro getName]/[[[lindex [dict get $sram_pins $macro] 0] getMTerm] getName]]
-            set arrival [get_property $pin arrival_max_rise]
-            set offset [expr {$flop_latency - $arrival}]
-            if {$offset >= $sram_clock_offset_min && $offset <= $sram_clock_offset_max} {
-                continue
-            }
-            set bias [expr {$bias + $arrival - $sram_clock_buffer_delay - $predicted}]
-            incr missed
-        }
-        lassign [$input getAvgXY] found x y
-        lassign [best_tap $x $y [expr {$wanted - $bias}]] net predicted
-        set predicted [expr {$predicted + $bias}]
-        dict set sram_buffers $macro [list $buffer $bias $predicted]
-        $input disconnect
-        $input connect $net
-    }
-    if {$round > 0 && $missed == 0} {
-        break
-    }
-}
-dict for {macro entry} $sram_buffers {
-    [lindex $entry 0] setDoNotTouch 1
 }
 global_connect
 detailed_placement
@@ -149,15 +147,8 @@ global_connect
 
 # offset of each sram clock against the flops
 estimate_parasitics -placement
-set report [open $out/sram_clock.rpt w]
-puts $report [format "flops %.3f ns at the slow corner, planned offset %.2f ns" $flop_latency $sram_clock_offset]
-dict for {macro pins} $sram_pins {
-    set pin [get_pins [$macro getName]/[[[lindex $pins 0] getMTerm] getName]]
-    set offset [expr {$flop_latency - [get_property $pin arrival_max_rise]}]
-    puts $report [format "%-50s %.3f ns, offset %.3f ns%s" [$macro getName] [get_property $pin arrival_max_rise] $offset \
-        [expr {$offset < $sram_clock_offset_min || $offset > $sram_clock_offset_max ? "  outside the window" : ""}]]
-}
-close $report
+source flow/sram_clock_report.tcl
+report_sram_clock $out/sram_clock.rpt $sram_pins
 
 foreach corner [dict keys $corners] {
     report_clock_latency -corner $corner -digits 3 > $out/latency_$corner.rpt

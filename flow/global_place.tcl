@@ -10,6 +10,9 @@ set_dont_use $dont_use
 global_placement -timing_driven -routability_driven -density $place_density
 
 source flow/scan_stitch.tcl
+
+# a buffer at every port, after the scan ports are stitched
+buffer_ports
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement

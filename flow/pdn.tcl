@@ -16,6 +16,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
+# The metal5 straps lie between the rails, in the middle of a row, and join only the topmetal1
+# straps. A metal5 strap over a rail takes a via array along the whole rail, whose Metal2 to
+# Metal4 bars close every vertical track that crosses it.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
@@ -35,10 +38,8 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topme
     -offset [expr {$topmetal1_pitch / 4}] -spacing [expr {$topmetal1_net_distance - $topmetal1_width}] \
     -extend_to_boundary
 
-# Rail vias under the topmetal1 straps stay a few cuts long, since each lays bars of Metal2 to Metal4
-# across the vertical tracks. Under the metal5 straps they run the full length of the rail, because
-# limited there the rails hang on a single via and the drop reaches most of the supply.
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+# The rails join each topmetal1 strap of their net through one via stack a few cuts wide, so that
+# the stacks leave most vertical tracks under the strap open.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

@@ -38,7 +38,8 @@ proc route_order {insts} {
         set band [expr {int($y / ($scan_band * $dbu))}]
         lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
     }
-    return [lmap item [lsort -index 1 -integer [lsort -index 0 -integer $keyed]] {lindex $item 2}]
+    # sorted by place in the band first, then stably by band, so that each band is one sweep
+    return [lmap item [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {lindex $item 2}]
 }
 
 # flops by clock and edge
