@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 
 include tools/tools.mk
+include $(sort $(wildcard mk/*.mk))
 
 DESIGN := congo_fpe
 BUILD := build
@@ -11,7 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl)) /opt/signoff/sdc.tcl
-SETTINGS := flow/config.tcl flow/libraries.tcl $(ROUTER_HOOK)
+SETTINGS := flow/config.tcl flow/libraries.tcl flow/rc.tcl $(ROUTER_HOOK)
 
 .PHONY: all synth floorplan place cts route finish image ir-estimate early equiv ci ci-flow check-floorplan check-floorplan-fails clean-flow FORCE
 

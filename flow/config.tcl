@@ -174,6 +174,9 @@ set sram_clock_rounds 10
 set setup_margin 0.0
 set hold_margin 0.15
 
+# parasitics: cut resistance in ohms, the technology LEF's figures
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
 # routing
 set signal_layers {Metal2 TopMetal1}
 set layer_adjustments {Metal2 0.4 Metal3 0.2}

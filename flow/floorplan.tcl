@@ -5,7 +5,7 @@ set out $::env(STAGE_DIR)
 read_verilog $::env(NETLIST)
 link_design $design
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 if {![check_setup -unconstrained_endpoints -verbose]} {
     error "unconstrained endpoints in the synthesized netlist"
 }

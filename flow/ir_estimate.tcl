@@ -4,7 +4,7 @@ set out $::env(STAGE_DIR)
 
 read_db $::env(INPUT)
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -53,6 +53,58 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
 
+# Where a sram grid's metal5 strap ends on a topmetal1 strap above the rails, its via array and a
+# rail stack overlap with their cuts out of step, which breaks the TopVia1 width and space rules.
+# The via array is removed there, since the sram strap joins every other topmetal1 strap that it
+# crosses, while a short rail beside the macro may have no other stack.
+proc cut_box {box} {
+    set params [[$box getBlockVia] getViaParams]
+    set rows [$params getNumCutRows]
+    set columns [$params getNumCutCols]
+    set width [expr {$columns * [$params getXCutSize] + ($columns - 1) * [$params getXCutSpacing]}]
+    set height [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing]}]
+    lassign [$box getViaXY] x y
+    return [list [expr {$x - $width / 2}] [expr {$y - $height / 2}] [expr {$x + $width / 2}] [expr {$y + $height / 2}] \
+        [$params getXCutSpacing]]
+}
+
+set removed 0
+foreach net_name {VDD VSS} {
+    set rail_tops {}
+    set arrays {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+                continue
+            }
+            set via [$box getBlockVia]
+            if {[[$via getTopLayer] getName] ne "TopMetal1" || [[$via getBottomLayer] getName] ne "Metal5"} {
+                continue
+            }
+            # a rail is narrower than two rows of cuts
+            if {[[$via getViaParams] getNumCutRows] == 1} {
+                lappend rail_tops $box
+            } else {
+                lappend arrays [list $box {*}[cut_box $box]]
+            }
+        }
+    }
+    foreach array $arrays {
+        lassign $array array_box array_x_low array_y_low array_x_high array_y_high
+        foreach top $rail_tops {
+            lassign [cut_box $top] x_low y_low x_high y_high space
+            if {$x_high + $space <= $array_x_low || $array_x_high + $space <= $x_low
+                    || $y_high + $space <= $array_y_low || $array_y_high + $space <= $y_low} {
+                continue
+            }
+            odb::dbSBox_destroy $array_box
+            incr removed
+            break
+        }
+    }
+}
+puts "power grid: $removed sram via arrays removed over rail stacks"
+
 # taps, a topmetal1 pin at the end of the strap nearest each planned position
 set die [$block getDieArea]
 set width [expr {[$die dx] / double($dbu)}]

@@ -6,7 +6,7 @@ set out $::env(STAGE_DIR)
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -]

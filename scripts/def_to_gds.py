@@ -11,10 +11,6 @@ MACROS = [
     'RM_IHPSG13_2P_512x32_c2_bm_bist',
 ]
 
-# The kit ships this macro's abstract but no layout. Its cell gets the pins of the abstract, without
-# the obstructions, which would stand as solid metal over the whole macro.
-ABSTRACT_ONLY = {'RM_IHPSG13_2P_512x32_c2_bm_bist'}
-
 
 def find(name, folders):
     for folder in folders:
@@ -49,19 +45,8 @@ design_cells = {layout.cell(index).name for index in top.called_cells()}
 
 # cell layouts from the kit
 layout.read(os.path.join(platform, 'gds', 'sg13g2_stdcell.gds'))
-for name in sorted(set(MACROS) & design_cells - ABSTRACT_ONLY):
+for name in sorted(set(MACROS) & design_cells):
     layout.read(find(name + '.gds', gds_folders))
-
-for name in sorted(ABSTRACT_ONLY & design_cells):
-    abstract = pya.Layout()
-    abstract.read(find(name + '.lef', lef_folders), reader_options([tech_lef], True))
-    source = abstract.cell(name)
-    target = layout.cell(name)
-    for layer in abstract.layer_indexes():
-        info = abstract.get_info(layer)
-        if info.datatype == 4:
-            continue
-        target.shapes(layout.layer(info)).insert(source.shapes(layer))
 
 # the design's own tree alone
 for cell in list(layout.top_cells()):
