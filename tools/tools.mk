@@ -19,3 +19,6 @@ UNMATCHED_CONSTRAINTS = tools/hooks/unmatched_constraints.sh
 
 # equivalence of a layout netlist with the RTL, guided by the synthesis stages
 EQUIV_RUN = tools/equiv.sh
+
+# zero-delay four-state simulation of a testbench top and its sources
+SIM_RUN = THREADS=$(THREADS) SIM=$(SIM) tools/sim.sh
