@@ -1,7 +1,6 @@
 SHELL := /bin/bash
 
 include tools/tools.mk
-include $(sort $(wildcard mk/*.mk))
 
 DESIGN := congo_fpe
 BUILD := build
@@ -62,10 +61,6 @@ $(eval $(call stage,gplace,flow/global_place.tcl flow/scan_stitch.tcl,$(BUILD)/g
 $(eval $(call stage,place,flow/place.tcl,$(BUILD)/gplace/$(DESIGN).odb $(CONSTRAINTS)))
 $(eval $(call stage,cts,flow/cts.tcl flow/sram_clock_report.tcl,$(BUILD)/place/$(DESIGN).odb $(CONSTRAINTS)))
 $(eval $(call stage,route,flow/route.tcl flow/sram_clock_report.tcl,$(BUILD)/cts/$(DESIGN).odb $(CONSTRAINTS)))
-
-# detailed routing is most of the run time, so it gets eight threads
-$(BUILD)/route/inputs.sha256: private THREADS = 8
-$(BUILD)/route/$(DESIGN).odb: private THREADS = 8
 
 # routed netlist, then the GDS merged from the routed DEF and the kit's cell and macro layouts
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).odb flow/finish.tcl scripts/def_to_gds.py
@@ -144,3 +139,6 @@ clean-flow:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan scan grid gplace place cts route final check)
 
 FORCE:
+
+# checks and views of their own
+include $(sort $(wildcard mk/*.mk))

@@ -1,0 +1,83 @@
+.PHONY: scan-sim scan-sim-fails xsim xsim-fails
+
+# the netlist and the chain report are read as they stand, so these targets never start the flow
+SCAN_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+SCAN_REPORT ?= $(BUILD)/gplace/log
+SCAN_OUT ?= $(BUILD)/scan_test
+
+# kit cell and SRAM models, read in place
+SCAN_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SCAN_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+SCAN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SCAN_MODELS = $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(foreach macro,$(SCAN_MACROS),$(SCAN_KIT)/sg13g2_sram/verilog/$(macro).v)
+
+# chain lengths as the stitching printed them, one plusarg a chain
+SCAN_LENGTHS = sed -n 's/^scan: chain \([0-7]\) of \([0-9]*\) flops$$/+length\1=\2/p' $(SCAN_REPORT)
+SCAN_CHAINS = lengths="$$($(SCAN_LENGTHS))"; count=$$(echo $$lengths | wc -w); \
+    test $$count -eq 8 || { echo "scan shift: FAIL, $(SCAN_REPORT) gives $$count of 8 chain lengths"; exit 1; }
+
+# $(call scan_simulate,LOG,TOP,SOURCES AND PLUSARGS) leaves the exit status in LOG.status
+define scan_simulate
+mkdir -p $(dir $(1)); start=$$(date +%s.%N); \
+    $(SIM_RUN) $(2) $(3) > $(1) 2>&1; echo $$? > $(1).status; \
+    awk -v start=$$start -v end=$$(date +%s.%N) -v status=$$(cat $(1).status) \
+        'BEGIN { printf "$(1): exit %d after %.1f s\n", status, end - start }'
+endef
+
+# $(call scan_passed,LOG,CLOSING) passes on exit 0 with the closing PASS line
+define scan_passed
+grep -E '^(PASS|FAIL) ' $(1); \
+    if test "$$(cat $(1).status)" -eq 0 && grep '^$(2): PASS' $(1); then :; \
+    else tail -5 $(1); echo "$(2): FAIL, see $(1)"; exit 1; fi
+endef
+
+scan-sim:
+	@test -s $(SCAN_NETLIST) || { echo "scan shift: FAIL, no netlist $(SCAN_NETLIST)"; exit 1; }
+	@$(SCAN_CHAINS); \
+	    echo "scan shift of $(SCAN_NETLIST), chains from $(SCAN_REPORT):" $$lengths; \
+	    $(call scan_simulate,$(SCAN_OUT)/shift.log,scan_shift_tb,$(SCAN_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv $$lengths)
+	@$(call scan_passed,$(SCAN_OUT)/shift.log,scan shift)
+
+# two neighbouring flops of chain 3 with their scan inputs swapped must shorten that chain alone by one
+scan-sim-fails:
+	@test -s $(SCAN_NETLIST) || { echo "scan-sim-fails: FAIL, no netlist $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(SCAN_OUT)
+	@python3 scripts/scan_swap_inputs.py $(SCAN_NETLIST) $(SCAN_OUT)/swapped.v --chain 3 --position 500
+	@$(SCAN_CHAINS); \
+	    $(call scan_simulate,$(SCAN_OUT)/swapped.log,scan_shift_tb,$(SCAN_MODELS) $(SCAN_OUT)/swapped.v tb/scan_shift_tb.sv $$lengths)
+	@grep -E '^(PASS|FAIL) ' $(SCAN_OUT)/swapped.log
+	@test "$$(cat $(SCAN_OUT)/swapped.log.status)" -ne 0 \
+	    && grep -q '^scan shift: FAIL, 1 of 8 chains$$' $(SCAN_OUT)/swapped.log \
+	    && awk 'BEGIN { short = 1 } /^FAIL chain 3: [0-9]+ flops, pattern out after/ && $$9 == $$4 - 1 { short = 0 } \
+	        END { exit short }' $(SCAN_OUT)/swapped.log \
+	    || { tail -5 $(SCAN_OUT)/swapped.log; echo "scan-sim-fails: FAIL, the swap did not fail chain 3 alone by one cycle"; exit 1; }
+	@echo "scan-sim-fails: PASS, the scan shift simulation fails on chain 3 alone, one cycle short, as planned"
+
+xsim:
+	@test -s $(SCAN_NETLIST) || { echo "four-state reset: FAIL, no netlist $(SCAN_NETLIST)"; exit 1; }
+	@echo "four-state reset of the RTL"
+	@$(call scan_simulate,$(SCAN_OUT)/xsim_rtl.log,xprop_tb,$(SCAN_MODELS) $(SCAN_RTL) tb/xprop_tb.sv)
+	@$(call scan_passed,$(SCAN_OUT)/xsim_rtl.log,four-state reset)
+	@echo "four-state reset of $(SCAN_NETLIST)"
+	@$(call scan_simulate,$(SCAN_OUT)/xsim_netlist.log,xprop_tb,$(SCAN_MODELS) $(SCAN_NETLIST) tb/xprop_tb.sv)
+	@$(call scan_passed,$(SCAN_OUT)/xsim_netlist.log,four-state reset)
+	@echo "xsim: PASS, RTL and routed netlist"
+
+# act_fill without its reset must leave act_valid unknown
+XSIM_FAULT := tests/cases/xsim_act_fill_reset.patch
+xsim-fails:
+	@mkdir -p $(SCAN_OUT)/xsim_fault
+	@cp rtl/act.v $(SCAN_OUT)/xsim_fault/act.v
+	@patch -s $(SCAN_OUT)/xsim_fault/act.v < $(XSIM_FAULT) \
+	    || { echo "xsim-fails: FAIL, $(XSIM_FAULT) does not apply to rtl/act.v"; exit 1; }
+	@$(call scan_simulate,$(SCAN_OUT)/xsim_fault.log,xprop_tb,$(SCAN_MODELS) \
+	    $(filter-out rtl/act.v,$(SCAN_RTL)) $(SCAN_OUT)/xsim_fault/act.v tb/xprop_tb.sv)
+	@grep -E '^(PASS|FAIL) ' $(SCAN_OUT)/xsim_fault.log
+	@test "$$(cat $(SCAN_OUT)/xsim_fault.log.status)" -ne 0 \
+	    && grep -q '^four-state reset: FAIL' $(SCAN_OUT)/xsim_fault.log \
+	    && grep -q '^FAIL act_valid unknown' $(SCAN_OUT)/xsim_fault.log \
+	    || { tail -5 $(SCAN_OUT)/xsim_fault.log; echo "xsim-fails: FAIL, act_valid was not found unknown"; exit 1; }
+	@echo "xsim-fails: PASS, the four-state simulation finds act_valid unknown, as planned"
