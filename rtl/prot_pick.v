@@ -98,8 +98,10 @@ module prot_pick (
 
     always @(*) begin
         clear = 256'd0;
+        // a shift, because Yosys writes a variable part-select on the left back out as a select at a
+        // negative offset, which Verilator reads as offset 0
         if (pick_fire)
-            clear[chunk_chosen*16 +: 16] = member_first;
+            clear = {240'd0, member_first} << {chunk_chosen, 4'd0};
         mark = 256'd0;
         if (walker_mark)
             mark[walker_group] = 1'b1;
