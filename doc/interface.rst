@@ -115,7 +115,8 @@ The configuration registers take the reset values given below.
 instruction becomes IDCODE and the MBIST request bit becomes 0. If an MBIST
 run is in progress, the falling request aborts it (see MBIST). Otherwise the
 core is not affected. A TAP access can start in the first ``jtag_tck`` cycle
-after ``jtag_trst_n`` rises.
+after ``jtag_trst_n`` rises. ``jtag_tck`` may be stopped low between accesses,
+as IEEE 1149.1 allows, and both resets take effect while it is stopped.
 
 A core reset alone does not touch the TAP. The MBIST status register, which
 lives in the ``jtag_tck`` domain, keeps its value across a core reset. An

@@ -29,6 +29,9 @@ module congo_fpe_tb;
   localparam int CC_SWEEP_LAG = 1;
   localparam int PROT_SWEEP_LAG = 1;
 
+  // under full receive load the sweep reads its last word 16 cycles before an 8,192-cycle tick, so this leaves 8
+  localparam int FULL_LOAD_DIVIDER = 8192 - 16 + 8;
+
   // ports
   logic        clk = 0;
   logic        rst_n = 0;
@@ -113,7 +116,9 @@ module congo_fpe_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  initial forever #20 jtag_tck = ~jtag_tck;
+  // jtag_tck stops low, as IEEE 1149.1 allows
+  bit tck_stopped = 0;
+  initial forever #20 jtag_tck = tck_stopped ? 1'b0 : ~jtag_tck;
 
   longint cycle = 0;
   longint watchdog_cycles = 400000;
@@ -1126,6 +1131,8 @@ module congo_fpe_tb;
         walk_section(0, 0, "protected tree recovery", 0, walk);
       end
       note($sformatf("failures and recoveries from %0t to %0t", first_ns, $time));
+      $display("FIGURE peak_from_ns %0d", first_ns);
+      $display("FIGURE peak_to_ns %0d", $time);
 
       read_counters(counters_now);
       if (counters_now[39:32] != counters_then[39:32])
@@ -1140,6 +1147,16 @@ module congo_fpe_tb;
       longint first;
       int seen;
       power_on();
+
+      // every section changing alone, in both directions, read before the next one changes
+      for (int level = 1; level >= 0; level--)
+        for (int s = 0; s < 64; s++) begin
+          sec_write(s, level);
+          wait_cycles(4);
+          cfg_check(T_SECTION, s);
+        end
+      settle();
+
       cfg_write(T_CONTROL, 1, 1024);
       cfg_write(T_CONTROL, 3, 6000);
       for (int s = 0; s < 64; s++) void'(post_write(T_SESSION, s, session_word(s, 255, 1, 0, s)));
@@ -1936,6 +1953,57 @@ module congo_fpe_tb;
       cfg_drain();
       settle();
 
+      // MEP IDs one bit away, back to back into each lane
+      for (int lane = 0; lane < model.lanes; lane++) begin
+        for (int k = 0; k < 2; k++)
+          void'(post_write(T_SESSION, sid(lane, 300 + k), session_word(k ? 16'hA5A5 : 16'h5A5A, 255, 1, 1, 64 + k)));
+        cfg_drain();
+        for (int bit_index = 0; bit_index < 16; bit_index++)
+          for (int k = 0; k < 2; k++) begin
+            bit [15:0] mep;
+            mep = k ? 16'hA5A5 : 16'h5A5A;
+            void'(post_receive(sid(lane, 300 + k), mep ^ (16'd1 << bit_index), 0));
+            void'(post_receive(sid(lane, 300 + k), mep, bit_index[0]));
+          end
+        cc_drain();
+        wait_cycles(20);
+        for (int k = 0; k < 2; k++) cfg_check(T_SESSION, sid(lane, 300 + k));
+        cfg_check(T_CONTROL, 4);
+        for (int k = 0; k < 2; k++)
+          void'(post_write(T_SESSION, sid(lane, 300 + k), session_word(k ? 16'hA5A5 : 16'h5A5A, 255, 0, 1, 64 + k)));
+        cfg_drain();
+      end
+      settle();
+
+      // full receive load in each lane, with the divider just above the loaded sweep
+      set_divider(1, FULL_LOAD_DIVIDER);
+      for (int lane = 0; lane < model.lanes; lane++) begin
+        longint tick_then;
+        int k;
+        wait_phase(1, 1200, 1300);
+        for (int n = 0; n < 16; n++) void'(post_write(T_SESSION, sid(lane, 100 + n), session_word(16'h4400 + n, 255, 1, 1, 64 + n)));
+        cfg_drain();
+        read_counters(counters_then);
+        tick_then = cc_ticks;
+        k = 0;
+        while (cc_ticks < tick_then + 3) begin
+          while (cc_queue.size() < 8) begin
+            void'(post_receive(sid(lane, 100 + k % 16), 16'h4400 + k % 16, 0));
+            k++;
+          end
+          @(sampled);
+        end
+        cc_drain();
+        read_counters(counters_now);
+        if (counters_now[39:32] != counters_then[39:32])
+          fail($sformatf("aging overruns went from %0d to %0d in lane %0d under full receive load at cc_div %0d", counters_then[39:32],
+                         counters_now[39:32], lane, FULL_LOAD_DIVIDER));
+        wait_phase(1, 1200, 1300);
+        for (int n = 0; n < 16; n++) void'(post_write(T_SESSION, sid(lane, 100 + n), session_word(16'h4400 + n, 255, 0, 1, 64 + n)));
+        cfg_drain();
+      end
+      settle();
+
       // divider at 0
       set_divider(1, 0);
       wait_cycles(3000);
@@ -2423,6 +2491,7 @@ module congo_fpe_tb;
       bit [15:0] status;
       int id;
       longint length;
+      longint peak_from_ns;
       power_on();
       tap_reset();
       tap_dr('0, 32, captured_dr);
@@ -2452,6 +2521,7 @@ module congo_fpe_tb;
       cfg_write(T_SESSION, 7, session_word(7, 9, 0, 0, 7));
       cfg_write(T_GROUP, 9, group_word(1, 2, 3, 4, 0));
       settle();
+      peak_from_ns = $time;
       mbist_request(1);
       while (functional) @(sampled);
       mbist_wait_status(ack_bit() | 16'd1, ack_bit() | 16'd1, 40000, status);
@@ -2459,6 +2529,8 @@ module congo_fpe_tb;
       wait_release(10000);
       length = release_cycle - clear_start;
       note($sformatf("MBIST run with the clear: %0d cycles", length));
+      $display("FIGURE peak_from_ns %0d", peak_from_ns);
+      $display("FIGURE peak_to_ns %0d", $time);
       cfg_check(T_CONTROL, 1);
       cfg_check(T_LSP, 3);
       cfg_check(T_SESSION, 7);
@@ -2658,6 +2730,23 @@ module congo_fpe_tb;
       mbist_request(0);
       mbist_wait_status(ack_bit(), 16'd0, 4000, status);
       cfg_check(T_CONTROL, 1);
+
+      // jtag_trst_n and a core reset while jtag_tck is stopped, so done falls with no edge to sample it
+      if (status[0] != 1'b1) fail($sformatf("MBIST status %h after a completed run, expected done", status));
+      tck_stopped = 1;
+      wait (jtag_tck == 1'b0);
+      trst_request = 0;
+      core_reset_begin();
+      wait_cycles(5);
+      trst_request = 1;
+      core_reset_end();
+      wait_cycles(5);
+      tms_request = 0;
+      tck_stopped = 0;
+      wait_release();
+      mbist_status(status);
+      if (status != 16'd0)
+        fail($sformatf("MBIST status %h after jtag_trst_n and a core reset with jtag_tck stopped, expected 0", status));
     endtask
 
   endclass
