@@ -1,6 +1,11 @@
 include = "signoff/congo_fpe.limits.toml"
 design = "design.json"
 
+# the run that gives the activity for power, the larger of the two peak candidates; each
+# prints the window of its peak phase
+[vars]
+power_run = "test=workload"
+
 [files]
 synth = "build/synth/congo_fpe.v"
 def = "build/route/congo_fpe.def"
@@ -103,12 +108,14 @@ reason = "jtag_trst_n resets the TAP flops directly and asynchronously, as IEEE 
 # placed by the power grid stage, so the list must follow the outline.
 [power]
 mode = "func"
-workload = "test=workload"
-sources.VDD = [["TopMetal1", 435.08, 1679.66], ["TopMetal1", 1335.08, 1679.66], ["TopMetal1", 2235.08, 1679.66],
-               ["TopMetal1", 935.08, 10.00], ["TopMetal1", 2335.08, 10.00]]
-sources.VSS = [["TopMetal1", 459.08, 1679.66], ["TopMetal1", 1359.08, 1679.66], ["TopMetal1", 2259.08, 1679.66],
-               ["TopMetal1", 859.08, 10.00], ["TopMetal1", 2359.08, 10.00]]
+workload = "$power_run"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+sources.VDD = [["TopMetal1", 435.08, 1619.18], ["TopMetal1", 1335.08, 1619.18], ["TopMetal1", 2135.08, 1619.18],
+               ["TopMetal1", 835.08, 10.00], ["TopMetal1", 2235.08, 10.00]]
+sources.VSS = [["TopMetal1", 459.08, 1619.18], ["TopMetal1", 1259.08, 1619.18], ["TopMetal1", 2159.08, 1619.18],
+               ["TopMetal1", 859.08, 10.00], ["TopMetal1", 2259.08, 10.00]]
 
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"
-fails = "bench:test=mbist"
+fails = "bench:run/test=mbist"
