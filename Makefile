@@ -73,13 +73,11 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).odb flow/finish.tcl scrip
 	@mv $@.new $@
 	@tail -1 $(@D)/gds.log
 
-# static drop and current density of the grid at the planned peak power, on the placed design
-ir-estimate: $(BUILD)/place/$(DESIGN).odb flow/ir_estimate.tcl scripts/grid_em.py
+# static drop of the grid at the planned peak power, on the placed design
+ir-estimate: $(BUILD)/place/$(DESIGN).odb flow/ir_estimate.tcl
 	@mkdir -p $(BUILD)/ir
 	@STAGE_DIR=$(BUILD)/ir INPUT=$< SDC=$(SDC) $(PNR_RUN) flow/ir_estimate.tcl > $(BUILD)/ir/log 2>&1; \
 	    status=$$?; cat $(BUILD)/ir/ir.rpt 2>/dev/null; test $$status -eq 0 || { tail -5 $(BUILD)/ir/log; exit 1; }
-	@python3 scripts/grid_em.py $(BUILD)/place/$(DESIGN).def $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-	    $(BUILD)/ir/current_VDD.csv $(BUILD)/ir/current_VSS.csv | tee $(BUILD)/ir/em.rpt; exit $${PIPESTATUS[0]}
 
 # constraints and taps of the placed design, as sign-off reads them
 early: $(BUILD)/gplace/$(DESIGN).odb

@@ -1,169 +1,472 @@
 #!/usr/bin/env python3
-import bisect
+import argparse
 import csv
+import hashlib
+import json
 import re
 import sys
+import tomllib
 from collections import defaultdict
+from pathlib import Path
 
-# 70% of half the technology LEF figure, for 20 years at 110 C
+# Half the technology LEF figure for 20 years at 110 C, and 70% of that.
 DERATING = 0.5 * 0.7
 
-# widths of shapes that the DEF does not hold, the via stack pads on the rails and the srams' supply pins
-PAD_WIDTH = {'Metal2': 0.44, 'Metal3': 0.44, 'Metal4': 2.81, 'Metal5': 0.44}
+NETS = ('VDD', 'VSS')
+MACRO_SUPPLY_PINS = ('VDD!', 'VDDARRAY!', 'VSS!')
+CELL = 20.0
+TOLERANCE = 0.01
+
+# The solver puts the two nodes of a via on the centre lines of its two shapes and moves them
+# along these to the nearest grid node, up to a few um from the cuts. A via resistor belongs to
+# the array that holds most of its nodes and of the two corners that they span.
+VIA_REACH = 5.0
 
 
-def lef_limits(path):
-    limits = {}
-    layer = None
-    for line in open(path):
-        match = re.match(r'\s*LAYER\s+(\S+)', line)
-        if match:
-            layer = match.group(1)
-        match = re.match(r'\s*DCCURRENTDENSITY\s+AVERAGE\s+([\d.]+)', line)
-        if match and layer:
-            limits[layer] = float(match.group(1)) * DERATING
-    return limits
+class Failure(Exception):
+    pass
 
 
-def def_straps(path):
-    text = open(path).read()
-    start = text.index('SPECIALNETS')
-    section = text[start:text.index('END SPECIALNETS', start)]
-    units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
-    straps = defaultdict(list)
-    pattern = re.compile(r'(Metal\d|TopMetal\d) (\d+) \+ SHAPE \w+ \( (\d+) (\d+) \) \( (\S+) (\S+) \)')
-    for match in pattern.finditer(section):
-        layer, width, x1, y1, x2, y2 = match.groups()
-        x1, y1 = int(x1), int(y1)
-        x2 = x1 if x2 == '*' else int(x2)
-        y2 = y1 if y2 == '*' else int(y2)
-        horizontal = y1 == y2
-        centre = y1 if horizontal else x1
-        low, high = sorted((x1, x2) if horizontal else (y1, y2))
-        straps[layer, horizontal].append((centre / units, low / units, high / units, int(width) / units))
-    for key in straps:
-        straps[key].sort()
-    return straps
+def lef_layers(paths):
+    layers = {}
+    vias = {}
+    for path in paths:
+        layer = via = via_layer = None
+        for line in open(path):
+            words = line.replace(';', ' ; ').split()
+            if not words:
+                continue
+            if words[0] == 'LAYER' and via is None and layer is None and len(words) == 2:
+                layer = words[1]
+                layers.setdefault(layer, {'type': None, 'limit': None})
+            elif words[0] == 'VIA' and layer is None and via is None:
+                via = words[1]
+                vias[via] = []
+            elif layer and words[0] == 'END' and words[1:2] == [layer]:
+                layer = None
+            elif via and words[0] == 'END' and words[1:2] == [via]:
+                via = via_layer = None
+            elif layer and words[0] == 'TYPE':
+                layers[layer]['type'] = words[1]
+            elif layer and words[0] == 'DCCURRENTDENSITY':
+                if words[1] != 'AVERAGE' or not re.fullmatch(r'[\d.]+', words[2]):
+                    raise Failure('%s: DCCURRENTDENSITY of %s is not a single figure: %s' % (path, layer, line.strip()))
+                layers[layer]['limit'] = float(words[2])
+            elif via and words[0] == 'LAYER':
+                via_layer = words[1]
+            elif via and words[0] == 'RECT' and via_layer:
+                x1, y1, x2, y2 = map(float, words[1:5])
+                vias[via].append((via_layer, x1, y1, x2, y2))
+    return layers, vias
 
 
-def def_arrays(path):
-    """Every via array of the supply nets: its metals, cut layer, cut count and outline."""
-    text = open(path).read()
-    units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
-    rules = {}
-    pattern = re.compile(r'- (\S+) \+ VIARULE \S+ \+ CUTSIZE (\d+) (\d+)\s+\+ LAYERS (\S+) (\S+) (\S+)\s+'
-                         r'\+ CUTSPACING (\d+) (\d+)\s+.*?\+ ROWCOL (\d+) (\d+)')
-    for match in pattern.finditer(text):
-        name, cut_x, cut_y, bottom, cut, top, space_x, space_y, rows, columns = match.groups()
-        rows, columns = int(rows), int(columns)
-        width = columns * int(cut_x) + (columns - 1) * int(space_x)
-        height = rows * int(cut_y) + (rows - 1) * int(space_y)
-        rules[name] = (bottom + '-' + top, cut, rows * columns, width / units, height / units)
-    start = text.index('SPECIALNETS')
-    section = text[start:text.index('END SPECIALNETS', start)]
-    arrays = defaultdict(list)
-    for match in re.finditer(r'\( (\d+) (\d+) \) (\S+)', section):
-        x, y, name = match.groups()
-        if name not in rules:
-            continue
-        pair, cut, cuts, width, height = rules[name]
-        x, y = int(x) / units, int(y) / units
+def lef_macros(paths):
+    macros = {}
+    for path in paths:
+        macro = pin = layer = None
+        for line in open(path):
+            words = line.replace(';', ' ; ').split()
+            if not words:
+                continue
+            if words[0] == 'MACRO':
+                macro = words[1]
+                macros.setdefault(macro, {'size': None, 'pins': []})
+            elif macro and words[0] == 'SIZE':
+                macros[macro]['size'] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == 'PIN':
+                pin = words[1] if words[1] in MACRO_SUPPLY_PINS else None
+            elif macro and pin and words[0] == 'END' and words[1:2] == [pin]:
+                pin = None
+            elif pin and words[0] == 'LAYER':
+                layer = words[1]
+            elif pin and words[0] == 'RECT':
+                macros[macro]['pins'].append((pin, layer, *map(float, words[1:5])))
+    return macros
+
+
+def orient(box, size, orientation):
+    x1, y1, x2, y2 = box
+    width, height = size
+    if orientation == 'N':
+        return x1, y1, x2, y2
+    if orientation == 'FS':
+        return x1, height - y2, x2, height - y1
+    if orientation == 'FN':
+        return width - x2, y1, width - x1, y2
+    if orientation == 'S':
+        return width - x2, height - y2, width - x1, height - y1
+    raise Failure('macro orientation %s is not handled' % orientation)
+
+
+class Index:
+
+    def __init__(self):
+        self.items = []
+        self.grid = defaultdict(list)
+
+    def add(self, box, item):
+        number = len(self.items)
+        self.items.append((box, item))
+        for i in range(int(box[0] // CELL), int(box[2] // CELL) + 1):
+            for j in range(int(box[1] // CELL), int(box[3] // CELL) + 1):
+                self.grid[i, j].append(number)
+
+    def at(self, x, y, margin=TOLERANCE):
+        found = set()
+        for i in range(int((x - margin) // CELL), int((x + margin) // CELL) + 1):
+            for j in range(int((y - margin) // CELL), int((y + margin) // CELL) + 1):
+                for number in self.grid.get((i, j), ()):
+                    box = self.items[number][0]
+                    if box[0] - margin <= x <= box[2] + margin and box[1] - margin <= y <= box[3] + margin:
+                        found.add(number)
+        return found
+
+    def crossed(self, x0, y0, x1, y1, margin):
+        points = ((x0, y0), (x1, y1), (x0, y1), (x1, y0))
+        best = None
+        for number in self.at(x0, y0, margin) | self.at(x1, y1, margin):
+            box = self.items[number][0]
+            distances = [((max(box[0] - x, x - box[2], 0.0)) ** 2 + (max(box[1] - y, y - box[3], 0.0)) ** 2) ** 0.5
+                         for x, y in points]
+            score = (sum(distance <= TOLERANCE for distance in distances), -min(distances))
+            if best is None or score > best[0]:
+                best = (score, number)
+        return None if best is None else best[1]
+
+
+def read_def(path, layers, lef_vias, macros):
+    units = None
+    generated = {}
+    components = []
+    shapes = {net: defaultdict(Index) for net in NETS}
+    arrays = {net: defaultdict(Index) for net in NETS}
+    section = None
+    net = None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == 'UNITS':
+                units = float(words[3])
+            elif words[0] in ('VIAS', 'COMPONENTS', 'SPECIALNETS'):
+                section = words[0]
+            elif words[0] == 'NETS':
+                break
+            elif words[0] == 'END':
+                section = None
+            elif section == 'VIAS' and words[0] == '-':
+                match = re.search(r'CUTSIZE (\d+) (\d+).*LAYERS (\S+) (\S+) (\S+).*CUTSPACING (\d+) (\d+).*ROWCOL (\d+) (\d+)', line)
+                if not match:
+                    raise Failure('via %s is not a generated array: %s' % (words[1], line.strip()))
+                cut_x, cut_y, bottom, cut, top, space_x, space_y, rows, columns = match.groups()
+                rows, columns = int(rows), int(columns)
+                origin = re.search(r'ORIGIN (-?\d+) (-?\d+)', line)
+                origin = (int(origin.group(1)) / units, int(origin.group(2)) / units) if origin else (0.0, 0.0)
+                enclosure = re.search(r'ENCLOSURE (\d+) (\d+) (\d+) (\d+)', line)
+                if not enclosure:
+                    raise Failure('via %s has no enclosure: %s' % (words[1], line.strip()))
+                enclosure = [int(value) / units for value in enclosure.groups()]
+                offset = re.search(r'OFFSET (-?\d+) (-?\d+) (-?\d+) (-?\d+)', line)
+                offset = [int(value) / units for value in offset.groups()] if offset else [0.0] * 4
+                width = (columns * int(cut_x) + (columns - 1) * int(space_x)) / units
+                height = (rows * int(cut_y) + (rows - 1) * int(space_y)) / units
+                pads = ((bottom, width + 2 * enclosure[0], height + 2 * enclosure[1], offset[0], offset[1]),
+                        (top, width + 2 * enclosure[2], height + 2 * enclosure[3], offset[2], offset[3]))
+                generated[words[1]] = (bottom, cut, top, rows * columns, width, height, origin, pads)
+            elif section == 'COMPONENTS' and words[0] == '-' and words[2] in macros:
+                match = re.search(r'\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)', line)
+                if not match:
+                    raise Failure('macro %s has no placement on its line' % words[1])
+                components.append((words[1], words[2], int(match.group(1)) / units, int(match.group(2)) / units, match.group(3)))
+            elif section == 'SPECIALNETS':
+                if words[0] == '-':
+                    net = words[1] if words[1] in NETS else None
+                    continue
+                if net is None:
+                    continue
+                match = re.search(r'(?:ROUTED|NEW) (\S+) (\d+)( \+ SHAPE \w+)? \( (\S+) (\S+) \)( \( (\S+) (\S+) \)| (\S+))', line)
+                if not match:
+                    if re.search(r'(ROUTED|NEW|RECT|POLYGON)', line):
+                        raise Failure('special wiring not read: %s' % line.strip())
+                    continue
+                layer, width, _, x1, y1, second, x2, y2, via = match.groups()
+                x1, y1 = int(x1) / units, int(y1) / units
+                if via is not None and via != ';':
+                    add_via(arrays[net], shapes[net], via, x1, y1, generated, lef_vias, layers)
+                    continue
+                x2 = x1 if x2 == '*' else int(x2) / units
+                y2 = y1 if y2 == '*' else int(y2) / units
+                half = int(width) / units / 2
+                box = (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)
+                if y1 == y2:
+                    box = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+                elif x1 == x2:
+                    box = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+                kind = 'rail' if 'FOLLOWPIN' in line else 'strap'
+                shapes[net][layer].add(box, kind)
+    if units is None:
+        raise Failure('%s has no UNITS' % path)
+    count = 0
+    for name, master, x, y, orientation in components:
+        macro = macros[master]
+        for pin, layer, *box in macro['pins']:
+            net = 'VSS' if pin == 'VSS!' else 'VDD'
+            x1, y1, x2, y2 = orient(box, macro['size'], orientation)
+            shapes[net][layer].add((x + x1, y + y1, x + x2, y + y2), 'macro pin')
+            count += 1
+    return shapes, arrays, count
+
+
+def add_via(index, shapes, name, x, y, generated, lef_vias, layers):
+    if name in generated:
+        bottom, cut, top, cuts, width, height, origin, pads = generated[name]
+        x += origin[0]
+        y += origin[1]
         box = (x - width / 2, y - height / 2, x + width / 2, y + height / 2)
-        for cell in grid_cells(box):
-            arrays[pair, cell].append([box, cut, cuts, 0.0])
-    return arrays
+        for layer, pad_width, pad_height, dx, dy in pads:
+            shapes[layer].add((x + dx - pad_width / 2, y + dy - pad_height / 2, x + dx + pad_width / 2, y + dy + pad_height / 2),
+                              'via pad')
+    elif name in lef_vias:
+        rects = [rect for rect in lef_vias[name] if layers.get(rect[0], {}).get('type') == 'CUT']
+        metals = [rect[0] for rect in lef_vias[name] if layers.get(rect[0], {}).get('type') == 'ROUTING']
+        if not rects or len(set(metals)) != 2:
+            raise Failure('via %s has no cut layer between two metals in the LEF' % name)
+        cut = rects[0][0]
+        cuts = len(rects)
+        order = list(layers)
+        bottom, top = sorted(set(metals), key=order.index)
+        box = (x + min(r[1] for r in rects), y + min(r[2] for r in rects), x + max(r[3] for r in rects), y + max(r[4] for r in rects))
+        for layer, x1, y1, x2, y2 in lef_vias[name]:
+            if layer in metals:
+                shapes[layer].add((x + x1, y + y1, x + x2, y + y2), 'via pad')
+    else:
+        raise Failure('via %s is defined neither in the DEF nor in the LEF' % name)
+    index[bottom, top].add(box, {'cut': cut, 'cuts': cuts, 'current': 0.0, 'x': x, 'y': y, 'name': name})
 
 
-def grid_cells(box, step=20.0):
-    for i in range(int(box[0] // step), int(box[2] // step) + 1):
-        for j in range(int(box[1] // step), int(box[3] // step) + 1):
-            yield i, j
+def choose_shape(index, x1, y1, x2, y2):
+    # where the ends lie in two shapes that meet, the one at the middle counts
+    first, second = index.at(x1, y1), index.at(x2, y2)
+    both = first & second
+    if not both and first and second:
+        both = index.at((x1 + x2) / 2, (y1 + y2) / 2)
+    if not both:
+        return None
+    along_x = abs(x2 - x1) >= abs(y2 - y1)
+
+    def rank(number):
+        box = index.items[number][0]
+        shape_x = box[2] - box[0] >= box[3] - box[1]
+        return (shape_x == along_x, (box[2] - box[0]) * (box[3] - box[1]))
+
+    return max(both, key=rank)
 
 
-def strap_width(straps, layer, horizontal, centre, position):
-    shapes = straps.get((layer, horizontal), [])
-    index = bisect.bisect_left(shapes, (centre - 0.01,))
-    widths = []
-    while index < len(shapes) and shapes[index][0] <= centre + 0.01:
-        _, low, high, width = shapes[index]
-        if low - 0.01 <= position <= high + 0.01:
-            widths.append(width)
-        index += 1
-    return min(widths) if widths else None
+def read_currents(path, net, shapes, arrays, scale):
+    loads = defaultdict(list)
+    summary = {'rows': 0, 'cell pins': [0, 0.0], 'across': [0, 0.0], 'unread': []}
+    with open(path) as text:
+        reader = csv.reader(text)
+        header = next(reader)
+        expected = ['Node0 Layer', 'Node0 X location', 'Node0 Y location', 'Node1 Layer', 'Node1 X location',
+                    'Node1 Y location', 'Current']
+        if header != expected:
+            raise Failure('%s: header %s, expected %s' % (path, header, expected))
+        for row in reader:
+            if len(row) != 7:
+                raise Failure('%s: row not read: %s' % (path, row))
+            summary['rows'] += 1
+            layer0, x0, y0, layer1, x1, y1, current = row
+            x0, y0, x1, y1 = float(x0), float(y0), float(x1), float(y1)
+            current = abs(float(current)) * 1000.0 * scale
+
+            # via resistors
+            if layer0 != layer1:
+                index = arrays[net].get((layer0, layer1))
+                found = index.crossed(x0, y0, x1, y1, VIA_REACH) if index else None
+                if found is None:
+                    summary['unread'].append(('via %s-%s' % (layer0, layer1), x0, y0, current))
+                    continue
+                index.items[found][1]['current'] += current
+                continue
+
+            # metal resistors, along the axis of their shape
+            index = shapes[net].get(layer0)
+            number = choose_shape(index, x0, y0, x1, y1) if index else None
+            if number is None:
+                if layer0 == 'Metal1':
+                    summary['cell pins'][0] += 1
+                    summary['cell pins'][1] = max(summary['cell pins'][1], current)
+                else:
+                    summary['unread'].append((layer0, x0, y0, current))
+                continue
+            box = index.items[number][0]
+            horizontal = box[2] - box[0] >= box[3] - box[1]
+            low, high = sorted((x0, x1) if horizontal else (y0, y1))
+            if high - low < 1e-6:
+                summary['across'][0] += 1
+                summary['across'][1] = max(summary['across'][1], current)
+                continue
+            loads[layer0, number].append((low, high, current))
+    return loads, summary
+
+
+# The current at a cut of a shape is the sum over the resistors that span it. Magnitudes are
+# summed, so current that circulates between parallel resistors counts twice and the figure errs high.
+def worst_cross_section(pieces):
+    events = []
+    for low, high, current in pieces:
+        events.append((low, 1, current))
+        events.append((high, 0, current))
+    events.sort()
+    total = best = 0.0
+    where = events[0][0]
+    for position, opening, current in events:
+        if opening:
+            total += current
+            if total > best:
+                best, where = total, position
+        else:
+            total -= current
+    return best, where
 
 
 def main():
-    if len(sys.argv) < 4:
-        sys.exit('usage: grid_em.py DEF TECH_LEF CURRENT_CSV...')
-    limits = lef_limits(sys.argv[2])
-    straps = def_straps(sys.argv[1])
-    failures = 0
-    for path in sys.argv[3:]:
-        arrays = def_arrays(sys.argv[1])
-        worst = {}
-        unmatched = 0
-        for row in csv.DictReader(open(path)):
-            layer = row['Node0 Layer']
-            if layer != row['Node1 Layer']:
-                pair = layer + '-' + row['Node1 Layer']
-                x, y = float(row['Node0 X location']), float(row['Node0 Y location'])
-                current = abs(float(row['Current'])) * 1000
-                for array in arrays.get((pair, next(grid_cells((x, y, x, y)))), []):
-                    box = array[0]
-                    if box[0] - 0.01 <= x <= box[2] + 0.01 and box[1] - 0.01 <= y <= box[3] + 0.01:
-                        array[3] += current
-                        break
-                else:
-                    if current > 0.01:
-                        unmatched += 1
-                continue
-            x1, y1 = float(row['Node0 X location']), float(row['Node0 Y location'])
-            x2, y2 = float(row['Node1 X location']), float(row['Node1 Y location'])
-            horizontal = abs(y1 - y2) < 1e-6
-            centre = y1 if horizontal else x1
-            position = (x1 + x2) / 2 if horizontal else (y1 + y2) / 2
-            width = strap_width(straps, layer, horizontal, centre, position)
-            current = abs(float(row['Current'])) * 1000
-            if width is None:
-                width = PAD_WIDTH.get(layer)
-            if width is None:
-                if current > 0.01:
-                    unmatched += 1
-                continue
-            density = current / width
-            if density > worst.get((layer, 'metal'), (0, 0))[1] or (layer, 'metal') not in worst:
-                worst[layer, 'metal'] = (current, density, row['Node0 X location'], row['Node0 Y location'], width)
-        for (pair, cell), found in arrays.items():
-            for box, cut, cuts, current in found:
-                per_cut = current / cuts
-                if per_cut > worst.get((pair, None), (0, 0))[1]:
-                    worst[pair, None] = (current, per_cut, '%.3f' % ((box[0] + box[2]) / 2), '%.3f' % ((box[1] + box[3]) / 2), cuts, cut)
-        print(path)
-        print('  layer                current mA   width um   mA/um   limit   use   (vias: per cut, summed over the array)')
-        for (layer, kind), values in sorted(worst.items()):
-            if kind is None:
-                current, per_cut, x, y, cuts, cut_layer = values
-                use = per_cut / limits[cut_layer]
-                flag = '' if use <= 1.0 else '  over'
-                print('  %-20s %10.3f %7d cuts %7.4f %7.3f %5.0f%%%s  at %s %s' % (layer, current, cuts, per_cut, limits[cut_layer], 100 * use, flag, x, y))
-                if use > 1.0:
-                    failures += 1
-                continue
-            current, density, x, y, width = values
-            limit = limits[layer]
-            use = density / limit
-            flag = '' if use <= 1.0 else '  over'
-            print('  %-20s %10.3f %10.2f %7.3f %7.3f %5.0f%%%s  at %s %s' % (layer, current, width, density, limit, 100 * use, flag, x, y))
-            if use > 1.0:
-                failures += 1
-        if unmatched:
-            print('  %d pieces with current over 0.01 mA lie on no strap or via array of the DEF' % unmatched)
-            failures += 1
+    parser = argparse.ArgumentParser(description='supply current density against the derated LEF limits')
+    parser.add_argument('--def', dest='def_file', required=True)
+    parser.add_argument('--lef', nargs='+', required=True, help='technology LEF, then the macro LEFs')
+    parser.add_argument('--run', required=True, help='sign-off output folder of an ir run')
+    parser.add_argument('--currents', help='folder of NET.current.csv and NET.log, if not the run\'s own ir folder')
+    parser.add_argument('--config', help='sign-off configuration, for the name of the workload')
+    parser.add_argument('--peak-mw', type=float, help='peak power, if higher than the run\'s power figure')
+    args = parser.parse_args()
+
+    run = Path(args.run)
+    currents = Path(args.currents) if args.currents else run / 'ir'
+    layers, lef_vias = lef_layers(args.lef[:1])
+    macros = lef_macros(args.lef[1:])
+
+    # the run must have judged this layout
+    report = json.load(open(run / 'report.json'))
+    recorded = report.get('inputs', {}).get(args.def_file)
+    if recorded is None:
+        raise Failure('%s/report.json does not list %s among its inputs' % (run, args.def_file))
+    digest = hashlib.sha256(open(args.def_file, 'rb').read()).hexdigest()
+    if digest != recorded:
+        raise Failure('%s changed since the sign-off run in %s' % (args.def_file, run))
+
+    # peak power and the power that the currents were solved at
+    table = run / 'power' / 'instances.tsv'
+    signoff_mw = 0.0
+    with open(table) as text:
+        for row in csv.DictReader(text, delimiter='\t'):
+            signoff_mw += float(row['total_w']) * 1000.0
+    if signoff_mw <= 0.0:
+        raise Failure('%s gives no power' % table)
+    workload = 'not named'
+    if args.config:
+        config = tomllib.load(open(args.config, 'rb'))
+        workload = config.get('power', {}).get('workload', workload)
+        for name, value in config.get('vars', {}).items():
+            workload = workload.replace('$' + name, str(value))
+    peak_mw = max(signoff_mw, args.peak_mw or 0.0)
+    print('peak power %.2f mW: sign-off power table of run %s, workload %s%s' % (
+        peak_mw, run, workload, '' if peak_mw == signoff_mw else ', raised to the stated peak'))
+
+    # grid, pins and limits
+    shapes, arrays, pins = read_def(args.def_file, layers, lef_vias, macros)
+    print('%s: %d macro supply pins, %s' % (args.def_file, pins, ', '.join(
+        '%s %d shapes %d via arrays' % (net, sum(len(i.items) for i in shapes[net].values()),
+                                        sum(len(i.items) for i in arrays[net].values())) for net in NETS)))
+
+    limits = {}
+    for name, layer in layers.items():
+        if layer['type'] in ('ROUTING', 'CUT') and layer['limit'] is not None:
+            limits[name] = layer['limit'] * DERATING
+    print('limits, %.0f%% of the LEF figure: %s' % (100 * DERATING, ', '.join(
+        '%s %.3f mA%s' % (name, limit, '/um' if layers[name]['type'] == 'ROUTING' else ' a cut')
+        for name, limit in limits.items())))
+
+    results = []
+    failures = []
+    for net in NETS:
+        log = (currents / ('%s.log' % net)).read_text()
+        match = re.search(r'Total power\s*:\s*([\d.eE+-]+)\s*W', log)
+        if not match:
+            raise Failure('%s/%s.log has no total power line' % (currents, net))
+        solved_mw = float(match.group(1)) * 1000.0
+        scale = max(1.0, peak_mw / solved_mw)
+        loads, summary = read_currents(currents / ('%s.current.csv' % net), net, shapes, arrays, scale)
+        print('%s: %d resistors, solved at %.2f mW, currents scaled by %.3f' % (net, summary['rows'], solved_mw, scale))
+        if summary['cell pins'][0]:
+            print('  %d Metal1 resistors reach into cell pins, at most %.4f mA, and are the cells\' own metal'
+                  % tuple(summary['cell pins']))
+        if summary['across'][0]:
+            print('  %d resistors run across a strap, at most %.4f mA, and are judged with the strap\'s length'
+                  % tuple(summary['across']))
+        unread = sorted((row for row in summary['unread'] if row[3] > 0.0), key=lambda row: -row[3])
+        for layer, x, y, current in unread[:5]:
+            failures.append('%s %s resistor at (%.3f, %.3f) lies on no shape of the DEF, %.4f mA' % (net, layer, x, y, current))
+        if len(unread) > 5:
+            failures.append('%s: %d more resistors with current lie on no shape of the DEF' % (net, len(unread) - 5))
+
+        for (layer, number), pieces in loads.items():
+            if layer not in limits or layers[layer]['type'] != 'ROUTING':
+                raise Failure('no DC current limit for %s in the technology LEF' % layer)
+            box, kind = shapes[net][layer].items[number]
+            horizontal = box[2] - box[0] >= box[3] - box[1]
+            width = box[3] - box[1] if horizontal else box[2] - box[0]
+            current, where = worst_cross_section(pieces)
+            x, y = (where, (box[1] + box[3]) / 2) if horizontal else ((box[0] + box[2]) / 2, where)
+            results.append((current / width / limits[layer], net, layer, kind, current, width,
+                            '%.2f mA on %.2f um at (%.2f, %.2f)' % (current, width, x, y)))
+        for index in arrays[net].values():
+            for box, array in index.items:
+                cut = array['cut']
+                if cut not in limits:
+                    raise Failure('no DC current limit for %s in the technology LEF' % cut)
+                per_cut = array['current'] / array['cuts']
+                results.append((per_cut / limits[cut], net, cut, 'array', array['current'], array['cuts'],
+                                '%.3f mA over %d cuts at (%.2f, %.2f)' % (array['current'], array['cuts'], array['x'], array['y'])))
+
+    # worst element of each layer
+    print('via arrays: resistor currents summed as magnitudes and shared evenly over the cuts')
+    print('%-10s %-4s %-9s %16s %16s %7s  %s' % ('layer', 'net', 'kind', 'worst', 'limit', 'ratio', 'place'))
+    worst = {}
+    for result in results:
+        layer = result[2]
+        if layer not in worst or result[0] > worst[layer][0]:
+            worst[layer] = result
+    order = list(layers)
+    for layer in sorted(worst, key=order.index):
+        ratio, net, _, kind, current, size, place = worst[layer]
+        unit = 'mA/um' if kind != 'array' else 'mA/cut'
+        print('%-10s %-4s %-9s %9.4f %-6s %9.3f %-6s %6.1f%%  %s' % (
+            layer, net, kind, current / size, unit, limits[layer], unit, 100 * ratio, place))
+    over = [result for result in results if result[0] > 1.0]
+    for ratio, net, layer, kind, current, size, place in sorted(over, reverse=True)[:20]:
+        failures.append('%s %s %s at %.1f%% of the limit: %s' % (net, layer, kind, 100 * ratio, place))
+    for layer in ('Metal1', 'Metal5', 'TopMetal1', 'TopVia1'):
+        if layer not in worst:
+            failures.append('no current found on %s, where the grid must carry it' % layer)
+
+    top = max(results)
+    print('worst %.1f%% of the limit: %s %s %s, %s' % (100 * top[0], top[1], top[2], top[3], top[6]))
+    if top[0] > 0.0:
+        print('the worst element reaches its limit at %.1f mW' % (peak_mw / top[0]))
     if failures:
-        print('grid em: %d over the limit or unread' % failures)
-        sys.exit(1)
-    print('grid em: every strap and via array under its derated limit')
+        for failure in failures:
+            print('  ' + failure)
+        print('FAIL supply em: %d over the limit or not read' % len(failures))
+        return 1
+    print('PASS supply em: every grid segment and via array under its limit')
+    return 0
 
 
 if __name__ == '__main__':
-    main()
+    try:
+        sys.exit(main())
+    except (Failure, OSError, KeyError, ValueError) as error:
+        print('FAIL supply em: %s' % error)
+        sys.exit(1)

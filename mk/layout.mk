@@ -1,0 +1,79 @@
+
+LAYOUT_OUT ?= $(BUILD)/layout
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LAYOUT_ROUTED := $(BUILD)/route/$(DESIGN).odb
+LAYOUT_GDS := $(BUILD)/final/$(DESIGN).gds
+LAYOUT_BAD_GDS := $(LAYOUT_OUT)/bad/$(DESIGN).gds
+LAYOUT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYOUT_MACRO_LEFS = $(wildcard $(LAYOUT_PLATFORM)/lef/RM_IHPSG13_*.lef) \
+    $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_*.lef)
+LAYOUT_DRC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+
+# supply currents come from a sign-off run of the ir check on the routed DEF:
+#   signoff run signoff/congo_fpe.toml --only ir --out build/layout/ir -j 4
+EM_RUN ?= $(LAYOUT_OUT)/ir
+EM_PEAK_MW ?=
+EM_CHECK = python3 scripts/grid_em.py --def $(BUILD)/route/$(DESIGN).def \
+    --lef $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_MACRO_LEFS) \
+    --run $(EM_RUN) --config signoff/$(DESIGN).toml $(if $(EM_PEAK_MW),--peak-mw $(EM_PEAK_MW))
+
+KEEPOUT_CHECK = $(LAYOUT_PYTHON) scripts/gds_keepout.py --size 250
+DENSITY_CHECK = $(LAYOUT_PYTHON) scripts/metal_density.py --rules $(LAYOUT_DRC_RULES) --window 200 --step 100
+
+.PHONY: em-check em-check-fails layout-check layout-check-fails density-check density-check-fails
+
+# supply electromigration at peak power
+em-check: scripts/grid_em.py
+	@mkdir -p $(LAYOUT_OUT)
+	@$(EM_CHECK) | tee $(LAYOUT_OUT)/em.rpt; exit $${PIPESTATUS[0]}
+
+em-check-fails: scripts/grid_em.py tests/cases/em_bad.py
+	@rm -rf $(LAYOUT_OUT)/em_bad
+	@python3 tests/cases/em_bad.py $(EM_RUN)/ir $(LAYOUT_OUT)/em_bad
+	@if $(EM_CHECK) --currents $(LAYOUT_OUT)/em_bad > $(LAYOUT_OUT)/em_bad.log 2>&1; then \
+	    cat $(LAYOUT_OUT)/em_bad.log; echo "em-check passed the raised currents"; exit 1; fi
+	@grep -q '^  VDD Metal5 strap at [0-9.]*% of the limit' $(LAYOUT_OUT)/em_bad.log \
+	    || { tail -20 $(LAYOUT_OUT)/em_bad.log; echo "em-check did not fail the raised Metal5 strap"; exit 1; }
+	@echo "em-check fails the raised currents as planned: $$(grep '^  VDD Metal5 strap' $(LAYOUT_OUT)/em_bad.log | head -1)"
+
+# utilization and clock trunk of the routed database, keep-out of the GDS
+layout-check: $(LAYOUT_ROUTED) $(LAYOUT_GDS) scripts/check_layout.tcl scripts/gds_keepout.py
+	@mkdir -p $(LAYOUT_OUT)
+	@INPUT=$(LAYOUT_ROUTED) $(PNR_RUN) scripts/check_layout.tcl > $(LAYOUT_OUT)/layout.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|     |layout check)' $(LAYOUT_OUT)/layout.log; \
+	    grep -q '^layout check: ' $(LAYOUT_OUT)/layout.log || { tail -5 $(LAYOUT_OUT)/layout.log; status=1; }; \
+	    $(KEEPOUT_CHECK) $(LAYOUT_GDS) || status=1; exit $$status
+
+# the same checks on a routed database and a GDS with planted faults
+$(LAYOUT_BAD_GDS): $(LAYOUT_GDS) tests/cases/gds_bad.py
+	@mkdir -p $(@D)
+	@$(LAYOUT_PYTHON) tests/cases/gds_bad.py $< $@
+
+layout-check-fails: $(LAYOUT_ROUTED) $(LAYOUT_BAD_GDS) scripts/check_layout.tcl scripts/gds_keepout.py tests/cases/layout_bad.tcl
+	@mkdir -p $(LAYOUT_OUT)
+	@if EDIT=tests/cases/layout_bad.tcl INPUT=$(LAYOUT_ROUTED) $(PNR_RUN) scripts/check_layout.tcl \
+	        > $(LAYOUT_OUT)/layout_bad.log 2>&1; then \
+	    echo "layout-check passed tests/cases/layout_bad.tcl"; exit 1; fi
+	@grep -q '^layout check: 2 of 2 groups failed' $(LAYOUT_OUT)/layout_bad.log \
+	    || { tail -20 $(LAYOUT_OUT)/layout_bad.log; echo "layout-check did not fail both groups"; exit 1; }
+	@for fault in '^     [0-9.]*% of cells and macros against' '(level 1) has no non-default rule' \
+	        '^     clk: [0-9.]* um of Metal4 at 0.200 um wide'; do \
+	    grep -q -- "$$fault" $(LAYOUT_OUT)/layout_bad.log || { echo "layout-check did not report: $$fault"; exit 1; }; done
+	@if $(KEEPOUT_CHECK) $(LAYOUT_BAD_GDS) > $(LAYOUT_OUT)/keepout_bad.log 2>&1; then \
+	    cat $(LAYOUT_OUT)/keepout_bad.log; echo "keep-out check passed $(LAYOUT_BAD_GDS)"; exit 1; fi
+	@grep -q '^  30/0: ' $(LAYOUT_OUT)/keepout_bad.log \
+	    || { cat $(LAYOUT_OUT)/keepout_bad.log; echo "keep-out check did not report the Metal3 scrap"; exit 1; }
+	@echo "layout-check fails as planned: utilization, trunk rule, trunk width and the Metal3 scrap in the keep-out"
+
+# Metal5 and TopMetal1 density in stepped windows of the GDS
+density-check: $(LAYOUT_GDS) scripts/metal_density.py
+	@mkdir -p $(LAYOUT_OUT)
+	@$(DENSITY_CHECK) $(LAYOUT_GDS) | tee $(LAYOUT_OUT)/density.rpt; exit $${PIPESTATUS[0]}
+
+density-check-fails: $(LAYOUT_BAD_GDS) scripts/metal_density.py
+	@if $(DENSITY_CHECK) $(LAYOUT_BAD_GDS) > $(LAYOUT_OUT)/density_bad.log 2>&1; then \
+	    cat $(LAYOUT_OUT)/density_bad.log; echo "density-check passed $(LAYOUT_BAD_GDS)"; exit 1; fi
+	@for layer in Metal5 TopMetal1; do \
+	    grep -Eq "^$$layer +worst 100.0% .* [1-9][0-9]* windows over" $(LAYOUT_OUT)/density_bad.log \
+	        || { cat $(LAYOUT_OUT)/density_bad.log; echo "density-check did not fail $$layer"; exit 1; }; done
+	@echo "density-check fails the solid squares as planned on Metal5 and TopMetal1"

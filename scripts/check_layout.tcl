@@ -1,0 +1,194 @@
+source flow/config.tcl
+source flow/libraries.tcl
+read_db $::env(INPUT)
+if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
+    source $::env(EDIT)
+}
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc verdict {name faults} {
+    if {[llength $faults] == 0} {
+        puts "PASS $name"
+        return
+    }
+    incr ::failures
+    puts "FAIL $name"
+    foreach fault [lrange $faults 0 19] {
+        puts "     $fault"
+    }
+    if {[llength $faults] > 20} {
+        puts "     and [expr {[llength $faults] - 20}] more"
+    }
+}
+
+# utilization of the routed layout
+set faults {}
+set keepout_x [expr {[$die xMax] - round($keepout_size * $dbu)}]
+set keepout_y [expr {[$die yMin] + round($keepout_size * $dbu)}]
+set keepout_core [expr {max(0, [$core xMax] - $keepout_x) * max(0, $keepout_y - [$core yMin]) / double($dbu * $dbu)}]
+set core_area [expr {[um [$core dx]] * [um [$core dy]] - $keepout_core}]
+set area [dict create cells 0.0 macros 0.0 fillers 0.0 taps 0.0]
+set count [dict create cells 0 macros 0 fillers 0 taps 0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    switch [$master getType] {
+        CORE_SPACER { set kind fillers }
+        CORE_WELLTAP { set kind taps }
+        default { set kind [expr {[$master isBlock] ? "macros" : "cells"}] }
+    }
+    dict set area $kind [expr {[dict get $area $kind] + [um [$master getWidth]] * [um [$master getHeight]]}]
+    dict incr count $kind
+}
+dict for {kind value} $area {
+    puts [format "     %-8s %6d  %10.0f um2" $kind [dict get $count $kind] $value]
+}
+set routed [expr {([dict get $area cells] + [dict get $area macros] + [dict get $area fillers] + [dict get $area taps]) / $core_area}]
+set placed [expr {([dict get $area cells] + [dict get $area macros]) / $core_area}]
+puts [format "     core less keep-out %.0f um2, utilization %.1f%% routed, %.1f%% without fillers and taps, planned %.1f%%" \
+    $core_area [expr {100 * $routed}] [expr {100 * $placed}] [expr {100 * $utilization}]]
+if {$placed > $utilization + 0.005} {
+    lappend faults [format "%.1f%% of cells and macros against %.1f%% planned" [expr {100 * $placed}] [expr {100 * $utilization}]]
+}
+if {[dict get $count macros] == 0 || [dict get $count cells] == 0} {
+    lappend faults "no cells or no macros in the database"
+}
+verdict utilization $faults
+
+# clock trunk, from the clk port through the second buffer level
+# The delay buffers between the pin and the root buffer count as part of the root.
+set delay_buffers clock_delay_*
+set trunk_levels 2
+set faults {}
+set level_nets [list [[$block findBTerm clk] getNet]]
+set trunk {}
+for {set level 0} {$level <= $trunk_levels} {incr level} {
+    set next_nets {}
+    while {[llength $level_nets]} {
+        set net [lindex $level_nets 0]
+        set level_nets [lrange $level_nets 1 end]
+        lappend trunk $level $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]
+                    && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach pin [$inst getITerms] {
+                if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+                    continue
+                }
+                if {[string match $delay_buffers [$inst getName]]} {
+                    lappend level_nets [$pin getNet]
+                } else {
+                    lappend next_nets [$pin getNet]
+                }
+            }
+        }
+    }
+    set level_nets $next_nets
+}
+
+set layers {}
+set inside 0
+foreach layer [$tech getLayers] {
+    if {[$layer getName] eq [lindex $signal_layers 0]} { set inside 1 }
+    if {$inside && [$layer getType] eq "ROUTING"} { lappend layers $layer }
+    if {[$layer getName] eq [lindex $signal_layers end]} { set inside 0 }
+}
+
+# The router leaves the last piece to a pin at the default width, so a narrow piece that
+# reaches within one track pitch of a pin of its net counts as pin access.
+set pin_reach [expr {round(0.5 * $dbu)}]
+
+proc near_pin {shape pins reach} {
+    foreach box $pins {
+        if {[$shape xMin] <= [$box xMax] + $reach && [$box xMin] - $reach <= [$shape xMax]
+                && [$shape yMin] <= [$box yMax] + $reach && [$box yMin] - $reach <= [$shape yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+puts [format "     %-5s %-26s %-12s %9s %9s %9s %9s" level net rule "wire um" "pins um" "narrow um" "narrowest"]
+set shape [odb::dbShape]
+foreach {level net} $trunk {
+    set name [$net getName]
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        set rule_name none
+        lappend faults "$name (level $level) has no non-default rule"
+    } else {
+        set rule_name [$rule getName]
+        foreach layer $layers {
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule eq "NULL"} {
+                lappend faults "$name: rule $rule_name has nothing for [$layer getName]"
+                continue
+            }
+            if {[$layer_rule getWidth] < 2 * [$layer getWidth] || [$layer_rule getSpacing] < 2 * [$layer getSpacing]} {
+                lappend faults [format "%s: rule %s gives %s width %.3f and spacing %.3f, defaults %.3f and %.3f" $name $rule_name \
+                    [$layer getName] [um [$layer_rule getWidth]] [um [$layer_rule getSpacing]] [um [$layer getWidth]] [um [$layer getSpacing]]]
+            }
+        }
+    }
+
+    # routed widths, patches and vias left out
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        lappend faults "$name (level $level) is not routed"
+        continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            lappend pins [$pin getBBox]
+        }
+    }
+    set length 0
+    set narrow 0
+    set access 0
+    set narrowest {}
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia] || [$iterator isPatch]} {
+            continue
+        }
+        set layer [$shape getTechLayer]
+        set width [expr {min([$shape getDX], [$shape getDY])}]
+        set run [expr {max([$shape getDX], [$shape getDY])}]
+        incr length $run
+        if {$width < 2 * [$layer getWidth] && [near_pin $shape $pins $pin_reach]} {
+            incr access $run
+        } elseif {$width < 2 * [$layer getWidth]} {
+            incr narrow $run
+            lappend faults [format "%s: %.3f um of %s at %.3f um wide, at (%.2f, %.2f)" $name [um $run] [$layer getName] \
+                [um $width] [um [$shape xMin]] [um [$shape yMin]]]
+        }
+        if {$narrowest eq {} || $width < $narrowest} {
+            set narrowest $width
+        }
+    }
+    puts [format "     %-5d %-26s %-12s %9.1f %9.2f %9.2f %9.3f" $level $name $rule_name [um $length] [um $access] [um $narrow] [um $narrowest]]
+}
+verdict "clock trunk" $faults
+
+if {$failures} {
+    puts "layout check: $failures of 2 groups failed"
+    exit 1
+}
+puts "layout check: both groups passed"

@@ -1,0 +1,27 @@
+# a routed layout with a spare macro and a clock trunk net stripped of its rule
+
+# one more 512x64 bank, unplaced, which adds 3.7% of the core to the utilization
+set block [ord::get_db_block]
+set bank [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
+odb::dbInst_create $block $bank spare_bank
+
+# the first level of the sram branch loses its double width and spacing
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![string match clock_delay_* [$inst getName]]} {
+        set stripped [[$inst findITerm X] getNet]
+        $stripped setNonDefaultRule NULL
+        puts "stripped the rule of [$stripped getName]"
+    }
+}
+
+# a 10 um piece of clk on Metal4 at the default width, far from any pin
+set metal4 [[[ord::get_db] getTech] findLayer Metal4]
+set middle_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set middle_y [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set encoder [odb::dbWireEncoder]
+$encoder append [[$block findNet clk] getWire]
+$encoder newPath $metal4 ROUTED
+$encoder addPoint $middle_x $middle_y
+$encoder addPoint $middle_x [expr {$middle_y + 10000}]
+$encoder end
