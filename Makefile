@@ -13,7 +13,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl)) /opt/signoff/sdc.tcl
 SETTINGS := flow/config.tcl flow/libraries.tcl flow/rc.tcl $(ROUTER_HOOK)
 
-.PHONY: all synth floorplan place cts route finish image ir-estimate early equiv ci ci-flow check-floorplan check-floorplan-fails clean-flow FORCE
+.PHONY: all synth floorplan place cts route finish image ir-estimate early equiv ci ci-flow check-floorplan check-floorplan-fails signoff clean-flow FORCE
 
 all: cts
 
@@ -132,6 +132,21 @@ ci:
 	@$(MAKE) --no-print-directory equiv
 	@$(MAKE) --no-print-directory early
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# the whole design to GDS and the hand-off views, the sign-off command, then the project's own
+# checks; every check runs, and the target fails when any of them failed
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := scan-sim xsim em-check layout-check density-check check-handoff
+signoff: finish handoff
+	@mkdir -p $(BUILD)/signoff
+	@status=0; signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT).log; \
+	    grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || status=1; \
+	    failed=""; for check in $(OWN_CHECKS); do \
+	        $(MAKE) --no-print-directory $$check EM_RUN=$(SIGNOFF_OUT) > $(SIGNOFF_OUT)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	        tail -1 $(SIGNOFF_OUT)/$$check.log; done; \
+	    echo "own checks: $(words $(OWN_CHECKS)) run, failed:$${failed:- none}"; \
+	    test $$status -eq 0 && test -z "$$failed"
 
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan scan grid gplace place cts route final check)

@@ -133,6 +133,7 @@ set macro_strap_pitch 38.0
 set macro_strap_offset 12.0
 set macro_strap_net_distance 10.0
 set tap_length 20.0
+set tap_rail_free 100.0
 set peak_power 0.150
 set supply_voltage 1.2
 set ir_limit 1.6
@@ -179,6 +180,9 @@ set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.
 
 # routing
 set signal_layers {Metal2 TopMetal1}
+# Clock nets stay below Metal5, where the supply straps left the router no room to keep the trunk
+# rule and it tapered 20 um pieces to the default width.
+set clock_layers {Metal2 Metal4}
 set layer_adjustments {Metal2 0.4 Metal3 0.2}
 set slew_margin 10
 set cap_margin 10

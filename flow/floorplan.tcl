@@ -304,8 +304,9 @@ foreach row [$block getRows] {
     if {[$box yMin] >= $keepout_y || [$box xMax] <= $keepout_x} {
         continue
     }
+    # rows stop a site short of the keep-out, since a cell's NWell reaches 0.16 um past its outline
     set site_obj [$row getSite]
-    set sites [expr {($keepout_x - [$box xMin]) / [$site_obj getWidth]}]
+    set sites [expr {($keepout_x - [$box xMin]) / [$site_obj getWidth] - 1}]
     set name [$row getName]
     set origin [$row getOrigin]
     set orient [$row getOrient]

@@ -110,6 +110,7 @@ set die [$block getDieArea]
 set width [expr {[$die dx] / double($dbu)}]
 set keepout_west [expr {$width - $keepout_size}]
 set taps {}
+set tap_straps {}
 foreach share $north_taps {
     lappend taps north [expr {$share * $width}]
 }
@@ -152,9 +153,43 @@ foreach net_name {VDD VSS} {
         odb::dbBox_create $pin [$box getTechLayer] [$box xMin] $y_low [$box xMax] [expr {$y_low + $length}]
         $pin setPlacementStatus FIRM
         puts $tap_report [format "%s %s %.2f %.2f %.2f" $net_name $edge [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] $target]
+        lappend tap_straps $net_name $edge $box
     }
 }
 close $tap_report
+
+# Near a tap the current spreads sideways to the other straps, and a rail joined to the tap's strap
+# carried too much of it for its width. The rails there join only the neighbouring straps, and the
+# doubled metal5 straps of the edge band take the spreading current.
+set rail_free [expr {round($tap_rail_free * $dbu)}]
+set freed 0
+foreach {net_name edge strap} $tap_straps {
+    set edge_y [expr {$edge eq "north" ? [$die yMax] : [$die yMin]}]
+    set stacks {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+                continue
+            }
+            lassign [$box getViaXY] x y
+            if {$x < [$strap xMin] || $x > [$strap xMax] || abs($y - $edge_y) > $rail_free} {
+                continue
+            }
+            dict lappend stacks [list $x $y] $box
+        }
+    }
+    dict for {place boxes} $stacks {
+        # a rail stack reaches down to Metal1
+        if {[lsearch -exact [lmap box $boxes {[[$box getBlockVia] getBottomLayer] getName}] Metal1] < 0} {
+            continue
+        }
+        foreach box $boxes {
+            odb::dbSBox_destroy $box
+        }
+        incr freed
+    }
+}
+puts "power grid: $freed rail stacks removed within $tap_rail_free um of the taps"
 
 # every supply shape joined to a tap
 foreach net_name {VDD VSS} {

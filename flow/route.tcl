@@ -9,7 +9,7 @@ read_sdc $::env(SDC)
 source flow/rc.tcl
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
-set_routing_layers -signal [join $signal_layers -]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
 # global route

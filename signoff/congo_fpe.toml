@@ -4,7 +4,7 @@ design = "design.json"
 # the run that gives the activity for power, the larger of the two peak candidates; each
 # prints the window of its peak phase
 [vars]
-power_run = "test=workload"
+power_run = "test=mbist"
 
 [files]
 synth = "build/synth/congo_fpe.v"
