@@ -13,7 +13,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl)) /opt/signoff/sdc.tcl
 SETTINGS := flow/config.tcl flow/libraries.tcl flow/rc.tcl $(ROUTER_HOOK)
 
-.PHONY: all synth floorplan place cts route finish image ir-estimate early equiv ci ci-flow check-floorplan check-floorplan-fails signoff clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco finish image ir-estimate early equiv ci ci-flow check-floorplan check-floorplan-fails signoff clean-flow FORCE
 
 all: cts
 
@@ -22,6 +22,7 @@ floorplan: $(BUILD)/grid/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
 finish: $(BUILD)/final/$(DESIGN).gds
 
 # A stage reruns when the content of its inputs changes. Each stamp is rewritten only when the
@@ -61,13 +62,14 @@ $(eval $(call stage,gplace,flow/global_place.tcl flow/scan_stitch.tcl,$(BUILD)/g
 $(eval $(call stage,place,flow/place.tcl,$(BUILD)/gplace/$(DESIGN).odb $(CONSTRAINTS)))
 $(eval $(call stage,cts,flow/cts.tcl flow/sram_clock_report.tcl,$(BUILD)/place/$(DESIGN).odb $(CONSTRAINTS)))
 $(eval $(call stage,route,flow/route.tcl flow/sram_clock_report.tcl,$(BUILD)/cts/$(DESIGN).odb $(CONSTRAINTS)))
+$(eval $(call stage,eco,flow/eco.tcl flow/sram_clock_report.tcl,$(BUILD)/route/$(DESIGN).odb $(CONSTRAINTS)))
 
 # routed netlist, then the GDS merged from the routed DEF and the kit's cell and macro layouts
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).odb flow/finish.tcl scripts/def_to_gds.py
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/eco/$(DESIGN).odb flow/finish.tcl scripts/def_to_gds.py
 	@mkdir -p $(@D)
 	@rm -f $@
 	@STAGE_DIR=$(@D) INPUT=$< $(PNR_RUN) flow/finish.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
-	@klayout -zz -r scripts/def_to_gds.py -rd def_file=$(BUILD)/route/$(DESIGN).def -rd gds_file=$@.new \
+	@klayout -zz -r scripts/def_to_gds.py -rd def_file=$(BUILD)/eco/$(DESIGN).def -rd gds_file=$@.new \
 	    -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 -rd kit=$(PDK_ROOT)/ihp-sg13g2/libs.ref \
 	    > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	@mv $@.new $@
@@ -84,9 +86,9 @@ early: $(BUILD)/gplace/$(DESIGN).odb
 	@signoff run signoff/$(DESIGN).toml --early $(BUILD)/gplace/$(DESIGN).def
 
 # picture of the routed layout
-image: $(BUILD)/route/$(DESIGN).odb flow/image.tcl
-	@DEF=$(BUILD)/route/$(DESIGN).def IMAGE=doc/layout.png $(IMAGE_RUN) flow/image.tcl > $(BUILD)/route/image.log 2>&1 \
-	    || { tail -20 $(BUILD)/route/image.log; exit 1; }
+image: $(BUILD)/eco/$(DESIGN).odb flow/image.tcl
+	@DEF=$(BUILD)/eco/$(DESIGN).def IMAGE=doc/layout.png $(IMAGE_RUN) flow/image.tcl > $(BUILD)/eco/image.log 2>&1 \
+	    || { tail -20 $(BUILD)/eco/image.log; exit 1; }
 	@test -s doc/layout.png
 
 # floorplan and scan check of the placed design and the settings
@@ -127,7 +129,7 @@ equiv: $(BUILD)/gplace/$(DESIGN).v
 # the checks of every landing; each step stops the run when it fails
 CI_STEPS := function ci-flow equiv early
 ci:
-	@signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	@signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 	@$(MAKE) --no-print-directory ci-flow
 	@$(MAKE) --no-print-directory equiv
 	@$(MAKE) --no-print-directory early

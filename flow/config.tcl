@@ -186,6 +186,8 @@ set clock_layers {Metal2 Metal4}
 set layer_adjustments {Metal2 0.4 Metal3 0.2}
 set slew_margin 10
 set cap_margin 10
+set eco_slew_margin 10
+set eco_cap_margin 10
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

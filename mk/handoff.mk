@@ -4,12 +4,12 @@ HANDOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_TAPS := 5
 HANDOFF_TAP_LAYER := TopMetal1
 HANDOFF_KEEPOUT := $(shell sed -n 's/^set keepout_size //p' flow/config.tcl)
-HANDOFF_ROUTED := $(BUILD)/route/$(DESIGN).odb
+HANDOFF_ROUTED := $(BUILD)/eco/$(DESIGN).odb
 HANDOFF_INPUTS := $(HANDOFF_ROUTED) flow/config.tcl flow/libraries.tcl flow/rc.tcl $(ROUTER_HOOK) \
     $(sort $(wildcard constraints/*.sdc constraints/*.tcl)) /opt/signoff/sdc.tcl
 HANDOFF_SESSION_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.lef .spef .sdc)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v $(HANDOFF_CORNERS:%=_%.lib)) $(HANDOFF_SESSION_VIEWS)
-HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(BUILD)/route/$(DESIGN).def --corners $(HANDOFF_CORNERS) \
+HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(BUILD)/eco/$(DESIGN).def --corners $(HANDOFF_CORNERS) \
     --taps $(HANDOFF_TAPS) --tap-layer $(HANDOFF_TAP_LAYER) --keepout $(HANDOFF_KEEPOUT)
 
 .PHONY: handoff check-handoff check-handoff-fails

@@ -1,7 +1,7 @@
 
 LAYOUT_OUT ?= $(BUILD)/layout
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-LAYOUT_ROUTED := $(BUILD)/route/$(DESIGN).odb
+LAYOUT_ROUTED := $(BUILD)/eco/$(DESIGN).odb
 LAYOUT_GDS := $(BUILD)/final/$(DESIGN).gds
 LAYOUT_BAD_GDS := $(LAYOUT_OUT)/bad/$(DESIGN).gds
 LAYOUT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -13,7 +13,7 @@ LAYOUT_DRC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/
 #   signoff run signoff/congo_fpe.toml --only ir --out build/layout/ir -j 4
 EM_RUN ?= $(LAYOUT_OUT)/ir
 EM_PEAK_MW ?=
-EM_CHECK = python3 scripts/grid_em.py --def $(BUILD)/route/$(DESIGN).def \
+EM_CHECK = python3 scripts/grid_em.py --def $(BUILD)/eco/$(DESIGN).def \
     --lef $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_MACRO_LEFS) \
     --run $(EM_RUN) --config signoff/$(DESIGN).toml $(if $(EM_PEAK_MW),--peak-mw $(EM_PEAK_MW))
 

@@ -1,0 +1,98 @@
+source flow/config.tcl
+source flow/libraries.tcl
+source flow/sram_clock_report.tcl
+set out $::env(STAGE_DIR)
+
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source flow/rc.tcl
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# Slew and capacitance are repaired again on the extracted wires, since detailed routing
+# lengthened some nets past what the global routes showed (an SRAM data output reached
+# 64.7 fF against its 64 fF limit). Only new cells move, and only their nets are rerouted.
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $out/electrical_before.rpt
+
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set old_insts [$inst getName] 1
+}
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+set new_insts {}
+foreach inst [$block getInsts] {
+    if {![dict exists $old_insts [$inst getName]]} {
+        lappend new_insts $inst
+    }
+}
+puts "eco: [llength $new_insts] cells added"
+
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+foreach inst $new_insts {
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# every net that touches a new cell loses its wires and is routed again
+set rerouted {}
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[lsearch -exact $rerouted $net] < 0} {
+            lappend rerouted $net
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+}
+puts "eco: [llength $rerouted] nets rerouted"
+global_route -end_incremental
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $out/drc.rpt
+check_antennas -report_file $out/antenna.rpt
+foreach net_name {VDD VSS} {
+    check_power_grid -net $net_name -error_file $out/grid_$net_name.rpt
+}
+
+# saved before extraction, which drops the router's patches
+write_db $out/$design.odb
+write_def $out/$design.def
+
+# routed timing on extracted wires
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $out/$design.spef
+read_spef $out/$design.spef
+foreach corner [dict keys $corners] {
+    report_checks -corner $corner -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
+        -fields {slew capacitance fanout} -digits 3 > $out/setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
+        -fields {slew capacitance fanout} -digits 3 > $out/hold_$corner.rpt
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $out/electrical.rpt
+report_design_area
