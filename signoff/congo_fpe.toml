@@ -8,7 +8,7 @@ power_run = "test=mbist"
 
 [files]
 synth = "build/synth/congo_fpe.v"
-def = "build/route/congo_fpe.def"
+def = "build/eco/congo_fpe.def"
 gds = "build/final/congo_fpe.gds"
 
 [[mode]]
