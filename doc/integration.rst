@@ -121,28 +121,30 @@ The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with
 ``scan_en`` for shift and ``test_mode`` at 1 throughout scan. Chains 0 to 6
 hold the ``clk`` domain and chain 7 the ``jtag_tck`` domain. Shift runs at 25
 MHz and capture at speed. The chain order is in the final netlist. No test
-patterns are generated for the block. MBIST on all 12 macros takes about 49 us
+patterns are generated for the block. MBIST on all 11 macros takes about 49 us
 and is started and read through the TAP as *Congo-FPE interface*, section
 "MBIST and TAP", specifies.
 
-What is not signed off
-----------------------
+Sign-off scope
+--------------
 
-The block is not signed off. The open items stand in ``signoff/pending`` with
-their figures, and each run is recorded in ``runs/``. The figures of the
-specification are derivations or estimates until runs replace them. The
-following lie outside the block's sign-off or rest on estimates.
+Each open item of the sign-off stands in ``signoff/pending`` with its
+figure, and each run is recorded in ``runs/``. The following lie outside the block's sign-off or rest on
+estimates.
 
-- Peak power is an estimate of 103 to 123 mW at typical (see the
-  specification, section "Peak power"). The sign-off power and IR checks use
-  one simulated workload, while the MBIST clear may draw more than the
-  functional workload. Both must be simulated before the IR and EM reports
-  are taken as final.
+- Peak power is measured on the routed netlist over the peak window of each
+  candidate workload: 99.7 mW for MBIST on all 11 macros and 74.3 mW for a
+  full section failure during the CC sweeps. The IR and EM figures are taken
+  at the MBIST peak. The activity comes from a simulation without cell
+  delays, so glitch power is left out.
 - Current density in the grid is judged by the project's own check against
-  70% of half the LEF DC limit, not by the sign-off command.
+  70% of half the LEF DC limit, not by the sign-off command. Its worst element
+  reaches that limit at about 117 mW, so the margin over the measured peak is
+  about 17%.
 - The fast corner combines the kit's SRAM models at -55 C with its cell models
   at -40 C, because the kit has no SRAM model at -40 C.
 - The drop across the chip's grid, the chip's clock jitter, the keep-out's
   contents and the path to the TAP are the chip's.
-- With fewer than 4 lanes some LSPs and PWs have no CC session, and more than
-  4 lanes do not fit the MBIST status register of the interface.
+- With 3 lanes, 1,536 of the 2,048 LSPs and PWs can have a CC session at one
+  time, and more than 4 lanes do not fit the MBIST status register of the
+  interface.

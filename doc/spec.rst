@@ -533,8 +533,8 @@ Peak power
 ----------
 
 The requirements take the larger of two workloads as the peak: a full-table
-section failure during a full CC sweep, and MBIST on all 12 macros. The
-estimate below uses the typical Liberty (1.2 V, 25 C) at 115 MHz. The macro
+section failure during a full CC sweep, and MBIST on all macros at once. The
+estimate below is for 4 lanes (12 macros) and uses the typical Liberty (1.2 V, 25 C) at 115 MHz. The macro
 energies are the clock-pin internal power of each access.
 
 =========================  ===========  ============
@@ -585,8 +585,9 @@ Test
 
 Every flop is a scan flop. There are eight chains. Chains 0 to 6 hold the
 ``clk`` domain and are balanced, at about 860 flops each for the estimated
-6,000 flops, which is 34 us a load at the 40 ns shift period. Chain 7 holds the
-``jtag_tck`` domain with its falling-edge flops at its head. No chain ends on
+6,000 flops, which is 34 us a load at the 40 ns shift period. The layout has
+6,602 flops, with 934 in each of chains 0 to 6 (37 us a load) and 64 in the
+last. Chain 7 holds the ``jtag_tck`` domain with its falling-edge flops at its head. No chain ends on
 the first stage of a synchronizer. The RTL carries ``scan_in``, ``scan_out``
 and ``scan_en`` with the outputs tied low, and the flow swaps the flops after
 the floorplan and stitches the chains by location after global placement. The
@@ -638,6 +639,10 @@ Fewer than 4 lanes leave some LSPs and PWs without a CC session, and this
 must then be stated to the users of the block. The MBIST status register of
 the interface has room for 12 fail flags (bits 13 to 2), so a count above 4
 needs a change of the interface first. The aging minimum of each lane does not
-depend on the lane count, because each lane sweeps only its 512 words. The
-outline and grid in *Congo-FPE floorplan and power* are derived for 4 lanes
-and must be derived again for any other count.
+depend on the lane count, because each lane sweeps only its 512 words.
+
+The first synthesis gave 32,088 cells with 4 lanes, 29,899 with 3 and 27,577
+with 2, so ``CC_LANES`` is 3. The block therefore holds 11 macros and 1,536
+sessions, and the outline and grid in *Congo-FPE floorplan and power* are
+derived for 3 lanes. The power estimate above, made for 4 lanes, is an upper
+bound for 3.
