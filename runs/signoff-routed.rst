@@ -152,8 +152,11 @@ passed. The layout check failed on one item:
         clk: 0.740 um of Metal2 at 0.200 um wide, at (1301.66, 0.74)
 
 This is the router's stub from the ``clk`` port pin to the trunk's first
-track. A ``clk`` pin of double width gave a 1.16 um stub and two new stubs on
-a feeder net, so it was not kept. The miss stands in ``signoff/pending``.
+track. Two trials on a separate build moved the stub rather than removing
+it: a ``clk`` pin of double width gave a 1.16 um stub and two more on a
+feeder net, and a ``clk`` pin on Metal4 removed the pin's stub but left
+1.29 um of Metal3 at default width beside the input of the SRAM clock
+feeder. Neither was kept, and the miss stands in ``signoff/pending``.
 
 Not checked
 -----------
