@@ -153,8 +153,11 @@ of the EM limits, the IR figure and the peak macro power.
      - Configuration accesses to these tables enter the owner's
        read-modify-write pipeline. Each write-back is masked to its fields,
        and forwarding is bit by bit.
-     - ``cc`` (configuration write against the sweep, both orders). The
-       ``prot_tab`` case has no bench case yet.
+     - ``cc`` (configuration write against the sweep, both orders) and
+       ``prot`` (group writes against the timer sweep and against walker
+       updates, both orders). The ``prot`` case found a raised and cleared
+       client defect around a switch, fixed by keeping the client defect
+       on a configuration write.
    * - S2
      - A full section failure over protected LSPs takes more than 4,200
        cycles, while ``walk_cycles`` stopped at the end of the first pass and

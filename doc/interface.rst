@@ -501,6 +501,10 @@ tick decreases it. A switch or a revert sends a protection command and changes
 the selected path) or its selected path changes, a group event is queued. Its
 pass visits the working member and its subtree with the new client defect.
 If both paths fail, the group stays on its path and the client defect is 1.
+A configuration write that leaves a group enabled does not change its client
+defect. The evaluation that the write marks takes the new value, so a write
+that meets a switch never shows the switched-away path's failure to the
+clients.
 
 Groups marked for evaluation (by a pass or by a configuration write) are
 served ahead of the protection timer sweep, and the walker never waits for

@@ -434,7 +434,11 @@ module prot (
     end
 
     // a disabled group has no client defect, so its signal-fail updates queue no group events
-    wire        new_client = new_config[36] && (new_selected ? protection_fails : working_fails);
+    // A configuration write that leaves the group enabled keeps the client defect of the last
+    // evaluation. Taken from signal-fail bits that the marked evaluation has not yet acted on,
+    // it raised and cleared a defect around a switch with hold-off 0.
+    wire        fresh_client = new_config[36] && (new_selected ? protection_fails : working_fails);
+    wire        new_client = (update_op == OP_WRITE && !new_reset) ? old_client : fresh_client;
     wire [47:0] new_word = {new_timer, new_phase, new_selected, new_config};
 
     assign update_marks = update_valid && (update_op == OP_WRITE);

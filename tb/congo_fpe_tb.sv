@@ -29,6 +29,13 @@ module congo_fpe_tb;
   localparam int CC_SWEEP_LAG = 1;
   localparam int PROT_SWEEP_LAG = 1;
 
+  // the owner's read of a group word is searched for between the first two offsets, and writes land up to RACE_SPAN
+  // cycles either side of it
+  localparam int RACE_EARLY = -24;
+  localparam int RACE_LATE = 40;
+  localparam int RACE_SPAN = 8;
+  localparam int RACE_KINDS = 9;
+
   // under full receive load the sweep reads its last word 16 cycles before an 8,192-cycle tick, so this leaves 8
   localparam int FULL_LOAD_DIVIDER = 8192 - 16 + 8;
 
@@ -200,6 +207,7 @@ module congo_fpe_tb;
   bit [7:0]  response_status[int];
   longint    response_cycle[int];
   longint    request_cycle[int];
+  bit        racing_read[int];
   bit        response_second = 0;
   bit [63:0] response_header = '0;
   longint    cfg_first_transfer = 0;
@@ -222,6 +230,8 @@ module congo_fpe_tb;
       request_cycle[beat.cut_id] = cycle;
     end
     if (ended[1]) begin
+      // a read racing an owner update is judged by the test, so only its configuration fields are compared here
+      if (racing_read.exists(beat.id)) response.care &= GROUP_CONFIG;
       response_expected.push_back(response);
       response_id.push_back(beat.id);
       request_cycle[beat.id] = cycle;
@@ -2226,6 +2236,342 @@ module congo_fpe_tb;
       end
       settle();
       for (int k = 0; k < 4; k++) cfg_check(T_GROUP, 40 * (k + 1));
+
+      group_races();
+    endtask
+
+    // configuration writes against the owner's update of a group word
+    int race_early[RACE_KINDS];
+    int race_late[RACE_KINDS];
+    bit race_early_seen[RACE_KINDS];
+    bit race_late_seen[RACE_KINDS];
+    int race_writes[RACE_KINDS];
+    bit race_tried[RACE_KINDS][2 * RACE_SPAN + 1];
+    int lead_read;
+    int lead_write;
+
+    function automatic string race_label(int kind);
+      case (kind)
+        0: return "hold-off count at the sweep";
+        1: return "hold-off expiry at the sweep";
+        2: return "wait-to-restore count at the sweep";
+        3: return "wait-to-restore expiry at the sweep";
+        4: return "switch on a working failure";
+        5: return "wait-to-restore on a working recovery";
+        6: return "revert on a protection failure";
+        7: return "hold-off on a working failure";
+        default: return "end of hold-off on a working recovery";
+      endcase
+    endfunction
+
+    function automatic bit race_located(int kind);
+      return race_early_seen[kind] && race_late_seen[kind] && race_late[kind] - race_early[kind] == 1;
+    endfunction
+
+    function automatic bit race_covered(int kind);
+      if (!race_located(kind)) return 0;
+      for (int i = 0; i <= 2 * RACE_SPAN; i++) if (!race_tried[kind][i]) return 0;
+      return 1;
+    endfunction
+
+    // reads halve the bracket around the owner's read, then writes step through the offsets either side of it
+    function automatic int race_offset(int kind, output bit write);
+      write = race_located(kind);
+      if (!race_early_seen[kind]) return RACE_EARLY;
+      if (!race_late_seen[kind]) return RACE_LATE;
+      if (!write) return (race_early[kind] + race_late[kind]) / 2;
+      for (int k = 0; k <= 2 * RACE_SPAN; k++) begin
+        int i;
+        i = (race_writes[kind] + k) % (2 * RACE_SPAN + 1);
+        if (!race_tried[kind][i]) return race_late[kind] - RACE_SPAN + i;
+      end
+      return race_late[kind] - RACE_SPAN + race_writes[kind] % (2 * RACE_SPAN + 1);
+    endfunction
+
+    // selected, phase and a timer that has meaning
+    function automatic bit [10:0] group_state(bit [63:0] word);
+      return {word[37], word[39:38], (word[39:38] == PHASE_IDLE) ? 8'd0 : word[47:40]};
+    endfunction
+
+    function automatic void race_learn(int kind, int offset, bit [63:0] seen, bit [63:0] before_word, bit [63:0] after_word);
+      bit late;
+      late = 0;
+      if (group_state(before_word) == group_state(after_word))
+        fail($sformatf("%s: the owner's update changed no state field of the group", race_label(kind)));
+      if (group_state(seen) == group_state(after_word)) late = 1;
+      else if (group_state(seen) != group_state(before_word))
+        fail($sformatf("%s: a read at offset %0d found state %h, neither %h before the owner's update nor %h after it",
+                       race_label(kind), offset, group_state(seen), group_state(before_word), group_state(after_word)));
+      if (trace) note($sformatf("%s: the read came %s the owner's update", race_label(kind), late ? "after" : "before"));
+      if (late) begin
+        if (offset <= RACE_EARLY) fail($sformatf("%s: the owner's update came before offset %0d", race_label(kind), offset));
+        if (race_early_seen[kind] && offset <= race_early[kind])
+          fail($sformatf("%s: a read at offset %0d came after the update and one at %0d before it", race_label(kind), offset,
+                         race_early[kind]));
+        if (!race_late_seen[kind] || offset < race_late[kind]) race_late[kind] = offset;
+        race_late_seen[kind] = 1;
+      end else begin
+        if (offset >= RACE_LATE) fail($sformatf("%s: no owner's update by offset %0d", race_label(kind), offset));
+        if (race_late_seen[kind] && offset >= race_late[kind])
+          fail($sformatf("%s: a read at offset %0d came before the update and one at %0d after it", race_label(kind), offset,
+                         race_late[kind]));
+        if (!race_early_seen[kind] || offset > race_early[kind]) race_early[kind] = offset;
+        race_early_seen[kind] = 1;
+      end
+    endfunction
+
+    function automatic void race_record(int kind, int offset);
+      int i;
+      i = offset - race_late[kind] + RACE_SPAN;
+      race_writes[kind]++;
+      if (i >= 0 && i <= 2 * RACE_SPAN) race_tried[kind][i] = 1;
+    endfunction
+
+    function automatic int alternate(int value, int first, int second);
+      return (value == first) ? second : first;
+    endfunction
+
+    // each write changes only fields that the racing update does not read, so both orders end in one word
+    function automatic bit [63:0] race_value(int kind, group_word_t word);
+      int protection;
+      int hold_off;
+      int wtr;
+      protection = word.protection;
+      hold_off = word.hold_off;
+      wtr = word.wtr;
+      case (kind)
+        // the sweep group's times alternate between 1 and 2 ticks to give every phase a count and an expiry
+        0, 2, 3: begin
+          hold_off = 3 - hold_off;
+          wtr = 3 - wtr;
+          protection = alternate(protection, 245, 248);
+        end
+        1: begin
+          hold_off = 3 - hold_off;
+          wtr = 3 - wtr;
+        end
+        4: wtr = alternate(wtr, 20, 21);
+        5: protection = alternate(protection, 241, 246);
+        6: begin
+          wtr = alternate(wtr, 20, 21);
+          protection = alternate(protection, 241, 246);
+        end
+        7: begin
+          wtr = alternate(wtr, 30, 31);
+          protection = alternate(protection, 243, 247);
+        end
+        default: begin
+          hold_off = alternate(hold_off, 20, 21);
+          wtr = alternate(wtr, 30, 31);
+          protection = alternate(protection, 243, 247);
+        end
+      endcase
+      return group_word(word.working, protection, hold_off, wtr, 1);
+    endfunction
+
+    function automatic void race_trace(int kind, bit write, bit [63:0] data, int offset);
+      if (trace) note($sformatf("%s: %s at offset %0d", race_label(kind), write ? $sformatf("write of %h", data[36:0]) : "read",
+                                offset));
+    endfunction
+
+    function automatic void race_summary(int first, int last);
+      for (int k = first; k <= last; k++) begin
+        if (!race_covered(k)) begin
+          string missing;
+          missing = "";
+          for (int i = 0; i <= 2 * RACE_SPAN; i++)
+            if (!race_tried[k][i]) missing = {missing, $sformatf(" %0d", race_late[k] - RACE_SPAN + i)};
+          fail($sformatf("%s: owner's read not located or offsets not tried:%s", race_label(k), missing));
+        end
+        note($sformatf("%s: requests up to offset %0d come before the owner's read, %0d writes at offsets %0d to %0d",
+                       race_label(k), race_early[k], race_writes[k], race_late[k] - RACE_SPAN, race_late[k] + RACE_SPAN));
+      end
+    endfunction
+
+    task automatic read_group(int g, output bit [63:0] word);
+      int id;
+      id = cfg_next_id;
+      racing_read[id] = 1;
+      void'(post_read(T_GROUP, g));
+      wait_response(id);
+      word = response_data[id];
+    endtask
+
+    // the last beat of the request is taken at offset cycles from the anchor, at which a section level can be sampled
+    task automatic race_request(int g, bit write, bit [63:0] data, int section, bit level, longint anchor, int offset,
+                                output longint sampled_at, output int taken, output bit [63:0] seen);
+      longint post_at;
+      int id;
+      cfg_drain();
+      post_at = anchor + offset - (write ? lead_write : lead_read);
+      sampled_at = anchor;
+      if (section >= 0 && post_at >= anchor - 1) begin
+        wait_until(anchor - 1);
+        sampled_at = sec_set(section, level);
+      end
+      wait_until(post_at);
+      if (write) begin
+        id = post_write(T_GROUP, g, data);
+      end else begin
+        id = cfg_next_id;
+        racing_read[id] = 1;
+        void'(post_read(T_GROUP, g));
+      end
+      if (section >= 0 && post_at < anchor - 1) begin
+        wait_until(anchor - 1);
+        sampled_at = sec_set(section, level);
+      end
+      wait_response(id);
+      if (response_status[id] != 0)
+        fail($sformatf("request to group %0d at offset %0d answered status %0d", g, offset, response_status[id]));
+      taken = request_cycle[id] - sampled_at;
+      seen = response_data[id];
+      wait_until(sampled_at + 2);
+    endtask
+
+    // configuration as written, state as in the model and every command out
+    task automatic race_check(int kind, int g, bit [63:0] written, int offset);
+      bit [63:0] word;
+      bit [63:0] expected;
+      expected = model.grp[g];
+      read_group(g, word);
+      if (trace) note($sformatf("%s: group %0d reads %h", race_label(kind), g, word));
+      if (word[36:0] != written[36:0] || word[63:48] != 0)
+        fail($sformatf("%s: group %0d reads %h after a write of configuration %h at offset %0d", race_label(kind), g, word,
+                       written[36:0], offset));
+      if (group_state(word) != group_state(expected))
+        fail($sformatf("%s: group %0d state %h (selected, phase, timer) after a write at offset %0d, expected %h",
+                       race_label(kind), g, group_state(word), offset, group_state(expected)));
+      board.compare();
+      if (board.got_list[PORT_PROT][g].size() != board.expect_list[PORT_PROT][g].size())
+        fail($sformatf("%s: %0d protection commands for group %0d after a write at offset %0d, expected %0d", race_label(kind),
+                       board.got_list[PORT_PROT][g].size(), g, offset, board.expect_list[PORT_PROT][g].size()));
+    endtask
+
+    // group 100 races each tick, and its working path is failed or restored between ticks
+    task automatic sweep_races();
+      for (int round = 0; round < 160; round++) begin
+        longint tick;
+        longint anchor;
+        longint sampled_at;
+        int kind;
+        int offset;
+        int taken;
+        bit write;
+        bit done;
+        bit [63:0] data;
+        bit [63:0] seen;
+        group_word_t before_word;
+        done = 1;
+        for (int k = 0; k < 4; k++) if (!race_covered(k)) done = 0;
+        if (done) break;
+        tick = prot_ticks;
+        while (prot_ticks == tick) @(sampled);
+        anchor = prot_sweep_start + 2 * 100;
+        before_word = model.grp[100];
+        kind = 0;
+        if (before_word.phase == PHASE_HOLD_OFF) kind = (before_word.timer > 1) ? 0 : 1;
+        else if (before_word.phase == PHASE_WTR) kind = (before_word.timer > 1) ? 2 : 3;
+        else fail("group 100 is idle at a tick of the sweep race");
+        offset = race_offset(kind, write);
+        data = write ? race_value(kind, before_word) : 64'b0;
+        race_request(100, write, data, -1, 0, anchor, offset, sampled_at, taken, seen);
+        race_trace(kind, write, data, taken);
+        wait_until(anchor + 80);
+        if (write) begin
+          race_record(kind, taken);
+          race_check(kind, 100, data, taken);
+        end else begin
+          race_learn(kind, taken, seen, before_word, model.grp[100]);
+        end
+        if (model.grp[100].phase == PHASE_IDLE) begin
+          void'(sec_set(62, !model.grp[100].selected));
+          settle();
+        end
+      end
+    endtask
+
+    task automatic walker_step(int kind, int g, int section, bit level);
+      longint sampled_at;
+      int offset;
+      int taken;
+      bit write;
+      bit [63:0] data;
+      bit [63:0] seen;
+      group_word_t before_word;
+      before_word = model.grp[g];
+      offset = race_offset(kind, write);
+      data = write ? race_value(kind, before_word) : 64'b0;
+      race_request(g, write, data, section, level, cycle + 40, offset, sampled_at, taken, seen);
+      race_trace(kind, write, data, taken);
+      settle();
+      if (write) begin
+        race_record(kind, taken);
+        race_check(kind, g, data, taken);
+      end else begin
+        race_learn(kind, taken, seen, before_word, model.grp[g]);
+      end
+    endtask
+
+    // group 110 switches at once and reverts when its protection path fails, group 111 holds off
+    task automatic walker_races();
+      for (int round = 0; round < 40; round++) begin
+        bit done;
+        done = 1;
+        for (int k = 4; k < RACE_KINDS; k++) if (!race_covered(k)) done = 0;
+        if (done) break;
+        walker_step(4, 110, 56, 1);
+        walker_step(5, 110, 56, 0);
+        walker_step(6, 110, 57, 1);
+        void'(sec_set(57, 0));
+        settle();
+        walker_step(7, 111, 58, 1);
+        walker_step(8, 111, 58, 0);
+      end
+    endtask
+
+    task automatic group_races();
+      int id;
+      longint posted;
+      for (int p = 700; p < 706; p++) void'(post_write(T_PW, p, 64'(p)));
+      void'(post_write(T_LSP, 240, lsp_word(700, 2, 0, 0, 0, 1, 110, 0)));
+      void'(post_write(T_LSP, 241, lsp_word(0, 0, 0, 0, 0, 1, 110, 1)));
+      void'(post_write(T_LSP, 242, lsp_word(702, 2, 0, 0, 0, 1, 111, 0)));
+      void'(post_write(T_LSP, 243, lsp_word(0, 0, 0, 0, 0, 1, 111, 1)));
+      void'(post_write(T_LSP, 244, lsp_word(704, 2, 0, 0, 0, 1, 100, 0)));
+      void'(post_write(T_LSP, 245, lsp_word(0, 0, 0, 0, 0, 1, 100, 1)));
+      void'(post_write(T_SECTION, 56, section_word(240, 1)));
+      void'(post_write(T_SECTION, 57, section_word(241, 1)));
+      void'(post_write(T_SECTION, 58, section_word(242, 1)));
+      void'(post_write(T_SECTION, 62, section_word(244, 1)));
+      void'(post_write(T_GROUP, 110, group_word(240, 241, 0, 20, 1)));
+      void'(post_write(T_GROUP, 111, group_word(242, 243, 20, 30, 1)));
+      cfg_drain();
+
+      // cycles from posting a request to its last beat, on an idle port
+      posted = cycle;
+      id = post_read(T_GROUP, 100);
+      wait_response(id);
+      lead_read = request_cycle[id] - posted;
+      posted = cycle;
+      id = post_write(T_GROUP, 100, group_word(244, 245, 2, 2, 1));
+      wait_response(id);
+      lead_write = request_cycle[id] - posted;
+      settle();
+
+      // timer sweep
+      set_divider(2, 1024);
+      wait_phase(2, 600, 700);
+      void'(sec_set(62, 1));
+      settle();
+      sweep_races();
+      race_summary(0, 3);
+
+      // walker updates, with the ticks stopped
+      set_divider(2, 24'hFFFFFF);
+      wait_cycles(600);
+      walker_races();
+      race_summary(4, RACE_KINDS - 1);
     endtask
 
     // refresh
