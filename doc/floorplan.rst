@@ -6,10 +6,12 @@ three columns with their signal pins on the south edge of each macro, and the
 logic of each unit sits in the channels that those pins face. The layout
 scripts find every macro, channel and pin by query on the synthesized netlist,
 so the outline, the macro places and the channel heights follow the RTL. The
-figures below come from the run of the RTL with ``CC_LANES`` at 3 (11 macros)
-and the flow constraints. They are recomputed at every run and are written to
-``build/floorplan/floorplan.rpt``, ``build/grid/taps.rpt`` and
-``build/ir/ir.rpt``.
+figures below come from run r15, the layout recorded in *Sign-off of the routed
+design*, made from the RTL with ``CC_LANES`` at 3 (11 macros) and the flow
+constraints. The floorplan and tap figures are recomputed at every run and are
+written to ``build/floorplan/floorplan.rpt`` and ``build/grid/taps.rpt``. The
+supply current, density and power figures come from the database of record,
+which the ECO stage writes after routing, as Power grid describes.
 
 Outline
 -------
@@ -19,22 +21,30 @@ over the core less its part of the keep-out. The cell area is taken from
 synthesis and grown by two allowances. Every flop is later swapped for its scan
 twin, which adds its exact area difference (``sg13g2_dfrbpq_1`` to
 ``sg13g2_sdfrbpq_1`` adds 14.5 um2). The clock tree and timing repair are given
-15% of the cells and scan flops together.
+15% of the cells and scan flops together. The core is then rounded up to whole
+rows and sites, which brings the planned utilization just under 54%.
 
 ========================================  ==================
 quantity                                  value
 ========================================  ==================
-standard cells from synthesis             512,299 um2
-scan flop growth (6,346 flops)            92,113 um2
-allowance for tree and repair (15%)       90,662 um2
-planned cells                             695,075 um2
+standard cells from synthesis             539,176 um2
+scan flop growth (6,602 flops)            95,829 um2
+allowance for tree and repair (15%)       95,251 um2
+planned cells                             730,256 um2
 macros (11)                               1,473,356 um2
 keep-out inside the core                  57,259 um2
-core                                      2561.28 x 1591.38 um
-die                                       2581.44 x 1614.06 um
-planned utilization                       54.0%
-placed utilization, before the tree       53.3%
+core                                      2581.44 x 1606.50 um
+die                                       2601.60 x 1629.18 um
+planned utilization                       53.9%
+placed utilization, before the tree       52.7%
+placed utilization, after the ECO stage   53.6%
 ========================================  ==================
+
+The placed figures count the cells of the database without fillers, measured
+by the floorplan check on the placed design and by the layout check on the
+database of record. That database holds 718,346 um2 of standard cells, 1.6%
+under the plan. Sign-off counts cells and macros over the whole core, keep-out
+included, and reads 52.85%.
 
 The core sits 10.08 um inside the die on the east and west and 11.34 um on
 the north and south. The east and west margin is a multiple of the site width
@@ -48,24 +58,25 @@ Macros
 Each column is listed from north to south. A macro placed ``MX`` has its pin
 edge turned north. The banks of lanes 0 and 1 face each other across one
 channel, and so do the two LSP tables and the two PW tables. Back-to-back
-macros stand 20 um apart. A halo of 10 um around every macro is kept free of
-rows. The banks of lanes that ``CC_LANES`` leaves out are dropped from the
-west column.
+macros are given two halos (20 um) between them, which comes to 24.1 to
+25.9 um once both are placed on the row grid. A halo of 10 um around every
+macro is kept free of rows. The banks of lanes that ``CC_LANES`` leaves out are dropped
+from the west column.
 
 ======  ========  ==============================================  ======  ================
 column  macro     instance                                        orient  location (um)
 ======  ========  ==============================================  ======  ================
-west    cc_bank0  ``u_lane[0].u_cc_lane.u_bank.u_macro``          R0      108.96, 1092.42
-west    cc_bank1  ``u_lane[1].u_cc_lane.u_bank.u_macro``          MX      108.96, 695.52
-west    cc_bank2  ``u_lane[2].u_cc_lane.u_bank.u_macro``          R0      108.96, 480.06
-west    actq_ram  ``u_act.u_actq_ram.u_macro``                    R0      108.96, 94.50
-centre  sec_tab   ``u_walker.u_section.g_section.u_ram.u_macro``  R0      1011.84, 1432.62
-centre  lsp_tab0  ``u_walker.u_lsp0.g_entry.u_ram.u_macro``       R0      1011.84, 1130.22
-centre  lsp_tab1  ``u_walker.u_lsp1.g_entry.u_ram.u_macro``       MX      1011.84, 827.82
-centre  pw_tab0   ``u_walker.u_pw0.g_entry.u_ram.u_macro``        R0      1011.84, 612.36
-centre  pw_tab1   ``u_walker.u_pw1.g_entry.u_ram.u_macro``        MX      1011.84, 309.96
-centre  evq_ram   ``u_seq.u_evq_ram.u_macro``                     R0      1061.28, 64.26
-east    prot_tab  ``u_prot.u_table.u_macro``                      R0      1914.72, 1379.70
+west    cc_bank0  ``u_lane[0].u_cc_lane.u_bank.u_macro``          R0      113.76, 1088.64
+west    cc_bank1  ``u_lane[1].u_cc_lane.u_bank.u_macro``          MX      113.76, 691.74
+west    cc_bank2  ``u_lane[2].u_cc_lane.u_bank.u_macro``          R0      113.76, 476.28
+west    actq_ram  ``u_act.u_actq_ram.u_macro``                    R0      113.76, 94.50
+centre  sec_tab   ``u_walker.u_section.g_section.u_ram.u_macro``  R0      1022.88, 1447.74
+centre  lsp_tab0  ``u_walker.u_lsp0.g_entry.u_ram.u_macro``       R0      1022.88, 1141.56
+centre  lsp_tab1  ``u_walker.u_lsp1.g_entry.u_ram.u_macro``       MX      1022.88, 835.38
+centre  pw_tab0   ``u_walker.u_pw0.g_entry.u_ram.u_macro``        R0      1022.88, 619.92
+centre  pw_tab1   ``u_walker.u_pw1.g_entry.u_ram.u_macro``        MX      1022.88, 313.74
+centre  evq_ram   ``u_seq.u_evq_ram.u_macro``                     R0      1072.32, 68.04
+east    prot_tab  ``u_prot.u_table.u_macro``                      R0      1932.00, 1394.82
 ======  ========  ==============================================  ======  ================
 
 The columns are 784.48 um wide (west and centre) and 596.48 um wide (east).
@@ -100,23 +111,23 @@ centre column, and to the open rows of the east column.
 ==============  ============  ===========  ========
 channel         logic (um2)   height (um)  fill
 ==============  ============  ===========  ========
-west_top        0             317.5        0.00
-lanes_01        105,115       202.8        0.55
-lanes_23        71,189        137.3        0.55
-actions         27,006        100.0        0.29
-sections        25,285        100.0        0.28
-section_strip   56,888        107.3        0.59
-lsp_strip       56,888        107.3        0.59
-pw_strip        56,888        107.3        0.59
-events          16,617        80.0         0.23
+west_top        0             336.2        0.00
+lanes_01        105,279       201.4        0.55
+lanes_23        70,657        135.2        0.55
+actions         26,988        100.0        0.28
+sections        25,650        100.0        0.28
+section_strip   57,461        112.3        0.56
+lsp_strip       57,461        112.3        0.56
+pw_strip        57,461        112.3        0.56
+events          16,653        80.0         0.23
 east_top        0             100.0        0.00
-control         279,198       1372.6       0.28
+control         312,646       1387.7       0.31
 ==============  ============  ===========  ========
 
-The centre column is short by a few micrometres, so its strips run at a fill
-of 0.59. The channels only set the macro places. Placement is not fenced,
-because in trial runs fences for the lanes alone raised the share of the die
-over routing capacity from 22% to 36%, and fences for every unit to 60%.
+The logic column gives each channel's logic with the 15% allowance. The centre
+column is short by a few micrometres, so its strips run at a fill of 0.56 and
+its south channel keeps its minimum. The channels only set the macro places.
+Placement is not fenced, and the layout routes without fences.
 
 Keep-out
 --------
@@ -124,9 +135,11 @@ Keep-out
 The keep-out is the 250 x 250 um square at the southeast corner of the die. It
 holds a placement blockage, a routing obstruction on every routing and cut
 layer from Cont to TopVia2, and a fill obstruction on every routing layer. The
-rows that crossed it are cut back to its west edge, so no filler can be placed
-there. The grid generator trims every strap at its edge, and no pin is placed
-on the parts of the south and east edges that border it.
+rows that crossed it end one site (0.48 um) short of its west edge. A row cut
+back to the edge itself let the fillers at its end put NWell 0.16 um into the
+keep-out, because the NWell of a cell reaches past its outline. The grid
+generator trims every strap at its edge, and no pin is placed on the parts of
+the south and east edges that border it.
 
 Pins
 ----
@@ -154,30 +167,48 @@ Power grid
 layer       direction    width      pitch           use
 ==========  ===========  =========  ==============  ===========================================
 Metal1      east-west    0.44 um    row             rails of the cell rows
-Metal5      east-west    4.0 um     30.24 um        core straps, VDD and VSS 11.34 um apart
-Metal5      east-west    4.0 um     15.12 um        within 120 um of the north and south edges
+Metal5      east-west    2.6 um     30.24 um        core straps, VDD and VSS 11.34 um apart
+Metal5      east-west    2.6 um     15.12 um        within 120 um of the north and south edges
 Metal5      east-west    3.0 um     38.0 um         over each SRAM, VDD and VSS 10 um apart
 TopMetal1   north-south  18.0 um    100.0 um        VDD and VSS 24 um apart, to the die edge
 ==========  ===========  =========  ==============  ===========================================
 
-The core straps on Metal5 lie over rails of their own net, centred on a rail
-(VDD on odd row boundaries, VSS on even ones), so they join the rails without
-covering a rail of the other net. The rails join the TopMetal1 straps through
-via stacks of at most four cuts, and the Metal5 straps over them through via
-arrays along the rail. Over each SRAM, Metal5 straps cross the macro's own
-``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4. The first pair stands
-12 um from the macro's south edge and the pairs repeat every 38 um. This puts a
-VDD and a VSS strap across the ``VDD!`` band along the pin edge (38.8 um, 47 um
-in the two-port macros) and across the ``VDDARRAY!`` band of every macro, down
-to the 18.9 um band of ``sec_tab`` (pair at 50 and 60 um). The floorplan check
-confirms this for every macro in its placed orientation.
+The core straps on Metal5 lie between the rails, in the middle of a row, and
+join only the TopMetal1 straps. A Metal5 strap over a rail would take a via
+array along the whole rail, whose Metal2 to Metal4 pads close every vertical
+track that crosses it (*Global routing congestion*). Within 120 um of the north
+and south edges a second pair stands halfway between the core pairs, because
+the tap current spreads sideways there.
+
+Each rail joins every TopMetal1 strap of its net through one via stack of four
+cuts from Via1 to TopVia1, which leaves most vertical tracks under the strap
+open. Within 100 um of each tap the rail stacks on the tap's own strap are
+removed (120 stacks in r15). The rails there join the neighbouring straps of
+their net, so the sideways spread of the tap current is carried by the doubled
+Metal5 straps of the edge band and not by the rails. With those stacks in
+place the worst Metal1 rail reached 82% of its budget at 99.7 mW. In r15 the
+worst rail is at 61% (see Current limits).
+
+Over each SRAM, Metal5 straps cross the macro's own ``VDD!``, ``VDDARRAY!``
+and ``VSS!`` pins on Metal4 and join the TopMetal1 straps above them. The first
+pair stands 12 um from the macro's south edge and the pairs repeat every 38 um.
+This puts a VDD and a VSS strap across the ``VDD!`` band along the pin edge
+(38.8 um, 47 um in the two-port macros) and across the ``VDDARRAY!`` band of
+every macro, down to the 18.9 um band of ``sec_tab`` (pair at 50 and 60 um).
+The floorplan check confirms this for every macro in its placed orientation.
+
+Where an SRAM strap ends on a TopMetal1 strap above the rails, its TopVia1
+array overlaps a rail stack with the cuts out of step, which breaks the TopVia1
+width and space rules. The grid stage removes the SRAM array there (2 arrays in
+r15). The SRAM strap still joins every other TopMetal1 strap that it crosses,
+while a short rail beside the macro may have no other stack.
 
 Current limits
 ~~~~~~~~~~~~~~
 
-The block draws 150 mW at its peak workload, which is 125 mA in each rail at
-1.2 V. Each grid segment and via array must stay under 70% of half the direct
-current limit of the technology LEF.
+The grid is sized for a peak of 150 mW, which is 125 mA in each rail at 1.2 V.
+Each grid segment and via array must stay under 70% of half the direct current
+limit of the technology LEF.
 
 ==========  ====================  ==================
 layer       LEF limit             budget (35%)
@@ -191,51 +222,70 @@ Via1-4      0.4 mA a cut          0.14 mA a cut
 
 With five taps on each net a tap carries about a fifth of the rail, 25 mA, and
 more where the taps crowd. At 33 mA a TopMetal1 strap must be at least 6.3 um
-wide. The straps are 18 um wide because the static drop sets their width (see
-IR drop). Metal5 carries the current sideways from each tap strap to the other
-TopMetal1 straps, and the straps nearest the tap carry the most. With one
-Metal5 pair every 30.24 um, the strap beside a north tap carried 3.7 mA, which
-is 0.92 mA/um on 4 um. Halving the strap pitch within 120 um of the north and
-south edges brought the worst strap to 2.2 mA. The first run also showed that
-over an SRAM the 3 um macro straps take the tap current when a macro stands
-under a tap, which is why the channels under the taps are at least 100 um
-tall.
+wide. The straps are 18 um wide, a width set by the static drop at the planned
+150 mW and not by the current. Metal5 carries the current sideways from each
+tap strap to the other TopMetal1 straps, and the straps nearest the tap carry
+the most, which is why the Metal5 straps are doubled in the edge bands. Over
+an SRAM the 3 um macro straps take the tap current when a macro stands under a
+tap, which is why the channels under the taps are at least 100 um tall.
 
-The grid was analysed at 150 mW on the placed design (``make ir-estimate``),
-with every cell's activity raised until the block drew that power and with the
-taps as the only sources. ``scripts/grid_em.py`` divides the current of each
-segment by its strap width and sums the current of each via array over its
-cuts.
+``make em-check`` reads the current of every grid segment from the sign-off IR
+analysis of the routed layout, at sign-off's power figure.
+``scripts/grid_em.py`` divides the current of each segment by its strap width
+and shares the current of each via array evenly over its cuts. In r15 the grid
+was solved at 99.9 mW, the peak of the MBIST run (see IR drop). The report
+gives the worst element of each layer.
 
 =================  ============  ============  ==========
 element            worst (mA)    density       of budget
 =================  ============  ============  ==========
-TopMetal1 strap    33.0          1.84 mA/um    35%
-Metal5 core strap  2.2           0.54 mA/um    77%
-Metal5 SRAM strap  1.8           0.59 mA/um    85%
-Metal4 SRAM pin    0.41          0.14 mA/um    21%
-Metal1 rail        0.024         0.055 mA/um   16%
-TopVia1 array      5.0           0.063 a cut   13%
-Via1 to Via4       0.083         0.021 a cut   15%
+TopMetal1 strap    24.3          1.35 mA/um    25.8%
+Metal5 SRAM strap  1.79          0.60 mA/um    85.2%
+Metal4 SRAM pin    1.35          0.48 mA/um    68.7%
+Metal1 rail        0.093         0.21 mA/um    60.6%
+TopVia1 array      5.16          0.086 a cut   17.5%
+Via4 array         1.35          0.038 a cut   26.8%
+Via1 to Via3       0.094         0.023 a cut   16.7%
 =================  ============  ============  ==========
+
+The Metal5 strap, the Metal4 pin and the Via4 array are all over ``sec_tab``,
+below the middle north taps, and no core Metal5 strap comes closer to its
+budget. The worst Via1 to Via3 figures are those of one rail stack. The worst
+element reaches its budget at 117.3 mW, so the grid meets its budget at the
+measured peak but would not at the planned 150 mW. The currents rest on the
+same typical-corner power as the IR drop.
 
 Metal density
 ~~~~~~~~~~~~~
 
-In the worst 200 um window the supply takes 38% of TopMetal1 and 35% of
-Metal5. Signal wires may add up to 32 points on TopMetal1 and 25 points on
-Metal5 before the density limits of 70% and 60% are reached.
+``make density-check`` steps a 200 um window by 100 um over the GDS. In the
+worst window Metal5 is 30.5% full and TopMetal1 53.2%, supply and signal wires
+together, against the kit's maximum densities of 60% and 70%. The GDS has no
+metal fill.
 
 IR drop
 ~~~~~~~
 
 The static drop must stay under 2% at 1.25 times the peak power, so under
-1.6% at the peak power. At 150 mW the worst drop is 14.9 mV (1.24%) on VDD and
-13.8 mV (1.15%) on VSS. In a trial run with four lanes and 14 um TopMetal1
-straps the VDD drop was 1.80%.
-These figures rest on estimated wires, the slow-corner Liberty and the SRAM
-power of its Liberty, so they are estimates. Sign-off repeats the analysis on
-the routed layout.
+1.6% at the peak power. Sign-off analysed the database of record of r15 at the
+peak window of the MBIST run, with the ten tap pins as ideal sources.
+
+===============================  ========  ================  ================
+workload, peak window            power     VDD drop          VSS drop
+===============================  ========  ================  ================
+MBIST on all 11 macros           99.9 mW   6.57 mV (0.55%)   6.81 mV (0.57%)
+section failure during CC sweep  74.3 mW   not measured      not measured
+===============================  ========  ================  ================
+
+Of the 99.9 mW, the macros draw 57.0 mW, the flops 29.8 mW and the clock tree
+12.1 mW. The functional figure was measured on r14 only and was not repeated
+on r15. The worst VSS drop is at the clock delay buffer beside the ``clk``
+pin, in the middle of the south edge between two taps. The worst VDD drop is
+at the SRAM clock feeder of the west third (x = 492 um, y = 462 um). Both
+power figures use the typical Liberty (1.2 V, 25 C) and activity from a
+simulation without cell delays, which leaves out glitch power, so they and the
+drop are estimates. ``make ir-estimate`` repeats the analysis at 150 mW on the
+placed design, and it was not run on r15.
 
 Taps
 ~~~~
@@ -247,20 +297,20 @@ position.
 =====  =====  =====================  ===================
 net    edge   planned x (um)         pin x (um)
 =====  =====  =====================  ===================
-VDD    north  430.33 (1/6)           426.08 to 444.08
-VDD    north  1290.72 (1/2)          1326.08 to 1344.08
-VDD    north  2151.11 (5/6)          2126.08 to 2144.08
-VDD    south  860.39 (1/3)           826.08 to 844.08
-VDD    south  2251.44 (keep-out)     2226.08 to 2244.08
-VSS    north  430.33 (1/6)           450.08 to 468.08
-VSS    north  1290.72 (1/2)          1250.08 to 1268.08
-VSS    north  2151.11 (5/6)          2150.08 to 2168.08
-VSS    south  860.39 (1/3)           850.08 to 868.08
-VSS    south  2251.44 (keep-out)     2250.08 to 2268.08
+VDD    north  433.69 (1/6)           426.08 to 444.08
+VDD    north  1300.80 (1/2)          1326.08 to 1344.08
+VDD    north  2167.91 (5/6)          2126.08 to 2144.08
+VDD    south  867.11 (1/3)           826.08 to 844.08
+VDD    south  2271.60 (keep-out)     2226.08 to 2244.08
+VSS    north  433.69 (1/6)           450.08 to 468.08
+VSS    north  1300.80 (1/2)          1250.08 to 1268.08
+VSS    north  2167.91 (5/6)          2150.08 to 2168.08
+VSS    south  867.11 (1/3)           850.08 to 868.08
+VSS    south  2271.60 (keep-out)     2250.08 to 2268.08
 =====  =====  =====================  ===================
 
 The planned position of the last south tap is 80 um west of the keep-out's
-west edge at x = 2331.44 um.
+west edge at x = 2351.60 um.
 
 Clock tree
 ----------
@@ -269,24 +319,57 @@ Clock tree
 with ``sg13g2_buf_16`` at the root and ``sg13g2_buf_4`` to ``sg13g2_buf_16``
 below it, at most 8 sinks a buffer (the Liberty fanout limit) and a skew bound
 of 0.15 ns. The nets from the root through the second buffer level get a
-non-default rule of double width and double spacing on Metal2 to TopMetal1.
+non-default rule of double width and double spacing, with the delay buffers
+described below counted as part of the root. Clock nets route on Metal2 to
+Metal4 (see Routing layers).
 
 ================  ====================  ==============
-clock             latency (slow)        skew
+clock             latency as built      skew
 ================  ====================  ==============
-clk               1.57 to 1.67 ns       95 ps
-jtag_tck          0.78 ns               5 ps
+clk               1.66 to 1.73 ns       71 ps
+jtag_tck          0.51 to 0.52 ns       7 ps
 ================  ====================  ==============
 
-The SRAM clock pins are left out of the tree while it is built. Each SRAM then
-gets a buffer near its clock pins, fed from the tree net whose arrival leaves
-the planned offset of 0.85 ns against the mean latency of the flops (window
-0.75 to 1.0 ns). The choice is corrected over several rounds by the arrival
-that each SRAM shows. At the slow corner every SRAM clock is between 0.83 and
-0.96 ns ahead of the flops, whose mean latency is 1.64 ns. The SRAM input pins
-meet hold by 0.24 ns or more at the fast corner and by 0.48 ns or more at the
-slow corner, where their setup slack is 1.38 ns or more. These are figures on
-estimated wires after the tree, written to ``build/cts/sram_clock.rpt``.
+These are the router's figures for the tree as built, on estimated wires and
+before the delay buffer was added. On the extracted wires of r15, sign-off
+reads a mean ``clk`` latency of 1.86 ns at the slow corner and a clock skew of
+0.23 ns.
+
+The SRAM clock pins are left out of the tree while it is built. They are then
+fed by a branch of their own that leaves the ``clk`` pin ahead of the register
+tree. A feeder beside the pin drives one feeder in each third of the die
+width, placed among the SRAMs of that third, and each of these drives a buffer
+12 um outside the pin edge of each of its SRAMs. Buffers are then added one at
+a time between the pin and the register tree, until the latest SRAM leads the
+mean latency of the flops by the planned 0.85 ns (0.75 ns is required). One
+delay buffer was needed in r15. The branch and the delay buffers are fixed
+before timing repair.
+
+===========================  ==================  ==================
+figure                       after the tree      after routing
+===========================  ==================  ==================
+mean flop latency, slow      1.83 ns             1.87 ns
+SRAM clock lead, slow        0.97 to 1.06 ns     0.85 to 1.11 ns
+mean flop latency, fast      0.80 ns             0.78 ns
+SRAM clock lead, fast        0.36 to 0.43 ns     0.25 to 0.44 ns
+===========================  ==================  ==================
+
+The figures after the tree are on estimated wires
+(``build/cts/sram_clock.rpt``), and those after routing on extracted wires
+(``build/route/sram_clock.rpt``). After the tree every endpoint meets hold by
+0.15 ns or more, the margin that hold repair keeps, and every setup path has
+1.64 ns or more at the slow corner. In the database of record the SRAM input
+pins hold the worst setup slack, 1.153 ns at the slow corner (``sec_tab``),
+and the worst hold slack, 0.036 ns at the fast corner (``cc_bank0``). The hold
+figure includes the 0.2 ns of hold uncertainty that the flow constraints put
+on the SRAM clock pins. Sign-off reads +0.925 ns of setup at the slow corner,
+also into ``sec_tab``, and +0.100 ns of hold at the fast corner.
+
+In r15 the layout check finds one piece of the trunk nets at the default
+width, the 0.74 um Metal2 stub from the ``clk`` port pin to the first track of
+the trunk (x = 1301.66 um). It is listed as an open item of the sign-off. Trials
+with a ``clk`` pin of double width and with one on Metal4 each left other
+pieces at the default width (*Sign-off of the routed design*).
 
 Scan
 ----
@@ -294,17 +377,19 @@ Scan
 Every flop is swapped for its scan twin after the floorplan, pin for pin, with
 its scan enable on ``scan_en``. After global placement the flops are stitched
 into eight chains by place, along a serpentine over bands of 40 um. Chains 0 to
-6 take the ``clk`` flops in seven even shares (897 or 898 flops each). Chain 7
-takes the 64 ``jtag_tck`` flops, with the falling-edge flops at its head. No
-chain ends on a synchronizer's first stage (a register named ``meta``). Each
-chain starts at its ``scan_in`` pin and ends at the buffer that synthesis put
-before its ``scan_out`` pin. Repair then builds a buffer tree on ``scan_en``.
+6 take the ``clk`` flops in seven even shares (934 flops each). Chain 7 takes
+the 64 ``jtag_tck`` flops, with the falling-edge flops at its head. No chain
+ends on a synchronizer's first stage (a register named ``meta``). Each chain
+starts at its ``scan_in`` pin and ends at the buffer that synthesis put before
+its ``scan_out`` pin. Repair then builds a buffer tree on ``scan_en``.
 
 Routing layers
 --------------
 
-Signals and clocks route on Metal2 to TopMetal1. No track is made on
-TopMetal2, and no supply shape, pin or via of the block reaches it.
+Signals route on Metal2 to TopMetal1 and clock nets on Metal2 to Metal4. On
+Metal5 the supply straps left the router no room to keep the trunk rule, and it
+tapered pieces of the trunk up to 20 um long to the default width. No track is
+made on TopMetal2, and no supply shape, pin or via of the block reaches it.
 
 Checks
 ------
@@ -336,6 +421,21 @@ layers      nothing of the block on TopMetal2
 faults (``tests/cases/floorplan_bad.tcl``) and passes only if the check fails
 the settings, keep-out, pins, macros and scan groups.
 
+The routed layout has three more checks. Each has a ``-fails`` target that
+runs it on a planted fault.
+
+==================  ===========================================================
+target              what is held
+==================  ===========================================================
+``em-check``        every grid segment and via array under its budget
+``layout-check``    cells and macros at most 54.5% of the core less the
+                    keep-out, the trunk rule on every routed piece of the
+                    trunk nets, and no shape of any layer in the keep-out of
+                    the GDS
+``density-check``   Metal5 and TopMetal1 under the kit's maximum density in
+                    every window
+==================  ===========================================================
+
 The flow stops on an unconstrained endpoint (floorplan and global placement),
 on a constraint that matches nothing (every stage that reads the SDC), on an
 illegal macro place (floorplan) and on a supply shape that reaches no tap
@@ -344,12 +444,12 @@ illegal macro place (floorplan) and on a supply shape that reaches no tap
 Status
 ------
 
-Placement, the clock tree and the grid analysis above were run. Global routing
-does not close at this outline. Its last run left 33% of the die over capacity
-on vertical tracks, mostly over the back-to-back pairs of the west and centre
-columns, where 4,503 nets cross a band that gives 1,075 vertical tracks. The
-via arrays that join the rails to the Metal5 straps lay bars of Metal2 to Metal4
-along the rail, which halves the vertical capacity of Metal2 and Metal4. With
-arrays of four cuts the capacity doubled, but the rails under the straps then
-hung on single vias and the drop rose to 77% of the supply. The finishing
-stage (fill, hand-off views and the GDS merge) is not yet written.
+Run r15 went through every stage to the merged GDS. Detailed routing ended
+with no violation and no antenna violation, and so did the ECO stage after it,
+which added 3 buffers and rerouted 6 nets. Sign-off passed on r15, with 30
+checks passed and the rest not applicable. The floorplan, supply current and
+density checks pass on r15. The layout check passes its utilization group and
+fails its clock trunk group on the 0.74 um stub at the ``clk`` port (see Clock
+tree). The GDS has no metal fill, the drop at the planned 150 mW was not
+measured on this layout, and the power of the functional workload comes from
+r14.
