@@ -1,7 +1,7 @@
 Sign-off of the routed design
 =============================
 
-Runs r10 to r15 in ``runs.csv``. The table's slack and area columns are the
+Runs r10 to r16 in ``runs.csv``. The table's slack and area columns are the
 router's own figures on its extracted wires at the end of the routing stage.
 The sign-off figures below come from the ``signoff`` command on the GDS and
 routed DEF of each run.
@@ -166,3 +166,31 @@ no run before r14 holds every check on one layout. In the ``make signoff`` of
 r14 the EM and layout checks read the ECO database, which that run did not
 yet have, and failed without measuring; the EM check of r14 was run by hand
 on its IR run and gave 85% of the limit.
+
+Run r16
+-------
+
+A new bench case raced configuration writes to a protection group against
+the unit's own updates and found that a write could raise and clear a
+group's client defect around a switch (see *Congo-FPE design review*, row
+S1). The protection unit now keeps the client defect on such a write. With
+that RTL the flow's ECO stage added 5 buffers and rerouted 10 nets, and
+``make signoff`` ended in SIGNOFF PASS again, 30 checks passed:
+
+=======================================  ============
+sign-off figure                          r16
+=======================================  ============
+setup slack, slow, every mode (ns)       +0.556
+hold slack, fast, every mode (ns)        +0.083
+DRC markers, LVS                         0, clean
+capacitance and slew misses              0
+power, MBIST peak window (mW)            99.4
+IR drop, worse rail                      0.59%
+supply EM, worst element                 85.0% of the bar
+=======================================  ============
+
+The layout check now finds three stubs on the clock trunk instead of one:
+0.74 um of Metal2 from the ``clk`` pin and 1.16 um at the root buffer's
+input, where the router tapers to the pin, and a 0.90 um Metal3 jog in the
+middle of the SRAM clock feeder's net, 2.8 um in all out of 12,400 um. The
+miss stands in ``signoff/pending``.
