@@ -6,7 +6,7 @@ three columns with their signal pins on the south edge of each macro, and the
 logic of each unit sits in the channels that those pins face. The layout
 scripts find every macro, channel and pin by query on the synthesized netlist,
 so the outline, the macro places and the channel heights follow the RTL. The
-figures below come from run r15, the layout recorded in *Sign-off of the routed
+figures below come from run r16, the layout recorded in *Sign-off of the routed
 design*, made from the RTL with ``CC_LANES`` at 3 (11 macros) and the flow
 constraints. The floorplan and tap figures are recomputed at every run and are
 written to ``build/floorplan/floorplan.rpt`` and ``build/grid/taps.rpt``. The
@@ -27,24 +27,25 @@ rows and sites, which brings the planned utilization just under 54%.
 ========================================  ==================
 quantity                                  value
 ========================================  ==================
-standard cells from synthesis             539,176 um2
+standard cells from synthesis             538,385 um2
 scan flop growth (6,602 flops)            95,829 um2
-allowance for tree and repair (15%)       95,251 um2
-planned cells                             730,256 um2
+allowance for tree and repair (15%)       95,132 um2
+planned cells                             729,347 um2
 macros (11)                               1,473,356 um2
 keep-out inside the core                  57,259 um2
-core                                      2581.44 x 1606.50 um
-die                                       2601.60 x 1629.18 um
+core                                      2580.96 x 1606.50 um
+die                                       2601.12 x 1629.18 um
 planned utilization                       53.9%
-placed utilization, before the tree       52.7%
+placed utilization, before the tree       not measured
 placed utilization, after the ECO stage   53.6%
 ========================================  ==================
 
 The placed figures count the cells of the database without fillers, measured
 by the floorplan check on the placed design and by the layout check on the
-database of record. That database holds 718,346 um2 of standard cells, 1.6%
-under the plan. Sign-off counts cells and macros over the whole core, keep-out
-included, and reads 52.85%.
+database of record. The floorplan check was not run on r16. The database of
+record holds 718,822 um2 of standard cells, 1.4% under the plan. Sign-off
+counts cells and macros over the whole core, keep-out included, and reads
+52.87%.
 
 The core sits 10.08 um inside the die on the east and west and 11.34 um on
 the north and south. The east and west margin is a multiple of the site width
@@ -66,10 +67,10 @@ from the west column.
 ======  ========  ==============================================  ======  ================
 column  macro     instance                                        orient  location (um)
 ======  ========  ==============================================  ======  ================
-west    cc_bank0  ``u_lane[0].u_cc_lane.u_bank.u_macro``          R0      113.76, 1088.64
-west    cc_bank1  ``u_lane[1].u_cc_lane.u_bank.u_macro``          MX      113.76, 691.74
-west    cc_bank2  ``u_lane[2].u_cc_lane.u_bank.u_macro``          R0      113.76, 476.28
-west    actq_ram  ``u_act.u_actq_ram.u_macro``                    R0      113.76, 94.50
+west    cc_bank0  ``u_lane[0].u_cc_lane.u_bank.u_macro``          R0      113.76, 1084.86
+west    cc_bank1  ``u_lane[1].u_cc_lane.u_bank.u_macro``          MX      113.76, 687.96
+west    cc_bank2  ``u_lane[2].u_cc_lane.u_bank.u_macro``          R0      113.76, 472.50
+west    actq_ram  ``u_act.u_actq_ram.u_macro``                    R0      113.76, 90.72
 centre  sec_tab   ``u_walker.u_section.g_section.u_ram.u_macro``  R0      1022.88, 1447.74
 centre  lsp_tab0  ``u_walker.u_lsp0.g_entry.u_ram.u_macro``       R0      1022.88, 1141.56
 centre  lsp_tab1  ``u_walker.u_lsp1.g_entry.u_ram.u_macro``       MX      1022.88, 835.38
@@ -111,17 +112,17 @@ centre column, and to the open rows of the east column.
 ==============  ============  ===========  ========
 channel         logic (um2)   height (um)  fill
 ==============  ============  ===========  ========
-west_top        0             336.2        0.00
-lanes_01        105,279       201.4        0.55
-lanes_23        70,657        135.2        0.55
-actions         26,988        100.0        0.28
-sections        25,650        100.0        0.28
-section_strip   57,461        112.3        0.56
-lsp_strip       57,461        112.3        0.56
-pw_strip        57,461        112.3        0.56
-events          16,653        80.0         0.23
+west_top        0             336.9        0.00
+lanes_01        104,950       200.8        0.55
+lanes_23        70,580        135.0        0.55
+actions         26,937        100.0        0.28
+sections        25,562        100.0        0.28
+section_strip   57,375        112.3        0.56
+lsp_strip       57,375        112.3        0.56
+pw_strip        57,375        112.3        0.56
+events          16,584        80.0         0.23
 east_top        0             100.0        0.00
-control         312,646       1387.7       0.31
+control         312,608       1387.7       0.31
 ==============  ============  ===========  ========
 
 The logic column gives each channel's logic with the 15% allowance. The centre
@@ -183,11 +184,11 @@ the tap current spreads sideways there.
 Each rail joins every TopMetal1 strap of its net through one via stack of four
 cuts from Via1 to TopVia1, which leaves most vertical tracks under the strap
 open. Within 100 um of each tap the rail stacks on the tap's own strap are
-removed (120 stacks in r15). The rails there join the neighbouring straps of
+removed (120 stacks in r16). The rails there join the neighbouring straps of
 their net, so the sideways spread of the tap current is carried by the doubled
 Metal5 straps of the edge band and not by the rails. With those stacks in
-place the worst Metal1 rail reached 82% of its budget at 99.7 mW. In r15 the
-worst rail is at 61% (see Current limits).
+place the worst Metal1 rail reached 82% of its budget at 99.7 mW. In r16 the
+worst rail is at 66% (see Current limits).
 
 Over each SRAM, Metal5 straps cross the macro's own ``VDD!``, ``VDDARRAY!``
 and ``VSS!`` pins on Metal4 and join the TopMetal1 straps above them. The first
@@ -200,7 +201,7 @@ The floorplan check confirms this for every macro in its placed orientation.
 Where an SRAM strap ends on a TopMetal1 strap above the rails, its TopVia1
 array overlaps a rail stack with the cuts out of step, which breaks the TopVia1
 width and space rules. The grid stage removes the SRAM array there (2 arrays in
-r15). The SRAM strap still joins every other TopMetal1 strap that it crosses,
+r16). The SRAM strap still joins every other TopMetal1 strap that it crosses,
 while a short rail beside the macro may have no other stack.
 
 Current limits
@@ -232,26 +233,26 @@ tap, which is why the channels under the taps are at least 100 um tall.
 ``make em-check`` reads the current of every grid segment from the sign-off IR
 analysis of the routed layout, at sign-off's power figure.
 ``scripts/grid_em.py`` divides the current of each segment by its strap width
-and shares the current of each via array evenly over its cuts. In r15 the grid
-was solved at 99.9 mW, the peak of the MBIST run (see IR drop). The report
+and shares the current of each via array evenly over its cuts. In r16 the grid
+was solved at 99.4 mW, the peak of the MBIST run (see IR drop). The report
 gives the worst element of each layer.
 
 =================  ============  ============  ==========
 element            worst (mA)    density       of budget
 =================  ============  ============  ==========
-TopMetal1 strap    24.3          1.35 mA/um    25.8%
-Metal5 SRAM strap  1.79          0.60 mA/um    85.2%
-Metal4 SRAM pin    1.35          0.48 mA/um    68.7%
-Metal1 rail        0.093         0.21 mA/um    60.6%
-TopVia1 array      5.16          0.086 a cut   17.5%
-Via4 array         1.35          0.038 a cut   26.8%
-Via1 to Via3       0.094         0.023 a cut   16.7%
+TopMetal1 strap    24.3          1.35 mA/um    25.7%
+Metal5 SRAM strap  1.79          0.60 mA/um    85.0%
+Metal4 SRAM pin    1.34          0.48 mA/um    68.4%
+Metal1 rail        0.102         0.23 mA/um    66.3%
+TopVia1 array      5.13          0.086 a cut   17.5%
+Via4 array         1.35          0.037 a cut   26.7%
+Via1 to Via3       0.087         0.022 a cut   15.5%
 =================  ============  ============  ==========
 
 The Metal5 strap, the Metal4 pin and the Via4 array are all over ``sec_tab``,
 below the middle north taps, and no core Metal5 strap comes closer to its
 budget. The worst Via1 to Via3 figures are those of one rail stack. The worst
-element reaches its budget at 117.3 mW, so the grid meets its budget at the
+element reaches its budget at 116.8 mW, so the grid meets its budget at the
 measured peak but would not at the planned 150 mW. The currents rest on the
 same typical-corner power as the IR drop.
 
@@ -259,7 +260,7 @@ Metal density
 ~~~~~~~~~~~~~
 
 ``make density-check`` steps a 200 um window by 100 um over the GDS. In the
-worst window Metal5 is 30.5% full and TopMetal1 53.2%, supply and signal wires
+worst window Metal5 is 28.7% full and TopMetal1 53.0%, supply and signal wires
 together, against the kit's maximum densities of 60% and 70%. The GDS has no
 metal fill.
 
@@ -267,25 +268,26 @@ IR drop
 ~~~~~~~
 
 The static drop must stay under 2% at 1.25 times the peak power, so under
-1.6% at the peak power. Sign-off analysed the database of record of r15 at the
+1.6% at the peak power. Sign-off analysed the database of record of r16 at the
 peak window of the MBIST run, with the ten tap pins as ideal sources.
 
 ===============================  ========  ================  ================
 workload, peak window            power     VDD drop          VSS drop
 ===============================  ========  ================  ================
-MBIST on all 11 macros           99.9 mW   6.57 mV (0.55%)   6.81 mV (0.57%)
+MBIST on all 11 macros           99.4 mW   6.46 mV (0.54%)   7.12 mV (0.59%)
 section failure during CC sweep  74.3 mW   not measured      not measured
 ===============================  ========  ================  ================
 
-Of the 99.9 mW, the macros draw 57.0 mW, the flops 29.8 mW and the clock tree
-12.1 mW. The functional figure was measured on r14 only and was not repeated
-on r15. The worst VSS drop is at the clock delay buffer beside the ``clk``
-pin, in the middle of the south edge between two taps. The worst VDD drop is
-at the SRAM clock feeder of the west third (x = 492 um, y = 462 um). Both
+Of the 99.4 mW, the macros draw 57.0 mW, the flops 29.8 mW and the clock tree
+11.6 mW. The functional figure was measured on r14 only and was not repeated
+on r15 or r16. Both worst drops are beside the ``clk`` pin, in the middle of
+the south edge between two taps. The worst VSS drop is at the clock delay
+buffer and the worst VDD drop at the SRAM clock feeder that the pin drives
+(x = 1306 um, y = 22 um). Both
 power figures use the typical Liberty (1.2 V, 25 C) and activity from a
 simulation without cell delays, which leaves out glitch power, so they and the
 drop are estimates. ``make ir-estimate`` repeats the analysis at 150 mW on the
-placed design, and it was not run on r15.
+placed design, and it was not run on r16.
 
 Taps
 ~~~~
@@ -297,20 +299,20 @@ position.
 =====  =====  =====================  ===================
 net    edge   planned x (um)         pin x (um)
 =====  =====  =====================  ===================
-VDD    north  433.69 (1/6)           426.08 to 444.08
-VDD    north  1300.80 (1/2)          1326.08 to 1344.08
-VDD    north  2167.91 (5/6)          2126.08 to 2144.08
-VDD    south  867.11 (1/3)           826.08 to 844.08
-VDD    south  2271.60 (keep-out)     2226.08 to 2244.08
-VSS    north  433.69 (1/6)           450.08 to 468.08
-VSS    north  1300.80 (1/2)          1250.08 to 1268.08
-VSS    north  2167.91 (5/6)          2150.08 to 2168.08
-VSS    south  867.11 (1/3)           850.08 to 868.08
-VSS    south  2271.60 (keep-out)     2250.08 to 2268.08
+VDD    north  433.61 (1/6)           426.08 to 444.08
+VDD    north  1300.56 (1/2)          1326.08 to 1344.08
+VDD    north  2167.51 (5/6)          2126.08 to 2144.08
+VDD    south  866.95 (1/3)           826.08 to 844.08
+VDD    south  2271.12 (keep-out)     2226.08 to 2244.08
+VSS    north  433.61 (1/6)           450.08 to 468.08
+VSS    north  1300.56 (1/2)          1250.08 to 1268.08
+VSS    north  2167.51 (5/6)          2150.08 to 2168.08
+VSS    south  866.95 (1/3)           850.08 to 868.08
+VSS    south  2271.12 (keep-out)     2250.08 to 2268.08
 =====  =====  =====================  ===================
 
 The planned position of the last south tap is 80 um west of the keep-out's
-west edge at x = 2351.60 um.
+west edge at x = 2351.12 um.
 
 Clock tree
 ----------
@@ -326,14 +328,14 @@ Metal4 (see Routing layers).
 ================  ====================  ==============
 clock             latency as built      skew
 ================  ====================  ==============
-clk               1.66 to 1.73 ns       71 ps
-jtag_tck          0.51 to 0.52 ns       7 ps
+clk               1.85 to 1.94 ns       86 ps
+jtag_tck          0.54 ns               3 ps
 ================  ====================  ==============
 
 These are the router's figures for the tree as built, on estimated wires and
-before the delay buffer was added. On the extracted wires of r15, sign-off
-reads a mean ``clk`` latency of 1.86 ns at the slow corner and a clock skew of
-0.23 ns.
+before the delay buffer was added. On the extracted wires of r16, sign-off
+reads a mean ``clk`` latency of 1.99 ns at the slow corner and a clock skew of
+0.36 ns.
 
 The SRAM clock pins are left out of the tree while it is built. They are then
 fed by a branch of their own that leaves the ``clk`` pin ahead of the register
@@ -342,34 +344,40 @@ width, placed among the SRAMs of that third, and each of these drives a buffer
 12 um outside the pin edge of each of its SRAMs. Buffers are then added one at
 a time between the pin and the register tree, until the latest SRAM leads the
 mean latency of the flops by the planned 0.85 ns (0.75 ns is required). One
-delay buffer was needed in r15. The branch and the delay buffers are fixed
+delay buffer was needed in r16. The branch and the delay buffers are fixed
 before timing repair.
 
 ===========================  ==================  ==================
 figure                       after the tree      after routing
 ===========================  ==================  ==================
-mean flop latency, slow      1.83 ns             1.87 ns
-SRAM clock lead, slow        0.97 to 1.06 ns     0.85 to 1.11 ns
-mean flop latency, fast      0.80 ns             0.78 ns
-SRAM clock lead, fast        0.36 to 0.43 ns     0.25 to 0.44 ns
+mean flop latency, slow      1.96 ns             2.00 ns
+SRAM clock lead, slow        1.10 to 1.19 ns     0.94 to 1.21 ns
+mean flop latency, fast      0.88 ns             0.86 ns
+SRAM clock lead, fast        0.44 to 0.51 ns     0.31 to 0.49 ns
 ===========================  ==================  ==================
 
 The figures after the tree are on estimated wires
 (``build/cts/sram_clock.rpt``), and those after routing on extracted wires
 (``build/route/sram_clock.rpt``). After the tree every endpoint meets hold by
-0.15 ns or more, the margin that hold repair keeps, and every setup path has
-1.64 ns or more at the slow corner. In the database of record the SRAM input
-pins hold the worst setup slack, 1.153 ns at the slow corner (``sec_tab``),
-and the worst hold slack, 0.036 ns at the fast corner (``cc_bank0``). The hold
-figure includes the 0.2 ns of hold uncertainty that the flow constraints put
-on the SRAM clock pins. Sign-off reads +0.925 ns of setup at the slow corner,
-also into ``sec_tab``, and +0.100 ns of hold at the fast corner.
+0.148 ns or more at the fast corner, 2 ps short of the 0.15 ns margin that hold
+repair keeps, and every setup path has 1.47 ns or more at the slow corner. In
+the database of record the worst setup slack is 0.569 ns at the slow corner,
+from the ``prot_ready`` input into the command store of the protection unit,
+and the worst hold slack is 0.013 ns at the fast corner, into a BIST address
+pin of ``sec_tab``. The hold figure includes the 0.2 ns of hold uncertainty
+that the flow constraints put on the SRAM clock pins. Sign-off reads
+a setup slack of +0.556 ns at the slow corner on the same path and a hold
+slack of +0.083 ns at the fast corner, also into ``sec_tab``.
 
-In r15 the layout check finds one piece of the trunk nets at the default
-width, the 0.74 um Metal2 stub from the ``clk`` port pin to the first track of
-the trunk (x = 1301.66 um). It is listed as an open item of the sign-off. Trials
-with a ``clk`` pin of double width and with one on Metal4 each left other
-pieces at the default width (*Sign-off of the routed design*).
+In r16 the layout check finds eight pieces of the trunk nets at the default
+width, 6.08 um in all on four of the eight nets, which hold 12,415 um of wire.
+They are the 0.74 um Metal2 stub from the ``clk`` port pin to the first track
+of the trunk (x = 1301.18 um), 1.16 um of Metal2 on the output net of the
+delay buffer, and Metal3 jogs of 0.48 to 0.91 um, two on
+``sram_clock_feeder_net`` and four on ``sram_clock_feeder_1_net``. They are
+listed as an open item of the sign-off. Trials on r15 with a ``clk`` pin of
+double width and with one on Metal4 each left other pieces at the default
+width (*Sign-off of the routed design*).
 
 Scan
 ----
@@ -444,12 +452,12 @@ illegal macro place (floorplan) and on a supply shape that reaches no tap
 Status
 ------
 
-Run r15 went through every stage to the merged GDS. Detailed routing ended
+Run r16 went through every stage to the merged GDS. Detailed routing ended
 with no violation and no antenna violation, and so did the ECO stage after it,
-which added 3 buffers and rerouted 6 nets. Sign-off passed on r15, with 30
-checks passed and the rest not applicable. The floorplan, supply current and
-density checks pass on r15. The layout check passes its utilization group and
-fails its clock trunk group on the 0.74 um stub at the ``clk`` port (see Clock
-tree). The GDS has no metal fill, the drop at the planned 150 mW was not
-measured on this layout, and the power of the functional workload comes from
-r14.
+which added 5 buffers and rerouted 10 nets. Sign-off passed on r16, with 30
+checks passed and the rest not applicable. The supply current and density
+checks pass on r16, and the floorplan check was not run on it. The layout
+check passes its utilization and keep-out parts and fails its clock trunk
+group on 6.08 um of default-width wire (see Clock tree). The GDS has no metal
+fill, the drop at the planned 150 mW was not measured on this layout, and the
+power of the functional workload comes from r14.

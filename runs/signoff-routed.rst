@@ -189,8 +189,22 @@ IR drop, worse rail                      0.59%
 supply EM, worst element                 85.0% of the bar
 =======================================  ============
 
-The layout check now finds three stubs on the clock trunk instead of one:
-0.74 um of Metal2 from the ``clk`` pin and 1.16 um at the root buffer's
-input, where the router tapers to the pin, and a 0.90 um Metal3 jog in the
-middle of the SRAM clock feeder's net, 2.8 um in all out of 12,400 um. The
-miss stands in ``signoff/pending``.
+The layout check now finds five short pieces on the clock trunk instead of
+one: 0.74 um of Metal2 from the ``clk`` pin and 1.16 um at the root buffer's
+input, where the router tapers to the pin, and three Metal3 jogs of about
+1.4 um each in the middle of the SRAM clock feeder nets, 6.1 um in all out of
+12,400 um:
+
+.. code-block:: text
+
+   FAIL clock trunk
+        clk: 0.740 um of Metal2 at 0.200 um wide, at (1301.18, 0.74)
+        clock_delay_0_net: 1.160 um of Metal2 at 0.200 um wide, at (1302.14, 522.68)
+        sram_clock_feeder_net: 0.895 um of Metal3 at 0.200 um wide, at (1557.88, 608.48)
+        sram_clock_feeder_net: 0.475 um of Metal3 at 0.200 um wide, at (1557.60, 608.48)
+        sram_clock_feeder_1_net: 0.905 um of Metal3 at 0.200 um wide, at (1760.06, 1039.40)
+        sram_clock_feeder_1_net: 0.905 um of Metal3 at 0.200 um wide, at (1460.06, 1349.36)
+        sram_clock_feeder_1_net: 0.500 um of Metal3 at 0.200 um wide, at (1460.06, 1349.36)
+        sram_clock_feeder_1_net: 0.500 um of Metal3 at 0.200 um wide, at (1760.06, 1039.40)
+
+The miss stands in ``signoff/pending``.
