@@ -86,8 +86,9 @@ in ``cfg`` whose counts are the control registers ``cc_div``, ``prot_div`` and
 ``ais_div``. The SRAM clock pins are clocked earlier than the logic by the
 offset derived under `SRAM clock offset`_.
 
-Clock gates are ``sg13g2_slgcp_1`` cells behind ``clock_gate``. Each unit has
-separate gates, and ``scan_en`` drives their test enables.
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``clock_gate``, one for each
+register group that loads under a common enable, with ``scan_en`` on their
+test enables, as `Clock gating`_ specifies.
 
 ===============  ==============================  ==========================================
 reset            acts on                         release
@@ -139,6 +140,535 @@ MBIST status           ``clk`` to ``jtag_tck``     held stable, copied on the ri
 The edge detector on the synchronized request is loaded with the request level
 when ``core_rst_n`` is released. A core reset alone therefore never starts a
 run, and a falling request aborts only a run in progress.
+
+Clock gating
+~~~~~~~~~~~~
+
+A register group is a set of flops in one unit that load under a common
+condition. Each group of 8 or more such flops is clocked through its own gate,
+one ``clock_gate`` instance (``sg13g2_slgcp_1``) whose enable is the group's
+load condition. A register that loads less often than its group keeps its own
+condition as a recirculating mux under the gated clock. Where the exact
+condition arrives late, the gate takes a wider one formed from registers, as
+`Gating hazards`_ explains. Synthesis infers no gates, because the kit marks
+the cell ``dont_use``, so every gate is instantiated in the RTL, and every unit
+with gates has a ``scan_en`` input.
+
+Registers that load in every cycle need no group gate. In each functional unit
+they hang on one hold gate, whose enable is ``func_rst_n``, so that they stop
+while the unit is held in reset. The hold gate and the group gates of a unit
+sit side by side on the tree, each with its own subtree. A few registers stay on
+the ungated clock.
+
+The flop counts below are those of the r16 netlist, in which synthesis has
+removed the constant bits of a few registers (the event words of ``seq`` keep
+26 of their 32 bits). The present RTL gates only the three groups of ``cfg``
+marked as present.
+
+============  =======  ======  ===========  ==========  ========
+unit          flops    gates   group gates  hold gate   ungated
+                                            only
+============  =======  ======  ===========  ==========  ========
+``cfg``       642      8       532          110         0
+``cc_rx``     153      5       144          9           0
+``sec_mon``   200      2       135          65          0
+``cc_lane``   3 x 524  3 x 12  3 x 513      3 x 11      0
+``seq``       165      5       158          7           0
+``walker``    1,640    45      1,602        38          0
+``prot``      1,841    61      1,830        11          0
+``act``       269      6       264          5           0
+``mbist``     53       1       50           0           3
+``rst_ctrl``  3        0       0            0           3
+``tap``       64       2       45           0           19
+all           6,602    171     6,299        278         25
+============  =======  ======  ===========  ==========  ========
+
+The counts of ``cc_lane``, ``seq``, ``walker``, ``prot`` and ``act`` include
+the MBIST collars of their macros, 818 flops under 11 gates.
+
+Groups and enables
+^^^^^^^^^^^^^^^^^^
+
+Every ``cc_queue`` has one gate for its store and ``filled``, enabled by
+``push | filled[0]``, because a pop needs a word at the head. Every MBIST
+collar has one gate, enabled by ``ctl_en | en_q``. ``walker_slots`` and
+``walker_fifo`` take their enables as ports, because the walker forms them.
+Gates are named ``u_<group>_gate``, and the hold gate of each unit
+``u_hold_gate``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 40 12
+
+   * - unit
+     - group
+     - enable
+     - flops
+   * - ``cfg``
+     - input beat (``head_*``, ``skid_*``), present
+     - ``skid_valid | accept``
+     - 132
+   * -
+     - request data ``req_data``, present
+     - ``pstate == P_DATA``
+     - 64
+   * -
+     - response (``out_data_q``, ``second_data``), present
+     - ``response_load | out_valid_q``
+     - 128
+   * -
+     - request header (``req_write``, ``req_table``, ``req_tag``,
+       ``req_index``)
+     - ``pstate == P_HEAD & beat_new``
+     - 25
+   * -
+     - check and division (``target``, ``status``, ``remainder``,
+       ``divisor``, ``quotient``, ``divide_count``)
+     - ``pstate == P_CHECK | pstate == P_DIVIDE``
+     - 47
+   * -
+     - control registers ``cc_div``, ``prot_div``, ``ais_div``
+     - ``register_write``
+     - 80
+   * -
+     - counters (``drop_count``, ``mismatch_count``, the three overrun
+       counts)
+     - ``drop_q | (|mismatch_q) | (|overrun_q) | prot_overrun_q |
+       refresh_overrun_q``
+     - 56
+   * - ``cc_rx``
+     - skid buffer (``head_*`` and ``skid_*`` words)
+     - ``take | skid_valid``
+     - 58
+   * -
+     - first division stage (``high_*`` but ``high_valid``)
+     - ``advance & head_valid``
+     - 30
+   * -
+     - second division stage (``middle_*`` but ``middle_valid``)
+     - ``advance & high_valid``
+     - 30
+   * -
+     - lane word (``lane_rx_word``, ``lane_rx_mep``, ``lane_rx_rdi``)
+     - ``advance & middle_valid``
+     - 26
+   * - ``sec_mon``
+     - served section (``applied``, ``above_last``, ``event_level``,
+       ``event_section``)
+     - ``|changed``
+     - 135
+   * - ``cc_lane``
+     - receive buffer ``u_receive``
+     - ``rx_take | rx_filled[0]``
+     - 54
+   * -
+     - configuration hold (``cfg_held_write``, ``cfg_held_word``,
+       ``cfg_held_data``)
+     - ``cfg_take``
+     - 46
+   * -
+     - sweep (``sweep_active``, ``sweep_word``, ``tick_held``,
+       ``sweep_wait``)
+     - ``sweep_active | tick``
+     - 14
+   * -
+     - capture stage (``capture_op``, ``capture_word``, ``capture_arg``)
+     - ``grant_any``
+     - 28
+   * -
+     - read data ``read_config``, ``read_state``
+     - ``capture_valid``
+     - 49
+   * -
+     - update stage (``update_op``, ``update_word``, ``update_arg``)
+     - ``capture_valid``
+     - 28
+   * -
+     - write stage (``write_word``, ``write_config``, ``write_state``, both
+       masks)
+     - ``update_writes``
+     - 60
+   * -
+     - written copy (``written_*``)
+     - ``write_valid``
+     - 51
+   * -
+     - response ``response_config``, ``response_state``
+     - ``respond``
+     - 49
+   * -
+     - event queue ``u_events``
+     - ``event_push | event_filled[0]``
+     - 52
+   * - ``seq``
+     - queue state (``write_pointer``, ``read_pointer``, ``stored``)
+     - ``write | read``
+     - 28
+   * -
+     - read data ``capture``
+     - ``read_issued``
+     - 26
+   * -
+     - command registers (``slot0``, ``slot1``, ``fill``)
+     - ``push | fill[0]``
+     - 54
+   * - ``walker``
+     - read data ``capture_section``, ``capture_lsp0``, ``capture_lsp1``,
+       ``capture_pw0``, ``capture_pw1``, one gate each
+     - ``s1_valid & s1_port[k]`` for port ``k``
+     - 174
+   * -
+     - access stage (``s1_*`` but ``s1_valid``)
+     - ``issue_valid``
+     - 33
+   * -
+     - update stage (``s2_*`` but ``s2_valid`` and ``s2_kill``)
+     - ``s1_valid``
+     - 39
+   * -
+     - visit count ``visits``, ``visits_saved``
+     - ``issue_valid | kill | cs_state == CS_PUSH``
+     - 24
+   * -
+     - replayed root (``replay_*`` but ``replay_valid``)
+     - ``kill``
+     - 23
+   * -
+     - tunnel range (``tunnel_*``)
+     - ``tunnel_busy | push_tunnel | cs_push_tunnel``
+     - 24
+   * -
+     - child ranges ``u_children``
+     - ``child_fill[0] | s2_visit_lsp | cs_state == CS_PUSH``
+     - 141
+   * -
+     - leaf ranges ``u_leaves``
+     - ``leaf_fill[0] | s2_visit_lsp | cs_state == CS_PUSH``
+     - 72
+   * -
+     - configuration sequence (``cs_*``)
+     - ``cs_state != CS_IDLE | take_config``
+     - 136
+   * -
+     - refresh scan (``scan_busy``, ``scan_held``, ``scan_index``)
+     - ``scan_busy | ais_tick``
+     - 13
+   * -
+     - write buffer address and state of each ``walker_port``, one gate each
+     - ``load``
+     - 62
+   * -
+     - entries of ``u_act_words`` and ``u_acf_words``, one gate an entry
+       (16 gates)
+     - ``s2_live & write_pointer == i`` for entry ``i``
+     - 344
+   * -
+     - push words ``act_push_word``, ``acf_push_word``, one gate each
+     - ``s2_live``, or a word stored in that queue (``count != 0``)
+     - 43
+   * -
+     - configuration read word ``response_word``
+     - ``s2_live & s2_op == OP_READ``
+     - 57
+   * -
+     - signal-fail report ``sf_group``, ``sf_role``, ``sf_value``
+     - ``s2_visit_lsp | config_write``
+     - 10
+   * - ``prot``
+     - ``sf_working`` and ``sf_protection`` of chunk ``c`` (16 gates)
+     - ``sf_valid & sf_group[7:4] == c``
+     - 512
+   * -
+     - ``client_defect`` and ``group_enable`` of chunk ``c`` (16 gates)
+     - ``write_valid & write_word[7:4] == c``
+     - 512
+   * -
+     - marks ``u_pick.dirty`` of chunk ``c`` (16 gates)
+     - ``sf_valid & sf_group[7:4] == c | update_marks &
+       update_word[7:4] == c | chunk_valid & chunk_chosen == c``
+     - 256
+   * -
+     - pick (``chunk_chosen``, ``chunk_above``, ``pick_group``)
+     - ``(|chunk_any) | chunk_valid``
+     - 28
+   * -
+     - configuration hold (``cfg_held_*``)
+     - ``cfg_take``
+     - 46
+   * -
+     - sweep (``sweep_active``, ``sweep_word``, ``tick_held``)
+     - ``sweep_active | tick``
+     - 10
+   * -
+     - capture stage (``capture_op``, ``capture_word``)
+     - ``grant_any``
+     - 10
+   * -
+     - read data ``read_data``
+     - ``capture_valid``
+     - 48
+   * -
+     - update stage (``update_op``, ``update_word``, ``update_sf_*``,
+       ``update_client``)
+     - ``capture_valid``
+     - 13
+   * -
+     - write stage (``write_*`` but ``write_valid``)
+     - ``update_writes``
+     - 63
+   * -
+     - written copy (``written_*``)
+     - ``write_valid``
+     - 51
+   * -
+     - response ``cfg_rsp_data``
+     - ``respond``
+     - 48
+   * -
+     - group events ``u_events`` and commands ``u_commands``, one gate each
+     - ``push | filled[0]`` of each queue
+     - 168
+   * - ``act``
+     - queue pointers and ``act_space``, ``acf_space``
+     - ``write | read``
+     - 50
+   * -
+     - read data ``capture``
+     - ``read_issued``
+     - 32
+   * -
+     - action output (``act_slot0``, ``act_slot1``, ``act_fill``)
+     - ``act_push | act_fill[0]``
+     - 66
+   * -
+     - AC-fault output (``acf_slot0``, ``acf_slot1``, ``acf_fill``)
+     - ``acf_push | acf_fill[0]``
+     - 66
+   * - ``mbist``
+     - controller and control bus (all but ``u_request_sync`` and
+       ``request_last``)
+     - ``state != S_IDLE | hold_q | request != request_last``
+     - 50
+   * - ``tap``
+     - data shift register ``dr_shift``
+     - ``state == CAPTURE_DR | state == SHIFT_DR``
+     - 32
+   * -
+     - status copy ``status``
+     - ``done_sync & ~done_last``
+     - 13
+
+The 256-bit group arrays of ``prot`` are gated in the sixteen chunks of sixteen
+groups that the pick already uses. The walker reports one member a cycle and the
+timer sweep writes one group every second cycle, so a single gate for an array
+would be open in half of the cycles of a sweep, where a chunk gate is open in
+about 3%. The word queues of the walker take a word in most cycles of a pass,
+so each entry has its own gate.
+
+The read data registers at the macro pins, the stage payloads of ``cc_rx`` and
+the walker, the walker's push words, ``response_word`` and ``sf_*`` load in
+every cycle in the present RTL. With their gates they load only with a valid
+word and hold the last one otherwise. Each is read only under its valid bit.
+
+Registers without a group gate
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These registers hang on the hold gate of their unit:
+
+==============================  =====  ==========================================
+registers                       flops  reason
+==============================  =====  ==========================================
+``cc_count``, ``prot_count``,   80     count in every cycle
+``ais_count``
+``sampled`` in ``sec_mon``      64     samples ``sec_fault`` in every cycle, and
+                                       an enable would be a 64-bit compare with
+                                       the pins inside their 4.7 ns budget
+valid bits, ready registers     96     load in every cycle, and a pulse must
+and pulse registers                    clear in the cycle after it
+pointers and counts of the      20     their exact enables come out of the
+walker's word queues                   walker's update, and a wider one would be
+                                       open in every cycle of a pass
+small groups (``pstate``,       18     fewer than 8 flops under one condition
+``last_grant``, ``turn_acf``,
+``req_malformed`` and others)
+==============================  =====  ==========================================
+
+These stay on the ungated clock:
+
+==============================  =====  ==========================================
+registers                       flops  reason
+==============================  =====  ==========================================
+``reset_sync`` in ``rst_ctrl``  2      synchronizer, and the source of
+                                       ``core_rst_n``
+``func_release``                1      source of ``func_rst_n``, the hold gates'
+                                       enable
+``u_request_sync``,             3      synchronizer and the edge detector behind
+``request_last`` in ``mbist``          it, which sample in every cycle
+``u_status_sync``,              5      the same on ``jtag_tck``
+``done_last`` in ``tap``
+``state``, ``ir``,              13     TAP controller and instruction register,
+``ir_shift``, ``request``              small groups
+``tdo_q``                       1      falling edge, see `Gating hazards`_
+==============================  =====  ==========================================
+
+MBIST and the functional hold
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The MBIST controller's gate is open while a run or the clear after reset is in
+progress, for one more cycle in which ``hold_q`` falls, and in any cycle in
+which the synchronized request changes. A collar's gate is open from the first
+cycle with ``ctl_en`` at 1 to the cycle after ``ctl_en`` falls. In function
+all 868 flops of the controller and the collars are therefore stopped. Among
+them are the collars' copies of the read data (32 to 64 bits each), which the
+present RTL loads with the functional read data in every cycle.
+
+While ``func_rst_n`` holds the functional units in reset, during each MBIST run
+and the clear after each reset, their hold gates are closed, and every group
+gate is closed too. Each enable is formed from registers that are held in
+reset, or from an input masked by a ready register held in reset, and every
+enable must keep this property. In the ``mbist`` bench run every planned enable
+of the functional units stayed 0 while ``func_rst_n`` was low. The functional
+units' 5,664 flops then stop, and MBIST clocks only the controller, the collars
+and the six ungated ``clk`` flops.
+
+Scan
+^^^^
+
+``scan_en`` drives the test enable of every gate, the hold gates and the two
+TAP gates included. In shift every gate passes its clock, so every flop of the
+eight chains shifts. In capture ``scan_en`` is 0 and each gate follows its
+functional enable, formed from the shifted-in state, so a group captures only
+when its enable is 1 in the pattern. ``test_mode`` makes ``func_rst_n`` follow
+``rst_n``, which the tester holds high, so the hold gates are open in capture.
+The gates' latches are not in the chains. Their enables and latches are tested
+through the flops they clock.
+
+Reset release
+^^^^^^^^^^^^^
+
+Every reset is asynchronous and acts on a gated flop without a clock. The
+gates only decide which edges reach a register after the release.
+
+============================  ===================================================
+release of                    first edges
+============================  ===================================================
+``rst_n``                     ``state`` resets to ``S_HOLD``, so the controller's
+                              gate is open from the first edge and the clear
+                              runs. The collars open when ``ctl_en`` rises.
+the functional hold           ``func_release`` rises at one edge, the hold gates
+                              take ``func_rst_n`` in the low phase after it and
+                              pass the next edge, the first at which a released
+                              flop can load. Ready registers reload on that edge,
+                              and group gates open when traffic sets their
+                              enables.
+``jtag_trst_n``               ``state`` resets to Test-Logic-Reset. The gate of
+                              ``dr_shift`` stays closed until Capture-DR, and the
+                              gate of ``status`` opens on the first rise of
+                              ``done_sync``.
+============================  ===================================================
+
+An enable that reads a register of its own group must contain the condition
+that starts the group from idle: ``tick`` for the sweeps, ``take_config`` for
+the configuration sequence, the push terms for the tunnel, child and leaf
+ranges, ``ais_tick`` for the refresh scan and a change of ``request`` for
+MBIST. A register that is loaded from the group's state in the cycle after the
+state goes idle must keep the gate open for that cycle. This is why ``hold_q``
+is in the controller's enable and ``en_q`` in each collar's. Without them the
+functional hold would never end, and the macros would stay in BIST mode.
+
+Gating hazards
+^^^^^^^^^^^^^^
+
+The cell's latch is transparent while its clock is low and closes at the rising
+edge, so the enable must meet the latch's setup before the rising edge at the
+gate's own clock pin. The kit's slow Liberty gives at most 0.37 ns for enable
+slews up to 0.5 ns. The gate's clock pin leads its flops by the gate and the
+subtree below it. In a timing run on the r16 netlist with its slow-corner
+parasitics, the three gates of ``cfg`` lead their flops by 0.65 to 0.85 ns, and
+their setup is 0.21 to 0.32 ns against 0.33 to 0.36 ns at the flops. An enable
+thus has about 0.5 to 0.8 ns less time than a D input of its group.
+
+The worst path of r16 has 0.556 ns of slack, from ``prot_ready`` into the
+command queue of ``prot``. No enable contains a ready input, so the queues and
+output registers are gated on the valid side (``filled[0]``, ``fill[0]``,
+``act_fill[0]``) rather than on a pop, and ``sec_mon`` on ``|changed`` rather
+than on ``serve``. Valid inputs may feed an enable, as ``cfg_in_valid`` does
+with 2.63 ns of slack in the r16 sign-off. Where the exact condition passes
+through the walker's update (``push_child``, ``act_word_push``, ``pop_act``),
+the gate takes a wider condition from registers, as in the table. The deepest
+planned enable is ``issue_valid``. Should it miss, it is widened to
+``~levels_empty | replay_valid | cmd_valid | ~cs_idle | scan_busy``. The
+clock-gating checks come from the cell's Liberty in every mode, and no timing
+exception is planned.
+
+A register read through a bypass must be clocked at every edge at which its hit
+flag can be set. In ``cc_lane`` and ``prot``, ``update_hit`` requires
+``write_valid``, the enable of the written copy. The walker's write buffers are
+gated by ``load`` alone, so they keep the address and state of a drained word,
+which the update stage still forwards. ``s2_old_hit``, ``s2_old_state`` and
+``s2_new_hit`` travel with their entry in the update stage's gated payload.
+
+Two registers of ``mbist`` serve the function as well. ``hold_q`` drives the
+functional hold, and ``fail_q`` is read by the TAP after ``done``. It loads in
+every cycle of a run, and the collars' flags no longer change once the march
+has ended, so it holds the final flags after its gate closes. Each collar's
+``en_q`` drives ``BIST_EN`` of its macro and must reach 0 before the gate
+closes.
+
+The SRAM clock branch stays ungated. ``MEN`` and ``BIST_MEN`` already stop
+each access, both ports of a macro share one clock net, and a gate would add
+its delay and variation to the SRAM clock offset. The offset is kept against
+the mean flop latency, which the tree balances through the gates.
+
+The TAP's gates are clocked by ``jtag_tck`` and their enables come from
+``jtag_tck`` registers. Their test enables are timed against ``jtag_tck`` like
+the scan enables of the TAP flops. The cell gates the high phase of its clock,
+so it cannot gate the falling-edge ``tdo_q`` without moving the enable half a
+cycle earlier, and ``tdo_q`` stays ungated. Synchronizers and the edge
+detectors behind them stay ungated, as listed above.
+
+``func_rst_n`` falls asynchronously with ``rst_n``. The latch cannot pass a
+glitch, and the flops are in reset by then. The hold gates take
+``func_rst_n`` at the output of the bypass mux in ``rst_ctrl``, ahead of the
+reset buffer tree. Each gate's latch starts unknown in four-state simulation
+and resolves in the first low phase after its enable is known, so the
+four-state reset simulation must see every gated clock known before the first
+release.
+
+Share and power
+^^^^^^^^^^^^^^^
+
+Of the 6,602 flops of the r16 layout, 6,299 (95.4%) are under group gates, 278
+(4.2%) under hold gates alone and 25 (0.4%) on ungated clocks, against 324
+(4.9%) under the three present gates. With no traffic and no sweep running,
+only the 303 flops of the last two kinds are clocked.
+
+The mean number of ``clk`` flops clocked in a cycle was counted by the
+simulator on the present RTL in the bench runs ``workload`` and ``mbist``, over
+the windows that the sign-off power check uses, with each planned enable
+evaluated as an expression. The power change is computed with the 38 fJ a
+cycle for each flop given under `Peak power`_. This agrees with the r16 power
+report, in which the flops draw 29.4 mW of internal power in the functional
+workload, 38.7 fJ a cycle each.
+
+==================================  ===========  ==========  ============  ===========
+workload                            clocked of   stopped by  saving (mW)   estimate
+                                    6,538 flops  new gates                 (mW)
+==================================  ===========  ==========  ============  ===========
+full section failure during CC      1,285        4,929       21.5          53, from
+sweeps                                                                     74.3 (r14)
+MBIST on all 11 macros              841          5,373       23.5          76, from
+                                                                           99.4 (r16)
+==================================  ===========  ==========  ============  ===========
+
+In the functional workload the lane pipelines still run at half rate behind
+the sweeps, and most of the rest is the walker's stages and ranges and the
+output registers of ``act`` and ``seq``, in which a word waits for most of a
+pass. The leaf buffers below a closed gate stop as well. They drew 8.2 of the
+11.0 mW of the clock buffers in the r16 functional workload, so the figures may
+fall by up to about 6 mW more. The 168 new gates add about 15 fJ a cycle each
+at their clock pins, or 0.3 mW. MBIST stays the peak workload. These figures are
+estimates until the gated RTL has been through the sign-off power check.
 
 Memories
 --------
