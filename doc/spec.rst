@@ -255,7 +255,7 @@ Gates are named ``u_<group>_gate``, and the hold gate of each unit
    * - ``sec_mon``
      - served section (``applied``, ``above_last``, ``event_level``,
        ``event_section``)
-     - ``|changed``
+     - ``|changed | ev_valid``
      - 135
    * - ``cc_lane``
      - receive buffer ``u_receive``
@@ -591,7 +591,7 @@ thus has about 0.5 to 0.8 ns less time than a D input of its group.
 The worst path of r16 has 0.556 ns of slack, from ``prot_ready`` into the
 command queue of ``prot``. No enable contains a ready input, so the queues and
 output registers are gated on the valid side (``filled[0]``, ``fill[0]``,
-``act_fill[0]``) rather than on a pop, and ``sec_mon`` on ``|changed`` rather
+``act_fill[0]``) rather than on a pop, and ``sec_mon`` on ``|changed | ev_valid`` rather
 than on ``serve``. Valid inputs may feed an enable, as ``cfg_in_valid`` does
 with 2.63 ns of slack in the r16 sign-off. Where the exact condition passes
 through the walker's update (``push_child``, ``act_word_push``, ``pop_act``),
@@ -627,8 +627,10 @@ so it cannot gate the falling-edge ``tdo_q`` without moving the enable half a
 cycle earlier, and ``tdo_q`` stays ungated. Synchronizers and the edge
 detectors behind them stay ungated, as listed above.
 
-``func_rst_n`` falls asynchronously with ``rst_n``. The latch cannot pass a
-glitch, and the flops are in reset by then. The hold gates take
+``func_rst_n`` falls asynchronously with ``rst_n``. The latch sees the fall
+before the reset tree reaches the flops, so a short clock pulse near a rising
+edge can still reach flops that are not yet in reset. It is harmless, since
+the reset clears them a moment later. The hold gates take
 ``func_rst_n`` at the output of the bypass mux in ``rst_ctrl``, ahead of the
 reset buffer tree. Each gate's latch starts unknown in four-state simulation
 and resolves in the first low phase after its enable is known, so the
@@ -656,7 +658,7 @@ workload                            clocked of   stopped by  saving (mW)   estim
                                     6,538 flops  new gates                 (mW)
 ==================================  ===========  ==========  ============  ===========
 full section failure during CC      1,285        4,929       21.5          53, from
-sweeps                                                                     74.3 (r14)
+sweeps                                                                     74.4 (r16)
 MBIST on all 11 macros              841          5,373       23.5          76, from
                                                                            99.4 (r16)
 ==================================  ===========  ==========  ============  ===========
@@ -664,9 +666,8 @@ MBIST on all 11 macros              841          5,373       23.5          76, f
 In the functional workload the lane pipelines still run at half rate behind
 the sweeps, and most of the rest is the walker's stages and ranges and the
 output registers of ``act`` and ``seq``, in which a word waits for most of a
-pass. The leaf buffers below a closed gate stop as well. They drew 8.2 of the
-11.0 mW of the clock buffers in the r16 functional workload, so the figures may
-fall by up to about 6 mW more. The 168 new gates add about 15 fJ a cycle each
+pass. The 38 fJ a flop already holds the flop's share of the leaf buffers,
+which stop below a closed gate as well. The 168 new gates add about 15 fJ a cycle each
 at their clock pins, or 0.3 mW. MBIST stays the peak workload. These figures are
 estimates until the gated RTL has been through the sign-off power check.
 
@@ -778,8 +779,10 @@ Section monitor
 ``sec_mon`` registers ``sec_fault`` at the block edge and compares each bit
 with the level last applied for that section. Changed sections are served one a
 cycle, round robin from the section after the one last served, and each queues
-an event with the new level. The applied level is updated when the event is
-taken, so a level that returns before it is served queues nothing.
+an event with the new level. The applied level is updated in the cycle in
+which the event is loaded into the monitor's output register, so a level that
+returns before it is served queues nothing, and a level that returns while its
+event waits for ``seq`` queues a second event.
 
 Sequencer
 ~~~~~~~~~
