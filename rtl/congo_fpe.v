@@ -218,6 +218,7 @@ module congo_fpe #(
   sec_mon u_sec_mon (
     .clk       (clk),
     .rst_n     (func_rst_n),
+    .scan_en   (scan_en),
     .sec_fault (sec_fault),
     .ev_valid  (sec_ev_valid),
     .ev_data   (sec_ev_data),

@@ -1,6 +1,7 @@
 module sec_mon (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire [63:0] sec_fault,
     output reg         ev_valid,
     output wire [31:0] ev_data,
@@ -13,8 +14,18 @@ module sec_mon (
     reg        event_level;
     reg [5:0]  event_section;
 
+    wire hold_clk;
+    wire served_clk;
+
+    clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (rst_n),
+        .test_enable (scan_en),
+        .gclk        (hold_clk)
+    );
+
     // port register
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n)
             sampled <= 64'd0;
         else
@@ -52,21 +63,32 @@ module sec_mon (
     wire serve = load && (|changed);
     wire level = |(first & sampled);
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge hold_clk or negedge rst_n) begin
+        if (!rst_n)
             ev_valid <= 1'b0;
+        else if (load)
+            ev_valid <= |changed;
+    end
+
+    // ev_ready is kept out of the enable, so serve stays as the load condition
+    clock_gate u_served_gate (
+        .clk         (clk),
+        .enable      (|changed | ev_valid),
+        .test_enable (scan_en),
+        .gclk        (served_clk)
+    );
+
+    always @(posedge served_clk or negedge rst_n) begin
+        if (!rst_n) begin
             event_level <= 1'b0;
             event_section <= 6'd0;
             applied <= 64'd0;
             above_last <= 64'd0;
-        end else if (load) begin
-            ev_valid <= |changed;
-            if (serve) begin
-                event_level <= level;
-                event_section <= first_index;
-                applied <= applied ^ first;
-                above_last <= use_high ? before_high : before_all;
-            end
+        end else if (serve) begin
+            event_level <= level;
+            event_section <= first_index;
+            applied <= applied ^ first;
+            above_last <= use_high ? before_high : before_all;
         end
     end
 
