@@ -3,6 +3,7 @@ module cc_rx #(
 ) (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                scan_en,
 
     input  wire                cc_rx_valid,
     input  wire [63:0]         cc_rx_data,
@@ -60,7 +61,17 @@ module cc_rx #(
     wire head_load = !head_valid || head_pop;
     wire skid_valid_next = skid_valid ? !head_pop : (take && !head_load);
 
-    always @(posedge clk or negedge rst_n) begin
+    wire hold_clk;
+    wire skid_clk;
+
+    clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (rst_n),
+        .test_enable (scan_en),
+        .gclk        (hold_clk)
+    );
+
+    always @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             head_valid <= 1'b0;
             skid_valid <= 1'b0;
@@ -73,7 +84,14 @@ module cc_rx #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (take || skid_valid),
+        .test_enable (scan_en),
+        .gclk        (skid_clk)
+    );
+
+    always @(posedge skid_clk or negedge rst_n) begin
         if (!rst_n) begin
             head_session <= 12'd0;
             head_mep <= 16'd0;
@@ -89,7 +107,7 @@ module cc_rx #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge skid_clk or negedge rst_n) begin
         if (!rst_n) begin
             skid_session <= 12'd0;
             skid_mep <= 16'd0;
@@ -123,17 +141,35 @@ module cc_rx #(
     wire [5:0] middle_step = divide_step(high_remainder, high_rest[5:3]);
     wire [5:0] low_step = divide_step(middle_remainder, middle_rest);
 
-    always @(posedge clk or negedge rst_n) begin
+    wire high_clk;
+    wire middle_clk;
+
+    always @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             high_valid <= 1'b0;
+            middle_valid <= 1'b0;
+        end else if (advance) begin
+            high_valid <= head_valid;
+            middle_valid <= high_valid;
+        end
+    end
+
+    clock_gate u_high_gate (
+        .clk         (clk),
+        .enable      (advance && head_valid),
+        .test_enable (scan_en),
+        .gclk        (high_clk)
+    );
+
+    always @(posedge high_clk or negedge rst_n) begin
+        if (!rst_n) begin
             high_drop <= 1'b0;
             high_remainder <= 3'd0;
             high_quotient <= 3'd0;
             high_rest <= 6'd0;
             high_mep <= 16'd0;
             high_rdi <= 1'b0;
-        end else if (advance) begin
-            high_valid <= head_valid;
+        end else begin
             high_drop <= {1'b0, head_session[11:9]} >= DIVISOR;
             high_remainder <= high_step[5:3];
             high_quotient <= high_step[2:0];
@@ -143,17 +179,22 @@ module cc_rx #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_middle_gate (
+        .clk         (clk),
+        .enable      (advance && high_valid),
+        .test_enable (scan_en),
+        .gclk        (middle_clk)
+    );
+
+    always @(posedge middle_clk or negedge rst_n) begin
         if (!rst_n) begin
-            middle_valid <= 1'b0;
             middle_drop <= 1'b0;
             middle_remainder <= 3'd0;
             middle_quotient <= 6'd0;
             middle_rest <= 3'd0;
             middle_mep <= 16'd0;
             middle_rdi <= 1'b0;
-        end else if (advance) begin
-            middle_valid <= high_valid;
+        end else begin
             middle_drop <= high_drop;
             middle_remainder <= middle_step[5:3];
             middle_quotient <= {high_quotient, middle_step[2:0]};
@@ -166,22 +207,37 @@ module cc_rx #(
     // lane select and word to the lanes
     integer l;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire lane_clk;
+
+    always @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_rx_valid <= {CC_LANES{1'b0}};
-            lane_rx_word <= 9'd0;
-            lane_rx_mep <= 16'd0;
-            lane_rx_rdi <= 1'b0;
             drop_pulse <= 1'b0;
         end else begin
             drop_pulse <= advance && middle_valid && middle_drop;
             if (advance) begin
                 for (l = 0; l < CC_LANES; l = l + 1)
                     lane_rx_valid[l] <= middle_valid && !middle_drop && (low_step[5:3] == l[2:0]);
-                lane_rx_word <= {middle_quotient, low_step[2:0]};
-                lane_rx_mep <= middle_mep;
-                lane_rx_rdi <= middle_rdi;
             end
+        end
+    end
+
+    clock_gate u_lane_gate (
+        .clk         (clk),
+        .enable      (advance && middle_valid),
+        .test_enable (scan_en),
+        .gclk        (lane_clk)
+    );
+
+    always @(posedge lane_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_rx_word <= 9'd0;
+            lane_rx_mep <= 16'd0;
+            lane_rx_rdi <= 1'b0;
+        end else begin
+            lane_rx_word <= {middle_quotient, low_step[2:0]};
+            lane_rx_mep <= middle_mep;
+            lane_rx_rdi <= middle_rdi;
         end
     end
 

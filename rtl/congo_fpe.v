@@ -172,6 +172,7 @@ module congo_fpe #(
   ) u_cc_rx (
     .clk           (clk),
     .rst_n         (func_rst_n),
+    .scan_en       (scan_en),
     .cc_rx_valid   (cc_rx_valid),
     .cc_rx_data    (cc_rx_data),
     .cc_rx_ready   (cc_rx_ready),
