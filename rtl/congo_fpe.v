@@ -233,6 +233,7 @@ module congo_fpe #(
     .clk           (clk),
     .rst_n         (func_rst_n),
     .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
     .lane_ev_valid (lane_ev_valid),
     .lane_ev_data  (lane_ev_data),
     .lane_ev_ready (lane_ev_ready),

@@ -4,6 +4,7 @@ module seq #(
     input  wire                  clk,
     input  wire                  rst_n,
     input  wire                  core_rst_n,
+    input  wire                  scan_en,
 
     input  wire [CC_LANES-1:0]   lane_ev_valid,
     input  wire [CC_LANES*32-1:0] lane_ev_data,
@@ -86,18 +87,45 @@ module seq #(
     assign cmd_valid = fill[0];
     assign cmd_data = slot0;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire hold_clk;
+    wire queue_clk;
+    wire capture_clk;
+    wire command_clk;
+
+    clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (rst_n),
+        .test_enable (scan_en),
+        .gclk        (hold_clk)
+    );
+
+    always @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             last_grant <= {SOURCES{1'b0}};
-            write_pointer <= 9'd0;
-            read_pointer <= 9'd0;
-            stored <= 10'd0;
             read_issued <= 1'b0;
             capture_valid <= 1'b0;
         end else begin
             if (accept) begin
                 last_grant <= grant;
             end
+            read_issued <= read;
+            capture_valid <= read_issued;
+        end
+    end
+
+    clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (write | read),
+        .test_enable (scan_en),
+        .gclk        (queue_clk)
+    );
+
+    always @(posedge queue_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= 9'd0;
+            read_pointer <= 9'd0;
+            stored <= 10'd0;
+        end else begin
             if (write) begin
                 write_pointer <= write_pointer + 9'd1;
             end
@@ -105,13 +133,18 @@ module seq #(
                 read_pointer <= read_pointer + 9'd1;
             end
             stored <= stored + {9'd0, write} - {9'd0, read};
-            read_issued <= read;
-            capture_valid <= read_issued;
         end
     end
 
     // read data register at the macro pins
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (read_issued),
+        .test_enable (scan_en),
+        .gclk        (capture_clk)
+    );
+
+    always @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             capture <= 32'd0;
         end else begin
@@ -119,7 +152,15 @@ module seq #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // cmd_ready is kept out of the enable, so a pop keeps its own condition
+    clock_gate u_command_gate (
+        .clk         (clk),
+        .enable      (push | fill[0]),
+        .test_enable (scan_en),
+        .gclk        (command_clk)
+    );
+
+    always @(posedge command_clk or negedge rst_n) begin
         if (!rst_n) begin
             slot0 <= 32'd0;
             slot1 <= 32'd0;
