@@ -257,6 +257,7 @@ module congo_fpe #(
     .clk                   (clk),
     .rst_n                 (func_rst_n),
     .core_rst_n            (core_rst_n),
+    .scan_en               (scan_en),
     .cmd_valid             (cmd_valid),
     .cmd_data              (cmd_data),
     .cmd_ready             (cmd_ready),

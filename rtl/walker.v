@@ -4,6 +4,7 @@ module walker #(
     input  wire         clk,
     input  wire         rst_n,
     input  wire         core_rst_n,
+    input  wire         scan_en,
 
     input  wire         cmd_valid,
     input  wire [31:0]  cmd_data,
@@ -542,9 +543,38 @@ module walker #(
 
     wire kill = s1_valid & s1_root & descend;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire hold_clk;
+    wire access_clk;
+    wire update_clk;
+
+    clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (rst_n),
+        .test_enable (scan_en),
+        .gclk        (hold_clk)
+    );
+
+    always @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             s1_valid <= 1'b0;
+            s2_valid <= 1'b0;
+            s2_kill <= 1'b0;
+        end else begin
+            s1_valid <= issue_valid;
+            s2_valid <= s1_valid;
+            s2_kill <= kill;
+        end
+    end
+
+    clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (issue_valid),
+        .test_enable (scan_en),
+        .gclk        (access_clk)
+    );
+
+    always @(posedge access_clk or negedge rst_n) begin
+        if (!rst_n) begin
             s1_op <= OP_VISIT;
             s1_table <= TABLE_LSP;
             s1_index <= 10'd0;
@@ -556,8 +586,30 @@ module walker #(
             s1_value <= 1'b0;
             s1_wide <= 1'b0;
             s1_noskip <= 1'b0;
-            s2_valid <= 1'b0;
-            s2_kill <= 1'b0;
+        end else begin
+            s1_op <= issue_op;
+            s1_table <= issue_table;
+            s1_index <= issue_index;
+            s1_port <= issue_port;
+            s1_root <= issue_root;
+            s1_own_set <= issue_own_set;
+            s1_group_root <= issue_group_root;
+            s1_event_group <= issue_event_group;
+            s1_value <= issue_value;
+            s1_wide <= issue_wide;
+            s1_noskip <= issue_noskip;
+        end
+    end
+
+    clock_gate u_update_gate (
+        .clk         (clk),
+        .enable      (s1_valid),
+        .test_enable (scan_en),
+        .gclk        (update_clk)
+    );
+
+    always @(posedge update_clk or negedge rst_n) begin
+        if (!rst_n) begin
             s2_op <= OP_VISIT;
             s2_table <= TABLE_LSP;
             s2_index <= 10'd0;
@@ -573,20 +625,6 @@ module walker #(
             s2_old_state <= 4'd0;
             s2_new_hit <= 1'b0;
         end else begin
-            s1_valid <= issue_valid;
-            s1_op <= issue_op;
-            s1_table <= issue_table;
-            s1_index <= issue_index;
-            s1_port <= issue_port;
-            s1_root <= issue_root;
-            s1_own_set <= issue_own_set;
-            s1_group_root <= issue_group_root;
-            s1_event_group <= issue_event_group;
-            s1_value <= issue_value;
-            s1_wide <= issue_wide;
-            s1_noskip <= issue_noskip;
-            s2_valid <= s1_valid;
-            s2_kill <= kill;
             s2_op <= s1_op;
             s2_table <= s1_table;
             s2_index <= s1_index;
@@ -604,35 +642,92 @@ module walker #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // read data registers, each loaded in the cycle after its macro is read
+    wire [4:0] capture_clk;
+
+    clock_gate u_capture_section_gate (
+        .clk         (clk),
+        .enable      (s1_valid & s1_port[0]),
+        .test_enable (scan_en),
+        .gclk        (capture_clk[0])
+    );
+
+    always @(posedge capture_clk[0] or negedge rst_n) begin
         if (!rst_n) begin
             capture_section <= 22'd0;
-            capture_lsp0 <= 57'd0;
-            capture_lsp1 <= 57'd0;
-            capture_pw0 <= 19'd0;
-            capture_pw1 <= 19'd0;
         end else begin
             capture_section <= {dout_section[56], dout_section[20:0]};
+        end
+    end
+
+    clock_gate u_capture_lsp0_gate (
+        .clk         (clk),
+        .enable      (s1_valid & s1_port[1]),
+        .test_enable (scan_en),
+        .gclk        (capture_clk[1])
+    );
+
+    always @(posedge capture_clk[1] or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_lsp0 <= 57'd0;
+        end else begin
             capture_lsp0 <= {dout_lsp0[59:56], dout_lsp0[52:0]};
+        end
+    end
+
+    clock_gate u_capture_lsp1_gate (
+        .clk         (clk),
+        .enable      (s1_valid & s1_port[2]),
+        .test_enable (scan_en),
+        .gclk        (capture_clk[2])
+    );
+
+    always @(posedge capture_clk[2] or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_lsp1 <= 57'd0;
+        end else begin
             capture_lsp1 <= {dout_lsp1[59:56], dout_lsp1[52:0]};
+        end
+    end
+
+    clock_gate u_capture_pw0_gate (
+        .clk         (clk),
+        .enable      (s1_valid & s1_port[3]),
+        .test_enable (scan_en),
+        .gclk        (capture_clk[3])
+    );
+
+    always @(posedge capture_clk[3] or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_pw0 <= 19'd0;
+        end else begin
             capture_pw0 <= {dout_pw0[58:56], dout_pw0[15:0]};
+        end
+    end
+
+    clock_gate u_capture_pw1_gate (
+        .clk         (clk),
+        .enable      (s1_valid & s1_port[4]),
+        .test_enable (scan_en),
+        .gclk        (capture_clk[4])
+    );
+
+    always @(posedge capture_clk[4] or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_pw1 <= 19'd0;
+        end else begin
             capture_pw1 <= {dout_pw1[58:56], dout_pw1[15:0]};
         end
     end
 
     // replay, descent flag, visit count
-    always @(posedge clk or negedge rst_n) begin
+    wire replay_clk;
+    wire visits_clk;
+
+    always @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             replay_valid <= 1'b0;
-            replay_table <= TABLE_LSP;
-            replay_index <= 10'd0;
-            replay_own_set <= 1'b0;
-            replay_group_root <= 1'b0;
-            replay_event_group <= 8'd0;
-            replay_value <= 1'b0;
             descend <= 1'b0;
-            visits <= 12'd0;
-            visits_saved <= 12'd0;
             capped <= 1'b0;
             cap_pulse <= 1'b0;
         end else begin
@@ -641,16 +736,55 @@ module walker #(
 
             if (kill) begin
                 replay_valid <= 1'b1;
-                replay_table <= s1_table;
-                replay_index <= s1_index;
-                replay_own_set <= s1_own_set;
-                replay_group_root <= s1_group_root;
-                replay_event_group <= s1_event_group;
-                replay_value <= s1_value;
             end else if (pick_replay) begin
                 replay_valid <= 1'b0;
             end
 
+            if (cap_now) begin
+                capped <= 1'b1;
+            end else if (~s1_valid & ~s2_valid) begin
+                capped <= 1'b0;
+            end
+        end
+    end
+
+    clock_gate u_replay_gate (
+        .clk         (clk),
+        .enable      (kill),
+        .test_enable (scan_en),
+        .gclk        (replay_clk)
+    );
+
+    always @(posedge replay_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            replay_table <= TABLE_LSP;
+            replay_index <= 10'd0;
+            replay_own_set <= 1'b0;
+            replay_group_root <= 1'b0;
+            replay_event_group <= 8'd0;
+            replay_value <= 1'b0;
+        end else begin
+            replay_table <= s1_table;
+            replay_index <= s1_index;
+            replay_own_set <= s1_own_set;
+            replay_group_root <= s1_group_root;
+            replay_event_group <= s1_event_group;
+            replay_value <= s1_value;
+        end
+    end
+
+    clock_gate u_visits_gate (
+        .clk         (clk),
+        .enable      (issue_valid | kill | (cs_state == CS_PUSH)),
+        .test_enable (scan_en),
+        .gclk        (visits_clk)
+    );
+
+    always @(posedge visits_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            visits <= 12'd0;
+            visits_saved <= 12'd0;
+        end else begin
             if (pick_root) begin
                 visits <= 12'd1;
                 visits_saved <= visits;
@@ -660,12 +794,6 @@ module walker #(
                 visits <= 12'd0;
             end else if (pick_level) begin
                 visits <= visits + 12'd1;
-            end
-
-            if (cap_now) begin
-                capped <= 1'b1;
-            end else if (~s1_valid & ~s2_valid) begin
-                capped <= 1'b0;
             end
         end
     end
@@ -686,7 +814,16 @@ module walker #(
     wire cs_push_child = cs_push_now & (cs_table == TABLE_LSP) & cs_segment[1];
     wire cs_push_leaf = cs_push_now & (cs_table == TABLE_LSP) & ~cs_segment[1];
 
-    always @(posedge clk or negedge rst_n) begin
+    wire tunnel_clk;
+
+    clock_gate u_tunnel_gate (
+        .clk         (clk),
+        .enable      (tunnel_busy | push_tunnel | cs_push_tunnel),
+        .test_enable (scan_en),
+        .gclk        (tunnel_clk)
+    );
+
+    always @(posedge tunnel_clk or negedge rst_n) begin
         if (!rst_n) begin
             tunnel_busy <= 1'b0;
             tunnel_first <= 11'd0;
@@ -736,6 +873,8 @@ module walker #(
     ) u_children (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .enable    (child_fill[0] | s2_visit_lsp | (cs_state == CS_PUSH)),
         .push      (push_child | cs_push_child),
         .push_data (cs_push_child ? cs_child_data : child_push_data),
         .step      (child_step),
@@ -757,6 +896,8 @@ module walker #(
     ) u_leaves (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .enable    (leaf_fill[0] | s2_visit_lsp | (cs_state == CS_PUSH)),
         .push      (push_leaf | cs_push_leaf),
         .push_data (cs_push_leaf ? cs_leaf_data : leaf_push_data),
         .step      (pick_leaf),
@@ -788,7 +929,16 @@ module walker #(
 
     wire s2_old = s2_live & (s2_op == OP_OLD);
 
-    always @(posedge clk or negedge rst_n) begin
+    wire config_clk;
+
+    clock_gate u_config_gate (
+        .clk         (clk),
+        .enable      ((cs_state != CS_IDLE) | take_config),
+        .test_enable (scan_en),
+        .gclk        (config_clk)
+    );
+
+    always @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             cs_state <= CS_IDLE;
             cs_table <= TABLE_LSP;
@@ -908,43 +1058,86 @@ module walker #(
     assign cfg_rsp_status = 8'd0;
     assign cfg_rsp_data = {4'd0, response_word[56:53], 3'd0, response_word[52:0]};
 
-    always @(posedge clk or negedge rst_n) begin
+    wire response_clk;
+    wire sf_clk;
+
+    always @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_rsp_valid <= 1'b0;
-            response_word <= 57'd0;
             sf_valid <= 1'b0;
-            sf_group <= 8'd0;
-            sf_role <= 1'b0;
-            sf_value <= 1'b0;
         end else begin
             cfg_rsp_valid <= (s2_live & (s2_op == OP_READ)) | pick_cs_root | (config_write & (cs_table == TABLE_PW));
-            response_word <= (s2_live & (s2_op == OP_READ)) ? read_word : 57'd0;
 
             // members of disabled groups report too, so a group that is enabled later starts from its paths' states
             sf_valid <= (s2_visit_lsp & lsp_member) | (config_write & group_moved);
-            if (config_write) begin
-                sf_group <= cs_old_group;
-                sf_role <= cs_old_role;
-                sf_value <= 1'b0;
-            end else begin
-                sf_group <= lsp_group;
-                sf_role <= lsp_role;
-                sf_value <= effective;
-            end
+        end
+    end
+
+    // a write response carries no data, so the word of the last read may stay
+    clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (s2_live & (s2_op == OP_READ)),
+        .test_enable (scan_en),
+        .gclk        (response_clk)
+    );
+
+    always @(posedge response_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            response_word <= 57'd0;
+        end else begin
+            response_word <= read_word;
+        end
+    end
+
+    clock_gate u_sf_gate (
+        .clk         (clk),
+        .enable      (s2_visit_lsp | config_write),
+        .test_enable (scan_en),
+        .gclk        (sf_clk)
+    );
+
+    always @(posedge sf_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sf_group <= 8'd0;
+            sf_role <= 1'b0;
+            sf_value <= 1'b0;
+        end else if (config_write) begin
+            sf_group <= cs_old_group;
+            sf_role <= cs_old_role;
+            sf_value <= 1'b0;
+        end else begin
+            sf_group <= lsp_group;
+            sf_role <= lsp_role;
+            sf_value <= effective;
         end
     end
 
     // refresh scan over both entry tables in idle cycles
     wire scan_last = pick_scan & (scan_index == 11'h7FF);
 
-    always @(posedge clk or negedge rst_n) begin
+    wire scan_clk;
+
+    always @(posedge hold_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            refresh_overrun_pulse <= 1'b0;
+        end else begin
+            refresh_overrun_pulse <= ais_tick & scan_busy;
+        end
+    end
+
+    clock_gate u_scan_gate (
+        .clk         (clk),
+        .enable      (scan_busy | ais_tick),
+        .test_enable (scan_en),
+        .gclk        (scan_clk)
+    );
+
+    always @(posedge scan_clk or negedge rst_n) begin
         if (!rst_n) begin
             scan_busy <= 1'b0;
             scan_held <= 1'b0;
             scan_index <= 11'd0;
-            refresh_overrun_pulse <= 1'b0;
         end else begin
-            refresh_overrun_pulse <= ais_tick & scan_busy;
             if (pick_scan) begin
                 scan_index <= scan_index + 11'd1;
             end
@@ -970,14 +1163,17 @@ module walker #(
         .DEPTH        (WORD_DEPTH),
         .POINTER_BITS (WORD_BITS)
     ) u_act_words (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .push      (act_word_push),
-        .push_data (act_word),
-        .pop       (pop_act),
-        .out_valid (act_queue_valid),
-        .out_data  (act_queue_data),
-        .free      (act_queue_free)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .hold_clk     (hold_clk),
+        .scan_en      (scan_en),
+        .store_enable (s2_live),
+        .push         (act_word_push),
+        .push_data    (act_word),
+        .pop          (pop_act),
+        .out_valid    (act_queue_valid),
+        .out_data     (act_queue_data),
+        .free         (act_queue_free)
     );
 
     walker_fifo #(
@@ -985,30 +1181,65 @@ module walker #(
         .DEPTH        (WORD_DEPTH),
         .POINTER_BITS (WORD_BITS)
     ) u_acf_words (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .push      (acf_word_push),
-        .push_data (acf_word),
-        .pop       (pop_acf),
-        .out_valid (acf_queue_valid),
-        .out_data  (acf_queue_data),
-        .free      (acf_queue_free)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .hold_clk     (hold_clk),
+        .scan_en      (scan_en),
+        .store_enable (s2_live),
+        .push         (acf_word_push),
+        .push_data    (acf_word),
+        .pop          (pop_acf),
+        .out_valid    (acf_queue_valid),
+        .out_data     (acf_queue_data),
+        .free         (acf_queue_free)
     );
 
-    always @(posedge clk or negedge rst_n) begin
+    wire act_push_clk;
+    wire acf_push_clk;
+    wire act_stored = (act_queue_free != WORD_DEPTH[WORD_BITS:0]);
+    wire acf_stored = (acf_queue_free != WORD_DEPTH[WORD_BITS:0]);
+
+    always @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             turn_acf <= 1'b0;
             act_push_valid <= 1'b0;
-            act_push_word <= 16'd0;
             acf_push_valid <= 1'b0;
-            acf_push_word <= 27'd0;
         end else begin
             if (pop_act | pop_acf) begin
                 turn_acf <= pop_act;
             end
             act_push_valid <= pop_act;
-            act_push_word <= act_queue_data;
             acf_push_valid <= pop_acf;
+        end
+    end
+
+    // a pop needs a stored word or one pushed in this cycle, so the gates keep the space inputs out of their enables
+    clock_gate u_act_push_gate (
+        .clk         (clk),
+        .enable      (s2_live | act_stored),
+        .test_enable (scan_en),
+        .gclk        (act_push_clk)
+    );
+
+    always @(posedge act_push_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            act_push_word <= 16'd0;
+        end else begin
+            act_push_word <= act_queue_data;
+        end
+    end
+
+    clock_gate u_acf_push_gate (
+        .clk         (clk),
+        .enable      (s2_live | acf_stored),
+        .test_enable (scan_en),
+        .gclk        (acf_push_clk)
+    );
+
+    always @(posedge acf_push_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acf_push_word <= 27'd0;
+        end else begin
             acf_push_word <= acf_queue_data;
         end
     end
@@ -1027,6 +1258,8 @@ module walker #(
         .clk          (clk),
         .rst_n        (rst_n),
         .core_rst_n   (core_rst_n),
+        .hold_clk     (hold_clk),
+        .scan_en      (scan_en),
         .read         (port_read[0]),
         .config_write (port_config_write[0]),
         .access_addr  (access_addr[5:0]),
@@ -1050,6 +1283,8 @@ module walker #(
         .clk          (clk),
         .rst_n        (rst_n),
         .core_rst_n   (core_rst_n),
+        .hold_clk     (hold_clk),
+        .scan_en      (scan_en),
         .read         (port_read[1]),
         .config_write (port_config_write[1]),
         .access_addr  (access_addr),
@@ -1073,6 +1308,8 @@ module walker #(
         .clk          (clk),
         .rst_n        (rst_n),
         .core_rst_n   (core_rst_n),
+        .hold_clk     (hold_clk),
+        .scan_en      (scan_en),
         .read         (port_read[2]),
         .config_write (port_config_write[2]),
         .access_addr  (access_addr),
@@ -1096,6 +1333,8 @@ module walker #(
         .clk          (clk),
         .rst_n        (rst_n),
         .core_rst_n   (core_rst_n),
+        .hold_clk     (hold_clk),
+        .scan_en      (scan_en),
         .read         (port_read[3]),
         .config_write (port_config_write[3]),
         .access_addr  (access_addr),
@@ -1119,6 +1358,8 @@ module walker #(
         .clk          (clk),
         .rst_n        (rst_n),
         .core_rst_n   (core_rst_n),
+        .hold_clk     (hold_clk),
+        .scan_en      (scan_en),
         .read         (port_read[4]),
         .config_write (port_config_write[4]),
         .access_addr  (access_addr),

@@ -5,6 +5,8 @@ module walker_port #(
     input  wire                 clk,
     input  wire                 rst_n,
     input  wire                 core_rst_n,
+    input  wire                 hold_clk,
+    input  wire                 scan_en,
 
     input  wire                 read,
     input  wire                 config_write,
@@ -50,18 +52,33 @@ module walker_port #(
     assign din = config_write ? config_data : {4'b0000, buffer_state, 56'd0};
     assign bm = config_write ? config_mask : STATE_MASK;
 
-    // the buffer keeps its address and state after draining, so the update stage can still forward them
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             buffer_valid <= 1'b0;
-            buffer_addr <= {ADDR_BITS{1'b0}};
-            buffer_state <= 4'd0;
         end else if (load) begin
             buffer_valid <= 1'b1;
-            buffer_addr <= load_addr;
-            buffer_state <= load_state;
         end else if (drain) begin
             buffer_valid <= 1'b0;
+        end
+    end
+
+    // the buffer keeps its address and state after draining, so the update stage can still forward them
+    wire buffer_clk;
+
+    clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gclk        (buffer_clk)
+    );
+
+    always @(posedge buffer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            buffer_addr <= {ADDR_BITS{1'b0}};
+            buffer_state <= 4'd0;
+        end else begin
+            buffer_addr <= load_addr;
+            buffer_state <= load_state;
         end
     end
 

@@ -3,6 +3,8 @@ module walker_slots #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             scan_en,
+    input  wire             enable,
 
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
@@ -59,7 +61,16 @@ module walker_slots #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire slots_clk;
+
+    clock_gate u_slots_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (scan_en),
+        .gclk        (slots_clk)
+    );
+
+    always @(posedge slots_clk or negedge rst_n) begin
         if (!rst_n) begin
             slot0 <= {WIDTH{1'b0}};
             slot1 <= {WIDTH{1'b0}};
