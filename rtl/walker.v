@@ -798,6 +798,14 @@ module walker #(
         end
     end
 
+    // every root issue restarts the count, through an open gate
+    reg root_issued;
+
+    always @(posedge clk) begin
+        visit_count_restart: assert (rst_n !== 1'b1 || root_issued !== 1'b1 || visits === 12'd1);
+        root_issued <= rst_n && pick_root;
+    end
+
     // tunnel range
     wire [10:0] tunnel_first_next = tunnel_first + 11'd1;
     wire [10:0] tunnel_count_next = tunnel_count - 11'd1;
@@ -1149,6 +1157,14 @@ module walker #(
                 scan_held <= scan_busy;
             end
         end
+    end
+
+    // a held or new tick restarts the scan at the edge that ends the last one, through an open gate
+    reg scan_restart;
+
+    always @(posedge clk) begin
+        held_scan_restart: assert (rst_n !== 1'b1 || scan_restart !== 1'b1 || (scan_busy && scan_index == 11'd0) === 1'b1);
+        scan_restart <= rst_n && scan_last && (scan_held || ais_tick);
     end
 
     // word queues and the push registers towards the action queue
