@@ -1104,6 +1104,24 @@ module congo_fpe_tb;
       if (check_limit && walk > 4200) defer($sformatf("%s took %0d cycles, limit 4200", label, walk));
     endtask
 
+    // after the first seen words of a tunnel, exactly an AIS and then a clear
+    function automatic void check_ais_clear(int lsp, int seen, string what);
+      bit [31:0] words[$];
+      words = board.got_list[PORT_ACT][1024 + lsp];
+      if (words.size() != seen + 2 || words[seen][31:28] != CODE_AIS || words[seen + 1][31:28] != CODE_CLEAR)
+        fail($sformatf("%s: %0d words for LSP %0d, expected an AIS and then a clear", what, words.size() - seen, lsp));
+    endfunction
+
+    // once the engine is quiet, the own defect of every section is its sec_fault level
+    task automatic check_sections();
+      bit [63:0] data;
+      for (int s = 0; s < 64; s++) begin
+        cfg_read(T_SECTION, s, data);
+        if (data[56] != sec_fault[s])
+          fail($sformatf("section %0d holds own defect %0d at the end, sec_fault is %0d", s, data[56], sec_fault[s]));
+      end
+    endtask
+
     // workload
     task automatic test_workload();
       bit [63:0] counters_then;
@@ -1280,6 +1298,14 @@ module congo_fpe_tb;
       sec_write(14, 0);
       settle();
       cfg_check(T_LSP, 150);
+
+      // a defect of one cycle on an idle engine is served, then cleared
+      seen = board.got_list[PORT_ACT][1024 + 150].size();
+      void'(sec_set(13, 1));
+      wait_cycles(1);
+      void'(sec_set(13, 0));
+      settle();
+      check_ais_clear(150, seen, "one-cycle defect of section 13");
     endtask
 
     // unprotected
@@ -2687,6 +2713,8 @@ module congo_fpe_tb;
     // backpressure
     task automatic test_backpressure();
       longint drained;
+      int section_words;
+      longint section_release;
       int from;
       int needed;
       int taken;
@@ -2786,7 +2814,13 @@ module congo_fpe_tb;
       wait_cycles(8 * 4096);
       void'(sec_set(3, 1));
       wait_cycles(2000);
+
+      // section 3 returns while its event waits for the full queue, so a second event follows it
+      section_words = board.got_list[PORT_ACT][1024 + 390].size();
+      void'(sec_set(3, 0));
+      wait_cycles(20);
       ready_mode[READY_ACT] = HIGH;
+      section_release = cycle;
       cfg_drain();
       drained = cycle;
       for (int s = 0; s < 1164; s++) wait_session_loc(s, 40000);
@@ -2815,6 +2849,9 @@ module congo_fpe_tb;
       end
       for (int l = 500; l < 1024; l++) board.capture(PORT_ACT, 1024 + l, 0);
       for (int s = 0; s < 1164; s += 291) cfg_check(T_SESSION, s);
+      check_ais_clear(390, section_words, "section 3 returned behind a full event queue");
+      if (board.got_cycle[PORT_ACT][1024 + 390][section_words] <= section_release)
+        fail("the AIS of section 3 left before the event queue drained");
 
       // random readies
       ready_mode = '{RANDOM, RANDOM, RANDOM, RANDOM};
@@ -3121,6 +3158,7 @@ module congo_fpe_tb;
       run.settle(40000);
       board.report_missing();
       if (response_expected.size() > 0) fail("configuration responses missing at the end");
+      run.check_sections();
     end
     $display("%s: %0d cycles, %0d act, %0d acf and %0d prot words", test_name, cycle, board.transfers[PORT_ACT],
              board.transfers[PORT_ACF], board.transfers[PORT_PROT]);
