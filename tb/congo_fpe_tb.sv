@@ -1312,6 +1312,7 @@ module congo_fpe_tb;
     task automatic test_unprotected();
       longint walk;
       longint sampled_edge;
+      int caps;
       int id;
       int act_before;
       int acf_before;
@@ -1404,6 +1405,21 @@ module congo_fpe_tb;
                        board.transfers[PORT_ACT] - act_before, board.transfers[PORT_ACF] - acf_before));
       cfg_write(T_CONTROL, 5, 1);
       cfg_check(T_CONTROL, 5);
+
+      // the visit limit reached inside a child range, which the walker must drop
+      caps = model.caps;
+      cfg_write(T_LSP, 1, lsp_word(0, 1024, 512, 1));
+      cfg_write(T_SECTION, 22, section_word(0, 2));
+      settle();
+      sampled_edge = sec_set(22, 1);
+      wait_cycles(2);
+      id = post_read(T_LSP, 1);
+      wait_response(id, 10000);
+      check_window("pass at the visit limit inside a child range, read queued behind it", response_cycle[id] - sampled_edge,
+                   1, 4400);
+      settle(20000);
+      if (model.caps < caps + 2) fail("the model did not reach the visit limit inside a child range");
+      cfg_write(T_CONTROL, 5, 1);
     endtask
 
     // an unfinished packet, then a request whose sop ends it
