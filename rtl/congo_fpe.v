@@ -284,6 +284,7 @@ module congo_fpe #(
     .clk           (clk),
     .rst_n         (func_rst_n),
     .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
     .sf_valid      (sf_valid),
     .sf_group      (sf_group),
     .sf_role       (sf_role),

@@ -2,13 +2,14 @@ module prot (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         core_rst_n,
+    input  wire         scan_en,
 
     input  wire         sf_valid,
     input  wire [7:0]   sf_group,
     input  wire         sf_role,
     input  wire         sf_value,
-    output reg  [255:0] client_defect,
-    output reg  [255:0] group_enable,
+    output wire [255:0] client_defect,
+    output wire [255:0] group_enable,
 
     input  wire         tick,
     output reg          overrun_pulse,
@@ -46,21 +47,50 @@ module prot (
     localparam REASON_WTR = 2'd1;
     localparam REASON_PROTECTION = 2'd2;
 
-    // signal-fail bits, one pair per group
-    reg [255:0] sf_working;
-    reg [255:0] sf_protection;
+    // registers that load in every cycle
+    wire hold_clk;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            sf_working <= 256'd0;
-            sf_protection <= 256'd0;
-        end else if (sf_valid) begin
-            if (sf_role)
-                sf_protection[sf_group] <= sf_value;
-            else
-                sf_working[sf_group] <= sf_value;
+    clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (rst_n),
+        .test_enable (scan_en),
+        .gclk        (hold_clk)
+    );
+
+    // signal-fail bits, one pair per group, gated by chunk of sixteen groups
+    wire [255:0] sf_working;
+    wire [255:0] sf_protection;
+
+    genvar chunk;
+
+    generate
+        for (chunk = 0; chunk < 16; chunk = chunk + 1) begin : g_sf
+            wire       sf_clk;
+            reg [15:0] working;
+            reg [15:0] protection;
+
+            clock_gate u_sf_gate (
+                .clk         (clk),
+                .enable      (sf_valid && sf_group[7:4] == chunk),
+                .test_enable (scan_en),
+                .gclk        (sf_clk)
+            );
+
+            always @(posedge sf_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    working <= 16'd0;
+                    protection <= 16'd0;
+                end else if (sf_role) begin
+                    protection[sf_group[3:0]] <= sf_value;
+                end else begin
+                    working[sf_group[3:0]] <= sf_value;
+                end
+            end
+
+            assign sf_working[chunk*16 +: 16] = working;
+            assign sf_protection[chunk*16 +: 16] = protection;
         end
-    end
+    endgenerate
 
     // configuration holding register
     reg        cfg_held;
@@ -139,7 +169,7 @@ module prot (
     wire respond = update_valid && (update_op == OP_READ || update_op == OP_WRITE);
     reg  cfg_busy;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_held <= 1'b0;
             cfg_busy <= 1'b0;
@@ -151,12 +181,21 @@ module prot (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire cfg_held_clk;
+
+    clock_gate u_cfg_held_gate (
+        .clk         (clk),
+        .enable      (cfg_take),
+        .test_enable (scan_en),
+        .gclk        (cfg_held_clk)
+    );
+
+    always @(posedge cfg_held_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_held_write <= 1'b0;
             cfg_held_word <= 8'd0;
             cfg_held_data <= 37'd0;
-        end else if (cfg_take) begin
+        end else begin
             cfg_held_write <= cfg_req_write;
             cfg_held_word <= cfg_req_word;
             cfg_held_data <= cfg_req_data[36:0];
@@ -167,14 +206,29 @@ module prot (
     wire sweep_last = grant_sweep && (sweep_word == 8'd255);
     wire sweep_start = (!sweep_active && tick) || (sweep_last && (tick_held || tick));
 
-    always @(posedge clk or negedge rst_n) begin
+    wire sweep_enable = sweep_active || tick;
+    wire sweep_clk;
+
+    clock_gate u_sweep_gate (
+        .clk         (clk),
+        .enable      (sweep_enable),
+        .test_enable (scan_en),
+        .gclk        (sweep_clk)
+    );
+
+    always @(posedge hold_clk or negedge rst_n) begin
+        if (!rst_n)
+            overrun_pulse <= 1'b0;
+        else
+            overrun_pulse <= tick && sweep_active;
+    end
+
+    always @(posedge sweep_clk or negedge rst_n) begin
         if (!rst_n) begin
             sweep_active <= 1'b0;
             sweep_word <= 8'd0;
             tick_held <= 1'b0;
-            overrun_pulse <= 1'b0;
         end else begin
-            overrun_pulse <= tick && sweep_active;
             if (sweep_start) begin
                 sweep_active <= 1'b1;
                 sweep_word <= 8'd0;
@@ -190,12 +244,19 @@ module prot (
         end
     end
 
+    // a held tick restarts the sweep at the edge of the last grant, through an open gate
+    always @(posedge clk) begin
+        held_tick_restart: assert (!rst_n || !(sweep_last && (tick_held || tick)) || (sweep_start && sweep_enable));
+    end
+
     // marked groups
     wire update_marks;
 
     prot_pick u_pick (
         .clk          (clk),
+        .hold_clk     (hold_clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .walker_mark  (sf_valid),
         .walker_group (sf_group),
         .config_mark  (update_marks),
@@ -263,22 +324,43 @@ module prot (
     );
 
     // capture stage
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    wire capture_clk;
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (grant_any),
+        .test_enable (scan_en),
+        .gclk        (capture_clk)
+    );
+
+    always @(posedge hold_clk or negedge rst_n) begin
+        if (!rst_n)
             capture_valid <= 1'b0;
+        else
+            capture_valid <= grant_any;
+    end
+
+    always @(posedge capture_clk or negedge rst_n) begin
+        if (!rst_n) begin
             capture_op <= OP_SWEEP;
             capture_word <= 8'd0;
         end else begin
-            capture_valid <= grant_any;
-            if (grant_any) begin
-                capture_op <= issue_op;
-                capture_word <= issue_word;
-            end
+            capture_op <= issue_op;
+            capture_word <= issue_word;
         end
     end
 
     // read data is taken at the macro pins with no logic in front
-    always @(posedge clk or negedge rst_n) begin
+    wire read_data_clk;
+
+    clock_gate u_read_data_gate (
+        .clk         (clk),
+        .enable      (capture_valid),
+        .test_enable (scan_en),
+        .gclk        (read_data_clk)
+    );
+
+    always @(posedge read_data_clk or negedge rst_n) begin
         if (!rst_n)
             read_data <= 48'd0;
         else
@@ -291,25 +373,38 @@ module prot (
     wire sf_working_now = (sf_same_group && !sf_role) ? sf_value : sf_working[capture_word];
     wire sf_protection_now = (sf_same_group && sf_role) ? sf_value : sf_protection[capture_word];
 
-    always @(posedge clk or negedge rst_n) begin
+    wire update_clk;
+
+    clock_gate u_update_gate (
+        .clk         (clk),
+        .enable      (capture_valid),
+        .test_enable (scan_en),
+        .gclk        (update_clk)
+    );
+
+    always @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             update_valid <= 1'b0;
+            update_hit <= 1'b0;
+        end else begin
+            update_valid <= capture_valid;
+            update_hit <= capture_valid && write_valid && (capture_word == write_word);
+        end
+    end
+
+    always @(posedge update_clk or negedge rst_n) begin
+        if (!rst_n) begin
             update_op <= OP_SWEEP;
             update_word <= 8'd0;
-            update_hit <= 1'b0;
             update_sf_working <= 1'b0;
             update_sf_protection <= 1'b0;
             update_client <= 1'b0;
         end else begin
-            update_valid <= capture_valid;
-            if (capture_valid) begin
-                update_op <= capture_op;
-                update_word <= capture_word;
-                update_sf_working <= sf_working_now;
-                update_sf_protection <= sf_protection_now;
-                update_client <= client_defect[capture_word];
-            end
-            update_hit <= capture_valid && write_valid && (capture_word == write_word);
+            update_op <= capture_op;
+            update_word <= capture_word;
+            update_sf_working <= sf_working_now;
+            update_sf_protection <= sf_protection_now;
+            update_client <= client_defect[capture_word];
         end
     end
 
@@ -444,9 +539,32 @@ module prot (
     assign update_marks = update_valid && (update_op == OP_WRITE);
 
     // write stage, then one more cycle for the update that missed it
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    wire write_clk;
+    wire written_clk;
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (update_writes),
+        .test_enable (scan_en),
+        .gclk        (write_clk)
+    );
+
+    clock_gate u_written_gate (
+        .clk         (clk),
+        .enable      (write_valid),
+        .test_enable (scan_en),
+        .gclk        (written_clk)
+    );
+
+    always @(posedge hold_clk or negedge rst_n) begin
+        if (!rst_n)
             write_valid <= 1'b0;
+        else
+            write_valid <= update_writes;
+    end
+
+    always @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
             write_word <= 8'd0;
             write_data <= 48'd0;
             write_config_mask <= 1'b0;
@@ -455,51 +573,82 @@ module prot (
             write_event <= 1'b0;
             write_command <= 1'b0;
             write_reason <= REASON_SF;
+        end else begin
+            write_word <= update_word;
+            write_data <= new_word;
+            write_config_mask <= update_op == OP_WRITE;
+            write_state_mask <= update_op != OP_WRITE || new_reset;
+            write_client <= new_client;
+            write_event <= (new_client != old_client) || (new_selected != old_selected);
+            write_command <= send_command;
+            write_reason <= command_reason;
+        end
+    end
+
+    always @(posedge written_clk or negedge rst_n) begin
+        if (!rst_n) begin
             written_client <= 1'b0;
             written_data <= 48'd0;
             written_config_mask <= 1'b0;
             written_state_mask <= 1'b0;
         end else begin
-            write_valid <= update_writes;
-            if (update_writes) begin
-                write_word <= update_word;
-                write_data <= new_word;
-                write_config_mask <= update_op == OP_WRITE;
-                write_state_mask <= update_op != OP_WRITE || new_reset;
-                write_client <= new_client;
-                write_event <= (new_client != old_client) || (new_selected != old_selected);
-                write_command <= send_command;
-                write_reason <= command_reason;
-            end
-            if (write_valid) begin
-                written_data <= write_data;
-                written_client <= write_client;
-                written_config_mask <= write_config_mask;
-                written_state_mask <= write_state_mask;
-            end
+            written_data <= write_data;
+            written_client <= write_client;
+            written_config_mask <= write_config_mask;
+            written_state_mask <= write_state_mask;
         end
     end
 
-    // client defect and enable to the walker
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            client_defect <= 256'd0;
-            group_enable <= 256'd0;
-        end else if (write_valid) begin
-            client_defect[write_word] <= write_client;
-            group_enable[write_word] <= write_data[36];
-        end
-    end
+    // client defect and enable to the walker, gated by chunk like the signal-fail bits
+    generate
+        for (chunk = 0; chunk < 16; chunk = chunk + 1) begin : g_client
+            wire       client_clk;
+            reg [15:0] client;
+            reg [15:0] enabled;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+            clock_gate u_client_gate (
+                .clk         (clk),
+                .enable      (write_valid && write_word[7:4] == chunk),
+                .test_enable (scan_en),
+                .gclk        (client_clk)
+            );
+
+            always @(posedge client_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    client <= 16'd0;
+                    enabled <= 16'd0;
+                end else begin
+                    client[write_word[3:0]] <= write_client;
+                    enabled[write_word[3:0]] <= write_data[36];
+                end
+            end
+
+            assign client_defect[chunk*16 +: 16] = client;
+            assign group_enable[chunk*16 +: 16] = enabled;
+        end
+    endgenerate
+
+    wire response_clk;
+
+    clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (respond),
+        .test_enable (scan_en),
+        .gclk        (response_clk)
+    );
+
+    always @(posedge hold_clk or negedge rst_n) begin
+        if (!rst_n)
             cfg_rsp_valid <= 1'b0;
-            cfg_rsp_data <= 48'd0;
-        end else begin
+        else
             cfg_rsp_valid <= respond;
-            if (respond)
-                cfg_rsp_data <= new_word;
-        end
+    end
+
+    always @(posedge response_clk or negedge rst_n) begin
+        if (!rst_n)
+            cfg_rsp_data <= 48'd0;
+        else
+            cfg_rsp_data <= new_word;
     end
 
     // group events

@@ -1,6 +1,8 @@
 module prot_pick (
     input  wire       clk,
+    input  wire       hold_clk,
     input  wire       rst_n,
+    input  wire       scan_en,
     input  wire       walker_mark,
     input  wire [7:0] walker_group,
     input  wire       config_mark,
@@ -10,7 +12,7 @@ module prot_pick (
     output reg  [7:0] pick_group
 );
 
-    reg [255:0] dirty;
+    wire [255:0] dirty;
 
     // first stage: round robin over sixteen chunks of sixteen groups
     reg        chunk_valid;
@@ -66,29 +68,41 @@ module prot_pick (
                 member_index = member_index | i[3:0];
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             chunk_valid <= 1'b0;
-            chunk_chosen <= 4'd0;
-            chunk_above <= 16'd0;
-        end else if (chunk_load) begin
-            chunk_valid <= |chunk_any;
-            if (|chunk_any) begin
-                chunk_chosen <= chunk_index;
-                chunk_above <= use_high ? chunk_before_high : chunk_before_all;
-            end
+            pick_valid <= 1'b0;
+        end else begin
+            if (chunk_load)
+                chunk_valid <= |chunk_any;
+            if (pick_fire)
+                pick_valid <= |member_dirty;
+            else if (take)
+                pick_valid <= 1'b0;
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire pick_clk;
+
+    clock_gate u_pick_gate (
+        .clk         (clk),
+        .enable      ((|chunk_any) || chunk_valid),
+        .test_enable (scan_en),
+        .gclk        (pick_clk)
+    );
+
+    always @(posedge pick_clk or negedge rst_n) begin
         if (!rst_n) begin
-            pick_valid <= 1'b0;
+            chunk_chosen <= 4'd0;
+            chunk_above <= 16'd0;
             pick_group <= 8'd0;
-        end else if (pick_fire) begin
-            pick_valid <= |member_dirty;
-            pick_group <= {chunk_chosen, member_index};
-        end else if (take) begin
-            pick_valid <= 1'b0;
+        end else begin
+            if (chunk_load && (|chunk_any)) begin
+                chunk_chosen <= chunk_index;
+                chunk_above <= use_high ? chunk_before_high : chunk_before_all;
+            end
+            if (pick_fire)
+                pick_group <= {chunk_chosen, member_index};
         end
     end
 
@@ -109,11 +123,31 @@ module prot_pick (
             mark[config_group] = 1'b1;
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            dirty <= 256'd0;
-        else
-            dirty <= (dirty & ~clear) | mark;
-    end
+    // marks gated by chunk, open for a mark in the chunk or a pick from it
+    genvar chunk;
+
+    generate
+        for (chunk = 0; chunk < 16; chunk = chunk + 1) begin : g_marks
+            wire       marks_clk;
+            reg [15:0] marked;
+
+            clock_gate u_marks_gate (
+                .clk         (clk),
+                .enable      ((walker_mark && walker_group[7:4] == chunk) || (config_mark && config_group[7:4] == chunk) ||
+                              (chunk_valid && chunk_chosen == chunk)),
+                .test_enable (scan_en),
+                .gclk        (marks_clk)
+            );
+
+            always @(posedge marks_clk or negedge rst_n) begin
+                if (!rst_n)
+                    marked <= 16'd0;
+                else
+                    marked <= (marked & ~clear[chunk*16 +: 16]) | mark[chunk*16 +: 16];
+            end
+
+            assign dirty[chunk*16 +: 16] = marked;
+        end
+    endgenerate
 
 endmodule
