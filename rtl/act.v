@@ -2,6 +2,7 @@ module act (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        core_rst_n,
+    input  wire        scan_en,
 
     input  wire        act_push_valid,
     input  wire [31:0] act_push_data,
@@ -79,7 +80,42 @@ module act (
     assign acf_valid = acf_fill[0];
     assign acf_data = acf_slot0;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire hold_clk;
+    wire pointer_clk;
+
+    clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (rst_n),
+        .test_enable (scan_en),
+        .gclk        (hold_clk)
+    );
+
+    clock_gate u_pointer_gate (
+        .clk         (clk),
+        .enable      (write | read),
+        .test_enable (scan_en),
+        .gclk        (pointer_clk)
+    );
+
+    always @(posedge hold_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_issued <= 1'b0;
+            read_region <= 1'b0;
+            capture_valid <= 1'b0;
+            capture_region <= 1'b0;
+            turn_acf <= 1'b0;
+        end else begin
+            read_issued <= read;
+            read_region <= read_acf;
+            capture_valid <= read_issued;
+            capture_region <= read_region;
+            if (read) begin
+                turn_acf <= read_act;
+            end
+        end
+    end
+
+    always @(posedge pointer_clk or negedge rst_n) begin
         if (!rst_n) begin
             act_write_pointer <= 8'd0;
             act_read_pointer <= 8'd0;
@@ -87,11 +123,6 @@ module act (
             acf_read_pointer <= 8'd0;
             act_space <= 9'd256;
             acf_space <= 9'd256;
-            read_issued <= 1'b0;
-            read_region <= 1'b0;
-            capture_valid <= 1'b0;
-            capture_region <= 1'b0;
-            turn_acf <= 1'b0;
         end else begin
             if (act_write) begin
                 act_write_pointer <= act_write_pointer + 8'd1;
@@ -107,18 +138,20 @@ module act (
             end
             act_space <= act_space - {8'd0, act_write} + {8'd0, read_act};
             acf_space <= acf_space - {8'd0, acf_write} + {8'd0, read_acf};
-            read_issued <= read;
-            read_region <= read_acf;
-            capture_valid <= read_issued;
-            capture_region <= read_region;
-            if (read) begin
-                turn_acf <= read_act;
-            end
         end
     end
 
     // read data register at the macro pins
-    always @(posedge clk or negedge rst_n) begin
+    wire capture_clk;
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (read_issued),
+        .test_enable (scan_en),
+        .gclk        (capture_clk)
+    );
+
+    always @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             capture <= 32'd0;
         end else begin
@@ -126,7 +159,24 @@ module act (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire act_output_clk;
+    wire acf_output_clk;
+
+    clock_gate u_act_output_gate (
+        .clk         (clk),
+        .enable      (act_push | act_fill[0]),
+        .test_enable (scan_en),
+        .gclk        (act_output_clk)
+    );
+
+    clock_gate u_acf_output_gate (
+        .clk         (clk),
+        .enable      (acf_push | acf_fill[0]),
+        .test_enable (scan_en),
+        .gclk        (acf_output_clk)
+    );
+
+    always @(posedge act_output_clk or negedge rst_n) begin
         if (!rst_n) begin
             act_slot0 <= 32'd0;
             act_slot1 <= 32'd0;
@@ -150,7 +200,7 @@ module act (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge acf_output_clk or negedge rst_n) begin
         if (!rst_n) begin
             acf_slot0 <= 32'd0;
             acf_slot1 <= 32'd0;

@@ -314,6 +314,7 @@ module congo_fpe #(
     .clk            (clk),
     .rst_n          (func_rst_n),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .act_push_valid (act_push_valid),
     .act_push_data  (act_push_data),
     .acf_push_valid (acf_push_valid),
