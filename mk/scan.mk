@@ -1,4 +1,4 @@
-.PHONY: scan-sim scan-sim-fails xsim xsim-fails
+.PHONY: scan-sim scan-sim-fails xsim xsim-fails sweep-gate-fails
 
 # the netlist and the chain report are read as they stand, so these targets never start the flow
 SCAN_NETLIST ?= $(BUILD)/final/$(DESIGN).v
@@ -81,3 +81,18 @@ xsim-fails:
 	    && grep -q '^FAIL act_valid unknown' $(SCAN_OUT)/xsim_fault.log \
 	    || { tail -5 $(SCAN_OUT)/xsim_fault.log; echo "xsim-fails: FAIL, act_valid was not found unknown"; exit 1; }
 	@echo "xsim-fails: PASS, the four-state simulation finds act_valid unknown, as planned"
+
+# the sweep gate closed at the last grant must trip the held-tick assertion in the prot run
+SWEEP_FAULT := tests/cases/prot_sweep_gate.patch
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+sweep-gate-fails:
+	@mkdir -p $(SCAN_OUT)/sweep_fault
+	@cp rtl/prot.v $(SCAN_OUT)/sweep_fault/prot.v
+	@patch -s $(SCAN_OUT)/sweep_fault/prot.v < $(SWEEP_FAULT) \
+	    || { echo "sweep-gate-fails: FAIL, $(SWEEP_FAULT) does not apply to rtl/prot.v"; exit 1; }
+	@$(call scan_simulate,$(SCAN_OUT)/sweep_fault.log,congo_fpe_tb,$(SCAN_MODELS) \
+	    $(filter-out rtl/prot.v,$(SCAN_RTL)) $(SCAN_OUT)/sweep_fault/prot.v $(BENCH_FILES) +test=prot)
+	@test "$$(cat $(SCAN_OUT)/sweep_fault.log.status)" -ne 0 \
+	    && grep -q 'u_prot\.held_tick_restart' $(SCAN_OUT)/sweep_fault.log \
+	    || { tail -5 $(SCAN_OUT)/sweep_fault.log; echo "sweep-gate-fails: FAIL, the held-tick assertion did not fail"; exit 1; }
+	@echo "sweep-gate-fails: PASS, the prot run fails on the held-tick assertion, as planned"

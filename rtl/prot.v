@@ -246,7 +246,7 @@ module prot (
 
     // a held tick restarts the sweep at the edge of the last grant, through an open gate
     always @(posedge clk) begin
-        held_tick_restart: assert (!rst_n || !(sweep_last && (tick_held || tick)) || (sweep_start && sweep_enable));
+        held_tick_restart: assert (rst_n !== 1'b1 || (sweep_last && (tick_held || tick)) !== 1'b1 || (sweep_start && sweep_enable) === 1'b1);
     end
 
     // marked groups
