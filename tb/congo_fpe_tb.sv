@@ -1021,6 +1021,14 @@ module congo_fpe_tb;
     task automatic power_on();
       model = new();
       board = new(model, test_name);
+
+      // a reset that is low from time 0 makes no edge in a two-state simulation, so a flop behind a closed clock
+      // gate would keep its initial value; the core therefore leaves its first clear before rst_n is asserted
+      rst_request = 1;
+      while (!cc_rx_ready) begin
+        @(negedge clk);
+        if (cycle > 2000) fail("the ports never opened after power-up");
+      end
       rst_request = 0;
       trst_request = 0;
       repeat (3) @(negedge clk);
