@@ -4,6 +4,7 @@ module cc_lane #(
     input  wire        clk,
     input  wire        rst_n,
     input  wire        core_rst_n,
+    input  wire        scan_en,
 
     input  wire        rx_valid,
     input  wire [8:0]  rx_word,
@@ -133,7 +134,17 @@ module cc_lane #(
     wire respond = update_valid && (update_op == OP_READ || update_op == OP_WRITE);
     reg  cfg_busy;
 
-    always @(posedge clk or negedge rst_n) begin
+    // registers that load in every cycle stop while the lane is held in reset
+    wire hold_clk;
+
+    clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (rst_n),
+        .test_enable (scan_en),
+        .gclk        (hold_clk)
+    );
+
+    always @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             rx_ready <= 1'b0;
             cfg_held <= 1'b0;
@@ -153,6 +164,7 @@ module cc_lane #(
     ) u_receive (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .push       (rx_take),
         .push_data  ({rx_word, rx_rdi, rx_mep}),
         .pop        (grant_rx),
@@ -161,12 +173,21 @@ module cc_lane #(
         .filled     (rx_filled)
     );
 
-    always @(posedge clk or negedge rst_n) begin
+    wire config_clk;
+
+    clock_gate u_config_gate (
+        .clk         (clk),
+        .enable      (cfg_take),
+        .test_enable (scan_en),
+        .gclk        (config_clk)
+    );
+
+    always @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_held_write <= 1'b0;
             cfg_held_word <= 9'd0;
             cfg_held_data <= 36'd0;
-        end else if (cfg_take) begin
+        end else begin
             cfg_held_write <= cfg_req_write;
             cfg_held_word <= cfg_req_word;
             cfg_held_data <= cfg_req_data[35:0];
@@ -177,14 +198,30 @@ module cc_lane #(
     wire sweep_last = grant_sweep && (sweep_word == 9'd511);
     wire sweep_start = (!sweep_active && tick) || (sweep_last && (tick_held || tick));
 
-    always @(posedge clk or negedge rst_n) begin
+    // a tick starts the sweep from idle, and a held tick restarts it on the edge of its last grant
+    wire sweep_enable = sweep_active | tick;
+    wire sweep_clk;
+
+    clock_gate u_sweep_gate (
+        .clk         (clk),
+        .enable      (sweep_enable),
+        .test_enable (scan_en),
+        .gclk        (sweep_clk)
+    );
+
+    always @(posedge hold_clk or negedge rst_n) begin
+        if (!rst_n)
+            overrun_pulse <= 1'b0;
+        else
+            overrun_pulse <= tick && sweep_active;
+    end
+
+    always @(posedge sweep_clk or negedge rst_n) begin
         if (!rst_n) begin
             sweep_active <= 1'b0;
             sweep_word <= 9'd0;
             tick_held <= 1'b0;
-            overrun_pulse <= 1'b0;
         end else begin
-            overrun_pulse <= tick && sweep_active;
             if (sweep_start) begin
                 sweep_active <= 1'b1;
                 sweep_word <= 9'd0;
@@ -202,7 +239,7 @@ module cc_lane #(
 
     // one grant in eight goes to the sweep while it runs, the first of them as the sweep starts,
     // so that 512 words under full receive load end 16 cycles before an 8,192-cycle tick
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge sweep_clk or negedge rst_n) begin
         if (!rst_n)
             sweep_wait <= 3'd7;
         else if (!sweep_active)
@@ -256,6 +293,7 @@ module cc_lane #(
     ) u_collar (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .bist_ctl    (bist_ctl),
         .bist_en     (bist_en),
         .bist_men    (bist_men),
@@ -272,24 +310,45 @@ module cc_lane #(
     );
 
     // capture stage
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    wire capture_clk;
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (grant_any),
+        .test_enable (scan_en),
+        .gclk        (capture_clk)
+    );
+
+    always @(posedge hold_clk or negedge rst_n) begin
+        if (!rst_n)
             capture_valid <= 1'b0;
+        else
+            capture_valid <= grant_any;
+    end
+
+    always @(posedge capture_clk or negedge rst_n) begin
+        if (!rst_n) begin
             capture_op <= OP_SWEEP;
             capture_word <= 9'd0;
             capture_arg <= 17'd0;
         end else begin
-            capture_valid <= grant_any;
-            if (grant_any) begin
-                capture_op <= issue_op;
-                capture_word <= issue_word;
-                capture_arg <= issue_arg;
-            end
+            capture_op <= issue_op;
+            capture_word <= issue_word;
+            capture_arg <= issue_arg;
         end
     end
 
-    // read data is taken at the macro pins with no logic in front
-    always @(posedge clk or negedge rst_n) begin
+    // read data is taken at the macro pins with no logic in front, and is held outside a valid capture
+    wire read_clk;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (capture_valid),
+        .test_enable (scan_en),
+        .gclk        (read_clk)
+    );
+
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_config <= 36'd0;
             read_state <= 13'd0;
@@ -302,21 +361,34 @@ module cc_lane #(
     // a read misses only the write made in the cycle after it, which is kept for its update
     wire update_writes = update_valid && (update_op != OP_READ);
 
-    always @(posedge clk or negedge rst_n) begin
+    wire update_clk;
+
+    clock_gate u_update_gate (
+        .clk         (clk),
+        .enable      (capture_valid),
+        .test_enable (scan_en),
+        .gclk        (update_clk)
+    );
+
+    always @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             update_valid <= 1'b0;
-            update_op <= OP_SWEEP;
-            update_word <= 9'd0;
-            update_arg <= 17'd0;
             update_hit <= 1'b0;
         end else begin
             update_valid <= capture_valid;
-            if (capture_valid) begin
-                update_op <= capture_op;
-                update_word <= capture_word;
-                update_arg <= capture_arg;
-            end
             update_hit <= capture_valid && write_valid && (capture_word == write_word);
+        end
+    end
+
+    always @(posedge update_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_op <= OP_SWEEP;
+            update_word <= 9'd0;
+            update_arg <= 17'd0;
+        end else begin
+            update_op <= capture_op;
+            update_word <= capture_word;
+            update_arg <= capture_arg;
         end
     end
 
@@ -408,53 +480,90 @@ module cc_lane #(
     wire [12:0] new_state = {new_mismatch, new_rdi, new_loc, new_countdown};
 
     // write stage, then one more cycle for the update that missed it
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    wire write_clk;
+    wire written_clk;
+
+    always @(posedge hold_clk or negedge rst_n) begin
+        if (!rst_n)
             write_valid <= 1'b0;
+        else
+            write_valid <= update_writes;
+    end
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (update_writes),
+        .test_enable (scan_en),
+        .gclk        (write_clk)
+    );
+
+    always @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
             write_word <= 9'd0;
             write_config <= 36'd0;
             write_state <= 13'd0;
             write_config_mask <= 1'b0;
             write_state_mask <= 1'b0;
+        end else begin
+            write_word <= update_word;
+            write_config <= new_config;
+            write_state <= new_state;
+            write_config_mask <= op_write;
+            write_state_mask <= !op_write || new_restart;
+        end
+    end
+
+    // update_hit needs write_valid, so the copy is clocked at every edge that can set the hit
+    clock_gate u_written_gate (
+        .clk         (clk),
+        .enable      (write_valid),
+        .test_enable (scan_en),
+        .gclk        (written_clk)
+    );
+
+    always @(posedge written_clk or negedge rst_n) begin
+        if (!rst_n) begin
             written_config <= 36'd0;
             written_state <= 13'd0;
             written_config_mask <= 1'b0;
             written_state_mask <= 1'b0;
         end else begin
-            write_valid <= update_writes;
-            if (update_writes) begin
-                write_word <= update_word;
-                write_config <= new_config;
-                write_state <= new_state;
-                write_config_mask <= op_write;
-                write_state_mask <= !op_write || new_restart;
-            end
-            if (write_valid) begin
-                written_config <= write_config;
-                written_state <= write_state;
-                written_config_mask <= write_config_mask;
-                written_state_mask <= write_state_mask;
-            end
+            written_config <= write_config;
+            written_state <= write_state;
+            written_config_mask <= write_config_mask;
+            written_state_mask <= write_state_mask;
         end
     end
 
     // configuration response carries the word after the operation
     reg [35:0] response_config;
     reg [12:0] response_state;
+    wire       response_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_rsp_valid <= 1'b0;
-            response_config <= 36'd0;
-            response_state <= 13'd0;
             mismatch_pulse <= 1'b0;
         end else begin
             cfg_rsp_valid <= respond;
-            if (respond) begin
-                response_config <= new_config;
-                response_state <= new_state;
-            end
             mismatch_pulse <= update_valid && raise_mismatch;
+        end
+    end
+
+    clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (respond),
+        .test_enable (scan_en),
+        .gclk        (response_clk)
+    );
+
+    always @(posedge response_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            response_config <= 36'd0;
+            response_state <= 13'd0;
+        end else begin
+            response_config <= new_config;
+            response_state <= new_state;
         end
     end
 
@@ -470,6 +579,7 @@ module cc_lane #(
     ) u_events (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .push       (event_push),
         .push_data  ({old_level, event_defect, old_entity}),
         .pop        (event_pop),
@@ -480,5 +590,16 @@ module cc_lane #(
 
     assign ev_valid = event_head_valid;
     assign ev_data = {4'd1, event_head[11] ? 2'd2 : 2'd1, event_head[10], 15'd0, event_head[9:0]};
+
+    // gates closed in reset, and a held tick restarts the sweep on the edge of its last grant, checked at the
+    // falling edge on the values that the next rising edge samples
+    wire gate_enables = cfg_take | sweep_enable | grant_any | capture_valid | update_writes | write_valid | respond;
+    reg  held_restart;
+
+    always @(negedge clk) begin
+        gates_closed_in_reset: assert (rst_n !== 1'b0 || gate_enables === 1'b0);
+        held_tick_restart: assert (held_restart !== 1'b1 || rst_n !== 1'b1 || (sweep_active && sweep_word == 9'd0));
+        held_restart <= sweep_last && (tick_held || tick);
+    end
 
 endmodule

@@ -4,6 +4,7 @@ module cc_queue #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             scan_en,
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
     input  wire             pop,
@@ -35,7 +36,18 @@ module cc_queue #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // open for a push or a held word, so that no ready term reaches the enable
+    wire queue_enable = push | filled[0];
+    wire queue_clk;
+
+    clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (queue_enable),
+        .test_enable (scan_en),
+        .gclk        (queue_clk)
+    );
+
+    always @(posedge queue_clk or negedge rst_n) begin
         if (!rst_n) begin
             filled <= {DEPTH{1'b0}};
             store <= {WIDTH*DEPTH{1'b0}};
@@ -43,6 +55,11 @@ module cc_queue #(
             filled <= shifted_filled | write_slot;
             store <= store_next;
         end
+    end
+
+    // checked at the falling edge on the values that the next rising edge samples
+    always @(negedge clk) begin
+        gate_closed_in_reset: assert (rst_n !== 1'b0 || queue_enable === 1'b0);
     end
 
 endmodule

@@ -103,9 +103,20 @@ module cfg #(
   wire        accept = cfg_in_valid & in_ready_q;
   wire        take;
   wire        head_free = take | ~head_valid;
+  wire        beat_enable = skid_valid | accept;
   wire        beat_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  // registers that load in every cycle stop while the unit is held in reset
+  wire hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (rst_n),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
+  always @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_ready_q <= 1'b0;
       head_valid <= 1'b0;
@@ -123,7 +134,7 @@ module cfg #(
 
   clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (skid_valid | accept),
+    .enable      (beat_enable),
     .test_enable (scan_en),
     .gclk        (beat_clk)
   );
@@ -158,22 +169,38 @@ module cfg #(
   // a start of packet inside a packet ends the broken one and is kept as the next header
   assign take = head_valid & ((pstate == P_HEAD) | (((pstate == P_DATA) | (pstate == P_DRAIN)) & ~head_sop));
 
-  always @(posedge clk or negedge rst_n) begin
+  wire header_enable = (pstate == P_HEAD) & beat_new;
+  wire header_clk;
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_enable),
+    .test_enable (scan_en),
+    .gclk        (header_clk)
+  );
+
+  always @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pstate <= P_HEAD;
       req_write <= 1'b0;
-      req_malformed <= 1'b0;
       req_table <= 4'd0;
       req_tag <= 8'd0;
       req_index <= 12'd0;
     end else begin
+      req_write <= beat_opcode == 4'd1;
+      req_table <= beat_table;
+      req_tag <= head_data[55:48];
+      req_index <= head_data[11:0];
+    end
+  end
+
+  always @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pstate <= P_HEAD;
+      req_malformed <= 1'b0;
+    end else begin
       case (pstate)
         P_HEAD: begin
           if (beat_new) begin
-            req_write <= beat_opcode == 4'd1;
-            req_table <= beat_table;
-            req_tag <= head_data[55:48];
-            req_index <= head_data[11:0];
             if (head_eop) begin
               req_malformed <= !(beat_known && beat_opcode == 4'd2);
               pstate <= P_CHECK;
@@ -232,11 +259,12 @@ module cfg #(
     end
   end
 
+  wire data_enable = pstate == P_DATA;
   wire data_clk;
 
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (pstate == P_DATA),
+    .enable      (data_enable),
     .test_enable (scan_en),
     .gclk        (data_clk)
   );
@@ -352,7 +380,18 @@ module cfg #(
     end
   endgenerate
 
-  always @(posedge clk or negedge rst_n) begin
+  wire check_enable = (pstate == P_CHECK) | (pstate == P_DIVIDE);
+  wire check_clk;
+
+  clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (check_enable),
+    .test_enable (scan_en),
+    .gclk        (check_clk)
+  );
+
+  // session s goes to lane s mod CC_LANES, word s div CC_LANES, one quotient bit a cycle
+  always @(posedge check_clk or negedge rst_n) begin
     if (!rst_n) begin
       target <= T_LOCAL;
       status <= 8'd0;
@@ -360,31 +399,31 @@ module cfg #(
       divisor <= 12'd0;
       quotient <= 9'd0;
       divide_count <= 4'd0;
+    end else if (pstate == P_CHECK) begin
+      target <= status_next == 8'd0 ? target_next : T_LOCAL;
+      status <= status_next;
+      remainder <= req_index;
+      divisor <= DIVISOR_TOP[11:0];
+      quotient <= 9'd0;
+      divide_count <= 4'd8;
+    end else begin
+      if (remainder >= divisor) begin
+        remainder <= remainder_less;
+        quotient <= {quotient[7:0], 1'b1};
+      end else begin
+        quotient <= {quotient[7:0], 1'b0};
+      end
+      divisor <= {1'b0, divisor[11:1]};
+      divide_count <= divide_count - 4'd1;
+    end
+  end
+
+  always @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
       lane_valid_q <= {CC_LANES{1'b0}};
       prot_valid_q <= 1'b0;
       walk_valid_q <= 1'b0;
     end else begin
-      if (pstate == P_CHECK) begin
-        target <= status_next == 8'd0 ? target_next : T_LOCAL;
-        status <= status_next;
-        remainder <= req_index;
-        divisor <= DIVISOR_TOP[11:0];
-        quotient <= 9'd0;
-        divide_count <= 4'd8;
-      end
-
-      // session s goes to lane s mod CC_LANES, word s div CC_LANES, one quotient bit a cycle
-      if (pstate == P_DIVIDE) begin
-        if (remainder >= divisor) begin
-          remainder <= remainder_less;
-          quotient <= {quotient[7:0], 1'b1};
-        end else begin
-          quotient <= {quotient[7:0], 1'b0};
-        end
-        divisor <= {1'b0, divisor[11:1]};
-        divide_count <= divide_count - 4'd1;
-      end
-
       if (issue && target == T_LANE) begin
         lane_valid_q <= lane_select;
       end else if (|(lane_valid_q & lane_req_ready)) begin
@@ -456,12 +495,21 @@ module cfg #(
   // control register writes
   wire register_write = issue && target == T_LOCAL && status == 8'd0 && req_write && req_table == 4'd0;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire control_clk;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (register_write),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
+  always @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       cc_div <= DIV_DEFAULT;
       prot_div <= DIV_DEFAULT;
       ais_div <= AIS_DIV_DEFAULT;
-    end else if (register_write) begin
+    end else begin
       if (req_index[2:0] == 3'd1) begin
         cc_div <= req_data[23:0];
       end
@@ -498,7 +546,7 @@ module cfg #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_q <= 1'b0;
       mismatch_q <= {CC_LANES{1'b0}};
@@ -506,11 +554,6 @@ module cfg #(
       prot_overrun_q <= 1'b0;
       refresh_overrun_q <= 1'b0;
       cap_q <= 1'b0;
-      drop_count <= 16'd0;
-      mismatch_count <= 16'd0;
-      aging_overruns <= 8'd0;
-      prot_overruns <= 8'd0;
-      refresh_overruns <= 8'd0;
       cap_status <= 1'b0;
     end else begin
       drop_q <= drop_pulse;
@@ -519,16 +562,37 @@ module cfg #(
       prot_overrun_q <= prot_overrun_pulse;
       refresh_overrun_q <= refresh_overrun_pulse;
       cap_q <= cap_pulse;
-      drop_count <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
-      mismatch_count <= mismatch_sum[16] ? 16'hFFFF : mismatch_sum[15:0];
-      aging_overruns <= aging_sum[8] ? 8'hFF : aging_sum[7:0];
-      prot_overruns <= prot_sum[8] ? 8'hFF : prot_sum[7:0];
-      refresh_overruns <= refresh_sum[8] ? 8'hFF : refresh_sum[7:0];
       if (cap_q) begin
         cap_status <= 1'b1;
       end else if (register_write && req_index[2:0] == 3'd5 && req_data[0]) begin
         cap_status <= 1'b0;
       end
+    end
+  end
+
+  wire counter_enable = drop_q | (|mismatch_q) | (|overrun_q) | prot_overrun_q | refresh_overrun_q;
+  wire counter_clk;
+
+  clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (counter_enable),
+    .test_enable (scan_en),
+    .gclk        (counter_clk)
+  );
+
+  always @(posedge counter_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_count <= 16'd0;
+      mismatch_count <= 16'd0;
+      aging_overruns <= 8'd0;
+      prot_overruns <= 8'd0;
+      refresh_overruns <= 8'd0;
+    end else begin
+      drop_count <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
+      mismatch_count <= mismatch_sum[16] ? 16'hFFFF : mismatch_sum[15:0];
+      aging_overruns <= aging_sum[8] ? 8'hFF : aging_sum[7:0];
+      prot_overruns <= prot_sum[8] ? 8'hFF : prot_sum[7:0];
+      refresh_overruns <= refresh_sum[8] ? 8'hFF : refresh_sum[7:0];
     end
   end
 
@@ -543,7 +607,7 @@ module cfg #(
   wire        prot_due = ~|prot_count[23:1];
   wire        ais_due = ~|ais_count[31:1];
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       cc_count <= DIV_DEFAULT;
       prot_count <= DIV_DEFAULT;
@@ -586,11 +650,13 @@ module cfg #(
   reg  [63:0] second_data;
   wire [3:0]  response_opcode = req_write ? 4'd9 : 4'd10;
   wire        response_empty = response_status != 8'd0 || req_write;
+  wire        response_enable;
   wire        response_clk;
 
   assign response_busy = out_valid_q | second_valid;
+  assign response_enable = response_load | out_valid_q;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
       out_sop_q <= 1'b0;
@@ -611,7 +677,7 @@ module cfg #(
 
   clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (response_load | out_valid_q),
+    .enable      (response_enable),
     .test_enable (scan_en),
     .gclk        (response_clk)
   );
@@ -632,5 +698,13 @@ module cfg #(
   assign cfg_out_data = out_data_q;
   assign cfg_out_sop = out_sop_q;
   assign cfg_out_eop = out_eop_q;
+
+  // every group gate stays closed while the unit is held in reset
+  wire gate_enables = beat_enable | header_enable | data_enable | check_enable | register_write | counter_enable |
+                      response_enable;
+
+  always @(negedge clk) begin
+    gates_closed_in_reset: assert (rst_n !== 1'b0 || gate_enables === 1'b0);
+  end
 
 endmodule

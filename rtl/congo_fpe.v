@@ -72,6 +72,7 @@ module congo_fpe #(
   ) u_tap (
     .jtag_tck    (jtag_tck),
     .jtag_trst_n (jtag_trst_n),
+    .scan_en     (scan_en),
     .tms         (jtag_tms),
     .tdi         (jtag_tdi),
     .tdo         (jtag_tdo),
@@ -86,6 +87,7 @@ module congo_fpe #(
   ) u_mbist (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .start_req  (mbist_req),
     .ack        (mbist_ack),
     .done       (mbist_done),
@@ -191,6 +193,7 @@ module congo_fpe #(
         .clk            (clk),
         .rst_n          (func_rst_n),
         .core_rst_n     (core_rst_n),
+        .scan_en        (scan_en),
         .rx_valid       (lane_rx_valid[lane]),
         .rx_word        (lane_rx_word),
         .rx_mep         (lane_rx_mep),

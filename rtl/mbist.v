@@ -3,6 +3,7 @@ module mbist #(
 ) (
   input               clk,
   input               rst_n,
+  input               scan_en,
   input               start_req,
   output              ack,
   output              done,
@@ -72,7 +73,17 @@ module mbist #(
   wire op_data = phase ? (element == 3'd1 || element == 3'd3) : (element == 3'd2 || element == 3'd4);
   wire next_down = (element == 3'd2) || (element == 3'd3);
 
-  always @(posedge clk or negedge rst_n) begin
+  // open through a run or a clear, in the cycle in which hold_q falls, and on a change of the request
+  wire controller_clk;
+
+  clock_gate u_controller_gate (
+    .clk         (clk),
+    .enable      ((state != S_IDLE) | hold_q | (request != request_last)),
+    .test_enable (scan_en),
+    .gclk        (controller_clk)
+  );
+
+  always @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_HOLD;
       wait_count <= 2'd0;
@@ -179,7 +190,7 @@ module mbist #(
   end
 
   // controller bus, registered so that every collar sees the same framing
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       en_q <= 1'b0;
       men_q <= 1'b0;

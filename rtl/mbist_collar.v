@@ -5,6 +5,7 @@ module mbist_collar #(
 ) (
   input                  clk,
   input                  rst_n,
+  input                  scan_en,
   input  [14:0]          bist_ctl,
   output                 bist_en,
   output                 bist_men,
@@ -28,6 +29,7 @@ module mbist_collar #(
   wire                 ctl_data = bist_ctl[13];
   wire                 ctl_clear = bist_ctl[14];
   wire                 in_range;
+  wire                 collar_clk;
 
   reg                  en_q;
   reg                  write_q;
@@ -50,8 +52,16 @@ module mbist_collar #(
     end
   endgenerate
 
+  // open through a run and one cycle after it, in which en_q falls
+  clock_gate u_collar_gate (
+    .clk         (clk),
+    .enable      (ctl_en | en_q),
+    .test_enable (scan_en),
+    .gclk        (collar_clk)
+  );
+
   // local copy of the controller bus next to the macro pins
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       en_q <= 1'b0;
       write_q <= 1'b0;
@@ -91,7 +101,7 @@ module mbist_collar #(
   endgenerate
 
   // read data is taken one edge after the read and compared on the next
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_d1 <= 1'b0;
       data_d1 <= 1'b0;
@@ -107,7 +117,7 @@ module mbist_collar #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_q <= 1'b0;
     end else if (ctl_clear) begin

@@ -3,6 +3,7 @@ module tap #(
 ) (
   input               jtag_tck,
   input               jtag_trst_n,
+  input               scan_en,
   input               tms,
   input               tdi,
   output              tdo,
@@ -89,7 +90,16 @@ module tap #(
   end
 
   // data registers share one shift register, entered at the length of the selected register
-  always @(posedge jtag_tck or negedge jtag_trst_n) begin
+  wire shift_clk;
+
+  clock_gate u_shift_gate (
+    .clk         (jtag_tck),
+    .enable      ((state == CAPTURE_DR) | (state == SHIFT_DR)),
+    .test_enable (scan_en),
+    .gclk        (shift_clk)
+  );
+
+  always @(posedge shift_clk or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       dr_shift <= 32'd0;
     end else if (state == CAPTURE_DR) begin
@@ -99,7 +109,7 @@ module tap #(
         IR_MBIST_STAT: dr_shift <= {{(33-STATUS_BITS){1'b0}}, ack_sync, status};
         default:       dr_shift <= 32'd0;
       endcase
-    end else if (state == SHIFT_DR) begin
+    end else begin
       case (ir)
         IR_IDCODE:     dr_shift <= {tdi, dr_shift[31:1]};
         IR_MBIST_STAT: dr_shift <= {{(32-STATUS_BITS){1'b0}}, tdi, dr_shift[STATUS_BITS-1:1]};
@@ -130,16 +140,29 @@ module tap #(
     .q     ({ack_sync, done_sync})
   );
 
-  // the fail flags have been stable for hundreds of core cycles when done rises
   always @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       done_last <= 1'b0;
-      status <= {(MACROS+2){1'b0}};
     end else begin
       done_last <= done_sync;
-      if (done_sync && !done_last) begin
-        status <= {fail_flags, |fail_flags, 1'b1};
-      end
+    end
+  end
+
+  // the fail flags have been stable for hundreds of core cycles when done rises
+  wire status_clk;
+
+  clock_gate u_status_gate (
+    .clk         (jtag_tck),
+    .enable      (done_sync & ~done_last),
+    .test_enable (scan_en),
+    .gclk        (status_clk)
+  );
+
+  always @(posedge status_clk or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
+      status <= {(MACROS+2){1'b0}};
+    end else begin
+      status <= {fail_flags, |fail_flags, 1'b1};
     end
   end
 
