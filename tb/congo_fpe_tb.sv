@@ -2846,6 +2846,8 @@ module congo_fpe_tb;
       int id;
       longint length;
       longint peak_from_ns;
+      longint abort_cycle;
+      longint raise_cycle;
       power_on();
       tap_reset();
       tap_dr('0, 32, captured_dr);
@@ -2957,6 +2959,29 @@ module congo_fpe_tb;
       mbist_wait_status(ack_bit() | 16'd1, ack_bit() | 16'd1, 40000, status);
       if (fail_flags(status) != 0) fail($sformatf("MBIST reports a failure after an abort: status %h", status));
       wait_release(10000);
+      mbist_request(0);
+      mbist_wait_status(ack_bit(), 16'd0, 4000, status);
+
+      // request raised again in the clear that follows an abort, so a whole run follows the clear with no release
+      mbist_request(1);
+      while (functional) @(sampled);
+      wait_cycles(1500);
+      mbist_request(0);
+      abort_cycle = cycle;
+      mbist_wait_status(ack_bit(), 16'd0, 4000, status);
+      mbist_request(1);
+      raise_cycle = cycle;
+      if (raise_cycle - abort_cycle > 400)
+        fail($sformatf("the request rose %0d cycles after the abort, too late for its clear", raise_cycle - abort_cycle));
+      clear_start = abort_cycle;
+      release_min = 512 + 5120;
+      release_max = 512 + 5640 + 200;
+      mbist_wait_status(ack_bit() | 16'd1, ack_bit() | 16'd1, 40000, status);
+      if (fail_flags(status) != 0) fail($sformatf("MBIST reports a failure in the run requested during a clear: status %h", status));
+      wait_release(10000);
+      note($sformatf("run requested %0d cycles into the clear of an abort, released %0d cycles after the abort",
+                     raise_cycle - abort_cycle, release_cycle - abort_cycle));
+      cfg_check(T_CONTROL, 1);
       mbist_request(0);
       mbist_wait_status(ack_bit(), 16'd0, 4000, status);
     endtask
