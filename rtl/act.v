@@ -259,6 +259,7 @@ module act (
     ) u_collar (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .bist_ctl    (bist_ctl),
         .bist_en     (bist_en),
         .bist_men    (bist_a_men),

@@ -308,6 +308,7 @@ module prot (
     ) u_collar (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .bist_ctl    (bist_ctl),
         .bist_en     (bist_en),
         .bist_men    (bist_men),
@@ -662,6 +663,7 @@ module prot (
     ) u_events (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .push       (event_push),
         .push_data  ({write_client, write_data[9:0], write_word}),
         .pop        (event_head_valid && ev_ready),
@@ -685,6 +687,7 @@ module prot (
     ) u_commands (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .push       (command_push),
         .push_data  ({write_reason, write_data[37], command_path, write_word}),
         .pop        (command_head_valid && cmd_ready),
