@@ -72,6 +72,19 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 detailed_route -output_drc $out/drc.rpt
+
+# trunk pieces that the router narrowed, drawn again at the rule's width
+source flow/trunk_rule.tcl
+set report [open $out/trunk.rpt w]
+puts $report [join $trunk_report \n]
+close $report
+if {[check_wiring] != 0} {
+    error "the redrawn trunk leaves opens or dead ends"
+}
+detailed_route -check_only -output_drc $out/drc_trunk.rpt
+if {[file size $out/drc_trunk.rpt] > 0} {
+    error "the redrawn trunk leaves violations, see $out/drc_trunk.rpt"
+}
 check_antennas -report_file $out/antenna.rpt
 foreach net_name {VDD VSS} {
     check_power_grid -net $net_name -error_file $out/grid_$net_name.rpt
