@@ -106,6 +106,119 @@ foreach layer [$tech getLayers] {
     if {[$layer getName] eq [lindex $signal_layers end]} { set inside 0 }
 }
 
+# metal of every net, pin and obstruction on those layers, in 10 um buckets
+set bucket [expr {10 * $dbu}]
+set metal {}
+proc add_metal {layer x0 y0 x1 y1 owner} {
+    global metal bucket layers
+    if {[lsearch -exact $layers $layer] < 0} {
+        return
+    }
+    if {$owner eq "NULL"} {
+        set owner none
+    }
+    for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+        for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+            dict lappend metal "$layer $i $j" [list $owner $x0 $y0 $x1 $y1]
+        }
+    }
+}
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set boxes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+            foreach piece $boxes {
+                add_metal [$piece getTechLayer] [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax] $net
+            }
+        }
+    }
+    if {[$net getWire] eq "NULL"} {
+        continue
+    }
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+        if {![$shape isVia]} {
+            add_metal [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $net
+            continue
+        }
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+            add_metal [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] $net
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
+    set transform [$inst getTransform]
+    set boxes {}
+    foreach box [[$inst getMaster] getObstructions] {
+        lappend boxes $box none
+    }
+    foreach iterm [$inst getITerms] {
+        foreach pin [[$iterm getMTerm] getMPins] {
+            foreach box [$pin getGeometry] {
+                lappend boxes $box [$iterm getNet]
+            }
+        }
+    }
+    foreach {box owner} $boxes {
+        if {[$box getTechLayer] eq "NULL"} {
+            continue
+        }
+        set rect [odb::Rect]
+        $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $transform apply $rect
+        add_metal [$box getTechLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $owner
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            add_metal [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bterm getNet]
+        }
+    }
+}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    add_metal [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] none
+}
+
+# closest metal of another net to a shape, within reach, as {gap owner}
+proc closest_other {net layer shape reach} {
+    global metal bucket
+    set closest [list $reach none]
+    set x0 [$shape xMin]
+    set y0 [$shape yMin]
+    set x1 [$shape xMax]
+    set y1 [$shape yMax]
+    for {set i [expr {($x0 - $reach) / $bucket}]} {$i <= ($x1 + $reach) / $bucket} {incr i} {
+        for {set j [expr {($y0 - $reach) / $bucket}]} {$j <= ($y1 + $reach) / $bucket} {incr j} {
+            if {![dict exists $metal "$layer $i $j"]} {
+                continue
+            }
+            foreach entry [dict get $metal "$layer $i $j"] {
+                lassign $entry owner ox0 oy0 ox1 oy1
+                if {$owner eq $net} {
+                    continue
+                }
+                set dx [expr {max(0, $ox0 - $x1, $x0 - $ox1)}]
+                set dy [expr {max(0, $oy0 - $y1, $y0 - $oy1)}]
+                set gap [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+                if {$gap < [lindex $closest 0]} {
+                    set closest [list $gap $owner]
+                }
+            }
+        }
+    }
+    return $closest
+}
+
 # The router leaves the last piece to a pin at the default width, so a narrow piece that
 # reaches within one track pitch of a pin of its net counts as pin access.
 set pin_reach [expr {round(0.5 * $dbu)}]
@@ -120,8 +233,7 @@ proc near_pin {shape pins reach} {
     return 0
 }
 
-puts [format "     %-5s %-26s %-12s %9s %9s %9s %9s" level net rule "wire um" "pins um" "narrow um" "narrowest"]
-set shape [odb::dbShape]
+puts [format "     %-5s %-26s %-12s %9s %9s %9s %9s %9s" level net rule "wire um" "pins um" "narrow um" "narrowest" "space um"]
 foreach {level net} $trunk {
     set name [$net getName]
     set rule [$net getNonDefaultRule]
@@ -162,6 +274,7 @@ foreach {level net} $trunk {
     set narrow 0
     set access 0
     set narrowest {}
+    set closest {}
     set iterator [odb::dbWireShapeItr]
     $iterator begin $wire
     while {[$iterator next $shape]} {
@@ -178,12 +291,27 @@ foreach {level net} $trunk {
             incr narrow $run
             lappend faults [format "%s: %.3f um of %s at %.3f um wide, at (%.2f, %.2f)" $name [um $run] [$layer getName] \
                 [um $width] [um [$shape xMin]] [um [$shape yMin]]]
+        } else {
+            lassign [closest_other $net $layer $shape $dbu] gap owner
+            if {$gap < 2 * [$layer getSpacing]} {
+                lappend faults [format "%s: %.3f um of %s at %.3f um wide lies %.3f um from %s, at (%.2f, %.2f)" $name [um $run] \
+                    [$layer getName] [um $width] [um $gap] [expr {$owner eq "none" ? "unconnected metal" : [$owner getName]}] \
+                    [um [$shape xMin]] [um [$shape yMin]]]
+            }
+            if {$gap < $dbu && ($closest eq {} || $gap < $closest)} {
+                set closest $gap
+            }
         }
         if {$narrowest eq {} || $width < $narrowest} {
             set narrowest $width
         }
     }
-    puts [format "     %-5d %-26s %-12s %9.1f %9.2f %9.2f %9.3f" $level $name $rule_name [um $length] [um $access] [um $narrow] [um $narrowest]]
+    set space "over 1"
+    if {$closest ne {}} {
+        set space [format %.3f [um $closest]]
+    }
+    puts [format "     %-5d %-26s %-12s %9.1f %9.2f %9.2f %9.3f %9s" $level $name $rule_name [um $length] [um $access] [um $narrow] \
+        [um $narrowest] $space]
 }
 verdict "clock trunk" $faults
 

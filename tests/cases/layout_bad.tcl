@@ -1,4 +1,4 @@
-# a routed layout with a spare macro and a clock trunk net stripped of its rule
+# a routed layout with a spare macro, a clock trunk net stripped of its rule and a trunk crowded
 
 # one more 512x64 bank, unplaced, which adds 3.7% of the core to the utilization
 set block [ord::get_db_block]
@@ -25,3 +25,26 @@ $encoder newPath $metal4 ROUTED
 $encoder addPoint $middle_x $middle_y
 $encoder addPoint $middle_x [expr {$middle_y + 10000}]
 $encoder end
+
+# a 1 um piece of rst_n 0.3 um beside a wide piece of the root buffer's output net
+set trunk [$block findNet clknet_0_clk]
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+$iterator begin [$trunk getWire]
+while {[$iterator next $shape]} {
+    if {![$shape isVia] && min([$shape getDX], [$shape getDY]) >= 400 && max([$shape getDX], [$shape getDY]) >= 2000} {
+        break
+    }
+}
+set encoder [odb::dbWireEncoder]
+$encoder append [[$block findNet rst_n] getWire]
+$encoder newPath [$shape getTechLayer] ROUTED
+if {[$shape getDX] > [$shape getDY]} {
+    $encoder addPoint [expr {[$shape xMin] + 500}] [expr {[$shape yMax] + 400}]
+    $encoder addPoint [expr {[$shape xMin] + 1500}] [expr {[$shape yMax] + 400}]
+} else {
+    $encoder addPoint [expr {[$shape xMax] + 400}] [expr {[$shape yMin] + 500}]
+    $encoder addPoint [expr {[$shape xMax] + 400}] [expr {[$shape yMin] + 1500}]
+}
+$encoder end
+puts "rst_n runs beside clknet_0_clk at [expr {[$shape xMin] / 1000.0}] [expr {[$shape yMin] / 1000.0}]"
