@@ -369,15 +369,18 @@ that the flow constraints put on the SRAM clock pins. Sign-off reads
 a setup slack of +0.556 ns at the slow corner on the same path and a hold
 slack of +0.083 ns at the fast corner, also into ``sec_tab``.
 
-In r16 the layout check finds eight pieces of the trunk nets at the default
-width, 6.08 um in all on four of the eight nets, which hold 12,415 um of wire.
-They are the 0.74 um Metal2 stub from the ``clk`` port pin to the first track
-of the trunk (x = 1301.18 um), 1.16 um of Metal2 on the output net of the
-delay buffer, and Metal3 jogs of 0.48 to 0.91 um, two on
-``sram_clock_feeder_net`` and four on ``sram_clock_feeder_1_net``. They are
-listed as an open item of the sign-off. Trials on r15 with a ``clk`` pin of
-double width and with one on Metal4 each left other pieces at the default
-width (*Sign-off of the routed design*).
+The trunk rule holds on every routed piece of the eight trunk nets, 12,420 um
+of wire in r20, except 4.05 um at pins. The router draws a trunk wire at the
+default width near a pin. Where a trunk leaves or joins the Metal3 track over
+a supply rail, it turns beside a rail via stack and draws the turn at the
+default width to pass the stack's pad. The ECO stage therefore draws every
+such piece again at the rule's width, in place or with the turn moved along
+its wires by up to 2 um, wherever the rule's spacing to other metal holds. In
+r20 it widened 28 pieces and moved three turns by 0.275 to 0.300 um. Six
+pieces at pins have no room and stay at the default width, and the layout
+check counts a narrow piece that ends within 0.5 um of a pin as pin access.
+Every wide piece keeps 0.42 um or more from the metal of other nets
+(*Clock trunk rule*).
 
 Scan
 ----
@@ -437,9 +440,9 @@ target              what is held
 ==================  ===========================================================
 ``em-check``        every grid segment and via array under its budget
 ``layout-check``    cells and macros at most 54.5% of the core less the
-                    keep-out, the trunk rule on every routed piece of the
-                    trunk nets, and no shape of any layer in the keep-out of
-                    the GDS
+                    keep-out, the trunk rule's width and spacing on every
+                    routed piece of the trunk nets, and no shape of any
+                    layer in the keep-out of the GDS
 ``density-check``   Metal5 and TopMetal1 under the kit's maximum density in
                     every window
 ==================  ===========================================================
@@ -456,8 +459,11 @@ Run r16 went through every stage to the merged GDS. Detailed routing ended
 with no violation and no antenna violation, and so did the ECO stage after it,
 which added 5 buffers and rerouted 10 nets. Sign-off passed on r16, with 30
 checks passed and the rest not applicable. The supply current and density
-checks pass on r16, and the floorplan check was not run on it. The layout
-check passes its utilization and keep-out parts and fails its clock trunk
-group on 6.08 um of default-width wire (see Clock tree). The GDS has no metal
+checks pass on r16, and the floorplan check was not run on it. In r16 the
+layout check failed its clock trunk group on 6.08 um of default-width wire.
+Run r20 has the same netlist and placement, with the trunk pieces drawn again
+in the ECO stage (see Clock tree). The layout check passes on r20, and so do
+sign-off's DRC, LVS, slack, clocks, electrical, antenna and routing checks,
+which were the only sign-off checks run on it. The GDS has no metal
 fill, the drop at the planned 150 mW was not measured on this layout, and the
 power of the functional workload comes from r14.
