@@ -612,7 +612,7 @@ dict for {net paths} $narrow_nets {
             continue
         }
         lappend left $text
-        lappend trunk_report "[$net getName]: left narrow, no room, $text"
+        lappend trunk_report "[$net getName]: left narrow, $text"
         dict incr trunk_counts left
     }
     if {!$changed} {

@@ -86,7 +86,7 @@ The stage's report (``build/eco/trunk.rpt``) on r20:
    sram_clock_feeder_1_net: turn moved by 0.300 um, Metal3 (1760.160 1039.500) to (1760.160 1040.205), ...
    clk: widened in place, Metal2 (1301.280 0.840) to (1301.280 1.380)
    clock_delay_0_net: widened in place, Metal2 (1302.240 522.780) to (1302.240 523.740)
-   clock_delay_0_net: left narrow, no room, Metal2 (1302.240 523.740) to (1303.200 523.740)
+   clock_delay_0_net: left narrow, Metal2 (1302.240 523.740) to (1303.200 523.740)
    28 pieces widened in place, 3 turns moved, 6 groups left narrow
 
 The layout check of r20:
