@@ -13,5 +13,6 @@ r11,signoff-routed.rst,GDS,1.301,0.000,0.067,0,0,2175431,via resistance of the t
 r12,signoff-routed.rst,GDS,1.193,0.000,0.088,0,0,2179680,hold into the SRAM pins repaired with 0.15 ns more margin; sign-off setup +0.897 ns and hold +0.115 ns
 r13,signoff-routed.rst,GDS,1.193,0.000,0.088,0,0,2179680,two SRAM-grid TopVia1 arrays removed where they overlapped rail stacks; sign-off DRC and LVS clean
 r14,signoff-routed.rst,GDS,0.326,0.000,0.077,0,0,2198452,rows short of the keep-out; clock nets on Metal2 to Metal4; no rail stacks within 100 um of a tap; MBIST peak as the power workload
-r15,signoff-routed.rst,GDS after ECO,1.153,0.000,0.036,0,0,2191702,kit's SRAM Liberty in every stage; ECO stage added 3 buffers and rerouted 6 nets; figures from the ECO stage, hold with the 0.2 ns SRAM pin margin
+r15,signoff-routed.rst,GDS after ECO,1.153,0.000,0.036,0,0,2191702,kit's SRAM Liberty in every stage; ECO stage added 3 buffers and rerouted 6 nets; figures from the ECO stage; hold with the 0.2 ns SRAM pin margin
 r16,signoff-routed.rst,GDS after ECO,0.569,0.000,0.013,0,0,2192178,RTL with the client defect kept on configuration writes; ECO stage added 5 buffers and rerouted 10 nets; hold with the 0.2 ns SRAM pin margin
+r20,route-clock-trunk.rst,GDS after ECO,0.569,0.000,0.013,0,0,2192178,ECO stage redraws narrowed clock trunk pieces at the rule's width (28 widened; 3 turns beside rail via stacks moved 0.275 to 0.300 um); layout check passes with 4.05 um narrow at pins; sign-off DRC 0 and LVS clean; sign-off setup +0.556 ns and hold +0.083 ns
