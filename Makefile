@@ -135,17 +135,19 @@ ci:
 	@$(MAKE) --no-print-directory early
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# the whole design to GDS and the hand-off views, the sign-off command, then the project's own
-# checks; every check runs, and the target fails when any of them failed
+# the whole design to GDS, the sign-off command, then the project's own checks and the
+# hand-off views, whose IR and EM reports rest on this run; every step runs, and the target
+# fails when any of them failed
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := scan-sim xsim em-check layout-check density-check check-handoff
-signoff: finish handoff
+OWN_CHECKS := scan-sim xsim em-check layout-check density-check handoff
+signoff: finish
 	@mkdir -p $(BUILD)/signoff
 	@status=0; signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT).log; \
 	    grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || status=1; \
 	    failed=""; for check in $(OWN_CHECKS); do \
-	        $(MAKE) --no-print-directory $$check EM_RUN=$(SIGNOFF_OUT) > $(SIGNOFF_OUT)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	        $(MAKE) --no-print-directory $$check EM_RUN=$(SIGNOFF_OUT) HANDOFF_RUN=$(SIGNOFF_OUT) \
+	            > $(SIGNOFF_OUT)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	        tail -1 $(SIGNOFF_OUT)/$$check.log; done; \
 	    echo "own checks: $(words $(OWN_CHECKS)) run, failed:$${failed:- none}"; \
 	    test $$status -eq 0 && test -z "$$failed"

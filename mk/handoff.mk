@@ -1,21 +1,45 @@
 HANDOFF := $(BUILD)/handoff
-HANDOFF_SDC := constraints/func.sdc
-HANDOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+HANDOFF_ROUTED := $(BUILD)/eco/$(DESIGN).odb
+HANDOFF_INPUTS := $(HANDOFF_ROUTED) flow/config.tcl flow/libraries.tcl flow/rc.tcl $(ROUTER_HOOK)
+HANDOFF_MODES := func shift capture mbist
+HANDOFF_MODEL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+# the sign-off run whose power, IR and supply currents the reports rest on
+HANDOFF_RUN ?= $(BUILD)/signoff/$(DESIGN)
+
+# Corners that sign-off times, with the factor that it puts on the capacitance of the
+# nominal extraction at each (its parasitics' *C_UNIT).
+HANDOFF_SPEF_SCALES := slow_1p08V_125C:1.12 typ_1p20V_25C:1.0 fast_1p32V_m40C:0.88
+HANDOFF_SPEF_CORNERS := $(subst :, ,$(HANDOFF_SPEF_SCALES))
+HANDOFF_SPEF := $(foreach pair,$(HANDOFF_SPEF_SCALES),$(HANDOFF)/$(DESIGN)_$(firstword $(subst :, ,$(pair))).spef)
+
+# the specification's static drop limit of each rail, at 1.25 times peak power
+HANDOFF_IR_LIMIT := 2.0
+HANDOFF_IR_FACTOR := 1.25
+
+# timing models against the routed design: the output load of the constraints, and
+# the largest difference allowed for interpolation in the model's tables
+HANDOFF_LOAD := 0.020
+HANDOFF_TOLERANCE := 0.010
+
 HANDOFF_TAPS := 5
 HANDOFF_TAP_LAYER := TopMetal1
 HANDOFF_KEEPOUT := $(shell sed -n 's/^set keepout_size //p' flow/config.tcl)
-HANDOFF_ROUTED := $(BUILD)/eco/$(DESIGN).odb
-HANDOFF_INPUTS := $(HANDOFF_ROUTED) flow/config.tcl flow/libraries.tcl flow/rc.tcl $(ROUTER_HOOK) \
-    $(sort $(wildcard constraints/*.sdc constraints/*.tcl)) /opt/signoff/sdc.tcl
-HANDOFF_SESSION_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.lef .spef .sdc)
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v $(HANDOFF_CORNERS:%=_%.lib)) $(HANDOFF_SESSION_VIEWS)
-HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(BUILD)/eco/$(DESIGN).def --corners $(HANDOFF_CORNERS) \
-    --taps $(HANDOFF_TAPS) --tap-layer $(HANDOFF_TAP_LAYER) --keepout $(HANDOFF_KEEPOUT)
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef) $(HANDOFF_SPEF) \
+    $(HANDOFF_MODES:%=$(HANDOFF)/$(DESIGN)_%.sdc) $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib)
+HANDOFF_REPORTS := $(addprefix $(HANDOFF)/$(DESIGN)_,timing.rpt ir.rpt em.rpt)
+HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(BUILD)/eco/$(DESIGN).def --corners $(HANDOFF_MODEL_CORNERS) \
+    --spef-corners $(HANDOFF_SPEF_CORNERS) --modes $(HANDOFF_MODES) --run $(HANDOFF_RUN) \
+    --settings flow/config.tcl --signoff-config signoff/$(DESIGN).toml \
+    --taps $(HANDOFF_TAPS) --tap-layer $(HANDOFF_TAP_LAYER) --keepout $(HANDOFF_KEEPOUT) \
+    --load $(HANDOFF_LOAD) --tolerance $(HANDOFF_TOLERANCE) --ir-limit $(HANDOFF_IR_LIMIT) --ir-factor $(HANDOFF_IR_FACTOR)
+HANDOFF_SUPPLY = python3 scripts/supply_reports.py --run $(HANDOFF_RUN) --def $(BUILD)/eco/$(DESIGN).def
 
 .PHONY: handoff check-handoff check-handoff-fails
 
-# views for chip integration, checked once written
-handoff: $(HANDOFF_VIEWS)
+# views and reports for chip integration, checked once written
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 	@$(MAKE) --no-print-directory check-handoff
 
 # layout and netlist as the finishing stage wrote them
@@ -26,32 +50,68 @@ $(HANDOFF)/$(DESIGN).v: $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(@D)
 	@cp $(BUILD)/final/$(DESIGN).v $@
 
-# abstract, parasitics and constraints of the routed design
-$(HANDOFF_SESSION_VIEWS) &: $(HANDOFF_INPUTS) flow/handoff.tcl
-	@mkdir -p $(HANDOFF)
-	@rm -f $(HANDOFF_SESSION_VIEWS)
-	@echo "handoff: abstract, parasitics and constraints"
-	@STAGE_DIR=$(HANDOFF) INPUT=$(HANDOFF_ROUTED) SDC=$(HANDOFF_SDC) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/views.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/views.log; rm -f $(HANDOFF_SESSION_VIEWS); exit 1; }
-	@$(UNMATCHED_CONSTRAINTS) $(HANDOFF)/views.log || { rm -f $(HANDOFF_SESSION_VIEWS); exit 1; }
+# abstract and the parasitics of each corner, from one extraction
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF_SPEF) &: $(HANDOFF_INPUTS) flow/handoff.tcl
+	@mkdir -p $(HANDOFF)/log
+	@rm -f $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SPEF)
+	@echo "handoff: abstract and parasitics"
+	@STAGE_DIR=$(HANDOFF) INPUT=$(HANDOFF_ROUTED) SPEF_CORNERS="$(HANDOFF_SPEF_CORNERS)" $(PNR_RUN) flow/handoff.tcl \
+	    > $(HANDOFF)/log/views.log 2>&1 || { tail -20 $(HANDOFF)/log/views.log; rm -f $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SPEF); exit 1; }
+	@rm -f $(HANDOFF)/log/$(DESIGN).spef
 
-# timing model of one corner, in a session of its own
-$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).spef $(HANDOFF_INPUTS) flow/timing_model.tcl
+# constraints of one mode, as timed on the routed clock tree
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/%.sdc $(HANDOFF_SPEF) $(HANDOFF_INPUTS) $(CONSTRAINTS) flow/handoff_sdc.tcl
+	@rm -f $@
+	@echo "handoff: constraints of mode $*"
+	@STAGE_DIR=$(HANDOFF) INPUT=$(HANDOFF_ROUTED) MODE=$* $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/log/sdc_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/log/sdc_$*.log; rm -f $@; exit 1; }
+	@$(UNMATCHED_CONSTRAINTS) $(HANDOFF)/log/sdc_$*.log || { rm -f $@; exit 1; }
+
+# timing model of one corner, in a session of its own, and the routed figures of its arcs
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF_INPUTS) flow/timing_model.tcl
 	@rm -f $@
 	@echo "handoff: timing model at $*"
-	@STAGE_DIR=$(HANDOFF) INPUT=$(HANDOFF_ROUTED) SPEF=$< SDC=$(HANDOFF_SDC) CORNER=$* $(PNR_RUN) flow/timing_model.tcl \
-	    > $(HANDOFF)/model_$*.log 2>&1 || { tail -20 $(HANDOFF)/model_$*.log; rm -f $@; exit 1; }
-	@$(UNMATCHED_CONSTRAINTS) $(HANDOFF)/model_$*.log || { rm -f $@; exit 1; }
+	@STAGE_DIR=$(HANDOFF) INPUT=$(HANDOFF_ROUTED) SPEF=$< SDC=$(HANDOFF)/$(DESIGN)_func.sdc CORNER=$* \
+	    $(PNR_RUN) flow/timing_model.tcl > $(HANDOFF)/log/model_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/log/model_$*.log; rm -f $@; exit 1; }
+	@$(UNMATCHED_CONSTRAINTS) $(HANDOFF)/log/model_$*.log || { rm -f $@; exit 1; }
+
+# The reports are written whatever their verdict, which the check then reads, so that
+# one run gives every view and every miss.
+$(HANDOFF)/$(DESIGN)_timing.rpt: $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib) scripts/timing_model_report.py scripts/liberty.py
+	@python3 scripts/timing_model_report.py --corners $(HANDOFF_MODEL_CORNERS) --models $(HANDOFF) --routed $(HANDOFF)/log \
+	    --design $(DESIGN) --load $(HANDOFF_LOAD) --tolerance $(HANDOFF_TOLERANCE) --insertion clk > $@.new || true
+	@mv $@.new $@
+	@tail -1 $@
+
+# static drop from the sign-off run's ir results
+$(HANDOFF)/$(DESIGN)_ir.rpt: $(HANDOFF_RUN)/report.json $(BUILD)/eco/$(DESIGN).def scripts/supply_reports.py
+	@mkdir -p $(@D)
+	@$(HANDOFF_SUPPLY) ir --limit-pct $(HANDOFF_IR_LIMIT) --power-factor $(HANDOFF_IR_FACTOR) > $@.new || true
+	@mv $@.new $@
+	@tail -1 $@
+
+# supply currents from the current check's report on the same run
+$(HANDOFF)/$(DESIGN)_em.rpt: $(HANDOFF_RUN)/report.json $(BUILD)/eco/$(DESIGN).def scripts/supply_reports.py scripts/grid_em.py
+	@mkdir -p $(HANDOFF)/log
+	@rm -f $(LAYOUT_OUT)/em.rpt
+	@$(MAKE) --no-print-directory em-check EM_RUN=$(HANDOFF_RUN) > $(HANDOFF)/log/em_check.log 2>&1 || true
+	@$(HANDOFF_SUPPLY) em --em $(LAYOUT_OUT)/em.rpt --config signoff/$(DESIGN).toml > $@.new || true
+	@mv $@.new $@
+	@tail -1 $@
+
+$(HANDOFF_RUN)/report.json:
+	@echo "handoff: no sign-off run in $(HANDOFF_RUN); the IR and EM reports rest on one (make signoff)"; exit 1
 
 check-handoff: scripts/check_handoff.py
 	@$(HANDOFF_CHECK) $(HANDOFF) | tee $(HANDOFF)/check.rpt; exit $${PIPESTATUS[0]}
 
 # the same check must fail on views with planted faults, each as the case lists it
 HANDOFF_BAD ?= $(BUILD)/check/handoff_bad
-check-handoff-fails: $(HANDOFF_VIEWS) scripts/check_handoff.py tests/cases/handoff_bad.py
+check-handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) scripts/check_handoff.py tests/cases/handoff_bad.py
 	@rm -rf $(HANDOFF_BAD)
 	@mkdir -p $(HANDOFF_BAD)
-	@python3 tests/cases/handoff_bad.py $(HANDOFF) $(HANDOFF_BAD) $(DESIGN) $(HANDOFF_CORNERS)
+	@$(LAYOUT_PYTHON) tests/cases/handoff_bad.py $(HANDOFF) $(HANDOFF_BAD) $(DESIGN) $(HANDOFF_MODEL_CORNERS)
 	@if $(HANDOFF_CHECK) $(HANDOFF_BAD) > $(HANDOFF_BAD)/check.log 2>&1; then \
 	    cat $(HANDOFF_BAD)/check.log; echo "check-handoff passed $(HANDOFF_BAD)"; exit 1; fi
 	@grep -q '^handoff check: [0-9]* of [0-9]* groups failed' $(HANDOFF_BAD)/check.log \

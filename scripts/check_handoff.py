@@ -1,30 +1,25 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import re
+import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
+from liberty import read_liberty
+
 TOLERANCE = 0.0005
+BLOCK_LAYERS = ('Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5', 'TopMetal1')
+CHIP_LAYERS = ('TopVia2', 'TopMetal2')
+# layers on which the supply grid carries current
+GRID_LAYERS = ('Metal1', 'Metal5', 'TopVia1', 'TopMetal1')
+GDS_CHIP_LAYERS = {133: 'TopVia2', 134: 'TopMetal2'}
+# prBoundary marks the outline and covers the whole die
+GDS_OUTLINE = (189, 4)
 CONSTRAINING = ('create_clock', 'set_input_delay', 'set_output_delay', 'set_case_analysis', 'set_max_delay',
                 'set_false_path')
-
-
-class Group:
-    def __init__(self, kind, arguments):
-        self.kind = kind
-        self.arguments = arguments
-        self.attributes = {}
-        self.children = []
-
-    def find(self, kind):
-        return [child for child in self.children if child.kind == kind]
-
-    def walk(self, kind):
-        for child in self.children:
-            if child.kind == kind:
-                yield child
-            yield from child.walk(kind)
 
 
 def read_def(path):
@@ -183,46 +178,6 @@ def read_spef(path):
     return design, ports, nets, ends, capacitance
 
 
-LIBERTY_TOKEN = re.compile(r'/\*.*?\*/|"(?:[^"\\]|\\.)*"|\\\s*\n|[{}();:,]|[^\s{}();:,"\\]+', re.S)
-
-
-def read_liberty(path):
-    tokens = [token for token in LIBERTY_TOKEN.findall(Path(path).read_text())
-              if not token.startswith('/*') and not token.startswith('\\')]
-    root = Group('file', [])
-    stack = [root]
-    index = 0
-    while index < len(tokens):
-        token = tokens[index]
-        if token == '}':
-            stack.pop()
-            if not stack:
-                raise ValueError('unbalanced braces')
-            index += 1
-        elif token == ';':
-            index += 1
-        elif index + 1 < len(tokens) and tokens[index + 1] == ':':
-            value = tokens[index + 2]
-            stack[-1].attributes[token] = value.strip('"')
-            index += 3
-        elif index + 1 < len(tokens) and tokens[index + 1] == '(':
-            close = tokens.index(')', index + 2)
-            arguments = [value.strip('"') for value in tokens[index + 2:close] if value != ',']
-            if close + 1 < len(tokens) and tokens[close + 1] == '{':
-                group = Group(token, arguments)
-                stack[-1].children.append(group)
-                stack.append(group)
-                index = close + 2
-            else:
-                stack[-1].attributes.setdefault(token, arguments)
-                index = close + 1
-        else:
-            raise ValueError(f'unparsed token {token!r} near token {index}')
-    if len(stack) != 1:
-        raise ValueError('unbalanced braces')
-    return root
-
-
 def corner_conditions(name):
     match = re.search(r'(\d+)p(\d+)V_(m?)(\d+)C$', name)
     if not match:
@@ -240,7 +195,7 @@ def first_value(group, table):
     return None
 
 
-def check_gds(path, design, die):
+def check_gds(path, design, die, keepout):
     import klayout.db
     layout = klayout.db.Layout()
     layout.read(str(path))
@@ -249,14 +204,77 @@ def check_gds(path, design, die):
     if tops != [design]:
         faults.append(f'top cells {tops}, expected {design} alone')
         return [f'{len(tops)} top cells'], faults
-    box = layout.top_cells()[0].dbbox()
+    top = layout.top_cells()[0]
+    box = top.dbbox()
     figures = [f'top cell {design}, {layout.cells()} cells, extent ({box.left:.3f}, {box.bottom:.3f}) to ({box.right:.3f}, {box.top:.3f}) um']
     if box.left < die[0] - TOLERANCE or box.bottom < die[1] - TOLERANCE or box.right > die[2] + TOLERANCE or box.top > die[3] + TOLERANCE:
         faults.append('the layout reaches outside the die')
+    corner = klayout.db.DBox(die[2] - keepout, die[1], die[2], die[1] + keepout).to_itype(layout.dbu)
+    inside = []
+    chip_layers = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer in GDS_CHIP_LAYERS and not top.bbox_per_layer(index).empty():
+            chip_layers.append(f'{GDS_CHIP_LAYERS[info.layer]} {info.layer}/{info.datatype}')
+        if (info.layer, info.datatype) == GDS_OUTLINE:
+            continue
+        shapes = klayout.db.RecursiveShapeIterator(layout, top, index, corner, True)
+        shapes.shape_flags = klayout.db.Shapes.SAll
+        region = klayout.db.Region()
+        labels = 0
+        while not shapes.at_end():
+            shape = shapes.shape()
+            if shape.is_text():
+                labels += corner.contains(shape.text.trans.disp.to_p().transformed(shapes.trans()))
+            elif not shape.is_edge() and not shape.is_user_object():
+                region.insert(shape.polygon.transformed(shapes.trans()))
+            shapes.next()
+        if labels or not (region & klayout.db.Region(corner)).is_empty():
+            inside.append(f'{info.layer}/{info.datatype}')
+    faults += [f'{layer} reaches into the keep-out' for layer in inside[:10]]
+    faults += [f'{layer} holds shapes' for layer in chip_layers]
+    figures.append(f'{len(layout.layer_indexes())} layers, {len(inside)} of them in the {keepout:g} um keep-out, '
+                   f'{len(chip_layers)} on {" or ".join(GDS_CHIP_LAYERS.values())}')
     return figures, faults
 
 
-def check_lef(path, design, die, pins, taps, tap_layer, keepout):
+def tcl_settings(config):
+    """Pin edges and layers of the flow settings, as the flow reads them."""
+    script = (f'source {config}\n'
+              'foreach group $pin_groups { puts "edge [lindex $group 0] [lindex $group 2]" }\n'
+              'puts "edge bottom $centre_pins"\n'
+              'puts "layers $pin_layer_horizontal $pin_layer_vertical"\n')
+    result = subprocess.run(['tclsh'], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise ValueError(f'{config} could not be read: {result.stderr.strip()[:200]}')
+    edges = []
+    layers = None
+    for line in result.stdout.splitlines():
+        words = line.split()
+        if words[0] == 'edge':
+            edges += [(pattern, words[1]) for pattern in words[2:]]
+        elif words[0] == 'layers':
+            layers = {'left': words[1], 'right': words[1], 'top': words[2], 'bottom': words[2]}
+    if not edges or layers is None:
+        raise ValueError(f'{config} gives no pin edges')
+    return edges, layers
+
+
+def covered(rectangles, box):
+    """True when the rectangles together cover the box."""
+    xs = sorted({box[0], box[2]} | {value for rectangle in rectangles for value in (rectangle[0], rectangle[2])
+                                    if box[0] < value < box[2]})
+    ys = sorted({box[1], box[3]} | {value for rectangle in rectangles for value in (rectangle[1], rectangle[3])
+                                    if box[1] < value < box[3]})
+    for x1, x2 in zip(xs, xs[1:]):
+        for y1, y2 in zip(ys, ys[1:]):
+            x, y = (x1 + x2) / 2, (y1 + y2) / 2
+            if not any(r[0] <= x <= r[2] and r[1] <= y <= r[3] for r in rectangles):
+                return False
+    return True
+
+
+def check_lef(path, design, die, pins, taps, tap_layer, keepout, settings, sources):
     macros = read_lef(path)
     if design not in macros:
         return [], [f'no MACRO {design}, only {sorted(macros)}']
@@ -265,20 +283,47 @@ def check_lef(path, design, die, pins, taps, tap_layer, keepout):
     width, height = die[2] - die[0], die[3] - die[1]
     if macro['size'] is None or abs(macro['size'][0] - width) > TOLERANCE or abs(macro['size'][1] - height) > TOLERANCE:
         faults.append(f'SIZE {macro["size"]}, die {width:.3f} x {height:.3f} um')
+    corner = (die[2] - keepout, die[1], die[2], die[1] + keepout)
+
+    def overlaps(shape, box):
+        return shape[1] < box[2] - TOLERANCE and shape[3] > box[0] + TOLERANCE and \
+            shape[2] < box[3] - TOLERANCE and shape[4] > box[1] + TOLERANCE
+
+    def side(shape):
+        return 'left' if shape[1] <= die[0] + TOLERANCE else 'right' if shape[3] >= die[2] - TOLERANCE else \
+            'bottom' if shape[2] <= die[1] + TOLERANCE else 'top' if shape[4] >= die[3] - TOLERANCE else 'inside'
+
+    # signal pins, each as placed in the layout and on its planned edge and layer
+    edges, edge_layers = settings
     signals = {name for name, pin in pins.items() if pin['use'] not in ('POWER', 'GROUND')}
     found = 0
     for name in sorted(signals):
         pin = macro['pins'].get(name)
+        planned = next((edge for pattern, edge in edges if fnmatch.fnmatchcase(name, pattern)), None)
         if pin is None:
             faults.append(f'signal pin {name} missing')
         elif pin['direction'] != pins[name]['direction']:
             faults.append(f'pin {name} is {pin["direction"]}, {pins[name]["direction"]} in the layout')
-        elif not pin['rectangles']:
-            faults.append(f'pin {name} has no shape')
+        elif len(pin['rectangles']) != 1:
+            faults.append(f'pin {name} has {len(pin["rectangles"])} shapes')
+        elif planned is None:
+            faults.append(f'pin {name} has no planned edge')
         else:
-            found += 1
+            shape = pin['rectangles'][0]
+            wanted = pins[name]['rectangles']
+            if not any(shape[0] == other[0] and all(abs(a - b) <= TOLERANCE for a, b in zip(shape[1:], other[1:]))
+                       for other in wanted):
+                faults.append(f'pin {name} at {shape}, not as in the layout')
+            elif side(shape) != planned or shape[0] != edge_layers[planned]:
+                faults.append(f'pin {name} on the {side(shape)} edge on {shape[0]}, planned {planned} on {edge_layers[planned]}')
+            elif overlaps(shape, corner):
+                faults.append(f'pin {name} inside the keep-out')
+            else:
+                found += 1
     for name in sorted(set(macro['pins']) - set(pins)):
         faults.append(f'pin {name} is not in the layout')
+
+    # supply taps at the layout's pins, three north and two south, west of the keep-out, and at the sign-off sources
     tap_figures = []
     for name, pin in sorted(pins.items()):
         if pin['use'] not in ('POWER', 'GROUND'):
@@ -287,24 +332,41 @@ def check_lef(path, design, die, pins, taps, tap_layer, keepout):
         written = macro['pins'].get(name, {'rectangles': []})['rectangles']
         matched = sum(any(shape[0] == other[0] and all(abs(a - b) <= TOLERANCE for a, b in zip(shape[1:], other[1:]))
                           for other in written) for shape in wanted)
-        tap_figures.append(f'{name} {matched}')
+        sides = [side(shape) for shape in written]
+        tap_figures.append(f'{name} {sides.count("top")} north and {sides.count("bottom")} south')
         if len(wanted) != taps:
             faults.append(f'{name} has {len(wanted)} {tap_layer} taps in the layout, {taps} planned')
         if matched != len(wanted) or len(written) != len(wanted):
             faults.append(f'{name}: {len(written)} shapes in the LEF, {matched} of {len(wanted)} layout taps among them')
+        if sides.count('top') != 3 or sides.count('bottom') != 2:
+            faults.append(f'{name} taps on the edges {sorted(sides)}, planned three north and two south')
+        for shape in written:
+            if shape[3] > corner[0] + TOLERANCE:
+                faults.append(f'{name} tap at {shape[1:]} is not west of the keep-out')
+        for layer, x, y in sources.get(name, []):
+            if not any(shape[0] == layer and shape[1] <= x <= shape[3] and shape[2] <= y <= shape[4] for shape in written):
+                faults.append(f'{name} source ({x}, {y}) of the sign-off configuration lies on no tap pin')
     if not tap_figures:
         faults.append('no supply pin in the layout')
-    corner = (die[2] - keepout, die[1], die[2], die[1] + keepout)
-    shapes = macro['obstructions'] + [shape for pin in macro['pins'].values() for shape in pin['rectangles']]
-    inside = [shape for shape in shapes if shape[1] < corner[2] - TOLERANCE and shape[3] > corner[0] + TOLERANCE
-              and shape[2] < corner[3] - TOLERANCE and shape[4] > corner[1] + TOLERANCE]
-    for layer, *box in inside[:5]:
-        faults.append(f'{layer} shape {box} inside the keep-out')
+
+    # obstructions: every block layer closed over the keep-out, nothing on the chip's layers
+    obstructions = {}
+    for layer, *box in macro['obstructions']:
+        obstructions.setdefault(layer, []).append(box)
+    for layer in BLOCK_LAYERS:
+        if not covered(obstructions.get(layer, []), corner):
+            faults.append(f'{layer} obstructions leave part of the keep-out open')
+    for layer, *box in macro['obstructions'] + [shape for pin in macro['pins'].values() for shape in pin['rectangles']]:
+        if layer in CHIP_LAYERS:
+            faults.append(f'{layer} shape {box} in the abstract')
+            break
     size = macro['size'] or (0, 0)
     figures = [f'macro {design} {size[0]} x {size[1]} um, die {width:.3f} x {height:.3f} um',
-               f'{found} of {len(signals)} signal pins, {len(macro["obstructions"])} obstruction shapes',
+               f'{found} of {len(signals)} signal pins on their planned edge and layer, as in the layout',
                f'{tap_layer} taps at the layout positions: {", ".join(tap_figures)}',
-               f'{len(inside)} shapes inside the {keepout:g} um keep-out']
+               f'obstructions on {", ".join(sorted(obstructions, key=lambda layer: (layer not in BLOCK_LAYERS, layer)))}; '
+               f'the {keepout:g} um keep-out closed on {sum(covered(obstructions.get(layer, []), corner) for layer in BLOCK_LAYERS)} '
+               f'of {len(BLOCK_LAYERS)} block layers']
     return figures, faults
 
 
@@ -328,7 +390,18 @@ def check_netlist(path, design, pins):
     return figures, faults
 
 
-def check_spef(path, design, pins):
+def spef_unit(path):
+    with open(path) as file:
+        for number, line in enumerate(file):
+            found = re.match(r'\*C_UNIT ([\d.]+) PF', line)
+            if found:
+                return float(found.group(1))
+            if number > 50:
+                break
+    return None
+
+
+def check_spef(path, design, pins, scale, signoff):
     name, ports, nets, ends, capacitance = read_spef(path)
     faults = []
     if name != design:
@@ -340,24 +413,45 @@ def check_spef(path, design, pins):
         faults.append('no net with capacitance')
     if ends != nets:
         faults.append(f'{nets} *D_NET and {ends} *END, so the file is cut short')
-    figures = [f'design {name}, {len(signals) - len(missing)} of {len(signals)} ports, {nets} nets, {capacitance:.3f} pF in all']
+    unit = spef_unit(path)
+    if unit is None or abs(unit - scale) > TOLERANCE:
+        faults.append(f'capacitance unit {unit} pF, {scale} planned for this corner')
+    theirs = spef_unit(signoff) if signoff.is_file() else None
+    if theirs is None:
+        faults.append(f'{signoff} gives no capacitance unit to compare with')
+    elif unit is not None and abs(unit - theirs) > TOLERANCE:
+        faults.append(f'capacitance unit {unit} pF, {theirs} pF in the sign-off parasitics of this corner')
+    figures = [f'design {name}, {len(signals) - len(missing)} of {len(signals)} ports, {nets} nets, '
+               f'{capacitance:.3f} pF in all at a unit of {unit} pF ({capacitance * (unit or 0):.1f} pF)']
     return figures, faults
 
 
-def check_sdc(path, clocks, pins):
+def check_sdc(path, clocks, pins, source):
     text = Path(path).read_text()
+    planned = Path(source).read_text()
     faults = []
     defined = {}
     for clock, period, port in re.findall(r'create_clock -name (\S+) -period ([\d.]+)(?: -waveform \{[^}]*\})? \[get_ports \{([^}]+)\}\]', text):
         defined[port] = (clock, float(period))
+    own_period = re.search(r'^set clk_period ([\d.]+)', planned, re.M)
     for clock in clocks:
         port, period = clock['port'], clock['period_ns']
+        if port == 'clk' and own_period:
+            period = float(own_period.group(1))
         if port not in defined:
             faults.append(f'no clock on {port}')
         elif abs(defined[port][1] - period) > TOLERANCE:
             faults.append(f'clock on {port} has period {defined[port][1]}, {period} ns planned')
     if '-library' in text:
         faults.append('a library is named, which ties the file to one corner')
+    held = r'^set_case_analysis ([01]) \[get_ports \{?(\w+)\}?\]'
+    written = {port: value for value, port in re.findall(held, text, re.M)}
+    for value, port in re.findall(held, planned, re.M):
+        if written.get(port) != value:
+            faults.append(f'{port} is held at {written.get(port, "nothing")}, {value} in {source}')
+    derates = re.findall(r'^set_timing_derate (-early|-late) ([\d.]+)', text, re.M)
+    if sorted((kind, float(value)) for kind, value in derates) != [('-early', 0.95), ('-late', 1.05)]:
+        faults.append(f'derates {derates}, 0.95 early and 1.05 late planned')
     named = set()
     for statement in text.replace('\\\n', ' ').splitlines():
         words = statement.split()
@@ -367,6 +461,7 @@ def check_sdc(path, clocks, pins):
     signals = {name for name, pin in pins.items() if pin['use'] not in ('POWER', 'GROUND')}
     faults += [f'port {name} has no constraint' for name in sorted(signals - named)]
     figures = [f'clocks {", ".join(f"{clock} {period} ns on {port}" for port, (clock, period) in sorted(defined.items()))}',
+               f'held: {", ".join(f"{port} {value}" for port, value in sorted(written.items())) or "nothing"}; '
                f'{len(signals & named)} of {len(signals)} ports constrained, {text.count(chr(10))} lines']
     return figures, faults
 
@@ -448,54 +543,148 @@ def check_corners(insertions, corners, clocks):
     return figures, faults
 
 
+def check_timing(views, design, corners, load, tolerance, clocks):
+    from timing_model_report import Failure, compare
+    faults = []
+    figures = []
+    for corner in corners:
+        try:
+            _, compared, _ = compare(views / f'{design}_{corner}.lib', views / 'log' / f'routed_{corner}.tsv', load, clocks)
+        except (Failure, OSError, ValueError) as error:
+            faults.append(f'{corner}: {error}')
+            continue
+        worst = max(compared, key=lambda entry: abs(entry[2] - entry[3]))
+        kinds = sorted({kind for kind, *_ in compared})
+        figures.append(f'{corner}: {len(compared)} arcs ({", ".join(kinds)}), largest difference '
+                       f'{worst[2] - worst[3]:+.4f} ns ({worst[0]} {worst[1]})')
+        for kind, port, model, value, _ in compared:
+            if abs(model - value) > tolerance:
+                faults.append(f'{corner} {kind} {port}: model {model:.4f} ns, routed {value:.4f} ns')
+        for kind in ('setup', 'hold', 'output_max', 'output_min', 'insertion_max', 'insertion_min'):
+            if kind not in kinds:
+                faults.append(f'{corner}: no {kind} arc compared')
+    return figures, faults
+
+
+WORKLOAD = re.compile(r'^workload (\S+), peak window ([\d.]+) to ([\d.]+) ns, mode (\S+), power ([\d.]+) mW at the (\S+) corner$', re.M)
+
+
+def check_ir(path, limit, factor):
+    text = Path(path).read_text()
+    faults = []
+    load = WORKLOAD.search(text)
+    if not load:
+        faults.append('no workload, peak window and power corner')
+    figures = [f'workload {load.group(1)}, {load.group(2)} to {load.group(3)} ns, {load.group(5)} mW at {load.group(6)}'] if load else []
+    for net in ('VDD', 'VSS'):
+        row = re.search(rf'^{net}\s+([\d.]+) mV\s+([\d.]+)%\s+([\d.]+) mV\s+([\d.]+)%\s+(-?[\d.]+) mV\s+(-?[\d.]+)%', text, re.M)
+        if not row:
+            faults.append(f'no {net} drop')
+            continue
+        peak, raised = float(row.group(2)), float(row.group(4))
+        figures.append(f'{net} {peak:.2f}% at peak, {raised:.2f}% at {factor:g} x peak, {row.group(6)}% left for the chip')
+        if abs(raised - peak * factor) > 0.01:
+            faults.append(f'{net} {raised:.2f}% at {factor:g} x peak is not {factor:g} x {peak:.2f}%')
+        if abs(float(row.group(6)) - (limit - raised)) > 0.01:
+            faults.append(f'{net} leaves {row.group(6)}% for the chip, not {limit:g}% less {raised:.2f}%')
+        if raised > limit:
+            faults.append(f'{net} drops {raised:.2f}% at {factor:g} x peak power, over {limit:g}%')
+    if not re.search(r'^PASS static IR drop', text, re.M):
+        faults.append('no PASS line')
+    return figures, faults
+
+
+def check_em(path, taps, layers):
+    text = Path(path).read_text()
+    faults = []
+    load = WORKLOAD.search(text)
+    if not load:
+        faults.append('no workload, peak window and power corner')
+    figures = [f'workload {load.group(1)}, {load.group(2)} to {load.group(3)} ns, {load.group(5)} mW at {load.group(6)}'] if load else []
+    reach = dict(re.findall(r'^  (\S+)\s+([\d.]+) mW  \(', text, re.M))
+    for layer in layers:
+        if layer not in reach:
+            faults.append(f'no power at the limit for {layer}')
+    currents = {net: [float(value) for value in re.findall(rf'^  {net} \(.*?\)\s.*?([\d.]+) mA$', text, re.M)] for net in ('VDD', 'VSS')}
+    for net, values in currents.items():
+        if len(values) != taps:
+            faults.append(f'{len(values)} {net} tap currents, {taps} taps planned')
+    if reach:
+        lowest = min(reach, key=lambda layer: float(reach[layer]))
+        figures.append(f'{len(reach)} layers, the first at its limit {lowest} at {reach[lowest]} mW')
+    figures += [f'{net} taps {" ".join(f"{value:.1f}" for value in values)} mA' for net, values in currents.items() if values]
+    if not re.search(r'^PASS supply EM', text, re.M):
+        faults.append('no PASS line')
+    return figures, faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('views')
     parser.add_argument('--def', dest='layout', required=True)
     parser.add_argument('--design', default='design.json')
-    parser.add_argument('--corners', nargs='+', required=True)
+    parser.add_argument('--corners', nargs='+', required=True, help='corners of the timing models')
+    parser.add_argument('--spef-corners', nargs='+', required=True, help='corner and capacitance scale of each SPEF')
+    parser.add_argument('--modes', nargs='+', required=True)
+    parser.add_argument('--run', required=True, help='the sign-off run that the reports rest on')
+    parser.add_argument('--settings', required=True, help='flow settings, for the pin edges')
+    parser.add_argument('--signoff-config', required=True, help='sign-off configuration, for the supply sources')
     parser.add_argument('--taps', type=int, required=True)
     parser.add_argument('--tap-layer', required=True)
     parser.add_argument('--keepout', type=float, required=True)
+    parser.add_argument('--load', type=float, required=True, help='external load of the timing comparison, pF')
+    parser.add_argument('--tolerance', type=float, required=True, help='largest model difference, ns')
+    parser.add_argument('--ir-limit', type=float, required=True)
+    parser.add_argument('--ir-factor', type=float, required=True)
     arguments = parser.parse_args()
 
     description = json.loads(Path(arguments.design).read_text())
     design = description['top']
     clocks = description['clocks']
     views = Path(arguments.views)
+    run = Path(arguments.run)
     print(f'handoff check of {views} against {arguments.layout}')
     try:
         die, pins = read_def(arguments.layout)
-    except (OSError, ValueError) as error:
-        print(f'handoff check: the layout {arguments.layout} could not be read: {error}')
+        settings = tcl_settings(arguments.settings)
+        sources = tomllib.loads(Path(arguments.signoff_config).read_text()).get('power', {}).get('sources', {})
+        spef_corners = dict(zip(arguments.spef_corners[::2], map(float, arguments.spef_corners[1::2])))
+    except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+        print(f'handoff check: the layout or the settings could not be read: {error}')
         return 1
 
-    groups = [('gds', lambda path: check_gds(path, design, die), f'{design}.gds'),
+    groups = [('gds', lambda path: check_gds(path, design, die, arguments.keepout), f'{design}.gds'),
               ('lef', lambda path: check_lef(path, design, die, pins, arguments.taps, arguments.tap_layer,
-                                                arguments.keepout), f'{design}.lef'),
-              ('netlist', lambda path: check_netlist(path, design, pins), f'{design}.v'),
-              ('spef', lambda path: check_spef(path, design, pins), f'{design}.spef'),
-              ('sdc', lambda path: check_sdc(path, clocks, pins), f'{design}.sdc')]
+                                                arguments.keepout, settings, sources), f'{design}.lef'),
+              ('netlist', lambda path: check_netlist(path, design, pins), f'{design}.v')]
+    for corner, scale in spef_corners.items():
+        groups.append((f'spef_{corner}', lambda path, corner=corner, scale=scale:
+                       check_spef(path, design, pins, scale, run / 'parasitics' / f'{corner}.spef'), f'{design}_{corner}.spef'))
+    for mode in arguments.modes:
+        groups.append((f'sdc_{mode}', lambda path, mode=mode:
+                       check_sdc(path, clocks, pins, Path('constraints') / f'{mode}.sdc'), f'{design}_{mode}.sdc'))
     insertions = {}
     for corner in arguments.corners:
         def liberty(path, corner=corner):
             figures, faults, insertions[corner] = check_liberty(path, design, corner, clocks, pins)
             return figures, faults
         groups.append((f'liberty_{corner}', liberty, f'{design}_{corner}.lib'))
+    groups.append(('corners', lambda path: check_corners(insertions, arguments.corners, clocks), None))
+    groups.append(('timing', lambda path: check_timing(views, design, arguments.corners, arguments.load,
+                                                       arguments.tolerance, [clocks[0]['port']]), f'{design}_timing.rpt'))
+    groups.append(('ir', lambda path: check_ir(path, arguments.ir_limit, arguments.ir_factor), f'{design}_ir.rpt'))
+    groups.append(('em', lambda path: check_em(path, arguments.taps, GRID_LAYERS), f'{design}_em.rpt'))
 
     failed = 0
-    for name, check, file_name in groups + [('corners', None, None)]:
-        if check is None:
-            figures, faults = check_corners(insertions, arguments.corners, clocks)
+    for name, check, file_name in groups:
+        path = views / file_name if file_name else None
+        if path is not None and (not path.is_file() or path.stat().st_size == 0):
+            figures, faults = [], [f'{path} is missing or empty']
         else:
-            path = views / file_name
-            if not path.is_file() or path.stat().st_size == 0:
-                figures, faults = [], [f'{path} is missing or empty']
-            else:
-                try:
-                    figures, faults = check(path)
-                except Exception as error:
-                    figures, faults = [], [f'{path} could not be read: {error}']
+            try:
+                figures, faults = check(path)
+            except Exception as error:
+                figures, faults = [], [f'{path or name} could not be read: {error}']
         failed += bool(faults)
         print(f'{"FAIL" if faults else "PASS"} {name}')
         for line in figures:
@@ -505,11 +694,10 @@ def main():
         if len(faults) > 20:
             print(f'     and {len(faults) - 20} more')
 
-    total = len(groups) + 1
     if failed:
-        print(f'handoff check: {failed} of {total} groups failed')
+        print(f'handoff check: {failed} of {len(groups)} groups failed')
         return 1
-    print(f'handoff check: all {total} groups passed')
+    print(f'handoff check: all {len(groups)} groups passed')
     return 0
 
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import re
+import shutil
 import sys
 from pathlib import Path
 
@@ -17,25 +18,34 @@ def main():
     source, target, design, slow, fast = sys.argv[1:6]
     source = Path(source)
     target = Path(target)
+    (target / 'log').mkdir(parents=True, exist_ok=True)
     expected = []
 
-    # layout reaching past the die
+    # layout reaching past the die, through the keep-out, and a TopMetal2 strap
     layout = klayout.db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell(design)
     top.shapes(layout.layer(126, 0)).insert(klayout.db.DBox(0, 0, 3000, 10))
+    top.shapes(layout.layer(134, 0)).insert(klayout.db.DBox(100, 800, 2000, 820))
     layout.write(str(target / f'{design}.gds'))
-    expected += ['FAIL gds', 'the layout reaches outside the die']
+    expected += ['FAIL gds', 'the layout reaches outside the die', '126/0 reaches into the keep-out',
+                 'TopMetal2 134/0 holds shapes']
 
-    # abstract narrower than the die, with metal in the keep-out, one signal pin and one VDD tap gone
+    # abstract narrower than the die, with a TopMetal2 obstruction, Metal3 open over the keep-out,
+    # one signal pin gone, one moved, and one north VDD tap gone
     text = (source / f'{design}.lef').read_text()
-    size = re.search(r'^\s*SIZE (\S+) BY', text, re.M).group(1)
-    text = plant(text, r'^(\s*SIZE )\S+', rf'\g<1>{float(size) - 0.48:.2f}')
-    text = plant(text, r'^(  OBS\n)', rf'\g<1>    LAYER TopMetal2 ;\n     RECT  {float(size) - 100:.2f} 0 {float(size):.2f} 100 ;\n')
+    size = re.search(r'^\s*SIZE (\S+) BY (\S+)', text, re.M)
+    width, height = float(size.group(1)), float(size.group(2))
+    text = plant(text, r'^(\s*SIZE )\S+', rf'\g<1>{width - 0.48:.2f}')
+    text = plant(text, r'^(  OBS\n)', rf'\g<1>    LAYER TopMetal2 ;\n     RECT  0 800 2000 820 ;\n')
+    text = plant(text, r'^(    LAYER Metal3 ;\n     RECT  0 0 )\S+ (\S+ ;)', rf'\g<1>{width - 100:.2f} \2')
     text = plant(text, r'^  PIN act_ready\n.*?^  END act_ready\n', '')
-    text = plant(text, r'(^  PIN VDD\n.*?)^    PORT\n(?:(?!^    END\n).)*^    END\n(^  END VDD)', r'\1\2')
+    text = plant(text, r'(^  PIN cc_rx_valid\n.*?RECT  )(\S+) ', lambda found: f'{found.group(1)}{float(found.group(2)) + 5:.2f} ')
+    text = plant(text, r'(^  PIN VDD\n.*?)^    PORT\n(?:(?!^    END\n).)*^    END\n(^    PORT)', r'\1\2')
     (target / f'{design}.lef').write_text(text)
-    expected += ['FAIL lef', 'SIZE (', 'signal pin act_ready missing', 'VDD: 4 shapes in the LEF', 'inside the keep-out']
+    expected += ['FAIL lef', 'SIZE (', 'signal pin act_ready missing', 'pin cc_rx_valid at (', 'VDD: 4 shapes in the LEF',
+                 'planned three north and two south', 'VDD source (435.08, 1619.18) of the sign-off configuration lies on no tap pin',
+                 'Metal3 obstructions leave part of the keep-out open', 'TopMetal2 shape [0.0, 800.0, 2000.0, 820.0] in the abstract']
 
     # netlist without jtag_tdo
     text = (source / f'{design}.v').read_text()
@@ -44,24 +54,38 @@ def main():
     (target / f'{design}.v').write_text(text)
     expected += ['FAIL netlist', 'port jtag_tdo missing']
 
-    # parasitics cut off in the middle of a net
+    # slow parasitics cut off in the middle of a net, fast ones at the typical unit
     lines = []
     nets = 0
-    with open(source / f'{design}.spef') as file:
+    with open(source / f'{design}_{slow}.spef') as file:
         for line in file:
             lines.append(line)
             nets += line.startswith('*D_NET')
             if nets == 100 and line.startswith('*CAP'):
                 break
-    (target / f'{design}.spef').write_text(''.join(lines))
-    expected += ['FAIL spef', 'so the file is cut short']
+    (target / f'{design}_{slow}.spef').write_text(''.join(lines))
+    shutil.copy(source / f'{design}_typ_1p20V_25C.spef', target / f'{design}_typ_1p20V_25C.spef')
+    shutil.copy(source / f'{design}_typ_1p20V_25C.spef', target / f'{design}_{fast}.spef')
+    expected += [f'FAIL spef_{slow}', 'so the file is cut short', f'FAIL spef_{fast}',
+                 'capacitance unit 1.0 pF, 0.88 planned for this corner']
 
-    # constraints without the test clock and without act_ready's budgets
-    text = (source / f'{design}.sdc').read_text()
+    # functional constraints without the test clock and without act_ready's budgets, shift at
+    # the functional period with scan_en free, capture without derates
+    text = (source / f'{design}_func.sdc').read_text()
     text = plant(text, r'^create_clock -name jtag_tck .*?\n', '')
     text = plant(text, r'^set_input_delay .*\[get_ports \{act_ready\}\]\n', '', count=0, flags=re.M)
-    (target / f'{design}.sdc').write_text(text)
-    expected += ['FAIL sdc', 'no clock on jtag_tck', 'port act_ready has no constraint']
+    (target / f'{design}_func.sdc').write_text(text)
+    text = (source / f'{design}_shift.sdc').read_text()
+    text = plant(text, r'^(create_clock -name clk -period )40\.0000', r'\g<1>8.6950')
+    text = plant(text, r'^set_case_analysis 1 \[get_ports \{scan_en\}\]\n', '')
+    (target / f'{design}_shift.sdc').write_text(text)
+    text = (source / f'{design}_capture.sdc').read_text()
+    text = plant(text, r'^set_timing_derate .*\n', '', count=0, flags=re.M)
+    (target / f'{design}_capture.sdc').write_text(text)
+    shutil.copy(source / f'{design}_mbist.sdc', target / f'{design}_mbist.sdc')
+    expected += ['FAIL sdc_func', 'no clock on jtag_tck', 'port act_ready has no constraint',
+                 'FAIL sdc_shift', 'clock on clk has period 8.695, 40.0 ns planned', 'scan_en is held at nothing, 1 in',
+                 'FAIL sdc_capture', 'derates [], 0.95 early and 1.05 late planned']
 
     # slow model without act_ready, and clk no longer a clock
     original = (source / f'{design}_{slow}.lib').read_text()
@@ -70,9 +94,29 @@ def main():
     (target / f'{design}_{slow}.lib').write_text(text)
     expected += [f'FAIL liberty_{slow}', 'port act_ready missing', 'clk is not a clock pin']
 
-    # fast model with the slow delays
+    # fast model with the slow delays, against the routed figures of the fast corner
     (target / f'{design}_{fast}.lib').write_text(original)
-    expected += [f'FAIL liberty_{fast}', f'corner {fast}', 'FAIL corners', 'clk is not faster at the higher supply']
+    for corner in (slow, fast):
+        shutil.copy(source / 'log' / f'routed_{corner}.tsv', target / 'log' / f'routed_{corner}.tsv')
+    shutil.copy(source / f'{design}_timing.rpt', target / f'{design}_timing.rpt')
+    expected += [f'FAIL liberty_{fast}', f'corner {fast}', 'FAIL corners', 'clk is not faster at the higher supply',
+                 'FAIL timing', f'{slow}: the model has no pin act_ready', f'{fast} setup acf_ready: model']
+
+    # IR report without its workload and with VSS over the limit
+    text = (source / f'{design}_ir.rpt').read_text()
+    text = plant(text, r'^workload .*\n', '', flags=re.M)
+    text = plant(text, r'^(VSS\s+)[\d.]+ mV\s+[\d.]+%\s+[\d.]+ mV\s+[\d.]+%',
+                 lambda found: f'{found.group(1)}24.00 mV  2.00%   30.00 mV  2.50%')
+    (target / f'{design}_ir.rpt').write_text(text)
+    expected += ['FAIL ir', 'no workload, peak window and power corner', 'VSS drops 2.50% at 1.25 x peak power, over 2%']
+
+    # EM report without the Metal5 limit, the first VDD tap and the verdict
+    text = (source / f'{design}_em.rpt').read_text()
+    text = re.sub(r'^  Metal5 .*\n', '', text, count=1, flags=re.M)
+    text = re.sub(r'^  VDD \(.*\n', '', text, count=1, flags=re.M)
+    text = re.sub(r'^(PASS|FAIL) supply EM.*\n', '', text, flags=re.M)
+    (target / f'{design}_em.rpt').write_text(text)
+    expected += ['FAIL em', 'no power at the limit for Metal5', 'VDD tap currents, 5 taps planned', 'no PASS line']
 
     (target / 'expected.txt').write_text('\n'.join(expected) + '\n')
     print(f'handoff_bad: {len(expected)} lines expected from the check of {target}')
