@@ -14,6 +14,17 @@ LAYERS = {
 }
 
 
+# every metal layer of the block, with the kit's minimum and maximum global density
+METALS = {
+    'Metal1': (8, 'M1.j', 'M1_j', 'M1.k', 'M1_k'),
+    'Metal2': (10, 'M2.j', 'Mn_j', 'M2.k', 'Mn_k'),
+    'Metal3': (30, 'M3.j', 'Mn_j', 'M3.k', 'Mn_k'),
+    'Metal4': (50, 'M4.j', 'Mn_j', 'M4.k', 'Mn_k'),
+    'Metal5': (67, 'M5.j', 'Mn_j', 'M5.k', 'Mn_k'),
+    'TopMetal1': (126, 'TM1.c', 'TM1_c', 'TM1.d', 'TM1_d'),
+}
+
+
 def starts(low, high, window, step):
     positions = []
     position = low
@@ -78,6 +89,25 @@ def main():
             name, 100 * density, box.to_dtype(layout.dbu), 100 * limit, layer['rule'], over))
         if over:
             failures += 1
+
+    # Density over the whole block, against the kit's global range. The block has no fill,
+    # so a layer under the minimum is left to the chip's fill and is not judged here. The
+    # shapes are merged within the hierarchy, since the SRAM arrays are too many to flatten.
+    store = db.DeepShapeStore()
+    print('density over the whole block, without fill, against the kit\'s global range:')
+    for name, (number, low_rule, low_key, high_rule, high_key) in METALS.items():
+        metal = db.Region(top.begin_shapes_rec(layout.layer(number, 0)), store)
+        for datatype, sign in ((22, 1), (24, -1)):
+            index = layout.find_layer(number, datatype)
+            if index is not None:
+                more = db.Region(top.begin_shapes_rec(index), store)
+                metal = metal + more if sign > 0 else metal - more
+        density = metal.merged().area() / die.area()
+        low, high = float(values[low_key]), float(values[high_key])
+        note = 'under the minimum' if density < low else 'over the maximum' if density > high else 'within'
+        print('  %-9s %5.1f%%, kit %.0f%% (%s) to %.0f%% (%s), %s' % (
+            name, 100 * density, 100 * low, low_rule, 100 * high, high_rule, note))
+
     if failures:
         print('FAIL density: %d layers over the limit in some window' % failures)
         return 1
