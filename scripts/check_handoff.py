@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import hashlib
 import json
 import re
 import subprocess
@@ -195,12 +196,16 @@ def first_value(group, table):
     return None
 
 
-def check_gds(path, design, die, keepout):
+def check_gds(path, design, die, keepout, run):
     import klayout.db
+    faults = []
+    judged = json.loads((run / 'report.json').read_text()).get('inputs', {})
+    digest = hashlib.sha256(Path(path).read_bytes()).hexdigest()
+    if digest not in [value for key, value in judged.items() if key.endswith('.gds')]:
+        faults.append(f'the GDS is not the one that the sign-off run in {run} judged')
     layout = klayout.db.Layout()
     layout.read(str(path))
     tops = [cell.name for cell in layout.top_cells()]
-    faults = []
     if tops != [design]:
         faults.append(f'top cells {tops}, expected {design} alone')
         return [f'{len(tops)} top cells'], faults
@@ -653,7 +658,7 @@ def main():
         print(f'handoff check: the layout or the settings could not be read: {error}')
         return 1
 
-    groups = [('gds', lambda path: check_gds(path, design, die, arguments.keepout), f'{design}.gds'),
+    groups = [('gds', lambda path: check_gds(path, design, die, arguments.keepout, run), f'{design}.gds'),
               ('lef', lambda path: check_lef(path, design, die, pins, arguments.taps, arguments.tap_layer,
                                                 arguments.keepout, settings, sources), f'{design}.lef'),
               ('netlist', lambda path: check_netlist(path, design, pins), f'{design}.v')]

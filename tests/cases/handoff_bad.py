@@ -28,7 +28,7 @@ def main():
     top.shapes(layout.layer(126, 0)).insert(klayout.db.DBox(0, 0, 3000, 10))
     top.shapes(layout.layer(134, 0)).insert(klayout.db.DBox(100, 800, 2000, 820))
     layout.write(str(target / f'{design}.gds'))
-    expected += ['FAIL gds', 'the layout reaches outside the die', '126/0 reaches into the keep-out',
+    expected += ['FAIL gds', 'the GDS is not the one that the sign-off run', 'the layout reaches outside the die', '126/0 reaches into the keep-out',
                  'TopMetal2 134/0 holds shapes']
 
     # abstract narrower than the die, with a TopMetal2 obstruction, Metal3 open over the keep-out,
