@@ -2,149 +2,397 @@ Congo-FPE integration notes
 ===========================
 
 Congo-FPE is handed to chip integration as one hard block, ``congo_fpe``, in
-IHP SG13G2. It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip. Its
-function, ports and registers are specified in *Congo-FPE interface*, and its
-outline, pins, taps and grid in *Congo-FPE floorplan and power*.
+IHP SG13G2. It is 2601.12 x 1629.18 um, uses Metal1 to TopMetal1 and leaves
+TopMetal2 to the chip. A 250 x 250 um keep-out at its southeast corner holds
+the chip's process and temperature monitor. The block's function, ports and
+registers are specified in *Congo-FPE interface*, and its floorplan, grid and
+clock tree in *Congo-FPE floorplan and power*.
+
+Every figure in these notes comes from the views and reports of one run, named
+in each table. The figures given here are those of run r16. ``make signoff``
+rebuilds the layout, runs the sign-off command and then writes the views and
+reports into ``build/handoff`` from that same run, so a later run replaces every
+figure at once. ``make handoff`` writes them again from an existing sign-off
+run (``HANDOFF_RUN``, by default the last one in ``build/signoff``), and checks
+them.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout of the repository and the
-installed tools.
+===============================  ===============================================
+file                             content
+===============================  ===============================================
+``congo_fpe.gds``                the routed block with the kit's cell and SRAM
+                                 layouts merged, exactly the GDS that sign-off
+                                 judged
+``congo_fpe.lef``                abstract: outline, signal pins, the ten supply
+                                 taps and obstructions
+``congo_fpe.v``                  the routed netlist with the scan chains
+                                 stitched, fill cells left out
+``congo_fpe_<corner>.spef``      parasitics at each corner that sign-off times:
+                                 ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+                                 ``fast_1p32V_m40C``
+``congo_fpe_<mode>.sdc``         constraints of each mode on the built clock
+                                 tree: ``func``, ``shift``, ``capture`` and
+                                 ``mbist``
+``congo_fpe_<corner>.lib``       timing model at ``slow_1p08V_125C`` and at
+                                 ``fast_1p32V_m40C``
+``congo_fpe_timing.rpt``         the models' boundary arcs against the routed
+                                 design
+``congo_fpe_ir.rpt``             static drop of each rail
+``congo_fpe_em.rpt``             supply current density by layer and the
+                                 current at each tap
+``check.rpt``                    the hand-off check of all of the above
+===============================  ===============================================
 
-====================  ==========================================================
-view                  content
-====================  ==========================================================
-GDS                   the routed block with the kit's SRAM layouts merged
-LEF abstract          outline, pins, the five VDD and five VSS TopMetal1 taps,
-                      and obstructions. The keep-out corner is free of the
-                      block on every layer.
-Liberty               timing models at the slow (1.08 V, 125 C) and fast
-                      (1.32 V) corners
-netlist               the final netlist with scan chains stitched
-SPEF                  parasitics extracted from the final layout
-SDC                   one file for each mode (``func``, ``shift``,
-                      ``capture``, ``mbist``)
-IR and EM reports     static drop of each rail, and current density of each
-                      grid segment and via array against 70% of half the LEF
-                      DC limit, at peak power
-====================  ==========================================================
+The three SPEF files come from one extraction with the kit's nominal rules. They
+differ only in their capacitance unit, which is 1.12 pF at the slow corner,
+1 pF at the typical and 0.88 pF at the fast, as in sign-off's own parasitics.
+Each timing model is written in a session that loads only its own corner and
+reads only that corner's SPEF, because with both corners loaded a fast model
+can take the slow clock-to-output delays and hide hold misses at the chip.
+
+Outline, pins and keep-out
+--------------------------
+
+The outline is the rectangle from (0, 0) to (2601.12, 1629.18) um. The
+keep-out is the square from x = 2351.12 um to the east edge and from the south
+edge to y = 250 um. The GDS has no shape of the block in the keep-out on any
+layer, and nothing on TopVia2 or TopMetal2 anywhere.
+
+The abstract closes Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1 over
+the whole outline, keep-out included, and has no obstruction, pin or via on
+TopVia2 or TopMetal2. The chip therefore routes over the block on TopMetal2
+alone. Because the keep-out is obstructed in the abstract like the rest of the
+outline, a chip placer that honours the abstract will not place the monitor
+there unless its flow allows that overlap.
+
+Signal pins are 0.2 um wide and stand on the die edge, on Metal3 on the west
+edge and on Metal2 on the north and south edges. No pin stands on the parts of
+the south and east edges that border the keep-out.
+
+==================================================  =====  ==================
+pins                                                edge   span (um)
+==================================================  =====  ==================
+``act_*``                                           west   y 22 to 68
+``cc_rx_*``                                         west   y 337 to 1085
+``sec_fault[63:0]``                                 north  x 1024 to 1200
+``prot_*``                                          north  x 1933 to 2002
+``acf_*``                                           south  x 338 to 678
+``jtag_*``, ``scan_*``, ``test_mode``               south  x 1023 to 1807
+``clk``, ``rst_n``                                  south  x 1300.32, 1302.24
+``cfg_in_*``, ``cfg_out_*``                         south  x 1932 to 2062
+==================================================  =====  ==================
+
+Supply
+------
+
+VDD and VSS each enter at five TopMetal1 pins, 18 um wide and 20 um deep,
+three on the north edge and two on the south edge, all west of the keep-out.
+The chip's TopMetal2 grid must reach every one of them. The sign-off IR
+analysis feeds each rail at the centres below and nowhere else.
+
+=====  =====  ===================  ====================  ====================
+net    edge   pin x (um)           centre (um)           current, r16
+=====  =====  ===================  ====================  ====================
+VDD    north  426.08 to 444.08     (435.08, 1619.18)     not reported
+VDD    north  1326.08 to 1344.08   (1335.08, 1619.18)    not reported
+VDD    north  2126.08 to 2144.08   (2135.08, 1619.18)    not reported
+VDD    south  826.08 to 844.08     (835.08, 10.00)       not reported
+VDD    south  2226.08 to 2244.08   (2235.08, 10.00)      not reported
+VSS    north  450.08 to 468.08     (459.08, 1619.18)     not reported
+VSS    north  1250.08 to 1268.08   (1259.08, 1619.18)    not reported
+VSS    north  2150.08 to 2168.08   (2159.08, 1619.18)    not reported
+VSS    south  850.08 to 868.08     (859.08, 10.00)       not reported
+VSS    south  2250.08 to 2268.08   (2259.08, 10.00)      not reported
+=====  =====  ===================  ====================  ====================
+
+The current of each tap comes from the EM report, which takes it from the
+block's supply current check. That check does not yet give it in r16, so the
+column is empty and the EM report of r16 fails. Each rail carries 82.8 mA in
+all at the peak of 99.4 mW, and 103.5 mA at 1.25 times that peak.
+
+Peak power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Peak power is that of the MBIST run on all 11 macros, the larger of the two
+workloads in the requirements. It is measured by sign-off on the routed netlist
+with the typical Liberty (1.2 V, 25 C) over the run's peak window, from 21,175
+to 73,060 ns of the workload ``test=mbist``. The functional workload, a full
+section failure during the CC sweeps, drew 74.3 mW on run r14 and was not
+measured again.
+
+The static drop must stay under 2% of the supply per rail at 1.25 times peak
+power. Since the chip's grid and the block's grid are in series, the drops of
+the two levels add and share that 2%. The block's share is its own drop from
+its taps to its cells, which the IR report gives from sign-off's analysis with
+the taps as ideal sources. What is left of the 2% is the chip's, for its drop
+from its supply to the block's taps at the block's current.
+
+=====  ================  =========================  =========================
+rail   r16, at peak      r16, at 1.25 x peak        left for the chip
+=====  ================  =========================  =========================
+VDD    6.46 mV (0.54%)   8.07 mV (0.67%)            15.93 mV (1.33%)
+VSS    7.12 mV (0.59%)   8.90 mV (0.74%)            15.09 mV (1.26%)
+=====  ================  =========================  =========================
+
+Both worst drops lie beside the ``clk`` pin in the middle of the south edge, at
+the SRAM clock feeder (VDD) and the clock delay buffer (VSS). The chip's share
+shrinks by as much as any later layout of the block adds to its own.
+
+Supply current
+~~~~~~~~~~~~~~
+
+Every grid segment and via array must stay under 70% of half the DC current
+limit of the technology LEF at peak power, which is 35% of the LEF figure. In
+r16 the worst element is a 3 um Metal5 strap over ``sec_tab`` below the middle
+north taps, at 85.0% of that limit, and the grid reaches the limit at 116.8 mW.
+The EM report gives the worst element of each layer and the power at which
+each layer reaches its limit.
+
+Metal density and fill
+----------------------
+
+The block has no metal fill, so fill is left to the chip. The abstract closes
+the block's layers, so a chip fill that honours the abstract adds nothing over
+the block. Fill over the block must therefore be added on the merged GDS, and
+none may enter the keep-out. The density of each layer over the whole block is given
+below, with the worst 200 um window on the two grid layers.
+
+==========  ==============  ==================  ==================
+layer       block, r16      worst window, r16   kit global range
+==========  ==============  ==================  ==================
+Metal1      25.0%           not measured        35% to 60%
+Metal2      16.6%           not measured        35% to 60%
+Metal3      19.4%           not measured        35% to 60%
+Metal4      19.8%           not measured        35% to 60%
+Metal5      18.3%           28.7%               35% to 60%
+TopMetal1   40.9%           53.0%               25% to 70%
+==========  ==============  ==================  ==================
+
+Metal1 to Metal5 lie under the kit's minimum inside the block, so the chip's
+fill must make up for them.
 
 Clocks
 ------
 
-=============  ============  ==============================================
-clock          frequency     notes
-=============  ============  ==============================================
-``clk``        115 MHz       pin at the middle of the south edge, 25 MHz in
-                             scan shift
-``jtag_tck``   25 MHz        asynchronous to ``clk``, ``jtag_tdo`` changes
-                             on the falling edge
-=============  ============  ==============================================
+============  =======  ===========  =========================================
+clock         period   pin          notes
+============  =======  ===========  =========================================
+``clk``       8.695    south,       115 MHz in function, capture and MBIST,
+              ns       x 1300.32    25 MHz in scan shift
+``jtag_tck``  40 ns    south,       asynchronous to ``clk``, may be stopped
+                       x 1025.76    low between accesses
+============  =======  ===========  =========================================
 
 The block is timed with 0.26 ns of setup uncertainty and 0.05 ns of hold
 uncertainty on both clocks, and with 5% on-chip variation. The chip's jitter
-and skew at the ``clk`` pin must fit in that uncertainty. The Liberty models
-give the block's clock insertion delay, and the port registers are clocked near
-its mean, so the chip can balance its clock tree against that figure. The SRAM
-clock pins inside the block are clocked about 0.85 ns earlier than the logic at
-slow, which is internal and needs nothing from the chip.
+and its skew at the ``clk`` pin must fit in that uncertainty.
+
+The ``clk`` tree inside the block starts at the pin. Its latency, without
+derates, is given below for the registers and for the SRAM clock pins, which
+are clocked ahead of the registers on a branch of their own. The lead of the
+SRAM clock is internal and needs nothing from the chip. The figures come from
+the timing report, on the hand-off parasitics of each corner.
+
+======================================  ================  ================
+``clk`` latency from the pin, r16       slow              fast
+======================================  ================  ================
+earliest clock pin (an SRAM)            0.718 ns          0.332 ns
+mean of the 6,538 registers             1.921 ns          0.829 ns
+latest register                         2.170 ns          0.953 ns
+SRAM clock lead on the register mean    0.91 to 1.20 ns   0.32 to 0.50 ns
+``jtag_tck``, mean of 63 registers      0.373 ns          0.170 ns
+======================================  ================  ================
+
+Sign-off reads a mean ``clk`` latency of 1.99 ns at the slow corner and 0.88 ns
+at the fast, with the derates, and a clock skew of 0.36 ns.
+
+Port timing
+-----------
+
+Every input is registered at the block edge and every output comes from a
+register, so every budget holds at the pin, ``*_ready`` included. An input
+budget is the time after the ``clk`` edge at which the chip delivers the signal
+to the block pin, and an output budget is the time that the chip needs after
+the block pin. Both count from the ``clk`` edge as it reaches the block's
+registers, at the mean latency above, so the chip must clock its own port
+registers about that much after the block's ``clk`` pin. The minimum input and
+output delay is 0 on every port. The block is timed with an ``sg13g2_buf_4``
+driving each input and 20 fF on each output.
+
+=====================  ======================================  =====  ========  ========
+interface              ports                                   edge   in (ns)   out (ns)
+=====================  ======================================  =====  ========  ========
+CC receive             ``cc_rx_valid``, ``cc_rx_data``,        west   3.5       3.5
+                       ``cc_rx_ready``
+actions                ``act_valid``, ``act_data``,            west   3.5       3.5
+                       ``act_ready``
+section status         ``sec_fault``                           north  4.7
+protection             ``prot_valid``, ``prot_data``,          north  4.7       4.7
+                       ``prot_ready``
+configuration          ``cfg_in_*``, ``cfg_out_*``             south  4.3       4.3
+AC faults              ``acf_valid``, ``acf_data``,            south  3.9       3.9
+                       ``acf_ready``
+TAP                    ``jtag_tms``, ``jtag_tdi``,             south  10.0      10.0
+                       ``jtag_tdo``
+scan, chains 0 to 6    ``scan_en``, ``scan_in[6:0]``,          south  8.0       8.0
+                       ``scan_out[6:0]``
+scan, chain 7          ``scan_in[7]``, ``scan_out[7]``         south  8.0       8.0
+=====================  ======================================  =====  ========  ========
+
+The functional budgets count against the 8.695 ns period of ``clk`` and hold in
+the ``func``, ``capture`` and ``mbist`` modes. In ``shift`` the functional
+ports are idle and their paths are cut. The scan budgets count against the
+40 ns shift period, chain 7 against ``jtag_tck``, and hold in ``shift``, while
+``scan_in`` and ``scan_out`` are idle in the other modes. The TAP budgets count
+against ``jtag_tck`` in every mode. ``jtag_tdo`` changes on the falling edge,
+and its budget counts from the rising edge on which the tester samples it.
+
+``test_mode`` is 0 in ``func`` and ``mbist`` and 1 in ``shift`` and
+``capture``, and ``scan_en`` is 1 in ``shift`` alone. Both are static within a
+mode. ``rst_n`` must reach every reset pin that it drives within 8.695 ns, and
+``jtag_trst_n`` within 10 ns. ``sec_fault`` is sampled by ``clk``, so
+link-fault levels that are asynchronous in the chip must be synchronized before
+the block.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models hold the ``func`` mode and count from the ``clk`` pin. They are
+written without the driving cell, so the chip's own driver is counted once.
+Setup and hold constraints carry the block's 5% on-chip variation, while
+clock-to-output delays and the clock tree latency are nominal, so the chip's
+cell derate applies to them as to any cell. Output delays are indexed by the
+total load, which includes the pin capacitance that the model gives. The timing
+report looks every clocked arc up in the models and compares it with the
+routed design on the same parasitics. In r16 all 1,292 arcs at both corners
+agree within 4 ps.
+
+The hold constraints are large because the registers are clocked late. In r16
+an input must be held up to 1.52 ns after the ``clk`` edge at the pin at the
+slow corner (``cc_rx_data[31]``) and up to 0.64 ns at the fast. Sign-off times
+every input with a minimum delay of 0 after the mean register latency, so a
+chip whose port registers launch no earlier than that meets them.
 
 Resets
 ------
 
 ``rst_n`` and ``jtag_trst_n`` are asserted asynchronously and may come from any
-source. ``rst_n`` is released inside the block through a two-stage
-synchronizer, so ``clk`` must run for the release. After each release the block
-clears its memories and holds the ready and valid outputs low for about 520
-cycles. ``jtag_trst_n`` resets only the TAP and must be asserted at power-up.
-Both are described in *Congo-FPE interface*, section "Resets and the memory
-clear".
+source. Their behaviour is specified in *Congo-FPE interface*, section "Resets
+and the memory clear".
 
-An MBIST run started through the TAP resets the functional logic and clears all
-tables, so the configuration is lost. The system must load it again after each
+==================  ======================  ==============================================
+reset               acts on                 first access after it ends
+==================  ======================  ==============================================
+``rst_n``           the ``clk`` domain      about 520 ``clk`` cycles after ``rst_n`` rises
+``jtag_trst_n``     the TAP alone           the first ``jtag_tck`` cycle after it rises
+MBIST run           the functional logic    one cycle after the run's clear ends
+==================  ======================  ==============================================
+
+``rst_n`` is released through a two-stage synchronizer, so ``clk`` must run for
+the release. The memory clear then writes every table for 512 cycles, and every
+ready and valid output stays low until functional access is released. In the
+first cycle after the release every input port accepts a transfer.
+
+``jtag_trst_n`` must be asserted at power-up. A core reset alone does not touch
+the TAP, and the MBIST status keeps its value across it. An MBIST run clears
+every table, so the configuration is lost and must be loaded again after each
 run.
-
-Pins and taps
--------------
-
-==================================  =====  ==================================
-pins                                edge   budget outside the block
-==================================  =====  ==================================
-``cc_rx_*``, ``act_*``              west   3.5 ns
-``sec_fault``, ``prot_*``           north  4.7 ns
-``cfg_in_*``, ``cfg_out_*``         south  4.3 ns
-``acf_*``                           south  3.9 ns
-``scan_*``                          south  8.0 ns of the 40 ns shift period
-``jtag_*``                          south  10.0 ns of the 40 ns period
-``clk``, ``rst_n``, ``test_mode``   south  none
-==================================  =====  ==================================
-
-An input budget is the time after the ``clk`` edge at which the chip delivers
-the signal to the block pin, and an output budget is the time that the chip
-needs after the block pin. Every input is registered at the block edge and
-every output comes from a register, so the budgets hold at each pin, including
-``*_ready``. The block is timed with a ``sg13g2_buf_4`` driving each input and
-20 fF on each output.
-
-``clk`` and ``rst_n`` stand at the middle of the south edge, and the
-configuration pins west of the keep-out. ``sec_fault`` is synchronous to
-``clk``, so link-fault levels that are asynchronous in the chip must be
-synchronized before the block.
-
-VDD and VSS each enter at five TopMetal1 taps. Three stand on the north edge at
-one sixth, one half and five sixths of the width, and two on the south edge at
-one third of the width and about 80 um west of the keep-out. The exact
-positions are in the LEF abstract. The 250 x 250 um keep-out in the southeast
-corner holds the chip's process and temperature monitor. The block has no cell,
-pin, wire, via, strap or fill there on any layer.
-
-What the chip provides
-----------------------
-
-- ``clk`` at 115 MHz within the uncertainty above, and ``jtag_tck`` at no more
-  than 25 MHz.
-- Port timing within the budgets above.
-- A TopMetal2 grid connected to all ten taps, able to carry 125 mA on each
-  rail under the chip's derated EM limit.
-- A supply drop from the chip's source to the taps within the chip's share of
-  the IR budget. The block uses 2% of the supply at 1.25 times its peak power,
-  measured from its taps, and the two drops add.
-- ``test_mode`` and ``scan_en`` held at 0 in function and during MBIST.
-- A path from the chip's test access to the block's TAP. The TAP has IDCODE,
-  BYPASS and the MBIST registers and no boundary register.
 
 Test
 ----
 
-The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with
-``scan_en`` for shift and ``test_mode`` at 1 throughout scan. Chains 0 to 6
-hold the ``clk`` domain and chain 7 the ``jtag_tck`` domain. Shift runs at 25
-MHz and capture at speed. The chain order is in the final netlist. No test
-patterns are generated for the block. MBIST on all 11 macros takes about 49 us
-and is started and read through the TAP as *Congo-FPE interface*, section
-"MBIST and TAP", specifies.
+Scan
+~~~~
 
-Sign-off scope
---------------
+Every flop is a scan flop on one of eight chains, which run from ``scan_in[n]``
+to ``scan_out[n]``. ``test_mode`` is 1 throughout scan, and ``scan_en`` is 1 to
+shift and 0 to capture. Shift runs at 25 MHz on ``clk`` (chains 0 to 6) and on
+``jtag_tck`` (chain 7), and capture runs at speed. The chain order is in the
+routed netlist. No test patterns are generated for the block.
 
-Each open item of the sign-off stands in ``signoff/pending`` with its
-figure, and each run is recorded in ``runs/``. The following lie outside the block's sign-off or rest on
-estimates.
+======  ============  ===============  =====================================
+chain   clock         flops            load at 40 ns
+======  ============  ===============  =====================================
+0 to 6  ``clk``       934 each         37.4 us
+7       ``jtag_tck``  64               2.6 us, the falling-edge flops first
+======  ============  ===============  =====================================
 
-- Peak power is measured on the routed netlist over the peak window of each
-  candidate workload: 99.7 mW for MBIST on all 11 macros and 74.3 mW for a
-  full section failure during the CC sweeps. The IR and EM figures are taken
-  at the MBIST peak. The activity comes from a simulation without cell
-  delays, so glitch power is left out.
-- Current density in the grid is judged by the project's own check against
-  70% of half the LEF DC limit, not by the sign-off command. Its worst element
-  reaches that limit at about 117 mW, so the margin over the measured peak is
-  about 17%.
-- The fast corner combines the kit's SRAM models at -55 C with its cell models
-  at -40 C, because the kit has no SRAM model at -40 C.
-- The drop across the chip's grid, the chip's clock jitter, the keep-out's
-  contents and the path to the TAP are the chip's.
+TAP and MBIST
+~~~~~~~~~~~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
+0b0101, and has no boundary register. The chip must give its test access a
+path to ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo`` and
+``jtag_trst_n``.
+
+===========  ======  ============================================
+instruction  code    data register
+===========  ======  ============================================
+IDCODE       0b0001  32 bits, 0x1CF9E001, selected after reset
+MBIST_CTRL   0b1000  1 bit, the MBIST request level
+MBIST_STAT   0b1001  15 bits, the MBIST status
+BYPASS       0b1111  1 bit
+other        any     BYPASS
+===========  ======  ============================================
+
+An MBIST run applies March C- to all 11 macros at once and then clears them. It
+takes about 5,640 ``clk`` cycles (49 us at 115 MHz), and both clocks must run.
+A run is made as follows:
+
+1. Shift 1 into MBIST_CTRL. The rising request starts the run.
+2. Read MBIST_STAT until bit 13 (acknowledge) and bit 0 (done) are 1.
+3. Read the result from bits 1 to 12.
+4. Shift 0 into MBIST_CTRL and wait until bit 13 reads 0 before the next run.
+   A request lowered during a run aborts it.
+
+=====  ============================================================
+bits   MBIST status
+=====  ============================================================
+0      done, the last run completed
+1      fail, some macro failed in the last run
+12:2   fail of each macro, from bit 2: ``cc_bank`` 0 to 2,
+       ``sec_tab``, ``lsp_tab`` 0 and 1, ``pw_tab`` 0 and 1,
+       ``prot_tab``, ``evq_ram``, ``actq_ram``
+13     acknowledge, synchronized to ``jtag_tck``
+14     0
+=====  ============================================================
+
+What the chip provides
+----------------------
+
+- ``clk`` at 115 MHz and ``jtag_tck`` at no more than 25 MHz, within the
+  uncertainty above.
+- Port timing within the budgets above, with the port registers balanced
+  against the block's mean clock latency.
+- A TopMetal2 grid joined to all ten taps. It must carry 103.5 mA on each rail
+  under the chip's own EM limit, and its drop from the chip's supply to the
+  taps must stay within the chip's share of the 2%.
+- ``test_mode`` and ``scan_en`` held at 0 in function and during MBIST.
+- Metal fill over the block and the link-fault synchronizers.
+
+What was not checked
+--------------------
+
+- The current at each tap and the power at which each layer reaches its limit
+  are not reported by the supply current check of r16, so the EM report and the
+  hand-off check fail on them.
+- The abstract has not been placed and routed in a chip. Pin access through
+  the obstructions that close the block's layers was not tried.
+- The timing models were compared with the router's own timing on its own
+  extraction. Sign-off extracts 3.5% less wire capacitance at the typical
+  corner (447.2 pF against 463.4 pF), and the models were not compared with
+  sign-off's timing.
+- There is a model of the ``func`` mode only. The other modes are timed from
+  their SDC with the netlist and the SPEF.
+- Power, IR drop and supply current rest on the typical Liberty and on
+  activity simulated without cell delays, so glitch power is left out, and on
+  the MBIST workload alone. The fast corner combines the kit's SRAM models at
+  -55 C with its cell models at -40 C, since the kit has no SRAM model at
+  -40 C.
+- Metal density was measured over 200 um windows on Metal5 and TopMetal1 only.
+- The drop across the chip's grid, the chip's clock jitter, the contents of the
+  keep-out and the path to the TAP are the chip's and were not analysed.
 - With 3 lanes, 1,536 of the 2,048 LSPs and PWs can have a CC session at one
-  time, and more than 4 lanes do not fit the MBIST status register of the
-  interface.
+  time.
