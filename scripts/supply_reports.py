@@ -173,22 +173,34 @@ def em_lines(args, run, load, text, lines):
     config = tomllib.loads(Path(args.config).read_text())
     sources = config.get('power', {}).get('sources', {})
     taps = {net: [] for net in NETS}
+    block = False
     for line in text:
-        found = re.search(r'\btap\b', line, re.I) and re.search(r'\b(VDD|VSS)\b', line)
         current = re.search(r'([\d.]+)\s*mA\b(?!/)', line)
-        if not found or not current:
+        net = re.search(r'\b(VDD|VSS)\b', line)
+        if re.search(r'\btap\b', line, re.I) and net and current:
+            found = True
+        elif re.search(r'\btaps?\b', line, re.I) and not current:
+            # a heading, with one tap a line below it
+            block = True
             continue
-        net = found.group(1)
+        elif block and re.match(r'\s*(VDD|VSS)\b', line) and current:
+            found = True
+        elif block and re.match(r'\s*net\b', line):
+            continue
+        else:
+            block = found = False
+        if not found:
+            continue
         values = [float(value) for value in re.findall(r'\d+\.\d+', line)]
         place = 'place not given'
-        for layer, x, y in sources.get(net, []):
+        for layer, x, y in sources.get(net.group(1), []):
             near = [abs(value - x) < 0.5 for value in values], [abs(value - y) < 0.5 for value in values]
             inside = len(values) >= 4 and any(values[i] <= x <= values[i + 2] and values[i + 1] <= y <= values[i + 3]
                                               for i in range(len(values) - 3))
             if any(near[0]) and any(near[1]) or inside:
                 place = f'({x:.2f}, {y:.2f}) {layer}'
                 break
-        taps[net].append((float(current.group(1)), place))
+        taps[net.group(1)].append((float(current.group(1)), place))
     for net in NETS:
         planned = len(sources.get(net, []))
         if planned == 0 or len(taps[net]) != planned:
