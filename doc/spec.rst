@@ -162,8 +162,8 @@ the ungated clock.
 
 The flop counts below are those of the r16 netlist, in which synthesis has
 removed the constant bits of a few registers (the event words of ``seq`` keep
-26 of their 32 bits). The present RTL gates only the three groups of ``cfg``
-marked as present.
+26 of their 32 bits). Up to run r16 the RTL gated only the three groups of
+``cfg`` marked r16.
 
 ============  =======  ======  ===========  ==========  ========
 unit          flops    gates   group gates  hold gate   ungated
@@ -193,8 +193,15 @@ Every ``cc_queue`` has one gate for its store and ``filled``, enabled by
 ``push | filled[0]``, because a pop needs a word at the head. Every MBIST
 collar has one gate, enabled by ``ctl_en | en_q``. ``walker_slots`` and
 ``walker_fifo`` take their enables as ports, because the walker forms them.
-Gates are named ``u_<group>_gate``, and the hold gate of each unit
-``u_hold_gate``.
+Gates are named after their group as ``u_<group>_gate`` (for example
+``u_served_gate`` in ``sec_mon`` and ``g_entry[i].u_entry_gate`` in the walker's
+word queues), and the hold gate of each unit is ``u_hold_gate``. Submodules
+that hold registers of the hold group (``walker_fifo``, ``walker_port`` and
+``prot_pick``) take the unit's hold clock as the port ``hold_clk``. In ``prot``
+the chunk registers are ``g_sf[c].working`` and ``g_sf[c].protection``,
+``g_client[c].client`` and ``g_client[c].enabled``, and
+``u_pick.g_marks[c].marked``, and the names in the table below are the 256-bit
+wires that join them.
 
 .. list-table::
    :header-rows: 1
@@ -205,15 +212,15 @@ Gates are named ``u_<group>_gate``, and the hold gate of each unit
      - enable
      - flops
    * - ``cfg``
-     - input beat (``head_*``, ``skid_*``), present
+     - input beat (``head_*``, ``skid_*``), r16
      - ``skid_valid | accept``
      - 132
    * -
-     - request data ``req_data``, present
+     - request data ``req_data``, r16
      - ``pstate == P_DATA``
      - 64
    * -
-     - response (``out_data_q``, ``second_data``), present
+     - response (``out_data_q``, ``second_data``), r16
      - ``response_load | out_valid_q``
      - 128
    * -
@@ -467,7 +474,7 @@ so each entry has its own gate.
 
 The read data registers at the macro pins, the stage payloads of ``cc_rx`` and
 the walker, the walker's push words, ``response_word`` and ``sf_*`` load in
-every cycle in the present RTL. With their gates they load only with a valid
+every cycle in the ungated RTL of r16. With their gates they load only with a valid
 word and hold the last one otherwise. Each is read only under its valid bit.
 
 Registers without a group gate
@@ -520,7 +527,7 @@ which the synchronized request changes. A collar's gate is open from the first
 cycle with ``ctl_en`` at 1 to the cycle after ``ctl_en`` falls. In function
 all 868 flops of the controller and the collars are therefore stopped. Among
 them are the collars' copies of the read data (32 to 64 bits each), which the
-present RTL loads with the functional read data in every cycle.
+ungated RTL of r16 loaded with the functional read data in every cycle.
 
 While ``func_rst_n`` holds the functional units in reset, during each MBIST run
 and the clear after each reset, their hold gates are closed, and every group
@@ -637,16 +644,22 @@ and resolves in the first low phase after its enable is known, so the
 four-state reset simulation must see every gated clock known before the first
 release.
 
+A flop behind a closed gate takes its reset value only from the falling edge
+of its asynchronous reset. A two-state simulation that starts with the reset
+already low sees no such edge, so the testbench raises ``rst_n`` at power-up,
+waits until the ports open after the first clear, and only then asserts the
+reset of each run.
+
 Share and power
 ^^^^^^^^^^^^^^^
 
 Of the 6,602 flops of the r16 layout, 6,299 (95.4%) are under group gates, 278
 (4.2%) under hold gates alone and 25 (0.4%) on ungated clocks, against 324
-(4.9%) under the three present gates. With no traffic and no sweep running,
+(4.9%) under the three gates of r16. With no traffic and no sweep running,
 only the 303 flops of the last two kinds are clocked.
 
 The mean number of ``clk`` flops clocked in a cycle was counted by the
-simulator on the present RTL in the bench runs ``workload`` and ``mbist``, over
+simulator on the ungated RTL of r16 in the bench runs ``workload`` and ``mbist``, over
 the windows that the sign-off power check uses, with each planned enable
 evaluated as an expression. The power change is computed with the 38 fJ a
 cycle for each flop given under `Peak power`_. This agrees with the r16 power
