@@ -3,7 +3,12 @@ Congo-FPE design review
 
 Findings R1 to R15 come from the review of the plan, made before design work by
 reviewers who had no part in it and were given only the requirements and the
-plan. Findings S1 to S6 come from a second review of the revised design. Each
+plan. Findings S1 to S6 come from a second review of the revised design.
+Findings G1 to G8 come from the review of the clock gating plan, made before
+the gated RTL was written by a reviewer who had no part in the plan and was
+given only the requirements, the specification and the interface document.
+G1 and G2 are faults shown by a failing case. G3 to G8 are conditions that the
+plan relies on and that the review asked to be asserted. Each
 finding is a failing case worked step by step, and each fix is part of the
 specification. Tests are the testbench runs, named by their ``+test`` argument.
 The first review also recomputed, and found consistent, the macro area and
@@ -197,3 +202,69 @@ of the EM limits, the IR figure and the peak macro power.
      - Before the new range is written, each leaving child gets a pass with
        server defect 0.
      - ``refresh`` (children removed from a failed parent's range)
+   * - G1
+     - A section's level returns to 0 one cycle after it was served. If the
+       applied level loaded only when ``seq`` took the event, the monitor's
+       gate (enable ``|changed``) would already be closed, no clear would be
+       queued and the section would stay in AIS.
+     - serious
+     - The monitor's gate also opens while an event waits (``|changed |
+       ev_valid``), and the specification states that the applied level
+       loads with the output register, at the serve.
+     - ``ais`` (one-cycle pulse on an idle engine, AIS then clear),
+       ``backpressure`` (level returns while its event waits behind a full
+       event queue), and every run's final check of each section's own
+       defect against its ``sec_fault`` level
+   * - G2
+     - The power estimate counted the leaf buffers below a closed gate twice
+       and took its functional baseline from an older layout.
+     - minor
+     - The saving counts the 38 fJ a flop once, and the baseline is r16's
+       74.4 mW.
+     - sign-off power check on the gated layout, both workloads
+   * - G3
+     - A held tick restarts its sweep one cycle after the sweep ends, when
+       the sweep's gate has closed, and the sweep is lost.
+     - minor
+     - The sweep restarts on the edge of its last grant.
+     - RTL assertions ``held_tick_restart`` (``cc_lane``, ``prot``) and
+       ``held_scan_restart`` (walker), each seen to fail with the gate closed
+       at the last grant (``make sweep-gate-fails`` for ``prot``)
+   * - G4
+     - ``visits`` is cleared when a pass ends rather than at the issue of
+       the next root, so a pass starts from the old count and meets the
+       visit limit early.
+     - minor
+     - ``visits`` loads 1 at every root issue, inside its gate's enable.
+     - RTL assertion ``visit_count_restart``, and ``unprotected`` (the visit
+       limit reached inside a child range)
+   * - G5
+     - A gate enable built with a pop term carries a ``*_ready`` input, and
+       the path from ``prot_ready`` (0.556 ns of slack in r16) misses the
+       gate's earlier setup.
+     - minor
+     - No enable holds a ready input. Queues are gated on a waiting word.
+     - timing report from each ``*_ready`` port to the gate enables (no
+       path), in the flow after the clock tree
+   * - G6
+     - A collar's gate stops its read data register, and the compare sees a
+       stale word, so a macro fault escapes MBIST.
+     - minor
+     - The collar's gate is open from the first cycle of ``ctl_en`` to the
+       cycle after it falls.
+     - sign-off fault run (stuck bit in ``sec_tab``), which still fails
+       ``mbist``
+   * - G7
+     - A gate opens while ``func_rst_n`` is low, and a register leaves reset
+       with a loaded value.
+     - minor
+     - Every group enable is 0 while its unit is in reset.
+     - RTL assertions ``gates_closed_in_reset`` in ``cfg``, ``cc_lane`` and
+       ``cc_queue``, seen to fail with an enable taken from ``cfg_in_valid``
+       (``resets``). The other units have no such assertion.
+   * - G8
+     - An MBIST request raised during the clear after an abort is lost, or
+       releases the functional units between the two runs.
+     - minor
+     - The controller starts one whole run with no release in between.
+     - ``mbist`` (request raised 212 cycles into the clear after an abort)
