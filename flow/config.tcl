@@ -134,6 +134,7 @@ set macro_strap_offset 12.0
 set macro_strap_net_distance 10.0
 set tap_length 20.0
 set tap_rail_free 100.0
+set tap_macro_free 250.0
 set peak_power 0.150
 set supply_voltage 1.2
 set ir_limit 1.6

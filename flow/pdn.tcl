@@ -158,13 +158,62 @@ foreach net_name {VDD VSS} {
 }
 close $tap_report
 
+# A tap's strap carries the tap's whole current. Over a macro near the tap, the sram straps that
+# join this strap at two heights and the macro's own metal4 pins between them form a shunt beside
+# it, which overloaded the pins and straps under the middle north taps. Wider and denser sram straps
+# drew still more current into the pins, so the sram straps there join only the other topmetal1
+# straps that they cross.
+set macro_boxes [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    $inst getBBox
+}]
+set macro_free [expr {round($tap_macro_free * $dbu)}]
+set unjoined 0
+set macro_taps {}
+foreach {net_name edge strap} $tap_straps {
+    set edge_y [expr {$edge eq "north" ? [$die yMax] : [$die yMin]}]
+    set arrays {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+                continue
+            }
+            set via [$box getBlockVia]
+            if {[[$via getTopLayer] getName] ne "TopMetal1" || [[$via getBottomLayer] getName] ne "Metal5"} {
+                continue
+            }
+            lassign [$box getViaXY] x y
+            if {$x < [$strap xMin] || $x > [$strap xMax] || abs($y - $edge_y) > $macro_free} {
+                continue
+            }
+            foreach macro $macro_boxes {
+                if {$x >= [$macro xMin] && $x <= [$macro xMax] && $y >= [$macro yMin] && $y <= [$macro yMax]} {
+                    lappend arrays $box
+                    break
+                }
+            }
+        }
+    }
+    foreach box $arrays {
+        odb::dbSBox_destroy $box
+    }
+    incr unjoined [llength $arrays]
+    if {$arrays ne {}} {
+        lappend macro_taps $strap
+    }
+}
+puts "power grid: $unjoined sram via arrays removed from the straps of [llength $macro_taps] taps"
+
 # Near a tap the current spreads sideways to the other straps, and a rail joined to the tap's strap
 # carried too much of it for its width. The rails there join only the neighbouring straps, and the
-# doubled metal5 straps of the edge band take the spreading current.
-set rail_free [expr {round($tap_rail_free * $dbu)}]
+# doubled metal5 straps of the edge band take the spreading current. Below a macro near a tap the
+# spreading reaches the rails of the next channel, so their stacks on the tap's strap go as well.
 set freed 0
 foreach {net_name edge strap} $tap_straps {
     set edge_y [expr {$edge eq "north" ? [$die yMax] : [$die yMin]}]
+    set rail_free [expr {round(($strap in $macro_taps ? $tap_macro_free : $tap_rail_free) * $dbu)}]
     set stacks {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
@@ -189,7 +238,7 @@ foreach {net_name edge strap} $tap_straps {
         incr freed
     }
 }
-puts "power grid: $freed rail stacks removed within $tap_rail_free um of the taps"
+puts "power grid: $freed rail stacks removed from the tap straps"
 
 # every supply shape joined to a tap
 foreach net_name {VDD VSS} {
