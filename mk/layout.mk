@@ -13,9 +13,12 @@ LAYOUT_DRC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/
 #   signoff run signoff/congo_fpe.toml --only ir --out build/layout/ir -j 4
 EM_RUN ?= $(LAYOUT_OUT)/ir
 EM_PEAK_MW ?=
+# the power that the grid is sized for, from the flow settings
+EM_DESIGN_MW := $(shell awk '$$1 == "set" && $$2 == "peak_power" {print $$3 * 1000}' flow/config.tcl)
 EM_CHECK = python3 scripts/grid_em.py --def $(BUILD)/eco/$(DESIGN).def \
     --lef $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_MACRO_LEFS) \
-    --run $(EM_RUN) --config signoff/$(DESIGN).toml $(if $(EM_PEAK_MW),--peak-mw $(EM_PEAK_MW))
+    --run $(EM_RUN) --config signoff/$(DESIGN).toml $(if $(EM_PEAK_MW),--peak-mw $(EM_PEAK_MW)) \
+    --design-mw $(EM_DESIGN_MW)
 
 KEEPOUT_CHECK = $(LAYOUT_PYTHON) scripts/gds_keepout.py --size 250
 DENSITY_CHECK = $(LAYOUT_PYTHON) scripts/metal_density.py --rules $(LAYOUT_DRC_RULES) --window 200 --step 100
@@ -27,14 +30,21 @@ em-check: scripts/grid_em.py
 	@mkdir -p $(LAYOUT_OUT)
 	@$(EM_CHECK) | tee $(LAYOUT_OUT)/em.rpt; exit $${PIPESTATUS[0]}
 
+# one planted fault of tests/cases/em_bad.py and the line that em-check must fail it with
+define em_fault
+	@rm -rf $(LAYOUT_OUT)/em_bad_$(1)
+	@python3 tests/cases/em_bad.py $(1) $(EM_RUN)/ir $(LAYOUT_OUT)/em_bad_$(1)
+	@if $(EM_CHECK) --currents $(LAYOUT_OUT)/em_bad_$(1) > $(LAYOUT_OUT)/em_bad_$(1).log 2>&1; then \
+	    cat $(LAYOUT_OUT)/em_bad_$(1).log; echo "em-check passed the $(1) fault"; exit 1; fi
+	@grep -q '$(2)' $(LAYOUT_OUT)/em_bad_$(1).log \
+	    || { tail -20 $(LAYOUT_OUT)/em_bad_$(1).log; echo "em-check did not fail the $(1) fault"; exit 1; }
+	@echo "em-check fails the $(1) fault as planned: $$(grep '$(2)' $(LAYOUT_OUT)/em_bad_$(1).log | head -1)"
+endef
+
 em-check-fails: scripts/grid_em.py tests/cases/em_bad.py
-	@rm -rf $(LAYOUT_OUT)/em_bad
-	@python3 tests/cases/em_bad.py $(EM_RUN)/ir $(LAYOUT_OUT)/em_bad
-	@if $(EM_CHECK) --currents $(LAYOUT_OUT)/em_bad > $(LAYOUT_OUT)/em_bad.log 2>&1; then \
-	    cat $(LAYOUT_OUT)/em_bad.log; echo "em-check passed the raised currents"; exit 1; fi
-	@grep -q '^  VDD Metal5 strap at [0-9.]*% of the limit' $(LAYOUT_OUT)/em_bad.log \
-	    || { tail -20 $(LAYOUT_OUT)/em_bad.log; echo "em-check did not fail the raised Metal5 strap"; exit 1; }
-	@echo "em-check fails the raised currents as planned: $$(grep '^  VDD Metal5 strap' $(LAYOUT_OUT)/em_bad.log | head -1)"
+	$(call em_fault,strap,^  VDD Metal5 strap at [0-9.]*% of the limit)
+	$(call em_fault,design,^  TopMetal1 reaches its limit at [0-9.]* mW. under the design point of)
+	$(call em_fault,tap,^  VSS taps carry [0-9.]* mA in all. but the net draws)
 
 # utilization and clock trunk of the routed database, keep-out of the GDS
 layout-check: $(LAYOUT_ROUTED) $(LAYOUT_GDS) scripts/check_layout.tcl scripts/gds_keepout.py

@@ -22,6 +22,9 @@ TOLERANCE = 0.01
 # the array that holds most of its nodes and of the two corners that they span.
 VIA_REACH = 5.0
 
+# The tap currents must add up to the net's current within this share.
+TAP_BALANCE = 0.01
+
 
 class Failure(Exception):
     pass
@@ -140,6 +143,9 @@ def read_def(path, layers, lef_vias, macros):
     components = []
     shapes = {net: defaultdict(Index) for net in NETS}
     arrays = {net: defaultdict(Index) for net in NETS}
+    taps = {net: [] for net in NETS}
+    die = None
+    port = None
     section = None
     net = None
     with open(path) as text:
@@ -149,7 +155,12 @@ def read_def(path, layers, lef_vias, macros):
                 continue
             if words[0] == 'UNITS':
                 units = float(words[3])
-            elif words[0] in ('VIAS', 'COMPONENTS', 'SPECIALNETS'):
+            elif words[0] == 'DIEAREA':
+                corners = [int(value) / units for value in re.findall(r'-?\d+', line)]
+                if len(corners) != 4:
+                    raise Failure('die area is not a rectangle: %s' % line.strip())
+                die = corners
+            elif words[0] in ('VIAS', 'COMPONENTS', 'PINS', 'SPECIALNETS'):
                 section = words[0]
             elif words[0] == 'NETS':
                 break
@@ -174,6 +185,20 @@ def read_def(path, layers, lef_vias, macros):
                 pads = ((bottom, width + 2 * enclosure[0], height + 2 * enclosure[1], offset[0], offset[1]),
                         (top, width + 2 * enclosure[2], height + 2 * enclosure[3], offset[2], offset[3]))
                 generated[words[1]] = (bottom, cut, top, rows * columns, width, height, origin, pads)
+            elif section == 'PINS' and words[0] == '-':
+                match = re.search(r'\+ NET (\S+)', line)
+                net = match.group(1) if match and match.group(1) in NETS else None
+            elif section == 'PINS' and net and words[:2] == ['+', 'LAYER']:
+                numbers = [int(value) / units for value in re.findall(r'-?\d+', line.split(None, 2)[2])]
+                port = (words[2], numbers[-4:])
+            elif section == 'PINS' and net and words[0] == '+' and words[1] in ('FIXED', 'PLACED', 'FIRM', 'COVER'):
+                match = re.search(r'\( (-?\d+) (-?\d+) \) (\S+)', line)
+                if port is None or not match or match.group(3) != 'N':
+                    raise Failure('%s pin not read: %s' % (net, line.strip()))
+                x, y = int(match.group(1)) / units, int(match.group(2)) / units
+                layer, (x1, y1, x2, y2) = port
+                taps[net].append((layer, (x + x1, y + y1, x + x2, y + y2)))
+                port = None
             elif section == 'COMPONENTS' and words[0] == '-' and words[2] in macros:
                 match = re.search(r'\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)', line)
                 if not match:
@@ -207,6 +232,8 @@ def read_def(path, layers, lef_vias, macros):
                 shapes[net][layer].add(box, kind)
     if units is None:
         raise Failure('%s has no UNITS' % path)
+    if die is None:
+        raise Failure('%s has no DIEAREA' % path)
     count = 0
     for name, master, x, y, orientation in components:
         macro = macros[master]
@@ -215,7 +242,7 @@ def read_def(path, layers, lef_vias, macros):
             x1, y1, x2, y2 = orient(box, macro['size'], orientation)
             shapes[net][layer].add((x + x1, y + y1, x + x2, y + y2), 'macro pin')
             count += 1
-    return shapes, arrays, count
+    return shapes, arrays, count, taps, die
 
 
 def add_via(index, shapes, name, x, y, generated, lef_vias, layers):
@@ -245,6 +272,12 @@ def add_via(index, shapes, name, x, y, generated, lef_vias, layers):
     index[bottom, top].add(box, {'cut': cut, 'cuts': cuts, 'current': 0.0, 'x': x, 'y': y, 'name': name})
 
 
+def edge_of(box, die):
+    edges = [('west', box[0] <= die[0] + TOLERANCE), ('south', box[1] <= die[1] + TOLERANCE),
+             ('east', box[2] >= die[2] - TOLERANCE), ('north', box[3] >= die[3] - TOLERANCE)]
+    return next((name for name, touches in edges if touches), 'inside')
+
+
 def choose_shape(index, x1, y1, x2, y2):
     # where the ends lie in two shapes that meet, the one at the middle counts
     first, second = index.at(x1, y1), index.at(x2, y2)
@@ -263,9 +296,13 @@ def choose_shape(index, x1, y1, x2, y2):
     return max(both, key=rank)
 
 
-def read_currents(path, net, shapes, arrays, scale):
+def inside(box, x, y):
+    return box[0] - TOLERANCE <= x <= box[2] + TOLERANCE and box[1] - TOLERANCE <= y <= box[3] + TOLERANCE
+
+
+def read_currents(path, net, shapes, arrays, taps, scale):
     loads = defaultdict(list)
-    summary = {'rows': 0, 'cell pins': [0, 0.0], 'across': [0, 0.0], 'unread': []}
+    summary = {'rows': 0, 'cell pins': [0, 0.0], 'across': [0, 0.0], 'unread': [], 'taps': [0.0] * len(taps)}
     with open(path) as text:
         reader = csv.reader(text)
         header = next(reader)
@@ -280,6 +317,11 @@ def read_currents(path, net, shapes, arrays, scale):
             layer0, x0, y0, layer1, x1, y1, current = row
             x0, y0, x1, y1 = float(x0), float(y0), float(x1), float(y1)
             current = abs(float(current)) * 1000.0 * scale
+
+            # a tap's current leaves its pin through the resistors that cross the pin's edge
+            for number, (layer, box) in enumerate(taps):
+                if (layer0 == layer and inside(box, x0, y0)) != (layer1 == layer and inside(box, x1, y1)):
+                    summary['taps'][number] += current
 
             # via resistors
             if layer0 != layer1:
@@ -340,6 +382,7 @@ def main():
     parser.add_argument('--currents', help='folder of NET.current.csv and NET.log, if not the run\'s own ir folder')
     parser.add_argument('--config', help='sign-off configuration, for the name of the workload')
     parser.add_argument('--peak-mw', type=float, help='peak power, if higher than the run\'s power figure')
+    parser.add_argument('--design-mw', type=float, help='power that the grid is sized for, which no layer may reach its limit under')
     args = parser.parse_args()
 
     run = Path(args.run)
@@ -375,7 +418,10 @@ def main():
         peak_mw, run, workload, '' if peak_mw == signoff_mw else ', raised to the stated peak'))
 
     # grid, pins and limits
-    shapes, arrays, pins = read_def(args.def_file, layers, lef_vias, macros)
+    shapes, arrays, pins, taps, die = read_def(args.def_file, layers, lef_vias, macros)
+    for net in NETS:
+        if not taps[net]:
+            raise Failure('%s has no %s pin to feed the net' % (args.def_file, net))
     print('%s: %d macro supply pins, %s' % (args.def_file, pins, ', '.join(
         '%s %d shapes %d via arrays' % (net, sum(len(i.items) for i in shapes[net].values()),
                                         sum(len(i.items) for i in arrays[net].values())) for net in NETS)))
@@ -388,8 +434,15 @@ def main():
         '%s %.3f mA%s' % (name, limit, '/um' if layers[name]['type'] == 'ROUTING' else ' a cut')
         for name, limit in limits.items())))
 
+    # supply voltage from the power net's analysis, since the ground net's reads 0
+    match = re.search(r'Supply voltage\s*:\s*([\d.eE+-]+)\s*V', (currents / ('%s.log' % NETS[0])).read_text())
+    volts = float(match.group(1)) if match else 0.0
+    if volts <= 0.0:
+        raise Failure('%s/%s.log gives no supply voltage' % (currents, NETS[0]))
+
     results = []
     failures = []
+    tap_rows = []
     for net in NETS:
         log = (currents / ('%s.log' % net)).read_text()
         match = re.search(r'Total power\s*:\s*([\d.eE+-]+)\s*W', log)
@@ -397,7 +450,7 @@ def main():
             raise Failure('%s/%s.log has no total power line' % (currents, net))
         solved_mw = float(match.group(1)) * 1000.0
         scale = max(1.0, peak_mw / solved_mw)
-        loads, summary = read_currents(currents / ('%s.current.csv' % net), net, shapes, arrays, scale)
+        loads, summary = read_currents(currents / ('%s.current.csv' % net), net, shapes, arrays, taps[net], scale)
         print('%s: %d resistors, solved at %.2f mW, currents scaled by %.3f' % (net, summary['rows'], solved_mw, scale))
         if summary['cell pins'][0]:
             print('  %d Metal1 resistors reach into cell pins, at most %.4f mA, and are the cells\' own metal'
@@ -410,6 +463,13 @@ def main():
             failures.append('%s %s resistor at (%.3f, %.3f) lies on no shape of the DEF, %.4f mA' % (net, layer, x, y, current))
         if len(unread) > 5:
             failures.append('%s: %d more resistors with current lie on no shape of the DEF' % (net, len(unread) - 5))
+
+        # The net's current must enter at its tap pins, or the analysis fed it elsewhere.
+        drawn = solved_mw * scale / volts
+        for (layer, box), current in zip(taps[net], summary['taps']):
+            tap_rows.append((net, edge_of(box, die), (box[0] + box[2]) / 2, (box[1] + box[3]) / 2, current, drawn))
+        if abs(sum(summary['taps']) - drawn) > TAP_BALANCE * drawn:
+            failures.append('%s taps carry %.2f mA in all, but the net draws %.2f mA' % (net, sum(summary['taps']), drawn))
 
         for (layer, number), pieces in loads.items():
             if layer not in limits or layers[layer]['type'] != 'ROUTING':
@@ -432,7 +492,7 @@ def main():
 
     # worst element of each layer
     print('via arrays: resistor currents summed as magnitudes and shared evenly over the cuts')
-    print('%-10s %-4s %-9s %16s %16s %7s  %s' % ('layer', 'net', 'kind', 'worst', 'limit', 'ratio', 'place'))
+    print('%-10s %-4s %-9s %16s %16s %7s %9s  %s' % ('layer', 'net', 'kind', 'worst', 'limit', 'ratio', 'limit at', 'place'))
     worst = {}
     for result in results:
         layer = result[2]
@@ -442,8 +502,12 @@ def main():
     for layer in sorted(worst, key=order.index):
         ratio, net, _, kind, current, size, place = worst[layer]
         unit = 'mA/um' if kind != 'array' else 'mA/cut'
-        print('%-10s %-4s %-9s %9.4f %-6s %9.3f %-6s %6.1f%%  %s' % (
-            layer, net, kind, current / size, unit, limits[layer], unit, 100 * ratio, place))
+        reached = '%6.1f mW' % (peak_mw / ratio) if ratio > 0.0 else 'never'
+        print('%-10s %-4s %-9s %9.4f %-6s %9.3f %-6s %6.1f%% %9s  %s' % (
+            layer, net, kind, current / size, unit, limits[layer], unit, 100 * ratio, reached, place))
+        if args.design_mw and ratio * args.design_mw > peak_mw:
+            failures.append('%s reaches its limit at %.1f mW, under the design point of %.1f mW: %s %s, %s' % (
+                layer, peak_mw / ratio, args.design_mw, net, kind, place))
     over = [result for result in results if result[0] > 1.0]
     for ratio, net, layer, kind, current, size, place in sorted(over, reverse=True)[:20]:
         failures.append('%s %s %s at %.1f%% of the limit: %s' % (net, layer, kind, 100 * ratio, place))
@@ -451,16 +515,25 @@ def main():
         if layer not in worst:
             failures.append('no current found on %s, where the grid must carry it' % layer)
 
+    print('tap pins: current entering each pin, and its share of the net')
+    print('%-4s %-6s %9s %9s %10s %7s' % ('net', 'edge', 'x', 'y', 'current', 'share'))
+    for net, edge, x, y, current, drawn in tap_rows:
+        print('%-4s %-6s %9.2f %9.2f %7.2f mA %6.1f%%' % (net, edge, x, y, current, 100 * current / drawn))
+        if current <= 0.0:
+            failures.append('%s tap at (%.2f, %.2f) carries no current' % (net, x, y))
+
     top = max(results)
     print('worst %.1f%% of the limit: %s %s %s, %s' % (100 * top[0], top[1], top[2], top[3], top[6]))
     if top[0] > 0.0:
-        print('the worst element reaches its limit at %.1f mW' % (peak_mw / top[0]))
+        print('the worst element reaches its limit at %.1f mW%s' % (peak_mw / top[0], '' if not args.design_mw else
+              ', against the design point of %.1f mW' % args.design_mw))
     if failures:
         for failure in failures:
             print('  ' + failure)
-        print('FAIL supply em: %d over the limit or not read' % len(failures))
+        print('FAIL supply em: %d over the limit, under the design point or not read' % len(failures))
         return 1
-    print('PASS supply em: every grid segment and via array under its limit')
+    print('PASS supply em: every grid segment and via array under its limit%s' % (
+        '' if not args.design_mw else ' up to the design point'))
     return 0
 
 
