@@ -11,7 +11,9 @@ design*, made from the RTL with ``CC_LANES`` at 3 (11 macros) and the flow
 constraints. The floorplan and tap figures are recomputed at every run and are
 written to ``build/floorplan/floorplan.rpt`` and ``build/grid/taps.rpt``. The
 supply current, density and power figures come from the database of record,
-which the ECO stage writes after routing, as Power grid describes.
+which the ECO stage writes after routing, as Power grid describes. The power
+grid figures come from run r33 (*Supply EM over the SRAMs*), which changed
+only the grid stage of r16.
 
 Outline
 -------
@@ -184,11 +186,12 @@ the tap current spreads sideways there.
 Each rail joins every TopMetal1 strap of its net through one via stack of four
 cuts from Via1 to TopVia1, which leaves most vertical tracks under the strap
 open. Within 100 um of each tap the rail stacks on the tap's own strap are
-removed (120 stacks in r16). The rails there join the neighbouring straps of
-their net, so the sideways spread of the tap current is carried by the doubled
-Metal5 straps of the edge band and not by the rails. With those stacks in
-place the worst Metal1 rail reached 82% of its budget at 99.7 mW. In r16 the
-worst rail is at 66% (see Current limits).
+removed, and within 250 um of a tap that has a macro under it (see below). The
+rails there join the neighbouring straps of their net, so the sideways spread
+of the tap current is carried by the Metal5 straps and not by the rails. The
+grid stage removed 141 stacks in r33. With the stacks near the taps in place
+the worst Metal1 rail reached 82% of its budget at 99.7 mW, but see Current
+limits on how far the Metal1 figures can be trusted.
 
 Over each SRAM, Metal5 straps cross the macro's own ``VDD!``, ``VDDARRAY!``
 and ``VSS!`` pins on Metal4 and join the TopMetal1 straps above them. The first
@@ -197,6 +200,29 @@ This puts a VDD and a VSS strap across the ``VDD!`` band along the pin edge
 (38.8 um, 47 um in the two-port macros) and across the ``VDDARRAY!`` band of
 every macro, down to the 18.9 um band of ``sec_tab`` (pair at 50 and 60 um).
 The floorplan check confirms this for every macro in its placed orientation.
+
+A tap's own TopMetal1 strap carries the whole current of the tap down into the
+die, 22 mA near the middle north taps. Where it crosses a macro near the tap,
+two SRAM straps of one net joined to it at two heights, together with the
+macro's Metal4 pins between them, form a shunt beside it. In r16 this shunt
+put 1.79 mA on a 3 um VSS strap over ``sec_tab`` and 1.34 mA on the Metal4
+pin under the VDD tap strap. The SRAM straps of a macro therefore do not join
+the tap's own strap within 250 um of the tap, and they join every other
+TopMetal1 strap that they cross. The 250 um reach the first macro below each
+edge channel, whose straps stand 121 to 222 um from the north edge, and stop
+short of the next, whose top edge is 296 um from it. In r33 this takes 10
+arrays off the middle north taps over ``sec_tab`` and off the north taps at
+five sixths over ``prot_tab``. No macro stands within 250 um of a south tap.
+Below such a macro the spread then reaches the rails of the next channel, which
+is why the rail stacks on these tap straps go down to the same depth.
+
+The grid over the macros takes no more Metal5 tracks than in r16. Over
+``sec_tab`` the four 3 um straps close 34 of the 153 Metal5 tracks and leave
+119, against 64 for a table bus that would cross the macro, and the routed
+layout of r33 uses at most 8 tracks across any north-south line through the
+macro (10 in r16).
+Wider straps at half the pitch were tried instead (*Supply EM over the SRAMs*).
+They closed 81 tracks and drew more current into the Metal4 pins.
 
 Where an SRAM strap ends on a TopMetal1 strap above the rails, its TopVia1
 array overlaps a rail stack with the cuts out of step, which breaks the TopVia1
@@ -226,41 +252,59 @@ more where the taps crowd. At 33 mA a TopMetal1 strap must be at least 6.3 um
 wide. The straps are 18 um wide, a width set by the static drop at the planned
 150 mW and not by the current. Metal5 carries the current sideways from each
 tap strap to the other TopMetal1 straps, and the straps nearest the tap carry
-the most, which is why the Metal5 straps are doubled in the edge bands. Over
-an SRAM the 3 um macro straps take the tap current when a macro stands under a
-tap, which is why the channels under the taps are at least 100 um tall.
+the most, which is why the Metal5 straps are doubled in the edge bands. A macro
+under a tap would carry part of the tap current through its SRAM straps and its
+own Metal4 pins, which are not sized for it. The channels under the taps are
+therefore at least 100 um tall, and the SRAM straps near a tap stay off the
+tap's strap (see Power grid).
 
 ``make em-check`` reads the current of every grid segment from the sign-off IR
 analysis of the routed layout, at sign-off's power figure.
 ``scripts/grid_em.py`` divides the current of each segment by its strap width
-and shares the current of each via array evenly over its cuts. In r16 the grid
-was solved at 99.4 mW, the peak of the MBIST run (see IR drop). The report
-gives the worst element of each layer.
+and shares the current of each via array evenly over its cuts. Because the
+currents scale with the power, the power at which an element reaches its
+budget is the measured power over its share of the budget. The check fails
+when an element is over its budget at the measured peak, or when a layer
+reaches its budget below the 150 mW design point. In r33 the grid was solved
+at 99.6 mW, the peak of the MBIST run (see IR drop).
 
-=================  ============  ============  ==========
-element            worst (mA)    density       of budget
-=================  ============  ============  ==========
-TopMetal1 strap    24.3          1.35 mA/um    25.7%
-Metal5 SRAM strap  1.79          0.60 mA/um    85.0%
-Metal4 SRAM pin    1.34          0.48 mA/um    68.4%
-Metal1 rail        0.102         0.23 mA/um    66.3%
-TopVia1 array      5.13          0.086 a cut   17.5%
-Via4 array         1.35          0.037 a cut   26.7%
-Via1 to Via3       0.087         0.022 a cut   15.5%
-=================  ============  ============  ==========
+==================  ==========  ============  =========  ==========
+worst element       current     density       of budget  budget at
+==================  ==========  ============  =========  ==========
+TopMetal1 strap     22.2 mA     1.23 mA/um    23.5%      425 mW
+TopVia1 array       2.15 mA     0.054 a cut   11.0%      907 mW
+Metal5 core strap   1.21 mA     0.46 mA/um    66.2%      150.4 mW
+Metal5 SRAM strap   0.78 mA     0.26 mA/um    37.1%      269 mW
+Metal4 SRAM pin     0.75 mA     0.27 mA/um    38.3%      260 mW
+Via1 to Via4 stack  0.108 mA    0.027 a cut   19.3%      516 mW
+Metal1 rail         0.146 mA    0.33 mA/um    94.5%      105.4 mW
+==================  ==========  ============  =========  ==========
 
-The Metal5 strap, the Metal4 pin and the Via4 array are all over ``sec_tab``,
-below the middle north taps, and no core Metal5 strap comes closer to its
-budget. The worst Via1 to Via3 figures are those of one rail stack. The worst
-element reaches its budget at 116.8 mW, so the grid meets its budget at the
-measured peak but would not at the planned 150 mW. The currents rest on the
-same typical-corner power as the IR drop.
+The worst Metal5 element is a core strap of the south edge band, just west of
+the VSS tap at one third of the width (x = 766 um, y = 51 um). It stood between
+63.4% and 66.2% of its budget in the five layouts of *Supply EM over the
+SRAMs*, whose placements differ slightly, so the grid meets the design point
+there with no margin. In r33 the worst Metal5 strap over ``sec_tab`` is at
+21.7%, the worst Metal4 pin at 16.4% and the worst Via4 array at 6.4%. The
+worst SRAM strap and pin of the whole grid are those of ``lsp_tab0``, the next
+macro under the middle north taps.
+
+The Metal1 figure does not come from the current of the cells. Its worst piece
+carries 0.146 mA along 3.2 um of rail (x = 1831 um, y = 529 um), yet at the
+node where that piece ends every other branch carries under 0.001 mA, and the
+cells within 50 um on either side draw 0.03 mA in all. Such unbalanced pieces
+lie between x = 1817 and 1831 um in each of those five layouts, at 66% to 95%
+of the budget, and the worst rail stack (x = 859 um, y = 110 um) ends in one as
+well. They are an error of the solved network rather than of the rails, but the
+check counts them, and it fails the design point on Metal1 alone. Every other
+layer reaches its budget at 150.4 mW or more. The currents rest on the same
+typical-corner power as the IR drop.
 
 Metal density
 ~~~~~~~~~~~~~
 
 ``make density-check`` steps a 200 um window by 100 um over the GDS. In the
-worst window Metal5 is 28.7% full and TopMetal1 53.0%, supply and signal wires
+worst window Metal5 is 28.0% full and TopMetal1 52.6%, supply and signal wires
 together, against the kit's maximum densities of 60% and 70%. The GDS has no
 metal fill.
 
@@ -268,48 +312,51 @@ IR drop
 ~~~~~~~
 
 The static drop must stay under 2% at 1.25 times the peak power, so under
-1.6% at the peak power. Sign-off analysed the database of record of r16 at the
+1.6% at the peak power. Sign-off analysed the database of record of r33 at the
 peak window of the MBIST run, with the ten tap pins as ideal sources.
 
 ===============================  ========  ================  ================
 workload, peak window            power     VDD drop          VSS drop
 ===============================  ========  ================  ================
-MBIST on all 11 macros           99.4 mW   6.46 mV (0.54%)   7.12 mV (0.59%)
+MBIST on all 11 macros           99.6 mW   7.06 mV (0.59%)   7.30 mV (0.61%)
 section failure during CC sweep  74.3 mW   not measured      not measured
 ===============================  ========  ================  ================
 
-Of the 99.4 mW, the macros draw 57.0 mW, the flops 29.8 mW and the clock tree
-11.6 mW. The functional figure was measured on r14 only and was not repeated
-on r15 or r16. Both worst drops are beside the ``clk`` pin, in the middle of
-the south edge between two taps. The worst VSS drop is at the clock delay
-buffer and the worst VDD drop at the SRAM clock feeder that the pin drives
-(x = 1306 um, y = 22 um). Both
-power figures use the typical Liberty (1.2 V, 25 C) and activity from a
-simulation without cell delays, which leaves out glitch power, so they and the
-drop are estimates. ``make ir-estimate`` repeats the analysis at 150 mW on the
-placed design, and it was not run on r16.
+Of the 99.6 mW, the macros draw 57.0 mW, the flops 29.8 mW and the clock tree
+11.8 mW. The functional figure was measured on r14 only and was not repeated
+on later runs. The worst VSS drop is at the SRAM clock feeder beside the
+``clk`` pin, in the middle of the south edge between two taps (x = 1306 um,
+y = 19 um). The worst VDD drop is at a cell in the channel below ``pw_tab0``
+(x = 1416 um, y = 604 um). Both power figures use the typical Liberty (1.2 V,
+25 C) and activity from a simulation without cell delays, which leaves out
+glitch power, so they and the drop are estimates. ``make ir-estimate`` repeats
+the analysis at 150 mW on the placed design, with the activity of every net
+scaled alike. On r33 it reads 1.51% on VDD and 1.60% on VSS, just within the
+limit, where the placed design of r16 read 1.77% on VSS.
 
 Taps
 ~~~~
 
 VDD and VSS each enter at five TopMetal1 pins of 20 um at the ends of
 TopMetal1 straps. Each pin is on the strap of its net nearest its planned
-position.
+position. The current of each pin is the current in r33 at the MBIST peak,
+which ``make em-check`` reads from the resistors that cross the pin's edge. The
+pins of each net add up to its 83.0 mA.
 
-=====  =====  =====================  ===================
-net    edge   planned x (um)         pin x (um)
-=====  =====  =====================  ===================
-VDD    north  433.61 (1/6)           426.08 to 444.08
-VDD    north  1300.56 (1/2)          1326.08 to 1344.08
-VDD    north  2167.51 (5/6)          2126.08 to 2144.08
-VDD    south  866.95 (1/3)           826.08 to 844.08
-VDD    south  2271.12 (keep-out)     2226.08 to 2244.08
-VSS    north  433.61 (1/6)           450.08 to 468.08
-VSS    north  1300.56 (1/2)          1250.08 to 1268.08
-VSS    north  2167.51 (5/6)          2150.08 to 2168.08
-VSS    south  866.95 (1/3)           850.08 to 868.08
-VSS    south  2271.12 (keep-out)     2250.08 to 2268.08
-=====  =====  =====================  ===================
+=====  =====  =====================  ===================  ========
+net    edge   planned x (um)         pin x (um)           current
+=====  =====  =====================  ===================  ========
+VDD    north  433.61 (1/6)           426.08 to 444.08     20.8 mA
+VDD    north  1300.56 (1/2)          1326.08 to 1344.08   21.7 mA
+VDD    north  2167.51 (5/6)          2126.08 to 2144.08   12.0 mA
+VDD    south  866.95 (1/3)           826.08 to 844.08     18.7 mA
+VDD    south  2271.12 (keep-out)     2226.08 to 2244.08   9.9 mA
+VSS    north  433.61 (1/6)           450.08 to 468.08     21.4 mA
+VSS    north  1300.56 (1/2)          1250.08 to 1268.08   22.2 mA
+VSS    north  2167.51 (5/6)          2150.08 to 2168.08   12.8 mA
+VSS    south  866.95 (1/3)           850.08 to 868.08     18.0 mA
+VSS    south  2271.12 (keep-out)     2250.08 to 2268.08   8.8 mA
+=====  =====  =====================  ===================  ========
 
 The planned position of the last south tap is 80 um west of the keep-out's
 west edge at x = 2351.12 um.
@@ -435,7 +482,9 @@ runs it on a planted fault.
 ==================  ===========================================================
 target              what is held
 ==================  ===========================================================
-``em-check``        every grid segment and via array under its budget
+``em-check``        every grid segment and via array under its budget at
+                    the peak power, no layer at its budget below the design
+                    point, and the tap pins adding up to each net's current
 ``layout-check``    cells and macros at most 54.5% of the core less the
                     keep-out, the trunk rule on every routed piece of the
                     trunk nets, and no shape of any layer in the keep-out of
@@ -461,3 +510,9 @@ check passes its utilization and keep-out parts and fails its clock trunk
 group on 6.08 um of default-width wire (see Clock tree). The GDS has no metal
 fill, the drop at the planned 150 mW was not measured on this layout, and the
 power of the functional workload comes from r14.
+
+Run r33 changed the power grid of r16 and was taken to the merged GDS. Its
+detailed routing and ECO stage ended with no violation, sign-off's power and IR
+checks pass, and the density check passes. The supply current check passes at
+the measured peak and fails at the design point on the unbalanced Metal1
+pieces alone (see Current limits), which stands in ``signoff/pending``.
