@@ -16,3 +16,7 @@ r14,signoff-routed.rst,GDS,0.326,0.000,0.077,0,0,2198452,rows short of the keep-
 r15,signoff-routed.rst,GDS after ECO,1.153,0.000,0.036,0,0,2191702,kit's SRAM Liberty in every stage; ECO stage added 3 buffers and rerouted 6 nets; figures from the ECO stage; hold with the 0.2 ns SRAM pin margin
 r16,signoff-routed.rst,GDS after ECO,0.569,0.000,0.013,0,0,2192178,RTL with the client defect kept on configuration writes; ECO stage added 5 buffers and rerouted 10 nets; hold with the 0.2 ns SRAM pin margin
 r20,route-clock-trunk.rst,GDS after ECO,0.569,0.000,0.013,0,0,2192178,ECO stage redraws narrowed clock trunk pieces at the rule's width (28 widened; 3 turns beside rail via stacks moved 0.275 to 0.300 um); layout check passes with 4.05 um narrow at pins; sign-off DRC 0 and LVS clean; sign-off setup +0.556 ns and hold +0.083 ns
+r30,grid-sram-em.rst,GDS after ECO,0.952,0.000,0.025,0,0,,SRAM arrays within 250 um of a tap off the tap's strap; sec_tab strap 21.8% and pin 16.3%; a rail below sec_tab read 78.0% on an unbalanced solver node
+r31,grid-sram-em.rst,GDS after ECO,0.952,0.000,0.025,0,0,,one SRAM array kept per macro on the tap strap; the strap beside it 98.6% (2.07 mA)
+r32,grid-sram-em.rst,GDS after ECO,0.975,0.000,0.095,0,1,,sec_tab and prot_tab straps 5 um at 19 um; Metal4 pin under the tap 117.8% (2.32 mA); 81 of 153 Metal5 tracks closed over sec_tab; one Metal5 spacing violation
+r33,grid-sram-em.rst,GDS after ECO,1.183,0.000,0.104,0,0,2193296,r30 plus rail stacks on those tap straps removed to 250 um; every layer but Metal1 at its EM budget at 150.4 mW or more; sign-off DRC clean; Metal1 94.5% from unbalanced solver nodes (pending)
