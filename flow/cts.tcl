@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/libraries.tcl
+source flow/clock_trunk.tcl
 set out $::env(STAGE_DIR)
 
 read_db $::env(INPUT)
@@ -87,7 +88,6 @@ detailed_placement
 
 # Buffers between the pin and the register tree delay every flop until the latest sram leads
 # them by the planned offset. Each new buffer goes in next to the pin.
-set delay_nets {}
 for {set round 0} {$round < $sram_clock_rounds} {incr round} {
     estimate_parasitics -placement
     set flop_latency [mean_flop_latency]
@@ -104,7 +104,6 @@ for {set round 0} {$round < $sram_clock_rounds} {incr round} {
     [$head findITerm A] disconnect
     [$head findITerm A] connect [[$delay findITerm X] getNet]
     set head $delay
-    lappend delay_nets [[$delay findITerm X] getNet]
     lappend fixed $delay
     detailed_placement
 }
@@ -112,24 +111,10 @@ foreach buffer $fixed {
     $buffer setDoNotTouch 1
 }
 
-# double width and spacing from the root through the second buffer level, the delay buffers
-# counting as part of the root
+# double width and spacing from the root through the second level of buffers and gates
 create_ndr -name clock_trunk -width [list Metal2:TopMetal1 *2] -spacing [list Metal2:TopMetal1 *2]
-set level_nets [concat [list $clock_net] $delay_nets]
-for {set level 0} {$level <= 2} {incr level} {
-    set next_nets {}
-    foreach net $level_nets {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-        foreach iterm [$net getITerms] {
-            set driver [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$driver getMaster] getName]]
-                    || [string match clock_delay_* [$driver getName]]} {
-                continue
-            }
-            lappend next_nets [[$driver findITerm X] getNet]
-        }
-    }
-    set level_nets $next_nets
+foreach {level net} [clock_trunk_nets $block] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
 }
 global_connect
 detailed_placement

@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/libraries.tcl
 source flow/sram_clock_report.tcl
+source flow/clock_trunk.tcl
 set out $::env(STAGE_DIR)
 
 read_db $::env(INPUT)

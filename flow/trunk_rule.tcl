@@ -1,13 +1,14 @@
-# nets of the trunk rule
+# nets of the clock trunk, each on the trunk rule
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 if {$trunk_rule eq "NULL"} {
     error "the design has no clock_trunk rule"
 }
 set trunk_nets {}
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq $trunk_rule} {
-        lappend trunk_nets $net
+foreach {level net} [clock_trunk_nets $block] {
+    if {[$net getNonDefaultRule] ne $trunk_rule} {
+        error "clock trunk net [$net getName] (level $level) is not on the clock_trunk rule"
     }
+    lappend trunk_nets $net
 }
 set dbu [$block getDbUnitsPerMicron]
 

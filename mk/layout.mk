@@ -37,7 +37,7 @@ em-check-fails: scripts/grid_em.py tests/cases/em_bad.py
 	@echo "em-check fails the raised currents as planned: $$(grep '^  VDD Metal5 strap' $(LAYOUT_OUT)/em_bad.log | head -1)"
 
 # utilization and clock trunk of the routed database, keep-out of the GDS
-layout-check: $(LAYOUT_ROUTED) $(LAYOUT_GDS) scripts/check_layout.tcl scripts/gds_keepout.py
+layout-check: $(LAYOUT_ROUTED) $(LAYOUT_GDS) scripts/check_layout.tcl flow/clock_trunk.tcl scripts/gds_keepout.py
 	@mkdir -p $(LAYOUT_OUT)
 	@INPUT=$(LAYOUT_ROUTED) $(PNR_RUN) scripts/check_layout.tcl > $(LAYOUT_OUT)/layout.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|     |layout check)' $(LAYOUT_OUT)/layout.log; \
@@ -49,7 +49,8 @@ $(LAYOUT_BAD_GDS): $(LAYOUT_GDS) tests/cases/gds_bad.py
 	@mkdir -p $(@D)
 	@$(LAYOUT_PYTHON) tests/cases/gds_bad.py $< $@
 
-layout-check-fails: $(LAYOUT_ROUTED) $(LAYOUT_BAD_GDS) scripts/check_layout.tcl scripts/gds_keepout.py tests/cases/layout_bad.tcl
+layout-check-fails: $(LAYOUT_ROUTED) $(LAYOUT_BAD_GDS) scripts/check_layout.tcl flow/clock_trunk.tcl scripts/gds_keepout.py \
+        tests/cases/layout_bad.tcl
 	@mkdir -p $(LAYOUT_OUT)
 	@if EDIT=tests/cases/layout_bad.tcl INPUT=$(LAYOUT_ROUTED) $(PNR_RUN) scripts/check_layout.tcl \
 	        > $(LAYOUT_OUT)/layout_bad.log 2>&1; then \
@@ -57,6 +58,7 @@ layout-check-fails: $(LAYOUT_ROUTED) $(LAYOUT_BAD_GDS) scripts/check_layout.tcl 
 	@grep -q '^layout check: 2 of 2 groups failed' $(LAYOUT_OUT)/layout_bad.log \
 	    || { tail -20 $(LAYOUT_OUT)/layout_bad.log; echo "layout-check did not fail both groups"; exit 1; }
 	@for fault in '^     [0-9.]*% of cells and macros against' '(level 1) has no non-default rule' \
+	        '^     planted_gate_clk (level 2) has no non-default rule' \
 	        '^     clk: [0-9.]* um of Metal4 at 0.200 um wide' \
 	        '^     clknet_0_clk: [0-9.]* um of Metal[0-9] at 0.400 um wide lies 0.300 um from rst_n'; do \
 	    grep -q -- "$$fault" $(LAYOUT_OUT)/layout_bad.log || { echo "layout-check did not report: $$fault"; exit 1; }; done
@@ -64,7 +66,7 @@ layout-check-fails: $(LAYOUT_ROUTED) $(LAYOUT_BAD_GDS) scripts/check_layout.tcl 
 	    cat $(LAYOUT_OUT)/keepout_bad.log; echo "keep-out check passed $(LAYOUT_BAD_GDS)"; exit 1; fi
 	@grep -q '^  30/0: ' $(LAYOUT_OUT)/keepout_bad.log \
 	    || { cat $(LAYOUT_OUT)/keepout_bad.log; echo "keep-out check did not report the Metal3 scrap"; exit 1; }
-	@echo "layout-check fails as planned: utilization, trunk rule, trunk width, trunk spacing and the Metal3 scrap in the keep-out"
+	@echo "layout-check fails as planned: utilization, trunk rule, gate on the trunk, trunk width, trunk spacing and the Metal3 scrap in the keep-out"
 
 # Metal5 and TopMetal1 density in stepped windows of the GDS
 density-check: $(LAYOUT_GDS) scripts/metal_density.py

@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/libraries.tcl
+source flow/clock_trunk.tcl
 read_db $::env(INPUT)
 if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
     source $::env(EDIT)
@@ -64,39 +65,9 @@ if {[dict get $count macros] == 0 || [dict get $count cells] == 0} {
 }
 verdict utilization $faults
 
-# clock trunk, from the clk port through the second buffer level
-# The delay buffers between the pin and the root buffer count as part of the root.
-set delay_buffers clock_delay_*
-set trunk_levels 2
+# clock trunk, from the clk port through the second level of buffers and gates
 set faults {}
-set level_nets [list [[$block findBTerm clk] getNet]]
-set trunk {}
-for {set level 0} {$level <= $trunk_levels} {incr level} {
-    set next_nets {}
-    while {[llength $level_nets]} {
-        set net [lindex $level_nets 0]
-        set level_nets [lrange $level_nets 1 end]
-        lappend trunk $level $net
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]
-                    && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
-                continue
-            }
-            foreach pin [$inst getITerms] {
-                if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
-                    continue
-                }
-                if {[string match $delay_buffers [$inst getName]]} {
-                    lappend level_nets [$pin getNet]
-                } else {
-                    lappend next_nets [$pin getNet]
-                }
-            }
-        }
-    }
-    set level_nets $next_nets
-}
+set trunk [clock_trunk_nets $block]
 
 set layers {}
 set inside 0

@@ -1,4 +1,5 @@
-# a routed layout with a spare macro, a clock trunk net stripped of its rule and a trunk crowded
+# a routed layout with a spare macro, a clock trunk net stripped of its rule, a clock gate on the
+# trunk and a trunk crowded
 
 # one more 512x64 bank, unplaced, which adds 3.7% of the core to the utilization
 set block [ord::get_db_block]
@@ -14,6 +15,11 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
         puts "stripped the rule of [$stripped getName]"
     }
 }
+
+# a clock gate on the root buffer's output, so that its own net joins the trunk at level 2
+set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_slgcp_1] planted_gate]
+[$gate findITerm CLK] connect [$block findNet clknet_0_clk]
+[$gate findITerm GCLK] connect [odb::dbNet_create $block planted_gate_clk]
 
 # a 10 um piece of clk on Metal4 at the default width, far from any pin
 set metal4 [[[ord::get_db] getTech] findLayer Metal4]
