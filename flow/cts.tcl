@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/libraries.tcl
 source flow/clock_trunk.tcl
+source flow/clock_gate_report.tcl
 set out $::env(STAGE_DIR)
 
 read_db $::env(INPUT)
@@ -20,10 +21,19 @@ foreach iterm [$clock_net getITerms] {
         $iterm disconnect
     }
 }
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ![dict exists $sram_pins $inst]} {
+        error "[$inst getName] takes no clock from the clk pin, so the sram branch would miss it"
+    }
+}
+
+# gates against their registers, as placed
+report_gate_places $out/gate_places.rpt $block
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $max_fanout -apply_ndr none {*}$clock_tree_options
 
+# flops behind clock gates count, and the gates themselves do not
 proc mean_flop_latency {} {
     set latency {}
     foreach pin [get_pins -hierarchical */CLK] {
@@ -146,6 +156,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_design_area
+if {[report_gate_timing $out/clock_gates.rpt $block]} {
+    error "a ready input reaches a clock gate enable, see $out/clock_gates.rpt"
+}
 
 write_db $out/$design.odb
 write_def $out/$design.def

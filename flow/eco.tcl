@@ -2,6 +2,7 @@ source flow/config.tcl
 source flow/libraries.tcl
 source flow/sram_clock_report.tcl
 source flow/clock_trunk.tcl
+source flow/clock_gate_report.tcl
 set out $::env(STAGE_DIR)
 
 read_db $::env(INPUT)
@@ -110,3 +111,6 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $out/electrical.rpt
 report_design_area
+if {[report_gate_timing $out/clock_gates.rpt $block]} {
+    error "a ready input reaches a clock gate enable, see $out/clock_gates.rpt"
+}

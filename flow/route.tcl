@@ -1,6 +1,8 @@
 source flow/config.tcl
 source flow/libraries.tcl
 source flow/sram_clock_report.tcl
+source flow/clock_trunk.tcl
+source flow/clock_gate_report.tcl
 set out $::env(STAGE_DIR)
 
 read_db $::env(INPUT)
@@ -61,6 +63,9 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 report_design_area
+if {[report_gate_timing $out/clock_gates.rpt $block]} {
+    error "a ready input reaches a clock gate enable, see $out/clock_gates.rpt"
+}
 
 set sram_pins {}
 foreach inst [$block getInsts] {

@@ -1,4 +1,4 @@
-.PHONY: gating-report gating-report-fails
+.PHONY: gating-report gating-report-fails gate-enable-fails
 
 # the routed netlist is read as it stands, so these targets never start the flow
 GATING_NETLIST ?= $(BUILD)/final/$(DESIGN).v
@@ -36,3 +36,17 @@ gating-report-fails: scripts/gating_report.py tests/cases/gating_bypass.py
 	    && grep -q '^     gate $(GATING_BYPASSED) drives no flop$$' $(GATING_OUT)/bypassed.log \
 	    || { tail -20 $(GATING_OUT)/bypassed.log; echo "gating-report-fails: FAIL, not the planned failure"; exit 1; }
 	@echo "gating-report-fails: PASS, the report fails $(GATING_BYPASSED) as a gate that drives no flop, as planned"
+
+# The flow stages fail when a ready input reaches a gate enable. The same check must fail on the
+# placed tree with act_ready planted into the enable of the configuration unit's response gate.
+GATE_ENABLE_INPUT ?= $(BUILD)/cts/$(DESIGN).odb
+GATE_ENABLE_PLANTED := act_ready to u_cfg.u_response_gate.u_cell/GATE
+gate-enable-fails: $(GATE_ENABLE_INPUT) flow/clock_gate_report.tcl scripts/check_gate_enables.tcl tests/cases/gate_enable_bad.tcl
+	@mkdir -p $(GATING_OUT)
+	@if EDIT=tests/cases/gate_enable_bad.tcl INPUT=$(GATE_ENABLE_INPUT) SDC=$(SDC) REPORT=$(GATING_OUT)/gate_enable_bad.rpt \
+	        $(PNR_RUN) scripts/check_gate_enables.tcl > $(GATING_OUT)/gate_enable_bad.log 2>&1; then \
+	    tail -5 $(GATING_OUT)/gate_enable_bad.log; echo "gate-enable-fails: FAIL, the check passed the planted path"; exit 1; fi
+	@grep -q '^gate enables: FAIL, 1 reached from a ready input$$' $(GATING_OUT)/gate_enable_bad.log \
+	    && grep -q '^  $(GATE_ENABLE_PLANTED), slack ' $(GATING_OUT)/gate_enable_bad.rpt \
+	    || { tail -20 $(GATING_OUT)/gate_enable_bad.log; echo "gate-enable-fails: FAIL, not the planned failure"; exit 1; }
+	@echo "gate-enable-fails: PASS, the check fails on $(GATE_ENABLE_PLANTED), as planned"
