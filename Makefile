@@ -60,10 +60,10 @@ $(eval $(call stage,scan,flow/scan_swap.tcl,$(BUILD)/floorplan/$(DESIGN).odb))
 $(eval $(call stage,grid,flow/pdn.tcl,$(BUILD)/scan/$(DESIGN).odb))
 $(eval $(call stage,gplace,flow/global_place.tcl flow/scan_stitch.tcl,$(BUILD)/grid/$(DESIGN).odb $(CONSTRAINTS)))
 $(eval $(call stage,place,flow/place.tcl,$(BUILD)/gplace/$(DESIGN).odb $(CONSTRAINTS)))
-$(eval $(call stage,cts,flow/cts.tcl flow/sram_clock_report.tcl flow/clock_trunk.tcl flow/clock_gate_report.tcl,$(BUILD)/place/$(DESIGN).odb $(CONSTRAINTS)))
-$(eval $(call stage,route,flow/route.tcl flow/sram_clock_report.tcl flow/clock_trunk.tcl flow/clock_gate_report.tcl,$(BUILD)/cts/$(DESIGN).odb $(CONSTRAINTS)))
+$(eval $(call stage,cts,flow/cts.tcl flow/sram_clock_report.tcl flow/clock_trunk.tcl flow/clock_gates.tcl,$(BUILD)/place/$(DESIGN).odb $(CONSTRAINTS)))
+$(eval $(call stage,route,flow/route.tcl flow/sram_clock_report.tcl flow/clock_trunk.tcl flow/clock_gates.tcl,$(BUILD)/cts/$(DESIGN).odb $(CONSTRAINTS)))
 $(eval $(call stage,eco,flow/eco.tcl flow/trunk_rule.tcl flow/sram_clock_report.tcl flow/clock_trunk.tcl \
-    flow/clock_gate_report.tcl,$(BUILD)/route/$(DESIGN).odb $(CONSTRAINTS)))
+    flow/clock_gates.tcl,$(BUILD)/route/$(DESIGN).odb $(CONSTRAINTS)))
 
 # routed netlist, then the GDS merged from the routed DEF and the kit's cell and macro layouts
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/eco/$(DESIGN).odb flow/finish.tcl scripts/def_to_gds.py

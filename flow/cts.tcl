@@ -1,7 +1,7 @@
 source flow/config.tcl
 source flow/libraries.tcl
 source flow/clock_trunk.tcl
-source flow/clock_gate_report.tcl
+source flow/clock_gates.tcl
 set out $::env(STAGE_DIR)
 
 read_db $::env(INPUT)
@@ -27,11 +27,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# gates against their registers, as placed
+# gates against their registers, as placed and again once the tree has moved them
 report_gate_places $out/gate_places.rpt $block
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $max_fanout -apply_ndr none {*}$clock_tree_options
+report_gate_places $out/gate_places_tree.rpt $block
 
 # flops behind clock gates count, and the gates themselves do not
 proc mean_flop_latency {} {

@@ -2,7 +2,7 @@ source flow/config.tcl
 source flow/libraries.tcl
 source flow/sram_clock_report.tcl
 source flow/clock_trunk.tcl
-source flow/clock_gate_report.tcl
+source flow/clock_gates.tcl
 set out $::env(STAGE_DIR)
 
 read_db $::env(INPUT)
@@ -20,6 +20,7 @@ set block [ord::get_db_block]
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $out/electrical_before.rpt
 
+keep_to_clock_layers [gate_clock_nets $block]
 set old_insts [dict create]
 foreach inst [$block getInsts] {
     dict set old_insts [$inst getName] 1

@@ -2,7 +2,7 @@ source flow/config.tcl
 source flow/libraries.tcl
 source flow/sram_clock_report.tcl
 source flow/clock_trunk.tcl
-source flow/clock_gate_report.tcl
+source flow/clock_gates.tcl
 set out $::env(STAGE_DIR)
 
 read_db $::env(INPUT)
@@ -13,6 +13,10 @@ set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
+
+# The clock nets into the gates keep to the clock layers as well. On the signal layers they crossed
+# the SRAMs on TopMetal1, where the detailed router left a loose patch that it could not remove.
+keep_to_clock_layers [gate_clock_nets $block]
 
 # global route
 # Part of Metal2 and Metal3 is held back for the pin access of the cells, which the

@@ -41,7 +41,7 @@ gating-report-fails: scripts/gating_report.py tests/cases/gating_bypass.py
 # placed tree with act_ready planted into the enable of the configuration unit's response gate.
 GATE_ENABLE_INPUT ?= $(BUILD)/cts/$(DESIGN).odb
 GATE_ENABLE_PLANTED := act_ready to u_cfg.u_response_gate.u_cell/GATE
-gate-enable-fails: $(GATE_ENABLE_INPUT) flow/clock_gate_report.tcl scripts/check_gate_enables.tcl tests/cases/gate_enable_bad.tcl
+gate-enable-fails: $(GATE_ENABLE_INPUT) flow/clock_gates.tcl scripts/check_gate_enables.tcl tests/cases/gate_enable_bad.tcl
 	@mkdir -p $(GATING_OUT)
 	@if EDIT=tests/cases/gate_enable_bad.tcl INPUT=$(GATE_ENABLE_INPUT) SDC=$(SDC) REPORT=$(GATING_OUT)/gate_enable_bad.rpt \
 	        $(PNR_RUN) scripts/check_gate_enables.tcl > $(GATING_OUT)/gate_enable_bad.log 2>&1; then \

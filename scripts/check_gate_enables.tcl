@@ -1,7 +1,7 @@
 source flow/config.tcl
 source flow/libraries.tcl
 source flow/clock_trunk.tcl
-source flow/clock_gate_report.tcl
+source flow/clock_gates.tcl
 read_db $::env(INPUT)
 if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
     source $::env(EDIT)

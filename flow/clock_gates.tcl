@@ -8,6 +8,18 @@ proc clock_gates {block} {
     return $gates
 }
 
+# nets that feed the clock pins of gates
+proc gate_clock_nets {block} {
+    set nets {}
+    foreach gate [clock_gates $block] {
+        set net [[$gate findITerm CLK] getNet]
+        if {[lsearch -exact $nets $net] < 0} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 # register clock pins below a gate, through the buffers and inverters of its subtree, and the
 # number of those buffers and inverters
 proc gate_subtree {gate} {
@@ -43,7 +55,7 @@ proc inst_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-# distance of each gate from the centroid of its registers, as {gate distance} in um
+# distance of each gate from the centroid of its registers, and their mean distance from it
 proc report_gate_places {file block} {
     set dbu [$block getDbUnitsPerMicron]
     set rows {}
@@ -76,7 +88,6 @@ proc report_gate_places {file block} {
         puts $report [format "%-56s %9d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" {*}$row]
     }
     close $report
-    return [lmap row $rows {list [lindex $row 0] [lindex $row 6]}]
 }
 
 # Enable timing of every gate. No enable may depend on a ready input, because a ready port's
