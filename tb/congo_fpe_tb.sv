@@ -1021,6 +1021,14 @@ module congo_fpe_tb;
     task automatic power_on();
       model = new();
       board = new(model, test_name);
+
+      // a reset that is low from time 0 makes no edge in a two-state simulation, so a flop behind a closed clock
+      // gate would keep its initial value; the core therefore leaves its first clear before rst_n is asserted
+      rst_request = 1;
+      while (!cc_rx_ready) begin
+        @(negedge clk);
+        if (cycle > 2000) fail("the ports never opened after power-up");
+      end
       rst_request = 0;
       trst_request = 0;
       repeat (3) @(negedge clk);
@@ -1102,6 +1110,24 @@ module congo_fpe_tb;
       walk = board.last_word_cycle - sampled_edge;
       note($sformatf("%s: %0d cycles from the sampling edge to the last word", label, walk));
       if (check_limit && walk > 4200) defer($sformatf("%s took %0d cycles, limit 4200", label, walk));
+    endtask
+
+    // after the first seen words of a tunnel, exactly an AIS and then a clear
+    function automatic void check_ais_clear(int lsp, int seen, string what);
+      bit [31:0] words[$];
+      words = board.got_list[PORT_ACT][1024 + lsp];
+      if (words.size() != seen + 2 || words[seen][31:28] != CODE_AIS || words[seen + 1][31:28] != CODE_CLEAR)
+        fail($sformatf("%s: %0d words for LSP %0d, expected an AIS and then a clear", what, words.size() - seen, lsp));
+    endfunction
+
+    // once the engine is quiet, the own defect of every section is its sec_fault level
+    task automatic check_sections();
+      bit [63:0] data;
+      for (int s = 0; s < 64; s++) begin
+        cfg_read(T_SECTION, s, data);
+        if (data[56] != sec_fault[s])
+          fail($sformatf("section %0d holds own defect %0d at the end, sec_fault is %0d", s, data[56], sec_fault[s]));
+      end
     endtask
 
     // workload
@@ -1280,12 +1306,21 @@ module congo_fpe_tb;
       sec_write(14, 0);
       settle();
       cfg_check(T_LSP, 150);
+
+      // a defect of one cycle on an idle engine is served, then cleared
+      seen = board.got_list[PORT_ACT][1024 + 150].size();
+      void'(sec_set(13, 1));
+      wait_cycles(1);
+      void'(sec_set(13, 0));
+      settle();
+      check_ais_clear(150, seen, "one-cycle defect of section 13");
     endtask
 
     // unprotected
     task automatic test_unprotected();
       longint walk;
       longint sampled_edge;
+      int caps;
       int id;
       int act_before;
       int acf_before;
@@ -1378,6 +1413,21 @@ module congo_fpe_tb;
                        board.transfers[PORT_ACT] - act_before, board.transfers[PORT_ACF] - acf_before));
       cfg_write(T_CONTROL, 5, 1);
       cfg_check(T_CONTROL, 5);
+
+      // the visit limit reached inside a child range, which the walker must drop
+      caps = model.caps;
+      cfg_write(T_LSP, 1, lsp_word(0, 1024, 512, 1));
+      cfg_write(T_SECTION, 22, section_word(0, 2));
+      settle();
+      sampled_edge = sec_set(22, 1);
+      wait_cycles(2);
+      id = post_read(T_LSP, 1);
+      wait_response(id, 10000);
+      check_window("pass at the visit limit inside a child range, read queued behind it", response_cycle[id] - sampled_edge,
+                   1, 4400);
+      settle(20000);
+      if (model.caps < caps + 2) fail("the model did not reach the visit limit inside a child range");
+      cfg_write(T_CONTROL, 5, 1);
     endtask
 
     // an unfinished packet, then a request whose sop ends it
@@ -2687,6 +2737,8 @@ module congo_fpe_tb;
     // backpressure
     task automatic test_backpressure();
       longint drained;
+      int section_words;
+      longint section_release;
       int from;
       int needed;
       int taken;
@@ -2786,7 +2838,13 @@ module congo_fpe_tb;
       wait_cycles(8 * 4096);
       void'(sec_set(3, 1));
       wait_cycles(2000);
+
+      // section 3 returns while its event waits for the full queue, so a second event follows it
+      section_words = board.got_list[PORT_ACT][1024 + 390].size();
+      void'(sec_set(3, 0));
+      wait_cycles(20);
       ready_mode[READY_ACT] = HIGH;
+      section_release = cycle;
       cfg_drain();
       drained = cycle;
       for (int s = 0; s < 1164; s++) wait_session_loc(s, 40000);
@@ -2815,6 +2873,9 @@ module congo_fpe_tb;
       end
       for (int l = 500; l < 1024; l++) board.capture(PORT_ACT, 1024 + l, 0);
       for (int s = 0; s < 1164; s += 291) cfg_check(T_SESSION, s);
+      check_ais_clear(390, section_words, "section 3 returned behind a full event queue");
+      if (board.got_cycle[PORT_ACT][1024 + 390][section_words] <= section_release)
+        fail("the AIS of section 3 left before the event queue drained");
 
       // random readies
       ready_mode = '{RANDOM, RANDOM, RANDOM, RANDOM};
@@ -2838,6 +2899,8 @@ module congo_fpe_tb;
       int id;
       longint length;
       longint peak_from_ns;
+      longint abort_cycle;
+      longint raise_cycle;
       power_on();
       tap_reset();
       tap_dr('0, 32, captured_dr);
@@ -2949,6 +3012,29 @@ module congo_fpe_tb;
       mbist_wait_status(ack_bit() | 16'd1, ack_bit() | 16'd1, 40000, status);
       if (fail_flags(status) != 0) fail($sformatf("MBIST reports a failure after an abort: status %h", status));
       wait_release(10000);
+      mbist_request(0);
+      mbist_wait_status(ack_bit(), 16'd0, 4000, status);
+
+      // request raised again in the clear that follows an abort, so a whole run follows the clear with no release
+      mbist_request(1);
+      while (functional) @(sampled);
+      wait_cycles(1500);
+      mbist_request(0);
+      abort_cycle = cycle;
+      mbist_wait_status(ack_bit(), 16'd0, 4000, status);
+      mbist_request(1);
+      raise_cycle = cycle;
+      if (raise_cycle - abort_cycle > 400)
+        fail($sformatf("the request rose %0d cycles after the abort, too late for its clear", raise_cycle - abort_cycle));
+      clear_start = abort_cycle;
+      release_min = 512 + 5120;
+      release_max = 512 + 5640 + 200;
+      mbist_wait_status(ack_bit() | 16'd1, ack_bit() | 16'd1, 40000, status);
+      if (fail_flags(status) != 0) fail($sformatf("MBIST reports a failure in the run requested during a clear: status %h", status));
+      wait_release(10000);
+      note($sformatf("run requested %0d cycles into the clear of an abort, released %0d cycles after the abort",
+                     raise_cycle - abort_cycle, release_cycle - abort_cycle));
+      cfg_check(T_CONTROL, 1);
       mbist_request(0);
       mbist_wait_status(ack_bit(), 16'd0, 4000, status);
     endtask
@@ -3121,6 +3207,7 @@ module congo_fpe_tb;
       run.settle(40000);
       board.report_missing();
       if (response_expected.size() > 0) fail("configuration responses missing at the end");
+      run.check_sections();
     end
     $display("%s: %0d cycles, %0d act, %0d acf and %0d prot words", test_name, cycle, board.transfers[PORT_ACT],
              board.transfers[PORT_ACF], board.transfers[PORT_PROT]);
