@@ -56,7 +56,10 @@ pdngen -dont_add_pins
 # Where a sram grid's metal5 strap ends on a topmetal1 strap above the rails, its via array and a
 # rail stack overlap with their cuts out of step, which breaks the TopVia1 width and space rules.
 # The via array is removed there, since the sram strap joins every other topmetal1 strap that it
-# crosses, while a short rail beside the macro may have no other stack.
+# crosses, while a short rail beside the macro may have no other stack. Where the rail stack lies
+# wholly under the array, on the strap itself, its single cut is removed instead: the rail still
+# reaches the strap through its metal5 pad, and a single cut on a strap wider than 1.4 um breaks the
+# Metal5 minimum cut rule.
 proc cut_box {box} {
     set params [[$box getBlockVia] getViaParams]
     set rows [$params getNumCutRows]
@@ -69,9 +72,11 @@ proc cut_box {box} {
 }
 
 set removed 0
+set rail_cuts 0
 foreach net_name {VDD VSS} {
     set rail_tops {}
     set arrays {}
+    set gone {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
@@ -92,9 +97,19 @@ foreach net_name {VDD VSS} {
     foreach array $arrays {
         lassign $array array_box array_x_low array_y_low array_x_high array_y_high
         foreach top $rail_tops {
+            if {[dict exists $gone $top]} {
+                continue
+            }
             lassign [cut_box $top] x_low y_low x_high y_high space
             if {$x_high + $space <= $array_x_low || $array_x_high + $space <= $x_low
                     || $y_high + $space <= $array_y_low || $array_y_high + $space <= $y_low} {
+                continue
+            }
+            if {[$top xMin] >= [$array_box xMin] && [$top xMax] <= [$array_box xMax]
+                    && [$top yMin] >= [$array_box yMin] && [$top yMax] <= [$array_box yMax]} {
+                dict set gone $top 1
+                odb::dbSBox_destroy $top
+                incr rail_cuts
                 continue
             }
             odb::dbSBox_destroy $array_box
@@ -103,7 +118,7 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-puts "power grid: $removed sram via arrays removed over rail stacks"
+puts "power grid: $removed sram via arrays removed over rail stacks, $rail_cuts rail cuts removed under sram arrays"
 
 # taps, a topmetal1 pin at the end of the strap nearest each planned position
 set die [$block getDieArea]
