@@ -141,7 +141,7 @@ ci:
 # fails when any of them failed
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := scan-sim xsim em-check layout-check density-check handoff
+OWN_CHECKS := scan-sim xsim em-check layout-check density-check handoff gating-report
 signoff: finish
 	@mkdir -p $(BUILD)/signoff
 	@status=0; signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT).log; \

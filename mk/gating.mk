@@ -4,10 +4,10 @@
 GATING_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 GATING_OUT ?= $(BUILD)/gating
 
-# units whose RTL has its clock gates so far, and the least share of flops behind a gate in
-# percent; both grow as the gates land unit by unit
-GATING_UNITS ?= u_cfg
-GATING_FLOOR ?= 4
+# Every unit that the specification gates, and the least share of flops behind any gate, in
+# percent. The plan puts 99.6% of the flops behind a gate (95.4% behind group gates).
+GATING_UNITS ?= u_cfg,u_cc_rx,u_sec_mon,u_lane0,u_lane1,u_lane2,u_seq,u_walker,u_prot,u_act,u_mbist,u_tap
+GATING_FLOOR ?= 99
 
 GATING_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 GATING_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
