@@ -76,10 +76,24 @@ global_connect
 check_placement -verbose
 detailed_route -output_drc $out/drc.rpt
 
-# trunk pieces that the router narrowed, drawn again at the rule's width
+# Trunk pieces that the router narrowed are drawn again at the rule's width. Signal wires that
+# leave a jog no room are taken away and routed again, and a second pass then redraws what that
+# route narrowed.
+set trunk_displace 1
 source flow/trunk_rule.tcl
 set report [open $out/trunk.rpt w]
 puts $report [join $trunk_report \n]
+if {[llength $trunk_displaced]} {
+    global_route -start_incremental
+    foreach net $trunk_displaced {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out/drc_displaced.rpt
+    set trunk_displace 0
+    source flow/trunk_rule.tcl
+    puts $report [join $trunk_report \n]
+}
 close $report
 if {[check_wiring] != 0} {
     error "the redrawn trunk leaves opens or dead ends"

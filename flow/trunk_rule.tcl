@@ -247,10 +247,12 @@ proc in_windows {layer box} {
     return 0
 }
 
-proc keep_foreign {layer box owner} {
+# Each entry holds its owner, its box, and whether it is routed wire of a signal net, which the
+# redraw may take away and have routed again.
+proc keep_foreign {layer box owner {movable 0}} {
     global foreign
     if {[in_windows $layer $box]} {
-        dict lappend foreign $layer [list $owner $box]
+        dict lappend foreign $layer [list $owner $box $movable]
     }
 }
 
@@ -272,6 +274,7 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
+    set movable [expr {[$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"}]
     set iterator [odb::dbWireShapeItr]
     $iterator begin $wire
     while {[$iterator next $shape]} {
@@ -283,10 +286,10 @@ foreach net [$block getNets] {
             lassign [$shape getViaXY] x y
             foreach box [$via getBoxes] {
                 keep_foreign [$box getTechLayer] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] $net
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] $net $movable
             }
         } else {
-            keep_foreign [$shape getTechLayer] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $net
+            keep_foreign [$shape getTechLayer] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $net $movable
         }
     }
 }
@@ -335,6 +338,28 @@ foreach bterm [$block getBTerms] {
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     keep_foreign [$box getTechLayer] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] none
+}
+
+# other metal closer than the spacing, as {fixed nets}: fixed is 1 when supply metal, a pin, an
+# obstruction or a clock net is among it, and nets lists the signal nets whose wires make up the rest
+proc nets_in_the_way {net layer box spacing} {
+    global foreign
+    set fixed 0
+    set nets {}
+    if {[dict exists $foreign $layer]} {
+        foreach entry [dict get $foreign $layer] {
+            lassign $entry owner other movable
+            if {$owner eq $net || [box_gap $box $other] >= $spacing} {
+                continue
+            }
+            if {!$movable} {
+                set fixed 1
+            } elseif {[lsearch -exact $nets $owner] < 0} {
+                lappend nets $owner
+            }
+        }
+    }
+    return [list $fixed $nets]
 }
 
 proc clear_of_others {net layer box spacing} {
@@ -563,6 +588,150 @@ proc move_turn {net paths group} {
     return {}
 }
 
+# A narrow jog of one or more turns between two wide wires on two tracks of one layer is drawn
+# again as one wide turn, at the nearest place where the rule's spacing holds, and both wires grow
+# or shrink to meet it. Wide pieces across the layer's direction that belong to the jog, and the
+# router's patches at its corners, go with it. With displace set, signal wires in the way are
+# allowed and returned, to be routed again. The result is {paths place nets} or empty.
+proc collapse_jog {net paths group displace} {
+    global trunk_rule trunk_search trunk_step
+    set layer [lindex [path_segment [lindex $paths [lindex $group 0]]] 0]
+    set rule [$trunk_rule getLayerRule $layer]
+    set width [$rule getWidth]
+    set spacing [$rule getSpacing]
+    set segments [layer_segments $paths $layer]
+    foreach index $group {
+        if {![dict exists $segments $index]} {
+            return {}
+        }
+    }
+
+    # the jog, with the wide pieces across the layer that touch it
+    set jog $group
+    set points {}
+    set grown 1
+    while {$grown} {
+        set grown 0
+        set points {}
+        foreach index $jog {
+            lassign [dict get $segments $index] u0 v0 u1 v1
+            lappend points [list $u0 $v0] [list $u1 $v1]
+        }
+        dict for {index segment} $segments {
+            lassign $segment u0 v0 u1 v1 wire_rule
+            if {$u0 != $u1 || $wire_rule eq "NULL" || [lsearch -exact $jog $index] >= 0} {
+                continue
+            }
+            if {[lsearch -exact $points [list $u0 $v0]] >= 0 || [lsearch -exact $points [list $u1 $v1]] >= 0} {
+                lappend jog $index
+                set grown 1
+            }
+        }
+    }
+
+    # patches that sit on a corner of the jog
+    set patches {}
+    set index 0
+    foreach path $paths {
+        set items [dict get $path items]
+        if {[dict get $path layer] eq $layer && [llength $items] == 2 && [lindex $items 0 0] eq "point"
+                && [lindex $items 1 0] eq "rect"} {
+            lassign [along $layer {*}[lrange [lindex $items 0] 1 2]] u v
+            if {[lsearch -exact $points [list $u $v]] >= 0} {
+                lappend patches $index
+            }
+        }
+        incr index
+    }
+
+    # the two wide wires along the layer that end on the jog
+    set wires {}
+    dict for {index segment} $segments {
+        lassign $segment u0 v0 u1 v1 wire_rule
+        if {$v0 != $v1 || $wire_rule eq "NULL" || [lsearch -exact $jog $index] >= 0} {
+            continue
+        }
+        if {[lsearch -exact $points [list $u0 $v0]] >= 0} {
+            lappend wires [list $index $u1 $u0 $v0]
+        } elseif {[lsearch -exact $points [list $u1 $v1]] >= 0} {
+            lappend wires [list $index $u0 $u1 $v0]
+        }
+    }
+    if {[llength $wires] != 2 || [lindex $wires 0 3] == [lindex $wires 1 3]} {
+        return {}
+    }
+    set low [expr {min([lindex $wires 0 3], [lindex $wires 1 3])}]
+    set high [expr {max([lindex $wires 0 3], [lindex $wires 1 3])}]
+    set removed [concat $jog $patches [lmap wire $wires {lindex $wire 0}]]
+    set others [joins $paths $removed]
+    foreach index $jog {
+        if {[touches_line $others $layer {*}[lrange [dict get $segments $index] 0 3]]} {
+            return {}
+        }
+    }
+    set own [own_boxes $paths $layer $removed]
+
+    # places by distance from the middle of the jog
+    set spans [lmap point $points {lindex $point 0}]
+    set middle [expr {round(([tcl::mathfunc::min {*}$spans] + [tcl::mathfunc::max {*}$spans]) / 2.0 / $trunk_step) * $trunk_step}]
+    set reach [expr {([tcl::mathfunc::max {*}$spans] - [tcl::mathfunc::min {*}$spans]) / 2 + $trunk_search}]
+    for {set distance 0} {$distance <= $reach} {incr distance $trunk_step} {
+        foreach target [lsort -unique [list [expr {$middle - $distance}] [expr {$middle + $distance}]]] {
+            set boxes [list [segment_box {*}[along $layer $target $low] {*}[along $layer $target $high] $width]]
+            set fits 1
+            foreach wire $wires {
+                lassign $wire index far end v
+                if {($target - $far) * ($end - $far) <= 0 || abs($target - $far) < $width} {
+                    set fits 0
+                } elseif {abs($target - $far) > abs($end - $far)} {
+                    lassign [lsort -integer [list $end $target]] start stop
+                    lappend boxes [segment_box {*}[along $layer $start $v] {*}[along $layer $stop $v] $width]
+                } elseif {[touches_line $others $layer $target $v $end $v]} {
+                    set fits 0
+                }
+            }
+            set nets {}
+            foreach box $boxes {
+                if {!$fits} {
+                    break
+                }
+                lassign [nets_in_the_way $net $layer $box $spacing] fixed in_way
+                if {$fixed || ([llength $in_way] && !$displace) || ![clear_of_own $layer $box $own]} {
+                    set fits 0
+                }
+                foreach other $in_way {
+                    if {[lsearch -exact $nets $other] < 0} {
+                        lappend nets $other
+                    }
+                }
+            }
+            if {!$fits} {
+                continue
+            }
+
+            foreach wire $wires {
+                lassign $wire index far end v
+                set path [lindex $paths $index]
+                dict set path items [list [list point {*}[along $layer $far $v]] [list point {*}[along $layer $target $v]]]
+                lset paths $index $path
+            }
+            set path [lindex $paths [lindex $wires 0 0]]
+            dict set path items [list [list point {*}[along $layer $target $low]] [list point {*}[along $layer $target $high]]]
+            lappend paths $path
+            set kept {}
+            set index 0
+            foreach path $paths {
+                if {[lsearch -exact [concat $jog $patches] $index] < 0} {
+                    lappend kept $path
+                }
+                incr index
+            }
+            return [list $kept $target $nets]
+        }
+    }
+    return {}
+}
+
 proc group_text {paths group} {
     set pieces {}
     foreach index $group {
@@ -578,7 +747,11 @@ proc group_text {paths group} {
 # to pass the stack's pad. Such pieces are drawn again at the rule's width where the rule's
 # spacing holds, one group at a time, and pieces with no room stay as routed.
 set trunk_report {}
-set trunk_counts [dict create widened 0 moved 0 left 0]
+set trunk_counts [dict create widened 0 moved 0 collapsed 0 left 0]
+set trunk_displaced {}
+if {![info exists trunk_displace]} {
+    set trunk_displace 0
+}
 dict for {net paths} $narrow_nets {
     set left {}
     set changed 0
@@ -612,6 +785,31 @@ dict for {net paths} $narrow_nets {
             dict incr trunk_counts moved
             continue
         }
+        set collapsed [collapse_jog $net $paths $group 0]
+        if {$collapsed eq {} && $trunk_displace} {
+            set collapsed [collapse_jog $net $paths $group 1]
+        }
+        if {$collapsed ne {}} {
+            lassign $collapsed paths place nets
+            set changed 1
+            set layer [lindex [path_segment [lindex $paths end]] 0]
+            lappend trunk_report [format "%s: jog drawn as one turn at %.3f um%s, %s" [$net getName] [expr {$place / 1000.0}] \
+                [expr {[llength $nets] ? ", in place of the wires of [join [lmap other $nets {$other getName}] {, }]" : ""}] $text]
+            dict incr trunk_counts collapsed
+            foreach other $nets {
+                lappend trunk_displaced $other
+                dict for {foreign_layer entries} $foreign {
+                    set kept {}
+                    foreach entry $entries {
+                        if {[lindex $entry 0] ne $other || ![lindex $entry 2]} {
+                            lappend kept $entry
+                        }
+                    }
+                    dict set foreign $foreign_layer $kept
+                }
+            }
+            continue
+        }
         lappend left $text
         lappend trunk_report "[$net getName]: left narrow, $text"
         dict incr trunk_counts left
@@ -635,13 +833,13 @@ dict for {net paths} $narrow_nets {
         }
         foreach box [path_boxes $paths $layer] {
             if {[in_windows $layer $box]} {
-                lappend kept [list $net $box]
+                lappend kept [list $net $box 0]
             }
         }
         dict set foreign $layer $kept
     }
 }
-lappend trunk_report [format "%d pieces widened in place, %d turns moved, %d groups left narrow" \
+lappend trunk_report [format "%d pieces widened in place, %d turns moved, %d jogs drawn as one turn, %d groups left narrow" \
     {*}[dict values $trunk_counts]]
 foreach line $trunk_report {
     puts "trunk: $line"
