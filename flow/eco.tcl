@@ -16,26 +16,33 @@ set block [ord::get_db_block]
 
 # Slew and capacitance are repaired again on the extracted wires, since detailed routing
 # lengthened some nets past what the global routes showed (an SRAM data output reached
-# 64.7 fF against its 64 fF limit). Only new cells move, and only their nets are rerouted.
+# 64.7 fF against its 64 fF limit). The extraction is written and read back, because timing
+# sees it only then. Only new and resized cells move, and only their nets are rerouted.
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $out/${design}_before.spef
+read_spef $out/${design}_before.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $out/electrical_before.rpt
 
 keep_to_clock_layers [gate_clock_nets $block]
 set old_insts [dict create]
 foreach inst [$block getInsts] {
-    dict set old_insts [$inst getName] 1
+    dict set old_insts [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 set new_insts {}
+set resized 0
 foreach inst [$block getInsts] {
     if {![dict exists $old_insts [$inst getName]]} {
         lappend new_insts $inst
+    } elseif {[dict get $old_insts [$inst getName]] ne [[$inst getMaster] getName]} {
+        lappend new_insts $inst
+        incr resized
     }
 }
-puts "eco: [llength $new_insts] cells added"
+puts "eco: [expr {[llength $new_insts] - $resized}] cells added, $resized resized"
 
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -52,7 +59,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# every net that touches a new cell loses its wires and is routed again
+# every net that touches a new or resized cell loses its wires and is routed again
 set rerouted {}
 foreach inst $new_insts {
     foreach iterm [$inst getITerms] {
