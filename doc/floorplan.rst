@@ -202,7 +202,12 @@ Where an SRAM strap ends on a TopMetal1 strap above the rails, its TopVia1
 array overlaps a rail stack with the cuts out of step, which breaks the TopVia1
 width and space rules. The grid stage removes the SRAM array there (2 arrays in
 r16). The SRAM strap still joins every other TopMetal1 strap that it crosses,
-while a short rail beside the macro may have no other stack.
+while a short rail beside the macro may have no other stack. Where the rail
+stack lies wholly under the array, on the SRAM strap itself, the stack's
+single TopVia1 cut is removed instead and the array stays, because a single
+cut on a Metal5 strap wider than 1.4 um breaks the minimum cut rule. The rail
+still reaches the strap through its Metal5 pad. This happened twice over
+``evq_ram`` in r59 and never in r16.
 
 Current limits
 ~~~~~~~~~~~~~~
@@ -320,67 +325,126 @@ Clock tree
 ``clk`` enters at the middle of the south edge. The router builds the tree
 with ``sg13g2_buf_16`` at the root and ``sg13g2_buf_4`` to ``sg13g2_buf_16``
 below it, at most 8 sinks a buffer (the Liberty fanout limit) and a skew bound
-of 0.15 ns. The nets from the root through the second buffer level get a
-non-default rule of double width and double spacing, with the delay buffers
-described below counted as part of the root. Clock nets route on Metal2 to
-Metal4 (see Routing layers).
+of 0.15 ns. Clock nets route on Metal2 to Metal4 (see Routing layers). The
+figures in this section come from run r59, on the RTL with its clock gates
+(*Clock tree through the clock gates*), whose outline is 2582.88 x 1614.06 um.
 
-================  ====================  ==============
-clock             latency as built      skew
-================  ====================  ==============
-clk               1.85 to 1.94 ns       86 ps
-jtag_tck          0.54 ns               3 ps
-================  ====================  ==============
+Clock gates
+~~~~~~~~~~~
 
-These are the router's figures for the tree as built, on estimated wires and
-before the delay buffer was added. On the extracted wires of r16, sign-off
-reads a mean ``clk`` latency of 1.99 ns at the slow corner and a clock skew of
-0.36 ns.
+All but six of the 6,538 ``clk`` flops are clocked through one of 171 gates,
+so the sinks of the tree above the gates are mostly the gates themselves. The
+tree is built in one pass through the gates. Each gate is a sink of the tree
+above it and drives a subtree of its own, two buffers or more in r59, and the
+tree is balanced so that the registers behind every gate and the free
+registers have the same latency. A gate's clock pin therefore leads its
+registers by the gate and its subtree (0.59 ns in the median, 1.10 ns at
+most), and its enable has that much less time than a D input. No gate enable
+may depend on a ready input, as the specification requires, and the tree,
+route and ECO stages stop when a ready input reaches one.
 
-The SRAM clock pins are left out of the tree while it is built. They are then
-fed by a branch of their own that leaves the ``clk`` pin ahead of the register
+=================================  ======================  ======================
+figure                             after the tree          after the ECO stage
+=================================  ======================  ======================
+``clk`` latency, registers, slow   1.73 to 1.86 ns         1.81 to 2.18 ns
+skew, as the tree builder reads    134 ps                  not measured
+buffers and wire of the tree       1,290, 251 mm           not measured
+``jtag_tck`` latency and skew      0.81 to 0.83 ns, 25 ps  not measured
+worst enable setup slack, slow     2.345 ns                1.967 ns
+worst enable hold slack, fast      0.322 ns                0.317 ns
+=================================  ======================  ======================
+
+The tree before the gates had 1,005 buffers and 139 mm of wire. Each gate's
+subtree now spans the registers of its group, which lie where their data
+paths put them, up to a few hundred micrometres apart. The stages write the
+lead and enable slack of every gate to ``clock_gates.rpt``.
+
+The placer leaves a gate beside the logic of its enable, 111 um from the
+centroid of its registers in the median and up to 1,390 um. The tree builder
+then moves each gate towards its registers, to 15 um in the median
+(``build/cts/gate_places.rpt`` and ``gate_places_tree.rpt``). The gates that
+stay far, up to 936 um, drive groups whose registers lie in two clusters. A
+trial that moved every gate to its centroid before the tree (r52) gave 21 ps
+more skew and 99 more buffers at the same wire length, so the flow leaves
+the placement of gates to the tree builder.
+
+SRAM branch
+~~~~~~~~~~~
+
+The SRAM clock pins are left out of the tree while it is built, and the SRAM
+branch stays ungated. The tree stage fails if a macro takes its clock from
+anywhere but the ``clk`` pin. The branch leaves the pin ahead of the register
 tree. A feeder beside the pin drives one feeder in each third of the die
 width, placed among the SRAMs of that third, and each of these drives a buffer
 12 um outside the pin edge of each of its SRAMs. Buffers are then added one at
 a time between the pin and the register tree, until the latest SRAM leads the
-mean latency of the flops by the planned 0.85 ns (0.75 ns is required). One
-delay buffer was needed in r16. The branch and the delay buffers are fixed
-before timing repair.
+mean latency of the flops, gated ones included, by the planned 0.85 ns
+(0.75 ns is required). None was needed in r59. The branch and the delay
+buffers are fixed before timing repair.
 
 ===========================  ==================  ==================
 figure                       after the tree      after routing
 ===========================  ==================  ==================
-mean flop latency, slow      1.96 ns             2.00 ns
-SRAM clock lead, slow        1.10 to 1.19 ns     0.94 to 1.21 ns
-mean flop latency, fast      0.88 ns             0.86 ns
-SRAM clock lead, fast        0.44 to 0.51 ns     0.31 to 0.49 ns
+mean flop latency, slow      1.87 ns             1.93 ns
+SRAM clock lead, slow        0.98 to 1.08 ns     0.91 to 1.14 ns
+mean flop latency, fast      0.83 ns             0.82 ns
+SRAM clock lead, fast        0.38 to 0.45 ns     0.32 to 0.47 ns
 ===========================  ==================  ==================
 
 The figures after the tree are on estimated wires
 (``build/cts/sram_clock.rpt``), and those after routing on extracted wires
 (``build/route/sram_clock.rpt``). After the tree every endpoint meets hold by
-0.148 ns or more at the fast corner, 2 ps short of the 0.15 ns margin that hold
-repair keeps, and every setup path has 1.47 ns or more at the slow corner. In
-the database of record the worst setup slack is 0.569 ns at the slow corner,
-from the ``prot_ready`` input into the command store of the protection unit,
-and the worst hold slack is 0.013 ns at the fast corner, into a BIST address
-pin of ``sec_tab``. The hold figure includes the 0.2 ns of hold uncertainty
-that the flow constraints put on the SRAM clock pins. Sign-off reads
-a setup slack of +0.556 ns at the slow corner on the same path and a hold
-slack of +0.083 ns at the fast corner, also into ``sec_tab``.
+the 0.15 ns margin that hold repair keeps, and every setup path has 1.58 ns
+or more at the slow corner. In the database of record the worst setup slack
+is 1.001 ns at the slow corner, into ``sec_tab``, and the worst hold slack is
+0.092 ns at the fast corner, from the ``cfg_out_ready`` input into the
+response register of ``cfg``. The hold figures include the 0.2 ns of hold
+uncertainty that the flow constraints put on the SRAM clock pins.
 
-The trunk rule holds on every routed piece of the eight trunk nets, 12,420 um
-of wire in r20, except 4.05 um at pins. The router draws a trunk wire at the
-default width near a pin. Where a trunk leaves or joins the Metal3 track over
-a supply rail, it turns beside a rail via stack and draws the turn at the
-default width to pass the stack's pad. The ECO stage therefore draws every
-such piece again at the rule's width, in place or with the turn moved along
-its wires by up to 2 um, wherever the rule's spacing to other metal holds. In
-r20 it widened 28 pieces and moved three turns by 0.275 to 0.300 um. Six
-pieces at pins have no room and stay at the default width, and the layout
-check counts a narrow piece that ends within 0.5 um of a pin as pin access.
-Every wide piece keeps 0.42 um or more from the metal of other nets
-(*Clock trunk rule*).
+Trunk
+~~~~~
+
+The nets from the root through the second level of the tree are routed with a
+non-default rule of double width and double spacing. The levels are counted
+from the ``clk`` port. Its net is level 0, and so are the nets of the delay
+buffers between the pin and the register tree, which count as part of the
+root. Every buffer, inverter or clock gate whose clock input is on a net of
+level n drives a net of level n + 1, so a gate counts as a level like a
+buffer, and a gate on a level 0 or level 1 net makes its own net a trunk
+net. The tree stage gives the rule to these nets, the ECO stage draws their
+narrowed pieces again, and the layout check holds them to the rule, all three
+from the same derivation (``flow/clock_trunk.tcl``). In r59 no gate sits on
+the first two levels, and the trunk is the root buffer's net, its two
+children and the five nets of the SRAM branch.
+
+=======  ===========================  ===========
+level    net                          wire (um)
+=======  ===========================  ===========
+0        ``clk``                      101
+1        ``clknet_0_clk``             1,437
+1        ``sram_clock_feeder_net``    3,480
+2        ``clknet_1_0_0_clk``         1,222
+2        ``clknet_1_1_0_clk``         931
+2        ``sram_clock_feeder_0_net``  2,114
+2        ``sram_clock_feeder_1_net``  3,184
+2        ``sram_clock_feeder_2_net``  8
+=======  ===========================  ===========
+
+The rule holds on every routed piece of these 12,478 um, except 4.3 um at
+pins. The router draws a trunk wire at the default width near a pin. Where a
+trunk leaves or joins the Metal3 track over a supply rail, it turns beside a
+rail via stack and draws the turn at the default width to pass the stack's
+pad. The ECO stage therefore draws every such piece again at the rule's
+width, wherever the rule's spacing to other metal holds. A piece is widened
+in place, a single turn is moved along its wires by up to 2 um, and a jog of
+several turns between two wide wires is drawn as one wide turn at the nearest
+place that has room, the wires growing or shrinking to meet it. Where only
+signal wires are in the way of such a turn, they are taken away and routed
+again, and the redraw runs once more. In r59 it widened 33 pieces and drew
+two jogs as one turn, one of them in place of a signal wire. The two pieces
+left narrow end at pins, and the layout check counts a narrow piece that ends
+within 0.5 um of a pin as pin access. Every wide piece keeps 0.42 um or more
+from the metal of other nets.
 
 Scan
 ----
@@ -399,7 +463,14 @@ Routing layers
 
 Signals route on Metal2 to TopMetal1 and clock nets on Metal2 to Metal4. On
 Metal5 the supply straps left the router no room to keep the trunk rule, and it
-tapered pieces of the trunk up to 20 um long to the default width. No track is
+tapered pieces of the trunk up to 20 um long to the default width. The router
+keeps to the clock layers only the clock nets that reach no register, and it
+counts a gate's clock pin as a register's. The nets into the gates are
+therefore given the clock layers one by one. On the signal layers such nets
+crossed the SRAMs on TopMetal1, where the detailed router left a loose patch
+that stopped the ECO stage. Nets that reach registers may still use Metal5 and
+TopMetal1, and in r59 seven leaf nets below the gates do, over spans of up to
+322 um. No track is
 made on TopMetal2, and no supply shape, pin or via of the block reaches it.
 
 Checks
