@@ -520,8 +520,11 @@ target              what is held
 
 The flow stops on an unconstrained endpoint (floorplan and global placement),
 on a constraint that matches nothing (every stage that reads the SDC), on an
-illegal macro place (floorplan) and on a supply shape that reaches no tap
-(power grid and placement).
+illegal macro place (floorplan), on a supply shape that reaches no tap
+(power grid and placement), and on a ready input that reaches a clock gate's
+enable (tree, route and ECO stages). ``make gate-enable-fails`` runs the last
+check on the placed tree with ``act_ready`` planted into the enable of the
+response gate of ``cfg`` and passes only if the check fails there.
 
 Status
 ------
