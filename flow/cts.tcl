@@ -1,5 +1,7 @@
 source flow/config.tcl
 source flow/libraries.tcl
+source flow/clock_trunk.tcl
+source flow/clock_gates.tcl
 set out $::env(STAGE_DIR)
 
 read_db $::env(INPUT)
@@ -19,10 +21,20 @@ foreach iterm [$clock_net getITerms] {
         $iterm disconnect
     }
 }
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ![dict exists $sram_pins $inst]} {
+        error "[$inst getName] takes no clock from the clk pin, so the sram branch would miss it"
+    }
+}
+
+# gates against their registers, as placed and again once the tree has moved them
+report_gate_places $out/gate_places.rpt $block
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $max_fanout -apply_ndr none {*}$clock_tree_options
+report_gate_places $out/gate_places_tree.rpt $block
 
+# flops behind clock gates count, and the gates themselves do not
 proc mean_flop_latency {} {
     set latency {}
     foreach pin [get_pins -hierarchical */CLK] {
@@ -87,7 +99,6 @@ detailed_placement
 
 # Buffers between the pin and the register tree delay every flop until the latest sram leads
 # them by the planned offset. Each new buffer goes in next to the pin.
-set delay_nets {}
 for {set round 0} {$round < $sram_clock_rounds} {incr round} {
     estimate_parasitics -placement
     set flop_latency [mean_flop_latency]
@@ -104,7 +115,6 @@ for {set round 0} {$round < $sram_clock_rounds} {incr round} {
     [$head findITerm A] disconnect
     [$head findITerm A] connect [[$delay findITerm X] getNet]
     set head $delay
-    lappend delay_nets [[$delay findITerm X] getNet]
     lappend fixed $delay
     detailed_placement
 }
@@ -112,24 +122,10 @@ foreach buffer $fixed {
     $buffer setDoNotTouch 1
 }
 
-# double width and spacing from the root through the second buffer level, the delay buffers
-# counting as part of the root
+# double width and spacing from the root through the second level of buffers and gates
 create_ndr -name clock_trunk -width [list Metal2:TopMetal1 *2] -spacing [list Metal2:TopMetal1 *2]
-set level_nets [concat [list $clock_net] $delay_nets]
-for {set level 0} {$level <= 2} {incr level} {
-    set next_nets {}
-    foreach net $level_nets {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-        foreach iterm [$net getITerms] {
-            set driver [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$driver getMaster] getName]]
-                    || [string match clock_delay_* [$driver getName]]} {
-                continue
-            }
-            lappend next_nets [[$driver findITerm X] getNet]
-        }
-    }
-    set level_nets $next_nets
+foreach {level net} [clock_trunk_nets $block] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
 }
 global_connect
 detailed_placement
@@ -161,6 +157,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_design_area
+if {[report_gate_timing $out/clock_gates.rpt $block]} {
+    error "a ready input reaches a clock gate enable, see $out/clock_gates.rpt"
+}
 
 write_db $out/$design.odb
 write_def $out/$design.def

@@ -1,6 +1,8 @@
 source flow/config.tcl
 source flow/libraries.tcl
 source flow/sram_clock_report.tcl
+source flow/clock_trunk.tcl
+source flow/clock_gates.tcl
 set out $::env(STAGE_DIR)
 
 read_db $::env(INPUT)
@@ -14,25 +16,33 @@ set block [ord::get_db_block]
 
 # Slew and capacitance are repaired again on the extracted wires, since detailed routing
 # lengthened some nets past what the global routes showed (an SRAM data output reached
-# 64.7 fF against its 64 fF limit). Only new cells move, and only their nets are rerouted.
+# 64.7 fF against its 64 fF limit). The extraction is written and read back, because timing
+# sees it only then. Only new and resized cells move, and only their nets are rerouted.
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $out/${design}_before.spef
+read_spef $out/${design}_before.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $out/electrical_before.rpt
 
+keep_to_clock_layers [gate_clock_nets $block]
 set old_insts [dict create]
 foreach inst [$block getInsts] {
-    dict set old_insts [$inst getName] 1
+    dict set old_insts [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 set new_insts {}
+set resized 0
 foreach inst [$block getInsts] {
     if {![dict exists $old_insts [$inst getName]]} {
         lappend new_insts $inst
+    } elseif {[dict get $old_insts [$inst getName]] ne [[$inst getMaster] getName]} {
+        lappend new_insts $inst
+        incr resized
     }
 }
-puts "eco: [llength $new_insts] cells added"
+puts "eco: [expr {[llength $new_insts] - $resized}] cells added, $resized resized"
 
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -49,7 +59,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# every net that touches a new cell loses its wires and is routed again
+# every net that touches a new or resized cell loses its wires and is routed again
 set rerouted {}
 foreach inst $new_insts {
     foreach iterm [$inst getITerms] {
@@ -73,10 +83,24 @@ global_connect
 check_placement -verbose
 detailed_route -output_drc $out/drc.rpt
 
-# trunk pieces that the router narrowed, drawn again at the rule's width
+# Trunk pieces that the router narrowed are drawn again at the rule's width. Signal wires that
+# leave a jog no room are taken away and routed again, and a second pass then redraws what that
+# route narrowed.
+set trunk_displace 1
 source flow/trunk_rule.tcl
 set report [open $out/trunk.rpt w]
 puts $report [join $trunk_report \n]
+if {[llength $trunk_displaced]} {
+    global_route -start_incremental
+    foreach net $trunk_displaced {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out/drc_displaced.rpt
+    set trunk_displace 0
+    source flow/trunk_rule.tcl
+    puts $report [join $trunk_report \n]
+}
 close $report
 if {[check_wiring] != 0} {
     error "the redrawn trunk leaves opens or dead ends"
@@ -109,3 +133,6 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $out/electrical.rpt
 report_design_area
+if {[report_gate_timing $out/clock_gates.rpt $block]} {
+    error "a ready input reaches a clock gate enable, see $out/clock_gates.rpt"
+}

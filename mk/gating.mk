@@ -1,13 +1,13 @@
-.PHONY: gating-report gating-report-fails
+.PHONY: gating-report gating-report-fails gate-enable-fails
 
 # the routed netlist is read as it stands, so these targets never start the flow
 GATING_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 GATING_OUT ?= $(BUILD)/gating
 
-# units whose RTL has its clock gates so far, and the least share of flops behind a gate in
-# percent; both grow as the gates land unit by unit
-GATING_UNITS ?= u_cfg
-GATING_FLOOR ?= 4
+# Every unit that the specification gates, and the least share of flops behind any gate, in
+# percent. The plan puts 99.6% of the flops behind a gate (95.4% behind group gates).
+GATING_UNITS ?= u_cfg,u_cc_rx,u_sec_mon,u_lane0,u_lane1,u_lane2,u_seq,u_walker,u_prot,u_act,u_mbist,u_tap
+GATING_FLOOR ?= 99
 
 GATING_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 GATING_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -36,3 +36,17 @@ gating-report-fails: scripts/gating_report.py tests/cases/gating_bypass.py
 	    && grep -q '^     gate $(GATING_BYPASSED) drives no flop$$' $(GATING_OUT)/bypassed.log \
 	    || { tail -20 $(GATING_OUT)/bypassed.log; echo "gating-report-fails: FAIL, not the planned failure"; exit 1; }
 	@echo "gating-report-fails: PASS, the report fails $(GATING_BYPASSED) as a gate that drives no flop, as planned"
+
+# The flow stages fail when a ready input reaches a gate enable. The same check must fail on the
+# placed tree with act_ready planted into the enable of the configuration unit's response gate.
+GATE_ENABLE_INPUT ?= $(BUILD)/cts/$(DESIGN).odb
+GATE_ENABLE_PLANTED := act_ready to u_cfg.u_response_gate.u_cell/GATE
+gate-enable-fails: $(GATE_ENABLE_INPUT) flow/clock_gates.tcl scripts/check_gate_enables.tcl tests/cases/gate_enable_bad.tcl
+	@mkdir -p $(GATING_OUT)
+	@if EDIT=tests/cases/gate_enable_bad.tcl INPUT=$(GATE_ENABLE_INPUT) SDC=$(SDC) REPORT=$(GATING_OUT)/gate_enable_bad.rpt \
+	        $(PNR_RUN) scripts/check_gate_enables.tcl > $(GATING_OUT)/gate_enable_bad.log 2>&1; then \
+	    tail -5 $(GATING_OUT)/gate_enable_bad.log; echo "gate-enable-fails: FAIL, the check passed the planted path"; exit 1; fi
+	@grep -q '^gate enables: FAIL, 1 reached from a ready input$$' $(GATING_OUT)/gate_enable_bad.log \
+	    && grep -q '^  $(GATE_ENABLE_PLANTED), slack ' $(GATING_OUT)/gate_enable_bad.rpt \
+	    || { tail -20 $(GATING_OUT)/gate_enable_bad.log; echo "gate-enable-fails: FAIL, not the planned failure"; exit 1; }
+	@echo "gate-enable-fails: PASS, the check fails on $(GATE_ENABLE_PLANTED), as planned"
