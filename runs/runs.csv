@@ -20,3 +20,13 @@ r30,grid-sram-em.rst,GDS after ECO,0.952,0.000,0.025,0,0,,SRAM arrays within 250
 r31,grid-sram-em.rst,GDS after ECO,0.952,0.000,0.025,0,0,,one SRAM array kept per macro on the tap strap; the strap beside it 98.6% (2.07 mA)
 r32,grid-sram-em.rst,GDS after ECO,0.975,0.000,0.095,0,1,,sec_tab and prot_tab straps 5 um at 19 um; Metal4 pin under the tap 117.8% (2.32 mA); 81 of 153 Metal5 tracks closed over sec_tab; one Metal5 spacing violation
 r33,grid-sram-em.rst,GDS after ECO,1.183,0.000,0.104,0,0,2193296,r30 plus rail stacks on those tap straps removed to 250 um; every layer but Metal1 at its EM budget at 150.4 mW or more; sign-off DRC clean; Metal1 94.5% from unbalanced solver nodes (pending)
+r50,cts-clock-gates.rst,GDS after ECO,0.569,0.000,0.013,0,0,2192178,RTL before the gates (3 in cfg); trunk nets derived in one place with gates as levels and gate reports at each stage; same trunk and figures as r20
+r51,cts-clock-gates.rst,ECO (failed),0.804,0.000,0.089,0,1,2185428,trial of the gated RTL before its merge (171 gates); route left a loose patch on TopMetal1 on a clock net into gates and 275 antenna nets; route figures
+r52,cts-clock-gates.rst,GDS after ECO,1.410,0.000,0.083,0,0,2192590,as r51 with gates moved to their registers' centroid before the tree; skew 112 ps against 91 and 99 more tree buffers; not adopted
+r53,cts-clock-gates.rst,ECO (failed),1.028,0.000,0.116,0,1,2195128,as r51 with leaf clusters of at most 100 um; latency 0.3 ns longer and 1821 tree buffers; loose patch remained
+r54,cts-clock-gates.rst,GDS after ECO,1.077,0.000,0.065,0,0,2184646,as r51 with leaf clusters of at most 200 um; closed but three nets into gates still crossed SRAMs on Metal5 and TopMetal1; not adopted
+r55,cts-clock-gates.rst,GDS after ECO,0.819,0.000,0.094,0,0,2188504,as r51 with the clock nets into gates held to the clock layers; route closed with no violation
+r56,cts-clock-gates.rst,ECO (failed),1.016,0.000,0.092,0,2,2183510,merged gated RTL (27049 cells; die 2582.88 x 1614.06 um); ECO check stopped on two Metal5 minimum cut violations of rail cuts under evq_ram SRAM straps; route figures
+r57,cts-clock-gates.rst,GDS after ECO,1.016,0.000,0.092,0,0,2183478,rail cut removed under SRAM arrays; layout check fails the trunk on two jogs (14.9 um at default width off pins)
+r58,cts-clock-gates.rst,GDS after ECO,1.015,0.000,0.092,0,0,2183478,narrow trunk jogs drawn as one wide turn (one signal wire rerouted); layout check and gating report pass; sign-off setup +0.874 ns hold +0.104 ns; electrical fails 337 fF on rebuffer1891/X; DRC 0 and LVS clean
+r59,cts-clock-gates.rst,GDS after ECO,1.001,0.000,0.092,0,0,2183565,ECO repairs on its read-back extraction (3 buffers 4 resized); sign-off slack clocks electrical routing antenna DRC LVS pass; setup +0.861 ns hold +0.104 ns skew 0.396 ns
