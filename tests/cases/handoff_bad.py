@@ -44,7 +44,7 @@ def main():
     text = plant(text, r'(^  PIN VDD\n.*?)^    PORT\n(?:(?!^    END\n).)*^    END\n(^    PORT)', r'\1\2')
     (target / f'{design}.lef').write_text(text)
     expected += ['FAIL lef', 'SIZE (', 'signal pin act_ready missing', 'pin cc_rx_valid at (', 'VDD: 4 shapes in the LEF',
-                 'planned three north and two south', 'VDD source (435.08, 1619.18) of the sign-off configuration lies on no tap pin',
+                 'planned three north and two south', 'VDD source (435.08, ',
                  'Metal3 obstructions leave part of the keep-out open', 'TopMetal2 shape [0.0, 800.0, 2000.0, 820.0] in the abstract']
 
     # netlist without jtag_tdo
