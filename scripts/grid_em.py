@@ -167,11 +167,13 @@ def read_def(path, layers, lef_vias, macros):
             elif words[0] == 'END':
                 section = None
             elif section == 'VIAS' and words[0] == '-':
-                match = re.search(r'CUTSIZE (\d+) (\d+).*LAYERS (\S+) (\S+) (\S+).*CUTSPACING (\d+) (\d+).*ROWCOL (\d+) (\d+)', line)
+                # a single cut leaves out ROWCOL, whose default in DEF is 1 1
+                match = re.search(r'CUTSIZE (\d+) (\d+).*LAYERS (\S+) (\S+) (\S+).*CUTSPACING (\d+) (\d+)', line)
                 if not match:
                     raise Failure('via %s is not a generated array: %s' % (words[1], line.strip()))
-                cut_x, cut_y, bottom, cut, top, space_x, space_y, rows, columns = match.groups()
-                rows, columns = int(rows), int(columns)
+                cut_x, cut_y, bottom, cut, top, space_x, space_y = match.groups()
+                rowcol = re.search(r'ROWCOL (\d+) (\d+)', line)
+                rows, columns = (int(rowcol.group(1)), int(rowcol.group(2))) if rowcol else (1, 1)
                 origin = re.search(r'ORIGIN (-?\d+) (-?\d+)', line)
                 origin = (int(origin.group(1)) / units, int(origin.group(2)) / units) if origin else (0.0, 0.0)
                 enclosure = re.search(r'ENCLOSURE (\d+) (\d+) (\d+) (\d+)', line)
