@@ -30,3 +30,5 @@ r56,cts-clock-gates.rst,ECO (failed),1.016,0.000,0.092,0,2,2183510,merged gated 
 r57,cts-clock-gates.rst,GDS after ECO,1.016,0.000,0.092,0,0,2183478,rail cut removed under SRAM arrays; layout check fails the trunk on two jogs (14.9 um at default width off pins)
 r58,cts-clock-gates.rst,GDS after ECO,1.015,0.000,0.092,0,0,2183478,narrow trunk jogs drawn as one wide turn (one signal wire rerouted); layout check and gating report pass; sign-off setup +0.874 ns hold +0.104 ns; electrical fails 337 fF on rebuffer1891/X; DRC 0 and LVS clean
 r59,cts-clock-gates.rst,GDS after ECO,1.001,0.000,0.092,0,0,2183565,ECO repairs on its read-back extraction (3 buffers 4 resized); sign-off slack clocks electrical routing antenna DRC LVS pass; setup +0.861 ns hold +0.104 ns skew 0.396 ns
+r60,signoff-gated.rst,sign-off (failed),1.245,0.000,0.073,0,0,2187863,clean clone of 070123d; SIGNOFF FAIL on ir alone: supply points of the configuration still on the r16 outline's north taps; 29 checks passed; sign-off setup +1.190 ns hold +0.074 ns; MBIST 66.8 mW
+r61,signoff-gated.rst,sign-off,1.245,0.000,0.073,0,0,2187863,clean clone of ae63e2b; layout of release 1.0; SIGNOFF PASS with 30 checks; own checks pass but supply EM at the 150 mW design point (Metal1 84.8 mW; Metal5 135.4 mW) and the hand-off EM group; IR 0.68% at 1.25 x peak
