@@ -6,14 +6,14 @@ three columns with their signal pins on the south edge of each macro, and the
 logic of each unit sits in the channels that those pins face. The layout
 scripts find every macro, channel and pin by query on the synthesized netlist,
 so the outline, the macro places and the channel heights follow the RTL. The
-figures below come from run r16, the layout recorded in *Sign-off of the routed
-design*, made from the RTL with ``CC_LANES`` at 3 (11 macros) and the flow
-constraints. The floorplan and tap figures are recomputed at every run and are
-written to ``build/floorplan/floorplan.rpt`` and ``build/grid/taps.rpt``. The
-supply current, density and power figures come from the database of record,
-which the ECO stage writes after routing, as Power grid describes. The power
-grid figures come from run r33 (*Supply EM over the SRAMs*), which changed
-only the grid stage of r16.
+figures below come from run r61, the layout of record in *Sign-off of the gated
+design*, made from a clean checkout of the gated RTL with ``CC_LANES`` at 3
+(11 macros) and the flow constraints, unless a figure names another run. The
+floorplan and tap figures are recomputed at every run and are written to
+``build/floorplan/floorplan.rpt`` and ``build/grid/taps.rpt``. The supply
+current, density and power figures come from the database of record, which the
+ECO stage writes after routing, as Power grid describes. The grid is that of
+run r33 (*Supply EM over the SRAMs*), laid on the outline of the gated RTL.
 
 Outline
 -------
@@ -29,25 +29,27 @@ rows and sites, which brings the planned utilization just under 54%.
 ========================================  ==================
 quantity                                  value
 ========================================  ==================
-standard cells from synthesis             538,385 um2
+standard cells from synthesis             510,692 um2
 scan flop growth (6,602 flops)            95,829 um2
-allowance for tree and repair (15%)       95,132 um2
-planned cells                             729,347 um2
+allowance for tree and repair (15%)       90,978 um2
+planned cells                             697,499 um2
 macros (11)                               1,473,356 um2
 keep-out inside the core                  57,259 um2
-core                                      2580.96 x 1606.50 um
-die                                       2601.12 x 1629.18 um
-planned utilization                       53.9%
+core                                      2562.72 x 1591.38 um
+die                                       2582.88 x 1614.06 um
+planned utilization                       54.0%
 placed utilization, before the tree       not measured
-placed utilization, after the ECO stage   53.6%
+placed utilization, after the ECO stage   54.4%
 ========================================  ==================
 
-The placed figures count the cells of the database without fillers, measured
-by the floorplan check on the placed design and by the layout check on the
-database of record. The floorplan check was not run on r16. The database of
-record holds 718,822 um2 of standard cells, 1.4% under the plan. Sign-off
-counts cells and macros over the whole core, keep-out included, and reads
-52.87%.
+The placed figures count the cells of the database without fillers, measured by
+the floorplan check on the placed design and by the layout check on the
+database of record. The floorplan check is not part of ``make signoff`` and was
+not run on r61. The planned utilization is 53.99%, just under 54%. The database
+of record holds 714,507 um2 of standard cells in 36,860 cells, 2.4% over the
+plan, because the tree and repair took 17.8% of the cells and scan flops
+against the allowance of 15%. Sign-off counts cells and macros over the whole
+core, keep-out included, and reads 53.65%.
 
 The core sits 10.08 um inside the die on the east and west and 11.34 um on
 the north and south. The east and west margin is a multiple of the site width
@@ -69,17 +71,17 @@ from the west column.
 ======  ========  ==============================================  ======  ================
 column  macro     instance                                        orient  location (um)
 ======  ========  ==============================================  ======  ================
-west    cc_bank0  ``u_lane[0].u_cc_lane.u_bank.u_macro``          R0      113.76, 1084.86
-west    cc_bank1  ``u_lane[1].u_cc_lane.u_bank.u_macro``          MX      113.76, 687.96
-west    cc_bank2  ``u_lane[2].u_cc_lane.u_bank.u_macro``          R0      113.76, 472.50
-west    actq_ram  ``u_act.u_actq_ram.u_macro``                    R0      113.76, 90.72
-centre  sec_tab   ``u_walker.u_section.g_section.u_ram.u_macro``  R0      1022.88, 1447.74
-centre  lsp_tab0  ``u_walker.u_lsp0.g_entry.u_ram.u_macro``       R0      1022.88, 1141.56
-centre  lsp_tab1  ``u_walker.u_lsp1.g_entry.u_ram.u_macro``       MX      1022.88, 835.38
-centre  pw_tab0   ``u_walker.u_pw0.g_entry.u_ram.u_macro``        R0      1022.88, 619.92
-centre  pw_tab1   ``u_walker.u_pw1.g_entry.u_ram.u_macro``        MX      1022.88, 313.74
-centre  evq_ram   ``u_seq.u_evq_ram.u_macro``                     R0      1072.32, 68.04
-east    prot_tab  ``u_prot.u_table.u_macro``                      R0      1932.00, 1394.82
+west    cc_bank0  ``u_lane[0].u_cc_lane.u_bank.u_macro``          R0      108.96, 1058.40
+west    cc_bank1  ``u_lane[1].u_cc_lane.u_bank.u_macro``          MX      108.96, 680.40
+west    cc_bank2  ``u_lane[2].u_cc_lane.u_bank.u_macro``          R0      108.96, 464.94
+west    actq_ram  ``u_act.u_actq_ram.u_macro``                    R0      108.96, 94.50
+centre  sec_tab   ``u_walker.u_section.g_section.u_ram.u_macro``  R0      1012.32, 1432.62
+centre  lsp_tab0  ``u_walker.u_lsp0.g_entry.u_ram.u_macro``       R0      1012.32, 1130.22
+centre  lsp_tab1  ``u_walker.u_lsp1.g_entry.u_ram.u_macro``       MX      1012.32, 827.82
+centre  pw_tab0   ``u_walker.u_pw0.g_entry.u_ram.u_macro``        R0      1012.32, 612.36
+centre  pw_tab1   ``u_walker.u_pw1.g_entry.u_ram.u_macro``        MX      1012.32, 309.96
+centre  evq_ram   ``u_seq.u_evq_ram.u_macro``                     R0      1061.76, 64.26
+east    prot_tab  ``u_prot.u_table.u_macro``                      R0      1915.68, 1379.70
 ======  ========  ==============================================  ======  ================
 
 The columns are 784.48 um wide (west and centre) and 596.48 um wide (east).
@@ -114,23 +116,23 @@ centre column, and to the open rows of the east column.
 ==============  ============  ===========  ========
 channel         logic (um2)   height (um)  fill
 ==============  ============  ===========  ========
-west_top        0             336.9        0.00
-lanes_01        104,950       200.8        0.55
-lanes_23        70,580        135.0        0.55
-actions         26,937        100.0        0.28
-sections        25,562        100.0        0.28
-section_strip   57,375        112.3        0.56
-lsp_strip       57,375        112.3        0.56
-pw_strip        57,375        112.3        0.56
-events          16,584        80.0         0.23
+west_top        0             349.5        0.00
+lanes_01        95,414        184.0        0.55
+lanes_23        64,364        124.1        0.55
+actions         27,157        100.0        0.29
+sections        26,835        100.0        0.30
+section_strip   57,380        107.3        0.59
+lsp_strip       57,380        107.3        0.59
+pw_strip        57,380        107.3        0.59
+events          16,736        80.0         0.23
 east_top        0             100.0        0.00
-control         312,608       1387.7       0.31
+control         294,852       1372.6       0.30
 ==============  ============  ===========  ========
 
 The logic column gives each channel's logic with the 15% allowance. The centre
-column is short by a few micrometres, so its strips run at a fill of 0.56 and
-its south channel keeps its minimum. The channels only set the macro places.
-Placement is not fenced, and the layout routes without fences.
+column is short of height, so its strips run at a fill of 0.59 and its south
+channel keeps its minimum. The channels only set the macro places. Placement is
+not fenced, and the layout routes without fences.
 
 Keep-out
 --------
@@ -189,9 +191,9 @@ open. Within 100 um of each tap the rail stacks on the tap's own strap are
 removed, and within 250 um of a tap that has a macro under it (see below). The
 rails there join the neighbouring straps of their net, so the sideways spread
 of the tap current is carried by the Metal5 straps and not by the rails. The
-grid stage removed 141 stacks in r33. With the stacks near the taps in place
-the worst Metal1 rail reached 82% of its budget at 99.7 mW, but see Current
-limits on how far the Metal1 figures can be trusted.
+grid stage removed 141 stacks in r61, as in r33. With the stacks near the taps
+in place the worst Metal1 rail reached 82% of its budget at 99.7 mW, but see
+Current limits on how far the Metal1 figures can be trusted.
 
 Over each SRAM, Metal5 straps cross the macro's own ``VDD!``, ``VDDARRAY!``
 and ``VSS!`` pins on Metal4 and join the TopMetal1 straps above them. The first
@@ -202,38 +204,39 @@ every macro, down to the 18.9 um band of ``sec_tab`` (pair at 50 and 60 um).
 The floorplan check confirms this for every macro in its placed orientation.
 
 A tap's own TopMetal1 strap carries the whole current of the tap down into the
-die, 22 mA near the middle north taps. Where it crosses a macro near the tap,
-two SRAM straps of one net joined to it at two heights, together with the
-macro's Metal4 pins between them, form a shunt beside it. In r16 this shunt
-put 1.79 mA on a 3 um VSS strap over ``sec_tab`` and 1.34 mA on the Metal4
-pin under the VDD tap strap. The SRAM straps of a macro therefore do not join
-the tap's own strap within 250 um of the tap, and they join every other
+die, up to 18.7 mA at the middle north taps in r61. Where it crosses a macro
+near the tap, two SRAM straps of one net joined to it at two heights, together
+with the macro's Metal4 pins between them, form a shunt beside it. In r16 this
+shunt put 1.79 mA on a 3 um VSS strap over ``sec_tab`` and 1.34 mA on the
+Metal4 pin under the VDD tap strap. The SRAM straps of a macro therefore do not
+join the tap's own strap within 250 um of the tap, and they join every other
 TopMetal1 strap that they cross. The 250 um reach the first macro below each
 edge channel, whose straps stand 121 to 222 um from the north edge, and stop
-short of the next, whose top edge is 296 um from it. In r33 this takes 10
-arrays off the middle north taps over ``sec_tab`` and off the north taps at
-five sixths over ``prot_tab``. No macro stands within 250 um of a south tap.
-Below such a macro the spread then reaches the rails of the next channel, which
-is why the rail stacks on these tap straps go down to the same depth.
+short of the next, whose top edge is 293 um from it. In r61, as in r33, this
+takes 10 arrays off the middle north taps over ``sec_tab`` and off the north
+taps at five sixths over ``prot_tab``. Below such a macro the spread then
+reaches the rails of the next channel, which is why the rail stacks on these
+tap straps go down to the same depth. No macro crosses the strap of a south
+tap.
 
 The grid over the macros takes no more Metal5 tracks than in r16. Over
 ``sec_tab`` the four 3 um straps close 34 of the 153 Metal5 tracks and leave
-119, against 64 for a table bus that would cross the macro, and the routed
-layout of r33 uses at most 8 tracks across any north-south line through the
-macro (10 in r16).
-Wider straps at half the pitch were tried instead (*Supply EM over the SRAMs*).
-They closed 81 tracks and drew more current into the Metal4 pins.
+119, against 64 for a table bus that would cross the macro. The routed layout
+uses at most 8 tracks across any north-south line through the macro in r33 (10
+in r16) and one in r61. Wider straps at half the pitch were tried instead
+(*Supply EM over the SRAMs*). They closed 81 tracks and drew more current into
+the Metal4 pins.
 
 Where an SRAM strap ends on a TopMetal1 strap above the rails, its TopVia1
 array overlaps a rail stack with the cuts out of step, which breaks the TopVia1
 width and space rules. The grid stage removes the SRAM array there (2 arrays in
-r16). The SRAM strap still joins every other TopMetal1 strap that it crosses,
-while a short rail beside the macro may have no other stack. Where the rail
-stack lies wholly under the array, on the SRAM strap itself, the stack's
-single TopVia1 cut is removed instead and the array stays, because a single
-cut on a Metal5 strap wider than 1.4 um breaks the minimum cut rule. The rail
-still reaches the strap through its Metal5 pad. This happened twice over
-``evq_ram`` in r59 and never in r16.
+r16, none in r61). The SRAM strap still joins every other TopMetal1 strap that
+it crosses, while a short rail beside the macro may have no other stack. Where
+the rail stack lies wholly under the array, on the SRAM strap itself, the
+stack's single TopVia1 cut is removed instead and the array stays, because a
+single cut on a Metal5 strap wider than 1.4 um breaks the minimum cut rule. The
+rail still reaches the strap through its Metal5 pad. This happened twice in r61
+and never in r16.
 
 Current limits
 ~~~~~~~~~~~~~~
@@ -269,102 +272,114 @@ analysis of the routed layout, at sign-off's power figure.
 and shares the current of each via array evenly over its cuts. Because the
 currents scale with the power, the power at which an element reaches its
 budget is the measured power over its share of the budget. The check fails
-when an element is over its budget at the measured peak, or when a layer
-reaches its budget below the 150 mW design point. In r33 the grid was solved
-at 99.6 mW, the peak of the MBIST run (see IR drop).
+when an element is over its budget at the measured peak, when a layer reaches
+its budget below the 150 mW design point, or when the tap pins of a net do not
+carry the net's current. In r61 the grid was solved at 66.8 mW, the peak of
+the MBIST run (see IR drop). The worst element of each layer is given below.
 
-==================  ==========  ============  =========  ==========
-worst element       current     density       of budget  budget at
-==================  ==========  ============  =========  ==========
-TopMetal1 strap     22.2 mA     1.23 mA/um    23.5%      425 mW
-TopVia1 array       2.15 mA     0.054 a cut   11.0%      907 mW
-Metal5 core strap   1.21 mA     0.46 mA/um    66.2%      150.4 mW
-Metal5 SRAM strap   0.78 mA     0.26 mA/um    37.1%      269 mW
-Metal4 SRAM pin     0.75 mA     0.27 mA/um    38.3%      260 mW
-Via1 to Via4 stack  0.108 mA    0.027 a cut   19.3%      516 mW
-Metal1 rail         0.146 mA    0.33 mA/um    94.5%      105.4 mW
-==================  ==========  ============  =========  ==========
+==========  ===========================  ========  ===========  =========  =========
+layer       worst element                current   density      of budget  budget at
+==========  ===========================  ========  ===========  =========  =========
+TopMetal1   VSS strap of the middle      17.85 mA  0.99 mA/um   18.9%      354 mW
+            north tap
+TopVia1     VSS array of 2 cuts          0.299 mA  0.150 a cut  30.5%      219 mW
+Metal5      VDD core strap, south band   0.90 mA   0.35 mA/um   49.3%      135.4 mW
+Metal4      VDD pin of ``lsp_tab0``      0.60 mA   0.21 mA/um   30.7%      218 mW
+Via1-4      VDD rail stack, 4 cuts a     0.070 mA  0.018 a cut  12.5%      535 mW
+            layer
+Metal1      VSS rail                     0.12 mA   0.28 mA/um   78.8%      84.8 mW
+==========  ===========================  ========  ===========  =========  =========
 
 The worst Metal5 element is a core strap of the south edge band, just west of
-the VSS tap at one third of the width (x = 766 um, y = 51 um). It stood between
-63.4% and 66.2% of its budget in the five layouts of *Supply EM over the
-SRAMs*, whose placements differ slightly, so the grid meets the design point
-there with no margin. In r33 the worst Metal5 strap over ``sec_tab`` is at
-21.7%, the worst Metal4 pin at 16.4% and the worst Via4 array at 6.4%. The
-worst SRAM strap and pin of the whole grid are those of ``lsp_tab0``, the next
-macro under the middle north taps.
+the VDD tap at one third of the width (x = 742 um, y = 40 um), where the tap
+current crowds. It reaches its budget at 135.4 mW, under the 150 mW design
+point. In r33 the worst strap of that band, beside the VSS tap at one third,
+reached its budget at 150.4 mW, so the band had no margin then either, and the
+grid has not been changed for it since. The worst Metal4 pin is on
+``lsp_tab0`` under the middle north VDD tap (x = 1333 um, y = 1249 um). The
+worst via stack is the first rail stack left on the VDD strap of the north tap
+at five sixths, 251 um below the tap.
 
-The Metal1 figure does not come from the current of the cells. Its worst piece
-carries 0.146 mA along 3.2 um of rail (x = 1831 um, y = 529 um), yet at the
-node where that piece ends every other branch carries under 0.001 mA, and the
-cells within 50 um on either side draw 0.03 mA in all. Such unbalanced pieces
-lie between x = 1817 and 1831 um in each of those five layouts, at 66% to 95%
-of the budget, and the worst rail stack (x = 859 um, y = 110 um) ends in one as
-well. They are an error of the solved network rather than of the rails, but the
-check counts them, and it fails the design point on Metal1 alone. Every other
-layer reaches its budget at 150.4 mW or more. The currents rest on the same
-typical-corner power as the IR drop.
+The Metal1 figure does not follow from the current of the cells around it. In
+r33 the worst piece carried 0.146 mA along 3.2 um of rail (x = 1831 um,
+y = 529 um), yet at the node where that piece ends every other branch carried
+under 0.001 mA, and the cells within 50 um on either side drew 0.03 mA in all.
+The worst pieces of r16, r30 to r33 and r61 all lie between x = 1817 and
+1844 um, beside a rail via stack. In r61 it carries 0.12 mA on the 0.44 um
+rail at x = 1844 um, y = 1040 um. Whether such current is the draw of a cell
+attached at the node or an error of the solved network was not settled. The
+check counts it, and it fails the design point on Metal1 at 84.8 mW, on Metal5
+at 135.4 mW and on the VSS tap pins (see Taps). This miss stands in
+``signoff/pending``. Every other layer reaches its budget at 217.5 mW or more.
+The currents rest on the same typical-corner power as the IR drop.
 
 Metal density
 ~~~~~~~~~~~~~
 
 ``make density-check`` steps a 200 um window by 100 um over the GDS. In the
-worst window Metal5 is 28.0% full and TopMetal1 52.6%, supply and signal wires
-together, against the kit's maximum densities of 60% and 70%. The GDS has no
-metal fill.
+worst window of r61 Metal5 is 31.8% full and TopMetal1 53.8%, supply and signal
+wires together, against the kit's maximum densities of 60% and 70%. The GDS has
+no metal fill.
 
 IR drop
 ~~~~~~~
 
 The static drop must stay under 2% at 1.25 times the peak power, so under
-1.6% at the peak power. Sign-off analysed the database of record of r33 at the
-peak window of the MBIST run, with the ten tap pins as ideal sources.
+1.6% at the peak power. Sign-off analysed the database of record of r61 at the
+peak window of the MBIST run (25,731 to 77,620 ns), with the ten tap pins as
+ideal sources.
 
 ===============================  ========  ================  ================
 workload, peak window            power     VDD drop          VSS drop
 ===============================  ========  ================  ================
-MBIST on all 11 macros           99.6 mW   7.06 mV (0.59%)   7.30 mV (0.61%)
-section failure during CC sweep  74.3 mW   not measured      not measured
+MBIST on all 11 macros           66.8 mW   6.49 mV (0.54%)   5.87 mV (0.49%)
+section failure during CC sweep  46.5 mW   not measured      not measured
 ===============================  ========  ================  ================
 
-Of the 99.6 mW, the macros draw 57.0 mW, the flops 29.8 mW and the clock tree
-11.8 mW. The functional figure was measured on r14 only and was not repeated
-on later runs. The worst VSS drop is at the SRAM clock feeder beside the
-``clk`` pin, in the middle of the south edge between two taps (x = 1306 um,
-y = 19 um). The worst VDD drop is at a cell in the channel below ``pw_tab0``
-(x = 1416 um, y = 604 um). Both power figures use the typical Liberty (1.2 V,
+Of the 66.8 mW, the macros draw 57.0 mW, the clock tree 4.7 mW, the flops
+3.9 mW and the other logic 1.2 mW. The functional figure comes from
+sign-off's power check alone, run on the bench run ``workload`` with a build of
+commit 070123d, whose layout is that of r61. The worst VDD drop is at a cell in
+the channel below ``pw_tab0`` (x = 1479 um, y = 598 um), and the worst VSS drop
+is at the SRAM clock feeder of the middle third, in the same channel
+(x = 1404 um, y = 601 um). Both power figures use the typical Liberty (1.2 V,
 25 C) and activity from a simulation without cell delays, which leaves out
 glitch power, so they and the drop are estimates. ``make ir-estimate`` repeats
 the analysis at 150 mW on the placed design, with the activity of every net
-scaled alike. On r33 it reads 1.51% on VDD and 1.60% on VSS, just within the
-limit, where the placed design of r16 read 1.77% on VSS.
+scaled alike. On r33 it read 1.51% on VDD and 1.60% on VSS, just within the
+limit, where the placed design of r16 read 1.77% on VSS. It was not run on
+r61.
 
 Taps
 ~~~~
 
 VDD and VSS each enter at five TopMetal1 pins of 20 um at the ends of
 TopMetal1 straps. Each pin is on the strap of its net nearest its planned
-position. The current of each pin is the current in r33 at the MBIST peak,
-which ``make em-check`` reads from the resistors that cross the pin's edge. The
-pins of each net add up to its 83.0 mA.
+position. The north pins reach from y = 1594.06 um to the north edge at
+1614.06 um, and the south pins from the south edge to y = 20 um. The current
+of each pin is the current in r61 at the MBIST peak, which ``make em-check``
+reads from the resistors that cross the pin's edge.
 
 =====  =====  =====================  ===================  ========
 net    edge   planned x (um)         pin x (um)           current
 =====  =====  =====================  ===================  ========
-VDD    north  433.61 (1/6)           426.08 to 444.08     20.8 mA
-VDD    north  1300.56 (1/2)          1326.08 to 1344.08   21.7 mA
-VDD    north  2167.51 (5/6)          2126.08 to 2144.08   12.0 mA
-VDD    south  866.95 (1/3)           826.08 to 844.08     18.7 mA
-VDD    south  2271.12 (keep-out)     2226.08 to 2244.08   9.9 mA
-VSS    north  433.61 (1/6)           450.08 to 468.08     21.4 mA
-VSS    north  1300.56 (1/2)          1250.08 to 1268.08   22.2 mA
-VSS    north  2167.51 (5/6)          2150.08 to 2168.08   12.8 mA
-VSS    south  866.95 (1/3)           850.08 to 868.08     18.0 mA
-VSS    south  2271.12 (keep-out)     2250.08 to 2268.08   8.8 mA
+VDD    north  430.57 (1/6)           426.08 to 444.08     14.57 mA
+VDD    north  1291.44 (1/2)          1326.08 to 1344.08   15.73 mA
+VDD    north  2152.31 (5/6)          2126.08 to 2144.08   6.15 mA
+VDD    south  860.87 (1/3)           826.08 to 844.08     14.35 mA
+VDD    south  2252.88 (keep-out)     2226.08 to 2244.08   4.85 mA
+VSS    north  430.57 (1/6)           450.08 to 468.08     16.87 mA
+VSS    north  1291.44 (1/2)          1250.08 to 1268.08   18.65 mA
+VSS    north  2152.31 (5/6)          2150.08 to 2168.08   7.52 mA
+VSS    south  860.87 (1/3)           850.08 to 868.08     13.32 mA
+VSS    south  2252.88 (keep-out)     2250.08 to 2268.08   4.60 mA
 =====  =====  =====================  ===================  ========
 
 The planned position of the last south tap is 80 um west of the keep-out's
-west edge at x = 2351.12 um.
+west edge at x = 2332.88 um. The VDD pins add up to 55.65 mA, the current of
+the net at 66.8 mW. The VSS pins add up to 60.97 mA, 9.5% more than the
+55.67 mA that the net draws. The cause was not found, and the supply current
+check fails on it.
 
 Clock tree
 ----------
@@ -373,8 +388,9 @@ Clock tree
 with ``sg13g2_buf_16`` at the root and ``sg13g2_buf_4`` to ``sg13g2_buf_16``
 below it, at most 8 sinks a buffer (the Liberty fanout limit) and a skew bound
 of 0.15 ns. Clock nets route on Metal2 to Metal4 (see Routing layers). The
-figures in this section come from run r59, on the RTL with its clock gates
-(*Clock tree through the clock gates*), whose outline is 2582.88 x 1614.06 um.
+figures in this section come from run r61, the layout of record. The runs that
+led to the tree through the clock gates are recorded in *Clock tree through
+the clock gates*.
 
 Clock gates
 ~~~~~~~~~~~
@@ -382,10 +398,10 @@ Clock gates
 All but six of the 6,538 ``clk`` flops are clocked through one of 171 gates,
 so the sinks of the tree above the gates are mostly the gates themselves. The
 tree is built in one pass through the gates. Each gate is a sink of the tree
-above it and drives a subtree of its own, two buffers or more in r59, and the
+above it and drives a subtree of its own, two buffers or more in r61, and the
 tree is balanced so that the registers behind every gate and the free
 registers have the same latency. A gate's clock pin therefore leads its
-registers by the gate and its subtree (0.59 ns in the median, 1.10 ns at
+registers by the gate and its subtree (0.60 ns in the median, 1.02 ns at
 most), and its enable has that much less time than a D input. No gate enable
 may depend on a ready input, as the specification requires, and the tree,
 route and ECO stages stop when a ready input reaches one.
@@ -393,24 +409,26 @@ route and ECO stages stop when a ready input reaches one.
 =================================  ======================  ======================
 figure                             after the tree          after the ECO stage
 =================================  ======================  ======================
-``clk`` latency, registers, slow   1.73 to 1.86 ns         1.81 to 2.18 ns
-skew, as the tree builder reads    134 ps                  not measured
-buffers and wire of the tree       1,290, 251 mm           not measured
-``jtag_tck`` latency and skew      0.81 to 0.83 ns, 25 ps  not measured
-worst enable setup slack, slow     2.345 ns                1.967 ns
-worst enable hold slack, fast      0.322 ns                0.317 ns
+``clk`` latency, registers, slow   1.79 to 1.94 ns         1.79 to 2.14 ns
+skew, as the tree builder reads    121 ps                  not measured
+buffers and wire of the tree       1,272, 245 mm           not measured
+``jtag_tck`` latency and skew      0.69 to 0.73 ns, 40 ps  not measured
+worst enable setup slack, slow     2.023 ns                1.983 ns
+worst enable hold slack, fast      0.290 ns                0.276 ns
 =================================  ======================  ======================
 
 The tree before the gates had 1,005 buffers and 139 mm of wire. Each gate's
 subtree now spans the registers of its group, which lie where their data
 paths put them, up to a few hundred micrometres apart. The stages write the
-lead and enable slack of every gate to ``clock_gates.rpt``.
+lead and enable slack of every gate to ``clock_gates.rpt``, from which the
+``clk`` latencies above are taken. The tree builder reads 1.63 to 1.76 ns on
+its own estimate of the wires.
 
-The placer leaves a gate beside the logic of its enable, 111 um from the
-centroid of its registers in the median and up to 1,390 um. The tree builder
-then moves each gate towards its registers, to 15 um in the median
+The placer leaves a gate beside the logic of its enable, 120 um from the
+centroid of its registers in the median and up to 1,319 um. The tree builder
+then moves each gate towards its registers, to 14 um in the median
 (``build/cts/gate_places.rpt`` and ``gate_places_tree.rpt``). The gates that
-stay far, up to 936 um, drive groups whose registers lie in two clusters. A
+stay far, up to 979 um, drive groups whose registers lie in two clusters. A
 trial that moved every gate to its centroid before the tree (r52) gave 21 ps
 more skew and 99 more buffers at the same wire length, so the flow leaves
 the placement of gates to the tree builder.
@@ -426,27 +444,34 @@ width, placed among the SRAMs of that third, and each of these drives a buffer
 12 um outside the pin edge of each of its SRAMs. Buffers are then added one at
 a time between the pin and the register tree, until the latest SRAM leads the
 mean latency of the flops, gated ones included, by the planned 0.85 ns
-(0.75 ns is required). None was needed in r59. The branch and the delay
-buffers are fixed before timing repair.
+(0.75 ns is required). One was needed in r61, which raised the lead of the
+latest SRAM from 0.77 to 0.89 ns. The branch and the delay buffers are fixed
+before timing repair.
 
 ===========================  ==================  ==================
 figure                       after the tree      after routing
 ===========================  ==================  ==================
-mean flop latency, slow      1.87 ns             1.93 ns
-SRAM clock lead, slow        0.98 to 1.08 ns     0.91 to 1.14 ns
-mean flop latency, fast      0.83 ns             0.82 ns
-SRAM clock lead, fast        0.38 to 0.45 ns     0.32 to 0.47 ns
+mean flop latency, slow      1.88 ns             1.90 ns
+SRAM clock lead, slow        1.02 to 1.11 ns     0.84 to 1.13 ns
+mean flop latency, fast      0.83 ns             0.81 ns
+SRAM clock lead, fast        0.39 to 0.46 ns     0.26 to 0.47 ns
 ===========================  ==================  ==================
 
 The figures after the tree are on estimated wires
 (``build/cts/sram_clock.rpt``), and those after routing on extracted wires
 (``build/route/sram_clock.rpt``). After the tree every endpoint meets hold by
-the 0.15 ns margin that hold repair keeps, and every setup path has 1.58 ns
+the 0.15 ns margin that hold repair keeps, and every setup path has 1.76 ns
 or more at the slow corner. In the database of record the worst setup slack
-is 1.001 ns at the slow corner, into ``sec_tab``, and the worst hold slack is
-0.092 ns at the fast corner, from the ``cfg_out_ready`` input into the
-response register of ``cfg``. The hold figures include the 0.2 ns of hold
-uncertainty that the flow constraints put on the SRAM clock pins.
+is 1.245 ns at the slow corner, from the ``acf_ready`` input into the AC-fault
+output register of ``act``, and the worst hold slack is 0.073 ns at the fast
+corner, from the core reset synchronizer into the scan input of a collar
+register of ``seq``. The hold figures include the 0.2 ns of hold uncertainty
+that the flow constraints put on the SRAM clock pins. After routing the lead
+of ``lsp_tab1``, ``lsp_tab0`` and ``sec_tab`` is 0.84 to 0.85 ns at the slow
+corner and 0.26 ns at the fast, within the required 0.75 ns at slow but
+under the planned 0.85 ns and under the 0.44 ns that the specification
+derives at fast. Sign-off finds no hold miss at either corner, with 0.074 ns
+or more at the fast corner (see *Congo-FPE integration notes*).
 
 Trunk
 ~~~~~
@@ -460,24 +485,26 @@ level n drives a net of level n + 1, so a gate counts as a level like a
 buffer, and a gate on a level 0 or level 1 net makes its own net a trunk
 net. The tree stage gives the rule to these nets, the ECO stage draws their
 narrowed pieces again, and the layout check holds them to the rule, all three
-from the same derivation (``flow/clock_trunk.tcl``). In r59 no gate sits on
-the first two levels, and the trunk is the root buffer's net, its two
-children and the five nets of the SRAM branch.
+from the same derivation (``flow/clock_trunk.tcl``). In r61 no gate sits on
+the first two levels. The trunk is the ``clk`` net, the net of the one delay
+buffer, the root buffer's net and its two children, and the four nets of the
+SRAM branch.
 
 =======  ===========================  ===========
 level    net                          wire (um)
 =======  ===========================  ===========
-0        ``clk``                      101
-1        ``clknet_0_clk``             1,437
-1        ``sram_clock_feeder_net``    3,480
-2        ``clknet_1_0_0_clk``         1,222
-2        ``clknet_1_1_0_clk``         931
-2        ``sram_clock_feeder_0_net``  2,114
-2        ``sram_clock_feeder_1_net``  3,184
+0        ``clk``                      41
+0        ``clock_delay_0_net``        60
+1        ``clknet_0_clk``             1,228
+1        ``sram_clock_feeder_net``    3,411
+2        ``clknet_1_0_0_clk``         357
+2        ``clknet_1_1_0_clk``         610
+2        ``sram_clock_feeder_0_net``  2,192
+2        ``sram_clock_feeder_1_net``  3,223
 2        ``sram_clock_feeder_2_net``  8
 =======  ===========================  ===========
 
-The rule holds on every routed piece of these 12,478 um, except 4.3 um at
+The rule holds on every routed piece of these 11,129 um, except 6.9 um at
 pins. The router draws a trunk wire at the default width near a pin. Where a
 trunk leaves or joins the Metal3 track over a supply rail, it turns beside a
 rail via stack and draws the turn at the default width to pass the stack's
@@ -487,11 +514,17 @@ in place, a single turn is moved along its wires by up to 2 um, and a jog of
 several turns between two wide wires is drawn as one wide turn at the nearest
 place that has room, the wires growing or shrinking to meet it. Where only
 signal wires are in the way of such a turn, they are taken away and routed
-again, and the redraw runs once more. In r59 it widened 33 pieces and drew
-two jogs as one turn, one of them in place of a signal wire. The two pieces
-left narrow end at pins, and the layout check counts a narrow piece that ends
-within 0.5 um of a pin as pin access. Every wide piece keeps 0.42 um or more
-from the metal of other nets.
+again, and the redraw runs once more. In r61 it widened 33 pieces, moved two
+turns and drew one jog as one turn, with no signal wire in the way
+(``build/eco/trunk.rpt``). The seven pieces left narrow end at pins, and the
+layout check counts a narrow piece that ends within 0.5 um of a pin as pin
+access. Every wide piece keeps 0.42 um or more from the metal of other nets.
+
+Only the ``clk`` trunk is derived and held to the rule. The ``jtag_tck`` tree,
+of 16 buffers and 2.8 mm of wire in r61, has no trunk rule, and none of its
+nets is routed at double width and spacing. The rule that clock nets from
+the root through the second buffer level have double width and spacing is
+therefore not met on ``jtag_tck``, and no check covers it.
 
 Scan
 ----
@@ -516,8 +549,8 @@ counts a gate's clock pin as a register's. The nets into the gates are
 therefore given the clock layers one by one. On the signal layers such nets
 crossed the SRAMs on TopMetal1, where the detailed router left a loose patch
 that stopped the ECO stage. Nets that reach registers may still use Metal5 and
-TopMetal1, and in r59 seven leaf nets below the gates do, over spans of up to
-322 um. No track is
+TopMetal1, and in r61 seven leaf nets below the gates do, each across one
+SRAM (``cc_bank0`` or ``sec_tab``) over at most 193 um. No track is
 made on TopMetal2, and no supply shape, pin or via of the block reaches it.
 
 Checks
@@ -578,21 +611,18 @@ response gate of ``cfg`` and passes only if the check fails there.
 Status
 ------
 
-Run r16 went through every stage to the merged GDS. Detailed routing ended
-with no violation and no antenna violation, and so did the ECO stage after it,
-which added 5 buffers and rerouted 10 nets. Sign-off passed on r16, with 30
-checks passed and the rest not applicable. The supply current and density
-checks pass on r16, and the floorplan check was not run on it. In r16 the
-layout check failed its clock trunk group on 6.08 um of default-width wire.
-Run r20 has the same netlist and placement, with the trunk pieces drawn again
-in the ECO stage (see Clock tree). The layout check passes on r20, and so do
-sign-off's DRC, LVS, slack, clocks, electrical, antenna and routing checks,
-which were the only sign-off checks run on it. The GDS has no metal
-fill, the drop at the planned 150 mW was not measured on this layout, and the
-power of the functional workload comes from r14.
+Run r61 built the layout of record from a clean checkout of commit ae63e2b
+and went through every stage to the merged GDS. Detailed routing ended with
+no violation and no antenna violation, and so did the ECO stage after it,
+which added 8 buffers, resized 5 cells and rerouted 18 nets. Sign-off passed
+on r61, with 30 checks passed and the rest not applicable. Its DRC did not
+check density.
 
-Run r33 changed the power grid of r16 and was taken to the merged GDS. Its
-detailed routing and ECO stage ended with no violation, sign-off's power and IR
-checks pass, and the density check passes. The supply current check passes at
-the measured peak and fails at the design point on the unbalanced Metal1
-pieces alone (see Current limits), which stands in ``signoff/pending``.
+The scan shift, four-state reset, layout, density and gating checks pass on
+r61. The supply current check passes every element at the measured peak and
+fails the 150 mW design point on Metal1, on Metal5 and on the VSS tap pins
+(see Current limits and Taps), which stands in ``signoff/pending``. The
+hand-off check fails its EM group on that report alone. The floorplan check
+was not run on r61. The GDS has no metal fill, the drop at the planned 150 mW
+was not measured on this layout, the functional workload was analysed for
+power alone, and the ``jtag_tck`` tree has no trunk rule (see Trunk).
