@@ -2,19 +2,20 @@ Congo-FPE integration notes
 ===========================
 
 Congo-FPE is handed to chip integration as one hard block, ``congo_fpe``, in
-IHP SG13G2. It is 2601.12 x 1629.18 um, uses Metal1 to TopMetal1 and leaves
+IHP SG13G2. It is 2582.88 x 1614.06 um, uses Metal1 to TopMetal1 and leaves
 TopMetal2 to the chip. A 250 x 250 um keep-out at its southeast corner holds
 the chip's process and temperature monitor. The block's function, ports and
 registers are specified in *Congo-FPE interface*, and its floorplan, grid and
 clock tree in *Congo-FPE floorplan and power*.
 
 Every figure in these notes comes from the views and reports of one run, named
-in each table. The figures given here are those of run r16. ``make signoff``
-rebuilds the layout, runs the sign-off command and then writes the views and
-reports into ``build/handoff`` from that same run, so a later run replaces every
-figure at once. ``make handoff`` writes them again from an existing sign-off
-run (``HANDOFF_RUN``, by default the last one in ``build/signoff``), and checks
-them.
+in each table. The figures given here are those of run r61, the layout of
+record, which ``make signoff`` built from a clean checkout of commit ae63e2b.
+``make signoff`` rebuilds the layout, runs the sign-off command and then writes
+the views and reports into ``build/handoff`` from that same run, so a later run
+replaces every figure at once. ``make handoff`` writes them again from an
+existing sign-off run (``HANDOFF_RUN``, by default the last one in
+``build/signoff``), and checks them.
 
 Hand-off views
 --------------
@@ -52,11 +53,15 @@ Each timing model is written in a session that loads only its own corner and
 reads only that corner's SPEF, because with both corners loaded a fast model
 can take the slow clock-to-output delays and hide hold misses at the chip.
 
+The hand-off check of r61 passes 15 of its 16 groups. It fails the EM group,
+because the EM report carries the supply current check's miss at the 150 mW
+design point (see Supply current).
+
 Outline, pins and keep-out
 --------------------------
 
-The outline is the rectangle from (0, 0) to (2601.12, 1629.18) um. The
-keep-out is the square from x = 2351.12 um to the east edge and from the south
+The outline is the rectangle from (0, 0) to (2582.88, 1614.06) um. The
+keep-out is the square from x = 2332.88 um to the east edge and from the south
 edge to y = 250 um. The GDS has no shape of the block in the keep-out on any
 layer, and nothing on TopVia2 or TopMetal2 anywhere.
 
@@ -72,16 +77,16 @@ edge and on Metal2 on the north and south edges. No pin stands on the parts of
 the south and east edges that border the keep-out.
 
 ==================================================  =====  ==================
-pins                                                edge   span (um)
+pins, r61                                           edge   span (um)
 ==================================================  =====  ==================
-``act_*``                                           west   y 22 to 68
-``cc_rx_*``                                         west   y 337 to 1085
-``sec_fault[63:0]``                                 north  x 1024 to 1200
-``prot_*``                                          north  x 1933 to 2002
-``acf_*``                                           south  x 338 to 678
-``jtag_*``, ``scan_*``, ``test_mode``               south  x 1023 to 1807
-``clk``, ``rst_n``                                  south  x 1300.32, 1302.24
-``cfg_in_*``, ``cfg_out_*``                         south  x 1932 to 2062
+``act_*``                                           west   y 30 to 75
+``cc_rx_*``                                         west   y 341 to 1058
+``sec_fault[63:0]``                                 north  x 1013 to 1088
+``prot_*``                                          north  x 1917 to 1948
+``acf_*``                                           south  x 342 to 597
+``jtag_*``, ``scan_*``, ``test_mode``               south  x 1012 to 1797
+``clk``, ``rst_n``                                  south  x 1291.20, 1293.12
+``cfg_in_*``, ``cfg_out_*``                         south  x 1916 to 2045
 ==================================================  =====  ==================
 
 Supply
@@ -93,34 +98,40 @@ The chip's TopMetal2 grid must reach every one of them. The sign-off IR
 analysis feeds each rail at the centres below and nowhere else.
 
 =====  =====  ===================  ====================  ====================
-net    edge   pin x (um)           centre (um)           current, r16
+net    edge   pin x (um)           centre (um)           current, r61
 =====  =====  ===================  ====================  ====================
-VDD    north  426.08 to 444.08     (435.08, 1619.18)     not reported
-VDD    north  1326.08 to 1344.08   (1335.08, 1619.18)    not reported
-VDD    north  2126.08 to 2144.08   (2135.08, 1619.18)    not reported
-VDD    south  826.08 to 844.08     (835.08, 10.00)       not reported
-VDD    south  2226.08 to 2244.08   (2235.08, 10.00)      not reported
-VSS    north  450.08 to 468.08     (459.08, 1619.18)     not reported
-VSS    north  1250.08 to 1268.08   (1259.08, 1619.18)    not reported
-VSS    north  2150.08 to 2168.08   (2159.08, 1619.18)    not reported
-VSS    south  850.08 to 868.08     (859.08, 10.00)       not reported
-VSS    south  2250.08 to 2268.08   (2259.08, 10.00)      not reported
+VDD    north  426.08 to 444.08     (435.08, 1604.06)     14.57 mA
+VDD    north  1326.08 to 1344.08   (1335.08, 1604.06)    15.73 mA
+VDD    north  2126.08 to 2144.08   (2135.08, 1604.06)    6.15 mA
+VDD    south  826.08 to 844.08     (835.08, 10.00)       14.35 mA
+VDD    south  2226.08 to 2244.08   (2235.08, 10.00)      4.85 mA
+VSS    north  450.08 to 468.08     (459.08, 1604.06)     16.87 mA
+VSS    north  1250.08 to 1268.08   (1259.08, 1604.06)    18.65 mA
+VSS    north  2150.08 to 2168.08   (2159.08, 1604.06)    7.52 mA
+VSS    south  850.08 to 868.08     (859.08, 10.00)       13.32 mA
+VSS    south  2250.08 to 2268.08   (2259.08, 10.00)      4.60 mA
 =====  =====  ===================  ====================  ====================
 
-The current of each tap comes from the EM report, which takes it from the
-block's supply current check. That check does not yet give it in r16, so the
-column is empty and the EM report of r16 fails. Each rail carries 82.8 mA in
-all at the peak of 99.4 mW, and 103.5 mA at 1.25 times that peak.
+The north pins moved with the north edge of the outline and stand between
+y = 1594.06 um and the edge. The current of each tap comes from the EM report,
+which takes it from the block's supply current check at the peak of 66.8 mW.
+The VDD taps carry 55.65 mA in all, the current of the rail, and would carry
+69.6 mA at 1.25 times the peak. The VSS taps add up to 60.97 mA, 9.5% more
+than the 55.67 mA that the rail draws, and 76.2 mA at 1.25 times the peak.
+The cause of that excess was not found.
 
 Peak power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Peak power is that of the MBIST run on all 11 macros, the larger of the two
 workloads in the requirements. It is measured by sign-off on the routed netlist
-with the typical Liberty (1.2 V, 25 C) over the run's peak window, from 21,175
-to 73,060 ns of the workload ``test=mbist``. The functional workload, a full
-section failure during the CC sweeps, drew 74.3 mW on run r14 and was not
-measured again.
+with the typical Liberty (1.2 V, 25 C) over the run's peak window, from 25,731
+to 77,620 ns of the workload ``test=mbist``, and is 66.8 mW in r61 (99.4 mW
+in r16, before the clock gates). The functional workload, a full section
+failure during the CC sweeps, draws 46.5 mW on the same layout (74.4 mW in
+r16). It was measured by sign-off's power check alone, on a build of commit
+070123d, whose layout is that of r61. MBIST therefore stays the workload of
+sign-off's power, IR and supply current checks.
 
 The static drop must stay under 2% of the supply per rail at 1.25 times peak
 power. Since the chip's grid and the block's grid are in series, the drops of
@@ -130,25 +141,45 @@ the taps as ideal sources. What is left of the 2% is the chip's, for its drop
 from its supply to the block's taps at the block's current.
 
 =====  ================  =========================  =========================
-rail   r16, at peak      r16, at 1.25 x peak        left for the chip
+rail   r61, at peak      r61, at 1.25 x peak        left for the chip
 =====  ================  =========================  =========================
-VDD    6.46 mV (0.54%)   8.07 mV (0.67%)            15.93 mV (1.33%)
-VSS    7.12 mV (0.59%)   8.90 mV (0.74%)            15.09 mV (1.26%)
+VDD    6.49 mV (0.54%)   8.12 mV (0.68%)            15.88 mV (1.32%)
+VSS    5.87 mV (0.49%)   7.34 mV (0.61%)            16.66 mV (1.39%)
 =====  ================  =========================  =========================
 
-Both worst drops lie beside the ``clk`` pin in the middle of the south edge, at
-the SRAM clock feeder (VDD) and the clock delay buffer (VSS). The chip's share
-shrinks by as much as any later layout of the block adds to its own.
+Both worst drops lie in the channel below ``pw_tab0``, at a cell at
+(1478.66, 597.58) um (VDD) and at the SRAM clock feeder of the middle third at
+(1404.24, 600.63) um (VSS). The chip's share shrinks by as much as any later
+layout of the block adds to its own.
 
 Supply current
 ~~~~~~~~~~~~~~
 
 Every grid segment and via array must stay under 70% of half the DC current
 limit of the technology LEF at peak power, which is 35% of the LEF figure. In
-r16 the worst element is a 3 um Metal5 strap over ``sec_tab`` below the middle
-north taps, at 85.0% of that limit, and the grid reaches the limit at 116.8 mW.
-The EM report gives the worst element of each layer and the power at which
-each layer reaches its limit.
+r61 every element is under that limit at the peak. The worst is a Metal1 VSS
+rail piece at (1844.20, 1039.50) um, at 78.8% of the limit. The EM report gives
+the worst element of each layer, the power at which each layer reaches its
+limit and the current of each tap.
+
+============  ====================================  =========  ==============
+layer         worst element                         of limit   limit reached
+============  ====================================  =========  ==============
+Metal1        VSS rail                              78.8%      84.8 mW
+Metal5        VDD strap of the south edge band      49.3%      135.4 mW
+TopVia1       VSS array                             30.5%      218.7 mW
+Metal4        VDD pin of ``lsp_tab0``               30.7%      217.5 mW
+TopMetal1     VSS strap of the middle north tap     18.9%      353.5 mW
+Via1 to Via4  VDD rail stack                        12.5%      534.9 mW
+============  ====================================  =========  ==============
+
+The grid is sized for a design point of 150 mW, and the block's supply current
+check fails there on Metal1 and Metal5 and on the excess of the VSS tap
+currents. The Metal5 strap lies at (742.22, 39.69) um, beside the south VDD tap
+at x = 835 um, where the tap current crowds. Whether the current of the Metal1
+piece is the draw of a cell attached at that node or an error of the solved
+network was not settled. The block therefore meets the limit on every layer
+up to 84.8 mW, 27% above its measured peak.
 
 Metal density and fill
 ----------------------
@@ -160,14 +191,14 @@ none may enter the keep-out. The density of each layer over the whole block is g
 below, with the worst 200 um window on the two grid layers.
 
 ==========  ==============  ==================  ==================
-layer       block, r16      worst window, r16   kit global range
+layer       block, r61      worst window, r61   kit global range
 ==========  ==============  ==================  ==================
-Metal1      25.0%           not measured        35% to 60%
-Metal2      16.6%           not measured        35% to 60%
-Metal3      19.4%           not measured        35% to 60%
-Metal4      19.8%           not measured        35% to 60%
-Metal5      18.3%           28.7%               35% to 60%
-TopMetal1   40.9%           53.0%               25% to 70%
+Metal1      25.2%           not measured        35% to 60%
+Metal2      16.7%           not measured        35% to 60%
+Metal3      19.6%           not measured        35% to 60%
+Metal4      20.3%           not measured        35% to 60%
+Metal5      18.4%           31.8%               35% to 60%
+TopMetal1   41.0%           53.8%               25% to 70%
 ==========  ==============  ==================  ==================
 
 Metal1 to Metal5 lie under the kit's minimum inside the block, so the chip's
@@ -180,9 +211,9 @@ Clocks
 clock         period   pin          notes
 ============  =======  ===========  =========================================
 ``clk``       8.695    south,       115 MHz in function, capture and MBIST,
-              ns       x 1300.32    25 MHz in scan shift
+              ns       x 1291.20    25 MHz in scan shift
 ``jtag_tck``  40 ns    south,       asynchronous to ``clk``, may be stopped
-                       x 1025.76    low between accesses
+                       x 1015.20    low between accesses
 ============  =======  ===========  =========================================
 
 The block is timed with 0.26 ns of setup uncertainty and 0.05 ns of hold
@@ -196,17 +227,42 @@ SRAM clock is internal and needs nothing from the chip. The figures come from
 the timing report, on the hand-off parasitics of each corner.
 
 ======================================  ================  ================
-``clk`` latency from the pin, r16       slow              fast
+``clk`` latency from the pin, r61       slow              fast
 ======================================  ================  ================
-earliest clock pin (an SRAM)            0.718 ns          0.332 ns
-mean of the 6,538 registers             1.921 ns          0.829 ns
-latest register                         2.170 ns          0.953 ns
-SRAM clock lead on the register mean    0.91 to 1.20 ns   0.32 to 0.50 ns
-``jtag_tck``, mean of 63 registers      0.373 ns          0.170 ns
+earliest clock pin (an SRAM)            0.695 ns          0.309 ns
+mean of the 6,538 registers             1.786 ns          0.791 ns
+latest register                         2.022 ns          0.904 ns
+SRAM clock lead on the register mean    0.79 to 1.09 ns   0.28 to 0.48 ns
+``jtag_tck``, mean of 63 registers      0.612 ns          0.265 ns
 ======================================  ================  ================
 
-Sign-off reads a mean ``clk`` latency of 1.99 ns at the slow corner and 0.88 ns
-at the fast, with the derates, and a clock skew of 0.36 ns.
+The timing models carry the ``clk`` insertion delay from the earliest to the
+latest pin above, and a ``jtag_tck`` insertion delay of 0.631 ns at the slow
+corner and 0.275 ns at the fast. Sign-off reads a mean ``clk`` latency of
+1.87 ns at the slow corner and 0.84 ns at the fast, with the derates, and a
+clock skew of 0.34 ns. The ``jtag_tck`` tree has no double-width trunk (see
+What was not checked).
+
+Sign-off times every mode at the slow and fast corners, and ``func`` also at
+the typical corner, on its own extraction with 5% on-chip variation. The worst
+slack of r61 in each mode is given below. The setup columns count the setup,
+recovery and output checks, and the hold columns the hold, removal and output
+hold checks.
+
+===========  ============  ============  ============  ============
+mode         setup, slow   hold, slow    setup, fast   hold, fast
+===========  ============  ============  ============  ============
+``func``     1.190 ns      0.168 ns      2.835 ns      0.074 ns
+``shift``    2.916 ns      0.168 ns      6.336 ns      0.074 ns
+``capture``  1.190 ns      0.168 ns      2.835 ns      0.074 ns
+``mbist``    1.190 ns      0.168 ns      2.835 ns      0.074 ns
+===========  ============  ============  ============  ============
+
+At the typical corner ``func`` has 2.373 ns of setup and 0.113 ns of hold
+slack. The worst setup path runs from ``acf_ready`` into the AC-fault output
+register of ``act``, and in ``shift`` from ``rst_n`` to a reset pin (recovery).
+The worst hold path runs from the core reset synchronizer into the scan input
+of a collar register of ``seq``.
 
 Port timing
 -----------
@@ -266,12 +322,12 @@ clock-to-output delays and the clock tree latency are nominal, so the chip's
 cell derate applies to them as to any cell. Output delays are indexed by the
 total load, which includes the pin capacitance that the model gives. The timing
 report looks every clocked arc up in the models and compares it with the
-routed design on the same parasitics. In r16 all 1,292 arcs at both corners
-agree within 4 ps.
+routed design on the same parasitics. In r61 all 1,292 arcs at both corners
+agree within 2.4 ps (setup of ``cfg_in_valid`` at the slow corner).
 
-The hold constraints are large because the registers are clocked late. In r16
-an input must be held up to 1.52 ns after the ``clk`` edge at the pin at the
-slow corner (``cc_rx_data[31]``) and up to 0.64 ns at the fast. Sign-off times
+The hold constraints are large because the registers are clocked late. In r61
+an input must be held up to 1.32 ns after the ``clk`` edge at the pin at the
+slow corner (``cfg_out_ready``) and up to 0.58 ns at the fast. Sign-off times
 every input with a minimum delay of 0 after the mean register latency, so a
 chip whose port registers launch no earlier than that meets them.
 
@@ -366,32 +422,42 @@ What the chip provides
   uncertainty above.
 - Port timing within the budgets above, with the port registers balanced
   against the block's mean clock latency.
-- A TopMetal2 grid joined to all ten taps. It must carry 103.5 mA on each rail
-  under the chip's own EM limit, and its drop from the chip's supply to the
-  taps must stay within the chip's share of the 2%.
+- A TopMetal2 grid joined to all ten taps. At 1.25 times the peak of r61 it
+  must carry 69.6 mA on VDD and 76.2 mA on VSS (the tap sum, see Supply) under
+  the chip's own EM limit, and its drop from the chip's supply to the taps
+  must stay within the chip's share of the 2%.
 - ``test_mode`` and ``scan_en`` held at 0 in function and during MBIST.
 - Metal fill over the block and the link-fault synchronizers.
 
 What was not checked
 --------------------
 
-- The current at each tap and the power at which each layer reaches its limit
-  are not reported by the supply current check of r16, so the EM report and the
-  hand-off check fail on them.
+- The supply current check of r61 passes at the measured peak and fails the
+  grid's 150 mW design point on Metal1 (84.8 mW), on Metal5 (135.4 mW) and on
+  the VSS tap currents, which add up to 9.5% more than the rail draws. The
+  miss stands open, and the hand-off check fails its EM group on it alone.
+  Whether the Metal1 current is the draw of a cell or an error of the solved
+  network was not settled.
+- The ``jtag_tck`` tree has no trunk rule. Only the ``clk`` nets from the root
+  through the second buffer level are derived as a trunk, routed at double
+  width and spacing and checked, so that rule is not met on ``jtag_tck``.
 - The abstract has not been placed and routed in a chip. Pin access through
   the obstructions that close the block's layers was not tried.
 - The timing models were compared with the router's own timing on its own
-  extraction. Sign-off extracts 3.5% less wire capacitance at the typical
-  corner (447.2 pF against 463.4 pF), and the models were not compared with
+  extraction. Sign-off extracts 3.4% less wire capacitance at the typical
+  corner (453.9 pF against 469.9 pF), and the models were not compared with
   sign-off's timing.
 - There is a model of the ``func`` mode only. The other modes are timed from
   their SDC with the netlist and the SPEF.
 - Power, IR drop and supply current rest on the typical Liberty and on
-  activity simulated without cell delays, so glitch power is left out, and on
-  the MBIST workload alone. The fast corner combines the kit's SRAM models at
+  activity simulated without cell delays, so glitch power is left out. IR drop
+  and supply current were analysed on the MBIST workload alone, and the
+  functional workload for power alone. The static drop at the 150 mW design
+  point was not analysed on r61. The fast corner combines the kit's SRAM models at
   -55 C with its cell models at -40 C, since the kit has no SRAM model at
   -40 C.
-- Metal density was measured over 200 um windows on Metal5 and TopMetal1 only.
+- Metal density was measured over 200 um windows on Metal5 and TopMetal1 only,
+  and sign-off's DRC did not check density.
 - The drop across the chip's grid, the chip's clock jitter, the contents of the
   keep-out and the path to the TAP are the chip's and were not analysed.
 - With 3 lanes, 1,536 of the 2,048 LSPs and PWs can have a CC session at one
