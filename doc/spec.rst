@@ -4,9 +4,9 @@ Congo-FPE specification
 Congo-FPE (``congo_fpe``) tracks continuity for the 64 sections, 1,024 LSPs and
 1,024 pseudowires of the switch and propagates their defects down the label
 stack, from section to tunnel LSP, inner LSP and PW, as MPLS-TP OAM defines it.
-It is one flat digital block in IHP SG13G2 with 12 SRAM macros and about 30,000
-standard cells, clocked at 115 MHz. It is placed, routed and signed off as one
-level.
+It is one flat digital block in IHP SG13G2 with 11 SRAM macros and about 27,000
+standard cells, clocked at 115 MHz (see `Sizing by CC_LANES`_). It is placed,
+routed and signed off as one level.
 
 Everything seen at the ports and in the registers, including the word formats,
 is specified in *Congo-FPE interface*, which is binding. The outline, macro and
@@ -163,7 +163,8 @@ the ungated clock.
 The flop counts below are those of the r16 netlist, in which synthesis has
 removed the constant bits of a few registers (the event words of ``seq`` keep
 26 of their 32 bits). Up to run r16 the RTL gated only the three groups of
-``cfg`` marked r16.
+``cfg`` marked r16. The gating report of the r61 layout counts the same flops
+and gates in every unit.
 
 ============  =======  ======  ===========  ==========  ========
 unit          flops    gates   group gates  hold gate   ungated
@@ -595,18 +596,21 @@ parasitics, the three gates of ``cfg`` lead their flops by 0.65 to 0.85 ns, and
 their setup is 0.21 to 0.32 ns against 0.33 to 0.36 ns at the flops. An enable
 thus has about 0.5 to 0.8 ns less time than a D input of its group.
 
-The worst path of r16 has 0.556 ns of slack, from ``prot_ready`` into the
-command queue of ``prot``. No enable contains a ready input, so the queues and
-output registers are gated on the valid side (``filled[0]``, ``fill[0]``,
-``act_fill[0]``) rather than on a pop, and ``sec_mon`` on ``|changed | ev_valid`` rather
-than on ``serve``. Valid inputs may feed an enable, as ``cfg_in_valid`` does
-with 2.63 ns of slack in the r16 sign-off. Where the exact condition passes
-through the walker's update (``push_child``, ``act_word_push``, ``pop_act``),
-the gate takes a wider condition from registers, as in the table. The deepest
-planned enable is ``issue_valid``. Should it miss, it is widened to
+The worst path of r16 had 0.556 ns of slack, from ``prot_ready`` into the
+command queue of ``prot``, and that of r61 has 1.190 ns, from ``acf_ready``
+into the AC-fault output register of ``act``. No enable contains a ready input,
+so the queues and output registers are gated on the valid side (``filled[0]``,
+``fill[0]``, ``act_fill[0]``) rather than on a pop, and ``sec_mon`` on
+``|changed | ev_valid`` rather than on ``serve``. Valid inputs may feed an
+enable, as ``cfg_in_valid`` does with 2.63 ns of slack in the r16 sign-off.
+Where the exact condition passes through the walker's update (``push_child``,
+``act_word_push``, ``pop_act``), the gate takes a wider condition from
+registers, as in the table. The deepest planned enable is ``issue_valid``.
+Should it miss, it is widened to
 ``~levels_empty | replay_valid | cmd_valid | ~cs_idle | scan_busy``. The
 clock-gating checks come from the cell's Liberty in every mode, and no timing
-exception is planned.
+exception is planned. In r61 the worst enable has 1.98 ns of setup slack at
+the slow corner and 0.28 ns of hold slack at the fast after the ECO stage.
 
 A register read through a bypass must be clocked at every edge at which its hit
 flag can be set. In ``cc_lane`` and ``prot``, ``update_hit`` requires
@@ -653,7 +657,7 @@ reset of each run.
 Share and power
 ^^^^^^^^^^^^^^^
 
-Of the 6,602 flops of the r16 layout, 6,299 (95.4%) are under group gates, 278
+Of the 6,602 flops of the r61 layout, 6,299 (95.4%) are under group gates, 278
 (4.2%) under hold gates alone and 25 (0.4%) on ungated clocks, against 324
 (4.9%) under the three gates of r16. With no traffic and no sweep running,
 only the 303 flops of the last two kinds are clocked.
@@ -666,23 +670,30 @@ cycle for each flop given under `Peak power`_. This agrees with the r16 power
 report, in which the flops draw 29.4 mW of internal power in the functional
 workload, 38.7 fJ a cycle each.
 
-==================================  ===========  ==========  ============  ===========
-workload                            clocked of   stopped by  saving (mW)   estimate
-                                    6,538 flops  new gates                 (mW)
-==================================  ===========  ==========  ============  ===========
-full section failure during CC      1,285        4,929       21.5          53, from
-sweeps                                                                     74.4 (r16)
-MBIST on all 11 macros              841          5,373       23.5          76, from
-                                                                           99.4 (r16)
-==================================  ===========  ==========  ============  ===========
+==================================  ===========  ==========  ========  ==========  ==========
+workload                            clocked of   stopped by  r16 (mW)  estimate    measured
+                                    6,538 flops  new gates             (mW)        (mW)
+==================================  ===========  ==========  ========  ==========  ==========
+full section failure during CC      1,285        4,929       74.4      53          46.5
+sweeps
+MBIST on all 11 macros              841          5,373       99.4      76          66.8
+==================================  ===========  ==========  ========  ==========  ==========
 
-In the functional workload the lane pipelines still run at half rate behind
-the sweeps, and most of the rest is the walker's stages and ranges and the
-output registers of ``act`` and ``seq``, in which a word waits for most of a
-pass. The 38 fJ a flop already holds the flop's share of the leaf buffers,
-which stop below a closed gate as well. The 168 new gates add about 15 fJ a cycle each
-at their clock pins, or 0.3 mW. MBIST stays the peak workload. These figures are
-estimates until the gated RTL has been through the sign-off power check.
+In the functional workload the lane pipelines still run at half rate behind the
+sweeps, and most of the rest is the walker's stages and ranges and the output
+registers of ``act`` and ``seq``, in which a word waits for most of a pass. The
+38 fJ a flop already holds the flop's share of the leaf buffers, which stop
+below a closed gate as well. The 168 new gates add about 15 fJ a cycle each at
+their clock pins, or 0.3 mW. The estimate thus takes 21.5 mW off the functional
+workload and 23.5 mW off MBIST.
+
+The measured figures come from the sign-off power check on the gated layout,
+for MBIST in run r61 and for the functional workload with the bench run
+``workload`` on a build of commit 070123d, whose layout is that of r61. Both
+fell further than estimated, by 27.9 mW and 32.6 mW against 21.5 mW and
+23.5 mW. In the functional workload the flops drop from 29.8 to 7.6 mW and the
+clock tree from 11.6 to 6.7 mW, while the macros stay at 29.9 mW. MBIST stays
+the peak workload.
 
 Memories
 --------
@@ -1126,6 +1137,25 @@ about 30%, but it is cold and is not the electromigration case.
 The sign-off power and IR checks take their activity from a simulated workload.
 Both workloads must be simulated, and the grid is judged on the larger.
 
+The sign-off power check measured both workloads on the routed layout, with
+3 lanes (11 macros), the typical Liberty and activity from a simulation without
+cell delays, which leaves out glitch power. The gated functional figure was
+measured on a build of commit 070123d, whose layout is that of r61.
+
+=====================================  ===========  ==============  ==============
+workload                               estimate     r16, before     gated layout
+                                       (mW)         gating (mW)     (mW)
+=====================================  ===========  ==============  ==============
+MBIST on all macros                    103 to 123   99.4            66.8 (r61)
+full section failure during CC sweeps  103          74.4            46.5
+=====================================  ===========  ==============  ==============
+
+MBIST draws the most in both layouts, so it is the power workload. Sign-off's
+power and IR checks and the supply current check run on the bench run
+``mbist``. Its macros draw 57.0 mW and those of the functional workload
+29.9 mW, well under the estimate for 12 macros, so the estimate above is an
+upper bound. The grid's 150 mW design point is 2.2 times the measured peak.
+
 Test
 ----
 
@@ -1188,7 +1218,9 @@ needs a change of the interface first. The aging minimum of each lane does not
 depend on the lane count, because each lane sweeps only its 512 words.
 
 The first synthesis gave 32,088 cells with 4 lanes, 29,899 with 3 and 27,577
-with 2, so ``CC_LANES`` is 3. The block therefore holds 11 macros and 1,536
-sessions, and the outline and grid in *Congo-FPE floorplan and power* are
+with 2, so ``CC_LANES`` is 3. With its clock gates the RTL synthesizes to
+27,049 instances, 11 of them the macros, so sign-off counts 27,038 cells, and
+25,617 without buffers and ties (r61). The block therefore holds 11 macros and
+1,536 sessions, and the outline and grid in *Congo-FPE floorplan and power* are
 derived for 3 lanes. The power estimate above, made for 4 lanes, is an upper
 bound for 3.
