@@ -546,7 +546,7 @@ other        any     BYPASS
 ===========  ======  ===========================================
 
 The MBIST request crosses to ``clk`` as a four-phase handshake. A rising
-request starts a run, and the acknowledge (status bit 14) follows the request.
+request starts a run, and the acknowledge (status bit 13) follows the request.
 A falling request during a run aborts it. The request must be lowered and
 the acknowledge seen low before the next run.
 
