@@ -217,7 +217,7 @@ takes 10 arrays off the middle north taps over ``sec_tab`` and off the north
 taps at five sixths over ``prot_tab``. Below such a macro the spread then
 reaches the rails of the next channel, which is why the rail stacks on these
 tap straps go down to the same depth. No macro crosses the strap of a south
-tap.
+tap within 250 um of the tap.
 
 The grid over the macros takes no more Metal5 tracks than in r16. Over
 ``sec_tab`` the four 3 um straps close 34 of the 153 Metal5 tracks and leave
