@@ -32,3 +32,5 @@ r58,cts-clock-gates.rst,GDS after ECO,1.015,0.000,0.092,0,0,2183478,narrow trunk
 r59,cts-clock-gates.rst,GDS after ECO,1.001,0.000,0.092,0,0,2183565,ECO repairs on its read-back extraction (3 buffers 4 resized); sign-off slack clocks electrical routing antenna DRC LVS pass; setup +0.861 ns hold +0.104 ns skew 0.396 ns
 r60,signoff-gated.rst,sign-off (failed),1.245,0.000,0.073,0,0,2187863,clean clone of 070123d; SIGNOFF FAIL on ir alone: supply points of the configuration still on the r16 outline's north taps; 29 checks passed; sign-off setup +1.190 ns hold +0.074 ns; MBIST 66.8 mW
 r61,signoff-gated.rst,sign-off,1.245,0.000,0.073,0,0,2187863,clean clone of ae63e2b; layout of release 1.0; SIGNOFF PASS with 30 checks; own checks pass but supply EM at the 150 mW design point (Metal1 84.8 mW; Metal5 135.4 mW) and the hand-off EM group; IR 0.68% at 1.25 x peak
+r62,signoff-gated.rst,release run (failed),1.245,0.000,0.073,0,0,2187863,signoff --release on r61 at ae63e2b; failed the record check alone against the r16 record that the commit held; 591 s
+r63,signoff-gated.rst,release run,1.245,0.000,0.073,0,0,2187863,signoff --release on r61 with its record committed; SIGNOFF PASS with 31 checks; 500 s

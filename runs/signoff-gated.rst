@@ -79,3 +79,32 @@ DRC, LVS                                      0, clean         0, clean
 The functional figures come from sign-off's power check alone, run with
 ``-D power_run=test=workload`` on the r16 build and on a build of commit
 070123d, whose layout is that of r61.
+
+Release runs (r62, r63)
+-----------------------
+
+``signoff run signoff/congo_fpe.toml --release`` was run on the result of r61
+in its clone. Run r62, on commit ae63e2b, compared the figures with the
+record that the commit held, which was still that of r16, and failed the
+record check alone after 591 s:
+
+.. code-block:: text
+
+   FAIL  record       13 of 19 items passed, 0 s
+           fail power_mw: 66.777, recorded as 99.357 (within 1.99)
+           fail setup_slack_ns: 1.1902, recorded as 0.55617 (within 0.174)
+           fail synth_cells: 27038, recorded as 31195 (within 624)
+   SIGNOFF FAIL congo_fpe (not signed off): 30 passed; failed: record
+
+The record of r61 was committed (``runs/signoff.csv``), the clone was brought
+to that commit with no change to the design or the flow, and run r63 passed
+after 500 s:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS congo_fpe: 31 passed; not applicable: frozen, rebuilt, levels
+
+The release run judges only the sign-off command's checks. The project's own
+checks on r61 are those given above, with the supply EM check and the hand-off
+check's EM group still missing.
