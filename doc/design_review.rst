@@ -221,7 +221,8 @@ of the EM limits, the IR figure and the peak macro power.
      - minor
      - The saving counts the 38 fJ a flop once, and the baseline is r16's
        74.4 mW.
-     - sign-off power check on the gated layout, both workloads
+     - sign-off power check on the gated layout, both workloads (r61:
+       MBIST 66.8 mW, functional 46.5 mW)
    * - G3
      - A held tick restarts its sweep one cycle after the sweep ends, when
        the sweep's gate has closed, and the sweep is lost.
@@ -244,8 +245,10 @@ of the EM limits, the IR figure and the peak macro power.
        gate's earlier setup.
      - minor
      - No enable holds a ready input. Queues are gated on a waiting word.
-     - timing report from each ``*_ready`` port to the gate enables (no
-       path), in the flow after the clock tree
+     - the flow's gate enable check after the clock tree, routing and the
+       ECO stage, which stops on any path from a ``*_ready`` port to a gate
+       enable (none in r61), seen to fail with ``act_ready`` planted into a
+       gate enable (``make gate-enable-fails``)
    * - G6
      - A collar's gate stops its read data register, and the compare sees a
        stale word, so a macro fault escapes MBIST.
