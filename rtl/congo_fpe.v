@@ -1,5 +1,5 @@
 module congo_fpe #(
-  parameter CC_LANES = 3
+  parameter CC_LANES = 4
 ) (
   input         clk,
   input         rst_n,

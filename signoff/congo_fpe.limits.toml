@@ -122,8 +122,9 @@ max = 4200
 figure = "bench_ais_cycles"
 max = 14
 
-# outline at 54% utilization of the frozen design, 1.6:1, about 2,601 x 1,629 um;
-# the margin above it covers the row and site grid
+# outline at 54% utilization of the four-lane design (12 macros), 1.6:1,
+# about 2,700 x 1,690 um; the margin above it covers the estimate of the
+# fourth lane's logic and the row and site grid
 [[goal]]
 figure = "die_area_um2"
-max = 4260000
+max = 4650000

@@ -111,10 +111,10 @@ mode = "func"
 workload = "$power_run"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
-sources.VDD = [["TopMetal1", 435.08, 1604.06], ["TopMetal1", 1335.08, 1604.06], ["TopMetal1", 2135.08, 1604.06],
-               ["TopMetal1", 835.08, 10.00], ["TopMetal1", 2235.08, 10.00]]
-sources.VSS = [["TopMetal1", 459.08, 1604.06], ["TopMetal1", 1259.08, 1604.06], ["TopMetal1", 2159.08, 1604.06],
-               ["TopMetal1", 859.08, 10.00], ["TopMetal1", 2259.08, 10.00]]
+sources.VDD = [["TopMetal1", 435.08, 1675.88], ["TopMetal1", 1335.08, 1675.88], ["TopMetal1", 2235.08, 1675.88],
+               ["TopMetal1", 935.08, 10.00], ["TopMetal1", 2335.08, 10.00]]
+sources.VSS = [["TopMetal1", 459.08, 1675.88], ["TopMetal1", 1359.08, 1675.88], ["TopMetal1", 2259.08, 1675.88],
+               ["TopMetal1", 859.08, 10.00], ["TopMetal1", 2359.08, 10.00]]
 
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"
