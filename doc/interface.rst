@@ -20,13 +20,13 @@ section       0 to 63    section table, one word per section
 LSP           0 to 1023  LSP tables, even indices in the first
 PW            0 to 1023  PW tables, even indices in the first
 group         0 to 255   protection table
-CC session    0 to 1535  lane banks, for ``CC_LANES`` = 3
+CC session    0 to 2047  lane banks, for ``CC_LANES`` = 4
 ============  =========  ==========================================
 
 A CC session ``s`` is held in lane ``s mod CC_LANES`` at bank word
 ``s div CC_LANES``. Sessions exist from 0 to ``CC_LANES * 512 - 1``. The block
-is built with three lanes, so it has 1,536 sessions for 1,024 LSPs and 1,024
-PWs, and not every LSP and PW can be monitored at once.
+is built with four lanes, so it has 2,048 sessions, one for each of the 1,024
+LSPs and 1,024 PWs.
 
 Every entity has an own defect. An LSP or PW also has a server defect, which
 its parent passes to it, and an effective defect, which is the OR of the two.
@@ -146,7 +146,7 @@ Tables
 table  content                      index range  word
 =====  ===========================  ===========  =================
 0      control registers            0 to 5       64 bits
-1      CC sessions                  0 to 1535    session word
+1      CC sessions                  0 to 2047    session word
 2      sections                     0 to 63      section word
 3      LSPs                         0 to 1023    LSP word
 4      PWs                          0 to 1023    PW word
@@ -540,19 +540,19 @@ instruction  code    data register
 ===========  ======  ===========================================
 IDCODE       0b0001  32 bits, 0x1CF9E001
 MBIST_CTRL   0b1000  1 bit, the MBIST request level
-MBIST_STAT   0b1001  15 bits, the MBIST status
+MBIST_STAT   0b1001  16 bits, the MBIST status
 BYPASS       0b1111  1 bit
 other        any     BYPASS
 ===========  ======  ===========================================
 
 The MBIST request crosses to ``clk`` as a four-phase handshake. A rising
-request starts a run, and the acknowledge (status bit 13) follows the request.
+request starts a run, and the acknowledge (status bit 14) follows the request.
 A falling request during a run aborts it. The request must be lowered and
 the acknowledge seen low before the next run.
 
 A run acts on the functional logic as ``rst_n`` does: ports, queues, timers
 and the packet parser are reset, a packet in progress is cut and the
-configuration is lost. The run applies March C- to all 11 macros at once,
+configuration is lost. The run applies March C- to all 12 macros at once,
 then writes 0 to every word, and then releases functional access as after a
 reset. An abort goes straight to the clear.
 
@@ -563,15 +563,15 @@ bits   content
 =====  ============================================================
 0      done: the last run completed
 1      fail: some macro failed in the last run
-12:2   fail per macro: cc_bank 0 to 2, sec_tab, lsp_tab 0 and 1,
+13:2   fail per macro: cc_bank 0 to 3, sec_tab, lsp_tab 0 and 1,
        pw_tab 0 and 1, prot_tab, evq_ram, actq_ram
-13     acknowledge, synchronized to ``jtag_tck``
-14     0
+14     acknowledge, synchronized to ``jtag_tck``
+15     0
 =====  ============================================================
 
 The fail flags hold one bit for each lane bank and then the eight other
 macros, so with another ``CC_LANES`` the acknowledge sits at bit
-``CC_LANES + 10`` and the register is ``CC_LANES + 12`` bits long. Bits 12:0
+``CC_LANES + 10`` and the register is ``CC_LANES + 12`` bits long. Bits 13:0
 are copied into a ``jtag_tck`` register when the synchronized done flag
 rises, and read from there. A new run clears done in the ``clk`` domain, and
 the copy keeps the previous result until the new run ends. ``jtag_trst_n``
@@ -586,7 +586,7 @@ change to the transfer of the last action or AC-fault word of that section's
 pass and of the group events it causes, with every ready high and an aging
 sweep running in every lane. It is measured on the largest tree: one section
 over 512 tunnels in 256 groups (working members first), with 512 inner LSPs
-and 1,024 PWs below the working members, and all 1,536 sessions enabled on
+and 1,024 PWs below the working members, and all 2,048 sessions enabled on
 LSPs and PWs of that tree. The limit is 4,200 cycles.
 
 ``ais_cycles`` is counted from the clock edge that samples a ``sec_fault``

@@ -4,7 +4,7 @@ Congo-FPE specification
 Congo-FPE (``congo_fpe``) tracks continuity for the 64 sections, 1,024 LSPs and
 1,024 pseudowires of the switch and propagates their defects down the label
 stack, from section to tunnel LSP, inner LSP and PW, as MPLS-TP OAM defines it.
-It is one flat digital block in IHP SG13G2 with 11 SRAM macros and about 27,000
+It is one flat digital block in IHP SG13G2 with 12 SRAM macros and about 28,600
 standard cells, clocked at 115 MHz (see `Sizing by CC_LANES`_). It is placed,
 routed and signed off as one level.
 
@@ -1194,8 +1194,7 @@ boundary register.
 Sizing by CC_LANES
 ------------------
 
-``CC_LANES`` is the sizing parameter, 4 by default, with 2 to 6 accepted. At
-the first synthesis it is set within that range to come nearest 30,000 cells.
+``CC_LANES`` is the sizing parameter, 4 by default, with 2 to 6 accepted.
 Each lane adds one 512x64 macro (0.150 mm2 by its Liberty area) and 512
 sessions.
 
@@ -1217,10 +1216,13 @@ the interface has room for 12 fail flags (bits 13 to 2), so a count above 4
 needs a change of the interface first. The aging minimum of each lane does not
 depend on the lane count, because each lane sweeps only its 512 words.
 
-The first synthesis gave 32,088 cells with 4 lanes, 29,899 with 3 and 27,577
-with 2, so ``CC_LANES`` is 3. With its clock gates the RTL synthesizes to
-27,049 instances, 11 of them the macros, so sign-off counts 27,038 cells, and
-25,617 without buffers and ties (r61). The block therefore holds 11 macros and
-1,536 sessions, and the outline and grid in *Congo-FPE floorplan and power* are
-derived for 3 lanes. The power estimate above, made for 4 lanes, is an upper
-bound for 3.
+``CC_LANES`` is 4. The function needs 2,048 sessions, one for each of the
+1,024 LSPs and 1,024 PWs, which only 4 or more lanes give, and the MBIST status
+register holds 12 fail flags, so 4 is the only count that keeps both. It also
+gives the 12 SRAMs of the requirements. Release 1.0 was built with 3 lanes,
+because the first synthesis, before the clock gates, counted 29,899 cells with
+3 lanes against 32,088 with 4, and 3 came nearer 30,000. That choice left 512
+LSPs and PWs without a session and is corrected. With its clock gates the RTL
+synthesizes to 28,628 instances with 4 lanes, 12 of them the macros, against
+27,049 with 3, so 4 lanes are also the nearer count. The outline and grid in
+*Congo-FPE floorplan and power* are derived for 4 lanes.
