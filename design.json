@@ -41,7 +41,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=ais", "+test=unprotected", "+test=config", "+test=cc", "+test=prot",
-                 "+test=refresh", "+test=backpressure", "+test=mbist", "+test=resets"]
+                 "+test=refresh", "+test=backpressure", "+test=mbist", "+test=resets",
+                 "+test=sessions", "+test=mbist_flags"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/fpe_model.sv",

@@ -534,6 +534,9 @@ module congo_fpe_tb;
     jtag_tdi = tdi_request;
   end
 
+  // macro that tests/cases/mbist_macro_fault.sv holds a stuck bit in, in the interface's order of the MBIST flags
+  int fault_macro = -1;
+
   // test procedures sit in a class because the simulator copies a module task into every call site
   class procedures;
 
@@ -2072,6 +2075,126 @@ module congo_fpe_tb;
                                                counters_now[39:32]));
     endtask
 
+    // a session for every LSP and PW, 512 in each lane, all at the shortest interval
+    task automatic test_sessions();
+      int write_id[2048];
+      int read_id[2048];
+      longint started[2048];
+      bit reloaded[2048];
+      int reload_sessions[$];
+      int tick_period;
+      longint tick_anchor;
+      longint last_start;
+      longint took;
+      longint took_min;
+      longint took_max;
+      longint lag;
+      longint lag_min;
+      longint lag_max;
+      bit [63:0] counters;
+
+      power_on();
+      if (model.sessions != 2048)
+        fail($sformatf("the design has %0d CC sessions, every LSP and PW needs one of 2048", model.sessions));
+
+      // the writes take bank slots from the sweeps, so the divider is the minimum under load
+      tick_period = 8192;
+      cfg_write(T_CONTROL, 1, tick_period);
+      tick_anchor = cycle - cc_count;
+
+      // the words of each tick's writes are spread over the sweep, so that their expiries do not meet
+      for (int k = 0; k < 512; k++)
+        for (int lane = 0; lane < 4; lane++) begin
+          int s;
+          s = sid(lane, (k * 181) % 512);
+          write_id[s] = post_write(T_SESSION, s, session_word(16'h6000 + s, 1, 1, s >= 1024, s % 1024));
+          reloaded[s] = 0;
+        end
+
+      // sessions above the three-lane range reload after their first sweep, and receives above the last are dropped
+      reload_sessions = '{1536, 2047};
+      reload_sessions.sort() with (write_id[item]);
+      foreach (reload_sessions[i]) begin
+        longint sweep;
+        wait_response(write_id[reload_sessions[i]], 100000);
+        sweep = tick_anchor + tick_period + 2 * (reload_sessions[i] / 4);
+        while (sweep <= cycle) sweep += tick_period;
+        wait_until(sweep + 100);
+        void'(post_receive(reload_sessions[i], 16'h6000 + reload_sessions[i], 0));
+        cc_drain();
+        started[reload_sessions[i]] = cc_last_transfer;
+        reloaded[reload_sessions[i]] = 1;
+      end
+      void'(post_receive(2048, 16'h6800, 0));
+      void'(post_receive(4095, 16'h6FFF, 0));
+      cc_drain();
+      cfg_drain();
+
+      last_start = 0;
+      for (int s = 0; s < 2048; s++) begin
+        if (response_status[write_id[s]] != 0) fail($sformatf("session %0d written with status %0d", s, response_status[write_id[s]]));
+        if (!reloaded[s]) started[s] = request_cycle[write_id[s]];
+        if (started[s] > last_start) last_start = started[s];
+      end
+      wait_until(last_start + 3 * tick_period + 200);
+      settle();
+
+      // each defect at the third sweep of its word after its start, and only one word for each entity
+      took_min = 1000000;
+      took_max = 0;
+      lag_min = 1000000;
+      lag_max = 0;
+      for (int s = 0; s < 2048; s++) begin
+        bit is_pw;
+        int entity;
+        int key;
+        bit [31:0] words[$];
+        bit [31:0] faults[$];
+        longint sweep;
+        is_pw = s >= 1024;
+        entity = s % 1024;
+        key = (is_pw ? 2048 : 1024) + entity;
+        if (!model.sess[s].loc) fail($sformatf("session %0d did not lose continuity in the model", s));
+        words = board.got_list[PORT_ACT][key];
+        if (words.size() != 1 || words[0] != action_word(CODE_LDI, is_pw, entity, 1, 0))
+          fail($sformatf("session %0d: %0d words for %s, expected one LDI", s, words.size(), key_name(PORT_ACT, key)));
+        if (is_pw) begin
+          faults = board.got_list[PORT_ACF][entity];
+          if (faults.size() != 1 || faults[0] != ac_fault_word(1, entity, 16'h0))
+            fail($sformatf("session %0d: %0d AC-fault words for PW %0d, expected one raise", s, faults.size(), entity));
+        end
+        took = board.got_cycle[PORT_ACT][key][0] - started[s];
+        sweep = tick_anchor + tick_period + 2 * (s / 4);
+        while (sweep <= started[s]) sweep += tick_period;
+        // a write still in the lane at the sweep of its word counts from the next one
+        if (board.got_cycle[PORT_ACT][key][0] - sweep > 3 * tick_period && sweep - started[s] < 64) sweep += tick_period;
+        lag = board.got_cycle[PORT_ACT][key][0] - (sweep + 2 * tick_period);
+        if (lag < 0 || lag > 64)
+          fail($sformatf("session %0d raised its defect %0d cycles after the third sweep of its word since its start", s, lag));
+        if (took < took_min) took_min = took;
+        if (took > took_max) took_max = took;
+        if (lag < lag_min) lag_min = lag;
+        if (lag > lag_max) lag_max = lag;
+      end
+      note($sformatf("2048 sessions raised their defects %0d to %0d cycles after their start", took_min, took_max));
+      note($sformatf("each defect left %0d to %0d cycles after the third sweep of its session word", lag_min, lag_max));
+
+      // every session read back in loss of continuity
+      for (int s = 0; s < 2048; s++) read_id[s] = post_read(T_SESSION, s);
+      cfg_drain();
+      for (int s = 0; s < 2048; s++)
+        if (response_status[read_id[s]] != 0 || !response_data[read_id[s]][56])
+          fail($sformatf("session %0d read with status %0d and loc %0d", s, response_status[read_id[s]],
+                         response_data[read_id[s]][56]));
+
+      // the two receives above the sessions are the only ones dropped
+      read_counters(counters);
+      if (counters[15:0] != 2) fail($sformatf("%0d receive events counted as dropped, expected 2", counters[15:0]));
+      if (counters[31:16] != 0) fail($sformatf("%0d MEP ID mismatches counted, expected none", counters[31:16]));
+      if (counters[39:32] != 0) fail($sformatf("%0d aging overruns counted at cc_div %0d", counters[39:32], tick_period));
+      note($sformatf("receive events dropped: %0d, aging overruns: %0d", counters[15:0], counters[39:32]));
+    endtask
+
     // prot
     task automatic test_prot();
       longint sampled_edge;
@@ -3039,6 +3162,61 @@ module congo_fpe_tb;
       mbist_wait_status(ack_bit(), 16'd0, 4000, status);
     endtask
 
+    // one MBIST run, with a stuck bit held in one macro through its first march elements
+    task automatic mbist_flags_run(int macro, output bit [15:0] status);
+      bit [15:0] lowered;
+      mbist_request(1);
+      while (functional) @(sampled);
+      fault_macro = macro;
+      wait_cycles(1500);
+      fault_macro = -1;
+      wait_release(10000);
+      tap_idle(4);
+      mbist_status(status);
+      mbist_request(0);
+      mbist_wait_status(ack_bit(), 16'd0, 4000, lowered);
+    endtask
+
+    // status bits of the four-lane design, and with +planted a stuck bit in each macro in turn
+    task automatic test_mbist_flags();
+      string macro_names[$];
+      int order[$];
+      bit [15:0] status;
+      bit [15:0] expected;
+      bit [63:0] captured_dr;
+      power_on();
+      if (model.lanes != 4) fail($sformatf("the design has %0d CC lanes, the status map is that of four", model.lanes));
+      for (int lane = 0; lane < model.lanes; lane++) macro_names.push_back($sformatf("cc_bank %0d", lane));
+      macro_names = {macro_names, "sec_tab", "lsp_tab 0", "lsp_tab 1", "pw_tab 0", "pw_tab 1", "prot_tab", "evq_ram",
+                     "actq_ram"};
+      tap_reset();
+
+      // done, fail, twelve flags from bit 2, the acknowledge and a 0
+      if (status_length() != 16 || ack_bit() != 16'h4000)
+        fail($sformatf("status of %0d bits with the acknowledge at %h for %0d lanes", status_length(), ack_bit(), model.lanes));
+      tap_instruction(IR_MBIST_STAT);
+      tap_dr('1, 20, captured_dr);
+      if (captured_dr[15:0] != 16'h0 || captured_dr[19:16] != 4'hF)
+        fail($sformatf("MBIST_STAT shifted %h out for ones in, expected 16 zeros before any run", captured_dr[19:0]));
+
+      mbist_flags_run(-1, status);
+      expected = ack_bit() | 16'd1;
+      if (status != expected) fail($sformatf("MBIST status %h after a run on good macros, expected %h", status, expected));
+      note($sformatf("no planted fault: status %h, all %0d flags clear", status, macro_names.size()));
+
+      if (!$test$plusargs("planted")) return;
+      order = {3, 0, 1, 2, 4, 5, 6, 7, 8, 9, 10, 11};
+      foreach (order[i]) begin
+        int m;
+        m = order[i];
+        mbist_flags_run(m, status);
+        expected = ack_bit() | (16'd1 << (m + 2)) | 16'd3;
+        if (status != expected)
+          fail($sformatf("stuck bit in %s: MBIST status %h, expected %h", macro_names[m], status, expected));
+        note($sformatf("planted fault in %s: status %h, flag bit %0d alone", macro_names[m], status, m + 2));
+      end
+    endtask
+
     // resets
     task automatic test_resets();
       bit [63:0] captured_dr;
@@ -3195,10 +3373,12 @@ module congo_fpe_tb;
       "unprotected": run.test_unprotected();
       "config": run.test_config();
       "cc": run.test_cc();
+      "sessions": run.test_sessions();
       "prot": run.test_prot();
       "refresh": run.test_refresh();
       "backpressure": run.test_backpressure();
       "mbist": run.test_mbist();
+      "mbist_flags": run.test_mbist_flags();
       "resets": run.test_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
