@@ -128,9 +128,10 @@ equiv: $(BUILD)/gplace/$(DESIGN).v
 	@$(EQUIV_RUN) $(BUILD)/equiv $< $(BUILD)/synth/stages $(RTL)
 
 # the checks of every landing; each step stops the run when it fails
-CI_STEPS := function ci-flow equiv early
+CI_STEPS := function mbist-faults ci-flow equiv early
 ci:
 	@signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
+	@$(MAKE) --no-print-directory mbist-faults
 	@$(MAKE) --no-print-directory ci-flow
 	@$(MAKE) --no-print-directory equiv
 	@$(MAKE) --no-print-directory early
@@ -141,7 +142,7 @@ ci:
 # fails when any of them failed
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := scan-sim xsim em-check layout-check density-check handoff gating-report
+OWN_CHECKS := scan-sim xsim mbist-faults em-check layout-check density-check handoff gating-report
 signoff: finish
 	@mkdir -p $(BUILD)/signoff
 	@status=0; signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT).log; \
