@@ -1133,12 +1133,40 @@ module congo_fpe_tb;
       end
     endtask
 
+    // countdown of one session word in every lane, read well after the sweeps have passed that word
+    task automatic lane_countdowns(int word, output int countdown[$], output longint ticks);
+      bit [63:0] data;
+      countdown.delete();
+      wait_phase(1, 2 * word + 64, 2 * word + 200);
+      ticks = cc_ticks;
+      for (int lane = 0; lane < model.lanes; lane++) begin
+        cfg_read(T_SESSION, sid(lane, word), data);
+        countdown.push_back(data[49:40]);
+      end
+      if (cc_ticks != ticks) fail("an aging tick came while the countdowns were read");
+    endtask
+
+    // every lane must have swept the word once for each tick since the first read
+    task automatic check_lane_sweeps(string what, int word, int countdown_then[$], longint ticks_then);
+      int countdown_now[$];
+      longint ticks_now;
+      lane_countdowns(word, countdown_now, ticks_now);
+      for (int lane = 0; lane < model.lanes; lane++)
+        if (countdown_then[lane] - countdown_now[lane] != ticks_now - ticks_then)
+          fail($sformatf("%s: session %0d counted down from %0d to %0d over %0d aging ticks", what, sid(lane, word),
+                         countdown_then[lane], countdown_now[lane], ticks_now - ticks_then));
+      note($sformatf("%s: %0d aging ticks between the reads, each counted down on word %0d in all %0d lanes", what,
+                     ticks_now - ticks_then, word, model.lanes));
+    endtask
+
     // workload
     task automatic test_workload();
       bit [63:0] counters_then;
       bit [63:0] counters_now;
       longint walk;
       longint first_ns;
+      int countdowns[$];
+      longint ticks;
       power_on();
       cfg_write(T_CONTROL, 1, 2048);
       cfg_write(T_CONTROL, 2, 512);
@@ -1151,6 +1179,11 @@ module congo_fpe_tb;
       void'(post_write(T_SECTION, 0, section_word(0, 512)));
       cfg_drain();
       settle();
+      if (model.lanes != 4) fail($sformatf("the design has %0d CC lanes, the workload sweeps all four", model.lanes));
+
+      // a countdown read takes a bank slot, which a sweep at the minimum divider cannot spare, so the reads are
+      // made at twice the minimum, around the run
+      lane_countdowns(100, countdowns, ticks);
       set_divider(1, 1024);
       read_counters(counters_then);
 
@@ -1177,6 +1210,8 @@ module congo_fpe_tb;
       if (counters_now[39:32] != counters_then[39:32])
         fail($sformatf("aging overruns went from %0d to %0d at the minimum divider with no receive load", counters_then[39:32],
                        counters_now[39:32]));
+      set_divider(1, 2048);
+      check_lane_sweeps("failures and recoveries", 100, countdowns, ticks);
     endtask
 
     // ais
@@ -1185,6 +1220,8 @@ module congo_fpe_tb;
       longint last;
       longint first;
       int seen;
+      int countdowns[$];
+      longint ticks;
       power_on();
 
       // every section changing alone, in both directions, read before the next one changes
@@ -1220,6 +1257,7 @@ module congo_fpe_tb;
       sec_write(2, 1);
       sec_write(3, 1);
       settle();
+      lane_countdowns(15, countdowns, ticks);
 
       // defect during a refresh scan
       seen = board.refresh_key.size();
@@ -1237,6 +1275,7 @@ module congo_fpe_tb;
       $display("FIGURE ais_cycles %0d", board.first_valid[1024 + 200] - sampled_edge);
       check_window("section defect to first AIS during a refresh scan", board.first_valid[1024 + 200] - sampled_edge, 1, 14);
       settle();
+      check_lane_sweeps("section defect to first AIS", 15, countdowns, ticks);
 
       // two sections on one edge
       board.first_valid[1024 + 210] = 0;
