@@ -142,6 +142,7 @@ module congo_fpe_tb;
     $display("%s: %s at cycle %0d (%0t)", test_name, message, cycle, $time);
     $display("BENCH FAIL %s", test_name);
     failures++;
+    $error("%s: %s", test_name, message);
     $finish;
   endfunction
 
@@ -544,6 +545,7 @@ module congo_fpe_tb;
       $display("%s: %s at cycle %0d (%0t)", test_name, message, cycle, $time);
       $display("BENCH FAIL %s", test_name);
       failures++;
+      $error("%s: %s", test_name, message);
       $finish;
     endfunction
 
@@ -3433,6 +3435,7 @@ module congo_fpe_tb;
     if (deferred > 0) begin
       $display("%s: %0d checks failed", test_name, deferred);
       $display("BENCH FAIL %s", test_name);
+      $error("%s: %0d checks failed", test_name, deferred);
     end else if (failures == 0 && board.failures == 0) begin
       $display("BENCH PASS");
     end

@@ -109,6 +109,7 @@ package fpe_scoreboard_pkg;
       $display("%s: %s at cycle %0d (%0t)", name, message, now, $time);
       $display("BENCH FAIL %s", name);
       failures++;
+      $error("%s: %s", name, message);
       $finish;
     endfunction
 
