@@ -3263,6 +3263,7 @@ module congo_fpe_tb;
       bit [63:0] captured_dr;
       bit [15:0] status;
       bit [15:0] kept;
+      bit [15:0] flags;
       bit tdo;
       power_on();
       tap_reset();
@@ -3343,6 +3344,7 @@ module congo_fpe_tb;
       mbist_wait_status(ack_bit() | 16'd1, ack_bit() | 16'd1, 40000, status);
       wait_release(10000);
       kept = status;
+      flags = ack_bit() - 16'd1;
       core_reset_begin();
       wait_cycles(5);
       core_reset_end();
@@ -3352,18 +3354,18 @@ module congo_fpe_tb;
       wait_cycles(7000);
       watch_cc_ready = 0;
       mbist_status(status);
-      if (status[12:0] != kept[12:0]) fail($sformatf("MBIST status %h after a core reset, %h before", status, kept));
+      if ((status & flags) != (kept & flags)) fail($sformatf("MBIST status %h after a core reset, %h before", status, kept));
 
       // status read across a core reset
       tap_instruction(IR_MBIST_STAT);
       core_reset_begin();
       tap_dr('0, status_length(), captured_dr);
-      if (captured_dr[12:0] != kept[12:0])
+      if ((captured_dr[15:0] & flags) != (kept & flags))
         fail($sformatf("MBIST status %h captured during a core reset, %h before", captured_dr[15:0], kept));
       core_reset_end();
       wait_release();
       tap_dr('0, status_length(), captured_dr);
-      if (captured_dr[12:0] != kept[12:0])
+      if ((captured_dr[15:0] & flags) != (kept & flags))
         fail($sformatf("MBIST status %h after a core reset, %h before", captured_dr[15:0], kept));
       mbist_request(0);
       mbist_wait_status(ack_bit(), 16'd0, 4000, status);
