@@ -11,6 +11,8 @@ SYNTH_RUN = THREADS=$(THREADS) $(SYNTH) tools/synth.tcl
 ROUTER_HOOK = tools/hooks/router.tcl
 PNR_RUN = ROUTER_HOOK=$(ROUTER_HOOK) $(PNR) -threads $(THREADS) -no_splash -exit
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+# sign-off's own timer, for the models' arcs on its parasitics
+STA_RUN = openroad -no_init -threads $(THREADS) -no_splash -exit
 
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) --version 2>&1 | head -1)
 
