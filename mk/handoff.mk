@@ -22,6 +22,10 @@ HANDOFF_IR_FACTOR := 1.25
 HANDOFF_LOAD := 0.020
 HANDOFF_TOLERANCE := 0.010
 
+# Against sign-off's timing, each arc may also differ by what sign-off's own 5% derates move
+# it, which is 5% of the data and clock delays that make it up.
+HANDOFF_DERATE := 0.05
+
 HANDOFF_TAPS := 5
 HANDOFF_TAP_LAYER := TopMetal1
 HANDOFF_KEEPOUT := $(shell sed -n 's/^set keepout_size //p' flow/config.tcl)
@@ -76,13 +80,28 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_fun
 	    || { tail -20 $(HANDOFF)/log/model_$*.log; rm -f $@; exit 1; }
 	@$(UNMATCHED_CONSTRAINTS) $(HANDOFF)/log/model_$*.log || { rm -f $@; exit 1; }
 
+# The arcs of each model timed again by sign-off's own timer, on the layout that the run
+# judged and on its parasitics of that corner, one corner in each session. Sign-off writes
+# one slack for each endpoint, with the input drivers, the reference pins and the
+# uncertainty counted in, so it gives no figure of an arc as the model holds it.
+$(HANDOFF)/log/signoff_%.tsv: $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF_RUN)/parasitics/%.spef $(HANDOFF_ROUTED) flow/model_arcs.tcl
+	@rm -f $@
+	@echo "handoff: model arcs at $* on the parasitics of sign-off"
+	@STAGE_DIR=$(HANDOFF) CORNER=$* MODEL=$< SDC=$(HANDOFF)/log/model_$*.sdc SPEF=$(HANDOFF_RUN)/parasitics/$*.spef \
+	    DEF=$(BUILD)/eco/$(DESIGN).def OUT=$@.new $(STA_RUN) flow/model_arcs.tcl > $(HANDOFF)/log/signoff_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/log/signoff_$*.log; rm -f $@.new; exit 1; }
+	@if grep -E '^\[(WARNING|ERROR)' $(HANDOFF)/log/signoff_$*.log; then rm -f $@.new; exit 1; fi
+	@mv $@.new $@
+
 # The reports are written whatever their verdict, which the check then reads, so that
 # one run gives every view and every miss.
-$(HANDOFF)/$(DESIGN)_timing.rpt: $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib) scripts/timing_model_report.py scripts/liberty.py
+$(HANDOFF)/$(DESIGN)_timing.rpt: $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib) \
+        $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/log/signoff_%.tsv) scripts/timing_model_report.py scripts/liberty.py
 	@python3 scripts/timing_model_report.py --corners $(HANDOFF_MODEL_CORNERS) --models $(HANDOFF) --routed $(HANDOFF)/log \
-	    --design $(DESIGN) --load $(HANDOFF_LOAD) --tolerance $(HANDOFF_TOLERANCE) --insertion clk > $@.new || true
+	    --signoff $(HANDOFF)/log --design $(DESIGN) --load $(HANDOFF_LOAD) --tolerance $(HANDOFF_TOLERANCE) \
+	    --derate $(HANDOFF_DERATE) --insertion clk > $@.new || true
 	@mv $@.new $@
-	@tail -1 $@
+	@grep -E '^(PASS|FAIL)' $@
 
 # static drop from the sign-off run's ir results
 $(HANDOFF)/$(DESIGN)_ir.rpt: $(HANDOFF_RUN)/report.json $(BUILD)/eco/$(DESIGN).def scripts/supply_reports.py
@@ -102,6 +121,8 @@ $(HANDOFF)/$(DESIGN)_em.rpt: $(HANDOFF_RUN)/report.json $(BUILD)/eco/$(DESIGN).d
 
 $(HANDOFF_RUN)/report.json:
 	@echo "handoff: no sign-off run in $(HANDOFF_RUN); the IR and EM reports rest on one (make signoff)"; exit 1
+$(HANDOFF_RUN)/parasitics/%.spef:
+	@echo "handoff: no parasitics of $* in $(HANDOFF_RUN); the timing report rests on a sign-off run (make signoff)"; exit 1
 
 check-handoff: scripts/check_handoff.py
 	@$(HANDOFF_CHECK) $(HANDOFF) | tee $(HANDOFF)/check.rpt; exit $${PIPESTATUS[0]}

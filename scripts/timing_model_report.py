@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import re
+import statistics
 import sys
 from pathlib import Path
 
@@ -16,6 +18,11 @@ MODEL_TYPES = {'setup': ('setup_rising',), 'hold': ('hold_rising',), 'output_max
 TABLES = {'setup': ('rise_constraint', 'fall_constraint'), 'hold': ('rise_constraint', 'fall_constraint'),
           'output_max': ('cell_rise', 'cell_fall'), 'output_min': ('cell_rise', 'cell_fall'),
           'insertion_max': ('cell_rise',), 'insertion_min': ('cell_rise',)}
+
+
+ARC_TYPES = ('setup_rising', 'setup_falling', 'hold_rising', 'hold_falling', 'rising_edge', 'falling_edge')
+TREE_TYPES = ('max_clock_tree_path', 'min_clock_tree_path')
+SIGNOFF_COLUMNS = ['type', 'side', 'port', 'clock', 'value', 'span', 'excepted', 'through']
 
 
 class Failure(Exception):
@@ -85,6 +92,90 @@ def choose(routed, cell, library_templates, load):
     return compared, sorted(shown.values(), key=lambda entry: (list(ROUTED_DERATE).index(entry[0]), entry[1]))
 
 
+def read_signoff(path):
+    """Sign-off's figure of each arc, by type, side, port and clock, and the files that gave them."""
+    sources = {}
+    signoff = {}
+    with open(path) as text:
+        lines = [line for line in text]
+    while lines and lines[0].startswith('# '):
+        key, _, value = lines.pop(0)[2:].strip().partition(' ')
+        sources[key] = value
+    reader = csv.DictReader(lines, delimiter='\t')
+    if reader.fieldnames != SIGNOFF_COLUMNS:
+        raise Failure(f'{path}: columns {reader.fieldnames}')
+    for row in reader:
+        key = (row['type'], row['side'], row['port'], row['clock'])
+        signoff[key] = (float(row['value']), float(row['span']), row['excepted'] == '1', row['through'])
+    for key in ('layout', 'parasitics'):
+        if key not in sources:
+            raise Failure(f'{path}: no {key} line')
+    return sources, signoff
+
+
+def model_arcs(cell, library_templates, load, clocks):
+    """Every setup, hold and clock-to-output arc of the model, and the insertion delay of the given clocks."""
+    arcs = {}
+    for pin in cell.walk('pin'):
+        port = pin.arguments[0]
+        point = {'related_pin_transition': 0.0, 'constrained_pin_transition': 0.0, 'input_net_transition': 0.0,
+                 'total_output_net_capacitance': float(pin.attributes.get('capacitance', 0.0)) + load}
+        for timing in pin.find('timing'):
+            kind = timing.attributes.get('timing_type')
+            if kind in ARC_TYPES:
+                clock = timing.attributes.get('related_pin')
+                tables = ('cell_rise', 'cell_fall') if kind.endswith('_edge') else ('rise_constraint', 'fall_constraint')
+                sides = ('max', 'min') if kind.endswith('_edge') else ('max',) if kind.startswith('setup') else ('min',)
+            elif kind in TREE_TYPES and port in clocks and timing.attributes.get('timing_sense') != 'negative_unate':
+                clock = port
+                tables = ('cell_rise',)
+                sides = (kind[:3],)
+            else:
+                continue
+            values = [Table(group, library_templates).at(point) for table in tables for group in timing.find(table)]
+            if not values:
+                raise Failure(f'the {kind} arc of {port} has no table')
+            for side in sides:
+                arcs.setdefault((kind, side, port, clock), []).extend(values)
+    # Early and late arcs stand in separate groups. Setup and hold take the largest
+    # constraint, and clock-to-output and latency the extreme of their side.
+    return {key: min(values) if key[1] == 'min' and not key[0].startswith('hold') else max(values)
+            for key, values in arcs.items()}
+
+
+def optimistic(kind, side, model, signoff):
+    """True where the model asks less of the chip than sign-off's timing."""
+    if kind.startswith(('setup', 'hold')) or kind.endswith('_edge') and side == 'max':
+        return model < signoff
+    if kind.endswith('_edge'):
+        return model > signoff
+    return False
+
+
+def compare_signoff(model_path, signoff_path, load, clocks, tolerance, derate):
+    """Every arc of the model beside sign-off's figure, with the difference that each is allowed, and the clock latency."""
+    root = read_liberty(model_path)
+    libraries = root.find('library')
+    if len(libraries) != 1:
+        raise Failure(f'{model_path}: {len(libraries)} library groups')
+    cells = libraries[0].find('cell')
+    if len(cells) != 1:
+        raise Failure(f'{model_path}: {len(cells)} cells')
+    arcs = model_arcs(cells[0], templates(libraries[0]), load, clocks)
+    sources, signoff = read_signoff(signoff_path)
+    compared = []
+    latency = []
+    for key, model in sorted(arcs.items()):
+        if key in signoff:
+            value, span, excepted, through = signoff[key]
+            entry = (*key, model, value, tolerance + derate * span, excepted, through)
+            (latency if key[0] in TREE_TYPES else compared).append(entry)
+    held = {key for key in signoff if key[0] in ARC_TYPES or key[2] in clocks}
+    missing = sorted(set(arcs) - set(signoff))
+    extra = sorted(held - set(arcs))
+    return sources, compared, latency, missing, extra
+
+
 def compare(model_path, routed_path, load, insertion_clocks):
     """Every arc of the model beside the routed figure, and the few that bind on each interface."""
     root = read_liberty(model_path)
@@ -105,17 +196,7 @@ def compare(model_path, routed_path, load, insertion_clocks):
     return routed, compared, shown
 
 
-def main():
-    parser = argparse.ArgumentParser(description='boundary arcs of the timing models against the routed design')
-    parser.add_argument('--corners', nargs='+', required=True)
-    parser.add_argument('--models', required=True, help='folder of DESIGN_CORNER.lib')
-    parser.add_argument('--routed', required=True, help='folder of routed_CORNER.tsv')
-    parser.add_argument('--design', required=True)
-    parser.add_argument('--load', type=float, required=True, help='external load on each output, pF')
-    parser.add_argument('--tolerance', type=float, required=True, help='largest difference, ns')
-    parser.add_argument('--insertion', nargs='+', required=True, help='clocks whose insertion delay is compared')
-    args = parser.parse_args()
-
+def report_routed(args):
     failures = []
     arcs = 0
     for corner in args.corners:
@@ -154,9 +235,113 @@ def main():
     return 0
 
 
+
+
+def ports(names):
+    """Port names with the bits of a bus joined, as in scan_out[7:0]."""
+    buses = {}
+    for name in names:
+        found = re.fullmatch(r'(.+)\[(\d+)\]', name)
+        if found:
+            buses.setdefault(found.group(1), []).append(int(found.group(2)))
+        else:
+            buses[name] = []
+    joined = []
+    for name, bits in sorted(buses.items()):
+        bits.sort()
+        if not bits:
+            joined.append(name)
+        elif bits == list(range(bits[0], bits[-1] + 1)):
+            joined.append(f'{name}[{bits[-1]}:{bits[0]}]' if len(bits) > 1 else f'{name}[{bits[0]}]')
+        else:
+            joined += [f'{name}[{bit}]' for bit in bits]
+    return ', '.join(joined)
+
+
+def report_signoff(args):
+    failures = []
+    arcs = 0
+    for corner in args.corners:
+        model_path = Path(args.models) / f'{args.design}_{corner}.lib'
+        signoff_path = Path(args.signoff) / f'signoff_{corner}.tsv'
+        sources, compared, latency, missing, extra = compare_signoff(model_path, signoff_path, args.load, args.insertion,
+                                                                        args.tolerance, args.derate)
+        print(f'corner {corner}: {model_path.name} against sign-off\'s timer on {sources["layout"]} and {sources["parasitics"]}')
+        print(f'  {"arc":<20} {"side":<4} {"arcs":>5} {"smallest":>9} {"median":>8} {"largest":>8} {"optimistic":>11}')
+        groups = {}
+        for entry in compared:
+            groups.setdefault(entry[:2], []).append(entry)
+        for (kind, side), entries in sorted(groups.items(), key=lambda item: (ARC_TYPES.index(item[0][0]), item[0][1])):
+            differences = sorted(entry[4] - entry[5] for entry in entries)
+            ahead = [entry for entry in entries if optimistic(*entry[:2], *entry[4:6])]
+            print(f'  {kind:<20} {side:<4} {len(entries):5d} {differences[0]:+9.4f} {statistics.median(differences):+8.4f} '
+                  f'{differences[-1]:+8.4f} {len(ahead):11d}')
+        checked = [entry for entry in compared if not entry[7]]
+        ahead = [entry for entry in checked if optimistic(*entry[:2], *entry[4:6])]
+        shown = [('largest difference', max(compared, key=lambda entry: abs(entry[4] - entry[5]))),
+                 ('largest on ports without exceptions', max(checked, key=lambda entry: abs(entry[4] - entry[5]))),
+                 ('nearest its allowance', max(compared, key=lambda entry: abs(entry[4] - entry[5]) / entry[6]))]
+        if ahead:
+            shown.append(('most optimistic on ports without exceptions', max(ahead, key=lambda entry: abs(entry[4] - entry[5]))))
+        for label, entry in shown:
+            kind, side, port, clock, model, value, allowed, _, through = entry
+            print(f'  {label}: {model - value:+.4f} ns, {kind} {side} {port} on {clock}, model {model:.4f}, '
+                  f'sign-off {value:.4f}, allowed {allowed:.4f} ns ({through})')
+        sizes = sorted(abs(entry[4] - entry[5]) for entry in compared)
+        steps = ', '.join(f'{sum(size <= limit for size in sizes)} within {limit * 1000:g} ps' for limit in (0.01, 0.02, 0.05, 0.1))
+        shares = ', '.join(f'{sizes[min(len(sizes) - 1, int(share * len(sizes)))] * 1000:.1f}' for share in (0.5, 0.9, 0.99))
+        print(f'  all {len(compared)} arcs: {steps}; 50th, 90th and 99th percentile {shares} ps')
+        for kind, side, port, clock, model, value, allowed, _, through in latency:
+            print(f'  {port} latency, {"latest" if side == "max" else "earliest"} of {through}: model {model:.4f}, '
+                  f'sign-off {value:.4f}, difference {model - value:+.4f} ns ({abs(model - value) / value:.1%})')
+        if latency:
+            print('  the latency is shown and not held: it guides the chip\'s clock tree, and the chip\'s checks take it '
+                  'from the arcs above')
+        excepted = sorted({entry[2] for entry in compared if entry[7]})
+        if excepted:
+            print(f'  {sum(entry[7] for entry in compared)} arcs on {ports(excepted)} are timed without the constraints\' '
+                  'exceptions on these ports, which bound or cut them in sign-off')
+        for kind, side, port, clock, model, value, allowed, _, _ in compared:
+            if abs(model - value) > allowed:
+                failures.append(f'{corner} {kind} {side} {port}: model {model:.4f} ns, sign-off {value:.4f} ns, '
+                                f'allowed {allowed:.4f} ns')
+        failures += [f'{corner} {kind} {side} {port} on {clock}: no figure in sign-off\'s timing' for kind, side, port, clock in missing]
+        failures += [f'{corner} {kind} {side} {port} on {clock}: timed by sign-off, not in the model' for kind, side, port, clock in extra]
+        arcs += len(compared) + len(missing)
+
+    print(f'setup and hold with the derates, clock-to-output and latency without; each arc is allowed {args.tolerance} ns '
+          f'for the tables and {args.derate:.0%} of its data and clock delays, by which sign-off\'s own derates move it')
+    if failures:
+        for failure in failures[:20]:
+            print('  ' + failure)
+        print(f'FAIL timing models against sign-off: {len(failures)} of {arcs} arcs outside their allowance')
+        return 1
+    print(f'PASS timing models against sign-off: all {arcs} arcs at {len(args.corners)} corners within their allowance')
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description='boundary arcs of the timing models against the routed design and sign-off')
+    parser.add_argument('--corners', nargs='+', required=True)
+    parser.add_argument('--models', required=True, help='folder of DESIGN_CORNER.lib')
+    parser.add_argument('--routed', required=True, help='folder of routed_CORNER.tsv')
+    parser.add_argument('--signoff', required=True, help='folder of signoff_CORNER.tsv')
+    parser.add_argument('--design', required=True)
+    parser.add_argument('--load', type=float, required=True, help='external load on each output, pF')
+    parser.add_argument('--tolerance', type=float, required=True, help='largest difference from the routed design, ns')
+    parser.add_argument('--derate', type=float, required=True, help='on-chip variation of sign-off, as a share of each delay')
+    parser.add_argument('--insertion', nargs='+', required=True, help='clocks whose insertion delay is compared')
+    args = parser.parse_args()
+
+    status = 0
+    for title, part in (('timing models', report_routed), ('timing models against sign-off', report_signoff)):
+        try:
+            status |= part(args)
+        except (Failure, OSError, KeyError, ValueError) as error:
+            print(f'FAIL {title}: {error}')
+            status = 1
+    return status
+
+
 if __name__ == '__main__':
-    try:
-        sys.exit(main())
-    except (Failure, OSError, KeyError, ValueError) as error:
-        print(f'FAIL timing models: {error}')
-        sys.exit(1)
+    sys.exit(main())

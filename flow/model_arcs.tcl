@@ -1,0 +1,149 @@
+source flow/config.tcl
+
+# one corner in the session, as for the model
+set name $::env(CORNER)
+set corner [lindex [dict filter $corners value $name] 0]
+if {$corner eq ""} {
+    error "corner $name is not one of [dict values $corners]"
+}
+set corners [dict create $corner $name]
+source flow/libraries.tcl
+
+read_def $::env(DEF)
+
+# setup, hold and clock-to-output arcs of the model, by port, clock and type
+set file [open $::env(MODEL)]
+set model [read $file]
+close $file
+set arcs {}
+foreach line [split $model \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> port]} {
+        set clock ""
+    } elseif {[regexp {^\s*related_pin : "([^"]+)"} $line -> clock]} {
+    } elseif {[regexp {^\s*timing_type : (setup_rising|setup_falling|hold_rising|hold_falling|rising_edge|falling_edge);} $line -> type]} {
+        dict set arcs [list $port $clock $type] 1
+    }
+}
+unset model
+if {![dict size $arcs]} {
+    error "$::env(MODEL) holds no setup, hold or clock-to-output arc"
+}
+
+# The model's constraints, without the port delays and without the exceptions on
+# ports. The model keeps clocked arcs for the reset ports, which the constraints
+# bound by set_max_delay, and for the idle scan outputs, which they cut. Those
+# exceptions are left out so that the same arcs are timed, and their ports are marked.
+set file [open $::env(SDC)]
+set constraints [string map [list "\\\n" " "] [read $file]]
+close $file
+set kept {}
+set excepted {}
+foreach statement [split $constraints \n] {
+    if {[regexp {^(set_input_delay|set_output_delay) } $statement]} {
+        continue
+    }
+    if {[regexp {^(set_false_path|set_max_delay|set_min_delay|set_multicycle_path) .*get_ports} $statement]} {
+        foreach {-> port} [regexp -all -inline {get_ports \{([^\}]+)\}} $statement] {
+            dict set excepted $port 1
+        }
+        continue
+    }
+    lappend kept $statement
+}
+set session_sdc $::env(STAGE_DIR)/log/arcs_$name.sdc
+set file [open $session_sdc w]
+puts $file [join $kept \n]
+close $file
+read_sdc $session_sdc
+puts "arcs: [dict size $arcs] arcs of the model; exceptions left out on [join [dict keys $excepted]]"
+
+# each port at zero delay on the clock of its arcs, without uncertainty, as in the model
+set_clock_uncertainty 0 [all_clocks]
+foreach arc [dict keys $arcs] {
+    lassign $arc port clock type
+    if {[string match *_edge $type]} {
+        set_output_delay 0 -clock $clock [get_ports $port] -add_delay
+    } elseif {![info exists given($port)]} {
+        set_input_delay 0 -clock $clock [get_ports $port]
+        set given($port) $clock
+    } elseif {$given($port) ne $clock} {
+        error "$port has arcs on $given($port) and $clock"
+    }
+}
+
+read_spef $::env(SPEF)
+
+proc worst {side args} {
+    lindex [find_timing_paths -path_delay $side {*}$args] 0
+}
+
+proc row {table type side port clock value span through} {
+    puts $table [format "%s\t%s\t%s\t%s\t%.5f\t%.5f\t%d\t%s" $type $side $port $clock $value $span \
+        [dict exists $::excepted $port] $through]
+}
+
+# Setup and hold carry the signed-off derates, as in the model, and count from the
+# capture edge at the clock pin. Clock-to-output and the clock latency are nominal, and
+# count from the launch edge. The span is the sum of the data and clock delays of the arc.
+set table [open $::env(OUT) w]
+puts $table "# layout $::env(DEF)"
+puts $table "# parasitics $::env(SPEF)"
+puts $table "type\tside\tport\tclock\tvalue\tspan\texcepted\tthrough"
+foreach arc [lsort [dict keys $arcs]] {
+    lassign $arc port clock type
+    if {[string match *_edge $type]} {
+        continue
+    }
+    set edge [expr {[string match *falling $type] ? "fall" : "rise"}]
+    set side [expr {[string match setup* $type] ? "max" : "min"}]
+    set path [worst $side -from [get_ports $port] -${edge}_to [get_clocks $clock]]
+    if {$path eq ""} {
+        continue
+    }
+    set data [$path data_arrival_time]
+    set latency [$path target_clk_delay]
+    if {$side eq "max"} {
+        set value [expr {$data + [$path margin] - $latency}]
+    } else {
+        set value [expr {$latency + [$path margin] - $data}]
+    }
+    row $table $type $side $port $clock [expr {$value * 1e9}] [expr {($data + $latency) * 1e9}] \
+        [get_full_name [get_property $path endpoint]]
+}
+
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+foreach arc [lsort [dict keys $arcs]] {
+    lassign $arc port clock type
+    if {![string match *_edge $type]} {
+        continue
+    }
+    set clock_object [get_clocks $clock]
+    set edge [expr {$type eq "falling_edge" ? "fall" : "rise"}]
+    set launch [lindex [$clock_object waveform] [expr {$edge eq "rise" ? 0 : 1}]]
+    foreach side {max min} {
+        set path [worst $side -${edge}_from $clock_object -to [get_ports $port]]
+        if {$path eq ""} {
+            continue
+        }
+        set value [expr {([$path data_arrival_time] - $launch) * 1e9}]
+        row $table $type $side $port $clock $value $value [get_full_name [get_property $path startpoint]]
+    }
+}
+
+# clock latency at the register and macro clock pins of the rising edge
+foreach clock [all_clocks] {
+    set latest {}
+    set earliest {}
+    foreach pin [all_registers -clock_pins -rise_clock $clock] {
+        lappend latest [get_property $pin arrival_max_rise]
+        lappend earliest [get_property $pin arrival_min_rise]
+    }
+    set clock_name [get_name $clock]
+    set count "[llength $latest] pins"
+    set value [tcl::mathfunc::max {*}$latest]
+    row $table max_clock_tree_path max $clock_name $clock_name $value $value $count
+    set value [tcl::mathfunc::min {*}$earliest]
+    row $table min_clock_tree_path min $clock_name $clock_name $value $value $count
+}
+close $table
