@@ -37,7 +37,7 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(BUILD)/eco/$(DESIGN).de
     --spef-corners $(HANDOFF_SPEF_CORNERS) --modes $(HANDOFF_MODES) --run $(HANDOFF_RUN) \
     --settings flow/config.tcl --signoff-config signoff/$(DESIGN).toml \
     --taps $(HANDOFF_TAPS) --tap-layer $(HANDOFF_TAP_LAYER) --keepout $(HANDOFF_KEEPOUT) \
-    --load $(HANDOFF_LOAD) --tolerance $(HANDOFF_TOLERANCE) --ir-limit $(HANDOFF_IR_LIMIT) --ir-factor $(HANDOFF_IR_FACTOR)
+    --load $(HANDOFF_LOAD) --tolerance $(HANDOFF_TOLERANCE) --derate $(HANDOFF_DERATE) --ir-limit $(HANDOFF_IR_LIMIT) --ir-factor $(HANDOFF_IR_FACTOR)
 HANDOFF_SUPPLY = python3 scripts/supply_reports.py --run $(HANDOFF_RUN) --def $(BUILD)/eco/$(DESIGN).def
 
 .PHONY: handoff check-handoff check-handoff-fails

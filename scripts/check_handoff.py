@@ -548,8 +548,8 @@ def check_corners(insertions, corners, clocks):
     return figures, faults
 
 
-def check_timing(views, design, corners, load, tolerance, clocks):
-    from timing_model_report import Failure, compare
+def check_timing(views, design, corners, load, tolerance, clocks, run, derate):
+    from timing_model_report import Failure, compare, compare_signoff, optimistic
     faults = []
     figures = []
     for corner in corners:
@@ -562,13 +562,50 @@ def check_timing(views, design, corners, load, tolerance, clocks):
         kinds = sorted({kind for kind, *_ in compared})
         figures.append(f'{corner}: {len(compared)} arcs ({", ".join(kinds)}), largest difference '
                        f'{worst[2] - worst[3]:+.4f} ns ({worst[0]} {worst[1]})')
-        for kind, port, model, value, _ in compared:
-            if abs(model - value) > tolerance:
-                faults.append(f'{corner} {kind} {port}: model {model:.4f} ns, routed {value:.4f} ns')
-        for kind in ('setup', 'hold', 'output_max', 'output_min', 'insertion_max', 'insertion_min'):
-            if kind not in kinds:
-                faults.append(f'{corner}: no {kind} arc compared')
+        found = [f'{corner} {kind} {port}: model {model:.4f} ns, routed {value:.4f} ns'
+                 for kind, port, model, value, _ in compared if abs(model - value) > tolerance]
+        found += [f'{corner}: no {kind} arc compared' for kind in
+                  ('setup', 'hold', 'output_max', 'output_min', 'insertion_max', 'insertion_min') if kind not in kinds]
+        faults += shortened(found, f'{corner} against the routed design')
+
+    # the same models against sign-off's timer on sign-off's own parasitics
+    for corner in corners:
+        try:
+            sources, compared, _, missing, extra = compare_signoff(
+                views / f'{design}_{corner}.lib', views / 'log' / f'signoff_{corner}.tsv', load, clocks, tolerance, derate)
+            judged = json.loads((run / 'report.json').read_text()).get('inputs', {})
+            layout = hashlib.sha256(Path(sources['layout']).read_bytes()).hexdigest()
+        except (Failure, OSError, ValueError) as error:
+            faults.append(f'{corner} against sign-off: {error}')
+            continue
+        if Path(sources['parasitics']).resolve() != (run / 'parasitics' / f'{corner}.spef').resolve():
+            faults.append(f'{corner}: sign-off\'s figures rest on {sources["parasitics"]}, not on the run in {run}')
+        if layout not in [value for key, value in judged.items() if key.endswith('.def')]:
+            faults.append(f'{corner}: sign-off\'s figures rest on {sources["layout"]}, which the run in {run} did not judge')
+        if not compared:
+            faults.append(f'{corner}: no arc compared with sign-off')
+            continue
+        worst = max(compared, key=lambda entry: abs(entry[4] - entry[5]))
+        ahead = [entry for entry in compared if optimistic(*entry[:2], *entry[4:6])]
+        figures.append(f'{corner} against sign-off: {len(compared)} arcs, largest difference {worst[4] - worst[5]:+.4f} ns '
+                       f'({worst[0]} {worst[1]} {worst[2]}, allowed {worst[6]:.4f} ns), {len(ahead)} optimistic')
+        found = [f'{corner} {kind} {side} {port}: model {model:.4f} ns, sign-off {value:.4f} ns, allowed {allowed:.4f} ns'
+                 for kind, side, port, _, model, value, allowed, _, _ in compared if abs(model - value) > allowed]
+        found += [f'{corner} {kind} {side} {port} on {clock}: no figure in sign-off\'s timing' for kind, side, port, clock in missing]
+        found += [f'{corner} {kind} {side} {port} on {clock}: timed by sign-off, not in the model' for kind, side, port, clock in extra]
+        timed = {(kind, side) for kind, side, *_ in compared}
+        found += [f'{corner}: no {kind} {side} arc compared with sign-off' for kind, side in
+                  (('setup_rising', 'max'), ('hold_rising', 'min'), ('rising_edge', 'max'), ('rising_edge', 'min'))
+                  if (kind, side) not in timed]
+        faults += shortened(found, f'{corner} against sign-off')
     return figures, faults
+
+
+def shortened(faults, label):
+    """The first few faults of one comparison, and how many more, so that every comparison shows."""
+    if len(faults) <= 6:
+        return faults
+    return faults[:5] + [f'and {len(faults) - 5} more at {label}']
 
 
 WORKLOAD = re.compile(r'^workload (\S+), peak window ([\d.]+) to ([\d.]+) ns, mode (\S+), power ([\d.]+) mW at the (\S+) corner$', re.M)
@@ -639,6 +676,7 @@ def main():
     parser.add_argument('--keepout', type=float, required=True)
     parser.add_argument('--load', type=float, required=True, help='external load of the timing comparison, pF')
     parser.add_argument('--tolerance', type=float, required=True, help='largest model difference, ns')
+    parser.add_argument('--derate', type=float, required=True, help='share of its delays that an arc may differ from sign-off by')
     parser.add_argument('--ir-limit', type=float, required=True)
     parser.add_argument('--ir-factor', type=float, required=True)
     arguments = parser.parse_args()
@@ -675,8 +713,8 @@ def main():
             return figures, faults
         groups.append((f'liberty_{corner}', liberty, f'{design}_{corner}.lib'))
     groups.append(('corners', lambda path: check_corners(insertions, arguments.corners, clocks), None))
-    groups.append(('timing', lambda path: check_timing(views, design, arguments.corners, arguments.load,
-                                                       arguments.tolerance, [clocks[0]['port']]), f'{design}_timing.rpt'))
+    groups.append(('timing', lambda path: check_timing(views, design, arguments.corners, arguments.load, arguments.tolerance,
+                                                       [clocks[0]['port']], run, arguments.derate), f'{design}_timing.rpt'))
     groups.append(('ir', lambda path: check_ir(path, arguments.ir_limit, arguments.ir_factor), f'{design}_ir.rpt'))
     groups.append(('em', lambda path: check_em(path, arguments.taps, GRID_LAYERS), f'{design}_em.rpt'))
 

@@ -91,16 +91,32 @@ def main():
     original = (source / f'{design}_{slow}.lib').read_text()
     text = plant(original, r'^    pin\("act_ready"\) \{\n.*?^    \}\n', '')
     text = plant(text, r'(pin\("clk"\) \{\n\s*direction : input;\n)\s*clock : true;\n', r'\1')
-    (target / f'{design}_{slow}.lib').write_text(text)
     expected += [f'FAIL liberty_{slow}', 'port act_ready missing', 'clk is not a clock pin']
 
-    # fast model with the slow delays, against the routed figures of the fast corner
+    # Slow model and its routed figures both 0.25 ns late on cc_rx_ready, as if written on
+    # parasitics that sign-off does not share. Only sign-off's figures show it.
+    def late(found):
+        return plant(found.group(0), r'(cell_(?:rise|fall)\(\w+\) \{\n values\()([^)]*)',
+                     lambda table: table.group(1) + re.sub(r'-?\d+\.\d+', lambda number: f'{float(number.group(0)) + 0.25:.5f}',
+                                                           table.group(2)), count=0)
+    text = plant(text, r'^    pin\("cc_rx_ready"\) \{\n.*?^    \}\n', late)
+    (target / f'{design}_{slow}.lib').write_text(text)
+    routed = (source / 'log' / f'routed_{slow}.tsv').read_text()
+    routed = plant(routed, r'^(output_m(?:ax|in)\t\w+\tcc_rx_ready\t)([\d.]+)',
+                   lambda found: f'{found.group(1)}{float(found.group(2)) + 0.25:.5f}', count=0)
+    (target / 'log' / f'routed_{slow}.tsv').write_text(routed)
+    expected += [f'{slow} rising_edge max cc_rx_ready: model', f'{slow} rising_edge min cc_rx_ready: model']
+
+    # fast model with the slow delays, against the routed figures and sign-off's figures of the fast corner
     (target / f'{design}_{fast}.lib').write_text(original)
+    shutil.copy(source / 'log' / f'routed_{fast}.tsv', target / 'log' / f'routed_{fast}.tsv')
     for corner in (slow, fast):
-        shutil.copy(source / 'log' / f'routed_{corner}.tsv', target / 'log' / f'routed_{corner}.tsv')
+        shutil.copy(source / 'log' / f'signoff_{corner}.tsv', target / 'log' / f'signoff_{corner}.tsv')
     shutil.copy(source / f'{design}_timing.rpt', target / f'{design}_timing.rpt')
     expected += [f'FAIL liberty_{fast}', f'corner {fast}', 'FAIL corners', 'clk is not faster at the higher supply',
-                 'FAIL timing', f'{slow}: the model has no pin act_ready', f'{fast} setup acf_ready: model']
+                 'FAIL timing', f'{slow}: the model has no pin act_ready', f'{fast} setup acf_ready: model',
+                 f'{slow} setup_rising max act_ready on clk: timed by sign-off, not in the model',
+                 f'{fast} falling_edge max jtag_tdo: model', f'more at {fast} against sign-off']
 
     # IR report without its workload and with VSS over the limit
     text = (source / f'{design}_ir.rpt').read_text()
