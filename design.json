@@ -36,12 +36,13 @@
   "more_resets": [{"port": "jtag_trst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "congo_fpe_tb",
-    "files": ["tb/fpe_model.sv", "tb/fpe_scoreboard.sv", "tb/congo_fpe_tb.sv"],
+    "files": ["tb/fpe_faults.sv", "tb/fpe_model.sv", "tb/fpe_scoreboard.sv", "tb/congo_fpe_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=ais", "+test=unprotected", "+test=config", "+test=cc", "+test=prot",
-                 "+test=refresh", "+test=backpressure", "+test=mbist", "+test=resets"]
+                 "+test=refresh", "+test=backpressure", "+test=mbist", "+test=resets",
+                 "+test=mbist_fault"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/fpe_model.sv",

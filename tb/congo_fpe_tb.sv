@@ -3039,6 +3039,41 @@ module congo_fpe_tb;
       mbist_wait_status(ack_bit(), 16'd0, 4000, status);
     endtask
 
+    // a stuck cell of prot_tab during a run must set the fail flag of prot_tab alone
+    task automatic test_mbist_fault();
+      bit [15:0] status;
+      bit [15:0] prot_flag;
+      power_on();
+      tap_reset();
+      prot_flag = 16'(1) << (model.lanes + 7);
+
+      // the cell is stuck through the first read element of the march, then mended
+      fpe_faults_pkg::prot_cell_word = 77;
+      fpe_faults_pkg::prot_cell_bit = 29;
+      fpe_faults_pkg::prot_cell_stuck = 1;
+      mbist_request(1);
+      while (functional) @(sampled);
+      wait_cycles(2000);
+      fpe_faults_pkg::prot_cell_stuck = 0;
+      mbist_wait_status(ack_bit() | 16'd1, ack_bit() | 16'd1, 40000, status);
+      if (fail_flags(status) != (prot_flag | 16'd2))
+        fail($sformatf("MBIST status %h with a stuck cell in prot_tab, expected fail flags %h", status, prot_flag | 16'd2));
+      wait_release(10000);
+      mbist_request(0);
+      mbist_wait_status(ack_bit(), 16'd0, 4000, status);
+
+      // the next run starts with clear flags and passes on the mended macro; the status copy keeps the last
+      // result until the new one is copied, a few jtag_tck cycles after the release
+      mbist_request(1);
+      while (functional) @(sampled);
+      wait_release(10000);
+      wait_cycles(100);
+      mbist_status(status);
+      if (status != (ack_bit() | 16'd1)) fail($sformatf("MBIST status %h after the cell was mended", status));
+      mbist_request(0);
+      mbist_wait_status(ack_bit(), 16'd0, 4000, status);
+    endtask
+
     // resets
     task automatic test_resets();
       bit [63:0] captured_dr;
@@ -3199,6 +3234,7 @@ module congo_fpe_tb;
       "refresh": run.test_refresh();
       "backpressure": run.test_backpressure();
       "mbist": run.test_mbist();
+      "mbist_fault": run.test_mbist_fault();
       "resets": run.test_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
