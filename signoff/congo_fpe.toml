@@ -31,17 +31,19 @@ name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 
+# the single-port macros run on the kit's core behind a model that applies the kit's rule on
+# accesses around a change of BIST_EN, and lets the bench hold one cell of prot_tab at 1
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
-# the kit's core behind a hook of the bench, which can hold one cell of prot_tab at 1 for the
-# MBIST fault run
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/prot_tab_model.sv"]
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
