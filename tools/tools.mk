@@ -22,3 +22,6 @@ EQUIV_RUN = tools/equiv.sh
 
 # zero-delay four-state simulation of a testbench top and its sources
 SIM_RUN = THREADS=$(THREADS) SIM=$(SIM) tools/sim.sh
+
+# equivalence from reset of a module and a mutant of it, patched in
+MUTANT_EQUIV_RUN = THREADS=$(THREADS) tools/mutant_equiv.sh
