@@ -1,4 +1,4 @@
-// the kit's single-port core, with the framing rule of BIST_EN and a stuck cell that the bench can set
+// kit core with the BIST_EN framing rule and a stuck cell
 module sram_1p_model #(
   parameter WIDTH     = 64,
   parameter ADDR_BITS = 9
