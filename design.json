@@ -36,7 +36,7 @@
   "more_resets": [{"port": "jtag_trst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "congo_fpe_tb",
-    "files": ["tb/fpe_model.sv", "tb/fpe_scoreboard.sv", "tb/congo_fpe_tb.sv"],
+    "files": ["tb/fpe_faults.sv", "tb/fpe_model.sv", "tb/fpe_scoreboard.sv", "tb/congo_fpe_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

@@ -3245,7 +3245,12 @@ module congo_fpe_tb;
       if (status != expected) fail($sformatf("MBIST status %h after a run on good macros, expected %h", status, expected));
       note($sformatf("no planted fault: status %h, all %0d flags clear", status, macro_names.size()));
 
-      if (!$test$plusargs("planted")) return;
+      // the sign-off bench holds a cell of prot_tab through its own macro model, make mbist-faults plants a bit
+      // in each of the kit's models instead
+      if (!$test$plusargs("planted")) begin
+        mbist_prot_cell();
+        return;
+      end
       order = {3, 0, 1, 2, 4, 5, 6, 7, 8, 9, 10, 11};
       foreach (order[i]) begin
         int m;
@@ -3256,6 +3261,40 @@ module congo_fpe_tb;
           fail($sformatf("stuck bit in %s: MBIST status %h, expected %h", macro_names[m], status, expected));
         note($sformatf("planted fault in %s: status %h, flag bit %0d alone", macro_names[m], status, m + 2));
       end
+    endtask
+
+    // a stuck cell of prot_tab during a run must set the fail flag of prot_tab alone
+    task automatic mbist_prot_cell();
+      bit [15:0] status;
+      bit [15:0] prot_flag;
+      prot_flag = 16'(1) << (model.lanes + 7);
+
+      // the cell is stuck through the first read element of the march, then mended
+      fpe_faults_pkg::prot_cell_word = 77;
+      fpe_faults_pkg::prot_cell_bit = 29;
+      fpe_faults_pkg::prot_cell_stuck = 1;
+      mbist_request(1);
+      while (functional) @(sampled);
+      wait_cycles(2000);
+      fpe_faults_pkg::prot_cell_stuck = 0;
+      wait_release(10000);
+      wait_cycles(100);
+      mbist_status(status);
+      if (fail_flags(status) != (prot_flag | 16'd2))
+        fail($sformatf("MBIST status %h with a stuck cell in prot_tab, expected fail flags %h", status, prot_flag | 16'd2));
+      mbist_request(0);
+      mbist_wait_status(ack_bit(), 16'd0, 4000, status);
+
+      // the next run starts with clear flags and passes on the mended macro; the status copy keeps the last
+      // result until the new one is copied, a few jtag_tck cycles after the release
+      mbist_request(1);
+      while (functional) @(sampled);
+      wait_release(10000);
+      wait_cycles(100);
+      mbist_status(status);
+      if (status != (ack_bit() | 16'd1)) fail($sformatf("MBIST status %h after the cell was mended", status));
+      mbist_request(0);
+      mbist_wait_status(ack_bit(), 16'd0, 4000, status);
     endtask
 
     // resets
