@@ -128,10 +128,12 @@ equiv: $(BUILD)/gplace/$(DESIGN).v
 	@$(EQUIV_RUN) $(BUILD)/equiv $< $(BUILD)/synth/stages $(RTL)
 
 # the checks of every landing; each step stops the run when it fails
-CI_STEPS := function mbist-faults ci-flow equiv early
+CI_STEPS := function mbist-faults walker-proof walker-equiv ci-flow equiv early
 ci:
 	@signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 	@$(MAKE) --no-print-directory mbist-faults
+	@$(MAKE) --no-print-directory walker-proof
+	@$(MAKE) --no-print-directory walker-equiv
 	@$(MAKE) --no-print-directory ci-flow
 	@$(MAKE) --no-print-directory equiv
 	@$(MAKE) --no-print-directory early
