@@ -169,6 +169,7 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_max_skew 0.15
 set clock_gate_masters {sg13g2_slgcp_* sg13g2_lgcp_*}
 set clock_trunk_levels 2
+set clock_trunk_ports {clk jtag_tck}
 set sram_clock_offset_required 0.75
 set sram_clock_offset_min 0.85
 set sram_clock_buffer sg13g2_buf_8

@@ -124,7 +124,7 @@ foreach buffer $fixed {
 
 # double width and spacing from the root through the second level of buffers and gates
 create_ndr -name clock_trunk -width [list Metal2:TopMetal1 *2] -spacing [list Metal2:TopMetal1 *2]
-foreach {level net} [clock_trunk_nets $block] {
+foreach {clock level net} [clock_trunk_nets $block] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 global_connect

@@ -4,9 +4,9 @@ if {$trunk_rule eq "NULL"} {
     error "the design has no clock_trunk rule"
 }
 set trunk_nets {}
-foreach {level net} [clock_trunk_nets $block] {
+foreach {clock level net} [clock_trunk_nets $block] {
     if {[$net getNonDefaultRule] ne $trunk_rule} {
-        error "clock trunk net [$net getName] (level $level) is not on the clock_trunk rule"
+        error "clock trunk net [$net getName] ($clock level $level) is not on the clock_trunk rule"
     }
     lappend trunk_nets $net
 }

@@ -67,16 +67,20 @@ layout-check-fails: $(LAYOUT_ROUTED) $(LAYOUT_BAD_GDS) scripts/check_layout.tcl 
 	    echo "layout-check passed tests/cases/layout_bad.tcl"; exit 1; fi
 	@grep -q '^layout check: 2 of 2 groups failed' $(LAYOUT_OUT)/layout_bad.log \
 	    || { tail -20 $(LAYOUT_OUT)/layout_bad.log; echo "layout-check did not fail both groups"; exit 1; }
-	@for fault in '^     [0-9.]*% of cells and macros against' '(level 1) has no non-default rule' \
-	        '^     planted_gate_clk (level 2) has no non-default rule' \
+	@for fault in '^     [0-9.]*% of cells and macros against' '(clk level 1) has no non-default rule' \
+	        '^     planted_gate_clk (clk level 2) has no non-default rule' \
 	        '^     clk: [0-9.]* um of Metal4 at 0.200 um wide' \
-	        '^     clknet_0_clk: [0-9.]* um of Metal[0-9] at 0.400 um wide lies 0.300 um from rst_n'; do \
+	        '^     clknet_0_clk: [0-9.]* um of Metal[0-9] at 0.400 um wide lies 0.300 um from rst_n' \
+	        '(jtag_tck level 1) has no non-default rule' \
+	        '^     jtag_tck: [0-9.]* um of Metal4 at 0.200 um wide' \
+	        '^     [^ ]*jtag_tck: [0-9.]* um of Metal[0-9] at 0.400 um wide lies 0.300 um from jtag_tdi'; do \
 	    grep -q -- "$$fault" $(LAYOUT_OUT)/layout_bad.log || { echo "layout-check did not report: $$fault"; exit 1; }; done
 	@if $(KEEPOUT_CHECK) $(LAYOUT_BAD_GDS) > $(LAYOUT_OUT)/keepout_bad.log 2>&1; then \
 	    cat $(LAYOUT_OUT)/keepout_bad.log; echo "keep-out check passed $(LAYOUT_BAD_GDS)"; exit 1; fi
 	@grep -q '^  30/0: ' $(LAYOUT_OUT)/keepout_bad.log \
 	    || { cat $(LAYOUT_OUT)/keepout_bad.log; echo "keep-out check did not report the Metal3 scrap"; exit 1; }
-	@echo "layout-check fails as planned: utilization, trunk rule, gate on the trunk, trunk width, trunk spacing and the Metal3 scrap in the keep-out"
+	@echo "layout-check fails as planned: utilization, trunk rule, gate on the trunk, trunk width and trunk spacing on clk," \
+	    "trunk rule, width and spacing on jtag_tck, and the Metal3 scrap in the keep-out"
 
 # Metal5 and TopMetal1 density in stepped windows of the GDS
 density-check: $(LAYOUT_GDS) scripts/metal_density.py

@@ -65,7 +65,7 @@ if {[dict get $count macros] == 0 || [dict get $count cells] == 0} {
 }
 verdict utilization $faults
 
-# clock trunk, from the clk port through the second level of buffers and gates
+# clock trunks, from each clock port through the second level of buffers and gates
 set faults {}
 set trunk [clock_trunk_nets $block]
 
@@ -190,9 +190,11 @@ proc closest_other {net layer shape reach} {
     return $closest
 }
 
-# The router leaves the last piece to a pin at the default width, so a narrow piece that
-# reaches within one track pitch of a pin of its net counts as pin access.
+# The router leaves the last piece to a pin at the default width, so a narrow piece of up to 2 um
+# that reaches within one track pitch of a pin of its net counts as pin access. A longer one is
+# trunk wire, even where it starts at a pin.
 set pin_reach [expr {round(0.5 * $dbu)}]
+set pin_access_length [expr {round(2.0 * $dbu)}]
 
 proc near_pin {shape pins reach} {
     foreach box $pins {
@@ -204,13 +206,15 @@ proc near_pin {shape pins reach} {
     return 0
 }
 
-puts [format "     %-5s %-26s %-12s %9s %9s %9s %9s %9s" level net rule "wire um" "pins um" "narrow um" "narrowest" "space um"]
-foreach {level net} $trunk {
+puts [format "     %-8s %-5s %-26s %-12s %9s %9s %9s %9s %9s" clock level net rule "wire um" "pins um" "narrow um" "narrowest" \
+    "space um"]
+set totals {}
+foreach {clock level net} $trunk {
     set name [$net getName]
     set rule [$net getNonDefaultRule]
     if {$rule eq "NULL"} {
         set rule_name none
-        lappend faults "$name (level $level) has no non-default rule"
+        lappend faults "$name ($clock level $level) has no non-default rule"
     } else {
         set rule_name [$rule getName]
         foreach layer $layers {
@@ -229,7 +233,7 @@ foreach {level net} $trunk {
     # routed widths, patches and vias left out
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        lappend faults "$name (level $level) is not routed"
+        lappend faults "$name ($clock level $level) is not routed"
         continue
     }
     set pins {}
@@ -256,7 +260,7 @@ foreach {level net} $trunk {
         set width [expr {min([$shape getDX], [$shape getDY])}]
         set run [expr {max([$shape getDX], [$shape getDY])}]
         incr length $run
-        if {$width < 2 * [$layer getWidth] && [near_pin $shape $pins $pin_reach]} {
+        if {$width < 2 * [$layer getWidth] && $run <= $pin_access_length && [near_pin $shape $pins $pin_reach]} {
             incr access $run
         } elseif {$width < 2 * [$layer getWidth]} {
             incr narrow $run
@@ -281,8 +285,20 @@ foreach {level net} $trunk {
     if {$closest ne {}} {
         set space [format %.3f [um $closest]]
     }
-    puts [format "     %-5d %-26s %-12s %9.1f %9.2f %9.2f %9.3f %9s" $level $name $rule_name [um $length] [um $access] [um $narrow] \
-        [um $narrowest] $space]
+    dict incr totals "$clock nets"
+    dict incr totals "$clock wire" $length
+    dict incr totals "$clock access" $access
+    dict incr totals "$clock narrow" $narrow
+    puts [format "     %-8s %-5d %-26s %-12s %9.1f %9.2f %9.2f %9.3f %9s" $clock $level $name $rule_name [um $length] \
+        [um $access] [um $narrow] [um $narrowest] $space]
+}
+foreach clock $clock_trunk_ports {
+    if {![dict exists $totals "$clock nets"]} {
+        continue
+    }
+    puts [format "     %s trunk: %d nets, %.1f um of wire, %.2f um narrow at pins, %.2f um narrow elsewhere" $clock \
+        [dict get $totals "$clock nets"] [um [dict get $totals "$clock wire"]] [um [dict get $totals "$clock access"]] \
+        [um [dict get $totals "$clock narrow"]]]
 }
 verdict "clock trunk" $faults
 
