@@ -84,8 +84,8 @@ check_placement -verbose
 detailed_route -output_drc $out/drc.rpt
 
 # Trunk pieces that the router narrowed are drawn again at the rule's width. Signal wires that
-# leave a jog no room are taken away and routed again, and a second pass then redraws what that
-# route narrowed.
+# leave a piece or a jog no room are taken away and routed again, and a second pass then redraws
+# what that route narrowed.
 set trunk_displace 1
 source flow/trunk_rule.tcl
 set report [open $out/trunk.rpt w]

@@ -448,20 +448,32 @@ proc touches_line {points layer u0 v0 u1 v1} {
     return 0
 }
 
-proc widen_in_place {net paths group} {
+# With displace set, signal wires in the way are allowed and returned, to be routed again. The
+# result is {paths widened nets}.
+proc widen_in_place {net paths group {displace 0}} {
     global trunk_rule
     set widened {}
+    set nets {}
     foreach index $group {
         lassign [path_segment [lindex $paths $index]] layer x0 y0 x1 y1
         set rule [$trunk_rule getLayerRule $layer]
         set box [segment_box $x0 $y0 $x1 $y1 [$rule getWidth]]
-        if {[clear_of_others $net $layer $box [$rule getSpacing]]
-                && [clear_of_own $layer $box [own_boxes $paths $layer [list $index]]]} {
-            lset paths $index [dict replace [lindex $paths $index] rule $rule]
-            lappend widened $index
+        if {![clear_of_own $layer $box [own_boxes $paths $layer [list $index]]]} {
+            continue
+        }
+        lassign [nets_in_the_way $net $layer $box [$rule getSpacing]] fixed in_way
+        if {$fixed || ([llength $in_way] && !$displace)} {
+            continue
+        }
+        lset paths $index [dict replace [lindex $paths $index] rule $rule]
+        lappend widened $index
+        foreach other $in_way {
+            if {[lsearch -exact $nets $other] < 0} {
+                lappend nets $other
+            }
         }
     }
-    return [list $paths $widened]
+    return [list $paths $widened $nets]
 }
 
 # A narrow turn against the preferred direction, between two wide wires on the same layer, is
@@ -742,10 +754,30 @@ proc group_text {paths group} {
     return [join $pieces ", "]
 }
 
+# signal nets whose wires give way, to be routed again
+proc displace {nets} {
+    global trunk_displaced foreign
+    foreach other $nets {
+        lappend trunk_displaced $other
+        dict for {layer entries} $foreign {
+            set kept {}
+            foreach entry $entries {
+                if {[lindex $entry 0] ne $other || ![lindex $entry 2]} {
+                    lappend kept $entry
+                }
+            }
+            dict set foreign $layer $kept
+        }
+    }
+}
+
 # The router narrows a trunk wire to the default width near a pin, and where a trunk leaves or
 # joins the Metal3 track over a supply rail it turns beside a rail via stack and narrows the turn
 # to pass the stack's pad. Such pieces are drawn again at the rule's width where the rule's
-# spacing holds, one group at a time, and pieces with no room stay as routed.
+# spacing holds, one group at a time. The router keeps only the default spacing to a piece that
+# it narrowed, which can be a whole straight run from a pin, so on the first pass a piece that
+# still has no room is widened where it lies and the signal wires in its way are routed again.
+# Pieces with no room on the last pass stay as routed.
 set trunk_report {}
 set trunk_counts [dict create widened 0 moved 0 collapsed 0 left 0]
 set trunk_displaced {}
@@ -768,6 +800,19 @@ dict for {net paths} $narrow_nets {
         }
         set text [group_text $paths $group]
         lassign [widen_in_place $net $paths $group] widened_paths widened
+        if {[llength $widened] == 0 && $trunk_displace && [move_turn $net $paths $group] eq {}
+                && [collapse_jog $net $paths $group 1] eq {}} {
+            lassign [widen_in_place $net $paths $group 1] widened_paths widened nets
+            if {[llength $widened]} {
+                lappend trunk_report "[$net getName]: widened in place of the wires of [join [lmap other $nets {$other getName}] {, }],\
+                    [group_text $paths $widened]"
+                dict incr trunk_counts widened [llength $widened]
+                set paths $widened_paths
+                set changed 1
+                displace $nets
+                continue
+            }
+        }
         if {[llength $widened]} {
             foreach index $widened {
                 lappend trunk_report "[$net getName]: widened in place, [group_text $paths $index]"
@@ -796,18 +841,7 @@ dict for {net paths} $narrow_nets {
             lappend trunk_report [format "%s: jog drawn as one turn at %.3f um%s, %s" [$net getName] [expr {$place / 1000.0}] \
                 [expr {[llength $nets] ? ", in place of the wires of [join [lmap other $nets {$other getName}] {, }]" : ""}] $text]
             dict incr trunk_counts collapsed
-            foreach other $nets {
-                lappend trunk_displaced $other
-                dict for {foreign_layer entries} $foreign {
-                    set kept {}
-                    foreach entry $entries {
-                        if {[lindex $entry 0] ne $other || ![lindex $entry 2]} {
-                            lappend kept $entry
-                        }
-                    }
-                    dict set foreign $foreign_layer $kept
-                }
-            }
+            displace $nets
             continue
         }
         lappend left $text
