@@ -172,6 +172,7 @@ set clock_trunk_levels 2
 set clock_trunk_ports {clk jtag_tck}
 set sram_clock_offset_required 0.75
 set sram_clock_offset_min 0.85
+set sram_clock_offset_max 1.1
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_feeder sg13g2_buf_16
 set clock_delay_buffer sg13g2_buf_8

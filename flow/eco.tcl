@@ -136,3 +136,7 @@ report_design_area
 if {[report_gate_timing $out/clock_gates.rpt $block]} {
     error "a ready input reaches a clock gate enable, see $out/clock_gates.rpt"
 }
+
+set sram_pins [sram_clock_pins $block]
+report_sram_clock $out/sram_clock.rpt $sram_pins
+report_sram_hold $out/sram_hold.rpt $sram_pins

@@ -71,15 +71,6 @@ if {[report_gate_timing $out/clock_gates.rpt $block]} {
     error "a ready input reaches a clock gate enable, see $out/clock_gates.rpt"
 }
 
-set sram_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-            dict lappend sram_pins $inst $iterm
-        }
-    }
-}
+set sram_pins [sram_clock_pins $block]
 report_sram_clock $out/sram_clock.rpt $sram_pins
+report_sram_hold $out/sram_hold.rpt $sram_pins
