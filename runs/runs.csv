@@ -34,3 +34,6 @@ r60,signoff-gated.rst,sign-off (failed),1.245,0.000,0.073,0,0,2187863,clean clon
 r61,signoff-gated.rst,sign-off,1.245,0.000,0.073,0,0,2187863,clean clone of ae63e2b; layout of release 1.0; SIGNOFF PASS with 30 checks; own checks pass but supply EM at the 150 mW design point (Metal1 84.8 mW; Metal5 135.4 mW) and the hand-off EM group; IR 0.68% at 1.25 x peak
 r62,signoff-gated.rst,release run (failed),1.245,0.000,0.073,0,0,2187863,signoff --release on r61 at ae63e2b; failed the record check alone against the r16 record that the commit held; 591 s
 r63,signoff-gated.rst,release run,1.245,0.000,0.073,0,0,2187863,signoff --release on r61 with its record committed; SIGNOFF PASS with 31 checks; 500 s
+r64,route-jtag-trunk.rst,GDS after ECO,1.060,0.000,0.113,0,0,2397220,four-lane RTL of 6023abc before this work; jtag_tck trunk not on the rule (1133 um at default width); layout check fails utilization at 54.6% and with the 2 um pin access bound 9.8 um of clk from its port; SRAM offset fast 0.222-0.415 ns
+r65,route-jtag-trunk.rst,GDS after ECO,0.066,0.000,0.111,0,0,,jtag_tck trunk on the rule; 269.7 um of jtag_tck from its port pin left at the default width beside scan_in[4]; setup fell in the route stage where hold repair sized two buffers on a sec_tab address path into delay cells
+r66,route-jtag-trunk.rst,GDS after ECO,0.065,0.000,0.111,0,0,2392597,trunk pieces widened in place of signal wires; both trunks on the rule with 2.94 um at pins; sign-off drc lvs slack clocks electrical routing pass with setup +0.047 ns hold +0.105 ns; SRAM offset slow 0.888-1.112 fast 0.298-0.411 ns
