@@ -84,8 +84,8 @@ check_placement -verbose
 detailed_route -output_drc $out/drc.rpt
 
 # Trunk pieces that the router narrowed are drawn again at the rule's width. Signal wires that
-# leave a jog no room are taken away and routed again, and a second pass then redraws what that
-# route narrowed.
+# leave a piece or a jog no room are taken away and routed again, and a second pass then redraws
+# what that route narrowed.
 set trunk_displace 1
 source flow/trunk_rule.tcl
 set report [open $out/trunk.rpt w]
@@ -136,3 +136,7 @@ report_design_area
 if {[report_gate_timing $out/clock_gates.rpt $block]} {
     error "a ready input reaches a clock gate enable, see $out/clock_gates.rpt"
 }
+
+set sram_pins [sram_clock_pins $block]
+report_sram_clock $out/sram_clock.rpt $sram_pins
+report_sram_hold $out/sram_hold.rpt $sram_pins
