@@ -20,7 +20,9 @@ set site_width 0.48
 # floorplan
 set utilization 0.54
 set aspect_ratio 1.6
-set repair_allowance 0.15
+# the tree and timing repair added 17.8% to the cells and scan flops of r61, and 19.1% with four lanes
+# in r64
+set repair_allowance 0.20
 set core_margin {10.08 11.34}
 set keepout_size 250.0
 set macro_halo 10.0
@@ -177,7 +179,9 @@ set sram_clock_buffer sg13g2_buf_8
 set sram_clock_feeder sg13g2_buf_16
 set clock_delay_buffer sg13g2_buf_8
 set sram_clock_rounds 10
-set setup_margin 0.0
+# Hold repair on the global routes may trade setup slack down to this margin. At 0 it turned two
+# buffers on an SRAM address path into delay cells and left 0.065 ns after routing.
+set setup_margin 0.3
 set hold_margin 0.15
 
 # parasitics: cut resistance in ohms, the technology LEF's figures
@@ -193,6 +197,7 @@ set slew_margin 10
 set cap_margin 10
 set eco_slew_margin 10
 set eco_cap_margin 10
+set eco_setup_margin 0.1
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -32,6 +32,10 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
+# Setup is repaired on the extracted wires as well. Detailed routing left weak drivers on some
+# long nets (a nand4_1 on 84 fF took 1.2 ns), which the global routes had shown shorter.
+repair_timing -setup -setup_margin $eco_setup_margin
+
 set new_insts {}
 set resized 0
 foreach inst [$block getInsts] {
