@@ -176,8 +176,8 @@ close $tap_report
 # A tap's strap carries the tap's whole current. Over a macro near the tap, the sram straps that
 # join this strap at two heights and the macro's own metal4 pins between them form a shunt beside
 # it, which overloaded the pins and straps under the middle north taps. Wider and denser sram straps
-# drew still more current into the pins, so the sram straps there join only the other topmetal1
-# straps that they cross.
+# drew still more current into the pins, so the sram straps of the first macro under a tap's strap
+# join only the other topmetal1 straps that they cross, over the whole height of that macro.
 set macro_boxes [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -186,9 +186,28 @@ set macro_boxes [lmap inst [$block getInsts] {
 }]
 set macro_free [expr {round($tap_macro_free * $dbu)}]
 set unjoined 0
-set macro_taps {}
+set tap_reach {}
 foreach {net_name edge strap} $tap_straps {
     set edge_y [expr {$edge eq "north" ? [$die yMax] : [$die yMin]}]
+
+    # first macro below the tap, if it starts within reach of the edge
+    set first {}
+    foreach macro $macro_boxes {
+        if {[$macro xMax] < [$strap xMin] || [$macro xMin] > [$strap xMax]} {
+            continue
+        }
+        set near [expr {$edge eq "north" ? $edge_y - [$macro yMax] : [$macro yMin] - $edge_y}]
+        if {$near <= $macro_free && ($first eq {} || $near < [lindex $first 0])} {
+            set first [list $near $macro]
+        }
+    }
+    if {$first eq {}} {
+        continue
+    }
+    set macro [lindex $first 1]
+    set far [expr {$edge eq "north" ? $edge_y - [$macro yMin] : [$macro yMax] - $edge_y}]
+    dict set tap_reach $strap $far
+
     set arrays {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
@@ -200,35 +219,31 @@ foreach {net_name edge strap} $tap_straps {
                 continue
             }
             lassign [$box getViaXY] x y
-            if {$x < [$strap xMin] || $x > [$strap xMax] || abs($y - $edge_y) > $macro_free} {
+            if {$x < [$strap xMin] || $x > [$strap xMax] || $y < [$macro yMin] || $y > [$macro yMax]} {
                 continue
             }
-            foreach macro $macro_boxes {
-                if {$x >= [$macro xMin] && $x <= [$macro xMax] && $y >= [$macro yMin] && $y <= [$macro yMax]} {
-                    lappend arrays $box
-                    break
-                }
-            }
+            lappend arrays $box
         }
     }
     foreach box $arrays {
         odb::dbSBox_destroy $box
     }
     incr unjoined [llength $arrays]
-    if {$arrays ne {}} {
-        lappend macro_taps $strap
-    }
 }
-puts "power grid: $unjoined sram via arrays removed from the straps of [llength $macro_taps] taps"
+puts "power grid: $unjoined sram via arrays removed from the straps of [dict size $tap_reach] taps"
 
 # Near a tap the current spreads sideways to the other straps, and a rail joined to the tap's strap
 # carried too much of it for its width. The rails there join only the neighbouring straps, and the
 # doubled metal5 straps of the edge band take the spreading current. Below a macro near a tap the
-# spreading reaches the rails of the next channel, so their stacks on the tap's strap go as well.
+# spreading reaches the rails of the next channel, so the stacks on the tap's strap go down to the
+# same distance below the macro as below an edge channel.
 set freed 0
 foreach {net_name edge strap} $tap_straps {
     set edge_y [expr {$edge eq "north" ? [$die yMax] : [$die yMin]}]
-    set rail_free [expr {round(($strap in $macro_taps ? $tap_macro_free : $tap_rail_free) * $dbu)}]
+    set rail_free [expr {$tap_rail_free * $dbu}]
+    if {[dict exists $tap_reach $strap]} {
+        set rail_free [expr {max($rail_free, [dict get $tap_reach $strap] + $macro_halo * $dbu)}]
+    }
     set stacks {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
