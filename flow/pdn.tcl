@@ -255,6 +255,128 @@ foreach {net_name edge strap} $tap_straps {
 }
 puts "power grid: $freed rail stacks removed from the tap straps"
 
+# Beside each tap the edge band carries the tap current sideways to the next topmetal1 straps of the
+# net, and its straps there carried the most current of the layer. Within the reach the band gets a
+# strap in every row: each band strap gains a twin in the free row on its side away from the other
+# net, and at the south edge, where the band starts 28 um above the core, the rows below are filled
+# in the same order. A metal5 strap cannot be wider than 2.6 um between two rails, since the rail
+# stacks of the other net need their pads beside it.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+set core [$block getCoreArea]
+set first_vdd_row [expr {round(($metal5_offset - $row_height / 2) / $row_height)}]
+set band_period [expr {round($metal5_pitch / 2 / $row_height)}]
+set half_strap [expr {round($metal5_width / 2 * $dbu)}]
+set keepout_box [list [expr {[$die xMax] - round($keepout_size * $dbu)}] [$die yMin] [$die xMax] \
+    [expr {[$die yMin] + round($keepout_size * $dbu)}]]
+
+set metal5_boxes {}
+set topmetal1_straps {VDD {} VSS {}}
+set band_vias {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer_name [[$box getTechLayer] getName]
+            if {$layer_name eq "Metal5"} {
+                lappend metal5_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            } elseif {$layer_name eq "TopMetal1" && [$box yMin] == [$die yMin] && [$box yMax] == [$die yMax]} {
+                dict lappend topmetal1_straps $net_name [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo [expr {round($macro_halo * $dbu)}]
+        lappend metal5_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+lappend metal5_boxes $keepout_box
+
+# the via array of a band strap on a topmetal1 strap
+proc band_via {net_name} {
+    foreach swire [[$::block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+                continue
+            }
+            set via [$box getBlockVia]
+            if {[[$via getBottomLayer] getName] ne "Metal5" || [[$via getTopLayer] getName] ne "TopMetal1"} {
+                continue
+            }
+            set height [expr {[[$via getBBox] yMax] - [[$via getBBox] yMin]}]
+            set width [expr {[[$via getBBox] xMax] - [[$via getBBox] xMin]}]
+            if {$height == 2 * $::half_strap && $width == round($::topmetal1_width * $::dbu)} {
+                return $via
+            }
+        }
+    }
+    error "no via array of a $net_name band strap on a topmetal1 strap"
+}
+
+proc free_box {x_low y_low x_high y_high} {
+    foreach box $::metal5_boxes {
+        if {[lindex $box 0] < $x_high && $x_low < [lindex $box 2] && [lindex $box 1] < $y_high && $y_low < [lindex $box 3]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set band_straps 0
+set reach [expr {round($tap_band_reach * $dbu) + 1}]
+set band [expr {round($metal5_edge_band * $dbu)}]
+set row_count [expr {round([$core dy] / ($row_height * $dbu))}]
+foreach {net_name edge tap_strap} $tap_straps {
+    set net [$block findNet $net_name]
+    set swire [lindex [$net getSWires] 0]
+    set via [band_via $net_name]
+    set tap_x [expr {([$tap_strap xMin] + [$tap_strap xMax]) / 2}]
+    set straps [lsort -integer -index 0 [lmap strap [dict get $topmetal1_straps $net_name] {
+        expr {abs(([lindex $strap 0] + [lindex $strap 1]) / 2 - $tap_x) <= $reach ? $strap : [continue]}
+    }]]
+    set tap_index [lsearch -exact -index 0 $straps [$tap_strap xMin]]
+    for {set row 0} {$row < $row_count} {incr row} {
+        set net_of_row [expr {($row - $first_vdd_row) % $band_period < 2 ? "VDD" : "VSS"}]
+        set y [expr {[$core yMin] + round(($row + 0.5) * $row_height * $dbu)}]
+        set from_edge [expr {$edge eq "south" ? $y - [$core yMin] : [$core yMax] - $y}]
+        if {$net_of_row ne $net_name || $from_edge > $band} {
+            continue
+        }
+        set y_low [expr {$y - $half_strap}]
+        set y_high [expr {$y + $half_strap}]
+        if {![free_box [lindex $straps $tap_index 0] $y_low [lindex $straps $tap_index 1] $y_high]} {
+            continue
+        }
+
+        # from the tap's strap out to each side, as far as the row is free
+        set west $tap_index
+        while {$west > 0 && [free_box [lindex $straps [expr {$west - 1}] 0] $y_low [lindex $straps $west 0] $y_high]} {
+            incr west -1
+        }
+        set east $tap_index
+        while {$east < [llength $straps] - 1 && [free_box [lindex $straps $east 1] $y_low [lindex $straps [expr {$east + 1}] 1] $y_high]} {
+            incr east
+        }
+        if {$west == $east} {
+            continue
+        }
+        set x_low [lindex $straps $west 0]
+        set x_high [lindex $straps $east 1]
+        odb::dbSBox_create $swire $metal5 $x_low $y_low $x_high $y_high STRIPE
+        foreach strap [lrange $straps $west $east] {
+            odb::dbSBox_create $swire $via [expr {([lindex $strap 0] + [lindex $strap 1]) / 2}] $y STRIPE
+        }
+        lappend metal5_boxes [list $x_low $y_low $x_high $y_high]
+        incr band_straps
+    }
+}
+puts "power grid: $band_straps metal5 straps added to the edge bands beside the taps"
+
 # every supply shape joined to a tap
 foreach net_name {VDD VSS} {
     check_power_grid -net $net_name -floorplanning -error_file $out/grid_$net_name.rpt
