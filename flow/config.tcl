@@ -125,9 +125,9 @@ set metal5_pitch 30.24
 set metal5_offset 28.35
 set metal5_net_distance 11.34
 set metal5_edge_band 120.0
-# The tap current leaves the edge band within one topmetal1 pitch on either side of the tap's strap,
-# so the band is doubled out to the neighbouring straps of the net.
-set tap_band_reach 100.0
+# The tap current leaves the edge band within two topmetal1 pitches on either side of the tap's
+# strap, so the band is doubled out to the second strap of the net.
+set tap_band_reach 200.0
 set topmetal1_width 18.0
 set topmetal1_pitch 100.0
 set topmetal1_net_distance 24.0
