@@ -125,9 +125,10 @@ set metal5_pitch 30.24
 set metal5_offset 28.35
 set metal5_net_distance 11.34
 set metal5_edge_band 120.0
-# The tap current leaves the edge band within two topmetal1 pitches on either side of the tap's
-# strap, so the band is doubled out to the second strap of the net.
-set tap_band_reach 200.0
+# The tap current leaves the edge band within one topmetal1 pitch of the tap's strap at the north
+# edge. At the south edge the band is the only metal5 below the actions queue macro, and the south
+# vdd tap fed that macro through the band's second pitch, so the band there is doubled further.
+set tap_band_reach {north 100.0 south 200.0}
 set topmetal1_width 18.0
 set topmetal1_pitch 100.0
 set topmetal1_net_distance 24.0

@@ -328,7 +328,6 @@ proc free_box {x_low y_low x_high y_high} {
 }
 
 set band_straps 0
-set reach [expr {round($tap_band_reach * $dbu) + 1}]
 set band [expr {round($metal5_edge_band * $dbu)}]
 set row_count [expr {round([$core dy] / ($row_height * $dbu))}]
 foreach {net_name edge tap_strap} $tap_straps {
@@ -336,6 +335,7 @@ foreach {net_name edge tap_strap} $tap_straps {
     set swire [lindex [$net getSWires] 0]
     set via [band_via $net_name]
     set tap_x [expr {([$tap_strap xMin] + [$tap_strap xMax]) / 2}]
+    set reach [expr {round([dict get $tap_band_reach $edge] * $dbu) + 1}]
     set straps [lsort -integer -index 0 [lmap strap [dict get $topmetal1_straps $net_name] {
         expr {abs(([lindex $strap 0] + [lindex $strap 1]) / 2 - $tap_x) <= $reach ? $strap : [continue]}
     }]]
