@@ -271,7 +271,6 @@ set keepout_box [list [expr {[$die xMax] - round($keepout_size * $dbu)}] [$die y
 
 set metal5_boxes {}
 set topmetal1_straps {VDD {} VSS {}}
-set band_vias {}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
@@ -340,6 +339,9 @@ foreach {net_name edge tap_strap} $tap_straps {
         expr {abs(([lindex $strap 0] + [lindex $strap 1]) / 2 - $tap_x) <= $reach ? $strap : [continue]}
     }]]
     set tap_index [lsearch -exact -index 0 $straps [$tap_strap xMin]]
+    if {$tap_index < 0} {
+        error "the $edge $net_name tap's strap does not run across the die"
+    }
     for {set row 0} {$row < $row_count} {incr row} {
         set net_of_row [expr {($row - $first_vdd_row) % $band_period < 2 ? "VDD" : "VSS"}]
         set y [expr {[$core yMin] + round(($row + 0.5) * $row_height * $dbu)}]
