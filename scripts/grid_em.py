@@ -3,6 +3,7 @@ import argparse
 import csv
 import hashlib
 import json
+import math
 import re
 import sys
 import tomllib
@@ -24,6 +25,17 @@ VIA_REACH = 5.0
 
 # The tap currents must add up to the net's current within this share.
 TAP_BALANCE = 0.01
+
+GROUND = 'VSS'
+CELL_PIN_LAYER = 'Metal1'
+
+# The current file gives four significant digits, so the currents at a node add up to zero
+# only within this share of their sum, and the solver leaves noise of some picoamperes on its
+# strongest conductances. A current under FLOOR (mA, one nanoampere) has no direction worth
+# finding, and SEARCH is the most groups of unknown sign tried at one node.
+ROUNDING = 6e-4
+FLOOR = 1e-6
+SEARCH = 12
 
 
 class Failure(Exception):
@@ -271,7 +283,7 @@ def add_via(index, shapes, name, x, y, generated, lef_vias, layers):
                 shapes[layer].add((x + x1, y + y1, x + x2, y + y2), 'via pad')
     else:
         raise Failure('via %s is defined neither in the DEF nor in the LEF' % name)
-    index[bottom, top].add(box, {'cut': cut, 'cuts': cuts, 'current': 0.0, 'x': x, 'y': y, 'name': name})
+    index[bottom, top].add(box, {'cut': cut, 'cuts': cuts, 'flows': defaultdict(float), 'x': x, 'y': y, 'name': name})
 
 
 def edge_of(box, die):
@@ -302,9 +314,23 @@ def inside(box, x, y):
     return box[0] - TOLERANCE <= x <= box[2] + TOLERANCE and box[1] - TOLERANCE <= y <= box[3] + TOLERANCE
 
 
-def read_currents(path, net, shapes, arrays, taps, scale):
-    loads = defaultdict(list)
-    summary = {'rows': 0, 'cell pins': [0, 0.0], 'across': [0, 0.0], 'unread': [], 'taps': [0.0] * len(taps)}
+def read_voltages(path):
+    voltages = {}
+    with open(path) as text:
+        reader = csv.reader(text)
+        header = next(reader)
+        expected = ['Instance', 'Terminal', 'Layer', 'X location', 'Y location', 'Voltage']
+        if header != expected:
+            raise Failure('%s: header %s, expected %s' % (path, header, expected))
+        for row in reader:
+            if len(row) != 6:
+                raise Failure('%s: row not read: %s' % (path, row))
+            voltages[row[2], row[3], row[4]] = float(row[5])
+    return voltages
+
+
+def read_resistors(path, scale):
+    resistors = []
     with open(path) as text:
         reader = csv.reader(text)
         header = next(reader)
@@ -315,65 +341,227 @@ def read_currents(path, net, shapes, arrays, taps, scale):
         for row in reader:
             if len(row) != 7:
                 raise Failure('%s: row not read: %s' % (path, row))
-            summary['rows'] += 1
-            layer0, x0, y0, layer1, x1, y1, current = row
-            x0, y0, x1, y1 = float(x0), float(y0), float(x1), float(y1)
-            current = abs(float(current)) * 1000.0 * scale
+            current = float(row[6])
+            if current < 0.0:
+                raise Failure('%s: negative current, which the method does not expect: %s' % (path, row))
+            resistors.append((tuple(row[0:3]), tuple(row[3:6]), current * 1000.0 * scale,
+                              float(row[1]), float(row[2]), float(row[4]), float(row[5])))
+    return resistors
 
-            # a tap's current leaves its pin through the resistors that cross the pin's edge
-            for number, (layer, box) in enumerate(taps):
-                if (layer0 == layer and inside(box, x0, y0)) != (layer1 == layer and inside(box, x1, y1)):
-                    summary['taps'][number] += current
 
-            # via resistors
-            if layer0 != layer1:
-                index = arrays[net].get((layer0, layer1))
-                found = index.crossed(x0, y0, x1, y1, VIA_REACH) if index else None
-                if found is None:
-                    summary['unread'].append(('via %s-%s' % (layer0, layer1), x0, y0, current))
-                    continue
-                index.items[found][1]['current'] += current
-                continue
+# Each resistor's sign (+1 for current from node 0 to node 1) is the sign of its group times its
+# own flip. The group of the extra item `known` has the sign +1, and the others are unknown.
+class Directions:
 
-            # metal resistors, along the axis of their shape
-            index = shapes[net].get(layer0)
-            number = choose_shape(index, x0, y0, x1, y1) if index else None
-            if number is None:
-                if layer0 == 'Metal1':
-                    summary['cell pins'][0] += 1
-                    summary['cell pins'][1] = max(summary['cell pins'][1], current)
-                else:
-                    summary['unread'].append((layer0, x0, y0, current))
+    def __init__(self, count):
+        self.parent = list(range(count + 1))
+        self.flip = [1] * (count + 1)
+        self.known = count
+
+    def find(self, item):
+        path = []
+        while self.parent[item] != item:
+            path.append(item)
+            item = self.parent[item]
+        flip = 1
+        for step in reversed(path):
+            flip *= self.flip[step]
+            self.flip[step] = flip
+            self.parent[step] = item
+        return item, self.flip[path[0]] if path else 1
+
+    def join(self, first, second, sign):
+        root_first, flip_first = self.find(first)
+        root_second, flip_second = self.find(second)
+        if root_first == root_second:
+            return flip_first * flip_second == sign
+        if root_first == self.known:
+            root_first, root_second = root_second, root_first
+        self.parent[root_first] = root_second
+        self.flip[root_first] = flip_first * sign * flip_second
+        return True
+
+
+def set_directions(resistors, voltages, closed, sources, ground):
+    directions = Directions(len(resistors))
+    known = directions.known
+    summary = {'voltages': 0, 'conflicts': [], 'residues': []}
+
+    # from the node voltages, where the file lists both nodes
+    for number, (node0, node1, current, *_) in enumerate(resistors):
+        first, second = voltages.get(node0), voltages.get(node1)
+        if first is not None and second is not None and first != second:
+            directions.join(number, known, 1 if first > second else -1)
+            summary['voltages'] += 1
+
+    # the supply enters the VDD net at its pins, and the VSS net leaves at its own
+    for number, (node0, node1, current, *_) in enumerate(resistors):
+        if current > FLOOR and (node0 in sources) != (node1 in sources):
+            into = 1 if node1 in sources else -1
+            if not directions.join(number, known, into if ground else -into):
+                summary['conflicts'].append(number)
+
+    # Kirchhoff's current law at the nodes that only the listed resistors join
+    incident = defaultdict(list)
+    for number, (node0, node1, *_) in enumerate(resistors):
+        for node, out in ((node0, 1), (node1, -1)):
+            if closed(node):
+                incident[node].append((number, out))
+
+    def balance(node):
+        groups = defaultdict(float)
+        total = 0.0
+        for number, out in incident[node]:
+            root, flip = directions.find(number)
+            current = resistors[number][2]
+            groups[root] += flip * out * current
+            total += current
+        return groups, ROUNDING * total + FLOOR
+
+    waiting = list(incident)
+    while waiting:
+        progress = False
+        left = []
+        for node in waiting:
+            groups, tolerance = balance(node)
+            anchored = known in groups
+            fixed = groups.pop(known, 0.0)
+            free = [(root, weight) for root, weight in groups.items() if abs(weight) > tolerance]
+            tolerance += sum(abs(weight) for weight in groups.values() if abs(weight) <= tolerance)
+            if not free or (len(free) == 1 and not anchored):
                 continue
-            box = index.items[number][0]
-            horizontal = box[2] - box[0] >= box[3] - box[1]
-            low, high = sorted((x0, x1) if horizontal else (y0, y1))
-            if high - low < 1e-6:
-                summary['across'][0] += 1
-                summary['across'][1] = max(summary['across'][1], current)
+            if len(free) > SEARCH:
+                left.append(node)
                 continue
-            loads[layer0, number].append((low, high, current))
+            choices = len(free) if anchored else len(free) - 1
+            fits = []
+            for pattern in range(2 ** choices):
+                signs = [1 - 2 * (pattern >> bit & 1) for bit in range(choices)]
+                if not anchored:
+                    signs.insert(0, 1)
+                if abs(fixed + sum(sign * weight for sign, (_, weight) in zip(signs, free))) <= tolerance:
+                    fits.append(signs)
+                    if len(fits) > 1:
+                        break
+            if len(fits) != 1:
+                left.append(node)
+                continue
+            base = known if anchored else free[0][0]
+            for sign, (root, _) in zip(fits[0], free):
+                if root != base:
+                    directions.join(root, base, sign)
+            progress = True
+            left.append(node)
+        waiting = left
+        if not progress:
+            break
+
+    # a node whose settled currents do not add up is joined by something that the file leaves out
+    for node in incident:
+        groups, tolerance = balance(node)
+        parts = sorted((abs(weight) for weight in groups.values()), reverse=True)
+        residue = parts[0] - sum(parts[1:])
+        if residue > tolerance:
+            summary['residues'].append((residue, node))
+    return directions, summary
+
+
+def grid_nodes(resistors, net, shapes, taps):
+    # Cells and macros join the grid at their supply pins, and sign-off's supply at the middle of
+    # each tap pin, through connections that the current file leaves out. Only the other nodes
+    # are closed.
+    cache = {}
+
+    def closed(node):
+        if node not in cache:
+            layer, x, y = node[0], float(node[1]), float(node[2])
+            index = shapes[net].get(layer)
+            cache[node] = (layer != CELL_PIN_LAYER
+                           and not any(inside(box, x, y) for tap_layer, box in taps if tap_layer == layer)
+                           and not (index and any(index.items[number][1] == 'macro pin' for number in index.at(x, y))))
+        return cache[node]
+
+    nodes = {node for resistor in resistors for node in resistor[:2]}
+    sources = set()
+    for layer, box in taps:
+        middle = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        near = [(math.dist(middle, (float(node[1]), float(node[2]))), node) for node in nodes
+                if node[0] == layer and inside(box, float(node[1]), float(node[2]))]
+        if not near:
+            raise Failure('%s tap pin at (%.2f, %.2f) holds no node of the current file' % (net, *middle))
+        closest = min(distance for distance, _ in near)
+        sources.update(node for distance, node in near if distance <= closest + TOLERANCE)
+    return closed, sources
+
+
+def net_flow(groups, known):
+    # The net flow of resistors whose directions are known only within their groups: the
+    # magnitude, at most the sum over the groups, and how far it may fall below that.
+    parts = [abs(groups.get(known, 0.0))] + [abs(weight) for root, weight in groups.items()
+                                             if root != known and abs(weight) > FLOOR]
+    total = sum(parts)
+    if len(parts) == 1 or len(parts) == 2 and parts[0] <= FLOOR:
+        return total, 0.0
+    return total, min(total, 2 * (total - max(parts)))
+
+
+def read_currents(resistors, directions, net, shapes, arrays, taps):
+    loads = defaultdict(list)
+    summary = {'cell pins': [0, 0.0], 'across': [0, 0.0], 'unread': [], 'taps': [defaultdict(float) for _ in taps]}
+    for number, ((layer0, *_), (layer1, *_), current, x0, y0, x1, y1) in enumerate(resistors):
+        root, flip = directions.find(number)
+
+        # a tap's current crosses its pin's edge, counted positive into the pin
+        for tap, (layer, box) in enumerate(taps):
+            first, second = layer0 == layer and inside(box, x0, y0), layer1 == layer and inside(box, x1, y1)
+            if first != second:
+                summary['taps'][tap][root] += flip * (1 if second else -1) * current
+
+        # via resistors, positive from the bottom layer to the top
+        if layer0 != layer1:
+            index = arrays[net].get((layer0, layer1))
+            found = index.crossed(x0, y0, x1, y1, VIA_REACH) if index else None
+            if found is None:
+                summary['unread'].append(('via %s-%s' % (layer0, layer1), x0, y0, current))
+                continue
+            index.items[found][1]['flows'][root] += flip * current
+            continue
+
+        # metal resistors, along the axis of their shape, positive towards its larger coordinate
+        index = shapes[net].get(layer0)
+        found = choose_shape(index, x0, y0, x1, y1) if index else None
+        if found is None:
+            if layer0 == 'Metal1':
+                summary['cell pins'][0] += 1
+                summary['cell pins'][1] = max(summary['cell pins'][1], current)
+            else:
+                summary['unread'].append((layer0, x0, y0, current))
+            continue
+        box = index.items[found][0]
+        start, end = (x0, x1) if box[2] - box[0] >= box[3] - box[1] else (y0, y1)
+        if abs(end - start) < 1e-6:
+            summary['across'][0] += 1
+            summary['across'][1] = max(summary['across'][1], current)
+            continue
+        loads[layer0, found].append((min(start, end), max(start, end), root, flip * (1 if end > start else -1) * current))
     return loads, summary
 
 
-# The current at a cut of a shape is the sum over the resistors that span it. Magnitudes are
-# summed, so current that circulates between parallel resistors counts twice and the figure errs high.
-def worst_cross_section(pieces):
-    events = []
-    for low, high, current in pieces:
-        events.append((low, 1, current))
-        events.append((high, 0, current))
-    events.sort()
-    total = best = 0.0
-    where = events[0][0]
-    for position, opening, current in events:
-        if opening:
-            total += current
-            if total > best:
-                best, where = total, position
-        else:
-            total -= current
-    return best, where
+def worst_cross_section(pieces, known):
+    events = defaultdict(list)
+    for low, high, root, flow in pieces:
+        events[low].append((root, flow))
+        events[high].append((root, -flow))
+    groups = defaultdict(float)
+    best = (0.0, 0.0, pieces[0][0])
+    positions = sorted(events)
+    for position, following in zip(positions, positions[1:]):
+        for root, flow in events[position]:
+            groups[root] += flow
+        current, spread = net_flow(groups, known)
+        if current > best[0]:
+            best = (current, spread, position)
+    return best
 
 
 def main():
@@ -385,6 +573,7 @@ def main():
     parser.add_argument('--config', help='sign-off configuration, for the name of the workload')
     parser.add_argument('--peak-mw', type=float, help='peak power, if higher than the run\'s power figure')
     parser.add_argument('--design-mw', type=float, help='power that the grid is sized for, which no layer may reach its limit under')
+    parser.add_argument('--elements', help='file for the current of every element, tap pin and net')
     args = parser.parse_args()
 
     run = Path(args.run)
@@ -445,6 +634,7 @@ def main():
     results = []
     failures = []
     tap_rows = []
+    elements = []
     for net in NETS:
         log = (currents / ('%s.log' % net)).read_text()
         match = re.search(r'Total power\s*:\s*([\d.eE+-]+)\s*W', log)
@@ -452,8 +642,29 @@ def main():
             raise Failure('%s/%s.log has no total power line' % (currents, net))
         solved_mw = float(match.group(1)) * 1000.0
         scale = max(1.0, peak_mw / solved_mw)
-        loads, summary = read_currents(currents / ('%s.current.csv' % net), net, shapes, arrays, taps[net], scale)
-        print('%s: %d resistors, solved at %.2f mW, currents scaled by %.3f' % (net, summary['rows'], solved_mw, scale))
+        resistors = read_resistors(currents / ('%s.current.csv' % net), scale)
+        voltages = read_voltages(currents / ('%s.voltage.csv' % net))
+        print('%s: %d resistors, solved at %.2f mW, currents scaled by %.3f' % (net, len(resistors), solved_mw, scale))
+
+        closed, sources = grid_nodes(resistors, net, shapes, taps[net])
+        directions, settled = set_directions(resistors, voltages, closed, sources, net == GROUND)
+        known = directions.known
+        loads, summary = read_currents(resistors, directions, net, shapes, arrays, taps[net])
+        sizes = defaultdict(int)
+        for number in range(len(resistors)):
+            sizes[directions.find(number)[0]] += 1
+        grouped = [size for root, size in sizes.items() if root != known and size > 1]
+        print('  directions: %d resistors from node voltages, %d from the tap pins and Kirchhoff\'s current law, '
+              '%d within %d groups of unknown sign, %d not found, each of which counts at its full current' % (
+                  settled['voltages'], sizes[known] - settled['voltages'], sum(grouped), len(grouped),
+                  len(resistors) - sizes[known] - sum(grouped)))
+        for number in settled['conflicts'][:5]:
+            failures.append('%s resistor from (%s) to (%s) runs against the supply at a tap pin' % (
+                net, ' '.join(resistors[number][0]), ' '.join(resistors[number][1])))
+        residues = sorted(settled['residues'], reverse=True)
+        if residues:
+            failures.append('%s: at %d grid nodes the listed currents do not add up, at most %.4f mA at (%s)' % (
+                net, len(residues), residues[0][0], ' '.join(residues[0][1])))
         if summary['cell pins'][0]:
             print('  %d Metal1 resistors reach into cell pins, at most %.4f mA, and are the cells\' own metal'
                   % tuple(summary['cell pins']))
@@ -468,32 +679,61 @@ def main():
 
         # The net's current must enter at its tap pins, or the analysis fed it elsewhere.
         drawn = solved_mw * scale / volts
-        for (layer, box), current in zip(taps[net], summary['taps']):
+        flows = []
+        for (layer, box), tap in zip(taps[net], summary['taps']):
+            into = tap.pop(known, 0.0)
+            current = into if net == GROUND else -into
+            unsettled = sum(abs(flow) for flow in tap.values() if abs(flow) > FLOOR)
+            if unsettled > ROUNDING * abs(current) + FLOOR:
+                failures.append('%s tap at (%.2f, %.2f): %.4f mA at its edge without a direction' % (
+                    net, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2, unsettled))
+            flows.append(current)
             tap_rows.append((net, edge_of(box, die), (box[0] + box[2]) / 2, (box[1] + box[3]) / 2, current, drawn))
-        if abs(sum(summary['taps']) - drawn) > TAP_BALANCE * drawn:
-            failures.append('%s taps carry %.2f mA in all, but the net draws %.2f mA' % (net, sum(summary['taps']), drawn))
+            elements.append((net, layer, 'tap', box, current, 0.0))
+        elements.append((net, '-', 'draw', die, drawn, 0.0))
+        if abs(sum(flows) - drawn) > TAP_BALANCE * drawn:
+            failures.append('%s taps carry %.2f mA in all, but the net draws %.2f mA' % (net, sum(flows), drawn))
 
+        spreads = []
         for (layer, number), pieces in loads.items():
             if layer not in limits or layers[layer]['type'] != 'ROUTING':
                 raise Failure('no DC current limit for %s in the technology LEF' % layer)
             box, kind = shapes[net][layer].items[number]
             horizontal = box[2] - box[0] >= box[3] - box[1]
             width = box[3] - box[1] if horizontal else box[2] - box[0]
-            current, where = worst_cross_section(pieces)
+            current, spread, where = worst_cross_section(pieces, known)
             x, y = (where, (box[1] + box[3]) / 2) if horizontal else ((box[0] + box[2]) / 2, where)
             results.append((current / width / limits[layer], net, layer, kind, current, width,
                             '%.2f mA on %.2f um at (%.2f, %.2f)' % (current, width, x, y)))
+            elements.append((net, layer, kind, box, current, spread))
+            if spread > ROUNDING * current + FLOOR:
+                spreads.append((spread / width / limits[layer], spread, results[-1]))
         for index in arrays[net].values():
             for box, array in index.items:
                 cut = array['cut']
                 if cut not in limits:
                     raise Failure('no DC current limit for %s in the technology LEF' % cut)
-                per_cut = array['current'] / array['cuts']
-                results.append((per_cut / limits[cut], net, cut, 'array', array['current'], array['cuts'],
-                                '%.3f mA over %d cuts at (%.2f, %.2f)' % (array['current'], array['cuts'], array['x'], array['y'])))
+                current, spread = net_flow(array['flows'], known)
+                results.append((current / array['cuts'] / limits[cut], net, cut, 'array', current, array['cuts'],
+                                '%.3f mA over %d cuts at (%.2f, %.2f)' % (current, array['cuts'], array['x'], array['y'])))
+                elements.append((net, cut, 'array', box, current, spread))
+                if spread > ROUNDING * current + FLOOR:
+                    spreads.append((spread / array['cuts'] / limits[cut], spread, results[-1]))
+        if spreads:
+            share, spread, result = max(spreads)
+            print('  %d elements rest in part on currents without a direction and are judged at the most they can '
+                  'carry, the widest by %.4f mA (%.1f%% of its limit): %s %s %s' % (
+                      len(spreads), spread, 100 * share, result[2], result[3], result[6]))
+
+    if args.elements:
+        with open(args.elements, 'w') as table:
+            table.write('net\tlayer\tkind\tx1\ty1\tx2\ty2\tcurrent_ma\tspread_ma\n')
+            for net, layer, kind, box, current, spread in elements:
+                table.write('%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.6f\t%.6f\n' % (net, layer, kind, *box, current, spread))
 
     # worst element of each layer
-    print('via arrays: resistor currents summed as magnitudes and shared evenly over the cuts')
+    print('current of an element: the net flow over its resistors, each oriented by its node voltages or by '
+          'Kirchhoff\'s current law; via arrays share it evenly over their cuts')
     print('%-10s %-4s %-9s %16s %16s %7s %9s  %s' % ('layer', 'net', 'kind', 'worst', 'limit', 'ratio', 'limit at', 'place'))
     worst = {}
     for result in results:

@@ -11,7 +11,7 @@ from pathlib import Path
 fault, source, target = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
 net, current = {'strap': ('VDD', '5.000e-03'), 'design': ('VDD', '8.000e-02'), 'tap': ('VSS', '0.000e+00')}[fault]
 target.mkdir(parents=True, exist_ok=True)
-for name in ('VDD.log', 'VSS.log', 'VDD.current.csv', 'VSS.current.csv'):
+for name in ('VDD.log', 'VSS.log', 'VDD.current.csv', 'VSS.current.csv', 'VDD.voltage.csv', 'VSS.voltage.csv'):
     if name != net + '.current.csv':
         shutil.copy(source / name, target / name)
 
