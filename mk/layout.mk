@@ -23,7 +23,8 @@ EM_CHECK = python3 scripts/grid_em.py --def $(BUILD)/eco/$(DESIGN).def \
 KEEPOUT_CHECK = $(LAYOUT_PYTHON) scripts/gds_keepout.py --size 250
 DENSITY_CHECK = $(LAYOUT_PYTHON) scripts/metal_density.py --rules $(LAYOUT_DRC_RULES) --window 200 --step 100
 
-.PHONY: em-check em-check-fails layout-check layout-check-fails density-check density-check-fails
+.PHONY: em-check em-check-fails em-network em-network-fails layout-check layout-check-fails density-check \
+    density-check-fails
 
 # supply electromigration at peak power
 em-check: scripts/grid_em.py
@@ -41,10 +42,32 @@ define em_fault
 	@echo "em-check fails the $(1) fault as planned: $$(grep '$(2)' $(LAYOUT_OUT)/em_bad_$(1).log | head -1)"
 endef
 
-em-check-fails: scripts/grid_em.py tests/cases/em_bad.py
+em-check-fails: scripts/grid_em.py tests/cases/em_bad.py em-network-fails
 	$(call em_fault,strap,^  VDD Metal5 strap at [0-9.]*% of the limit)
 	$(call em_fault,design,^  TopMetal1 reaches its limit at [0-9.]* mW. under the design point of)
 	$(call em_fault,tap,^  VSS taps carry [0-9.]* mA in all. but the net draws)
+
+# a small network whose currents are worked out by hand in tests/cases/em_network.py, and the
+# same network with a tap current that does not add up
+EM_NETWORK = $(LAYOUT_OUT)/em_network
+EM_NETWORK_CHECK = python3 scripts/grid_em.py --def $(EM_NETWORK)/$(1)/network.def \
+    --lef $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef --run $(EM_NETWORK)/$(1) --design-mw 0.3
+
+em-network: scripts/grid_em.py tests/cases/em_network.py
+	@rm -rf $(EM_NETWORK)/good
+	@python3 tests/cases/em_network.py write $(EM_NETWORK)/good --def $(EM_NETWORK)/good/network.def
+	@$(call EM_NETWORK_CHECK,good) --elements $(EM_NETWORK)/good/elements.tsv > $(EM_NETWORK)/good.log 2>&1 \
+	    || { cat $(EM_NETWORK)/good.log; echo "em-check failed the network worked out by hand"; exit 1; }
+	@python3 tests/cases/em_network.py compare $(EM_NETWORK)/good/elements.tsv
+
+em-network-fails: scripts/grid_em.py tests/cases/em_network.py
+	@rm -rf $(EM_NETWORK)/tap
+	@python3 tests/cases/em_network.py write $(EM_NETWORK)/tap --def $(EM_NETWORK)/tap/network.def --fault tap
+	@if $(call EM_NETWORK_CHECK,tap) > $(EM_NETWORK)/tap.log 2>&1; then \
+	    cat $(EM_NETWORK)/tap.log; echo "em-check passed the network's tap fault"; exit 1; fi
+	@grep -q '^  VSS taps carry [0-9.]* mA in all. but the net draws' $(EM_NETWORK)/tap.log \
+	    || { tail -20 $(EM_NETWORK)/tap.log; echo "em-check did not fail the network's tap fault"; exit 1; }
+	@echo "em-check fails the network's tap fault as planned: $$(grep '^  VSS taps carry' $(EM_NETWORK)/tap.log)"
 
 # utilization and clock trunk of the routed database, keep-out of the GDS
 layout-check: $(LAYOUT_ROUTED) $(LAYOUT_GDS) scripts/check_layout.tcl flow/clock_trunk.tcl scripts/gds_keepout.py
