@@ -732,8 +732,8 @@ def main():
                 table.write('%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.6f\t%.6f\n' % (net, layer, kind, *box, current, spread))
 
     # worst element of each layer
-    print('current of an element: the net flow over its resistors, each oriented by its node voltages or by '
-          'Kirchhoff\'s current law; via arrays share it evenly over their cuts')
+    print('element currents are net flows, each resistor oriented by its node voltages or by Kirchhoff\'s current law, '
+          'and a via array shares its current evenly over its cuts')
     print('%-10s %-4s %-9s %16s %16s %7s %9s  %s' % ('layer', 'net', 'kind', 'worst', 'limit', 'ratio', 'limit at', 'place'))
     worst = {}
     for result in results:
@@ -772,7 +772,7 @@ def main():
     if failures:
         for failure in failures:
             print('  ' + failure)
-        print('FAIL supply em: %d over the limit, under the design point or not read' % len(failures))
+        print('FAIL supply em: %d over the limit, under the design point, not read or not adding up' % len(failures))
         return 1
     print('PASS supply em: every grid segment and via array under its limit%s' % (
         '' if not args.design_mw else ' up to the design point'))
