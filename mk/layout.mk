@@ -65,8 +65,9 @@ em-network-fails: scripts/grid_em.py tests/cases/em_network.py
 	@python3 tests/cases/em_network.py write $(EM_NETWORK)/tap --def $(EM_NETWORK)/tap/network.def --fault tap
 	@if $(call EM_NETWORK_CHECK,tap) > $(EM_NETWORK)/tap.log 2>&1; then \
 	    cat $(EM_NETWORK)/tap.log; echo "em-check passed the network's tap fault"; exit 1; fi
-	@grep -q '^  VSS taps carry [0-9.]* mA in all. but the net draws' $(EM_NETWORK)/tap.log \
-	    || { tail -20 $(EM_NETWORK)/tap.log; echo "em-check did not fail the network's tap fault"; exit 1; }
+	@for line in '^  VSS taps carry [0-9.]* mA in all. but the net draws' \
+	        '^  VSS: at 1 grid nodes the listed currents do not add up'; do grep -q "$$line" $(EM_NETWORK)/tap.log \
+	    || { tail -20 $(EM_NETWORK)/tap.log; echo "em-check did not report: $$line"; exit 1; }; done
 	@echo "em-check fails the network's tap fault as planned: $$(grep '^  VSS taps carry' $(EM_NETWORK)/tap.log)"
 
 # utilization and clock trunk of the routed database, keep-out of the GDS

@@ -59,8 +59,8 @@ EXPECTED = (('Metal1', 'rail', 'rail', 'rail', 0.050), ('Via1', 'array', 'stack'
             ('TopMetal1', 'tap', 'A', 'pin', 0.060), ('TopMetal1', 'tap', 'B', 'pin', 0.040),
             ('-', 'draw', 'stack', 'strap', 0.100))
 
-# planted fault: the current of B to SB raised to 0.050 mA on VSS, so that tap B carries 0.050 mA
-# and the taps 0.110 mA against the 0.100 mA drawn
+# planted fault: the current of B to SB raised to 0.050 mA on VSS, so that tap B carries 0.050 mA,
+# the taps 0.110 mA against the 0.100 mA drawn, and the currents at B no longer add up
 FAULTS = {'tap': ('VSS', 'B', 'SB', 0.050)}
 
 LAYERS = ('Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5', 'TopMetal1')
