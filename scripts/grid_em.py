@@ -554,8 +554,7 @@ def worst_cross_section(pieces, known):
         events[high].append((root, -flow))
     groups = defaultdict(float)
     best = (0.0, 0.0, pieces[0][0])
-    positions = sorted(events)
-    for position, following in zip(positions, positions[1:]):
+    for position in sorted(events)[:-1]:
         for root, flow in events[position]:
             groups[root] += flow
         current, spread = net_flow(groups, known)
