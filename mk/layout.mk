@@ -16,7 +16,7 @@ EM_PEAK_MW ?=
 # the power that the grid is sized for, from the flow settings
 EM_DESIGN_MW := $(shell awk '$$1 == "set" && $$2 == "peak_power" {print $$3 * 1000}' flow/config.tcl)
 EM_CHECK = python3 scripts/grid_em.py --def $(BUILD)/eco/$(DESIGN).def \
-    --lef $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_MACRO_LEFS) \
+    --lef $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_MACRO_LEFS) \
     --run $(EM_RUN) --config signoff/$(DESIGN).toml $(if $(EM_PEAK_MW),--peak-mw $(EM_PEAK_MW)) \
     --design-mw $(EM_DESIGN_MW)
 
@@ -51,7 +51,8 @@ em-check-fails: scripts/grid_em.py tests/cases/em_bad.py em-network-fails
 # same network with a tap current that does not add up
 EM_NETWORK = $(LAYOUT_OUT)/em_network
 EM_NETWORK_CHECK = python3 scripts/grid_em.py --def $(EM_NETWORK)/$(1)/network.def \
-    --lef $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef --run $(EM_NETWORK)/$(1) --design-mw 0.3
+    --lef $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
+    --run $(EM_NETWORK)/$(1) --design-mw 0.3
 
 em-network: scripts/grid_em.py tests/cases/em_network.py
 	@rm -rf $(EM_NETWORK)/good

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import csv
 import hashlib
 import json
@@ -23,8 +24,10 @@ TOLERANCE = 0.01
 # the array that holds most of its nodes and of the two corners that they span.
 VIA_REACH = 5.0
 
-# The tap currents must add up to the net's current within this share.
+# The tap currents must add up to the net's current within this share, and so must the stacks
+# of each rail to the draw of its cells.
 TAP_BALANCE = 0.01
+RAIL_BALANCE = 0.01
 
 GROUND = 'VSS'
 CELL_PIN_LAYER = 'Metal1'
@@ -53,7 +56,7 @@ def lef_layers(paths):
                 continue
             if words[0] == 'LAYER' and via is None and layer is None and len(words) == 2:
                 layer = words[1]
-                layers.setdefault(layer, {'type': None, 'limit': None})
+                layers.setdefault(layer, {'type': None, 'limit': None, 'sheet': None})
             elif words[0] == 'VIA' and layer is None and via is None:
                 via = words[1]
                 vias[via] = []
@@ -63,6 +66,8 @@ def lef_layers(paths):
                 via = via_layer = None
             elif layer and words[0] == 'TYPE':
                 layers[layer]['type'] = words[1]
+            elif layer and words[:2] == ['RESISTANCE', 'RPERSQ']:
+                layers[layer]['sheet'] = float(words[2])
             elif layer and words[0] == 'DCCURRENTDENSITY':
                 if words[1] != 'AVERAGE' or not re.fullmatch(r'[\d.]+', words[2]):
                     raise Failure('%s: DCCURRENTDENSITY of %s is not a single figure: %s' % (path, layer, line.strip()))
@@ -85,11 +90,13 @@ def lef_macros(paths):
                 continue
             if words[0] == 'MACRO':
                 macro = words[1]
-                macros.setdefault(macro, {'size': None, 'pins': []})
+                macros.setdefault(macro, {'class': None, 'size': None, 'pins': []})
+            elif macro and words[0] == 'CLASS' and macros[macro]['class'] is None:
+                macros[macro]['class'] = words[1]
             elif macro and words[0] == 'SIZE':
                 macros[macro]['size'] = (float(words[1]), float(words[3]))
             elif macro and words[0] == 'PIN':
-                pin = words[1] if words[1] in MACRO_SUPPLY_PINS else None
+                pin = words[1] if words[1] in MACRO_SUPPLY_PINS + NETS else None
             elif macro and pin and words[0] == 'END' and words[1:2] == [pin]:
                 pin = None
             elif pin and words[0] == 'LAYER':
@@ -213,11 +220,14 @@ def read_def(path, layers, lef_vias, macros):
                 layer, (x1, y1, x2, y2) = port
                 taps[net].append((layer, (x + x1, y + y1, x + x2, y + y2)))
                 port = None
-            elif section == 'COMPONENTS' and words[0] == '-' and words[2] in macros:
+            elif section == 'COMPONENTS' and words[0] == '-':
+                if words[2] not in macros:
+                    raise Failure('%s of instance %s is in none of the LEFs' % (words[2], words[1]))
                 match = re.search(r'\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)', line)
                 if not match:
-                    raise Failure('macro %s has no placement on its line' % words[1])
-                components.append((words[1], words[2], int(match.group(1)) / units, int(match.group(2)) / units, match.group(3)))
+                    raise Failure('instance %s has no placement on its line' % words[1])
+                components.append((words[1].replace('\\', ''), words[2], int(match.group(1)) / units,
+                                   int(match.group(2)) / units, match.group(3)))
             elif section == 'SPECIALNETS':
                 if words[0] == '-':
                     net = words[1] if words[1] in NETS else None
@@ -249,14 +259,20 @@ def read_def(path, layers, lef_vias, macros):
     if die is None:
         raise Failure('%s has no DIEAREA' % path)
     count = 0
+    cells = []
     for name, master, x, y, orientation in components:
         macro = macros[master]
+        if macro['class'] == 'CORE':
+            cells.append((name, master, x, y, orientation))
+            continue
         for pin, layer, *box in macro['pins']:
+            if pin not in MACRO_SUPPLY_PINS:
+                continue
             net = 'VSS' if pin == 'VSS!' else 'VDD'
             x1, y1, x2, y2 = orient(box, macro['size'], orientation)
             shapes[net][layer].add((x + x1, y + y1, x + x2, y + y2), 'macro pin')
             count += 1
-    return shapes, arrays, count, taps, die
+    return shapes, arrays, count, taps, die, cells
 
 
 def add_via(index, shapes, name, x, y, generated, lef_vias, layers):
@@ -283,7 +299,8 @@ def add_via(index, shapes, name, x, y, generated, lef_vias, layers):
                 shapes[layer].add((x + x1, y + y1, x + x2, y + y2), 'via pad')
     else:
         raise Failure('via %s is defined neither in the DEF nor in the LEF' % name)
-    index[bottom, top].add(box, {'cut': cut, 'cuts': cuts, 'flows': defaultdict(float), 'x': x, 'y': y, 'name': name})
+    index[bottom, top].add(box, {'cut': cut, 'cuts': cuts, 'flows': defaultdict(float), 'resistors': 0, 'largest': 0.0,
+                                 'x': x, 'y': y, 'name': name})
 
 
 def edge_of(box, die):
@@ -314,8 +331,9 @@ def inside(box, x, y):
     return box[0] - TOLERANCE <= x <= box[2] + TOLERANCE and box[1] - TOLERANCE <= y <= box[3] + TOLERANCE
 
 
-def read_voltages(path):
+def read_voltages(path, net):
     voltages = {}
+    terminals = {}
     with open(path) as text:
         reader = csv.reader(text)
         header = next(reader)
@@ -326,7 +344,9 @@ def read_voltages(path):
             if len(row) != 6:
                 raise Failure('%s: row not read: %s' % (path, row))
             voltages[row[2], row[3], row[4]] = float(row[5])
-    return voltages
+            if row[1] == net:
+                terminals[row[0].replace('\\', '')] = float(row[5])
+    return voltages, terminals
 
 
 def read_resistors(path, scale):
@@ -524,7 +544,10 @@ def read_currents(resistors, directions, net, shapes, arrays, taps):
             if found is None:
                 summary['unread'].append(('via %s-%s' % (layer0, layer1), x0, y0, current))
                 continue
-            index.items[found][1]['flows'][root] += flip * current
+            array = index.items[found][1]
+            array['flows'][root] += flip * current
+            array['resistors'] += 1
+            array['largest'] = max(array['largest'], current)
             continue
 
         # metal resistors, along the axis of their shape, positive towards its larger coordinate
@@ -548,25 +571,172 @@ def read_currents(resistors, directions, net, shapes, arrays, taps):
 
 
 def worst_cross_section(pieces, known):
+    # A cross-section lies between two neighbouring node positions, so a piece that ends where
+    # the next begins is never counted with it. Parallel resistors of one shape can carry current
+    # both ways, so the cross-section carries the larger of its net flow and its largest resistor.
     events = defaultdict(list)
-    for low, high, root, flow in pieces:
-        events[low].append((root, flow))
-        events[high].append((root, -flow))
+    for number, (low, high, root, flow) in enumerate(pieces):
+        events[low].append((number, root, flow))
+        events[high].append((number, root, -flow))
     groups = defaultdict(float)
-    best = (0.0, 0.0, pieces[0][0])
-    for position in sorted(events)[:-1]:
-        for root, flow in events[position]:
+    active = {}
+    best = (0.0, 0.0, 0.0, pieces[0][0], pieces[0][1])
+    positions = sorted(events)
+    for position, following in zip(positions, positions[1:]):
+        for number, root, flow in events[position]:
             groups[root] += flow
-        current, spread = net_flow(groups, known)
+            if number in active:
+                del active[number]
+            else:
+                active[number] = abs(flow)
+        net, spread = net_flow(groups, known)
+        single = max(active.values(), default=0.0)
+        current = max(net, single)
         if current > best[0]:
-            best = (current, spread, position)
+            best = (current, net, spread if net >= single else 0.0, position, following)
     return best
+
+
+def solve_segment(positions, injections, first, last, resistance):
+    # Kirchhoff's current law at the cell nodes between two stacks held at first and last (mV):
+    # a tridiagonal system, solved by elimination and back substitution, with the voltages taken
+    # from the first stack's. Returns the current of each piece towards larger x (mA).
+    conductance = [1.0 / (resistance * (high - low)) for low, high in zip(positions, positions[1:])]
+    count = len(injections)
+    ratios, values = [], []
+    for i in range(count):
+        below, above = conductance[i], conductance[i + 1]
+        diagonal = below + above
+        value = injections[i] + (above * (last - first) if i == count - 1 else 0.0)
+        if i:
+            diagonal -= below * ratios[-1]
+            value += below * values[-1]
+        ratios.append(above / diagonal)
+        values.append(value / diagonal)
+    volts = [0.0] * (count + 2)
+    volts[-1] = last - first
+    for i in reversed(range(count)):
+        volts[i + 1] = values[i] + (ratios[i] * volts[i + 2] if i < count - 1 else 0.0)
+    return [conductance[k] * (volts[k] - volts[k + 1]) for k in range(count + 1)]
+
+
+def rail_model(net, shapes, arrays, cells, macros, draws, terminals, sheet, scale, ground):
+    # Each Metal1 rail on its own metal, fed at its rail stacks. The solved network ties every
+    # cell's pin rectangles to one node through links that bridge the rail, so its rail currents
+    # are not those of the metal.
+    index = shapes[net]['Metal1']
+    rails = {}
+    for number, (box, kind) in enumerate(index.items):
+        if kind == 'rail':
+            rails[number] = {'box': box, 'stacks': [], 'loads': defaultdict(float), 'cells': [], 'draw': 0.0}
+
+    def rail_at(x, y):
+        found = [number for number in index.at(x, y) if number in rails]
+        return found[0] if len(found) == 1 else None
+
+    summary = {'stray stacks': 0, 'off rails': [], 'no voltage': [], 'cells': 0}
+    stacks = arrays[net].get(('Metal1', 'Metal2'))
+    for box, array in stacks.items if stacks else ():
+        number = rail_at((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        if number is None:
+            summary['stray stacks'] += 1
+            continue
+        rails[number]['stacks'].append((round((box[0] + box[2]) / 2, 4), box, array))
+
+    # each cell's current at the middle of its pin's rail rectangle
+    for name, master, x, y, orientation in cells:
+        macro = macros[master]
+        rects = [orient(box, macro['size'], orientation) for pin, layer, *box in macro['pins']
+                 if pin == net and layer == CELL_PIN_LAYER]
+        if not rects:
+            continue
+        x1, y1, x2, y2 = max(rects, key=lambda rect: rect[2] - rect[0])
+        middle = round(x + (x1 + x2) / 2, 4)
+        number = rail_at(middle, y + (y1 + y2) / 2)
+        draw = draws.get(name, 0.0)
+        if number is None:
+            if draw > 0.0:
+                summary['off rails'].append((draw, name))
+            continue
+        rail = rails[number]
+        rail['loads'][middle] += draw
+        rail['draw'] += draw
+        summary['cells'] += 1
+        if name in terminals:
+            rail['cells'].append((middle, name))
+        elif draw > 0.0:
+            summary['no voltage'].append(name)
+
+    # Each stack is held at the terminal voltage of the nearest cell on its rail. Only the
+    # differences drive current, and they scale with the power like the draw.
+    sign = 1.0 if ground else -1.0
+    for rail in rails.values():
+        box = rail['box']
+        width = box[3] - box[1]
+        resistance = sheet / width
+        stacks = sorted(rail['stacks'], key=lambda stack: stack[0])
+        rail['width'] = width
+        rail['segments'] = []
+        rail['delivered'] = [0.0] * len(stacks)
+        rail['stacks'] = stacks
+        if not stacks:
+            continue
+        nearby = sorted(rail['cells'])
+        held = []
+        for x, _, _ in stacks:
+            if not nearby:
+                held.append(0.0)
+                continue
+            place = bisect.bisect_left(nearby, (x, ''))
+            nearest = min(nearby[max(0, place - 1):place + 1], key=lambda cell: abs(cell[0] - x))
+            held.append(1000.0 * scale * terminals[nearest[1]])
+        rail['held'] = held
+
+        # cells between two stacks, at a stack, and beyond the outer stacks
+        places = [x for x, _, _ in stacks]
+        groups = [[] for _ in range(len(stacks) + 1)]
+        for x, draw in sorted(rail['loads'].items()):
+            k = bisect.bisect_left(places, x)
+            if k < len(places) and abs(places[k] - x) < 1e-6:
+                rail['delivered'][k] += draw
+            else:
+                groups[k].append((x, sign * draw))
+        delivered = rail['delivered']
+
+        flow = 0.0
+        pieces = []
+        west = groups[0]
+        for (x, injection), following in zip(west, [x for x, _ in west[1:]] + places[:1]):
+            flow += injection
+            pieces.append((x, following, flow))
+        delivered[0] += sign * flow
+        rail['segments'].append((box[0], places[0], None, 0, pieces))
+
+        for k in range(1, len(stacks)):
+            inside = groups[k]
+            currents = solve_segment([places[k - 1]] + [x for x, _ in inside] + [places[k]],
+                                     [injection for _, injection in inside], held[k - 1], held[k], resistance)
+            ends = [places[k - 1]] + [x for x, _ in inside] + [places[k]]
+            pieces = [(low, high, current) for low, high, current in zip(ends, ends[1:], currents)]
+            delivered[k - 1] -= sign * currents[0]
+            delivered[k] += sign * currents[-1]
+            rail['segments'].append((places[k - 1], places[k], k - 1, k, pieces))
+
+        east = groups[-1]
+        flow = -sum(injection for _, injection in east)
+        pieces = []
+        for previous, (x, injection) in zip(places[-1:] + [x for x, _ in east[:-1]], east):
+            pieces.append((previous, x, flow))
+            flow += injection
+        delivered[-1] -= sign * (pieces[0][2] if pieces else 0.0)
+        rail['segments'].append((places[-1], box[2], len(stacks) - 1, None, pieces))
+    return rails, summary
 
 
 def main():
     parser = argparse.ArgumentParser(description='supply current density against the derated LEF limits')
     parser.add_argument('--def', dest='def_file', required=True)
-    parser.add_argument('--lef', nargs='+', required=True, help='technology LEF, then the macro LEFs')
+    parser.add_argument('--lef', nargs='+', required=True, help='technology LEF, then the cell and macro LEFs')
     parser.add_argument('--run', required=True, help='sign-off output folder of an ir run')
     parser.add_argument('--currents', help='folder of NET.current.csv and NET.log, if not the run\'s own ir folder')
     parser.add_argument('--config', help='sign-off configuration, for the name of the workload')
@@ -591,10 +761,11 @@ def main():
 
     # peak power and the power that the currents were solved at
     table = run / 'power' / 'instances.tsv'
-    signoff_mw = 0.0
+    power = {}
     with open(table) as text:
         for row in csv.DictReader(text, delimiter='\t'):
-            signoff_mw += float(row['total_w']) * 1000.0
+            power[row['instance']] = float(row['total_w'])
+    signoff_mw = sum(power.values()) * 1000.0
     if signoff_mw <= 0.0:
         raise Failure('%s gives no power' % table)
     workload = 'not named'
@@ -608,7 +779,7 @@ def main():
         peak_mw, run, workload, '' if peak_mw == signoff_mw else ', raised to the stated peak'))
 
     # grid, pins and limits
-    shapes, arrays, pins, taps, die = read_def(args.def_file, layers, lef_vias, macros)
+    shapes, arrays, pins, taps, die, cells = read_def(args.def_file, layers, lef_vias, macros)
     for net in NETS:
         if not taps[net]:
             raise Failure('%s has no %s pin to feed the net' % (args.def_file, net))
@@ -629,11 +800,18 @@ def main():
     volts = float(match.group(1)) if match else 0.0
     if volts <= 0.0:
         raise Failure('%s/%s.log gives no supply voltage' % (currents, NETS[0]))
+    sheet = layers.get(CELL_PIN_LAYER, {}).get('sheet')
+    if not sheet:
+        raise Failure('no sheet resistance for %s in the technology LEF' % CELL_PIN_LAYER)
 
     results = []
     failures = []
     tap_rows = []
     elements = []
+    solved_rails = []
+    unpowered = [name for name, *_ in cells if name not in power]
+    if unpowered:
+        failures.append('%d cells have no row in the power table, among them %s' % (len(unpowered), unpowered[0]))
     for net in NETS:
         log = (currents / ('%s.log' % net)).read_text()
         match = re.search(r'Total power\s*:\s*([\d.eE+-]+)\s*W', log)
@@ -642,7 +820,7 @@ def main():
         solved_mw = float(match.group(1)) * 1000.0
         scale = max(1.0, peak_mw / solved_mw)
         resistors = read_resistors(currents / ('%s.current.csv' % net), scale)
-        voltages = read_voltages(currents / ('%s.voltage.csv' % net))
+        voltages, terminals = read_voltages(currents / ('%s.voltage.csv' % net), net)
         print('%s: %d resistors, solved at %.2f mW, currents scaled by %.3f' % (net, len(resistors), solved_mw, scale))
 
         closed, sources = grid_nodes(resistors, net, shapes, taps[net])
@@ -688,8 +866,8 @@ def main():
                     net, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2, unsettled))
             flows.append(current)
             tap_rows.append((net, edge_of(box, die), (box[0] + box[2]) / 2, (box[1] + box[3]) / 2, current, drawn))
-            elements.append((net, layer, 'tap', box, current, 0.0))
-        elements.append((net, '-', 'draw', die, drawn, 0.0))
+            elements.append((net, layer, 'tap', box, current, current, 0.0))
+        elements.append((net, '-', 'draw', die, drawn, drawn, 0.0))
         if abs(sum(flows) - drawn) > TAP_BALANCE * drawn:
             failures.append('%s taps carry %.2f mA in all, but the net draws %.2f mA' % (net, sum(flows), drawn))
 
@@ -700,11 +878,20 @@ def main():
             box, kind = shapes[net][layer].items[number]
             horizontal = box[2] - box[0] >= box[3] - box[1]
             width = box[3] - box[1] if horizontal else box[2] - box[0]
-            current, spread, where = worst_cross_section(pieces, known)
-            x, y = (where, (box[1] + box[3]) / 2) if horizontal else ((box[0] + box[2]) / 2, where)
-            results.append((current / width / limits[layer], net, layer, kind, current, width,
-                            '%.2f mA on %.2f um at (%.2f, %.2f)' % (current, width, x, y)))
-            elements.append((net, layer, kind, box, current, spread))
+            current, flow, spread, low, high = worst_cross_section(pieces, known)
+            if horizontal:
+                place = '%.2f mA on %.2f um from x = %.2f to %.2f at y = %.2f' % (
+                    current, width, low, high, (box[1] + box[3]) / 2)
+            else:
+                place = '%.2f mA on %.2f um from y = %.2f to %.2f at x = %.2f' % (
+                    current, width, low, high, (box[0] + box[2]) / 2)
+            if current > flow + ROUNDING * current + FLOOR:
+                place += ', net flow %.2f mA' % flow
+            elements.append((net, layer, kind, box, current, flow, spread))
+            if layer == CELL_PIN_LAYER:
+                solved_rails.append((current / width / limits[layer], net, kind, place))
+                continue
+            results.append((current / width / limits[layer], net, layer, kind, current, width, place))
             if spread > ROUNDING * current + FLOOR:
                 spreads.append((spread / width / limits[layer], spread, results[-1]))
         for index in arrays[net].values():
@@ -712,12 +899,86 @@ def main():
                 cut = array['cut']
                 if cut not in limits:
                     raise Failure('no DC current limit for %s in the technology LEF' % cut)
-                current, spread = net_flow(array['flows'], known)
+                # Cuts of one array can carry unequal currents, even opposite ones, so each resistor
+                # stands for an even share of the cuts and the largest sets the current of a cut.
+                flow, _ = net_flow(array['flows'], known)
+                share = array['cuts'] / array['resistors'] if array['resistors'] else array['cuts']
+                current = array['largest'] / share * array['cuts']
                 results.append((current / array['cuts'] / limits[cut], net, cut, 'array', current, array['cuts'],
-                                '%.3f mA over %d cuts at (%.2f, %.2f)' % (current, array['cuts'], array['x'], array['y'])))
-                elements.append((net, cut, 'array', box, current, spread))
-                if spread > ROUNDING * current + FLOOR:
-                    spreads.append((spread / array['cuts'] / limits[cut], spread, results[-1]))
+                                '%.3f mA a cut, %.3f mA in the largest of %d resistors over %d cuts, net flow %.3f mA, '
+                                'at (%.2f, %.2f)' % (current / array['cuts'], array['largest'], array['resistors'],
+                                                     array['cuts'], flow, array['x'], array['y'])))
+                elements.append((net, cut, 'array', box, current, flow, 0.0))
+
+        # Metal1 rails on their own metal, against the cells' draw
+        draws = {name: watts * 1000.0 / volts * scale for name, watts in power.items()}
+        rails, summary = rail_model(net, shapes, arrays, cells, macros, draws, terminals, sheet, scale, net == GROUND)
+        limit = limits[CELL_PIN_LAYER]
+        deviations = []
+        guessed = []
+        model_gap = 0.0
+        for rail in rails.values():
+            box = rail['box']
+            y = (box[1] + box[3]) / 2
+            name = '%s rail at y = %.2f um, x = %.2f to %.2f' % (net, y, box[0], box[2])
+            places = [x for x, _, _ in rail['stacks']]
+            best = None
+            for west, east, first, last, chain in rail['segments']:
+                largest = max(chain, key=lambda piece: abs(piece[2]), default=None)
+                current = abs(largest[2]) if largest else 0.0
+                elements.append((net, CELL_PIN_LAYER, 'segment', (west, box[1], east, box[3]), current, current, 0.0))
+                if largest and (best is None or current > best[0]):
+                    best = (current, largest, first, last)
+            if best:
+                current, (low, high, _), first, last = best
+                if first is None:
+                    where = 'at the west end, fed from the stack at x = %.2f alone' % places[last]
+                elif last is None:
+                    where = 'at the east end, fed from the stack at x = %.2f alone' % places[first]
+                else:
+                    where = 'between the stacks at x = %.2f and %.2f' % (places[first], places[last])
+                results.append((current / rail['width'] / limit, net, CELL_PIN_LAYER, 'rail', current, rail['width'],
+                                '%.4f mA on %.2f um from x = %.2f to %.2f at y = %.2f, %s' % (
+                                    current, rail['width'], low, high, y, where)))
+
+            # the stacks must deliver what the cells draw, in the model and in the solved network
+            solved = unknown = carried = 0.0
+            for (_, area, array), delivered in zip(rail['stacks'], rail['delivered']):
+                upwards = array['flows'].get(known, 0.0)
+                unknown += sum(abs(flow) for root, flow in array['flows'].items() if root != known)
+                carried += array['largest'] * array['resistors']
+                solved += upwards if net == GROUND else -upwards
+                elements.append((net, array['cut'], 'stack', area, delivered, upwards if net == GROUND else -upwards, 0.0))
+            elements.append((net, CELL_PIN_LAYER, 'rail draw', box, rail['draw'], solved, 0.0))
+            tolerance = RAIL_BALANCE * rail['draw'] + FLOOR
+            model_gap = max(model_gap, abs(sum(rail['delivered']) - rail['draw']))
+            if not rail['stacks'] and rail['draw'] > tolerance:
+                failures.append('%s: no stack feeds its cells, which draw %.4f mA' % (name, rail['draw']))
+            elif abs(sum(rail['delivered']) - rail['draw']) > tolerance:
+                failures.append('%s: the rail model\'s stacks deliver %.4f mA, its cells draw %.4f mA' % (
+                    name, sum(rail['delivered']), rail['draw']))
+            gap = abs(solved - rail['draw'])
+            if unknown > tolerance:
+                guessed.append(unknown)
+            else:
+                deviations.append((gap, solved, name, rail['draw']))
+            if gap > tolerance + unknown + ROUNDING * carried:
+                failures.append('%s: its stacks deliver %.4f mA in the solved network, its cells draw %.4f mA' % (
+                    name, solved, rail['draw']))
+        for draw, cell in sorted(summary['off rails'], reverse=True)[:5]:
+            failures.append('%s pin of %s lies on no %s rail, %.4f mA' % (net, cell, net, draw))
+        if summary['no voltage']:
+            failures.append('%d cells on %s rails have no terminal voltage, among them %s' % (
+                len(summary['no voltage']), net, summary['no voltage'][0]))
+        print('  rail model: %d rails, %d stacks, %d cell pins, Metal1 at %.3f ohm a square, each stack held at the '
+              'terminal voltage of the nearest cell on its rail, %d Via1 arrays off the rails' % (
+                  len(rails), sum(len(rail['stacks']) for rail in rails.values()), summary['cells'], sheet,
+                  summary['stray stacks']))
+        gap, solved, name, draw = max(deviations, default=(0.0, 0.0, 'none', 0.0))
+        print('  rails add up: in the rail model within %.6f mA; in the solved network the widest gap of a rail whose '
+              'stacks are all oriented is %.4f mA, %.4f against %.4f mA drawn on the %s, and %d rails add up only with a '
+              'sign chosen for stacks of unknown direction, at most %.4f mA on one rail' % (
+                  model_gap, gap, solved, draw, name, len(guessed), max(guessed, default=0.0)))
         if spreads:
             share, spread, result = max(spreads)
             print('  %d elements rest in part on currents without a direction and are judged at the most they can '
@@ -726,13 +987,15 @@ def main():
 
     if args.elements:
         with open(args.elements, 'w') as table:
-            table.write('net\tlayer\tkind\tx1\ty1\tx2\ty2\tcurrent_ma\tspread_ma\n')
-            for net, layer, kind, box, current, spread in elements:
-                table.write('%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.6f\t%.6f\n' % (net, layer, kind, *box, current, spread))
+            table.write('net\tlayer\tkind\tx1\ty1\tx2\ty2\tcurrent_ma\tnet_ma\tspread_ma\n')
+            for net, layer, kind, box, current, flow, spread in elements:
+                table.write('%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.6f\t%.6f\t%.6f\n' % (
+                    net, layer, kind, *box, current, flow, spread))
 
     # worst element of each layer
-    print('element currents are net flows, each resistor oriented by its node voltages or by Kirchhoff\'s current law, '
-          'and a via array shares its current evenly over its cuts')
+    print('a cross-section between nodes carries the larger of its net flow and its largest resistor, each resistor '
+          'oriented by its node voltages or by Kirchhoff\'s current law; a via array\'s cut carries its largest resistor '
+          'over the cuts that the resistor stands for; Metal1 is the rail model')
     print('%-10s %-4s %-9s %16s %16s %7s %9s  %s' % ('layer', 'net', 'kind', 'worst', 'limit', 'ratio', 'limit at', 'place'))
     worst = {}
     for result in results:
@@ -755,6 +1018,10 @@ def main():
     for layer in ('Metal1', 'Metal5', 'TopMetal1', 'TopVia1'):
         if layer not in worst:
             failures.append('no current found on %s, where the grid must carry it' % layer)
+    if solved_rails:
+        ratio, net, kind, place = max(solved_rails)
+        print('solved network\'s Metal1, for comparison and not judged: %s %s, %s, %.1f%% of the limit, %s' % (
+            net, kind, place, 100 * ratio, 'reached at %.1f mW' % (peak_mw / ratio) if ratio > 0.0 else 'never reached'))
 
     print('tap pins: current entering each pin, and its share of the net')
     print('%-4s %-6s %9s %9s %10s %7s' % ('net', 'edge', 'x', 'y', 'current', 'share'))
