@@ -48,8 +48,9 @@ em-check-fails: scripts/grid_em.py tests/cases/em_bad.py em-network-fails
 	$(call em_fault,tap,^  VSS taps carry [0-9.]* mA in all. but the net draws)
 
 # a small network whose currents are worked out by hand in tests/cases/em_network.py, and the
-# same network with a tap current that does not add up
+# same network with each of its planted faults, which the check must report line for line
 EM_NETWORK = $(LAYOUT_OUT)/em_network
+EM_NETWORK_FAULTS = tap counterflow twoway rail
 EM_NETWORK_CHECK = python3 scripts/grid_em.py --def $(EM_NETWORK)/$(1)/network.def \
     --lef $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
     --run $(EM_NETWORK)/$(1) --design-mw 0.3
@@ -62,14 +63,15 @@ em-network: scripts/grid_em.py tests/cases/em_network.py
 	@python3 tests/cases/em_network.py compare $(EM_NETWORK)/good/elements.tsv
 
 em-network-fails: scripts/grid_em.py tests/cases/em_network.py
-	@rm -rf $(EM_NETWORK)/tap
-	@python3 tests/cases/em_network.py write $(EM_NETWORK)/tap --def $(EM_NETWORK)/tap/network.def --fault tap
-	@if $(call EM_NETWORK_CHECK,tap) > $(EM_NETWORK)/tap.log 2>&1; then \
-	    cat $(EM_NETWORK)/tap.log; echo "em-check passed the network's tap fault"; exit 1; fi
-	@for line in '^  VSS taps carry [0-9.]* mA in all. but the net draws' \
-	        '^  VSS: at 1 grid nodes the listed currents do not add up'; do grep -q "$$line" $(EM_NETWORK)/tap.log \
-	    || { tail -20 $(EM_NETWORK)/tap.log; echo "em-check did not report: $$line"; exit 1; }; done
-	@echo "em-check fails the network's tap fault as planned: $$(grep '^  VSS taps carry' $(EM_NETWORK)/tap.log)"
+	@for fault in $(EM_NETWORK_FAULTS); do \
+	    rm -rf $(EM_NETWORK)/$$fault; \
+	    python3 tests/cases/em_network.py write $(EM_NETWORK)/$$fault --def $(EM_NETWORK)/$$fault/network.def \
+	        --fault $$fault || exit 1; \
+	    if $(call EM_NETWORK_CHECK,$$fault) > $(EM_NETWORK)/$$fault.log 2>&1; then \
+	        cat $(EM_NETWORK)/$$fault.log; echo "em-check passed the network's $$fault fault"; exit 1; fi; \
+	    python3 tests/cases/em_network.py judge $$fault $(EM_NETWORK)/$$fault.log \
+	        || { tail -20 $(EM_NETWORK)/$$fault.log; exit 1; }; \
+	done
 
 # utilization and clock trunk of the routed database, keep-out of the GDS
 layout-check: $(LAYOUT_ROUTED) $(LAYOUT_GDS) scripts/check_layout.tcl flow/clock_trunk.tcl scripts/gds_keepout.py

@@ -1,6 +1,7 @@
 import argparse
 import hashlib
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -98,9 +99,36 @@ EXPECTED = (('Metal1', 'rail', 'C', 'rail', 0.050, 0.050), ('Metal1', 'rail', 'C
             ('TopMetal1', 'tap', 'A', 'pin', 0.075, 0.075), ('TopMetal1', 'tap', 'B', 'pin', 0.075, 0.075),
             ('-', 'draw', 'C', 'strap', 0.150, 0.150))
 
-# planted fault: B2 to SB carries 0.085 mA on VSS, so that tap B carries 0.085 mA, the taps
-# 0.160 mA against the 0.150 mA drawn, and the currents at B2 no longer add up
-FAULTS = {'tap': ({('B2', 'SB'): 0.085}, {})}
+# Planted faults, each on the VSS net but for the power table's, and the lines that the check
+# must fail it with:
+#   tap          B2 to SB carries 0.085 mA, so the taps carry 0.160 mA against 0.150 mA drawn
+#   counterflow  1.900 mA circulates through C5, M and N, so that C5 to M carries 1.990 mA on
+#                the 2.6 um strap beside 1.930 mA back from M to N, a net flow of 0.060 mA
+#   twoway       0.300 mA circulates up and down the Via1 array of stack W, 0.310 mA in a
+#                resistor of 2 cuts against a net flow of 0.005 mA
+#   rail         the power table gives Y2 0.030 mA and X3 0.040 mA, so rail 2 draws 0.060 mA from
+#                stacks that deliver 0.050 mA in the solved network, and rail 1 the other way
+FAULTS = {'tap': ({('B2', 'SB'): 0.085}, {}),
+          'counterflow': ({('C5', 'M'): 1.990, ('M', 'N'): 1.930, ('C5', 'N'): 1.890}, {}),
+          'twoway': ({('Wa', 'W2'): 0.310, ('W2', 'Wb'): 0.305}, {}),
+          'rail': ({}, {'Y2': 0.030, 'X3': 0.040})}
+MESSAGES = {
+    'tap': ('VSS taps carry 0.16 mA in all, but the net draws 0.15 mA',
+            'VSS: at 1 grid nodes the listed currents do not add up'),
+    'counterflow': ('VSS Metal5 strap at 109.3% of the limit: 1.99 mA on 2.60 um from x = 90.00 to 100.00 at '
+                    'y = 10.00, net flow 0.06 mA',
+                    'Metal5 reaches its limit at 0.2 mW, under the design point of 0.3 mW: VSS strap, 1.99 mA'),
+    'twoway': ('VSS Via1 array at 110.7% of the limit: 0.155 mA a cut, 0.310 mA in the largest of 2 resistors '
+               'over 4 cuts, net flow 0.005 mA, at (80.00, 40.24)',
+               'Via1 reaches its limit at 0.2 mW, under the design point of 0.3 mW: VSS array, 0.155 mA a cut'),
+    'rail': ('VSS rail at y = 40.24 um, x = 20.00 to 180.00: its stacks deliver 0.0500 mA in the solved network, '
+             'its cells draw 0.0600 mA',
+             'VDD rail at y = 44.02 um, x = 20.00 to 180.00: its stacks deliver 0.0500 mA in the solved network, '
+             'its cells draw 0.0600 mA',
+             'VSS rail at y = 10.00 um, x = 60.00 to 140.00: its stacks deliver 0.1000 mA in the solved network, '
+             'its cells draw 0.0900 mA',
+             'VDD rail at y = 13.78 um, x = 60.00 to 140.00: its stacks deliver 0.1000 mA in the solved network, '
+             'its cells draw 0.0900 mA')}
 
 LAYERS = ('Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5', 'TopMetal1')
 PIN_OFFSET = 0.96
@@ -266,6 +294,24 @@ def compare(path):
     return 1 if misses else 0
 
 
+def judge(fault, path):
+    # the check must report exactly the planted fault's lines and nothing else
+    text = Path(path).read_text()
+    lines = [line[2:] for line in text.splitlines() if line.startswith('  ') and not line.startswith('   ')]
+    misses = ['not reported: %s' % message for message in MESSAGES[fault]
+              if not any(line.startswith(message) for line in lines)]
+    match = re.search(r'^FAIL supply em: (\d+) ', text, re.MULTILINE)
+    if not match:
+        misses.append('no FAIL line in %s' % path)
+    elif int(match.group(1)) != len(MESSAGES[fault]):
+        misses.append('%s failures reported, %d planted' % (match.group(1), len(MESSAGES[fault])))
+    for miss in misses:
+        print('  ' + miss)
+    print('%s %s fault: %s' % ('FAIL' if misses else 'PASS', fault,
+                               'the check did not report it as planted' if misses else MESSAGES[fault][0]))
+    return 1 if misses else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description='supply network with hand-worked currents for the supply EM check')
     commands = parser.add_subparsers(dest='command', required=True)
@@ -275,10 +321,15 @@ def main():
     command.add_argument('--fault', choices=sorted(FAULTS))
     command = commands.add_parser('compare', help='compare the check\'s element table with the hand-worked figures')
     command.add_argument('elements')
+    command = commands.add_parser('judge', help='compare the check\'s report on a fault with the planted lines')
+    command.add_argument('fault', choices=sorted(FAULTS))
+    command.add_argument('report')
     args = parser.parse_args()
     if args.command == 'write':
         write(Path(args.folder), args.def_path, args.fault)
         return 0
+    if args.command == 'judge':
+        return judge(args.fault, args.report)
     return compare(args.elements)
 
 
