@@ -202,6 +202,7 @@ set cap_margin 10
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 0.1
+set eco_rounds 3
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -14,78 +14,93 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
-# Slew and capacitance are repaired again on the extracted wires, since detailed routing
-# lengthened some nets past what the global routes showed (an SRAM data output reached
-# 64.7 fF against its 64 fF limit). The extraction is written and read back, because timing
-# sees it only then. Only new and resized cells move, and only their nets are rerouted.
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $out/${design}_before.spef
-read_spef $out/${design}_before.spef
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $out/electrical_before.rpt
-
-keep_to_clock_layers [gate_clock_nets $block]
-set old_insts [dict create]
-foreach inst [$block getInsts] {
-    dict set old_insts [$inst getName] [[$inst getMaster] getName]
-}
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-
-# Setup is repaired on the extracted wires as well. Detailed routing left weak drivers on some
-# long nets (a nand4_1 on 84 fF took 1.2 ns), which the global routes had shown shorter.
-repair_timing -setup -setup_margin $eco_setup_margin
-
-set new_insts {}
-set resized 0
-foreach inst [$block getInsts] {
-    if {![dict exists $old_insts [$inst getName]]} {
-        lappend new_insts $inst
-    } elseif {[dict get $old_insts [$inst getName]] ne [[$inst getMaster] getName]} {
-        lappend new_insts $inst
-        incr resized
+# Slew, capacitance and setup are repaired again on the extracted wires, since detailed routing
+# lengthened some nets past what the global routes showed (an SRAM data output reached 64.7 fF
+# against its 64 fF limit, and a nand4_1 took 1.2 ns on 84 fF). The extraction is written and read
+# back, because timing sees it only then. Only new and resized cells move, and only their nets are
+# routed again. A rerouted net can itself come out longer around a macro, so the round is repeated
+# while setup is short of the margin.
+proc eco_round {round} {
+    global design out platform_dir block eco_slew_margin eco_cap_margin eco_setup_margin fill_cells
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    write_spef $out/${design}_round$round.spef
+    read_spef $out/${design}_round$round.spef
+    set slack [sta::worst_slack -max]
+    puts [format "eco round %d: worst setup slack %.3f ns on the extracted wires" $round $slack]
+    if {$round == 1} {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $out/electrical_before.rpt
+    } elseif {$slack >= $eco_setup_margin} {
+        return 0
     }
-}
-puts "eco: [expr {[llength $new_insts] - $resized}] cells added, $resized resized"
 
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+    keep_to_clock_layers [gate_clock_nets $block]
+    set old_insts [dict create]
+    foreach inst [$block getInsts] {
+        dict set old_insts [$inst getName] [[$inst getMaster] getName]
     }
-}
-foreach inst $new_insts {
-    $inst setPlacementStatus PLACED
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
+
+    set new_insts {}
+    set resized 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $old_insts [$inst getName]]} {
+            lappend new_insts $inst
+        } elseif {[dict get $old_insts [$inst getName]] ne [[$inst getMaster] getName]} {
+            lappend new_insts $inst
+            incr resized
+        }
+    }
+    puts "eco round $round: [expr {[llength $new_insts] - $resized}] cells added, $resized resized"
+
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    foreach inst $new_insts {
         $inst setPlacementStatus PLACED
     }
-}
-
-# every net that touches a new or resized cell loses its wires and is routed again
-set rerouted {}
-foreach inst $new_insts {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
         }
-        if {[lsearch -exact $rerouted $net] < 0} {
-            lappend rerouted $net
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+    }
+
+    # every net that touches a new or resized cell loses its wires and is routed again
+    set rerouted {}
+    foreach inst $new_insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[lsearch -exact $rerouted $net] < 0} {
+                lappend rerouted $net
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
             }
         }
     }
-}
-puts "eco: [llength $rerouted] nets rerouted"
-global_route -end_incremental
+    puts "eco round $round: [llength $rerouted] nets rerouted"
+    global_route -end_incremental
 
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-detailed_route -output_drc $out/drc.rpt
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $out/drc.rpt
+    return 1
+}
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    if {![eco_round $round]} {
+        break
+    }
+}
 
 # Trunk pieces that the router narrowed are drawn again at the rule's width. Signal wires that
 # leave a piece or a jog no room are taken away and routed again, and a second pass then redraws

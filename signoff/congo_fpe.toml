@@ -116,9 +116,9 @@ mode = "func"
 workload = "$power_run"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
-sources.VDD = [["TopMetal1", 435.08, 1675.88], ["TopMetal1", 1335.08, 1675.88], ["TopMetal1", 2235.08, 1675.88],
+sources.VDD = [["TopMetal1", 435.08, 1687.22], ["TopMetal1", 1335.08, 1687.22], ["TopMetal1", 2235.08, 1687.22],
                ["TopMetal1", 935.08, 10.00], ["TopMetal1", 2335.08, 10.00]]
-sources.VSS = [["TopMetal1", 459.08, 1675.88], ["TopMetal1", 1359.08, 1675.88], ["TopMetal1", 2259.08, 1675.88],
+sources.VSS = [["TopMetal1", 459.08, 1687.22], ["TopMetal1", 1359.08, 1687.22], ["TopMetal1", 2259.08, 1687.22],
                ["TopMetal1", 859.08, 10.00], ["TopMetal1", 2359.08, 10.00]]
 
 [[fault]]
