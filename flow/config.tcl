@@ -201,7 +201,7 @@ set slew_margin 10
 set cap_margin 10
 set eco_slew_margin 10
 set eco_cap_margin 10
-set eco_setup_margin 0.1
+set eco_setup_margin 0.3
 set eco_rounds 3
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
