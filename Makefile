@@ -13,7 +13,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl)) /opt/signoff/sdc.tcl
 SETTINGS := flow/config.tcl flow/libraries.tcl flow/rc.tcl $(ROUTER_HOOK)
 
-.PHONY: all synth floorplan place cts route eco finish image ir-estimate early equiv ci ci-flow check-floorplan check-floorplan-fails signoff clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco finish image grid-image ir-estimate early equiv ci ci-flow check-floorplan check-floorplan-fails signoff clean-flow FORCE
 
 all: cts
 
@@ -91,6 +91,12 @@ image: $(BUILD)/eco/$(DESIGN).odb flow/image.tcl
 	@DEF=$(BUILD)/eco/$(DESIGN).def IMAGE=doc/layout.png $(IMAGE_RUN) flow/image.tcl > $(BUILD)/eco/image.log 2>&1 \
 	    || { tail -20 $(BUILD)/eco/image.log; exit 1; }
 	@test -s doc/layout.png
+
+# picture of the supply grid, the tap pins and the clock trunks
+grid-image: $(BUILD)/eco/$(DESIGN).odb flow/grid_image.tcl flow/clock_trunk.tcl
+	@DEF=$(BUILD)/eco/$(DESIGN).def IMAGE=doc/grid.png $(IMAGE_RUN) flow/grid_image.tcl > $(BUILD)/eco/grid_image.log 2>&1 \
+	    || { tail -20 $(BUILD)/eco/grid_image.log; exit 1; }
+	@test -s doc/grid.png
 
 # floorplan and scan check of the placed design and the settings
 CHECK_INPUT ?= $(BUILD)/gplace/$(DESIGN).odb
