@@ -624,9 +624,12 @@ def check_ir(path, limit, factor):
             faults.append(f'no {net} drop')
             continue
         peak, raised = float(row.group(2)), float(row.group(4))
+        peak_mv, raised_mv = float(row.group(1)), float(row.group(3))
         figures.append(f'{net} {peak:.2f}% at peak, {raised:.2f}% at {factor:g} x peak, {row.group(6)}% left for the chip')
-        if abs(raised - peak * factor) > 0.01:
-            faults.append(f'{net} {raised:.2f}% at {factor:g} x peak is not {factor:g} x {peak:.2f}%')
+        # the millivolt figures are compared, each rounded to 0.01 mV, since the rounded percentages
+        # need not scale (0.436% reads 0.44% and 1.25 x 0.436% reads 0.54%)
+        if abs(raised_mv - peak_mv * factor) > 0.005 * (1 + factor) + 1e-9:
+            faults.append(f'{net} {raised_mv:.2f} mV at {factor:g} x peak is not {factor:g} x {peak_mv:.2f} mV')
         if abs(float(row.group(6)) - (limit - raised)) > 0.01:
             faults.append(f'{net} leaves {row.group(6)}% for the chip, not {limit:g}% less {raised:.2f}%')
         if raised > limit:

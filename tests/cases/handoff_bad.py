@@ -123,8 +123,11 @@ def main():
     text = plant(text, r'^workload .*\n', '', flags=re.M)
     text = plant(text, r'^(VSS\s+)[\d.]+ mV\s+[\d.]+%\s+[\d.]+ mV\s+[\d.]+%',
                  lambda found: f'{found.group(1)}24.00 mV  2.00%   30.00 mV  2.50%')
+    text = plant(text, r'^(VDD\s+)[\d.]+ mV\s+[\d.]+%\s+[\d.]+ mV\s+[\d.]+%',
+                 lambda found: f'{found.group(1)}5.00 mV  0.42%    7.00 mV  0.58%')
     (target / f'{design}_ir.rpt').write_text(text)
-    expected += ['FAIL ir', 'no workload, peak window and power corner', 'VSS drops 2.50% at 1.25 x peak power, over 2%']
+    expected += ['FAIL ir', 'no workload, peak window and power corner', 'VSS drops 2.50% at 1.25 x peak power, over 2%',
+                 'VDD 7.00 mV at 1.25 x peak is not 1.25 x 5.00 mV']
 
     # EM report without the Metal5 limit, the first VDD tap and the verdict
     text = (source / f'{design}_em.rpt').read_text()
