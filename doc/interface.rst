@@ -324,7 +324,14 @@ tick. An aging sweep takes 1,024 bank cycles, and a lane gives receive events
 at most seven of every eight bank cycles, so the aging minimum is 8,192
 cycles under full receive load and 1,024 with none. The sweep takes its
 reserved slot as it starts, so under full receive load its last word is read
-16 cycles before the next tick of an 8,192-cycle divider. The protection sweep
+16 cycles before the next tick of an 8,192-cycle divider. A configuration
+access to a session also takes a bank slot. At a divider of 1,024 cycles the
+sweep has no slot to spare, so a single access delays the sweep past the next
+tick, and every later tick then arrives during a sweep and counts as an
+overrun. The 1,024-cycle minimum therefore holds only while the lanes get
+neither receive events nor configuration accesses, and a divider of 8,192
+cycles holds under any load. The bench run ``sessions`` writes all 2,048
+sessions with the divider at 8,192 cycles and counts no overrun. The protection sweep
 takes 512 cycles. A tick that arrives while the sweep before it still runs is
 held once, starts the next sweep when the current one ends, and counts as an
 overrun. A further tick during that time is lost and also counted.
@@ -340,17 +347,24 @@ bits     field        meaning
 32       rdi          remote defect indication from the far end
 =======  ===========  ==============================================
 
-A receive event for a session at or above ``CC_LANES * 512`` is accepted and
-dropped, and counted in ``counters`` 15:0. For an enabled session with a
-matching MEP ID the countdown is reloaded to three times the interval,
-``rdi`` is stored and ``mismatch`` is cleared. If ``loc`` was 1 it becomes 0
-and an own-defect clear is applied to the monitored entity. A receive event
-with another MEP ID sets ``mismatch``, is counted in ``counters`` 31:16 and
-leaves the countdown alone. A receive event for a disabled session is ignored.
+For an enabled session with a matching MEP ID the countdown is reloaded to
+three times the interval, ``rdi`` is stored and ``mismatch`` is cleared. If
+``loc`` was 1 it becomes 0 and an own-defect clear is applied to the monitored
+entity. A receive event with another MEP ID sets ``mismatch``, is counted in
+``counters`` 31:16 and leaves the countdown alone. A receive event for a
+disabled session is ignored.
 
 On each aging tick each lane sweeps its 512 words once. For every enabled
 session with ``loc`` 0 the countdown is decreased. When it reaches 0, ``loc``
 becomes 1 and an own-defect set is applied to the monitored entity.
+
+A receive event for a session at or above ``CC_LANES * 512`` is accepted and
+dropped, and counted in ``counters`` 15:0. In the bench run ``sessions`` all
+2,048 sessions are enabled at an interval of 1. Each loses continuity at the
+third sweep of its word after its start and sends one LDI, and one AC-fault
+raise for a PW, 13 to 56 cycles after that sweep. The receive events for
+sessions 2,048 and 4,095 are dropped and ``counters`` 15:0 reads 2, while
+those for sessions 1,536 and 2,047 reload their countdowns.
 
 Section status
 --------------
@@ -577,6 +591,13 @@ rises, and read from there. A new run clears done in the ``clk`` domain, and
 the copy keeps the previous result until the new run ends. ``jtag_trst_n``
 clears the copy, and it is copied again while done is still 1 in the ``clk``
 domain.
+
+A run on good macros reads 0x4001 while the request is still high (done and the
+acknowledge). A fault in one macro sets the fail bit and that macro's flag
+alone, so a stuck bit in ``cc_bank`` 3 reads 0x4023 and one in ``prot_tab``
+reads 0x4803. The bench run ``mbist_flags`` checks the good run and a stuck
+cell of ``prot_tab``, and ``make mbist-faults`` checks a stuck bit in each of
+the 12 macros in turn.
 
 Figures
 -------

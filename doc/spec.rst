@@ -160,32 +160,32 @@ while the unit is held in reset. The hold gate and the group gates of a unit
 sit side by side on the tree, each with its own subtree. A few registers stay on
 the ungated clock.
 
-The flop counts below are those of the r16 netlist, in which synthesis has
-removed the constant bits of a few registers (the event words of ``seq`` keep
-26 of their 32 bits). Up to run r16 the RTL gated only the three groups of
-``cfg`` marked r16. The gating report of the r61 layout counts the same flops
-and gates in every unit.
+The flop counts below are those of the gating report of the layout of record,
+run r76 with four lanes, in which synthesis has removed the constant bits of a
+few registers (the event words of ``seq`` keep 26 of their 32 bits). Up to run
+r16 the RTL gated only the three groups of ``cfg`` marked r16. Release 1.0
+(r61, three lanes) had 6,602 flops under 171 gates.
 
 ============  =======  ======  ===========  ==========  ========
 unit          flops    gates   group gates  hold gate   ungated
                                             only
 ============  =======  ======  ===========  ==========  ========
-``cfg``       642      8       532          110         0
-``cc_rx``     153      5       144          9           0
+``cfg``       645      8       532          113         0
+``cc_rx``     154      5       144          10          0
 ``sec_mon``   200      2       135          65          0
-``cc_lane``   3 x 524  3 x 12  3 x 513      3 x 11      0
-``seq``       165      5       158          7           0
+``cc_lane``   4 x 524  4 x 12  4 x 513      4 x 11      0
+``seq``       166      5       158          8           0
 ``walker``    1,640    45      1,602        38          0
 ``prot``      1,841    61      1,830        11          0
 ``act``       269      6       264          5           0
-``mbist``     53       1       50           0           3
+``mbist``     54       1       51           0           3
 ``rst_ctrl``  3        0       0            0           3
-``tap``       64       2       45           0           19
-all           6,602    171     6,299        278         25
+``tap``       65       2       46           0           19
+all           7,133    183     6,814        294         25
 ============  =======  ======  ===========  ==========  ========
 
 The counts of ``cc_lane``, ``seq``, ``walker``, ``prot`` and ``act`` include
-the MBIST collars of their macros, 818 flops under 11 gates.
+the MBIST collars of their macros, 900 flops under 12 gates.
 
 Groups and enables
 ^^^^^^^^^^^^^^^^^^
@@ -456,7 +456,7 @@ wires that join them.
      - controller and control bus (all but ``u_request_sync`` and
        ``request_last``)
      - ``state != S_IDLE | hold_q | request != request_last``
-     - 50
+     - 51
    * - ``tap``
      - data shift register ``dr_shift``
      - ``state == CAPTURE_DR | state == SHIFT_DR``
@@ -464,7 +464,7 @@ wires that join them.
    * -
      - status copy ``status``
      - ``done_sync & ~done_last``
-     - 13
+     - 14
 
 The 256-bit group arrays of ``prot`` are gated in the sixteen chunks of sixteen
 groups that the pick already uses. The walker reports one member a cycle and the
@@ -491,14 +491,14 @@ registers                       flops  reason
 ``sampled`` in ``sec_mon``      64     samples ``sec_fault`` in every cycle, and
                                        an enable would be a 64-bit compare with
                                        the pins inside their 4.7 ns budget
-valid bits, ready registers     96     load in every cycle, and a pulse must
-and pulse registers                    clear in the cycle after it
+valid bits, ready registers,    130    load in every cycle, and a pulse must
+pulse registers and small              clear in the cycle after it, or fewer
+groups (``pstate``,                    than 8 flops load under one condition
+``last_grant``, ``turn_acf``,
+``req_malformed`` and others)
 pointers and counts of the      20     their exact enables come out of the
 walker's word queues                   walker's update, and a wider one would be
                                        open in every cycle of a pass
-small groups (``pstate``,       18     fewer than 8 flops under one condition
-``last_grant``, ``turn_acf``,
-``req_malformed`` and others)
 ==============================  =====  ==========================================
 
 These stay on the ungated clock:
@@ -526,7 +526,7 @@ The MBIST controller's gate is open while a run or the clear after reset is in
 progress, for one more cycle in which ``hold_q`` falls, and in any cycle in
 which the synchronized request changes. A collar's gate is open from the first
 cycle with ``ctl_en`` at 1 to the cycle after ``ctl_en`` falls. In function
-all 868 flops of the controller and the collars are therefore stopped. Among
+all 951 flops of the controller and the collars are therefore stopped. Among
 them are the collars' copies of the read data (32 to 64 bits each), which the
 ungated RTL of r16 loaded with the functional read data in every cycle.
 
@@ -536,7 +536,7 @@ gate is closed too. Each enable is formed from registers that are held in
 reset, or from an input masked by a ready register held in reset, and every
 enable must keep this property. In the ``mbist`` bench run every planned enable
 of the functional units stayed 0 while ``func_rst_n`` was low. The functional
-units' 5,664 flops then stop, and MBIST clocks only the controller, the collars
+units' 6,111 flops then stop, and MBIST clocks only the controller, the collars
 and the six ungated ``clk`` flops.
 
 Scan
@@ -597,8 +597,8 @@ their setup is 0.21 to 0.32 ns against 0.33 to 0.36 ns at the flops. An enable
 thus has about 0.5 to 0.8 ns less time than a D input of its group.
 
 The worst path of r16 had 0.556 ns of slack, from ``prot_ready`` into the
-command queue of ``prot``, and that of r61 has 1.190 ns, from ``acf_ready``
-into the AC-fault output register of ``act``. No enable contains a ready input,
+command queue of ``prot``, and that of r61 (release 1.0) had 1.190 ns, from
+``acf_ready`` into the AC-fault output register of ``act``. No enable contains a ready input,
 so the queues and output registers are gated on the valid side (``filled[0]``,
 ``fill[0]``, ``act_fill[0]``) rather than on a pop, and ``sec_mon`` on
 ``|changed | ev_valid`` rather than on ``serve``. Valid inputs may feed an
@@ -609,8 +609,9 @@ registers, as in the table. The deepest planned enable is ``issue_valid``.
 Should it miss, it is widened to
 ``~levels_empty | replay_valid | cmd_valid | ~cs_idle | scan_busy``. The
 clock-gating checks come from the cell's Liberty in every mode, and no timing
-exception is planned. In r61 the worst enable has 1.98 ns of setup slack at
-the slow corner and 0.28 ns of hold slack at the fast after the ECO stage.
+exception is planned. In r76 the worst enable has 1.746 ns of setup slack at
+the slow corner and 0.356 ns of hold slack at the fast after the ECO stage, and
+no enable is reached from a ready input.
 
 A register read through a bypass must be clocked at every edge at which its hit
 flag can be set. In ``cc_lane`` and ``prot``, ``update_hit`` requires
@@ -657,15 +658,16 @@ reset of each run.
 Share and power
 ^^^^^^^^^^^^^^^
 
-Of the 6,602 flops of the r61 layout, 6,299 (95.4%) are under group gates, 278
-(4.2%) under hold gates alone and 25 (0.4%) on ungated clocks, against 324
-(4.9%) under the three gates of r16. With no traffic and no sweep running,
-only the 303 flops of the last two kinds are clocked.
+Of the 7,133 flops of the r76 layout, 6,814 (95.5%) are under group gates, 294
+(4.1%) under hold gates alone and 25 (0.4%) on ungated clocks, against 324 of
+6,602 (4.9%) under the three gates of r16. With no traffic and no sweep
+running, only the 319 flops of the last two kinds are clocked.
 
-The mean number of ``clk`` flops clocked in a cycle was counted by the
-simulator on the ungated RTL of r16 in the bench runs ``workload`` and ``mbist``, over
-the windows that the sign-off power check uses, with each planned enable
-evaluated as an expression. The power change is computed with the 38 fJ a
+The gates were planned on release 1.0, with three lanes and 11 macros. The
+mean number of ``clk`` flops clocked in a cycle was counted by the simulator on
+the ungated RTL of r16 in the bench runs ``workload`` and ``mbist``, over the
+windows that the sign-off power check uses, with each planned enable evaluated
+as an expression. The power change is computed with the 38 fJ a
 cycle for each flop given under `Peak power`_. This agrees with the r16 power
 report, in which the flops draw 29.4 mW of internal power in the functional
 workload, 38.7 fJ a cycle each.
@@ -687,13 +689,14 @@ below a closed gate as well. The 168 new gates add about 15 fJ a cycle each at
 their clock pins, or 0.3 mW. The estimate thus takes 21.5 mW off the functional
 workload and 23.5 mW off MBIST.
 
-The measured figures come from the sign-off power check on the gated layout,
-for MBIST in run r61 and for the functional workload with the bench run
-``workload`` on a build of commit 070123d, whose layout is that of r61. Both
-fell further than estimated, by 27.9 mW and 32.6 mW against 21.5 mW and
-23.5 mW. In the functional workload the flops drop from 29.8 to 7.6 mW and the
-clock tree from 11.6 to 6.7 mW, while the macros stay at 29.9 mW. MBIST stays
-the peak workload.
+The measured figures come from the sign-off power check on the gated layout
+of release 1.0, for MBIST in run r61 and for the functional workload with the
+bench run ``workload`` on a build of commit 070123d, whose layout is that of
+r61. Both fell further than estimated, by 27.9 mW and 32.6 mW against 21.5 mW
+and 23.5 mW. In the functional workload the flops drop from 29.8 to 7.6 mW and
+the clock tree from 11.6 to 6.7 mW, while the macros stay at 29.9 mW. The
+fourth lane adds 524 flops under 12 gates, and the gated figures of the four
+lanes are given under `Peak power`_. MBIST stays the peak workload.
 
 Memories
 --------
@@ -726,7 +729,11 @@ of ``core_rst_n``, and after each MBIST run or abort, ``mbist`` writes 0 to all
 words of all macros at once. Each change of ``BIST_EN`` is framed by one cycle
 with ``MEN`` and ``BIST_MEN`` low on each side, as the kit requires. The
 wrappers check this rule in simulation, and the two-port wrapper also checks
-that no cycle reads and writes one address.
+that no cycle reads and writes one address. The kit leaves the word undefined
+that an access reaches in the cycle before or after a change of ``BIST_EN``.
+The bench's models of the single-port macros therefore invert that word after
+the edge, so a framing error corrupts data and fails a test rather than
+passing unseen.
 
 Read data is registered at the macro pins with no logic in front of the
 register, because the slow-corner access time takes most of the period (see
@@ -864,6 +871,18 @@ The walker stops issuing reads while the free space of either action region is
 at or below the number of words that can still arrive from the visits in
 flight.
 
+A configuration access is taken from the command register only when the
+pipeline and the cursor stack are empty. Its read, in the states ``CS_READ``
+and ``CS_OLD`` of the configuration sequence, therefore finds every port free,
+because a port is busy only while its write buffer is full and the update
+stage writes to the same macro. For this reason the mutant that holds bit 4 of
+the port term of that read at 1 (line 305 of ``walker.v``) is equivalent to the
+walker. ``make walker-proof`` proves by k-induction from reset (depth 6) that
+the read finds its port free in both states, with a cover that reaches a read
+of the odd PW table, and ``make walker-equiv`` proves the mutated walker equal
+to the walker from reset with the equivalence checker, the macros compared at
+their pins.
+
 On each refresh tick the walker scans the LSP tables and then the PW tables,
 reading one word a cycle in cycles in which no pass runs, and queues an AIS
 refresh word for each entry whose ``reported`` bit is set. The scan only reads.
@@ -911,8 +930,13 @@ Cycle budgets
 The figures below are derivations from the pipeline above. They assume one read
 issued a cycle, a write two edges after its read, a one-word write buffer for
 each macro, one prefetched sibling, and an action queue that moves one word a
-cycle. The measured figures come from the testbench runs ``+test=ais`` and
-``+test=workload``.
+cycle. The measured figures come from the bench runs ``ais`` and ``workload``
+of r76, in which an aging sweep runs in all four lanes at the 1,024-cycle
+divider. Each of the two runs reads the countdown of one session word in every
+lane before and after its measurement, and every lane must have counted that
+word down once for each aging tick in between. A countdown read takes a bank
+slot that a sweep at that divider cannot spare, so the workload makes its reads
+at a divider of 2,048 cycles around the measurement.
 
 Section defect to first AIS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -939,7 +963,9 @@ read from edge 4 to edge 6 at most. Refresh words from the reads already issued
 leave by edge 9 with every ready high, so the action region is empty again when
 the AIS word arrives at edge 10, and ``act_valid`` carries it at edge 11. The
 aging sweeps use only the lane banks and do not delay the path. The worst case
-is therefore 10 cycles against the limit of 14.
+is therefore 10 cycles against the limit of 14. The bench run ``ais`` measures
+9 cycles during a refresh scan, and 9 cycles for the first of two sections that
+fail together.
 
 Full section failure
 ~~~~~~~~~~~~~~~~~~~~
@@ -994,7 +1020,9 @@ protected, the same                    2,561   3         3,841        3,854
 
 The pass gap must be 3 cycles or less. At that gap all trees above are within
 the 4,200-cycle limit, and the trees in which each working member comes before
-its protection member stay on the action-queue floor.
+its protection member stay on the action-queue floor. The bench run
+``workload`` measures 3,086 cycles on the protected tree of the interface, with
+a hold-off of 10 ticks, in each of its ten failures and ten recoveries.
 
 When all 256 working members come before the protection members and hold-off is
 0, protection evaluates each group while only its working path has failed. The
@@ -1050,36 +1078,106 @@ access, fast                2.38        1.91        1.95        2.42
 At the smallest slews in the tables the data and mask holds reach 1.08 ns at
 slow and 0.42 ns at fast. The scan flop ``sg13g2_sdfrbp_1``, which all flops
 become, has a clock-to-output delay of 0.33 to 0.36 ns at slow and 0.155 ns at
-fast, and a setup time of 0.35 ns at slow. A clock buffer takes about 0.52
-times as long at the fast corner as at slow. An offset built from buffer stages
-shrinks in that ratio.
+fast, and a setup time of 0.35 ns at slow.
 
 The hold slack at an SRAM input driven straight from a register is
 ``t_cq + d - t_hold - 0.05``, with 0.05 ns of hold uncertainty. For the worst
 data pin at slow it is 0 when ``d`` is 0.74 ns, which sets the lower bound of
 0.75 ns. The clock tree aims at 0.85 ns at slow, which leaves about 0.1 ns for
-on-chip variation on the unshared clock branches, and gives about 0.44 ns at
-fast.
-
-=============================================  ==========  ==========
-check at ``d`` = 0.85 ns slow, 0.44 ns fast    slow (ns)   fast (ns)
-=============================================  ==========  ==========
-hold, data and mask, from a register           +0.11       +0.19
-hold, address, from a register                 +0.28       +0.21
-setup, read data into the pin register         +2.00       n/a
-logic time left before an enable pin           6.78        n/a
-logic time left before a data pin              8.00        n/a
-=============================================  ==========  ==========
+on-chip variation on the unshared clock branches.
 
 The read path includes a 5% derate on the access time and 0.26 ns of setup
 uncertainty. Without the offset its slack would be 1.15 ns. The offset is paid
 for by the paths into the macros, which must arrive ``d`` earlier. The enable
 pins (``MEN``, ``WEN``, ``REN``) set the upper bound, since their setup time is
 positive. The offset is kept at or below 1.1 ns, where these paths still have
-6.5 ns of logic time, about 13 gate levels at the slow corner. Hold into the
-worst data pins is checked after routing at both corners, and the hold repair
-covers any pin whose minimum path and clock skew leave less than the margin
-above.
+6.5 ns of logic time, about 13 gate levels at the slow corner.
+
+Offset at the fast corner
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The offset is the mean latency of the flops less the latency of an SRAM clock
+pin. The register tree and the SRAM branch are built from the same buffers,
+but the tree has more cell delay and the branch more wire. The SRAM clock
+report of r76 after the ECO stage splits both latencies, read late at slow and
+early at fast with the 5% derates, as timing reads them:
+
+=======================  ==========  ==========  ==========
+mean latency, r76        slow (ns)   fast (ns)   fast/slow
+=======================  ==========  ==========  ==========
+flops, cells             1.712       0.663       0.39
+flops, wires             0.258       0.198       0.77
+SRAM pins, cells         0.702       0.271       0.39
+SRAM pins, wires         0.347       0.261       0.75
+offset                   0.921       0.329       0.36
+=======================  ==========  ==========  ==========
+
+At slow the offset is the 1.01 ns of cell delay that the register tree has over
+the SRAM branch, less the 0.09 ns of wire delay that the branch has over the
+tree. By the Liberty a clock buffer at a fixed input slew of 0.1 ns takes 0.44
+to 0.55 times as long at fast as at slow (``sg13g2_buf_4`` to
+``sg13g2_buf_16`` over the loads of the tree). In the tree every input slew
+shrinks with the corner as well, and the cells take 0.42 to 0.43 times as long
+without the derates. The wires change far less, 0.82 to 0.85 times without the
+derates. The late derate at slow and the early derate at fast take a further
+factor of 0.95 / 1.05 off both, which leaves 0.38 to 0.39 for the cells and
+0.75 to 0.77 for the wires. The wire that the SRAM branch takes back therefore shrinks less
+than the cell delay that makes the offset, and the fast offset is about 0.3 to
+0.4 times the slow one. At the aim of 0.85 ns it is about 0.30 ns. After
+routing, r76 has 0.760 to 1.039 ns at slow and 0.211 to 0.428 ns at fast, 0.28
+to 0.41 times the slow offset of each macro.
+
+The checks below take the Liberty figures at 0.1 ns slews, at 0.30 ns (the
+aim) and 0.21 ns (the smallest offset of r76) at fast.
+
+=========================================  ==========  ==========  ==========
+check at ``d`` = 0.85 ns slow              slow (ns)   fast,       fast,
+                                                       0.30 ns     0.21 ns
+=========================================  ==========  ==========  ==========
+hold, data and mask, from a register       +0.11       +0.04       -0.05
+hold, address, from a register             +0.28       +0.06       -0.03
+setup, read data into the pin register     +2.00       n/a         n/a
+logic time left before an enable pin       6.78        n/a         n/a
+logic time left before a data pin          8.00        n/a         n/a
+=========================================  ==========  ==========  ==========
+
+What the pins need at fast
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst data pins are driven by a register beside the pin, with a
+clock-to-output delay of 0.124 to 0.130 ns and a library hold of 0.385 ns at
+their data slew of 0.03 to 0.04 ns. The hold check also reads the SRAM clock 5%
+late while the offset reads it early, which takes about 0.05 ns off the
+offset. Such a pin needs 0.385 + 0.05 + 0.05 - 0.125 = 0.36 ns at fast to meet
+hold without hold cells.
+
+The SRAM hold report of r76 times every SRAM input that has a path at the fast
+corner, 2,052 pins (the others are tied), and gives the offset at which every
+pin of a kind would meet hold with its hold cells taken out. It reads the flow
+constraints, whose hold uncertainty on the SRAM clock pins is 0.2 ns, 0.15 ns
+more than the specification's.
+
+=============  =====  ================  ================  ==========
+pins           timed  needed, flow      needed, 0.05 ns   held
+                      uncertainty (ns)  uncertainty (ns)
+=============  =====  ================  ================  ==========
+data           626    0.521             0.37              501
+BIST           848    0.503             0.35              833
+mask           418    0.490             0.34              418
+address        122    0.389             0.24              102
+enables        38     0.037             none              7
+=============  =====  ================  ================  ==========
+
+At the specification's uncertainty the fast offset of r76 is short of what
+the pins of ``sec_tab``, ``lsp_tab`` 0 and 1 and ``evq_ram`` need (0.211 to
+0.276 ns against 0.24 to 0.32 ns), and above it at the other eight macros.
+Hold repair covers these pins. It times hold with the flow's 0.2 ns of
+uncertainty on the SRAM clock pins and put hold cells on the paths of 1,861 of
+the 2,052 pins in r76 (the held column), 1,159 cells on their worst paths. On
+the flow's constraints the worst hold slack at an SRAM input after the ECO
+stage is +0.095 ns at fast (a data pin). Meeting 0.37 ns with the offset alone would
+need 1.32 ns at slow for a macro at 0.28 times, above the upper bound, and the
+paths into the macros would pay for it in setup, so the tree is not changed.
 
 About 3,300 SRAM input pins carry a hold check (8 x 280, 274, 214 and 2 x 304
 across the macros, functional and BIST pins together). Without the offset the
@@ -1137,34 +1235,49 @@ about 30%, but it is cold and is not the electromigration case.
 The sign-off power and IR checks take their activity from a simulated workload.
 Both workloads must be simulated, and the grid is judged on the larger.
 
-The sign-off power check measured both workloads on the routed layout, with
-3 lanes (11 macros), the typical Liberty and activity from a simulation without
-cell delays, which leaves out glitch power. The gated functional figure was
-measured on a build of commit 070123d, whose layout is that of r61.
+The sign-off power check measures a workload on the routed layout with the
+typical Liberty and activity from a simulation without cell delays, which
+leaves out glitch power. The sign-off run of the layout of record, r76,
+measures MBIST. The functional workload was measured by sign-off's power check
+alone on r64, the four-lane RTL taken through the flow before the layout
+changes of release 2.0, and was not measured on r76. Release 1.0 had three
+lanes and 11 macros, and its gated functional figure was measured on a build of
+commit 070123d, whose layout is that of r61.
 
-=====================================  ===========  ==============  ==============
-workload                               estimate     r16, before     gated layout
-                                       (mW)         gating (mW)     (mW)
-=====================================  ===========  ==============  ==============
-MBIST on all macros                    103 to 123   99.4            66.8 (r61)
-full section failure during CC sweeps  103          74.4            46.5
-=====================================  ===========  ==============  ==============
+=====================================  ===========  ===========  ===========  ===========
+workload                               estimate     r16, three   r61, three   four lanes,
+                                       (mW)         lanes,       lanes,       gated (mW)
+                                                    before       gated (mW)
+                                                    gating (mW)
+=====================================  ===========  ===========  ===========  ===========
+MBIST on all macros                    103 to 123   99.4         66.8         77.2 (r76)
+full section failure during CC sweeps  103          74.4         46.5         55.2 (r64)
+=====================================  ===========  ===========  ===========  ===========
 
-MBIST draws the most in both layouts, so it is the power workload. Sign-off's
+MBIST draws the most in every layout, so it is the power workload. Sign-off's
 power and IR checks and the supply current check run on the bench run
-``mbist``. Its macros draw 57.0 mW and those of the functional workload
-29.9 mW, well under the estimate for 12 macros, so the estimate above is an
-upper bound. The grid's 150 mW design point is 2.2 times the measured peak.
+``mbist``, over the whole run, from 25,818 to 76,700 ns in r76. Its macros draw
+66.2 mW in r76, and those of the functional workload 36.8 mW in r64, against
+87.6 mW for the march and 67.8 mW for the functional workload in the estimate
+above, so the estimate is an upper bound. In the functional workload of r64 the
+flops draw 8.3 mW and the clock tree 7.8 mW.
+
+The clear at the end of a run draws more than the march. On r64 the 4.5 us
+from 70.0 to 74.5 us of the run drew 80.1 mW, 3% more than the 77.6 mW of the
+whole run. The sign-off window stays the whole run, which the bench marks from
+the ports, and at 3% more the IR drop and the supply currents at the peak rise
+by 3%. The grid's 150 mW design point is 1.9 times the measured peak of r76.
 
 Test
 ----
 
 Every flop is a scan flop. There are eight chains. Chains 0 to 6 hold the
 ``clk`` domain and are balanced, at about 860 flops each for the estimated
-6,000 flops, which is 34 us a load at the 40 ns shift period. The layout has
-6,602 flops, with 934 in each of chains 0 to 6 (37 us a load) and 64 in the
-last. Chain 7 holds the ``jtag_tck`` domain with its falling-edge flops at its head. No chain ends on
-the first stage of a synchronizer. The RTL carries ``scan_in``, ``scan_out``
+6,000 flops, which is 34 us a load at the 40 ns shift period. The layout of
+r76 has 7,133 flops, with 1,009 or 1,010 in each of chains 0 to 6 (40.4 us a
+load) and 65 in the last. Chain 7 holds the ``jtag_tck`` domain with its
+falling-edge flops at its head. No chain ends on the first stage of a
+synchronizer. The RTL carries ``scan_in``, ``scan_out``
 and ``scan_en`` with the outputs tied low, and the flow swaps the flops after
 the floorplan and stitches the chains by location after global placement. The
 macros are not in the chains. Their read paths are covered by MBIST.
@@ -1175,6 +1288,17 @@ data two edges after the read and holds a fail flag. The collar suppresses
 accesses above its macro's size, and the 64x64 and 256x48 macros see the march
 on their address range. The smaller macros therefore idle for part of each
 march element.
+
+The status map is checked by the bench run ``mbist_flags``. After a run on good
+macros the status reads 0x4001 (done and the acknowledge). The run then holds
+bit 29 of word 77 of ``prot_tab`` at 1 through the first read element of a
+march, through the macro model that the bench uses, and the status must show
+the fail bit and the flag of ``prot_tab`` (bit 11) alone. The cell is then
+mended, and the next run must read 0x4001 again. ``make mbist-faults`` runs the
+same bench run with the kit's memory models and holds bit 17 of word 5 at 1 in
+each of the 12 macros in turn. Each fault must set the fail bit and its own
+flag alone, from 0x4007 for ``cc_bank`` 0 (bit 2) to 0x6003 for ``actq_ram``
+(bit 13).
 
 ==============================  =========  ===================================
 phase                           cycles     derivation
