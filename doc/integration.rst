@@ -2,20 +2,20 @@ Congo-FPE integration notes
 ===========================
 
 Congo-FPE is handed to chip integration as one hard block, ``congo_fpe``, in
-IHP SG13G2. It is 2582.88 x 1614.06 um, uses Metal1 to TopMetal1 and leaves
+IHP SG13G2. It is 2713.92 x 1697.22 um, uses Metal1 to TopMetal1 and leaves
 TopMetal2 to the chip. A 250 x 250 um keep-out at its southeast corner holds
 the chip's process and temperature monitor. The block's function, ports and
 registers are specified in *Congo-FPE interface*, and its floorplan, grid and
 clock tree in *Congo-FPE floorplan and power*.
 
-Every figure in these notes comes from the views and reports of one run, named
-in each table. The figures given here are those of run r61, the layout of
-record, which ``make signoff`` built from a clean checkout of commit ae63e2b.
-``make signoff`` rebuilds the layout, runs the sign-off command and then writes
-the views and reports into ``build/handoff`` from that same run, so a later run
-replaces every figure at once. ``make handoff`` writes them again from an
-existing sign-off run (``HANDOFF_RUN``, by default the last one in
-``build/signoff``), and checks them.
+The figures in these notes are those of run r76, the layout of record of
+release 2.0, which ``make signoff`` built from a clean checkout of commit
+4aee658, unless another run is named. Release 1.0 (run r61) had three CC lanes
+and 11 macros. ``make signoff`` rebuilds the layout, runs the sign-off command
+and then writes the views and reports into ``build/handoff`` from that same
+run, so a later run replaces every figure at once. ``make handoff`` writes them
+again from an existing sign-off run (``HANDOFF_RUN``, by default the last one
+in ``build/signoff``), and checks them.
 
 Hand-off views
 --------------
@@ -39,7 +39,7 @@ file                             content
 ``congo_fpe_<corner>.lib``       timing model at ``slow_1p08V_125C`` and at
                                  ``fast_1p32V_m40C``
 ``congo_fpe_timing.rpt``         the models' boundary arcs against the routed
-                                 design
+                                 design and against sign-off's timer
 ``congo_fpe_ir.rpt``             static drop of each rail
 ``congo_fpe_em.rpt``             supply current density by layer and the
                                  current at each tap
@@ -53,15 +53,18 @@ Each timing model is written in a session that loads only its own corner and
 reads only that corner's SPEF, because with both corners loaded a fast model
 can take the slow clock-to-output delays and hide hold misses at the chip.
 
-The hand-off check of r61 passes 15 of its 16 groups. It fails the EM group,
-because the EM report carries the supply current check's miss at the 150 mW
-design point (see Supply current).
+Sign-off passed on r76 (SIGNOFF PASS, 29 checks). The hand-off check of r76
+passes 15 of its 16 groups and fails the IR group, so ``make signoff`` ended
+with a failed own check. The failure lies in the check's arithmetic. It tests
+the percentages of the IR report after rounding and finds 0.54% at 1.25 times
+the peak against 1.25 times 0.44%, where the drops themselves scale exactly
+(5.23 mV and 6.54 mV, see Peak power and IR drop).
 
 Outline, pins and keep-out
 --------------------------
 
-The outline is the rectangle from (0, 0) to (2582.88, 1614.06) um. The
-keep-out is the square from x = 2332.88 um to the east edge and from the south
+The outline is the rectangle from (0, 0) to (2713.92, 1697.22) um. The
+keep-out is the square from x = 2463.92 um to the east edge and from the south
 edge to y = 250 um. The GDS has no shape of the block in the keep-out on any
 layer, and nothing on TopVia2 or TopMetal2 anywhere.
 
@@ -77,16 +80,16 @@ edge and on Metal2 on the north and south edges. No pin stands on the parts of
 the south and east edges that border the keep-out.
 
 ==================================================  =====  ==================
-pins, r61                                           edge   span (um)
+pins, r76                                           edge   span (um)
 ==================================================  =====  ==================
-``act_*``                                           west   y 30 to 75
-``cc_rx_*``                                         west   y 341 to 1058
-``sec_fault[63:0]``                                 north  x 1013 to 1088
-``prot_*``                                          north  x 1917 to 1948
-``acf_*``                                           south  x 342 to 597
-``jtag_*``, ``scan_*``, ``test_mode``               south  x 1012 to 1797
-``clk``, ``rst_n``                                  south  x 1291.20, 1293.12
-``cfg_in_*``, ``cfg_out_*``                         south  x 1916 to 2045
+``act_*``                                           west   y 22 to 71
+``cc_rx_*``                                         west   y 530 to 1338
+``sec_fault[63:0]``                                 north  x 1085 to 1176
+``prot_*``                                          north  x 2028 to 2060
+``acf_*``                                           south  x 464 to 653
+``jtag_*``, ``scan_*``, ``test_mode``               south  x 1085 to 1383
+``clk``, ``rst_n``                                  south  x 1356.96, 1358.88
+``cfg_in_*``, ``cfg_out_*``                         south  x 2028 to 2158
 ==================================================  =====  ==================
 
 Supply
@@ -94,44 +97,49 @@ Supply
 
 VDD and VSS each enter at five TopMetal1 pins, 18 um wide and 20 um deep,
 three on the north edge and two on the south edge, all west of the keep-out.
-The chip's TopMetal2 grid must reach every one of them. The sign-off IR
-analysis feeds each rail at the centres below and nowhere else.
+Each stands at the end of the TopMetal1 strap nearest its planned position:
+one sixth, one half and five sixths of the width on the north edge, and one
+third of the width and 80 um west of the keep-out on the south edge. The north
+pins stand between y = 1677.22 um and the north edge, the south pins between
+the south edge and y = 20 um. The chip's TopMetal2 grid must reach every one of
+them. The sign-off IR analysis feeds each rail at the centres below and nowhere
+else.
 
 =====  =====  ===================  ====================  ====================
-net    edge   pin x (um)           centre (um)           current, r61
+net    edge   pin x (um)           centre (um)           current, r76
 =====  =====  ===================  ====================  ====================
-VDD    north  426.08 to 444.08     (435.08, 1604.06)     14.57 mA
-VDD    north  1326.08 to 1344.08   (1335.08, 1604.06)    15.73 mA
-VDD    north  2126.08 to 2144.08   (2135.08, 1604.06)    6.15 mA
-VDD    south  826.08 to 844.08     (835.08, 10.00)       14.35 mA
-VDD    south  2226.08 to 2244.08   (2235.08, 10.00)      4.85 mA
-VSS    north  450.08 to 468.08     (459.08, 1604.06)     16.87 mA
-VSS    north  1250.08 to 1268.08   (1259.08, 1604.06)    18.65 mA
-VSS    north  2150.08 to 2168.08   (2159.08, 1604.06)    7.52 mA
-VSS    south  850.08 to 868.08     (859.08, 10.00)       13.32 mA
-VSS    south  2250.08 to 2268.08   (2259.08, 10.00)      4.60 mA
+VDD    north  426.08 to 444.08     (435.08, 1687.22)     16.79 mA
+VDD    north  1326.08 to 1344.08   (1335.08, 1687.22)    16.88 mA
+VDD    north  2226.08 to 2244.08   (2235.08, 1687.22)    6.25 mA
+VDD    south  926.08 to 944.08     (935.08, 10.00)       18.73 mA
+VDD    south  2326.08 to 2344.08   (2335.08, 10.00)      5.65 mA
+VSS    north  450.08 to 468.08     (459.08, 1687.22)     17.05 mA
+VSS    north  1350.08 to 1368.08   (1359.08, 1687.22)    17.90 mA
+VSS    north  2250.08 to 2268.08   (2259.08, 1687.22)    7.14 mA
+VSS    south  850.08 to 868.08     (859.08, 10.00)       16.83 mA
+VSS    south  2350.08 to 2368.08   (2359.08, 10.00)      5.38 mA
 =====  =====  ===================  ====================  ====================
 
-The north pins moved with the north edge of the outline and stand between
-y = 1594.06 um and the edge. The current of each tap comes from the EM report,
-which takes it from the block's supply current check at the peak of 66.8 mW.
-The VDD taps carry 55.65 mA in all, the current of the rail, and would carry
-69.6 mA at 1.25 times the peak. The VSS taps add up to 60.97 mA, 9.5% more
-than the 55.67 mA that the rail draws, and 76.2 mA at 1.25 times the peak.
-The cause of that excess was not found.
+The current of each tap is the net flow across its pin's edge in sign-off's IR
+analysis at the peak of 77.16 mW, as the EM report gives it. The taps of each
+net add up to 64.30 mA, the current that the rail draws at 1.2 V, and would
+carry 80.4 mA at 1.25 times the peak.
 
 Peak power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Peak power is that of the MBIST run on all 11 macros, the larger of the two
+Peak power is that of the MBIST run on all 12 macros, the larger of the two
 workloads in the requirements. It is measured by sign-off on the routed netlist
-with the typical Liberty (1.2 V, 25 C) over the run's peak window, from 25,731
-to 77,620 ns of the workload ``test=mbist``, and is 66.8 mW in r61 (99.4 mW
-in r16, before the clock gates). The functional workload, a full section
-failure during the CC sweeps, draws 46.5 mW on the same layout (74.4 mW in
-r16). It was measured by sign-off's power check alone, on a build of commit
-070123d, whose layout is that of r61. MBIST therefore stays the workload of
-sign-off's power, IR and supply current checks.
+with the typical Liberty (1.2 V, 25 C) over the whole run, from 25,818 to
+76,700 ns of the workload ``test=mbist``, and is 77.16 mW in r76 (66.8 mW in
+r61). The functional workload, a full section failure during the CC sweeps, was
+not measured on r76. It drew 55.2 mW on r64, the four-lane RTL taken through
+the flow before the layout changes of release 2.0, measured by sign-off's power
+check alone. MBIST therefore stays the workload of sign-off's power, IR and
+supply current checks. The clear at the end of the MBIST run draws more than
+the whole run. On r64 the 4.5 us of the clear drew 80.1 mW, 3% more than the
+77.6 mW of the whole run, and the drops and currents below rise in proportion
+during the clear.
 
 The static drop must stay under 2% of the supply per rail at 1.25 times peak
 power. Since the chip's grid and the block's grid are in series, the drops of
@@ -141,45 +149,43 @@ the taps as ideal sources. What is left of the 2% is the chip's, for its drop
 from its supply to the block's taps at the block's current.
 
 =====  ================  =========================  =========================
-rail   r61, at peak      r61, at 1.25 x peak        left for the chip
+rail   r76, at peak      r76, at 1.25 x peak        left for the chip
 =====  ================  =========================  =========================
-VDD    6.49 mV (0.54%)   8.12 mV (0.68%)            15.88 mV (1.32%)
-VSS    5.87 mV (0.49%)   7.34 mV (0.61%)            16.66 mV (1.39%)
+VDD    5.23 mV (0.44%)   6.54 mV (0.54%)            17.46 mV (1.46%)
+VSS    5.03 mV (0.42%)   6.29 mV (0.52%)            17.71 mV (1.48%)
 =====  ================  =========================  =========================
 
-Both worst drops lie in the channel below ``pw_tab0``, at a cell at
-(1478.66, 597.58) um (VDD) and at the SRAM clock feeder of the middle third at
-(1404.24, 600.63) um (VSS). The chip's share shrinks by as much as any later
-layout of the block adds to its own.
+The worst VDD drop lies at a leaf clock buffer at (1500.94, 105.35) um, and the
+worst VSS drop at the SRAM clock feeder of the middle column at
+(1478.64, 668.67) um. The chip's share shrinks by as much as any later layout
+of the block adds to its own.
 
 Supply current
 ~~~~~~~~~~~~~~
 
 Every grid segment and via array must stay under 70% of half the DC current
-limit of the technology LEF at peak power, which is 35% of the LEF figure. In
-r61 every element is under that limit at the peak. The worst is a Metal1 VSS
-rail piece at (1844.20, 1039.50) um, at 78.8% of the limit. The EM report gives
-the worst element of each layer, the power at which each layer reaches its
-limit and the current of each tap.
+limit of the technology LEF at peak power, which is 35% of the LEF figure. The
+EM report judges a cross-section of a strap by the larger of its net flow and
+its largest single resistor, a via array by its largest resistor over the cuts
+that the resistor stands for, and the Metal1 rails on a model of their own
+metal between the rail stacks. It gives the worst element of each layer, the
+power at which each layer reaches its limit and the current of each tap.
 
-============  ====================================  =========  ==============
-layer         worst element                         of limit   limit reached
-============  ====================================  =========  ==============
-Metal1        VSS rail                              78.8%      84.8 mW
-Metal5        VDD strap of the south edge band      49.3%      135.4 mW
-TopVia1       VSS array                             30.5%      218.7 mW
-Metal4        VDD pin of ``lsp_tab0``               30.7%      217.5 mW
-TopMetal1     VSS strap of the middle north tap     18.9%      353.5 mW
-Via1 to Via4  VDD rail stack                        12.5%      534.9 mW
-============  ====================================  =========  ==============
+============  ======================================  =========  ==============
+layer         worst element, r76                      of limit   limit reached
+============  ======================================  =========  ==============
+TopVia1       VDD array at (840.84, 98.28)            48.1%      160.4 mW
+Metal1        VSS rail at y = 26.46                   47.5%      162.4 mW
+Metal5        VDD SRAM strap at y = 348.42            44.9%      171.9 mW
+Metal4        VDD macro pin at x = 1337.74            21.7%      355.1 mW
+TopMetal1     VDD strap of the south tap at 935.08    18.5%      416.9 mW
+Via4          VDD array at (1142.60, 136.74)          15.1%      510.6 mW
+Via1 to Via3  VDD rail stack at (435.08, 1323.00)     11.8%      652.8 mW
+============  ======================================  =========  ==============
 
-The grid is sized for a design point of 150 mW, and the block's supply current
-check fails there on Metal1 and Metal5 and on the excess of the VSS tap
-currents. The Metal5 strap lies at (742.22, 39.69) um, beside the south VDD tap
-at x = 835 um, where the tap current crowds. Whether the current of the Metal1
-piece is the draw of a cell attached at that node or an error of the solved
-network was not settled. The block therefore meets the limit on every layer
-up to 84.8 mW, 27% above its measured peak.
+The grid is sized for a design point of 150 mW, and every layer meets the
+limit there. The first to reach it is TopVia1, at 160.4 mW, 2.1 times the
+measured peak.
 
 Metal density and fill
 ----------------------
@@ -191,14 +197,14 @@ none may enter the keep-out. The density of each layer over the whole block is g
 below, with the worst 200 um window on the two grid layers.
 
 ==========  ==============  ==================  ==================
-layer       block, r61      worst window, r61   kit global range
+layer       block, r76      worst window, r76   kit global range
 ==========  ==============  ==================  ==================
-Metal1      25.2%           not measured        35% to 60%
-Metal2      16.7%           not measured        35% to 60%
-Metal3      19.6%           not measured        35% to 60%
-Metal4      20.3%           not measured        35% to 60%
-Metal5      18.4%           31.8%               35% to 60%
-TopMetal1   41.0%           53.8%               25% to 70%
+Metal1      25.1%           not measured        35% to 60%
+Metal2      16.6%           not measured        35% to 60%
+Metal3      19.5%           not measured        35% to 60%
+Metal4      20.1%           not measured        35% to 60%
+Metal5      19.9%           43.8%               35% to 60%
+TopMetal1   40.0%           54.0%               25% to 70%
 ==========  ==============  ==================  ==================
 
 Metal1 to Metal5 lie under the kit's minimum inside the block, so the chip's
@@ -211,9 +217,9 @@ Clocks
 clock         period   pin          notes
 ============  =======  ===========  =========================================
 ``clk``       8.695    south,       115 MHz in function, capture and MBIST,
-              ns       x 1291.20    25 MHz in scan shift
+              ns       x 1356.96    25 MHz in scan shift
 ``jtag_tck``  40 ns    south,       asynchronous to ``clk``, may be stopped
-                       x 1015.20    low between accesses
+                       x 1099.68    low between accesses
 ============  =======  ===========  =========================================
 
 The block is timed with 0.26 ns of setup uncertainty and 0.05 ns of hold
@@ -227,42 +233,45 @@ SRAM clock is internal and needs nothing from the chip. The figures come from
 the timing report, on the hand-off parasitics of each corner.
 
 ======================================  ================  ================
-``clk`` latency from the pin, r61       slow              fast
+``clk`` latency from the pin, r76       slow              fast
 ======================================  ================  ================
-earliest clock pin (an SRAM)            0.695 ns          0.309 ns
-mean of the 6,538 registers             1.786 ns          0.791 ns
-latest register                         2.022 ns          0.904 ns
-SRAM clock lead on the register mean    0.79 to 1.09 ns   0.28 to 0.48 ns
-``jtag_tck``, mean of 63 registers      0.612 ns          0.265 ns
+earliest clock pin (an SRAM)            0.815 ns          0.384 ns
+mean of the 7,068 registers             1.821 ns          0.832 ns
+latest clock pin                        2.080 ns          0.929 ns
+SRAM clock lead on the register mean    0.71 to 1.01 ns   0.24 to 0.45 ns
+``jtag_tck``, mean of 64 registers      0.887 ns          0.381 ns
 ======================================  ================  ================
 
 The timing models carry the ``clk`` insertion delay from the earliest to the
-latest pin above, and a ``jtag_tck`` insertion delay of 0.631 ns at the slow
-corner and 0.275 ns at the fast. Sign-off reads a mean ``clk`` latency of
-1.87 ns at the slow corner and 0.84 ns at the fast, with the derates, and a
-clock skew of 0.34 ns. The ``jtag_tck`` tree has no double-width trunk (see
-What was not checked).
+latest pin above, and a ``jtag_tck`` insertion delay of 0.924 ns at the slow
+corner and 0.395 ns at the fast. Sign-off reads a mean ``clk`` latency of
+1.95 ns at the slow corner and 0.90 ns at the fast, with the derates, and a
+clock skew of 0.39 ns. The trunks of both clocks, from the root through the
+second buffer level, are routed at double width and spacing. The layout check
+of r76 finds 2.32 um of the ``clk`` trunk and 0.62 um of the ``jtag_tck``
+trunk at the default width, all of it at pins.
 
 Sign-off times every mode at the slow and fast corners, and ``func`` also at
 the typical corner, on its own extraction with 5% on-chip variation. The worst
-slack of r61 in each mode is given below. The setup columns count the setup,
+slack of r76 in each mode is given below. The setup columns count the setup,
 recovery and output checks, and the hold columns the hold, removal and output
 hold checks.
 
 ===========  ============  ============  ============  ============
 mode         setup, slow   hold, slow    setup, fast   hold, fast
 ===========  ============  ============  ============  ============
-``func``     1.190 ns      0.168 ns      2.835 ns      0.074 ns
-``shift``    2.916 ns      0.168 ns      6.336 ns      0.074 ns
-``capture``  1.190 ns      0.168 ns      2.835 ns      0.074 ns
-``mbist``    1.190 ns      0.168 ns      2.835 ns      0.074 ns
+``func``     0.234 ns      0.302 ns      2.872 ns      0.077 ns
+``shift``    2.309 ns      0.302 ns      6.153 ns      0.077 ns
+``capture``  0.234 ns      0.302 ns      2.872 ns      0.077 ns
+``mbist``    0.234 ns      0.302 ns      2.872 ns      0.077 ns
 ===========  ============  ============  ============  ============
 
-At the typical corner ``func`` has 2.373 ns of setup and 0.113 ns of hold
-slack. The worst setup path runs from ``acf_ready`` into the AC-fault output
-register of ``act``, and in ``shift`` from ``rst_n`` to a reset pin (recovery).
-The worst hold path runs from the core reset synchronizer into the scan input
-of a collar register of ``seq``.
+At the typical corner ``func`` has 2.392 ns of setup and 0.163 ns of hold
+slack. The worst setup path runs from the walker's update stage
+(``u_walker.s2_valid``) into an address pin of ``sec_tab``, and in ``shift``
+from ``rst_n`` to a reset pin (recovery). The worst hold path runs from the
+request check's ``u_cfg.status[4]`` into the scan input of
+``u_cfg.second_data[51]``, a response register.
 
 Port timing
 -----------
@@ -320,16 +329,42 @@ written without the driving cell, so the chip's own driver is counted once.
 Setup and hold constraints carry the block's 5% on-chip variation, while
 clock-to-output delays and the clock tree latency are nominal, so the chip's
 cell derate applies to them as to any cell. Output delays are indexed by the
-total load, which includes the pin capacitance that the model gives. The timing
-report looks every clocked arc up in the models and compares it with the
-routed design on the same parasitics. In r61 all 1,292 arcs at both corners
-agree within 2.4 ps (setup of ``cfg_in_valid`` at the slow corner).
+total load, which includes the pin capacitance that the model gives. The models
+and the SPEF files are written from the router's extraction, which gives 2.5%
+more wire capacitance than sign-off's at the typical corner (496.1 pF against
+483.9 pF in r76).
 
-The hold constraints are large because the registers are clocked late. In r61
-an input must be held up to 1.32 ns after the ``clk`` edge at the pin at the
-slow corner (``cfg_out_ready``) and up to 0.58 ns at the fast. Sign-off times
-every input with a minimum delay of 0 after the mean register latency, so a
-chip whose port registers launch no earlier than that meets them.
+The timing report compares every clocked arc of the models twice. Against the
+routed design on the same parasitics, all 1,292 arcs at both corners of r76
+agree within 3.0 ps (clock-to-output of ``act_data[19]`` at the slow corner).
+Against sign-off's own timer on the layout and parasitics that sign-off judged,
+each arc is allowed 10 ps for the tables and 5% of its data and clock delays,
+by which sign-off's own derates move it. All 1,338 arcs of r76 are within
+their allowance.
+
+======  =====  ==================================  ==================================  ==========
+corner  arcs   largest difference                  largest on ports without            optimistic
+                                                   exceptions                          arcs
+======  =====  ==================================  ==================================  ==========
+slow    669    +108.7 ps, ``scan_out[2]``          -64.7 ps, ``cfg_out_data[46]``      326
+               clock-to-output (allowed 196.2 ps)  clock-to-output (allowed 177.2 ps)
+fast    669    -43.4 ps, ``cfg_out_data[7]``       the same                            333
+               clock-to-output (allowed 78.6 ps)
+======  =====  ==================================  ==================================  ==========
+
+A difference is the model's figure less sign-off's. Where a model is
+optimistic, it understates what the chip must meet at the block's ports. Its
+hold constraints lie below sign-off's by up to 32.6 ps at the slow corner and
+33.3 ps at the fast, and its late clock-to-output delays by up to 64.7 ps and
+43.4 ps. The 19 arcs on ``jtag_trst_n``, ``rst_n`` and ``scan_out[7:0]`` are
+compared without the exceptions that bound or cut these ports in sign-off.
+
+The hold constraints are large because the registers are clocked late. In r76
+an input must be held up to 1.395 ns after the ``clk`` edge at the pin at the
+slow corner (``cfg_in_data[36]``) and up to 0.675 ns at the fast
+(``cfg_in_data[44]``). Sign-off times every input with a minimum delay of 0
+after the mean register latency, so a chip whose port registers launch no
+earlier than that meets them.
 
 Resets
 ------
@@ -369,10 +404,10 @@ shift and 0 to capture. Shift runs at 25 MHz on ``clk`` (chains 0 to 6) and on
 routed netlist. No test patterns are generated for the block.
 
 ======  ============  ===============  =====================================
-chain   clock         flops            load at 40 ns
+chain   clock         flops, r76       load at 40 ns
 ======  ============  ===============  =====================================
-0 to 6  ``clk``       934 each         37.4 us
-7       ``jtag_tck``  64               2.6 us, the falling-edge flops first
+0 to 6  ``clk``       1,009 or 1,010   40.4 us
+7       ``jtag_tck``  65               2.6 us, the falling-edge flops first
 ======  ============  ===============  =====================================
 
 TAP and MBIST
@@ -388,19 +423,19 @@ instruction  code    data register
 ===========  ======  ============================================
 IDCODE       0b0001  32 bits, 0x1CF9E001, selected after reset
 MBIST_CTRL   0b1000  1 bit, the MBIST request level
-MBIST_STAT   0b1001  15 bits, the MBIST status
+MBIST_STAT   0b1001  16 bits, the MBIST status
 BYPASS       0b1111  1 bit
 other        any     BYPASS
 ===========  ======  ============================================
 
-An MBIST run applies March C- to all 11 macros at once and then clears them. It
+An MBIST run applies March C- to all 12 macros at once and then clears them. It
 takes about 5,640 ``clk`` cycles (49 us at 115 MHz), and both clocks must run.
 A run is made as follows:
 
 1. Shift 1 into MBIST_CTRL. The rising request starts the run.
-2. Read MBIST_STAT until bit 13 (acknowledge) and bit 0 (done) are 1.
-3. Read the result from bits 1 to 12.
-4. Shift 0 into MBIST_CTRL and wait until bit 13 reads 0 before the next run.
+2. Read MBIST_STAT until bit 14 (acknowledge) and bit 0 (done) are 1.
+3. Read the result from bits 1 to 13. A run on good macros reads 0x4001.
+4. Shift 0 into MBIST_CTRL and wait until bit 14 reads 0 before the next run.
    A request lowered during a run aborts it.
 
 =====  ============================================================
@@ -408,11 +443,11 @@ bits   MBIST status
 =====  ============================================================
 0      done, the last run completed
 1      fail, some macro failed in the last run
-12:2   fail of each macro, from bit 2: ``cc_bank`` 0 to 2,
+13:2   fail of each macro, from bit 2: ``cc_bank`` 0 to 3,
        ``sec_tab``, ``lsp_tab`` 0 and 1, ``pw_tab`` 0 and 1,
        ``prot_tab``, ``evq_ram``, ``actq_ram``
-13     acknowledge, synchronized to ``jtag_tck``
-14     0
+14     acknowledge, synchronized to ``jtag_tck``
+15     0
 =====  ============================================================
 
 What the chip provides
@@ -422,43 +457,39 @@ What the chip provides
   uncertainty above.
 - Port timing within the budgets above, with the port registers balanced
   against the block's mean clock latency.
-- A TopMetal2 grid joined to all ten taps. At 1.25 times the peak of r61 it
-  must carry 69.6 mA on VDD and 76.2 mA on VSS (the tap sum, see Supply) under
-  the chip's own EM limit, and its drop from the chip's supply to the taps
-  must stay within the chip's share of the 2%.
+- A TopMetal2 grid joined to all ten taps. At 1.25 times the peak of r76 it
+  must carry 80.4 mA on each of VDD and VSS (see Supply) under the chip's own
+  EM limit, and its drop from the chip's supply to the taps must stay within
+  the chip's share of the 2%.
 - ``test_mode`` and ``scan_en`` held at 0 in function and during MBIST.
 - Metal fill over the block and the link-fault synchronizers.
 
 What was not checked
 --------------------
 
-- The supply current check of r61 passes at the measured peak and fails the
-  grid's 150 mW design point on Metal1 (84.8 mW), on Metal5 (135.4 mW) and on
-  the VSS tap currents, which add up to 9.5% more than the rail draws. The
-  miss stands open, and the hand-off check fails its EM group on it alone.
-  Whether the Metal1 current is the draw of a cell or an error of the solved
-  network was not settled.
-- The ``jtag_tck`` tree has no trunk rule. Only the ``clk`` nets from the root
-  through the second buffer level are derived as a trunk, routed at double
-  width and spacing and checked, so that rule is not met on ``jtag_tck``.
+- The hand-off check of r76 fails its IR group on the rounding of the report's
+  percentages (see Hand-off views), although the drops scale exactly, so
+  ``make signoff`` of r76 ended with a failed own check after SIGNOFF PASS.
 - The abstract has not been placed and routed in a chip. Pin access through
   the obstructions that close the block's layers was not tried.
-- The timing models were compared with the router's own timing on its own
-  extraction. Sign-off extracts 3.4% less wire capacitance at the typical
-  corner (453.9 pF against 469.9 pF), and the models were not compared with
-  sign-off's timing.
+- The timing models are written from the router's extraction and are held to
+  sign-off's timer within an allowance, not matched to it (see Timing models).
+  Their hold constraints are up to 33.3 ps optimistic.
 - There is a model of the ``func`` mode only. The other modes are timed from
   their SDC with the netlist and the SPEF.
 - Power, IR drop and supply current rest on the typical Liberty and on
   activity simulated without cell delays, so glitch power is left out. IR drop
-  and supply current were analysed on the MBIST workload alone, and the
-  functional workload for power alone. The static drop at the 150 mW design
-  point was not analysed on r61. The fast corner combines the kit's SRAM models at
-  -55 C with its cell models at -40 C, since the kit has no SRAM model at
-  -40 C.
+  and supply current were analysed on the whole MBIST run alone, whose clear
+  draws 3% more than the run (r64). The functional workload was measured for
+  power alone, on r64 and not on r76. The static drop at the 150 mW design
+  point was not analysed on r76. The fast corner combines the kit's SRAM
+  models at -55 C with its cell models at -40 C, since the kit has no SRAM
+  model at -40 C.
+- The IR analysis ties the supply pins of each cell and macro to one node. The
+  EM report judges the Metal1 rails on a model of their own metal for that
+  reason, but its effect on the Metal4 and Metal5 figures over the macros was
+  not examined.
 - Metal density was measured over 200 um windows on Metal5 and TopMetal1 only,
   and sign-off's DRC did not check density.
 - The drop across the chip's grid, the chip's clock jitter, the contents of the
   keep-out and the path to the TAP are the chip's and were not analysed.
-- With 3 lanes, 1,536 of the 2,048 LSPs and PWs can have a CC session at one
-  time.
