@@ -324,17 +324,18 @@ tick. An aging sweep takes 1,024 bank cycles, and a lane gives receive events
 at most seven of every eight bank cycles, so the aging minimum is 8,192
 cycles under full receive load and 1,024 with none. The sweep takes its
 reserved slot as it starts, so under full receive load its last word is read
-16 cycles before the next tick of an 8,192-cycle divider. A configuration
-access to a session also takes a bank slot. At a divider of 1,024 cycles the
-sweep has no slot to spare, so a single access delays the sweep past the next
-tick, and every later tick then arrives during a sweep and counts as an
-overrun. The 1,024-cycle minimum therefore holds only while the lanes get
-neither receive events nor configuration accesses, and a divider of 8,192
-cycles holds under any load. The bench run ``sessions`` writes all 2,048
-sessions with the divider at 8,192 cycles and counts no overrun. The protection sweep
+16 cycles before the next tick of an 8,192-cycle divider. The protection sweep
 takes 512 cycles. A tick that arrives while the sweep before it still runs is
 held once, starts the next sweep when the current one ends, and counts as an
 overrun. A further tick during that time is lost and also counted.
+
+A configuration access to a session also takes a bank slot. At a divider of
+1,024 cycles the sweep has no slot to spare, so a single access delays the
+sweep past the next tick. Every later tick then arrives during a sweep and
+counts as an overrun. The 1,024-cycle minimum therefore holds only while the
+lanes get neither receive events nor configuration accesses, and a divider of
+8,192 cycles holds under any load. The bench run ``sessions`` writes all 2,048
+sessions with the divider at 8,192 cycles, and in r76 it counts no overrun.
 
 CC receive events
 -----------------
@@ -359,11 +360,11 @@ session with ``loc`` 0 the countdown is decreased. When it reaches 0, ``loc``
 becomes 1 and an own-defect set is applied to the monitored entity.
 
 A receive event for a session at or above ``CC_LANES * 512`` is accepted and
-dropped, and counted in ``counters`` 15:0. In the bench run ``sessions`` all
-2,048 sessions are enabled at an interval of 1. Each loses continuity at the
-third sweep of its word after its start and sends one LDI, and one AC-fault
-raise for a PW, 13 to 56 cycles after that sweep. The receive events for
-sessions 2,048 and 4,095 are dropped and ``counters`` 15:0 reads 2, while
+dropped, and counted in ``counters`` 15:0. In the bench run ``sessions`` of
+r76 all 2,048 sessions are enabled at an interval of 1. Each loses continuity
+at the third sweep of its word after its start and sends one LDI, and one
+AC-fault raise for a PW, 13 to 56 cycles after that sweep. The receive events
+for sessions 2,048 and 4,095 are dropped and ``counters`` 15:0 reads 2, while
 those for sessions 1,536 and 2,047 reload their countdowns.
 
 Section status
@@ -597,7 +598,7 @@ acknowledge). A fault in one macro sets the fail bit and that macro's flag
 alone, so a stuck bit in ``cc_bank`` 3 reads 0x4023 and one in ``prot_tab``
 reads 0x4803. The bench run ``mbist_flags`` checks the good run and a stuck
 cell of ``prot_tab``, and ``make mbist-faults`` checks a stuck bit in each of
-the 12 macros in turn.
+the 12 macros in turn. Both passed in r76.
 
 Figures
 -------

@@ -598,20 +598,20 @@ thus has about 0.5 to 0.8 ns less time than a D input of its group.
 
 The worst path of r16 had 0.556 ns of slack, from ``prot_ready`` into the
 command queue of ``prot``, and that of r61 (release 1.0) had 1.190 ns, from
-``acf_ready`` into the AC-fault output register of ``act``. No enable contains a ready input,
-so the queues and output registers are gated on the valid side (``filled[0]``,
-``fill[0]``, ``act_fill[0]``) rather than on a pop, and ``sec_mon`` on
-``|changed | ev_valid`` rather than on ``serve``. Valid inputs may feed an
-enable, as ``cfg_in_valid`` does with 2.63 ns of slack in the r16 sign-off.
-Where the exact condition passes through the walker's update (``push_child``,
-``act_word_push``, ``pop_act``), the gate takes a wider condition from
-registers, as in the table. The deepest planned enable is ``issue_valid``.
-Should it miss, it is widened to
+``acf_ready`` into the AC-fault output register of ``act``. No enable contains
+a ready input, so the queues and output registers are gated on the valid side
+(``filled[0]``, ``fill[0]``, ``act_fill[0]``) rather than on a pop, and
+``sec_mon`` on ``|changed | ev_valid`` rather than on ``serve``. Valid inputs
+may feed an enable, as ``cfg_in_valid`` does with 2.63 ns of slack in the r16
+sign-off. Where the exact condition passes through the walker's update
+(``push_child``, ``act_word_push``, ``pop_act``), the gate takes a wider
+condition from registers, as in the table. The deepest planned enable is
+``issue_valid``. Should it miss, it is widened to
 ``~levels_empty | replay_valid | cmd_valid | ~cs_idle | scan_busy``. The
 clock-gating checks come from the cell's Liberty in every mode, and no timing
 exception is planned. In r76 the worst enable has 1.746 ns of setup slack at
-the slow corner and 0.356 ns of hold slack at the fast after the ECO stage, and
-no enable is reached from a ready input.
+the slow corner and 0.356 ns of hold slack at the fast after the ECO stage,
+and no enable is reached from a ready input.
 
 A register read through a bypass must be clocked at every edge at which its hit
 flag can be set. In ``cc_lane`` and ``prot``, ``update_hit`` requires
@@ -664,10 +664,10 @@ Of the 7,133 flops of the r76 layout, 6,814 (95.5%) are under group gates, 294
 running, only the 319 flops of the last two kinds are clocked.
 
 The gates were planned on release 1.0, with three lanes and 11 macros. The
-mean number of ``clk`` flops clocked in a cycle was counted by the simulator on
-the ungated RTL of r16 in the bench runs ``workload`` and ``mbist``, over the
-windows that the sign-off power check uses, with each planned enable evaluated
-as an expression. The power change is computed with the 38 fJ a
+mean number of ``clk`` flops clocked in a cycle was counted by the simulator
+on the ungated RTL of r16 in the bench runs ``workload`` and ``mbist``, over
+the windows that the sign-off power check uses, with each planned enable
+evaluated as an expression. The power change is computed with the 38 fJ a
 cycle for each flop given under `Peak power`_. This agrees with the r16 power
 report, in which the flops draw 29.4 mW of internal power in the functional
 workload, 38.7 fJ a cycle each.
@@ -732,8 +732,8 @@ wrappers check this rule in simulation, and the two-port wrapper also checks
 that no cycle reads and writes one address. The kit leaves the word undefined
 that an access reaches in the cycle before or after a change of ``BIST_EN``.
 The bench's models of the single-port macros therefore invert that word after
-the edge, so a framing error corrupts data and fails a test rather than
-passing unseen.
+the edge, so that an access against the rule shows in the bench as corrupted
+data.
 
 Read data is registered at the macro pins with no logic in front of the
 register, because the slow-corner access time takes most of the period (see
@@ -881,7 +881,8 @@ walker. ``make walker-proof`` proves by k-induction from reset (depth 6) that
 the read finds its port free in both states, with a cover that reaches a read
 of the odd PW table, and ``make walker-equiv`` proves the mutated walker equal
 to the walker from reset with the equivalence checker, the macros compared at
-their pins.
+their pins. Sign-off's own mutant check has no such proof and lists the mutant
+as the one survivor of r76 (29 of 30 mutants caught).
 
 On each refresh tick the walker scans the LSP tables and then the PW tables,
 reading one word a cycle in cycles in which no pass runs, and queues an AIS
@@ -1112,20 +1113,20 @@ SRAM pins, wires         0.347       0.261       0.75
 offset                   0.921       0.329       0.36
 =======================  ==========  ==========  ==========
 
-At slow the offset is the 1.01 ns of cell delay that the register tree has over
-the SRAM branch, less the 0.09 ns of wire delay that the branch has over the
-tree. By the Liberty a clock buffer at a fixed input slew of 0.1 ns takes 0.44
-to 0.55 times as long at fast as at slow (``sg13g2_buf_4`` to
+At slow the offset is the 1.01 ns of cell delay that the register tree has
+over the SRAM branch, less the 0.09 ns of wire delay that the branch has over
+the tree. By the Liberty a clock buffer at a fixed input slew of 0.1 ns takes
+0.44 to 0.55 times as long at fast as at slow (``sg13g2_buf_4`` to
 ``sg13g2_buf_16`` over the loads of the tree). In the tree every input slew
 shrinks with the corner as well, and the cells take 0.42 to 0.43 times as long
-without the derates. The wires change far less, 0.82 to 0.85 times without the
-derates. The late derate at slow and the early derate at fast take a further
-factor of 0.95 / 1.05 off both, which leaves 0.38 to 0.39 for the cells and
-0.75 to 0.77 for the wires. The wire that the SRAM branch takes back therefore shrinks less
-than the cell delay that makes the offset, and the fast offset is about 0.3 to
-0.4 times the slow one. At the aim of 0.85 ns it is about 0.30 ns. After
-routing, r76 has 0.760 to 1.039 ns at slow and 0.211 to 0.428 ns at fast, 0.28
-to 0.41 times the slow offset of each macro.
+without the derates (r66 and r76). The wires change far less, 0.82 to 0.85
+times without the derates. The late derate at slow and the early derate at
+fast take a further factor of 0.95 / 1.05 off both, which leaves 0.38 to 0.39
+for the cells and 0.75 to 0.77 for the wires. The wire that the SRAM branch
+takes back therefore shrinks less than the cell delay that makes the offset,
+and the fast offset is about 0.3 to 0.4 times the slow one. At the aim of 0.85
+ns it is about 0.30 ns. After routing, r76 has 0.760 to 1.039 ns at slow and
+0.211 to 0.428 ns at fast, 0.28 to 0.41 times the slow offset of each macro.
 
 The checks below take the Liberty figures at 0.1 ns slews, at 0.30 ns (the
 aim) and 0.21 ns (the smallest offset of r76) at fast.
@@ -1144,12 +1145,13 @@ logic time left before a data pin          8.00        n/a         n/a
 What the pins need at fast
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The worst data pins are driven by a register beside the pin, with a
-clock-to-output delay of 0.124 to 0.130 ns and a library hold of 0.385 ns at
-their data slew of 0.03 to 0.04 ns. The hold check also reads the SRAM clock 5%
-late while the offset reads it early, which takes about 0.05 ns off the
-offset. Such a pin needs 0.385 + 0.05 + 0.05 - 0.125 = 0.36 ns at fast to meet
-hold without hold cells.
+In r66 (record *SRAM clock offset at the fast corner*) the worst data pins are
+driven by a register beside the pin, with a clock-to-output delay of 0.124 to
+0.130 ns and a library hold of 0.385 ns at their data slew of 0.03 to 0.04 ns.
+The hold check also reads the SRAM clock 5% late while the offset reads it
+early, which takes about 0.05 ns off the offset. With the 0.05 ns of
+uncertainty such a pin needs ``0.385 + 0.05 + 0.05 - 0.125 = 0.36`` ns at fast
+to meet hold without hold cells.
 
 The SRAM hold report of r76 times every SRAM input that has a path at the fast
 corner, 2,052 pins (the others are tied), and gives the offset at which every
@@ -1168,14 +1170,14 @@ address        122    0.389             0.24              102
 enables        38     0.037             none              7
 =============  =====  ================  ================  ==========
 
-At the specification's uncertainty the fast offset of r76 is short of what
-the pins of ``sec_tab``, ``lsp_tab`` 0 and 1 and ``evq_ram`` need (0.211 to
-0.276 ns against 0.24 to 0.32 ns), and above it at the other eight macros.
-Hold repair covers these pins. It times hold with the flow's 0.2 ns of
-uncertainty on the SRAM clock pins and put hold cells on the paths of 1,861 of
-the 2,052 pins in r76 (the held column), 1,159 cells on their worst paths. On
-the flow's constraints the worst hold slack at an SRAM input after the ECO
-stage is +0.095 ns at fast (a data pin). Meeting 0.37 ns with the offset alone would
+At the specification's uncertainty the fast offset of r76 is short of what the
+pins of ``sec_tab``, ``lsp_tab`` 0 and 1 and ``evq_ram`` need (0.211 to 0.276
+ns against 0.24 to 0.32 ns), and above it at the other eight macros. Hold
+repair covers these pins. It times hold with the flow's 0.2 ns of uncertainty
+on the SRAM clock pins and put hold cells on the paths of 1,861 of the 2,052
+pins in r76 (the held column), 1,159 cells on their worst paths. On the flow's
+constraints the worst hold slack at an SRAM input after the ECO stage
+is +0.095 ns at fast (a data pin). Meeting 0.37 ns with the offset alone would
 need 1.32 ns at slow for a macro at 0.28 times, above the upper bound, and the
 paths into the macros would pay for it in setup, so the tree is not changed.
 
@@ -1262,11 +1264,12 @@ power and IR checks and the supply current check run on the bench run
 above, so the estimate is an upper bound. In the functional workload of r64 the
 flops draw 8.3 mW and the clock tree 7.8 mW.
 
-The clear at the end of a run draws more than the march. On r64 the 4.5 us
-from 70.0 to 74.5 us of the run drew 80.1 mW, 3% more than the 77.6 mW of the
-whole run. The sign-off window stays the whole run, which the bench marks from
-the ports, and at 3% more the IR drop and the supply currents at the peak rise
-by 3%. The grid's 150 mW design point is 1.9 times the measured peak of r76.
+The clear at the end of a run draws more than the run as a whole. On r64 the
+4.5 us from 70.0 to 74.5 us of the run drew 80.1 mW, 3% more than the 77.6 mW
+of the whole run, and the IR drop and the supply currents rise in proportion
+during the clear. The sign-off window stays the whole run, which the bench
+marks from the ports. The grid's 150 mW design point is 1.9 times the measured
+peak of r76.
 
 Test
 ----
@@ -1277,10 +1280,10 @@ Every flop is a scan flop. There are eight chains. Chains 0 to 6 hold the
 r76 has 7,133 flops, with 1,009 or 1,010 in each of chains 0 to 6 (40.4 us a
 load) and 65 in the last. Chain 7 holds the ``jtag_tck`` domain with its
 falling-edge flops at its head. No chain ends on the first stage of a
-synchronizer. The RTL carries ``scan_in``, ``scan_out``
-and ``scan_en`` with the outputs tied low, and the flow swaps the flops after
-the floorplan and stitches the chains by location after global placement. The
-macros are not in the chains. Their read paths are covered by MBIST.
+synchronizer. The RTL carries ``scan_in``, ``scan_out`` and ``scan_en`` with
+the outputs tied low, and the flow swaps the flops after the floorplan and
+stitches the chains by location after global placement. The macros are not in
+the chains. Their read paths are covered by MBIST.
 
 ``mbist`` drives all macros through their BIST ports with a 15-bit control bus,
 and a collar beside each macro generates the data, compares the registered read
@@ -1288,17 +1291,6 @@ data two edges after the read and holds a fail flag. The collar suppresses
 accesses above its macro's size, and the 64x64 and 256x48 macros see the march
 on their address range. The smaller macros therefore idle for part of each
 march element.
-
-The status map is checked by the bench run ``mbist_flags``. After a run on good
-macros the status reads 0x4001 (done and the acknowledge). The run then holds
-bit 29 of word 77 of ``prot_tab`` at 1 through the first read element of a
-march, through the macro model that the bench uses, and the status must show
-the fail bit and the flag of ``prot_tab`` (bit 11) alone. The cell is then
-mended, and the next run must read 0x4001 again. ``make mbist-faults`` runs the
-same bench run with the kit's memory models and holds bit 17 of word 5 at 1 in
-each of the 12 macros in turn. Each fault must set the fail bit and its own
-flag alone, from 0x4007 for ``cc_bank`` 0 (bit 2) to 0x6003 for ``actq_ram``
-(bit 13).
 
 ==============================  =========  ===================================
 phase                           cycles     derivation
@@ -1310,10 +1302,21 @@ MBIST run                       about      10 accesses for each of 512
                                            and the request synchronizer
 ==============================  =========  ===================================
 
-An MBIST run therefore lasts about 49 us. It is started, aborted and read
-through the TAP as *Congo-FPE interface*, section "MBIST and TAP", specifies.
-The TAP is an IEEE 1149.1 controller with a 4-bit instruction register and no
-boundary register.
+An MBIST run therefore lasts about 49 us (5,641 cycles in the bench run
+``mbist`` of r76). It is started, aborted and read through the TAP as
+*Congo-FPE interface*, section "MBIST and TAP", specifies. The TAP is an IEEE
+1149.1 controller with a 4-bit instruction register and no boundary register.
+
+The status map is checked by the bench run ``mbist_flags``. After a run on good
+macros the status reads 0x4001 (done and the acknowledge). The run then holds
+bit 29 of word 77 of ``prot_tab`` at 1 through the first read element of a
+march, through the macro model that the bench uses, and the status must show
+the fail bit and the flag of ``prot_tab`` (bit 11) alone. The cell is then
+mended, and the next run must read 0x4001 again. ``make mbist-faults`` runs the
+same bench run with the kit's memory models and holds bit 17 of word 5 at 1 in
+each of the 12 macros in turn. Each fault must set the fail bit and its own
+flag alone, from 0x4007 for ``cc_bank`` 0 (bit 2) to 0x6003 for ``actq_ram``
+(bit 13). Both passed in r76.
 
 Sizing by CC_LANES
 ------------------
@@ -1347,6 +1350,6 @@ gives the 12 SRAMs of the requirements. Release 1.0 was built with 3 lanes,
 because the first synthesis, before the clock gates, counted 29,899 cells with
 3 lanes against 32,088 with 4, and 3 came nearer 30,000. That choice left 512
 LSPs and PWs without a session and is corrected. With its clock gates the RTL
-synthesizes to 28,628 instances with 4 lanes, 12 of them the macros, against
-27,049 with 3, so 4 lanes are also the nearer count. The outline and grid in
+synthesizes to 28,628 instances with 4 lanes in r76, 12 of them the macros,
+against 27,049 with 3 in r61, so 4 lanes are also the nearer count. The outline and grid in
 *Congo-FPE floorplan and power* are derived for 4 lanes.
