@@ -1098,8 +1098,8 @@ Offset at the fast corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The offset is the mean latency of the flops less the latency of an SRAM clock
-pin. The register tree and the SRAM branch are built from the same buffers,
-but the tree has more cell delay and the branch more wire. The SRAM clock
+pin. The register tree has more cell delay than the SRAM branch, and the
+branch has more wire. The SRAM clock
 report of r76 after the ECO stage splits both latencies, read late at slow and
 early at fast with the 5% derates, as timing reads them:
 
