@@ -87,8 +87,8 @@ set columns {
     }
 }
 
-# The west column's spare height goes above its macros, so that its back-to-back pair sits lower
-# than the centre column's pair and the two overlap less.
+# spare height of each column: above the west macros, below the centre macros, and to the open
+# rows of the east column
 set spare_channel {west west_top centre events east control}
 
 # logic groups by register name, the first match counting, and the channels they fill
