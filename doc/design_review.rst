@@ -1,19 +1,30 @@
 Congo-FPE design review
 =======================
 
-Findings R1 to R15 come from the review of the plan, made before design work by
+Findings R1 to R16 come from the review of the plan, made before design work by
 reviewers who had no part in it and were given only the requirements and the
-plan. Findings S1 to S6 come from a second review of the revised design.
-Findings G1 to G8 come from the review of the clock gating plan, made before
-the gated RTL was written by a reviewer who had no part in the plan and was
-given only the requirements, the specification and the interface document.
-G1 and G2 are faults shown by a failing case. G3 to G8 are conditions that the
-plan relies on and that the review asked to be asserted. Each
-finding is a failing case worked step by step, and each fix is part of the
-specification. Tests are the testbench runs, named by their ``+test`` argument.
+plan. R16 was added to that review after release 1.0. Findings S1 to S6 come
+from a second review of the revised design. Findings G1 to G8 come from the
+review of the clock gating plan, made before the gated RTL was written by a
+reviewer who had no part in the plan and was given only the requirements, the
+specification and the interface document. G1 and G2 are faults shown by a
+failing case. G3 to G8 are conditions that the plan relies on and that the
+review asked to be asserted. Findings E1 to E12 come from the review of the
+plan of the change to the supply EM method and the grid at the taps, made
+before that change by a reviewer who had no part in it and was given only the
+requirements, the specification, the floorplan and power document and the
+plan of the change. That review graded its findings high, medium or low. Each
+finding is a failing case worked step by step. Each fix of R1 to G8 is part of
+the specification, and each fix of E1 to E12 is part of the supply EM check or
+the grid. Tests are the testbench runs, named by their ``+test`` argument.
 The first review also recomputed, and found consistent, the macro area and
 outline, the pins per edge, the SRAM read path, the port budgets, the derating
-of the EM limits, the IR figure and the peak macro power.
+of the EM limits, the IR figure and the peak macro power. The review of the
+supply EM change found sound the die and core figures, the planned
+utilization, the tap positions and pin centres, the south tap straps clear of
+macros within 250 um, the four-lane peak power and IR drop, the band density
+arithmetic, the worst tap on TopMetal1, the orientation of currents on both
+nets, a missing node voltage failing the check, and linear scaling with power.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +33,7 @@ of the EM limits, the IR figure and the peak macro power.
    * - id
      - failing case
      - severity
-     - fix
+     - fix or reason for none
      - covered by
    * - R1
      - A section fails while a long pass or an AIS refresh pass runs with
@@ -150,6 +161,15 @@ of the EM limits, the IR figure and the peak macro power.
      - minor
      - Corrected in *Congo-FPE floorplan and power*.
      - floorplan check in CI, IR and EM reports
+   * - R16
+     - Three lanes, chosen by the cell count of the first synthesis, hold
+       1,536 sessions, so 512 of the 2,048 LSPs and PWs cannot be monitored,
+       and the block has 11 SRAMs against 12.
+     - serious
+     - ``CC_LANES`` is 4. The outline and grid are derived again, and the
+       outline goal is the four-lane outline.
+     - ``sessions`` (2,048 sessions), ``mbist_flags``, and ``make
+       mbist-faults`` (a fault in ``cc_bank`` 3 sets bit 5 alone)
    * - S1
      - A configuration write to a lane bank or to ``prot_tab`` meets an update
        of the same word by the unit that owns it, and one of the two is lost
@@ -271,3 +291,107 @@ of the EM limits, the IR figure and the peak macro power.
      - minor
      - The controller starts one whole run with no release in between.
      - ``mbist`` (request raised 212 cycles into the clear after an abort)
+   * - E1
+     - A 2.6 um strap as two parallel resistors of +0.90 and -0.50 mA nets
+       0.40 mA, 22% of the limit, while one half carries 99%. A net flow is
+       never above the sum of magnitudes.
+     - high
+     - A cross-section carries the larger of its net flow and its largest
+       resistor, on the shape's width. The solved network draws a strap as
+       one chain along its centre line, so parallel resistors come only from
+       overlapping shapes.
+     - ``make em-network`` (counterflow strap 0.090 mA against a net flow of
+       0.060 mA), ``make em-network-fails`` (counterflow fault)
+   * - E2
+     - A 4-cut TopVia1 array with +0.40 and +0.30 mA up and -0.30 and -0.35
+       mA down nets 0.0125 mA a cut (2.6%), while its worst cut carries 0.40
+       mA (82%). An even share also hides an unequal cut that flows one way.
+     - high
+     - A via array's cut carries its largest resistor over the cuts that the
+       resistor stands for.
+     - ``make em-network`` (two-way Via1 array) and its fault
+   * - E3
+     - The grid change can pass on the new method alone, since Metal5 needs a
+       figure only 9.7% lower to clear 150 mW.
+     - medium
+     - Old and new figures per layer recorded on r61 and r64, and the grid
+       change judged with the new method on r74 and r76.
+     - run record *Supply EM at the taps*
+   * - E4
+     - A band strap at a row middle, 1.89 um from the rails and beside the
+       other net's rail-stack pads, is capped near 2.66 um, and VDD and VSS
+       band straps 3.78 um apart short at 3.57 um.
+     - high
+     - No widening. Near each tap the band gets a 2.6 um strap in every row
+       instead (80 straps).
+     - r69 to r71, sign-off DRC, LVS, grid and IR, ``make density-check``
+   * - E5
+     - The tap boundary is undefined, and a VSS band strap lies inside the
+       south VSS pin, so current rising inside the pin can be missed or
+       counted twice. This would fit the VSS excess of 9.5% on r61.
+     - medium
+     - A tap's current is the net flow across its pin's edge. The r61 excess
+       was a strap node inside each north VSS pin, counted twice by the
+       magnitudes. The taps now balance within 0.05% on r61, r64 and r76.
+     - tap balance of ``make em-check``, tap fault of ``make
+       em-network-fails``
+   * - E6
+     - Kirchhoff's law holds at nodes, so a resistor mapped to the wrong shape
+       leaves no remainder. A remainder is an attached source, a missing
+       resistor or a broken node join, and on VSS a cell only injects.
+     - medium
+     - The grid nodes that no cell joins must balance. The Metal1 remainder
+       comes from the IR analysis tying each cell's supply pin rectangles to
+       one node, so the cells bridge the rail. Rails are judged on their own
+       one-dimensional model.
+     - rail case and rail fault of ``make em-network``, ``make em-check`` on
+       r76
+   * - E7
+     - ``cc_bank0`` lies 168 to 359 um below the VDD 435 and VSS 459 taps,
+       with strap pairs at 195 to 347 um. A 250 um reach leaves three pairs
+       on the tap strap and rebuilds the r16 shunt.
+     - medium
+     - The SRAM straps of the whole first macro under each tap stay off the
+       tap's strap, and rail stacks are freed to its far edge plus the halo.
+     - r67, r68, Via4 and Metal4 figures of ``make em-check``
+   * - E8
+     - The reach does nothing for the corner that the requirements name. The
+       keep-out edge is at x = 2446.16 um, the next VSS strap east lies in
+       the keep-out, and the corner at (2446, 250) is above the band.
+     - medium
+     - None needed. The filled band stops at the keep-out, the band straps
+       beside those taps carry at most 0.39 mA with no crowding at the
+       corner, and the worst elements lie elsewhere.
+     - r69 to r71, ``make em-check`` on r76
+   * - E9
+     - The widening runs over ``actq_ram`` (x = 137.7 to 823.3 um), its
+       ``VDD!`` band and SRAM strap pair.
+     - low
+     - The filled rows end at a macro's halo.
+     - bands group of ``make check-floorplan``, Metal4 figure of ``make
+       em-check``
+   * - E10
+     - A resistor with equal node voltages has no direction, and a
+       cross-section taken at a node counts both neighbouring resistors.
+     - low
+     - Cross-sections lie between neighbouring nodes. A resistor without a
+       direction counts at its full current where that raises a figure.
+     - ``make em-network`` (a cross-section at the node would read 0.120 mA)
+   * - E11
+     - The planted test can pass for the wrong reason. Its fail target
+       accepts any failure, the hand-worked loop builds in E1, net and
+       magnitude agree when every resistor flows one way, and sign-off's sign
+       convention is never tested.
+     - medium
+     - Four planted faults (tap, counterflow, two-way via, rail), each matched
+       by its own lines and figures and by the count of failures.
+     - ``make em-network-fails``, run by ``make em-check-fails``
+   * - E12
+     - The peak is the whole MBIST run. The clear, about 516 of 5,640
+       cycles, draws about 8% more a cycle, so figures at the peak and IR at
+       1.25 times the peak read about 7% low.
+     - low
+     - None adopted. On r64 the clear window (70.0 to 74.5 us) drew 80.1 mW
+       against 77.6 mW over the whole run, 3% more. The sign-off window stays
+       the whole MBIST run, and the 150 mW design point is not affected.
+     - sign-off power check on r64 over the clear window
