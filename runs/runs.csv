@@ -37,3 +37,8 @@ r63,signoff-gated.rst,release run,1.245,0.000,0.073,0,0,2187863,signoff --releas
 r64,route-jtag-trunk.rst,GDS after ECO,1.060,0.000,0.113,0,0,2397220,four-lane RTL of 6023abc before this work; jtag_tck trunk not on the rule (1133 um at default width); layout check fails utilization at 54.6% and with the 2 um pin access bound 9.8 um of clk from its port; SRAM offset fast 0.222-0.415 ns
 r65,route-jtag-trunk.rst,GDS after ECO,0.066,0.000,0.111,0,0,,jtag_tck trunk on the rule; 269.7 um of jtag_tck from its port pin left at the default width beside scan_in[4]; setup fell in the route stage where hold repair sized two buffers on a sec_tab address path into delay cells
 r66,route-jtag-trunk.rst,GDS after ECO,0.065,0.000,0.111,0,0,2392597,trunk pieces widened in place of signal wires; both trunks on the rule with 2.94 um at pins; sign-off drc lvs slack clocks electrical routing pass with setup +0.047 ns hold +0.105 ns; SRAM offset slow 0.888-1.112 fast 0.298-0.411 ns
+r67,grid-tap-bands.rst,GDS after ECO,,,,0,,,SRAM straps of the whole first macro under each tap off the tap's strap (20 arrays off 6 tap straps) and rail stacks freed to its far edge plus 100 um (210 stacks); Via4 at its EM budget at 431 mW and Metal5 at 141.6 mW by the magnitude method
+r68,grid-tap-bands.rst,GDS after ECO,0.235,0.000,0.108,0,0,2382506,as r67 with rail stacks freed to the macro's far edge plus the halo or 100 um where no macro (138 stacks); Metal5 141.7 mW and Via1 to Via4 351 mW by the magnitude method; setup on a long weak net to an SRAM address pin; kept
+r69,grid-tap-bands.rst,GDS after ECO,0.908,0.000,0.114,0,,,r64 with the edge band filled by a 2.6 um strap in every row within 100 um of each tap strap; Metal5 182.3 mW on the south band in the second pitch west of the south VDD tap (magnitude method)
+r70,grid-tap-bands.rst,GDS after ECO,0.764,0.000,0.090,0,,,as r69 with a reach of 200 um; worst band strap 203.6 mW; Metal5 196.7 mW on an SRAM strap over pw_tab1; Via1 to Via4 597.4 mW (magnitude method)
+r71,grid-tap-bands.rst,GDS after ECO,1.194,0.000,0.083,0,0,2394335,reach 100 um north and 200 um south (80 straps); Metal5 198.5 mW; worst band strap 201.5 mW (magnitude method); sign-off drc lvs grid ir pass with IR 0.456% and 0.416% at peak; ir-estimate at 150 mW fails on VSS at 2.10%
