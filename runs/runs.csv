@@ -42,3 +42,7 @@ r68,grid-tap-bands.rst,GDS after ECO,0.235,0.000,0.108,0,0,2382506,as r67 with r
 r69,grid-tap-bands.rst,GDS after ECO,0.908,0.000,0.114,0,,,r64 with the edge band filled by a 2.6 um strap in every row within 100 um of each tap strap; Metal5 182.3 mW on the south band in the second pitch west of the south VDD tap (magnitude method)
 r70,grid-tap-bands.rst,GDS after ECO,0.764,0.000,0.090,0,,,as r69 with a reach of 200 um; worst band strap 203.6 mW; Metal5 196.7 mW on an SRAM strap over pw_tab1; Via1 to Via4 597.4 mW (magnitude method)
 r71,grid-tap-bands.rst,GDS after ECO,1.194,0.000,0.083,0,0,2394335,reach 100 um north and 200 um south (80 straps); Metal5 198.5 mW; worst band strap 201.5 mW (magnitude method); sign-off drc lvs grid ir pass with IR 0.456% and 0.416% at peak; ir-estimate at 150 mW fails on VSS at 2.10%
+r72,route-eco-setup.rst,GDS after ECO,-0.571,,,0,,,r66 r68 and r71 on the outline for 20% repair growth (2713.92 x 1697.22 um) with hold repair held to 0.3 ns of setup; weak drivers on long sec_mon nets on both sides of sec_tab; route stage figure
+r73,route-eco-setup.rst,GDS after ECO,-1.183,,,0,,,ECO stage repairs setup on the extracted wires in one round at 0.1 ns; net _08433_ rerouted across sec_tab at 0.159 pF
+r74,route-eco-setup.rst,GDS after ECO,0.126,0.000,0.084,0,,,ECO round repeated while setup is short of 0.1 ns (+0.055 -0.022 +0.126 ns); sign-off setup +0.047 ns hold +0.077 ns; supply EM passes at 160.4 mW on net flows; same layout at 4 and 8 threads
+r75,route-eco-setup.rst,GDS after ECO,0.342,0.000,0.084,0,0,2396672,ECO setup margin 0.3 ns (+0.055 +0.276 +0.342 ns); sign-off setup +0.234 ns hold +0.077 ns; configuration of the layout of record (4aee658)
