@@ -238,16 +238,16 @@ verdict                        PASS          PASS          PASS
 =============================  ============  ============  ============
 
 All three columns are by the new method. The worst Metal5 element is now a 3
-um SRAM strap of ``cc_bank3`` at the macro's east end, which reaches 0.48 um
+um SRAM strap at the east end of ``cc_bank3``, whose east edge lies 0.48 um
 under the strap of the south VDD tap (x = 926.08 to 944.08 um). The macro
 starts 336 um above the south edge, beyond the 250 um within which the first
 macro under a tap is taken off the tap's strap, so its straps stay joined to
-it. No band strap leads. The worst element of r76 is a 4-cut
-TopVia1 array in the south band on the VDD TopMetal1 strap at x = 835 um, one
-pitch west of the south VDD tap, with 7% over the design point. None of the
-worst elements lies east of x = 1400 um, so none is near the keep-out corner.
-The taps of each net add up to 64.30 mA, and the south VDD tap carries the
-most (18.73 mA). The IR drop at the peak is 0.436% on VDD and 0.419% on VSS.
+that strap. No band strap leads. The worst element of r76 is a 4-cut TopVia1
+array in the south band on the VDD TopMetal1 strap at x = 835 um, one pitch
+west of the south VDD tap, 7% above the design point. None of the worst
+elements lies east of x = 1400 um, so none is near the keep-out corner. The
+taps of each net add up to 64.30 mA, and the south VDD tap carries the most
+(18.73 mA). The IR drop at the peak is 0.436% on VDD and 0.419% on VSS.
 
 Not checked
 -----------
