@@ -31,8 +31,7 @@ Run r74 repeats the round, extraction, repair and reroute of the changed nets,
 while setup is short of the margin, up to three rounds (``eco_rounds``). Its
 rounds read +0.055, -0.022 and +0.126 ns. As in r73, a net rerouted by the
 first round came out longer around ``sec_tab``, and the second round mended
-it.
-Sign-off timed r74 at +0.047 ns of setup and +0.077 ns of hold, and the supply
+it. Sign-off timed r74 at +0.047 ns of setup and +0.077 ns of hold, and the supply
 EM check passed at the design point. The flow gave the same layout at 4 and at
 8 threads.
 
@@ -74,7 +73,6 @@ The route stage read -0.571 ns in r72 and +0.055 ns in r74 and r75. Its
 figure in r73 was not kept, and what moved it between r72 and r74 was not
 traced. Sign-off ran only some of its checks on these runs: placement, grid,
 antenna, routing, macros, electrical, slack, clocks and IR on r74, and slack
-alone on r75. The
-whole sign-off of this configuration is r76 (see *Sign-off of the four-lane
-layout*). Whether the same layout comes out at 4 and 8 threads was checked on
-r74 only.
+alone on r75. The whole sign-off of this configuration is r76 (see *Sign-off
+of the four-lane design*). Whether the same layout comes out at 4 and 8
+threads was checked on r74 only.

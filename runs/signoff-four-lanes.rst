@@ -33,8 +33,9 @@ fast, runs from ``u_cfg.status[4]`` to the scan input of
 on VDD at ``clkbuf_leaf_34_clk`` and 5.03 mV (0.419%) on VSS, against 1.6% at
 the peak. The bench's figures are ``walk_cycles`` 3,086 and ``ais_cycles`` 9.
 Coverage is 99.2% of lines and 98.5% of branches, and 29 of 30 mutants and 20
-of 20 control mutants are caught. The survivor is the mutant at ``walker.v:305``,
-which ``make walker-proof`` and ``make walker-equiv`` prove equivalent.
+of 20 control mutants are caught. The survivor is the mutant at
+``walker.v:305``, which ``make walker-proof`` and ``make walker-equiv`` prove
+equivalent.
 
 Own checks
 ----------
@@ -78,9 +79,9 @@ decimals (0.4358% as 0.44, 0.545% as 0.54) with a tolerance of 0.01, and 0.54
 against 1.25 x 0.44 = 0.55 falls just outside it. The failure comes from that
 rounding and not from the drop, but it stands for r76, so ``make signoff``
 ended with an error. The check was changed after r76 to compare the drops in
-millivolts, and r76 was not checked again with it. The other 15 groups passed, among them the models'
-timing against sign-off (all 1,338 arcs within their allowance) and the
-supply EM group.
+millivolts, and r76 was not checked again with it. The other 15 groups
+passed, among them the models' timing against sign-off (all 1,338 arcs within
+their allowance) and the supply EM group.
 
 ========================================  ===================  ===================
 figure                                    r61 (release 1.0)    r76
