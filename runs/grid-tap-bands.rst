@@ -147,8 +147,8 @@ the 1/6 and 1/2 taps and at most 0.22 mA in the second. At the south taps the
 VSS band carried 0.91 mA one pitch west, and the VDD band 0.76 mA in its
 second pitch west on its way to ``actq_ram``, below which the band is the only
 Metal5 of the net. The south band began 28 um above the core, so the rows
-nearest the tap pins held no strap. The taps beside the keep-out carried at
-most 0.39 mA, with no crowding at its corner.
+nearest the tap pins held no strap. Beside the 5/6 taps and the keep-out the
+band carried at most 0.39 mA, with no crowding at the keep-out's corner.
 
 A band strap cannot be widened past 2.6 um, because the other net's
 rail-stack pads stand beside it (see *Metal5 strap spacing*). The band is made
