@@ -30,16 +30,16 @@ The Metal3 pieces form three turns between two tracks, each drawn across the
 layer's direction with a short stub along it. Each turn sits beside a VSS
 rail via stack:
 
-========================  ===================  ====================  ===============
-net                       turn (x, y in um)    stack pad on Metal3   gap to the pad
-========================  ===================  ====================  ===============
-sram_clock_feeder_net     1557.975, 608.58     x 1558.32 to 1559.84  0.245 um
+========================  ===================  =======================  ===============
+net                       turn (x, y in um)    stack pad on Metal3      gap to the pad
+========================  ===================  =======================  ===============
+sram_clock_feeder_net     1557.975, 608.58     x 1558.32 to 1559.84     0.245 um
                           to 609.42            on the rail at 608.58
-sram_clock_feeder_1_net   1460.16, 1349.46     x 1458.32 to 1459.84  0.22 um
+sram_clock_feeder_1_net   1460.16, 1349.46     x 1458.32 to 1459.84     0.22 um
                           to 1350.30           on the rail at 1349.46
-sram_clock_feeder_1_net   1760.16, 1039.50     x 1758.32 to 1759.84  0.22 um
+sram_clock_feeder_1_net   1760.16, 1039.50     x 1758.32 to 1759.84     0.22 um
                           to 1040.34           on the rail at 1039.50
-========================  ===================  ====================  ===============
+========================  ===================  =======================  ===============
 
 Rows are 3.78 um tall, nine Metal3 tracks, so the centre of every Metal1 rail
 is a Metal3 track. Where a rail crosses a TopMetal1 strap of its own net
