@@ -46,4 +46,5 @@ r72,route-eco-setup.rst,GDS after ECO,-0.571,,,0,,,r66 r68 and r71 on the outlin
 r73,route-eco-setup.rst,GDS after ECO,-1.183,,,0,,,ECO stage repairs setup on the extracted wires in one round at 0.1 ns; net _08433_ rerouted across sec_tab at 0.159 pF
 r74,route-eco-setup.rst,GDS after ECO,0.126,0.000,0.084,0,,,ECO round repeated while setup is short of 0.1 ns (+0.055 -0.022 +0.126 ns); sign-off setup +0.047 ns hold +0.077 ns; supply EM passes at 160.4 mW on net flows; same layout at 4 and 8 threads
 r75,route-eco-setup.rst,GDS after ECO,0.342,0.000,0.084,0,0,2396672,ECO setup margin 0.3 ns (+0.055 +0.276 +0.342 ns); sign-off setup +0.234 ns hold +0.077 ns; configuration of the layout of record (4aee658)
-r76,signoff-four-lanes.rst,sign-off,0.342,0.000,0.084,0,0,2396672,clean clone of 4aee658; layout of record of release 2.0; SIGNOFF PASS with 29 checks (lock not applicable); sign-off setup +0.234 ns hold +0.077 ns; MBIST 77.2 mW; IR 0.54% at 1.25 x peak; supply EM first at 160.4 mW; own checks pass but the hand-off check's IR group on percentages rounded to two decimals; 33 minutes
+r76,signoff-four-lanes.rst,sign-off,0.342,0.000,0.084,0,0,2396672,clean clone of 4aee658; layout of release 2.0 also built by r77; SIGNOFF PASS with 29 checks (lock not applicable); sign-off setup +0.234 ns hold +0.077 ns; MBIST 77.2 mW; IR 0.54% at 1.25 x peak; supply EM first at 160.4 mW; own checks pass but the hand-off check's IR group on percentages rounded to two decimals; 33 minutes
+r77,signoff-four-lanes.rst,sign-off,0.342,0.000,0.084,0,0,2396672,clean clone of 5b2d4e6 with the corrected hand-off check; layout of record of release 2.0 (DEF identical to r76); SIGNOFF PASS with 29 checks; all 8 own checks pass; sign-off setup +0.234 ns hold +0.077 ns; MBIST 77.2 mW; IR 0.54% at 1.25 x peak; EM first at its limit on TopVia1 at 160.4 mW; 38 min

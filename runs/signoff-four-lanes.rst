@@ -104,6 +104,32 @@ The supply EM figures of the two runs come from different methods (see
 *Supply EM at the taps*). The flow's synthesis counts 28,628 cells for r76,
 where sign-off's own count gives 28,616.
 
+The run of record, r77
+----------------------
+
+Run r77 began from a clean clone of commit 5b2d4e6, which holds the corrected
+hand-off check, with an empty build folder, and ran ``make signoff
+SIGNOFF_FLAGS=--record`` again. It took 38 minutes. Its routed DEF is
+identical byte for byte to that of r76, so every layout figure above holds for
+it, and sign-off gave the same verdict and figures. All eight own checks
+passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS congo_fpe: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+   scan shift: PASS, 8 chains, 1310 shift cycles at 40.0 ns
+   xsim: PASS, RTL and routed netlist
+   mbist-faults: PASS, a stuck bit in each of the 12 macros sets its own status flag alone
+   PASS supply em: every grid segment and via array under its limit up to the design point
+   PASS keep-out: nothing on any of the 33 layers
+   PASS density: Metal5 and TopMetal1 under the limit in every window
+   handoff check: all 16 groups passed
+   clock gating: PASS
+   own checks: 8 run, failed: none
+
+The layout of r77 is release 2.0, and its record is the committed
+``runs/signoff.csv``.
+
 Not checked
 -----------
 
