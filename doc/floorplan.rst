@@ -6,9 +6,11 @@ three columns with their signal pins on the south edge of each macro, and the
 logic of each unit sits in the channels that those pins face. The layout
 scripts find every macro, channel and pin by query on the synthesized netlist,
 so the outline, the macro places and the channel heights follow the RTL. The
-figures below come from run r76, the layout of record of release 2.0, which
-``make signoff`` built from a clean clone of commit 4aee658 with ``CC_LANES``
-at 4 (12 macros) and the flow constraints, unless a figure names another run.
+figures below come from run r76, which ``make signoff`` built from a clean
+clone of commit 4aee658 with ``CC_LANES`` at 4 (12 macros) and the flow
+constraints, unless a figure names another run. Run r77 built the same layout
+again from commit 5b2d4e6, with a routed DEF identical byte for byte, and its
+layout is release 2.0.
 The floorplan and tap figures are recomputed at every run and are written to
 ``build/floorplan/floorplan.rpt`` and ``build/grid/taps.rpt``. The supply
 current, density and power figures come from the database of record, which the
@@ -793,12 +795,12 @@ and record not applicable), with 0.234 ns of setup slack at the slow corner and
 
 Of the project's own checks that ``make signoff`` runs after sign-off, the scan
 shift, four-state simulation, MBIST fault, supply current, layout, density and
-gating checks passed on r76. The hand-off check failed its IR group alone. The
-hand-off IR report gives 0.44% at the peak and 0.54% at 1.25 times the peak on
-VDD, which is 0.436% times 1.25 rounded. The check compares the two rounded
-figures within 0.01% and finds 0.54% short of 1.25 times 0.44%.
-``make signoff`` therefore ended with a failure on r76, although sign-off
-itself passed. This miss of the hand-off check is open.
+gating checks passed on r76. The hand-off check failed its IR group alone,
+because it compared the rounded percentages of the IR report (0.54% at 1.25
+times the peak against 1.25 times 0.44%). It now compares the millivolt
+figures. Run r77 rebuilt the same layout from a clean clone of commit 5b2d4e6,
+and on it sign-off passed again and all eight own checks passed, the hand-off
+check with all 16 groups (*Sign-off of the four-lane design*).
 
 ``make em-network`` and ``make em-network-fails`` pass on commit 4aee658,
 ``make em-check-fails`` passes with the currents of r76, and ``make

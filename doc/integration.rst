@@ -8,9 +8,10 @@ the chip's process and temperature monitor. The block's function, ports and
 registers are specified in *Congo-FPE interface*, and its floorplan, grid and
 clock tree in *Congo-FPE floorplan and power*.
 
-The figures in these notes are those of run r76, the layout of record of
-release 2.0, which ``make signoff`` built from a clean checkout of commit
-4aee658, unless another run is named. Release 1.0 (run r61) had three CC lanes
+The figures in these notes are those of run r76, which ``make signoff`` built
+from a clean checkout of commit 4aee658, unless another run is named. Run r77
+built the same layout again, byte for byte in its routed DEF, from a clean
+checkout of commit 5b2d4e6, and its layout is release 2.0. Release 1.0 (run r61) had three CC lanes
 and 11 macros. ``make signoff`` rebuilds the layout, runs the sign-off command
 and then writes the views and reports into ``build/handoff`` from that same
 run, so a later run replaces every figure at once. ``make handoff`` writes them
@@ -53,12 +54,11 @@ Each timing model is written in a session that loads only its own corner and
 reads only that corner's SPEF, because with both corners loaded a fast model
 can take the slow clock-to-output delays and hide hold misses at the chip.
 
-Sign-off passed on r76 (SIGNOFF PASS, 29 checks). The hand-off check of r76
-passes 15 of its 16 groups and fails the IR group, so ``make signoff`` ended
-with a failed own check. The failure lies in the check's arithmetic. It tests
-the percentages of the IR report after rounding and finds 0.54% at 1.25 times
-the peak against 1.25 times 0.44%, where the drops themselves scale exactly
-(5.23 mV and 6.54 mV, see Peak power and IR drop).
+Sign-off passed on r76 and r77 (SIGNOFF PASS, 29 checks). The hand-off check
+of r76 failed its IR group on rounded percentages (0.54% at 1.25 times the
+peak against 1.25 times 0.44%), where the drops themselves scale exactly
+(5.23 mV and 6.54 mV). The check now compares the millivolt figures, and on
+r77 it passes all 16 groups.
 
 Outline, pins and keep-out
 --------------------------
@@ -467,9 +467,6 @@ What the chip provides
 What was not checked
 --------------------
 
-- The hand-off check of r76 fails its IR group on the rounding of the report's
-  percentages (see Hand-off views), although the drops scale exactly, so
-  ``make signoff`` of r76 ended with a failed own check after SIGNOFF PASS.
 - The abstract has not been placed and routed in a chip. Pin access through
   the obstructions that close the block's layers was not tried.
 - The timing models are written from the router's extraction and are held to
