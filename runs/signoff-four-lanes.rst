@@ -130,6 +130,23 @@ passed:
 The layout of r77 is release 2.0, and its record is the committed
 ``runs/signoff.csv``.
 
+The release run, r78
+--------------------
+
+Run r78 ran ``signoff run --release`` on the result of r77, in the same clone
+brought to commit edc363d, which holds r77's record in ``runs/signoff.csv``
+and an empty pending list. It took 12 minutes and passed 30 checks, the record
+check among them:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 636 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS congo_fpe: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+The release run's DRC left out the kit's extra rules, which r76 and r77 ran.
+
 Not checked
 -----------
 
