@@ -450,13 +450,13 @@ workload, window                 power          VDD drop          VSS drop
 ===============================  =============  ================  ================
 MBIST on all 12 macros           77.2 mW        5.23 mV (0.44%)   5.03 mV (0.42%)
 MBIST scaled by 1.25             96.5 mW        0.54%             0.52%
-functional workload              55.2 mW (r64)  not measured      not measured
+functional workload              54.7 mW (r77)  not measured      not measured
 ===============================  =============  ================  ================
 
 Of the 77.2 mW, the macros draw 66.2 mW, the clock network 5.3 mW, the flops
 4.4 mW and the other logic 1.3 mW. The functional figure comes from sign-off's
-power check alone, run on the bench run ``workload`` with the layout of r64,
-and was not measured on r76. The worst VDD drop is at a leaf clock buffer in
+power check alone, run on the bench run ``workload`` on the result of r77,
+whose layout is that of r76. The worst VDD drop is at a leaf clock buffer in
 the channel below ``evq_ram`` (x = 1501 um, y = 105 um), and the worst VSS drop
 is at the SRAM clock feeder of the middle third, in the channel between
 ``pw_tab0`` and ``pw_tab1`` (x = 1479 um, y = 669 um). Both power figures use
@@ -806,6 +806,6 @@ check with all 16 groups (*Sign-off of the four-lane design*).
 ``make em-check-fails`` passes with the currents of r76, and ``make
 ir-estimate`` reads 1.46% and 1.48% on the placed design of r76. The floorplan
 check was not run on r76. The GDS has no metal fill, the functional workload
-was analysed for power alone and on r64, the drop over the MBIST clear window
+was analysed for power alone (on the result of r77), the drop over the MBIST clear window
 was not analysed on r76, and the skew and buffers of the tree after the ECO
 stage were not measured.

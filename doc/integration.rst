@@ -132,10 +132,9 @@ Peak power is that of the MBIST run on all 12 macros, the larger of the two
 workloads in the requirements. It is measured by sign-off on the routed netlist
 with the typical Liberty (1.2 V, 25 C) over the whole run, from 25,818 to
 76,700 ns of the workload ``test=mbist``, and is 77.16 mW in r76 (66.8 mW in
-r61). The functional workload, a full section failure during the CC sweeps, was
-not measured on r76. It drew 55.2 mW on r64, the four-lane RTL taken through
-the flow before the layout changes of release 2.0, measured by sign-off's power
-check alone. MBIST therefore stays the workload of sign-off's power, IR and
+r61). The functional workload, a full section failure during the CC sweeps in all
+four lanes, draws 54.7 mW on the layout of r76 and r77, measured by sign-off's
+power check alone on the result of r77. MBIST therefore stays the workload of sign-off's power, IR and
 supply current checks. The clear at the end of the MBIST run draws more than
 the whole run. On r64 the 4.5 us of the clear drew 80.1 mW, 3% more than the
 77.6 mW of the whole run, and the drops and currents below rise in proportion
@@ -478,7 +477,7 @@ What was not checked
   activity simulated without cell delays, so glitch power is left out. IR drop
   and supply current were analysed on the whole MBIST run alone, whose clear
   draws 3% more than the run (r64). The functional workload was measured for
-  power alone, on r64 and not on r76. The static drop at the 150 mW design
+  power alone, on the result of r77. The static drop at the 150 mW design
   point was not analysed on r76. The fast corner combines the kit's SRAM
   models at -55 C with its cell models at -40 C, since the kit has no SRAM
   model at -40 C.

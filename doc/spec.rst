@@ -1253,16 +1253,16 @@ workload                               estimate     r16, three   r61, three   fo
                                                     gating (mW)
 =====================================  ===========  ===========  ===========  ===========
 MBIST on all macros                    103 to 123   99.4         66.8         77.2 (r76)
-full section failure during CC sweeps  103          74.4         46.5         55.2 (r64)
+full section failure during CC sweeps  103          74.4         46.5         54.7 (r77)
 =====================================  ===========  ===========  ===========  ===========
 
 MBIST draws the most in every layout, so it is the power workload. Sign-off's
 power and IR checks and the supply current check run on the bench run
 ``mbist``, over the whole run, from 25,818 to 76,700 ns in r76. Its macros draw
-66.2 mW in r76, and those of the functional workload 36.8 mW in r64, against
+66.2 mW in r76, and those of the functional workload 36.8 mW in r77, against
 87.6 mW for the march and 67.8 mW for the functional workload in the estimate
-above, so the estimate is an upper bound. In the functional workload of r64 the
-flops draw 8.3 mW and the clock tree 7.8 mW.
+above, so the estimate is an upper bound. In the functional workload of r77 the
+flops draw 8.3 mW.
 
 The clear at the end of a run draws more than the run as a whole. On r64 the
 4.5 us from 70.0 to 74.5 us of the run drew 80.1 mW, 3% more than the 77.6 mW
