@@ -130,6 +130,10 @@ passed:
 The layout of r77 is release 2.0, and its record is the committed
 ``runs/signoff.csv``.
 
+Sign-off's power check alone, run with ``-D power_run=test=workload`` on the
+result of r77, gives 54.7 mW for the full section failure during CC sweeps in
+all four lanes, 36.8 mW of it in the macros, against 77.2 mW for the MBIST run.
+
 The release run, r78
 --------------------
 
