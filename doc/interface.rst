@@ -281,7 +281,8 @@ bits     field          kind    meaning
 9:0      working        config  LSP index of the working path
 19:10    protection     config  LSP index of the protection path
 27:20    hold_off       config  hold-off time, in protection ticks
-35:28    wtr            config  wait-to-restore time, in protection ticks
+35:28    wtr            config  wait-to-restore time, in protection ticks,
+                                255 for a non-revertive group
 36       enable         config  group is active
 37       selected       state   0 working path, 1 protection path
 39:38    phase          state   0 idle, 1 hold-off, 2 wait-to-restore
@@ -297,7 +298,7 @@ Control registers (table 0)
 =====  ===========  ======  ============  ====================================
 index  name         access  reset         content
 =====  ===========  ======  ============  ====================================
-0      id           RO      see content   15:8 version 1, 7:0 ``CC_LANES``,
+0      id           RO      see content   15:8 version 2, 7:0 ``CC_LANES``,
                                           31:16 0xCF9E
 1      cc_div       RW      115000        23:0 cycles between aging ticks
 2      prot_div     RW      115000        23:0 cycles between protection
@@ -491,39 +492,64 @@ Protection
 ----------
 
 Each enabled group holds a signal-fail bit for each path, set by the passes
-through its members, and selects one path. Groups are revertive 1:1 linear
-protection.
+through its members, and selects one path. Groups are 1:1 linear protection.
+A group whose ``wtr`` reads 255 is non-revertive, and any other ``wtr`` makes
+it revertive with a wait-to-restore time of ``wtr`` ticks.
 
-=====================  ============================================  =========
+A group is evaluated when a pass or a configuration write marks it, and on
+each protection tick of the timer sweep. Every evaluation reads the group word
+and the signal-fail bits as they stand in its cycle and applies the table
+below. The rows depend on the state and on the ``wtr`` that the evaluation
+reads, never on which of the three started it. Only the hold-off and
+wait-to-restore timers need a tick.
+
+=====================  ============================================  ===============
 state                  condition                                     next
-=====================  ============================================  =========
+=====================  ============================================  ===============
 working, idle          working fails, protection good, hold-off 0    switch
 working, idle          working fails, protection good, hold-off > 0  hold-off
 working, hold-off      tick with timer 1 and the condition holding   switch
 working, hold-off      the condition no longer holds                 idle
-protection, idle       working good                                  WTR
-protection, idle       protection fails, working good                revert
-protection, WTR        tick with timer 1 and working still good      revert
+protection, idle       protection fails, working good                revert, reason 2
+protection, idle       both good, ``wtr`` 0                          revert, reason 1
+protection, idle       both good, ``wtr`` 1 to 254                   WTR
+protection, idle       both good, ``wtr`` 255                        stay, idle
 protection, WTR        working fails                                 idle
-=====================  ============================================  =========
+protection, WTR        protection fails, working good                revert, reason 2
+protection, WTR        both good, ``wtr`` 255                        idle
+protection, WTR        tick with timer 1, both good, ``wtr`` < 255   revert, reason 1
+=====================  ============================================  ===============
 
-A wait-to-restore time of 0 reverts at once, with reason 1. A protection path
-that fails during wait-to-restore while the working path is good reverts at
-once, with reason 2. Hold-off and wait-to-restore load ``timer`` with their
-time, and ``timer`` has no meaning in the idle phase. Each protection
-tick decreases it. A switch or a revert sends a protection command and changes
-``selected``. Whenever the client defect of a group (the signal-fail bit of
-the selected path) or its selected path changes, a group event is queued. Its
-pass visits the working member and its subtree with the new client defect.
-If both paths fail, the group stays on its path and the client defect is 1.
-A configuration write that leaves a group enabled does not change its client
-defect. The evaluation that the write marks takes the new value, so a write
-that meets a switch never shows the switched-away path's failure to the
-clients.
+The rows of a state are taken in the order of the table, and the first that
+matches applies. A state and condition that no row names keeps the phase, and
+a tick then decreases ``timer`` in hold-off and wait-to-restore. Hold-off and
+wait-to-restore load ``timer`` with their time, and ``timer`` has no meaning in
+the idle phase. A switch or a revert sends a protection command and changes
+``selected``. A group that stays on the protection path sends no command.
+
+A group reaches WTR only while it is revertive. When ``wtr`` is then written to
+255, the evaluation that the write marks (or a tick that comes first) applies
+the failure rows of WTR first and otherwise leaves the group idle on the
+protection path. A non-revertive group on the protection path whose ``wtr`` is
+written below 255 while both paths are good enters WTR at its next evaluation,
+or reverts at once for 0.
+
+Whenever the client defect of a group (the signal-fail bit of the selected
+path) or its selected path changes, a group event is queued. Its pass visits
+the working member and its subtree with the new client defect. If both paths
+fail, the group stays on its path and the client defect is 1. A configuration
+write that leaves a group enabled does not change its client defect. The
+evaluation that the write marks takes the new value, so a write that meets a
+switch never shows the switched-away path's failure to the clients.
 
 Groups marked for evaluation (by a pass or by a configuration write) are
 served ahead of the protection timer sweep, and the walker never waits for
 protection.
+
+Release 2.0 (``id`` version 1) has no non-revertive groups. It treats a
+``wtr`` of 255 as a wait-to-restore time of 255 ticks, so a configuration
+written for one version must not be loaded into the other. Software tells
+them apart by the ``id`` version.
 
 Requests that meet
 ------------------
