@@ -6,6 +6,13 @@ DESIGN := congo_fpe
 BUILD := build
 SDC := constraints/flow.sdc
 
+# the layout that the own checks and the hand-off views judge, with its sources, sign-off
+# configuration and sign-off run: release 2.0 unless given
+LAYOUT_BUILD ?= $(BUILD)
+LAYOUT_SOURCES ?= .
+LAYOUT_CONFIG ?= signoff/$(DESIGN).toml
+LAYOUT_RUN ?= $(BUILD)/signoff/$(DESIGN)
+
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
