@@ -14,6 +14,11 @@ plan of the change to the supply EM method and the grid at the taps, made
 before that change by a reviewer who had no part in it and was given only the
 requirements, the specification, the floorplan and power document and the
 plan of the change. That review graded its findings high, medium or low. Each
+Findings N1 to N4 come from the review of the plan of release 2.1, the
+non-revertive protection groups made as an ECO, and N5 to N11 from a second
+review of that change, made before the RTL patch by a reviewer who had no part
+in it and was given only the requirements, the plan and the amended
+Protection section of the interface. Each
 finding is a failing case worked step by step. Each fix of R1 to G8 is part of
 the specification, and each fix of E1 to E12 is part of the supply EM check or
 the grid. Tests are the testbench runs, named by their ``+test`` argument.
@@ -395,3 +400,99 @@ nets, a missing node voltage failing the check, and linear scaling with power.
        against 77.6 mW over the whole run, 3% more. The sign-off window stays
        the whole MBIST run, and the 150 mW design point is not affected.
      - sign-off power check on r64 over the clear window
+   * - N1
+     - A group in WTR with timer 1 is written to ``wtr`` 255. The timer sweep
+       reads the word before the write's marked evaluation and, keyed on the
+       operation, takes the revertive row, reverts and reports reason 1.
+     - serious
+     - The rows are keyed on the state and the ``wtr`` read, for any
+       evaluation, marked or on a tick.
+     - ``prot`` (the write and the sweep's tick on one group in consecutive
+       slots, timer 1 and timer 2)
+   * - N2
+     - A write of 255 and a pass failing the protection member are served by
+       one evaluation. The group goes idle on protection with its client
+       defect at 1 until the next sweep, up to one protection tick.
+     - serious
+     - The failure rows of WTR come first: working fails gives idle,
+       protection fails with working good reverts at once with reason 2.
+     - ``prot`` (write of 255 and the protection member's failure in one
+       evaluation)
+   * - N3
+     - ``wtr`` 255 changes meaning with no visible version. A release 2.0
+       configuration with 255 ticks never reverts on release 2.1, and
+       software cannot tell the two apart.
+     - serious
+     - ``id`` version 2. The interface states that version 1 treats 255 as a
+       time.
+     - ``config`` (reads ``id``)
+   * - N4
+     - Gates of the replaced cones are dead after the change. Removing them
+       fails the frozen placement check, keeping them leaves cells that serve
+       no function.
+     - medium
+     - They are removed and listed by name in the frozen table's exceptions,
+       with the reason.
+     - the ECO's sign-off, frozen check passing with the list, whose count
+       equals the cells removed
+   * - N5
+     - A write of ``wtr`` 255 lands a cycle after the tick's read of a group
+       in WTR with timer 1. The tick reverts with reason 1 and the write's
+       evaluation then finds the working path, so the outcome turns on
+       internal timing. Two writes before one marked evaluation can give
+       different revert times, and nothing said whether an evaluation's
+       write-back can undo a configuration write.
+     - minor
+     - The interface's table of requests that meet gives the order of slots
+       for a write and an evaluation and leaves the order of two writes
+       before one evaluation free. An evaluation writes back only bits 47:37.
+     - ``prot`` (the write at each offset around the tick, checked against
+       the reference model, and the word read back)
+   * - N6
+     - "Never on which operation started it" let a marked evaluation in WTR
+       with timer 1 take the tick row and revert one tick early.
+     - minor
+     - Only a tick takes the rows that name a tick, and only a tick
+       decreases ``timer``.
+     - ``prot`` (passes marking groups in hold-off and WTR between ticks)
+   * - N7
+     - The phase after a switch or a revert was not given, so a group could
+       be read as left on protection in hold-off, which no row leaves.
+     - minor
+     - A switch or a revert sets the phase to idle. Hold-off is only reached
+       on the working path and WTR only on the protection path.
+     - ``prot`` (group words read back after switches and reverts)
+   * - N8
+     - A non-revertive group parked on protection is disabled to bring it
+       back. The write resets it to working with no command, the selector
+       outside stays on protection, and a later protection failure sends
+       nothing. One write of ``enable`` 0 and ``wtr`` 255 met two rules with
+       no precedence.
+     - serious
+     - None in the logic, because the ECO keeps release 2.0's handling of
+       ``enable``. The interface states that a change of ``enable`` comes
+       before every row, sends no command and leaves the selector outside to
+       software, that a disabled group is not evaluated, and that a write of
+       ``wtr`` 0 brings a non-revertive group back with a command.
+     - ``prot`` (``wtr`` 0 written to a non-revertive group on protection,
+       and ``enable`` cleared on protection with no command)
+   * - N9
+     - The interface named version 1 for release 2.0 but not version 2 for
+       release 2.1, so the bench could not check the read-back from it.
+     - minor
+     - The interface gives version 2 for release 2.1 and says that only
+       ``wtr`` 255 differs between the two.
+     - ``config`` (reads ``id``)
+   * - N10
+     - The plan let a non-revertive group enter WTR when ``wtr`` is written
+       below 255 "while working is good", though a failed protection path
+       reverts in the same evaluation.
+     - minor
+     - The specification says "while both paths are good". The failure row
+       comes first and reverts with reason 2.
+     - ``prot`` (``wtr`` written below 255 with the protection path failed)
+   * - N11
+     - The reason code of a switch was not given.
+     - minor
+     - The table gives reason 0 for both switch rows.
+     - ``prot`` (the scoreboard compares the reason of every command)

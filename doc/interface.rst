@@ -499,16 +499,18 @@ it revertive with a wait-to-restore time of ``wtr`` ticks.
 A group is evaluated when a pass or a configuration write marks it, and on
 each protection tick of the timer sweep. Every evaluation reads the group word
 and the signal-fail bits as they stand in its cycle and applies the table
-below. The rows depend on the state and on the ``wtr`` that the evaluation
-reads, never on which of the three started it. Only the hold-off and
-wait-to-restore timers need a tick.
+below. Only a tick takes the rows that name a tick, and only a tick decreases
+``timer``. Every other row depends on the state, the signal-fail bits and the
+``wtr`` that the evaluation reads, and never on whether a write, a pass or a
+tick started the evaluation. An evaluation writes back only the state fields
+(bits 47:37), so a configuration write is never lost.
 
 =====================  ============================================  ===============
 state                  condition                                     next
 =====================  ============================================  ===============
-working, idle          working fails, protection good, hold-off 0    switch
+working, idle          working fails, protection good, hold-off 0    switch, reason 0
 working, idle          working fails, protection good, hold-off > 0  hold-off
-working, hold-off      tick with timer 1 and the condition holding   switch
+working, hold-off      tick with timer 1 and the condition holding   switch, reason 0
 working, hold-off      the condition no longer holds                 idle
 protection, idle       protection fails, working good                revert, reason 2
 protection, idle       both good, ``wtr`` 0                          revert, reason 1
@@ -524,15 +526,25 @@ The rows of a state are taken in the order of the table, and the first that
 matches applies. A state and condition that no row names keeps the phase, and
 a tick then decreases ``timer`` in hold-off and wait-to-restore. Hold-off and
 wait-to-restore load ``timer`` with their time, and ``timer`` has no meaning in
-the idle phase. A switch or a revert sends a protection command and changes
-``selected``. A group that stays on the protection path sends no command.
+the idle phase. A switch or a revert sends a protection command with the
+reason given in the table, changes ``selected`` and sets the phase to idle, so
+hold-off is only reached on the working path and WTR only on the protection
+path. A group that stays on the protection path sends no command.
 
 A group reaches WTR only while it is revertive. When ``wtr`` is then written to
 255, the evaluation that the write marks (or a tick that comes first) applies
 the failure rows of WTR first and otherwise leaves the group idle on the
 protection path. A non-revertive group on the protection path whose ``wtr`` is
 written below 255 while both paths are good enters WTR at its next evaluation,
-or reverts at once for 0.
+or reverts at once for 0. A write of ``wtr`` 0 is the way to bring a
+non-revertive group back to the working path while both paths are good.
+
+A write that changes ``enable`` comes before every row. It puts the group on
+the working path in the idle phase and sends no command, whichever path was
+selected. A disabled group is not evaluated and has no client defect. Software
+that disables a group on the protection path must set the selector outside
+itself, because no command tells it. The signal-fail bits of a disabled group
+keep following the passes.
 
 Whenever the client defect of a group (the signal-fail bit of the selected
 path) or its selected path changes, a group event is queued. Its pass visits
@@ -546,10 +558,10 @@ Groups marked for evaluation (by a pass or by a configuration write) are
 served ahead of the protection timer sweep, and the walker never waits for
 protection.
 
-Release 2.0 (``id`` version 1) has no non-revertive groups. It treats a
-``wtr`` of 255 as a wait-to-restore time of 255 ticks, so a configuration
-written for one version must not be loaded into the other. Software tells
-them apart by the ``id`` version.
+Release 2.1 reads version 2 in bits 15:8 of ``id``. Release 2.0 reads
+version 1 and has no non-revertive groups. It treats a ``wtr`` of 255 as a
+wait-to-restore time of 255 ticks, so a group written with 255 for one version
+behaves differently on the other. Every other ``wtr`` means the same in both.
 
 Requests that meet
 ------------------
@@ -562,6 +574,12 @@ session, any order                       and the reload are applied in the order
                                          of their bank slots
 configuration write and owner update on  both take effect, in the order of
 one session or group                     their slots
+configuration write and an evaluation    in the order of their slots: an
+of one group (mark or tick)              evaluation reads ``wtr`` as the
+                                         writes in earlier slots left it
+two configuration writes to one group    the order is free: one evaluation
+and its marked evaluation                may take the last word alone, or
+                                         each write its own evaluation
 configuration write and a pass           the write is an event, in queue order
 two section events in one cycle          queued one per cycle, index order
                                          from the round-robin pointer

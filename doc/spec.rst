@@ -907,6 +907,13 @@ cycles, and steps their hold-off and wait-to-restore timers. A switch or revert
 sends a protection command on ``prot_*``. A change of client defect or selected
 path queues a group event with the working member and the new client defect.
 
+A group whose ``wtr`` reads 255 is non-revertive (release 2.1). The
+evaluation decides this from the word that it reads, whether a write, a pass
+or a tick started it, so the marked evaluation and the sweep's need no order
+between them. The change lies only in the next-state logic of the evaluation
+and in the ``id`` version, and adds no register, table bit or port. Release
+2.0 treats 255 as a time and reads version 1.
+
 Actions
 ~~~~~~~
 
