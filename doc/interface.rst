@@ -532,9 +532,10 @@ hold-off is only reached on the working path and WTR only on the protection
 path. A group that stays on the protection path sends no command.
 
 A group reaches WTR only while it is revertive. When ``wtr`` is then written to
-255, the evaluation that the write marks (or a tick that comes first) applies
-the failure rows of WTR first and otherwise leaves the group idle on the
-protection path. A non-revertive group on the protection path whose ``wtr`` is
+255, the first evaluation that reads the written word applies the failure rows
+of WTR first and otherwise leaves the group idle on the protection path. That
+is the write's own evaluation, or a tick that reads the word before it. A tick
+that reads the group before the write's slot still sees the old ``wtr``. A non-revertive group on the protection path whose ``wtr`` is
 written below 255 while both paths are good enters WTR at its next evaluation,
 or reverts at once for 0. A write of ``wtr`` 0 is the way to bring a
 non-revertive group back to the working path while both paths are good.
