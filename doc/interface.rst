@@ -581,6 +581,9 @@ of one group (mark or tick)              evaluation reads ``wtr`` as the
 two configuration writes to one group    the order is free: one evaluation
 and its marked evaluation                may take the last word alone, or
                                          each write its own evaluation
+configuration write of a group and a     the order is free: the read can give
+read of it that follows at once          the state before or after the write's
+                                         own evaluation
 configuration write and a pass           the write is an event, in queue order
 two section events in one cycle          queued one per cycle, index order
                                          from the round-robin pointer
