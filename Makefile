@@ -163,7 +163,7 @@ signoff: finish
 	@status=0; signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT).log; \
 	    grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || status=1; \
 	    failed=""; for check in $(OWN_CHECKS); do \
-	        $(MAKE) --no-print-directory $$check EM_RUN=$(SIGNOFF_OUT) HANDOFF_RUN=$(SIGNOFF_OUT) \
+	        $(MAKE) --no-print-directory $$check EM_RUN=$(SIGNOFF_OUT) LAYOUT_RUN=$(SIGNOFF_OUT) \
 	            > $(SIGNOFF_OUT)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	        tail -1 $(SIGNOFF_OUT)/$$check.log; done; \
 	    echo "own checks: $(words $(OWN_CHECKS)) run, failed:$${failed:- none}"; \

@@ -1,11 +1,10 @@
-HANDOFF := $(BUILD)/handoff
-HANDOFF_ROUTED := $(BUILD)/eco/$(DESIGN).odb
+# views of the layout that LAYOUT_BUILD holds, on its sign-off run LAYOUT_RUN
+HANDOFF := $(LAYOUT_BUILD)/handoff
+HANDOFF_ROUTED := $(LAYOUT_BUILD)/eco/$(DESIGN).odb
+HANDOFF_DEF := $(LAYOUT_BUILD)/eco/$(DESIGN).def
 HANDOFF_INPUTS := $(HANDOFF_ROUTED) flow/config.tcl flow/libraries.tcl flow/rc.tcl $(ROUTER_HOOK)
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_MODEL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-
-# the sign-off run whose power, IR and supply currents the reports rest on
-HANDOFF_RUN ?= $(BUILD)/signoff/$(DESIGN)
 
 # Corners that sign-off times, with the factor that it puts on the capacitance of the
 # nominal extraction at each (its parasitics' *C_UNIT).
@@ -33,12 +32,16 @@ HANDOFF_KEEPOUT := $(shell sed -n 's/^set keepout_size //p' flow/config.tcl)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef) $(HANDOFF_SPEF) \
     $(HANDOFF_MODES:%=$(HANDOFF)/$(DESIGN)_%.sdc) $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib)
 HANDOFF_REPORTS := $(addprefix $(HANDOFF)/$(DESIGN)_,timing.rpt ir.rpt em.rpt)
-HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(BUILD)/eco/$(DESIGN).def --corners $(HANDOFF_MODEL_CORNERS) \
-    --spef-corners $(HANDOFF_SPEF_CORNERS) --modes $(HANDOFF_MODES) --run $(HANDOFF_RUN) \
-    --settings flow/config.tcl --signoff-config signoff/$(DESIGN).toml \
+HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(HANDOFF_DEF) --corners $(HANDOFF_MODEL_CORNERS) \
+    --spef-corners $(HANDOFF_SPEF_CORNERS) --modes $(HANDOFF_MODES) --run $(LAYOUT_RUN) \
+    --settings flow/config.tcl --signoff-config $(LAYOUT_CONFIG) \
     --taps $(HANDOFF_TAPS) --tap-layer $(HANDOFF_TAP_LAYER) --keepout $(HANDOFF_KEEPOUT) \
-    --load $(HANDOFF_LOAD) --tolerance $(HANDOFF_TOLERANCE) --derate $(HANDOFF_DERATE) --ir-limit $(HANDOFF_IR_LIMIT) --ir-factor $(HANDOFF_IR_FACTOR)
-HANDOFF_SUPPLY = python3 scripts/supply_reports.py --run $(HANDOFF_RUN) --def $(BUILD)/eco/$(DESIGN).def
+    --load $(HANDOFF_LOAD) --tolerance $(HANDOFF_TOLERANCE) --derate $(HANDOFF_DERATE) --ir-limit $(HANDOFF_IR_LIMIT) \
+    --ir-factor $(HANDOFF_IR_FACTOR)
+HANDOFF_SUPPLY = python3 scripts/supply_reports.py --run $(LAYOUT_RUN) --def $(HANDOFF_DEF)
+HANDOFF_EM = python3 scripts/grid_em.py --def $(HANDOFF_DEF) \
+    --lef $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_MACRO_LEFS) \
+    --run $(LAYOUT_RUN) --config $(LAYOUT_CONFIG) --design-mw $(EM_DESIGN_MW)
 
 .PHONY: handoff check-handoff check-handoff-fails
 
@@ -47,12 +50,12 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 	@$(MAKE) --no-print-directory check-handoff
 
 # layout and netlist as the finishing stage wrote them
-$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
+$(HANDOFF)/$(DESIGN).gds: $(LAYOUT_BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(@D)
 	@cp $< $@
-$(HANDOFF)/$(DESIGN).v: $(BUILD)/final/$(DESIGN).gds
+$(HANDOFF)/$(DESIGN).v: $(LAYOUT_BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(@D)
-	@cp $(BUILD)/final/$(DESIGN).v $@
+	@cp $(LAYOUT_BUILD)/final/$(DESIGN).v $@
 
 # abstract and the parasitics of each corner, from one extraction
 $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SPEF) &: $(HANDOFF_INPUTS) flow/handoff.tcl
@@ -84,11 +87,11 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_fun
 # judged and on its parasitics of that corner, one corner in each session. Sign-off writes
 # one slack for each endpoint, with the input drivers, the reference pins and the
 # uncertainty counted in, so it gives no figure of an arc as the model holds it.
-$(HANDOFF)/log/signoff_%.tsv: $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF_RUN)/parasitics/%.spef $(HANDOFF_ROUTED) flow/model_arcs.tcl
+$(HANDOFF)/log/signoff_%.tsv: $(HANDOFF)/$(DESIGN)_%.lib $(LAYOUT_RUN)/parasitics/%.spef $(HANDOFF_ROUTED) flow/model_arcs.tcl
 	@rm -f $@
 	@echo "handoff: model arcs at $* on the parasitics of sign-off"
-	@STAGE_DIR=$(HANDOFF) CORNER=$* MODEL=$< SDC=$(HANDOFF)/log/model_$*.sdc SPEF=$(HANDOFF_RUN)/parasitics/$*.spef \
-	    DEF=$(BUILD)/eco/$(DESIGN).def OUT=$@.new $(STA_RUN) flow/model_arcs.tcl > $(HANDOFF)/log/signoff_$*.log 2>&1 \
+	@STAGE_DIR=$(HANDOFF) CORNER=$* MODEL=$< SDC=$(HANDOFF)/log/model_$*.sdc SPEF=$(LAYOUT_RUN)/parasitics/$*.spef \
+	    DEF=$(HANDOFF_DEF) OUT=$@.new $(STA_RUN) flow/model_arcs.tcl > $(HANDOFF)/log/signoff_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/log/signoff_$*.log; rm -f $@.new; exit 1; }
 	@if grep -E '^\[(WARNING|ERROR)' $(HANDOFF)/log/signoff_$*.log; then rm -f $@.new; exit 1; fi
 	@mv $@.new $@
@@ -104,31 +107,30 @@ $(HANDOFF)/$(DESIGN)_timing.rpt: $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/$(DESIGN)_
 	@grep -E '^(PASS|FAIL)' $@
 
 # static drop from the sign-off run's ir results
-$(HANDOFF)/$(DESIGN)_ir.rpt: $(HANDOFF_RUN)/report.json $(BUILD)/eco/$(DESIGN).def scripts/supply_reports.py
+$(HANDOFF)/$(DESIGN)_ir.rpt: $(LAYOUT_RUN)/report.json $(HANDOFF_DEF) scripts/supply_reports.py
 	@mkdir -p $(@D)
 	@$(HANDOFF_SUPPLY) ir --limit-pct $(HANDOFF_IR_LIMIT) --power-factor $(HANDOFF_IR_FACTOR) > $@.new || true
 	@mv $@.new $@
 	@tail -1 $@
 
-# supply currents from the current check's report on the same run
-$(HANDOFF)/$(DESIGN)_em.rpt: $(HANDOFF_RUN)/report.json $(BUILD)/eco/$(DESIGN).def scripts/supply_reports.py scripts/grid_em.py
+# supply currents from the current check on the same run and layout
+$(HANDOFF)/$(DESIGN)_em.rpt: $(LAYOUT_RUN)/report.json $(HANDOFF_DEF) scripts/supply_reports.py scripts/grid_em.py
 	@mkdir -p $(HANDOFF)/log
-	@rm -f $(LAYOUT_OUT)/em.rpt
-	@$(MAKE) --no-print-directory em-check EM_RUN=$(HANDOFF_RUN) > $(HANDOFF)/log/em_check.log 2>&1 || true
-	@$(HANDOFF_SUPPLY) em --em $(LAYOUT_OUT)/em.rpt --config signoff/$(DESIGN).toml > $@.new || true
+	@$(HANDOFF_EM) > $(HANDOFF)/log/em_check.rpt 2> $(HANDOFF)/log/em_check.log || true
+	@$(HANDOFF_SUPPLY) em --em $(HANDOFF)/log/em_check.rpt --config $(LAYOUT_CONFIG) > $@.new || true
 	@mv $@.new $@
 	@tail -1 $@
 
-$(HANDOFF_RUN)/report.json:
-	@echo "handoff: no sign-off run in $(HANDOFF_RUN); the IR and EM reports rest on one (make signoff)"; exit 1
-$(HANDOFF_RUN)/parasitics/%.spef:
-	@echo "handoff: no parasitics of $* in $(HANDOFF_RUN); the timing report rests on a sign-off run (make signoff)"; exit 1
+$(LAYOUT_RUN)/report.json:
+	@echo "handoff: no sign-off run in $(LAYOUT_RUN); the IR and EM reports rest on one (make signoff)"; exit 1
+$(LAYOUT_RUN)/parasitics/%.spef:
+	@echo "handoff: no parasitics of $* in $(LAYOUT_RUN); the timing report rests on a sign-off run (make signoff)"; exit 1
 
 check-handoff: scripts/check_handoff.py
 	@$(HANDOFF_CHECK) $(HANDOFF) | tee $(HANDOFF)/check.rpt; exit $${PIPESTATUS[0]}
 
 # the same check must fail on views with planted faults, each as the case lists it
-HANDOFF_BAD ?= $(BUILD)/check/handoff_bad
+HANDOFF_BAD ?= $(LAYOUT_BUILD)/check/handoff_bad
 check-handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) scripts/check_handoff.py tests/cases/handoff_bad.py
 	@rm -rf $(HANDOFF_BAD)
 	@mkdir -p $(HANDOFF_BAD)
