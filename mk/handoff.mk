@@ -57,24 +57,32 @@ $(HANDOFF)/$(DESIGN).v: $(LAYOUT_BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(@D)
 	@cp $(LAYOUT_BUILD)/final/$(DESIGN).v $@
 
-# abstract and the parasitics of each corner, from one extraction
-$(HANDOFF)/$(DESIGN).lef $(HANDOFF_SPEF) &: $(HANDOFF_INPUTS) flow/handoff.tcl
+# abstract with the supply taps
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_INPUTS) flow/handoff.tcl
 	@mkdir -p $(HANDOFF)/log
-	@rm -f $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SPEF)
-	@echo "handoff: abstract and parasitics"
-	@STAGE_DIR=$(HANDOFF) INPUT=$(HANDOFF_ROUTED) SPEF_CORNERS="$(HANDOFF_SPEF_CORNERS)" $(PNR_RUN) flow/handoff.tcl \
-	    > $(HANDOFF)/log/views.log 2>&1 || { tail -20 $(HANDOFF)/log/views.log; rm -f $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SPEF); exit 1; }
-	@rm -f $(HANDOFF)/log/$(DESIGN).spef
+	@rm -f $@
+	@echo "handoff: abstract"
+	@STAGE_DIR=$(HANDOFF) INPUT=$(HANDOFF_ROUTED) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/log/views.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/log/views.log; rm -f $@; exit 1; }
+
+# Parasitics of each corner exactly as the sign-off run extracted them, so the chip times
+# the block on the parasitics that it was signed off with.
+$(HANDOFF)/$(DESIGN)_%.spef: $(LAYOUT_RUN)/parasitics/%.spef
+	@mkdir -p $(@D)
+	@cp $< $@.new
+	@mv $@.new $@
 
 # constraints of one mode, as timed on the routed clock tree
 $(HANDOFF)/$(DESIGN)_%.sdc: constraints/%.sdc $(HANDOFF_SPEF) $(HANDOFF_INPUTS) $(CONSTRAINTS) flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF)/log
 	@rm -f $@
 	@echo "handoff: constraints of mode $*"
 	@STAGE_DIR=$(HANDOFF) INPUT=$(HANDOFF_ROUTED) MODE=$* $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/log/sdc_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/log/sdc_$*.log; rm -f $@; exit 1; }
 	@$(UNMATCHED_CONSTRAINTS) $(HANDOFF)/log/sdc_$*.log || { rm -f $@; exit 1; }
 
-# timing model of one corner, in a session of its own, and the routed figures of its arcs
+# timing model of one corner, in a session of its own on sign-off's parasitics of that
+# corner, and the routed figures of its arcs
 $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF_INPUTS) flow/timing_model.tcl
 	@rm -f $@
 	@echo "handoff: timing model at $*"
@@ -124,7 +132,7 @@ $(HANDOFF)/$(DESIGN)_em.rpt: $(LAYOUT_RUN)/report.json $(HANDOFF_DEF) scripts/su
 $(LAYOUT_RUN)/report.json:
 	@echo "handoff: no sign-off run in $(LAYOUT_RUN); the IR and EM reports rest on one (make signoff)"; exit 1
 $(LAYOUT_RUN)/parasitics/%.spef:
-	@echo "handoff: no parasitics of $* in $(LAYOUT_RUN); the timing report rests on a sign-off run (make signoff)"; exit 1
+	@echo "handoff: no parasitics of $* in $(LAYOUT_RUN); the views and the timing report rest on a sign-off run (make signoff)"; exit 1
 
 check-handoff: scripts/check_handoff.py
 	@$(HANDOFF_CHECK) $(HANDOFF) | tee $(HANDOFF)/check.rpt; exit $${PIPESTATUS[0]}

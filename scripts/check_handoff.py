@@ -395,6 +395,14 @@ def check_netlist(path, design, pins):
     return figures, faults
 
 
+def digest(path):
+    hashed = hashlib.sha256()
+    with open(path, 'rb') as file:
+        for block in iter(lambda: file.read(1 << 20), b''):
+            hashed.update(block)
+    return hashed.hexdigest()
+
+
 def spef_unit(path):
     with open(path) as file:
         for number, line in enumerate(file):
@@ -426,6 +434,8 @@ def check_spef(path, design, pins, scale, signoff):
         faults.append(f'{signoff} gives no capacitance unit to compare with')
     elif unit is not None and abs(unit - theirs) > TOLERANCE:
         faults.append(f'capacitance unit {unit} pF, {theirs} pF in the sign-off parasitics of this corner')
+    elif digest(path) != digest(signoff):
+        faults.append(f'not the parasitics of {signoff}, which sign-off timed')
     figures = [f'design {name}, {len(signals) - len(missing)} of {len(signals)} ports, {nets} nets, '
                f'{capacitance:.3f} pF in all at a unit of {unit} pF ({capacitance * (unit or 0):.1f} pF)']
     return figures, faults
