@@ -25,6 +25,9 @@ HANDOFF_TOLERANCE := 0.010
 # it, which is 5% of the data and clock delays that make it up.
 HANDOFF_DERATE := 0.05
 
+# no arc of a model may be more optimistic than sign-off's timer by more than this
+HANDOFF_OPTIMISM := 0.005
+
 HANDOFF_TAPS := 5
 HANDOFF_TAP_LAYER := TopMetal1
 HANDOFF_KEEPOUT := $(shell sed -n 's/^set keepout_size //p' flow/config.tcl)
@@ -36,8 +39,8 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(HANDOFF_DEF) --corners 
     --spef-corners $(HANDOFF_SPEF_CORNERS) --modes $(HANDOFF_MODES) --run $(LAYOUT_RUN) \
     --settings flow/config.tcl --signoff-config $(LAYOUT_CONFIG) \
     --taps $(HANDOFF_TAPS) --tap-layer $(HANDOFF_TAP_LAYER) --keepout $(HANDOFF_KEEPOUT) \
-    --load $(HANDOFF_LOAD) --tolerance $(HANDOFF_TOLERANCE) --derate $(HANDOFF_DERATE) --ir-limit $(HANDOFF_IR_LIMIT) \
-    --ir-factor $(HANDOFF_IR_FACTOR)
+    --load $(HANDOFF_LOAD) --tolerance $(HANDOFF_TOLERANCE) --derate $(HANDOFF_DERATE) --optimism $(HANDOFF_OPTIMISM) \
+    --ir-limit $(HANDOFF_IR_LIMIT) --ir-factor $(HANDOFF_IR_FACTOR)
 HANDOFF_SUPPLY = python3 scripts/supply_reports.py --run $(LAYOUT_RUN) --def $(HANDOFF_DEF)
 HANDOFF_EM = python3 scripts/grid_em.py --def $(HANDOFF_DEF) \
     --lef $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_MACRO_LEFS) \
@@ -110,7 +113,7 @@ $(HANDOFF)/$(DESIGN)_timing.rpt: $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/$(DESIGN)_
         $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/log/signoff_%.tsv) scripts/timing_model_report.py scripts/liberty.py
 	@python3 scripts/timing_model_report.py --corners $(HANDOFF_MODEL_CORNERS) --models $(HANDOFF) --routed $(HANDOFF)/log \
 	    --signoff $(HANDOFF)/log --design $(DESIGN) --load $(HANDOFF_LOAD) --tolerance $(HANDOFF_TOLERANCE) \
-	    --derate $(HANDOFF_DERATE) --insertion clk > $@.new || true
+	    --derate $(HANDOFF_DERATE) --optimism $(HANDOFF_OPTIMISM) --insertion clk > $@.new || true
 	@mv $@.new $@
 	@grep -E '^(PASS|FAIL)' $@
 

@@ -558,8 +558,8 @@ def check_corners(insertions, corners, clocks):
     return figures, faults
 
 
-def check_timing(views, design, corners, load, tolerance, clocks, run, derate):
-    from timing_model_report import Failure, compare, compare_signoff, optimistic
+def check_timing(views, design, corners, load, tolerance, clocks, run, derate, bound):
+    from timing_model_report import Failure, compare, compare_signoff, groups, optimism
     faults = []
     figures = []
     for corner in corners:
@@ -596,11 +596,18 @@ def check_timing(views, design, corners, load, tolerance, clocks, run, derate):
             faults.append(f'{corner}: no arc compared with sign-off')
             continue
         worst = max(compared, key=lambda entry: abs(entry[4] - entry[5]))
-        ahead = [entry for entry in compared if optimistic(*entry[:2], *entry[4:6])]
+        ahead = [entry for entry in compared if optimism(*entry[:2], *entry[4:6]) > 0]
         figures.append(f'{corner} against sign-off: {len(compared)} arcs, largest difference {worst[4] - worst[5]:+.4f} ns '
                        f'({worst[0]} {worst[1]} {worst[2]}, allowed {worst[6]:.4f} ns), {len(ahead)} optimistic')
+        for (kind, side), entries in groups(compared):
+            worst = max(entries, key=lambda entry: optimism(*entry[:2], *entry[4:6]))
+            figures.append(f'{corner} {kind} {side}: {len(entries)} arcs, worst optimism '
+                           f'{optimism(*worst[:2], *worst[4:6]) * 1000:+.1f} ps on {worst[2]}')
         found = [f'{corner} {kind} {side} {port}: model {model:.4f} ns, sign-off {value:.4f} ns, allowed {allowed:.4f} ns'
                  for kind, side, port, _, model, value, allowed, _, _ in compared if abs(model - value) > allowed]
+        found += [f'{corner} {kind} {side} {port}: model {model:.4f} ns, sign-off {value:.4f} ns, '
+                  f'{optimism(kind, side, model, value) * 1000:.1f} ps optimistic, {bound * 1000:g} ps allowed'
+                  for kind, side, port, _, model, value, _, _, _ in compared if optimism(kind, side, model, value) > bound]
         found += [f'{corner} {kind} {side} {port} on {clock}: no figure in sign-off\'s timing' for kind, side, port, clock in missing]
         found += [f'{corner} {kind} {side} {port} on {clock}: timed by sign-off, not in the model' for kind, side, port, clock in extra]
         timed = {(kind, side) for kind, side, *_ in compared}
@@ -690,6 +697,7 @@ def main():
     parser.add_argument('--load', type=float, required=True, help='external load of the timing comparison, pF')
     parser.add_argument('--tolerance', type=float, required=True, help='largest model difference, ns')
     parser.add_argument('--derate', type=float, required=True, help='share of its delays that an arc may differ from sign-off by')
+    parser.add_argument('--optimism', type=float, required=True, help='largest optimism of a model arc against sign-off, ns')
     parser.add_argument('--ir-limit', type=float, required=True)
     parser.add_argument('--ir-factor', type=float, required=True)
     arguments = parser.parse_args()
@@ -727,7 +735,8 @@ def main():
         groups.append((f'liberty_{corner}', liberty, f'{design}_{corner}.lib'))
     groups.append(('corners', lambda path: check_corners(insertions, arguments.corners, clocks), None))
     groups.append(('timing', lambda path: check_timing(views, design, arguments.corners, arguments.load, arguments.tolerance,
-                                                       [clocks[0]['port']], run, arguments.derate), f'{design}_timing.rpt'))
+                                                       [clocks[0]['port']], run, arguments.derate, arguments.optimism),
+                   f'{design}_timing.rpt'))
     groups.append(('ir', lambda path: check_ir(path, arguments.ir_limit, arguments.ir_factor), f'{design}_ir.rpt'))
     groups.append(('em', lambda path: check_em(path, arguments.taps, GRID_LAYERS), f'{design}_em.rpt'))
 

@@ -143,13 +143,26 @@ def model_arcs(cell, library_templates, load, clocks):
             for key, values in arcs.items()}
 
 
+def optimism(kind, side, model, signoff):
+    """By how much the chip's check on the model passes where it would fail on the block, in ns.
+
+    The early clock-to-output serves the chip's hold check, so it is optimistic where it is later
+    than sign-off's. Every other arc is optimistic where it is smaller."""
+    if kind.endswith('_edge') and side == 'min':
+        return model - signoff
+    return signoff - model
+
+
 def optimistic(kind, side, model, signoff):
-    """True where the model asks less of the chip than sign-off's timing."""
-    if kind.startswith(('setup', 'hold')) or kind.endswith('_edge') and side == 'max':
-        return model < signoff
-    if kind.endswith('_edge'):
-        return model > signoff
-    return False
+    return optimism(kind, side, model, signoff) > 0
+
+
+def groups(compared):
+    """Compared arcs by type and side, in the order of ARC_TYPES."""
+    grouped = {}
+    for entry in compared:
+        grouped.setdefault(entry[:2], []).append(entry)
+    return sorted(grouped.items(), key=lambda item: (ARC_TYPES.index(item[0][0]), item[0][1]))
 
 
 def compare_signoff(model_path, signoff_path, load, clocks, tolerance, derate):
@@ -267,15 +280,14 @@ def report_signoff(args):
         sources, compared, latency, missing, extra = compare_signoff(model_path, signoff_path, args.load, args.insertion,
                                                                         args.tolerance, args.derate)
         print(f'corner {corner}: {model_path.name} against sign-off\'s timer on {sources["layout"]} and {sources["parasitics"]}')
-        print(f'  {"arc":<20} {"side":<4} {"arcs":>5} {"smallest":>9} {"median":>8} {"largest":>8} {"optimistic":>11}')
-        groups = {}
-        for entry in compared:
-            groups.setdefault(entry[:2], []).append(entry)
-        for (kind, side), entries in sorted(groups.items(), key=lambda item: (ARC_TYPES.index(item[0][0]), item[0][1])):
+        print(f'  {"arc":<20} {"side":<4} {"arcs":>5} {"smallest":>9} {"median":>8} {"largest":>8} {"optimistic":>11} '
+              f'{"worst optimism":>15}  on')
+        for (kind, side), entries in groups(compared):
             differences = sorted(entry[4] - entry[5] for entry in entries)
             ahead = [entry for entry in entries if optimistic(*entry[:2], *entry[4:6])]
+            worst = max(entries, key=lambda entry: optimism(*entry[:2], *entry[4:6]))
             print(f'  {kind:<20} {side:<4} {len(entries):5d} {differences[0]:+9.4f} {statistics.median(differences):+8.4f} '
-                  f'{differences[-1]:+8.4f} {len(ahead):11d}')
+                  f'{differences[-1]:+8.4f} {len(ahead):11d} {optimism(*worst[:2], *worst[4:6]):+15.4f}  {worst[2]}')
         checked = [entry for entry in compared if not entry[7]]
         ahead = [entry for entry in checked if optimistic(*entry[:2], *entry[4:6])]
         shown = [('largest difference', max(compared, key=lambda entry: abs(entry[4] - entry[5]))),
@@ -305,18 +317,23 @@ def report_signoff(args):
             if abs(model - value) > allowed:
                 failures.append(f'{corner} {kind} {side} {port}: model {model:.4f} ns, sign-off {value:.4f} ns, '
                                 f'allowed {allowed:.4f} ns')
+            if optimism(kind, side, model, value) > args.optimism:
+                failures.append(f'{corner} {kind} {side} {port}: model {model:.4f} ns, sign-off {value:.4f} ns, '
+                                f'{optimism(kind, side, model, value) * 1000:.1f} ps optimistic')
         failures += [f'{corner} {kind} {side} {port} on {clock}: no figure in sign-off\'s timing' for kind, side, port, clock in missing]
         failures += [f'{corner} {kind} {side} {port} on {clock}: timed by sign-off, not in the model' for kind, side, port, clock in extra]
         arcs += len(compared) + len(missing)
 
     print(f'setup and hold with the derates, clock-to-output and latency without; each arc is allowed {args.tolerance} ns '
-          f'for the tables and {args.derate:.0%} of its data and clock delays, by which sign-off\'s own derates move it')
+          f'for the tables and {args.derate:.0%} of its data and clock delays, by which sign-off\'s own derates move it, '
+          f'and at most {args.optimism * 1000:g} ps of optimism')
     if failures:
         for failure in failures[:20]:
             print('  ' + failure)
-        print(f'FAIL timing models against sign-off: {len(failures)} of {arcs} arcs outside their allowance')
+        print(f'FAIL timing models against sign-off: {len(failures)} faults in {arcs} arcs, outside their allowance or optimistic')
         return 1
-    print(f'PASS timing models against sign-off: all {arcs} arcs at {len(args.corners)} corners within their allowance')
+    print(f'PASS timing models against sign-off: all {arcs} arcs at {len(args.corners)} corners within their allowance '
+          f'and at most {args.optimism * 1000:g} ps optimistic')
     return 0
 
 
@@ -330,6 +347,7 @@ def main():
     parser.add_argument('--load', type=float, required=True, help='external load on each output, pF')
     parser.add_argument('--tolerance', type=float, required=True, help='largest difference from the routed design, ns')
     parser.add_argument('--derate', type=float, required=True, help='on-chip variation of sign-off, as a share of each delay')
+    parser.add_argument('--optimism', type=float, required=True, help='largest optimism of an arc against sign-off, ns')
     parser.add_argument('--insertion', nargs='+', required=True, help='clocks whose insertion delay is compared')
     args = parser.parse_args()
 

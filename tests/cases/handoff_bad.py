@@ -100,12 +100,27 @@ def main():
                      lambda table: table.group(1) + re.sub(r'-?\d+\.\d+', lambda number: f'{float(number.group(0)) + 0.25:.5f}',
                                                            table.group(2)), count=0)
     text = plant(text, r'^    pin\("cc_rx_ready"\) \{\n.*?^    \}\n', late)
-    (target / f'{design}_{slow}.lib').write_text(text)
     routed = (source / 'log' / f'routed_{slow}.tsv').read_text()
     routed = plant(routed, r'^(output_m(?:ax|in)\t\w+\tcc_rx_ready\t)([\d.]+)',
                    lambda found: f'{found.group(1)}{float(found.group(2)) + 0.25:.5f}', count=0)
-    (target / 'log' / f'routed_{slow}.tsv').write_text(routed)
     expected += [f'{slow} rising_edge max cc_rx_ready: model', f'{slow} rising_edge min cc_rx_ready: model']
+
+    # Slow hold constraint of cfg_in_data[5] and its routed figures 30 ps short, well within the
+    # allowance against sign-off but optimistic by more than the bound.
+    def early(found):
+        return plant(found.group(0), r'((?:rise|fall)_constraint\(\w+\) \{\n values\()([^)]*)',
+                     lambda table: table.group(1) + re.sub(r'-?\d+(?:\.\d+)?', lambda number: f'{float(number.group(0)) - 0.03:.5f}',
+                                                           table.group(2)), count=0)
+    pin = re.search(r'^    pin\("cfg_in_data\[5\]"\) \{\n.*?^    \}\n', text, re.M | re.S)
+    if not pin:
+        sys.exit('handoff_bad: no pin cfg_in_data[5] in the slow model')
+    hold = plant(pin.group(0), r'^      timing\(\) \{\n        related_pin : "clk";\n        timing_type : hold_rising;\n.*?^      \}\n', early)
+    text = text[:pin.start()] + hold + text[pin.end():]
+    routed = plant(routed, r'^(hold\t\w+\tcfg_in_data\[5\]\t)([\d.]+)',
+                   lambda found: f'{found.group(1)}{float(found.group(2)) - 0.03:.5f}', count=0)
+    (target / f'{design}_{slow}.lib').write_text(text)
+    (target / 'log' / f'routed_{slow}.tsv').write_text(routed)
+    expected += [f'{slow} hold_rising min cfg_in_data[5]: model', 'ps optimistic, 5 ps allowed']
 
     # fast model with the slow delays, against the routed figures and sign-off's figures of the fast corner
     (target / f'{design}_{fast}.lib').write_text(original)
