@@ -27,7 +27,7 @@ puts -nonewline $file $constraints
 close $file
 read_sdc $model_sdc
 
-write_timing_model -corner $corner -library_name ${design}_$name -cell_name $design $out/${design}_$name.lib
+write_timing_model -corner $corner -library_name ${design}_$name -cell_name $design $::env(MODEL)
 
 # routed figures of the same arcs
 # Every port gets a zero delay on the clock of its paths, and uncertainty is left

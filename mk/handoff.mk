@@ -25,8 +25,13 @@ HANDOFF_TOLERANCE := 0.010
 # it, which is 5% of the data and clock delays that make it up.
 HANDOFF_DERATE := 0.05
 
-# no arc of a model may be more optimistic than sign-off's timer by more than this
+# No arc of a model may be more optimistic than sign-off's timer by more than this. The
+# margins make every setup and hold constraint larger, every late clock-to-output later and
+# every early one earlier, so that no arc is optimistic at all. They cover the 1.1 ps by which
+# the router's timer, on sign-off's parasitics, came out optimistic on release 2.0 (r79).
 HANDOFF_OPTIMISM := 0.005
+HANDOFF_CHECK_MARGIN := 0.002
+HANDOFF_OUTPUT_MARGIN := 0.002
 
 HANDOFF_TAPS := 5
 HANDOFF_TAP_LAYER := TopMetal1
@@ -85,14 +90,18 @@ $(HANDOFF)/$(DESIGN)_%.sdc: constraints/%.sdc $(HANDOFF_SPEF) $(HANDOFF_INPUTS) 
 	@$(UNMATCHED_CONSTRAINTS) $(HANDOFF)/log/sdc_$*.log || { rm -f $@; exit 1; }
 
 # timing model of one corner, in a session of its own on sign-off's parasitics of that
-# corner, and the routed figures of its arcs
-$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF_INPUTS) flow/timing_model.tcl
-	@rm -f $@
+# corner, and the routed figures of its arcs; then the margins on its tables
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF_INPUTS) flow/timing_model.tcl \
+        scripts/model_margin.py
+	@rm -f $@ $(HANDOFF)/log/model_$*.lib
 	@echo "handoff: timing model at $*"
 	@STAGE_DIR=$(HANDOFF) INPUT=$(HANDOFF_ROUTED) SPEF=$< SDC=$(HANDOFF)/$(DESIGN)_func.sdc CORNER=$* \
-	    $(PNR_RUN) flow/timing_model.tcl > $(HANDOFF)/log/model_$*.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/log/model_$*.log; rm -f $@; exit 1; }
-	@$(UNMATCHED_CONSTRAINTS) $(HANDOFF)/log/model_$*.log || { rm -f $@; exit 1; }
+	    MODEL=$(HANDOFF)/log/model_$*.lib $(PNR_RUN) flow/timing_model.tcl > $(HANDOFF)/log/model_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/log/model_$*.log; exit 1; }
+	@$(UNMATCHED_CONSTRAINTS) $(HANDOFF)/log/model_$*.log
+	@python3 scripts/model_margin.py $(HANDOFF)/log/model_$*.lib $@.new --check $(HANDOFF_CHECK_MARGIN) \
+	    --output-delay $(HANDOFF_OUTPUT_MARGIN) >> $(HANDOFF)/log/model_$*.log || { tail -1 $(HANDOFF)/log/model_$*.log; exit 1; }
+	@mv $@.new $@
 
 # The arcs of each model timed again by sign-off's own timer, on the layout that the run
 # judged and on its parasitics of that corner, one corner in each session. Sign-off writes

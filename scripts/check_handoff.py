@@ -515,7 +515,8 @@ def check_liberty(path, design, corner, clocks, pins):
             kind = timing.attributes.get('timing_type', 'combinational')
             arcs.setdefault(related, []).append(kind)
     figures = [f'{nominal[0]} V, {nominal[1]} C, area {cell.attributes.get("area", "none")} um2, '
-               f'{len(set(signals) & set(written))} of {len(signals)} ports']
+               f'{len(set(signals) & set(written))} of {len(signals)} ports',
+               library.attributes.get('comment') or 'no comment on margins']
     insertion = {}
     for clock in clocks:
         port = clock['port']

@@ -280,6 +280,8 @@ def report_signoff(args):
         sources, compared, latency, missing, extra = compare_signoff(model_path, signoff_path, args.load, args.insertion,
                                                                         args.tolerance, args.derate)
         print(f'corner {corner}: {model_path.name} against sign-off\'s timer on {sources["layout"]} and {sources["parasitics"]}')
+        comment = read_liberty(model_path).find('library')[0].attributes.get('comment')
+        print(f'  {comment or "the model states no margins"}')
         print(f'  {"arc":<20} {"side":<4} {"arcs":>5} {"smallest":>9} {"median":>8} {"largest":>8} {"optimistic":>11} '
               f'{"worst optimism":>15}  on')
         for (kind, side), entries in groups(compared):
