@@ -51,11 +51,18 @@ HANDOFF_EM = python3 scripts/grid_em.py --def $(HANDOFF_DEF) \
     --lef $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_MACRO_LEFS) \
     --run $(LAYOUT_RUN) --config $(LAYOUT_CONFIG) --design-mw $(EM_DESIGN_MW)
 
-.PHONY: handoff check-handoff check-handoff-fails
+# An ECO's abstract must keep release 2.0's pins and taps, so its views are also held to
+# release 2.0's abstract, written by the same rules from $(BUILD).
+REFERENCE_LEF ?= $(BUILD)/handoff/$(DESIGN).lef
+HANDOFF_COMPARE := $(if $(filter-out $(abspath $(BUILD)),$(abspath $(LAYOUT_BUILD))),handoff-lef-compare)
+LEF_COMPARE = python3 scripts/compare_lef.py --design $(DESIGN)
+
+.PHONY: handoff check-handoff check-handoff-fails handoff-lef-compare handoff-lef-compare-fails
 
 # views and reports for chip integration, checked once written
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
-	@$(MAKE) --no-print-directory check-handoff
+	@status=0; $(MAKE) --no-print-directory check-handoff || status=1; \
+	    for target in $(HANDOFF_COMPARE); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 # layout and netlist as the finishing stage wrote them
 $(HANDOFF)/$(DESIGN).gds: $(LAYOUT_BUILD)/final/$(DESIGN).gds
@@ -149,7 +156,16 @@ $(LAYOUT_RUN)/parasitics/%.spef:
 check-handoff: scripts/check_handoff.py
 	@$(HANDOFF_CHECK) $(HANDOFF) | tee $(HANDOFF)/check.rpt; exit $${PIPESTATUS[0]}
 
-# the same check must fail on views with planted faults, each as the case lists it
+# pins and taps of the abstract against the reference abstract
+handoff-lef-compare: $(HANDOFF)/$(DESIGN).lef $(REFERENCE_LEF) scripts/compare_lef.py
+	@$(LEF_COMPARE) $(REFERENCE_LEF) $(HANDOFF)/$(DESIGN).lef | tee $(HANDOFF)/lef_compare.rpt; exit $${PIPESTATUS[0]}
+
+ifneq ($(HANDOFF_COMPARE),)
+$(BUILD)/handoff/$(DESIGN).lef: FORCE
+	@$(MAKE) --no-print-directory LAYOUT_BUILD=$(BUILD) $@
+endif
+
+# the same checks must fail on views with planted faults, each as the case lists it
 HANDOFF_BAD ?= $(LAYOUT_BUILD)/check/handoff_bad
 check-handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) scripts/check_handoff.py tests/cases/handoff_bad.py
 	@rm -rf $(HANDOFF_BAD)
@@ -163,3 +179,14 @@ check-handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) scripts/check_handoff.p
 	    || { cat $(HANDOFF_BAD)/check.log; echo "check-handoff did not report: $$line"; exit 1; }; done < $(HANDOFF_BAD)/expected.txt
 	@echo "check-handoff fails the planted views as planned: $$(grep -c '^FAIL' $(HANDOFF_BAD)/check.log) groups," \
 	    "$$(wc -l < $(HANDOFF_BAD)/expected.txt) lines as expected"
+	@$(MAKE) --no-print-directory handoff-lef-compare-fails
+
+handoff-lef-compare-fails: $(HANDOFF)/$(DESIGN).lef scripts/compare_lef.py tests/cases/lef_bad.py
+	@rm -rf $(HANDOFF_BAD)/lef
+	@python3 tests/cases/lef_bad.py $(HANDOFF)/$(DESIGN).lef $(HANDOFF_BAD)/lef
+	@if $(LEF_COMPARE) $(HANDOFF)/$(DESIGN).lef $(HANDOFF_BAD)/lef/$(DESIGN).lef > $(HANDOFF_BAD)/lef/compare.log 2>&1; then \
+	    cat $(HANDOFF_BAD)/lef/compare.log; echo "handoff-lef-compare passed $(HANDOFF_BAD)/lef"; exit 1; fi
+	@while IFS= read -r line; do grep -Fq -- "$$line" $(HANDOFF_BAD)/lef/compare.log \
+	    || { cat $(HANDOFF_BAD)/lef/compare.log; echo "handoff-lef-compare did not report: $$line"; exit 1; }; \
+	    done < $(HANDOFF_BAD)/lef/expected.txt
+	@echo "handoff-lef-compare fails the planted abstract as planned: $$(wc -l < $(HANDOFF_BAD)/lef/expected.txt) lines as expected"
