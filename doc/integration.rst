@@ -15,8 +15,11 @@ checkout of commit 5b2d4e6, and its layout is release 2.0. Release 1.0 (run r61)
 and 11 macros. ``make signoff`` rebuilds the layout, runs the sign-off command
 and then writes the views and reports into ``build/handoff`` from that same
 run, so a later run replaces every figure at once. ``make handoff`` writes them
-again from an existing sign-off run (``HANDOFF_RUN``, by default the last one
-in ``build/signoff``), and checks them.
+again from an existing sign-off run and checks them. It takes the layout from
+``LAYOUT_BUILD`` (by default ``build``), the sign-off configuration from
+``LAYOUT_CONFIG`` and the sign-off run from ``LAYOUT_RUN`` (by default the last
+one in ``build/signoff``), and writes into ``LAYOUT_BUILD/handoff``, so the
+views of an ECO layout and of release 2.0 stand side by side.
 
 Hand-off views
 --------------
@@ -31,9 +34,9 @@ file                             content
                                  taps and obstructions
 ``congo_fpe.v``                  the routed netlist with the scan chains
                                  stitched, fill cells left out
-``congo_fpe_<corner>.spef``      parasitics at each corner that sign-off times:
-                                 ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-                                 ``fast_1p32V_m40C``
+``congo_fpe_<corner>.spef``      sign-off's parasitics at each corner that it
+                                 times: ``slow_1p08V_125C``, ``typ_1p20V_25C``
+                                 and ``fast_1p32V_m40C``
 ``congo_fpe_<mode>.sdc``         constraints of each mode on the built clock
                                  tree: ``func``, ``shift``, ``capture`` and
                                  ``mbist``
@@ -45,20 +48,34 @@ file                             content
 ``congo_fpe_em.rpt``             supply current density by layer and the
                                  current at each tap
 ``check.rpt``                    the hand-off check of all of the above
+``lef_compare.rpt``              for an ECO layout only, its abstract's pins and
+                                 taps against release 2.0's
 ===============================  ===============================================
 
-The three SPEF files come from one extraction with the kit's nominal rules. They
-differ only in their capacitance unit, which is 1.12 pF at the slow corner,
-1 pF at the typical and 0.88 pF at the fast, as in sign-off's own parasitics.
-Each timing model is written in a session that loads only its own corner and
-reads only that corner's SPEF, because with both corners loaded a fast model
-can take the slow clock-to-output delays and hide hold misses at the chip.
+The three SPEF files are the parasitics that the sign-off run extracted and
+timed (``LAYOUT_RUN/parasitics``), copied unchanged, and the hand-off check
+holds each to its source byte for byte. They come from one extraction with the
+kit's nominal rules and differ only in their capacitance unit, which is
+1.12 pF at the slow corner, 1 pF at the typical and 0.88 pF at the fast. Each
+timing model is written on the same files, in a session that loads only its
+own corner and reads only that corner's SPEF, because with both corners loaded
+a fast model can take the slow clock-to-output delays and hide hold misses at
+the chip.
+
+For a layout other than release 2.0's, ``make handoff`` also runs ``make
+handoff-lef-compare``, which holds the abstract's size, obstruction layers,
+signal pins and tap pins to those of release 2.0's abstract
+(``REFERENCE_LEF``, by default ``build/handoff/congo_fpe.lef``, which the same
+rules write from release 2.0's layout). Every pin must keep its name,
+direction, use, layers and shapes. The antenna figures of the pins are
+reported and not held.
 
 Sign-off passed on r76 and r77 (SIGNOFF PASS, 29 checks). The hand-off check
 of r76 failed its IR group on rounded percentages (0.54% at 1.25 times the
 peak against 1.25 times 0.44%), where the drops themselves scale exactly
 (5.23 mV and 6.54 mV). The check now compares the millivolt figures, and on
-r77 it passes all 16 groups.
+r77 it passes all 16 groups. On r79, with the SPEF files and models on
+sign-off's parasitics, it passes all 16 groups again.
 
 Outline, pins and keep-out
 --------------------------
@@ -229,21 +246,22 @@ The ``clk`` tree inside the block starts at the pin. Its latency, without
 derates, is given below for the registers and for the SRAM clock pins, which
 are clocked ahead of the registers on a branch of their own. The lead of the
 SRAM clock is internal and needs nothing from the chip. The figures come from
-the timing report, on the hand-off parasitics of each corner.
+the timing report of run r79, on the hand-off parasitics of each corner, which
+are sign-off's.
 
 ======================================  ================  ================
-``clk`` latency from the pin, r76       slow              fast
+``clk`` latency from the pin, r79       slow              fast
 ======================================  ================  ================
-earliest clock pin (an SRAM)            0.815 ns          0.384 ns
-mean of the 7,068 registers             1.821 ns          0.832 ns
-latest clock pin                        2.080 ns          0.929 ns
-SRAM clock lead on the register mean    0.71 to 1.01 ns   0.24 to 0.45 ns
-``jtag_tck``, mean of 64 registers      0.887 ns          0.381 ns
+earliest clock pin (an SRAM)            0.854 ns          0.429 ns
+mean of the 7,068 registers             1.839 ns          0.858 ns
+latest clock pin                        2.093 ns          0.953 ns
+SRAM clock lead on the register mean    0.61 to 0.99 ns   0.16 to 0.43 ns
+``jtag_tck``, mean of 64 registers      0.880 ns          0.381 ns
 ======================================  ================  ================
 
 The timing models carry the ``clk`` insertion delay from the earliest to the
-latest pin above, and a ``jtag_tck`` insertion delay of 0.924 ns at the slow
-corner and 0.395 ns at the fast. Sign-off reads a mean ``clk`` latency of
+latest pin above, and a ``jtag_tck`` insertion delay of 0.915 ns at the slow
+corner and 0.394 ns at the fast. Sign-off reads a mean ``clk`` latency of
 1.95 ns at the slow corner and 0.90 ns at the fast, with the derates, and a
 clock skew of 0.39 ns. The trunks of both clocks, from the root through the
 second buffer level, are routed at double width and spacing. The layout check
@@ -329,38 +347,56 @@ Setup and hold constraints carry the block's 5% on-chip variation, while
 clock-to-output delays and the clock tree latency are nominal, so the chip's
 cell derate applies to them as to any cell. Output delays are indexed by the
 total load, which includes the pin capacitance that the model gives. The models
-and the SPEF files are written from the router's extraction, which gives 2.5%
-more wire capacitance than sign-off's at the typical corner (496.1 pF against
-483.9 pF in r76).
+are written on sign-off's own parasitics of the run, the hand-off SPEF files
+above, one corner in each session.
 
-The timing report compares every clocked arc of the models twice. Against the
-routed design on the same parasitics, all 1,292 arcs at both corners of r76
-agree within 3.0 ps (clock-to-output of ``act_data[19]`` at the slow corner).
-Against sign-off's own timer on the layout and parasitics that sign-off judged,
-each arc is allowed 10 ps for the tables and 5% of its data and clock delays,
-by which sign-off's own derates move it. All 1,338 arcs of r76 are within
-their allowance.
+The router's timer, which writes the models, and sign-off's timer agree on these
+parasitics to about a picosecond, not exactly. The tables therefore carry a
+margin, which the library's ``comment`` states:
 
-======  =====  ==================================  ==================================  ==========
-corner  arcs   largest difference                  largest on ports without            optimistic
-                                                   exceptions                          arcs
-======  =====  ==================================  ==================================  ==========
-slow    669    +108.7 ps, ``scan_out[2]``          -64.7 ps, ``cfg_out_data[46]``      326
-               clock-to-output (allowed 196.2 ps)  clock-to-output (allowed 177.2 ps)
-fast    669    -43.4 ps, ``cfg_out_data[7]``       the same                            333
-               clock-to-output (allowed 78.6 ps)
-======  =====  ==================================  ==================================  ==========
+- every setup and hold constraint is 2 ps larger than timed,
+- every late clock-to-output delay is 2 ps later than timed,
+- every early clock-to-output delay is 2 ps earlier than timed.
 
-A difference is the model's figure less sign-off's. Where a model is
-optimistic, it understates what the chip must meet at the block's ports. Its
-hold constraints lie below sign-off's by up to 32.6 ps at the slow corner and
-33.3 ps at the fast, and its late clock-to-output delays by up to 64.7 ps and
-43.4 ps. The 19 arcs on ``jtag_trst_n``, ``rst_n`` and ``scan_out[7:0]`` are
-compared without the exceptions that bound or cut these ports in sign-off.
+A difference is the model's figure less sign-off's. The optimism of an arc is
+the amount by which the chip's check, timed on the model, would pass where the
+same check on the block would fail. It is sign-off's figure less the model's
+for a setup or hold constraint and for a late clock-to-output delay, which the
+chip's setup check uses, and the model's figure less sign-off's for an early
+clock-to-output delay, which the chip's hold check uses. A negative optimism is
+pessimism.
 
-The hold constraints are large because the registers are clocked late. In r76
-an input must be held up to 1.395 ns after the ``clk`` edge at the pin at the
-slow corner (``cfg_in_data[36]``) and up to 0.675 ns at the fast
+The timing report compares every clocked arc of the models twice, at zero
+input transition and 20 fF outside each output. Against the routed design on
+the same parasitics, every arc must agree within 10 ps. Against sign-off's own
+timer, on the layout and parasitics that sign-off judged, no arc may be more
+than 5 ps optimistic, and each may differ in either direction by 10 ps for the
+tables and 5% of its data and clock delays, by which sign-off's own derates
+move it. The hand-off check holds the same bounds and gives the worst optimism
+of each kind of arc at each corner. In run r79 no arc is optimistic.
+
+======  =====  ============  ============  =================  =================
+corner  arcs   setup         hold          clock-to-output,   clock-to-output,
+                                           late               early
+======  =====  ============  ============  =================  =================
+slow    669    -1.2 ps       -1.6 ps       -2.0 ps            -0.9 ps
+fast    669    -1.7 ps       -2.0 ps       -1.4 ps            -1.4 ps
+======  =====  ============  ============  =================  =================
+
+The table gives the worst optimism of each kind in r79. Without the margin the
+worst arc of r79 was 1.1 ps optimistic (the early clock-to-output of
+``cfg_out_data[55]`` at the slow corner), so the margin leaves at least 0.9 ps.
+The largest difference is a pessimism of 31.2 ps, the hold constraint of
+``cc_rx_valid`` at the slow corner. The 19 arcs on ``jtag_trst_n``, ``rst_n``
+and ``scan_out[7:0]`` are compared without the exceptions that bound or cut
+these ports in sign-off. The models of r76, written on the router's own
+extraction, which has 2.5% more wire capacitance than sign-off's, were
+optimistic on 326 of the 669 arcs at the slow corner and 333 at the fast, by up
+to 33.3 ps in hold and 64.7 ps in late clock-to-output.
+
+The hold constraints are large because the registers are clocked late. In r79
+an input must be held up to 1.425 ns after the ``clk`` edge at the pin at the
+slow corner (``cfg_in_data[36]``) and up to 0.708 ns at the fast
 (``cfg_in_data[44]``). Sign-off times every input with a minimum delay of 0
 after the mean register latency, so a chip whose port registers launch no
 earlier than that meets them.
@@ -468,9 +504,10 @@ What was not checked
 
 - The abstract has not been placed and routed in a chip. Pin access through
   the obstructions that close the block's layers was not tried.
-- The timing models are written from the router's extraction and are held to
-  sign-off's timer within an allowance, not matched to it (see Timing models).
-  Their hold constraints are up to 33.3 ps optimistic.
+- The timing models are compared with sign-off's timer at one point of their
+  tables, zero input transition and 20 fF of load. At other transitions and
+  loads only the router's own tables stand, and the 2 ps margin was not shown
+  to cover them.
 - There is a model of the ``func`` mode only. The other modes are timed from
   their SDC with the netlist and the SPEF.
 - Power, IR drop and supply current rest on the typical Liberty and on

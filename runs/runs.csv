@@ -49,3 +49,4 @@ r75,route-eco-setup.rst,GDS after ECO,0.342,0.000,0.084,0,0,2396672,ECO setup ma
 r76,signoff-four-lanes.rst,sign-off,0.342,0.000,0.084,0,0,2396672,clean clone of 4aee658; layout of release 2.0 also built by r77; SIGNOFF PASS with 29 checks (lock not applicable); sign-off setup +0.234 ns hold +0.077 ns; MBIST 77.2 mW; IR 0.54% at 1.25 x peak; supply EM first at 160.4 mW; own checks pass but the hand-off check's IR group on percentages rounded to two decimals; 33 minutes
 r77,signoff-four-lanes.rst,sign-off,0.342,0.000,0.084,0,0,2396672,clean clone of 5b2d4e6 with the corrected hand-off check; layout of record of release 2.0 (DEF identical to r76); SIGNOFF PASS with 29 checks; all 8 own checks pass; sign-off setup +0.234 ns hold +0.077 ns; MBIST 77.2 mW; IR 0.54% at 1.25 x peak; EM first at its limit on TopVia1 at 160.4 mW; 38 min
 r78,signoff-four-lanes.rst,release run,0.342,0.000,0.084,0,0,2396672,signoff --release on r77 at edc363d with its record committed; SIGNOFF PASS with 30 checks; record check 19 of 19; the kit's extra DRC rules not run in the release run; 691 s
+r79,handoff-signoff-parasitics.rst,hand-off,,,,,,,views of release 2.0 on a full sign-off run of its layout (SIGNOFF PASS with 31 checks; setup +0.234 ns hold +0.077 ns); SPEF and models on sign-off's parasitics with a 2 ps margin; 0 of 1338 model arcs optimistic against sign-off's timer (326 and 333 of 669 before); handoff check 16 of 16; check-handoff-fails 14 groups as planned
