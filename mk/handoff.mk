@@ -1,11 +1,10 @@
-HANDOFF := $(BUILD)/handoff
-HANDOFF_ROUTED := $(BUILD)/eco/$(DESIGN).odb
+# views of the layout that LAYOUT_BUILD holds, on its sign-off run LAYOUT_RUN
+HANDOFF := $(LAYOUT_BUILD)/handoff
+HANDOFF_ROUTED := $(LAYOUT_BUILD)/eco/$(DESIGN).odb
+HANDOFF_DEF := $(LAYOUT_BUILD)/eco/$(DESIGN).def
 HANDOFF_INPUTS := $(HANDOFF_ROUTED) flow/config.tcl flow/libraries.tcl flow/rc.tcl $(ROUTER_HOOK)
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_MODEL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-
-# the sign-off run whose power, IR and supply currents the reports rest on
-HANDOFF_RUN ?= $(BUILD)/signoff/$(DESIGN)
 
 # Corners that sign-off times, with the factor that it puts on the capacitance of the
 # nominal extraction at each (its parasitics' *C_UNIT).
@@ -26,6 +25,14 @@ HANDOFF_TOLERANCE := 0.010
 # it, which is 5% of the data and clock delays that make it up.
 HANDOFF_DERATE := 0.05
 
+# No arc of a model may be more optimistic than sign-off's timer by more than this. The
+# margins make every setup and hold constraint larger, every late clock-to-output later and
+# every early one earlier, so that no arc is optimistic at all. They cover the 1.1 ps by which
+# the router's timer, on sign-off's parasitics, came out optimistic on release 2.0 (r79).
+HANDOFF_OPTIMISM := 0.005
+HANDOFF_CHECK_MARGIN := 0.002
+HANDOFF_OUTPUT_MARGIN := 0.002
+
 HANDOFF_TAPS := 5
 HANDOFF_TAP_LAYER := TopMetal1
 HANDOFF_KEEPOUT := $(shell sed -n 's/^set keepout_size //p' flow/config.tcl)
@@ -33,62 +40,85 @@ HANDOFF_KEEPOUT := $(shell sed -n 's/^set keepout_size //p' flow/config.tcl)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef) $(HANDOFF_SPEF) \
     $(HANDOFF_MODES:%=$(HANDOFF)/$(DESIGN)_%.sdc) $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib)
 HANDOFF_REPORTS := $(addprefix $(HANDOFF)/$(DESIGN)_,timing.rpt ir.rpt em.rpt)
-HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(BUILD)/eco/$(DESIGN).def --corners $(HANDOFF_MODEL_CORNERS) \
-    --spef-corners $(HANDOFF_SPEF_CORNERS) --modes $(HANDOFF_MODES) --run $(HANDOFF_RUN) \
-    --settings flow/config.tcl --signoff-config signoff/$(DESIGN).toml \
+HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(HANDOFF_DEF) --corners $(HANDOFF_MODEL_CORNERS) \
+    --spef-corners $(HANDOFF_SPEF_CORNERS) --modes $(HANDOFF_MODES) --run $(LAYOUT_RUN) \
+    --settings flow/config.tcl --signoff-config $(LAYOUT_CONFIG) \
     --taps $(HANDOFF_TAPS) --tap-layer $(HANDOFF_TAP_LAYER) --keepout $(HANDOFF_KEEPOUT) \
-    --load $(HANDOFF_LOAD) --tolerance $(HANDOFF_TOLERANCE) --derate $(HANDOFF_DERATE) --ir-limit $(HANDOFF_IR_LIMIT) --ir-factor $(HANDOFF_IR_FACTOR)
-HANDOFF_SUPPLY = python3 scripts/supply_reports.py --run $(HANDOFF_RUN) --def $(BUILD)/eco/$(DESIGN).def
+    --load $(HANDOFF_LOAD) --tolerance $(HANDOFF_TOLERANCE) --derate $(HANDOFF_DERATE) --optimism $(HANDOFF_OPTIMISM) \
+    --ir-limit $(HANDOFF_IR_LIMIT) --ir-factor $(HANDOFF_IR_FACTOR)
+HANDOFF_SUPPLY = python3 scripts/supply_reports.py --run $(LAYOUT_RUN) --def $(HANDOFF_DEF)
+HANDOFF_EM = python3 scripts/grid_em.py --def $(HANDOFF_DEF) \
+    --lef $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_MACRO_LEFS) \
+    --run $(LAYOUT_RUN) --config $(LAYOUT_CONFIG) --design-mw $(EM_DESIGN_MW)
 
-.PHONY: handoff check-handoff check-handoff-fails
+# An ECO's abstract must keep release 2.0's pins and taps, so its views are also held to
+# release 2.0's abstract, written by the same rules from $(BUILD).
+REFERENCE_LEF ?= $(BUILD)/handoff/$(DESIGN).lef
+HANDOFF_COMPARE := $(if $(filter-out $(abspath $(BUILD)),$(abspath $(LAYOUT_BUILD))),handoff-lef-compare)
+LEF_COMPARE = python3 scripts/compare_lef.py --design $(DESIGN)
+
+.PHONY: handoff check-handoff check-handoff-fails handoff-lef-compare handoff-lef-compare-fails
 
 # views and reports for chip integration, checked once written
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
-	@$(MAKE) --no-print-directory check-handoff
+	@status=0; $(MAKE) --no-print-directory check-handoff || status=1; \
+	    for target in $(HANDOFF_COMPARE); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 # layout and netlist as the finishing stage wrote them
-$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
+$(HANDOFF)/$(DESIGN).gds: $(LAYOUT_BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(@D)
 	@cp $< $@
-$(HANDOFF)/$(DESIGN).v: $(BUILD)/final/$(DESIGN).gds
+$(HANDOFF)/$(DESIGN).v: $(LAYOUT_BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(@D)
-	@cp $(BUILD)/final/$(DESIGN).v $@
+	@cp $(LAYOUT_BUILD)/final/$(DESIGN).v $@
 
-# abstract and the parasitics of each corner, from one extraction
-$(HANDOFF)/$(DESIGN).lef $(HANDOFF_SPEF) &: $(HANDOFF_INPUTS) flow/handoff.tcl
+# abstract with the supply taps
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_INPUTS) flow/handoff.tcl
 	@mkdir -p $(HANDOFF)/log
-	@rm -f $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SPEF)
-	@echo "handoff: abstract and parasitics"
-	@STAGE_DIR=$(HANDOFF) INPUT=$(HANDOFF_ROUTED) SPEF_CORNERS="$(HANDOFF_SPEF_CORNERS)" $(PNR_RUN) flow/handoff.tcl \
-	    > $(HANDOFF)/log/views.log 2>&1 || { tail -20 $(HANDOFF)/log/views.log; rm -f $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SPEF); exit 1; }
-	@rm -f $(HANDOFF)/log/$(DESIGN).spef
+	@rm -f $@
+	@echo "handoff: abstract"
+	@STAGE_DIR=$(HANDOFF) INPUT=$(HANDOFF_ROUTED) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/log/views.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/log/views.log; rm -f $@; exit 1; }
+
+# Parasitics of each corner exactly as the sign-off run extracted them, so the chip times
+# the block on the parasitics that it was signed off with.
+$(HANDOFF)/$(DESIGN)_%.spef: $(LAYOUT_RUN)/parasitics/%.spef
+	@mkdir -p $(@D)
+	@cp $< $@.new
+	@mv $@.new $@
 
 # constraints of one mode, as timed on the routed clock tree
 $(HANDOFF)/$(DESIGN)_%.sdc: constraints/%.sdc $(HANDOFF_SPEF) $(HANDOFF_INPUTS) $(CONSTRAINTS) flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF)/log
 	@rm -f $@
 	@echo "handoff: constraints of mode $*"
 	@STAGE_DIR=$(HANDOFF) INPUT=$(HANDOFF_ROUTED) MODE=$* $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/log/sdc_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/log/sdc_$*.log; rm -f $@; exit 1; }
 	@$(UNMATCHED_CONSTRAINTS) $(HANDOFF)/log/sdc_$*.log || { rm -f $@; exit 1; }
 
-# timing model of one corner, in a session of its own, and the routed figures of its arcs
-$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF_INPUTS) flow/timing_model.tcl
-	@rm -f $@
+# timing model of one corner, in a session of its own on sign-off's parasitics of that
+# corner, and the routed figures of its arcs; then the margins on its tables
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF_INPUTS) flow/timing_model.tcl \
+        scripts/model_margin.py
+	@rm -f $@ $(HANDOFF)/log/model_$*.lib
 	@echo "handoff: timing model at $*"
 	@STAGE_DIR=$(HANDOFF) INPUT=$(HANDOFF_ROUTED) SPEF=$< SDC=$(HANDOFF)/$(DESIGN)_func.sdc CORNER=$* \
-	    $(PNR_RUN) flow/timing_model.tcl > $(HANDOFF)/log/model_$*.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/log/model_$*.log; rm -f $@; exit 1; }
-	@$(UNMATCHED_CONSTRAINTS) $(HANDOFF)/log/model_$*.log || { rm -f $@; exit 1; }
+	    MODEL=$(HANDOFF)/log/model_$*.lib $(PNR_RUN) flow/timing_model.tcl > $(HANDOFF)/log/model_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/log/model_$*.log; exit 1; }
+	@$(UNMATCHED_CONSTRAINTS) $(HANDOFF)/log/model_$*.log
+	@python3 scripts/model_margin.py $(HANDOFF)/log/model_$*.lib $@.new --check $(HANDOFF_CHECK_MARGIN) \
+	    --output-delay $(HANDOFF_OUTPUT_MARGIN) >> $(HANDOFF)/log/model_$*.log || { tail -1 $(HANDOFF)/log/model_$*.log; exit 1; }
+	@mv $@.new $@
 
 # The arcs of each model timed again by sign-off's own timer, on the layout that the run
 # judged and on its parasitics of that corner, one corner in each session. Sign-off writes
 # one slack for each endpoint, with the input drivers, the reference pins and the
 # uncertainty counted in, so it gives no figure of an arc as the model holds it.
-$(HANDOFF)/log/signoff_%.tsv: $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF_RUN)/parasitics/%.spef $(HANDOFF_ROUTED) flow/model_arcs.tcl
+$(HANDOFF)/log/signoff_%.tsv: $(HANDOFF)/$(DESIGN)_%.lib $(LAYOUT_RUN)/parasitics/%.spef $(HANDOFF_ROUTED) flow/model_arcs.tcl
 	@rm -f $@
 	@echo "handoff: model arcs at $* on the parasitics of sign-off"
-	@STAGE_DIR=$(HANDOFF) CORNER=$* MODEL=$< SDC=$(HANDOFF)/log/model_$*.sdc SPEF=$(HANDOFF_RUN)/parasitics/$*.spef \
-	    DEF=$(BUILD)/eco/$(DESIGN).def OUT=$@.new $(STA_RUN) flow/model_arcs.tcl > $(HANDOFF)/log/signoff_$*.log 2>&1 \
+	@STAGE_DIR=$(HANDOFF) CORNER=$* MODEL=$< SDC=$(HANDOFF)/log/model_$*.sdc SPEF=$(LAYOUT_RUN)/parasitics/$*.spef \
+	    DEF=$(HANDOFF_DEF) OUT=$@.new $(STA_RUN) flow/model_arcs.tcl > $(HANDOFF)/log/signoff_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/log/signoff_$*.log; rm -f $@.new; exit 1; }
 	@if grep -E '^\[(WARNING|ERROR)' $(HANDOFF)/log/signoff_$*.log; then rm -f $@.new; exit 1; fi
 	@mv $@.new $@
@@ -99,36 +129,44 @@ $(HANDOFF)/$(DESIGN)_timing.rpt: $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/$(DESIGN)_
         $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/log/signoff_%.tsv) scripts/timing_model_report.py scripts/liberty.py
 	@python3 scripts/timing_model_report.py --corners $(HANDOFF_MODEL_CORNERS) --models $(HANDOFF) --routed $(HANDOFF)/log \
 	    --signoff $(HANDOFF)/log --design $(DESIGN) --load $(HANDOFF_LOAD) --tolerance $(HANDOFF_TOLERANCE) \
-	    --derate $(HANDOFF_DERATE) --insertion clk > $@.new || true
+	    --derate $(HANDOFF_DERATE) --optimism $(HANDOFF_OPTIMISM) --insertion clk > $@.new || true
 	@mv $@.new $@
 	@grep -E '^(PASS|FAIL)' $@
 
 # static drop from the sign-off run's ir results
-$(HANDOFF)/$(DESIGN)_ir.rpt: $(HANDOFF_RUN)/report.json $(BUILD)/eco/$(DESIGN).def scripts/supply_reports.py
+$(HANDOFF)/$(DESIGN)_ir.rpt: $(LAYOUT_RUN)/report.json $(HANDOFF_DEF) scripts/supply_reports.py
 	@mkdir -p $(@D)
 	@$(HANDOFF_SUPPLY) ir --limit-pct $(HANDOFF_IR_LIMIT) --power-factor $(HANDOFF_IR_FACTOR) > $@.new || true
 	@mv $@.new $@
 	@tail -1 $@
 
-# supply currents from the current check's report on the same run
-$(HANDOFF)/$(DESIGN)_em.rpt: $(HANDOFF_RUN)/report.json $(BUILD)/eco/$(DESIGN).def scripts/supply_reports.py scripts/grid_em.py
+# supply currents from the current check on the same run and layout
+$(HANDOFF)/$(DESIGN)_em.rpt: $(LAYOUT_RUN)/report.json $(HANDOFF_DEF) scripts/supply_reports.py scripts/grid_em.py
 	@mkdir -p $(HANDOFF)/log
-	@rm -f $(LAYOUT_OUT)/em.rpt
-	@$(MAKE) --no-print-directory em-check EM_RUN=$(HANDOFF_RUN) > $(HANDOFF)/log/em_check.log 2>&1 || true
-	@$(HANDOFF_SUPPLY) em --em $(LAYOUT_OUT)/em.rpt --config signoff/$(DESIGN).toml > $@.new || true
+	@$(HANDOFF_EM) > $(HANDOFF)/log/em_check.rpt 2> $(HANDOFF)/log/em_check.log || true
+	@$(HANDOFF_SUPPLY) em --em $(HANDOFF)/log/em_check.rpt --config $(LAYOUT_CONFIG) > $@.new || true
 	@mv $@.new $@
 	@tail -1 $@
 
-$(HANDOFF_RUN)/report.json:
-	@echo "handoff: no sign-off run in $(HANDOFF_RUN); the IR and EM reports rest on one (make signoff)"; exit 1
-$(HANDOFF_RUN)/parasitics/%.spef:
-	@echo "handoff: no parasitics of $* in $(HANDOFF_RUN); the timing report rests on a sign-off run (make signoff)"; exit 1
+$(LAYOUT_RUN)/report.json:
+	@echo "handoff: no sign-off run in $(LAYOUT_RUN); the IR and EM reports rest on one (make signoff)"; exit 1
+$(LAYOUT_RUN)/parasitics/%.spef:
+	@echo "handoff: no parasitics of $* in $(LAYOUT_RUN); the views and the timing report rest on a sign-off run (make signoff)"; exit 1
 
 check-handoff: scripts/check_handoff.py
 	@$(HANDOFF_CHECK) $(HANDOFF) | tee $(HANDOFF)/check.rpt; exit $${PIPESTATUS[0]}
 
-# the same check must fail on views with planted faults, each as the case lists it
-HANDOFF_BAD ?= $(BUILD)/check/handoff_bad
+# pins and taps of the abstract against the reference abstract
+handoff-lef-compare: $(HANDOFF)/$(DESIGN).lef $(REFERENCE_LEF) scripts/compare_lef.py
+	@$(LEF_COMPARE) $(REFERENCE_LEF) $(HANDOFF)/$(DESIGN).lef | tee $(HANDOFF)/lef_compare.rpt; exit $${PIPESTATUS[0]}
+
+ifneq ($(HANDOFF_COMPARE),)
+$(BUILD)/handoff/$(DESIGN).lef: FORCE
+	@$(MAKE) --no-print-directory LAYOUT_BUILD=$(BUILD) $@
+endif
+
+# the same checks must fail on views with planted faults, each as the case lists it
+HANDOFF_BAD ?= $(LAYOUT_BUILD)/check/handoff_bad
 check-handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) scripts/check_handoff.py tests/cases/handoff_bad.py
 	@rm -rf $(HANDOFF_BAD)
 	@mkdir -p $(HANDOFF_BAD)
@@ -141,3 +179,14 @@ check-handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) scripts/check_handoff.p
 	    || { cat $(HANDOFF_BAD)/check.log; echo "check-handoff did not report: $$line"; exit 1; }; done < $(HANDOFF_BAD)/expected.txt
 	@echo "check-handoff fails the planted views as planned: $$(grep -c '^FAIL' $(HANDOFF_BAD)/check.log) groups," \
 	    "$$(wc -l < $(HANDOFF_BAD)/expected.txt) lines as expected"
+	@$(MAKE) --no-print-directory handoff-lef-compare-fails
+
+handoff-lef-compare-fails: $(HANDOFF)/$(DESIGN).lef scripts/compare_lef.py tests/cases/lef_bad.py
+	@rm -rf $(HANDOFF_BAD)/lef
+	@python3 tests/cases/lef_bad.py $(HANDOFF)/$(DESIGN).lef $(HANDOFF_BAD)/lef
+	@if $(LEF_COMPARE) $(HANDOFF)/$(DESIGN).lef $(HANDOFF_BAD)/lef/$(DESIGN).lef > $(HANDOFF_BAD)/lef/compare.log 2>&1; then \
+	    cat $(HANDOFF_BAD)/lef/compare.log; echo "handoff-lef-compare passed $(HANDOFF_BAD)/lef"; exit 1; fi
+	@while IFS= read -r line; do grep -Fq -- "$$line" $(HANDOFF_BAD)/lef/compare.log \
+	    || { cat $(HANDOFF_BAD)/lef/compare.log; echo "handoff-lef-compare did not report: $$line"; exit 1; }; \
+	    done < $(HANDOFF_BAD)/lef/expected.txt
+	@echo "handoff-lef-compare fails the planted abstract as planned: $$(wc -l < $(HANDOFF_BAD)/lef/expected.txt) lines as expected"
