@@ -13,6 +13,10 @@ LAYOUT_SOURCES ?= .
 LAYOUT_CONFIG ?= signoff/$(DESIGN).toml
 LAYOUT_RUN ?= $(BUILD)/signoff/$(DESIGN)
 
+# files of the layout's sources by their names in the repository (rtl/act.v)
+layout_file = $(patsubst ./%,%,$(addprefix $(LAYOUT_SOURCES)/,$(1)))
+LAYOUT_DESIGN = $(call layout_file,design.json)
+
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 

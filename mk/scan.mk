@@ -1,18 +1,27 @@
 .PHONY: scan-sim scan-sim-fails xsim xsim-fails sweep-gate-fails
 
-# the netlist and the chain report are read as they stand, so these targets never start the flow
-SCAN_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+# The netlist and the chain report are read as they stand, so these targets never start the flow.
+# Every layout takes the chain report of release 2.0's global placement, because an ECO that adds
+# or moves no flop keeps the chains.
+SCAN_NETLIST ?= $(LAYOUT_BUILD)/final/$(DESIGN).v
 SCAN_REPORT ?= $(BUILD)/gplace/log
-SCAN_OUT ?= $(BUILD)/scan_test
+SCAN_OUT ?= $(LAYOUT_BUILD)/scan_test
 
 # kit cell and SRAM models, read in place
 SCAN_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SCAN_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
-SCAN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SCAN_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LAYOUT_DESIGN)"))["macros"]))')
 SCAN_MODELS = $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(foreach macro,$(SCAN_MACROS),$(SCAN_KIT)/sg13g2_sram/verilog/$(macro).v)
+
+# RTL and bench of the layout's sources
+SCAN_RTL := $(call layout_file,$(shell python3 -c \
+    'import json; print(" ".join(json.load(open("$(LAYOUT_DESIGN)"))["files"]))'))
+BENCH_FILES := $(call layout_file,$(shell python3 -c \
+    'import json; print(" ".join(json.load(open("$(LAYOUT_DESIGN)"))["bench"]["files"]))'))
+SCAN_SHIFT_TB := $(call layout_file,tb/scan_shift_tb.sv)
+XSIM_TB := $(call layout_file,tb/xprop_tb.sv)
 
 # chain lengths as the stitching printed them, one plusarg a chain
 SCAN_LENGTHS = sed -n 's/^scan: chain \([0-7]\) of \([0-9]*\) flops$$/+length\1=\2/p' $(SCAN_REPORT)
@@ -38,7 +47,7 @@ scan-sim:
 	@test -s $(SCAN_NETLIST) || { echo "scan shift: FAIL, no netlist $(SCAN_NETLIST)"; exit 1; }
 	@$(SCAN_CHAINS); \
 	    echo "scan shift of $(SCAN_NETLIST), chains from $(SCAN_REPORT):" $$lengths; \
-	    $(call scan_simulate,$(SCAN_OUT)/shift.log,scan_shift_tb,$(SCAN_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv $$lengths)
+	    $(call scan_simulate,$(SCAN_OUT)/shift.log,scan_shift_tb,$(SCAN_MODELS) $(SCAN_NETLIST) $(SCAN_SHIFT_TB) $$lengths)
 	@$(call scan_passed,$(SCAN_OUT)/shift.log,scan shift)
 
 # two neighbouring flops of chain 3 with their scan inputs swapped must shorten that chain alone by one
@@ -47,7 +56,7 @@ scan-sim-fails:
 	@mkdir -p $(SCAN_OUT)
 	@python3 scripts/scan_swap_inputs.py $(SCAN_NETLIST) $(SCAN_OUT)/swapped.v --chain 3 --position 500
 	@$(SCAN_CHAINS); \
-	    $(call scan_simulate,$(SCAN_OUT)/swapped.log,scan_shift_tb,$(SCAN_MODELS) $(SCAN_OUT)/swapped.v tb/scan_shift_tb.sv $$lengths)
+	    $(call scan_simulate,$(SCAN_OUT)/swapped.log,scan_shift_tb,$(SCAN_MODELS) $(SCAN_OUT)/swapped.v $(SCAN_SHIFT_TB) $$lengths)
 	@grep -E '^(PASS|FAIL) ' $(SCAN_OUT)/swapped.log
 	@test "$$(cat $(SCAN_OUT)/swapped.log.status)" -ne 0 \
 	    && grep -q '^scan shift: FAIL, 1 of 8 chains$$' $(SCAN_OUT)/swapped.log \
@@ -59,22 +68,23 @@ scan-sim-fails:
 xsim:
 	@test -s $(SCAN_NETLIST) || { echo "four-state reset: FAIL, no netlist $(SCAN_NETLIST)"; exit 1; }
 	@echo "four-state reset of the RTL"
-	@$(call scan_simulate,$(SCAN_OUT)/xsim_rtl.log,xprop_tb,$(SCAN_MODELS) $(SCAN_RTL) tb/xprop_tb.sv)
+	@$(call scan_simulate,$(SCAN_OUT)/xsim_rtl.log,xprop_tb,$(SCAN_MODELS) $(SCAN_RTL) $(XSIM_TB))
 	@$(call scan_passed,$(SCAN_OUT)/xsim_rtl.log,four-state reset)
 	@echo "four-state reset of $(SCAN_NETLIST)"
-	@$(call scan_simulate,$(SCAN_OUT)/xsim_netlist.log,xprop_tb,$(SCAN_MODELS) $(SCAN_NETLIST) tb/xprop_tb.sv)
+	@$(call scan_simulate,$(SCAN_OUT)/xsim_netlist.log,xprop_tb,$(SCAN_MODELS) $(SCAN_NETLIST) $(XSIM_TB))
 	@$(call scan_passed,$(SCAN_OUT)/xsim_netlist.log,four-state reset)
 	@echo "xsim: PASS, RTL and routed netlist"
 
 # act_fill without its reset must leave act_valid unknown
 XSIM_FAULT := tests/cases/xsim_act_fill_reset.patch
+XSIM_FAULT_RTL := $(call layout_file,rtl/act.v)
 xsim-fails:
 	@mkdir -p $(SCAN_OUT)/xsim_fault
-	@cp rtl/act.v $(SCAN_OUT)/xsim_fault/act.v
+	@cp $(XSIM_FAULT_RTL) $(SCAN_OUT)/xsim_fault/act.v
 	@patch -s $(SCAN_OUT)/xsim_fault/act.v < $(XSIM_FAULT) \
-	    || { echo "xsim-fails: FAIL, $(XSIM_FAULT) does not apply to rtl/act.v"; exit 1; }
+	    || { echo "xsim-fails: FAIL, $(XSIM_FAULT) does not apply to $(XSIM_FAULT_RTL)"; exit 1; }
 	@$(call scan_simulate,$(SCAN_OUT)/xsim_fault.log,xprop_tb,$(SCAN_MODELS) \
-	    $(filter-out rtl/act.v,$(SCAN_RTL)) $(SCAN_OUT)/xsim_fault/act.v tb/xprop_tb.sv)
+	    $(filter-out $(XSIM_FAULT_RTL),$(SCAN_RTL)) $(SCAN_OUT)/xsim_fault/act.v $(XSIM_TB))
 	@grep -E '^(PASS|FAIL) ' $(SCAN_OUT)/xsim_fault.log
 	@test "$$(cat $(SCAN_OUT)/xsim_fault.log.status)" -ne 0 \
 	    && grep -q '^four-state reset: FAIL' $(SCAN_OUT)/xsim_fault.log \
@@ -84,14 +94,14 @@ xsim-fails:
 
 # the sweep gate closed at the last grant must trip the held-tick assertion in the prot run
 SWEEP_FAULT := tests/cases/prot_sweep_gate.patch
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SWEEP_FAULT_RTL := $(call layout_file,rtl/prot.v)
 sweep-gate-fails:
 	@mkdir -p $(SCAN_OUT)/sweep_fault
-	@cp rtl/prot.v $(SCAN_OUT)/sweep_fault/prot.v
+	@cp $(SWEEP_FAULT_RTL) $(SCAN_OUT)/sweep_fault/prot.v
 	@patch -s $(SCAN_OUT)/sweep_fault/prot.v < $(SWEEP_FAULT) \
-	    || { echo "sweep-gate-fails: FAIL, $(SWEEP_FAULT) does not apply to rtl/prot.v"; exit 1; }
+	    || { echo "sweep-gate-fails: FAIL, $(SWEEP_FAULT) does not apply to $(SWEEP_FAULT_RTL)"; exit 1; }
 	@$(call scan_simulate,$(SCAN_OUT)/sweep_fault.log,congo_fpe_tb,$(SCAN_MODELS) \
-	    $(filter-out rtl/prot.v,$(SCAN_RTL)) $(SCAN_OUT)/sweep_fault/prot.v $(BENCH_FILES) +test=prot)
+	    $(filter-out $(SWEEP_FAULT_RTL),$(SCAN_RTL)) $(SCAN_OUT)/sweep_fault/prot.v $(BENCH_FILES) +test=prot)
 	@test "$$(cat $(SCAN_OUT)/sweep_fault.log.status)" -ne 0 \
 	    && grep -q 'u_prot\.held_tick_restart' $(SCAN_OUT)/sweep_fault.log \
 	    || { tail -5 $(SCAN_OUT)/sweep_fault.log; echo "sweep-gate-fails: FAIL, the held-tick assertion did not fail"; exit 1; }
