@@ -1,23 +1,25 @@
 
-LAYOUT_OUT ?= $(BUILD)/layout
+LAYOUT_OUT ?= $(LAYOUT_BUILD)/layout
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-LAYOUT_ROUTED := $(BUILD)/eco/$(DESIGN).odb
-LAYOUT_GDS := $(BUILD)/final/$(DESIGN).gds
+LAYOUT_ROUTED := $(LAYOUT_BUILD)/eco/$(DESIGN).odb
+LAYOUT_GDS := $(LAYOUT_BUILD)/final/$(DESIGN).gds
 LAYOUT_BAD_GDS := $(LAYOUT_OUT)/bad/$(DESIGN).gds
 LAYOUT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 LAYOUT_MACRO_LEFS = $(wildcard $(LAYOUT_PLATFORM)/lef/RM_IHPSG13_*.lef) \
     $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_*.lef)
 LAYOUT_DRC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
 
-# supply currents come from a sign-off run of the ir check on the routed DEF:
+# Supply currents come from the ir check of the layout's sign-off run. A run of that check alone
+# can stand in while the grid is worked on:
 #   signoff run signoff/congo_fpe.toml --only ir --out build/layout/ir -j 4
-EM_RUN ?= $(LAYOUT_OUT)/ir
+#   make em-check EM_RUN=build/layout/ir
+EM_RUN ?= $(LAYOUT_RUN)
 EM_PEAK_MW ?=
 # the power that the grid is sized for, from the flow settings
 EM_DESIGN_MW := $(shell awk '$$1 == "set" && $$2 == "peak_power" {print $$3 * 1000}' flow/config.tcl)
-EM_CHECK = python3 scripts/grid_em.py --def $(BUILD)/eco/$(DESIGN).def \
+EM_CHECK = python3 scripts/grid_em.py --def $(LAYOUT_BUILD)/eco/$(DESIGN).def \
     --lef $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_MACRO_LEFS) \
-    --run $(EM_RUN) --config signoff/$(DESIGN).toml $(if $(EM_PEAK_MW),--peak-mw $(EM_PEAK_MW)) \
+    --run $(EM_RUN) --config $(LAYOUT_CONFIG) $(if $(EM_PEAK_MW),--peak-mw $(EM_PEAK_MW)) \
     --design-mw $(EM_DESIGN_MW)
 
 KEEPOUT_CHECK = $(LAYOUT_PYTHON) scripts/gds_keepout.py --size 250
