@@ -1,15 +1,15 @@
 .PHONY: gating-report gating-report-fails gate-enable-fails
 
 # the routed netlist is read as it stands, so these targets never start the flow
-GATING_NETLIST ?= $(BUILD)/final/$(DESIGN).v
-GATING_OUT ?= $(BUILD)/gating
+GATING_NETLIST ?= $(LAYOUT_BUILD)/final/$(DESIGN).v
+GATING_OUT ?= $(LAYOUT_BUILD)/gating
 
 # Every unit that the specification gates, and the least share of flops behind any gate, in
 # percent. The plan puts 99.6% of the flops behind a gate (95.4% behind group gates).
 GATING_UNITS ?= u_cfg,u_cc_rx,u_sec_mon,u_lane0,u_lane1,u_lane2,u_seq,u_walker,u_prot,u_act,u_mbist,u_tap
 GATING_FLOOR ?= 99
 
-GATING_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+GATING_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LAYOUT_DESIGN)"))["macros"]))')
 GATING_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach macro,$(GATING_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 GATING_REPORT = python3 scripts/gating_report.py $(addprefix --liberty ,$(GATING_LIBERTY)) --clock clk --clock jtag_tck \
