@@ -24,7 +24,8 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl)) /opt/signoff/sdc.tcl
 SETTINGS := flow/config.tcl flow/libraries.tcl flow/rc.tcl $(ROUTER_HOOK)
 
-.PHONY: all synth floorplan place cts route eco finish image grid-image ir-estimate early equiv ci ci-flow check-floorplan check-floorplan-fails signoff clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco finish image grid-image ir-estimate early equiv ci ci-flow \
+    check-floorplan check-floorplan-fails signoff signoff-frozen signoff-nonrev clean-flow FORCE
 
 all: cts
 
@@ -156,22 +157,46 @@ ci:
 	@$(MAKE) --no-print-directory early
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# the whole design to GDS, the sign-off command, then the project's own checks and the
-# hand-off views, whose IR and EM reports rest on this run; every step runs, and the target
-# fails when any of them failed
-SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+# Each release to GDS, the sign-off command, then the project's own checks and the hand-off
+# views, whose IR and EM reports rest on that run: release 2.0, then the ECO of release 2.1 on
+# its routed database. Every step runs, and the target fails when any of them failed.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-sim xsim mbist-faults em-check layout-check density-check handoff gating-report
-signoff: finish
-	@mkdir -p $(BUILD)/signoff
-	@status=0; signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT).log; \
-	    grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || status=1; \
-	    failed=""; for check in $(OWN_CHECKS); do \
-	        $(MAKE) --no-print-directory $$check EM_RUN=$(SIGNOFF_OUT) HANDOFF_RUN=$(SIGNOFF_OUT) \
-	            > $(SIGNOFF_OUT)/$$check.log 2>&1 || failed="$$failed $$check"; \
-	        tail -1 $(SIGNOFF_OUT)/$$check.log; done; \
+
+# $(call signoff_layout,CONFIG,RUN,LAYOUT) signs off one layout and runs the own checks on it
+define signoff_layout
+	@mkdir -p $(dir $(2))
+	@status=0; signoff run $(1) --out $(2) -j 8 $(SIGNOFF_FLAGS) | tee $(2).log; \
+	    grep -q '^SIGNOFF PASS' $(2).log || status=1; \
+	    mkdir -p $(2); failed=""; for check in $(OWN_CHECKS); do \
+	        $(MAKE) --no-print-directory $$check $(3) > $(2)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	        tail -1 $(2)/$$check.log; done; \
 	    echo "own checks: $(words $(OWN_CHECKS)) run, failed:$${failed:- none}"; \
 	    test $$status -eq 0 && test -z "$$failed"
+endef
+
+# release 2.0
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+signoff-frozen: finish
+	$(call signoff_layout,signoff/$(DESIGN).toml,$(SIGNOFF_OUT),LAYOUT_RUN=$(SIGNOFF_OUT))
+
+# Release 2.1, built by mk/nonrev.mk. Without that file the ECO cannot be signed off, which
+# fails the target rather than leaving release 2.1 out.
+NONREV_CONFIG := signoff/$(DESIGN)_nonrev.toml
+NONREV_OUT := $(BUILD)/signoff/$(DESIGN)_nonrev
+NONREV_LAYOUT := LAYOUT_BUILD=$(BUILD)/nonrev LAYOUT_SOURCES=$(BUILD)/nonrev/src LAYOUT_CONFIG=$(NONREV_CONFIG) \
+    LAYOUT_RUN=$(NONREV_OUT)
+signoff-nonrev:
+	@test -f mk/nonrev.mk || { echo "signoff-nonrev: FAIL, no build of release 2.1 (mk/nonrev.mk)"; exit 1; }
+	@$(MAKE) --no-print-directory nonrev
+	$(call signoff_layout,$(NONREV_CONFIG),$(NONREV_OUT),$(NONREV_LAYOUT))
+
+signoff:
+	@failed=""; \
+	    $(MAKE) --no-print-directory signoff-frozen || failed="$$failed 2.0"; \
+	    $(MAKE) --no-print-directory signoff-nonrev || failed="$$failed 2.1"; \
+	    echo "signoff: releases 2.0 and 2.1 run, failed:$${failed:- none}"; \
+	    test -z "$$failed"
 
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan scan grid gplace place cts route final check)
