@@ -24,7 +24,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl)) /opt/signoff/sdc.tcl
 SETTINGS := flow/config.tcl flow/libraries.tcl flow/rc.tcl $(ROUTER_HOOK)
 
-.PHONY: all synth floorplan place cts route eco finish image grid-image ir-estimate early equiv ci ci-flow \
+.PHONY: all synth floorplan place cts route eco finish image grid-image ir-estimate early equiv ci ci-flow ci-nonrev \
     check-floorplan check-floorplan-fails signoff signoff-frozen signoff-nonrev clean-flow FORCE
 
 all: cts
@@ -145,8 +145,9 @@ $(BUILD)/gplace/$(DESIGN).v: $(BUILD)/gplace/$(DESIGN).odb flow/write_netlist.tc
 equiv: $(BUILD)/gplace/$(DESIGN).v
 	@$(EQUIV_RUN) $(BUILD)/equiv $< $(BUILD)/synth/stages $(RTL)
 
-# the checks of every landing; each step stops the run when it fails
-CI_STEPS := function mbist-faults walker-proof walker-equiv ci-flow equiv early
+# the checks of every landing, release 2.0's and then release 2.1's; each step stops the run
+# when it fails
+CI_STEPS := function mbist-faults walker-proof walker-equiv ci-flow equiv early ci-nonrev
 ci:
 	@signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 	@$(MAKE) --no-print-directory mbist-faults
@@ -155,6 +156,7 @@ ci:
 	@$(MAKE) --no-print-directory ci-flow
 	@$(MAKE) --no-print-directory equiv
 	@$(MAKE) --no-print-directory early
+	@$(MAKE) --no-print-directory ci-nonrev
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Each release to GDS, the sign-off command, then the project's own checks and the hand-off
@@ -197,6 +199,12 @@ signoff:
 	    $(MAKE) --no-print-directory signoff-nonrev || failed="$$failed 2.1"; \
 	    echo "signoff: releases 2.0 and 2.1 run, failed:$${failed:- none}"; \
 	    test -z "$$failed"
+
+# release 2.1's design, bench and mutants on its patched sources, guarded as signoff-nonrev is
+ci-nonrev:
+	@test -f mk/nonrev.mk || { echo "ci-nonrev: FAIL, no patched sources of release 2.1 (mk/nonrev.mk)"; exit 1; }
+	@$(MAKE) --no-print-directory nonrev-sources
+	@signoff run $(NONREV_CONFIG) --only design,bench,mutants --out $(BUILD)/signoff/ci_nonrev
 
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan scan grid gplace place cts route final check)
