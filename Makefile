@@ -167,10 +167,10 @@ OWN_CHECKS := scan-sim xsim mbist-faults em-check layout-check density-check han
 
 # $(call signoff_layout,CONFIG,RUN,LAYOUT) signs off one layout and runs the own checks on it
 define signoff_layout
-	@mkdir -p $(dir $(2))
+	@mkdir -p $(2)
 	@status=0; signoff run $(1) --out $(2) -j 8 $(SIGNOFF_FLAGS) | tee $(2).log; \
 	    grep -q '^SIGNOFF PASS' $(2).log || status=1; \
-	    mkdir -p $(2); failed=""; for check in $(OWN_CHECKS); do \
+	    failed=""; for check in $(OWN_CHECKS); do \
 	        $(MAKE) --no-print-directory $$check $(3) > $(2)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	        tail -1 $(2)/$$check.log; done; \
 	    echo "own checks: $(words $(OWN_CHECKS)) run, failed:$${failed:- none}"; \
