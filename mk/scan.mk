@@ -15,11 +15,9 @@ SCAN_MODELS = $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_KIT)/sg13g2
     $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(foreach macro,$(SCAN_MACROS),$(SCAN_KIT)/sg13g2_sram/verilog/$(macro).v)
 
-# RTL and bench of the layout's sources
-SCAN_RTL := $(call layout_file,$(shell python3 -c \
-    'import json; print(" ".join(json.load(open("$(LAYOUT_DESIGN)"))["files"]))'))
-BENCH_FILES := $(call layout_file,$(shell python3 -c \
-    'import json; print(" ".join(json.load(open("$(LAYOUT_DESIGN)"))["bench"]["files"]))'))
+# RTL and bench as the layout's design.json lists them, from the project's root as sign-off reads them
+SCAN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LAYOUT_DESIGN)"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LAYOUT_DESIGN)"))["bench"]["files"]))')
 SCAN_SHIFT_TB := $(call layout_file,tb/scan_shift_tb.sv)
 XSIM_TB := $(call layout_file,tb/xprop_tb.sv)
 
@@ -77,7 +75,7 @@ xsim:
 
 # act_fill without its reset must leave act_valid unknown
 XSIM_FAULT := tests/cases/xsim_act_fill_reset.patch
-XSIM_FAULT_RTL := $(call layout_file,rtl/act.v)
+XSIM_FAULT_RTL := $(filter %/act.v,$(SCAN_RTL))
 xsim-fails:
 	@mkdir -p $(SCAN_OUT)/xsim_fault
 	@cp $(XSIM_FAULT_RTL) $(SCAN_OUT)/xsim_fault/act.v
@@ -94,7 +92,7 @@ xsim-fails:
 
 # the sweep gate closed at the last grant must trip the held-tick assertion in the prot run
 SWEEP_FAULT := tests/cases/prot_sweep_gate.patch
-SWEEP_FAULT_RTL := $(call layout_file,rtl/prot.v)
+SWEEP_FAULT_RTL := $(filter %/prot.v,$(SCAN_RTL))
 sweep-gate-fails:
 	@mkdir -p $(SCAN_OUT)/sweep_fault
 	@cp $(SWEEP_FAULT_RTL) $(SCAN_OUT)/sweep_fault/prot.v
