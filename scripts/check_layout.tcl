@@ -24,11 +24,8 @@ proc verdict {name faults} {
     }
     incr ::failures
     puts "FAIL $name"
-    foreach fault [lrange $faults 0 19] {
+    foreach fault $faults {
         puts "     $fault"
-    }
-    if {[llength $faults] > 20} {
-        puts "     and [expr {[llength $faults] - 20}] more"
     }
 }
 
