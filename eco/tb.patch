@@ -1,3 +1,233 @@
+--- a/tb/congo_fpe_tb.sv
++++ b/tb/congo_fpe_tb.sv
+@@ -1512,6 +1512,14 @@
+       int sessions[6];
+       sec_write(7, 1);
+       power_on();
++
++      // id: version 2, the lane count that the session range gives
++      cfg_read(T_CONTROL, 0, word);
++      if (word[15:8] != 8'd2 || word[31:16] != 16'hCF9E || word[63:32] != 0)
++        fail($sformatf("id reads %h, expected version 2 and 0xCF9E", word));
++      cfg_read(T_SESSION, int'(word[7:0]) * 512 - 1, stale);
++      cfg_read(T_SESSION, int'(word[7:0]) * 512, stale, 1);
++
+       sessions = '{0, 1, 2, 3, 5, model.sessions - 1};
+       model.exact_overruns = 1;
+       for (int i = 0; i < 6; i++) cfg_check(T_CONTROL, i);
+@@ -2758,6 +2766,7 @@
+       void'(post_write(T_SECTION, 57, section_word(241, 1)));
+       void'(post_write(T_SECTION, 58, section_word(242, 1)));
+       void'(post_write(T_SECTION, 62, section_word(244, 1)));
++      void'(post_write(T_SECTION, 63, section_word(245, 1)));
+       void'(post_write(T_GROUP, 110, group_word(240, 241, 0, 20, 1)));
+       void'(post_write(T_GROUP, 111, group_word(242, 243, 20, 30, 1)));
+       cfg_drain();
+@@ -2780,12 +2789,204 @@
+       settle();
+       sweep_races();
+       race_summary(0, 3);
++      sweep_nonrevertive();
+ 
+       // walker updates, with the ticks stopped
+       set_divider(2, 24'hFFFFFF);
+       wait_cycles(600);
+       walker_races();
+       race_summary(4, RACE_KINDS - 1);
++      walker_nonrevertive();
++    endtask
++
++    // direct checks of a group's commands and state
++    function automatic void check_commands(int g, int earlier, int added, int reason, bit selected, string what);
++      bit [31:0] words[$];
++      words = board.got_list[PORT_PROT][g];
++      if (words.size() != earlier + added)
++        fail($sformatf("%s: %0d protection commands for group %0d, expected %0d", what, words.size() - earlier, g, added));
++      if (added > 0 && (words[words.size() - 1][27:26] != reason || words[words.size() - 1][24] != selected))
++        fail($sformatf("%s: group %0d command %h, expected reason %0d to the %s path", what, g, words[words.size() - 1],
++                       reason, selected ? "protection" : "working"));
++    endfunction
++
++    task automatic check_group(int g, bit selected, bit [1:0] phase, int timer, string what);
++      bit [63:0] word;
++      cfg_read(T_GROUP, g, word);
++      if (word[37] != selected || word[39:38] != phase || (timer >= 0 && word[47:40] != timer))
++        fail($sformatf("%s: group %0d reads selected %0d, phase %0d, timer %0d, expected %0d, %0d, %0d", what, g, word[37],
++                       word[39:38], word[47:40], selected, phase, timer));
++    endtask
++
++    // a write of wtr 255 in the slot before or after the sweep's read of group 100 in wait-to-restore
++    task automatic wtr_race(int kind, bit early);
++      longint tick;
++      longint anchor;
++      longint sampled_at;
++      int offset;
++      int taken;
++      int earlier;
++      bit write_first;
++      bit [63:0] seen;
++      string what;
++      group_word_t before_word;
++      tick = prot_ticks;
++      while (prot_ticks == tick) @(sampled);
++      anchor = prot_sweep_start + 2 * 100;
++      before_word = model.grp[100];
++      what = $sformatf("wtr 255 written after the sweep's read with timer %0d", 4 - kind);
++      if (early) what = $sformatf("wtr 255 written before the sweep's read with timer %0d", 4 - kind);
++      if (!before_word.selected || before_word.phase != PHASE_WTR || before_word.timer != 4 - kind)
++        fail($sformatf("%s: group 100 is not in wait-to-restore with that timer", what));
++      earlier = board.got_list[PORT_PROT][100].size();
++      offset = early ? race_late[kind] - 1 : race_late[kind];
++      race_request(100, 1, group_word(244, 245, 0, 255, 1), -1, 0, anchor, offset, sampled_at, taken, seen);
++      if (taken != offset) fail($sformatf("%s: the write was taken at offset %0d, not %0d", what, taken, offset));
++      wait_until(anchor + 80);
++      settle();
++      write_first = taken < race_late[kind];
++
++      // a tick that reads timer 1 before the write reverts, as any tick of a revertive group does
++      if (write_first || kind == 2) begin
++        check_commands(100, earlier, 0, 0, 0, what);
++        check_group(100, 1, PHASE_IDLE, -1, what);
++      end else begin
++        check_commands(100, earlier, 1, 1, 0, what);
++        check_group(100, 0, PHASE_IDLE, -1, what);
++      end
++      note($sformatf("%s: taken at offset %0d, %0d commands", what, taken, board.got_list[PORT_PROT][100].size() - earlier));
++    endtask
++
++    // from non-revertive back to a wait-to-restore time, both paths good
++    task automatic wtr_restore(int wtr);
++      string what;
++      what = $sformatf("wtr %0d written to a non-revertive group on protection", wtr);
++      wait_phase(2, 600, 700);
++      cfg_write(T_GROUP, 100, group_word(244, 245, 0, wtr, 1));
++      settle();
++      check_group(100, 1, PHASE_WTR, wtr, what);
++    endtask
++
++    // group 100 non-revertive at the sweep: both orders of a write and a tick, then the table's rows
++    task automatic sweep_nonrevertive();
++      int earlier;
++      longint tick;
++      longint tick_at;
++      longint sampled_edge;
++      if (race_late[2] != PROT_SWEEP_LAG + 1 || race_late[3] != PROT_SWEEP_LAG + 1)
++        fail($sformatf("requests from offsets %0d and %0d follow the sweep's read of group 100, but the model's tick from %0d",
++                       race_late[2], race_late[3], PROT_SWEEP_LAG + 1));
++
++      // wait-to-restore with timer 2, from working idle
++      wait_phase(2, 600, 700);
++      void'(sec_set(62, 0));
++      settle();
++      cfg_write(T_GROUP, 100, group_word(244, 245, 0, 2, 0));
++      cfg_write(T_GROUP, 100, group_word(244, 245, 0, 2, 1));
++      earlier = board.got_list[PORT_PROT][100].size();
++      void'(sec_set(62, 1));
++      settle();
++      check_commands(100, earlier, 1, 0, 1, "working failure with hold-off 0");
++      void'(sec_set(62, 0));
++      settle();
++
++      wtr_race(2, 1);
++
++      // 254 stays a time, and 255 written in wait-to-restore leaves it
++      wtr_restore(254);
++      earlier = board.got_list[PORT_PROT][100].size();
++      cfg_write(T_GROUP, 100, group_word(244, 245, 0, 255, 1));
++      settle();
++      check_commands(100, earlier, 0, 0, 0, "wtr 255 written in wait-to-restore");
++      check_group(100, 1, PHASE_IDLE, -1, "wtr 255 written in wait-to-restore");
++
++      wtr_restore(2);
++      wtr_race(2, 0);
++      wtr_restore(1);
++      wtr_race(3, 1);
++      wtr_restore(1);
++      wtr_race(3, 0);
++
++      // working path rows with wtr 255: hold-off and switch
++      wait_phase(2, 600, 700);
++      cfg_write(T_GROUP, 100, group_word(244, 245, 1, 255, 1));
++      earlier = board.got_list[PORT_PROT][100].size();
++      void'(sec_set(62, 1));
++      settle();
++      check_group(100, 0, PHASE_HOLD_OFF, 1, "working failure with hold-off 1 and wtr 255");
++      tick = prot_ticks;
++      while (prot_ticks == tick) @(sampled);
++      tick_at = cycle;
++      wait_words(PORT_PROT, 100, earlier + 1, 1000);
++      check_commands(100, earlier, 1, 0, 1, "hold-off expiry with wtr 255");
++      check_window("switch at the tick that ends hold-off, wtr 255", board.got_cycle[PORT_PROT][100][earlier] - tick_at, 1,
++                   512 + 64);
++
++      // working recovers: no command and no group event, at the pass's evaluation and at the next tick
++      wait_phase(2, 600, 700);
++      void'(sec_set(62, 0));
++      settle();
++      tick = prot_ticks;
++      while (prot_ticks == tick) @(sampled);
++      wait_phase(2, 600, 700);
++      settle();
++      check_commands(100, earlier + 1, 0, 0, 0, "working recovery with wtr 255");
++      check_group(100, 1, PHASE_IDLE, -1, "working recovery with wtr 255");
++
++      // protection fails: revert at once
++      sampled_edge = sec_set(63, 1);
++      wait_words(PORT_PROT, 100, earlier + 2, 1000);
++      check_commands(100, earlier + 1, 1, 2, 0, "protection failure with wtr 255");
++      check_window("revert on a protection failure with wtr 255", board.got_cycle[PORT_PROT][100][earlier + 1] - sampled_edge, 1,
++                   100);
++      settle();
++      check_group(100, 0, PHASE_IDLE, -1, "protection failure with wtr 255");
++      void'(sec_set(63, 0));
++      settle();
++
++      // switch at once, then wtr 0 written: revert at once
++      wait_phase(2, 600, 700);
++      cfg_write(T_GROUP, 100, group_word(244, 245, 0, 255, 1));
++      void'(sec_set(62, 1));
++      settle();
++      void'(sec_set(62, 0));
++      settle();
++      check_commands(100, earlier + 2, 1, 0, 1, "working failure with hold-off 0 and wtr 255");
++      cfg_write(T_GROUP, 100, group_word(244, 245, 0, 0, 1));
++      settle();
++      check_commands(100, earlier + 3, 1, 1, 0, "wtr 0 written to a non-revertive group on protection");
++      check_group(100, 0, PHASE_IDLE, -1, "wtr 0 written to a non-revertive group on protection");
++    endtask
++
++    // group 110 in wait-to-restore: wtr 255 written around the evaluation of its protection path's failure
++    task automatic walker_nonrevertive();
++      for (int offset = race_late[6] - 3; offset <= race_late[6] + 1; offset++) begin
++        longint sampled_at;
++        int taken;
++        int earlier;
++        bit [63:0] seen;
++        bit [63:0] word;
++        string what;
++        group_word_t group;
++        void'(sec_set(56, 1));
++        settle();
++        void'(sec_set(56, 0));
++        settle();
++        group = model.grp[110];
++        if (!group.selected || group.phase != PHASE_WTR) fail("group 110 is not in wait-to-restore");
++        earlier = board.got_list[PORT_PROT][110].size();
++        race_request(110, 1, group_word(group.working, group.protection, group.hold_off, 255, 1), 57, 1, cycle + 40, offset,
++                     sampled_at, taken, seen);
++        settle();
++        what = $sformatf("wtr 255 written at offset %0d to the protection path's failure", taken);
++        check_commands(110, earlier, 1, 2, 0, what);
++        check_group(110, 0, PHASE_IDLE, -1, what);
++        cfg_read(T_LSP, 240, word);
++        if (word[59]) fail($sformatf("%s: the working member passes a client defect of 1", what));
++        void'(sec_set(57, 0));
++        settle();
++        cfg_write(T_GROUP, 110, group_word(group.working, group.protection, group.hold_off, group.wtr, 1));
++      end
+     endtask
+ 
+     // refresh
 --- a/tb/fpe_model.sv
 +++ b/tb/fpe_model.sv
 @@ -22,7 +22,7 @@
