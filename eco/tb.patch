@@ -23,7 +23,17 @@
        void'(post_write(T_GROUP, 110, group_word(240, 241, 0, 20, 1)));
        void'(post_write(T_GROUP, 111, group_word(242, 243, 20, 30, 1)));
        cfg_drain();
-@@ -2780,12 +2789,204 @@
+@@ -2773,19 +2782,218 @@
+       lead_write = request_cycle[id] - posted;
+       settle();
+ 
+-      // timer sweep
+-      set_divider(2, 1024);
+-      wait_phase(2, 600, 700);
++      // timer sweep, with a tick every 768 cycles, which the 512-cycle sweep and the marked groups never overrun
++      set_divider(2, 768);
++      wait_phase(2, 350, 450);
+       void'(sec_set(62, 1));
        settle();
        sweep_races();
        race_summary(0, 3);
@@ -57,7 +67,8 @@
 +    endtask
 +
 +    // a write of wtr 255 in the slot before or after the sweep's read of group 100 in wait-to-restore
-+    task automatic wtr_race(int kind, bit early);
++    task automatic wtr_race(int timer, bit early);
++      int kind;
 +      longint tick;
 +      longint anchor;
 +      longint sampled_at;
@@ -68,13 +79,14 @@
 +      bit [63:0] seen;
 +      string what;
 +      group_word_t before_word;
++      kind = (timer > 1) ? 2 : 3;
 +      tick = prot_ticks;
 +      while (prot_ticks == tick) @(sampled);
 +      anchor = prot_sweep_start + 2 * 100;
 +      before_word = model.grp[100];
-+      what = $sformatf("wtr 255 written after the sweep's read with timer %0d", 4 - kind);
-+      if (early) what = $sformatf("wtr 255 written before the sweep's read with timer %0d", 4 - kind);
-+      if (!before_word.selected || before_word.phase != PHASE_WTR || before_word.timer != 4 - kind)
++      what = $sformatf("wtr 255 written after the sweep's read with timer %0d", timer);
++      if (early) what = $sformatf("wtr 255 written before the sweep's read with timer %0d", timer);
++      if (!before_word.selected || before_word.phase != PHASE_WTR || before_word.timer != timer)
 +        fail($sformatf("%s: group 100 is not in wait-to-restore with that timer", what));
 +      earlier = board.got_list[PORT_PROT][100].size();
 +      offset = early ? race_late[kind] - 1 : race_late[kind];
@@ -85,7 +97,7 @@
 +      write_first = taken < race_late[kind];
 +
 +      // a tick that reads timer 1 before the write reverts, as any tick of a revertive group does
-+      if (write_first || kind == 2) begin
++      if (write_first || timer > 1) begin
 +        check_commands(100, earlier, 0, 0, 0, what);
 +        check_group(100, 1, PHASE_IDLE, -1, what);
 +      end else begin
@@ -99,7 +111,7 @@
 +    task automatic wtr_restore(int wtr);
 +      string what;
 +      what = $sformatf("wtr %0d written to a non-revertive group on protection", wtr);
-+      wait_phase(2, 600, 700);
++      wait_phase(2, 350, 450);
 +      cfg_write(T_GROUP, 100, group_word(244, 245, 0, wtr, 1));
 +      settle();
 +      check_group(100, 1, PHASE_WTR, wtr, what);
@@ -116,7 +128,6 @@
 +                       race_late[2], race_late[3], PROT_SWEEP_LAG + 1));
 +
 +      // wait-to-restore with timer 2, from working idle
-+      wait_phase(2, 600, 700);
 +      void'(sec_set(62, 0));
 +      settle();
 +      cfg_write(T_GROUP, 100, group_word(244, 245, 0, 2, 0));
@@ -125,6 +136,7 @@
 +      void'(sec_set(62, 1));
 +      settle();
 +      check_commands(100, earlier, 1, 0, 1, "working failure with hold-off 0");
++      wait_phase(2, 350, 450);
 +      void'(sec_set(62, 0));
 +      settle();
 +
@@ -141,12 +153,12 @@
 +      wtr_restore(2);
 +      wtr_race(2, 0);
 +      wtr_restore(1);
-+      wtr_race(3, 1);
++      wtr_race(1, 1);
 +      wtr_restore(1);
-+      wtr_race(3, 0);
++      wtr_race(1, 0);
 +
 +      // working path rows with wtr 255: hold-off and switch
-+      wait_phase(2, 600, 700);
++      wait_phase(2, 350, 450);
 +      cfg_write(T_GROUP, 100, group_word(244, 245, 1, 255, 1));
 +      earlier = board.got_list[PORT_PROT][100].size();
 +      void'(sec_set(62, 1));
@@ -161,12 +173,12 @@
 +                   512 + 64);
 +
 +      // working recovers: no command and no group event, at the pass's evaluation and at the next tick
-+      wait_phase(2, 600, 700);
++      wait_phase(2, 350, 450);
 +      void'(sec_set(62, 0));
 +      settle();
 +      tick = prot_ticks;
 +      while (prot_ticks == tick) @(sampled);
-+      wait_phase(2, 600, 700);
++      wait_phase(2, 350, 450);
 +      settle();
 +      check_commands(100, earlier + 1, 0, 0, 0, "working recovery with wtr 255");
 +      check_group(100, 1, PHASE_IDLE, -1, "working recovery with wtr 255");
@@ -183,7 +195,7 @@
 +      settle();
 +
 +      // switch at once, then wtr 0 written: revert at once
-+      wait_phase(2, 600, 700);
++      wait_phase(2, 350, 450);
 +      cfg_write(T_GROUP, 100, group_word(244, 245, 0, 255, 1));
 +      void'(sec_set(62, 1));
 +      settle();
@@ -196,9 +208,13 @@
 +      check_group(100, 0, PHASE_IDLE, -1, "wtr 0 written to a non-revertive group on protection");
 +    endtask
 +
-+    // group 110 in wait-to-restore: wtr 255 written around the evaluation of its protection path's failure
++    // group 110 in wait-to-restore: wtr 255 written well before the evaluation of its protection path's failure, in the
++    // cycles before it, which can meet it in one evaluation, and after it
 +    task automatic walker_nonrevertive();
-+      for (int offset = race_late[6] - 3; offset <= race_late[6] + 1; offset++) begin
++      int offsets[6];
++      offsets = '{race_late[6] - 12, race_late[6] - 3, race_late[6] - 2, race_late[6] - 1, race_late[6], race_late[6] + 1};
++      foreach (offsets[i]) begin
++        int offset;
 +        longint sampled_at;
 +        int taken;
 +        int earlier;
@@ -206,6 +222,7 @@
 +        bit [63:0] word;
 +        string what;
 +        group_word_t group;
++        offset = offsets[i];
 +        void'(sec_set(56, 1));
 +        settle();
 +        void'(sec_set(56, 0));
