@@ -15,15 +15,22 @@
        sessions = '{0, 1, 2, 3, 5, model.sessions - 1};
        model.exact_overruns = 1;
        for (int i = 0; i < 6; i++) cfg_check(T_CONTROL, i);
-@@ -2758,6 +2766,7 @@
+@@ -2758,8 +2766,14 @@
        void'(post_write(T_SECTION, 57, section_word(241, 1)));
        void'(post_write(T_SECTION, 58, section_word(242, 1)));
        void'(post_write(T_SECTION, 62, section_word(244, 1)));
 +      void'(post_write(T_SECTION, 63, section_word(245, 1)));
++      void'(post_write(T_LSP, 246, lsp_word(0, 0, 0, 0, 0, 1, 112, 0)));
++      void'(post_write(T_LSP, 247, lsp_word(0, 0, 0, 0, 0, 1, 112, 1)));
++      void'(post_write(T_SECTION, 59, section_word(246, 1)));
++      void'(post_write(T_SECTION, 51, section_word(247, 1)));
        void'(post_write(T_GROUP, 110, group_word(240, 241, 0, 20, 1)));
        void'(post_write(T_GROUP, 111, group_word(242, 243, 20, 30, 1)));
++      void'(post_write(T_GROUP, 112, group_word(246, 247, 1, 1, 1)));
        cfg_drain();
-@@ -2773,19 +2782,218 @@
+ 
+       // cycles from posting a request to its last beat, on an idle port
+@@ -2773,19 +2787,399 @@
        lead_write = request_cycle[id] - posted;
        settle();
  
@@ -38,6 +45,8 @@
        sweep_races();
        race_summary(0, 3);
 +      sweep_nonrevertive();
++      marked_timers();
++      sweep_wtr_zero();
  
        // walker updates, with the ticks stopped
        set_divider(2, 24'hFFFFFF);
@@ -45,6 +54,8 @@
        walker_races();
        race_summary(4, RACE_KINDS - 1);
 +      walker_nonrevertive();
++      nonrevertive_return();
++      restore_meets_failure();
 +    endtask
 +
 +    // direct checks of a group's commands and state
@@ -66,16 +77,17 @@
 +                       word[39:38], word[47:40], selected, phase, timer));
 +    endtask
 +
-+    // a write of wtr 255 in the slot before or after the sweep's read of group 100 in wait-to-restore
-+    task automatic wtr_race(int timer, bit early);
++    // a write of wtr 255 at an offset from the sweep's read of group 100 in wait-to-restore, judged by the model, by the
++    // word read back and by the order of the two
++    task automatic wtr_race(int timer, int offset);
 +      int kind;
 +      longint tick;
 +      longint anchor;
 +      longint sampled_at;
-+      int offset;
 +      int taken;
 +      int earlier;
 +      bit write_first;
++      bit [63:0] data;
 +      bit [63:0] seen;
 +      string what;
 +      group_word_t before_word;
@@ -84,16 +96,16 @@
 +      while (prot_ticks == tick) @(sampled);
 +      anchor = prot_sweep_start + 2 * 100;
 +      before_word = model.grp[100];
-+      what = $sformatf("wtr 255 written after the sweep's read with timer %0d", timer);
-+      if (early) what = $sformatf("wtr 255 written before the sweep's read with timer %0d", timer);
++      what = $sformatf("wtr 255 written at offset %0d to the sweep's read with timer %0d", offset - race_late[kind], timer);
 +      if (!before_word.selected || before_word.phase != PHASE_WTR || before_word.timer != timer)
 +        fail($sformatf("%s: group 100 is not in wait-to-restore with that timer", what));
 +      earlier = board.got_list[PORT_PROT][100].size();
-+      offset = early ? race_late[kind] - 1 : race_late[kind];
-+      race_request(100, 1, group_word(244, 245, 0, 255, 1), -1, 0, anchor, offset, sampled_at, taken, seen);
++      data = group_word(244, 245, 0, 255, 1);
++      race_request(100, 1, data, -1, 0, anchor, offset, sampled_at, taken, seen);
 +      if (taken != offset) fail($sformatf("%s: the write was taken at offset %0d, not %0d", what, taken, offset));
 +      wait_until(anchor + 80);
 +      settle();
++      race_check(kind, 100, data, taken);
 +      write_first = taken < race_late[kind];
 +
 +      // a tick that reads timer 1 before the write reverts, as any tick of a revertive group does
@@ -104,7 +116,7 @@
 +        check_commands(100, earlier, 1, 1, 0, what);
 +        check_group(100, 0, PHASE_IDLE, -1, what);
 +      end
-+      note($sformatf("%s: taken at offset %0d, %0d commands", what, taken, board.got_list[PORT_PROT][100].size() - earlier));
++      if (trace) note($sformatf("%s: %0d commands", what, board.got_list[PORT_PROT][100].size() - earlier));
 +    endtask
 +
 +    // from non-revertive back to a wait-to-restore time, both paths good
@@ -140,7 +152,7 @@
 +      void'(sec_set(62, 0));
 +      settle();
 +
-+      wtr_race(2, 1);
++      wtr_race(2, race_late[2] - 1);
 +
 +      // 254 stays a time, and 255 written in wait-to-restore leaves it
 +      wtr_restore(254);
@@ -151,11 +163,28 @@
 +      check_group(100, 1, PHASE_IDLE, -1, "wtr 255 written in wait-to-restore");
 +
 +      wtr_restore(2);
-+      wtr_race(2, 0);
-+      wtr_restore(1);
-+      wtr_race(1, 1);
-+      wtr_restore(1);
-+      wtr_race(1, 0);
++      wtr_race(2, race_late[2]);
++
++      // with timer 1, a write in each of the three slots before and after the sweep's read, taken at every cycle
++      for (int offset = race_late[3] - 6; offset < race_late[3] + 6; offset++) begin
++        if (model.grp[100].selected) begin
++          wtr_restore(1);
++        end else begin
++          // back to protection, then wait-to-restore from the working path's recovery
++          earlier = board.got_list[PORT_PROT][100].size();
++          cfg_write(T_GROUP, 100, group_word(244, 245, 0, 1, 1));
++          void'(sec_set(62, 1));
++          settle();
++          check_commands(100, earlier, 1, 0, 1, "working failure with hold-off 0 and wtr 1");
++          check_group(100, 1, PHASE_IDLE, -1, "working failure with hold-off 0 and wtr 1");
++          void'(sec_set(62, 0));
++          settle();
++          check_group(100, 1, PHASE_WTR, 1, "working recovery with wtr 1");
++        end
++        wtr_race(1, offset);
++      end
++      note($sformatf("wtr 255 written at offsets %0d to %0d to the sweep's read with timer 1, each as the model predicts",
++                     -6, 5));
 +
 +      // working path rows with wtr 255: hold-off and switch
 +      wait_phase(2, 350, 450);
@@ -171,6 +200,8 @@
 +      check_commands(100, earlier, 1, 0, 1, "hold-off expiry with wtr 255");
 +      check_window("switch at the tick that ends hold-off, wtr 255", board.got_cycle[PORT_PROT][100][earlier] - tick_at, 1,
 +                   512 + 64);
++      settle();
++      check_group(100, 1, PHASE_IDLE, -1, "hold-off expiry with wtr 255");
 +
 +      // working recovers: no command and no group event, at the pass's evaluation and at the next tick
 +      wait_phase(2, 350, 450);
@@ -193,19 +224,89 @@
 +      check_group(100, 0, PHASE_IDLE, -1, "protection failure with wtr 255");
 +      void'(sec_set(63, 0));
 +      settle();
++    endtask
 +
-+      // switch at once, then wtr 0 written: revert at once
++    // passes mark group 100 in wait-to-restore and group 112 in hold-off, both with timer 1, between two ticks, and only
++    // the second tick ends either
++    task automatic marked_timers();
++      int earlier[2];
++      longint tick;
++      longint tick_at;
++      longint next_at;
++      string what;
++      what = "marked evaluations with timer 1";
++      earlier[0] = board.got_list[PORT_PROT][100].size();
++      earlier[1] = board.got_list[PORT_PROT][112].size();
++      wait_phase(2, 350, 450);
++      cfg_write(T_GROUP, 100, group_word(244, 245, 0, 1, 1));
++      void'(sec_set(62, 1));
++      settle();
++      check_commands(100, earlier[0], 1, 0, 1, "working failure with hold-off 0 and wtr 1");
++      check_group(100, 1, PHASE_IDLE, -1, "working failure with hold-off 0 and wtr 1");
++
++      // both timers loaded once the sweep has passed both groups
++      tick = prot_ticks;
++      while (prot_ticks == tick) @(sampled);
++      tick_at = prot_sweep_start;
++      wait_until(tick_at + 2 * 112 + 16);
++      void'(sec_set(62, 0));
++      void'(sec_set(59, 1));
++      settle();
++      check_group(100, 1, PHASE_WTR, 1, "working recovery with wtr 1");
++      check_group(112, 0, PHASE_HOLD_OFF, 1, "working failure with hold-off 1");
++
++      // a pass over every member with the defects it holds
++      void'(post_write(T_SECTION, 62, section_word(244, 1)));
++      void'(post_write(T_SECTION, 63, section_word(245, 1)));
++      void'(post_write(T_SECTION, 59, section_word(246, 1)));
++      void'(post_write(T_SECTION, 51, section_word(247, 1)));
++      cfg_drain();
++      settle();
++      check_commands(100, earlier[0] + 1, 0, 0, 0, what);
++      check_commands(112, earlier[1], 0, 0, 0, what);
++      check_group(100, 1, PHASE_WTR, 1, what);
++      check_group(112, 0, PHASE_HOLD_OFF, 1, what);
++      if (cycle >= tick_at + model.prot_div + 2 * 100)
++        fail($sformatf("%s: the next sweep reached group 100 before the marked groups were read", what));
++
++      // the next tick ends both
++      while (prot_ticks == tick + 1) @(sampled);
++      next_at = cycle;
++      wait_words(PORT_PROT, 100, earlier[0] + 2, 1000);
++      wait_words(PORT_PROT, 112, earlier[1] + 1, 1000);
++      check_commands(100, earlier[0] + 1, 1, 1, 0, "wait-to-restore of 1 after marked evaluations");
++      check_commands(112, earlier[1], 1, 0, 1, "hold-off of 1 after marked evaluations");
++      check_window("revert at the sweep's read after marked evaluations", board.got_cycle[PORT_PROT][100][earlier[0] + 1] - next_at,
++                   2 * 100, 2 * 100 + 32);
++      check_window("switch at the sweep's read after marked evaluations", board.got_cycle[PORT_PROT][112][earlier[1]] - next_at,
++                   2 * 112, 2 * 112 + 32);
++      settle();
++      check_group(100, 0, PHASE_IDLE, -1, "wait-to-restore of 1 after marked evaluations");
++      check_group(112, 1, PHASE_IDLE, -1, "hold-off of 1 after marked evaluations");
++    endtask
++
++    // switch at once, then wtr 0 written: revert at once
++    task automatic sweep_wtr_zero();
++      int earlier;
++      int id;
++      string what;
++      what = "wtr 0 written to a non-revertive group on protection";
++      earlier = board.got_list[PORT_PROT][100].size();
 +      wait_phase(2, 350, 450);
 +      cfg_write(T_GROUP, 100, group_word(244, 245, 0, 255, 1));
 +      void'(sec_set(62, 1));
 +      settle();
++      check_commands(100, earlier, 1, 0, 1, "working failure with hold-off 0 and wtr 255");
++      check_group(100, 1, PHASE_IDLE, -1, "working failure with hold-off 0 and wtr 255");
 +      void'(sec_set(62, 0));
 +      settle();
-+      check_commands(100, earlier + 2, 1, 0, 1, "working failure with hold-off 0 and wtr 255");
-+      cfg_write(T_GROUP, 100, group_word(244, 245, 0, 0, 1));
++      id = post_write(T_GROUP, 100, group_word(244, 245, 0, 0, 1));
++      wait_response(id);
++      wait_words(PORT_PROT, 100, earlier + 2, 1000);
++      check_commands(100, earlier + 1, 1, 1, 0, what);
++      check_window("revert on wtr 0 written", board.got_cycle[PORT_PROT][100][earlier + 1] - request_cycle[id], 1, 64);
 +      settle();
-+      check_commands(100, earlier + 3, 1, 1, 0, "wtr 0 written to a non-revertive group on protection");
-+      check_group(100, 0, PHASE_IDLE, -1, "wtr 0 written to a non-revertive group on protection");
++      check_group(100, 0, PHASE_IDLE, -1, what);
 +    endtask
 +
 +    // group 110 in wait-to-restore: wtr 255 written well before the evaluation of its protection path's failure, in the
@@ -241,6 +342,93 @@
 +        void'(sec_set(57, 0));
 +        settle();
 +        cfg_write(T_GROUP, 110, group_word(group.working, group.protection, group.hold_off, group.wtr, 1));
++      end
++    endtask
++
++    // group 110 made non-revertive and parked on protection with both paths good
++    task automatic park(string what);
++      int earlier;
++      earlier = board.got_list[PORT_PROT][110].size();
++      cfg_write(T_GROUP, 110, group_word(240, 241, 0, 255, 1));
++      void'(sec_set(56, 1));
++      settle();
++      check_commands(110, earlier, 1, 0, 1, what);
++      check_group(110, 1, PHASE_IDLE, -1, what);
++      void'(sec_set(56, 0));
++      settle();
++      check_commands(110, earlier + 1, 0, 0, 0, what);
++      check_group(110, 1, PHASE_IDLE, -1, what);
++    endtask
++
++    // with the ticks stopped: wtr 0 brings a parked group back at once, and enable changes send nothing
++    task automatic nonrevertive_return();
++      int earlier;
++      int id;
++      bit [63:0] word;
++      string what;
++      park("group 110 parked before wtr 0");
++      what = "wtr 0 written to a parked group";
++      earlier = board.got_list[PORT_PROT][110].size();
++      id = post_write(T_GROUP, 110, group_word(240, 241, 0, 0, 1));
++      wait_response(id);
++      wait_words(PORT_PROT, 110, earlier + 1, 1000);
++      check_commands(110, earlier, 1, 1, 0, what);
++      check_window("revert on wtr 0 written, ticks stopped", board.got_cycle[PORT_PROT][110][earlier] - request_cycle[id], 1, 64);
++      settle();
++      check_group(110, 0, PHASE_IDLE, -1, what);
++
++      // enable cleared on protection
++      park("group 110 parked before enable 0");
++      what = "enable cleared on a parked group";
++      earlier = board.got_list[PORT_PROT][110].size();
++      cfg_write(T_GROUP, 110, group_word(240, 241, 0, 255, 0));
++      settle();
++      check_commands(110, earlier, 0, 0, 0, what);
++      cfg_read(T_GROUP, 110, word);
++      if (word[36] || word[37] || word[39:38] != PHASE_IDLE)
++        fail($sformatf("%s: group 110 reads enable %0d, selected %0d, phase %0d, expected the working path, idle", what,
++                       word[36], word[37], word[39:38]));
++
++      // a disabled group is not evaluated, so a working failure sends nothing
++      void'(sec_set(56, 1));
++      settle();
++      void'(sec_set(56, 0));
++      settle();
++      check_commands(110, earlier, 0, 0, 0, "working failure of a disabled group");
++
++      // enabled again with both paths good
++      cfg_write(T_GROUP, 110, group_word(240, 241, 0, 255, 1));
++      settle();
++      check_commands(110, earlier, 0, 0, 0, "group 110 enabled again");
++      check_group(110, 0, PHASE_IDLE, -1, "group 110 enabled again");
++    endtask
++
++    // wtr 10 written to a parked group well before the evaluation of its protection path's failure and in the cycles that
++    // can meet it: the failure reverts at once with reason 2, and the group never waits to restore
++    task automatic restore_meets_failure();
++      int offsets[4];
++      offsets = '{race_late[6] - 12, race_late[6] - 2, race_late[6] - 1, race_late[6]};
++      foreach (offsets[i]) begin
++        longint sampled_at;
++        int taken;
++        int earlier;
++        bit [63:0] data;
++        bit [63:0] seen;
++        bit [63:0] word;
++        string what;
++        park($sformatf("group 110 parked before wtr 10 at offset %0d", offsets[i] - race_late[6]));
++        earlier = board.got_list[PORT_PROT][110].size();
++        data = group_word(240, 241, 0, 10, 1);
++        race_request(110, 1, data, 57, 1, cycle + 40, offsets[i], sampled_at, taken, seen);
++        settle();
++        what = $sformatf("wtr 10 written at offset %0d to the protection path's failure", taken - race_late[6]);
++        check_commands(110, earlier, 1, 2, 0, what);
++        cfg_read(T_GROUP, 110, word);
++        if (word[36:0] != data[36:0] || word[37] || word[39:38] != PHASE_IDLE)
++          fail($sformatf("%s: group 110 reads %h, expected configuration %h on the working path, idle", what, word,
++                         data[36:0]));
++        void'(sec_set(57, 0));
++        settle();
 +      end
      endtask
  
