@@ -30,7 +30,7 @@
        cfg_drain();
  
        // cycles from posting a request to its last beat, on an idle port
-@@ -2773,19 +2787,399 @@
+@@ -2773,19 +2787,422 @@
        lead_write = request_cycle[id] - posted;
        settle();
  
@@ -75,6 +75,15 @@
 +      if (word[37] != selected || word[39:38] != phase || (timer >= 0 && word[47:40] != timer))
 +        fail($sformatf("%s: group %0d reads selected %0d, phase %0d, timer %0d, expected %0d, %0d, %0d", what, g, word[37],
 +                       word[39:38], word[47:40], selected, phase, timer));
++    endtask
++
++    // read as soon as the command has left, ahead of the evaluation that the group event's pass marks
++    task automatic check_switched(int g, bit selected, string what);
++      bit [63:0] word;
++      read_group(g, word);
++      if (word[37] != selected || word[39:38] != PHASE_IDLE)
++        fail($sformatf("%s: group %0d reads selected %0d, phase %0d after its command, expected %0d, idle", what, g, word[37],
++                       word[39:38], selected));
 +    endtask
 +
 +    // a write of wtr 255 at an offset from the sweep's read of group 100 in wait-to-restore, judged by the model, by the
@@ -174,6 +183,8 @@
 +          earlier = board.got_list[PORT_PROT][100].size();
 +          cfg_write(T_GROUP, 100, group_word(244, 245, 0, 1, 1));
 +          void'(sec_set(62, 1));
++          wait_words(PORT_PROT, 100, earlier + 1, 1000);
++          check_switched(100, 1, "working failure with hold-off 0 and wtr 1");
 +          settle();
 +          check_commands(100, earlier, 1, 0, 1, "working failure with hold-off 0 and wtr 1");
 +          check_group(100, 1, PHASE_IDLE, -1, "working failure with hold-off 0 and wtr 1");
@@ -240,6 +251,8 @@
 +      wait_phase(2, 350, 450);
 +      cfg_write(T_GROUP, 100, group_word(244, 245, 0, 1, 1));
 +      void'(sec_set(62, 1));
++      wait_words(PORT_PROT, 100, earlier[0] + 1, 1000);
++      check_switched(100, 1, "working failure with hold-off 0 and wtr 1");
 +      settle();
 +      check_commands(100, earlier[0], 1, 0, 1, "working failure with hold-off 0 and wtr 1");
 +      check_group(100, 1, PHASE_IDLE, -1, "working failure with hold-off 0 and wtr 1");
@@ -273,7 +286,9 @@
 +      while (prot_ticks == tick + 1) @(sampled);
 +      next_at = cycle;
 +      wait_words(PORT_PROT, 100, earlier[0] + 2, 1000);
++      check_switched(100, 0, "wait-to-restore of 1 after marked evaluations");
 +      wait_words(PORT_PROT, 112, earlier[1] + 1, 1000);
++      check_switched(112, 1, "hold-off of 1 after marked evaluations");
 +      check_commands(100, earlier[0] + 1, 1, 1, 0, "wait-to-restore of 1 after marked evaluations");
 +      check_commands(112, earlier[1], 1, 0, 1, "hold-off of 1 after marked evaluations");
 +      check_window("revert at the sweep's read after marked evaluations", board.got_cycle[PORT_PROT][100][earlier[0] + 1] - next_at,
@@ -295,6 +310,8 @@
 +      wait_phase(2, 350, 450);
 +      cfg_write(T_GROUP, 100, group_word(244, 245, 0, 255, 1));
 +      void'(sec_set(62, 1));
++      wait_words(PORT_PROT, 100, earlier + 1, 1000);
++      check_switched(100, 1, "working failure with hold-off 0 and wtr 255");
 +      settle();
 +      check_commands(100, earlier, 1, 0, 1, "working failure with hold-off 0 and wtr 255");
 +      check_group(100, 1, PHASE_IDLE, -1, "working failure with hold-off 0 and wtr 255");
@@ -303,6 +320,7 @@
 +      id = post_write(T_GROUP, 100, group_word(244, 245, 0, 0, 1));
 +      wait_response(id);
 +      wait_words(PORT_PROT, 100, earlier + 2, 1000);
++      check_switched(100, 0, what);
 +      check_commands(100, earlier + 1, 1, 1, 0, what);
 +      check_window("revert on wtr 0 written", board.got_cycle[PORT_PROT][100][earlier + 1] - request_cycle[id], 1, 64);
 +      settle();
@@ -351,6 +369,8 @@
 +      earlier = board.got_list[PORT_PROT][110].size();
 +      cfg_write(T_GROUP, 110, group_word(240, 241, 0, 255, 1));
 +      void'(sec_set(56, 1));
++      wait_words(PORT_PROT, 110, earlier + 1, 1000);
++      check_switched(110, 1, what);
 +      settle();
 +      check_commands(110, earlier, 1, 0, 1, what);
 +      check_group(110, 1, PHASE_IDLE, -1, what);
@@ -372,6 +392,7 @@
 +      id = post_write(T_GROUP, 110, group_word(240, 241, 0, 0, 1));
 +      wait_response(id);
 +      wait_words(PORT_PROT, 110, earlier + 1, 1000);
++      check_switched(110, 0, what);
 +      check_commands(110, earlier, 1, 1, 0, what);
 +      check_window("revert on wtr 0 written, ticks stopped", board.got_cycle[PORT_PROT][110][earlier] - request_cycle[id], 1, 64);
 +      settle();
@@ -420,8 +441,10 @@
 +        earlier = board.got_list[PORT_PROT][110].size();
 +        data = group_word(240, 241, 0, 10, 1);
 +        race_request(110, 1, data, 57, 1, cycle + 40, offsets[i], sampled_at, taken, seen);
-+        settle();
 +        what = $sformatf("wtr 10 written at offset %0d to the protection path's failure", taken - race_late[6]);
++        wait_words(PORT_PROT, 110, earlier + 1, 1000);
++        check_switched(110, 0, what);
++        settle();
 +        check_commands(110, earlier, 1, 2, 0, what);
 +        cfg_read(T_GROUP, 110, word);
 +        if (word[36:0] != data[36:0] || word[37] || word[39:38] != PHASE_IDLE)
