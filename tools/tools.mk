@@ -27,3 +27,6 @@ SIM_RUN = THREADS=$(THREADS) SIM=$(SIM) tools/sim.sh
 
 # equivalence from reset of a module and a mutant of it, patched in
 MUTANT_EQUIV_RUN = THREADS=$(THREADS) tools/mutant_equiv.sh
+
+# points that differ between two netlists, registers paired by name
+CHANGED_POINTS_RUN = THREADS=$(THREADS) tools/changed_points.sh
