@@ -1,0 +1,75 @@
+.PHONY: nonrev nonrev-src nonrev-synth nonrev-cones nonrev-frozen nonrev-signoff
+
+NONREV := $(BUILD)/nonrev
+NONREV_PATCHES = $(sort $(wildcard eco/*.patch))
+NONREV_DESIGN := $(NONREV)/src/design.json
+NONREV_RTL = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(NONREV_DESIGN))
+
+nonrev-src: $(NONREV_DESIGN)
+nonrev-synth: $(NONREV)/synth/$(DESIGN).v
+
+# sources with the patches of eco/ applied, in name order
+$(eval $(call stamp,nonrev/source,$(sort $(wildcard rtl/* tb/*)) design.json $(NONREV_PATCHES) scripts/eco_source.py))
+$(NONREV_DESIGN): $(NONREV)/source/inputs.sha256
+	@python3 scripts/eco_source.py $(NONREV)/src $(NONREV_PATCHES)
+
+# the patched copy, through the synthesis script of the frozen design
+$(eval $(call stamp,nonrev/synth,tools/synth.tcl $(NONREV)/source/inputs.sha256 $(CONSTRAINTS)))
+$(NONREV)/synth/$(DESIGN).v: $(NONREV)/synth/inputs.sha256 $(NONREV_DESIGN)
+	@echo "nonrev synth: $(NONREV_PATCHES)"
+	@rm -rf $@ $@.new $(@D)/stages
+	@$(SYNTH_RUN) $@.new $(SDC) $(NONREV_RTL) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@grep -E '^(cells|registers|area) ' $(@D)/log > $(@D)/cells.rpt
+	@cat $(@D)/cells.rpt
+	@mv $@.new $@
+
+# points whose function differs, release 2.0's netlist against the patched one
+$(NONREV)/points.txt: $(BUILD)/synth/$(DESIGN).v $(NONREV)/synth/$(DESIGN).v tools/changed_points.sh
+	@rm -f $@
+	@$(CHANGED_POINTS_RUN) $(NONREV)/points $(BUILD)/synth/$(DESIGN).v $(NONREV)/synth/$(DESIGN).v $@.new
+	@mv $@.new $@
+
+# their fan-in cones in the patched netlist, as data for the ECO
+nonrev-cones: $(NONREV)/cones/cone.tcl
+$(NONREV)/cones/cone.tcl: $(NONREV)/points.txt $(NONREV)/synth/$(DESIGN).v flow/nonrev_cones.tcl $(SETTINGS)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@STAGE_DIR=$(@D) NETLIST=$(NONREV)/synth/$(DESIGN).v POINTS=$< $(PNR_RUN) flow/nonrev_cones.tcl \
+	    > $(@D)/log 2>&1 || { tail -20 $(@D)/log; rm -f $@; exit 1; }
+	@grep '^cone:' $(@D)/log
+
+# the ECO on release 2.0's routed database
+$(NONREV)/eco/$(DESIGN).odb: $(BUILD)/eco/$(DESIGN).odb $(NONREV)/cones/cone.tcl flow/nonrev_eco.tcl \
+        flow/clock_trunk.tcl flow/clock_gates.tcl $(CONSTRAINTS) $(SETTINGS)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "nonrev eco: $(BUILD)/eco/$(DESIGN).odb"
+	@STAGE_DIR=$(@D) INPUT=$(BUILD)/eco/$(DESIGN).odb SDC=$(SDC) CONE=$(NONREV)/cones/cone.tcl \
+	    $(PNR_RUN) flow/nonrev_eco.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; rm -f $@; exit 1; }
+	@$(UNMATCHED_CONSTRAINTS) $(@D)/log || { rm -f $@; exit 1; }
+	@grep -E '^(cells|nets)_' $(@D)/eco.rpt
+
+# routed netlist and GDS, as for release 2.0
+$(NONREV)/final/$(DESIGN).gds: $(NONREV)/eco/$(DESIGN).odb flow/finish.tcl scripts/def_to_gds.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	@STAGE_DIR=$(@D) INPUT=$< $(PNR_RUN) flow/finish.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@klayout -zz -r scripts/def_to_gds.py -rd def_file=$(NONREV)/eco/$(DESIGN).def -rd gds_file=$@.new \
+	    -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 -rd kit=$(PDK_ROOT)/ihp-sg13g2/libs.ref \
+	    > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(@D)/gds.log
+
+# the removed cells stand by name in the frozen table of the sign-off configuration
+NONREV_CONFIG := signoff/$(DESIGN)_nonrev.toml
+nonrev-frozen: $(NONREV)/eco/$(DESIGN).odb
+	@python3 scripts/nonrev_frozen.py $(NONREV)/eco/eco.rpt $(NONREV_CONFIG)
+
+nonrev: $(NONREV)/final/$(DESIGN).gds
+	@python3 scripts/nonrev_frozen.py $(NONREV)/eco/eco.rpt $(NONREV_CONFIG) --check
+
+NONREV_SIGNOFF_OUT := $(BUILD)/signoff/nonrev
+nonrev-signoff: nonrev
+	@mkdir -p $(BUILD)/signoff
+	@signoff run $(NONREV_CONFIG) --out $(NONREV_SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS) | tee $(NONREV_SIGNOFF_OUT).log; \
+	    grep -q '^SIGNOFF PASS' $(NONREV_SIGNOFF_OUT).log

@@ -1,0 +1,43 @@
+#!/usr/bin/env python3
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+out = Path(sys.argv[1])
+patches = [Path(name).resolve() for name in sys.argv[2:]]
+
+for name in ("rtl", "tb", "design.json"):
+    target = out / name
+    if target.is_dir():
+        shutil.rmtree(target)
+    elif target.exists():
+        target.unlink()
+out.mkdir(parents=True, exist_ok=True)
+shutil.copytree("rtl", out / "rtl")
+shutil.copytree("tb", out / "tb")
+shutil.copy("design.json", out / "design.json")
+
+# a patch that does not apply cleanly stops the copy
+for patch in patches:
+    result = subprocess.run(["patch", "-p1", "-s", "--no-backup-if-mismatch", "-i", str(patch)],
+                            cwd=out, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"{patch.name} does not apply:\n{result.stdout}{result.stderr}")
+    print(f"applied {patch.name}")
+
+# rtl and tb paths lead into the copy; documents and flow settings stay those of the checkout
+design = json.loads((out / "design.json").read_text())
+
+
+def moved(path):
+    return str(out / path) if path.split("/")[0] in ("rtl", "tb") else path
+
+
+design["files"] = [moved(path) for path in design["files"]]
+design["inc"] = [moved(path) for path in design["inc"]]
+design["model"] = moved(design["model"])
+for key in ("files", "inc", "data"):
+    design["bench"][key] = [moved(path) for path in design["bench"][key]]
+(out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
