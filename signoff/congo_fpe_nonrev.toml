@@ -1,0 +1,256 @@
+include = "signoff/congo_fpe.limits.toml"
+design = "build/nonrev/src/design.json"
+
+# the run that gives the activity for power, the larger of the two peak candidates; each
+# prints the window of its peak phase
+[vars]
+power_run = "test=mbist"
+
+# the patched copy resynthesized, and the layout of the ECO on release 2.0's routed database
+[files]
+synth = "build/nonrev/synth/congo_fpe.v"
+def = "build/nonrev/eco/congo_fpe.def"
+gds = "build/nonrev/final/congo_fpe.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
+
+# the single-port macros run on the kit's core behind a model that applies the kit's rule on
+# accesses around a change of BIST_EN, and lets the bench hold one cell of prot_tab at 1
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["build/nonrev/src/tb/sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["build/nonrev/src/tb/sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["build/nonrev/src/tb/sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[allow]]
+what = "constant_output"
+names = [
+    "prot_data[18]", "prot_data[19]", "prot_data[20]", "prot_data[21]", "prot_data[22]", "prot_data[23]", "prot_data[25]", "prot_data[28]",
+    "prot_data[29]", "prot_data[30]", "prot_data[31]",
+]
+reason = "bits 31:28 of a protection command always hold the code 7, and bits 25 and 23:18 are reserved and read as 0"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "cc_rx_data[12]", "cc_rx_data[13]", "cc_rx_data[14]", "cc_rx_data[15]", "cc_rx_data[33]", "cc_rx_data[34]", "cc_rx_data[35]", "cc_rx_data[36]",
+    "cc_rx_data[37]", "cc_rx_data[38]", "cc_rx_data[39]", "cc_rx_data[40]", "cc_rx_data[41]", "cc_rx_data[42]", "cc_rx_data[43]", "cc_rx_data[44]",
+    "cc_rx_data[45]", "cc_rx_data[46]", "cc_rx_data[47]", "cc_rx_data[48]", "cc_rx_data[49]", "cc_rx_data[50]", "cc_rx_data[51]", "cc_rx_data[52]",
+    "cc_rx_data[53]", "cc_rx_data[54]", "cc_rx_data[55]", "cc_rx_data[56]", "cc_rx_data[57]", "cc_rx_data[58]", "cc_rx_data[59]", "cc_rx_data[60]",
+    "cc_rx_data[61]", "cc_rx_data[62]", "cc_rx_data[63]",
+]
+reason = "bits 15:12 and 63:33 of a CC receive event are reserved and ignored"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into eight chains after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.request*"]
+to = ["u_mbist.u_request_sync.meta*"]
+reason = "the MBIST request level crosses from jtag_tck into a two-flop synchronizer in the controller"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.u_request_sync.stable*", "u_mbist.done_q*"]
+to = ["u_tap.u_status_sync.meta*"]
+reason = "acknowledge and done levels cross from clk into a two-flop synchronizer in the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail_q*"]
+to = ["u_tap.status*"]
+reason = "the fail flags are settled before done rises and are copied into the status register on the rising edge of the synchronized done"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode routes rst_n around the reset synchronizer to every reset pin, so the tester controls reset and holds it steady while shifting and capturing"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "jtag_trst_n resets the TAP flops directly and asynchronously, as IEEE 1149.1 asks, and touches nothing in the clk domain"
+
+# The supplies enter only at the five TopMetal1 taps of each net, three on the
+# north edge and two on the south edge. Each point is the centre of a tap pin
+# placed by the power grid stage, so the list must follow the outline.
+[power]
+mode = "func"
+workload = "$power_run"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+sources.VDD = [["TopMetal1", 435.08, 1687.22], ["TopMetal1", 1335.08, 1687.22], ["TopMetal1", 2235.08, 1687.22],
+               ["TopMetal1", 935.08, 10.00], ["TopMetal1", 2335.08, 10.00]]
+sources.VSS = [["TopMetal1", 459.08, 1687.22], ["TopMetal1", 1359.08, 1687.22], ["TopMetal1", 2259.08, 1687.22],
+               ["TopMetal1", 859.08, 10.00], ["TopMetal1", 2359.08, 10.00]]
+
+# the fault lands in the checkout's RTL, so the patched copy is made again from it
+[[fault]]
+patch = "tests/faults/sram_stuck_bit.patch"
+build = "make nonrev-src"
+fails = "bench:run/test=mbist"
+
+# Every cell of release 2.0 keeps its place, and the removed gates are listed by name. The list is
+# written by scripts/nonrev_frozen.py from the ECO report.
+[frozen]
+start = "build/eco/congo_fpe.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "gates of the replaced cones that serve no function after the change"
+# generated by scripts/nonrev_frozen.py
+except = [
+    "_31660_",
+    "_31750_",
+    "_31751_",
+    "_31752_",
+    "_31753_",
+    "_31754_",
+    "_31755_",
+    "_31756_",
+    "_31757_",
+    "_31758_",
+    "_31759_",
+    "_31760_",
+    "_31761_",
+    "_31762_",
+    "_31763_",
+    "_31764_",
+    "_31765_",
+    "_31766_",
+    "_31767_",
+    "_31768_",
+    "_31769_",
+    "_31770_",
+    "_31771_",
+    "_31772_",
+    "_31773_",
+    "_31774_",
+    "_31775_",
+    "_31776_",
+    "_31777_",
+    "_31778_",
+    "_31779_",
+    "_31780_",
+    "_31781_",
+    "_31782_",
+    "_31783_",
+    "_31784_",
+    "_31785_",
+    "_31786_",
+    "_31787_",
+    "_31788_",
+    "_31789_",
+    "_31790_",
+    "_31791_",
+    "_31792_",
+    "_31793_",
+    "_31794_",
+    "_31795_",
+    "_31796_",
+    "_31797_",
+    "_31798_",
+    "_31799_",
+    "_31800_",
+    "_31801_",
+    "_36152_",
+    "_36153_",
+    "_36154_",
+    "_36860_",
+    "_36861_",
+    "_36863_",
+    "_36864_",
+    "_36866_",
+    "_36867_",
+    "_36868_",
+    "_36869_",
+    "_36870_",
+    "_36871_",
+    "_36872_",
+    "_36873_",
+    "_36874_",
+    "_36875_",
+    "_36876_",
+    "_40571_",
+    "_40572_",
+    "_40573_",
+    "_41276_",
+    "_41277_",
+    "hold16822",
+    "load_slew12798",
+    "rebuffer10094",
+    "rebuffer2137",
+    "rebuffer4352",
+    "rebuffer4428",
+    "rebuffer8737",
+    "remap13523",
+]
+# end of generated lines
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# 319 gates of the patched cones, one hold buffer for each of the 25 endpoints, one buffer for every
+# ten gates against slew and setup (32), and two tie cells
+[[goal]]
+figure = "cells_added"
+max = 378
+
+# The replaced cones of release 2.0's synthesis hold 298 gates, and the tree and repair added 19.1%
+# to the cells of the four-lane layout, so at most 298 x 1.2 (358) can fall dead.
+[[goal]]
+figure = "cells_removed"
+max = 358
+
+# 444 nets of the patched cones (319 inside, 125 register outputs), 423 nets of the replaced cones
+# that lose loads, 57 for the repair buffers, and a quarter on top for neighbours that the router
+# moves (231)
+[[goal]]
+figure = "nets_rerouted"
+max = 1155
+
+# within 20 ps of release 2.0's +0.234 ns and +0.077 ns
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.214
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.057
