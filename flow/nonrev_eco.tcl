@@ -16,6 +16,24 @@ set block [ord::get_db_block]
 source $::env(CONE)
 keep_to_clock_layers [gate_clock_nets $block]
 
+# Nets on paths of release 2.0 with little slack are routed first, give way last and keep their
+# distance from new wires, which beside them cost a walker path into a macro 0.18 ns of its 0.34 ns.
+read_spef $::env(START_SPEF)
+set critical_nets [dict create]
+foreach {delay slack} {max 0.6 min 0.15} {
+    foreach path_end [find_timing_paths -path_delay $delay -slack_max $slack -group_path_count 5000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            lassign [split [get_full_name $pin] /] inst_name pin_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            dict set critical_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+puts "nonrev: [dict size $critical_nets] nets on paths with little slack"
+
 proc is_filler {inst} {
     return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
 }
@@ -62,12 +80,13 @@ proc take_fillers {} {
 }
 
 proc put_back_fillers {fillers round} {
-    global block db start fill_cells fillers_removed
+    global block db first start fill_cells fillers_removed
     set site [[lindex [$block getRows] 0] getSpacing]
     set covered [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
+        if {[is_filler $inst] || ([dict exists $first $name]
+                && [dict get $first $name] eq [list [[$inst getMaster] getName] [$inst getLocation]])} {
             continue
         }
         set box [$inst getBBox]
@@ -177,6 +196,16 @@ foreach pin $cone_pins {
     [[dict get $new_insts $name] findITerm $pin_name] connect $net
 }
 
+proc net_loads {net} {
+    set loads [$net getBTermCount]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 # endpoints onto the new cones
 set old_drivers {}
 foreach endpoint $cone_endpoints {
@@ -195,18 +224,60 @@ foreach endpoint $cone_endpoints {
 }
 puts "nonrev: [dict size $new_insts] gates and [dict size $new_nets] nets added, [llength $cone_endpoints] endpoints moved onto them"
 
+# The buffers of the cone came from synthesis for its own estimate of the wires, so they are taken
+# out, and repair buffers the nets again for the wires that they have here.
+set unbuffered 0
+dict for {name inst} $new_insts {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {![string match nonrev_* [$input getName]]} {
+        continue
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    dict unset new_insts $name
+    incr unbuffered
+}
+puts "nonrev: $unbuffered buffers of the cones taken out"
+
+# A leaf net that would drive more than the fanout limit, or four new gates or more, hands its new
+# loads to a buffer of their own, so that its old loads see the load of release 2.0 and one pin.
+set leaf_buffers 0
+dict for {source net} $leaf_nets {
+    set added_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match nonrev_* [[$iterm getInst] getName]]} {
+            lappend added_loads $iterm
+        }
+    }
+    if {[lindex $source 0] eq "constant" || ([net_loads $net] <= $max_fanout && [llength $added_loads] < 4)} {
+        continue
+    }
+    incr leaf_buffers
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "nonrev_leaf_buffer_$leaf_buffers"]
+    set inner [odb::dbNet_create $block "nonrev_leaf_net_$leaf_buffers"]
+    foreach iterm $added_loads {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    dict set new_insts nonrev_leaf_buffer_$leaf_buffers $buffer
+}
+puts "nonrev: $leaf_buffers leaf nets buffered"
+
 # dead sweep
 # A gate whose outputs reach no pin but antenna diodes serves nothing. Removing it can leave its
 # drivers in the same state, so the sweep repeats until it removes nothing.
-proc net_loads {net} {
-    set loads [$net getBTermCount]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
-            incr loads
-        }
-    }
-    return $loads
-}
 set removed {}
 set candidates $old_drivers
 while {[llength $candidates]} {
@@ -405,10 +476,13 @@ proc touch_changed {before} {
     }
 }
 
-# only the touched nets lose their wires and are routed again
+# Only the touched nets lose their wires and are routed again. The global router keeps the other
+# nets' routes even where that leaves overflow, because it otherwise moved neighbours of the new
+# cells onto longer routes. Antennas are cured with bridges alone, since the router's diodes pushed
+# a cell of the start aside.
 set rerouted [dict create]
 proc route_touched {report} {
-    global block touched rerouted
+    global block touched rerouted critical_nets
     foreach net_name [dict keys $touched] {
         set net [$block findNet $net_name]
         if {$net eq "NULL"} {
@@ -422,7 +496,13 @@ proc route_touched {report} {
     puts "nonrev: [dict size $touched] nets routed again"
     set touched [dict create]
     global_route -end_incremental -congestion_iterations 0 -allow_congestion
-    detailed_route -output_drc $report
+    set first {}
+    foreach net_name [dict keys $critical_nets] {
+        if {[$block findNet $net_name] ne "NULL"} {
+            lappend first $net_name
+        }
+    }
+    detailed_route -output_drc $report -first_nets $first -no_timing -bridge_antennas
 }
 
 proc extract {round} {
@@ -437,8 +517,9 @@ put_back_fillers $fillers 0
 route_touched $out/drc.rpt
 
 # The repair sets apart ends that miss by far, and the single-size gates of the read mux drove long
-# wires with over 1 ns of slew. So each new gate on a path short of the margin takes the next drive
-# up, or, where it has none, gets a buffer that drives its net.
+# wires with over 1 ns of slew. So after the repair each new gate on a path short of the margin
+# takes the next drive up, or, where it has none, gets a buffer that drives its net, while that
+# gains slack. Sizing goes first, since the new cells count and their sizes do not.
 set buffer_count 0
 proc strengthen_late_gates {margin} {
     global block db start dont_use buffer_count
@@ -490,6 +571,26 @@ proc strengthen_late_gates {margin} {
     return $changed
 }
 
+# Setup repair makes room for a larger cell by pushing its neighbours aside, even held ones, so each
+# cell of the start goes back to its place, and the new cells are legalized around it.
+proc restore_start_places {} {
+    global block start
+    set restored 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start $name]} {
+            continue
+        }
+        lassign [dict get $start $name] master location orient
+        if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+            $inst setOrient $orient
+            $inst setLocation {*}$location
+            incr restored
+        }
+    }
+    puts "nonrev: $restored cells of the start put back in place"
+}
+
 # Repair works on the extracted wires, with every cell of release 2.0 and every net that no new cell
 # drives held, so that it sizes and buffers the new cones alone. The round repeats while their paths
 # are short of the margin. Hold is repaired to 0.1 ns, the margin that the SRAM inputs needed, since
@@ -520,18 +621,26 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set fillers [take_fillers]
     global_route -start_incremental -allow_congestion
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_buffering
+    if {[sta::worst_slack -max] < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+    }
     repair_timing -hold -hold_margin $eco_hold_margin
     for {set pass 1} {$pass <= 4} {incr pass} {
+        set slack [sta::worst_slack -max]
+        if {$slack >= $eco_setup_margin} {
+            break
+        }
         set changed [strengthen_late_gates $eco_setup_margin]
         puts [format "nonrev round %d pass %d: %d gates strengthened, worst setup %.3f ns" $round $pass $changed \
             [sta::worst_slack -max]]
-        if {!$changed} {
+        if {!$changed || [sta::worst_slack -max] <= $slack} {
             break
         }
     }
     unset_dont_touch [get_cells *]
     unset_dont_touch [get_nets *]
+    restore_start_places
     place_new_cells
     touch_changed $before
     put_back_fillers $fillers $round
@@ -586,6 +695,9 @@ foreach name $resized {
 }
 foreach name $moved {
     puts $report "moved $name"
+}
+foreach name [lsort [dict keys $rerouted]] {
+    puts $report "rerouted $name"
 }
 close $report
 if {[llength $moved]} {
