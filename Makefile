@@ -203,7 +203,7 @@ signoff:
 # release 2.1's design, bench and mutants on its patched sources, guarded as signoff-nonrev is
 ci-nonrev:
 	@test -f mk/nonrev.mk || { echo "ci-nonrev: FAIL, no patched sources of release 2.1 (mk/nonrev.mk)"; exit 1; }
-	@$(MAKE) --no-print-directory nonrev-sources
+	@$(MAKE) --no-print-directory nonrev-src
 	@signoff run $(NONREV_CONFIG) --only design,bench,mutants --out $(BUILD)/signoff/ci_nonrev
 
 clean-flow:

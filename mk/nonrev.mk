@@ -1,4 +1,4 @@
-.PHONY: nonrev nonrev-src nonrev-synth nonrev-cones nonrev-frozen nonrev-signoff
+.PHONY: nonrev nonrev-src nonrev-synth nonrev-cones nonrev-frozen
 
 NONREV := $(BUILD)/nonrev
 NONREV_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -61,15 +61,8 @@ $(NONREV)/final/$(DESIGN).gds: $(NONREV)/eco/$(DESIGN).odb flow/finish.tcl scrip
 	@tail -1 $(@D)/gds.log
 
 # the removed cells stand by name in the frozen table of the sign-off configuration
-NONREV_CONFIG := signoff/$(DESIGN)_nonrev.toml
 nonrev-frozen: $(NONREV)/eco/$(DESIGN).odb
 	@python3 scripts/nonrev_frozen.py $(NONREV)/eco/eco.rpt $(NONREV_CONFIG)
 
 nonrev: $(NONREV)/final/$(DESIGN).gds
 	@python3 scripts/nonrev_frozen.py $(NONREV)/eco/eco.rpt $(NONREV_CONFIG) --check
-
-NONREV_SIGNOFF_OUT := $(BUILD)/signoff/nonrev
-nonrev-signoff: nonrev
-	@mkdir -p $(BUILD)/signoff
-	@signoff run $(NONREV_CONFIG) --out $(NONREV_SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS) | tee $(NONREV_SIGNOFF_OUT).log; \
-	    grep -q '^SIGNOFF PASS' $(NONREV_SIGNOFF_OUT).log

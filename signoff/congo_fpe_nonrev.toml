@@ -128,6 +128,77 @@ patch = "tests/faults/sram_stuck_bit.patch"
 build = "make nonrev-src"
 fails = "bench:run/test=mbist"
 
+# mutants of the release 2.1 change, planted in the patched copy; each must fail its bench run
+[[fault]]
+name = "nonrev_compare_254"
+build = "patch -s -p1 -d build/nonrev/src < tests/cases/nonrev_compare_254.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_compare_high_bits"
+build = "patch -s -p1 -d build/nonrev/src < tests/cases/nonrev_compare_high_bits.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_enable_command"
+build = "patch -s -p1 -d build/nonrev/src < tests/cases/nonrev_enable_command.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_expiry_before_wtr"
+build = "patch -s -p1 -d build/nonrev/src < tests/cases/nonrev_expiry_before_wtr.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_id_version"
+build = "patch -s -p1 -d build/nonrev/src < tests/cases/nonrev_id_version.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+name = "nonrev_idle_before_failure"
+build = "patch -s -p1 -d build/nonrev/src < tests/cases/nonrev_idle_before_failure.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_idle_term"
+build = "patch -s -p1 -d build/nonrev/src < tests/cases/nonrev_idle_term.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_marked_hold_off_expiry"
+build = "patch -s -p1 -d build/nonrev/src < tests/cases/nonrev_marked_hold_off_expiry.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_marked_wtr_expiry"
+build = "patch -s -p1 -d build/nonrev/src < tests/cases/nonrev_marked_wtr_expiry.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_revert_phase"
+build = "patch -s -p1 -d build/nonrev/src < tests/cases/nonrev_revert_phase.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_switch_phase"
+build = "patch -s -p1 -d build/nonrev/src < tests/cases/nonrev_switch_phase.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_wtr_before_failure"
+build = "patch -s -p1 -d build/nonrev/src < tests/cases/nonrev_wtr_before_failure.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_wtr_entry_before_failure"
+build = "patch -s -p1 -d build/nonrev/src < tests/cases/nonrev_wtr_entry_before_failure.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_wtr_term"
+build = "patch -s -p1 -d build/nonrev/src < tests/cases/nonrev_wtr_term.patch"
+fails = "bench:run/test=prot"
+
 # Every cell of release 2.0 keeps its place, and the removed gates are listed by name. The list is
 # written by scripts/nonrev_frozen.py from the ECO report.
 [frozen]
