@@ -1,6 +1,20 @@
 --- a/tb/congo_fpe_tb.sv
 +++ b/tb/congo_fpe_tb.sv
-@@ -1512,6 +1512,14 @@
+@@ -1029,10 +1029,12 @@
+ 
+       // a reset that is low from time 0 makes no edge in a two-state simulation, so a flop behind a closed clock
+       // gate would keep its initial value; the core therefore leaves its first clear before rst_n is asserted
++      // A random start can fall inside an MBIST run, which holds the ports closed for up to 5,650 cycles,
++      // so the wait covers one whole run and the clear after it.
+       rst_request = 1;
+       while (!cc_rx_ready) begin
+         @(negedge clk);
+-        if (cycle > 2000) fail("the ports never opened after power-up");
++        if (cycle > 8000) fail("the ports never opened after power-up");
+       end
+       rst_request = 0;
+       trst_request = 0;
+@@ -1512,6 +1514,14 @@
        int sessions[6];
        sec_write(7, 1);
        power_on();
@@ -15,7 +29,7 @@
        sessions = '{0, 1, 2, 3, 5, model.sessions - 1};
        model.exact_overruns = 1;
        for (int i = 0; i < 6; i++) cfg_check(T_CONTROL, i);
-@@ -2758,8 +2766,14 @@
+@@ -2758,8 +2768,14 @@
        void'(post_write(T_SECTION, 57, section_word(241, 1)));
        void'(post_write(T_SECTION, 58, section_word(242, 1)));
        void'(post_write(T_SECTION, 62, section_word(244, 1)));
@@ -30,7 +44,7 @@
        cfg_drain();
  
        // cycles from posting a request to its last beat, on an idle port
-@@ -2773,19 +2787,422 @@
+@@ -2773,19 +2789,422 @@
        lead_write = request_cycle[id] - posted;
        settle();
  
