@@ -30,3 +30,6 @@ MUTANT_EQUIV_RUN = THREADS=$(THREADS) tools/mutant_equiv.sh
 
 # points that differ between two netlists, registers paired by name
 CHANGED_POINTS_RUN = THREADS=$(THREADS) tools/changed_points.sh
+
+# options of the router's own for an ECO on a routed database
+ECO_HOOK = tools/hooks/eco.tcl
