@@ -14,6 +14,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set db [ord::get_db]
 set block [ord::get_db_block]
 source $::env(CONE)
+source $::env(ECO_HOOK)
 keep_to_clock_layers [gate_clock_nets $block]
 
 # Nets on paths of release 2.0 with little slack are routed first, give way last and keep their
@@ -455,7 +456,7 @@ proc place_new_cells {} {
 # The new gates are spread by the global placer before they are legalized, since the gates of one
 # endpoint start on one point and the legalizer alone carried some of them 400 um away.
 lock_start
-global_placement -incremental -density 0.7 -keep_resize_below_overflow 0 -skip_routability
+eco_spread 0.7
 unlock_start
 place_new_cells
 
@@ -502,7 +503,7 @@ proc route_touched {report} {
             lappend first $net_name
         }
     }
-    detailed_route -output_drc $report -first_nets $first -no_timing -bridge_antennas
+    eco_detailed_route $report $first
 }
 
 proc extract {round} {
@@ -516,10 +517,10 @@ touch_changed $first
 put_back_fillers $fillers 0
 route_touched $out/drc.rpt
 
-# The repair sets apart ends that miss by far, and the single-size gates of the read mux drove long
-# wires with over 1 ns of slew. So after the repair each new gate on a path short of the margin
-# takes the next drive up, or, where it has none, gets a buffer that drives its net, while that
-# gains slack. Sizing goes first, since the new cells count and their sizes do not.
+# Repair sets apart ends that miss by far, and the single-size gates of the read mux drove long
+# wires with over 1 ns of slew. So where repair leaves a path short of the margin, each new gate on
+# it takes the next drive up, or, where it has none, gets a buffer that drives its net, for as long
+# as that gains slack.
 set buffer_count 0
 proc strengthen_late_gates {margin} {
     global block db start dont_use buffer_count
@@ -592,9 +593,10 @@ proc restore_start_places {} {
 }
 
 # Repair works on the extracted wires, with every cell of release 2.0 and every net that no new cell
-# drives held, so that it sizes and buffers the new cones alone. The round repeats while their paths
-# are short of the margin. Hold is repaired to 0.1 ns, the margin that the SRAM inputs needed, since
-# the route stage's 0.15 ns is more than release 2.0 keeps on paths that no new cell reaches.
+# drives held, so that it sizes and buffers the new cones alone. Sizing goes first, because added
+# cells count against the ECO and new sizes do not. The round repeats while paths are short of the
+# margin. Hold is repaired to 0.1 ns, the margin that the SRAM inputs needed, since the route
+# stage's 0.15 ns is more than release 2.0 keeps on paths that no new cell reaches.
 set eco_hold_margin 0.1
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     extract $round
@@ -621,9 +623,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set fillers [take_fillers]
     global_route -start_incremental -allow_congestion
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_buffering
+    eco_repair_setup $eco_setup_margin -skip_buffering
     if {[sta::worst_slack -max] < $eco_setup_margin} {
-        repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+        eco_repair_setup $eco_setup_margin
     }
     repair_timing -hold -hold_margin $eco_hold_margin
     for {set pass 1} {$pass <= 4} {incr pass} {

@@ -40,12 +40,13 @@ $(NONREV)/cones/cone.tcl: $(NONREV)/points.txt $(NONREV)/synth/$(DESIGN).v flow/
 
 # the ECO on release 2.0's routed database
 $(NONREV)/eco/$(DESIGN).odb: $(BUILD)/eco/$(DESIGN).odb $(NONREV)/cones/cone.tcl flow/nonrev_eco.tcl \
-        flow/clock_trunk.tcl flow/clock_gates.tcl $(CONSTRAINTS) $(SETTINGS)
+        flow/clock_trunk.tcl flow/clock_gates.tcl $(ECO_HOOK) $(CONSTRAINTS) $(SETTINGS)
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@echo "nonrev eco: $(BUILD)/eco/$(DESIGN).odb"
 	@STAGE_DIR=$(@D) INPUT=$(BUILD)/eco/$(DESIGN).odb START_SPEF=$(BUILD)/eco/$(DESIGN).spef SDC=$(SDC) \
-	    CONE=$(NONREV)/cones/cone.tcl $(PNR_RUN) flow/nonrev_eco.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; rm -f $@; exit 1; }
+	    CONE=$(NONREV)/cones/cone.tcl ECO_HOOK=$(ECO_HOOK) $(PNR_RUN) flow/nonrev_eco.tcl \
+	    > $(@D)/log 2>&1 || { tail -20 $(@D)/log; rm -f $@; exit 1; }
 	@$(UNMATCHED_CONSTRAINTS) $(@D)/log || { rm -f $@; exit 1; }
 	@grep -E '^(cells|nets)_' $(@D)/eco.rpt
 

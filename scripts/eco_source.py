@@ -27,7 +27,7 @@ for patch in patches:
         sys.exit(f"{patch.name} does not apply:\n{result.stdout}{result.stderr}")
     print(f"applied {patch.name}")
 
-# rtl and tb paths lead into the copy; documents and flow settings stay those of the checkout
+# rtl and tb paths point into the copy; documents and flow settings stay those of the checkout
 design = json.loads((out / "design.json").read_text())
 
 
