@@ -1,4 +1,4 @@
-.PHONY: nonrev nonrev-src nonrev-synth nonrev-cones nonrev-frozen nonrev-signoff
+.PHONY: nonrev nonrev-src nonrev-synth nonrev-cones nonrev-frozen nonrev-frozen-fails nonrev-signoff
 
 NONREV := $(BUILD)/nonrev
 NONREV_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -65,6 +65,17 @@ $(NONREV)/final/$(DESIGN).gds: $(NONREV)/eco/$(DESIGN).odb flow/finish.tcl scrip
 NONREV_CONFIG := signoff/$(DESIGN)_nonrev.toml
 nonrev-frozen: $(NONREV)/eco/$(DESIGN).odb
 	@python3 scripts/nonrev_frozen.py $(NONREV)/eco/eco.rpt $(NONREV_CONFIG)
+
+# the same comparison must fail on a configuration that lacks one removed cell
+NONREV_STALE := tests/cases/nonrev_frozen_stale.sed
+nonrev-frozen-fails: $(NONREV)/eco/$(DESIGN).odb $(NONREV_STALE)
+	@sed -f $(NONREV_STALE) $(NONREV_CONFIG) > $(NONREV)/stale.toml
+	@if python3 scripts/nonrev_frozen.py $(NONREV)/eco/eco.rpt $(NONREV)/stale.toml --check \
+	        > $(NONREV)/stale.log 2>&1; then \
+	    echo "nonrev-frozen-fails: FAIL, a list without one removed cell passed"; exit 1; fi
+	@grep -q 'the frozen exceptions differ' $(NONREV)/stale.log \
+	    || { cat $(NONREV)/stale.log; echo "nonrev-frozen-fails: FAIL, no difference reported"; exit 1; }
+	@echo "nonrev-frozen-fails: PASS, a list without one removed cell is refused, as planned"
 
 nonrev: $(NONREV)/final/$(DESIGN).gds
 	@python3 scripts/nonrev_frozen.py $(NONREV)/eco/eco.rpt $(NONREV_CONFIG) --check
