@@ -1,4 +1,4 @@
-.PHONY: nonrev nonrev-src nonrev-synth nonrev-cones nonrev-frozen nonrev-frozen-fails nonrev-signoff
+.PHONY: nonrev nonrev-src nonrev-synth nonrev-cones nonrev-frozen nonrev-frozen-fails nonrev-checks nonrev-signoff
 
 NONREV := $(BUILD)/nonrev
 NONREV_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -80,8 +80,18 @@ nonrev-frozen-fails: $(NONREV)/eco/$(DESIGN).odb $(NONREV_STALE)
 nonrev: $(NONREV)/final/$(DESIGN).gds
 	@python3 scripts/nonrev_frozen.py $(NONREV)/eco/eco.rpt $(NONREV_CONFIG) --check
 
+# the project's scan shift and four-state checks on the ECO's netlist, the latter with the patched RTL
+NONREV_CHECKS = SCAN_NETLIST=$(NONREV)/final/$(DESIGN).v SCAN_OUT=$(NONREV)/scan_test SCAN_RTL="$(NONREV_RTL)"
+nonrev-checks: nonrev
+	@$(MAKE) --no-print-directory scan-sim $(NONREV_CHECKS)
+	@$(MAKE) --no-print-directory xsim $(NONREV_CHECKS)
+
+# the ECO's sign-off and own checks; every step runs, and the target fails when any of them failed
 NONREV_SIGNOFF_OUT := $(BUILD)/signoff/nonrev
 nonrev-signoff: nonrev
 	@mkdir -p $(BUILD)/signoff
-	@signoff run $(NONREV_CONFIG) --out $(NONREV_SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS) | tee $(NONREV_SIGNOFF_OUT).log; \
-	    grep -q '^SIGNOFF PASS' $(NONREV_SIGNOFF_OUT).log
+	@status=0; signoff run $(NONREV_CONFIG) --out $(NONREV_SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS) | tee $(NONREV_SIGNOFF_OUT).log; \
+	    grep -q '^SIGNOFF PASS' $(NONREV_SIGNOFF_OUT).log || status=1; \
+	    $(MAKE) --no-print-directory nonrev-checks > $(NONREV)/checks.log 2>&1 || status=1; \
+	    grep -E '^(scan shift|xsim|four-state reset): ' $(NONREV)/checks.log; \
+	    exit $$status
