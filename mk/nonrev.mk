@@ -1,4 +1,4 @@
-.PHONY: nonrev nonrev-src nonrev-synth nonrev-cones nonrev-frozen
+.PHONY: nonrev nonrev-src nonrev-synth nonrev-cones nonrev-frozen nonrev-frozen-fails
 
 NONREV := $(BUILD)/nonrev
 NONREV_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -40,12 +40,13 @@ $(NONREV)/cones/cone.tcl: $(NONREV)/points.txt $(NONREV)/synth/$(DESIGN).v flow/
 
 # the ECO on release 2.0's routed database
 $(NONREV)/eco/$(DESIGN).odb: $(BUILD)/eco/$(DESIGN).odb $(NONREV)/cones/cone.tcl flow/nonrev_eco.tcl \
-        flow/clock_trunk.tcl flow/clock_gates.tcl $(CONSTRAINTS) $(SETTINGS)
+        flow/clock_trunk.tcl flow/clock_gates.tcl $(ECO_HOOK) $(CONSTRAINTS) $(SETTINGS)
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@echo "nonrev eco: $(BUILD)/eco/$(DESIGN).odb"
 	@STAGE_DIR=$(@D) INPUT=$(BUILD)/eco/$(DESIGN).odb START_SPEF=$(BUILD)/eco/$(DESIGN).spef SDC=$(SDC) \
-	    CONE=$(NONREV)/cones/cone.tcl $(PNR_RUN) flow/nonrev_eco.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; rm -f $@; exit 1; }
+	    CONE=$(NONREV)/cones/cone.tcl ECO_HOOK=$(ECO_HOOK) $(PNR_RUN) flow/nonrev_eco.tcl \
+	    > $(@D)/log 2>&1 || { tail -20 $(@D)/log; rm -f $@; exit 1; }
 	@$(UNMATCHED_CONSTRAINTS) $(@D)/log || { rm -f $@; exit 1; }
 	@grep -E '^(cells|nets)_' $(@D)/eco.rpt
 
@@ -63,6 +64,17 @@ $(NONREV)/final/$(DESIGN).gds: $(NONREV)/eco/$(DESIGN).odb flow/finish.tcl scrip
 # the removed cells stand by name in the frozen table of the sign-off configuration
 nonrev-frozen: $(NONREV)/eco/$(DESIGN).odb
 	@python3 scripts/nonrev_frozen.py $(NONREV)/eco/eco.rpt $(NONREV_CONFIG)
+
+# the same comparison must fail on a configuration that lacks one removed cell
+NONREV_STALE := tests/cases/nonrev_frozen_stale.sed
+nonrev-frozen-fails: $(NONREV)/eco/$(DESIGN).odb $(NONREV_STALE)
+	@sed -f $(NONREV_STALE) $(NONREV_CONFIG) > $(NONREV)/stale.toml
+	@if python3 scripts/nonrev_frozen.py $(NONREV)/eco/eco.rpt $(NONREV)/stale.toml --check \
+	        > $(NONREV)/stale.log 2>&1; then \
+	    echo "nonrev-frozen-fails: FAIL, a list without one removed cell passed"; exit 1; fi
+	@grep -q 'the frozen exceptions differ' $(NONREV)/stale.log \
+	    || { cat $(NONREV)/stale.log; echo "nonrev-frozen-fails: FAIL, no difference reported"; exit 1; }
+	@echo "nonrev-frozen-fails: PASS, a list without one removed cell is refused, as planned"
 
 nonrev: $(NONREV)/final/$(DESIGN).gds
 	@python3 scripts/nonrev_frozen.py $(NONREV)/eco/eco.rpt $(NONREV_CONFIG) --check
