@@ -24,25 +24,27 @@ $(NONREV)/synth/$(DESIGN).v: $(NONREV)/synth/inputs.sha256 $(NONREV_DESIGN)
 	@mv $@.new $@
 
 # points whose function differs, release 2.0's netlist against the patched one
-$(NONREV)/points.txt: $(BUILD)/synth/$(DESIGN).v $(NONREV)/synth/$(DESIGN).v tools/changed_points.sh
+$(eval $(call stamp,nonrev/points,$(BUILD)/synth/$(DESIGN).v $(NONREV)/synth/$(DESIGN).v tools/changed_points.sh))
+$(NONREV)/points.txt: $(NONREV)/points/inputs.sha256
 	@rm -f $@
 	@$(CHANGED_POINTS_RUN) $(NONREV)/points $(BUILD)/synth/$(DESIGN).v $(NONREV)/synth/$(DESIGN).v $@.new
 	@mv $@.new $@
 
 # their fan-in cones in the patched netlist, as data for the ECO
 nonrev-cones: $(NONREV)/cones/cone.tcl
-$(NONREV)/cones/cone.tcl: $(NONREV)/points.txt $(NONREV)/synth/$(DESIGN).v flow/nonrev_cones.tcl $(SETTINGS)
+$(eval $(call stamp,nonrev/cones,$(NONREV)/points.txt $(NONREV)/synth/$(DESIGN).v flow/nonrev_cones.tcl $(SETTINGS)))
+$(NONREV)/cones/cone.tcl: $(NONREV)/cones/inputs.sha256
 	@mkdir -p $(@D)
 	@rm -f $@
-	@STAGE_DIR=$(@D) NETLIST=$(NONREV)/synth/$(DESIGN).v POINTS=$< $(PNR_RUN) flow/nonrev_cones.tcl \
+	@STAGE_DIR=$(@D) NETLIST=$(NONREV)/synth/$(DESIGN).v POINTS=$(NONREV)/points.txt $(PNR_RUN) flow/nonrev_cones.tcl \
 	    > $(@D)/log 2>&1 || { tail -20 $(@D)/log; rm -f $@; exit 1; }
 	@grep '^cone:' $(@D)/log
 
 # the ECO on release 2.0's routed database
-$(NONREV)/eco/$(DESIGN).odb: $(BUILD)/eco/$(DESIGN).odb $(NONREV)/cones/cone.tcl flow/nonrev_eco.tcl \
-        flow/clock_trunk.tcl flow/clock_gates.tcl $(ECO_HOOK) $(CONSTRAINTS) $(SETTINGS)
-	@rm -rf $(@D)
-	@mkdir -p $(@D)
+$(eval $(call stamp,nonrev/eco,$(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).spef $(NONREV)/cones/cone.tcl \
+    flow/nonrev_eco.tcl flow/clock_trunk.tcl flow/clock_gates.tcl $(ECO_HOOK) $(CONSTRAINTS) $(SETTINGS)))
+$(NONREV)/eco/$(DESIGN).odb: $(NONREV)/eco/inputs.sha256
+	@find $(@D) -mindepth 1 ! -name inputs.sha256 -delete
 	@echo "nonrev eco: $(BUILD)/eco/$(DESIGN).odb"
 	@STAGE_DIR=$(@D) INPUT=$(BUILD)/eco/$(DESIGN).odb START_SPEF=$(BUILD)/eco/$(DESIGN).spef SDC=$(SDC) \
 	    CONE=$(NONREV)/cones/cone.tcl ECO_HOOK=$(ECO_HOOK) $(PNR_RUN) flow/nonrev_eco.tcl \
