@@ -1360,3 +1360,64 @@ LSPs and PWs without a session and is corrected. With its clock gates the RTL
 synthesizes to 28,628 instances with 4 lanes in r76, 12 of them the macros,
 against 27,049 with 3 in r61, so 4 lanes are also the nearer count. The outline and grid in
 *Congo-FPE floorplan and power* are derived for 4 lanes.
+
+Release 2.1 ECO
+---------------
+
+Release 2.1 adds the non-revertive groups of *Congo-FPE interface* (section
+Protection) as a functional ECO on the routed database of release 2.0. The
+RTL and scripts of release 2.0 stay as they are, so ``make`` still builds its
+database. The RTL and testbench changes are patches in ``eco/``
+(``rtl.patch`` and ``tb.patch``), which ``make nonrev-src`` applies to a copy
+of the sources in ``build/nonrev/src``. The copy is synthesized with the
+synthesis script of release 2.0.
+
+The points that the patch changes are found by the equivalence checker, which
+compares release 2.0's synthesized netlist with the patched one, registers
+paired by name. Only register inputs differ:
+
+==================================  ====  ==========================================
+registers                           bits  function
+==================================  ====  ==========================================
+``u_prot.write_data``               10    group word written back, bits 37 and 39 to 47
+``u_prot.cfg_rsp_data``             10    the same bits of a configuration read
+``u_prot.write_event``              1     group event request
+``u_prot.write_command``            1     protection command request
+``u_prot.write_reason[0]``          1     command reason
+``u_cfg.second_data``               2     bits 8 and 9, the ``id`` version
+==================================  ====  ==========================================
+
+The ECO stage (``flow/nonrev_eco.tcl``) copies the fan-in cones of these 25
+points from the patched netlist into the routed database, moves the register
+inputs onto them and removes the old gates that then drive nothing. Cells of
+release 2.0 are locked while the new cells are legalized, and only the
+changed nets are routed. Nets of release 2.0 on paths with less than 0.6 ns of
+setup slack or 0.15 ns of hold slack are routed first and keep their distance
+from new wires. Fillers are put back under their own names wherever no new
+cell stands. No flop is added, so the clock tree, the scan chains and the
+register names stay as they were.
+
+The ECO has its own sign-off configuration, ``signoff/congo_fpe_nonrev.toml``,
+with the limits of release 2.0 unchanged. Its frozen table starts from release
+2.0's routed DEF and keeps the ports, pins, pin order, outline, clock tree and
+placement. The removed gates are listed by name as its exceptions, written by
+``make nonrev-frozen`` from the ECO's report and compared with it by ``make
+nonrev``. The goals bound the cells moved (none), added, removed and the nets
+rerouted, from the cones as synthesized before the first ECO run, and hold
+setup and hold slack within 20 ps of release 2.0's.
+
+==================  =====  ===========================================================
+goal                bound  derivation
+==================  =====  ===========================================================
+``cells_moved``     0      no cell of release 2.0 moves
+``cells_added``     378    319 gates of the patched cones, one hold buffer for each of
+                           the 25 points, one buffer for every ten gates (32) and two
+                           tie cells
+``cells_removed``   358    the 298 gates of release 2.0's cones, with the 19.1% that
+                           the tree and repair added to the four-lane layout
+``nets_rerouted``   1,155  444 nets of the patched cones, 423 nets of the old cones that
+                           lose loads, 57 for repair buffers, and a quarter more for
+                           neighbours that the router moves (231)
+setup slack         0.214  20 ps under release 2.0's +0.234 ns
+hold slack          0.057  20 ps under release 2.0's +0.077 ns
+==================  =====  ===========================================================
