@@ -49,3 +49,4 @@ r75,route-eco-setup.rst,GDS after ECO,0.342,0.000,0.084,0,0,2396672,ECO setup ma
 r76,signoff-four-lanes.rst,sign-off,0.342,0.000,0.084,0,0,2396672,clean clone of 4aee658; layout of release 2.0 also built by r77; SIGNOFF PASS with 29 checks (lock not applicable); sign-off setup +0.234 ns hold +0.077 ns; MBIST 77.2 mW; IR 0.54% at 1.25 x peak; supply EM first at 160.4 mW; own checks pass but the hand-off check's IR group on percentages rounded to two decimals; 33 minutes
 r77,signoff-four-lanes.rst,sign-off,0.342,0.000,0.084,0,0,2396672,clean clone of 5b2d4e6 with the corrected hand-off check; layout of record of release 2.0 (DEF identical to r76); SIGNOFF PASS with 29 checks; all 8 own checks pass; sign-off setup +0.234 ns hold +0.077 ns; MBIST 77.2 mW; IR 0.54% at 1.25 x peak; EM first at its limit on TopVia1 at 160.4 mW; 38 min
 r78,signoff-four-lanes.rst,release run,0.342,0.000,0.084,0,0,2396672,signoff --release on r77 at edc363d with its record committed; SIGNOFF PASS with 30 checks; record check 19 of 19; the kit's extra DRC rules not run in the release run; 691 s
+4c08f5c,eco-nonrev.rst,sign-off,0.326,0.000,0.081,0,0,2398685,nonrev ECO on the routed database of r77 with the draft RTL patch; 307 cells added 84 removed 0 resized 0 moved; 510 nets rerouted by the ECO; sign-off setup +0.217 ns hold +0.079 ns; frozen equiv slack electrical routing LVS pass; bench fails on the id version until the testbench patch; trial bench with version 2 passes 16 of 16
