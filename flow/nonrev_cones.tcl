@@ -49,6 +49,9 @@ proc net_source {net} {
 set endpoints {}
 set file [open $::env(POINTS)]
 foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} {
+        continue
+    }
     lassign $line kind name pin
     if {$kind ne "pin"} {
         error "endpoint kind $kind of '$line' is not handled"
