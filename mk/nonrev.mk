@@ -80,3 +80,9 @@ nonrev-frozen-fails: $(NONREV)/eco/$(DESIGN).odb $(NONREV_STALE)
 
 nonrev: $(NONREV)/final/$(DESIGN).gds
 	@python3 scripts/nonrev_frozen.py $(NONREV)/eco/eco.rpt $(NONREV_CONFIG) --check
+
+# picture of the ECO's layout with the added cells marked
+.PHONY: nonrev-image
+nonrev-image: $(NONREV)/final/$(DESIGN).gds scripts/eco_image.py
+	@$(LAYOUT_PYTHON) scripts/eco_image.py --gds $< --def $(NONREV)/eco/$(DESIGN).def --report $(NONREV)/eco/eco.rpt \
+	    --image doc/layout_eco.png
