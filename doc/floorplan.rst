@@ -10,7 +10,13 @@ figures below come from run r76, which ``make signoff`` built from a clean
 clone of commit 4aee658 with ``CC_LANES`` at 4 (12 macros) and the flow
 constraints, unless a figure names another run. Run r77 built the same layout
 again from commit 5b2d4e6, with a routed DEF identical byte for byte, and its
-layout is release 2.0.
+layout is release 2.0. Release 2.1 is a functional ECO on that routed
+database and keeps its outline, macros, pins, grid and clock tree. Its 307 new
+cells stand in rows freed of fillers, most of them south of ``prot_tab`` in
+the northeast and around the middle column's LSP and PW tables, where the
+configuration response path runs, and the 84 cells
+that it removed leave their rows to fillers (picture ``doc/layout_eco.png``,
+run RUN_ECO).
 The floorplan and tap figures are recomputed at every run and are written to
 ``build/floorplan/floorplan.rpt`` and ``build/grid/taps.rpt``. The supply
 current, density and power figures come from the database of record, which the

@@ -8,11 +8,23 @@ the chip's process and temperature monitor. The block's function, ports and
 registers are specified in *Congo-FPE interface*, and its floorplan, grid and
 clock tree in *Congo-FPE floorplan and power*.
 
+The block handed off is release 2.1, the ECO of release 2.0 that adds
+non-revertive protection groups. The ECO added 307 cells and removed 84 in
+the core, and left the outline, pins, taps, grid, clock tree and scan chains
+of release 2.0 as they were. Its abstract equals release 2.0's in size,
+obstructions, its 395 pins and its 10 tap pins (``make handoff``). Software
+must read ``id`` version 2 before it writes a ``wtr`` of 255, because release
+2.0 (version 1) takes 255 as a wait-to-restore time (*Congo-FPE interface*,
+section Protection).
+
 The figures in these notes are those of run r76, which ``make signoff`` built
 from a clean checkout of commit 4aee658, unless another run is named. Run r77
 built the same layout again, byte for byte in its routed DEF, from a clean
-checkout of commit 5b2d4e6, and its layout is release 2.0. Release 1.0 (run r61) had three CC lanes
-and 11 macros. ``make signoff`` rebuilds the layout, runs the sign-off command
+checkout of commit 5b2d4e6, and its layout is release 2.0. The ECO leaves the
+outline, pins, taps, clock tree and scan chains below as they were. On its
+layout (run RUN_ECO) the peak power is 77.18 mW against 77.16 mW, the drop at
+peak 5.23 mV on VDD and 5.02 mV on VSS, and the first supply current limit is
+reached at 160.4 mW as before. Its slack is given in the table of clocks. Release 1.0 (run r61) had three CC lanes and 11 macros. ``make signoff`` rebuilds the layout, runs the sign-off command
 and then writes the views and reports into ``build/handoff`` from that same
 run, so a later run replaces every figure at once. ``make handoff`` writes them
 again from an existing sign-off run and checks them. It takes the layout from
@@ -270,25 +282,27 @@ trunk at the default width, all of it at pins.
 
 Sign-off times every mode at the slow and fast corners, and ``func`` also at
 the typical corner, on its own extraction with 5% on-chip variation. The worst
-slack of r76 in each mode is given below. The setup columns count the setup,
+slack of release 2.1 (run RUN_ECO) in each mode is given below, with release 2.0's
+(r76 and r77) in brackets where it differs. The setup columns count the setup,
 recovery and output checks, and the hold columns the hold, removal and output
 hold checks.
 
-===========  ============  ============  ============  ============
-mode         setup, slow   hold, slow    setup, fast   hold, fast
-===========  ============  ============  ============  ============
-``func``     0.234 ns      0.302 ns      2.872 ns      0.077 ns
-``shift``    2.309 ns      0.302 ns      6.153 ns      0.077 ns
-``capture``  0.234 ns      0.302 ns      2.872 ns      0.077 ns
-``mbist``    0.234 ns      0.302 ns      2.872 ns      0.077 ns
-===========  ============  ============  ============  ============
+===========  ================  ================  ============  ================
+mode         setup, slow       hold, slow        setup, fast   hold, fast
+===========  ================  ================  ============  ================
+``func``     0.217 (0.234) ns  0.320 (0.302) ns  2.873 ns      0.079 (0.077) ns
+``shift``    2.288 (2.309) ns  0.320 (0.302) ns  6.153 ns      0.080 (0.077) ns
+``capture``  0.217 (0.234) ns  0.320 (0.302) ns  2.873 ns      0.079 (0.077) ns
+``mbist``    0.217 (0.234) ns  0.320 (0.302) ns  2.873 ns      0.079 (0.077) ns
+===========  ================  ================  ============  ================
 
-At the typical corner ``func`` has 2.392 ns of setup and 0.163 ns of hold
+At the typical corner ``func`` has 2.393 ns of setup and 0.170 ns of hold
 slack. The worst setup path runs from the walker's update stage
-(``u_walker.s2_valid``) into an address pin of ``sec_tab``, and in ``shift``
-from ``rst_n`` to a reset pin (recovery). The worst hold path runs from the
-request check's ``u_cfg.status[4]`` into the scan input of
-``u_cfg.second_data[51]``, a response register.
+(``u_walker.s2_valid``) into an address pin of ``sec_tab``, as in release 2.0,
+and lost 17 ps to wires of the ECO beside it. The worst path through a cell
+that the ECO added reaches ``u_cfg.second_data[8]``, the ``id`` version, at
++0.292 ns. The worst hold path runs from ``cfg_in_data[44]`` into
+``u_cfg.head_data[44]``.
 
 Port timing
 -----------

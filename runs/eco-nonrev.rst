@@ -189,3 +189,34 @@ sign-off checks passed                    29                   22
 
 Setup stands 3 ps above its goal of 0.214 ns, and all of the loss is on
 release 2.0's own walker path.
+
+Testbench patch and the power-up wait (r81)
+-------------------------------------------
+
+Run r81 signed off the same layout (routed DEF identical byte for byte) with
+``eco/rtl.patch`` as reviewed, ``eco/tb.patch`` and the fourteen mutants of the
+change planted as faults, through ``make signoff-nonrev``. Every bench run
+passed on the RTL, coverage reached 99.2% and 98.5%, mutants 29 of 30 and 20
+of 20, power 77.18 mW, IR 0.436%, and all 15 faults turned their runs. Every
+own check passed on the ECO's layout, the abstract comparison with release
+2.0's included. Gate simulation of the resynthesized netlist still failed
+from two of three random starts:
+
+.. code-block:: text
+
+   FAIL  gatesim      12 of 24 items passed, 582 s
+        fail synth/test=workload: fails from seed1, seed2: BENCH FAIL workload, after: workload:
+        the ports never opened after power-up at cycle 2001 (17401 ns)
+   SIGNOFF FAIL congo_fpe_nonrev (not signed off): 30 passed; failed: gatesim, record
+
+Release 2.0's testbench, built against the same netlist, failed the same way,
+so the cause lies in the start and not in the patch. The bench waits for
+``cc_rx_ready`` before it asserts ``rst_n``. Printing the cycle at which the
+ports opened, over twelve random starts, gave 0 cycles seven times, 365 to
+523 cycles twice, 3,948 once and 5,643 and 5,649 twice. A start inside an
+MBIST run holds the functional reset until the run ends, up to 5,650 cycles,
+and the 2,000 cycles allowed were too few. Release 2.0's sign-off starts had
+never fallen inside a run. The patched bench waits up to 8,000 cycles, one
+whole run and the clear after it, and passed all twelve starts. The wait of
+release 2.0's bench is listed as a weakness in the README, since its tests
+stay as they are.
