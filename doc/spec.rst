@@ -1421,3 +1421,17 @@ goal                bound  derivation
 setup slack         0.214  20 ps under release 2.0's +0.234 ns
 hold slack          0.057  20 ps under release 2.0's +0.077 ns
 ==================  =====  ===========================================================
+
+The testbench of release 2.1 is release 2.0's with ``eco/tb.patch`` applied.
+The reference model evaluates a group in one function, whether a pass, a
+configuration write or the sweep's tick started the evaluation, and holds
+``id`` version 2. The ``config`` run checks ``id`` directly. The ``prot`` run
+adds a case for each changed row of the protection table and for the review
+findings N1 to N11 of *Congo-FPE design review*. Each is checked against the
+model and directly, from the group's commands and the group word read back. A
+write of ``wtr`` 255 is placed at every cycle from three slots before to three
+slots after the sweep's read of a group in wait-to-restore, and at six offsets
+around a failure of the protection path. The timer sweep races of release 2.0
+run at a tick every 768 cycles, so the ``prot`` run stays near its old length.
+Fourteen mutants of the changed lines (``tests/cases/nonrev_*.patch``) are
+planted as faults of the ECO's sign-off, and each fails its run.
