@@ -16,3 +16,20 @@ congo_fpe,setup_slack_ns,0.234352
 congo_fpe,synth_cells,28616
 congo_fpe,timed_endpoints,94898
 congo_fpe,wire_length_um,3.22582e+06
+congo_fpe_nonrev,bench_ais_cycles,9
+congo_fpe_nonrev,bench_peak_from_ns,25818
+congo_fpe_nonrev,bench_peak_to_ns,76700
+congo_fpe_nonrev,bench_walk_cycles,3086
+congo_fpe_nonrev,cell_area_um2,775226
+congo_fpe_nonrev,core_area_um2,4.51081e+06
+congo_fpe_nonrev,die_area_um2,4.60612e+06
+congo_fpe_nonrev,excepted_endpoints,29735
+congo_fpe_nonrev,exceptions,21
+congo_fpe_nonrev,hold_slack_ns,0.078608
+congo_fpe_nonrev,max_delays_ns,18.695
+congo_fpe_nonrev,period_ns,8.695
+congo_fpe_nonrev,power_mw,77.1792
+congo_fpe_nonrev,setup_slack_ns,0.216883
+congo_fpe_nonrev,synth_cells,28560
+congo_fpe_nonrev,timed_endpoints,94898
+congo_fpe_nonrev,wire_length_um,3.27303e+06
