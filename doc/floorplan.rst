@@ -16,7 +16,7 @@ cells stand in rows freed of fillers, most of them south of ``prot_tab`` in
 the northeast and around the middle column's LSP and PW tables, where the
 configuration response path runs, and the 84 cells
 that it removed leave their rows to fillers (picture ``doc/layout_eco.png``,
-run RUN_ECO).
+run r83).
 The floorplan and tap figures are recomputed at every run and are written to
 ``build/floorplan/floorplan.rpt`` and ``build/grid/taps.rpt``. The supply
 current, density and power figures come from the database of record, which the

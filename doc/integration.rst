@@ -22,7 +22,7 @@ from a clean checkout of commit 4aee658, unless another run is named. Run r77
 built the same layout again, byte for byte in its routed DEF, from a clean
 checkout of commit 5b2d4e6, and its layout is release 2.0. The ECO leaves the
 outline, pins, taps, clock tree and scan chains below as they were. On its
-layout (run RUN_ECO) the peak power is 77.18 mW against 77.16 mW, the drop at
+layout (run r83) the peak power is 77.18 mW against 77.16 mW, the drop at
 peak 5.23 mV on VDD and 5.02 mV on VSS, and the first supply current limit is
 reached at 160.4 mW as before. Its slack is given in the table of clocks. Release 1.0 (run r61) had three CC lanes and 11 macros. ``make signoff`` rebuilds the layout, runs the sign-off command
 and then writes the views and reports into ``build/handoff`` from that same
@@ -282,7 +282,7 @@ trunk at the default width, all of it at pins.
 
 Sign-off times every mode at the slow and fast corners, and ``func`` also at
 the typical corner, on its own extraction with 5% on-chip variation. The worst
-slack of release 2.1 (run RUN_ECO) in each mode is given below, with release 2.0's
+slack of release 2.1 (run r83) in each mode is given below, with release 2.0's
 (r76 and r77) in brackets where it differs. The setup columns count the setup,
 recovery and output checks, and the hold columns the hold, removal and output
 hold checks.

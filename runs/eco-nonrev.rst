@@ -220,3 +220,45 @@ never fallen inside a run. The patched bench waits up to 8,000 cycles, one
 whole run and the clear after it, and passed all twelve starts. The wait of
 release 2.0's bench is listed as a weakness in the README, since its tests
 stay as they are.
+
+Release (r82 to r84)
+--------------------
+
+Run r82 and run r83 are one ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean clone of commit c8660d6 with an empty build folder. It built release
+2.0 and signed it off (r82), then built the ECO on that database and signed
+it off (r83), each followed by the project's own checks on its layout. The
+ECO's routed DEF is the one of r80 and r81, byte for byte.
+
+.. code-block:: text
+
+   SIGNOFF PASS congo_fpe: 30 passed; not applicable: frozen, rebuilt, levels, record
+   own checks: 8 run, failed: none
+   SIGNOFF PASS congo_fpe_nonrev: 31 passed; not applicable: rebuilt, levels, record
+   own checks: 8 run, failed: none
+   signoff: releases 2.0 and 2.1 run, failed: none
+
+Run r84 is ``signoff run signoff/congo_fpe_nonrev.toml --release`` on the
+result of r83, with the recorded row committed (commit 4dfb530).
+It had not ended when this record was written, so release 2.1 rests on r83.
+
+========================================  ===================  ===================
+figure                                    r77 (release 2.0)    r83 (release 2.1)
+========================================  ===================  ===================
+synthesis cells, by sign-off              28,616               28,560
+logic cells, by sign-off                  27,092               27,021
+cells added, removed, resized, moved      none                 307, 84, 0, 0
+nets rerouted, by sign-off                none                 822
+cell area (um2)                           773,214              775,226
+wire length (um)                          3,225,820            3,273,029
+setup slack, slow, every mode (ns)        +0.234               +0.217
+hold slack, fast, every mode (ns)         +0.077               +0.079
+MBIST peak power (mW)                     77.16                77.18
+IR drop at peak, VDD                      0.436%               0.436%
+supply EM, first layer at its limit       160.4 mW             160.4 mW
+coverage, lines and branches              99.2%, 98.5%         99.2%, 98.5%
+mutants, all and control                  29 of 30, 20 of 20   29 of 30, 20 of 20
+planted faults turned                     1 of 1               15 of 15
+DRC, LVS                                  0, clean             0, clean
+own checks passed                         8 of 8               8 of 8
+========================================  ===================  ===================
