@@ -240,7 +240,9 @@ ECO's routed DEF is the one of r80 and r81, byte for byte.
 
 Run r84 is ``signoff run signoff/congo_fpe_nonrev.toml --release`` on the
 result of r83, with the recorded row committed (commit 4dfb530).
-It had not ended when this record was written, so release 2.1 rests on r83.
+.. code-block:: text
+
+   SIGNOFF PASS congo_fpe_nonrev: 32 passed; not applicable: rebuilt, levels
 
 ========================================  ===================  ===================
 figure                                    r77 (release 2.0)    r83 (release 2.1)

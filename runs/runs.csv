@@ -54,3 +54,4 @@ r80,eco-nonrev.rst,sign-off,0.326,0.000,0.081,0,0,2398685,nonrev ECO on the rout
 r81,eco-nonrev.rst,sign-off,0.326,0.000,0.081,0,0,2398685,make signoff-nonrev on c1bad24 with the reviewed RTL patch, the testbench patch and 14 planted mutants; same routed DEF as r80; sign-off setup +0.217 ns hold +0.079 ns; 307 cells added 84 removed 0 moved; 822 nets rerouted; faults 15 of 15; own checks 8 of 8 pass; gatesim of the resynthesized netlist fails from two random starts on the bench power-up wait (2000 cycles against an MBIST run of 5650); record not yet written
 r82,eco-nonrev.rst,sign-off,0.342,0.000,0.084,0,0,2396672,release 2.0 in one make signoff --record from a clean clone of c8660d6; SIGNOFF PASS with 30 checks; r77's figures (setup +0.234 ns hold +0.077 ns; 77.16 mW); own checks 8 of 8
 r83,eco-nonrev.rst,sign-off,0.326,0.000,0.081,0,0,2398685,release 2.1 ECO in the same make signoff; SIGNOFF PASS with 31 checks (frozen; goals 9 of 9; faults 15 of 15); setup +0.217 ns hold +0.079 ns; 307 cells added 84 removed 0 moved; 822 nets rerouted; 77.18 mW; own checks 8 of 8 including the hand-off and the abstract against release 2.0's
+r84,eco-nonrev.rst,release run,0.326,0.000,0.081,0,0,2398685,signoff --release on the result of r83 at 4dfb530 with its record committed; SIGNOFF PASS with 32 checks
