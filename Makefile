@@ -3,13 +3,27 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 DESIGN := congo_fpe
-BUILD := build
+BUILD ?= build
 SDC := constraints/flow.sdc
+
+# The sources hold release 2.1's function. Release 2.0 is built from a copy with the patches of
+# eco/ taken out again, release 3.0 from the sources as they stand, with spare modules.
+RELEASE ?= 2.0
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+V20 := $(BUILD)/v20
+ifeq ($(RELEASE),2.0)
+SOURCES := $(V20)/src
+SOURCE_INPUTS := $(V20)/source/inputs.sha256
+else
+SOURCES := .
+SOURCE_INPUTS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') design.json
+endif
+RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SOURCES)/design.json)
 
 # the layout that the own checks and the hand-off views judge, with its sources, sign-off
 # configuration and sign-off run: release 2.0 unless given
 LAYOUT_BUILD ?= $(BUILD)
-LAYOUT_SOURCES ?= .
+LAYOUT_SOURCES ?= $(SOURCES)
 LAYOUT_CONFIG ?= signoff/$(DESIGN).toml
 LAYOUT_RUN ?= $(BUILD)/signoff/$(DESIGN)
 
@@ -20,7 +34,6 @@ LAYOUT_DESIGN = $(call layout_file,design.json)
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl)) /opt/signoff/sdc.tcl
 SETTINGS := flow/config.tcl flow/libraries.tcl flow/rc.tcl $(ROUTER_HOOK)
 
@@ -38,12 +51,13 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 finish: $(BUILD)/final/$(DESIGN).gds
 
 # A stage reruns when the content of its inputs changes. Each stamp is rewritten only when the
-# hash of the tools, the thread count and the input files differs from the one it holds.
+# hash of the tools, the thread count and the input files differs from the one it holds. The
+# draft is named by process, since the releases' sign-offs run side by side.
 define stamp
 $(BUILD)/$(1)/inputs.sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo "$(TOOL_VERSIONS) threads $(THREADS)"; sha256sum $(2); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@draft=$$@.$$$$$$$$; { echo "$(TOOL_VERSIONS) threads $(THREADS)"; sha256sum $(2); } > $$$$draft; \
+	    if cmp -s $$$$draft $$@; then rm $$$$draft; else mv $$$$draft $$@; fi
 endef
 
 define stage
@@ -56,9 +70,16 @@ $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
 	@$(UNMATCHED_CONSTRAINTS) $(BUILD)/$(1)/log || { rm -f $$@; exit 1; }
 endef
 
+# release 2.0's sources
+.PHONY: v20-src
+v20-src: $(V20)/src/design.json
+$(eval $(call stamp,v20/source,$(sort $(wildcard rtl/* tb/*)) design.json $(ECO_PATCHES) scripts/eco_source.py))
+$(V20)/src/design.json: $(V20)/source/inputs.sha256
+	@python3 scripts/eco_source.py --reverse $(V20)/src $(ECO_PATCHES)
+
 # synthesis
-$(eval $(call stamp,synth,tools/synth.tcl $(RTL) $(CONSTRAINTS) design.json))
-$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
+$(eval $(call stamp,synth,tools/synth.tcl $(SOURCE_INPUTS) $(CONSTRAINTS)))
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256 $(SOURCES)/design.json
 	@echo "synth: $(words $(RTL)) files"
 	@rm -f $@ $@.new
 	@$(SYNTH_RUN) $@.new $(SDC) $(RTL) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
@@ -67,10 +88,16 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 	@mv $@.new $@
 
 # layout stages, each from the database of the one before
-$(eval $(call stage,floorplan,flow/floorplan.tcl,$(BUILD)/synth/$(DESIGN).v $(CONSTRAINTS)))
+$(eval $(call stage,floorplan,flow/floorplan.tcl,$(BUILD)/synth/$(DESIGN).v $(CONSTRAINTS) $(OUTLINE_DEF)))
 $(eval $(call stage,scan,flow/scan_swap.tcl,$(BUILD)/floorplan/$(DESIGN).odb))
 $(eval $(call stage,grid,flow/pdn.tcl,$(BUILD)/scan/$(DESIGN).odb))
-$(eval $(call stage,gplace,flow/global_place.tcl flow/scan_stitch.tcl,$(BUILD)/grid/$(DESIGN).odb $(CONSTRAINTS)))
+ifeq ($(RELEASE),2.0)
+PLACE_START := $(BUILD)/grid/$(DESIGN).odb
+else
+$(eval $(call stage,spares,flow/spares.tcl,$(BUILD)/grid/$(DESIGN).odb))
+PLACE_START := $(BUILD)/spares/$(DESIGN).odb
+endif
+$(eval $(call stage,gplace,flow/global_place.tcl flow/scan_stitch.tcl,$(PLACE_START) $(CONSTRAINTS)))
 $(eval $(call stage,place,flow/place.tcl,$(BUILD)/gplace/$(DESIGN).odb $(CONSTRAINTS)))
 $(eval $(call stage,cts,flow/cts.tcl flow/sram_clock_report.tcl flow/clock_trunk.tcl flow/clock_gates.tcl,$(BUILD)/place/$(DESIGN).odb $(CONSTRAINTS)))
 $(eval $(call stage,route,flow/route.tcl flow/sram_clock_report.tcl flow/clock_trunk.tcl flow/clock_gates.tcl,$(BUILD)/cts/$(DESIGN).odb $(CONSTRAINTS)))
@@ -163,12 +190,13 @@ ci:
 # views, whose IR and EM reports rest on that run: release 2.0, then the ECO of release 2.1 on
 # its routed database. Every step runs, and the target fails when any of them failed.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
 OWN_CHECKS := scan-sim xsim mbist-faults em-check layout-check density-check handoff gating-report
 
 # $(call signoff_layout,CONFIG,RUN,LAYOUT) signs off one layout and runs the own checks on it
 define signoff_layout
 	@mkdir -p $(2)
-	@status=0; signoff run $(1) --out $(2) -j 8 $(SIGNOFF_FLAGS) | tee $(2).log; \
+	@status=0; signoff run $(1) --out $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee $(2).log; \
 	    grep -q '^SIGNOFF PASS' $(2).log || status=1; \
 	    failed=""; for check in $(OWN_CHECKS); do \
 	        $(MAKE) --no-print-directory $$check $(3) > $(2)/$$check.log 2>&1 || failed="$$failed $$check"; \
@@ -186,18 +214,39 @@ signoff-frozen: finish
 # fails the target rather than leaving release 2.1 out.
 NONREV_CONFIG := signoff/$(DESIGN)_nonrev.toml
 NONREV_OUT := $(BUILD)/signoff/$(DESIGN)_nonrev
-NONREV_LAYOUT := LAYOUT_BUILD=$(BUILD)/nonrev LAYOUT_SOURCES=$(BUILD)/nonrev/src LAYOUT_CONFIG=$(NONREV_CONFIG) \
+NONREV_LAYOUT := LAYOUT_BUILD=$(BUILD)/nonrev LAYOUT_SOURCES=. LAYOUT_CONFIG=$(NONREV_CONFIG) \
     LAYOUT_RUN=$(NONREV_OUT)
 signoff-nonrev:
 	@test -f mk/nonrev.mk || { echo "signoff-nonrev: FAIL, no build of release 2.1 (mk/nonrev.mk)"; exit 1; }
 	@$(MAKE) --no-print-directory nonrev
 	$(call signoff_layout,$(NONREV_CONFIG),$(NONREV_OUT),$(NONREV_LAYOUT))
 
+# Release 3.0, built by the main flow in a folder of its own; its own checks add the spare
+# modules' check.
+V3_CONFIG := signoff/$(DESIGN)_v3.toml
+V3_OUT := $(BUILD)/signoff/$(DESIGN)_v3
+V3_LAYOUT := LAYOUT_BUILD=$(V3) LAYOUT_SOURCES=. LAYOUT_CONFIG=$(V3_CONFIG) LAYOUT_RUN=$(V3_OUT) \
+    SCAN_REPORT=$(V3)/gplace/log HANDOFF_SPARES=1
+signoff-v3: OWN_CHECKS += spare-check
+signoff-v3:
+	@$(MAKE) --no-print-directory v3-finish
+	$(call signoff_layout,$(V3_CONFIG),$(V3_OUT),$(V3_LAYOUT))
+
+# The layouts are built one after the other, since release 2.1's ECO starts from release 2.0's
+# database, and then signed off side by side. Release 2.0's abstract, which the later releases'
+# abstracts are held to, is written before them.
+SIGNOFF_RELEASES := frozen nonrev v3
 signoff:
+	@mkdir -p $(BUILD)/signoff
+	@$(MAKE) --no-print-directory finish nonrev v3-finish $(BUILD)/handoff/$(DESIGN).lef
 	@failed=""; \
-	    $(MAKE) --no-print-directory signoff-frozen || failed="$$failed 2.0"; \
-	    $(MAKE) --no-print-directory signoff-nonrev || failed="$$failed 2.1"; \
-	    echo "signoff: releases 2.0 and 2.1 run, failed:$${failed:- none}"; \
+	    for release in $(SIGNOFF_RELEASES); do \
+	        $(MAKE) --no-print-directory signoff-$$release SIGNOFF_JOBS=5 > $(BUILD)/signoff/release_$$release.log 2>&1 & \
+	        eval "job_$$release=$$!"; done; \
+	    for release in $(SIGNOFF_RELEASES); do \
+	        eval "job=\$$job_$$release"; wait $$job || failed="$$failed $$release"; \
+	        cat $(BUILD)/signoff/release_$$release.log; done; \
+	    echo "signoff: releases 2.0 (frozen), 2.1 (nonrev) and 3.0 (v3) run, failed:$${failed:- none}"; \
 	    test -z "$$failed"
 
 # release 2.1's design, bench and mutants on its patched sources, guarded as signoff-nonrev is
@@ -205,6 +254,16 @@ ci-nonrev:
 	@test -f mk/nonrev.mk || { echo "ci-nonrev: FAIL, no patched sources of release 2.1 (mk/nonrev.mk)"; exit 1; }
 	@$(MAKE) --no-print-directory nonrev-src
 	@signoff run $(NONREV_CONFIG) --only design,bench,mutants --out $(BUILD)/signoff/ci_nonrev
+
+# Release 3.0, a base layout of the sources with spare modules, in a build folder of its own on
+# release 2.0's outline: make v3-finish, v3-route and so on run that stage of it.
+V3 := $(BUILD)/v3
+V3_MAKE = $(MAKE) --no-print-directory RELEASE=3.0 BUILD=$(V3) OUTLINE_DEF=$(BUILD)/floorplan/$(DESIGN).def
+ifneq ($(OUTLINE_DEF),)
+export OUTLINE_DEF
+endif
+v3-%: $(BUILD)/floorplan/$(DESIGN).odb
+	@$(V3_MAKE) $*
 
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan scan grid gplace place cts route final check)

@@ -160,6 +160,28 @@ set scan_flops {
 set scan_band 40.0
 set sync_first_stage {\.meta(\[[0-9]+\])?(\$|$)}
 
+# spare modules of a base layout: every standard cell within reach of a module centre, measured
+# Manhattan, from a diagonal lattice whose pitch leaves room for the module itself
+set spare_reach 250.0
+set spare_pitch 240.0
+set spare_logic {
+    inv   sg13g2_inv_2   2
+    nand2 sg13g2_nand2_2 2
+    nor2  sg13g2_nor2_2  2
+    aoi21 sg13g2_a21oi_1 1
+    oai21 sg13g2_o21ai_1 1
+    mux2  sg13g2_mux2_1  1
+    xor2  sg13g2_xor2_1  1
+    buf   sg13g2_buf_4   1
+}
+set spare_flop sg13g2_sdfrbp_1
+set spare_flops 2
+set spare_gate sg13g2_slgcp_1
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_reset_driver u_rst_ctrl.u_bypass
+set spare_sample 10.0
+
 # placement
 set place_density 0.5
 set dont_use {

@@ -119,6 +119,22 @@ set core_height [expr {ceil(($die_height - 2*$my) / $row_height) * $row_height}]
 set core_width [expr {ceil(($a * $die_height - 2*$mx) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2*$mx}]
 set die_height [expr {$core_height + 2*$my}]
+
+# A later base layout keeps the outline of the release before it, whatever the area of its own
+# netlist, so that pins, taps and macros stay where the chip has them.
+if {[info exists ::env(OUTLINE_DEF)]} {
+    set outline [open $::env(OUTLINE_DEF)]
+    set text [read $outline]
+    close $outline
+    if {![regexp {UNITS DISTANCE MICRONS ([0-9]+)} $text -> def_units]
+        || ![regexp {DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \)} $text -> width height]} {
+        error "no outline in $::env(OUTLINE_DEF)"
+    }
+    set die_width [expr {double($width) / $def_units}]
+    set die_height [expr {double($height) / $def_units}]
+    set core_width [expr {$die_width - 2*$mx}]
+    set core_height [expr {$die_height - 2*$my}]
+}
 set core_lx $mx
 set core_ly $my
 set core_ux [expr {$mx + $core_width}]

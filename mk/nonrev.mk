@@ -1,22 +1,15 @@
-.PHONY: nonrev nonrev-src nonrev-synth nonrev-cones nonrev-frozen nonrev-frozen-fails
+.PHONY: nonrev nonrev-synth nonrev-cones nonrev-frozen nonrev-frozen-fails
 
+# Release 2.1's function is the sources' own. Its ECO resynthesizes them with release 2.0's
+# script and patches the difference into release 2.0's routed database.
 NONREV := $(BUILD)/nonrev
-NONREV_PATCHES = $(sort $(wildcard eco/*.patch))
-NONREV_DESIGN := $(NONREV)/src/design.json
-NONREV_RTL = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(NONREV_DESIGN))
+NONREV_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-nonrev-src: $(NONREV_DESIGN)
 nonrev-synth: $(NONREV)/synth/$(DESIGN).v
 
-# sources with the patches of eco/ applied, in name order
-$(eval $(call stamp,nonrev/source,$(sort $(wildcard rtl/* tb/*)) design.json $(NONREV_PATCHES) scripts/eco_source.py))
-$(NONREV_DESIGN): $(NONREV)/source/inputs.sha256
-	@python3 scripts/eco_source.py $(NONREV)/src $(NONREV_PATCHES)
-
-# the patched copy, through the synthesis script of the frozen design
-$(eval $(call stamp,nonrev/synth,tools/synth.tcl $(NONREV)/source/inputs.sha256 $(CONSTRAINTS)))
-$(NONREV)/synth/$(DESIGN).v: $(NONREV)/synth/inputs.sha256 $(NONREV_DESIGN)
-	@echo "nonrev synth: $(NONREV_PATCHES)"
+$(eval $(call stamp,nonrev/synth,tools/synth.tcl $(NONREV_RTL) design.json $(CONSTRAINTS)))
+$(NONREV)/synth/$(DESIGN).v: $(NONREV)/synth/inputs.sha256
+	@echo "nonrev synth: $(words $(NONREV_RTL)) files"
 	@rm -rf $@ $@.new $(@D)/stages
 	@$(SYNTH_RUN) $@.new $(SDC) $(NONREV_RTL) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	@grep -E '^(cells|registers|area) ' $(@D)/log > $(@D)/cells.rpt

@@ -9,15 +9,15 @@ SCAN_OUT ?= $(LAYOUT_BUILD)/scan_test
 
 # kit cell and SRAM models, read in place
 SCAN_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SCAN_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LAYOUT_DESIGN)"))["macros"]))')
+SCAN_MACROS := $(if $(wildcard $(LAYOUT_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(LAYOUT_DESIGN)"))["macros"]))'))
 SCAN_MODELS = $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(foreach macro,$(SCAN_MACROS),$(SCAN_KIT)/sg13g2_sram/verilog/$(macro).v)
 
 # RTL and bench as the layout's design.json lists them, from the project's root as sign-off reads them
-SCAN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LAYOUT_DESIGN)"))["files"]))')
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LAYOUT_DESIGN)"))["bench"]["files"]))')
+SCAN_RTL := $(if $(wildcard $(LAYOUT_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(LAYOUT_DESIGN)"))["files"]))'))
+BENCH_FILES := $(if $(wildcard $(LAYOUT_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(LAYOUT_DESIGN)"))["bench"]["files"]))'))
 SCAN_SHIFT_TB := $(call layout_file,tb/scan_shift_tb.sv)
 XSIM_TB := $(call layout_file,tb/xprop_tb.sv)
 

@@ -5,8 +5,15 @@ import subprocess
 import sys
 from pathlib import Path
 
-out = Path(sys.argv[1])
-patches = [Path(name).resolve() for name in sys.argv[2:]]
+# with --reverse the patches are taken out again, in the opposite order, which gives the
+# sources of the release before them
+arguments = sys.argv[1:]
+reverse = "--reverse" in arguments
+arguments = [argument for argument in arguments if argument != "--reverse"]
+out = Path(arguments[0])
+patches = [Path(name).resolve() for name in arguments[1:]]
+if reverse:
+    patches.reverse()
 
 for name in ("rtl", "tb", "design.json"):
     target = out / name
@@ -21,11 +28,12 @@ shutil.copy("design.json", out / "design.json")
 
 # a patch that does not apply cleanly stops the copy
 for patch in patches:
-    result = subprocess.run(["patch", "-p1", "-s", "--no-backup-if-mismatch", "-i", str(patch)],
+    direction = ["-R"] if reverse else []
+    result = subprocess.run(["patch", "-p1", "-s", "--no-backup-if-mismatch", "--force", *direction, "-i", str(patch)],
                             cwd=out, capture_output=True, text=True)
     if result.returncode != 0:
-        sys.exit(f"{patch.name} does not apply:\n{result.stdout}{result.stderr}")
-    print(f"applied {patch.name}")
+        sys.exit(f"{patch.name} does not {'reverse' if reverse else 'apply'}:\n{result.stdout}{result.stderr}")
+    print(f"{'reversed' if reverse else 'applied'} {patch.name}")
 
 # rtl and tb paths point into the copy; documents and flow settings stay those of the checkout
 design = json.loads((out / "design.json").read_text())

@@ -1,5 +1,5 @@
 include = "signoff/congo_fpe.limits.toml"
-design = "design.json"
+design = "build/v20/src/design.json"
 
 # the run that gives the activity for power, the larger of the two peak candidates; each
 # prints the window of its peak phase
@@ -121,6 +121,8 @@ sources.VDD = [["TopMetal1", 435.08, 1687.22], ["TopMetal1", 1335.08, 1687.22], 
 sources.VSS = [["TopMetal1", 459.08, 1687.22], ["TopMetal1", 1359.08, 1687.22], ["TopMetal1", 2259.08, 1687.22],
                ["TopMetal1", 859.08, 10.00], ["TopMetal1", 2359.08, 10.00]]
 
+# the fault lands in the checkout's RTL, so release 2.0's copy is made again from it
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"
+build = "make v20-src"
 fails = "bench:run/test=mbist"
