@@ -9,6 +9,7 @@ SDC := constraints/flow.sdc
 # The sources hold release 2.1's function. Release 2.0 is built from a copy with the patches of
 # eco/ taken out again, release 3.0 from the sources as they stand, with spare modules.
 RELEASE ?= 2.0
+export RELEASE
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 V20 := $(BUILD)/v20
 ifeq ($(RELEASE),2.0)
@@ -37,8 +38,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl)) /opt/signoff/sdc.tcl
 SETTINGS := flow/config.tcl flow/libraries.tcl flow/rc.tcl $(ROUTER_HOOK)
 
-.PHONY: all synth floorplan place cts route eco finish image grid-image ir-estimate early equiv ci ci-flow ci-nonrev \
-    check-floorplan check-floorplan-fails signoff signoff-frozen signoff-nonrev clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco finish image grid-image ir-estimate early equiv ci ci-flow \
+    check-floorplan check-floorplan-fails signoff signoff-frozen signoff-nonrev signoff-v3 clean-flow FORCE
 
 all: cts
 
@@ -122,8 +123,9 @@ ir-estimate: $(BUILD)/place/$(DESIGN).odb flow/ir_estimate.tcl
 	    status=$$?; cat $(BUILD)/ir/ir.rpt 2>/dev/null; test $$status -eq 0 || { tail -5 $(BUILD)/ir/log; exit 1; }
 
 # constraints and taps of the placed design, as sign-off reads them
+EARLY_CONFIG ?= signoff/$(DESIGN).toml
 early: $(BUILD)/gplace/$(DESIGN).odb
-	@signoff run signoff/$(DESIGN).toml --early $(BUILD)/gplace/$(DESIGN).def
+	@signoff run $(EARLY_CONFIG) --early $(BUILD)/gplace/$(DESIGN).def
 
 # picture of the routed layout
 image: $(BUILD)/eco/$(DESIGN).odb flow/image.tcl
@@ -172,18 +174,21 @@ $(BUILD)/gplace/$(DESIGN).v: $(BUILD)/gplace/$(DESIGN).odb flow/write_netlist.tc
 equiv: $(BUILD)/gplace/$(DESIGN).v
 	@$(EQUIV_RUN) $(BUILD)/equiv $< $(BUILD)/synth/stages $(RTL)
 
-# the checks of every landing, release 2.0's and then release 2.1's; each step stops the run
-# when it fails
-CI_STEPS := function mbist-faults walker-proof walker-equiv ci-flow equiv early ci-nonrev
+# The checks of every landing: release 2.0's sources and bench on its copy, then release 3.0's
+# sources, bench and mutants, its flow through global placement with the floorplan check both ways,
+# the equivalence of that netlist with the sources, and sign-off's early checks on it. Each step
+# stops the run when it fails.
+CI_STEPS := function function-v3 mbist-faults walker-proof walker-equiv ci-flow equiv early
 ci:
+	@$(MAKE) --no-print-directory v20-src
 	@signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
-	@$(MAKE) --no-print-directory mbist-faults
+	@signoff run $(V3_CONFIG) --only design,bench,mutants,coverage --out $(BUILD)/signoff/ci_v3
+	@$(MAKE) --no-print-directory mbist-faults LAYOUT_SOURCES=. LAYOUT_BUILD=$(V3)
 	@$(MAKE) --no-print-directory walker-proof
 	@$(MAKE) --no-print-directory walker-equiv
-	@$(MAKE) --no-print-directory ci-flow
-	@$(MAKE) --no-print-directory equiv
-	@$(MAKE) --no-print-directory early
-	@$(MAKE) --no-print-directory ci-nonrev
+	@$(MAKE) --no-print-directory v3-ci-flow
+	@$(MAKE) --no-print-directory v3-equiv
+	@$(MAKE) --no-print-directory v3-early EARLY_CONFIG=$(V3_CONFIG)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Each release to GDS, the sign-off command, then the project's own checks and the hand-off
@@ -248,12 +253,6 @@ signoff:
 	        cat $(BUILD)/signoff/release_$$release.log; done; \
 	    echo "signoff: releases 2.0 (frozen), 2.1 (nonrev) and 3.0 (v3) run, failed:$${failed:- none}"; \
 	    test -z "$$failed"
-
-# release 2.1's design, bench and mutants on its patched sources, guarded as signoff-nonrev is
-ci-nonrev:
-	@test -f mk/nonrev.mk || { echo "ci-nonrev: FAIL, no patched sources of release 2.1 (mk/nonrev.mk)"; exit 1; }
-	@$(MAKE) --no-print-directory nonrev-src
-	@signoff run $(NONREV_CONFIG) --only design,bench,mutants --out $(BUILD)/signoff/ci_nonrev
 
 # Release 3.0, a base layout of the sources with spare modules, in a build folder of its own on
 # release 2.0's outline: make v3-finish, v3-route and so on run that stage of it.

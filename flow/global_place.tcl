@@ -13,6 +13,32 @@ source flow/scan_stitch.tcl
 
 # a buffer at every port, after the scan ports are stitched
 buffer_ports
+
+# Timing-driven placement can buffer an input ahead of buffer_ports, which then leaves the
+# input's other loads on the pin. They move behind that buffer from release 3.0 on, since release
+# 2.0's layout stays as it was built.
+set block [ord::get_db_block]
+set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "2.0"}]
+foreach port [expr {$release eq "2.0" ? {} : [all_inputs -no_clocks]}] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set buffer {}
+    set others {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {$buffer eq {} && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set buffer [$iterm getInst]
+        } else {
+            lappend others $iterm
+        }
+    }
+    if {$buffer ne {} && [llength $others]} {
+        set output [[$buffer findITerm X] getNet]
+        foreach iterm $others {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        puts "ports: [llength $others] loads of [$bterm getName] moved behind [$buffer getName]"
+    }
+}
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement
