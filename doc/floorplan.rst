@@ -768,11 +768,12 @@ target              what is held
 ``em-network``      the same check on a network worked out by hand, figure
                     for figure, and with ``em-network-fails`` its four planted
                     faults (tap, counterflow strap, two-way via array, rail)
-``layout-check``    cells and macros at most 54.5% of the core less the
-                    keep-out, the trunk rule's width and spacing on every
-                    routed piece of the ``clk`` and ``jtag_tck`` trunk nets,
-                    with a narrow piece counted as pin access only up to 2 um,
-                    and no shape of any layer in the keep-out of the GDS
+``layout-check``    cells and macros from 53.5% to 54.5% of the core less
+                    the keep-out, spare cells counted, the trunk rule's
+                    width and spacing on every routed piece of the ``clk``
+                    and ``jtag_tck`` trunk nets, with a narrow piece counted
+                    as pin access only up to 2 um, and no shape of any layer
+                    in the keep-out of the GDS
 ``density-check``   Metal5 and TopMetal1 under the kit's maximum density in
                     every window
 ==================  ===========================================================

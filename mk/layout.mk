@@ -89,7 +89,7 @@ $(LAYOUT_BAD_GDS): $(LAYOUT_GDS) tests/cases/gds_bad.py
 	@$(LAYOUT_PYTHON) tests/cases/gds_bad.py $< $@
 
 layout-check-fails: $(LAYOUT_ROUTED) $(LAYOUT_BAD_GDS) scripts/check_layout.tcl flow/clock_trunk.tcl scripts/gds_keepout.py \
-        tests/cases/layout_bad.tcl
+        tests/cases/layout_bad.tcl tests/cases/layout_sparse.tcl
 	@mkdir -p $(LAYOUT_OUT)
 	@if EDIT=tests/cases/layout_bad.tcl INPUT=$(LAYOUT_ROUTED) $(PNR_RUN) scripts/check_layout.tcl \
 	        > $(LAYOUT_OUT)/layout_bad.log 2>&1; then \
@@ -104,12 +104,19 @@ layout-check-fails: $(LAYOUT_ROUTED) $(LAYOUT_BAD_GDS) scripts/check_layout.tcl 
 	        '^     jtag_tck: [0-9.]* um of Metal4 at 0.200 um wide' \
 	        '^     [^ ]*jtag_tck: [0-9.]* um of Metal[0-9] at 0.400 um wide lies 0.300 um from jtag_tdi'; do \
 	    grep -q -- "$$fault" $(LAYOUT_OUT)/layout_bad.log || { echo "layout-check did not report: $$fault"; exit 1; }; done
+	@if EDIT=tests/cases/layout_sparse.tcl INPUT=$(LAYOUT_ROUTED) $(PNR_RUN) scripts/check_layout.tcl \
+	        > $(LAYOUT_OUT)/layout_sparse.log 2>&1; then \
+	    echo "layout-check passed tests/cases/layout_sparse.tcl"; exit 1; fi
+	@grep -q '^FAIL utilization$$' $(LAYOUT_OUT)/layout_sparse.log \
+	    && grep -q '^     [0-9.]*% of cells and macros against [0-9.]*% planned, under it by more than half a point$$' \
+	        $(LAYOUT_OUT)/layout_sparse.log \
+	    || { tail -20 $(LAYOUT_OUT)/layout_sparse.log; echo "layout-check did not fail the utilization under the plan"; exit 1; }
 	@if $(KEEPOUT_CHECK) $(LAYOUT_BAD_GDS) > $(LAYOUT_OUT)/keepout_bad.log 2>&1; then \
 	    cat $(LAYOUT_OUT)/keepout_bad.log; echo "keep-out check passed $(LAYOUT_BAD_GDS)"; exit 1; fi
 	@grep -q '^  30/0: ' $(LAYOUT_OUT)/keepout_bad.log \
 	    || { cat $(LAYOUT_OUT)/keepout_bad.log; echo "keep-out check did not report the Metal3 scrap"; exit 1; }
-	@echo "layout-check fails as planned: utilization, trunk rule, gate on the trunk, trunk width and trunk spacing on clk," \
-	    "trunk rule, width and spacing on jtag_tck, and the Metal3 scrap in the keep-out"
+	@echo "layout-check fails as planned: utilization over and under the plan, trunk rule, gate on the trunk, trunk width" \
+	    "and trunk spacing on clk, trunk rule, width and spacing on jtag_tck, and the Metal3 scrap in the keep-out"
 
 # Metal5 and TopMetal1 density in stepped windows of the GDS
 density-check: $(LAYOUT_GDS) scripts/metal_density.py

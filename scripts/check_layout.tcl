@@ -37,6 +37,9 @@ set keepout_core [expr {max(0, [$core xMax] - $keepout_x) * max(0, $keepout_y - 
 set core_area [expr {[um [$core dx]] * [um [$core dy]] - $keepout_core}]
 set area [dict create cells 0.0 macros 0.0 fillers 0.0 taps 0.0]
 set count [dict create cells 0 macros 0 fillers 0 taps 0]
+set spare_area 0.0
+set spare_cells 0
+set spare_modules {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     switch [$master getType] {
@@ -44,8 +47,14 @@ foreach inst [$block getInsts] {
         CORE_WELLTAP { set kind taps }
         default { set kind [expr {[$master isBlock] ? "macros" : "cells"}] }
     }
-    dict set area $kind [expr {[dict get $area $kind] + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    dict set area $kind [expr {[dict get $area $kind] + $cell_area}]
     dict incr count $kind
+    if {$kind eq "cells" && [regexp {^(spare_[0-9]+)_[a-z0-9]+_[0-9]+$} [$inst getName] -> module]} {
+        set spare_area [expr {$spare_area + $cell_area}]
+        incr spare_cells
+        dict incr spare_modules $module
+    }
 }
 dict for {kind value} $area {
     puts [format "     %-8s %6d  %10.0f um2" $kind [dict get $count $kind] $value]
@@ -54,8 +63,22 @@ set routed [expr {([dict get $area cells] + [dict get $area macros] + [dict get 
 set placed [expr {([dict get $area cells] + [dict get $area macros]) / $core_area}]
 puts [format "     core less keep-out %.0f um2, utilization %.1f%% routed, %.1f%% without fillers and taps, planned %.1f%%" \
     $core_area [expr {100 * $routed}] [expr {100 * $placed}] [expr {100 * $utilization}]]
+
+# spare modules count as cells
+if {$spare_cells} {
+    puts [format "     spare cells %d in %d modules, %.0f um2, utilization %.1f%% with them and %.1f%% without" $spare_cells \
+        [dict size $spare_modules] $spare_area [expr {100 * $placed}] [expr {100 * ($placed - $spare_area / $core_area)}]]
+} else {
+    puts "     no spare cells"
+}
+
+# within half a point of the plan
 if {$placed > $utilization + 0.005} {
     lappend faults [format "%.1f%% of cells and macros against %.1f%% planned" [expr {100 * $placed}] [expr {100 * $utilization}]]
+}
+if {$placed < $utilization - 0.005} {
+    lappend faults [format "%.1f%% of cells and macros against %.1f%% planned, under it by more than half a point" \
+        [expr {100 * $placed}] [expr {100 * $utilization}]]
 }
 if {[dict get $count macros] == 0 || [dict get $count cells] == 0} {
     lappend faults "no cells or no macros in the database"
