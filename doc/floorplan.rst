@@ -753,7 +753,7 @@ layers      nothing of the block on TopMetal2
 faults (``tests/cases/floorplan_bad.tcl``) and passes only if the check fails
 the settings, keep-out, pins, macros and scan groups.
 
-The routed layout has three more checks, and the supply current check has a
+The routed layout has four more checks, and the supply current check has a
 test of its own. Each has a ``-fails`` target that runs it on planted faults.
 
 ==================  ===========================================================
@@ -776,6 +776,13 @@ target              what is held
                     in the keep-out of the GDS
 ``density-check``   Metal5 and TopMetal1 under the kit's maximum density in
                     every window
+``spare-check``     on a layout with spare modules, every standard cell
+                    within 250 um of a module centre, each module complete
+                    and held in place, its inputs on its own tie-lows within
+                    the fanout limit, its logic outputs open, its gate on the
+                    ``clk`` tree, closed in function and clocking its two
+                    flops alone, and the flops reset from the reset bypass
+                    and each in a ``clk`` scan chain
 ==================  ===========================================================
 
 The flow stops on an unconstrained endpoint (floorplan and global placement),
