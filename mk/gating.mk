@@ -9,11 +9,14 @@ GATING_OUT ?= $(LAYOUT_BUILD)/gating
 GATING_UNITS ?= u_cfg,u_cc_rx,u_sec_mon,u_lane0,u_lane1,u_lane2,u_seq,u_walker,u_prot,u_act,u_mbist,u_tap
 GATING_FLOOR ?= 99
 
+# spare modules, whose flops and gates are counted apart from the units
+GATING_SPARES ?= ^spare_[0-9]+_
+
 GATING_MACROS := $(if $(wildcard $(LAYOUT_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(LAYOUT_DESIGN)"))["macros"]))'))
 GATING_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach macro,$(GATING_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 GATING_REPORT = python3 scripts/gating_report.py $(addprefix --liberty ,$(GATING_LIBERTY)) --clock clk --clock jtag_tck \
-    --gated-units $(GATING_UNITS) --min-share $(GATING_FLOOR)
+    --gated-units $(GATING_UNITS) --min-share $(GATING_FLOOR) --spares '$(GATING_SPARES)'
 
 # flops behind clock gates, by unit
 gating-report: scripts/gating_report.py

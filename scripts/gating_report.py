@@ -228,6 +228,7 @@ def main():
     parser.add_argument('--clock', action='append', required=True, help='clock port at the root of a tree')
     parser.add_argument('--gated-units', default='', help='units planned with clock gates, comma separated')
     parser.add_argument('--min-share', type=float, required=True, help='least share of gated flops, percent')
+    parser.add_argument('--spares', default='', help='pattern of the spare cells, counted apart from the units')
     options = parser.parse_args()
 
     faults = []
@@ -310,7 +311,15 @@ def main():
             traced[item] = result if result[0] is None else (result[0], result[1][before:])
         return result
 
+    # Spare flops and gates are counted apart, so that the units' figures and the gated share stay
+    # those of the design's own flops.
+    def is_spare(name):
+        return bool(options.spares) and re.match(options.spares, name) is not None
+
     # flops by unit
+    spare_flops = 0
+    spare_gated = 0
+    spare_roots = Counter()
     flops = Counter()
     gated = Counter()
     roots = defaultdict(Counter)
@@ -321,7 +330,11 @@ def main():
         if cell not in cells or not cells[cell]['flop']:
             continue
         unit = unit_of(name)
-        flops[unit] += 1
+        spare = is_spare(name)
+        if spare:
+            spare_flops += 1
+        else:
+            flops[unit] += 1
         clock_pins = [pin for pin, data in cells[cell]['pins'].items() if data.get('clock') == 'true' and pin in pins]
         nets = pins[clock_pins[0]] if len(clock_pins) == 1 else []
         if len(nets) != 1:
@@ -331,10 +344,15 @@ def main():
         if root is None:
             untraced.append(f'{name}: {gates}')
             continue
+        if gates:
+            gate_flops[gates[0]] += 1
+        if spare:
+            spare_roots[root] += 1
+            spare_gated += 1 if gates and is_spare(gates[0]) else 0
+            continue
         roots[unit][root] += 1
         if gates:
             gated[unit] += 1
-            gate_flops[gates[0]] += 1
 
     gate_roots = {}
     for name in gate_names:
@@ -356,18 +374,25 @@ def main():
     print(f'clock gating of {options.netlist}')
     print()
     print(f'{"unit":<14} {"flops":>7} {"gated":>7} {"share":>7} {"gates":>6}  clock roots')
-    gates_by_unit = Counter(unit_of(name) for name in gate_names)
+    design_gates = [name for name in gate_names if not is_spare(name)]
+    spare_gates = [name for name in gate_names if is_spare(name)]
+    gates_by_unit = Counter(unit_of(name) for name in design_gates)
     for unit in sorted(set(flops) | set(gates_by_unit)):
         share = 100.0 * gated[unit] / flops[unit] if flops[unit] else 0.0
         clock_text = ', '.join(f'{root} {count}' for root, count in sorted(roots[unit].items()))
         print(f'{unit:<14} {flops[unit]:>7} {gated[unit]:>7} {share:>6.1f}% {gates_by_unit[unit]:>6}  {clock_text}')
     total_share = 100.0 * total_gated / total if total else 0.0
-    print(f'{"total":<14} {total:>7} {total_gated:>7} {total_share:>6.1f}% {len(gate_names):>6}')
+    print(f'{"total":<14} {total:>7} {total_gated:>7} {total_share:>6.1f}% {len(design_gates):>6}')
+    if spare_flops or spare_gates:
+        share = 100.0 * spare_gated / spare_flops if spare_flops else 0.0
+        clock_text = ', '.join(f'{root} {count}' for root, count in sorted(spare_roots.items()))
+        print(f'{"spares":<14} {spare_flops:>7} {spare_gated:>7} {share:>6.1f}% {len(spare_gates):>6}  {clock_text}'
+              f'  (behind spare gates, not in the total)')
     print()
     if gate_names:
         width = max(len(name) for name in gate_names)
         print(f'{"gate":<{width}} {"flops":>7}  clock')
-        for name in sorted(gate_names):
+        for name in sorted(design_gates) + sorted(spare_gates):
             print(f'{name:<{width}} {gate_flops[name]:>7}  {gate_roots[name] or "untraced"}')
         print()
 
@@ -387,7 +412,7 @@ def main():
             print(f'PASS {name}')
 
     verdict('netlist read', faults)
-    verdict('every flop and gate traced to a clock port', untraced + ([] if total else ['no flops found']))
+    verdict('every flop and gate traced to a clock port', untraced + ([] if total else ['no flops of the design found']))
     planned = [unit for unit in options.gated_units.split(',') if unit]
     verdict('planned units gated', [f'{unit}: planned as gated, {flops[unit]} flops and none behind a gate'
                                     for unit in planned if gated[unit] == 0])
