@@ -1,4 +1,4 @@
-.PHONY: scan-sim scan-sim-fails xsim xsim-fails sweep-gate-fails
+.PHONY: scan-sim scan-sim-fails scan-count-fails xsim xsim-fails sweep-gate-fails
 
 # The netlist and the chain report are read as they stand, so these targets never start the flow.
 # Every layout takes the chain report of release 2.0's global placement, because an ECO that adds
@@ -26,6 +26,18 @@ SCAN_LENGTHS = sed -n 's/^scan: chain \([0-7]\) of \([0-9]*\) flops$$/+length\1=
 SCAN_CHAINS = lengths="$$($(SCAN_LENGTHS))"; count=$$(echo $$lengths | wc -w); \
     test $$count -eq 8 || { echo "scan shift: FAIL, $(SCAN_REPORT) gives $$count of 8 chain lengths"; exit 1; }
 
+# The chains must hold every scan flop of the netlist, spare flops included, since a flop that
+# the stitching missed shifts nothing and the simulation alone would not see it.
+define scan_count
+masters=$$(echo 'source flow/config.tcl; puts [lsort -unique [dict values $$scan_flops]]' | tclsh) \
+    && counts=$$(awk -v masters="$$masters" 'BEGIN { split(masters, list, " "); for (i in list) scan[list[i]] = 1 } \
+        scan[$$1] { flops++; if ($$2 ~ /^spare_[0-9]+_flop_/) spares++ } END { print flops + 0, spares + 0 }' $(1)) \
+    || { echo "scan shift: FAIL, no scan flop count of $(1)"; exit 1; }; \
+    set -- $$counts; chained=$$($(SCAN_LENGTHS) | awk -F = '{ sum += $$2 } END { print sum + 0 }'); \
+    echo "scan chains: $$chained flops in the chain report, $$1 scan flops in $(1), $$2 of them spare"; \
+    test "$$chained" -eq "$$1" || { echo "scan shift: FAIL, $$chained flops in chains against $$1 in the netlist"; exit 1; }
+endef
+
 # $(call scan_simulate,LOG,TOP,SOURCES AND PLUSARGS) leaves the exit status in LOG.status
 define scan_simulate
 mkdir -p $(dir $(1)); start=$$(date +%s.%N); \
@@ -43,7 +55,7 @@ endef
 
 scan-sim:
 	@test -s $(SCAN_NETLIST) || { echo "scan shift: FAIL, no netlist $(SCAN_NETLIST)"; exit 1; }
-	@$(SCAN_CHAINS); \
+	@$(SCAN_CHAINS); $(call scan_count,$(SCAN_NETLIST)); \
 	    echo "scan shift of $(SCAN_NETLIST), chains from $(SCAN_REPORT):" $$lengths; \
 	    $(call scan_simulate,$(SCAN_OUT)/shift.log,scan_shift_tb,$(SCAN_MODELS) $(SCAN_NETLIST) $(SCAN_SHIFT_TB) $$lengths)
 	@$(call scan_passed,$(SCAN_OUT)/shift.log,scan shift)
@@ -62,6 +74,19 @@ scan-sim-fails:
 	        END { exit short }' $(SCAN_OUT)/swapped.log \
 	    || { tail -5 $(SCAN_OUT)/swapped.log; echo "scan-sim-fails: FAIL, the swap did not fail chain 3 alone by one cycle"; exit 1; }
 	@echo "scan-sim-fails: PASS, the scan shift simulation fails on chain 3 alone, one cycle short, as planned"
+
+# a scan flop added to the netlist outside every chain must fail the count
+scan-count-fails:
+	@test -s $(SCAN_NETLIST) || { echo "scan-count-fails: FAIL, no netlist $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(SCAN_OUT)
+	@python3 tests/cases/scan_unstitched_flop.py $(SCAN_NETLIST) $(SCAN_OUT)/unstitched.v
+	@if ($(SCAN_CHAINS); $(call scan_count,$(SCAN_OUT)/unstitched.v)) > $(SCAN_OUT)/unstitched.log 2>&1; then \
+	    cat $(SCAN_OUT)/unstitched.log; echo "scan-count-fails: FAIL, the count passed the unstitched flop"; exit 1; fi
+	@cat $(SCAN_OUT)/unstitched.log
+	@awk '/^scan shift: FAIL, [0-9]+ flops in chains against [0-9]+ in the netlist$$/ && $$9 == $$4 + 1 { found = 1 } \
+	    END { exit !found }' $(SCAN_OUT)/unstitched.log \
+	    || { echo "scan-count-fails: FAIL, not one flop over the chain report"; exit 1; }
+	@echo "scan-count-fails: PASS, the netlist's one unstitched scan flop fails the count, as planned"
 
 xsim:
 	@test -s $(SCAN_NETLIST) || { echo "four-state reset: FAIL, no netlist $(SCAN_NETLIST)"; exit 1; }
