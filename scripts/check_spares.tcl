@@ -156,7 +156,7 @@ foreach {kind master count} $spare_logic {
     dict set expected $kind [list $master $count]
     foreach mterm [[$lib findMaster $master] getMTerms] {
         if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-            incr tied_inputs [expr {$count}]
+            incr tied_inputs $count
         }
     }
 }
