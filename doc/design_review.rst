@@ -13,15 +13,19 @@ review asked to be asserted. Findings E1 to E12 come from the review of the
 plan of the change to the supply EM method and the grid at the taps, made
 before that change by a reviewer who had no part in it and was given only the
 requirements, the specification, the floorplan and power document and the
-plan of the change. That review graded its findings high, medium or low. Each
+plan of the change. That review graded its findings high, medium or low.
 Findings N1 to N4 come from the review of the plan of release 2.1, the
 non-revertive protection groups made as an ECO, and N5 to N11 from a second
 review of that change, made before the RTL patch by a reviewer who had no part
 in it and was given only the requirements, the plan and the amended
-Protection section of the interface. Each
-finding is a failing case worked step by step. Each fix of R1 to G8 is part of
-the specification, and each fix of E1 to E12 is part of the supply EM check or
-the grid. Tests are the testbench runs, named by their ``+test`` argument.
+Protection section of the interface. Findings P1 to P5 come from the review
+of the spare-cell plan, made on the requirements, the plan and the records of
+releases 2.0 and 2.1 by working a spare-cell ECO on release 2.1's layout
+through the sign-off checks, the scan rules and later metal-only fixes. The
+plan was then changed from that ECO to a new base layout, release 3.0. Each
+finding is a failing case worked step by step. Each fix of R1 to G8 and of P1
+to P5 is part of the specification, and each fix of E1 to E12 is part of the
+supply EM check or the grid. Tests are the testbench runs, named by their ``+test`` argument.
 The first review also recomputed, and found consistent, the macro area and
 outline, the pins per edge, the SRAM read path, the port budgets, the derating
 of the EM limits, the IR figure and the peak macro power. The review of the
@@ -29,7 +33,11 @@ supply EM change found sound the die and core figures, the planned
 utilization, the tap positions and pin centres, the south tap straps clear of
 macros within 250 um, the four-lane peak power and IR drop, the band density
 arithmetic, the worst tap on TopMetal1, the orientation of currents on both
-nets, a missing node voltage failing the check, and linear scaling with power.
+nets, a missing node voltage failing the check, and linear scaling with power. The
+review of the spare-cell plan found sound a tie cell on every spare input, a
+spare flop in reset holding 0 from any start, the spare leakage against the
+power, IR and EM figures, the keep-out and macro halos kept clear, and the
+spares kept out of the size.
 
 .. list-table::
    :header-rows: 1
@@ -496,3 +504,55 @@ nets, a missing node voltage failing the check, and linear scaling with power.
      - minor
      - The table gives reason 0 for both switch rows.
      - ``prot`` (the scoreboard compares the reason of every command)
+   * - P1
+     - The first plan fixed 45 spare clusters, on a 200 um rule at half
+       pitch over four units. That rule needs 120 to 170 clusters, and each
+       cluster's 27 tied inputs need at least four tie cells at the fanout
+       limit of 8. The spares then come to 5% to 7% of the logic cells and
+       utilization to 54.4% to 54.7%, so count, spread and utilization cannot
+       all hold.
+     - serious
+     - The count follows from a 250 um grid, tie cells counted, and
+       utilization with the spares stays within half a point of 54%.
+     - the module distance check and the layout check on the placed design
+   * - P2
+     - A spare flop with its clock tied low is an unclocked register. It
+       leaves unconstrained endpoints in every mode, stands in no chain
+       although every flop is scanned, and is a register that neither the
+       RTL nor the synthesized netlist holds.
+     - serious
+     - Spare flops are placed before the clock tree and clocked by a spare
+       gate whose enable is tied low and whose test enable is ``scan_en``.
+       They are reset by the functional reset and stitched into the chains.
+     - sign-off's constrained, equivalence and RTL checks on a trial
+       database with a few modules, before the full layout, and the scan
+       shift simulation with the spare flops in the chains
+   * - P3
+     - A fix that needs a flop cannot be made in metal. After the clock tree
+       a spare flop needs a ninth load on a leaf built to the fanout limit,
+       which moves that leaf's arrival against 0.079 ns of hold slack, and
+       no tie-high is at hand for a flop without reset.
+     - serious
+     - Spare flops come with their clock built (P2), and every module has a
+       tie-high.
+     - the module check (each module's gate a sink of the clock tree, each
+       spare flop in a chain, one tie-high)
+   * - P4
+     - The planned rehearsal, an inverter pair and a cloned gate, is exactly
+       what the frozen logic item allows, so it could not fail on anything
+       that a real fix needs.
+     - minor
+     - No rehearsal. The release after 3.0 is a real metal-only change with
+       a patch of its own, using a flop, a MUX2 and an XOR2 of the modules.
+     - that release's sign-off with the base layers of release 3.0 kept
+   * - P5
+     - The distance rule was not derived from slack. A spare 100 um from the
+       walker's update logic adds 0.3 to 0.5 ns against +0.217 ns of slack,
+       so a fix there cannot be made in metal at any pitch.
+     - serious
+     - The delay that a spare at 250 um adds at the slow corner is derived,
+       and the endpoint groups with less slack are named as needing base
+       layers (*Congo-FPE specification*, section *Release 3.0*).
+     - the splice run, a spare spliced into the worst walker cone from the
+       nearest module and timed at the slow corner on extracted wires,
+       recorded with the derivation
