@@ -1435,3 +1435,169 @@ around a failure of the protection path. The timer sweep races of release 2.0
 run at a tick every 768 cycles, so the ``prot`` run stays near its old length.
 Fourteen mutants of the changed lines (``tests/cases/nonrev_*.patch``) are
 planted as faults of the ECO's sign-off, and each fails its run.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base layout of release 2.1's function with spare cells
+designed in, so that later changes of function can be made in the metal layers
+alone. Releases 2.0 and 2.1 have no spare cells, and any change to them needs
+new base layers. Release 3.0 keeps release 2.0's outline, macro places, pins,
+taps, supply grid and clock plan, and *Congo-FPE floorplan and power* holds
+for it except where this section differs.
+
+In release 3.0 the sources of record hold release 2.1's function. The change
+of ``eco/rtl.patch`` and ``eco/tb.patch`` is made in ``rtl/`` and ``tb/``, and
+``eco/`` keeps both patches as the record of the change. Release 2.0 is built
+from a copy of the sources with the patches reversed. The RTL is otherwise
+frozen.
+
+The size of release 3.0 is the cell count of its synthesized netlist, 28,572
+cells for release 2.1's function. The spare cells are not in that netlist.
+They are never counted in the size, and they are reported apart, with kind and
+place, in the hand-off views. The timing goals are those of release 2.0:
+setup slack of at least +0.234 ns at sign-off, and hold met at the fast
+corner. The fixes of findings P1 to P5 of *Congo-FPE design review* are part
+of this section.
+
+Spare module
+~~~~~~~~~~~~
+
+Spare cells stand in modules of 19 cells, named ``spare_NN``, whose cells are
+named ``spare_NN_KIND_M``, with ``M`` counting the cells of one kind from 0.
+The widths are those of the kit's cell LEF, and every cell is one row (3.78 um)
+tall.
+
+==========  ===================  =====  ===========  ====
+kind        cell                 count  width (um)   row
+==========  ===================  =====  ===========  ====
+``flop``    ``sg13g2_sdfrbp_1``  2      18.24        1
+``gate``    ``sg13g2_slgcp_1``   1      8.16         1
+``inv``     ``sg13g2_inv_2``     2      1.92         2
+``nand2``   ``sg13g2_nand2_2``   2      2.88         2
+``nor2``    ``sg13g2_nor2_2``    2      2.88         2
+``aoi21``   ``sg13g2_a21oi_1``   1      2.40         2
+``oai21``   ``sg13g2_o21ai_1``   1      2.40         2
+``mux2``    ``sg13g2_mux2_1``    1      4.80         2
+``xor2``    ``sg13g2_xor2_1``    1      3.84         2
+``buf``     ``sg13g2_buf_4``     1      3.84         2
+``tielo``   ``sg13g2_tielo``     4      1.92         2
+``tiehi``   ``sg13g2_tiehi``     1      1.92         2
+==========  ===================  =====  ===========  ====
+
+The first row holds ``flop_0``, the gate and ``flop_1`` (44.64 um), and the
+second the logic cells and the ties (42.24 um). A module is therefore 44.64 x
+7.56 um, and its cells cover 86.88 x 3.78 = 328.41 um2.
+
+The logic cells have 22 inputs. With the data inputs of both flops and the
+gate's enable, 25 inputs are held low. The Liberty's fanout limit of 8 makes
+that four tie-low cells, each with at most 8 loads. No input goes to a supply
+rail, so a fix can lift any input from its tie in metal. The tie-high drives
+nothing and is kept for a later flop without reset or an input that must be
+high. The outputs of spare cells drive nothing.
+
+The flops and the gate are connected as follows.
+
+============================  ==================================================
+pin                           net
+============================  ==================================================
+flop ``D``                    tie-low
+flop ``RESET_B``              ``func_rst_n``, the output of ``u_rst_ctrl.u_bypass``,
+                              which resets every functional register
+flop ``CLK``                  the module's gate, ``GCLK``
+flop ``SCE``                  ``scan_en``
+flop ``SCD`` and ``Q``        one of the seven ``clk`` chains
+gate ``CLK``                  ``clk``, a sink of the clock tree like the units'
+                              gates
+gate ``GATE``                 tie-low
+gate ``SCE``                  ``scan_en``
+============================  ==================================================
+
+In function and MBIST the gate is closed, so each spare flop holds 0. It
+resets to 0 with ``func_rst_n``, which is held through every MBIST run, and its
+data input is low. In scan shift ``scan_en`` opens the gate and the flops
+shift in their chain, and in capture the gate is closed and they keep the
+shifted bit. ``test_mode`` routes ``rst_n`` to ``func_rst_n`` as for every
+functional register. A fix that needs state takes a spare flop with its clock
+already built, moves the gate's enable from its tie to the new condition and
+the flop's data input to the new logic, all in metal.
+
+The modules are placed at fixed (FIRM) sites after the floorplan, before
+global placement, so that placement works around them and the clock tree and
+the scan stitching take them in like any other cell. The spare flops are
+stitched by place with every other ``clk`` flop, so each of the seven ``clk``
+chains grows by about two flops for every seven modules. Chain 7 is unchanged.
+
+Grid and pitch
+~~~~~~~~~~~~~~
+
+Every standard cell must stand within 250 um of a module's centre, measured
+Manhattan between the centres. The points within a Manhattan distance ``a`` of
+a centre form a diamond, a square turned by 45 degrees with a diagonal of
+``2a``. The modules therefore stand on a diagonal lattice, at ``(x0 + i * a,
+y0 + j * a)`` with ``i + j`` even. Any point lies in a square of side ``a``
+with two lattice points at opposite corners, at ``(0, 0)`` and ``(a, a)``
+relative to the square, and is within ``a`` of one of them, because ``x + y``
+and ``2a - x - y`` cannot both exceed ``a``. Each lattice point covers ``2 *
+a**2``, twice what a square grid of the same reach covers.
+
+The pitch ``a`` is 240 um, the 250 um rule less 10 um. A module's centre can
+stand up to 8.04 um from its lattice point, 3.78 um for its own half height,
+3.78 um for the snap to the rows and 0.48 um for the snap to the sites.
+
+A lattice point that falls on a macro, its halo or the keep-out moves to the
+nearest free standard-cell rows. A coverage pass over the free rows then adds
+a module wherever a point of the rows is left farther than 250 um from every
+module centre.
+
+===========================================  ===========================
+quantity                                     value
+===========================================  ===========================
+standard-cell rows, release 2.0's floorplan  2,559,826 um2 in 1,090 rows
+area covered by one module, ``2 * a**2``     115,200 um2
+modules for the rows alone                   22.2
+modules for the whole core                   39.2 (4,510,808 um2)
+lattice points over the core                 52
+estimate with the coverage pass              60 to 66
+modules of release 3.0                       (count of run r85)
+===========================================  ===========================
+
+The rows alone would need 22.2 modules if their diamonds did not overlap, but
+the lattice must reach within 10 um of every edge of the core. The core,
+2693.76 x 1674.54 um, spans 12 pitches across and 7 up, which gives 13 x 8
+lattice nodes and 52 lattice points. The macros, their halos and the gaps
+between back-to-back macros hold no rows, about 42% of the core less the
+keep-out. Points moved off them leave parts of their diamonds uncovered, and
+the coverage pass adds modules there. On the rows of release 2.1's layout, a
+trial of the lattice and the coverage pass at five offsets of the lattice,
+outside the flow, came to 60 to 66 modules. Each module holds five tie cells,
+so the estimate is 300 to 330 tie cells among 1,140 to 1,254 spare cells,
+with 120 to 132 spare flops.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+Utilization is counted as in *Congo-FPE floorplan and power*, cells and
+macros over the core less its part of the keep-out (4,453,550 um2), and
+must stay within half a point of 54% with the spares counted. Release 2.0
+reads 53.8% (773,214 um2 of standard cells, r77 and r82). Release 2.1's
+synthesized cells are 745 um2 smaller than release 2.0's (2,168,911 against
+2,169,657 um2 with the macros), and the tree and repair took 19.0% of the
+cells and scan flops on release 2.0's layout, which gives about 772,300 um2
+for release 3.0 without the spares.
+
+==========================================  ====================================
+quantity                                    value
+==========================================  ====================================
+standard cells without spares               about 772,300 um2
+macros (12)                                 1,623,459 um2
+utilization without spares                  53.8%
+spare cells of 60 to 66 modules             19,705 to 21,675 um2
+utilization with spares                     54.2% to 54.3%
+bound                                       53.5% to 54.5%
+==========================================  ====================================
+
+The spare gates add one sink of the clock tree for each module, and the spare
+flops two loads of the ``scan_en`` tree. Their buffers fall within the tree
+and repair allowance. The layout check's bound of 54.5% holds with 0.2 points
+to spare.
