@@ -1601,3 +1601,126 @@ The spare gates add one sink of the clock tree for each module, and the spare
 flops two loads of the ``scan_en`` tree. Their buffers fall within the tree
 and repair allowance. The layout check's bound of 54.5% holds with 0.2 points
 to spare.
+
+Delay of a spare
+~~~~~~~~~~~~~~~~
+
+A fix that takes a spare gate up to 250 um from the net that it changes adds a
+wire of up to 250 um from the net to the spare's input, the spare itself, and
+a wire of up to 250 um back to the receiving pin. ``make spare-delay``
+(``scripts/spare_delay.py``) derives the added delay at the slow corner from
+the kit's slow Liberty, the wire settings of ``flow/rc.tcl`` and the
+extraction of a signed-off layout. The figures below come from release 2.1's
+sign-off, run r83, with ``LAYOUT_BUILD=build/nonrev`` and
+``LAYOUT_RUN=build/signoff/congo_fpe_nonrev``.
+
+Such nets route on Metal2 and Metal3. The flow's settings are the platform's
+correlated figures, and sign-off extracts with the kit's rules and scales the
+capacitance by 1.12 at the slow corner. The extracted figures are fitted over
+the 1,171 nets of 100 um or more that route on Metal2 and Metal3 alone, with
+their routed lengths from the DEF.
+
+==========  ============  ==========  ================  ===============
+layer       flow          flow        extracted,        extracted,
+            (ohm/um)      (fF/um)     slow (ohm/um)     slow (fF/um)
+==========  ============  ==========  ================  ===============
+Metal2      2.535         0.169       0.436             0.129
+Metal3      1.543         0.183       0.442             0.149
+signal      2.073         0.173
+per via                               20.1              0.208
+==========  ============  ==========  ================  ===============
+
+The flow's resistance is 3.5 to 5.8 times the extracted one, and its
+capacitance 1.2 to 1.3 times. The derivation takes the extracted figures,
+because sign-off's slack rests on them, with the larger of the two layers
+each way (0.442 ohm/um and 0.149 fF/um), the route at its Manhattan length and
+four vias a wire (a Via1 and a Via2 at each end) lumped at the driving end.
+The net's driver and the receiving cell are ``sg13g2_nand2_1``, a gate of
+drive 1 like most of the netlist, with a 0.1 ns input slew and a 10 fF load.
+Each cell is timed on its worst arc, rising or falling, at the slew that
+reaches it, and a wire's slew adds as ``ln 9`` times its Elmore delay. The
+total carries the 5% late derate of the constraints. The kit's Liberty and the
+platform's copy, which the flow and sign-off read, give the same figures for
+these cells.
+
+====================  ======  ======  =====  ======  =========  =====  =========
+spare at 250 um (ns)  driver  wire    spare  wire    receiver   total  total,
+                              out            back                      flow rc
+====================  ======  ======  =====  ======  =========  =====  =========
+``sg13g2_inv_2``      0.296   0.006   0.301  0.006   0.035      0.676  0.855
+``sg13g2_nand2_2``    0.296   0.006   0.378  0.006   0.055      0.778  0.969
+``sg13g2_nor2_2``     0.296   0.006   0.425  0.006   0.071      0.845  1.027
+``sg13g2_a21oi_1``    0.279   0.006   0.636  0.006   0.122      1.100  1.331
+``sg13g2_o21ai_1``    0.281   0.006   0.718  0.006   0.139      1.207  1.450
+``sg13g2_mux2_1``     0.291   0.006   0.533  0.006   0.049      0.928  1.087
+``sg13g2_xor2_1``     0.296   0.006   0.643  0.006   0.119      1.123  1.350
+``sg13g2_buf_4``      0.283   0.006   0.350  0.006   -0.006     0.670  0.806
+====================  ======  ======  =====  ======  =========  =====  =========
+
+The wires themselves add only 6 ps each. The delay comes from their
+capacitance, 37 fF for 250 um, which the net's driver must now carry (0.28 to
+0.30 ns) and which the spare drives back at the slow input slew that the
+driver gives it. The receiver's column is the change of its delay with its
+input slew. The weakest kinds take longest, the OAI21 and AOI21 of drive 1
+and the XOR2.
+
+=================  =====  =====  =====  =====  =====
+added delay (ns)   50 um  100    150    200    250
+                          um     um     um     um
+=================  =====  =====  =====  =====  =====
+``inv``            0.188  0.304  0.424  0.547  0.676
+``nand2``          0.254  0.381  0.510  0.640  0.778
+``nor2``           0.282  0.425  0.567  0.704  0.845
+``aoi21``          0.360  0.549  0.737  0.917  1.100
+``oai21``          0.404  0.608  0.814  1.010  1.207
+``mux2``           0.444  0.573  0.698  0.813  0.928
+``xor2``           0.391  0.581  0.768  0.944  1.123
+``buf``            0.286  0.386  0.484  0.577  0.670
+=================  =====  =====  =====  =====  =====
+
+A fix may need any kind, so the delay that a spare at 250 um adds is taken as
+1.21 ns, that of the OAI21. A route 10% longer than its Manhattan length adds
+about 0.07 ns to a NAND2. The flow's wire figures would give 1.45 ns, so the
+router's own timing of a fix reads later than sign-off.
+
+The setup endpoints of release 2.1's sign-off (func mode, slow corner) are
+grouped by the unit of their register, the macro of their pin or the output
+ports. Five groups have endpoints with less slack than 1.21 ns.
+
+=======================  =========  ===========  ==============
+group                    endpoints  worst slack  under 1.21 ns
+                                    (ns)
+=======================  =========  ===========  ==============
+``u_walker`` macro pins  928        +0.217       74
+``u_cfg``                1,296      +0.292       13
+``u_sec_mon``            402        +0.335       62
+``u_prot``               3,741      +1.108       1
+``u_act``                543        +1.201       2
+=======================  =========  ===========  ==============
+
+Every other group has 1.22 ns or more, the walker's own registers +1.223 ns,
+``u_seq`` +1.396 ns, the lanes +1.794 ns and the output ports +2.179 ns. The
+walker's pins are the address, data, mask and enable pins of ``sec_tab``,
+``lsp_tab0`` and ``lsp_tab1`` and the enables of ``pw_tab0`` and ``pw_tab1``.
+In ``cfg`` they are the configuration response (``second_data``) and the
+parser (``pstate``, ``target``, ``status``), in ``sec_mon`` the served
+section (``above_last``, ``applied``, ``event_section``, ``event_level``), in
+``prot`` ``write_event`` and in ``act`` one bit each of ``acf_slot0`` and
+``acf_slot1``. A fix whose changed net ends at one of these endpoints needs
+base layers, unless a nearer spare of a faster kind fits its slack in the
+table by distance. The worst walker pin into ``sec_tab`` has less slack than
+any kind but the inverter adds at 50 um.
+
+The groups are those of release 2.1's layout. Release 3.0's own sign-off
+replaces them, and the splice run times a spare spliced into the worst walker
+cone from the nearest module, at the slow corner on extracted wires:
+(splice figure of run r85).
+
+Checks
+~~~~~~
+
+Besides the sign-off command, release 3.0 is held by the module distance
+check (every standard cell within 250 um of a module centre), the module check
+(each module's cells and ties, its gate a sink of the clock tree, each spare
+flop behind its module's gate and in a chain, one tie-high) and the layout
+check's utilization on the placed design.
