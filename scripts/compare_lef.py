@@ -6,8 +6,14 @@ from pathlib import Path
 
 SUPPLY = ('POWER', 'GROUND')
 SHAPES = ('RECT', 'POLYGON', 'PATH', 'VIA')
-# pin statements that this comparison reads and reports, but does not hold
-REPORTED = ('ANTENNA',)
+# Antenna figures of the cells at a pin may not fall and those of the block's wiring may not
+# rise by more than this share of the reference figure, or by less than the floor, in um2 or
+# in the ratio's own unit. The chip's antenna check takes its margins from the reference.
+ANTENNA_CELLS = ('ANTENNAGATEAREA', 'ANTENNADIFFAREA')
+ANTENNA_WIRING = ('ANTENNAPARTIALMETALAREA', 'ANTENNAPARTIALMETALSIDEAREA', 'ANTENNAPARTIALCUTAREA',
+                  'ANTENNAMAXAREACAR', 'ANTENNAMAXSIDEAREACAR', 'ANTENNAMAXCUTCAR')
+ANTENNA_SHARE = 0.10
+ANTENNA_FLOOR = 0.1
 
 
 def coordinate(word):
@@ -45,7 +51,7 @@ def read_abstract(path, design):
         elif key == 'SIZE':
             macro['size'] = (words[1], words[3])
         elif key == 'PIN':
-            pin = {'direction': None, 'use': 'SIGNAL', 'shape': None, 'ports': [], 'antenna': []}
+            pin = {'direction': None, 'use': 'SIGNAL', 'shape': None, 'ports': [], 'antenna': {}, 'model': None}
             macro['pins'][words[1]] = pin
         elif key == 'OBS':
             obstruction = True
@@ -70,8 +76,13 @@ def read_abstract(path, design):
             pin['direction'] = words[1]
         elif key == 'USE':
             pin['use'] = words[1]
-        elif key.startswith(REPORTED):
-            pin['antenna'].append(' '.join(words))
+        elif key == 'ANTENNAMODEL':
+            pin['model'] = words[1]
+        elif key in ANTENNA_CELLS + ANTENNA_WIRING:
+            layer = words[3] if len(words) > 3 and words[2] == 'LAYER' else ''
+            if (key, layer) in pin['antenna']:
+                raise ValueError(f'{path} line {number}: {key} given twice on {layer or "no layer"}')
+            pin['antenna'][(key, layer)] = float(words[1])
         elif key == 'SHAPE':
             pin['shape'] = words[1]
         elif key == 'PORT':
@@ -120,6 +131,35 @@ def compare_pins(reference, other, names, label):
     return same, faults
 
 
+def compare_antenna(reference, other):
+    """Antenna figures of every pin that both abstracts hold, each on its own layer.
+
+    A figure of the cells at the pin (gate and diffusion area) that falls, or a figure of the
+    block's wiring that rises, makes the chip's antenna ratio worse, so only that side is held.
+    A figure on a layer that the reference lacks counts against zero."""
+    faults = []
+    figures = 0
+    held = 0
+    for name in sorted(set(reference) & set(other)):
+        before, after = reference[name], other[name]
+        figures += len(before['antenna'])
+        held += bool(before['antenna'] or after['antenna'])
+        if before['model'] != after['model']:
+            faults.append(f'antenna {name}: ANTENNAMODEL {after["model"]}, {before["model"]} in the reference')
+        for key, layer in sorted(set(before['antenna']) | set(after['antenna'])):
+            old, new = before['antenna'].get((key, layer)), after['antenna'].get((key, layer))
+            where = f'{key} {layer}'.strip()
+            slack = max(ANTENNA_FLOOR, ANTENNA_SHARE * (old or 0.0))
+            if key in ANTENNA_CELLS:
+                if new is None:
+                    faults.append(f'antenna {name}: no {where}, {old:g} in the reference')
+                elif old is not None and new < old - slack:
+                    faults.append(f'antenna {name}: {where} {new:g}, {old:g} in the reference')
+            elif (new or 0.0) > (old or 0.0) + slack:
+                faults.append(f'antenna {name}: {where} {new:g}, {"none" if old is None else f"{old:g}"} in the reference')
+    return faults, figures, held
+
+
 def main():
     parser = argparse.ArgumentParser(description='pins and supply taps of a LEF abstract against a reference')
     parser.add_argument('reference')
@@ -157,10 +197,12 @@ def main():
     if not names(reference['pins'], False):
         faults.append('the reference has no signal pin')
 
-    antenna = [name for name in sorted(set(reference['pins']) & set(abstract['pins']))
-               if reference['pins'][name]['antenna'] != abstract['pins'][name]['antenna']]
-    groups.append(f'antenna figures differ on {len(antenna)} pins{": " + ", ".join(antenna[:8]) if antenna else ""}'
-                  f'{" and more" if len(antenna) > 8 else ""} (reported, not held)')
+    antenna, figures, held = compare_antenna(reference['pins'], abstract['pins'])
+    groups.append(f'antenna figures: {figures} on {held} pins, cell figures at most {ANTENNA_SHARE:.0%} lower and '
+                  f'wiring figures at most {ANTENNA_SHARE:.0%} higher than the reference, or {ANTENNA_FLOOR:g}')
+    if not figures:
+        faults.append('the reference has no antenna figure')
+    faults += antenna
 
     for line in groups:
         print(f'     {line}')
@@ -169,9 +211,10 @@ def main():
     if len(faults) > 40:
         print(f'     and {len(faults) - 40} more')
     if faults:
-        print(f'FAIL abstract comparison: {len(faults)} differences in size, obstruction layers, pins and taps')
+        print(f'FAIL abstract comparison: {len(faults)} differences in size, obstruction layers, pins, taps and antenna figures')
         return 1
-    print(f'PASS abstract comparison: size, obstruction layers, {len(abstract["pins"])} pins and their shapes as in the reference')
+    print(f'PASS abstract comparison: size, obstruction layers, {len(abstract["pins"])} pins, their shapes and their antenna '
+          'figures as in the reference')
     return 0
 
 

@@ -38,8 +38,26 @@ def main():
     text = plant(text, r'(^  PIN VDD\n.*?RECT  )(\S+)', lambda found: f'{found.group(1)}{float(found.group(2)) - 2:g}')
     expected += ['tap pin VSS: ports none added, TopMetal1 RECT', 'tap pin VDD: ports TopMetal1 RECT', 'tap shapes: VDD 5, VSS 4']
 
+    # Metal4 area of cfg_in_valid 20% larger, and Metal5 area 5% larger, which stays inside the tolerance
+    def scaled(factor):
+        return lambda found: f'{found.group(1)}{float(found.group(2)) * factor:.6f}'
+    text = plant(text, r'(^  PIN cfg_in_valid\n.*?ANTENNAPARTIALMETALAREA )(\S+)(?= LAYER Metal4)', scaled(1.2))
+    text = plant(text, r'(^  PIN cfg_in_valid\n.*?ANTENNAPARTIALMETALAREA )(\S+)(?= LAYER Metal5)', scaled(1.05))
+    expected += ['antenna cfg_in_valid: ANTENNAPARTIALMETALAREA Metal4 72.8039, 60.6699 in the reference']
+
+    # acf_data[11] driven through half the diffusion, and routed on Metal3 as well
+    text = plant(text, r'(^  PIN acf_data\[11\]\n.*?ANTENNADIFFAREA )(\S+)', scaled(0.5))
+    text = plant(text, r'(^  PIN acf_data\[11\]\n.*?)(^    ANTENNAPARTIALMETALSIDEAREA)',
+                 r'\1    ANTENNAPARTIALMETALAREA 1.500000 LAYER Metal3 ;\n\2')
+    expected += ['antenna acf_data[11]: ANTENNADIFFAREA Metal2 0.3543, 0.7086 in the reference',
+                 'antenna acf_data[11]: ANTENNAPARTIALMETALAREA Metal3 1.5, none in the reference']
+
+    # prot_ready without its gate area
+    text = plant(text, r'(^  PIN prot_ready\n.*?)^    ANTENNAGATEAREA [^\n]*\n', r'\1')
+    expected += ['antenna prot_ready: no ANTENNAGATEAREA Metal2, 0.7254 in the reference']
+
     (target / Path(sys.argv[1]).name).write_text(text)
-    expected += ['FAIL abstract comparison: 6 differences']
+    expected += ['FAIL abstract comparison: 10 differences']
     (target / 'expected.txt').write_text('\n'.join(expected) + '\n')
     print(f'lef_bad: {len(expected)} lines expected from the comparison of {target / source.name}')
 
