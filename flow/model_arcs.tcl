@@ -77,9 +77,56 @@ proc worst {side args} {
     lindex [find_timing_paths -path_delay $side {*}$args] 0
 }
 
-proc row {table type side port clock value span through} {
-    puts $table [format "%s\t%s\t%s\t%s\t%.5f\t%.5f\t%d\t%s" $type $side $port $clock $value $span \
-        [dict exists $::excepted $port] $through]
+proc row {table type side port clock point load value span through} {
+    lassign $point clock_slew input_slew
+    puts $table [format "%s\t%s\t%s\t%s\t%.4f\t%.4f\t%.4f\t%.5f\t%.5f\t%d\t%s" $type $side $port $clock \
+        $clock_slew $input_slew $load $value $span [dict exists $::excepted $port] $through]
+}
+
+# slews and loads of the comparison, chosen from the model's tables
+set points {}
+set file [open $::env(POINTS)]
+foreach line [lrange [split [string trim [read $file]] \n] 1 end] {
+    lappend points [split $line \t]
+}
+close $file
+set loads {}
+set file [open $::env(LOADS)]
+foreach line [lrange [split [string trim [read $file]] \n] 1 end] {
+    set fields [split $line \t]
+    dict set loads [lindex $fields 0] [lrange $fields 1 end]
+}
+close $file
+if {![llength $points] || ![dict size $loads]} {
+    error "no points in $::env(POINTS) or no loads in $::env(LOADS)"
+}
+
+set clock_ports {}
+foreach arc [dict keys $arcs] {
+    dict set clock_ports [lindex $arc 1] 1
+}
+set clock_ports [get_ports [dict keys $clock_ports]]
+set data_ports {}
+foreach port [all_inputs] {
+    if {[lsearch -exact $clock_ports $port] < 0} {
+        lappend data_ports $port
+    }
+}
+
+proc apply_point {point} {
+    lassign $point clock_slew input_slew step
+    set_input_transition $clock_slew $::clock_ports
+    set_input_transition $input_slew $::data_ports
+    dict for {port values} $::loads {
+        set_load -pin_load [lindex $values $step] [get_ports $port]
+    }
+}
+
+proc port_load {port step} {
+    if {![dict exists $::loads $port]} {
+        return 0.0
+    }
+    lindex [dict get $::loads $port] $step
 }
 
 # Setup and hold carry the signed-off derates, as in the model, and count from the
@@ -88,62 +135,71 @@ proc row {table type side port clock value span through} {
 set table [open $::env(OUT) w]
 puts $table "# layout $::env(DEF)"
 puts $table "# parasitics $::env(SPEF)"
-puts $table "type\tside\tport\tclock\tvalue\tspan\texcepted\tthrough"
-foreach arc [lsort [dict keys $arcs]] {
-    lassign $arc port clock type
-    if {[string match *_edge $type]} {
-        continue
+puts $table "type\tside\tport\tclock\tclock_slew\tinput_slew\tload\tvalue\tspan\texcepted\tthrough"
+foreach point $points {
+    apply_point $point
+    foreach arc [lsort [dict keys $arcs]] {
+        lassign $arc port clock type
+        if {[string match *_edge $type]} {
+            continue
+        }
+        set edge [expr {[string match *falling $type] ? "fall" : "rise"}]
+        set side [expr {[string match setup* $type] ? "max" : "min"}]
+        set path [worst $side -from [get_ports $port] -${edge}_to [get_clocks $clock]]
+        if {$path eq ""} {
+            continue
+        }
+        set data [$path data_arrival_time]
+        set latency [$path target_clk_delay]
+        if {$side eq "max"} {
+            set value [expr {$data + [$path margin] - $latency}]
+        } else {
+            set value [expr {$latency + [$path margin] - $data}]
+        }
+        row $table $type $side $port $clock $point 0.0 [expr {$value * 1e9}] [expr {($data + $latency) * 1e9}] \
+            [get_full_name [get_property $path endpoint]]
     }
-    set edge [expr {[string match *falling $type] ? "fall" : "rise"}]
-    set side [expr {[string match setup* $type] ? "max" : "min"}]
-    set path [worst $side -from [get_ports $port] -${edge}_to [get_clocks $clock]]
-    if {$path eq ""} {
-        continue
-    }
-    set data [$path data_arrival_time]
-    set latency [$path target_clk_delay]
-    if {$side eq "max"} {
-        set value [expr {$data + [$path margin] - $latency}]
-    } else {
-        set value [expr {$latency + [$path margin] - $data}]
-    }
-    row $table $type $side $port $clock [expr {$value * 1e9}] [expr {($data + $latency) * 1e9}] \
-        [get_full_name [get_property $path endpoint]]
+    puts "arcs: setup and hold at clock slew [lindex $point 0] ns and input slew [lindex $point 1] ns"
 }
 
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-foreach arc [lsort [dict keys $arcs]] {
-    lassign $arc port clock type
-    if {![string match *_edge $type]} {
-        continue
-    }
-    set clock_object [get_clocks $clock]
-    set edge [expr {$type eq "falling_edge" ? "fall" : "rise"}]
-    set launch [lindex [$clock_object waveform] [expr {$edge eq "rise" ? 0 : 1}]]
-    foreach side {max min} {
-        set path [worst $side -${edge}_from $clock_object -to [get_ports $port]]
-        if {$path eq ""} {
+foreach point $points {
+    apply_point $point
+    foreach arc [lsort [dict keys $arcs]] {
+        lassign $arc port clock type
+        if {![string match *_edge $type]} {
             continue
         }
-        set value [expr {([$path data_arrival_time] - $launch) * 1e9}]
-        row $table $type $side $port $clock $value $value [get_full_name [get_property $path startpoint]]
+        set clock_object [get_clocks $clock]
+        set edge [expr {$type eq "falling_edge" ? "fall" : "rise"}]
+        set launch [lindex [$clock_object waveform] [expr {$edge eq "rise" ? 0 : 1}]]
+        set load [port_load $port [lindex $point 2]]
+        foreach side {max min} {
+            set path [worst $side -${edge}_from $clock_object -to [get_ports $port]]
+            if {$path eq ""} {
+                continue
+            }
+            set value [expr {([$path data_arrival_time] - $launch) * 1e9}]
+            row $table $type $side $port $clock $point $load $value $value [get_full_name [get_property $path startpoint]]
+        }
     }
-}
 
-# clock latency at the register and macro clock pins of the rising edge
-foreach clock [all_clocks] {
-    set latest {}
-    set earliest {}
-    foreach pin [all_registers -clock_pins -rise_clock $clock] {
-        lappend latest [get_property $pin arrival_max_rise]
-        lappend earliest [get_property $pin arrival_min_rise]
+    # clock latency at the register and macro clock pins of the rising edge
+    foreach clock [all_clocks] {
+        set latest {}
+        set earliest {}
+        foreach pin [all_registers -clock_pins -rise_clock $clock] {
+            lappend latest [get_property $pin arrival_max_rise]
+            lappend earliest [get_property $pin arrival_min_rise]
+        }
+        set clock_name [get_name $clock]
+        set count "[llength $latest] pins"
+        set value [tcl::mathfunc::max {*}$latest]
+        row $table max_clock_tree_path max $clock_name $clock_name $point 0.0 $value $value $count
+        set value [tcl::mathfunc::min {*}$earliest]
+        row $table min_clock_tree_path min $clock_name $clock_name $point 0.0 $value $value $count
     }
-    set clock_name [get_name $clock]
-    set count "[llength $latest] pins"
-    set value [tcl::mathfunc::max {*}$latest]
-    row $table max_clock_tree_path max $clock_name $clock_name $value $value $count
-    set value [tcl::mathfunc::min {*}$earliest]
-    row $table min_clock_tree_path min $clock_name $clock_name $value $value $count
+    puts "arcs: clock-to-output at clock slew [lindex $point 0] ns and load step [lindex $point 2]"
 }
 close $table

@@ -110,15 +110,24 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_fun
 	    --output-delay $(HANDOFF_OUTPUT_MARGIN) >> $(HANDOFF)/log/model_$*.log || { tail -1 $(HANDOFF)/log/model_$*.log; exit 1; }
 	@mv $@.new $@
 
+# Slews and loads at which the models are compared with sign-off: the first and last that
+# every table of the model holds, and the middle of the two, each slew on the clock pins
+# against each on the other inputs and each load of every output.
+.SECONDARY: $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/log/points_%.tsv) $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/log/loads_%.tsv)
+$(HANDOFF)/log/points_%.tsv $(HANDOFF)/log/loads_%.tsv: $(HANDOFF)/$(DESIGN)_%.lib scripts/model_points.py scripts/liberty.py
+	@python3 scripts/model_points.py $< $(HANDOFF)/log/points_$*.tsv $(HANDOFF)/log/loads_$*.tsv
+
 # The arcs of each model timed again by sign-off's own timer, on the layout that the run
-# judged and on its parasitics of that corner, one corner in each session. Sign-off writes
-# one slack for each endpoint, with the input drivers, the reference pins and the
-# uncertainty counted in, so it gives no figure of an arc as the model holds it.
-$(HANDOFF)/log/signoff_%.tsv: $(HANDOFF)/$(DESIGN)_%.lib $(LAYOUT_RUN)/parasitics/%.spef $(HANDOFF_ROUTED) flow/model_arcs.tcl
+# judged and on its parasitics of that corner, one corner in each session and every point
+# in it. Sign-off writes one slack for each endpoint, with the input drivers, the reference
+# pins and the uncertainty counted in, so it gives no figure of an arc as the model holds it.
+$(HANDOFF)/log/signoff_%.tsv: $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/log/points_%.tsv $(HANDOFF)/log/loads_%.tsv \
+        $(LAYOUT_RUN)/parasitics/%.spef $(HANDOFF_ROUTED) flow/model_arcs.tcl
 	@rm -f $@
-	@echo "handoff: model arcs at $* on the parasitics of sign-off"
+	@echo "handoff: model arcs at $* on the parasitics of sign-off, $$(($$(wc -l < $(HANDOFF)/log/points_$*.tsv) - 1)) points"
 	@STAGE_DIR=$(HANDOFF) CORNER=$* MODEL=$< SDC=$(HANDOFF)/log/model_$*.sdc SPEF=$(LAYOUT_RUN)/parasitics/$*.spef \
-	    DEF=$(HANDOFF_DEF) OUT=$@.new $(STA_RUN) flow/model_arcs.tcl > $(HANDOFF)/log/signoff_$*.log 2>&1 \
+	    DEF=$(HANDOFF_DEF) POINTS=$(HANDOFF)/log/points_$*.tsv LOADS=$(HANDOFF)/log/loads_$*.tsv OUT=$@.new \
+	    $(STA_RUN) flow/model_arcs.tcl > $(HANDOFF)/log/signoff_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/log/signoff_$*.log; rm -f $@.new; exit 1; }
 	@if grep -E '^\[(WARNING|ERROR)' $(HANDOFF)/log/signoff_$*.log; then rm -f $@.new; exit 1; fi
 	@mv $@.new $@
@@ -126,7 +135,7 @@ $(HANDOFF)/log/signoff_%.tsv: $(HANDOFF)/$(DESIGN)_%.lib $(LAYOUT_RUN)/parasitic
 # The reports are written whatever their verdict, which the check then reads, so that
 # one run gives every view and every miss.
 $(HANDOFF)/$(DESIGN)_timing.rpt: $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib) \
-        $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/log/signoff_%.tsv) scripts/timing_model_report.py scripts/liberty.py
+        $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/log/signoff_%.tsv) scripts/timing_model_report.py scripts/model_points.py scripts/liberty.py
 	@python3 scripts/timing_model_report.py --corners $(HANDOFF_MODEL_CORNERS) --models $(HANDOFF) --routed $(HANDOFF)/log \
 	    --signoff $(HANDOFF)/log --design $(DESIGN) --load $(HANDOFF_LOAD) --tolerance $(HANDOFF_TOLERANCE) \
 	    --derate $(HANDOFF_DERATE) --optimism $(HANDOFF_OPTIMISM) --insertion clk > $@.new || true

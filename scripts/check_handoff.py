@@ -19,6 +19,7 @@ GRID_LAYERS = ('Metal1', 'Metal5', 'TopVia1', 'TopMetal1')
 GDS_CHIP_LAYERS = {133: 'TopVia2', 134: 'TopMetal2'}
 # prBoundary marks the outline and covers the whole die
 GDS_OUTLINE = (189, 4)
+ARC_ORDER = ('setup_rising', 'setup_falling', 'hold_rising', 'hold_falling', 'rising_edge', 'falling_edge')
 CONSTRAINING = ('create_clock', 'set_input_delay', 'set_output_delay', 'set_case_analysis', 'set_max_delay',
                 'set_false_path')
 
@@ -560,7 +561,7 @@ def check_corners(insertions, corners, clocks):
 
 
 def check_timing(views, design, corners, load, tolerance, clocks, run, derate, bound):
-    from timing_model_report import Failure, compare, compare_signoff, groups, optimism
+    from timing_model_report import Failure, compare, compare_signoff, groups, optimism, point_legend, point_names
     faults = []
     figures = []
     for corner in corners:
@@ -579,11 +580,11 @@ def check_timing(views, design, corners, load, tolerance, clocks, run, derate, b
                   ('setup', 'hold', 'output_max', 'output_min', 'insertion_max', 'insertion_min') if kind not in kinds]
         faults += shortened(found, f'{corner} against the routed design')
 
-    # the same models against sign-off's timer on sign-off's own parasitics
+    # the same models against sign-off's timer on sign-off's own parasitics, at every point
     for corner in corners:
         try:
-            sources, compared, _, missing, extra = compare_signoff(
-                views / f'{design}_{corner}.lib', views / 'log' / f'signoff_{corner}.tsv', load, clocks, tolerance, derate)
+            sources, compared, _, missing, extra, points = compare_signoff(
+                views / f'{design}_{corner}.lib', views / 'log' / f'signoff_{corner}.tsv', clocks, tolerance, derate)
             judged = json.loads((run / 'report.json').read_text()).get('inputs', {})
             layout = hashlib.sha256(Path(sources['layout']).read_bytes()).hexdigest()
         except (Failure, OSError, ValueError) as error:
@@ -596,27 +597,75 @@ def check_timing(views, design, corners, load, tolerance, clocks, run, derate, b
         if not compared:
             faults.append(f'{corner}: no arc compared with sign-off')
             continue
+        names = point_names(points)
         worst = max(compared, key=lambda entry: abs(entry[4] - entry[5]))
         ahead = [entry for entry in compared if optimism(*entry[:2], *entry[4:6]) > 0]
-        figures.append(f'{corner} against sign-off: {len(compared)} arcs, largest difference {worst[4] - worst[5]:+.4f} ns '
-                       f'({worst[0]} {worst[1]} {worst[2]}, allowed {worst[6]:.4f} ns), {len(ahead)} optimistic')
+        slews = sorted({point[0] for point in points})
+        figures.append(f'{corner} against sign-off: {len(compared)} arcs at {len(points)} points (slews '
+                       f'{", ".join(f"{slew:g}" for slew in slews)} ns, no, middle and largest load), largest difference '
+                       f'{worst[4] - worst[5]:+.4f} ns ({worst[0]} {worst[1]} {worst[2]} at {names[worst[9][:2]]}, '
+                       f'allowed {worst[6]:.4f} ns), {len(ahead)} optimistic')
         for (kind, side), entries in groups(compared):
             worst = max(entries, key=lambda entry: optimism(*entry[:2], *entry[4:6]))
+            by_name = {}
+            for entry in entries:
+                name = names[entry[9][:2]]
+                by_name[name] = max(by_name.get(name, -1e9), optimism(*entry[:2], *entry[4:6]))
             figures.append(f'{corner} {kind} {side}: {len(entries)} arcs, worst optimism '
-                           f'{optimism(*worst[:2], *worst[4:6]) * 1000:+.1f} ps on {worst[2]}')
-        found = [f'{corner} {kind} {side} {port}: model {model:.4f} ns, sign-off {value:.4f} ns, allowed {allowed:.4f} ns'
-                 for kind, side, port, _, model, value, allowed, _, _ in compared if abs(model - value) > allowed]
-        found += [f'{corner} {kind} {side} {port}: model {model:.4f} ns, sign-off {value:.4f} ns, '
-                  f'{optimism(kind, side, model, value) * 1000:.1f} ps optimistic, {bound * 1000:g} ps allowed'
-                  for kind, side, port, _, model, value, _, _, _ in compared if optimism(kind, side, model, value) > bound]
-        found += [f'{corner} {kind} {side} {port} on {clock}: no figure in sign-off\'s timing' for kind, side, port, clock in missing]
-        found += [f'{corner} {kind} {side} {port} on {clock}: timed by sign-off, not in the model' for kind, side, port, clock in extra]
+                           f'{optimism(*worst[:2], *worst[4:6]) * 1000:+.1f} ps on {worst[2]} at {names[worst[9][:2]]}; by point '
+                           + ' '.join(f'{name} {value * 1000:+.1f}' for name, value in
+                                      sorted(by_name.items(), key=lambda item: int(item[0][1:]))))
+        found = arc_faults(compared, names, bound, corner)
+        for label, listed in (('no figure in sign-off\'s timing', missing), ('timed by sign-off, not in the model', extra)):
+            arcs = {}
+            for kind, side, port, clock, point in listed:
+                arcs.setdefault((kind, side, port, clock), []).append(point)
+            found += [f'{corner} {kind} {side} {port} on {clock}: {label} at {len(at)} points, the first '
+                      f'{at[0][0]:g} ns clock slew, {at[0][1]:g} ns input slew and {at[0][2]:g} pF'
+                      for (kind, side, port, clock), at in sorted(arcs.items())]
         timed = {(kind, side) for kind, side, *_ in compared}
         found += [f'{corner}: no {kind} {side} arc compared with sign-off' for kind, side in
                   (('setup_rising', 'max'), ('hold_rising', 'min'), ('rising_edge', 'max'), ('rising_edge', 'min'))
                   if (kind, side) not in timed]
-        faults += shortened(found, f'{corner} against sign-off')
+        faults += found if len(found) <= 40 else found[:39] + [f'and {len(found) - 39} more at {corner} against sign-off']
+        figures += [f'{corner} {line}' for line in point_legend(points)]
     return figures, faults
+
+
+def arc_faults(compared, names, bound, corner):
+    """One line for each arc that is optimistic or outside its allowance at some point.
+
+    Within each type and side, the arcs that fail at the most points come first, and at most
+    four are shown, so that a fault of one type is not hidden behind the faults of another."""
+    from timing_model_report import optimism
+    failing = {}
+    for entry in compared:
+        kind, side, port, _, model, value, allowed, _, _, point = entry
+        ahead = optimism(kind, side, model, value)
+        if ahead > bound:
+            failing.setdefault((kind, side, port, 'optimistic'), []).append((ahead, names[point[:2]], model, value, allowed))
+        if abs(model - value) > allowed:
+            failing.setdefault((kind, side, port, 'allowance'), []).append(
+                (abs(model - value) - allowed, names[point[:2]], model, value, allowed))
+    grouped = {}
+    for (kind, side, port, rule), entries in failing.items():
+        worst = max(entries)
+        at = ' '.join(sorted((entry[1] for entry in entries), key=lambda name: int(name[1:])))
+        if rule == 'optimistic':
+            line = (f'{corner} {kind} {side} {port}: {worst[0] * 1000:.1f} ps optimistic, {bound * 1000:g} ps allowed, '
+                    f'at {at} (worst at {worst[1]}: model {worst[2]:.4f} ns, sign-off {worst[3]:.4f} ns)')
+        else:
+            line = (f'{corner} {kind} {side} {port}: outside its allowance at {at} (worst at {worst[1]}: model '
+                    f'{worst[2]:.4f} ns, sign-off {worst[3]:.4f} ns, allowed {worst[4]:.4f} ns)')
+        grouped.setdefault((kind, side, rule), []).append((-len(entries), port, line))
+    found = []
+    for (kind, side, rule), lines in sorted(grouped.items(), key=lambda item: (ARC_ORDER.index(item[0][0]), item[0][1:])):
+        lines.sort()
+        found += [line for _, _, line in lines[:4]]
+        if len(lines) > 4:
+            found.append(f'and {len(lines) - 4} more {kind} {side} arcs {"optimistic" if rule == "optimistic" else "outside their allowance"} '
+                         f'at {corner} against sign-off')
+    return found
 
 
 def shortened(faults, label):
@@ -755,10 +804,10 @@ def main():
         print(f'{"FAIL" if faults else "PASS"} {name}')
         for line in figures:
             print(f'     {line}')
-        for fault in faults[:20]:
+        for fault in faults[:60]:
             print(f'     {fault}')
-        if len(faults) > 20:
-            print(f'     and {len(faults) - 20} more')
+        if len(faults) > 60:
+            print(f'     and {len(faults) - 60} more')
 
     if failed:
         print(f'handoff check: {failed} of {len(groups)} groups failed')

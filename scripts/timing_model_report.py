@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 from liberty import Table, read_liberty, templates
+from model_points import Failure as PointFailure, choose as choose_points
 
 # The model writer derates setup and hold as the constraints ask, but not clock-to-output
 # and clock latency, so each kind is held to the routed figure that is timed the same way.
@@ -22,7 +23,7 @@ TABLES = {'setup': ('rise_constraint', 'fall_constraint'), 'hold': ('rise_constr
 
 ARC_TYPES = ('setup_rising', 'setup_falling', 'hold_rising', 'hold_falling', 'rising_edge', 'falling_edge')
 TREE_TYPES = ('max_clock_tree_path', 'min_clock_tree_path')
-SIGNOFF_COLUMNS = ['type', 'side', 'port', 'clock', 'value', 'span', 'excepted', 'through']
+SIGNOFF_COLUMNS = ['type', 'side', 'port', 'clock', 'clock_slew', 'input_slew', 'load', 'value', 'span', 'excepted', 'through']
 
 
 class Failure(Exception):
@@ -93,7 +94,7 @@ def choose(routed, cell, library_templates, load):
 
 
 def read_signoff(path):
-    """Sign-off's figure of each arc, by type, side, port and clock, and the files that gave them."""
+    """Sign-off's figure of each arc at each point, by type, side, port, clock and point, and the files that gave them."""
     sources = {}
     signoff = {}
     with open(path) as text:
@@ -105,7 +106,8 @@ def read_signoff(path):
     if reader.fieldnames != SIGNOFF_COLUMNS:
         raise Failure(f'{path}: columns {reader.fieldnames}')
     for row in reader:
-        key = (row['type'], row['side'], row['port'], row['clock'])
+        point = tuple(round(float(row[column]), 4) for column in ('clock_slew', 'input_slew', 'load'))
+        key = (row['type'], row['side'], row['port'], row['clock'], point)
         signoff[key] = (float(row['value']), float(row['span']), row['excepted'] == '1', row['through'])
     for key in ('layout', 'parasitics'):
         if key not in sources:
@@ -113,13 +115,12 @@ def read_signoff(path):
     return sources, signoff
 
 
-def model_arcs(cell, library_templates, load, clocks):
-    """Every setup, hold and clock-to-output arc of the model, and the insertion delay of the given clocks."""
+def model_tables(cell, library_templates, clocks):
+    """The tables of every setup, hold and clock-to-output arc of the model, and of the insertion delay of the given clocks."""
     arcs = {}
     for pin in cell.walk('pin'):
         port = pin.arguments[0]
-        point = {'related_pin_transition': 0.0, 'constrained_pin_transition': 0.0, 'input_net_transition': 0.0,
-                 'total_output_net_capacitance': float(pin.attributes.get('capacitance', 0.0)) + load}
+        own = float(pin.attributes.get('capacitance', 0.0))
         for timing in pin.find('timing'):
             kind = timing.attributes.get('timing_type')
             if kind in ARC_TYPES:
@@ -132,15 +133,45 @@ def model_arcs(cell, library_templates, load, clocks):
                 sides = (kind[:3],)
             else:
                 continue
-            values = [Table(group, library_templates).at(point) for table in tables for group in timing.find(table)]
-            if not values:
+            found = [Table(group, library_templates) for table in tables for group in timing.find(table)]
+            if not found:
                 raise Failure(f'the {kind} arc of {port} has no table')
             for side in sides:
-                arcs.setdefault((kind, side, port, clock), []).extend(values)
-    # Early and late arcs stand in separate groups. Setup and hold take the largest
-    # constraint, and clock-to-output and latency the extreme of their side.
-    return {key: min(values) if key[1] == 'min' and not key[0].startswith('hold') else max(values)
-            for key, values in arcs.items()}
+                arcs.setdefault((kind, side, port, clock), (own, []))[1].extend(found)
+    return arcs
+
+
+def model_at(key, own, tables, point):
+    """The model's figure of one arc at a point of clock slew, input slew and load outside the pin.
+
+    Early and late arcs stand in separate groups. Setup and hold take the largest
+    constraint, and clock-to-output and latency the extreme of their side."""
+    clock_slew, input_slew, load = point
+    at = {'related_pin_transition': clock_slew, 'constrained_pin_transition': input_slew,
+          'input_net_transition': clock_slew, 'total_output_net_capacitance': own + load}
+    values = [table.at(at) for table in tables]
+    return min(values) if key[1] == 'min' and not key[0].startswith('hold') else max(values)
+
+
+def expected_points(key, points, loads):
+    """The points at which sign-off times an arc: the load of its port on clock-to-output, none elsewhere."""
+    kind, _, port, _ = key
+    found = []
+    for clock_slew, input_slew, step in points:
+        load = loads[port][step] if kind.endswith('_edge') and port in loads else 0.0
+        found.append((round(clock_slew, 4), round(input_slew, 4), round(load, 4)))
+    return found
+
+
+def point_names(points):
+    """A short name of each point, by its clock and input slews."""
+    return {(round(clock, 4), round(data, 4)): f'P{number}' for number, (clock, data, _) in enumerate(points, 1)}
+
+
+def point_legend(points):
+    steps = ('no load', 'middle load', 'largest load')
+    return [f'P{number}: clock slew {clock:.4f} ns, input slew {data:.4f} ns, {steps[step]}'
+            for number, (clock, data, step) in enumerate(points, 1)]
 
 
 def optimism(kind, side, model, signoff):
@@ -165,8 +196,19 @@ def groups(compared):
     return sorted(grouped.items(), key=lambda item: (ARC_TYPES.index(item[0][0]), item[0][1]))
 
 
-def compare_signoff(model_path, signoff_path, load, clocks, tolerance, derate):
-    """Every arc of the model beside sign-off's figure, with the difference that each is allowed, and the clock latency."""
+def by_point(compared, names):
+    """Compared arcs by point name, in the order of the points."""
+    grouped = {}
+    for entry in compared:
+        grouped.setdefault(names[entry[9][:2]], []).append(entry)
+    return sorted(grouped.items(), key=lambda item: int(item[0][1:]))
+
+
+def compare_signoff(model_path, signoff_path, clocks, tolerance, derate):
+    """Every arc of the model at every point beside sign-off's figure, with the difference that each is allowed.
+
+    The points come from the model's own tables. Compared entries are type, side, port, clock,
+    model, sign-off, allowance, excepted, path and point; missing and extra name an arc and a point."""
     root = read_liberty(model_path)
     libraries = root.find('library')
     if len(libraries) != 1:
@@ -174,19 +216,27 @@ def compare_signoff(model_path, signoff_path, load, clocks, tolerance, derate):
     cells = libraries[0].find('cell')
     if len(cells) != 1:
         raise Failure(f'{model_path}: {len(cells)} cells')
-    arcs = model_arcs(cells[0], templates(libraries[0]), load, clocks)
+    try:
+        points, loads = choose_points(libraries[0])
+    except PointFailure as error:
+        raise Failure(f'{model_path}: {error}')
+    arcs = model_tables(cells[0], templates(libraries[0]), clocks)
     sources, signoff = read_signoff(signoff_path)
     compared = []
     latency = []
-    for key, model in sorted(arcs.items()):
-        if key in signoff:
-            value, span, excepted, through = signoff[key]
-            entry = (*key, model, value, tolerance + derate * span, excepted, through)
+    missing = []
+    for key, (own, tables) in sorted(arcs.items()):
+        for point in expected_points(key, points, loads):
+            if (*key, point) not in signoff:
+                missing.append((*key, point))
+                continue
+            value, span, excepted, through = signoff[(*key, point)]
+            entry = (*key, model_at(key, own, tables, point), value, tolerance + derate * span, excepted, through, point)
             (latency if key[0] in TREE_TYPES else compared).append(entry)
+    wanted = {(*key, point) for key in arcs for point in expected_points(key, points, loads)}
     held = {key for key in signoff if key[0] in ARC_TYPES or key[2] in clocks}
-    missing = sorted(set(arcs) - set(signoff))
-    extra = sorted(held - set(arcs))
-    return sources, compared, latency, missing, extra
+    extra = sorted(held - wanted)
+    return sources, compared, latency, missing, extra, points
 
 
 def compare(model_path, routed_path, load, insertion_clocks):
@@ -277,11 +327,16 @@ def report_signoff(args):
     for corner in args.corners:
         model_path = Path(args.models) / f'{args.design}_{corner}.lib'
         signoff_path = Path(args.signoff) / f'signoff_{corner}.tsv'
-        sources, compared, latency, missing, extra = compare_signoff(model_path, signoff_path, args.load, args.insertion,
-                                                                        args.tolerance, args.derate)
+        sources, compared, latency, missing, extra, points = compare_signoff(model_path, signoff_path, args.insertion,
+                                                                              args.tolerance, args.derate)
+        if not compared:
+            raise Failure(f'{signoff_path}: no arc of the model was timed')
+        names = point_names(points)
         print(f'corner {corner}: {model_path.name} against sign-off\'s timer on {sources["layout"]} and {sources["parasitics"]}')
         comment = read_liberty(model_path).find('library')[0].attributes.get('comment')
         print(f'  {comment or "the model states no margins"}')
+        for line in point_legend(points):
+            print(f'  {line}')
         print(f'  {"arc":<20} {"side":<4} {"arcs":>5} {"smallest":>9} {"median":>8} {"largest":>8} {"optimistic":>11} '
               f'{"worst optimism":>15}  on')
         for (kind, side), entries in groups(compared):
@@ -289,7 +344,16 @@ def report_signoff(args):
             ahead = [entry for entry in entries if optimistic(*entry[:2], *entry[4:6])]
             worst = max(entries, key=lambda entry: optimism(*entry[:2], *entry[4:6]))
             print(f'  {kind:<20} {side:<4} {len(entries):5d} {differences[0]:+9.4f} {statistics.median(differences):+8.4f} '
-                  f'{differences[-1]:+8.4f} {len(ahead):11d} {optimism(*worst[:2], *worst[4:6]):+15.4f}  {worst[2]}')
+                  f'{differences[-1]:+8.4f} {len(ahead):11d} {optimism(*worst[:2], *worst[4:6]):+15.4f}  {worst[2]} '
+                  f'at {names[worst[9][:2]]}')
+        kinds = [key for key, _ in groups(compared)]
+        print(f'  worst optimism by point, ps: {"point":<5} ' + ' '.join(f'{kind + " " + side:>17}' for kind, side in kinds))
+        for name, entries in by_point(compared, names):
+            worst = {}
+            for entry in entries:
+                worst[entry[:2]] = max(worst.get(entry[:2], -1e9), optimism(*entry[:2], *entry[4:6]))
+            print(f'  {"":<29}{name:<5} ' + ' '.join(f'{worst[key] * 1000:+17.1f}' if key in worst else f'{"none":>17}'
+                                                    for key in kinds))
         checked = [entry for entry in compared if not entry[7]]
         ahead = [entry for entry in checked if optimistic(*entry[:2], *entry[4:6])]
         shown = [('largest difference', max(compared, key=lambda entry: abs(entry[4] - entry[5]))),
@@ -298,16 +362,17 @@ def report_signoff(args):
         if ahead:
             shown.append(('most optimistic on ports without exceptions', max(ahead, key=lambda entry: abs(entry[4] - entry[5]))))
         for label, entry in shown:
-            kind, side, port, clock, model, value, allowed, _, through = entry
-            print(f'  {label}: {model - value:+.4f} ns, {kind} {side} {port} on {clock}, model {model:.4f}, '
-                  f'sign-off {value:.4f}, allowed {allowed:.4f} ns ({through})')
+            kind, side, port, clock, model, value, allowed, _, through, point = entry
+            print(f'  {label}: {model - value:+.4f} ns, {kind} {side} {port} on {clock} at {names[point[:2]]}, '
+                  f'model {model:.4f}, sign-off {value:.4f}, allowed {allowed:.4f} ns ({through})')
         sizes = sorted(abs(entry[4] - entry[5]) for entry in compared)
         steps = ', '.join(f'{sum(size <= limit for size in sizes)} within {limit * 1000:g} ps' for limit in (0.01, 0.02, 0.05, 0.1))
         shares = ', '.join(f'{sizes[min(len(sizes) - 1, int(share * len(sizes)))] * 1000:.1f}' for share in (0.5, 0.9, 0.99))
-        print(f'  all {len(compared)} arcs: {steps}; 50th, 90th and 99th percentile {shares} ps')
-        for kind, side, port, clock, model, value, allowed, _, through in latency:
-            print(f'  {port} latency, {"latest" if side == "max" else "earliest"} of {through}: model {model:.4f}, '
-                  f'sign-off {value:.4f}, difference {model - value:+.4f} ns ({abs(model - value) / value:.1%})')
+        print(f'  all {len(compared)} arcs at {len(points)} points: {steps}; 50th, 90th and 99th percentile {shares} ps')
+        for kind, side, port, clock, model, value, allowed, _, through, point in latency:
+            if point[:2] in names and names[point[:2]] in ('P1', 'P4', 'P7'):
+                print(f'  {port} latency at {names[point[:2]]}, {"latest" if side == "max" else "earliest"} of {through}: '
+                      f'model {model:.4f}, sign-off {value:.4f}, difference {model - value:+.4f} ns ({abs(model - value) / value:.1%})')
         if latency:
             print('  the latency is shown and not held: it guides the chip\'s clock tree, and the chip\'s checks take it '
                   'from the arcs above')
@@ -315,27 +380,30 @@ def report_signoff(args):
         if excepted:
             print(f'  {sum(entry[7] for entry in compared)} arcs on {ports(excepted)} are timed without the constraints\' '
                   'exceptions on these ports, which bound or cut them in sign-off')
-        for kind, side, port, clock, model, value, allowed, _, _ in compared:
+        for kind, side, port, clock, model, value, allowed, _, _, point in compared:
             if abs(model - value) > allowed:
-                failures.append(f'{corner} {kind} {side} {port}: model {model:.4f} ns, sign-off {value:.4f} ns, '
-                                f'allowed {allowed:.4f} ns')
+                failures.append(f'{corner} {kind} {side} {port} at {names[point[:2]]}: model {model:.4f} ns, '
+                                f'sign-off {value:.4f} ns, allowed {allowed:.4f} ns')
             if optimism(kind, side, model, value) > args.optimism:
-                failures.append(f'{corner} {kind} {side} {port}: model {model:.4f} ns, sign-off {value:.4f} ns, '
-                                f'{optimism(kind, side, model, value) * 1000:.1f} ps optimistic')
-        failures += [f'{corner} {kind} {side} {port} on {clock}: no figure in sign-off\'s timing' for kind, side, port, clock in missing]
-        failures += [f'{corner} {kind} {side} {port} on {clock}: timed by sign-off, not in the model' for kind, side, port, clock in extra]
+                failures.append(f'{corner} {kind} {side} {port} at {names[point[:2]]}: model {model:.4f} ns, '
+                                f'sign-off {value:.4f} ns, {optimism(kind, side, model, value) * 1000:.1f} ps optimistic')
+        failures += [f'{corner} {kind} {side} {port} on {clock} at {point}: no figure in sign-off\'s timing'
+                     for kind, side, port, clock, point in missing]
+        failures += [f'{corner} {kind} {side} {port} on {clock} at {point}: timed by sign-off, not in the model'
+                     for kind, side, port, clock, point in extra]
         arcs += len(compared) + len(missing)
 
     print(f'setup and hold with the derates, clock-to-output and latency without; each arc is allowed {args.tolerance} ns '
           f'for the tables and {args.derate:.0%} of its data and clock delays, by which sign-off\'s own derates move it, '
-          f'and at most {args.optimism * 1000:g} ps of optimism')
+          f'and at most {args.optimism * 1000:g} ps of optimism, at every point')
     if failures:
         for failure in failures[:20]:
             print('  ' + failure)
-        print(f'FAIL timing models against sign-off: {len(failures)} faults in {arcs} arcs, outside their allowance or optimistic')
+        print(f'FAIL timing models against sign-off: {len(failures)} faults in {arcs} arcs and points, outside their '
+              'allowance or optimistic')
         return 1
-    print(f'PASS timing models against sign-off: all {arcs} arcs at {len(args.corners)} corners within their allowance '
-          f'and at most {args.optimism * 1000:g} ps optimistic')
+    print(f'PASS timing models against sign-off: all {arcs} arcs and points at {len(args.corners)} corners within their '
+          f'allowance and at most {args.optimism * 1000:g} ps optimistic')
     return 0
 
 

@@ -103,7 +103,8 @@ def main():
     routed = (source / 'log' / f'routed_{slow}.tsv').read_text()
     routed = plant(routed, r'^(output_m(?:ax|in)\t\w+\tcc_rx_ready\t)([\d.]+)',
                    lambda found: f'{found.group(1)}{float(found.group(2)) + 0.25:.5f}', count=0)
-    expected += [f'{slow} rising_edge max cc_rx_ready: model', f'{slow} rising_edge min cc_rx_ready: model']
+    expected += [f'{slow} rising_edge max cc_rx_ready: outside its allowance at P1 P2 P3 P4 P5 P6 P7 P8 P9',
+                 f'{slow} rising_edge min cc_rx_ready: 2']
 
     # Slow hold constraint of cfg_in_data[5] and its routed figures 30 ps short, well within the
     # allowance against sign-off but optimistic by more than the bound.
@@ -118,9 +119,26 @@ def main():
     text = text[:pin.start()] + hold + text[pin.end():]
     routed = plant(routed, r'^(hold\t\w+\tcfg_in_data\[5\]\t)([\d.]+)',
                    lambda found: f'{found.group(1)}{float(found.group(2)) - 0.03:.5f}', count=0)
+    expected += [f'{slow} hold_rising min cfg_in_data[5]: ', 'ps optimistic, 5 ps allowed, at P1 P2 P3 P4 P5 P6 P7 P8 P9']
+
+    # Slow hold constraint of prot_ready 50 ps short at the slowest clock and data edges alone, the
+    # last value of its tables. The comparison at zero slew and 20 fF would pass it, and only the
+    # point at the largest slews finds it.
+    def slowest(found):
+        def last(table):
+            numbers = list(re.finditer(r'-?\d+\.\d+', table.group(2)))
+            end = numbers[-1]
+            value = f'{float(end.group(0)) - 0.05:.5f}'
+            return table.group(1) + table.group(2)[:end.start()] + value + table.group(2)[end.end():]
+        return plant(found.group(0), r'((?:rise|fall)_constraint\(\w+\) \{\n values\()([^)]*)', last, count=0)
+    pin = re.search(r'^    pin\("prot_ready"\) \{\n.*?^    \}\n', text, re.M | re.S)
+    if not pin:
+        sys.exit('handoff_bad: no pin prot_ready in the slow model')
+    hold = plant(pin.group(0), r'^      timing\(\) \{\n        related_pin : "clk";\n        timing_type : hold_rising;\n.*?^      \}\n', slowest)
+    text = text[:pin.start()] + hold + text[pin.end():]
+    expected += [f'{slow} hold_rising min prot_ready: ', 'ps optimistic, 5 ps allowed, at P9 (worst at P9']
     (target / f'{design}_{slow}.lib').write_text(text)
     (target / 'log' / f'routed_{slow}.tsv').write_text(routed)
-    expected += [f'{slow} hold_rising min cfg_in_data[5]: model', 'ps optimistic, 5 ps allowed']
 
     # fast model with the slow delays, against the routed figures and sign-off's figures of the fast corner
     (target / f'{design}_{fast}.lib').write_text(original)
@@ -130,8 +148,9 @@ def main():
     shutil.copy(source / f'{design}_timing.rpt', target / f'{design}_timing.rpt')
     expected += [f'FAIL liberty_{fast}', f'corner {fast}', 'FAIL corners', 'clk is not faster at the higher supply',
                  'FAIL timing', f'{slow}: the model has no pin act_ready', f'{fast} setup acf_ready: model',
-                 f'{slow} setup_rising max act_ready on clk: timed by sign-off, not in the model',
-                 f'{fast} falling_edge max jtag_tdo: model', f'more at {fast} against sign-off']
+                 f'{slow} setup_rising max act_ready on clk: timed by sign-off, not in the model at 9 points',
+                 f'{fast} hold_rising min jtag_tms: ', 'ps optimistic, 5 ps allowed, at P1 (worst at P1',
+                 f'more setup_rising max arcs outside their allowance at {fast} against sign-off']
 
     # IR report without its workload and with VSS over the limit
     text = (source / f'{design}_ir.rpt').read_text()
