@@ -57,12 +57,21 @@ REFERENCE_LEF ?= $(BUILD)/handoff/$(DESIGN).lef
 HANDOFF_COMPARE := $(if $(filter-out $(abspath $(BUILD)),$(abspath $(LAYOUT_BUILD))),handoff-lef-compare)
 LEF_COMPARE = python3 scripts/compare_lef.py --design $(DESIGN)
 
-.PHONY: handoff check-handoff check-handoff-fails handoff-lef-compare handoff-lef-compare-fails
+# A layout with spare modules (spare_NN, each of the cells that scripts/spare_list.py lists)
+# sets HANDOFF_SPARES = 1, and its hand-off then holds the list of their cells and places.
+# Without it the layout must hold no spare cell.
+HANDOFF_SPARES ?=
+HANDOFF_SPARE_LIST := $(HANDOFF)/$(DESIGN)_spares.csv
+SPARE_LIST = python3 scripts/spare_list.py
+SPARE_LEF = $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef
+
+.PHONY: handoff check-handoff check-handoff-fails handoff-lef-compare handoff-lef-compare-fails handoff-spares \
+    handoff-spares-fails
 
 # views and reports for chip integration, checked once written
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 	@status=0; $(MAKE) --no-print-directory check-handoff || status=1; \
-	    for target in $(HANDOFF_COMPARE); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+	    for target in $(HANDOFF_COMPARE) handoff-spares; do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 # layout and netlist as the finishing stage wrote them
 $(HANDOFF)/$(DESIGN).gds: $(LAYOUT_BUILD)/final/$(DESIGN).gds
@@ -169,6 +178,22 @@ check-handoff: scripts/check_handoff.py
 handoff-lef-compare: $(HANDOFF)/$(DESIGN).lef $(REFERENCE_LEF) scripts/compare_lef.py
 	@$(LEF_COMPARE) $(REFERENCE_LEF) $(HANDOFF)/$(DESIGN).lef | tee $(HANDOFF)/lef_compare.rpt; exit $${PIPESTATUS[0]}
 
+# spare cells of the routed layout, listed and then read back against it
+$(HANDOFF_SPARE_LIST): $(HANDOFF_DEF) scripts/spare_list.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(SPARE_LIST) write $(HANDOFF_DEF) --list $@.new --lef $(SPARE_LEF) || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+ifeq ($(HANDOFF_SPARES),1)
+handoff-spares: $(HANDOFF_SPARE_LIST)
+	@$(SPARE_LIST) compare $(HANDOFF_DEF) --list $< --lef $(SPARE_LEF) | tee $(HANDOFF)/spare_compare.rpt; exit $${PIPESTATUS[0]}
+else
+handoff-spares: $(HANDOFF_DEF) scripts/spare_list.py
+	@rm -f $(HANDOFF_SPARE_LIST) $(HANDOFF)/spare_compare.rpt
+	@$(SPARE_LIST) absent $(HANDOFF_DEF)
+endif
+
 ifneq ($(HANDOFF_COMPARE),)
 $(BUILD)/handoff/$(DESIGN).lef: FORCE
 	@$(MAKE) --no-print-directory LAYOUT_BUILD=$(BUILD) $@
@@ -199,3 +224,25 @@ handoff-lef-compare-fails: $(HANDOFF)/$(DESIGN).lef scripts/compare_lef.py tests
 	    || { cat $(HANDOFF_BAD)/lef/compare.log; echo "handoff-lef-compare did not report: $$line"; exit 1; }; \
 	    done < $(HANDOFF_BAD)/lef/expected.txt
 	@echo "handoff-lef-compare fails the planted abstract as planned: $$(wc -l < $(HANDOFF_BAD)/lef/expected.txt) lines as expected"
+	@$(MAKE) --no-print-directory handoff-spares-fails
+
+# The spare list of a copy of the layout with four spare modules added must pass, and each
+# planted list must fail with its own line. The layout without them must give no list.
+handoff-spares-fails: $(HANDOFF_DEF) scripts/spare_list.py tests/cases/spare_def.py tests/cases/spare_list_bad.py
+	@rm -rf $(HANDOFF_BAD)/spares
+	@mkdir -p $(HANDOFF_BAD)/spares
+	@python3 tests/cases/spare_def.py $(HANDOFF_DEF) $(HANDOFF_BAD)/spares/$(DESIGN).def $(SPARE_LEF)
+	@$(SPARE_LIST) write $(HANDOFF_BAD)/spares/$(DESIGN).def --list $(HANDOFF_BAD)/spares/$(DESIGN)_spares.csv --lef $(SPARE_LEF)
+	@$(SPARE_LIST) compare $(HANDOFF_BAD)/spares/$(DESIGN).def --list $(HANDOFF_BAD)/spares/$(DESIGN)_spares.csv \
+	    --lef $(SPARE_LEF) > $(HANDOFF_BAD)/spares/good.log || { cat $(HANDOFF_BAD)/spares/good.log; exit 1; }
+	@if $(SPARE_LIST) absent $(HANDOFF_BAD)/spares/$(DESIGN).def > $(HANDOFF_BAD)/spares/absent.log; then \
+	    cat $(HANDOFF_BAD)/spares/absent.log; echo "the spare cells went unnoticed without HANDOFF_SPARES"; exit 1; fi
+	@python3 tests/cases/spare_list_bad.py $(HANDOFF_BAD)/spares/$(DESIGN)_spares.csv $(HANDOFF_BAD)/spares/bad
+	@for list in $(HANDOFF_BAD)/spares/bad/*.csv; do \
+	    if $(SPARE_LIST) compare $(HANDOFF_BAD)/spares/$(DESIGN).def --list $$list --lef $(SPARE_LEF) > $${list%.csv}.log; then \
+	        cat $${list%.csv}.log; echo "the spare list comparison passed $$list"; exit 1; fi; \
+	    while IFS= read -r line; do grep -Fq -- "$$line" $${list%.csv}.log \
+	        || { cat $${list%.csv}.log; echo "the spare list comparison did not report: $$line"; exit 1; }; done < $${list%.csv}.txt; \
+	done
+	@echo "the spare list comparison passes the layout with spare modules and fails the" \
+	    "$$(ls $(HANDOFF_BAD)/spares/bad/*.csv | wc -l) planted lists as planned"
