@@ -60,8 +60,11 @@ file                             content
 ``congo_fpe_em.rpt``             supply current density by layer and the
                                  current at each tap
 ``check.rpt``                    the hand-off check of all of the above
-``lef_compare.rpt``              for an ECO layout only, its abstract's pins and
-                                 taps against release 2.0's
+``lef_compare.rpt``              for an ECO layout only, its abstract's pins,
+                                 taps and antenna figures against release 2.0's
+``congo_fpe_spares.csv``         for a layout with spare modules only, every
+                                 spare cell with its master and place
+``spare_compare.rpt``            the spare list read back against the routed DEF
 ===============================  ===============================================
 
 The three SPEF files are the parasitics that the sign-off run extracted and
@@ -79,8 +82,16 @@ handoff-lef-compare``, which holds the abstract's size, obstruction layers,
 signal pins and tap pins to those of release 2.0's abstract
 (``REFERENCE_LEF``, by default ``build/handoff/congo_fpe.lef``, which the same
 rules write from release 2.0's layout). Every pin must keep its name,
-direction, use, layers and shapes. The antenna figures of the pins are
-reported and not held.
+direction, use, layers and shapes. The abstract carries the antenna figures
+that the router's abstract writer finds for each pin, on each layer: the gate
+and diffusion area of the cells at the pin, the partial metal, side and cut
+areas of the block's own wiring to it, and the largest cumulative ratios.
+Only a change that makes the chip's antenna check worse is held. A gate or
+diffusion area may fall, and a wiring area or ratio may rise, by at most 10%
+of release 2.0's figure or 0.1 (um2, or the ratio's unit), whichever is
+larger. A figure on a layer that release 2.0 lacks counts against zero, and a
+pin that loses its gate or diffusion area fails. Release 2.1's figures equal
+release 2.0's on all 358 pins that carry them.
 
 Sign-off passed on r76 and r77 (SIGNOFF PASS, 29 checks). The hand-off check
 of r76 failed its IR group on rounded percentages (0.54% at 1.25 times the
@@ -352,6 +363,43 @@ mode. ``rst_n`` must reach every reset pin that it drives within 8.695 ns, and
 link-fault levels that are asynchronous in the chip must be synchronized before
 the block.
 
+Spare cells
+~~~~~~~~~~~
+
+A layout with spare modules is built with ``HANDOFF_SPARES=1``, and its
+``make handoff`` then writes ``congo_fpe_spares.csv`` from the routed DEF and
+reads it back against the DEF. Each module ``spare_NN`` holds 19 cells named
+``spare_NN_KIND_M``, with M counted from 0.
+
+=========  ===================  =====
+kind       master               cells
+=========  ===================  =====
+``inv``    ``sg13g2_inv_2``     2
+``nand2``  ``sg13g2_nand2_2``   2
+``nor2``   ``sg13g2_nor2_2``    2
+``aoi21``  ``sg13g2_a21oi_1``   1
+``oai21``  ``sg13g2_o21ai_1``   1
+``mux2``   ``sg13g2_mux2_1``    1
+``xor2``   ``sg13g2_xor2_1``    1
+``buf``    ``sg13g2_buf_4``     1
+``flop``   ``sg13g2_sdfrbp_1``  2
+``gate``   ``sg13g2_slgcp_1``   1
+``tielo``  ``sg13g2_tielo``     4
+``tiehi``  ``sg13g2_tiehi``     1
+=========  ===================  =====
+
+Each row of the list gives the module, kind, instance and master, the lower
+left corner of the cell in um, its orientation, and the centre of the
+bounding box of the module's cells. The list is written only when every
+module is complete, with the planned masters, and placed. The comparison
+fails on a cell whose master, place or orientation differs from the DEF, a
+spare cell of the DEF that the list lacks, a listed cell that the DEF lacks,
+and a cell or centre filed under the wrong module. Without
+``HANDOFF_SPARES=1`` no list is made, and ``make handoff`` fails if the DEF
+holds any ``spare_`` cell. Releases 2.0 and 2.1 have none. The list was tried
+on a copy of release 2.0's DEF with four modules added (``make
+handoff-spares-fails``), not on a layout built with spare modules.
+
 Timing models
 ~~~~~~~~~~~~~
 
@@ -380,14 +428,56 @@ chip's setup check uses, and the model's figure less sign-off's for an early
 clock-to-output delay, which the chip's hold check uses. A negative optimism is
 pessimism.
 
-The timing report compares every clocked arc of the models twice, at zero
-input transition and 20 fF outside each output. Against the routed design on
-the same parasitics, every arc must agree within 10 ps. Against sign-off's own
-timer, on the layout and parasitics that sign-off judged, no arc may be more
-than 5 ps optimistic, and each may differ in either direction by 10 ps for the
-tables and 5% of its data and clock delays, by which sign-off's own derates
-move it. The hand-off check holds the same bounds and gives the worst optimism
-of each kind of arc at each corner. In run r79 no arc is optimistic.
+The timing report compares every clocked arc of the models with the routed
+design on the same parasitics at zero input transition and 20 fF outside each
+output, and every arc must agree within 10 ps. It then compares every arc with
+sign-off's own timer, on the layout and parasitics that sign-off judged, at
+nine points of the tables, one session for each corner. Three slews are taken
+from the model: the largest first index and the smallest last index of every
+slew axis, and their middle (0, 1.237 and 2.473 ns at the slow corner). Each
+output has three loads outside its pin capacitance: none, the largest that its
+tables hold, and half of that. Point (i, j) puts slew i on both clock pins,
+slew j on every other input and load j on every output, so that the nine
+points cover every pair of clock and data slew in the setup and hold tables,
+and every pair of clock slew and load in the clock-to-output tables. At every
+point no arc may be more than 5 ps optimistic, and each may differ in either
+direction by 10 ps for the tables and 5% of its data and clock delays, by
+which sign-off's own derates move it. The hand-off check holds the same bounds
+and gives the worst optimism of each kind of arc at each point and corner. The
+nine points take about 3 minutes a corner.
+
+In run r79, at the first point alone, no arc was optimistic. At nine points,
+on release 2.0's layout and sign-off parasitics, the setup and hold
+constraints and the late clock-to-output delays stay pessimistic at every
+point, by at least 0.4 ps, and so does every arc without load. The early
+clock-to-output delays are optimistic once the outputs are loaded, so the
+hand-off check fails its timing group.
+
+======  ========================  ===========================  ===========================
+corner  early clock-to-output,    middle load: ports over      largest load: ports over
+        no load                   5 ps, median, worst          5 ps, median, worst
+======  ========================  ===========================  ===========================
+slow    none optimistic           145 of 157, 10.7, 258.6 ps   149 of 157, 12.2, 264.4 ps
+fast    none optimistic           34 of 157, 3.3, 89.0 ps      75 of 157, 4.8, 94.1 ps
+======  ========================  ===========================  ===========================
+
+The table counts the 157 outputs without exceptions. The worst is
+``cfg_out_valid``, whose port net holds 67 fF of wire, and ``scan_out[0]``,
+which is cut in sign-off, reaches 516.9 ps. ``jtag_tdo`` (falling edge) is
+129.0 ps optimistic at the slow corner. The model's delay rises faster with
+load than sign-off's. From no load to the middle load (116.5 fF) the late
+delay of ``cfg_out_valid`` at the slow corner rises by 0.52 ns in the model
+and by 0.21 ns in sign-off's timer. This points to the writer taking the whole
+load at the output driver, where sign-off's timer sees it behind the
+resistance of the port wire. That is pessimistic for the late arc and
+optimistic for the early one, and more so on long port wires. A model that
+OpenROAD's own writer made on the same parasitics rose as steeply.
+The same tables also leave the late arcs of ``cfg_out_valid``,
+``scan_out[0]``, ``scan_out[3]``, ``scan_out[5]`` and the falling arc of
+``jtag_tdo`` outside their allowance in the pessimistic direction. Until the
+clock-to-output tables are timed on the parasitics at each index point, the
+chip's hold checks on the outputs are safe only at loads near the 20 fF of the
+constraints.
 
 ======  =====  ============  ============  =================  =================
 corner  arcs   setup         hold          clock-to-output,   clock-to-output,
@@ -518,10 +608,10 @@ What was not checked
 
 - The abstract has not been placed and routed in a chip. Pin access through
   the obstructions that close the block's layers was not tried.
-- The timing models are compared with sign-off's timer at one point of their
-  tables, zero input transition and 20 fF of load. At other transitions and
-  loads only the router's own tables stand, and the 2 ps margin was not shown
-  to cover them.
+- The timing models are compared with sign-off's timer at nine points of
+  their tables, and against the routed design at one. Their early
+  clock-to-output delays are optimistic at the middle and largest loads (see
+  Timing models), and were not mended.
 - There is a model of the ``func`` mode only. The other modes are timed from
   their SDC with the netlist and the SPEF.
 - Power, IR drop and supply current rest on the typical Liberty and on
