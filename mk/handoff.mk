@@ -57,12 +57,21 @@ REFERENCE_LEF ?= $(BUILD)/handoff/$(DESIGN).lef
 HANDOFF_COMPARE := $(if $(filter-out $(abspath $(BUILD)),$(abspath $(LAYOUT_BUILD))),handoff-lef-compare)
 LEF_COMPARE = python3 scripts/compare_lef.py --design $(DESIGN)
 
-.PHONY: handoff check-handoff check-handoff-fails handoff-lef-compare handoff-lef-compare-fails
+# A layout with spare modules (spare_NN, each of the cells that scripts/spare_list.py lists)
+# sets HANDOFF_SPARES = 1, and its hand-off then holds the list of their cells and places.
+# Without it the layout must hold no spare cell.
+HANDOFF_SPARES ?=
+HANDOFF_SPARE_LIST := $(HANDOFF)/$(DESIGN)_spares.csv
+SPARE_LIST = python3 scripts/spare_list.py
+SPARE_LEF = $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef
+
+.PHONY: handoff check-handoff check-handoff-fails handoff-lef-compare handoff-lef-compare-fails handoff-spares \
+    handoff-spares-fails
 
 # views and reports for chip integration, checked once written
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 	@status=0; $(MAKE) --no-print-directory check-handoff || status=1; \
-	    for target in $(HANDOFF_COMPARE); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+	    for target in $(HANDOFF_COMPARE) handoff-spares; do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 # layout and netlist as the finishing stage wrote them
 $(HANDOFF)/$(DESIGN).gds: $(LAYOUT_BUILD)/final/$(DESIGN).gds
@@ -110,15 +119,24 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_fun
 	    --output-delay $(HANDOFF_OUTPUT_MARGIN) >> $(HANDOFF)/log/model_$*.log || { tail -1 $(HANDOFF)/log/model_$*.log; exit 1; }
 	@mv $@.new $@
 
+# Slews and loads at which the models are compared with sign-off: the first and last that
+# every table of the model holds, and the middle of the two, each slew on the clock pins
+# against each on the other inputs and each load of every output.
+.SECONDARY: $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/log/points_%.tsv) $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/log/loads_%.tsv)
+$(HANDOFF)/log/points_%.tsv $(HANDOFF)/log/loads_%.tsv: $(HANDOFF)/$(DESIGN)_%.lib scripts/model_points.py scripts/liberty.py
+	@python3 scripts/model_points.py $< $(HANDOFF)/log/points_$*.tsv $(HANDOFF)/log/loads_$*.tsv
+
 # The arcs of each model timed again by sign-off's own timer, on the layout that the run
-# judged and on its parasitics of that corner, one corner in each session. Sign-off writes
-# one slack for each endpoint, with the input drivers, the reference pins and the
-# uncertainty counted in, so it gives no figure of an arc as the model holds it.
-$(HANDOFF)/log/signoff_%.tsv: $(HANDOFF)/$(DESIGN)_%.lib $(LAYOUT_RUN)/parasitics/%.spef $(HANDOFF_ROUTED) flow/model_arcs.tcl
+# judged and on its parasitics of that corner, one corner in each session and every point
+# in it. Sign-off writes one slack for each endpoint, with the input drivers, the reference
+# pins and the uncertainty counted in, so it gives no figure of an arc as the model holds it.
+$(HANDOFF)/log/signoff_%.tsv: $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/log/points_%.tsv $(HANDOFF)/log/loads_%.tsv \
+        $(LAYOUT_RUN)/parasitics/%.spef $(HANDOFF_ROUTED) flow/model_arcs.tcl
 	@rm -f $@
-	@echo "handoff: model arcs at $* on the parasitics of sign-off"
+	@echo "handoff: model arcs at $* on the parasitics of sign-off, $$(($$(wc -l < $(HANDOFF)/log/points_$*.tsv) - 1)) points"
 	@STAGE_DIR=$(HANDOFF) CORNER=$* MODEL=$< SDC=$(HANDOFF)/log/model_$*.sdc SPEF=$(LAYOUT_RUN)/parasitics/$*.spef \
-	    DEF=$(HANDOFF_DEF) OUT=$@.new $(STA_RUN) flow/model_arcs.tcl > $(HANDOFF)/log/signoff_$*.log 2>&1 \
+	    DEF=$(HANDOFF_DEF) POINTS=$(HANDOFF)/log/points_$*.tsv LOADS=$(HANDOFF)/log/loads_$*.tsv OUT=$@.new \
+	    $(STA_RUN) flow/model_arcs.tcl > $(HANDOFF)/log/signoff_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/log/signoff_$*.log; rm -f $@.new; exit 1; }
 	@if grep -E '^\[(WARNING|ERROR)' $(HANDOFF)/log/signoff_$*.log; then rm -f $@.new; exit 1; fi
 	@mv $@.new $@
@@ -126,7 +144,7 @@ $(HANDOFF)/log/signoff_%.tsv: $(HANDOFF)/$(DESIGN)_%.lib $(LAYOUT_RUN)/parasitic
 # The reports are written whatever their verdict, which the check then reads, so that
 # one run gives every view and every miss.
 $(HANDOFF)/$(DESIGN)_timing.rpt: $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib) \
-        $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/log/signoff_%.tsv) scripts/timing_model_report.py scripts/liberty.py
+        $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/log/signoff_%.tsv) scripts/timing_model_report.py scripts/model_points.py scripts/liberty.py
 	@python3 scripts/timing_model_report.py --corners $(HANDOFF_MODEL_CORNERS) --models $(HANDOFF) --routed $(HANDOFF)/log \
 	    --signoff $(HANDOFF)/log --design $(DESIGN) --load $(HANDOFF_LOAD) --tolerance $(HANDOFF_TOLERANCE) \
 	    --derate $(HANDOFF_DERATE) --optimism $(HANDOFF_OPTIMISM) --insertion clk > $@.new || true
@@ -160,6 +178,22 @@ check-handoff: scripts/check_handoff.py
 handoff-lef-compare: $(HANDOFF)/$(DESIGN).lef $(REFERENCE_LEF) scripts/compare_lef.py
 	@$(LEF_COMPARE) $(REFERENCE_LEF) $(HANDOFF)/$(DESIGN).lef | tee $(HANDOFF)/lef_compare.rpt; exit $${PIPESTATUS[0]}
 
+# spare cells of the routed layout, listed and then read back against it
+$(HANDOFF_SPARE_LIST): $(HANDOFF_DEF) scripts/spare_list.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(SPARE_LIST) write $(HANDOFF_DEF) --list $@.new --lef $(SPARE_LEF) || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+ifeq ($(HANDOFF_SPARES),1)
+handoff-spares: $(HANDOFF_SPARE_LIST)
+	@$(SPARE_LIST) compare $(HANDOFF_DEF) --list $< --lef $(SPARE_LEF) | tee $(HANDOFF)/spare_compare.rpt; exit $${PIPESTATUS[0]}
+else
+handoff-spares: $(HANDOFF_DEF) scripts/spare_list.py
+	@rm -f $(HANDOFF_SPARE_LIST) $(HANDOFF)/spare_compare.rpt
+	@$(SPARE_LIST) absent $(HANDOFF_DEF)
+endif
+
 ifneq ($(HANDOFF_COMPARE),)
 $(BUILD)/handoff/$(DESIGN).lef: FORCE
 	@$(MAKE) --no-print-directory LAYOUT_BUILD=$(BUILD) $@
@@ -190,3 +224,25 @@ handoff-lef-compare-fails: $(HANDOFF)/$(DESIGN).lef scripts/compare_lef.py tests
 	    || { cat $(HANDOFF_BAD)/lef/compare.log; echo "handoff-lef-compare did not report: $$line"; exit 1; }; \
 	    done < $(HANDOFF_BAD)/lef/expected.txt
 	@echo "handoff-lef-compare fails the planted abstract as planned: $$(wc -l < $(HANDOFF_BAD)/lef/expected.txt) lines as expected"
+	@$(MAKE) --no-print-directory handoff-spares-fails
+
+# The spare list of a copy of the layout with four spare modules added must pass, and each
+# planted list must fail with its own line. The layout without them must give no list.
+handoff-spares-fails: $(HANDOFF_DEF) scripts/spare_list.py tests/cases/spare_def.py tests/cases/spare_list_bad.py
+	@rm -rf $(HANDOFF_BAD)/spares
+	@mkdir -p $(HANDOFF_BAD)/spares
+	@python3 tests/cases/spare_def.py $(HANDOFF_DEF) $(HANDOFF_BAD)/spares/$(DESIGN).def $(SPARE_LEF)
+	@$(SPARE_LIST) write $(HANDOFF_BAD)/spares/$(DESIGN).def --list $(HANDOFF_BAD)/spares/$(DESIGN)_spares.csv --lef $(SPARE_LEF)
+	@$(SPARE_LIST) compare $(HANDOFF_BAD)/spares/$(DESIGN).def --list $(HANDOFF_BAD)/spares/$(DESIGN)_spares.csv \
+	    --lef $(SPARE_LEF) > $(HANDOFF_BAD)/spares/good.log || { cat $(HANDOFF_BAD)/spares/good.log; exit 1; }
+	@if $(SPARE_LIST) absent $(HANDOFF_BAD)/spares/$(DESIGN).def > $(HANDOFF_BAD)/spares/absent.log; then \
+	    cat $(HANDOFF_BAD)/spares/absent.log; echo "the spare cells went unnoticed without HANDOFF_SPARES"; exit 1; fi
+	@python3 tests/cases/spare_list_bad.py $(HANDOFF_BAD)/spares/$(DESIGN)_spares.csv $(HANDOFF_BAD)/spares/bad
+	@for list in $(HANDOFF_BAD)/spares/bad/*.csv; do \
+	    if $(SPARE_LIST) compare $(HANDOFF_BAD)/spares/$(DESIGN).def --list $$list --lef $(SPARE_LEF) > $${list%.csv}.log; then \
+	        cat $${list%.csv}.log; echo "the spare list comparison passed $$list"; exit 1; fi; \
+	    while IFS= read -r line; do grep -Fq -- "$$line" $${list%.csv}.log \
+	        || { cat $${list%.csv}.log; echo "the spare list comparison did not report: $$line"; exit 1; }; done < $${list%.csv}.txt; \
+	done
+	@echo "the spare list comparison passes the layout with spare modules and fails the" \
+	    "$$(ls $(HANDOFF_BAD)/spares/bad/*.csv | wc -l) planted lists as planned"
