@@ -14,9 +14,14 @@ source flow/scan_stitch.tcl
 # a buffer at every port, after the scan ports are stitched
 buffer_ports
 
-# Timing-driven placement can buffer an input ahead of buffer_ports, which then leaves the
-# input's other loads on the pin. They move behind that buffer from release 3.0 on, since release
-# 2.0's layout stays as it was built.
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+estimate_parasitics -placement
+repair_design -max_utilization [expr {100 * $utilization}]
+
+# Placement and repair can leave an input's port buffer with a neighbour on the pin, such as a
+# rebuffered reset whose other load stayed behind. Such loads move behind the buffer from release
+# 3.0 on, since release 2.0's layout stays as it was built.
 set block [ord::get_db_block]
 set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "2.0"}]
 foreach port [expr {$release eq "2.0" ? {} : [all_inputs -no_clocks]}] {
@@ -39,10 +44,6 @@ foreach port [expr {$release eq "2.0" ? {} : [all_inputs -no_clocks]}] {
         puts "ports: [llength $others] loads of [$bterm getName] moved behind [$buffer getName]"
     }
 }
-global_placement -incremental -timing_driven -routability_driven -density $place_density
-
-estimate_parasitics -placement
-repair_design -max_utilization [expr {100 * $utilization}]
 global_connect
 
 if {![check_setup -unconstrained_endpoints -verbose]} {
