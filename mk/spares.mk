@@ -66,3 +66,9 @@ spare-splice: $(SPARE_ROUTED) flow/spare_splice.tcl
 	@STAGE_DIR=$(SPLICE_OUT) INPUT=$(SPARE_ROUTED) SDC=constraints/func.sdc $(PNR_RUN) flow/spare_splice.tcl \
 	    > $(SPLICE_OUT)/log 2>&1 || { tail -20 $(SPLICE_OUT)/log; exit 1; }
 	@cat $(SPLICE_OUT)/splice.rpt
+
+# picture of the layout with the spare cells marked
+.PHONY: spare-image
+spare-image: $(LAYOUT_GDS) scripts/eco_image.py
+	@$(LAYOUT_PYTHON) scripts/eco_image.py --gds $(LAYOUT_GDS) --def $(LAYOUT_BUILD)/eco/$(DESIGN).def \
+	    --names 'spare_[0-9]+_' --image doc/layout_v3.png

@@ -7,21 +7,24 @@ import klayout.lay as lay
 parser = argparse.ArgumentParser()
 parser.add_argument('--gds', required=True)
 parser.add_argument('--def', dest='def_file', required=True)
-parser.add_argument('--report', required=True)
+parser.add_argument('--report')
+parser.add_argument('--names', help='mark the cells whose names match this expression instead')
 parser.add_argument('--image', required=True)
 parser.add_argument('--width', type=int, default=800)
 parser.add_argument('--mark', type=float, default=14.0)
 arguments = parser.parse_args()
 
-# cells that the ECO added, by name
+# cells that the ECO added, by name, or the cells of a name pattern
 added = set()
-with open(arguments.report) as report:
-    for line in report:
-        words = line.split()
-        if len(words) >= 2 and words[0] == 'added':
-            added.add(words[1])
-if not added:
-    raise SystemExit(f'{arguments.report} names no added cell')
+pattern = re.compile(arguments.names) if arguments.names else None
+if pattern is None:
+    with open(arguments.report) as report:
+        for line in report:
+            words = line.split()
+            if len(words) >= 2 and words[0] == 'added':
+                added.add(words[1])
+    if not added:
+        raise SystemExit(f'{arguments.report} names no added cell')
 
 # their places in the routed DEF
 units = None
@@ -33,8 +36,12 @@ with open(arguments.def_file) as def_file:
             if match:
                 units = int(match.group(1))
         match = re.match(r'\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)', line)
+        if match and pattern is not None and pattern.match(match.group(1)):
+            added.add(match.group(1))
         if match and match.group(1) in added:
             places[match.group(1)] = (int(match.group(3)) / units, int(match.group(4)) / units)
+if not places:
+    raise SystemExit(f'no marked cell is placed in {arguments.def_file}')
 missing = added - set(places)
 if missing:
     raise SystemExit(f'{len(missing)} added cells are not placed in {arguments.def_file}, such as {sorted(missing)[0]}')
@@ -72,4 +79,4 @@ view.zoom_fit()
 box = top.dbbox()
 height = round(arguments.width * box.height() / box.width())
 view.save_image(arguments.image, arguments.width, height)
-print(f'eco image: {len(places)} added cells marked in {arguments.image}')
+print(f'layout image: {len(places)} cells marked in {arguments.image}')
