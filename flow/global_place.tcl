@@ -44,6 +44,13 @@ foreach port [expr {$release eq "2.0" ? {} : [all_inputs -no_clocks]}] {
         puts "ports: [llength $others] loads of [$bterm getName] moved behind [$buffer getName]"
     }
 }
+
+# Repair places its buffers unlegalized, and on release 3.0 it put a reset buffer of the spare
+# flops beside the keep-out inside it. From release 3.0 on they are legalized here, ahead of the
+# placement stage.
+if {$release ne "2.0"} {
+    detailed_placement
+}
 global_connect
 
 if {![check_setup -unconstrained_endpoints -verbose]} {

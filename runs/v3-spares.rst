@@ -1,0 +1,85 @@
+Release 3.0, a base layout with spare modules
+=============================================
+
+Release 3.0 is a new layout of the sources of record, which hold release 2.1's
+function, on release 2.0's outline, macro places, pins, taps, grid and clock
+plan, with spare modules placed by ``flow/spares.tcl`` before global
+placement. The runs below took it from a trial database to sign-off.
+
+Trial with four modules (r85)
+-----------------------------
+
+Before the whole layout, a trial database kept the first four modules of the
+lattice (``make v3-finish V3=build/v3trial SPARE_TRIAL=4``) and went through
+the flow to GDS. The sign-off command ran its constrained, equivalence and RTL
+checks on it (``--only constrained,equiv,rtl`` with ``-D build=build/v3trial``
+and an output folder of its own), and the scan shift simulation ran through
+the eight chains.
+
+==========================  ======================================================
+check                       result on the trial
+==========================  ======================================================
+equiv                       PASS, 6 of 6 items, compared with ``scan_en`` = 0
+rtl                         PASS, 6 of 6 items
+constrained                 FAIL, 8 unconstrained endpoints in each of the four
+                            modes, the scan inputs that the 8 spare flops feed
+scan shift simulation       PASS, chains of 1,010 and 1,011 flops (the 8 spare
+                            flops among them) and 65
+==========================  ======================================================
+
+The equivalence and RTL checks accept the spare flops, which are clocked,
+reset from the functional reset and chained. The constrained check refuses
+them, and its own report says why: the spare flops' ``RESET_B`` pins are
+"timed in no mode", and the timer's logic values show the spare gate's
+``GCLK`` held at 0 in every mode, shift included::
+
+    shift mode: spare_00_gate_0/GATE 0, SCE 1, GCLK 0; spare_00_flop_0/CLK 0, no clock
+    func mode:  spare_00_gate_0/GATE 0, SCE 0, GCLK 0; spare_00_flop_0/CLK 0, no clock
+
+The gate's Liberty model is a ``latch_posedge_precontrol`` clock gate whose
+latch takes ``GATE`` or ``SCE``. With ``scan_en`` at 1 the gate passes the
+clock, as the scan shift simulation shows, but the timer derives its output
+from the tied enable alone. The flops behind it therefore start no timed path,
+and the scan input that each one feeds is reported unconstrained. In the
+functional, capture and MBIST modes the gate is closed and those scan inputs
+carry a constant 0 that ``scan_en`` deselects. The plan was kept. The item
+stands in ``signoff/pending`` with a reason that starts with 'tool:', and
+``make spare-shift-timing`` times the chain hops into and out of the spare
+flops in shift mode with each spare gate's enable set as its test enable
+leaves it.
+
+First whole layout (r86)
+------------------------
+
+The whole lattice gave 68 modules: 59 lattice points at a 240 um pitch, 34 of
+them moved off macros and halos, and 9 added by the coverage pass. The
+farthest point of the free rows stands 244.8 um from a module centre. The
+layout went to GDS in about ten minutes on four threads. Sign-off without
+its DRC check::
+
+    FAIL  electrical   27 of 28 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+    FAIL  constrained  29 of 33 items passed
+            fail endpoints/func: 92 endpoints are unconstrained: u_act.acf_slot0[11]$_DFFE_PN0P_/SCD, ...
+    figures: setup_slack_ns=0.59728 hold_slack_ns=0.10626 power_mw=77.839
+
+The constrained misses are those of the trial, one for each spare flop whose
+scan output goes to a functional flop (92 of 136). The port miss is new:
+repair on the global routes had put a buffer on ``rst_n`` that took the reset
+synchronizer's first stage and both bypass muxes, and left the second stage on
+the pin beside it. Release 2.0 had the same pattern on ``jtag_trst_n`` after
+placement, which later stages cleared. Global placement now moves any load
+left beside an input's buffer behind it, from release 3.0 on, so that release
+2.0's database is built as before (its routed DEF and netlist came out byte
+for byte equal to r82's). On the next layout the step moved ``rst_n``'s and
+``test_mode``'s stray loads.
+
+Layout of record (r87)
+----------------------
+
+(figures of run r87)
+
+Clean build (r88 to r91)
+------------------------
+
+(figures of runs r88 to r91)
