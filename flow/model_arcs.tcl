@@ -113,13 +113,27 @@ foreach port [all_inputs] {
     }
 }
 
-proc apply_point {point} {
-    lassign $point clock_slew input_slew step
+proc apply_slews {point} {
+    lassign $point clock_slew input_slew
     set_input_transition $clock_slew $::clock_ports
     set_input_transition $input_slew $::data_ports
+}
+
+# The timer keeps the reduced parasitics of an output's net when set_load changes the
+# port's load after a timing update, so the driver's delay does not follow the load. It
+# stayed at the old load, or beyond the net's own capacitance counted the load without
+# the wire. The parasitics are read again after every change of loads, which gives the
+# figures of a session that set those loads before it first timed the design.
+set loaded ""
+proc apply_loads {step} {
+    if {$step eq $::loaded} {
+        return
+    }
     dict for {port values} $::loads {
         set_load -pin_load [lindex $values $step] [get_ports $port]
     }
+    read_spef $::env(SPEF)
+    set ::loaded $step
 }
 
 proc port_load {port step} {
@@ -137,7 +151,7 @@ puts $table "# layout $::env(DEF)"
 puts $table "# parasitics $::env(SPEF)"
 puts $table "type\tside\tport\tclock\tclock_slew\tinput_slew\tload\tvalue\tspan\texcepted\tthrough"
 foreach point $points {
-    apply_point $point
+    apply_slews $point
     foreach arc [lsort [dict keys $arcs]] {
         lassign $arc port clock type
         if {[string match *_edge $type]} {
@@ -164,8 +178,9 @@ foreach point $points {
 
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-foreach point $points {
-    apply_point $point
+foreach point [lsort -integer -index 2 $points] {
+    apply_loads [lindex $point 2]
+    apply_slews $point
     foreach arc [lsort [dict keys $arcs]] {
         lassign $arc port clock type
         if {![string match *_edge $type]} {
