@@ -446,38 +446,40 @@ which sign-off's own derates move it. The hand-off check holds the same bounds
 and gives the worst optimism of each kind of arc at each point and corner. The
 nine points take about 3 minutes a corner.
 
-In run r79, at the first point alone, no arc was optimistic. At nine points,
-on release 2.0's layout and sign-off parasitics, the setup and hold
-constraints and the late clock-to-output delays stay pessimistic at every
-point, by at least 0.4 ps, and so does every arc without load. The early
-clock-to-output delays are optimistic once the outputs are loaded, so the
-hand-off check fails its timing group.
+Sign-off's timer keeps the reduced parasitics of an output's net when
+``set_load`` changes the port's load after a timing update, so the driver's
+delay does not follow the new load. The comparison therefore reads the
+parasitics again after every change of loads, which gives the same figures as a
+session that sets the loads before it reads them. Without this the comparison
+saw the early clock-to-output delays as optimistic once the outputs were
+loaded. At the slow corner, with 113.1 fF outside the pin of
+``cfg_out_valid``, whose port net holds 66.9 fF of wire, it timed the late
+delay as 3.079 ns with the driver loaded by 113.1 fF alone, where a session
+with the load set first gives 3.387 ns on 180 fF and the model 3.386 ns. The
+models were right, and only the comparison changed.
 
-======  ========================  ===========================  ===========================
-corner  early clock-to-output,    middle load: ports over      largest load: ports over
-        no load                   5 ps, median, worst          5 ps, median, worst
-======  ========================  ===========================  ===========================
-slow    none optimistic           145 of 157, 10.7, 258.6 ps   149 of 157, 12.2, 264.4 ps
-fast    none optimistic           34 of 157, 3.3, 89.0 ps      75 of 157, 4.8, 94.1 ps
-======  ========================  ===========================  ===========================
+On release 2.0's layout and sign-off parasitics the worst optimism of the
+clock-to-output delays over the nine points is as follows, before and after
+the parasitics were read again. The first column counts the 157 outputs
+without exceptions that were over 5 ps at the largest load.
 
-The table counts the 157 outputs without exceptions. The worst is
-``cfg_out_valid``, whose port net holds 67 fF of wire, and ``scan_out[0]``,
-which is cut in sign-off, reaches 516.9 ps. ``jtag_tdo`` (falling edge) is
-129.0 ps optimistic at the slow corner. The model's delay rises faster with
-load than sign-off's. From no load to the middle load (116.5 fF) the late
-delay of ``cfg_out_valid`` at the slow corner rises by 0.52 ns in the model
-and by 0.21 ns in sign-off's timer. This points to the writer taking the whole
-load at the output driver, where sign-off's timer sees it behind the
-resistance of the port wire. That is pessimistic for the late arc and
-optimistic for the early one, and more so on long port wires. A model that
-OpenROAD's own writer made on the same parasitics rose as steeply.
-The same tables also leave the late arcs of ``cfg_out_valid``,
-``scan_out[0]``, ``scan_out[3]``, ``scan_out[5]`` and the falling arc of
-``jtag_tdo`` outside their allowance in the pessimistic direction. Until the
-clock-to-output tables are timed on the parasitics at each index point, the
-chip's hold checks on the outputs are safe only at loads near the 20 fF of the
-constraints.
+======  ==========================  =============  =============
+corner  early, before:              early, after   late, after
+        ports over 5 ps, worst
+======  ==========================  =============  =============
+slow    149 of 157, 264.4 ps        -0.0 ps        2.8 ps
+fast    75 of 157, 94.1 ps          0.2 ps         4.0 ps
+======  ==========================  =============  =============
+
+Every arc is now within its allowance, and the hand-off check passes its
+timing group. Six arc points at the slow corner and 20 at the fast are still
+optimistic after the margin, all within the 5 ps bound: the late
+delays of ``act_data[8]``, ``act_data[18]``, ``act_data[20]`` and
+``act_data[21]`` at the middle and largest loads (worst ``act_data[18]``), and
+the early falling delay of ``jtag_tdo`` at the largest load of the fast corner
+(0.2 ps). Their cause was not examined.
+
+In run r79, at the first point alone, no arc was optimistic.
 
 ======  =====  ============  ============  =================  =================
 corner  arcs   setup         hold          clock-to-output,   clock-to-output,
@@ -609,9 +611,9 @@ What was not checked
 - The abstract has not been placed and routed in a chip. Pin access through
   the obstructions that close the block's layers was not tried.
 - The timing models are compared with sign-off's timer at nine points of
-  their tables, and against the routed design at one. Their early
-  clock-to-output delays are optimistic at the middle and largest loads (see
-  Timing models), and were not mended.
+  their tables, and against the routed design at one. Between those points
+  they were not compared. A few late clock-to-output delays at the middle
+  and largest loads are up to 4.0 ps optimistic (see Timing models).
 - There is a model of the ``func`` mode only. The other modes are timed from
   their SDC with the netlist and the SPEF.
 - Power, IR drop and supply current rest on the typical Liberty and on
