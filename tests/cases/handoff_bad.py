@@ -137,6 +137,16 @@ def main():
     hold = plant(pin.group(0), r'^      timing\(\) \{\n        related_pin : "clk";\n        timing_type : hold_rising;\n.*?^      \}\n', slowest)
     text = text[:pin.start()] + hold + text[pin.end():]
     expected += [f'{slow} hold_rising min prot_ready: ', 'ps optimistic, 5 ps allowed, at P9 (worst at P9']
+    # Slow clock-to-output of cfg_out_valid 30 ps later at every load index but the first, as
+    # if the load were counted twice. Only the points with load find its early arcs optimistic.
+    def loaded(found):
+        def rows(table):
+            return table.group(1) + re.sub(r'"(-?\d+\.\d+),([^"]*)"', lambda row: '"' + row.group(1) + ',' + re.sub(
+                r'-?\d+\.\d+', lambda number: f'{float(number.group(0)) + 0.03:.5f}', row.group(2)) + '"', table.group(2))
+        return plant(found.group(0), r'(cell_(?:rise|fall)\(\w+\) \{\n values\()([^)]*)', rows, count=0)
+    text = plant(text, r'^    pin\("cfg_out_valid"\) \{\n.*?^    \}\n', loaded)
+    expected += [f'{slow} rising_edge min cfg_out_valid: ', 'ps optimistic, 5 ps allowed, at P2 P3 P5 P6 P8 P9']
+
     (target / f'{design}_{slow}.lib').write_text(text)
     (target / 'log' / f'routed_{slow}.tsv').write_text(routed)
 
