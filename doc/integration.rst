@@ -400,6 +400,38 @@ holds any ``spare_`` cell. Releases 2.0 and 2.1 have none. The list was tried
 on a copy of release 2.0's DEF with four modules added (``make
 handoff-spares-fails``), not on a layout built with spare modules.
 
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later change of release 3.0 keeps its base layers: every cell, filler and
+tie stays where it is with its master, and only Metal1 to TopMetal1 and the
+vias from Via1 to TopVia1 change. Contacts and everything below them are base
+layers, and TopMetal2 belongs to the chip. A cell's pins are on Metal1, so a
+spare input is lifted from its tie and joined to its new net on Metal1 and
+above.
+
+Spare logic is taken from the nearest module (``congo_fpe_spares.csv`` gives
+every cell and each module's centre). An input is cut from its tie-low net and
+routed to its new driver, and the receiving pin is moved to the spare's output.
+Unused spare inputs stay tied. Logic that needs state takes a spare flop,
+whose clock is built: its gate is a sink of the ``clk`` tree and its flops
+stand in a scan chain with the functional reset. The fix moves the gate's
+``GATE`` pin from its tie-low net to the enable of the new register, or to the
+module's tie-high where the register loads in every cycle, and the flop's
+``D`` pin to the new logic. ``SCE``, ``SCD``, ``RESET_B`` and ``CLK`` stay as
+they are, so the chains and the reset need no change. The new enable is a
+clock gate enable and must meet the gate's setup at the slow corner, and a
+flop that needs a reset value of 1 is built with an inverter on its input and
+output.
+
+A spare 250 um away adds 1.21 ns at the slow corner in the worst case (an
+OAI21, *Congo-FPE specification*, section *Release 3.0*). A fix whose changed
+net ends at an endpoint with less setup slack than the delay of the spare kind
+it needs, at the spare's distance, cannot be made in metal and needs base
+layers. On release 3.0 (run r87) these are the endpoint groups below.
+
+(groups of run r87)
+
 Timing models
 ~~~~~~~~~~~~~
 

@@ -46,10 +46,36 @@ foreach port [expr {$release eq "2.0" ? {} : [all_inputs -no_clocks]}] {
 }
 
 # Repair places its buffers unlegalized, and on release 3.0 it put a reset buffer of the spare
-# flops beside the keep-out inside it. From release 3.0 on they are legalized here, ahead of the
-# placement stage.
-if {$release ne "2.0"} {
-    detailed_placement
+# flops beside the keep-out inside it. From release 3.0 on such a cell moves to the nearest edge
+# of the blockage within the core, and the placement stage legalizes it with the rest.
+set core [$block getCoreArea]
+foreach blockage [expr {$release eq "2.0" ? {} : [$block getBlockages]}] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft]} {
+        continue
+    }
+    foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        if {[$inst isFixed] || [$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax]
+            || [$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set best {}
+        foreach {to_x to_y} [list [expr {[$box xMin] - [$cell dx]}] $y [$box xMax] $y \
+                                 $x [expr {[$box yMin] - [$cell dy]}] $x [$box yMax]] {
+            if {$to_x < [$core xMin] || $to_x + [$cell dx] > [$core xMax]
+                || $to_y < [$core yMin] || $to_y + [$cell dy] > [$core yMax]} {
+                continue
+            }
+            set step [expr {abs($to_x - $x) + abs($to_y - $y)}]
+            if {$best eq {} || $step < [lindex $best 0]} {
+                set best [list $step $to_x $to_y]
+            }
+        }
+        $inst setLocation [lindex $best 1] [lindex $best 2]
+        puts "blockages: [$inst getName] moved [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}] um out of the blockage"
+    }
 }
 global_connect
 
