@@ -231,7 +231,7 @@ signoff-nonrev:
 # endpoint and the delay that a spare adds against the layout's endpoints.
 V3_CONFIG := signoff/$(DESIGN)_v3.toml
 V3_OUT := $(BUILD)/signoff/$(DESIGN)_v3
-V3_LAYOUT := LAYOUT_BUILD=$(V3) LAYOUT_SOURCES=. LAYOUT_CONFIG=$(V3_CONFIG) LAYOUT_RUN=$(V3_OUT) \
+V3_LAYOUT = LAYOUT_BUILD=$(V3) LAYOUT_SOURCES=. LAYOUT_CONFIG=$(V3_CONFIG) LAYOUT_RUN=$(V3_OUT) \
     SCAN_REPORT=$(V3)/gplace/log HANDOFF_SPARES=1
 signoff-v3: OWN_CHECKS += spare-check spare-shift-timing spare-splice spare-delay
 signoff-v3:
