@@ -428,9 +428,9 @@ A spare 250 um away adds 1.21 ns at the slow corner in the worst case (an
 OAI21, *Congo-FPE specification*, section *Release 3.0*). A fix whose changed
 net ends at an endpoint with less setup slack than the delay of the spare kind
 it needs, at the spare's distance, cannot be made in metal and needs base
-layers. On release 3.0 (run r87) these are the endpoint groups below.
+layers. On release 3.0 (run r90) these are the endpoint groups below.
 
-(groups of run r87)
+(groups of run r90)
 
 Timing models
 ~~~~~~~~~~~~~

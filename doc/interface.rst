@@ -559,7 +559,8 @@ Groups marked for evaluation (by a pass or by a configuration write) are
 served ahead of the protection timer sweep, and the walker never waits for
 protection.
 
-Release 2.1 reads version 2 in bits 15:8 of ``id``. Release 2.0 reads
+Releases 2.1 and 3.0 read version 2 in bits 15:8 of ``id``, and release 3.0
+has release 2.1's function at every port and register. Release 2.0 reads
 version 1 and has no non-revertive groups. It treats a ``wtr`` of 255 as a
 wait-to-restore time of 255 ticks, so a group written with 255 for one version
 behaves differently on the other. Every other ``wtr`` means the same in both.

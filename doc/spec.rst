@@ -1559,7 +1559,7 @@ modules for the rows alone                   22.2
 modules for the whole core                   39.2 (4,510,808 um2)
 lattice points over the core                 52
 estimate with the coverage pass              60 to 66
-modules of release 3.0                       (count of run r85)
+modules of release 3.0 (run r90)             68
 ===========================================  ===========================
 
 The rows alone would need 22.2 modules if their diamonds did not overlap, but
@@ -1573,6 +1573,14 @@ trial of the lattice and the coverage pass at five offsets of the lattice,
 outside the flow, came to 60 to 66 modules. Each module holds five tie cells,
 so the estimate is 300 to 330 tie cells among 1,140 to 1,254 spare cells,
 with 120 to 132 spare flops.
+
+The layout of release 3.0 (run r90) has 68 modules. Of its 59 lattice points,
+34 moved off macros, halos and the keep-out, none was dropped, and the coverage
+pass added 9. The farthest of 67,563 points sampled every 10 um along the free
+rows stands 244.8 um from a module centre. The 68 modules hold 1,292 spare
+cells (340 tie cells and 136 spare flops) and 22,332 um2. The spare flops join
+the seven ``clk`` chains, which hold 1,029 or 1,030 flops each, and chain 7
+keeps its 65.
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
@@ -1596,6 +1604,10 @@ spare cells of 60 to 66 modules             19,705 to 21,675 um2
 utilization with spares                     54.2% to 54.3%
 bound                                       53.5% to 54.5%
 ==========================================  ====================================
+
+On the routed layout of run r90 the standard cells cover @CELLS@ um2 with the
+spares and the utilization is @UTIL_WITH@ with them and @UTIL_WITHOUT@ without,
+by the layout check.
 
 The spare gates add one sink of the clock tree for each module, and the spare
 flops two loads of the ``scan_en`` tree. Their buffers fall within the tree

@@ -74,10 +74,38 @@ left beside an input's buffer behind it, from release 3.0 on, so that release
 for byte equal to r82's). On the next layout the step moved ``rst_n``'s and
 ``test_mode``'s stray loads.
 
-Layout of record (r87)
-----------------------
+Whole layout after the port fix (r87)
+-------------------------------------
 
-(figures of run r87)
+With the stray port loads moved, the whole layout passed the layout check
+(utilization 54.3% with the spares and 53.8% without, both clock trunks at the
+rule) and every sign-off check but its record, which a run without
+``--record`` cannot write. DRC passed with the spare modules in place::
+
+    OPEN  constrained  29 of 33 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: setup_slack_ns=0.72925 hold_slack_ns=0.10074 power_mw=77.691
+
+The metal-only splice of a spare buffer into the walker's worst endpoint
+(``make spare-splice``) took ``spare_49_buf_0``, 148.8 um from the address pin
+``A_ADDR[1]`` of ``sec_tab``, and routed it without a violation. It added
+0.383 ns at the slow corner on the flow's extraction, where the derivation
+gives 0.45 to 0.48 ns for a buffer at 150 um.
+
+Continuous integration on this commit then failed the floorplan check of the
+placed design::
+
+    FAIL keep-out
+         instance rebuffer6994 in the keep-out
+
+Repair at global placement had put a buffer of the spare flops' reset
+(``spare_06`` beside the keep-out and ``spare_19``) 1.8 um inside the
+keep-out, unlegalized. Legalizing every cell at that point cleared it, but it
+moved the placement enough that the ECO stage's trunk redraw left a clock
+leaf open over ``lsp_tab0``. Moving only the cells that stand in a hard
+blockage to its nearest edge cleared the check, and the layout then routed
+with the trunk rule met. That layout is the one of r88 to r90.
 
 Clean build (r88 to r91)
 ------------------------

@@ -372,7 +372,8 @@ def report_signoff(args):
         for kind, side, port, clock, model, value, allowed, _, through, point in latency:
             if point[:2] in names and names[point[:2]] in ('P1', 'P4', 'P7'):
                 print(f'  {port} latency at {names[point[:2]]}, {"latest" if side == "max" else "earliest"} of {through}: '
-                      f'model {model:.4f}, sign-off {value:.4f}, difference {model - value:+.4f} ns ({abs(model - value) / value:.1%})')
+                      f'model {model:.4f}, sign-off {value:.4f}, difference {model - value:+.4f} ns'
+                      + (f' ({abs(model - value) / value:.1%})' if value else ''))
         if latency:
             print('  the latency is shown and not held: it guides the chip\'s clock tree, and the chip\'s checks take it '
                   'from the arcs above')
@@ -425,8 +426,8 @@ def main():
     for title, part in (('timing models', report_routed), ('timing models against sign-off', report_signoff)):
         try:
             status |= part(args)
-        except (Failure, OSError, KeyError, ValueError) as error:
-            print(f'FAIL {title}: {error}')
+        except Exception as error:
+            print(f'FAIL {title}: {type(error).__name__}: {error}')
             status = 1
     return status
 
