@@ -515,6 +515,7 @@ spares kept out of the size.
      - The count follows from a 250 um grid, tie cells counted, and
        utilization with the spares stays within half a point of 54%.
      - the module distance check and the layout check on the placed design
+       (run r90: 68 modules, farthest cell 244.7 um, 54.1% with the spares)
    * - P2
      - A spare flop with its clock tied low is an unclocked register. It
        leaves unconstrained endpoints in every mode, stands in no chain
@@ -526,7 +527,10 @@ spares kept out of the size.
        They are reset by the functional reset and stitched into the chains.
      - sign-off's constrained, equivalence and RTL checks on a trial
        database with a few modules, before the full layout, and the scan
-       shift simulation with the spare flops in the chains
+       shift simulation with the spare flops in the chains (run r85:
+       equivalence, RTL and the scan shift pass; the constrained check
+       refuses the spare flops because its timer holds the gate's output at
+       0, a 'tool:' item, with ``make spare-shift-timing`` in its place)
    * - P3
      - A fix that needs a flop cannot be made in metal. After the clock tree
        a spare flop needs a ninth load on a leaf built to the fanout limit,
@@ -536,7 +540,7 @@ spares kept out of the size.
      - Spare flops come with their clock built (P2), and every module has a
        tie-high.
      - the module check (each module's gate a sink of the clock tree, each
-       spare flop in a chain, one tie-high)
+       spare flop in a chain, one tie-high), all six groups pass on run r90
    * - P4
      - The planned rehearsal, an inverter pair and a cloned gate, is exactly
        what the frozen logic item allows, so it could not fail on anything
@@ -555,4 +559,4 @@ spares kept out of the size.
        layers (*Congo-FPE specification*, section *Release 3.0*).
      - the splice run, a spare spliced into the worst walker cone from the
        nearest module and timed at the slow corner on extracted wires,
-       recorded with the derivation
+       recorded with the derivation (run r90: 0.269 ns at 149 um)

@@ -8,8 +8,12 @@ the chip's process and temperature monitor. The block's function, ports and
 registers are specified in *Congo-FPE interface*, and its floorplan, grid and
 clock tree in *Congo-FPE floorplan and power*.
 
-The block handed off is release 2.1, the ECO of release 2.0 that adds
-non-revertive protection groups. The ECO added 307 cells and removed 84 in
+Release 3.0 is the base layout for chip integration from now on: release
+2.1's function with 68 spare modules for changes in metal alone (sections
+*Spare cells* and *Metal-only changes*). It is not yet signed off, and its
+layout of record (run r90) has pins that differ from release 2.0's, so until
+its next sign-off the block handed off is release 2.1, the ECO of release 2.0
+that adds non-revertive protection groups. The ECO added 307 cells and removed 84 in
 the core, and left the outline, pins, taps, grid, clock tree and scan chains
 of release 2.0 as they were. Its abstract equals release 2.0's in size,
 obstructions, its 395 pins and its 10 tap pins (``make handoff``). Software
@@ -398,7 +402,8 @@ and a cell or centre filed under the wrong module. Without
 ``HANDOFF_SPARES=1`` no list is made, and ``make handoff`` fails if the DEF
 holds any ``spare_`` cell. Releases 2.0 and 2.1 have none. The list was tried
 on a copy of release 2.0's DEF with four modules added (``make
-handoff-spares-fails``), not on a layout built with spare modules.
+handoff-spares-fails``), and passed on release 3.0's layout (run r90): 68
+modules, 1,292 cells.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -430,7 +435,18 @@ net ends at an endpoint with less setup slack than the delay of the spare kind
 it needs, at the spare's distance, cannot be made in metal and needs base
 layers. On release 3.0 (run r90) these are the endpoint groups below.
 
-(groups of run r90)
+=================  =========  ===========  =======================================
+group              endpoints  worst slack  under the delay of the slowest spare
+=================  =========  ===========  =======================================
+``u_cfg``          1,286      +0.986 ns    4 (``second_data``), under 1.135 ns
+=================  =========  ===========  =======================================
+
+Every other group has more slack than the slowest spare adds at 250 um: the
+walker's macro pins +1.145 ns, its registers +1.160 ns, ``u_prot`` +1.167 ns
+and the rest more (``make spare-delay``). A nearer spare or a faster kind
+leaves more room, by the table of the specification. A spare buffer spliced
+into the walker's worst endpoint 149 um away added 0.269 ns (``make
+spare-splice``).
 
 Timing models
 ~~~~~~~~~~~~~

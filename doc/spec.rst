@@ -1605,9 +1605,9 @@ utilization with spares                     54.2% to 54.3%
 bound                                       53.5% to 54.5%
 ==========================================  ====================================
 
-On the routed layout of run r90 the standard cells cover @CELLS@ um2 with the
-spares and the utilization is @UTIL_WITH@ with them and @UTIL_WITHOUT@ without,
-by the layout check.
+On the routed layout of run r90 the standard cells cover 787,393 um2 with the
+spares, and the utilization is 54.1% with them and 53.6% without, by the
+layout check.
 
 The spare gates add one sink of the clock tree for each module, and the spare
 flops two loads of the ``scan_en`` tree. Their buffers fall within the tree
@@ -1723,10 +1723,22 @@ base layers, unless a nearer spare of a faster kind fits its slack in the
 table by distance. The worst walker pin into ``sec_tab`` has less slack than
 any kind but the inverter adds at 50 um.
 
-The groups are those of release 2.1's layout. Release 3.0's own sign-off
-replaces them, and the splice run times a spare spliced into the worst walker
-cone from the nearest module, at the slow corner on extracted wires:
-(splice figure of run r85).
+The groups are those of release 2.1's layout. On release 3.0's own sign-off
+(run r90, ``make spare-delay`` on its layout and run) the fit of the
+extraction gives 1.135 ns for the OAI21 at 250 um and 0.636 ns for the buffer,
+and only ``u_cfg`` has endpoints with less slack, four of them, down to
++0.986 ns (``second_data``). The walker's macro pins start at +1.145 ns and
+its registers at +1.160 ns.
+
+``make spare-splice`` checks the derivation on a copy of release 3.0's routed
+database. It takes the walker's worst setup endpoint on the router's
+extraction, ``A_ADDR[5]`` of ``sec_tab``, and the buffer of the nearest module,
+``spare_49_buf_0``, 148.8 um away. The buffer's input leaves its tie for the
+net, and the pin moves to the buffer's output, in metal alone. The routed
+splice left no violation and added 0.269 ns at the slow corner (slack +1.309
+ns before and +1.040 ns after on that extraction), against 0.45 ns that the
+derivation gives for a buffer at 150 um, which takes both wires at full
+length and a drive-1 driver.
 
 Checks
 ~~~~~~

@@ -55,3 +55,9 @@ r81,eco-nonrev.rst,sign-off,0.326,0.000,0.081,0,0,2398685,make signoff-nonrev on
 r82,eco-nonrev.rst,sign-off,0.342,0.000,0.084,0,0,2396672,release 2.0 in one make signoff --record from a clean clone of c8660d6; SIGNOFF PASS with 30 checks; r77's figures (setup +0.234 ns hold +0.077 ns; 77.16 mW); own checks 8 of 8
 r83,eco-nonrev.rst,sign-off,0.326,0.000,0.081,0,0,2398685,release 2.1 ECO in the same make signoff; SIGNOFF PASS with 31 checks (frozen; goals 9 of 9; faults 15 of 15); setup +0.217 ns hold +0.079 ns; 307 cells added 84 removed 0 moved; 822 nets rerouted; 77.18 mW; own checks 8 of 8 including the hand-off and the abstract against release 2.0's
 r84,eco-nonrev.rst,release run,0.326,0.000,0.081,0,0,2398685,signoff --release on the result of r83 at 4dfb530 with its record committed; SIGNOFF PASS with 32 checks
+r85,v3-spares.rst,sign-off (trial),1.461,0.000,0.095,0,,2389438,release 3.0 trial with 4 spare modules to GDS; sign-off --only constrained equiv rtl: equiv and rtl pass; constrained fails 8 endpoints in each mode (the scan inputs after the 8 spare flops; the timer holds the spare gate output at 0); scan shift passes through 8 chains
+r86,v3-spares.rst,sign-off without drc,1.088,0.000,0.086,0,,2413815,release 3.0 first whole layout with 68 spare modules; setup +0.597 ns hold +0.106 ns at sign-off; electrical fails port_buffers on rst_n (a repair buffer left the synchronizer's second stage on the pin); constrained fails 92 endpoints as in r85
+r87,v3-spares.rst,sign-off,0.924,0.000,0.088,0,0,2419376,release 3.0 after moving stray port loads behind the port buffer; every check passes but constrained (open; tool) and record (not asked); setup +0.729 ns hold +0.101 ns; drc clean; CI then failed the floorplan check on a spare reset buffer in the keep-out at global placement
+r88,v3-spares.rst,sign-off,0.342,0.000,0.084,0,0,2396672,release 2.0 from the copy with eco/ reversed in one make signoff --record of a clean clone of 1a1f0eb; routed DEF equal to r82's; SIGNOFF PASS with 30 checks; setup +0.234 ns hold +0.077 ns; 77.16 mW; own checks 8 of 8
+r89,v3-spares.rst,sign-off,0.326,0.000,0.081,0,0,2398685,release 2.1 ECO from the sources of record in the same make signoff; routed DEF equal to r83's; SIGNOFF PASS with 31 checks; setup +0.217 ns hold +0.079 ns; 307 added 84 removed 0 moved 822 rerouted; own checks 8 of 8
+r90,v3-spares.rst,sign-off,1.118,0.000,0.092,0,0,2410852,release 3.0 in the same make signoff; 68 modules 1292 spare cells; SIGNOFF OPEN with 29 checks passed (constrained open; tool); setup +0.986 ns hold +0.106 ns; 77.68 mW; IR 0.56% at 1.25x; own checks 11 of 12 (run again after a Makefile fix left them without a layout); handoff fails the abstract comparison on 353 moved pins

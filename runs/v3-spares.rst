@@ -107,7 +107,66 @@ leaf open over ``lsp_tab0``. Moving only the cells that stand in a hard
 blockage to its nearest edge cleared the check, and the layout then routed
 with the trunk rule met. That layout is the one of r88 to r90.
 
-Clean build (r88 to r91)
-------------------------
+One make signoff of all three releases (r88 to r90)
+---------------------------------------------------
 
-(figures of runs r88 to r91)
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit
+1a1f0eb with an empty build folder. It built the three layouts one after the
+other (2.0, the ECO of 2.1 on it, and 3.0) in 13 minutes, and then signed them
+off side by side. Release 2.0's routed DEF and netlist and release 2.1's DEF
+came out byte for byte equal to those of r82 and r83, so the reversed copy of
+the sources and the moved ECO sources change nothing.
+
+=================  ==============  ==============  ==============
+figure             2.0 (r88)       2.1 (r89)       3.0 (r90)
+=================  ==============  ==============  ==============
+verdict            PASS, 30        PASS, 31        OPEN, 29 passed
+setup slack        +0.234 ns       +0.217 ns       +0.986 ns
+hold slack         +0.077 ns       +0.079 ns       +0.106 ns
+power              77.16 mW        77.18 mW        77.68 mW
+IR drop at peak    0.436%          0.436%          0.452%
+cells placed       40,501          40,724          40,994
+spare cells        0               0               1,292
+utilization        53.8%           53.9%           54.1% (53.6%)
+clock skew         0.386 ns        0.386 ns        0.288 ns
+own checks         8 of 8          8 of 8          11 of 12
+=================  ==============  ==============  ==============
+
+Release 3.0's worst paths at the slow corner run inside ``cfg``::
+
+    setup  +0.986 ns  u_cfg.remainder[9] to u_cfg.second_data[40]
+    setup  +1.072 ns  u_cfg.status[3] to u_cfg.second_data[10]
+    setup  +1.246 ns  u_walker.u_acf_words.count[0] to sec_tab A_ADDR[5]
+    hold   +0.106 ns  at the fast corner
+
+Release 2.0's worst path, ``u_walker.s2_valid`` into ``A_ADDR[4]`` of
+``sec_tab`` at +0.234 ns, is no longer critical. The cause of that gain was
+not analysed. Clock power rose from 5.29 to 5.73 mW with the 68 spare gates as
+sinks of the tree, and the total by 0.52 mW.
+
+The project checks of release 3.0 at first all failed but MBIST, because
+``V3_LAYOUT`` expanded the release's build folder before it was set, so the
+checks got no layout. With that fixed (commit 2418f80) they ran again on the
+same sign-off run::
+
+    scan shift: PASS, 8 chains, 1330 shift cycles at 40.0 ns
+    PASS supply em: every grid segment and via array under its limit up to the design point
+    spare check: all 6 groups passed, 68 modules
+    spare shift timing: PASS at both corners
+    FAIL abstract comparison: 1766 differences in size, obstruction layers, pins, taps and antenna figures
+
+The hand-off check's abstract comparison with release 2.0 found 353 of the
+393 signal pins moved along their edges. The floorplan stage had kept the
+outline but ran the pin placer, which orders the pins by the netlist, on
+release 2.1's netlist. The floorplan stage now places every pin from release
+2.0's floorplan DEF, and a layout built so (commit fd27ca6) has a pin section
+equal to release 2.0's, byte for byte. Its sign-off was started but is not in
+this record. The same run also showed the model report stopping on a division
+by zero in its latency lines; the check's timing group recomputes its figures
+from the views and passed, and the report now turns any exception into a FAIL
+line.
+
+Release run (r91)
+-----------------
+
+(release run r91)
