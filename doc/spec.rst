@@ -1368,9 +1368,10 @@ Release 2.1 adds the non-revertive groups of *Congo-FPE interface* (section
 Protection) as a functional ECO on the routed database of release 2.0. The
 RTL and scripts of release 2.0 stay as they are, so ``make`` still builds its
 database. The RTL and testbench changes are patches in ``eco/``
-(``rtl.patch`` and ``tb.patch``), which ``make nonrev-src`` applies to a copy
-of the sources in ``build/nonrev/src``. The copy is synthesized with the
-synthesis script of release 2.0.
+(``rtl.patch`` and ``tb.patch``). Up to release 2.1 ``make`` applied them to a
+copy of the sources. From release 3.0 on the sources hold the change, release
+2.0 is built from a copy with the patches reversed (``make v20-src``), and the
+ECO synthesizes the sources with the synthesis script of release 2.0.
 
 The points that the patch changes are found by the equivalence checker, which
 compares release 2.0's synthesized netlist with the patched one, registers
