@@ -61,3 +61,4 @@ r87,v3-spares.rst,sign-off,0.924,0.000,0.088,0,0,2419376,release 3.0 after movin
 r88,v3-spares.rst,sign-off,0.342,0.000,0.084,0,0,2396672,release 2.0 from the copy with eco/ reversed in one make signoff --record of a clean clone of 1a1f0eb; routed DEF equal to r82's; SIGNOFF PASS with 30 checks; setup +0.234 ns hold +0.077 ns; 77.16 mW; own checks 8 of 8
 r89,v3-spares.rst,sign-off,0.326,0.000,0.081,0,0,2398685,release 2.1 ECO from the sources of record in the same make signoff; routed DEF equal to r83's; SIGNOFF PASS with 31 checks; setup +0.217 ns hold +0.079 ns; 307 added 84 removed 0 moved 822 rerouted; own checks 8 of 8
 r90,v3-spares.rst,sign-off,1.118,0.000,0.092,0,0,2410852,release 3.0 in the same make signoff; 68 modules 1292 spare cells; SIGNOFF OPEN with 29 checks passed (constrained open; tool); setup +0.986 ns hold +0.106 ns; 77.68 mW; IR 0.56% at 1.25x; own checks 11 of 12 (run again after a Makefile fix left them without a layout); handoff fails the abstract comparison on 353 moved pins
+r91,v3-spares.rst,release run,1.118,0.000,0.092,0,0,2410852,signoff --release on the result of r90 at 5a706e8; SIGNOFF FAIL with 30 passed; constrained fails on the 92 scan inputs after spare flops (pending tool item; the release bars count no pending item)

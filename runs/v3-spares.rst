@@ -169,4 +169,14 @@ line.
 Release run (r91)
 -----------------
 
-(release run r91)
+``signoff run signoff/congo_fpe_v3.toml --release`` ran on the result of r90
+at commit 5a706e8, with its record committed. It ended in SIGNOFF FAIL with 30
+checks passed, faults (15 of 15) and record among them, and the constrained
+check failed, because the release bars count no pending item::
+
+    FAIL  constrained  29 of 33 items passed
+            fail endpoints/func: 92 endpoints are unconstrained: u_act.acf_slot0[11]$_DFFE_PN0P_/SCD, ...
+    SIGNOFF FAIL congo_fpe_v3 (not signed off): 30 passed; failed: constrained
+
+A release of release 3.0 waits on the timer's reading of the spare gates
+(``signoff/pending``).
