@@ -160,7 +160,7 @@ The hand-off check's abstract comparison with release 2.0 found 353 of the
 outline but ran the pin placer, which orders the pins by the netlist, on
 release 2.1's netlist. The floorplan stage now places every pin from release
 2.0's floorplan DEF, and a layout built so (commit fd27ca6) has a pin section
-equal to release 2.0's, byte for byte. Its sign-off was started but is not in
+equal to release 2.0's, byte for byte. It has not been signed off yet, and is not in
 this record. The same run also showed the model report stopping on a division
 by zero in its latency lines; the check's timing group recomputes its figures
 from the views and passed, and the report now turns any exception into a FAIL
