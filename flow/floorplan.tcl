@@ -407,41 +407,9 @@ foreach port [get_ports *] {
     }
 }
 set clock_gap [list [expr {$die_width / 2 - 10}] [expr {$centre_x + 10}]]
-if {![info exists ::env(OUTLINE_DEF)]} {
-    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-        -exclude right:* -exclude bottom:[format %.2f [lindex $keepout 0]]-[format %.2f $die_width] \
-        -exclude bottom:[format %.2f [lindex $clock_gap 0]]-[format %.2f [lindex $clock_gap 1]]
-} else {
-    # A later base layout keeps every pin of the release before it, in place and in size, since
-    # the pin placer orders pins by the netlist, which the later release changes.
-    set outline [open $::env(OUTLINE_DEF)]
-    set kept 0
-    set in_pins 0
-    while {[gets $outline line] >= 0} {
-        if {[regexp {^PINS } $line]} {
-            set in_pins 1
-        } elseif {[regexp {^END PINS} $line]} {
-            break
-        } elseif {$in_pins && [regexp {^\s*- (\S+) \+ NET} $line -> pin_name]} {
-            set pin_box {}
-        } elseif {$in_pins && [regexp {\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $line -> layer x1 y1 x2 y2]} {
-            set pin_box [list $layer $x1 $y1 $x2 $y2]
-        } elseif {$in_pins && [regexp {\+ (PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \) N ;} $line -> status x y]} {
-            lassign $pin_box layer x1 y1 x2 y2
-            place_pin -pin_name $pin_name -layer $layer \
-                -location [list [expr {($x + ($x1 + $x2) / 2.0) / $def_units}] [expr {($y + ($y1 + $y2) / 2.0) / $def_units}]] \
-                -pin_size [list [expr {double($x2 - $x1) / $def_units}] [expr {double($y2 - $y1) / $def_units}]]
-            foreach bpin [[$block findBTerm $pin_name] getBPins] {
-                $bpin setPlacementStatus [string map {FIXED FIRM} $status]
-            }
-            incr kept
-        }
-    }
-    close $outline
-    if {$kept != [llength [get_ports *]]} {
-        error "$::env(OUTLINE_DEF) places $kept of [llength [get_ports *]] pins"
-    }
-}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -exclude right:* -exclude bottom:[format %.2f [lindex $keepout 0]]-[format %.2f $die_width] \
+    -exclude bottom:[format %.2f [lindex $clock_gap 0]]-[format %.2f [lindex $clock_gap 1]]
 
 # figures
 puts $report [format "standard cells %.0f um2, scan growth %.0f um2, planned %.0f um2" $cell_area $scan_growth $planned_cells]

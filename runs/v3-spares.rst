@@ -158,10 +158,16 @@ same sign-off run::
 The hand-off check's abstract comparison with release 2.0 found 353 of the
 393 signal pins moved along their edges. The floorplan stage had kept the
 outline but ran the pin placer, which orders the pins by the netlist, on
-release 2.1's netlist. The floorplan stage now places every pin from release
-2.0's floorplan DEF, and a layout built so (commit fd27ca6) has a pin section
-equal to release 2.0's, byte for byte. It has not been signed off yet, and is not in
-this record. The same run also showed the model report stopping on a division
+release 2.1's netlist. Placing every pin from release 2.0's floorplan DEF
+(commit fd27ca6) gave a pin section equal to release 2.0's, byte for byte,
+but continuous integration on that commit failed the early sign-off run of
+the placed design::
+
+    FAIL  sdc          36 of 39 items passed
+            fail input_delay/func: scan_in[0], scan_in[2]: no [[timing.port]] gives input_ns
+
+The cause was not analysed, and the pin copy was taken back, so r90's flow
+stands and the pin miss is pending. The same run also showed the model report stopping on a division
 by zero in its latency lines; the check's timing group recomputes its figures
 from the views and passed, and the report now turns any exception into a FAIL
 line.
