@@ -1,4 +1,4 @@
-.PHONY: scan-sim scan-sim-fails scan-count-fails xsim xsim-fails sweep-gate-fails
+.PHONY: scan-sim scan-sim-fails scan-count-fails scan-capture scan-capture-fails xsim xsim-fails sweep-gate-fails
 
 # The netlist and the chain report are read as they stand, so these targets never start the flow.
 # Every layout takes the chain report of release 2.0's global placement, because an ECO that adds
@@ -19,6 +19,7 @@ SCAN_MODELS = $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_KIT)/sg13g2
 SCAN_RTL := $(if $(wildcard $(LAYOUT_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(LAYOUT_DESIGN)"))["files"]))'))
 BENCH_FILES := $(if $(wildcard $(LAYOUT_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(LAYOUT_DESIGN)"))["bench"]["files"]))'))
 SCAN_SHIFT_TB := $(call layout_file,tb/scan_shift_tb.sv)
+SCAN_CAPTURE_TB := $(call layout_file,tb/scan_capture_tb.sv)
 XSIM_TB := $(call layout_file,tb/xprop_tb.sv)
 
 # chain lengths as the stitching printed them, one plusarg a chain
@@ -87,6 +88,37 @@ scan-count-fails:
 	    END { exit !found }' $(SCAN_OUT)/unstitched.log \
 	    || { echo "scan-count-fails: FAIL, not one flop over the chain report"; exit 1; }
 	@echo "scan-count-fails: PASS, the netlist's one unstitched scan flop fails the count, as planned"
+
+# $(call scan_capture,NETLIST,NAME) traces the spare flops of NETLIST and simulates one capture on it
+define scan_capture
+mkdir -p $(SCAN_OUT); lengths="$$($(SCAN_LENGTHS))"; \
+    python3 scripts/scan_positions.py $(1) $(SCAN_OUT)/$(2)_positions.txt $$lengths \
+    || { echo "scan capture: FAIL, no spare flop positions in $(1)"; exit 1; }; \
+    $(call scan_simulate,$(SCAN_OUT)/$(2).log,scan_capture_tb,$(SCAN_MODELS) $(1) $(SCAN_CAPTURE_TB) $$lengths \
+        +positions=$(SCAN_OUT)/$(2)_positions.txt)
+endef
+
+scan-capture:
+	@test -s $(SCAN_NETLIST) || { echo "scan capture: FAIL, no netlist $(SCAN_NETLIST)"; exit 1; }
+	@echo "scan capture of $(SCAN_NETLIST), chains from $(SCAN_REPORT)"
+	@$(call scan_capture,$(SCAN_NETLIST),capture)
+	@$(call scan_passed,$(SCAN_OUT)/capture.log,scan capture)
+
+# one spare gate enabled by a tie-low again must leave exactly its own two flops holding the shifted 1
+CAPTURE_FAULT_MODULE ?= spare_33
+scan-capture-fails:
+	@test -s $(SCAN_NETLIST) || { echo "scan-capture-fails: FAIL, no netlist $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(SCAN_OUT)
+	@python3 tests/cases/spare_capture_bad.py $(SCAN_NETLIST) $(SCAN_OUT)/capture_bad.v --module $(CAPTURE_FAULT_MODULE)
+	@$(call scan_capture,$(SCAN_OUT)/capture_bad.v,capture_bad)
+	@grep -E '^(PASS|FAIL) |^scan capture: ' $(SCAN_OUT)/capture_bad.log
+	@test "$$(cat $(SCAN_OUT)/capture_bad.log.status)" -ne 0 \
+	    && grep -Eq '^scan capture: FAIL, 2 of [0-9]+ spare flops, 0 bits wrong without capture$$' $(SCAN_OUT)/capture_bad.log \
+	    && test "$$(sed -n 's/^FAIL \(spare_[0-9]*_flop_[0-9]*\): chain [0-9]* position [0-9]* reads 1 after capture, not 0$$/\1/p' \
+	        $(SCAN_OUT)/capture_bad.log | sort | tr '\n' ' ')" = "$(CAPTURE_FAULT_MODULE)_flop_0 $(CAPTURE_FAULT_MODULE)_flop_1 " \
+	    || { tail -5 $(SCAN_OUT)/capture_bad.log; \
+	        echo "scan-capture-fails: FAIL, the check did not fail on the two flops of $(CAPTURE_FAULT_MODULE) alone"; exit 1; }
+	@echo "scan-capture-fails: PASS, the scan capture check fails on $(CAPTURE_FAULT_MODULE)_flop_0 and _flop_1 alone, as planned"
 
 xsim:
 	@test -s $(SCAN_NETLIST) || { echo "four-state reset: FAIL, no netlist $(SCAN_NETLIST)"; exit 1; }
