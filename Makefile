@@ -227,13 +227,13 @@ signoff-nonrev:
 	$(call signoff_layout,$(NONREV_CONFIG),$(NONREV_OUT),$(NONREV_LAYOUT))
 
 # Release 3.0, built by the main flow in a folder of its own. Its own checks add the spare
-# modules, the shift timing of the spare flops, the splice of a spare into the walker's worst
-# endpoint and the delay that a spare adds against the layout's endpoints.
+# modules, the capture of the spare flops, the splice of a spare into the walker's worst endpoint
+# and the delay that a spare adds against the layout's endpoints.
 V3_CONFIG := signoff/$(DESIGN)_v3.toml
 V3_OUT := $(BUILD)/signoff/$(DESIGN)_v3
 V3_LAYOUT = LAYOUT_BUILD=$(V3) LAYOUT_SOURCES=. LAYOUT_CONFIG=$(V3_CONFIG) LAYOUT_RUN=$(V3_OUT) \
     SCAN_REPORT=$(V3)/gplace/log HANDOFF_SPARES=1
-signoff-v3: OWN_CHECKS += spare-check spare-shift-timing spare-splice spare-delay
+signoff-v3: OWN_CHECKS += spare-check scan-capture spare-splice spare-delay
 signoff-v3:
 	@$(MAKE) --no-print-directory v3-finish
 	$(call signoff_layout,$(V3_CONFIG),$(V3_OUT),$(V3_LAYOUT))

@@ -1490,12 +1490,14 @@ The first row holds ``flop_0``, the gate and ``flop_1`` (44.64 um), and the
 second the logic cells and the ties (42.24 um). A module is therefore 44.64 x
 7.56 um, and its cells cover 86.88 x 3.78 = 328.41 um2.
 
-The logic cells have 22 inputs. With the data inputs of both flops and the
-gate's enable, 25 inputs are held low. The Liberty's fanout limit of 8 makes
-that four tie-low cells, each with at most 8 loads. No input goes to a supply
-rail, so a fix can lift any input from its tie in metal. The tie-high drives
-nothing and is kept for a later flop without reset or an input that must be
-high. The outputs of spare cells drive nothing.
+The logic cells have 22 inputs. With the data inputs of both flops, 24 inputs
+are held low, and the gate's enable is held high by the tie-high. The tie-lows
+are sized for all 25 tied inputs, as when the enable was tied low: the
+Liberty's fanout limit of 8 makes that four tie-low cells, each with at most 8
+loads, so a fix that ties an input low again still finds room on them. No
+input goes to a supply rail, so a fix can lift any input from its tie in
+metal. The tie-high drives the gate's enable alone. The outputs of spare
+cells drive nothing.
 
 The flops and the gate are connected as follows.
 
@@ -1510,18 +1512,44 @@ flop ``SCE``                  ``scan_en``
 flop ``SCD`` and ``Q``        one of the seven ``clk`` chains
 gate ``CLK``                  ``clk``, a sink of the clock tree like the units'
                               gates
-gate ``GATE``                 tie-low
+gate ``GATE``                 the module's tie-high
 gate ``SCE``                  ``scan_en``
 ============================  ==================================================
 
-In function and MBIST the gate is closed, so each spare flop holds 0. It
-resets to 0 with ``func_rst_n``, which is held through every MBIST run, and its
-data input is low. In scan shift ``scan_en`` opens the gate and the flops
-shift in their chain, and in capture the gate is closed and they keep the
-shifted bit. ``test_mode`` routes ``rst_n`` to ``func_rst_n`` as for every
-functional register. A fix that needs state takes a spare flop with its clock
-already built, moves the gate's enable from its tie to the new condition and
-the flop's data input to the new logic, all in metal.
+The gate's enable is tied high, so the gate passes the clock in every mode
+and the spare flops are clocked and timed like every other flop. Runs r85 to
+r91 had the enable tied low, with the gate closed in function and opened by
+``scan_en`` in shift. Sign-off's timer derives a gate's output from its clock
+and enable pins alone and gives it no clock when either is constant 0, whatever
+its test enable. The 136 spare flops then had no clock in any mode, shift
+included, the 92 scan inputs behind them stayed unconstrained, and a chain that
+started at a spare flop left its ``scan_in`` port with no timed path, which
+failed the input delays of ``scan_in[0]`` and ``scan_in[2]`` once release
+2.0's pins were taken (see the run record of release 3.0).
+
+In function and MBIST each spare flop holds 0: it resets to 0 with
+``func_rst_n``, which is held through every MBIST run, and with its data input
+low it loads 0 at every edge. In scan shift ``scan_en`` selects the scan input
+and the flops shift in their chain. In capture ``scan_en`` is 0, the gate is
+open and each spare flop loads its data input, so it captures 0 whatever was
+shifted into it; a pattern reads 0 at every spare flop's place. ``make
+scan-capture`` shifts 1 into every spare flop, gives one capture edge and
+checks that each reads 0. ``test_mode`` routes ``rst_n`` to ``func_rst_n`` as
+for every functional register. A fix that needs state takes a spare flop with
+its clock already built and moves the flop's data input to the new logic in
+metal. A fix that uses the gate as a clock gate also moves the gate's enable
+from the tie-high to its condition in metal, which makes the gate a clock gate
+like the units' gates.
+
+The open gates add clock power. At the Liberty's typical corner and 115 MHz,
+each spare flop's clock pin takes 0.021 pJ a cycle (0.0105 pJ on each edge,
+data and output at 0), each gate's clock output 0.015 pJ, and each gated
+clock net, two flop clock pins of 2.9 fF and about 3 fF of wire, 0.013 pJ at
+1.2 V. The estimate is 136 x 0.021 + 68 x (0.015 + 0.013) = 4.76 pJ a cycle,
+or 0.55 mW: about 0.22 mW in the gates and their nets, which sign-off counts
+as clock power, and 0.33 mW in the flops' clock pins, which it counts with the
+registers. Against run r90 (5.73 mW of clock power, 77.68 mW in all) that
+gives about 5.95 mW and 78.2 mW.
 
 The modules are placed at fixed (FIRM) sites after the floorplan, before
 global placement, so that placement works around them and the clock tree and

@@ -41,6 +41,8 @@ foreach {kind master count} $spare_logic {
         }
     }
 }
+# The gate's enable is tied high and counted here with the low inputs, so that the module keeps
+# four tie-lows and room on them for the inputs that a metal fix ties low again.
 set tie_lows [expr {($tied_inputs + $max_fanout - 1) / $max_fanout}]
 for {set index 0} {$index < $tie_lows} {incr index} {
     lappend logic_cells [list tielo $index $spare_tie_low]
@@ -265,6 +267,9 @@ foreach box $placed {
             set net [odb::dbNet_create $block "${module}_low_$number"]
             [$inst findITerm L_LO] connect $net
             lappend tie_nets $net
+        } elseif {$kind eq "tiehi"} {
+            set high_net [odb::dbNet_create $block "${module}_high_$number"]
+            [$inst findITerm L_HI] connect $high_net
         }
     }
 
@@ -283,22 +288,26 @@ foreach box $placed {
         }
     }
 
-    # the gate is a sink of the clock tree, off in function and open in scan shift
+    # The gate is a sink of the clock tree and open in every mode, its enable on the module's
+    # tie-high and its test enable on scan_en, so that the spare flops are clocked and timed like
+    # every other flop. Sign-off's timer gives a gate whose enable is constant 0 no clock output,
+    # whatever its test enable. A fix that uses the gate as a clock gate moves the enable in metal.
     set gate [dict get $cells $module gate 0]
     [$gate findITerm CLK] connect $clock_net
-    tie_low [$gate findITerm GATE]
+    [$gate findITerm GATE] connect $high_net
     [$gate findITerm SCE] connect $scan_enable
     set gated [odb::dbNet_create $block "${module}_gclk"]
     [$gate findITerm GCLK] connect $gated
 
-    # flops hold 0 through reset and their low input; scan stitching takes them into a chain
+    # flops reset to 0 and load their low input in function, MBIST and capture; scan stitching
+    # takes them into a chain
     dict for {number flop} [dict get $cells $module flop] {
         [$flop findITerm CLK] connect $gated
         [$flop findITerm RESET_B] connect $reset_net
         [$flop findITerm SCE] connect $scan_enable
         tie_low [$flop findITerm D]
     }
-    foreach net $tie_nets {
+    foreach net [concat $tie_nets [list $high_net]] {
         $net setDoNotTouch 1
     }
     foreach kind {tielo tiehi} {

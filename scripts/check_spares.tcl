@@ -192,6 +192,20 @@ proc tied_low {iterm} {
     return "[pin_name $iterm] is driven by $name, not a tie-low of $module"
 }
 
+# a pin driven by the tie-high of its own module
+proc tied_high {iterm} {
+    global spare_tie_high
+    lassign [source_of [$iterm getNet]] kind name object
+    set module [module_of [$iterm getInst]]
+    if {$kind eq "pin"} {
+        set driver [$object getInst]
+        if {[[$driver getMaster] getName] eq $spare_tie_high && [string match "${module}_tiehi_*" [$driver getName]]} {
+            return {}
+        }
+    }
+    return "[pin_name $iterm] is driven by $name, not the tie-high of $module"
+}
+
 # every standard cell within reach of a module centre
 set faults {}
 set centres {}
@@ -295,8 +309,8 @@ foreach module $module_names {
 }
 verdict modules $faults
 
-# tied inputs on tie-lows of their module, tie-low fanout, the tie-high, and no input open or on
-# a supply
+# tied inputs on tie-lows of their module, tie-low fanout, the tie-high on the gate's enable
+# alone, and no input open or on a supply
 set faults {}
 foreach module $module_names {
     foreach kind $logic_kinds {
@@ -312,9 +326,6 @@ foreach module $module_names {
     set tied {}
     foreach inst [cells_of $module flop] {
         lappend tied [$inst findITerm D]
-    }
-    foreach inst [cells_of $module gate] {
-        lappend tied [$inst findITerm GATE]
     }
     foreach iterm $tied {
         if {$iterm eq "NULL"} {
@@ -337,11 +348,18 @@ foreach module $module_names {
     if {[llength $highs] != 1} {
         lappend faults "$module has [llength $highs] tie-high cells"
     }
+    set enables [lmap inst [cells_of $module gate] {pin_name [$inst findITerm GATE]}]
     foreach inst $highs {
         foreach iterm [output_pins $inst] {
             set net [$iterm getNet]
-            if {[load_count $net] > 0} {
-                lappend faults "[pin_name $iterm] drives [load_count $net] loads on [$net getName]"
+            set driven {}
+            if {$net ne "NULL"} {
+                foreach {kind load} [loads $net] {
+                    lappend driven [expr {$kind eq "pin" ? [pin_name $load] : "port [$load getName]"}]
+                }
+            }
+            if {[lsort $driven] ne [lsort $enables]} {
+                lappend faults "[pin_name $iterm] drives [expr {$driven eq {} ? "nothing" : [join [lsort $driven] {, }]}], not [join $enables {, }]"
             }
         }
     }
@@ -376,7 +394,8 @@ foreach module $module_names {
 }
 verdict outputs $faults
 
-# clock gate on the clk tree, closed in function and open in scan shift, clocking the two flops
+# clock gate on the clk tree, its enable tied high so that it is open in every mode, its test
+# enable on scan_en, clocking the two flops
 set faults {}
 set clock_port clk
 set scan_enable_port scan_en
@@ -403,7 +422,7 @@ foreach module $module_names {
     if {$fault ne ""} {
         lappend faults $fault
     }
-    set fault [tied_low [$gate findITerm GATE]]
+    set fault [tied_high [$gate findITerm GATE]]
     if {$fault ne ""} {
         lappend faults $fault
     }
