@@ -88,20 +88,27 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256 $(SOURCES)/design.json
 	@cat $(@D)/cells.rpt
 	@mv $@.new $@
 
-# layout stages, each from the database of the one before
-$(eval $(call stage,floorplan,flow/floorplan.tcl,$(BUILD)/synth/$(DESIGN).v $(CONSTRAINTS) $(OUTLINE_DEF)))
+# layout stages, each from the database of the one before; from release 3.0 on the pins and port
+# cells are those of release 2.0's pin table
+ifeq ($(RELEASE),2.0)
+PIN_INPUTS :=
+else
+PIN_INPUTS := flow/pin_table.tcl flow/pin_table.tsv
+endif
+$(eval $(call stage,floorplan,flow/floorplan.tcl,$(BUILD)/synth/$(DESIGN).v $(CONSTRAINTS) $(OUTLINE_DEF) $(PIN_INPUTS)))
 $(eval $(call stage,scan,flow/scan_swap.tcl,$(BUILD)/floorplan/$(DESIGN).odb))
 $(eval $(call stage,grid,flow/pdn.tcl,$(BUILD)/scan/$(DESIGN).odb))
 ifeq ($(RELEASE),2.0)
 PLACE_START := $(BUILD)/grid/$(DESIGN).odb
 else
-$(eval $(call stage,spares,flow/spares.tcl,$(BUILD)/grid/$(DESIGN).odb))
+$(eval $(call stage,spares,flow/spares.tcl,$(BUILD)/grid/$(DESIGN).odb $(PIN_INPUTS)))
 PLACE_START := $(BUILD)/spares/$(DESIGN).odb
 endif
-$(eval $(call stage,gplace,flow/global_place.tcl flow/scan_stitch.tcl,$(PLACE_START) $(CONSTRAINTS)))
+$(eval $(call stage,gplace,flow/global_place.tcl flow/scan_stitch.tcl flow/port_cells.tcl,$(PLACE_START) $(CONSTRAINTS) $(PIN_INPUTS)))
 $(eval $(call stage,place,flow/place.tcl,$(BUILD)/gplace/$(DESIGN).odb $(CONSTRAINTS)))
-$(eval $(call stage,cts,flow/cts.tcl flow/sram_clock_report.tcl flow/clock_trunk.tcl flow/clock_gates.tcl,$(BUILD)/place/$(DESIGN).odb $(CONSTRAINTS)))
-$(eval $(call stage,route,flow/route.tcl flow/sram_clock_report.tcl flow/clock_trunk.tcl flow/clock_gates.tcl,$(BUILD)/cts/$(DESIGN).odb $(CONSTRAINTS)))
+$(eval $(call stage,cts,flow/cts.tcl flow/sram_clock_report.tcl flow/clock_trunk.tcl flow/clock_gates.tcl,$(BUILD)/place/$(DESIGN).odb $(CONSTRAINTS) $(PIN_INPUTS)))
+$(eval $(call stage,route,flow/route.tcl flow/sram_clock_report.tcl flow/clock_trunk.tcl flow/clock_gates.tcl \
+    flow/port_wires.tcl,$(BUILD)/cts/$(DESIGN).odb $(CONSTRAINTS) $(PIN_INPUTS)))
 $(eval $(call stage,eco,flow/eco.tcl flow/trunk_rule.tcl flow/sram_clock_report.tcl flow/clock_trunk.tcl \
     flow/clock_gates.tcl,$(BUILD)/route/$(DESIGN).odb $(CONSTRAINTS)))
 
@@ -178,7 +185,7 @@ equiv: $(BUILD)/gplace/$(DESIGN).v
 # sources, bench and mutants, its flow through global placement with the floorplan check both ways,
 # the equivalence of that netlist with the sources, and sign-off's early checks on it. Each step
 # stops the run when it fails.
-CI_STEPS := function function-v3 mbist-faults walker-proof walker-equiv ci-flow equiv early
+CI_STEPS := function function-v3 mbist-faults walker-proof walker-equiv pin-table-fails ci-flow equiv early
 ci:
 	@$(MAKE) --no-print-directory v20-src
 	@signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
@@ -186,6 +193,7 @@ ci:
 	@$(MAKE) --no-print-directory mbist-faults LAYOUT_SOURCES=. LAYOUT_BUILD=$(V3)
 	@$(MAKE) --no-print-directory walker-proof
 	@$(MAKE) --no-print-directory walker-equiv
+	@$(MAKE) --no-print-directory pin-table-fails
 	@$(MAKE) --no-print-directory v3-ci-flow
 	@$(MAKE) --no-print-directory v3-equiv
 	@$(MAKE) --no-print-directory v3-early EARLY_CONFIG=$(V3_CONFIG)
@@ -226,14 +234,15 @@ signoff-nonrev:
 	@$(MAKE) --no-print-directory nonrev
 	$(call signoff_layout,$(NONREV_CONFIG),$(NONREV_OUT),$(NONREV_LAYOUT))
 
-# Release 3.0, built by the main flow in a folder of its own. Its own checks add the spare
-# modules, the capture of the spare flops, the splice of a spare into the walker's worst endpoint
+# Release 3.0, built by the main flow in a folder of its own. Its own checks add its pins, port
+# cells and port wires against release 2.0's pin table, the spare modules, the capture of the
+# spare flops, the splice of a spare into the walker's worst endpoint
 # and the delay that a spare adds against the layout's endpoints.
 V3_CONFIG := signoff/$(DESIGN)_v3.toml
 V3_OUT := $(BUILD)/signoff/$(DESIGN)_v3
 V3_LAYOUT = LAYOUT_BUILD=$(V3) LAYOUT_SOURCES=. LAYOUT_CONFIG=$(V3_CONFIG) LAYOUT_RUN=$(V3_OUT) \
     SCAN_REPORT=$(V3)/gplace/log HANDOFF_SPARES=1
-signoff-v3: OWN_CHECKS += spare-check scan-capture spare-splice spare-delay
+signoff-v3: OWN_CHECKS += pin-table spare-check scan-capture spare-splice spare-delay
 signoff-v3:
 	@$(MAKE) --no-print-directory v3-finish
 	$(call signoff_layout,$(V3_CONFIG),$(V3_OUT),$(V3_LAYOUT))

@@ -108,6 +108,9 @@ set group_channels {walker {section_strip lsp_strip pw_strip} protection control
 # pins by edge
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
+# From release 3.0 on, every signal pin and the cells on each port's net stand where release 2.0's
+# routed layout has them, as generated into this table.
+set pin_table flow/pin_table.tsv
 set pin_groups {
     {left   {slots lanes_01 lanes_23} {cc_rx_*}}
     {left   {slots actions}           {act_*}}

@@ -95,6 +95,27 @@ dict for {third members} $thirds {
         }
     }
 }
+
+# From release 3.0 on, the clock ports' cells, the roots of the trunks and the sram feeder, take
+# release 2.0's places from the pin table, FIRM, as the other port cells did before placement.
+set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "2.0"}]
+if {$release ne "2.0"} {
+    source flow/pin_table.tcl
+    lassign [read_pin_table $pin_table] - table_cells
+    foreach port {clk jtag_tck} {
+        foreach row [dict get $table_cells $port] {
+            lassign $row name master x y orient
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+                error "no $master $name on $port for its place in $pin_table"
+            }
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            puts "clock ports: $name of $port placed from $pin_table"
+        }
+    }
+}
 detailed_placement
 
 # Buffers between the pin and the register tree delay every flop until the latest sram leads

@@ -14,6 +14,13 @@ source flow/scan_stitch.tcl
 # a buffer at every port, after the scan ports are stitched
 buffer_ports
 
+# From release 3.0 on, the port cells take release 2.0's masters and places.
+set block [ord::get_db_block]
+set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "2.0"}]
+if {$release ne "2.0"} {
+    source flow/port_cells.tcl
+}
+
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement
@@ -22,10 +29,11 @@ repair_design -max_utilization [expr {100 * $utilization}]
 # Placement and repair can leave an input's port buffer with a neighbour on the pin, such as a
 # rebuffered reset whose other load stayed behind. Such loads move behind the buffer from release
 # 3.0 on, since release 2.0's layout stays as it was built.
-set block [ord::get_db_block]
-set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "2.0"}]
 foreach port [expr {$release eq "2.0" ? {} : [all_inputs -no_clocks]}] {
     set bterm [$block findBTerm [get_full_name $port]]
+    if {[[$bterm getNet] isDoNotTouch]} {
+        continue
+    }
     set buffer {}
     set others {}
     foreach iterm [[$bterm getNet] getITerms] {

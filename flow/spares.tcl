@@ -76,6 +76,16 @@ foreach blockage [$block getBlockages] {
         lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
+# the port cells, which take release 2.0's places before global placement
+source flow/pin_table.tcl
+lassign [read_pin_table $pin_table] - table_cells
+dict for {port rows} $table_cells {
+    foreach row $rows {
+        lassign $row - master x y
+        set master [$lib findMaster $master]
+        lappend obstacles [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
+    }
+}
 set row_pieces {}
 foreach row [$block getRows] {
     set box [$row getBBox]

@@ -215,9 +215,20 @@ proc narrow_groups {paths} {
     return $groups
 }
 
+# From release 3.0 on, the port nets carry release 2.0's finished wires from the pin table, which
+# are neither redrawn nor moved out of the way.
+set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "2.0"}]
+proc from_pin_table {net} {
+    global release
+    return [expr {$release ne "2.0" && [llength [$net getBTerms]] > 0}]
+}
+
 set narrow_nets {}
 set narrow_windows {}
 foreach net $trunk_nets {
+    if {[from_pin_table $net]} {
+        continue
+    }
     set paths [wire_paths [$net getWire]]
     set groups [narrow_groups $paths]
     if {[llength $groups] == 0} {
@@ -256,7 +267,18 @@ proc keep_foreign {layer box owner {movable 0}} {
     }
 }
 
+# From release 3.0 on a new piece also keeps the spacing to its own net's pin shapes: on release
+# 3.0 a trunk piece widened beside the jtag_tck pin left 0.18 um of Metal2 to that pin. Release
+# 2.0's layout stays as it was built.
+proc keep_pin {layer box net} {
+    global own_pins release
+    if {$release ne "2.0" && [in_windows $layer $box]} {
+        dict lappend own_pins [list $net $layer] $box
+    }
+}
+
 set foreign {}
+set own_pins {}
 set shape [odb::dbShape]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
@@ -274,7 +296,7 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    set movable [expr {[$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"}]
+    set movable [expr {[$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL" && ![from_pin_table $net]}]
     set iterator [odb::dbWireShapeItr]
     $iterator begin $wire
     while {[$iterator next $shape]} {
@@ -326,12 +348,16 @@ foreach inst [$block getInsts] {
         $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
         $transform apply $rect
         keep_foreign [$box getTechLayer] [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] $owner
+        if {$owner ne "none"} {
+            keep_pin [$box getTechLayer] [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] $owner
+        }
     }
 }
 foreach bterm [$block getBTerms] {
     foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
             keep_foreign [$box getTechLayer] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$bterm getNet]
+            keep_pin [$box getTechLayer] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$bterm getNet]
         }
     }
 }
@@ -388,7 +414,10 @@ proc clear_of_own {layer box own} {
     return 1
 }
 
-proc own_boxes {paths layer skip} {
+# the net's own wires, less the skipped paths, and its pin shapes, from which a new piece must
+# keep the spacing unless it overlaps them
+proc own_boxes {net paths layer skip} {
+    global own_pins
     set kept {}
     set index 0
     foreach path $paths {
@@ -397,7 +426,11 @@ proc own_boxes {paths layer skip} {
         }
         incr index
     }
-    return [path_boxes $kept $layer]
+    set boxes [path_boxes $kept $layer]
+    if {[dict exists $own_pins [list $net $layer]]} {
+        lappend boxes {*}[dict get $own_pins [list $net $layer]]
+    }
+    return $boxes
 }
 
 # coordinates along and across the preferred direction of a layer
@@ -458,7 +491,7 @@ proc widen_in_place {net paths group {displace 0}} {
         lassign [path_segment [lindex $paths $index]] layer x0 y0 x1 y1
         set rule [$trunk_rule getLayerRule $layer]
         set box [segment_box $x0 $y0 $x1 $y1 [$rule getWidth]]
-        if {![clear_of_own $layer $box [own_boxes $paths $layer [list $index]]]} {
+        if {![clear_of_own $layer $box [own_boxes $net $paths $layer [list $index]]]} {
             continue
         }
         lassign [nets_in_the_way $net $layer $box [$rule getSpacing]] fixed in_way
@@ -554,7 +587,7 @@ proc move_turn {net paths group} {
         }
     }
 
-    set own [own_boxes $paths $layer [concat $turn $stubs [lindex $ends 1] [lindex $ends 5]]]
+    set own [own_boxes $net $paths $layer [concat $turn $stubs [lindex $ends 1] [lindex $ends 5]]]
     for {set distance $trunk_step} {$distance <= $trunk_search} {incr distance $trunk_step} {
         foreach shift [list $distance [expr {-$distance}]] {
             set target [expr {$turn_u + $shift}]
@@ -681,7 +714,7 @@ proc collapse_jog {net paths group displace} {
             return {}
         }
     }
-    set own [own_boxes $paths $layer $removed]
+    set own [own_boxes $net $paths $layer $removed]
 
     # places by distance from the middle of the jog
     set spans [lmap point $points {lindex $point 0}]
