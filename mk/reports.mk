@@ -1,0 +1,19 @@
+.PHONY: scan-heads endpoint-groups
+
+# the first flop of each scan chain and what clocks it, on a placed or routed database
+HEADS_INPUT ?= $(LAYOUT_BUILD)/gplace/$(DESIGN).odb
+scan-heads: $(HEADS_INPUT) scripts/scan_heads.tcl
+	@INPUT=$(HEADS_INPUT) $(PNR_RUN) scripts/scan_heads.tcl 2>&1 | grep '^scan head: ' \
+	    || { echo "scan-heads: no chain head found in $(HEADS_INPUT)"; exit 1; }
+
+# worst setup slack of each endpoint group at the slow corner in function, on the router's
+# extraction of a routed database (GROUPS_STAGE=eco) or its estimate of a placed one
+GROUPS_STAGE ?= eco
+GROUPS_OUT = $(LAYOUT_BUILD)/groups
+endpoint-groups: $(LAYOUT_BUILD)/$(GROUPS_STAGE)/$(DESIGN).odb scripts/endpoint_groups.tcl
+	@mkdir -p $(GROUPS_OUT)
+	@INPUT=$< SDC=constraints/func.sdc REPORT=$(GROUPS_OUT)/$(GROUPS_STAGE).rpt \
+	    $(if $(wildcard $(LAYOUT_BUILD)/$(GROUPS_STAGE)/$(DESIGN).spef),SPEF=$(LAYOUT_BUILD)/$(GROUPS_STAGE)/$(DESIGN).spef) \
+	    $(PNR_RUN) scripts/endpoint_groups.tcl > $(GROUPS_OUT)/$(GROUPS_STAGE).log 2>&1 \
+	    || { tail -5 $(GROUPS_OUT)/$(GROUPS_STAGE).log; exit 1; }
+	@cat $(GROUPS_OUT)/$(GROUPS_STAGE).rpt
