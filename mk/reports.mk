@@ -17,3 +17,8 @@ endpoint-groups: $(LAYOUT_BUILD)/$(GROUPS_STAGE)/$(DESIGN).odb scripts/endpoint_
 	    $(PNR_RUN) scripts/endpoint_groups.tcl > $(GROUPS_OUT)/$(GROUPS_STAGE).log 2>&1 \
 	    || { tail -5 $(GROUPS_OUT)/$(GROUPS_STAGE).log; exit 1; }
 	@cat $(GROUPS_OUT)/$(GROUPS_STAGE).rpt
+
+# timed endpoints of a sign-off run by mode and kind, which add up to its timed_endpoints figure
+.PHONY: timed-endpoints
+timed-endpoints: scripts/timed_endpoints.py
+	@python3 scripts/timed_endpoints.py $(LAYOUT_RUN)
