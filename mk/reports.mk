@@ -22,3 +22,14 @@ endpoint-groups: $(LAYOUT_BUILD)/$(GROUPS_STAGE)/$(DESIGN).odb scripts/endpoint_
 .PHONY: timed-endpoints
 timed-endpoints: scripts/timed_endpoints.py
 	@python3 scripts/timed_endpoints.py $(LAYOUT_RUN)
+
+# power of a sign-off run by group: clock buffers and gates, spare cells, registers, macros
+.PHONY: power-groups path-summary
+power-groups: scripts/power_groups.py
+	@python3 scripts/power_groups.py $(LAYOUT_RUN)
+
+# the worst path of each endpoint group in two layouts side by side, from two endpoint-groups
+# reports: make path-summary PATHS_A=... PATHS_B=... (their .rpt.paths files)
+path-summary: scripts/path_summary.py
+	@test -s "$(PATHS_A)" && test -s "$(PATHS_B)" || { echo "path-summary: give PATHS_A and PATHS_B"; exit 1; }
+	@python3 scripts/path_summary.py $(or $(NAME_A),A) $(PATHS_A) $(or $(NAME_B),B) $(PATHS_B)

@@ -40,3 +40,18 @@ foreach {group row} [lsort -stride 2 -index {1 1} -real $groups] {
     puts $out [format "%-28s %6d %8.3f  %s" $group {*}$row]
 }
 close $out
+
+# the worst path of each group in full, for scripts/path_summary.py
+set paths [open $::env(REPORT).paths w]
+close $paths
+foreach {group row} $groups {
+    set file [open $::env(REPORT).paths a]
+    puts $file "group: $group"
+    close $file
+    set end [get_pins -quiet [lindex $row 2]]
+    if {[llength $end] == 0} {
+        set end [get_ports [lindex $row 2]]
+    }
+    report_checks -corner $corner -path_delay max -to $end -fields {cap} -digits 3 -format full_clock_expanded \
+        >> $::env(REPORT).paths
+}
