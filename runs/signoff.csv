@@ -37,16 +37,16 @@ congo_fpe_v3,bench_ais_cycles,9
 congo_fpe_v3,bench_peak_from_ns,25818
 congo_fpe_v3,bench_peak_to_ns,76700
 congo_fpe_v3,bench_walk_cycles,3086
-congo_fpe_v3,cell_area_um2,787393
+congo_fpe_v3,cell_area_um2,787402
 congo_fpe_v3,core_area_um2,4.51081e+06
 congo_fpe_v3,die_area_um2,4.60612e+06
-congo_fpe_v3,excepted_endpoints,29735
+congo_fpe_v3,excepted_endpoints,30279
 congo_fpe_v3,exceptions,21
-congo_fpe_v3,hold_slack_ns,0.105834
+congo_fpe_v3,hold_slack_ns,0.071689
 congo_fpe_v3,max_delays_ns,18.695
 congo_fpe_v3,period_ns,8.695
-congo_fpe_v3,power_mw,77.6792
-congo_fpe_v3,setup_slack_ns,0.986494
+congo_fpe_v3,power_mw,78.947
+congo_fpe_v3,setup_slack_ns,1.54417
 congo_fpe_v3,synth_cells,28560
-congo_fpe_v3,timed_endpoints,94530
-congo_fpe_v3,wire_length_um,3.22347e+06
+congo_fpe_v3,timed_endpoints,95986
+congo_fpe_v3,wire_length_um,3.20436e+06
