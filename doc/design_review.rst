@@ -22,9 +22,13 @@ Protection section of the interface. Findings P1 to P5 come from the review
 of the spare-cell plan, made on the requirements, the plan and the records of
 releases 2.0 and 2.1 by working a spare-cell ECO on release 2.1's layout
 through the sign-off checks, the scan rules and later metal-only fixes. The
-plan was then changed from that ECO to a new base layout, release 3.0. Each
-finding is a failing case worked step by step. Each fix of R1 to G8 and of P1
-to P5 is part of the specification, and each fix of E1 to E12 is part of the
+plan was then changed from that ECO to a new base layout, release 3.0.
+Findings T1 to T4 come from the review of the release 3.0 sign-off plan,
+made by one reviewer on the requirements, the plan, the runs of release 3.0
+and the project's constraints and flow, by working the change through the
+four modes, the pins and the budgets. Each
+finding is a failing case worked step by step. Each fix of R1 to G8, of P1
+to P5 and of T1 to T4 is part of the specification, and each fix of E1 to E12 is part of the
 supply EM check or the grid. Tests are the testbench runs, named by their ``+test`` argument.
 The first review also recomputed, and found consistent, the macro area and
 outline, the pins per edge, the SRAM read path, the port budgets, the derating
@@ -37,7 +41,12 @@ nets, a missing node voltage failing the check, and linear scaling with power. T
 review of the spare-cell plan found sound a tie cell on every spare input, a
 spare flop in reset holding 0 from any start, the spare leakage against the
 power, IR and EM figures, the keep-out and macro halos kept clear, and the
-spares kept out of the size.
+spares kept out of the size. The review of the release 3.0 sign-off plan found
+sound the spare flops clocked in all four modes with the enable tied high,
+their clock arrival against the port skew allowances, the gating report's
+separate row, equivalence with ``scan_en`` at 0, reset recovery and removal on
+the 136 spare flops timed on the existing reset tree, and about 0.7 mW more
+clock power against 77.7 mW and the 150 mW design point.
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +539,8 @@ spares kept out of the size.
        shift simulation with the spare flops in the chains (run r85:
        equivalence, RTL and the scan shift pass; the constrained check
        refuses the spare flops because its timer holds the gate's output at
-       0, a 'tool:' item, with ``make spare-shift-timing`` in its place)
+       0; the enable is tied high since, by the fix of T3, and sign-off
+       times the spare flops in every mode, run r97)
    * - P3
      - A fix that needs a flop cannot be made in metal. After the clock tree
        a spare flop needs a ninth load on a leaf built to the fanout limit,
@@ -560,3 +570,63 @@ spares kept out of the size.
      - the splice run, a spare spliced into the worst walker cone from the
        nearest module and timed at the slow corner on extracted wires,
        recorded with the derivation (run r90: 0.269 ns at 149 um)
+   * - T1
+     - Equal pins still fail the abstract comparison on antenna figures. The
+       comparison holds each pin's wiring antenna areas within 10% of release
+       2.0's or 0.1 um2, and a port's buffer is placed freely after
+       stitching, so the wire from the pin to its first cell changes with
+       every layout (2 um of Metal2 is about 0.4 um2).
+     - serious
+     - The pin table gives each port's cells with their masters and places
+       from release 2.0's routed layout, placed FIRM before the incremental
+       global placement. The cells alone were not enough: on the first
+       routed trial 807 antenna figures still differed, because the router
+       took other routes to the same cells. The table therefore also holds
+       each port net's routed wire, written as FIXED wiring before global
+       routing.
+     - ``make pin-table`` and the hand-off check's abstract comparison on a
+       routed trial (run r92: 393 pins, 360 port cells and 3,220 wire paths
+       equal to the table, abstract comparison passed with 3,034 antenna
+       figures on 358 pins) and on the layout of record (run r97)
+   * - T2
+     - The setup goal may be missed on release 2.0's pins. Both layouts on
+       release 2.0's pins gave +0.234 and +0.217 ns, and the +0.986 ns of
+       r90 came on other pins with its cause unanalysed.
+     - serious
+     - A trial with the pin table went through the clock tree and to GDS
+       before the full run, and its walker to ``sec_tab`` slack was compared
+       with r88's and r90's. The gain did not rest on the pins: on release
+       2.0's pins it stayed, so no region or padding was needed. The worst
+       path of each endpoint group is compared with release 2.1's in the run
+       record, with the cause of each change.
+     - the trial's timing reports (run r92: walker to ``sec_tab`` +2.166 ns
+       after the tree and +1.699 ns routed on the router's extraction,
+       against +1.579 and +0.342 ns for r88 and +1.442 and +1.309 ns for
+       r90), then sign-off with the goal (run r97)
+   * - T3
+     - The pin table alone repeats the scan input failure. The likeliest
+       cause of "scan_in[0], scan_in[2]: no [[timing.port]] gives input_ns"
+       is a chain that starts at an unclocked spare flop, so the port has no
+       timed path before the idle false path, and the limits give ``scan_*``
+       a budget in shift alone.
+     - serious
+     - The spare gates' enable is tied high, landed before the pin table.
+       The cause was confirmed on the placed design of commit fd27ca6, built
+       again: chains 0 and 2 start at ``spare_00_flop_0`` and
+       ``spare_20_flop_0``, whose gates took their enable from a tie-low,
+       and its early run failed the input delays of exactly ``scan_in[0]``
+       and ``scan_in[2]``.
+     - ``make scan-heads`` and the early sign-off run of the placed design
+       with the pin table and the tie (run r93 for the cause; run r92:
+       constrained 33 of 33, SDC 39 of 39, with chain 0 starting at
+       ``spare_00_flop_0``)
+   * - T4
+     - The capture behaviour of the spare flops changes. With the gate open
+       the spare flops load their tied-low input in capture, where the
+       specification says the gate is closed.
+     - minor
+     - The specification states that the spare flops load 0 in capture.
+     - the scan shift simulation and the capture check (``make
+       scan-capture``: 1 shifted into every spare flop, one capture edge, all
+       136 read 0; a copy of the netlist with one gate's enable tied low
+       again fails on that module's two flops alone)

@@ -28,15 +28,19 @@ tap, and the edge bands carry a strap in every row near each tap.
 Release 3.0 is a new layout of release 2.1's function on release 2.0's
 floorplan. Its floorplan stage takes the outline from release 2.0's floorplan
 DEF, because release 2.1's synthesized cells are 745 um2 smaller and would
-give a die one site narrower. The macro places, pins, taps, grid and clock
-plan then follow from the same scripts unchanged, and the hand-off abstract of
-release 3.0 is compared with release 2.0's (size, obstructions, 395 pins, 10
-taps and the antenna figures). After the grid, ``flow/spares.tcl`` places 68
+give a die one site narrower. The macro places, taps, grid and clock plan
+then follow from the same scripts unchanged. The pins do not, since the pin
+placer orders them by the netlist: every signal pin, the cells on each port's
+net and the port nets' wires are placed from ``flow/pin_table.tsv``, which is
+generated from release 2.0's routed layout, and the roots of both clock trees
+and the sram feeder take their places from it after the tree is built. The
+hand-off abstract of release 3.0 equals release 2.0's in size, obstructions,
+395 pins, 10 taps and the antenna figures (run r97). After the grid, ``flow/spares.tcl`` places 68
 spare modules at fixed sites on a diagonal lattice with a 240 um pitch, each
 two rows tall (44.64 x 7.56 um), clear of the macros, their halos and the
 keep-out. The lattice and the coverage pass are derived in *Congo-FPE
 specification*, section *Release 3.0*, and the picture ``doc/layout_v3.png``
-marks the modules (run r90).
+marks the modules (run r97).
 
 Outline
 -------

@@ -10,10 +10,13 @@ clock tree in *Congo-FPE floorplan and power*.
 
 Release 3.0 is the base layout for chip integration from now on: release
 2.1's function with 68 spare modules for changes in metal alone (sections
-*Spare cells* and *Metal-only changes*). It is not yet signed off, and its
-layout of record (run r90) has pins that differ from release 2.0's, so until
-its next sign-off the block handed off is release 2.1, the ECO of release 2.0
-that adds non-revertive protection groups. The ECO added 307 cells and removed 84 in
+*Spare cells* and *Metal-only changes*). It is signed off (run r97), and
+its pins, the cells on each port's net and those nets' wires are release
+2.0's, so it fits a chip top built for release 2.0: its abstract equals
+release 2.0's in size, obstructions, 395 pins, 10 tap pins and the antenna
+figures of 358 pins. Its sign-off figures are in the record of run r97; the
+figures below are release 2.0's unless a run is named. Release 2.1 is the ECO of release 2.0 that adds non-revertive
+protection groups. The ECO added 307 cells and removed 84 in
 the core, and left the outline, pins, taps, grid, clock tree and scan chains
 of release 2.0 as they were. Its abstract equals release 2.0's in size,
 obstructions, its 395 pins and its 10 tap pins (``make handoff``). Software
@@ -403,7 +406,7 @@ and a cell or centre filed under the wrong module. Without
 holds any ``spare_`` cell. Releases 2.0 and 2.1 have none. The list was tried
 on a copy of release 2.0's DEF with four modules added (``make
 handoff-spares-fails``), and passed on release 3.0's layout (run r90): 68
-modules, 1,292 cells.
+modules, 1,292 cells, and again on run r97.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -419,33 +422,28 @@ Spare logic is taken from the nearest module (``congo_fpe_spares.csv`` gives
 every cell and each module's centre). An input is cut from its tie-low net and
 routed to its new driver, and the receiving pin is moved to the spare's output.
 Unused spare inputs stay tied. Logic that needs state takes a spare flop,
-whose clock is built: its gate is a sink of the ``clk`` tree and its flops
-stand in a scan chain with the functional reset. The fix moves the gate's
-``GATE`` pin from its tie-low net to the enable of the new register, or to the
-module's tie-high where the register loads in every cycle, and the flop's
-``D`` pin to the new logic. ``SCE``, ``SCD``, ``RESET_B`` and ``CLK`` stay as
+whose clock is built: its gate is a sink of the ``clk`` tree, its enable is on
+the module's tie-high so the gate is open in every mode, and its flops stand
+in a scan chain with the functional reset and are timed by sign-off. A
+register that loads in every cycle moves only the flop's ``D`` pin to the new
+logic. A register with an enable uses the gate as a clock gate: the fix moves
+``GATE`` from the tie-high net to the new enable in metal as well. ``SCE``, ``SCD``, ``RESET_B`` and ``CLK`` stay as
 they are, so the chains and the reset need no change. The new enable is a
 clock gate enable and must meet the gate's setup at the slow corner, and a
 flop that needs a reset value of 1 is built with an inverter on its input and
 output.
 
-A spare 250 um away adds 1.21 ns at the slow corner in the worst case (an
-OAI21, *Congo-FPE specification*, section *Release 3.0*). A fix whose changed
-net ends at an endpoint with less setup slack than the delay of the spare kind
-it needs, at the spare's distance, cannot be made in metal and needs base
-layers. On release 3.0 (run r90) these are the endpoint groups below.
-
-=================  =========  ===========  =======================================
-group              endpoints  worst slack  under the delay of the slowest spare
-=================  =========  ===========  =======================================
-``u_cfg``          1,286      +0.986 ns    4 (``second_data``), under 1.135 ns
-=================  =========  ===========  =======================================
-
-Every other group has more slack than the slowest spare adds at 250 um: the
-walker's macro pins +1.145 ns, its registers +1.160 ns, ``u_prot`` +1.167 ns
-and the rest more (``make spare-delay``). A nearer spare or a faster kind
-leaves more room, by the table of the specification. A spare buffer spliced
-into the walker's worst endpoint 149 um away added 0.269 ns (``make
+A spare 250 um away adds up to 1.27 ns at the slow corner (an OAI21, on the
+extraction of run r97; *Congo-FPE specification*, section *Release 3.0*). A
+fix whose changed net ends at an endpoint with less setup slack than the delay
+of the spare kind it needs, at the spare's distance, cannot be made in metal
+and needs base layers. On release 3.0 (run r97) no endpoint has less slack
+than the slowest spare adds at 250 um: the nearest groups are ``u_cfg`` at
++1.544 ns, ``u_sec_mon`` at +1.623 ns, ``u_cc_rx`` at +1.624 ns, ``u_act`` at
++1.637 ns and the walker's macro pins at +1.705 ns (``make spare-delay``). A
+fix whose own logic adds delay beyond the spare's must still be timed against
+these figures. A spare buffer spliced into the walker's worst endpoint, 254 um
+from its module, added 0.652 ns with no routing violation (``make
 spare-splice``).
 
 Timing models

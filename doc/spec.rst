@@ -1443,9 +1443,10 @@ Release 3.0
 Release 3.0 is a new base layout of release 2.1's function with spare cells
 designed in, so that later changes of function can be made in the metal layers
 alone. Releases 2.0 and 2.1 have no spare cells, and any change to them needs
-new base layers. Release 3.0 keeps release 2.0's outline, macro places, pins,
-taps, supply grid and clock plan, and *Congo-FPE floorplan and power* holds
-for it except where this section differs.
+new base layers. Release 3.0 keeps release 2.0's outline, macro places, pins
+with their port cells and wires, taps, supply grid and clock plan, and
+*Congo-FPE floorplan and power* holds for it except where this section
+differs.
 
 In release 3.0 the sources of record hold release 2.1's function. The change
 of ``eco/rtl.patch`` and ``eco/tb.patch`` is made in ``rtl/`` and ``tb/``, and
@@ -1458,8 +1459,8 @@ cells for release 2.1's function. The spare cells are not in that netlist.
 They are never counted in the size, and they are reported apart, with kind and
 place, in the hand-off views. The timing goals are those of release 2.0:
 setup slack of at least +0.234 ns at sign-off, and hold met at the fast
-corner. The fixes of findings P1 to P5 of *Congo-FPE design review* are part
-of this section.
+corner. The fixes of findings P1 to P5 and T1 to T4 of *Congo-FPE design
+review* are part of this section.
 
 Spare module
 ~~~~~~~~~~~~
@@ -1549,7 +1550,9 @@ clock net, two flop clock pins of 2.9 fF and about 3 fF of wire, 0.013 pJ at
 or 0.55 mW: about 0.22 mW in the gates and their nets, which sign-off counts
 as clock power, and 0.33 mW in the flops' clock pins, which it counts with the
 registers. Against run r90 (5.73 mW of clock power, 77.68 mW in all) that
-gives about 5.95 mW and 78.2 mW.
+gives about 5.95 mW and 78.2 mW. Run r97 measured 78.95 mW: the spare gates
+added 0.22 mW as estimated, the spare flops 0.64 mW against 0.33 mW, and a
+clock tree of 88 more buffers 0.42 mW (the run record gives the split).
 
 The modules are placed at fixed (FIRM) sites after the floorplan, before
 global placement, so that placement works around them and the clock tree and
@@ -1588,7 +1591,7 @@ modules for the rows alone                   22.2
 modules for the whole core                   39.2 (4,510,808 um2)
 lattice points over the core                 52
 estimate with the coverage pass              60 to 66
-modules of release 3.0 (run r90)             68
+modules of release 3.0 (run r97)             68
 ===========================================  ===========================
 
 The rows alone would need 22.2 modules if their diamonds did not overlap, but
@@ -1603,10 +1606,10 @@ outside the flow, came to 60 to 66 modules. Each module holds five tie cells,
 so the estimate is 300 to 330 tie cells among 1,140 to 1,254 spare cells,
 with 120 to 132 spare flops.
 
-The layout of release 3.0 (run r90) has 68 modules. Of its 59 lattice points,
-34 moved off macros, halos and the keep-out, none was dropped, and the coverage
-pass added 9. The farthest of 67,563 points sampled every 10 um along the free
-rows stands 244.8 um from a module centre. The 68 modules hold 1,292 spare
+The layout of release 3.0 (run r97) has 68 modules. Of its 59 lattice points,
+36 moved off macros, halos, the keep-out and the port cells, none was dropped,
+and the coverage pass added 9. The farthest of 67,460 points sampled every 10
+um along the free rows stands 244.8 um from a module centre. The 68 modules hold 1,292 spare
 cells (340 tie cells and 136 spare flops) and 22,332 um2. The spare flops join
 the seven ``clk`` chains, which hold 1,029 or 1,030 flops each, and chain 7
 keeps its 65.
@@ -1634,7 +1637,7 @@ utilization with spares                     54.2% to 54.3%
 bound                                       53.5% to 54.5%
 ==========================================  ====================================
 
-On the routed layout of run r90 the standard cells cover 787,393 um2 with the
+On the routed layout of run r97 the standard cells cover 787,402 um2 with the
 spares, and the utilization is 54.1% with them and 53.6% without, by the
 layout check.
 
@@ -1753,27 +1756,73 @@ table by distance. The worst walker pin into ``sec_tab`` has less slack than
 any kind but the inverter adds at 50 um.
 
 The groups are those of release 2.1's layout. On release 3.0's own sign-off
-(run r90, ``make spare-delay`` on its layout and run) the fit of the
-extraction gives 1.135 ns for the OAI21 at 250 um and 0.636 ns for the buffer,
-and only ``u_cfg`` has endpoints with less slack, four of them, down to
-+0.986 ns (``second_data``). The walker's macro pins start at +1.145 ns and
-its registers at +1.160 ns.
+(run r97, ``make spare-delay`` on its layout and run) the fit of the
+extraction gives 1.267 ns for the OAI21 at 250 um and 0.700 ns for the buffer,
+and no endpoint has less slack: the worst are ``u_cfg`` at +1.544 ns
+(``second_data``), ``u_sec_mon`` at +1.623 ns and the walker's macro pins at
++1.705 ns.
 
 ``make spare-splice`` checks the derivation on a copy of release 3.0's routed
 database. It takes the walker's worst setup endpoint on the router's
-extraction, ``A_ADDR[5]`` of ``sec_tab``, and the buffer of the nearest module,
-``spare_49_buf_0``, 148.8 um away. The buffer's input leaves its tie for the
-net, and the pin moves to the buffer's output, in metal alone. The routed
-splice left no violation and added 0.269 ns at the slow corner (slack +1.309
-ns before and +1.040 ns after on that extraction), against 0.45 ns that the
-derivation gives for a buffer at 150 um, which takes both wires at full
-length and a drive-1 driver.
+extraction and the buffer of the nearest module. On run r97 that is
+``A_ADDR[4]`` of ``lsp_tab0`` and ``spare_42_buf_0``, 253.9 um away. The
+buffer's input leaves its tie for the net, and the pin moves to the buffer's
+output, in metal alone. The routed splice left no violation and added 0.652 ns
+at the slow corner (slack +1.713 ns before and +1.061 ns after on that
+extraction), against 0.700 ns that the derivation gives for a buffer at 250
+um, which takes both wires at full length and a drive-1 driver. On run r90 the
+same check took ``spare_49_buf_0``, 148.8 um from ``A_ADDR[5]`` of
+``sec_tab``, and added 0.269 ns.
+
+Pins, port cells and port wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip top owns the pin positions, so release 3.0 and every later base
+layout keeps release 2.0's pins. Run r90 ran the pin placer on release 2.1's
+netlist, which orders the pins by the netlist, and 353 of the 393 signal pins
+moved along their edges. The pins now come from a pin table,
+``flow/pin_table.tsv``, which ``scripts/pin_table.tcl`` writes from release
+2.0's routed database (``make pin-table-update``) and which is committed
+with it. The table holds three kinds of row:
+
+==========  ==================================================================
+row         fields
+==========  ==================================================================
+``pin``     port, direction, placement status, layer and box of every signal
+            pin, 393 in all (``rst_n`` is FIRM, the others PLACED)
+``cell``    port, instance, master, origin, orientation and pin of every cell
+            on the port's net, 360 in all; 35 inputs that the function leaves
+            unread have none, ``jtag_trst_n`` has two buffers and ``clk``
+            its trunk root and the sram feeder
+``wire``    port, path, layer, wire type, non-default rule and items of the
+            port net's routed wire, 3,220 paths in all
+==========  ==================================================================
+
+The floorplan places every pin from the table. The port buffers that global
+placement adds take the table's masters, places and orientations, FIRM and
+do-not-touch, before the incremental global placement, and the port nets are
+do-not-touch from then on, so that no repair buffers them again. Where
+release 2.0 has two cells on a port's net, as on ``jtag_trst_n``, a second
+buffer is added beside the first and the loads are shared between them. The
+spare modules keep clear of the port cells' places. The roots of the ``clk``
+and ``jtag_tck`` trees and the sram feeder take their places after the tree
+is built. Before global routing each port net takes release 2.0's wire from
+the table as FIXED wiring, which the router routes around, and the trunk
+redraw leaves those wires as they are. Each pin's wire to its cells, and with
+it the pin's antenna figures in the abstract, is then release 2.0's. The
+scan chains keep their eight ports and their lengths; the stitching follows
+placement, so a chain can start at a spare flop, which the enable tie lets
+sign-off time.
 
 Checks
 ~~~~~~
 
 Besides the sign-off command, release 3.0 is held by the module distance
 check (every standard cell within 250 um of a module centre), the module check
-(each module's cells and ties, its gate a sink of the clock tree, each spare
-flop behind its module's gate and in a chain, one tie-high) and the layout
-check's utilization on the placed design.
+(each module's cells and ties, its gate a sink of the clock tree with its
+enable on the module's tie-high, each spare flop behind its module's gate and
+in a chain), the capture check of the spare flops (``make scan-capture``), the
+pin table check (``make pin-table``: the committed table against release
+2.0's layout, and release 3.0's pins, port cells and port wires against the
+table), the abstract comparison with release 2.0 in the hand-off check, and
+the layout check's utilization on the placed design.

@@ -62,3 +62,10 @@ r88,v3-spares.rst,sign-off,0.342,0.000,0.084,0,0,2396672,release 2.0 from the co
 r89,v3-spares.rst,sign-off,0.326,0.000,0.081,0,0,2398685,release 2.1 ECO from the sources of record in the same make signoff; routed DEF equal to r83's; SIGNOFF PASS with 31 checks; setup +0.217 ns hold +0.079 ns; 307 added 84 removed 0 moved 822 rerouted; own checks 8 of 8
 r90,v3-spares.rst,sign-off,1.118,0.000,0.092,0,0,2410852,release 3.0 in the same make signoff; 68 modules 1292 spare cells; SIGNOFF OPEN with 29 checks passed (constrained open; tool); setup +0.986 ns hold +0.106 ns; 77.68 mW; IR 0.56% at 1.25x; own checks 11 of 12 (run again after a Makefile fix left them without a layout); handoff fails the abstract comparison on 353 moved pins
 r91,v3-spares.rst,release run,1.118,0.000,0.092,0,0,2410852,signoff --release on the result of r90 at 5a706e8; SIGNOFF FAIL with 30 passed; constrained fails on the 92 scan inputs after spare flops (pending tool item; the release bars count no pending item)
+r92,v3-signoff.rst,GDS (trial),1.676,0.000,0.084,0,0,2410861,release 3.0 with the spare gates' enable tied high and pins port cells and port wires from release 2.0's pin table (d63cb75); early sign-off run: constrained 33 of 33 and sdc 39 of 39; routed: pin table equal in 393 pins 360 cells 3220 wire paths; abstract comparison with release 2.0 passes; walker to sec_tab +2.166 ns after the tree and +1.940 ns routed on the router's extraction
+r93,v3-signoff.rst,early sign-off,,,,,,,placed design of fd27ca6 (release 2.0's pins with the enable tied low) built again: chains 0 and 2 start at spare_00_flop_0 and spare_20_flop_0 behind tie-low gates; sdc fails the input delays of scan_in[0] and scan_in[2] alone
+r94,v3-signoff.rst,sign-off (part),1.118,0.000,0.092,0,0,2410852,r90's layout built again from 9048d0e; signoff --only constrained gives r90's 94530 timed endpoints and 92 unconstrained scan inputs; --only power gives r90's 77.679 mW; read by make timed-endpoints and make power-groups
+r95,v3-signoff.rst,sign-off,0.342,0.000,0.084,0,0,2396672,release 2.0 in one make signoff --record of a clean clone of 330df5a; routed DEF and netlist equal to r88's; SIGNOFF PASS with 30 checks; setup +0.234 ns hold +0.077 ns; 77.16 mW; own checks 8 of 8
+r96,v3-signoff.rst,sign-off,0.326,0.000,0.081,0,0,2398685,release 2.1 ECO in the same make signoff; SIGNOFF PASS with 31 checks; setup +0.217 ns hold +0.079 ns; 77.18 mW; own checks 8 of 8
+r97,v3-signoff.rst,sign-off,1.676,0.000,0.084,0,0,2410861,release 3.0 in the same make signoff; routed DEF equal to r92's; SIGNOFF PASS with 30 checks; setup +1.544 ns hold +0.072 ns; 78.95 mW; IR 0.56% at 1.25x; first EM limit 157.3 mW; 95986 timed endpoints; abstract comparison with release 2.0 passes; own checks 13 of 13
+r98,v3-signoff.rst,release run,1.676,0.000,0.084,0,0,2410861,signoff --release on the result of r97 at a2858e3 with its record committed; SIGNOFF PASS with 31 checks; faults 15 of 15; record 19 of 19

@@ -186,3 +186,7 @@ check failed, because the release bars count no pending item::
 
 A release of release 3.0 waits on the timer's reading of the spare gates
 (``signoff/pending``).
+
+Both items were closed by runs r92 to r98, with the spare gates' enable tied
+high and the pins taken from release 2.0's layout (record *Release 3.0 signed
+off: clocked spare flops and release 2.0's pins*).
