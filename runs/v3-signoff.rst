@@ -116,8 +116,9 @@ every project check of each as written; none was run again by hand::
     own checks: 13 run, failed: none
     signoff: releases 2.0 (frozen), 2.1 (nonrev) and 3.0 (v3) run, failed: none
 
-Release 2.0's routed DEF and netlist are byte for byte those of r88, and
-release 2.1's figures those of r89. Release 3.0's project checks, in excerpt::
+Release 2.0's and release 2.1's routed DEFs are byte for byte those that
+commit 9048d0e, the flow of r88 and r89, builds (built again in a folder of
+its own), and their figures are those of r88 and r89. Release 3.0's project checks, in excerpt::
 
     pin table: 393 pins, 360 port cells and 3220 wire paths equal to flow/pin_table.tsv
     PASS abstract comparison: size, obstruction layers, 395 pins, their shapes and their antenna figures as in the reference
