@@ -69,3 +69,4 @@ r95,v3-signoff.rst,sign-off,0.342,0.000,0.084,0,0,2396672,release 2.0 in one mak
 r96,v3-signoff.rst,sign-off,0.326,0.000,0.081,0,0,2398685,release 2.1 ECO in the same make signoff; SIGNOFF PASS with 31 checks; setup +0.217 ns hold +0.079 ns; 77.18 mW; own checks 8 of 8
 r97,v3-signoff.rst,sign-off,1.676,0.000,0.084,0,0,2410861,release 3.0 in the same make signoff; routed DEF equal to r92's; SIGNOFF PASS with 30 checks; setup +1.544 ns hold +0.072 ns; 78.95 mW; IR 0.56% at 1.25x; first EM limit 157.3 mW; 95986 timed endpoints; abstract comparison with release 2.0 passes; own checks 13 of 13
 r98,v3-signoff.rst,release run,1.676,0.000,0.084,0,0,2410861,signoff --release on the result of r97 at a2858e3 with its record committed; SIGNOFF PASS with 31 checks; faults 15 of 15; record 19 of 19
+r99,v3-signoff.rst,sign-off,1.676,0.000,0.084,0,0,2410861,one make signoff of a clean clone of 4e2919e (without --record): releases 2.0 2.1 and 3.0 SIGNOFF PASS with 31 32 and 31 checks (record among them); routed DEFs of all three equal to r95 r96 and r97; figures equal; own checks 8 8 and 13 run with none failed

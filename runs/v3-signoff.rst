@@ -6,7 +6,7 @@ check stayed open on the spare flops, which sign-off's timer left without a
 clock, and the hand-off check's abstract comparison failed on 353 moved pins.
 Both came from design choices, and both were changed: each spare gate's enable
 is tied high, and the pins, port cells and port wires are taken from release
-2.0's layout. The runs below are r92 to r98 of ``runs/runs.csv``.
+2.0's layout. The runs below are r92 to r99 of ``runs/runs.csv``.
 
 Enable tie (commit 000c2ba)
 ---------------------------
@@ -146,7 +146,7 @@ utilization (no spares)    53.8%           53.9%           54.1% (53.6%)   54.1%
 clock skew                 0.386 ns        0.386 ns        0.288 ns        0.259 ns
 port skew, clk             0.161 ns        0.158 ns                        0.088 ns
 timed endpoints            94,898          94,898          94,530          95,986
-signal pins as release 2.0 393 of 393      393 of 393      40 of 393       393 of 393
+pins as in release 2.0     393 of 393      393 of 393      40 of 393       393 of 393
 own checks                 8 of 8          8 of 8          11 of 12        13 of 13
 =========================  ==============  ==============  ==============  ==============
 
@@ -287,3 +287,21 @@ r95 to r97, with an output folder of its own. It took 12 minutes on 15 jobs::
     SIGNOFF PASS congo_fpe_v3: 31 passed; not applicable: frozen, rebuilt, levels
 
 Release 3.0 is signed off, and nothing of it is pending.
+
+Repeat from the final sources (r99)
+-----------------------------------
+
+``make signoff``, without ``--record``, ran again on a clean clone of commit
+4e2919e, which differs from 330df5a only in documents, run records, report
+scripts and the removed pending file, with an empty build folder (48
+minutes). The routed DEFs of all three releases came out byte for byte those
+of r95 to r97, with the same figures, and the record check now compared them
+with the committed record::
+
+    SIGNOFF PASS congo_fpe: 31 passed; not applicable: frozen, rebuilt, levels
+    own checks: 8 run, failed: none
+    SIGNOFF PASS congo_fpe_nonrev: 32 passed; not applicable: rebuilt, levels
+    own checks: 8 run, failed: none
+    SIGNOFF PASS congo_fpe_v3: 31 passed; not applicable: frozen, rebuilt, levels
+    own checks: 13 run, failed: none
+    signoff: releases 2.0 (frozen), 2.1 (nonrev) and 3.0 (v3) run, failed: none
