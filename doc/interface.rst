@@ -298,8 +298,8 @@ Control registers (table 0)
 =====  ===========  ======  ============  ====================================
 index  name         access  reset         content
 =====  ===========  ======  ============  ====================================
-0      id           RO      see content   15:8 version 2, 7:0 ``CC_LANES``,
-                                          31:16 0xCF9E
+0      id           RO      see content   15:8 version (3 in release 3.1),
+                                          7:0 ``CC_LANES``, 31:16 0xCF9E
 1      cc_div       RW      115000        23:0 cycles between aging ticks
 2      prot_div     RW      115000        23:0 cycles between protection
                                           ticks
@@ -472,7 +472,8 @@ bits     field     values
 =======  ========  ===============================================
 31:28    code      7
 27:26    reason    0 signal fail, 1 wait-to-restore expired,
-                   2 protection path failed
+                   2 protection path failed, 3 group disabled
+                   (release 3.1)
 24       selected  0 working path, 1 protection path
 17:8     lsp       LSP index of the path now selected
 7:0      group     group index
@@ -541,11 +542,19 @@ or reverts at once for 0. A write of ``wtr`` 0 is the way to bring a
 non-revertive group back to the working path while both paths are good.
 
 A write that changes ``enable`` comes before every row. It puts the group on
-the working path in the idle phase and sends no command, whichever path was
-selected. A disabled group is not evaluated and has no client defect. Software
-that disables a group on the protection path must set the selector outside
-itself, because no command tells it. The signal-fail bits of a disabled group
-keep following the passes.
+the working path in the idle phase, whichever path was selected. A disabled
+group is not evaluated and has no client defect, and re-enabling it sends no
+command. The signal-fail bits of a disabled group keep following the passes.
+
+In release 3.1 a write that clears ``enable`` while the group is on the
+protection path (idle or WTR) sends a protection command with ``selected`` 0,
+reason 3 and the working member of the written word, so the selector outside
+follows the group back; a write that also changes the members names the new
+working member. A write that clears ``enable`` on the working path sends
+nothing. Writes are granted, like every evaluation, only with room in the
+command queue, so the command is never lost. In releases 2.0 to 3.0 that
+write sends no command, and software that disables a group on the protection
+path must set the selector outside itself.
 
 Whenever the client defect of a group (the signal-fail bit of the selected
 path) or its selected path changes, a group event is queued. Its pass visits
@@ -560,7 +569,9 @@ served ahead of the protection timer sweep, and the walker never waits for
 protection.
 
 Releases 2.1 and 3.0 read version 2 in bits 15:8 of ``id``, and release 3.0
-has release 2.1's function at every port and register. Release 2.0 reads
+has release 2.1's function at every port and register. Release 3.1 reads
+version 3 and differs from release 3.0 only in the command of a disable on the
+protection path. Release 2.0 reads
 version 1 and has no non-revertive groups. It treats a ``wtr`` of 255 as a
 wait-to-restore time of 255 ticks, so a group written with 255 for one version
 behaves differently on the other. Every other ``wtr`` means the same in both.

@@ -1826,3 +1826,182 @@ pin table check (``make pin-table``: the committed table against release
 2.0's layout, and release 3.0's pins, port cells and port wires against the
 table), the abstract comparison with release 2.0 in the hand-off check, and
 the layout check's utilization on the placed design.
+
+Release 3.1
+-----------
+
+Release 3.1 changes one behaviour of the protection unit, review entry N8 of
+*Congo-FPE design review*, and makes the change in the metal layers alone on
+release 3.0's routed database, from its spare cells. Release 3.0's base
+layers then serve both releases. Releases 2.0, 2.1 and 3.0 stay buildable and
+signed off with their figures.
+
+Function
+~~~~~~~~
+
+==========================================  ==========================  ==========================================
+case                                        release 3.0                 release 3.1
+==========================================  ==========================  ==========================================
+write clears ``enable``, group on           working path, idle, no      working path, idle, and a command:
+protection (idle or WTR)                    command                     ``selected`` 0, the working member of the
+                                                                        written word, reason 3 (disabled)
+write clears ``enable``, group on working   working, idle, no command   unchanged
+(idle or hold-off)
+write sets ``enable``, or leaves it         as the table of rows        unchanged
+``id`` bits 15:8                            version 2                   version 3
+==========================================  ==========================  ==========================================
+
+Every other port and register behaves as in release 3.0, and *Congo-FPE
+interface* (section Protection) gives the behaviour of each release. Reason 3
+is unused before release 3.1. The command names the working member of the
+written word, so a write that clears ``enable`` and changes the members names
+the new working member. Writes, like every grant of the protection unit, wait
+for room in the command queue (two free entries when an update is in flight,
+one otherwise), so the new command never overflows it. The group event that
+the change of ``selected`` queues is release 3.0's. A group disabled after a
+switch sends the switch's command (reason 0) and then the disable's (reason
+3). A group that reverts before the disable is on the working path when the
+write is evaluated and sends no reason-3 command. Evaluations after the write
+see the group disabled, and re-enabling sends no command.
+
+Sources
+~~~~~~~
+
+Release 3.0's ``rtl/``, ``tb/``, model and scripts stay as they are, so
+``make`` still builds release 3.0's database. The change is a patch of the
+RTL, the model and the bench in ``eco/v31/``, applied forward by ``make
+v31-src`` to a copy in ``build/v31/src``. Release 2.0's reversed copy names
+release 2.1's two patches (``eco/rtl.patch`` and ``eco/tb.patch``) and never
+sees the new ones (review entry U1).
+
+The RTL patch states the function that the metal builds, gate for gate. The
+read data, the held write and the written word are registers, which
+equivalence treats as free, so the term is written from the registers that
+the metal taps:
+
+* ``u_prot``: ``disable_command = (update_op == OP_WRITE) && old_selected &&
+  !cfg_held_data[36]`` is ORed into ``write_command`` and both
+  ``write_reason`` bits. A write sends no other command and its reason is 0,
+  so the command carries reason 3. The term does not name ``old_enable``: a
+  group on the protection path is enabled in every reachable state, but the
+  metal leaves that factor out, so the RTL does too.
+* ``u_cfg``: the ``id`` value of index 0 reads version 3. In the netlist this
+  sets bit 8 of the response's second beat on the load of a local read of
+  index 0 with status 0, which is the function of that value.
+
+Before any routing, ``make v31-change-equiv`` applies the change to release
+3.0's netlist and proves it equal to the patched RTL; release 3.0's netlist
+unchanged fails the same proof.
+
+Metal change
+~~~~~~~~~~~~
+
+``eco/v31/metal.tcl`` lists the change pin by pin. It takes the logic from the
+two spare modules nearest to the changed flops, ``spare_65`` (centre 2129.3,
+1425.1 um; 15 to 45 um from the three protection flops) and ``spare_35``
+(1087.7, 1103.8 um; 126 um from the nand3 that ends ``second_data[8]``). No
+flop and no gate enable is used, so each module's ``GATE`` stays on its
+tie-high, and every spare input that the change does not use stays on its tie.
+
+==========================  ======================================================
+spare cell                  function
+==========================  ======================================================
+``spare_65_nand2_0``        !(write op & ``old_word[37]``)
+``spare_65_nor2_0``         ``disable_command``: that term low and ``cfg_held_data[36]`` low
+``spare_65_mux2_0``         ``write_command`` D: old D, or 1 (the module's tie-high) on the term
+``spare_65_nor2_1``         with ``spare_65_inv_0``: ``write_reason[0]`` D, old D or the term
+``spare_65_inv_0``
+``spare_65_inv_1``          with ``spare_65_oai21_0``: ``write_reason[1]`` D, old D or the term
+``spare_65_oai21_0``
+``spare_35_inv_0``          ``_15828_`` (the ``ais_div`` term of bit 8) inverted
+``spare_35_aoi21_0``        new input B of ``_37057_``: the ``ais_div`` term, and not
+                            (``net3784`` & ``net13210``)
+==========================  ======================================================
+
+``net2697`` is ``update_op == OP_WRITE``, ``_10140_`` is ``old_word[37]``,
+``net3784`` is the response load (``_15407_`` through a buffer) and
+``net13210`` is index 0, not waiting, status 0 and a read. Each was read back
+from the netlist as a function of its registers before it was chosen. The
+``id`` term enters the last nand3 at input B, whose path has the most setup
+slack of the three (+2.177 ns, against +1.885 and +1.566 ns at A and C on
+run r97's parasitics); at the flop's D pin it would have followed the
+critical path.
+
+Nets and loads
+~~~~~~~~~~~~~~
+
+The change moves 31 pins. It changes 24 nets, and no other net may be
+rerouted:
+
+* 6 tapped nets keep their wiring and gain a branch: ``net2697``,
+  ``_10140_``, ``u_prot.cfg_held_data[36]`` (two branches), ``net3784``,
+  ``net13210`` and ``spare_65_high_0``;
+* 4 nets lose the flop or gate pin at their end and gain a spare input:
+  ``_19967_``, ``_15092_``, ``_15093_`` and ``_15828_``;
+* 5 tie-low nets lose only the stubs of the pins that leave them:
+  ``spare_65_low_0``, ``_1`` and ``_2``, ``spare_35_low_0`` and ``_1``;
+* 9 nets are new, ``v31_*``.
+
+``make v31-estimate`` gives each touched net's fanout, load and driver slew
+at the slow corner before and after the change, on wires estimated from
+placement, against the sign-off limits (fanout 8, 0.3 pF and 2.507 ns from the
+slow Liberty). No net reaches a limit, so none is tapped behind a spare buffer
+(review entry U5). The largest loads after the change:
+
+============================  =======  ========  ========  ==========  ==========
+tapped net                    fanout   before    after     slew        slew
+                                       (pF)      (pF)      before      after
+============================  =======  ========  ========  ==========  ==========
+``u_prot.cfg_held_data[36]``  4 to 6   0.040     0.086     0.266 ns    0.547 ns
+``net2697``                   3 to 4   0.023     0.059     0.214 ns    0.407 ns
+``_10140_``                   6 to 7   0.025     0.056     0.253 ns    0.412 ns
+``net3784``                   6 to 7   0.081     0.088     0.091 ns    0.097 ns
+``net13210``                  6 to 7   0.026     0.037     0.220 ns    0.285 ns
+============================  =======  ========  ========  ==========  ==========
+
+Timing estimate
+~~~~~~~~~~~~~~~
+
+Each changed path's slack at the slow corner is release 3.0's on run r97's
+parasitics less the delay of the spare cells at their distance, from the
+spare-delay fit (section Delay of a spare), with 0.06 ns for each second
+stage in the module (an inverter) and 0.15 ns for an and-or stage:
+
+===================================  ========  ==============================  =========
+path                                 r97       added                           estimate
+===================================  ========  ==============================  =========
+old D to ``write_command``           +4.252    mux2 at 35 um: 0.45             +3.80
+old D to ``write_reason[0]``         +4.420    nor2 at 54 um, inverter: 0.35   +4.07
+old D to ``write_reason[1]``         +5.453    inverter at 51 um, oai21: 0.35  +5.11
+``old_word[37]`` to the three D      +4.103    nand2 at 149 um, nor2, mux2     +3.4
+``_15828_`` to ``second_data[8]``    +2.177    inverter at 126 um, aoi21:      +1.44
+                                               0.68 + 0.06
+``net13210`` to ``second_data[8]``   +2.15     aoi21 at 50 and 126 um: 0.53,   +1.58
+                                               its own new load: 0.04
+``net3784`` to ``second_data[8]``    +3.21     aoi21 at 80 and 126 um: 0.65    +2.56
+paths through the tapped nets        +1.566    a branch of 7 to 45 fF          +1.54
+===================================  ========  ==============================  =========
+
+The worst estimate is +1.44 ns, on the ``ais_div`` term of bit 8. The worst
+path of release 3.0 (+1.544 ns, into ``second_data[15]``) does not pass the
+change. Hold only gains: every changed path gains cells, and the new ``id``
+term passes the hold cells of bit 8.
+
+Goals
+~~~~~
+
+The goals of ``signoff/congo_fpe_v31.toml`` are fixed from this estimate,
+before the first ECO run:
+
+========================  =========  =====================================================
+goal                      bound      derivation
+========================  =========  =====================================================
+``cells_added``           0          metal alone: no cell, filler or tie added, removed,
+``cells_removed``         0          resized or moved
+``cells_resized``         0
+``cells_moved``           0
+``nets_rerouted``         24         the nets listed above, and no neighbour
+setup slack               +1.42 ns   the smaller of r97's +1.544 ns and the worst estimate
+                                     (+1.44 ns), less 20 ps
+hold slack                +0.052 ns  r97's +0.072 ns less 20 ps
+========================  =========  =====================================================
