@@ -6,11 +6,12 @@ DESIGN := congo_fpe
 BUILD ?= build
 SDC := constraints/flow.sdc
 
-# The sources hold release 2.1's function. Release 2.0 is built from a copy with the patches of
-# eco/ taken out again, release 3.0 from the sources as they stand, with spare modules.
+# The sources hold release 2.1's function. Release 2.0 is built from a copy with release 2.1's two
+# patches taken out again, release 3.0 from the sources as they stand, with spare modules, and
+# release 3.1 from a copy with the patches of eco/v31 applied (mk/v31.mk).
 RELEASE ?= 2.0
 export RELEASE
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 V20 := $(BUILD)/v20
 ifeq ($(RELEASE),2.0)
 SOURCES := $(V20)/src
