@@ -23,3 +23,47 @@ $(V31)/synth/$(DESIGN).v: $(V31)/synth/inputs.sha256 $(V31)/src/design.json
 	@grep -E '^(cells|registers|area) ' $(@D)/log > $(@D)/cells.rpt
 	@cat $(@D)/cells.rpt
 	@mv $@.new $@
+
+# estimate of the change before it is routed: loads, slews and distances of the nets it touches
+.PHONY: v31-estimate
+v31-estimate: $(BUILD)/v3/eco/$(DESIGN).odb eco/v31/metal.tcl flow/metal_estimate.tcl
+	@mkdir -p $(V31)
+	@INPUT=$< SDC=constraints/func.sdc CHANGE=eco/v31/metal.tcl REPORT=$(V31)/estimate.rpt \
+	    CAP_LIMIT=$$(sed -n 's/^ *default_max_capacitance *: *\([0-9.]*\);.*/\1/p' $(SPARE_LIBERTY)) \
+	    SLEW_LIMIT=$$(sed -n 's/^ *default_max_transition *: *\([0-9.]*\);.*/\1/p' $(SPARE_LIBERTY)) \
+	    $(PNR_RUN) flow/metal_estimate.tcl > $(V31)/estimate.log 2>&1 || { tail -20 $(V31)/estimate.log; exit 1; }
+	@cat $(V31)/estimate.rpt
+
+# the estimate must refuse a tap on a net at its fanout limit
+.PHONY: v31-estimate-fails
+V31_OVER_FANOUT := tests/cases/metal_over_fanout.tcl
+v31-estimate-fails: $(BUILD)/v3/eco/$(DESIGN).odb flow/metal_estimate.tcl $(V31_OVER_FANOUT)
+	@mkdir -p $(V31)
+	@if INPUT=$< SDC=constraints/func.sdc CHANGE=$(V31_OVER_FANOUT) REPORT=$(V31)/estimate_bad.rpt \
+	    CAP_LIMIT=$$(sed -n 's/^ *default_max_capacitance *: *\([0-9.]*\);.*/\1/p' $(SPARE_LIBERTY)) \
+	    SLEW_LIMIT=$$(sed -n 's/^ *default_max_transition *: *\([0-9.]*\);.*/\1/p' $(SPARE_LIBERTY)) \
+	    $(PNR_RUN) flow/metal_estimate.tcl > $(V31)/estimate_bad.log 2>&1; then \
+	    echo "v31-estimate-fails: FAIL, a tap on a net at fanout 8 passed"; exit 1; fi
+	@grep -q '^nets over a limit after the change: _03782_$$' $(V31)/estimate_bad.rpt \
+	    || { tail -5 $(V31)/estimate_bad.log; echo "v31-estimate-fails: FAIL, no net reported over its limit"; exit 1; }
+	@echo "v31-estimate-fails: PASS, a tap on _03782_ (fanout 8) is refused, as planned"
+
+# Before any routing: the change applied to release 3.0's netlist, proved equal to the patched RTL.
+# Release 3.0's netlist unchanged must fail the same proof.
+$(V31)/change/$(DESIGN).v: $(BUILD)/v3/eco/$(DESIGN).odb eco/v31/metal.tcl flow/metal_netlist.tcl
+	@mkdir -p $(@D)
+	@INPUT=$< CHANGE=eco/v31/metal.tcl NETLIST_OUT=$@ $(PNR_RUN) flow/metal_netlist.tcl > $(@D)/log 2>&1 \
+	    || { tail -20 $(@D)/log; exit 1; }
+$(V31)/change/unchanged.v: $(BUILD)/v3/eco/$(DESIGN).odb tests/cases/metal_none.tcl flow/metal_netlist.tcl
+	@mkdir -p $(@D)
+	@INPUT=$< CHANGE=tests/cases/metal_none.tcl NETLIST_OUT=$@ $(PNR_RUN) flow/metal_netlist.tcl > $(@D)/unchanged.log 2>&1 \
+	    || { tail -20 $(@D)/unchanged.log; exit 1; }
+.PHONY: v31-change-equiv v31-change-equiv-fails
+v31-change-equiv: $(V31)/change/$(DESIGN).v $(V31)/synth/$(DESIGN).v
+	@$(EQUIV_RUN) $(V31)/change/equiv $< $(V31)/synth/stages $(V31_RTL)
+v31-change-equiv-fails: $(V31)/change/unchanged.v $(V31)/synth/$(DESIGN).v
+	@if $(EQUIV_RUN) $(V31)/change/equiv_unchanged $< $(V31)/synth/stages $(V31_RTL) > $(V31)/change/unchanged.out 2>&1; then \
+	    echo "v31-change-equiv-fails: FAIL, release 3.0's netlist proved equal to release 3.1's RTL"; exit 1; fi
+	@grep -q 'NOT-EQUIVALENT' $(V31)/change/unchanged.out \
+	    || { cat $(V31)/change/unchanged.out; echo "v31-change-equiv-fails: FAIL, no difference found"; exit 1; }
+	@echo "v31-change-equiv-fails: PASS, release 3.0's netlist differs from release 3.1's RTL, as planned"
