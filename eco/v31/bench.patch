@@ -59,7 +59,7 @@
      // read as soon as the command has left, ahead of the evaluation that the group event's pass marks
      task automatic check_switched(int g, bit selected, string what);
        bit [63:0] word;
-@@ -3132,7 +3156,7 @@
+@@ -3132,11 +3156,10 @@
        check_group(110, 1, PHASE_IDLE, -1, what);
      endtask
  
@@ -68,7 +68,11 @@
      task automatic nonrevertive_return();
        int earlier;
        int id;
-@@ -3156,23 +3180,20 @@
+-      bit [63:0] word;
+       string what;
+       park("group 110 parked before wtr 0");
+       what = "wtr 0 written to a parked group";
+@@ -3156,23 +3179,20 @@
        earlier = board.got_list[PORT_PROT][110].size();
        cfg_write(T_GROUP, 110, group_word(240, 241, 0, 255, 0));
        settle();
@@ -96,7 +100,7 @@
        check_group(110, 0, PHASE_IDLE, -1, "group 110 enabled again");
      endtask
  
-@@ -3207,6 +3228,288 @@
+@@ -3207,6 +3227,288 @@
        end
      endtask
  
