@@ -4,10 +4,14 @@ SPARE_ROUTED = $(LAYOUT_BUILD)/eco/$(DESIGN).odb
 SPARE_OUT = $(LAYOUT_BUILD)/layout
 SPARE_BAD := tests/cases/spares_bad.tcl
 
+# A layout changed in metal gives USED_SPARES, the list of the spare cells that its change uses,
+# and those cells are then held to the rules of a used cell.
+USED_SPARES ?=
+
 # spare modules of the routed database: reach, contents, ties, open outputs, gate and flops
-spare-check: $(SPARE_ROUTED) scripts/check_spares.tcl flow/config.tcl
+spare-check: $(SPARE_ROUTED) scripts/check_spares.tcl flow/config.tcl $(USED_SPARES)
 	@mkdir -p $(SPARE_OUT)
-	@INPUT=$(SPARE_ROUTED) $(PNR_RUN) scripts/check_spares.tcl > $(SPARE_OUT)/spares.log 2>&1; \
+	@INPUT=$(SPARE_ROUTED) USED_SPARES=$(USED_SPARES) $(PNR_RUN) scripts/check_spares.tcl > $(SPARE_OUT)/spares.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|     |spare check)' $(SPARE_OUT)/spares.log; \
 	    grep -q '^spare check: ' $(SPARE_OUT)/spares.log || { tail -5 $(SPARE_OUT)/spares.log; status=1; }; \
 	    exit $$status

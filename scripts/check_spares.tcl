@@ -2,7 +2,9 @@ source flow/config.tcl
 source flow/libraries.tcl
 read_db $::env(INPUT)
 if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
-    source $::env(EDIT)
+    foreach edit $::env(EDIT) {
+        source $edit
+    }
 }
 
 set block [ord::get_db_block]
@@ -146,6 +148,73 @@ foreach inst [$block getInsts] {
 }
 set module_names [lsort -dictionary [dict keys $modules]]
 puts "     [llength $module_names] spare modules"
+
+# Spare cells that a metal fix uses, one name a line. Their inputs may take signals and their
+# outputs must drive loads, and every other spare cell is held as before.
+set used {}
+set used_faults {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+    set file [open $::env(USED_SPARES)]
+    foreach line [split [read $file] "\n"] {
+        set name [string trim [lindex [split $line #] 0]]
+        if {$name eq ""} {
+            continue
+        }
+        if {![regexp {^(spare_[0-9]+)_([a-z0-9]+)_([0-9]+)$} $name -> module kind number]
+                || ![dict exists $modules $module $kind $number]} {
+            lappend used_faults "$name of $::env(USED_SPARES) is not a spare cell of the database"
+        } elseif {$kind in {tielo tiehi}} {
+            lappend used_faults "$name of $::env(USED_SPARES) is a tie cell, whose net a fix takes and whose pins stay"
+        } else {
+            dict set used $name 1
+        }
+    }
+    close $file
+    if {[dict size $used] + [llength $used_faults] == 0} {
+        lappend used_faults "$::env(USED_SPARES) names no spare cell"
+    }
+    puts "     [dict size $used] spare cells used: [join [lsort -dictionary [dict keys $used]] {, }]"
+}
+
+proc is_used {inst} {
+    return [dict exists $::used [$inst getName]]
+}
+
+# an input of a used cell on a net with one driver, a tie or a signal
+proc on_driven_net {iterm} {
+    lassign [source_of [$iterm getNet]] kind name
+    if {$kind in {port pin}} {
+        return {}
+    }
+    return "[pin_name $iterm] of a used cell is driven by $name"
+}
+
+# loads of a used flop's output past buffers and inverters, other than scan data pins and scan outputs
+proc function_loads {iterm} {
+    set count 0
+    set nets [list [$iterm getNet]]
+    set visited 0
+    while {[llength $nets] && [incr visited] < 10000} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach {kind load} [loads $net] {
+            if {$kind eq "port"} {
+                if {![regexp {^scan_out\[[0-9]+\]$} [$load getName]]} {
+                    incr count
+                }
+            } elseif {[[$load getMTerm] getName] eq "SCD"} {
+                continue
+            } elseif {[cell_role [[$load getInst] getMaster]] in {buffer inverter}} {
+                lappend nets [[lindex [output_pins [$load getInst]] 0] getNet]
+            } else {
+                incr count
+            }
+        }
+    }
+    return $count
+}
 
 # the kinds of a module, their masters and counts, with the tie-lows counted as the flow counts them
 set logic_kinds {}
@@ -307,6 +376,7 @@ foreach module $module_names {
         }
     }
 }
+set faults [concat $faults $used_faults]
 verdict modules $faults
 
 # tied inputs on tie-lows of their module, tie-low fanout, the tie-high on the gate's enable
@@ -316,7 +386,7 @@ foreach module $module_names {
     foreach kind $logic_kinds {
         foreach inst [cells_of $module $kind] {
             foreach iterm [input_pins $inst] {
-                set fault [tied_low $iterm]
+                set fault [expr {[is_used $inst] ? [on_driven_net $iterm] : [tied_low $iterm]}]
                 if {$fault ne ""} {
                     lappend faults $fault
                 }
@@ -331,7 +401,7 @@ foreach module $module_names {
         if {$iterm eq "NULL"} {
             continue
         }
-        set fault [tied_low $iterm]
+        set fault [expr {[is_used [$iterm getInst]] ? [on_driven_net $iterm] : [tied_low $iterm]}]
         if {$fault ne ""} {
             lappend faults $fault
         }
@@ -348,13 +418,21 @@ foreach module $module_names {
     if {[llength $highs] != 1} {
         lappend faults "$module has [llength $highs] tie-high cells"
     }
-    set enables [lmap inst [cells_of $module gate] {pin_name [$inst findITerm GATE]}]
+    set enables {}
+    foreach inst [cells_of $module gate] {
+        if {![is_used $inst]} {
+            lappend enables [pin_name [$inst findITerm GATE]]
+        }
+    }
     foreach inst $highs {
         foreach iterm [output_pins $inst] {
             set net [$iterm getNet]
             set driven {}
             if {$net ne "NULL"} {
                 foreach {kind load} [loads $net] {
+                    if {$kind eq "pin" && [is_used [$load getInst]]} {
+                        continue
+                    }
                     lappend driven [expr {$kind eq "pin" ? [pin_name $load] : "port [$load getName]"}]
                 }
             }
@@ -378,14 +456,23 @@ foreach module $module_names {
 }
 verdict ties $faults
 
-# outputs of the spare logic drive nothing
+# outputs of the spare logic drive nothing, and those of a used cell drive a load
 set faults {}
 foreach module $module_names {
+    foreach inst [cells_of $module flop] {
+        if {[is_used $inst] && [tcl::mathop::+ 0 {*}[lmap iterm [output_pins $inst] {function_loads $iterm}]] == 0} {
+            lappend faults "[$inst getName] is used but drives no load beside its scan chain"
+        }
+    }
     foreach kind $logic_kinds {
         foreach inst [cells_of $module $kind] {
             foreach iterm [output_pins $inst] {
                 set net [$iterm getNet]
-                if {[load_count $net] > 0} {
+                if {[is_used $inst]} {
+                    if {[load_count $net] == 0} {
+                        lappend faults "[pin_name $iterm] is used but drives no load[expr {$net eq "NULL" ? ", no net" : " on [$net getName]"}]"
+                    }
+                } elseif {[load_count $net] > 0} {
                     lappend faults "[pin_name $iterm] drives [load_count $net] loads on [$net getName]"
                 }
             }
@@ -422,7 +509,7 @@ foreach module $module_names {
     if {$fault ne ""} {
         lappend faults $fault
     }
-    set fault [tied_high [$gate findITerm GATE]]
+    set fault [expr {[is_used $gate] ? [on_driven_net [$gate findITerm GATE]] : [tied_high [$gate findITerm GATE]]}]
     if {$fault ne ""} {
         lappend faults $fault
     }
@@ -578,5 +665,10 @@ verdict flops $faults
 if {$failures} {
     puts "spare check: $failures of 6 groups failed"
     exit 1
+}
+if {[dict size $used]} {
+    puts "spare check: all 6 groups passed, [llength $module_names] modules, [dict size $used] cells used:\
+        [join [lsort -dictionary [dict keys $used]] {, }]"
+    exit 0
 }
 puts "spare check: all 6 groups passed, [llength $module_names] modules"

@@ -1,0 +1,60 @@
+# Release 3.1's own checks. The change file lists every pin that the metal change moves, and the
+# spare cells that it names are the cells used.
+V31_CHANGE ?= eco/v31/metal.tcl
+V31_USED ?= $(V31)/used_spares.txt
+V31_CHECKS := $(V31)/check
+
+$(V31_USED): $(V31_CHANGE) scripts/used_spares.tcl
+	@mkdir -p $(@D)
+	@tclsh scripts/used_spares.tcl $< $@.new || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+.PHONY: spare-check-used-fails
+
+# On release 3.0's database, a change on two spare cells in the form of a change file must pass
+# the spare check with its used list and fail it without. With the planted faults of
+# spare-check-fails, an unused input lifted off its tie-low onto the reset, another one left open
+# and a used output left open, it must fail five groups, each with its own lines.
+SPARE_USED_ROUTED := $(V3)/eco/$(DESIGN).odb
+SPARE_USED_CHANGE := tests/cases/spares_used.tcl
+SPARE_USED_EDIT := tests/cases/eco_connect.tcl $(SPARE_USED_CHANGE)
+SPARE_USED_LIST := $(V31_CHECKS)/spares_used.txt
+SPARE_USED_BAD := $(SPARE_BAD) tests/cases/spares_lifted.tcl
+SPARE_USED_RUN = INPUT=$(SPARE_USED_ROUTED) $(PNR_RUN) scripts/check_spares.tcl
+
+$(SPARE_USED_LIST): $(SPARE_USED_CHANGE) scripts/used_spares.tcl
+	@mkdir -p $(@D)
+	@tclsh scripts/used_spares.tcl $< $@
+
+spare-check-used-fails: $(SPARE_USED_ROUTED) scripts/check_spares.tcl flow/config.tcl $(SPARE_USED_LIST) $(SPARE_USED_EDIT) \
+        $(SPARE_USED_BAD)
+	@EDIT="$(SPARE_USED_EDIT)" USED_SPARES=$(SPARE_USED_LIST) $(SPARE_USED_RUN) > $(V31_CHECKS)/spares_used.log 2>&1 \
+	    && grep -q '^spare check: all 6 groups passed, [0-9]* modules, 2 cells used: spare_65_inv_0, spare_65_nand2_0$$' \
+	        $(V31_CHECKS)/spares_used.log \
+	    || { grep -E '^(PASS|FAIL|     |spare check)' $(V31_CHECKS)/spares_used.log | tail -20; \
+	        echo "spare-check-used-fails: FAIL, the change with its used list did not pass"; exit 1; }
+	@grep '^spare check: ' $(V31_CHECKS)/spares_used.log
+	@if EDIT="$(SPARE_USED_EDIT)" $(SPARE_USED_RUN) > $(V31_CHECKS)/spares_unlisted.log 2>&1; then \
+	    echo "spare-check-used-fails: FAIL, the change passed without its used list"; exit 1; fi
+	@grep -q '^spare check: 2 of 6 groups failed$$' $(V31_CHECKS)/spares_unlisted.log \
+	    && grep -q '^     spare_65_nand2_0/A is driven by u_prot.cfg_held_data\\\[36\\\]$$_DFF_PN0_/Q, not a tie-low of spare_65$$' \
+	        $(V31_CHECKS)/spares_unlisted.log \
+	    && grep -q '^     spare_65_inv_0/Y drives 1 loads on check_command$$' $(V31_CHECKS)/spares_unlisted.log \
+	    || { tail -20 $(V31_CHECKS)/spares_unlisted.log; echo "spare-check-used-fails: FAIL, not the ties and outputs of the two cells"; exit 1; }
+	@grep '^spare check: ' $(V31_CHECKS)/spares_unlisted.log | sed 's/$$/ without the used list/'
+	@if EDIT="$(SPARE_USED_EDIT) $(SPARE_USED_BAD)" USED_SPARES=$(SPARE_USED_LIST) $(SPARE_USED_RUN) \
+	        > $(V31_CHECKS)/spares_used_bad.log 2>&1; then \
+	    echo "spare-check-used-fails: FAIL, the planted faults passed"; exit 1; fi
+	@grep -q '^spare check: 5 of 6 groups failed$$' $(V31_CHECKS)/spares_used_bad.log \
+	    || { tail -20 $(V31_CHECKS)/spares_used_bad.log; echo "spare-check-used-fails: FAIL, not the five planted groups"; exit 1; }
+	@for group in modules ties outputs gate flops; do \
+	    grep -q "^FAIL $$group\$$" $(V31_CHECKS)/spares_used_bad.log || { echo "spare-check-used-fails: FAIL, no FAIL $$group"; exit 1; }; done
+	@for fault in '^     spare_00: xor2 has 0 cells, 0 of them ' '^     spare_01_nand2_0/A is unconnected$$' \
+	        '^     spare_02_flop_0/SCD traces back through 0 flops to spare_02_tielo_[0-9]*/L_LO, not a scan_in port$$' \
+	        '^     spare_03_gate_0/GATE is driven by spare_03_tielo_[0-9]*/L_LO, not the tie-high of spare_03$$' \
+	        '^     spare_65_nor2_0/B is driven by [^ ]*, not a tie-low of spare_65$$' '^     spare_64_nor2_1/A is unconnected$$' \
+	        '^     spare_65_inv_0/Y is used but drives no load, no net$$'; do \
+	    grep -q -- "$$fault" $(V31_CHECKS)/spares_used_bad.log || { echo "spare-check-used-fails: FAIL, no line $$fault"; exit 1; }; done
+	@grep '^planted: ' $(V31_CHECKS)/spares_used_bad.log
+	@echo "spare-check-used-fails: PASS, the change passes with its used list and fails without it, and the planted" \
+	    "faults fail five groups, an unused input lifted off its tie-low among them"
