@@ -58,3 +58,57 @@ spare-check-used-fails: $(SPARE_USED_ROUTED) scripts/check_spares.tcl flow/confi
 	@grep '^planted: ' $(V31_CHECKS)/spares_used_bad.log
 	@echo "spare-check-used-fails: PASS, the change passes with its used list and fails without it, and the planted" \
 	    "faults fail five groups, an unused input lifted off its tie-low among them"
+
+.PHONY: v31-masks v31-masks-fails
+
+# Release 3.1's GDS against release 3.0's, layer by layer. The change may reach Metal1 to Metal4
+# and Via1 to Via3, and every other layer is held.
+MASKS_REFERENCE ?= $(V3)/final/$(DESIGN).gds
+MASKS_GDS ?= $(V31)/final/$(DESIGN).gds
+MASKS_REPORT ?= $(V31)/masks.rpt
+MASKS_MAY_CHANGE := Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
+MASKS_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+# $(call masks,REFERENCE,CHANGED)
+masks = $(LAYOUT_PYTHON) scripts/gds_masks.py $(1) $(2) --layers $(MASKS_LAYERS) --may-change $(MASKS_MAY_CHANGE)
+
+v31-masks: $(MASKS_REFERENCE) $(MASKS_GDS) scripts/gds_masks.py
+	@mkdir -p $(dir $(MASKS_REPORT))
+	@$(call masks,$(MASKS_REFERENCE),$(MASKS_GDS)) > $(MASKS_REPORT).new 2>&1; status=$$?; \
+	    mv $(MASKS_REPORT).new $(MASKS_REPORT); cat $(MASKS_REPORT); exit $$status
+
+# Release 3.0's GDS must pass against itself with no layer changed and with a box planted on
+# Metal2, and fail with a box on Metal5, with one cell placement moved, and on a file that
+# cannot be read.
+MASKS_BAD = $(V31_CHECKS)/masks
+MASKS_PLANT = $(LAYOUT_PYTHON) tests/cases/gds_masks_bad.py $(MASKS_REFERENCE)
+v31-masks-fails: $(MASKS_REFERENCE) scripts/gds_masks.py tests/cases/gds_masks_bad.py
+	@mkdir -p $(MASKS_BAD)
+	@$(call masks,$(MASKS_REFERENCE),$(MASKS_REFERENCE)) > $(MASKS_BAD)/same.log 2>&1 \
+	    && grep -q '^     [0-9]* layers, changed: none$$' $(MASKS_BAD)/same.log \
+	    || { tail -5 $(MASKS_BAD)/same.log; echo "v31-masks-fails: FAIL, release 3.0 against itself"; exit 1; }
+	@echo "against itself: $$(tail -1 $(MASKS_BAD)/same.log)"
+	@$(MASKS_PLANT) $(MASKS_BAD)/metal2.gds --layer 10/0
+	@$(call masks,$(MASKS_REFERENCE),$(MASKS_BAD)/metal2.gds) > $(MASKS_BAD)/metal2.log 2>&1 \
+	    && grep -q '^     [0-9]* layers, changed: Metal2.drawing$$' $(MASKS_BAD)/metal2.log \
+	    || { tail -5 $(MASKS_BAD)/metal2.log; echo "v31-masks-fails: FAIL, the Metal2 box did not pass as Metal2's change alone"; exit 1; }
+	@echo "with the Metal2 box: $$(tail -1 $(MASKS_BAD)/metal2.log)"
+	@$(MASKS_PLANT) $(MASKS_BAD)/metal5.gds --layer 67/0
+	@if $(call masks,$(MASKS_REFERENCE),$(MASKS_BAD)/metal5.gds) > $(MASKS_BAD)/metal5.log 2>&1; then \
+	    echo "v31-masks-fails: FAIL, the Metal5 box passed"; exit 1; fi
+	@grep -q '^     held layer Metal5.drawing (67/0) changed: 1 shapes differ, 1.600 um2 of XOR$$' $(MASKS_BAD)/metal5.log \
+	    && grep -q '^FAIL masks: 1 held layers changed$$' $(MASKS_BAD)/metal5.log \
+	    || { tail -5 $(MASKS_BAD)/metal5.log; echo "v31-masks-fails: FAIL, not Metal5 alone"; exit 1; }
+	@echo "with the Metal5 box: $$(grep '^     held' $(MASKS_BAD)/metal5.log | sed 's/^ *//'), $$(tail -1 $(MASKS_BAD)/metal5.log)"
+	@$(MASKS_PLANT) $(MASKS_BAD)/moved.gds --move sg13g2_nand2_2
+	@if $(call masks,$(MASKS_REFERENCE),$(MASKS_BAD)/moved.gds) > $(MASKS_BAD)/moved.log 2>&1; then \
+	    echo "v31-masks-fails: FAIL, the moved cell passed"; exit 1; fi
+	@grep -q '^     held layer Activ.drawing (1/0) changed' $(MASKS_BAD)/moved.log \
+	    || { tail -5 $(MASKS_BAD)/moved.log; echo "v31-masks-fails: FAIL, Activ not changed by the moved cell"; exit 1; }
+	@echo "with a moved cell: $$(tail -1 $(MASKS_BAD)/moved.log)"
+	@rm -f $(MASKS_BAD)/missing.gds
+	@if $(call masks,$(MASKS_REFERENCE),$(MASKS_BAD)/missing.gds) > $(MASKS_BAD)/missing.log 2>&1; then \
+	    echo "v31-masks-fails: FAIL, a missing file passed"; exit 1; fi
+	@grep -q '^FAIL masks: Unable to open file' $(MASKS_BAD)/missing.log \
+	    || { cat $(MASKS_BAD)/missing.log; echo "v31-masks-fails: FAIL, no read failure"; exit 1; }
+	@echo "with a missing file: $$(tail -1 $(MASKS_BAD)/missing.log)"
+	@echo "v31-masks-fails: PASS, unchanged and Metal2 pass, Metal5, a moved cell and a missing file fail"
