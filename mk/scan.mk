@@ -92,13 +92,15 @@ scan-count-fails:
 # $(call scan_capture,NETLIST,NAME) traces the spare flops of NETLIST and simulates one capture on it
 define scan_capture
 mkdir -p $(SCAN_OUT); lengths="$$($(SCAN_LENGTHS))"; \
-    python3 scripts/scan_positions.py $(1) $(SCAN_OUT)/$(2)_positions.txt $$lengths \
+    python3 scripts/scan_positions.py $(if $(USED_SPARES),--used $(USED_SPARES)) $(1) $(SCAN_OUT)/$(2)_positions.txt $$lengths \
     || { echo "scan capture: FAIL, no spare flop positions in $(1)"; exit 1; }; \
     $(call scan_simulate,$(SCAN_OUT)/$(2).log,scan_capture_tb,$(SCAN_MODELS) $(1) $(SCAN_CAPTURE_TB) $$lengths \
         +positions=$(SCAN_OUT)/$(2)_positions.txt)
 endef
 
-scan-capture:
+# A layout changed in metal leaves the spare flops that its change uses (USED_SPARES) out of the
+# capture, since their data input may now take a signal.
+scan-capture: $(USED_SPARES)
 	@test -s $(SCAN_NETLIST) || { echo "scan capture: FAIL, no netlist $(SCAN_NETLIST)"; exit 1; }
 	@echo "scan capture of $(SCAN_NETLIST), chains from $(SCAN_REPORT)"
 	@$(call scan_capture,$(SCAN_NETLIST),capture)

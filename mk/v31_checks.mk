@@ -22,7 +22,8 @@ SPARE_USED_LIST := $(V31_CHECKS)/spares_used.txt
 SPARE_USED_BAD := $(SPARE_BAD) tests/cases/spares_lifted.tcl
 SPARE_USED_RUN = INPUT=$(SPARE_USED_ROUTED) $(PNR_RUN) scripts/check_spares.tcl
 
-$(SPARE_USED_LIST): $(SPARE_USED_CHANGE) scripts/used_spares.tcl
+# used lists of the test changes
+$(V31_CHECKS)/%.txt: tests/cases/%.tcl scripts/used_spares.tcl
 	@mkdir -p $(@D)
 	@tclsh scripts/used_spares.tcl $< $@
 
@@ -58,6 +59,31 @@ spare-check-used-fails: $(SPARE_USED_ROUTED) scripts/check_spares.tcl flow/confi
 	@grep '^planted: ' $(V31_CHECKS)/spares_used_bad.log
 	@echo "spare-check-used-fails: PASS, the change passes with its used list and fails without it, and the planted" \
 	    "faults fail five groups, an unused input lifted off its tie-low among them"
+
+.PHONY: scan-capture-used-fails
+
+# A netlist whose spare flop takes its module's tie-high on its data input must fail the capture
+# check on that flop alone, and pass once the flop is in the used list.
+CAPTURE_USED_CHANGE := tests/cases/spares_used_flop.tcl
+CAPTURE_USED_LIST := $(V31_CHECKS)/spares_used_flop.txt
+CAPTURE_USED_OUT = $(V31_CHECKS)/capture
+scan-capture-used-fails: $(CAPTURE_USED_LIST) tests/cases/netlist_connect.py scripts/scan_positions.py
+	@test -s $(SCAN_NETLIST) || { echo "scan-capture-used-fails: FAIL, no netlist $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(CAPTURE_USED_OUT)
+	@python3 tests/cases/netlist_connect.py $(SCAN_NETLIST) $(CAPTURE_USED_CHANGE) $(CAPTURE_USED_OUT)/used_flop.v
+	@if $(MAKE) --no-print-directory scan-capture SCAN_NETLIST=$(CAPTURE_USED_OUT)/used_flop.v \
+	        SCAN_OUT=$(CAPTURE_USED_OUT)/unlisted USED_SPARES= > $(CAPTURE_USED_OUT)/unlisted.log 2>&1; then \
+	    echo "scan-capture-used-fails: FAIL, the used flop passed the capture without the used list"; exit 1; fi
+	@grep -Eq '^scan capture: FAIL, 1 of [0-9]+ spare flops, 0 bits wrong without capture$$' $(CAPTURE_USED_OUT)/unlisted.log \
+	    && grep -Eq '^FAIL spare_65_flop_0: chain [0-9]+ position [0-9]+ reads 1 after capture, not 0$$' $(CAPTURE_USED_OUT)/unlisted.log \
+	    || { tail -5 $(CAPTURE_USED_OUT)/unlisted.log; echo "scan-capture-used-fails: FAIL, not spare_65_flop_0 alone"; exit 1; }
+	@grep -E '^FAIL spare_65_flop_0|^scan capture: ' $(CAPTURE_USED_OUT)/unlisted.log
+	@$(MAKE) --no-print-directory scan-capture SCAN_NETLIST=$(CAPTURE_USED_OUT)/used_flop.v \
+	    SCAN_OUT=$(CAPTURE_USED_OUT)/listed USED_SPARES=$(CAPTURE_USED_LIST) > $(CAPTURE_USED_OUT)/listed.log 2>&1 \
+	    && grep -q '^scan positions: 1 spare flops used and left out: spare_65_flop_0$$' $(CAPTURE_USED_OUT)/listed.log \
+	    || { tail -5 $(CAPTURE_USED_OUT)/listed.log; echo "scan-capture-used-fails: FAIL, the listed flop did not pass"; exit 1; }
+	@grep -E '^scan (positions: 1|capture: )' $(CAPTURE_USED_OUT)/listed.log
+	@echo "scan-capture-used-fails: PASS, the used flop fails the capture check alone and passes once listed"
 
 .PHONY: v31-masks v31-masks-fails
 

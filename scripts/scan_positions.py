@@ -83,6 +83,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--config", default="flow/config.tcl")
+    parser.add_argument("--used", help="spare cells that a metal change uses, one a line; their flops are left out")
     parser.add_argument("lengths", nargs="*", help="stitch report lengths as +lengthN=COUNT")
     options = parser.parse_args()
 
@@ -97,8 +98,13 @@ def main():
 
     masters = scan_masters(options.config)
     cells = read_cells(options.netlist)
+    used = set()
+    if options.used:
+        with open(options.used) as listed:
+            used = {line.split("#")[0].strip() for line in listed} - {""}
     lines = []
     spares = []
+    left = []
     mismatches = 0
     for chain in range(CHAINS):
         flops, hops = trace(cells, masters, chain)
@@ -115,18 +121,22 @@ def main():
         loaded = 0
         for position, flop in enumerate(flops):
             loaded ^= hops[position]
-            if SPARE_FLOP.match(flop):
+            if SPARE_FLOP.match(flop) and flop in used:
+                left.append(flop)
+            elif SPARE_FLOP.match(flop):
                 spares.append(f"spare {chain} {position} {loaded} {inverted ^ loaded} {flop}")
 
     placed = {SPARE_FLOP.match(name).group(1) for name in cells if SPARE_FLOP.match(name)}
     count = sum(1 for name in cells if SPARE_FLOP.match(name))
-    if count != len(spares):
-        sys.exit(f"scan positions: {len(spares)} spare flops in the chains against {count} in the netlist")
+    if count != len(spares) + len(left):
+        sys.exit(f"scan positions: {len(spares) + len(left)} spare flops in the chains against {count} in the netlist")
     if mismatches:
         sys.exit(f"scan positions: {mismatches} chains differ in length from the stitch report")
 
     with open(options.output, "w") as output:
         output.write("\n".join(lines + spares) + "\n")
+    if options.used:
+        print(f"scan positions: {len(left)} spare flops used and left out: {', '.join(sorted(left)) or 'none'}")
     print(f"scan positions: {len(spares)} spare flops of {len(placed)} modules in {options.output}")
 
 
