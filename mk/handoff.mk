@@ -52,8 +52,10 @@ HANDOFF_EM = python3 scripts/grid_em.py --def $(HANDOFF_DEF) \
     --run $(LAYOUT_RUN) --config $(LAYOUT_CONFIG) --design-mw $(EM_DESIGN_MW)
 
 # An ECO's abstract must keep release 2.0's pins and taps, so its views are also held to
-# release 2.0's abstract, written by the same rules from $(BUILD).
+# release 2.0's abstract, written by the same rules from $(BUILD). A layout changed in metal alone
+# gives its base layout's abstract and LEF_EQUAL=1, which holds the antenna figures equal too.
 REFERENCE_LEF ?= $(BUILD)/handoff/$(DESIGN).lef
+LEF_EQUAL ?=
 HANDOFF_COMPARE := $(if $(filter-out $(abspath $(BUILD)),$(abspath $(LAYOUT_BUILD))),handoff-lef-compare)
 LEF_COMPARE = python3 scripts/compare_lef.py --design $(DESIGN)
 
@@ -176,7 +178,8 @@ check-handoff: scripts/check_handoff.py
 
 # pins and taps of the abstract against the reference abstract
 handoff-lef-compare: $(HANDOFF)/$(DESIGN).lef $(REFERENCE_LEF) scripts/compare_lef.py
-	@$(LEF_COMPARE) $(REFERENCE_LEF) $(HANDOFF)/$(DESIGN).lef | tee $(HANDOFF)/lef_compare.rpt; exit $${PIPESTATUS[0]}
+	@$(LEF_COMPARE) $(if $(filter 1,$(LEF_EQUAL)),--equal) $(REFERENCE_LEF) $(HANDOFF)/$(DESIGN).lef \
+	    | tee $(HANDOFF)/lef_compare.rpt; exit $${PIPESTATUS[0]}
 
 # spare cells of the routed layout, listed and then read back against it
 $(HANDOFF_SPARE_LIST): $(HANDOFF_DEF) scripts/spare_list.py

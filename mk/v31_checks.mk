@@ -85,6 +85,40 @@ scan-capture-used-fails: $(CAPTURE_USED_LIST) tests/cases/netlist_connect.py scr
 	@grep -E '^scan (positions: 1|capture: )' $(CAPTURE_USED_OUT)/listed.log
 	@echo "scan-capture-used-fails: PASS, the used flop fails the capture check alone and passes once listed"
 
+# Release 3.1's abstract is held equal to release 3.0's, which signoff-v3's hand-off writes. Any
+# other layout that names it as its reference writes it from release 3.0's database first.
+V31_REFERENCE_LEF := $(V3)/handoff/$(DESIGN).lef
+ifeq ($(abspath $(REFERENCE_LEF)),$(abspath $(V31_REFERENCE_LEF)))
+ifneq ($(abspath $(LAYOUT_BUILD)),$(abspath $(V3)))
+$(V31_REFERENCE_LEF): FORCE
+	@$(MAKE) --no-print-directory LAYOUT_BUILD=$(V3) $@
+endif
+endif
+
+.PHONY: handoff-lef-equal-fails
+
+# Held equal, the abstract passes against itself and fails on the planted abstract with each line
+# of handoff-lef-compare-fails and the Metal5 antenna area 5% larger, which the tolerance of the
+# comparison with release 2.0 lets through.
+LEF_EQUAL_BAD = $(V31_CHECKS)/lef
+handoff-lef-equal-fails: $(HANDOFF)/$(DESIGN).lef scripts/compare_lef.py tests/cases/lef_bad.py
+	@rm -rf $(LEF_EQUAL_BAD)
+	@$(LEF_COMPARE) --equal $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef > $(V31_CHECKS)/lef_same.log 2>&1 \
+	    || { cat $(V31_CHECKS)/lef_same.log; echo "handoff-lef-equal-fails: FAIL, the abstract is not equal to itself"; exit 1; }
+	@tail -1 $(V31_CHECKS)/lef_same.log
+	@python3 tests/cases/lef_bad.py $(HANDOFF)/$(DESIGN).lef $(LEF_EQUAL_BAD)
+	@if $(LEF_COMPARE) --equal $(HANDOFF)/$(DESIGN).lef $(LEF_EQUAL_BAD)/$(DESIGN).lef > $(LEF_EQUAL_BAD)/compare.log 2>&1; then \
+	    cat $(LEF_EQUAL_BAD)/compare.log; echo "handoff-lef-equal-fails: FAIL, the planted abstract passed"; exit 1; fi
+	@grep -v '^FAIL abstract comparison: ' $(LEF_EQUAL_BAD)/expected.txt | while IFS= read -r line; do \
+	    grep -Fq -- "$$line" $(LEF_EQUAL_BAD)/compare.log \
+	    || { cat $(LEF_EQUAL_BAD)/compare.log; echo "handoff-lef-equal-fails: FAIL, no line $$line"; exit 1; }; done
+	@grep -Eq '^     antenna cfg_in_valid: ANTENNAPARTIALMETALAREA Metal5 [0-9.]+, [0-9.]+ in the reference$$' \
+	        $(LEF_EQUAL_BAD)/compare.log \
+	    && grep -q '^FAIL abstract comparison: 11 differences' $(LEF_EQUAL_BAD)/compare.log \
+	    || { cat $(LEF_EQUAL_BAD)/compare.log; echo "handoff-lef-equal-fails: FAIL, the Metal5 figure within tolerance passed"; exit 1; }
+	@grep 'Metal5\|^FAIL' $(LEF_EQUAL_BAD)/compare.log
+	@echo "handoff-lef-equal-fails: PASS, equal to itself, and the planted abstract fails with its ten lines and the Metal5 figure"
+
 .PHONY: v31-masks v31-masks-fails
 
 # Release 3.1's GDS against release 3.0's, layer by layer. The change may reach Metal1 to Metal4

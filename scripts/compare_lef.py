@@ -131,12 +131,13 @@ def compare_pins(reference, other, names, label):
     return same, faults
 
 
-def compare_antenna(reference, other):
+def compare_antenna(reference, other, equal=False):
     """Antenna figures of every pin that both abstracts hold, each on its own layer.
 
     A figure of the cells at the pin (gate and diffusion area) that falls, or a figure of the
     block's wiring that rises, makes the chip's antenna ratio worse, so only that side is held.
-    A figure on a layer that the reference lacks counts against zero."""
+    A figure on a layer that the reference lacks counts against zero. An abstract held equal
+    to its reference must give every figure as the reference does."""
     faults = []
     figures = 0
     held = 0
@@ -150,7 +151,13 @@ def compare_antenna(reference, other):
             old, new = before['antenna'].get((key, layer)), after['antenna'].get((key, layer))
             where = f'{key} {layer}'.strip()
             slack = max(ANTENNA_FLOOR, ANTENNA_SHARE * (old or 0.0))
-            if key in ANTENNA_CELLS:
+            if equal and key in ANTENNA_CELLS and new is None:
+                faults.append(f'antenna {name}: no {where}, {old:g} in the reference')
+            elif equal:
+                if new != old:
+                    faults.append(f'antenna {name}: {where} {"none" if new is None else f"{new:g}"}, '
+                                  f'{"none" if old is None else f"{old:g}"} in the reference')
+            elif key in ANTENNA_CELLS:
                 if new is None:
                     faults.append(f'antenna {name}: no {where}, {old:g} in the reference')
                 elif old is not None and new < old - slack:
@@ -165,6 +172,7 @@ def main():
     parser.add_argument('reference')
     parser.add_argument('abstract')
     parser.add_argument('--design', required=True)
+    parser.add_argument('--equal', action='store_true', help='antenna figures equal to the reference, with no tolerance')
     arguments = parser.parse_args()
 
     print(f'abstract {arguments.abstract} against {arguments.reference}')
@@ -197,9 +205,12 @@ def main():
     if not names(reference['pins'], False):
         faults.append('the reference has no signal pin')
 
-    antenna, figures, held = compare_antenna(reference['pins'], abstract['pins'])
-    groups.append(f'antenna figures: {figures} on {held} pins, cell figures at most {ANTENNA_SHARE:.0%} lower and '
-                  f'wiring figures at most {ANTENNA_SHARE:.0%} higher than the reference, or {ANTENNA_FLOOR:g}')
+    antenna, figures, held = compare_antenna(reference['pins'], abstract['pins'], arguments.equal)
+    if arguments.equal:
+        groups.append(f'antenna figures: {figures} on {held} pins, each equal to the reference')
+    else:
+        groups.append(f'antenna figures: {figures} on {held} pins, cell figures at most {ANTENNA_SHARE:.0%} lower and '
+                      f'wiring figures at most {ANTENNA_SHARE:.0%} higher than the reference, or {ANTENNA_FLOOR:g}')
     if not figures:
         faults.append('the reference has no antenna figure')
     faults += antenna
