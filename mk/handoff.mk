@@ -65,6 +65,8 @@ LEF_COMPARE = python3 scripts/compare_lef.py --design $(DESIGN)
 HANDOFF_SPARES ?=
 HANDOFF_SPARE_LIST := $(HANDOFF)/$(DESIGN)_spares.csv
 SPARE_LIST = python3 scripts/spare_list.py
+# a layout changed in metal marks the cells of its used list (USED_SPARES) in a column of its own
+SPARE_USED = $(if $(USED_SPARES),--used $(USED_SPARES))
 SPARE_LEF = $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef
 
 .PHONY: handoff check-handoff check-handoff-fails handoff-lef-compare handoff-lef-compare-fails handoff-spares \
@@ -182,15 +184,16 @@ handoff-lef-compare: $(HANDOFF)/$(DESIGN).lef $(REFERENCE_LEF) scripts/compare_l
 	    | tee $(HANDOFF)/lef_compare.rpt; exit $${PIPESTATUS[0]}
 
 # spare cells of the routed layout, listed and then read back against it
-$(HANDOFF_SPARE_LIST): $(HANDOFF_DEF) scripts/spare_list.py
+$(HANDOFF_SPARE_LIST): $(HANDOFF_DEF) scripts/spare_list.py $(USED_SPARES)
 	@mkdir -p $(@D)
 	@rm -f $@
-	@$(SPARE_LIST) write $(HANDOFF_DEF) --list $@.new --lef $(SPARE_LEF) || { rm -f $@.new; exit 1; }
+	@$(SPARE_LIST) write $(HANDOFF_DEF) --list $@.new --lef $(SPARE_LEF) $(SPARE_USED) || { rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
 ifeq ($(HANDOFF_SPARES),1)
 handoff-spares: $(HANDOFF_SPARE_LIST)
-	@$(SPARE_LIST) compare $(HANDOFF_DEF) --list $< --lef $(SPARE_LEF) | tee $(HANDOFF)/spare_compare.rpt; exit $${PIPESTATUS[0]}
+	@$(SPARE_LIST) compare $(HANDOFF_DEF) --list $< --lef $(SPARE_LEF) $(SPARE_USED) | tee $(HANDOFF)/spare_compare.rpt; \
+	    exit $${PIPESTATUS[0]}
 else
 handoff-spares: $(HANDOFF_DEF) scripts/spare_list.py
 	@rm -f $(HANDOFF_SPARE_LIST) $(HANDOFF)/spare_compare.rpt

@@ -119,6 +119,36 @@ handoff-lef-equal-fails: $(HANDOFF)/$(DESIGN).lef scripts/compare_lef.py tests/c
 	@grep 'Metal5\|^FAIL' $(LEF_EQUAL_BAD)/compare.log
 	@echo "handoff-lef-equal-fails: PASS, equal to itself, and the planted abstract fails with its ten lines and the Metal5 figure"
 
+.PHONY: handoff-spares-used-fails
+
+# On release 3.0's layout the spare list with the used cells of the test change marked must read
+# back, and lists with a used cell unmarked, an unused cell marked and no used column must fail.
+SPARES_USED_BAD = $(V31_CHECKS)/spare_list
+SPARES_USED_DEF := $(V3)/eco/$(DESIGN).def
+handoff-spares-used-fails: $(SPARES_USED_DEF) $(SPARE_USED_LIST) scripts/spare_list.py tests/cases/spare_used_bad.py
+	@rm -rf $(SPARES_USED_BAD)
+	@mkdir -p $(SPARES_USED_BAD)
+	@$(SPARE_LIST) write $(SPARES_USED_DEF) --list $(SPARES_USED_BAD)/$(DESIGN)_spares.csv --lef $(SPARE_LEF) \
+	    --used $(SPARE_USED_LIST)
+	@$(SPARE_LIST) compare $(SPARES_USED_DEF) --list $(SPARES_USED_BAD)/$(DESIGN)_spares.csv --lef $(SPARE_LEF) \
+	    --used $(SPARE_USED_LIST) > $(SPARES_USED_BAD)/good.log || { cat $(SPARES_USED_BAD)/good.log; exit 1; }
+	@tail -1 $(SPARES_USED_BAD)/good.log
+	@python3 tests/cases/spare_used_bad.py $(SPARES_USED_BAD)/$(DESIGN)_spares.csv $(SPARES_USED_BAD)/bad \
+	    spare_65_inv_0 spare_65_nor2_0
+	@for list in $(SPARES_USED_BAD)/bad/*.csv; do \
+	    if $(SPARE_LIST) compare $(SPARES_USED_DEF) --list $$list --lef $(SPARE_LEF) --used $(SPARE_USED_LIST) \
+	            > $${list%.csv}.log; then \
+	        cat $${list%.csv}.log; echo "handoff-spares-used-fails: FAIL, $$list passed"; exit 1; fi; \
+	    while IFS= read -r line; do grep -Fq -- "$$line" $${list%.csv}.log \
+	        || { cat $${list%.csv}.log; echo "handoff-spares-used-fails: FAIL, no line $$line"; exit 1; }; done < $${list%.csv}.txt; \
+	    grep -h '^     \|^FAIL' $${list%.csv}.log | head -2; \
+	done
+	@if $(SPARE_LIST) compare $(SPARES_USED_DEF) --list $(SPARES_USED_BAD)/$(DESIGN)_spares.csv --lef $(SPARE_LEF) \
+	        > $(SPARES_USED_BAD)/unlisted.log; then \
+	    echo "handoff-spares-used-fails: FAIL, the marked list passed without the used list"; exit 1; fi
+	@echo "handoff-spares-used-fails: PASS, the marked list reads back, and an unmarked used cell, a marked unused cell," \
+	    "a list without its used column and a marked list without the used list fail"
+
 .PHONY: v31-masks v31-masks-fails
 
 # Release 3.1's GDS against release 3.0's, layer by layer. The change may reach Metal1 to Metal4

@@ -14,6 +14,8 @@ MASTERS = {kind: master for kind, master, _ in MODULE}
 WANTED = {f'{kind}_{index}': master for kind, master, count in MODULE for index in range(count)}
 NAME = re.compile(r'spare_(\d\d)_(' + '|'.join(MASTERS) + r')_(\d+)')
 COLUMNS = ['module', 'kind', 'instance', 'master', 'x_um', 'y_um', 'orientation', 'module_x_um', 'module_y_um']
+# a layout changed in metal marks the cells that its change uses
+USED = 'used'
 TOLERANCE = 0.0005
 ROTATED = ('E', 'W', 'FE', 'FW')
 
@@ -107,12 +109,31 @@ def modules(cells, sizes):
     return grouped, faults, centres
 
 
+def read_used(path, cells):
+    """The used spare cells, one a line, each of them a spare cell of the layout."""
+    used = set()
+    faults = []
+    for line in open(path):
+        name = line.split('#')[0].strip()
+        if name and name not in cells:
+            faults.append(f'{name} of the used list {path} is not a spare cell of the layout')
+        elif name:
+            used.add(name)
+    if not used and not faults:
+        faults.append(f'the used list {path} names no cell')
+    return used, faults
+
+
 def write(arguments):
     cells, total = read_components(arguments.layout)
     if not cells:
         print(f'FAIL spare list: {arguments.layout} has no spare_* component among its {total}')
         return 1
     grouped, faults, centres = modules(cells, read_sizes(arguments.lef))
+    used = set()
+    if arguments.used:
+        used, found = read_used(arguments.used, cells)
+        faults += found
     if faults:
         for fault in faults[:40]:
             print(f'     {fault}')
@@ -121,24 +142,27 @@ def write(arguments):
     with open(arguments.list, 'w', newline='') as file:
         file.write(f'# spare cells of {arguments.layout}, written by scripts/spare_list.py\n')
         writer = csv.writer(file, lineterminator='\n')
-        writer.writerow(COLUMNS)
+        writer.writerow(COLUMNS + [USED] if arguments.used else COLUMNS)
         for module, members in sorted(grouped.items()):
             centre = centres[module]
             for key in WANTED:
                 name, cell = members[key]
-                writer.writerow([module, key.rsplit('_', 1)[0], name, cell['master'], f'{cell["x"]:.3f}', f'{cell["y"]:.3f}',
-                                 cell['orientation'], f'{centre[0]:.3f}', f'{centre[1]:.3f}'])
+                row = [module, key.rsplit('_', 1)[0], name, cell['master'], f'{cell["x"]:.3f}', f'{cell["y"]:.3f}',
+                       cell['orientation'], f'{centre[0]:.3f}', f'{centre[1]:.3f}']
+                writer.writerow(row + ['yes' if name in used else 'no'] if arguments.used else row)
+    if arguments.used:
+        print(f'spare list: {len(used)} cells marked used: {", ".join(sorted(used))}')
     print(f'spare list: {len(grouped)} modules, {len(cells)} cells of {total} components, in {arguments.list}')
     return 0
 
 
-def read_list(path):
+def read_list(path, columns=COLUMNS):
     rows = []
     with open(path, newline='') as file:
         lines = [line for line in file if not line.startswith('#')]
     reader = csv.DictReader(lines)
-    if reader.fieldnames != COLUMNS:
-        raise ValueError(f'{path}: columns {reader.fieldnames}, {COLUMNS} expected')
+    if reader.fieldnames != columns:
+        raise ValueError(f'{path}: columns {reader.fieldnames}, {columns} expected')
     for number, row in enumerate(reader, 2):
         if None in row or any(value is None or value == '' for value in row.values()):
             raise ValueError(f'{path}: row {number} has {len(row)} fields or an empty one')
@@ -151,15 +175,24 @@ def read_list(path):
 def compare(arguments):
     print(f'spare list {arguments.list} against {arguments.layout}')
     try:
-        rows = read_list(arguments.list)
+        rows = read_list(arguments.list, COLUMNS + [USED] if arguments.used else COLUMNS)
         cells, total = read_components(arguments.layout)
         sizes = read_sizes(arguments.lef)
+        used, faults = read_used(arguments.used, cells) if arguments.used else (set(), [])
     except (OSError, ValueError) as error:
         print(f'FAIL spare list: {error}')
         return 1
-    faults = []
     if not rows:
         faults.append('the list holds no cell')
+    if arguments.used:
+        for row in rows:
+            if row[USED] not in ('yes', 'no'):
+                faults.append(f'{row["instance"]} is marked used {row[USED]!r}, not yes or no')
+            elif (row[USED] == 'yes') != (row['instance'] in used):
+                faults.append(f'{row["instance"]} is marked used {row[USED]} in the list, '
+                              f'{"" if row["instance"] in used else "not "}in the used list')
+        for name in sorted(used - {row['instance'] for row in rows}):
+            faults.append(f'{name} of the used list is not in the spare list')
     listed = {}
     for row in rows:
         name = row['instance']
@@ -206,8 +239,9 @@ def compare(arguments):
     if faults:
         print(f'FAIL spare list: {len(faults)} faults in {len(rows)} listed cells')
         return 1
+    marked = f', {len(used)} of them marked used as the used list gives them' if arguments.used else ''
     print(f'PASS spare list: {len(grouped)} modules of {len(WANTED)} cells, {len(rows)} cells with their masters and '
-          f'places as in the layout, of {total} components')
+          f'places as in the layout{marked}, of {total} components')
     return 0
 
 
@@ -231,6 +265,7 @@ def main():
     parser.add_argument('layout', help='routed DEF')
     parser.add_argument('--list', help='the spare list, CSV')
     parser.add_argument('--lef', nargs='+', default=[], help='LEF files with the sizes of the spare masters')
+    parser.add_argument('--used', help='spare cells that a metal change uses, one a line, marked in a used column')
     arguments = parser.parse_args()
     if arguments.mode != 'absent' and (not arguments.list or not arguments.lef):
         parser.error(f'{arguments.mode} needs --list and --lef')
