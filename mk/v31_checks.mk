@@ -2,12 +2,20 @@
 # spare cells that it names are the cells used.
 V31_CHANGE ?= eco/v31/metal.tcl
 V31_USED ?= $(V31)/used_spares.txt
-V31_CHECKS := $(V31)/check
+V31_CHECK_OUT := $(V31)/check
 
 $(V31_USED): $(V31_CHANGE) scripts/used_spares.tcl
 	@mkdir -p $(@D)
 	@tclsh scripts/used_spares.tcl $< $@.new || { rm -f $@.new; exit 1; }
 	@mv $@.new $@
+
+# The own checks that release 3.1 adds to those of every release, and the layout that they judge.
+# Its scan chains are release 3.0's, its spare check and capture take the used list, its abstract
+# is held equal to release 3.0's, and its hand-off marks the used spare cells.
+V31_OWN_CHECKS := pin-table spare-check scan-capture v31-masks
+V31_CHECK_RUN := $(BUILD)/signoff/$(DESIGN)_v31
+V31_CHECK_LAYOUT = LAYOUT_BUILD=$(V31) LAYOUT_SOURCES=$(V31)/src LAYOUT_CONFIG=$(V31_CONFIG) LAYOUT_RUN=$(V31_CHECK_RUN) \
+    SCAN_REPORT=$(V3)/gplace/log HANDOFF_SPARES=1 USED_SPARES=$(V31_USED) REFERENCE_LEF=$(V31_REFERENCE_LEF) LEF_EQUAL=1
 
 .PHONY: spare-check-used-fails
 
@@ -18,45 +26,45 @@ $(V31_USED): $(V31_CHANGE) scripts/used_spares.tcl
 SPARE_USED_ROUTED := $(V3)/eco/$(DESIGN).odb
 SPARE_USED_CHANGE := tests/cases/spares_used.tcl
 SPARE_USED_EDIT := tests/cases/eco_connect.tcl $(SPARE_USED_CHANGE)
-SPARE_USED_LIST := $(V31_CHECKS)/spares_used.txt
+SPARE_USED_LIST := $(V31_CHECK_OUT)/spares_used.txt
 SPARE_USED_BAD := $(SPARE_BAD) tests/cases/spares_lifted.tcl
 SPARE_USED_RUN = INPUT=$(SPARE_USED_ROUTED) $(PNR_RUN) scripts/check_spares.tcl
 
 # used lists of the test changes
-$(V31_CHECKS)/%.txt: tests/cases/%.tcl scripts/used_spares.tcl
+$(V31_CHECK_OUT)/%.txt: tests/cases/%.tcl scripts/used_spares.tcl
 	@mkdir -p $(@D)
 	@tclsh scripts/used_spares.tcl $< $@
 
 spare-check-used-fails: $(SPARE_USED_ROUTED) scripts/check_spares.tcl flow/config.tcl $(SPARE_USED_LIST) $(SPARE_USED_EDIT) \
         $(SPARE_USED_BAD)
-	@EDIT="$(SPARE_USED_EDIT)" USED_SPARES=$(SPARE_USED_LIST) $(SPARE_USED_RUN) > $(V31_CHECKS)/spares_used.log 2>&1 \
+	@EDIT="$(SPARE_USED_EDIT)" USED_SPARES=$(SPARE_USED_LIST) $(SPARE_USED_RUN) > $(V31_CHECK_OUT)/spares_used.log 2>&1 \
 	    && grep -q '^spare check: all 6 groups passed, [0-9]* modules, 2 cells used: spare_65_inv_0, spare_65_nand2_0$$' \
-	        $(V31_CHECKS)/spares_used.log \
-	    || { grep -E '^(PASS|FAIL|     |spare check)' $(V31_CHECKS)/spares_used.log | tail -20; \
+	        $(V31_CHECK_OUT)/spares_used.log \
+	    || { grep -E '^(PASS|FAIL|     |spare check)' $(V31_CHECK_OUT)/spares_used.log | tail -20; \
 	        echo "spare-check-used-fails: FAIL, the change with its used list did not pass"; exit 1; }
-	@grep '^spare check: ' $(V31_CHECKS)/spares_used.log
-	@if EDIT="$(SPARE_USED_EDIT)" $(SPARE_USED_RUN) > $(V31_CHECKS)/spares_unlisted.log 2>&1; then \
+	@grep '^spare check: ' $(V31_CHECK_OUT)/spares_used.log
+	@if EDIT="$(SPARE_USED_EDIT)" $(SPARE_USED_RUN) > $(V31_CHECK_OUT)/spares_unlisted.log 2>&1; then \
 	    echo "spare-check-used-fails: FAIL, the change passed without its used list"; exit 1; fi
-	@grep -q '^spare check: 2 of 6 groups failed$$' $(V31_CHECKS)/spares_unlisted.log \
+	@grep -q '^spare check: 2 of 6 groups failed$$' $(V31_CHECK_OUT)/spares_unlisted.log \
 	    && grep -q '^     spare_65_nand2_0/A is driven by u_prot.cfg_held_data\\\[36\\\]$$_DFF_PN0_/Q, not a tie-low of spare_65$$' \
-	        $(V31_CHECKS)/spares_unlisted.log \
-	    && grep -q '^     spare_65_inv_0/Y drives 1 loads on check_command$$' $(V31_CHECKS)/spares_unlisted.log \
-	    || { tail -20 $(V31_CHECKS)/spares_unlisted.log; echo "spare-check-used-fails: FAIL, not the ties and outputs of the two cells"; exit 1; }
-	@grep '^spare check: ' $(V31_CHECKS)/spares_unlisted.log | sed 's/$$/ without the used list/'
+	        $(V31_CHECK_OUT)/spares_unlisted.log \
+	    && grep -q '^     spare_65_inv_0/Y drives 1 loads on check_command$$' $(V31_CHECK_OUT)/spares_unlisted.log \
+	    || { tail -20 $(V31_CHECK_OUT)/spares_unlisted.log; echo "spare-check-used-fails: FAIL, not the ties and outputs of the two cells"; exit 1; }
+	@grep '^spare check: ' $(V31_CHECK_OUT)/spares_unlisted.log | sed 's/$$/ without the used list/'
 	@if EDIT="$(SPARE_USED_EDIT) $(SPARE_USED_BAD)" USED_SPARES=$(SPARE_USED_LIST) $(SPARE_USED_RUN) \
-	        > $(V31_CHECKS)/spares_used_bad.log 2>&1; then \
+	        > $(V31_CHECK_OUT)/spares_used_bad.log 2>&1; then \
 	    echo "spare-check-used-fails: FAIL, the planted faults passed"; exit 1; fi
-	@grep -q '^spare check: 5 of 6 groups failed$$' $(V31_CHECKS)/spares_used_bad.log \
-	    || { tail -20 $(V31_CHECKS)/spares_used_bad.log; echo "spare-check-used-fails: FAIL, not the five planted groups"; exit 1; }
+	@grep -q '^spare check: 5 of 6 groups failed$$' $(V31_CHECK_OUT)/spares_used_bad.log \
+	    || { tail -20 $(V31_CHECK_OUT)/spares_used_bad.log; echo "spare-check-used-fails: FAIL, not the five planted groups"; exit 1; }
 	@for group in modules ties outputs gate flops; do \
-	    grep -q "^FAIL $$group\$$" $(V31_CHECKS)/spares_used_bad.log || { echo "spare-check-used-fails: FAIL, no FAIL $$group"; exit 1; }; done
+	    grep -q "^FAIL $$group\$$" $(V31_CHECK_OUT)/spares_used_bad.log || { echo "spare-check-used-fails: FAIL, no FAIL $$group"; exit 1; }; done
 	@for fault in '^     spare_00: xor2 has 0 cells, 0 of them ' '^     spare_01_nand2_0/A is unconnected$$' \
 	        '^     spare_02_flop_0/SCD traces back through 0 flops to spare_02_tielo_[0-9]*/L_LO, not a scan_in port$$' \
 	        '^     spare_03_gate_0/GATE is driven by spare_03_tielo_[0-9]*/L_LO, not the tie-high of spare_03$$' \
 	        '^     spare_65_nor2_0/B is driven by [^ ]*, not a tie-low of spare_65$$' '^     spare_64_nor2_1/A is unconnected$$' \
 	        '^     spare_65_inv_0/Y is used but drives no load, no net$$'; do \
-	    grep -q -- "$$fault" $(V31_CHECKS)/spares_used_bad.log || { echo "spare-check-used-fails: FAIL, no line $$fault"; exit 1; }; done
-	@grep '^planted: ' $(V31_CHECKS)/spares_used_bad.log
+	    grep -q -- "$$fault" $(V31_CHECK_OUT)/spares_used_bad.log || { echo "spare-check-used-fails: FAIL, no line $$fault"; exit 1; }; done
+	@grep '^planted: ' $(V31_CHECK_OUT)/spares_used_bad.log
 	@echo "spare-check-used-fails: PASS, the change passes with its used list and fails without it, and the planted" \
 	    "faults fail five groups, an unused input lifted off its tie-low among them"
 
@@ -65,8 +73,8 @@ spare-check-used-fails: $(SPARE_USED_ROUTED) scripts/check_spares.tcl flow/confi
 # A netlist whose spare flop takes its module's tie-high on its data input must fail the capture
 # check on that flop alone, and pass once the flop is in the used list.
 CAPTURE_USED_CHANGE := tests/cases/spares_used_flop.tcl
-CAPTURE_USED_LIST := $(V31_CHECKS)/spares_used_flop.txt
-CAPTURE_USED_OUT = $(V31_CHECKS)/capture
+CAPTURE_USED_LIST := $(V31_CHECK_OUT)/spares_used_flop.txt
+CAPTURE_USED_OUT = $(V31_CHECK_OUT)/capture
 scan-capture-used-fails: $(CAPTURE_USED_LIST) tests/cases/netlist_connect.py scripts/scan_positions.py
 	@test -s $(SCAN_NETLIST) || { echo "scan-capture-used-fails: FAIL, no netlist $(SCAN_NETLIST)"; exit 1; }
 	@mkdir -p $(CAPTURE_USED_OUT)
@@ -100,12 +108,12 @@ endif
 # Held equal, the abstract passes against itself and fails on the planted abstract with each line
 # of handoff-lef-compare-fails and the Metal5 antenna area 5% larger, which the tolerance of the
 # comparison with release 2.0 lets through.
-LEF_EQUAL_BAD = $(V31_CHECKS)/lef
+LEF_EQUAL_BAD = $(V31_CHECK_OUT)/lef
 handoff-lef-equal-fails: $(HANDOFF)/$(DESIGN).lef scripts/compare_lef.py tests/cases/lef_bad.py
 	@rm -rf $(LEF_EQUAL_BAD)
-	@$(LEF_COMPARE) --equal $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef > $(V31_CHECKS)/lef_same.log 2>&1 \
-	    || { cat $(V31_CHECKS)/lef_same.log; echo "handoff-lef-equal-fails: FAIL, the abstract is not equal to itself"; exit 1; }
-	@tail -1 $(V31_CHECKS)/lef_same.log
+	@$(LEF_COMPARE) --equal $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef > $(V31_CHECK_OUT)/lef_same.log 2>&1 \
+	    || { cat $(V31_CHECK_OUT)/lef_same.log; echo "handoff-lef-equal-fails: FAIL, the abstract is not equal to itself"; exit 1; }
+	@tail -1 $(V31_CHECK_OUT)/lef_same.log
 	@python3 tests/cases/lef_bad.py $(HANDOFF)/$(DESIGN).lef $(LEF_EQUAL_BAD)
 	@if $(LEF_COMPARE) --equal $(HANDOFF)/$(DESIGN).lef $(LEF_EQUAL_BAD)/$(DESIGN).lef > $(LEF_EQUAL_BAD)/compare.log 2>&1; then \
 	    cat $(LEF_EQUAL_BAD)/compare.log; echo "handoff-lef-equal-fails: FAIL, the planted abstract passed"; exit 1; fi
@@ -123,7 +131,7 @@ handoff-lef-equal-fails: $(HANDOFF)/$(DESIGN).lef scripts/compare_lef.py tests/c
 
 # On release 3.0's layout the spare list with the used cells of the test change marked must read
 # back, and lists with a used cell unmarked, an unused cell marked and no used column must fail.
-SPARES_USED_BAD = $(V31_CHECKS)/spare_list
+SPARES_USED_BAD = $(V31_CHECK_OUT)/spare_list
 SPARES_USED_DEF := $(V3)/eco/$(DESIGN).def
 handoff-spares-used-fails: $(SPARES_USED_DEF) $(SPARE_USED_LIST) scripts/spare_list.py tests/cases/spare_used_bad.py
 	@rm -rf $(SPARES_USED_BAD)
@@ -169,7 +177,7 @@ v31-masks: $(MASKS_REFERENCE) $(MASKS_GDS) scripts/gds_masks.py
 # Release 3.0's GDS must pass against itself with no layer changed and with a box planted on
 # Metal2, and fail with a box on Metal5, with one cell placement moved, and on a file that
 # cannot be read.
-MASKS_BAD = $(V31_CHECKS)/masks
+MASKS_BAD = $(V31_CHECK_OUT)/masks
 MASKS_PLANT = $(LAYOUT_PYTHON) tests/cases/gds_masks_bad.py $(MASKS_REFERENCE)
 v31-masks-fails: $(MASKS_REFERENCE) scripts/gds_masks.py tests/cases/gds_masks_bad.py
 	@mkdir -p $(MASKS_BAD)
