@@ -210,3 +210,13 @@ v31-masks-fails: $(MASKS_REFERENCE) scripts/gds_masks.py tests/cases/gds_masks_b
 	    || { cat $(MASKS_BAD)/missing.log; echo "v31-masks-fails: FAIL, no read failure"; exit 1; }
 	@echo "with a missing file: $$(tail -1 $(MASKS_BAD)/missing.log)"
 	@echo "v31-masks-fails: PASS, unchanged and Metal2 pass, Metal5, a moved cell and a missing file fail"
+
+# every fails case of release 3.1's checks, on release 3.0's layout
+.PHONY: v31-checks-fails
+V31_FAILS := spare-check-used-fails scan-capture-used-fails handoff-lef-equal-fails handoff-spares-used-fails v31-masks-fails
+v31-checks-fails:
+	@mkdir -p $(V31_CHECK_OUT)
+	@failed=""; for target in $(V31_FAILS); do \
+	    $(MAKE) --no-print-directory $$target LAYOUT_BUILD=$(V3) LAYOUT_SOURCES=. SCAN_REPORT=$(V3)/gplace/log \
+	        > $(V31_CHECK_OUT)/$$target.log 2>&1 || failed="$$failed $$target"; tail -1 $(V31_CHECK_OUT)/$$target.log; done; \
+	    echo "v31-checks-fails: $(words $(V31_FAILS)) run, failed:$${failed:- none}"; test -z "$$failed"
