@@ -2,6 +2,10 @@
 # named net, which is made when the database has none
 proc eco_connect {inst_name pin_name net_name} {
     set block [ord::get_db_block]
+
+    # the database holds bus bits escaped, as u_prot.cfg_held_data\[36\]
+    set inst_name [string map {\\[ \\[ \\] \\] [ \\[ ] \\]} $inst_name]
+    set net_name [string map {\\[ \\[ \\] \\] [ \\[ ] \\]} $net_name]
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
         error "eco_connect: no instance $inst_name"
