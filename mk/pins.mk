@@ -4,7 +4,7 @@
 # take over
 PIN_TABLE := flow/pin_table.tsv
 PIN_REFERENCE := $(BUILD)/eco/$(DESIGN).odb
-PIN_OUT := $(BUILD)/pins
+PIN_OUT = $(LAYOUT_BUILD)/pins
 define pin_table_of
 	@mkdir -p $(PIN_OUT)
 	@INPUT=$(1) TABLE=$(2) $(PNR_RUN) scripts/pin_table.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
