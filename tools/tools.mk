@@ -33,3 +33,6 @@ CHANGED_POINTS_RUN = THREADS=$(THREADS) tools/changed_points.sh
 
 # options of the router's own for an ECO on a routed database
 ECO_HOOK = tools/hooks/eco.tcl
+
+# options of the router's own for the metal-only ECO
+METAL_HOOK = tools/hooks/metal_eco.tcl
