@@ -33,7 +33,7 @@ $(METAL_OUT)/$(DESIGN).odb: $(METAL_OUT)/inputs.sha256
 	@STAGE_DIR=$(@D) INPUT=$(METAL_START) CHANGE=$(METAL_CHANGE) $(PNR_RUN) flow/metal_eco.tcl \
 	    > $(@D)/connect.log 2>&1 || { tail -20 $(@D)/connect.log; exit 1; }
 	@$(METAL_WIRING) prune --input $(METAL_START) --connected $(@D)/connected.def --changes $(@D)/changes.tsv \
-	    --pins $(@D)/pins.tsv --taps $(@D)/taps.tsv --output $(@D)/patched.def
+	    --pins $(@D)/pins.tsv --taps $(@D)/taps.tsv --output $(@D)/patched.def | tee $(@D)/prune.log
 	@STAGE_DIR=$(@D) INPUT=$(@D)/patched.def CHANGES=$(@D)/changes.tsv TAPS=$(@D)/taps.tsv METAL_HOOK=$(METAL_HOOK) \
 	    METAL_LAYERS=$(METAL_LAYERS) $(PNR_RUN) flow/metal_route.tcl > $(@D)/route.log 2>&1 \
 	    || { tail -20 $(@D)/route.log; exit 1; }

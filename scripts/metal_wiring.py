@@ -469,6 +469,16 @@ def held_layers(args):
     return set(args.held.split())
 
 
+def covers(tech, routing, element, pin):
+    """Whether the element has metal on the routing layer just above a pin's layer over the pin,
+    where it shuts off the pin's access."""
+    _, pin_layer, pin_box = pin
+    if pin_layer not in routing or routing.index(pin_layer) + 1 >= len(routing):
+        return False
+    above = routing[routing.index(pin_layer) + 1]
+    return any(layer == above and overlap_area(box, pin_box) > 0 for layer, box in element.shapes)
+
+
 def command_prune(args):
     tech = Tech(args.tech_lef)
     held = held_layers(args)
@@ -480,23 +490,38 @@ def command_prune(args):
     pins = read_pins(args.pins)
     entries = {}
     taps = []
+    whole = []
     for name, change in changes.items():
         net = connected.nets[name]
         elements = net_elements(tech, connected, net)
         kept = prune(tech, elements, pins[name]['kept'], pins[name]['lost'], held) if change['lost'] else elements
+        # A strap that runs on over a pin which leaves the net, as a tie's strap runs from cell to
+        # cell, shuts that pin off from its new net. Such a net has no stub to lose: it is routed
+        # again whole, provided that no held layer carries it.
+        if change['lost'] and any(covers(tech, routing, element, pin) for element in kept
+                                  for pin in pins[name]['lost']):
+            if any(element.layers() & held for element in elements):
+                sys.exit(f'metal wiring: {name} runs over a pin that it loses and reaches a held layer')
+            kept = []
+            whole.append(name)
+            entries[name] = entry_lines(net, statements_of(tech, connected, net, kept))
+            taps.append('\t'.join([name, 'all', '', '']))
+            continue
         entries[name] = entry_lines(net, statements_of(tech, connected, net, kept))
         if not change['gained']:
             continue
         tap = nearest_tap(kept, pins[name]['kept'], pins[name]['gained'], tap_layers)
         if change['kind'] == 'new' or tap is None:
             taps.append('\t'.join([name, 'all', '', '']))
-        elif any(element.layers() & held for element in kept):
-            taps.append('\t'.join([name, *tap[:2], str(tap[2])]))
         else:
-            taps.append('\t'.join([name, 'keep', *tap[1:2], str(tap[2])]))
+            # The kept wiring is held, as every other net's is, and the branch is routed to its
+            # nearest piece: left to complete the net, the router moved kept wire of a tie.
+            taps.append('\t'.join([name, *tap[:2], str(tap[2])]))
     write_design(base, entries, args.output)
     Path(args.taps).write_text(''.join(f'{line}\n' for line in taps))
     print(f'metal wiring: {len(changes)} nets pruned where they lose pins, {len(taps)} to route')
+    if whole:
+        print(f'metal wiring: routed again whole, their wire running over a pin that leaves them: {", ".join(whole)}')
 
 
 def command_splice(args):
@@ -669,8 +694,8 @@ def command_compare(args):
             nearest = f'{int(distance or 0) / 1000:.2f} um from the nearest kept {"pin" if "/" in where else "wire"} {where}'
             lines.append('  ' + {'all': 'routed whole',
                                  'keep': f'completed by the router on its kept wiring, gained pins {nearest}',
-                                 'wire': f'branch routed onto kept wire, which reaches a held layer, {nearest}',
-                                 'pin': f'branch routed to a kept pin, the wiring reaching a held layer, {nearest}'}[mode])
+                                 'wire': f'branch routed onto held kept wire, {nearest}',
+                                 'pin': f'branch routed to a kept pin, the kept wiring held, {nearest}'}[mode])
         if not joined:
             failures.append(f'net {name} leaves pins {apart} apart')
         wrong = sorted(set(layers) & held)
