@@ -248,13 +248,27 @@ signoff-v3:
 	@$(MAKE) --no-print-directory v3-finish
 	$(call signoff_layout,$(V3_CONFIG),$(V3_OUT),$(V3_LAYOUT))
 
+# Release 3.1, release 3.0's routed database changed in metal alone (mk/v31.mk, mk/v31_metal.mk and
+# mk/v31_checks.mk). Its own checks add the pin table, the spare check with the used cells, the
+# capture of the spare flops, the masks against release 3.0, the change on release 3.0's netlist
+# proved equal to the patched RTL, and the fails cases of that proof, of the estimate and of the
+# metal stage's comparison; its abstract is held equal to release 3.0's.
+V31_OUT := $(BUILD)/signoff/$(DESIGN)_v31
+signoff-v31: OWN_CHECKS += $(V31_OWN_CHECKS) v31-change-equiv v31-change-equiv-fails v31-estimate-fails v31-metal-fails
+signoff-v31:
+	@$(MAKE) --no-print-directory v31
+	$(call signoff_layout,$(V31_CONFIG),$(V31_OUT),$(V31_CHECK_LAYOUT))
+
 # The layouts are built one after the other, since release 2.1's ECO starts from release 2.0's
-# database, and then signed off side by side. Release 2.0's abstract, which the later releases'
-# abstracts are held to, is written before them.
-SIGNOFF_RELEASES := frozen nonrev v3
+# database and release 3.1's change from release 3.0's, and then signed off side by side. The
+# abstracts of releases 2.0 and 3.0, which the later releases' abstracts are held to, are written
+# before them.
+SIGNOFF_RELEASES := frozen nonrev v3 v31
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@$(MAKE) --no-print-directory finish nonrev v3-finish $(BUILD)/handoff/$(DESIGN).lef
+	@$(MAKE) --no-print-directory v31
+	@$(MAKE) --no-print-directory LAYOUT_BUILD=$(V3) $(V3)/handoff/$(DESIGN).lef
 	@failed=""; \
 	    for release in $(SIGNOFF_RELEASES); do \
 	        $(MAKE) --no-print-directory signoff-$$release SIGNOFF_JOBS=5 > $(BUILD)/signoff/release_$$release.log 2>&1 & \
@@ -262,7 +276,7 @@ signoff:
 	    for release in $(SIGNOFF_RELEASES); do \
 	        eval "job=\$$job_$$release"; wait $$job || failed="$$failed $$release"; \
 	        cat $(BUILD)/signoff/release_$$release.log; done; \
-	    echo "signoff: releases 2.0 (frozen), 2.1 (nonrev) and 3.0 (v3) run, failed:$${failed:- none}"; \
+	    echo "signoff: releases 2.0 (frozen), 2.1 (nonrev), 3.0 (v3) and 3.1 (v31) run, failed:$${failed:- none}"; \
 	    test -z "$$failed"
 
 # Release 3.0, a base layout of the sources with spare modules, in a build folder of its own on

@@ -67,3 +67,11 @@ v31-change-equiv-fails: $(V31)/change/unchanged.v $(V31)/synth/$(DESIGN).v
 	@grep -q 'NOT-EQUIVALENT' $(V31)/change/unchanged.out \
 	    || { cat $(V31)/change/unchanged.out; echo "v31-change-equiv-fails: FAIL, no difference found"; exit 1; }
 	@echo "v31-change-equiv-fails: PASS, release 3.0's netlist differs from release 3.1's RTL, as planned"
+
+# release 3.1 to GDS: its sources, their synthesis for the equivalence checks, and the metal stage
+# on release 3.0's routed database with its netlist and GDS
+.PHONY: v31
+v31:
+	@$(MAKE) --no-print-directory v31-src v31-synth
+	@$(MAKE) --no-print-directory v31-metal
+	@$(MAKE) --no-print-directory v31-metal-final

@@ -234,3 +234,43 @@ name = "nonrev_wtr_term"
 patch = "tests/cases/nonrev_wtr_term.patch"
 build = "make v31-src"
 fails = "bench:run/test=prot"
+
+# Metal alone on release 3.0's routed design: the same cells, fillers and ties in the same places,
+# release 3.0's pins, outline, ports and clock tree, and no wire, via or fill on the four upper
+# layers changed.
+[frozen]
+start = "build/v3/eco/congo_fpe.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
+
+# Goals fixed from the estimate in the specification (section Release 3.1) before the first ECO run
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the 24 nets that the change lists, and no neighbour
+[[goal]]
+figure = "nets_rerouted"
+max = 24
+
+# the smaller of release 3.0's +1.544 ns and the worst estimate (+1.44 ns), less 20 ps
+[[goal]]
+figure = "setup_slack_ns"
+min = 1.42
+
+# release 3.0's +0.072 ns less 20 ps
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.052
