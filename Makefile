@@ -182,14 +182,16 @@ $(BUILD)/gplace/$(DESIGN).v: $(BUILD)/gplace/$(DESIGN).odb flow/write_netlist.tc
 equiv: $(BUILD)/gplace/$(DESIGN).v
 	@$(EQUIV_RUN) $(BUILD)/equiv $< $(BUILD)/synth/stages $(RTL)
 
-# The checks of every landing: release 2.0's sources and bench on its copy, then release 3.0's
-# sources, bench and mutants, its flow through global placement with the floorplan check both ways,
-# the equivalence of that netlist with the sources, and sign-off's early checks on it. Each step
-# stops the run when it fails.
-CI_STEPS := function function-v3 mbist-faults walker-proof walker-equiv pin-table-fails ci-flow equiv early
+# The checks of every landing: release 2.0's sources and bench on its copy, release 3.1's on its
+# patched copy, then release 3.0's sources, bench and mutants, its flow through global placement
+# with the floorplan check both ways, the equivalence of that netlist with the sources, and
+# sign-off's early checks on it. Each step stops the run when it fails.
+CI_STEPS := function function-v31 function-v3 mbist-faults walker-proof walker-equiv pin-table-fails ci-flow equiv early
 ci:
 	@$(MAKE) --no-print-directory v20-src
 	@signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
+	@$(MAKE) --no-print-directory v31-src
+	@signoff run $(V31_CONFIG) --only design,bench,mutants,coverage --out $(BUILD)/signoff/ci_v31
 	@signoff run $(V3_CONFIG) --only design,bench,mutants,coverage --out $(BUILD)/signoff/ci_v3
 	@$(MAKE) --no-print-directory mbist-faults LAYOUT_SOURCES=. LAYOUT_BUILD=$(V3)
 	@$(MAKE) --no-print-directory walker-proof
