@@ -71,7 +71,7 @@ v31-metal-fails: $(METAL_OUT)/$(DESIGN).odb tests/cases/metal_bad.py
 	        > $(METAL_BAD)/compare.log 2>&1; then \
 	    echo "v31-metal-fails: FAIL, the comparison passed $(METAL_BAD)/$(DESIGN).def"; exit 1; fi
 	@for fault in '^failed 1 cells moved' '^failed the nets whose wiring differs are not the changed nets' \
-	        '^failed net .* changed on a held layer: Metal5'; do \
+	        '^failed net .* changed on a held layer: Metal5' '^failed net .* leaves pins .* apart'; do \
 	    grep -q -- "$$fault" $(METAL_BAD)/eco.rpt || { cat $(METAL_BAD)/eco.rpt; \
 	        echo "v31-metal-fails: FAIL, no line $$fault"; exit 1; }; done
-	@echo "v31-metal-fails: PASS, a moved cell, a neighbour's wire and a Metal5 wire are refused, as planned"
+	@echo "v31-metal-fails: PASS, a moved cell, a neighbour's wire, a Metal5 wire and a branch joined by a patch alone are refused, as planned"

@@ -524,6 +524,42 @@ def command_prune(args):
         print(f'metal wiring: routed again whole, their wire running over a pin that leaves them: {", ".join(whole)}')
 
 
+def vertices(tech, element):
+    """The points of an element, on each metal layer that it has there: a segment's two ends, a
+    via's centre on both its metals. Patches have none, since they carry no current."""
+    words = element.text.replace('(', ' ( ').replace(')', ' ) ').split()
+    points = [(int(words[index + 1]), int(words[index + 2])) for index, word in enumerate(words) if word == '(']
+    if element.kind == 'segment':
+        return [(words[0], point) for point in points]
+    if element.kind == 'via':
+        return [(layer, points[0]) for layer in tech.via_metals(words[-1])]
+    return []
+
+
+def joins(tech, kept, added, tap):
+    """Segments on the tap's layer from the branch's landing point to the nearest point of the
+    kept wire. A branch that lands on kept metal between its points touches it only as shapes,
+    which extraction does not join, so the two are joined at points of their own."""
+    layer, *box = tap.split()
+    box = [int(value) for value in box]
+    inside = [point for element in added for metal, point in vertices(tech, element)
+              if metal == layer and box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]]
+    anchors = [point for element in kept for metal, point in vertices(tech, element) if metal == layer]
+    if not inside or not anchors:
+        return None
+    landing, anchor = min(((point, other) for point in inside for other in anchors),
+                          key=lambda pair: abs(pair[0][0] - pair[1][0]) + abs(pair[0][1] - pair[1][1]))
+    if landing == anchor:
+        return []
+    (x1, y1), (x2, y2) = landing, anchor
+    lines = []
+    if x1 != x2:
+        lines.append(f'{layer} ( {x1} {y1} ) ( {x2} * )')
+    if y1 != y2:
+        lines.append(f'{layer} ( {x2} {y1} ) ( * {y2} )')
+    return lines
+
+
 def command_splice(args):
     tech = Tech(args.tech_lef)
     held = held_layers(args)
@@ -532,6 +568,7 @@ def command_splice(args):
     routed = Design(args.routed)
     changes = read_changes(args.changes)
     taps = dict(line.split('\t')[:2] for line in Path(args.taps).read_text().splitlines())
+    tap_boxes = {line.split('\t')[0]: line.split('\t')[2] for line in Path(args.taps).read_text().splitlines()}
     entries = {}
     for name in changes:
         net = patched.nets[name]
@@ -549,6 +586,11 @@ def command_splice(args):
             if wrong:
                 sys.exit(f'metal wiring: the branch of {name} lies on a held layer: {wrong[0]}')
             statements += [('ROUTED', text) for _, text in statements_of(tech, routed, branch, added)]
+            if taps[name] == 'wire':
+                joined = joins(tech, net_elements(tech, patched, net), added, tap_boxes[name])
+                if joined is None:
+                    sys.exit(f'metal wiring: the branch of {name} has no point in its tap {tap_boxes[name]}')
+                statements += [('ROUTED', text) for text in joined]
         entries[name] = entry_lines(net, statements)
     write_design(base, entries, args.output)
     print(f'metal wiring: {len(entries)} nets spliced into {args.output}')
@@ -569,11 +611,14 @@ def length_by_layer(tech, design, net, identities):
 
 
 def is_connected(tech, elements, pins):
-    """Whether the wiring joins every pin of the net in one piece of metal."""
+    """Whether the wiring joins every pin of the net in one piece of metal. Patches fill notches
+    and carry no current: extraction joins no two pieces through a patch alone, so neither does
+    this."""
     names = sorted({pin for pin, _, _ in pins})
     if len(names) < 2:
         return True, []
-    items = list(elements) + [Element('pin', '', pin, [(layer, box)]) for pin, layer, box in pins]
+    items = [element for element in elements if element.kind != 'patch'] + \
+        [Element('pin', '', pin, [(layer, box)]) for pin, layer, box in pins]
     groups = Groups(len(items))
     for index, others in links_of(tech, items).items():
         for other in others:

@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
 # python3 tests/cases/metal_bad.py GOOD.def CHANGES.tsv BAD.def
-# Plants three faults in the metal-only ECO's DEF that its comparison must refuse: the first cell
-# moved one site, a Metal3 wire of an unchanged net moved one track, and a Metal5 wire of another
-# unchanged net moved one track.
+# Plants four faults in the metal-only ECO's DEF that its comparison must refuse: the first cell
+# moved one site, a Metal3 wire of an unchanged net moved one track, a Metal5 wire of another
+# unchanged net moved one track, and the segment that joins a branch to its kept wire left out of
+# a changed net, which then touches that wire through a patch alone.
 import re
 import sys
 from pathlib import Path
 
 good, changes, bad = sys.argv[1:4]
 changed = {line.split('\t')[0] for line in Path(changes).read_text().splitlines()}
+onto_wire = {line.split('\t')[0] for line in Path(changes).with_name('taps.tsv').read_text().splitlines()
+             if line.split('\t')[1] == 'wire'}
 lines = Path(good).read_text().splitlines()
 
 section = None
@@ -29,6 +32,14 @@ for number, line in enumerate(lines):
         if words and words[0] == '-':
             net = words[1]
         if net in changed:
+            # the join is the last statement of a branch onto kept wire
+            if 'open' not in planted and net in onto_wire and line.rstrip().endswith(';'):
+                match = re.match(r'(\s+)NEW (Metal\d) \( \d+ \d+ \) \( [\d*]+ [\d*]+ \) ;$', line.rstrip())
+                previous = lines[number - 1].rstrip()
+                if match and previous.lstrip().startswith('NEW '):
+                    lines[number - 1] = previous + ' ;'
+                    lines[number] = None
+                    planted['open'] = net
             continue
         for kind, layer, step in (('wire', 'Metal3', 420), ('held', 'Metal5', 420)):
             if kind in planted or net in planted.values():
@@ -37,7 +48,8 @@ for number, line in enumerate(lines):
             if match:
                 lines[number] = f'{match.group(1)}{int(match.group(2)) + step}{match.group(3)}'
                 planted[kind] = net
-if len(planted) != 3:
+if len(planted) != 4:
     sys.exit(f'metal_bad: planted only {sorted(planted)}')
-Path(bad).write_text('\n'.join(lines) + '\n')
-print('metal_bad: moved cell {cell}, a Metal3 wire of {wire} and a Metal5 wire of {held}'.format(**planted))
+Path(bad).write_text('\n'.join(line for line in lines if line is not None) + '\n')
+print('metal_bad: moved cell {cell}, a Metal3 wire of {wire}, a Metal5 wire of {held} and the join of {open}'
+      .format(**planted))
