@@ -1927,6 +1927,35 @@ slack of the three (+2.177 ns, against +1.885 and +1.566 ns at A and C on
 run r97's parasitics); at the flop's D pin it would have followed the
 critical path.
 
+The metal stage (``make v31-metal``, ``mk/v31_metal.mk``) applies the change
+file to release 3.0's routed database and writes release 3.1's:
+
+#. the router moves each listed pin and writes the changed nets, with the
+   pins that each keeps, gains and loses;
+#. a net that loses a pin loses what touches that pin and then every dead end
+   that touches no kept pin, one after the other; wire on a held layer, and
+   what touches it, stays;
+#. in a scratch design read from that DEF every other net is made special,
+   its wires held, and the kept wiring of each net that gains a pin is held
+   the same way; each gained pin is routed as a branch onto the nearest piece
+   of its net's kept wire, new nets are routed whole, on Metal2 to Metal4,
+   without timing and with antennas cured by bridges alone;
+#. the new wiring is spliced into release 3.0's DEF text, where every other
+   line stays as it is, and each branch is joined to a point of its kept wire
+   by a segment of its own, since extraction joins no two pieces that touch
+   through a patch alone;
+#. the router reads the DEF back, writes the stage database, and checks the
+   rules on the changed nets and on the whole design, and antennas;
+#. every net of the two DEFs is compared: the nets whose wiring differs must
+   be the changed nets, no shape of a held layer may change, no cell may
+   move, and each changed net must join its pins without patches.
+
+A tie's strap runs from cell to cell over the inputs it ties, so once an input
+leaves the tie the strap still covers its pin, and the router finds no access
+to it. Each such tie, ``spare_65_low_1`` and ``spare_35_low_1``, is routed
+again whole on Metal2 and Metal3 between its remaining pins instead of losing
+its stub alone; neither reaches a held layer.
+
 Nets and loads
 ~~~~~~~~~~~~~~
 
