@@ -83,3 +83,16 @@ v31-image: $(V31)/final/$(DESIGN).gds $(V31)/eco/$(DESIGN).def $(V31_USED) scrip
 	@$(LAYOUT_PYTHON) scripts/change_image.py --gds $< --def $(V31)/eco/$(DESIGN).def --base-def $(V3)/eco/$(DESIGN).def \
 	    --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --report $(V31)/eco/eco.rpt \
 	    --used $(V31_USED) --image doc/layout_v31
+
+# worst setup and hold path through each net of the change, on release 3.1's and on release 3.0's
+# sign-off parasitics, for the record's estimate against the result
+.PHONY: v31-paths
+v31-paths: flow/metal_paths.tcl eco/v31/metal.tcl
+	@mkdir -p $(V31)/paths
+	@INPUT=$(V31)/eco/$(DESIGN).odb SDC=constraints/func.sdc CHANGE=eco/v31/metal.tcl RUN=$(V31_OUT) \
+	    REPORT=$(V31)/paths/release_3.1.rpt $(PNR_RUN) flow/metal_paths.tcl > $(V31)/paths/release_3.1.log 2>&1 \
+	    || { tail -20 $(V31)/paths/release_3.1.log; exit 1; }
+	@INPUT=$(V3)/eco/$(DESIGN).odb SDC=constraints/func.sdc CHANGE=eco/v31/metal.tcl RUN=$(V3_OUT) \
+	    REPORT=$(V31)/paths/release_3.0.rpt $(PNR_RUN) flow/metal_paths.tcl > $(V31)/paths/release_3.0.log 2>&1 \
+	    || { tail -20 $(V31)/paths/release_3.0.log; exit 1; }
+	@echo "release 3.0"; cat $(V31)/paths/release_3.0.rpt; echo "release 3.1"; cat $(V31)/paths/release_3.1.rpt
