@@ -262,10 +262,12 @@ signoff-v31:
 	$(call signoff_layout,$(V31_CONFIG),$(V31_OUT),$(V31_CHECK_LAYOUT))
 
 # The layouts are built one after the other, since release 2.1's ECO starts from release 2.0's
-# database and release 3.1's change from release 3.0's, and then signed off side by side. The
+# database and release 3.1's change from release 3.0's, and then signed off side by side, three at
+# a time: four runs at once took more than the machine's 47 GB, and the kernel stopped one. The
 # abstracts of releases 2.0 and 3.0, which the later releases' abstracts are held to, are written
 # before them.
 SIGNOFF_RELEASES := frozen nonrev v3 v31
+SIGNOFF_SLOTS ?= 3
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@$(MAKE) --no-print-directory finish nonrev v3-finish $(BUILD)/handoff/$(DESIGN).lef
@@ -273,10 +275,14 @@ signoff:
 	@$(MAKE) --no-print-directory LAYOUT_BUILD=$(V3) $(V3)/handoff/$(DESIGN).lef
 	@failed=""; \
 	    for release in $(SIGNOFF_RELEASES); do \
-	        $(MAKE) --no-print-directory signoff-$$release SIGNOFF_JOBS=5 > $(BUILD)/signoff/release_$$release.log 2>&1 & \
-	        eval "job_$$release=$$!"; done; \
+	        rm -f $(BUILD)/signoff/release_$$release.status; \
+	        while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_SLOTS) ]; do sleep 10; done; \
+	        { $(MAKE) --no-print-directory signoff-$$release SIGNOFF_JOBS=5 > $(BUILD)/signoff/release_$$release.log 2>&1; \
+	          echo $$? > $(BUILD)/signoff/release_$$release.status; } & \
+	        done; \
+	    wait; \
 	    for release in $(SIGNOFF_RELEASES); do \
-	        eval "job=\$$job_$$release"; wait $$job || failed="$$failed $$release"; \
+	        test "$$(cat $(BUILD)/signoff/release_$$release.status 2>/dev/null)" = 0 || failed="$$failed $$release"; \
 	        cat $(BUILD)/signoff/release_$$release.log; done; \
 	    echo "signoff: releases 2.0 (frozen), 2.1 (nonrev), 3.0 (v3) and 3.1 (v31) run, failed:$${failed:- none}"; \
 	    test -z "$$failed"
