@@ -50,3 +50,20 @@ congo_fpe_v3,setup_slack_ns,1.54417
 congo_fpe_v3,synth_cells,28560
 congo_fpe_v3,timed_endpoints,95986
 congo_fpe_v3,wire_length_um,3.20436e+06
+congo_fpe_v31,bench_ais_cycles,9
+congo_fpe_v31,bench_peak_from_ns,25818
+congo_fpe_v31,bench_peak_to_ns,76700
+congo_fpe_v31,bench_walk_cycles,3086
+congo_fpe_v31,cell_area_um2,787402
+congo_fpe_v31,core_area_um2,4.51081e+06
+congo_fpe_v31,die_area_um2,4.60612e+06
+congo_fpe_v31,excepted_endpoints,30279
+congo_fpe_v31,exceptions,21
+congo_fpe_v31,hold_slack_ns,0.071689
+congo_fpe_v31,max_delays_ns,18.695
+congo_fpe_v31,period_ns,8.695
+congo_fpe_v31,power_mw,78.9483
+congo_fpe_v31,setup_slack_ns,1.54232
+congo_fpe_v31,synth_cells,28454
+congo_fpe_v31,timed_endpoints,95986
+congo_fpe_v31,wire_length_um,3.20549e+06
