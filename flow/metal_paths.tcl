@@ -17,6 +17,8 @@ proc eco_connect {inst pin net} {
     global nets block
     set iterm [[$block findInst $inst] findITerm $pin]
     foreach name [list $net [expr {$iterm ne "NULL" && [$iterm getNet] ne "NULL" ? [[$iterm getNet] getName] : ""}]] {
+        # the database escapes bus brackets in some names, a change file never does
+        set name [string map {\\ {}} $name]
         if {$name ne "" && [lsearch -exact $nets $name] < 0} {
             lappend nets $name
         }
