@@ -79,10 +79,11 @@ v31:
 # pictures of the areas that the change touches, one per used spare module, with the used cells
 # boxed, the added wires in red and the removed ones in blue
 .PHONY: v31-image
-v31-image: $(V31)/final/$(DESIGN).gds $(V31)/eco/$(DESIGN).def $(V31_USED) scripts/change_image.py scripts/metal_wiring.py
+v31-image: $(V31)/final/$(DESIGN).gds $(V31)/eco/$(DESIGN).def $(V31)/used_spares.txt scripts/change_image.py \
+    scripts/metal_wiring.py
 	@$(LAYOUT_PYTHON) scripts/change_image.py --gds $< --def $(V31)/eco/$(DESIGN).def --base-def $(V3)/eco/$(DESIGN).def \
 	    --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --report $(V31)/eco/eco.rpt \
-	    --used $(V31_USED) --image doc/layout_v31
+	    --used $(V31)/used_spares.txt --image doc/layout_v31
 
 # worst setup and hold path through each net of the change, on release 3.1's and on release 3.0's
 # sign-off parasitics, for the record's estimate against the result
