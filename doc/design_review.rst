@@ -26,9 +26,15 @@ plan was then changed from that ECO to a new base layout, release 3.0.
 Findings T1 to T4 come from the review of the release 3.0 sign-off plan,
 made by one reviewer on the requirements, the plan, the runs of release 3.0
 and the project's constraints and flow, by working the change through the
-four modes, the pins and the budgets. Each
+four modes, the pins and the budgets. Findings U1 to U5 come from the review
+of the release 3.1 plan, made by one reviewer on the requirements, the plan
+and release 3.0's sources, records and sign-off configurations, by working the
+disable command through every order of requests on one group, the command
+queue, the ``id`` read path, equivalence and the timing budget, by reading
+alone; it saw no routed database, so U3 and U5 were worked from the flow
+scripts. Each
 finding is a failing case worked step by step. Each fix of R1 to G8, of P1
-to P5 and of T1 to T4 is part of the specification, and each fix of E1 to E12 is part of the
+to P5, of T1 to T4 and of U1 to U5 is part of the specification, and each fix of E1 to E12 is part of the
 supply EM check or the grid. Tests are the testbench runs, named by their ``+test`` argument.
 The first review also recomputed, and found consistent, the macro area and
 outline, the pins per edge, the SRAM read path, the port budgets, the derating
@@ -46,7 +52,16 @@ sound the spare flops clocked in all four modes with the enable tied high,
 their clock arrival against the port skew allowances, the gating report's
 separate row, equivalence with ``scan_en`` at 0, reset recovery and removal on
 the 136 spare flops timed on the existing reset tree, and about 0.7 mW more
-clock power against 77.7 mW and the 150 mW design point.
+clock power against 77.7 mW and the 150 mW design point. The review of the
+release 3.1 plan found sound the command word (reason 3 in bits 27:26,
+``selected`` 0, the written working member, the group), no new gate enable
+since ``update_writes`` covers writes, ``cfg_held_data`` steady through the
+update stage, the queue capped at four for writes as for every grant, a
+disable after a switch (reason 0, then 3), a revert before the disable (no
+reason-3 command), evaluations after the disable seeing the group disabled,
+re-enabling, a disable that changes the members, the ``id`` term built from
+registers, and setup budgets of +0.277 ns for ``u_cfg`` and +0.475 ns for
+``u_prot`` with the slowest spare at 250 um.
 
 .. list-table::
    :header-rows: 1
@@ -486,13 +501,20 @@ clock power against 77.7 mW and the 150 mW design point.
        nothing. One write of ``enable`` 0 and ``wtr`` 255 met two rules with
        no precedence.
      - serious
-     - None in the logic, because the ECO keeps release 2.0's handling of
-       ``enable``. The interface states that a change of ``enable`` comes
-       before every row, sends no command and leaves the selector outside to
-       software, that a disabled group is not evaluated, and that a write of
-       ``wtr`` 0 brings a non-revertive group back with a command.
+     - Releases 2.1 and 3.0: none in the logic, because the ECO keeps release
+       2.0's handling of ``enable``. The interface states that a change of
+       ``enable`` comes before every row, sends no command and leaves the
+       selector outside to software, that a disabled group is not evaluated,
+       and that a write of ``wtr`` 0 brings a non-revertive group back with a
+       command. Release 3.1, in metal alone on release 3.0: a write that
+       clears ``enable`` on the protection path sends a command to the
+       written working member with reason 3 (*Congo-FPE specification*,
+       section *Release 3.1*).
      - ``prot`` (``wtr`` 0 written to a non-revertive group on protection,
-       and ``enable`` cleared on protection with no command)
+       and ``enable`` cleared on protection with no command); release 3.1's
+       ``prot`` (each disable row, disables around a tick, a failure and a
+       write, six disables with the queue held full, re-enabling) with its
+       four mutants, run r107 and its release run r108
    * - N9
      - The interface named version 1 for release 2.0 but not version 2 for
        release 2.1, so the bench could not check the read-back from it.
@@ -630,3 +652,63 @@ clock power against 77.7 mW and the 150 mW design point.
        scan-capture``: 1 shifted into every spare flop, one capture edge, all
        136 read 0; a copy of the netlist with one gate's enable tied low
        again fails on that module's two flops alone)
+   * - U1
+     - A patch of release 3.1 in ``eco/`` stops release 2.0 from building: the
+       Makefile reversed every ``eco/*.patch`` into release 2.0's copy, the
+       new patch is not in ``rtl/``, so its reverse fails and releases 2.0
+       and 2.1 fail in ``make signoff``.
+     - serious
+     - Release 3.1's patches stand in ``eco/v31/`` and are applied forward to
+       a copy in ``build/v31/src`` (``make v31-src``); release 2.0's reversed
+       copy names release 2.1's two patches alone.
+     - ``make signoff`` building all four releases (runs r104 to r107), and
+       continuous integration building both copies
+   * - U2
+     - Two inherited mutants cannot fail on release 3.1:
+       ``nonrev_enable_command`` equals release 3.1 in every reachable
+       state, and ``nonrev_id_version`` edits the line that the 3.1 patch
+       edits, so its build fails and counts as no catch.
+     - minor
+     - Release 3.1's configuration plants its own four mutants (reason 0
+       where 3 is due, a command on re-enable, a command on a disable from
+       the working path, version 2) and the twelve mutants of release 2.1 that
+       still apply and differ; the two are left out with the reason.
+     - the faults check of release 3.1's release run (run r108: 17 of 17
+       caught)
+   * - U3
+     - Rerouting a changed net whole can change held masks and neighbours: a
+       tapped net whose route reaches Via4 or Metal5 would change a held
+       mask, and a detailed route of the whole design moves neighbours and
+       the clock trunks.
+     - serious
+     - The metal stage prunes only the stubs of the pins that leave a net,
+       holds every other net as special wiring in a scratch design, routes
+       each gained pin as a branch onto its net's held kept wire, and
+       splices the wiring into release 3.0's DEF; no detailed route of the
+       whole design runs. A tie of the used cells whose strap runs on over
+       the pins that leave it is routed again whole on Metal2 and Metal3
+       (one net, ``spare_65_low_1``).
+     - the frozen check with the four held layers and 24 nets rerouted, the
+       stage's net-by-net comparison with release 3.0's DEF, and the
+       layer-by-layer GDS comparison (``make v31-masks``), run r107
+   * - U4
+     - The spare check fails on any used spare: release 3.0's check holds
+       every spare input on a tie and every output open.
+     - minor
+     - The check reads the used cells from the change file; a used cell
+       takes a tie or a signal on every input and drives a load, and every
+       other spare cell is held to release 3.0's rules.
+     - the spare check on release 3.1 (run r107) and its fails case with an
+       unused input lifted off its tie (``make spare-check-used-fails``)
+   * - U5
+     - A tapped net can pass its fanout or slew limit, for nets such as the
+       ``update_op`` decode or ``old_word[37]``.
+     - minor
+     - ``make v31-estimate`` gives each touched net's fanout, load and slew
+       before and after the change, against the sign-off limits, before the
+       first run, and fails on a net over a limit; no net reached one (the
+       largest: ``u_prot.cfg_held_data[36]``, fanout 4 to 6, 0.086 pF and
+       0.547 ns against 0.3 pF and 2.507 ns), so none is tapped behind a
+       spare buffer.
+     - sign-off's electrical check on release 3.1 (run r107), and
+       ``make v31-estimate-fails`` (a ninth load on ``_03782_`` refused)

@@ -8,7 +8,15 @@ the chip's process and temperature monitor. The block's function, ports and
 registers are specified in *Congo-FPE interface*, and its floorplan, grid and
 clock tree in *Congo-FPE floorplan and power*.
 
-Release 3.0 is the base layout for chip integration from now on: release
+Release 3.1 is the layout of record: release 3.0 changed in metal alone, so
+that a write that disables a protection group on its protection path sends a
+protection command (*Congo-FPE interface*, section Protection), and ``id``
+reads version 3. Its base layers are release 3.0's, cell for cell, and it
+changes the masks of Metal2 to Metal4 and Via1 to Via3 alone (section
+*Masks of release 3.1*). Its abstract equals release 3.0's, antenna figures
+included. It is signed off (run r107, release run r108).
+
+Release 3.0 is the base layout for chip integration: release
 2.1's function with 68 spare modules for changes in metal alone (sections
 *Spare cells* and *Metal-only changes*). It is signed off (run r97), and
 its pins, the cells on each port's net and those nets' wires are release
@@ -445,6 +453,55 @@ fix whose own logic adds delay beyond the spare's must still be timed against
 these figures. A spare buffer spliced into the walker's worst endpoint, 254 um
 from its module, added 0.652 ns with no routing violation (``make
 spare-splice``).
+
+Release 3.1 is such a change, made by ``make v31-metal`` from the change file
+``eco/v31/metal.tcl``, which lists every pin that moves (*Congo-FPE
+specification*, section *Release 3.1*). The procedure holds for any later
+change of release 3.0:
+
+#. Write the RTL patch as the function that the metal builds, from the
+   registers and nets that it taps, and prove the change on release 3.0's
+   netlist equal to it before any routing (``make v31-change-equiv``).
+#. Estimate each touched net's fanout, load and slew against the sign-off
+   limits, and each changed path's slack from the spare-delay fit, before the
+   first run (``make v31-estimate``); a net at a limit is tapped behind a
+   spare buffer.
+#. Move the pins in the router. A net that loses a pin loses only its stub; a
+   tie whose strap runs on over a pin that leaves it is routed again whole.
+   Every other net is held as special wiring in a scratch design, each
+   gained pin is routed as a branch onto its net's kept wire, on Metal2 to
+   Metal4, and the wiring is spliced into release 3.0's DEF. No detailed
+   route of the whole design runs, so neighbours, clock trunks and port wires
+   keep their wires.
+#. Compare every net with release 3.0's DEF, the GDS layer by layer (``make
+   v31-masks``), and sign off with a frozen table that holds the base layers,
+   pins, outline, ports, clock tree and the layers Via4, Metal5, TopVia1 and
+   TopMetal1.
+
+Masks of release 3.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1's GDS against release 3.0's, layer by layer (``make v31-masks``,
+run r107): six masks change, Metal2, Via1, Via2, Metal3, Via3 and Metal4.
+Every base layer, Metal1, Via4, Metal5, TopVia1 and TopMetal1, and every pin
+and text layer are unchanged. Metal1 has 24 shapes of its own that differ,
+the Metal1 pads of vias, but its geometry is the same, so its mask does not
+change.
+
+==========  =========  ================  =============
+layer       GDS        shapes differing  XOR (um2)
+==========  =========  ================  =============
+Metal2      10/0       164               21.763
+Via1        19/0       24                0.693
+Via2        29/0       61                2.164
+Metal3      30/0       184               199.500
+Via3        49/0       37                1.336
+Metal4      50/0       58                154.642
+==========  =========  ================  =============
+
+The used spare cells, eleven in modules ``spare_65`` and ``spare_35``, are
+marked ``yes`` in the ``used`` column of ``congo_fpe_spares.csv``; every
+other spare cell keeps its ties and is free for a later change.
 
 Timing models
 ~~~~~~~~~~~~~

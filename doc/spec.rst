@@ -1902,20 +1902,24 @@ two spare modules nearest to the changed flops, ``spare_65`` (centre 2129.3,
 (1087.7, 1103.8 um; 126 um from the nand3 that ends ``second_data[8]``). No
 flop and no gate enable is used, so each module's ``GATE`` stays on its
 tie-high, and every spare input that the change does not use stays on its tie.
+The table gives the change as signed off; section Attempts gives the two
+earlier forms of the ``id`` term.
 
 ==========================  ======================================================
 spare cell                  function
 ==========================  ======================================================
 ``spare_65_nand2_0``        !(write op & ``old_word[37]``)
 ``spare_65_nor2_0``         ``disable_command``: that term low and ``cfg_held_data[36]`` low
-``spare_65_mux2_0``         ``write_command`` D: old D, or 1 (the module's tie-high) on the term
+``spare_65_mux2_0``         ``write_command`` D: old D, or the term while it is high
 ``spare_65_nor2_1``         with ``spare_65_inv_0``: ``write_reason[0]`` D, old D or the term
 ``spare_65_inv_0``
 ``spare_65_inv_1``          with ``spare_65_oai21_0``: ``write_reason[1]`` D, old D or the term
 ``spare_65_oai21_0``
+``spare_35_nand2_0``        !(``net3784`` & ``net13210``)
+``spare_35_inv_1``          ``net3784`` & ``net13210``, the ``id`` term
 ``spare_35_inv_0``          ``_15828_`` (the ``ais_div`` term of bit 8) inverted
-``spare_35_aoi21_0``        new input B of ``_37057_``: the ``ais_div`` term, and not
-                            (``net3784`` & ``net13210``)
+``spare_35_nor2_0``         new input B of ``_37057_``: the ``ais_div`` term and not the
+                            ``id`` term, driving the wire back
 ==========================  ======================================================
 
 ``net2697`` is ``update_op == OP_WRITE``, ``_10140_`` is ``old_word[37]``,
@@ -1952,24 +1956,33 @@ file to release 3.0's routed database and writes release 3.1's:
 
 A tie's strap runs from cell to cell over the inputs it ties, so once an input
 leaves the tie the strap still covers its pin, and the router finds no access
-to it. Each such tie, ``spare_65_low_1`` and ``spare_35_low_1``, is routed
-again whole on Metal2 and Metal3 between its remaining pins instead of losing
-its stub alone; neither reaches a held layer.
+to it. Such a tie is routed again whole on Metal2 and Metal3 between its
+remaining pins instead of losing its stub alone, and none reaches a held
+layer: ``spare_65_low_1`` in the change as signed off, and ``spare_35_low_1``
+as well in its first form.
 
 Nets and loads
 ~~~~~~~~~~~~~~
 
-The change moves 31 pins. It changes 24 nets, and no other net may be
+The change moves 35 pins. It changes 24 nets, and no other net may be
 rerouted:
 
-* 6 tapped nets keep their wiring and gain a branch: ``net2697``,
-  ``_10140_``, ``u_prot.cfg_held_data[36]`` (two branches), ``net3784``,
-  ``net13210`` and ``spare_65_high_0``;
+* 5 tapped nets keep their wiring and gain a branch: ``net2697``,
+  ``_10140_``, ``u_prot.cfg_held_data[36]`` (two branches), ``net3784`` and
+  ``net13210``;
 * 4 nets lose the flop or gate pin at their end and gain a spare input:
   ``_19967_``, ``_15092_``, ``_15093_`` and ``_15828_``;
-* 5 tie-low nets lose only the stubs of the pins that leave them:
-  ``spare_65_low_0``, ``_1`` and ``_2``, ``spare_35_low_0`` and ``_1``;
-* 9 nets are new, ``v31_*``.
+* 4 tie-low nets lose the pins that leave them: ``spare_65_low_0`` and
+  ``_2`` and ``spare_35_low_0`` lose only their stubs, and
+  ``spare_65_low_1``, whose strap ran over those pins, is routed again whole
+  (section Metal change; found on the first route, after the estimate);
+* 11 nets are new, ``v31_*``.
+
+The estimate below was written for the first form of the change, with 31 pin
+moves and 24 nets (the tie-high ``spare_65_high_0`` in place of
+``v31_disable_command`` at the mux, and three cells for the ``id`` term in
+place of four). The change as signed off was estimated again with the same
+script, and no figure of the table moved by more than 0.003 pF or 0.003 ns.
 
 ``make v31-estimate`` gives each touched net's fanout, load and driver slew
 at the slow corner before and after the change, on wires estimated from
@@ -2016,6 +2029,38 @@ path of release 3.0 (+1.544 ns, into ``second_data[15]``) does not pass the
 change. Hold only gains: every changed path gains cells, and the new ``id``
 term passes the hold cells of bit 8.
 
+Attempts
+~~~~~~~~
+
+The goals below were fixed from this estimate before the first run and were
+not changed. The setup goal, +1.42 ns, bounds the path of the ``ais_div``
+term of bit 8 through the ``id`` term's cells, which is the only changed path
+near it. Three forms of that term were routed, each proved equal to the
+patched RTL before routing:
+
+==================================  ======  ============  ==============================
+form of the ``id`` term             run     estimate      measured, slow corner
+==================================  ======  ============  ==============================
+inverter and aoi21 (the estimate    r101    +1.44 ns      +1.406 ns into
+above)                                                    ``second_data[8]``: 14 ps short
+mux2 passing the ``ais_div`` term   r102    +1.52 ns      +1.313 ns: the mux2_1 took
+while the term is low                                     0.52 ns with a 0.42 ns slew at
+                                                          its input, where the fit
+                                                          assumes 0.1 ns
+inverter and nor2_2 driving the     r103                  the path no longer the worst
+wire back, the term from a nand2                          of ``second_data[8]``, whose
+and an inverter                                           worst is +1.554 ns; the design's
+                                                          worst +1.542 ns
+==================================  ======  ============  ==============================
+
+On r101 the first leg of the path, ``_37051_`` (a nand2_1) driving 126 um of
+wire to the module, took 0.48 ns and the aoi21_1 driving the wire back 0.25
+ns; the fit had taken both legs as driven by stronger cells. The third form
+puts the module's nor2_2 on the wire back. To keep the 24 changed nets, the
+``write_command`` mux takes the term on its second input, where it had the
+module's tie-high: the mux then gives the term while the term is high, the
+same function.
+
 Goals
 ~~~~~
 
@@ -2034,3 +2079,22 @@ setup slack               +1.42 ns   the smaller of r97's +1.544 ns and the wors
                                      (+1.44 ns), less 20 ps
 hold slack                +0.052 ns  r97's +0.072 ns less 20 ps
 ========================  =========  =====================================================
+
+Checks
+~~~~~~
+
+Besides the sign-off command, with its frozen table on release 3.0's routed
+DEF, release 3.1 is held by the change proved on release 3.0's netlist before
+routing (``make v31-change-equiv``, with release 3.0's netlist unchanged
+failing the same proof), the estimate against the sign-off limits (``make
+v31-estimate``, refusing a ninth load on a net at fanout 8), the metal stage's
+net-by-net comparison with release 3.0's DEF (``make v31-metal-fails`` plants a
+moved cell, a neighbour's wire, a Metal5 wire and a branch joined by a patch
+alone), the spare check with the used cells, the capture of the 136 spare
+flops, the pin table check, the abstract held equal to release 3.0's, the
+spare list with the used cells marked, and the layer-by-layer comparison of
+the GDS with release 3.0's (``make v31-masks``), besides the checks of every
+release. The fails cases of the spare check, the capture, the abstract, the
+spare list and the masks run together as ``make v31-checks-fails``, on
+release 3.0's layout with a test change of two spare cells; the pin table
+check runs its own.

@@ -70,3 +70,12 @@ r96,v3-signoff.rst,sign-off,0.326,0.000,0.081,0,0,2398685,release 2.1 ECO in the
 r97,v3-signoff.rst,sign-off,1.676,0.000,0.084,0,0,2410861,release 3.0 in the same make signoff; routed DEF equal to r92's; SIGNOFF PASS with 30 checks; setup +1.544 ns hold +0.072 ns; 78.95 mW; IR 0.56% at 1.25x; first EM limit 157.3 mW; 95986 timed endpoints; abstract comparison with release 2.0 passes; own checks 13 of 13
 r98,v3-signoff.rst,release run,1.676,0.000,0.084,0,0,2410861,signoff --release on the result of r97 at a2858e3 with its record committed; SIGNOFF PASS with 31 checks; faults 15 of 15; record 19 of 19
 r99,v3-signoff.rst,sign-off,1.676,0.000,0.084,0,0,2410861,one make signoff of a clean clone of 4e2919e (without --record): releases 2.0 2.1 and 3.0 SIGNOFF PASS with 31 32 and 31 checks (record among them); routed DEFs of all three equal to r95 r96 and r97; figures equal; own checks 8 8 and 13 run with none failed
+r100,v31-metal.rst,sign-off (trial),1.539,0.000,0.072,0,0,2410861,release 3.1 (first form: inverter and aoi21 for the id term) in the working checkout; 24 nets rerouted 0 cells touched; SIGNOFF FAIL with 30 passed: parasitics partial on _15092_ _15828_ net2697 (branches joined through patches alone) and no record row; setup and slack figures on those partial parasitics; DRC LVS faults 17 of 17 passed
+r101,v31-metal.rst,sign-off (trial),1.406,0.000,0.072,0,0,2410861,make signoff of a clean clone of 05a3a61 with four releases side by side: out of memory stopped release 2.1; releases 2.0 and 3.0 stopped by hand; release 3.1 with the branches joined passed 30 checks (DRC and LVS among them) and failed the setup goal (+1.406 ns against +1.420 ns) into second_data[8] through the inverter and aoi21
+r102,v31-metal.rst,sign-off (partial),1.313,0.000,0.072,0,0,2410861,release 3.1 with a mux2 for the id term; parasitics slack electrical frozen routing antenna passed and goals failed on setup (+1.313 ns against +1.420 ns; the mux2_1 took 0.52 ns at a 0.42 ns input slew)
+r103,v31-metal.rst,sign-off (partial),1.542,0.000,0.072,0,0,2410861,release 3.1 with an inverter and nor2_2 for the id term and the term on the write_command mux; parasitics slack electrical frozen routing antenna passed; 24 nets rerouted; setup +1.542 ns (second_data[15] as on release 3.0; second_data[8] +1.554 ns)
+r104,v31-metal.rst,sign-off,0.342,0.000,0.084,0,0,2396672,release 2.0 in one make signoff --record of a clean clone of 84e4f43 with an empty build folder; routed DEF equal to r95's; SIGNOFF PASS with 30 checks; setup +0.234 ns hold +0.077 ns; 77.16 mW; own checks 8 of 8
+r105,v31-metal.rst,sign-off,0.326,0.000,0.081,0,0,2398685,release 2.1 ECO in the same make signoff; routed DEF equal to r96's; SIGNOFF PASS with 31 checks; setup +0.217 ns hold +0.079 ns; 77.18 mW; own checks 8 of 8
+r106,v31-metal.rst,sign-off,1.676,0.000,0.084,0,0,2410861,release 3.0 in the same make signoff; routed DEF equal to r97's; SIGNOFF PASS with 30 checks; setup +1.544 ns hold +0.072 ns; 78.95 mW; own checks 13 of 13
+r107,v31-metal.rst,sign-off,1.542,0.000,0.072,0,0,2410861,release 3.1 in the same make signoff (sign-off figures: no router timing runs in the metal stage); 0 cells added removed resized or moved; 24 nets rerouted; SIGNOFF PASS with 31 checks (frozen and goals among them); setup +1.542 ns hold +0.072 ns; 78.95 mW; IR 0.45% at peak; first EM limit 157.3 mW; masks changed Metal2-4 and Via1-3; own checks 16 of 16
+r108,v31-metal.rst,release run,1.542,0.000,0.072,0,0,2410861,signoff --release on the result of r107 at e51f1de with its record committed; SIGNOFF PASS with 32 checks; faults 17 of 17; record 19 of 19
