@@ -6,20 +6,33 @@ DESIGN := congo_fpe
 BUILD ?= build
 SDC := constraints/flow.sdc
 
-# The sources hold release 2.1's function. Release 2.0 is built from a copy with release 2.1's two
-# patches taken out again, release 3.0 from the sources as they stand, with spare modules, and
-# release 3.1 from a copy with the patches of eco/v31 applied (mk/v31.mk).
+# The sources hold release 3.1's function, which releases 3.1 and 4.0 build from. Releases 2.1 and
+# 3.0 share a copy with the patches of eco/v31 taken out again, and release 2.0 takes the same copy
+# with release 2.1's two patches also taken out. Release 3.1 itself is release 3.0's routed
+# database changed in metal alone (mk/v31.mk).
 RELEASE ?= 2.0
 export RELEASE
+ROOT_BUILD ?= $(BUILD)
+export ROOT_BUILD
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
-V20 := $(BUILD)/v20
+V31_PATCHES := $(sort $(wildcard eco/v31/*.patch))
+V20 := $(ROOT_BUILD)/v20
+V30 := $(ROOT_BUILD)/v30
+CHECKOUT_INPUTS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') design.json
 ifeq ($(RELEASE),2.0)
 SOURCES := $(V20)/src
 SOURCE_INPUTS := $(V20)/source/inputs.sha256
+else ifeq ($(RELEASE),3.0)
+SOURCES := $(V30)/src
+SOURCE_INPUTS := $(V30)/source/inputs.sha256
 else
 SOURCES := .
-SOURCE_INPUTS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') design.json
+SOURCE_INPUTS := $(CHECKOUT_INPUTS)
 endif
+
+# core clock period of the grade: 115 MHz up to release 3.1, 140 MHz for release 4.0
+CLK_PERIOD_NS ?= 8.695
+export CLK_PERIOD_NS
 RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SOURCES)/design.json)
 
 # the layout that the own checks and the hand-off views judge, with its sources, sign-off
@@ -58,7 +71,7 @@ finish: $(BUILD)/final/$(DESIGN).gds
 define stamp
 $(BUILD)/$(1)/inputs.sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@draft=$$@.$$$$$$$$; { echo "$(TOOL_VERSIONS) threads $(THREADS)"; sha256sum $(2); } > $$$$draft; \
+	@draft=$$@.$$$$$$$$; { echo "$(TOOL_VERSIONS) threads $(THREADS) period $(CLK_PERIOD_NS)"; sha256sum $(2); } > $$$$draft; \
 	    if cmp -s $$$$draft $$@; then rm $$$$draft; else mv $$$$draft $$@; fi
 endef
 
@@ -72,19 +85,26 @@ $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
 	@$(UNMATCHED_CONSTRAINTS) $(BUILD)/$(1)/log || { rm -f $$@; exit 1; }
 endef
 
-# release 2.0's sources
-.PHONY: v20-src
+# Sources of the earlier releases. A fault of releases 2.1 and 3.0 is planted in their copy after
+# the reversal, since it was written for the lines of that function: make v30-src FAULT=PATCH.
+FAULT ?=
+.PHONY: v20-src v30-src
 v20-src: $(V20)/src/design.json
-$(eval $(call stamp,v20/source,$(sort $(wildcard rtl/* tb/*)) design.json $(ECO_PATCHES) scripts/eco_source.py))
+v30-src: $(V30)/src/design.json
+$(eval $(call stamp,v20/source,$(sort $(wildcard rtl/* tb/*)) design.json $(ECO_PATCHES) $(V31_PATCHES) scripts/eco_source.py))
 $(V20)/src/design.json: $(V20)/source/inputs.sha256
-	@python3 scripts/eco_source.py --reverse $(V20)/src $(ECO_PATCHES)
+	@python3 scripts/eco_source.py --reverse $(V20)/src $(ECO_PATCHES) $(V31_PATCHES)
+$(eval $(call stamp,v30/source,$(sort $(wildcard rtl/* tb/*)) design.json $(V31_PATCHES) $(FAULT) scripts/eco_source.py))
+$(V30)/src/design.json: $(V30)/source/inputs.sha256
+	@python3 scripts/eco_source.py --reverse $(V30)/src $(V31_PATCHES) $(if $(FAULT),--plant $(FAULT))
 
-# synthesis
+# synthesis, at the grade's period unless a release takes another's netlist
+SYNTH_PERIOD_NS ?= $(CLK_PERIOD_NS)
 $(eval $(call stamp,synth,tools/synth.tcl $(SOURCE_INPUTS) $(CONSTRAINTS)))
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256 $(SOURCES)/design.json
 	@echo "synth: $(words $(RTL)) files"
 	@rm -f $@ $@.new
-	@$(SYNTH_RUN) $@.new $(SDC) $(RTL) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@CLK_PERIOD_NS=$(SYNTH_PERIOD_NS) $(SYNTH_RUN) $@.new $(SDC) $(RTL) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	@grep -E '^(cells|registers|area) ' $(@D)/log > $(@D)/cells.rpt
 	@cat $(@D)/cells.rpt
 	@mv $@.new $@
@@ -182,24 +202,26 @@ $(BUILD)/gplace/$(DESIGN).v: $(BUILD)/gplace/$(DESIGN).odb flow/write_netlist.tc
 equiv: $(BUILD)/gplace/$(DESIGN).v
 	@$(EQUIV_RUN) $(BUILD)/equiv $< $(BUILD)/synth/stages $(RTL)
 
-# The checks of every landing: release 2.0's sources and bench on its copy, release 3.1's on its
-# patched copy, then release 3.0's sources, bench and mutants, its flow through global placement
-# with the floorplan check both ways, the equivalence of that netlist with the sources, and
-# sign-off's early checks on it. Each step stops the run when it fails.
-CI_STEPS := function function-v31 function-v3 mbist-faults walker-proof walker-equiv pin-table-fails ci-flow equiv early
+# The checks of every landing: the lock, then the design and bench of each release's sources (the
+# copies of releases 2.0, 2.1 and 3.0, and the checkout at 115 MHz), the checkout at 140 MHz with its
+# mutants and coverage, and release 4.0's flow through global placement with the floorplan check
+# both ways, the equivalence of that netlist with the sources, and sign-off's early checks on it.
+# Each step stops the run when it fails.
+CI_STEPS := function-v20 function-v30 function-v31 function-v40 mbist-faults walker-proof walker-equiv pin-table-fails \
+    ci-flow equiv early
 ci:
-	@$(MAKE) --no-print-directory v20-src
-	@signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
-	@$(MAKE) --no-print-directory v31-src
-	@signoff run $(V31_CONFIG) --only design,bench,mutants,coverage --out $(BUILD)/signoff/ci_v31
-	@signoff run $(V3_CONFIG) --only design,bench,mutants,coverage --out $(BUILD)/signoff/ci_v3
-	@$(MAKE) --no-print-directory mbist-faults LAYOUT_SOURCES=. LAYOUT_BUILD=$(V3)
+	@$(MAKE) --no-print-directory v20-src v30-src v40-design
+	@signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/ci
+	@signoff run $(V3_CONFIG) --only design,bench --out $(BUILD)/signoff/ci_v3
+	@signoff run $(V31_CONFIG) --only design,bench --out $(BUILD)/signoff/ci_v31
+	@signoff run $(V40_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_v40
+	@$(MAKE) --no-print-directory mbist-faults LAYOUT_SOURCES=. LAYOUT_BUILD=$(V40) CLK_PERIOD_NS=$(V40_PERIOD)
 	@$(MAKE) --no-print-directory walker-proof
 	@$(MAKE) --no-print-directory walker-equiv
 	@$(MAKE) --no-print-directory pin-table-fails
-	@$(MAKE) --no-print-directory v3-ci-flow
-	@$(MAKE) --no-print-directory v3-equiv
-	@$(MAKE) --no-print-directory v3-early EARLY_CONFIG=$(V3_CONFIG)
+	@$(MAKE) --no-print-directory v40-ci-flow
+	@$(MAKE) --no-print-directory v40-equiv
+	@$(MAKE) --no-print-directory v40-early EARLY_CONFIG=$(V40_CONFIG)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Each release to GDS, the sign-off command, then the project's own checks and the hand-off
@@ -230,7 +252,7 @@ signoff-frozen: finish
 # fails the target rather than leaving release 2.1 out.
 NONREV_CONFIG := signoff/$(DESIGN)_nonrev.toml
 NONREV_OUT := $(BUILD)/signoff/$(DESIGN)_nonrev
-NONREV_LAYOUT := LAYOUT_BUILD=$(BUILD)/nonrev LAYOUT_SOURCES=. LAYOUT_CONFIG=$(NONREV_CONFIG) \
+NONREV_LAYOUT := LAYOUT_BUILD=$(BUILD)/nonrev LAYOUT_SOURCES=$(V30)/src LAYOUT_CONFIG=$(NONREV_CONFIG) \
     LAYOUT_RUN=$(NONREV_OUT)
 signoff-nonrev:
 	@test -f mk/nonrev.mk || { echo "signoff-nonrev: FAIL, no build of release 2.1 (mk/nonrev.mk)"; exit 1; }
@@ -243,7 +265,7 @@ signoff-nonrev:
 # and the delay that a spare adds against the layout's endpoints.
 V3_CONFIG := signoff/$(DESIGN)_v3.toml
 V3_OUT := $(BUILD)/signoff/$(DESIGN)_v3
-V3_LAYOUT = LAYOUT_BUILD=$(V3) LAYOUT_SOURCES=. LAYOUT_CONFIG=$(V3_CONFIG) LAYOUT_RUN=$(V3_OUT) \
+V3_LAYOUT = LAYOUT_BUILD=$(V3) LAYOUT_SOURCES=$(V30)/src LAYOUT_CONFIG=$(V3_CONFIG) LAYOUT_RUN=$(V3_OUT) \
     SCAN_REPORT=$(V3)/gplace/log HANDOFF_SPARES=1
 signoff-v3: OWN_CHECKS += pin-table spare-check scan-capture spare-splice spare-delay
 signoff-v3:
@@ -261,17 +283,30 @@ signoff-v31:
 	@$(MAKE) --no-print-directory v31
 	$(call signoff_layout,$(V31_CONFIG),$(V31_OUT),$(V31_CHECK_LAYOUT))
 
+# Release 4.0, the 140 MHz grade laid out afresh on release 3.0's floorplan. Its own checks are
+# release 3.0's and the endpoint groups, at the grade's period, and its abstract is held equal to
+# release 3.0's, antenna figures included.
+V40_OUT := $(BUILD)/signoff/$(DESIGN)_140
+V40_LAYOUT = LAYOUT_BUILD=$(V40) LAYOUT_SOURCES=. LAYOUT_DESIGN=$(V40)/design.json LAYOUT_CONFIG=$(V40_CONFIG) \
+    LAYOUT_RUN=$(V40_OUT) SCAN_REPORT=$(V40)/gplace/log HANDOFF_SPARES=1 REFERENCE_LEF=$(V31_REFERENCE_LEF) LEF_EQUAL=1 \
+    CLK_PERIOD_NS=$(V40_PERIOD)
+signoff-v40: OWN_CHECKS += pin-table spare-check scan-capture spare-splice spare-delay endpoint-groups
+signoff-v40:
+	@$(MAKE) --no-print-directory v40-finish
+	$(call signoff_layout,$(V40_CONFIG),$(V40_OUT),$(V40_LAYOUT))
+
 # The layouts are built one after the other, since release 2.1's ECO starts from release 2.0's
 # database and release 3.1's change from release 3.0's, and then signed off side by side, three at
 # a time: four runs at once took more than the machine's 47 GB, and the kernel stopped one. The
 # abstracts of releases 2.0 and 3.0, which the later releases' abstracts are held to, are written
-# before them.
-SIGNOFF_RELEASES := frozen nonrev v3 v31
+# before them. Release 4.0 goes first, as the longest run.
+SIGNOFF_RELEASES := v40 frozen nonrev v3 v31
 SIGNOFF_SLOTS ?= 3
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@$(MAKE) --no-print-directory finish nonrev v3-finish $(BUILD)/handoff/$(DESIGN).lef
 	@$(MAKE) --no-print-directory v31
+	@$(MAKE) --no-print-directory v40-finish
 	@$(MAKE) --no-print-directory LAYOUT_BUILD=$(V3) $(V3)/handoff/$(DESIGN).lef
 	@failed=""; \
 	    for release in $(SIGNOFF_RELEASES); do \
@@ -284,7 +319,7 @@ signoff:
 	    for release in $(SIGNOFF_RELEASES); do \
 	        test "$$(cat $(BUILD)/signoff/release_$$release.status 2>/dev/null)" = 0 || failed="$$failed $$release"; \
 	        cat $(BUILD)/signoff/release_$$release.log; done; \
-	    echo "signoff: releases 2.0 (frozen), 2.1 (nonrev), 3.0 (v3) and 3.1 (v31) run, failed:$${failed:- none}"; \
+	    echo "signoff: releases 2.0 (frozen), 2.1 (nonrev), 3.0 (v3), 3.1 (v31) and 4.0 (v40) run, failed:$${failed:- none}"; \
 	    test -z "$$failed"
 
 # Release 3.0, a base layout of the sources with spare modules, in a build folder of its own on
@@ -296,6 +331,24 @@ export OUTLINE_DEF
 endif
 v3-%: $(BUILD)/floorplan/$(DESIGN).odb
 	@$(V3_MAKE) $*
+
+# Release 4.0, the 140 MHz grade of the checkout, laid out afresh on release 3.0's floorplan in a
+# build folder of its own: make v40-finish, v40-route and so on run that stage of it. It starts from
+# release 3.1's netlist, the checkout synthesized at 115 MHz, so that its port nets are those of the
+# pin table, and is placed and repaired at 140 MHz. Its design description is the checkout's with
+# the grade's period, so that every bench run clocks clk at it.
+V40 := $(BUILD)/v40
+V40_PERIOD := 7.142
+V40_CONFIG := signoff/$(DESIGN)_140.toml
+V40_MAKE = $(MAKE) --no-print-directory RELEASE=4.0 BUILD=$(V40) CLK_PERIOD_NS=$(V40_PERIOD) SYNTH_PERIOD_NS=8.695 \
+    OUTLINE_DEF=$(BUILD)/floorplan/$(DESIGN).def
+.PHONY: v40-design
+v40-design: $(V40)/design.json
+$(V40)/design.json: design.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	@python3 scripts/grade_design.py design.json clk $(V40_PERIOD) $@
+v40-%: $(BUILD)/floorplan/$(DESIGN).odb $(V40)/design.json
+	@$(V40_MAKE) $*
 
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan scan grid gplace place cts route final check)

@@ -4,7 +4,7 @@ set request_sync [get_pins u_mbist.u_request_sync.meta*/D]
 # The request level enters a two-flop synchronizer in the controller, so only
 # its wire is bounded, to one core period. The clocks are unrelated, so no hold
 # check applies.
-set_max_delay 8.695 -ignore_clock_latency -from $request -to $request_sync
+set_max_delay $core_period -ignore_clock_latency -from $request -to $request_sync
 # asynchronous crossing into the request synchronizer, see the bound above
 set_false_path -hold -from $request -to $request_sync
 
@@ -14,7 +14,7 @@ set status_sync [get_pins u_tap.u_status_sync.meta*/D]
 # Acknowledge and done enter a two-flop synchronizer in the tap. The bound of
 # one core period keeps their wires short, and no hold check applies between
 # the unrelated clocks.
-set_max_delay 8.695 -ignore_clock_latency -from $handshake -to $status_sync
+set_max_delay $core_period -ignore_clock_latency -from $handshake -to $status_sync
 # asynchronous crossing into the status synchronizer, see the bound above
 set_false_path -hold -from $handshake -to $status_sync
 
@@ -23,7 +23,7 @@ set fail_flags [get_pins u_mbist.fail_q*/CLK]
 set status_copy [get_pins u_tap.status*/D]
 # The fail flags are settled before done rises and are copied two tck edges
 # after the synchronized done rises. One core period keeps them inside that.
-set_max_delay 8.695 -ignore_clock_latency -from $fail_flags -to $status_copy
+set_max_delay $core_period -ignore_clock_latency -from $fail_flags -to $status_copy
 # quasi-static flags copied on the synchronized done edge, see the bound above
 set_false_path -hold -from $fail_flags -to $status_copy
 
@@ -32,7 +32,7 @@ set_false_path -hold -from $fail_flags -to $status_copy
 # (the reset synchronizer, or every flop through the test bypass) within one
 # core period. Its release is synchronized in function and mbist, and the
 # tester holds it steady while shifting and capturing.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # asynchronous reset, no removal check against either clock
 set_false_path -hold -from [get_ports rst_n]
 

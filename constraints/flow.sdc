@@ -1,4 +1,6 @@
-set clk_period 8.695
+# core clock period of the grade
+set core_period $::env(CLK_PERIOD_NS)
+set clk_period $core_period
 set here [file dirname [info script]]
 
 source $here/clocks.tcl

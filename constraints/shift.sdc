@@ -1,3 +1,6 @@
+# core clock period of the grade, for the crossings' bounds
+set core_period $::env(CLK_PERIOD_NS)
+# shift runs at the tester's 25 MHz in every grade
 set clk_period 40.0
 set here [file dirname [info script]]
 

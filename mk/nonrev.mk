@@ -1,14 +1,14 @@
 .PHONY: nonrev nonrev-synth nonrev-cones nonrev-frozen nonrev-frozen-fails
 
-# Release 2.1's function is the sources' own. Its ECO resynthesizes them with release 2.0's
-# script and patches the difference into release 2.0's routed database.
+# Release 2.1's function is that of the copy shared with release 3.0. Its ECO resynthesizes the
+# copy with release 2.0's script and patches the difference into release 2.0's routed database.
 NONREV := $(BUILD)/nonrev
-NONREV_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+NONREV_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(V30)/src/design.json"))["files"]))')
 
 nonrev-synth: $(NONREV)/synth/$(DESIGN).v
 
-$(eval $(call stamp,nonrev/synth,tools/synth.tcl $(NONREV_RTL) design.json $(CONSTRAINTS)))
-$(NONREV)/synth/$(DESIGN).v: $(NONREV)/synth/inputs.sha256
+$(eval $(call stamp,nonrev/synth,tools/synth.tcl $(V30)/source/inputs.sha256 $(CONSTRAINTS)))
+$(NONREV)/synth/$(DESIGN).v: $(NONREV)/synth/inputs.sha256 $(V30)/src/design.json
 	@echo "nonrev synth: $(words $(NONREV_RTL)) files"
 	@rm -rf $@ $@.new $(@D)/stages
 	@$(SYNTH_RUN) $@.new $(SDC) $(NONREV_RTL) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }

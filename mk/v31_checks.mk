@@ -14,7 +14,7 @@ $(V31_USED): $(V31_CHANGE) scripts/used_spares.tcl
 # is held equal to release 3.0's, and its hand-off marks the used spare cells.
 V31_OWN_CHECKS := pin-table spare-check scan-capture v31-masks
 V31_CHECK_RUN := $(BUILD)/signoff/$(DESIGN)_v31
-V31_CHECK_LAYOUT = LAYOUT_BUILD=$(V31) LAYOUT_SOURCES=$(V31)/src LAYOUT_CONFIG=$(V31_CONFIG) LAYOUT_RUN=$(V31_CHECK_RUN) \
+V31_CHECK_LAYOUT = LAYOUT_BUILD=$(V31) LAYOUT_SOURCES=. LAYOUT_CONFIG=$(V31_CONFIG) LAYOUT_RUN=$(V31_CHECK_RUN) \
     SCAN_REPORT=$(V3)/gplace/log HANDOFF_SPARES=1 USED_SPARES=$(V31_USED) REFERENCE_LEF=$(V31_REFERENCE_LEF) LEF_EQUAL=1
 
 .PHONY: spare-check-used-fails
@@ -217,6 +217,6 @@ V31_FAILS := spare-check-used-fails scan-capture-used-fails handoff-lef-equal-fa
 v31-checks-fails:
 	@mkdir -p $(V31_CHECK_OUT)
 	@failed=""; for target in $(V31_FAILS); do \
-	    $(MAKE) --no-print-directory $$target LAYOUT_BUILD=$(V3) LAYOUT_SOURCES=. SCAN_REPORT=$(V3)/gplace/log \
+	    $(MAKE) --no-print-directory $$target LAYOUT_BUILD=$(V3) LAYOUT_SOURCES=$(V30)/src SCAN_REPORT=$(V3)/gplace/log \
 	        > $(V31_CHECK_OUT)/$$target.log 2>&1 || failed="$$failed $$target"; tail -1 $(V31_CHECK_OUT)/$$target.log; done; \
 	    echo "v31-checks-fails: $(words $(V31_FAILS)) run, failed:$${failed:- none}"; test -z "$$failed"

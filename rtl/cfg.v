@@ -351,7 +351,7 @@ module cfg #(
 
   always @(*) begin
     case (req_index[2:0])
-      3'd0:    register_value = {32'd0, 16'hCF9E, 8'd2, LANE_COUNT[7:0]};
+      3'd0:    register_value = {32'd0, 16'hCF9E, 8'd3, LANE_COUNT[7:0]};
       3'd1:    register_value = {40'd0, cc_div};
       3'd2:    register_value = {40'd0, prot_div};
       3'd3:    register_value = {32'd0, ais_div};

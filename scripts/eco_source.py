@@ -5,11 +5,17 @@ import subprocess
 import sys
 from pathlib import Path
 
-# with --reverse the patches are taken out again, in the opposite order, which gives the
-# sources of the release before them
+# With --reverse the patches are taken out again, in the opposite order, which gives the
+# sources of the release before them. --plant PATCH then applies a fault written for that
+# release's lines.
 arguments = sys.argv[1:]
 reverse = "--reverse" in arguments
 arguments = [argument for argument in arguments if argument != "--reverse"]
+plant = None
+if "--plant" in arguments:
+    at = arguments.index("--plant")
+    plant = Path(arguments[at + 1]).resolve()
+    del arguments[at:at + 2]
 out = Path(arguments[0])
 patches = [Path(name).resolve() for name in arguments[1:]]
 if reverse:
@@ -34,6 +40,13 @@ for patch in patches:
     if result.returncode != 0:
         sys.exit(f"{patch.name} does not {'reverse' if reverse else 'apply'}:\n{result.stdout}{result.stderr}")
     print(f"{'reversed' if reverse else 'applied'} {patch.name}")
+
+if plant is not None:
+    result = subprocess.run(["patch", "-p1", "-s", "--no-backup-if-mismatch", "--force", "-i", str(plant)],
+                            cwd=out, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"{plant.name} does not apply:\n{result.stdout}{result.stderr}")
+    print(f"planted {plant.name}")
 
 # rtl and tb paths point into the copy; documents and flow settings stay those of the checkout
 design = json.loads((out / "design.json").read_text())

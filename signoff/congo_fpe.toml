@@ -14,36 +14,40 @@ gds = "build/final/congo_fpe.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_NS = "8.695" }
 corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_NS = "8.695" }
 corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+vars = { CLK_PERIOD_NS = "8.695" }
 corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+vars = { CLK_PERIOD_NS = "8.695" }
 corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 
 # the single-port macros run on the kit's core behind a model that applies the kit's rule on
 # accesses around a change of BIST_EN, and lets the bench hold one cell of prot_tab at 1
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/sram_models.sv"]
+model = ["build/v20/src/tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["tb/sram_models.sv"]
+model = ["build/v20/src/tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/sram_models.sv"]
+model = ["build/v20/src/tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

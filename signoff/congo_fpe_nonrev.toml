@@ -1,5 +1,5 @@
 include = "signoff/congo_fpe.limits.toml"
-design = "design.json"
+design = "build/v30/src/design.json"
 
 # the run that gives the activity for power, the larger of the two peak candidates; each
 # prints the window of its peak phase
@@ -15,36 +15,40 @@ gds = "build/nonrev/final/congo_fpe.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_NS = "8.695" }
 corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_NS = "8.695" }
 corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+vars = { CLK_PERIOD_NS = "8.695" }
 corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+vars = { CLK_PERIOD_NS = "8.695" }
 corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 
 # the single-port macros run on the kit's core behind a model that applies the kit's rule on
 # accesses around a change of BIST_EN, and lets the bench hold one cell of prot_tab at 1
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/sram_models.sv"]
+model = ["build/v30/src/tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["tb/sram_models.sv"]
+model = ["build/v30/src/tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/sram_models.sv"]
+model = ["build/v30/src/tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -122,79 +126,82 @@ sources.VDD = [["TopMetal1", 435.08, 1687.22], ["TopMetal1", 1335.08, 1687.22], 
 sources.VSS = [["TopMetal1", 459.08, 1687.22], ["TopMetal1", 1359.08, 1687.22], ["TopMetal1", 2259.08, 1687.22],
                ["TopMetal1", 859.08, 10.00], ["TopMetal1", 2359.08, 10.00]]
 
+# the fault lands in the checkout's RTL, so the copy is made again from it
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"
+build = "make v30-src"
 fails = "bench:run/test=mbist"
 
-# mutants of the release 2.1 change; each must fail its bench run
+# Mutants of the release 2.1 change, planted in the copy after release 3.1's patches are taken
+# out, since they were written for those lines; each must fail its bench run.
 [[fault]]
 name = "nonrev_compare_254"
-patch = "tests/cases/nonrev_compare_254.patch"
+build = "make v30-src FAULT=tests/cases/nonrev_compare_254.patch"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_compare_high_bits"
-patch = "tests/cases/nonrev_compare_high_bits.patch"
+build = "make v30-src FAULT=tests/cases/nonrev_compare_high_bits.patch"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_enable_command"
-patch = "tests/cases/nonrev_enable_command.patch"
+build = "make v30-src FAULT=tests/cases/nonrev_enable_command.patch"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_expiry_before_wtr"
-patch = "tests/cases/nonrev_expiry_before_wtr.patch"
+build = "make v30-src FAULT=tests/cases/nonrev_expiry_before_wtr.patch"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_id_version"
-patch = "tests/cases/nonrev_id_version.patch"
+build = "make v30-src FAULT=tests/cases/nonrev_id_version.patch"
 fails = "bench:run/test=config"
 
 [[fault]]
 name = "nonrev_idle_before_failure"
-patch = "tests/cases/nonrev_idle_before_failure.patch"
+build = "make v30-src FAULT=tests/cases/nonrev_idle_before_failure.patch"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_idle_term"
-patch = "tests/cases/nonrev_idle_term.patch"
+build = "make v30-src FAULT=tests/cases/nonrev_idle_term.patch"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_marked_hold_off_expiry"
-patch = "tests/cases/nonrev_marked_hold_off_expiry.patch"
+build = "make v30-src FAULT=tests/cases/nonrev_marked_hold_off_expiry.patch"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_marked_wtr_expiry"
-patch = "tests/cases/nonrev_marked_wtr_expiry.patch"
+build = "make v30-src FAULT=tests/cases/nonrev_marked_wtr_expiry.patch"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_revert_phase"
-patch = "tests/cases/nonrev_revert_phase.patch"
+build = "make v30-src FAULT=tests/cases/nonrev_revert_phase.patch"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_switch_phase"
-patch = "tests/cases/nonrev_switch_phase.patch"
+build = "make v30-src FAULT=tests/cases/nonrev_switch_phase.patch"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_wtr_before_failure"
-patch = "tests/cases/nonrev_wtr_before_failure.patch"
+build = "make v30-src FAULT=tests/cases/nonrev_wtr_before_failure.patch"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_wtr_entry_before_failure"
-patch = "tests/cases/nonrev_wtr_entry_before_failure.patch"
+build = "make v30-src FAULT=tests/cases/nonrev_wtr_entry_before_failure.patch"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_wtr_term"
-patch = "tests/cases/nonrev_wtr_term.patch"
+build = "make v30-src FAULT=tests/cases/nonrev_wtr_term.patch"
 fails = "bench:run/test=prot"
 
 # Every cell of release 2.0 keeps its place, and the removed gates are listed by name. The list is

@@ -1,5 +1,5 @@
 include = "signoff/congo_fpe.limits.toml"
-design = "build/v31/src/design.json"
+design = "design.json"
 
 # the run that gives the activity for power, the larger of the two peak candidates; each
 # prints the window of its peak phase
@@ -17,36 +17,40 @@ gds = "$build/final/congo_fpe.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_NS = "8.695" }
 corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_NS = "8.695" }
 corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+vars = { CLK_PERIOD_NS = "8.695" }
 corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+vars = { CLK_PERIOD_NS = "8.695" }
 corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 
 # the single-port macros run on the kit's core behind a model that applies the kit's rule on
 # accesses around a change of BIST_EN, and lets the bench hold one cell of prot_tab at 1
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["build/v31/src/tb/sram_models.sv"]
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["build/v31/src/tb/sram_models.sv"]
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["build/v31/src/tb/sram_models.sv"]
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -124,36 +128,30 @@ sources.VDD = [["TopMetal1", 435.08, 1687.22], ["TopMetal1", 1335.08, 1687.22], 
 sources.VSS = [["TopMetal1", 459.08, 1687.22], ["TopMetal1", 1359.08, 1687.22], ["TopMetal1", 2259.08, 1687.22],
                ["TopMetal1", 859.08, 10.00], ["TopMetal1", 2359.08, 10.00]]
 
-# Every fault patches the sources, and make v31-src copies them again with the patches of eco/v31
-# applied, because the bench reads that copy.
+# Every fault patches the checkout, whose sources release 3.1 reads.
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"
-build = "make v31-src"
 fails = "bench:run/test=mbist"
 
 # mutants of the release 3.1 change; each must fail its bench run
 [[fault]]
 name = "v31_disable_reason"
 patch = "tests/cases/v31_disable_reason.patch"
-build = "make v31-src"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "v31_enable_command"
 patch = "tests/cases/v31_enable_command.patch"
-build = "make v31-src"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "v31_working_disable"
 patch = "tests/cases/v31_working_disable.patch"
-build = "make v31-src"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "v31_id_version"
 patch = "tests/cases/v31_id_version.patch"
-build = "make v31-src"
 fails = "bench:run/test=config"
 
 # Mutants of the release 2.1 change that still apply to release 3.1 and differ from it in a
@@ -161,78 +159,66 @@ fails = "bench:run/test=config"
 # - nonrev_enable_command sends a command when a write changes enable while selected is 1. Only a
 #   disable on the protection path reaches that state, and release 3.1 sends the same command
 #   there (reason 3, selected 0, the written working member), so it equals release 3.1.
-# - nonrev_id_version edits the id line that release 3.1's RTL patch edits, so make v31-src
-#   stops on that patch and the fault's build fails, which is no catch. v31_id_version stands in.
+# - nonrev_id_version replaces the version 2 of the id line, which the sources no longer hold,
+#   so its patch does not apply, which is no catch. v31_id_version stands in.
 [[fault]]
 name = "nonrev_compare_254"
 patch = "tests/cases/nonrev_compare_254.patch"
-build = "make v31-src"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_compare_high_bits"
 patch = "tests/cases/nonrev_compare_high_bits.patch"
-build = "make v31-src"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_expiry_before_wtr"
 patch = "tests/cases/nonrev_expiry_before_wtr.patch"
-build = "make v31-src"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_idle_before_failure"
 patch = "tests/cases/nonrev_idle_before_failure.patch"
-build = "make v31-src"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_idle_term"
 patch = "tests/cases/nonrev_idle_term.patch"
-build = "make v31-src"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_marked_hold_off_expiry"
 patch = "tests/cases/nonrev_marked_hold_off_expiry.patch"
-build = "make v31-src"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_marked_wtr_expiry"
 patch = "tests/cases/nonrev_marked_wtr_expiry.patch"
-build = "make v31-src"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_revert_phase"
 patch = "tests/cases/nonrev_revert_phase.patch"
-build = "make v31-src"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_switch_phase"
 patch = "tests/cases/nonrev_switch_phase.patch"
-build = "make v31-src"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_wtr_before_failure"
 patch = "tests/cases/nonrev_wtr_before_failure.patch"
-build = "make v31-src"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_wtr_entry_before_failure"
 patch = "tests/cases/nonrev_wtr_entry_before_failure.patch"
-build = "make v31-src"
 fails = "bench:run/test=prot"
 
 [[fault]]
 name = "nonrev_wtr_term"
 patch = "tests/cases/nonrev_wtr_term.patch"
-build = "make v31-src"
 fails = "bench:run/test=prot"
 
 # Metal alone on release 3.0's routed design: the same cells, fillers and ties in the same places,
