@@ -228,8 +228,17 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 0.3
 set eco_rounds 3
+# capacitance of the nominal extraction at each corner, as sign-off scales it; empty reads it unscaled
+set eco_cap_scales {}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
+
+# The 140 MHz grade of release 4.0 (specification, section Release 4.0). Its ECO rounds time each
+# corner on the extraction scaled as sign-off scales it, since at 7.142 ns the 12% more capacitance
+# of sign-off's slow corner is no longer inside the setup margin.
+if {[info exists ::env(RELEASE)] && $::env(RELEASE) eq "4.0"} {
+    set eco_cap_scales {slow 1.12 fast 0.88}
+}

@@ -21,10 +21,14 @@ set block [ord::get_db_block]
 # routed again. A rerouted net can itself come out longer around a macro, so the round is repeated
 # while setup is short of the margin.
 proc eco_round {round} {
-    global design out platform_dir block eco_slew_margin eco_cap_margin eco_setup_margin fill_cells
+    global design out platform_dir block eco_slew_margin eco_cap_margin eco_setup_margin fill_cells eco_cap_scales
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
     write_spef $out/${design}_round$round.spef
-    read_spef $out/${design}_round$round.spef
+    if {[llength $eco_cap_scales]} {
+        read_scaled_spef $out/${design}_round$round.spef $eco_cap_scales
+    } else {
+        read_spef $out/${design}_round$round.spef
+    }
     set slack [sta::worst_slack -max]
     puts [format "eco round %d: worst setup slack %.3f ns on the extracted wires" $round $slack]
     if {$round == 1} {
@@ -96,6 +100,25 @@ proc eco_round {round} {
     return 1
 }
 
+# Sign-off scales the capacitance of its nominal extraction at each corner through the SPEF's
+# C_UNIT. With scales given, each corner reads the extraction so scaled, since at the slow corner
+# the nominal figures left a weak driver on a long net 0.26 ns faster than sign-off timed it.
+proc read_scaled_spef {spef scales} {
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+        error "$spef gives no C_UNIT of 1 PF to scale"
+    }
+    dict for {corner scale} $scales {
+        set scaled [file rootname $spef]_$corner.spef
+        set file [open $scaled w]
+        puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+        close $file
+        read_spef -corner $corner $scaled
+    }
+}
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {![eco_round $round]} {
         break
@@ -140,7 +163,11 @@ write_def $out/$design.def
 # routed timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $out/$design.spef
-read_spef $out/$design.spef
+if {[llength $eco_cap_scales]} {
+    read_scaled_spef $out/$design.spef $eco_cap_scales
+} else {
+    read_spef $out/$design.spef
+}
 foreach corner [dict keys $corners] {
     report_checks -corner $corner -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
         -fields {slew capacitance fanout} -digits 3 > $out/setup_$corner.rpt
