@@ -241,4 +241,9 @@ set track_pitch_y 0.42
 # of sign-off's slow corner is no longer inside the setup margin.
 if {[info exists ::env(RELEASE)] && $::env(RELEASE) eq "4.0"} {
     set eco_cap_scales {slow 1.12 fast 0.88}
+    # SRAM lead window at 7.142 ns: the queue reads need 0.63 ns and the lsp_tab address path
+    # leaves room for 0.96 ns, with launch late and capture early on the unshared branches
+    set sram_clock_offset_required 0.65
+    set sram_clock_offset_min 0.80
+    set sram_clock_offset_max 0.95
 }
