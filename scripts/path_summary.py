@@ -34,9 +34,14 @@ def summary(group, lines):
     slack = None
     setup = float('nan')
     arrival_seen = False
+    capture_edge = None
     clock_pins = []
     data = []
     for line in lines:
+        # the capturing edge, which is the period of the layout's clock on a one-cycle path
+        edge = re.match(r'^\s+([-\d.]+)\s+([-\d.]+)\s+clock \S+ \((?:rise|fall) edge\)', line)
+        if edge and arrival_seen:
+            capture_edge = float(edge.group(2))
         if 'slack' in line and re.search(r'[-\d.]+\s+slack', line):
             slack = float(line.split()[0])
         if 'data arrival time' in line:
@@ -60,7 +65,7 @@ def summary(group, lines):
     return {
         'slack': slack,
         'launch': data[launch][1],
-        'capture': clock_pins[-1][1] - 8.695 if clock_pins else float('nan'),
+        'capture': clock_pins[-1][1] - capture_edge if clock_pins and capture_edge is not None else float('nan'),
         'data': path[-1][1] - data[launch][1] if path else 0.0,
         'setup': setup,
         'delay cells': sum(entry[0] for entry in path if 'dlygate' in entry[3]),
