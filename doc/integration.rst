@@ -330,6 +330,46 @@ that the ECO added reaches ``u_cfg.second_data[8]``, the ``id`` version, at
 +0.292 ns. The worst hold path runs from ``cfg_in_data[44]`` into
 ``u_cfg.head_data[44]``.
 
+The 140 MHz grade
+~~~~~~~~~~~~~~~~~
+
+Release 4.0 is release 3.1's function laid out afresh for a ``clk`` period of
+7.142 ns (140 MHz) in ``func``, ``capture`` and ``mbist`` (*Congo-FPE
+specification*, section *Release 4.0*). Scan shift and ``jtag_tck`` stay at
+40 ns, and the uncertainties, the on-chip variation and every port budget in
+nanoseconds stay as given here for 115 MHz. The interface does not change,
+and the ports, registers, word formats and ``id`` (version 3) are release
+3.1's. Its abstract equals release 3.0's, pins, shapes, taps and antenna
+figures included, so the grade takes the same place in a chip top as releases
+3.0 and 3.1. Its timing models and constraints are written for 7.142 ns.
+
+The tick dividers reset to release 3.1's values, which count 115 MHz. At 140
+MHz software writes the following before it enables any session or protection
+group:
+
+============  ============  ============  =================================
+register      reset         write         tick at 140 MHz
+============  ============  ============  =================================
+``cc_div``    115000        140000        aging, every 1 ms
+``prot_div``  115000        140000        protection, every 1 ms
+``ais_div``   115000000     140000000     AIS refresh, every 1 s
+============  ============  ============  =================================
+
+Left at their reset values, the dividers tick every 0.821 ms and 0.821 s,
+which shortens every CC detection time and every hold-off and wait-to-restore
+time by 18%. The registers are 24 and 32 bits wide and hold these counts.
+
+``walk_cycles`` stays 4,200 cycles, which is 30 us at 140 MHz (36.5 us at
+115 MHz), and ``ais_cycles`` stays 14 cycles (100 ns). The peak power is
+estimated at 96 mW, 80 mA a rail, with a static drop of about 0.68% at 1.25
+times peak, and the run of the grade measures both.
+
+Release 4.0 has base layers of its own, so a metal-only change of release 3.0
+or 3.1 does not apply to it, and its own changes follow section *Metal-only
+changes* on its layout. At 7.142 ns a spare 250 um away no longer fits the
+worst path of the critical groups. The endpoint groups in which such a fix
+needs base layers are named here from release 4.0's routed layout.
+
 Port timing
 -----------
 

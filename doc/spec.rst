@@ -2098,3 +2098,411 @@ release. The fails cases of the spare check, the capture, the abstract, the
 spare list and the masks run together as ``make v31-checks-fails``, on
 release 3.0's layout with a test change of two spare cells; the pin table
 check runs its own.
+
+Release 4.0
+-----------
+
+Release 4.0 is release 3.1's function laid out afresh for a core clock of 140
+MHz (7.142 ns), a second speed grade beside the 115 MHz releases. It keeps
+release 3.0's outline, macro places and orientations, halos, keep-out, pins
+with their port cells and port wires, taps, supply grid and clock plan, so its
+abstract equals release 3.0's and it fits the same place in a chip top.
+*Congo-FPE floorplan and power* holds for it except where this section
+differs. Releases 2.0 to 3.1 stay buildable and signed off with their figures
+(runs r104 to r107). The sign-off configuration of the grade is
+``congo_fpe_140``, with limits of its own for the period.
+
+The sources are release 3.1's. Both grades build from one frozen RTL with
+release 3.1's reset values, ``id`` reads version 3, and the testbench is the
+one that signed off release 3.1. The tick dividers therefore reset to their
+counts for 115 MHz, which software rewrites for 140 MHz as *Congo-FPE
+integration notes* states. A timing change of the RTL is made only when a
+routed path report shows that placement and repair cannot close a path. It is
+then a patch of its own, applied to a copy, which the same bench passes with
+the same cycle figures.
+
+The figures below that rest on release 3.0's layout come from its sign-off
+run r106, whose routed layout is r97's, timed at 8.695 ns. At 7.142 ns every
+setup check of that layout loses 8.695 - 7.142 = 1.553 ns, and every hold
+check is unchanged. These figures plan the layout, and the run of release 4.0
+replaces them.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+================================  =====================  =====================
+item                              releases 3.0 and 3.1   release 4.0
+================================  =====================  =====================
+``clk`` in ``func``, ``capture``  8.695 ns (115 MHz)     7.142 ns (140 MHz)
+and ``mbist``
+``clk`` in ``shift``              40 ns                  40 ns
+``jtag_tck``                      40 ns                  40 ns
+uncertainty, setup and hold       0.26 ns, 0.05 ns       0.26 ns, 0.05 ns
+port budgets                      as the requirements    the same, in ns
+                                  give them, in ns
+``walk_cycles`` limit             4,200 cycles, 36.5 us  4,200 cycles, 30.0 us
+``ais_cycles`` limit              14 cycles, 122 ns      14 cycles, 100 ns
+================================  =====================  =====================
+
+The port budgets stay in nanoseconds, because the delays of the neighbouring
+blocks do not shrink with this clock, so each functional port keeps 1.553 ns
+less of the period inside the block. The cycle limits stay in cycles.
+Release 3.0's bench measured 3,086 and 9 cycles (r106), which are 22.0 us and
+64 ns at 7.142 ns. The mode constraints take the period of the grade, and the
+one-period bounds of the crossings follow it. No exception is added for the
+grade.
+
+The design description of the grade gives ``clk`` a period of 7.142 ns, so
+every bench run of sign-off, the power workload and MBIST included, runs at
+140 MHz. The project's MBIST run with a stuck bit in each macro takes the same
+period, and scan shift runs at 40 ns in both grades. The four-state reset
+bench is part of the locked testbench and clocks ``clk`` at its own 8.695 ns.
+That run has no cell delays, so its outcome does not depend on the period,
+but it is listed as open for the grade.
+
+Path budgets
+~~~~~~~~~~~~
+
+The figures below are read from the kit's Liberty, for the SRAMs at slow (1.08
+V, 125 C) and fast (1.32 V, -55 C) and for the standard cells at slow (1.08 V,
+125 C) and fast (1.32 V, -40 C), at slews of 0.06 ns. The SRAM clock pins of
+r106 have slews of 0.04 to 0.07 ns at slow. The registers are scan flops
+(``sg13g2_sdfrbpq_1`` and ``sg13g2_sdfrbp_1``), with a setup time of 0.35 ns
+at slow and 0.14 ns at fast and a clock-to-output delay of 0.31 to 0.35 ns at
+slow and 0.14 to 0.16 ns at fast.
+
+A read into the pin register needs the access time with its 5% late derate,
+the register's setup time and the 0.26 ns of uncertainty. Each macro type is
+taken at the largest read-data load of r106, the wire of its largest net from
+sign-off's extraction and two register inputs of 2.6 fF. The rows "left" give
+the period less that need, with no SRAM clock lead and no wire delay.
+
+===============================  ==========  ==========  ==========  ==========
+read (ns)                        512x64      64x64       256x48      2P 512x32
+===============================  ==========  ==========  ==========  ==========
+load (fF)                        15.4        29.3        28.5        12.4
+access, slow                     6.473       5.248       5.352       6.605
+1.05 x access + 0.35 + 0.26      7.407       6.121       6.231       7.546
+left of 8.695 ns, slow           +1.288      +2.574      +2.464      +1.149
+left of 7.142 ns, slow           -0.265      +1.021      +0.911      -0.404
+access, fast                     2.378       1.923       1.960       2.412
+left of 7.142 ns, fast           +4.248      +4.726      +4.687      +4.212
+===============================  ==========  ==========  ==========  ==========
+
+At 7.142 ns a read from a 512x64 table or a queue needs the SRAM clock lead
+at slow, at least 0.27 or 0.40 ns of it as setup reads it, before the wire.
+The 64x64 and 256x48 reads meet the period without a lead, and at fast every
+read has more than 4.2 ns.
+
+A path into a macro has ``T - 0.26 - t_setup - L`` for the launching
+register's clock-to-output delay, its logic and its wire, where ``L`` is the
+lead, because the macro's clock edge comes ``L`` before the registers'. The
+setup times of the macro inputs are negative except at the enables.
+
+===========================  ==========  ==========  ==========  ==========
+macro input (ns)             setup,      hold,       setup,      hold,
+                             slow        slow        fast        fast
+===========================  ==========  ==========  ==========  ==========
+address                      -0.59       0.84        -0.18       0.34
+data and mask                -0.79 to    1.01 to     -0.22 to    0.36 to
+                             -0.88       1.05        -0.25       0.38
+``MEN`` and ``WEN``          0.45        0.37 to     0.20 to     0.17 to
+                                         0.38        0.21        0.18
+``REN``                      0.12        0.41        0.09        0.19
+===========================  ==========  ==========  ==========  ==========
+
+At 7.142 ns and a lead of 0.80 ns this leaves 6.67 ns to an address pin,
+6.87 to 6.96 ns to a data or mask pin and 5.63 ns to ``MEN`` or ``WEN``,
+1.553 ns less than at 8.695 ns with the same lead.
+
+Every port is registered at the block edge, and its budget is the part of the
+period that the chip takes. The part left inside the block shrinks by
+1.553 ns.
+
+==============  ======  ========  ========  ==================  =======  =======
+interface       budget  inside,   inside,   worst port, r106    slow,    slow,
+                (ns)    8.695 ns  7.142 ns                      8.695    7.142
+                                                                ns       ns
+==============  ======  ========  ========  ==================  =======  =======
+CC receive      3.5     5.195     3.642     ``cc_rx_valid``     +1.624   +0.071
+actions         3.5     5.195     3.642     ``act_ready``       +1.934   +0.381
+section status  4.7     3.995     2.442     ``sec_fault[51]``   +1.623   +0.070
+protection      4.7     3.995     2.442     ``prot_ready``      +1.710   +0.157
+configuration   4.3     4.395     2.842     ``cfg_in_valid``    +1.823   +0.270
+AC faults       3.9     4.795     3.242     ``acf_ready``       +1.637   +0.084
+==============  ======  ========  ========  ==================  =======  =======
+
+The outputs have more slack. The worst is ``prot_data``, at +2.100 ns in
+r106 and +0.547 ns at 7.142 ns.
+
+The table gives the worst endpoint of each class of path in r106, and its
+slack with the same layout and lead timed at 7.142 ns. The ``capture`` and
+``mbist`` modes give the same figures as ``func`` in every class. At fast the
+worst of a class can lie in another group.
+
+====================  =============  ========  ========  ========  ========
+class                 worst group,   slow,     slow,     fast,     fast,
+                      slow           8.695     7.142     8.695     7.142
+                                     ns        ns        ns        ns
+====================  =============  ========  ========  ========  ========
+register to register  ``u_cfg``      +1.544    -0.009    +5.826    +4.273
+macro reads           ``evq_ram``    +1.798    +0.245    +5.939    +4.386
+macro address pins    ``lsp_tab0``   +1.705    +0.152    +5.773    +4.220
+macro data pins       ``lsp_tab0``   +1.841    +0.288    +5.799    +4.246
+macro mask pins       ``lsp_tab0``   +2.421    +0.868    +6.028    +4.475
+macro enables         ``pw_tab1``    +1.981    +0.428    +5.908    +4.355
+macro BIST pins       ``lsp_tab1``   +2.615    +1.062    +6.100    +4.547
+input ports           ``sec_fault``  +1.623    +0.070    +2.892    +1.339
+output ports          ``prot_data``  +2.100    +0.547    +3.127    +1.574
+====================  =============  ========  ========  ========  ========
+
+Release 3.0's layout timed at 7.142 ns would miss by 9 ps, at one endpoint of
+``u_cfg`` (``pstate[0]`` to ``second_data[15]``). The reads, the address and
+data pins and the input ports would keep 0.07 to 0.29 ns at slow.
+The fast corner keeps more than 1.3 ns in every class. Release 4.0 is placed
+and repaired at 7.142 ns from release 3.1's netlist, and the worst paths
+above are the ones that its run record compares with r106.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The lead ``L`` of a macro is the mean latency of the ``clk`` registers less
+the latency of the macro's clock pin, both read late at slow, as the clock
+tree stage counts it. Setup reads the macro's clock late and the capturing
+register's early, 5% each way on the branches that they do not share, so a
+read sees less than ``L``. The Liberty estimate above against r106's read
+slack gives 0.54 ns for ``lsp_tab0`` (+1.826 - 1.288) and 0.65 ns for
+``evq_ram`` (+1.798 - 1.149), where the flow counts 0.812 and 0.838 ns. The
+early capture, the late launch and the read-data wire thus take 0.19 to
+0.27 ns. The clock tree stage makes the lead with delay buffers ahead
+of the register tree. Each nanosecond that it adds to ``L`` reaches a read as
+0.95 / 1.05 = 0.905 ns and costs a path into a macro a full nanosecond,
+because that path is launched late.
+
+For each macro the read bound is the lead at which its worst read in r106
+would have zero slack at 7.142 ns, ``L - (S_read - 1.553) / 0.905``, and the
+input bound is the lead at which its worst input path would, ``L + S_input -
+1.553``. Both take r106's lead ``L`` from the SRAM clock report of its layout
+after the ECO stage, on the router's extraction, and the slacks ``S`` from
+sign-off at slow.
+
+==============  ======  ======  ========  =======  ===================  =======
+macro           lead,   lead,   read,     read     worst input,         input
+                slow    fast    r106      bound    r106                 bound
+==============  ======  ======  ========  =======  ===================  =======
+``cc_bank0``    0.947   0.362   +2.036    0.41     enable +3.573        2.97
+``cc_bank1``    0.949   0.364   +2.045    0.41     enable +3.275        2.67
+``cc_bank2``    1.012   0.427   +2.136    0.37     BIST +3.645          3.10
+``cc_bank3``    1.011   0.425   +2.134    0.37     enable +3.424        2.88
+``sec_tab``     0.797   0.250   +2.964    none     address +1.853       1.10
+``lsp_tab0``    0.812   0.261   +1.826    0.51     address +1.705       0.96
+``lsp_tab1``    0.813   0.262   +1.842    0.49     address +1.716       0.98
+``pw_tab0``     0.973   0.403   +2.100    0.37     address +2.166       1.59
+``pw_tab1``     0.945   0.370   +2.061    0.38     address +1.918       1.31
+``prot_tab``    1.065   0.392   +3.068    none     enable +3.458        2.97
+``evq_ram``     0.838   0.283   +1.798    0.57     data +2.216          1.50
+``actq_ram``    0.934   0.354   +1.828    0.63     address +3.409       2.79
+==============  ======  ======  ========  =======  ===================  =======
+
+The window for 7.142 ns runs from 0.63 ns, the read bound of ``actq_ram``, to
+0.96 ns, the input bound of ``lsp_tab0``. The ``lsp_tab0`` path carries 1.05
+ns of hold-repair delay cells in r106 (the run record of release 3.0), and
+``lsp_tab1``'s worst path 1.28 ns. With that delay off the path, as the hold
+plan below requires, the upper bound becomes ``sec_tab``'s 1.10 ns, whose
+worst address path has no delay cell in that record. At fast the lead is
+0.31 to 0.42 times the slow lead, and every read and input path keeps more
+than 4.2 ns at 7.142 ns, so at fast the lead matters for hold alone (see
+`Hold at the SRAM inputs`_).
+
+Release 3.0 required 0.75 ns, for the slow-corner hold of a data pin driven
+straight from a register. No SRAM input has such a path in r106, whose worst
+hold at an SRAM input at slow is +0.564 ns (``A_DIN[41]`` of ``cc_bank1``),
+so slow hold does not bound the lead.
+
+The clock tree stage adds delay buffers ahead of the register tree only while
+the latest SRAM clock pin leads the register mean by less than
+``sram_clock_offset_min`` on placement estimates, so the setting is a floor
+that raises a shorter lead and leaves a longer one. In r106 that check read
+0.889 ns and added no buffer, and after routing the leads were 0.797 to
+1.065 ns, each inside its own macro's bounds in the table. At those leads the
+walker's tables and the queues keep +0.15 to +0.30 ns at slow on both sides.
+The ``lsp_tab0`` read keeps +0.273 ns and its address +0.152 ns, the
+``evq_ram`` read +0.245 ns, the ``actq_ram`` read +0.275 ns and the
+``sec_tab`` address +0.300 ns. The ``lsp_tab0`` read and address paths
+balance at 0.75 ns, with +0.22 ns each.
+
+The floor is 0.80 ns at the check. Routing took 0.09 ns off the smallest lead
+of r106 (0.889 to 0.797 ns), so a tree built to exactly the floor gives about
+0.71 ns for the latest macro. There the ``lsp_tab0`` read keeps about
++0.18 ns and its address +0.25 ns, inside the window with 0.08 ns to its
+lower bound.
+
+==============================  ================  ================
+clock tree setting (ns)         release 3.0       release 4.0
+==============================  ================  ================
+``sram_clock_offset_min``       0.85              0.80
+``sram_clock_offset_required``  0.75              0.65
+``sram_clock_offset_max``       1.1               0.95
+==============================  ================  ================
+
+The SRAM clock report marks a macro short when its lead is under
+``sram_clock_offset_required``, the read bound rounded up by 20 ps, and over
+when its lead exceeds ``sram_clock_offset_max``, the input bound of
+``lsp_tab0`` rounded down. At r106's leads the report would mark four macros
+over (``cc_bank2``, ``cc_bank3``, ``pw_tab0`` and ``prot_tab``), whose own
+input bounds are 1.59 ns or more. A mark matters on ``sec_tab``,
+``lsp_tab0``, ``lsp_tab1``, ``pw_tab1`` and ``evq_ram``, and the run record
+gives the slack of each marked macro's input paths.
+
+Hold at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold does not depend on the period, and the lead gives the SRAM inputs their
+hold. At fast the lead of r106 is 0.250 to 0.427 ns, while the pins need about
+0.36 ns at fast at sign-off's uncertainty (section *What the pins need at
+fast*), so hold repair still adds delay at some pins. The read data loses the
+lead from its hold, but its hold at fast in r106 is at least +1.44 ns.
+
+Release 3.0's worst setup paths carry the delay cells of hold repair. The
+run record of release 3.0 gives the delay-cell delay on the worst path of each
+group of r97, whose layout r106 signed off.
+
+========================  ===============  ===============
+group                     delay cells,     worst at 7.142
+                          slow (ns)        ns, slow (ns)
+========================  ===============  ===============
+``u_sec_mon``             1.56             +0.070
+``u_cc_rx``               1.33             +0.071
+``lsp_tab1`` pins         1.28             +0.163
+``lsp_tab0`` pins         1.05             +0.152
+output ports              0.94             +0.547
+``u_cfg``                 0.71             -0.009
+lanes                     0.69             +0.420
+``u_act``                 0.67             +0.084
+========================  ===============  ===============
+
+Each of these exceeds what its group has left at 7.142 ns. The delay is more
+than the endpoint itself needs. ``A_ADDR[6]`` of ``lsp_tab0`` keeps +0.739 ns
+of hold at fast with its 1.05 ns of delay cells, and the delay cells of the
+kit take 0.46 to 0.48 times as long at fast as at slow (Liberty), so it would
+keep at least about +0.25 ns without them.
+
+The hold plan of release 4.0 therefore puts delay only on the short path's
+own branch, after the last fork towards a setup endpoint of the long path, and
+never on a segment that a long path shares. Where the short and the long path
+are one path, as from a port to the register at its pin (``sec_fault[51]``
+keeps +0.495 ns of hold at fast behind 1.56 ns of delay cells), the delay is
+sized to that path's own hold at fast and must fit its setup slack at slow.
+The flow's hold repair chooses the places of its delay cells itself and does
+not enforce this plan. The run record gives, for each group's worst setup
+path, its delay-cell delay against r106, and lists the groups whose worst
+path still carries delay cells.
+
+Repair in the flow times hold at the SRAM clock pins with 0.2 ns of
+uncertainty, 0.15 ns above sign-off's 0.05 ns. The extra 0.15 ns is kept. On
+the layout of r106 the router's timing after the ECO stage, on its own
+extraction with the flow's uncertainty, and sign-off's timing, with 0.05 ns,
+give these worst hold slacks at the inputs of each macro at fast:
+
+==============  ==========  ==========  ==========
+macro           router,     sign-off    sign-off
+                0.2 ns      0.05 ns     less router
+==============  ==========  ==========  ==========
+``cc_bank0``    +0.113      +0.198      0.085
+``cc_bank1``    +0.116      +0.195      0.079
+``cc_bank2``    +0.124      +0.245      0.121
+``cc_bank3``    +0.186      +0.295      0.109
+``sec_tab``     +0.349      +0.423      0.074
+``lsp_tab0``    +0.332      +0.372      0.040
+``lsp_tab1``    +0.376      +0.416      0.040
+``pw_tab0``     +0.250      +0.342      0.092
+``pw_tab1``     +0.204      +0.313      0.109
+``prot_tab``    +0.327      +0.391      0.064
+``evq_ram``     +0.354      +0.430      0.076
+``actq_ram``    +0.115      +0.198      0.083
+==============  ==========  ==========  ==========
+
+If both timers read the same delays, sign-off would read 0.15 ns more than the
+router at every macro. It reads 0.040 to 0.121 ns more, so the router reads
+these pins 0.03 to 0.11 ns optimistic at fast. Cut to sign-off's 0.05 ns, the
+flow would repair to a slack that sign-off reads up to 0.11 ns lower, which
+the 0.15 ns margin of repair alone would have to cover. The worst pins of the
+two reports need not be the same pins, and sign-off's cover all four modes.
+The extra uncertainty costs setup only where its delay lands on a shared
+segment, which the rule above forbids.
+
+Power, IR drop and supply current
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power workload stays the bench run ``mbist``, which runs the same cycles
+at 7.142 ns. The energy of each cycle does not change with the clock, so the
+dynamic power scales with the frequency, by 8.695 / 7.142 = 1.2174, and the
+leakage does not.
+
+=============================  ===========  ===========
+power, typical (mW)            r106,        estimate,
+                               115 MHz      140 MHz
+=============================  ===========  ===========
+internal                       74.865       91.144
+switching                      4.068        4.952
+leakage                        0.014        0.014
+total                          78.947       96.11
+of it, macros                  66.244       80.65
+of it, clock network           6.494        7.91
+=============================  ===========  ===========
+
+At 1.2 V the peak of 96.1 mW draws 80.1 mA on each rail. The static drop
+scales with the current. Run r106 reads 0.45% on VDD and 0.43% on VSS at peak,
+and 0.56% and 0.53% at 1.25 times peak, so release 4.0 is expected at about
+0.55% and 0.52% at peak and 0.68% and 0.65% at 1.25 times peak, against the
+limit of 2%. The worst grid element of r106, a Metal1 rail of VDD, carries
+50.2% of its limit at 78.95 mW and reaches it at 157.3 mW. At 96.1 mW it is
+expected at 61% of the limit, and the first limit stays 1.64 times above the
+estimated peak and above the grid's design point of 150 mW. The IR drop and
+the supply current are measured on the 140 MHz run.
+
+Spare cells at 7.142 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 keeps release 3.0's module lattice and module contents, so every
+standard cell stands within 250 um of a module, the gates are tied open and
+the spare flops are in the chains. A spare at 250 um adds 0.700 ns as a
+buffer and 1.267 ns as an OAI21 on r106's extraction (section *Delay of a
+spare*). At 7.142 ns the worst path of each group below keeps neither. The
+share of endpoints whose slack would still exceed them, from r106 at 7.142
+ns:
+
+========================  =========  ==========  ==========  ==========
+group                     endpoints  worst at    over 0.700  over 1.267
+                                     7.142 ns    ns          ns
+========================  =========  ==========  ==========  ==========
+``u_cfg``                 1,297      -0.009      91.2%       81.0%
+``u_sec_mon``             402        +0.070      78.4%       53.5%
+``u_cc_rx``               313        +0.071      93.0%       80.2%
+``u_act``                 544        +0.084      73.9%       63.4%
+``u_walker`` macro pins   928        +0.152      95.4%       85.1%
+``u_prot``                3,742      +0.157      97.6%       94.0%
+``u_seq``                 337        +0.245      82.2%       72.7%
+``u_walker``              3,324      +0.269      79.0%       69.2%
+lanes 0 to 3              4,237      +0.420      88.8% to    83.2% to
+                                                 95.2%       85.5%
+output ports              158        +0.547      99.4%       60.1%
+``u_seq`` macro pins      107        +0.663      98.1%       83.2%
+========================  =========  ==========  ==========  ==========
+
+The groups are those of the spare-delay report, which files each port input
+under the unit of its register. The macro pins of the lanes, ``u_prot`` and
+``u_act`` keep +1.72 ns or more and ``u_mbist`` +3.02 ns. ``make
+spare-delay`` gives these shares on release 4.0's routed layout, and
+*Congo-FPE integration notes* names the groups whose fixes need base layers.
+
+Checks
+~~~~~~
+
+The run of release 4.0 checks the SRAM clock report against the window above
+at both corners, sign-off's slack on the read and input paths of each macro,
+and each group's worst setup path with its delay-cell delay against r106. The
+power, IR drop and supply current are measured on the bench run ``mbist`` at
+7.142 ns, MBIST passes on the final netlist at the same period, and the scan
+shift passes at 40 ns. The abstract is compared with release 3.0's, pins, shapes, taps and
+antenna figures included.
