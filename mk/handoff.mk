@@ -40,7 +40,7 @@ HANDOFF_KEEPOUT := $(shell sed -n 's/^set keepout_size //p' flow/config.tcl)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef) $(HANDOFF_SPEF) \
     $(HANDOFF_MODES:%=$(HANDOFF)/$(DESIGN)_%.sdc) $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib)
 HANDOFF_REPORTS := $(addprefix $(HANDOFF)/$(DESIGN)_,timing.rpt ir.rpt em.rpt)
-HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(HANDOFF_DEF) --corners $(HANDOFF_MODEL_CORNERS) \
+HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(HANDOFF_DEF) --design $(LAYOUT_DESIGN) --corners $(HANDOFF_MODEL_CORNERS) \
     --spef-corners $(HANDOFF_SPEF_CORNERS) --modes $(HANDOFF_MODES) --run $(LAYOUT_RUN) \
     --settings flow/config.tcl --signoff-config $(LAYOUT_CONFIG) \
     --taps $(HANDOFF_TAPS) --tap-layer $(HANDOFF_TAP_LAYER) --keepout $(HANDOFF_KEEPOUT) \
