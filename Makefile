@@ -30,8 +30,15 @@ SOURCES := .
 SOURCE_INPUTS := $(CHECKOUT_INPUTS)
 endif
 
-# core clock period of the grade: 115 MHz up to release 3.1, 140 MHz for release 4.0
-CLK_PERIOD_NS ?= 8.695
+# Core clock period of the grade: 115 MHz up to release 3.1, 140 MHz for release 4.0. The layout
+# stages take their release's period whatever is given, so that the checks of one grade, which
+# set CLK_PERIOD_NS, never rebuild a layout of the other.
+ifeq ($(RELEASE),4.0)
+STAGE_PERIOD_NS := 7.142
+else
+STAGE_PERIOD_NS := 8.695
+endif
+CLK_PERIOD_NS ?= $(STAGE_PERIOD_NS)
 export CLK_PERIOD_NS
 RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SOURCES)/design.json)
 
@@ -71,7 +78,7 @@ finish: $(BUILD)/final/$(DESIGN).gds
 define stamp
 $(BUILD)/$(1)/inputs.sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@draft=$$@.$$$$$$$$; { echo "$(TOOL_VERSIONS) threads $(THREADS) period $(CLK_PERIOD_NS)"; sha256sum $(2); } > $$$$draft; \
+	@draft=$$@.$$$$$$$$; { echo "$(TOOL_VERSIONS) threads $(THREADS) period $(STAGE_PERIOD_NS)"; sha256sum $(2); } > $$$$draft; \
 	    if cmp -s $$$$draft $$@; then rm $$$$draft; else mv $$$$draft $$@; fi
 endef
 
@@ -80,7 +87,7 @@ $(call stamp,$(1),$(2) $(3) $(SETTINGS))
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
 	@rm -f $$@
 	@echo "$(1): $(firstword $(2))"
-	@STAGE_DIR=$(BUILD)/$(1) INPUT=$(firstword $(3)) NETLIST=$(BUILD)/synth/$(DESIGN).v SDC=$(SDC) \
+	@STAGE_DIR=$(BUILD)/$(1) INPUT=$(firstword $(3)) NETLIST=$(BUILD)/synth/$(DESIGN).v SDC=$(SDC) CLK_PERIOD_NS=$(STAGE_PERIOD_NS) \
 	    $(PNR_RUN) $(firstword $(2)) > $(BUILD)/$(1)/log 2>&1 || { tail -20 $(BUILD)/$(1)/log; rm -f $$@; exit 1; }
 	@$(UNMATCHED_CONSTRAINTS) $(BUILD)/$(1)/log || { rm -f $$@; exit 1; }
 endef
@@ -99,7 +106,7 @@ $(V30)/src/design.json: $(V30)/source/inputs.sha256
 	@python3 scripts/eco_source.py --reverse $(V30)/src $(V31_PATCHES) $(if $(FAULT),--plant $(FAULT))
 
 # synthesis, at the grade's period unless a release takes another's netlist
-SYNTH_PERIOD_NS ?= $(CLK_PERIOD_NS)
+SYNTH_PERIOD_NS ?= $(STAGE_PERIOD_NS)
 $(eval $(call stamp,synth,tools/synth.tcl $(SOURCE_INPUTS) $(CONSTRAINTS)))
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256 $(SOURCES)/design.json
 	@echo "synth: $(words $(RTL)) files"
@@ -349,6 +356,14 @@ $(V40)/design.json: design.json scripts/grade_design.py
 	@python3 scripts/grade_design.py design.json clk $(V40_PERIOD) $@
 v40-%: $(BUILD)/floorplan/$(DESIGN).odb $(V40)/design.json
 	@$(V40_MAKE) $*
+
+# picture of release 4.0's routed layout
+.PHONY: v40-image
+v40-image: flow/image.tcl
+	@test -s $(V40)/eco/$(DESIGN).def || { echo "v40-image: no routed layout in $(V40)/eco (make v40-finish)"; exit 1; }
+	@DEF=$(V40)/eco/$(DESIGN).def IMAGE=doc/layout_v40.png $(IMAGE_RUN) flow/image.tcl > $(V40)/eco/image.log 2>&1 \
+	    || { tail -20 $(V40)/eco/image.log; exit 1; }
+	@test -s doc/layout_v40.png
 
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan scan grid gplace place cts route final check)

@@ -11,7 +11,7 @@ $(eval $(call stamp,nonrev/synth,tools/synth.tcl $(V30)/source/inputs.sha256 $(C
 $(NONREV)/synth/$(DESIGN).v: $(NONREV)/synth/inputs.sha256 $(V30)/src/design.json
 	@echo "nonrev synth: $(words $(NONREV_RTL)) files"
 	@rm -rf $@ $@.new $(@D)/stages
-	@$(SYNTH_RUN) $@.new $(SDC) $(NONREV_RTL) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@CLK_PERIOD_NS=$(STAGE_PERIOD_NS) $(SYNTH_RUN) $@.new $(SDC) $(NONREV_RTL) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	@grep -E '^(cells|registers|area) ' $(@D)/log > $(@D)/cells.rpt
 	@cat $(@D)/cells.rpt
 	@mv $@.new $@
@@ -39,7 +39,7 @@ $(eval $(call stamp,nonrev/eco,$(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN)
 $(NONREV)/eco/$(DESIGN).odb: $(NONREV)/eco/inputs.sha256
 	@find $(@D) -mindepth 1 ! -name inputs.sha256 -delete
 	@echo "nonrev eco: $(BUILD)/eco/$(DESIGN).odb"
-	@STAGE_DIR=$(@D) INPUT=$(BUILD)/eco/$(DESIGN).odb START_SPEF=$(BUILD)/eco/$(DESIGN).spef SDC=$(SDC) \
+	@STAGE_DIR=$(@D) INPUT=$(BUILD)/eco/$(DESIGN).odb START_SPEF=$(BUILD)/eco/$(DESIGN).spef SDC=$(SDC) CLK_PERIOD_NS=$(STAGE_PERIOD_NS) \
 	    CONE=$(NONREV)/cones/cone.tcl ECO_HOOK=$(ECO_HOOK) $(PNR_RUN) flow/nonrev_eco.tcl \
 	    > $(@D)/log 2>&1 || { tail -20 $(@D)/log; rm -f $@; exit 1; }
 	@$(UNMATCHED_CONSTRAINTS) $(@D)/log || { rm -f $@; exit 1; }

@@ -10,7 +10,7 @@ $(eval $(call stamp,v31/synth,tools/synth.tcl $(CHECKOUT_INPUTS) $(CONSTRAINTS))
 $(V31)/synth/$(DESIGN).v: $(V31)/synth/inputs.sha256
 	@echo "v31 synth: $(words $(V31_RTL)) files"
 	@rm -rf $@ $@.new $(@D)/stages
-	@$(SYNTH_RUN) $@.new $(SDC) $(V31_RTL) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@CLK_PERIOD_NS=$(STAGE_PERIOD_NS) $(SYNTH_RUN) $@.new $(SDC) $(V31_RTL) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	@grep -E '^(cells|registers|area) ' $(@D)/log > $(@D)/cells.rpt
 	@cat $(@D)/cells.rpt
 	@mv $@.new $@
