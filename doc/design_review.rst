@@ -32,9 +32,12 @@ and release 3.0's sources, records and sign-off configurations, by working the
 disable command through every order of requests on one group, the command
 queue, the ``id`` read path, equivalence and the timing budget, by reading
 alone; it saw no routed database, so U3 and U5 were worked from the flow
-scripts. Each
+scripts. Findings V1 to V5 come from the review of the release 4.0 plan, made
+by one reviewer on the requirements, the plan, the locked limits and
+testbench of the 140 MHz grade, releases 3.0 and 3.1's sources, records and
+configurations and the SRAM Liberty tables, by reading alone. Each
 finding is a failing case worked step by step. Each fix of R1 to G8, of P1
-to P5, of T1 to T4 and of U1 to U5 is part of the specification, and each fix of E1 to E12 is part of the
+to P5, of T1 to T4, of U1 to U5 and of V1 to V5 is part of the specification, and each fix of E1 to E12 is part of the
 supply EM check or the grid. Tests are the testbench runs, named by their ``+test`` argument.
 The first review also recomputed, and found consistent, the macro area and
 outline, the pins per edge, the SRAM read path, the port budgets, the derating
@@ -62,6 +65,14 @@ reason-3 command), evaluations after the disable seeing the group disabled,
 re-enabling, a disable that changes the members, the ``id`` term built from
 registers, and setup budgets of +0.277 ns for ``u_cfg`` and +0.475 ns for
 ``u_prot`` with the slowest spare at 250 um.
+The review of the release 4.0 plan found sound the setup estimates at
+7.142 ns from release 3.0's group table, the port budgets in nanoseconds
+against the mean arrival, SRAM hold at the fast corner, the tick dividers'
+widths and reset values, the walk budget of 30 us, IR near 0.68% at 1.25
+times a 96 mW peak, the first EM limit at 157.3 mW and the shift input
+budget. It did not check the command's reading of a pending row beyond the
+lock check, the capture and MBIST group slacks, the queue macros' own leads
+or the hand-off scripts.
 
 .. list-table::
    :header-rows: 1
@@ -712,3 +723,63 @@ registers, and setup budgets of +0.277 ns for ``u_cfg`` and +0.475 ns for
        spare buffer.
      - sign-off's electrical check on release 3.1 (run r107), and
        ``make v31-estimate-fails`` (a ninth load on ``_03782_`` refused)
+   * - V1
+     - Folding release 3.1 into ``rtl/`` and ``tb/`` breaks the sign-off of
+       releases 2.1, 3.0 and 3.1: release 2.1's netlist (version 2) meets a
+       bench that expects version 3, release 3.0's fault
+       ``nonrev_id_version`` finds ``8'd3`` where it replaces ``8'd2``, and
+       release 3.1's forward copy stops on patches that already apply.
+     - serious
+     - Releases 2.1 and 3.0 share a copy with release 3.1's patches reversed
+       (``make v30-src``), release 2.0 takes it with release 2.1's two
+       patches also reversed, and releases 3.1 and 4.0 read the checkout.
+       Each configuration points its design description and macro models at
+       its release's sources, and the mutants of release 2.1 are planted in
+       the copy after the reversal (``make v30-src FAULT=...``).
+     - run r109: the routed DEFs of releases 2.0, 2.1, 3.0 and 3.1 rebuilt
+       from the folded tree are byte for byte those of r104 to r107, and the
+       mutants' patches apply to the copy; the faults of releases 2.1 and 3.0
+       in a whole ``make signoff`` are not run yet
+   * - V2
+     - The locked open row ``*`` matches every configuration, so a miss of
+       releases 2.0 to 3.1 would end as SIGNOFF OPEN with exit 0 and
+       ``make signoff`` would go on.
+     - serious
+     - ``tb/pending`` narrows the row to items of ``congo_fpe_140``; the
+       earlier releases have no row, and ``make signoff`` requires SIGNOFF
+       PASS of each.
+     - the lock check (continuous integration); a whole ``make signoff`` with
+       the narrowed list is not run yet
+   * - V3
+     - The read budget leaves out clock OCV: setup reads the capturing
+       flop's latency early, so a 0.76 ns lead is worth about 0.57 ns, and
+       after a 512x32 read about 0.10 ns is left at 7.142 ns.
+     - moderate
+     - The lead window is derived in the specification with launch late and
+       capture early on the unshared branches, from r106's read and input
+       paths: required 0.65 ns, planned 0.80 ns, at most 0.95 ns at the slow
+       corner, set in the flow's settings of the grade.
+     - the SRAM clock report of release 4.0 against the window, and sign-off's
+       slack on the read groups (run r112)
+   * - V4
+     - No spare fits a critical endpoint at 140 MHz: every group keeps
+       +0.61 ns or less against 0.70 ns for a buffer and 1.27 ns for an
+       OAI21 at 250 um.
+     - moderate
+     - The specification gives, for each endpoint group, the share of
+       endpoints whose slack exceeds the nearest module's delay, and the
+       integration notes name the groups where a fix needs base layers.
+     - the spare-delay report of release 4.0's routed layout (run r112)
+   * - V5
+     - Power and MBIST could be measured at 115 MHz, since the bench's clock
+       is 8.695 ns unless a period is given and the four-state bench states
+       8.695 ns.
+     - moderate
+     - The grade's design description gives ``clk`` 7.142 ns, so every bench
+       run of sign-off, the power workload and MBIST included, runs at
+       140 MHz, and the MBIST fault run takes the grade's period. The
+       four-state bench is part of the locked testbench and keeps its own
+       8.695 ns, which is listed as open.
+     - the power check's window and the bench's MBIST run on the final
+       netlist at 7.142 ns (run r112); the four-state run stays open in
+       ``tb/pending``

@@ -367,8 +367,17 @@ times peak, and the run of the grade measures both.
 Release 4.0 has base layers of its own, so a metal-only change of release 3.0
 or 3.1 does not apply to it, and its own changes follow section *Metal-only
 changes* on its layout. At 7.142 ns a spare 250 um away no longer fits the
-worst path of the critical groups. The endpoint groups in which such a fix
-needs base layers are named here from release 4.0's routed layout.
+worst path of the critical groups. On release 4.0's routed layout (run
+r112, ``make spare-delay``) a spare 250 um away adds 0.644 ns as a buffer and
+1.153 ns as an OAI21, and 1,621 setup endpoints in 14 groups have less slack
+than the OAI21. The worst endpoints of ``u_seq``, ``u_walker``, ``u_act``,
+``u_cfg``, ``u_prot``, ``u_sec_mon`` and the four lanes keep 0.342 to
+0.611 ns, less than even the buffer, so a fix on those paths needs base
+layers. The output ports (0.664 ns) and the macro pins of the walker,
+``u_act`` and ``u_seq`` (0.752 to 1.078 ns) take a nearby buffer at their
+worst endpoints but no slower spare. ``u_cc_rx``, ``u_mbist`` and the macro
+pins of the lanes and of ``u_prot`` keep more than the OAI21 at every
+endpoint.
 
 Port timing
 -----------

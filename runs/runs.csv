@@ -79,3 +79,7 @@ r105,v31-metal.rst,sign-off,0.326,0.000,0.081,0,0,2398685,release 2.1 ECO in the
 r106,v31-metal.rst,sign-off,1.676,0.000,0.084,0,0,2410861,release 3.0 in the same make signoff; routed DEF equal to r97's; SIGNOFF PASS with 30 checks; setup +1.544 ns hold +0.072 ns; 78.95 mW; own checks 13 of 13
 r107,v31-metal.rst,sign-off,1.542,0.000,0.072,0,0,2410861,release 3.1 in the same make signoff (sign-off figures: no router timing runs in the metal stage); 0 cells added removed resized or moved; 24 nets rerouted; SIGNOFF PASS with 31 checks (frozen and goals among them); setup +1.542 ns hold +0.072 ns; 78.95 mW; IR 0.45% at peak; first EM limit 157.3 mW; masks changed Metal2-4 and Via1-3; own checks 16 of 16
 r108,v31-metal.rst,release run,1.542,0.000,0.072,0,0,2410861,signoff --release on the result of r107 at e51f1de with its record committed; SIGNOFF PASS with 32 checks; faults 17 of 17; record 19 of 19
+r109,v40-grade.rst,GDS,,,,,,,releases 2.0 2.1 3.0 and 3.1 rebuilt from the folded sources (b5ac44a's tree); each routed DEF byte for byte that of r104 to r107; release 4.0's netlist byte for byte release 3.1's of r107
+r110,v40-grade.rst,sign-off (part),0.302,0.000,0.022,0,0,2424375,release 4.0 first layout at 7.142 ns (router's figures after the ECO stage); signoff --only slack electrical clocks: setup -0.007 ns at u_sec_mon.event_section[2] in func capture and mbist; hold +0.097 ns; electrical and clocks passed
+r111,v40-grade.rst,sign-off (part),0.318,0.000,-0.023,0,0,2428116,ECO rounds on the extraction scaled as sign-off scales it (router's figures on the scaled extraction); signoff --only slack electrical clocks: all passed; setup +0.342 ns hold +0.094 ns
+r112,v40-grade.rst,sign-off,0.318,0.000,-0.023,0,0,2428116,release 4.0 with the specification's lead window (make signoff-v40 --record in the working checkout); SIGNOFF PASS with 30 checks; setup +0.342 ns hold +0.094 ns; 92.72 mW; IR 0.55% at peak; own checks 10 of 14 (em-check layout-check handoff pin-table failed)

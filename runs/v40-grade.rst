@@ -1,0 +1,223 @@
+Release 4.0: the 140 MHz grade
+==============================
+
+Release 4.0 is release 3.1's function laid out afresh for a core clock of
+7.142 ns, on release 3.0's outline, macro places, pins, port cells and port
+wires, grid, taps and spare lattice. It starts from release 3.1's netlist,
+the checkout synthesized with the 115 MHz constraints, so that every port net
+has the cells that the pin table gives it, and it is placed and repaired at
+7.142 ns. The runs below are r109 to r112 of ``runs/runs.csv``. The
+specification's section *Release 4.0* holds the budgets, the SRAM lead window
+and the hold plan.
+
+Runs
+----
+
+========  ====================================================================
+run       what it decided
+========  ====================================================================
+r109      the layouts of releases 2.0, 2.1, 3.0 and 3.1 rebuilt from the
+          folded sources (``make finish nonrev v3-finish``, ``make v31``):
+          each routed DEF is byte for byte the one of r104 to r107, and
+          release 4.0's netlist is byte for byte release 3.1's of r107
+r110      first layout of release 4.0 (``make v40-eco``), with release 3.0's
+          lead window: sign-off's slack, electrical and clock checks failed
+          setup by 7 ps on one endpoint, ``u_sec_mon.event_section[2]``, in
+          func, capture and MBIST; hold +0.097 ns; the router's last ECO
+          round had read +0.302 ns there
+r111      the ECO rounds time each corner on the extraction scaled as
+          sign-off scales it (1.12 at slow, 0.88 at fast): the same checks
+          passed, setup +0.342 ns, hold +0.094 ns
+r112      the lead window of the specification (the tree takes one delay
+          buffer, as in r111), then ``make signoff-v40
+          SIGNOFF_FLAGS=--record`` in the working checkout, layout from
+          0048939: SIGNOFF PASS with 30 checks; 10 of the 14 own checks passed,
+          and em-check, layout-check, handoff and pin-table failed
+========  ====================================================================
+
+No ``make signoff`` of a clean clone has run with release 4.0, so the
+releases have not yet been signed off together from one checkout, and no
+release run of release 4.0 has been made.
+
+Runs r110 and r111 were made before the specification's section *Release
+4.0* was written, from release 3.0's settings; the window derived there
+leaves the tree of r111 as it was.
+
+Cause and fix of the setup miss
+-------------------------------
+
+On r110 the miss was a ``sg13g2_nand4_1`` in ``u_sec_mon``'s round-robin
+pick that drives one load over a long wire. The router's nominal extraction
+gave the net 93 fF and the cell 1.408 ns, sign-off 104.6 fF and 1.672 ns,
+because sign-off scales the capacitance of its nominal extraction by 1.12 at
+the slow corner (the ``*C_UNIT`` of its SPEF). At 8.695 ns the ECO's setup
+margin of 0.3 ns covered that difference. At 7.142 ns the path stood at the
+margin, so the last round stopped and sign-off read it 0.31 ns worse.
+
+The ECO stage of the grade now writes its extraction once and reads it at
+each corner with sign-off's scale. Its first round then read -0.383 ns, the
+rounds upsized and buffered 345 cells and 447 sizes in all, and the third
+round ended at +0.317 ns on the scaled extraction. The earlier releases read
+the extraction unscaled, as before, so their layouts do not change.
+
+.. code-block:: text
+
+    r110  fail setup/func/slow_1p08V_125C: -0.007235 ns (at least 0),
+          u_sec_mon.sampled[1]$_DFF_PN0_/Q to u_sec_mon.event_section[2]$_DFFE_PN0P_/D
+    r111  PASS  slack  59 of 59 items passed
+          figures: period_ns=7.142 setup_slack_ns=0.34159 hold_slack_ns=0.093917
+
+Endpoint groups against release 3.0
+-----------------------------------
+
+The worst setup path of each group on the router's nominal extraction of
+each routed layout at the slow corner (``make endpoint-groups``, ``make
+path-summary``): r106's layout at 8.695 ns against release 4.0's at
+7.142 ns. The period takes 1.553 ns off every group, and the change column
+gives what 4.0 gained or lost beyond that. Delay cells are the hold-repair
+cells on the worst path, r106's first. The nominal extraction reads higher
+than sign-off at the slow corner, so the slacks stand above sign-off's.
+
+=========================  ========  ========  ========  ============  ============================================================
+group                      r106      4.0       change    delay cells   cause of the change beyond the period
+                           (ns)      (ns)      (ns)      (ns)
+=========================  ========  ========  ========  ============  ============================================================
+``u_act``                  +1.676    +0.431    +0.308    0.667, 0.000  the worst path is now the queue read into the collar (2 stages); r106's had 0.667 ns of delay cells
+``u_sec_mon``              +1.679    +0.621    +0.495    1.531, 0.000  no delay cell on the worst path, 1.531 ns on r106's
+``u_cc_rx``                +1.709    +1.219    +1.063    1.322, 0.000  no delay cell on the worst path, 1.322 ns on r106's
+``lsp_tab0`` pins          +1.713    +0.737    +0.577    1.376, 0.000  no delay cell on the worst path, 1.376 ns on r106's
+``u_cfg``                  +1.722    +0.366    +0.197    0.705, 0.677  0.48 ns shorter data path
+``u_prot``                 +1.773    +0.358    +0.138    0.000, 0.000  0.25 ns shorter data path
+``lsp_tab1`` pins          +1.789    +0.779    +0.543    1.336, 1.026  0.31 ns less delay-cell delay
+``u_seq``                  +1.862    +0.445    +0.136    0.000, 0.000  the same queue read
+``u_walker``               +1.906    +0.459    +0.106    0.000, 0.000  the worst path is now the lsp_tab1 read (2 stages)
+``sec_tab`` pins           +1.940    +0.771    +0.384    0.719, 0.710  0.46 ns shorter data path
+ports                      +1.950    +0.579    +0.182    0.918, 1.110  under 0.2 ns
+``pw_tab1`` pins           +2.071    +0.843    +0.325    0.731, 0.000  no delay cell on the worst path, 0.731 ns on r106's
+``u_lane[0]``              +2.076    +0.633    +0.110    0.000, 0.000  the same bank read
+``u_lane[1]``              +2.083    +0.625    +0.095    0.000, 0.000  the same bank read
+``u_lane[3]``              +2.125    +0.624    +0.052    0.685, 0.000  the same bank read
+``u_lane[2]``              +2.133    +0.637    +0.057    0.000, 0.000  the same bank read
+``evq_ram`` pins           +2.276    +1.080    +0.357    1.310, 1.223  0.44 ns shorter data path
+``pw_tab0`` pins           +2.289    +1.092    +0.356    0.000, 0.000  1.44 ns shorter data path to another pin
+spares                     +2.335    +1.730    +0.948    0.441, 0.254  0.77 ns shorter reset path
+``u_lane[1]`` bank pins    +3.397    +1.866    +0.022    0.000, 0.000  under 0.2 ns
+``actq_ram`` pins          +3.456    +1.038    -0.865    0.703, 0.681  0.84 ns longer data path
+``prot_tab`` pins          +3.552    +2.005    +0.006    0.000, 0.000  under 0.2 ns
+``u_lane[3]`` bank pins    +3.575    +1.971    -0.051    0.000, 0.000  under 0.2 ns
+``u_lane[0]`` bank pins    +3.690    +2.346    +0.209    0.000, 0.366  another pin (``A_ADDR[1]`` for ``A_MEN``)
+``u_lane[2]`` bank pins    +3.807    +2.019    -0.235    0.625, 0.698  under 0.3 ns
+``u_mbist``                +4.408    +2.591    -0.264    0.381, 1.900  1.52 ns more delay cells on the reset path
+``u_rst_ctrl``             +5.414    +1.290    -2.571    0.000, 3.561  3.56 ns of delay cells on the reset release
+``u_tap``                  +7.307    +5.862    --        0.000, 0.000  a ``jtag_tck`` path, timed at 40 ns in both grades
+=========================  ========  ========  ========  ============  ============================================================
+
+The hold-repair delay cells that release 3.0 carried on its worst paths of
+``u_sec_mon``, ``u_cc_rx``, ``lsp_tab0`` and ``pw_tab1`` are gone from
+release 4.0's, so those groups lost less than the period. The queue and bank
+reads into the collars and the walker's capture registers, two-stage paths
+that no placement shortens, are now the worst register groups, as the
+specification's read budget gives them. The reset release in ``u_rst_ctrl``
+and ``u_mbist`` took delay cells on paths with slack to spare.
+
+The SRAM lead after the ECO stage (``sram_clock.rpt``) is 0.879 to 1.140 ns
+at the slow corner, against 0.797 to 1.065 ns on r106.
+
+Sign-off of r112
+----------------
+
+.. code-block:: text
+
+    PASS  slack        59 of 59 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          13 of 13 items passed
+    PASS  faults       17 of 17 items passed
+    figures: bench_walk_cycles=3086 bench_ais_cycles=9 synth_cells=28454 power_mw=92.718
+             period_ns=7.142 setup_slack_ns=0.34159 hold_slack_ns=0.093917
+    SIGNOFF PASS congo_fpe_140: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+========================  ================  ================  ==============
+figure                    r106 (8.695 ns)   r112 (7.142 ns)   plan of 4.0
+========================  ================  ================  ==============
+setup slack               +1.544 ns         +0.342 ns         0 or more
+hold slack                +0.072 ns         +0.094 ns         0 or more
+peak power (MBIST)        78.95 mW          92.72 mW          about 96 mW
+IR drop at peak, VDD      0.45%             0.55%             about 0.55%
+IR drop at 1.25 x peak    0.56%             0.68%             about 0.68%
+cell area                 787,400 um2       804,660 um2
+wire length               3.204 m           3.315 m
+EM limit first reached    157.3 mW          115.4 mW          150 mW or more
+========================  ================  ================  ==============
+
+The power came out 3.5% under the estimate, which scaled r106's dynamic power
+with the frequency. Peak IR drop equals the estimate.
+
+Own checks of r112
+------------------
+
+Passed: scan shift (8 chains, 1,330 shift cycles at 40 ns), the four-state
+run (RTL and routed netlist, at the bench's 8.695 ns), the MBIST run with a
+stuck bit in each macro (at 7.142 ns), density, clock gating, the spare
+check (6 groups, 68 modules), the capture of the 136 spare flops, the spare
+splice (no routing violation), the spare delay and the endpoint groups.
+
+Failed, each listed in ``tb/pending``:
+
+- pin-table: the clk port net. The tree adds its SRAM lead buffer,
+  ``clock_delay_0``, between the ``clk`` pin and the register tree's root,
+  so ``clkbuf_0_clk`` is no longer on the port net and the router wires the
+  port anew. Release 3.0's tree reached its lead without a buffer (0.889 ns
+  at the check against 0.85 ns), and at 7.142 ns the lead without a buffer is
+  0.765 ns against the grade's floor of 0.80 ns. Either a floor inside the
+  window at or below 0.765 ns, or the delay buffer behind the root, keeps the
+  port net. Neither has been run.
+- handoff: for the same cause, the abstract differs from release 3.0's in the
+  clk pin's 11 antenna figures alone. Its mode constraints first failed
+  because the check held them to the checkout's 8.695 ns description; given
+  the grade's description (a9fe1af), all four pass.
+- em-check: a VSS Metal1 rail at y = 729.54 um, between the stacks at
+  x = 459.08 and 559.08 um, carries 0.1237 mA, 80.3% of the limit at peak
+  power, and reaches it at 115.4 mW. Three clock buffers of drive 16
+  (``sram_clock_feeder_0``, ``clkbuf_2_0_0_clk``, ``clkbuf_0__00911_``) and
+  the bank's SRAM clock buffer stand within 40 um on that rail. Release 3.0's
+  worst element reached the limit at 157.3 mW. Padding or placement rules for
+  the clock tree's largest buffers have not been tried.
+- layout-check: utilization 54.5% against 54.0% within half a point, after
+  the repair at 7.142 ns, and 21.18 um of Metal3 at 0.2 um on
+  ``clknet_1_0_0_clk`` near (1750, 669) um that the trunk redraw left narrow.
+
+The pin-table check of r112 first ran with ``CLK_PERIOD_NS=7.142`` passed
+down to the make of release 2.0's layout, whose stamps then rebuilt it at
+7.142 ns. Each layout stage now takes its release's period whatever is
+given (99d4aaf), and release 2.0's layout rebuilt from that change is r104's
+byte for byte. The pin table of release 4.0 read afterwards differs in the
+clk port alone.
+
+Spare delay of r112
+-------------------
+
+``make spare-delay`` on r112's layout and extraction: a spare 250 um away
+adds 0.644 ns as a buffer and 1.153 ns as an OAI21 at the slow corner.
+
+.. code-block:: text
+
+    group                        endpoints  worst ns  under
+    u_seq                              337     0.342     71
+    u_walker                          3324     0.349    520
+    u_act                              544     0.353    112
+    u_cfg                             1296     0.384    156
+    u_prot                            3741     0.394     94
+    u_sec_mon                          402     0.483     90
+    u_lane[0] to u_lane[3]       1059-1060  0.548-0.611  113-123
+    output ports                       158     0.664     59
+    u_walker macro pins                928     0.752     46
+    u_act macro pins                   107     0.955      8
+    u_seq macro pins                   107     1.078      3
+    groups under the delay: 14, endpoints under the delay: 1621
+
+Not run
+-------
+
+``make signoff`` of a clean clone with all five releases, and the release
+run of release 4.0, are not run. The faults of releases 2.1 and 3.0 as
+planted in the shared copy have not run in a sign-off.
