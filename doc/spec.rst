@@ -2331,16 +2331,19 @@ The ``lsp_tab0`` read keeps +0.273 ns and its address +0.152 ns, the
 ``sec_tab`` address +0.300 ns. The ``lsp_tab0`` read and address paths
 balance at 0.75 ns, with +0.22 ns each.
 
-The floor is 0.80 ns at the check. Routing took 0.09 ns off the smallest lead
-of r106 (0.889 to 0.797 ns), so a tree built to exactly the floor gives about
-0.71 ns for the latest macro. There the ``lsp_tab0`` read keeps about
-+0.18 ns and its address +0.25 ns, inside the window with 0.08 ns to its
-lower bound.
+The floor is 0.75 ns at the check, where the ``lsp_tab0`` read and address
+paths balance. The tree of release 4.0 reaches 0.765 ns there with no delay
+buffer. A floor of 0.80 ns, tried first (run r112), added one delay buffer
+between the ``clk`` pin and the register tree's root, which changed the
+cells and wire of the ``clk`` port net from release 2.0's and with them the
+pin's antenna figures. Routing took 0.09 ns off the smallest lead of r106
+(0.889 to 0.797 ns), so a tree at the floor gives about 0.67 to 0.68 ns for
+the latest macro, inside the window with about 0.03 ns to its lower bound.
 
 ==============================  ================  ================
 clock tree setting (ns)         release 3.0       release 4.0
 ==============================  ================  ================
-``sram_clock_offset_min``       0.85              0.80
+``sram_clock_offset_min``       0.85              0.75
 ``sram_clock_offset_required``  0.75              0.65
 ``sram_clock_offset_max``       1.1               0.95
 ==============================  ================  ================

@@ -242,8 +242,10 @@ set track_pitch_y 0.42
 if {[info exists ::env(RELEASE)] && $::env(RELEASE) eq "4.0"} {
     set eco_cap_scales {slow 1.12 fast 0.88}
     # SRAM lead window at 7.142 ns: the queue reads need 0.63 ns and the lsp_tab address path
-    # leaves room for 0.96 ns, with launch late and capture early on the unshared branches
+    # leaves room for 0.96 ns, with launch late and capture early on the unshared branches. The
+    # tree reaches 0.765 ns with no delay buffer, and a buffer on the clk port net would change
+    # release 2.0's port cells and wire, so the floor stays under that.
     set sram_clock_offset_required 0.65
-    set sram_clock_offset_min 0.80
+    set sram_clock_offset_min 0.75
     set sram_clock_offset_max 0.95
 }
