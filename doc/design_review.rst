@@ -757,10 +757,10 @@ or the hand-off scripts.
      - moderate
      - The lead window is derived in the specification with launch late and
        capture early on the unshared branches, from r106's read and input
-       paths: required 0.65 ns, planned 0.80 ns, at most 0.95 ns at the slow
+       paths: required 0.65 ns, planned 0.75 ns, at most 0.95 ns at the slow
        corner, set in the flow's settings of the grade.
      - the SRAM clock report of release 4.0 against the window, and sign-off's
-       slack on the read groups (run r112)
+       slack on the read groups (runs r112 and r113)
    * - V4
      - No spare fits a critical endpoint at 140 MHz: every group keeps
        +0.61 ns or less against 0.70 ns for a buffer and 1.27 ns for an

@@ -83,3 +83,4 @@ r109,v40-grade.rst,GDS,,,,,,,releases 2.0 2.1 3.0 and 3.1 rebuilt from the folde
 r110,v40-grade.rst,sign-off (part),0.302,0.000,0.022,0,0,2424375,release 4.0 first layout at 7.142 ns (router's figures after the ECO stage); signoff --only slack electrical clocks: setup -0.007 ns at u_sec_mon.event_section[2] in func capture and mbist; hold +0.097 ns; electrical and clocks passed
 r111,v40-grade.rst,sign-off (part),0.318,0.000,-0.023,0,0,2428116,ECO rounds on the extraction scaled as sign-off scales it (router's figures on the scaled extraction); signoff --only slack electrical clocks: all passed; setup +0.342 ns hold +0.094 ns
 r112,v40-grade.rst,sign-off,0.318,0.000,-0.023,0,0,2428116,release 4.0 with the specification's lead window (make signoff-v40 --record in the working checkout); SIGNOFF PASS with 30 checks; setup +0.342 ns hold +0.094 ns; 92.72 mW; IR 0.55% at peak; own checks 10 of 14 (em-check layout-check handoff pin-table failed)
+r113,v40-grade.rst,sign-off (part),0.279,0.000,-0.053,0,0,2429484,lead floor 0.75 ns (no delay buffer on the clk port net) in a clean clone; signoff --only slack electrical clocks power ir passed; setup +0.195 ns hold +0.094 ns; 92.73 mW; pin table and abstract equal to the table and to release 3.0's; em-check fails (114.1 mW)

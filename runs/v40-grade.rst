@@ -33,6 +33,14 @@ r112      the lead window of the specification (the tree takes one delay
           SIGNOFF_FLAGS=--record`` in the working checkout, layout from
           0048939: SIGNOFF PASS with 30 checks; 10 of the 14 own checks passed,
           and em-check, layout-check, handoff and pin-table failed
+r113      the lead floor at 0.75 ns, inside the window, so that the tree adds
+          no delay buffer on the clk port net (0.765 ns at the check), in a
+          clean clone with its own build folder: sign-off's slack,
+          electrical, clocks, power and IR checks passed, setup +0.195 ns,
+          hold +0.094 ns, 92.73 mW; the pin table and the abstract equal
+          release 2.0's and 3.0's in every pin, port cell, wire path and
+          antenna figure; em-check still fails (the same rail, 81.3% at peak,
+          the limit at 114.1 mW); the whole sign-off command has not run on it
 ========  ====================================================================
 
 No ``make signoff`` of a clean clone has run with release 4.0, so the
@@ -214,6 +222,17 @@ adds 0.644 ns as a buffer and 1.153 ns as an OAI21 at the slow corner.
     u_act macro pins                   107     0.955      8
     u_seq macro pins                   107     1.078      3
     groups under the delay: 14, endpoints under the delay: 1621
+
+Lead floor of r113
+------------------
+
+With the floor at 0.75 ns the tree keeps the ``clk`` port net as release
+2.0's: the pin-table check reads 393 pins, 360 port cells and 3,220 wire
+paths equal to the table, and the abstract equals release 3.0's, antenna
+figures included. The SRAM lead after routing is lower, and setup falls from
++0.342 ns to +0.195 ns at sign-off, still met. The committed flow builds
+r113's layout, whose own sign-off run with DRC, LVS, faults and the other own
+checks has not run; r112 is the last whole run, of commit 0048939's flow.
 
 Not run
 -------
