@@ -671,7 +671,8 @@ or the hand-off scripts.
      - serious
      - Release 3.1's patches stand in ``eco/v31/`` and are applied forward to
        a copy in ``build/v31/src`` (``make v31-src``); release 2.0's reversed
-       copy names release 2.1's two patches alone.
+       copy names release 2.1's two patches alone. Release 4.0's fold
+       replaced the forward copy (V1).
      - ``make signoff`` building all four releases (runs r104 to r107), and
        continuous integration building both copies
    * - U2

@@ -1872,7 +1872,10 @@ Release 3.0's ``rtl/``, ``tb/``, model and scripts stay as they are, so
 RTL, the model and the bench in ``eco/v31/``, applied forward by ``make
 v31-src`` to a copy in ``build/v31/src``. Release 2.0's reversed copy names
 release 2.1's two patches (``eco/rtl.patch`` and ``eco/tb.patch``) and never
-sees the new ones (review entry U1).
+sees the new ones (review entry U1). From release 4.0 on, the sources hold
+release 3.1's function and the patches of ``eco/v31/`` are taken out again
+for releases 2.0, 2.1 and 3.0 instead (section *Release 4.0*, review entry
+V1).
 
 The RTL patch states the function that the metal builds, gate for gate. The
 read data, the held write and the written word are registers, which

@@ -6,7 +6,7 @@ design = "build/v30/src/design.json"
 [vars]
 power_run = "test=mbist"
 
-# the patched copy resynthesized, and the layout of the ECO on release 2.0's routed database
+# the copy shared with release 3.0 resynthesized, and the layout of the ECO on release 2.0's routed database
 [files]
 synth = "build/nonrev/synth/congo_fpe.v"
 def = "build/nonrev/eco/congo_fpe.def"
