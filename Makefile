@@ -134,7 +134,7 @@ PLACE_START := $(BUILD)/spares/$(DESIGN).odb
 endif
 $(eval $(call stage,gplace,flow/global_place.tcl flow/scan_stitch.tcl flow/port_cells.tcl,$(PLACE_START) $(CONSTRAINTS) $(PIN_INPUTS)))
 $(eval $(call stage,place,flow/place.tcl,$(BUILD)/gplace/$(DESIGN).odb $(CONSTRAINTS)))
-$(eval $(call stage,cts,flow/cts.tcl flow/sram_clock_report.tcl flow/clock_trunk.tcl flow/clock_gates.tcl,$(BUILD)/place/$(DESIGN).odb $(CONSTRAINTS) $(PIN_INPUTS)))
+$(eval $(call stage,cts,flow/cts.tcl flow/sram_clock_report.tcl flow/clock_trunk.tcl flow/clock_gates.tcl flow/rail_spread.tcl,$(BUILD)/place/$(DESIGN).odb $(CONSTRAINTS) $(PIN_INPUTS)))
 $(eval $(call stage,route,flow/route.tcl flow/sram_clock_report.tcl flow/clock_trunk.tcl flow/clock_gates.tcl \
     flow/port_wires.tcl,$(BUILD)/cts/$(DESIGN).odb $(CONSTRAINTS) $(PIN_INPUTS)))
 $(eval $(call stage,eco,flow/eco.tcl flow/trunk_rule.tcl flow/sram_clock_report.tcl flow/clock_trunk.tcl \

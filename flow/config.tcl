@@ -208,6 +208,9 @@ set sram_clock_buffer sg13g2_buf_8
 set sram_clock_feeder sg13g2_buf_16
 set clock_delay_buffer sg13g2_buf_8
 set sram_clock_rounds 10
+# clock buffers that share no rail piece from release 4.0 on, and how many rows one may move for it
+set rail_spread_masters {}
+set rail_spread_rows 8
 # Hold repair on the global routes may trade setup slack down to this margin. At 0 it turned two
 # buffers on an SRAM address path into delay cells and left 0.065 ns after routing.
 set setup_margin 0.3
@@ -248,4 +251,6 @@ if {[info exists ::env(RELEASE)] && $::env(RELEASE) eq "4.0"} {
     set sram_clock_offset_required 0.65
     set sram_clock_offset_min 0.75
     set sram_clock_offset_max 0.95
+    # Three drive-16 clock buffers on one VSS rail piece took it to the EM limit at 114 mW (r113).
+    set rail_spread_masters {sg13g2_buf_16}
 }

@@ -2,6 +2,7 @@ source flow/config.tcl
 source flow/libraries.tcl
 source flow/clock_trunk.tcl
 source flow/clock_gates.tcl
+source flow/rail_spread.tcl
 set out $::env(STAGE_DIR)
 
 read_db $::env(INPUT)
@@ -143,6 +144,19 @@ foreach buffer $fixed {
     $buffer setDoNotTouch 1
 }
 
+# From release 4.0 on, no two clock buffers of the largest drive that every cycle switches share a
+# rail piece: the tree's buffers move off the pieces of the sram branch and of each other.
+if {[llength $rail_spread_masters]} {
+    set moves [spread_clock_buffers $block $rail_spread_masters [lmap buffer $fixed {$buffer getName}] \
+        $rail_spread_rows]
+    foreach move $moves {
+        lassign $move name x0 y0 x1 y1 others
+        puts [format "rail spread: %s moved from (%.2f, %.2f) to (%.2f, %.2f), off the rail piece of %s" $name \
+            [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
+            [expr {$y1 / double($dbu)}] [join $others {, }]]
+    }
+}
+
 # double width and spacing from the root through the second level of buffers and gates
 create_ndr -name clock_trunk -width [list Metal2:TopMetal1 *2] -spacing [list Metal2:TopMetal1 *2]
 foreach {clock level net} [clock_trunk_nets $block] {
@@ -180,6 +194,21 @@ report_tns -digits 3
 report_design_area
 if {[report_gate_timing $out/clock_gates.rpt $block]} {
     error "a ready input reaches a clock gate enable, see $out/clock_gates.rpt"
+}
+
+if {[llength $rail_spread_masters]} {
+    set shared [shared_rail_pieces $block $rail_spread_masters [lmap buffer $fixed {$buffer getName}]]
+    set report [open $out/rail_spread.rpt w]
+    puts $report "clock buffers of [join $rail_spread_masters {, }] that no gate stops, sharing a rail piece after repair:\
+        [expr {[llength $shared] / 2}]"
+    foreach {piece names} $shared {
+        lassign $piece net_name y index
+        puts $report [format "  %s rail at y = %.2f um, piece %d: %s" $net_name [expr {$y / double($dbu)}] $index [join $names {, }]]
+    }
+    close $report
+    if {[llength $shared]} {
+        error "[expr {[llength $shared] / 2}] rail pieces hold more than one clock buffer, see $out/rail_spread.rpt"
+    }
 }
 
 write_db $out/$design.odb
