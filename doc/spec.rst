@@ -2467,6 +2467,20 @@ expected at 61% of the limit, and the first limit stays 1.64 times above the
 estimated peak and above the grid's design point of 150 mW. The IR drop and
 the supply current are measured on the 140 MHz run.
 
+That expectation holds only while the tree's placement stays like r106's. A
+Metal1 rail carries to the two rail stacks at the ends of its piece the
+current of the cells between them, and a clock buffer of drive 16 that no
+clock gate stops draws 0.07 to 0.09 mW at the peak workload, as much as 15
+to 20 scan flops. The first layouts of the grade (r112, r113) had the tree's
+``clkbuf_2_0_0_clk`` and a gated branch's root beside the west third's SRAM
+feeder, on one VSS piece below ``cc_bank2``, and that piece reached its limit
+at 114 to 115 mW. From release 4.0 on, no two such buffers share a rail
+piece of either supply: the clock tree stage moves a buffer of the tree that
+does two rows at a time, up to eight rows, and fails if one still shares a
+piece after repair. The SRAM feeders and the port's cells keep their places.
+Releases 2.0 to 3.1 keep their layouts, on which two pieces each hold two
+such buffers and every element reaches its limit above the design point.
+
 Spare cells at 7.142 ns
 ~~~~~~~~~~~~~~~~~~~~~~~
 

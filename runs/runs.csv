@@ -84,3 +84,4 @@ r110,v40-grade.rst,sign-off (part),0.302,0.000,0.022,0,0,2424375,release 4.0 fir
 r111,v40-grade.rst,sign-off (part),0.318,0.000,-0.023,0,0,2428116,ECO rounds on the extraction scaled as sign-off scales it (router's figures on the scaled extraction); signoff --only slack electrical clocks: all passed; setup +0.342 ns hold +0.094 ns
 r112,v40-grade.rst,sign-off,0.318,0.000,-0.023,0,0,2428116,release 4.0 with the specification's lead window (make signoff-v40 --record in the working checkout); SIGNOFF PASS with 30 checks; setup +0.342 ns hold +0.094 ns; 92.72 mW; IR 0.55% at peak; own checks 10 of 14 (em-check layout-check handoff pin-table failed)
 r113,v40-grade.rst,sign-off (part),0.279,0.000,-0.053,0,0,2429484,lead floor 0.75 ns (no delay buffer on the clk port net) in a clean clone; signoff --only slack electrical clocks power ir passed; setup +0.195 ns hold +0.094 ns; 92.73 mW; pin table and abstract equal to the table and to release 3.0's; em-check fails (114.1 mW)
+r114,v40-grade.rst,sign-off (part),0.299,0.000,-0.040,0,0,2425839,rail spread of the clock tree stage in a trial clone; signoff --only slack electrical clocks power ir passed; setup +0.215 ns hold +0.100 ns; 92.73 mW; em-check passed (limit at 159.1 mW); layout-check passed (54.47%)

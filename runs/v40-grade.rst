@@ -41,6 +41,13 @@ r113      the lead floor at 0.75 ns, inside the window, so that the tree adds
           release 2.0's and 3.0's in every pin, port cell, wire path and
           antenna figure; em-check still fails (the same rail, 81.3% at peak,
           the limit at 114.1 mW); the whole sign-off command has not run on it
+r114      the rail spread of the clock tree stage (0d18ec6), in a trial clone
+          that kept r113's build and rebuilt the stages from the spares on:
+          sign-off's slack, electrical, clocks, power and IR checks passed,
+          setup +0.215 ns, hold +0.100 ns, 92.73 mW; em-check passed (worst
+          element 58.3% at peak, its limit at 159.1 mW); the layout check
+          passed, 54.47% against 54.0% within half a point and no trunk piece
+          left narrow
 ========  ====================================================================
 
 No ``make signoff`` of a clean clone has run with release 4.0, so the
@@ -233,6 +240,51 @@ figures included. The SRAM lead after routing is lower, and setup falls from
 +0.342 ns to +0.195 ns at sign-off, still met. The committed flow builds
 r113's layout, whose own sign-off run with DRC, LVS, faults and the other own
 checks has not run; r112 is the last whole run, of commit 0048939's flow.
+
+Rail spread of r114
+-------------------
+
+The worst element of r112 and r113 was the piece of a VSS Metal1 rail at
+y = 729.54 um between the rail stacks at x = 459.08 and 559.08 um, below
+``cc_bank2``. The power table of r113's sign-off run gives the cells whose
+VSS pins stand on that piece 0.226 mW at peak, and 0.189 mW of it in three
+clock buffers of drive 16: ``sram_clock_feeder_0`` (0.088 mW) and
+``clkbuf_2_0_0_clk`` (0.072 mW), which no clock gate stops and which switch
+every cycle, and the gated root ``clkbuf_0__00911_`` (0.029 mW). On r106 the
+tree had put ``clkbuf_2_0_0_clk`` at x = 771.36 um and that root at
+y = 687.96 um, so the feeder and the bank's SRAM clock buffer stood alone
+there.
+
+The clock tree stage of the grade now reads the rail stacks of each supply
+from the grid and keeps every clock buffer of drive 16 that no gate stops off
+the rail pieces of the SRAM branch's feeders and of each other: a tree buffer
+on a piece that holds one already moves two rows at a time, nearest first,
+up to eight rows, out of the macros' halos. On r113's tree database the same
+test finds two shared pieces (``clkbuf_2_0_0_clk`` with
+``sram_clock_feeder_0``, and ``clkbuf_leaf_40_clk`` with
+``clkbuf_2_1__f_clk``), and in r114 the stage moved those two buffers
+7.56 um and its report after repair lists none. On the tree databases of
+release 2.0 (r104) and release 3.0 (r106) the test finds two shared pieces
+each. Their layouts are signed off and their worst elements reach the limit
+above the design point, so the rule is set for release 4.0 alone and leaves
+them unchanged.
+
+.. code-block:: text
+
+    rail spread: clkbuf_2_0_0_clk moved from (522.72, 725.76) to (522.72, 718.20), off the rail piece of sram_clock_feeder_0
+    rail spread: clkbuf_leaf_40_clk moved from (1465.92, 623.70) to (1465.92, 631.26), off the rail piece of clkbuf_2_1__f_clk
+    worst 58.3% of the limit: VSS Metal1 rail, 0.0897 mA on 0.44 um from x = 1359.08 to 1363.44 at y = 26.46, between the stacks at x = 1359.08 and 1459.08
+    the worst element reaches its limit at 159.1 mW, against the design point of 150.0 mW
+    PASS supply em: every grid segment and via array under its limit up to the design point
+
+The layout check's two misses of r113 are gone on r114, but not by a fix
+aimed at them. The moved buffers changed the repair that followed, and the
+cells came to 802,380 um2 against 806,025 um2, 54.47% against 54.55% of the
+core less the keep-out, 0.03 points inside the half point. The narrow trunk
+pieces of r112 (``clknet_1_0_0_clk``) and r113 (``sram_clock_feeder_net``, 10.8
+um of Metal3 beside two rail stacks) were where the router took the trunk
+past a rail stack's pad; r114's routes pass none that the redraw cannot widen.
+Both figures can come back with any change that moves the tree or the repair.
 
 Not run
 -------
