@@ -342,6 +342,18 @@ def main():
     print(f'groups under the delay: {sum(1 for group in groups.values() if group[2])}, '
           f'endpoints under the delay: {sum(group[2] for group in groups.values())}')
 
+    # the share of each group that a spare buffer, and the slowest kind, would still leave with slack
+    buffer = 'sg13g2_buf_4'
+    buffered = endpoint_groups(arguments.slack, totals[buffer])
+    print()
+    print(f'share of endpoints whose slack exceeds the delay of {buffer} ({totals[buffer]:.3f} ns) and of {worst} '
+          f'({limit:.3f} ns)')
+    print(f'{"group":28} {"endpoints":>9} {"worst ns":>9} {"over buf":>9} {"over worst":>10}')
+    for name, (count, slack, under) in sorted(groups.items(), key=lambda item: item[1][1]):
+        over_buffer = 100.0 * (count - buffered[name][2]) / count
+        over_worst = 100.0 * (count - under) / count
+        print(f'{name:28} {count:9d} {slack:9.3f} {over_buffer:8.1f}% {over_worst:9.1f}%')
+
 
 if __name__ == '__main__':
     try:
