@@ -739,8 +739,9 @@ or the hand-off scripts.
        the copy after the reversal (``make v30-src FAULT=...``).
      - run r109: the routed DEFs of releases 2.0, 2.1, 3.0 and 3.1 rebuilt
        from the folded tree are byte for byte those of r104 to r107, and the
-       mutants' patches apply to the copy; the faults of releases 2.1 and 3.0
-       in a whole ``make signoff`` are not run yet
+       mutants' patches apply to the copy; run r116, the make signoff of a
+       clean clone: the same DEFs again, and the faults of releases 2.1 and
+       3.0 planted in the copy each caught (15 of 15 in each)
    * - V2
      - The locked open row ``*`` matches every configuration, so a miss of
        releases 2.0 to 3.1 would end as SIGNOFF OPEN with exit 0 and
@@ -749,8 +750,8 @@ or the hand-off scripts.
      - ``tb/pending`` narrows the row to items of ``congo_fpe_140``; the
        earlier releases have no row, and ``make signoff`` requires SIGNOFF
        PASS of each.
-     - the lock check (continuous integration); a whole ``make signoff`` with
-       the narrowed list is not run yet
+     - the lock check (continuous integration); run r116, in which all five
+       releases ended in SIGNOFF PASS with the narrowed list
    * - V3
      - The read budget leaves out clock OCV: setup reads the capturing
        flop's latency early, so a 0.76 ns lead is worth about 0.57 ns, and
@@ -761,7 +762,7 @@ or the hand-off scripts.
        paths: required 0.65 ns, planned 0.75 ns, at most 0.95 ns at the slow
        corner, set in the flow's settings of the grade.
      - the SRAM clock report of release 4.0 against the window, and sign-off's
-       slack on the read groups (runs r112 and r113)
+       slack on the read groups (runs r112, r113 and r116)
    * - V4
      - No spare fits a critical endpoint at 140 MHz: every group keeps
        +0.61 ns or less against 0.70 ns for a buffer and 1.27 ns for an
@@ -770,7 +771,8 @@ or the hand-off scripts.
      - The specification gives, for each endpoint group, the share of
        endpoints whose slack exceeds the nearest module's delay, and the
        integration notes name the groups where a fix needs base layers.
-     - the spare-delay report of release 4.0's routed layout (run r112)
+     - the spare-delay report of release 4.0's routed layout (runs r112 and
+       r116; the specification's table is r116's)
    * - V5
      - Power and MBIST could be measured at 115 MHz, since the bench's clock
        is 8.695 ns unless a period is given and the four-state bench states
@@ -782,5 +784,5 @@ or the hand-off scripts.
        four-state bench is part of the locked testbench and keeps its own
        8.695 ns, which is listed as open.
      - the power check's window and the bench's MBIST run on the final
-       netlist at 7.142 ns (run r112); the four-state run stays open in
+       netlist at 7.142 ns (runs r112 and r116); the four-state run stays open in
        ``tb/pending``

@@ -362,22 +362,23 @@ time by 18%. The registers are 24 and 32 bits wide and hold these counts.
 ``walk_cycles`` stays 4,200 cycles, which is 30 us at 140 MHz (36.5 us at
 115 MHz), and ``ais_cycles`` stays 14 cycles (100 ns). The peak power is
 estimated at 96 mW, 80 mA a rail, with a static drop of about 0.68% at 1.25
-times peak, and the run of the grade measures both.
+times peak, and the run of the grade measures both: 92.73 mW and 0.66% at
+1.25 times peak in run r116.
 
 Release 4.0 has base layers of its own, so a metal-only change of release 3.0
 or 3.1 does not apply to it, and its own changes follow section *Metal-only
 changes* on its layout. At 7.142 ns a spare 250 um away no longer fits the
 worst path of the critical groups. On release 4.0's routed layout (run
-r112, ``make spare-delay``) a spare 250 um away adds 0.644 ns as a buffer and
-1.153 ns as an OAI21, and 1,621 setup endpoints in 14 groups have less slack
-than the OAI21. The worst endpoints of ``u_seq``, ``u_walker``, ``u_act``,
-``u_cfg``, ``u_prot``, ``u_sec_mon`` and the four lanes keep 0.342 to
-0.611 ns, less than even the buffer, so a fix on those paths needs base
-layers. The output ports (0.664 ns) and the macro pins of the walker,
-``u_act`` and ``u_seq`` (0.752 to 1.078 ns) take a nearby buffer at their
-worst endpoints but no slower spare. ``u_cc_rx``, ``u_mbist`` and the macro
-pins of the lanes and of ``u_prot`` keep more than the OAI21 at every
-endpoint.
+r116, ``make spare-delay``) a spare 250 um away adds 0.662 ns as a buffer and
+1.190 ns as an OAI21, and 1,891 setup endpoints in 14 groups have less slack
+than the OAI21. The worst endpoints of ``u_act``, ``u_walker``, ``u_seq``,
+the four lanes, ``u_prot``, ``u_cfg``, ``u_sec_mon``, the macro pins of the
+walker and of ``u_seq`` keep 0.215 to 0.635 ns, less than even the buffer, so
+a fix on those paths needs base layers. The output ports (0.665 ns) take a
+nearby buffer at their worst endpoint but no slower spare, and ``u_cc_rx``
+(1.142 ns) takes every kind but the OAI21. ``u_mbist``, ``u_rst_ctrl``,
+``u_tap`` and the macro pins of ``u_act``, the lanes and ``u_prot`` keep more
+than the OAI21 at every endpoint.
 
 Port timing
 -----------

@@ -2486,35 +2486,37 @@ Spare cells at 7.142 ns
 
 Release 4.0 keeps release 3.0's module lattice and module contents, so every
 standard cell stands within 250 um of a module, the gates are tied open and
-the spare flops are in the chains. A spare at 250 um adds 0.700 ns as a
-buffer and 1.267 ns as an OAI21 on r106's extraction (section *Delay of a
-spare*). At 7.142 ns the worst path of each group below keeps neither. The
-share of endpoints whose slack would still exceed them, from r106 at 7.142
-ns:
+the spare flops are in the chains. A spare at 250 um adds 0.662 ns as a
+buffer and 1.190 ns as an OAI21, the slowest kind, on release 4.0's own
+extraction at the slow corner (section *Delay of a spare*; 0.700 and
+1.267 ns on r106's). At 7.142 ns the worst path of most groups below keeps
+neither. The share of endpoints whose sign-off slack at slow exceeds each,
+from release 4.0's layout (run r116, ``make spare-delay``):
 
 ========================  =========  ==========  ==========  ==========
-group                     endpoints  worst at    over 0.700  over 1.267
+group                     endpoints  worst at    over 0.662  over 1.190
                                      7.142 ns    ns          ns
 ========================  =========  ==========  ==========  ==========
-``u_cfg``                 1,297      -0.009      91.2%       81.0%
-``u_sec_mon``             402        +0.070      78.4%       53.5%
-``u_cc_rx``               313        +0.071      93.0%       80.2%
-``u_act``                 544        +0.084      73.9%       63.4%
-``u_walker`` macro pins   928        +0.152      95.4%       85.1%
-``u_prot``                3,742      +0.157      97.6%       94.0%
-``u_seq``                 337        +0.245      82.2%       72.7%
-``u_walker``              3,324      +0.269      79.0%       69.2%
-lanes 0 to 3              4,237      +0.420      88.8% to    83.2% to
-                                                 95.2%       85.5%
-output ports              158        +0.547      99.4%       60.1%
-``u_seq`` macro pins      107        +0.663      98.1%       83.2%
+``u_act``                 544        +0.215      88.2%       74.3%
+``u_walker``              3,324      +0.224      87.7%       81.0%
+``u_seq``                 337        +0.237      81.9%       78.9%
+lanes 0 to 3              4,238      +0.411      89.3%       84.7% to
+                                                             89.3%
+``u_prot``                3,741      +0.421      97.7%       97.5%
+``u_cfg``                 1,296      +0.431      94.6%       87.6%
+``u_sec_mon``             402        +0.445      98.3%       76.1%
+``u_walker`` macro pins   928        +0.468      98.2%       88.5%
+``u_seq`` macro pins      107        +0.635      99.1%       92.5%
+output ports              158        +0.665      100.0%      70.3%
+``u_cc_rx``               313        +1.142      100.0%      97.4%
 ========================  =========  ==========  ==========  ==========
 
 The groups are those of the spare-delay report, which files each port input
-under the unit of its register. The macro pins of the lanes, ``u_prot`` and
-``u_act`` keep +1.72 ns or more and ``u_mbist`` +3.02 ns. ``make
-spare-delay`` gives these shares on release 4.0's routed layout, and
-*Congo-FPE integration notes* names the groups whose fixes need base layers.
+under the unit of its register. The macro pins of ``u_act``, the lanes and
+``u_prot`` keep +1.28 ns or more and ``u_mbist`` +2.87 ns. The table of r106
+at 7.142 ns that stood here before the first layout gave the same groups at
+the top, with ``u_cfg`` at -0.009 ns. *Congo-FPE integration notes* names
+the groups whose fixes need base layers.
 
 Checks
 ~~~~~~

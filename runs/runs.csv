@@ -85,3 +85,6 @@ r111,v40-grade.rst,sign-off (part),0.318,0.000,-0.023,0,0,2428116,ECO rounds on 
 r112,v40-grade.rst,sign-off,0.318,0.000,-0.023,0,0,2428116,release 4.0 with the specification's lead window (make signoff-v40 --record in the working checkout); SIGNOFF PASS with 30 checks; setup +0.342 ns hold +0.094 ns; 92.72 mW; IR 0.55% at peak; own checks 10 of 14 (em-check layout-check handoff pin-table failed)
 r113,v40-grade.rst,sign-off (part),0.279,0.000,-0.053,0,0,2429484,lead floor 0.75 ns (no delay buffer on the clk port net) in a clean clone; signoff --only slack electrical clocks power ir passed; setup +0.195 ns hold +0.094 ns; 92.73 mW; pin table and abstract equal to the table and to release 3.0's; em-check fails (114.1 mW)
 r114,v40-grade.rst,sign-off (part),0.299,0.000,-0.040,0,0,2425839,rail spread of the clock tree stage in a trial clone; signoff --only slack electrical clocks power ir passed; setup +0.215 ns hold +0.100 ns; 92.73 mW; em-check passed (limit at 159.1 mW); layout-check passed (54.47%)
+r115,v40-grade.rst,sign-off,0.299,0.000,-0.040,0,0,2425839,make signoff --record from a clean clone of 209bba4 outside the folder of the locked files (lock N/A); releases 2.0 to 3.1 byte-equal to r104-r107 and SIGNOFF PASS; release 4.0 SIGNOFF PASS with 29 checks; setup +0.215 ns hold +0.100 ns; 92.73 mW; every own check of the five releases passed; 111 min
+r116,v40-grade.rst,sign-off,0.299,0.000,-0.040,0,0,2425839,make signoff --record from a clean clone of 1344869 beside the locked files (run of record); DEFs of 2.0-3.1 byte-equal to r104-r107 and release 4.0's to r114; all five SIGNOFF PASS with every own check passed; release 4.0: 30 checks; setup +0.215 ns hold +0.100 ns; 92.73 mW
+r117,v40-grade.rst,release,0.299,0.000,-0.040,0,0,2425839,signoff --release on r116's result: SIGNOFF PASS with 31 checks; record 19 of 19; faults 17 of 17

@@ -20,19 +20,19 @@ congo_fpe_140,bench_ais_cycles,9
 congo_fpe_140,bench_peak_from_ns,23926
 congo_fpe_140,bench_peak_to_ns,66660
 congo_fpe_140,bench_walk_cycles,3086
-congo_fpe_140,cell_area_um2,804657
+congo_fpe_140,cell_area_um2,802380
 congo_fpe_140,core_area_um2,4.51081e+06
 congo_fpe_140,die_area_um2,4.60612e+06
 congo_fpe_140,excepted_endpoints,30279
 congo_fpe_140,exceptions,21
-congo_fpe_140,hold_slack_ns,0.093917
+congo_fpe_140,hold_slack_ns,0.099552
 congo_fpe_140,max_delays_ns,17.142
 congo_fpe_140,period_ns,7.142
-congo_fpe_140,power_mw,92.718
-congo_fpe_140,setup_slack_ns,0.341593
+congo_fpe_140,power_mw,92.7271
+congo_fpe_140,setup_slack_ns,0.21535
 congo_fpe_140,synth_cells,28454
 congo_fpe_140,timed_endpoints,95986
-congo_fpe_140,wire_length_um,3.31485e+06
+congo_fpe_140,wire_length_um,3.29868e+06
 congo_fpe_nonrev,bench_ais_cycles,9
 congo_fpe_nonrev,bench_peak_from_ns,25818
 congo_fpe_nonrev,bench_peak_to_ns,76700
