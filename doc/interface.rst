@@ -184,7 +184,7 @@ status  meaning
 ======  ==================================================================
 
 A packet with status 4 is answered once, when its last beat (``eop``) has been
-taken. Its response carries opcode 9 when the request opcode was 1 and 10
+taken. Status 4 comes before every other status. The response of such a packet carries opcode 9 when the request opcode was 1 and 10
 otherwise. A beat that arrives outside a packet (no ``sop`` while idle) is
 dropped without a response. A beat with ``sop`` inside an unfinished packet
 ends that packet with status 4 and starts a new one. A rejected write changes nothing.
@@ -667,7 +667,8 @@ Figures
 change to the transfer of the last action or AC-fault word of that section's
 pass and of the group events it causes, with every ready high and an aging
 sweep running in every lane. It is measured on the largest tree: one section
-over 512 tunnels in 256 groups (working members first), with 512 inner LSPs
+over 512 tunnels in 256 groups (each working member just before its protection
+member), with 512 inner LSPs
 and 1,024 PWs below the working members, and all 2,048 sessions enabled on
 LSPs and PWs of that tree. The limit is 4,200 cycles.
 

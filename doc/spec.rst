@@ -887,8 +887,8 @@ as the one survivor of r76 (29 of 30 mutants caught).
 On each refresh tick the walker scans the LSP tables and then the PW tables,
 reading one word a cycle in cycles in which no pass runs, and queues an AIS
 refresh word for each entry whose ``reported`` bit is set. The scan only reads.
-It gives way to an event within two cycles and resumes where it stopped. A scan
-takes at least 2,048 cycles, so ``ais_div`` must be at least 2,048 for a scan
+It gives way to an event within two cycles and resumes where it stopped. An
+idle scan takes 2,049 cycles, so ``ais_div`` must be at least 2,049 for a scan
 on an idle engine to end before the next tick.
 
 Protection
