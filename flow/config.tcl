@@ -24,6 +24,9 @@ set aspect_ratio 1.6
 # in r64
 set repair_allowance 0.20
 set core_margin {10.08 11.34}
+# release 2.0's outline in um, which later layouts keep so that pins, taps and macros stay where the
+# chip has them
+set die_outline {2713.92 1697.22}
 set keepout_size 250.0
 set macro_halo 10.0
 set channel_min 80.0
@@ -108,8 +111,8 @@ set group_channels {walker {section_strip lsp_strip pw_strip} protection control
 # pins by edge
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
-# From release 3.0 on, every signal pin and the cells on each port's net stand where release 2.0's
-# routed layout has them, as generated into this table.
+# Every signal pin and the cells on each port's net stand where release 2.0's routed layout has
+# them, as generated into this table.
 set pin_table flow/pin_table.tsv
 set pin_groups {
     {left   {slots lanes_01 lanes_23} {cc_rx_*}}
@@ -201,15 +204,20 @@ set clock_max_skew 0.15
 set clock_gate_masters {sg13g2_slgcp_* sg13g2_lgcp_*}
 set clock_trunk_levels 2
 set clock_trunk_ports {clk jtag_tck}
-set sram_clock_offset_required 0.75
-set sram_clock_offset_min 0.85
-set sram_clock_offset_max 1.1
+# SRAM lead window at 7.142 ns: the queue reads need 0.63 ns and the lsp_tab address path leaves
+# room for 0.96 ns, with launch late and capture early on the unshared branches. The tree reaches
+# 0.765 ns with no delay buffer, and a buffer on the clk port net would change release 2.0's port
+# cells and wire, so the floor stays under that.
+set sram_clock_offset_required 0.65
+set sram_clock_offset_min 0.75
+set sram_clock_offset_max 0.95
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_feeder sg13g2_buf_16
 set clock_delay_buffer sg13g2_buf_8
 set sram_clock_rounds 10
-# clock buffers that share no rail piece from release 4.0 on, and how many rows one may move for it
-set rail_spread_masters {}
+# Clock buffers that share no rail piece, and how many rows one may move for it. Three drive-16
+# clock buffers on one VSS rail piece took it to the EM limit at 114 mW (r113).
+set rail_spread_masters {sg13g2_buf_16}
 set rail_spread_rows 8
 # Hold repair on the global routes may trade setup slack down to this margin. At 0 it turned two
 # buffers on an SRAM address path into delay cells and left 0.065 ns after routing.
@@ -231,26 +239,12 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 0.3
 set eco_rounds 3
-# capacitance of the nominal extraction at each corner, as sign-off scales it; empty reads it unscaled
-set eco_cap_scales {}
+# The ECO rounds time each corner on the extraction scaled as sign-off scales it, since at 7.142 ns
+# the 12% more capacitance of sign-off's slow corner is no longer inside the setup margin.
+set eco_cap_scales {slow 1.12 fast 0.88}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
-# The 140 MHz grade of release 4.0 (specification, section Release 4.0). Its ECO rounds time each
-# corner on the extraction scaled as sign-off scales it, since at 7.142 ns the 12% more capacitance
-# of sign-off's slow corner is no longer inside the setup margin.
-if {[info exists ::env(RELEASE)] && $::env(RELEASE) eq "4.0"} {
-    set eco_cap_scales {slow 1.12 fast 0.88}
-    # SRAM lead window at 7.142 ns: the queue reads need 0.63 ns and the lsp_tab address path
-    # leaves room for 0.96 ns, with launch late and capture early on the unshared branches. The
-    # tree reaches 0.765 ns with no delay buffer, and a buffer on the clk port net would change
-    # release 2.0's port cells and wire, so the floor stays under that.
-    set sram_clock_offset_required 0.65
-    set sram_clock_offset_min 0.75
-    set sram_clock_offset_max 0.95
-    # Three drive-16 clock buffers on one VSS rail piece took it to the EM limit at 114 mW (r113).
-    set rail_spread_masters {sg13g2_buf_16}
-}

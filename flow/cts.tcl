@@ -97,24 +97,21 @@ dict for {third members} $thirds {
     }
 }
 
-# From release 3.0 on, the clock ports' cells, the roots of the trunks and the sram feeder, take
-# release 2.0's places from the pin table, FIRM, as the other port cells did before placement.
-set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "2.0"}]
-if {$release ne "2.0"} {
-    source flow/pin_table.tcl
-    lassign [read_pin_table $pin_table] - table_cells
-    foreach port {clk jtag_tck} {
-        foreach row [dict get $table_cells $port] {
-            lassign $row name master x y orient
-            set inst [$block findInst $name]
-            if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
-                error "no $master $name on $port for its place in $pin_table"
-            }
-            $inst setOrient $orient
-            $inst setLocation $x $y
-            $inst setPlacementStatus FIRM
-            puts "clock ports: $name of $port placed from $pin_table"
+# The clock ports' cells, the roots of the trunks and the sram feeder take release 2.0's places
+# from the pin table, FIRM, as the other port cells did before placement.
+source flow/pin_table.tcl
+lassign [read_pin_table $pin_table] - table_cells
+foreach port {clk jtag_tck} {
+    foreach row [dict get $table_cells $port] {
+        lassign $row name master x y orient
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+            error "no $master $name on $port for its place in $pin_table"
         }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        puts "clock ports: $name of $port placed from $pin_table"
     }
 }
 detailed_placement
@@ -144,7 +141,7 @@ foreach buffer $fixed {
     $buffer setDoNotTouch 1
 }
 
-# From release 4.0 on, no two clock buffers of the largest drive that every cycle switches share a
+# No two clock buffers of the largest drive that every cycle switches share a
 # rail piece: the tree's buffers move off the pieces of the sram branch and of each other.
 if {[llength $rail_spread_masters]} {
     set moves [spread_clock_buffers $block $rail_spread_masters [lmap buffer $fixed {$buffer getName}] \

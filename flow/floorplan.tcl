@@ -120,21 +120,11 @@ set core_width [expr {ceil(($a * $die_height - 2*$mx) / $site_width) * $site_wid
 set die_width [expr {$core_width + 2*$mx}]
 set die_height [expr {$core_height + 2*$my}]
 
-# A later base layout keeps the outline of the release before it, whatever the area of its own
-# netlist, so that pins, taps and macros stay where the chip has them.
-if {[info exists ::env(OUTLINE_DEF)]} {
-    set outline [open $::env(OUTLINE_DEF)]
-    set text [read $outline]
-    close $outline
-    if {![regexp {UNITS DISTANCE MICRONS ([0-9]+)} $text -> def_units]
-        || ![regexp {DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \)} $text -> width height]} {
-        error "no outline in $::env(OUTLINE_DEF)"
-    }
-    set die_width [expr {double($width) / $def_units}]
-    set die_height [expr {double($height) / $def_units}]
-    set core_width [expr {$die_width - 2*$mx}]
-    set core_height [expr {$die_height - 2*$my}]
-}
+# The outline that the netlist would need is printed beside release 2.0's, which stands.
+puts "floorplan: [format {%.2f x %.2f} $die_width $die_height] um planned from the netlist, [join $die_outline { x }] um kept"
+lassign $die_outline die_width die_height
+set core_width [expr {$die_width - 2*$mx}]
+set core_height [expr {$die_height - 2*$my}]
 set core_lx $mx
 set core_ly $my
 set core_ux [expr {$mx + $core_width}]
@@ -407,41 +397,34 @@ foreach port [get_ports *] {
     }
 }
 set clock_gap [list [expr {$die_width / 2 - 10}] [expr {$centre_x + 10}]]
-set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "2.0"}]
-if {$release eq "2.0"} {
-    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-        -exclude right:* -exclude bottom:[format %.2f [lindex $keepout 0]]-[format %.2f $die_width] \
-        -exclude bottom:[format %.2f [lindex $clock_gap 0]]-[format %.2f [lindex $clock_gap 1]]
-} else {
-    # Later base layouts take every signal pin from release 2.0's layout, in place, layer, size and
-    # status, since the pin placer orders pins by the netlist, which a later release changes. The
-    # edge groups above still hold every port, so a port without an edge fails as before.
-    source flow/pin_table.tcl
-    lassign [read_pin_table $pin_table] table_pins
-    set ports [lsort [lmap port [get_ports *] {get_full_name $port}]]
-    if {[lsort [dict keys $table_pins]] ne $ports} {
-        error "$pin_table holds [dict size $table_pins] pins for [llength $ports] ports, or other names"
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    dict for {name pin} $table_pins {
-        lassign $pin direction status layer x1 y1 x2 y2
-        set bterm [$block findBTerm $name]
-        if {[$bterm getIoType] ne $direction} {
-            error "$name is [$bterm getIoType] here and $direction in $pin_table"
-        }
-        place_pin -pin_name $name -layer $layer \
-            -location [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]] \
-            -pin_size [list [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
-        foreach bpin [$bterm getBPins] {
-            $bpin setPlacementStatus $status
-            set box [lindex [$bpin getBoxes] 0]
-            if {[list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [list $layer $x1 $y1 $x2 $y2]} {
-                error "$name placed at [$box xMin] [$box yMin] [$box xMax] [$box yMax], not as in $pin_table"
-            }
-        }
-    }
-    puts "pins: [dict size $table_pins] placed from $pin_table"
+# Every signal pin stands as in release 2.0's layout, in place, layer, size and status, since the
+# pin placer orders pins by the netlist, which a later release changes. The edge groups above still
+# hold every port, so a port without an edge fails as before.
+source flow/pin_table.tcl
+lassign [read_pin_table $pin_table] table_pins
+set ports [lsort [lmap port [get_ports *] {get_full_name $port}]]
+if {[lsort [dict keys $table_pins]] ne $ports} {
+    error "$pin_table holds [dict size $table_pins] pins for [llength $ports] ports, or other names"
 }
+set dbu [$block getDbUnitsPerMicron]
+dict for {name pin} $table_pins {
+    lassign $pin direction status layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {[$bterm getIoType] ne $direction} {
+        error "$name is [$bterm getIoType] here and $direction in $pin_table"
+    }
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]] \
+        -pin_size [list [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
+    foreach bpin [$bterm getBPins] {
+        $bpin setPlacementStatus $status
+        set box [lindex [$bpin getBoxes] 0]
+        if {[list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [list $layer $x1 $y1 $x2 $y2]} {
+            error "$name placed at [$box xMin] [$box yMin] [$box xMax] [$box yMax], not as in $pin_table"
+        }
+    }
+}
+puts "pins: [dict size $table_pins] placed from $pin_table"
 
 # figures
 puts $report [format "standard cells %.0f um2, scan growth %.0f um2, planned %.0f um2" $cell_area $scan_growth $planned_cells]

@@ -14,12 +14,9 @@ source flow/scan_stitch.tcl
 # a buffer at every port, after the scan ports are stitched
 buffer_ports
 
-# From release 3.0 on, the port cells take release 2.0's masters and places.
+# port cells with release 2.0's masters and places
 set block [ord::get_db_block]
-set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "2.0"}]
-if {$release ne "2.0"} {
-    source flow/port_cells.tcl
-}
+source flow/port_cells.tcl
 
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
@@ -27,9 +24,8 @@ estimate_parasitics -placement
 repair_design -max_utilization [expr {100 * $utilization}]
 
 # Placement and repair can leave an input's port buffer with a neighbour on the pin, such as a
-# rebuffered reset whose other load stayed behind. Such loads move behind the buffer from release
-# 3.0 on, since release 2.0's layout stays as it was built.
-foreach port [expr {$release eq "2.0" ? {} : [all_inputs -no_clocks]}] {
+# rebuffered reset whose other load stayed behind. Such loads move behind the buffer.
+foreach port [all_inputs -no_clocks] {
     set bterm [$block findBTerm [get_full_name $port]]
     if {[[$bterm getNet] isDoNotTouch]} {
         continue
@@ -54,10 +50,10 @@ foreach port [expr {$release eq "2.0" ? {} : [all_inputs -no_clocks]}] {
 }
 
 # Repair places its buffers unlegalized, and on release 3.0 it put a reset buffer of the spare
-# flops beside the keep-out inside it. From release 3.0 on such a cell moves to the nearest edge
-# of the blockage within the core, and the placement stage legalizes it with the rest.
+# flops beside the keep-out inside it. Such a cell moves to the nearest edge of the blockage within
+# the core, and the placement stage legalizes it with the rest.
 set core [$block getCoreArea]
-foreach blockage [expr {$release eq "2.0" ? {} : [$block getBlockages]}] {
+foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {[$blockage isSoft]} {
         continue

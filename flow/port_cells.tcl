@@ -1,4 +1,4 @@
-# From release 3.0 on, the cells on each port's net take the master, place and orientation that
+# The cells on each port's net take the master, place and orientation that
 # release 2.0's routed layout gives them in the pin table, FIRM and do-not-touch, before the
 # incremental global placement, so that each pin's wire to its cells, and with it the pin's
 # antenna figures, stays release 2.0's. Run after buffer_ports, with $block and $pin_table set.

@@ -1,4 +1,4 @@
-# From release 3.0 on, each port's net takes the routed wire of release 2.0 from the pin table
+# Each port's net takes the routed wire of release 2.0 from the pin table
 # before global routing, since its pin and cells stand where they stood there. The wire, and with
 # it the antenna figures of the pin in the abstract, then stays release 2.0's. Written as FIXED
 # wiring, since the detailed router reroutes a ROUTED wire that it finds in its way. Needs $block.

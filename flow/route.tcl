@@ -18,11 +18,8 @@ set block [ord::get_db_block]
 # the SRAMs on TopMetal1, where the detailed router left a loose patch that it could not remove.
 keep_to_clock_layers [gate_clock_nets $block]
 
-# From release 3.0 on, the port nets keep release 2.0's wires.
-set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "2.0"}]
-if {$release ne "2.0"} {
-    source flow/port_wires.tcl
-}
+# port nets with release 2.0's wires
+source flow/port_wires.tcl
 
 # global route
 # Part of Metal2 and Metal3 is held back for the pin access of the cells, which the

@@ -215,12 +215,10 @@ proc narrow_groups {paths} {
     return $groups
 }
 
-# From release 3.0 on, the port nets carry release 2.0's finished wires from the pin table, which
-# are neither redrawn nor moved out of the way.
-set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "2.0"}]
+# The port nets carry release 2.0's finished wires from the pin table, which are neither redrawn
+# nor moved out of the way.
 proc from_pin_table {net} {
-    global release
-    return [expr {$release ne "2.0" && [llength [$net getBTerms]] > 0}]
+    return [expr {[llength [$net getBTerms]] > 0}]
 }
 
 set narrow_nets {}
@@ -267,12 +265,11 @@ proc keep_foreign {layer box owner {movable 0}} {
     }
 }
 
-# From release 3.0 on a new piece also keeps the spacing to its own net's pin shapes: on release
-# 3.0 a trunk piece widened beside the jtag_tck pin left 0.18 um of Metal2 to that pin. Release
-# 2.0's layout stays as it was built.
+# A new piece also keeps the spacing to its own net's pin shapes: on release 3.0 a trunk piece
+# widened beside the jtag_tck pin left 0.18 um of Metal2 to that pin.
 proc keep_pin {layer box net} {
-    global own_pins release
-    if {$release ne "2.0" && [in_windows $layer $box]} {
+    global own_pins
+    if {[in_windows $layer $box]} {
         dict lappend own_pins [list $net $layer] $box
     }
 }

@@ -1,5 +1,5 @@
 # views of the layout that LAYOUT_BUILD holds, on its sign-off run LAYOUT_RUN
-HANDOFF := $(LAYOUT_BUILD)/handoff
+HANDOFF ?= $(LAYOUT_BUILD)/handoff
 HANDOFF_ROUTED := $(LAYOUT_BUILD)/eco/$(DESIGN).odb
 HANDOFF_DEF := $(LAYOUT_BUILD)/eco/$(DESIGN).def
 HANDOFF_INPUTS := $(HANDOFF_ROUTED) flow/config.tcl flow/libraries.tcl flow/rc.tcl $(ROUTER_HOOK)
@@ -51,12 +51,12 @@ HANDOFF_EM = python3 scripts/grid_em.py --def $(HANDOFF_DEF) \
     --lef $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_MACRO_LEFS) \
     --run $(LAYOUT_RUN) --config $(LAYOUT_CONFIG) --design-mw $(EM_DESIGN_MW)
 
-# An ECO's abstract must keep release 2.0's pins and taps, so its views are also held to
-# release 2.0's abstract, written by the same rules from $(BUILD). A layout changed in metal alone
-# gives its base layout's abstract and LEF_EQUAL=1, which holds the antenna figures equal too.
-REFERENCE_LEF ?= $(BUILD)/handoff/$(DESIGN).lef
-LEF_EQUAL ?=
-HANDOFF_COMPARE := $(if $(filter-out $(abspath $(BUILD)),$(abspath $(LAYOUT_BUILD))),handoff-lef-compare)
+# The abstract must keep release 3.0's size, pins, taps, obstruction layers and antenna figures,
+# which releases 3.1 and 4.0 kept, so it is held equal to release 3.0's abstract as the hand-off
+# stage writes it now (tests/cases/abstract_release_3.0.lef, which says how it was made).
+REFERENCE_LEF ?= tests/cases/abstract_release_3.0.lef
+LEF_EQUAL ?= 1
+HANDOFF_COMPARE := handoff-lef-compare
 LEF_COMPARE = python3 scripts/compare_lef.py --design $(DESIGN)
 
 # A layout with spare modules (spare_NN, each of the cells that scripts/spare_list.py lists)
@@ -198,11 +198,6 @@ else
 handoff-spares: $(HANDOFF_DEF) scripts/spare_list.py
 	@rm -f $(HANDOFF_SPARE_LIST) $(HANDOFF)/spare_compare.rpt
 	@$(SPARE_LIST) absent $(HANDOFF_DEF)
-endif
-
-ifneq ($(HANDOFF_COMPARE),)
-$(BUILD)/handoff/$(DESIGN).lef: FORCE
-	@$(MAKE) --no-print-directory LAYOUT_BUILD=$(BUILD) $@
 endif
 
 # the same checks must fail on views with planted faults, each as the case lists it

@@ -1,9 +1,8 @@
-.PHONY: pin-table pin-table-update pin-table-fails
+.PHONY: pin-table pin-table-fails
 
-# Release 2.0's signal pins, port cells and port wires, which release 3.0 and later base layouts
-# take over
+# Release 2.0's signal pins, port cells and port wires, which later layouts take over. The table
+# was written from release 2.0's routed layout at commit d6073a6 (make pin-table-update there).
 PIN_TABLE := flow/pin_table.tsv
-PIN_REFERENCE := $(BUILD)/eco/$(DESIGN).odb
 PIN_OUT = $(LAYOUT_BUILD)/pins
 define pin_table_of
 	@mkdir -p $(PIN_OUT)
@@ -11,21 +10,11 @@ define pin_table_of
 	@grep '^pin table: ' $(2).log
 endef
 
-# the committed table against release 2.0's routed layout, and against the layout checked, whose
-# port cells are named by its own netlist
-pin-table: $(PIN_REFERENCE) $(LAYOUT_BUILD)/eco/$(DESIGN).odb scripts/pin_table.tcl scripts/compare_pin_tables.py
-	$(call pin_table_of,$(PIN_REFERENCE),$(PIN_OUT)/release_2.0.tsv)
-	@python3 scripts/compare_pin_tables.py $(PIN_TABLE) $(PIN_OUT)/release_2.0.tsv
-ifneq ($(LAYOUT_BUILD),$(BUILD))
+# the committed table against the layout checked, whose port cells are named by its own netlist
+pin-table: $(LAYOUT_BUILD)/eco/$(DESIGN).odb scripts/pin_table.tcl scripts/compare_pin_tables.py
 	$(call pin_table_of,$(LAYOUT_BUILD)/eco/$(DESIGN).odb,$(PIN_OUT)/layout.tsv)
 	@python3 scripts/compare_pin_tables.py --any-names $(PIN_TABLE) $(PIN_OUT)/layout.tsv
-endif
 	@$(MAKE) --no-print-directory pin-table-fails
-
-# the committed table, written again from release 2.0's routed layout
-pin-table-update: $(PIN_REFERENCE) scripts/pin_table.tcl
-	$(call pin_table_of,$(PIN_REFERENCE),$(PIN_OUT)/release_2.0.tsv)
-	@cp $(PIN_OUT)/release_2.0.tsv $(PIN_TABLE)
 
 # the comparison must fail on a table with a pin moved and a port cell of another master
 PIN_BAD := tests/cases/pin_table_bad.py

@@ -1,8 +1,6 @@
 .PHONY: scan-sim scan-sim-fails scan-count-fails scan-capture scan-capture-fails xsim xsim-fails sweep-gate-fails
 
 # The netlist and the chain report are read as they stand, so these targets never start the flow.
-# Every layout takes the chain report of release 2.0's global placement, because an ECO that adds
-# or moves no flop keeps the chains.
 SCAN_NETLIST ?= $(LAYOUT_BUILD)/final/$(DESIGN).v
 SCAN_REPORT ?= $(BUILD)/gplace/log
 SCAN_OUT ?= $(LAYOUT_BUILD)/scan_test

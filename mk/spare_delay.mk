@@ -2,7 +2,7 @@
 
 # Delay that a spare cell adds at the slow corner, from the kit's Liberty, the flow's wire
 # settings and the extraction of a signed-off layout, and that layout's setup endpoints by unit
-# against it. Release 2.1: LAYOUT_BUILD=build/nonrev LAYOUT_RUN=build/signoff/congo_fpe_nonrev.
+# against it.
 SPARE_DELAY_OUT ?= $(LAYOUT_BUILD)/spare
 SPARE_DISTANCE ?= 250
 SPARE_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib

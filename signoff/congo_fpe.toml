@@ -1,15 +1,19 @@
 include = "signoff/congo_fpe.limits.toml"
-design = "build/v20/src/design.json"
+# the 115 MHz grade of the layout that the 140 MHz grade's configuration also judges
+design = "design.json"
 
 # the run that gives the activity for power, the larger of the two peak candidates; each
 # prints the window of its peak phase
 [vars]
 power_run = "test=mbist"
 
+# a trial layout goes in a build folder of its own: -D build=build/trial
+build = "build"
+
 [files]
-synth = "build/synth/congo_fpe.v"
-def = "build/eco/congo_fpe.def"
-gds = "build/final/congo_fpe.gds"
+synth = "$build/synth/congo_fpe.v"
+def = "$build/eco/congo_fpe.def"
+gds = "$build/final/congo_fpe.gds"
 
 [[mode]]
 name = "func"
@@ -39,15 +43,15 @@ corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 # accesses around a change of BIST_EN, and lets the bench hold one cell of prot_tab at 1
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["build/v20/src/tb/sram_models.sv"]
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["build/v20/src/tb/sram_models.sv"]
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["build/v20/src/tb/sram_models.sv"]
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -125,8 +129,95 @@ sources.VDD = [["TopMetal1", 435.08, 1687.22], ["TopMetal1", 1335.08, 1687.22], 
 sources.VSS = [["TopMetal1", 459.08, 1687.22], ["TopMetal1", 1359.08, 1687.22], ["TopMetal1", 2259.08, 1687.22],
                ["TopMetal1", 859.08, 10.00], ["TopMetal1", 2359.08, 10.00]]
 
-# the fault lands in the checkout's RTL, so release 2.0's copy is made again from it
+# Every fault patches the checkout.
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"
-build = "make v20-src"
 fails = "bench:run/test=mbist"
+
+# mutants of the release 3.1 change; each must fail its bench run
+[[fault]]
+name = "v31_disable_reason"
+patch = "tests/cases/v31_disable_reason.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "v31_enable_command"
+patch = "tests/cases/v31_enable_command.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "v31_working_disable"
+patch = "tests/cases/v31_working_disable.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "v31_id_version"
+patch = "tests/cases/v31_id_version.patch"
+fails = "bench:run/test=config"
+
+# Mutants of the release 2.1 change that still apply to the sources and differ from them in a
+# reachable state. Two are left out:
+# - nonrev_enable_command sends a command when a write changes enable while selected is 1. Only a
+#   disable on the protection path reaches that state, and release 3.1 sends the same command
+#   there (reason 3, selected 0, the written working member), so it equals release 3.1.
+# - nonrev_id_version replaces the version 2 of the id line, which the sources no longer hold,
+#   so its patch does not apply, which is no catch. v31_id_version stands in.
+[[fault]]
+name = "nonrev_compare_254"
+patch = "tests/cases/nonrev_compare_254.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_compare_high_bits"
+patch = "tests/cases/nonrev_compare_high_bits.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_expiry_before_wtr"
+patch = "tests/cases/nonrev_expiry_before_wtr.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_idle_before_failure"
+patch = "tests/cases/nonrev_idle_before_failure.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_idle_term"
+patch = "tests/cases/nonrev_idle_term.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_marked_hold_off_expiry"
+patch = "tests/cases/nonrev_marked_hold_off_expiry.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_marked_wtr_expiry"
+patch = "tests/cases/nonrev_marked_wtr_expiry.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_revert_phase"
+patch = "tests/cases/nonrev_revert_phase.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_switch_phase"
+patch = "tests/cases/nonrev_switch_phase.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_wtr_before_failure"
+patch = "tests/cases/nonrev_wtr_before_failure.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_wtr_entry_before_failure"
+patch = "tests/cases/nonrev_wtr_entry_before_failure.patch"
+fails = "bench:run/test=prot"
+
+[[fault]]
+name = "nonrev_wtr_term"
+patch = "tests/cases/nonrev_wtr_term.patch"
+fails = "bench:run/test=prot"

@@ -1,14 +1,14 @@
 include = "signoff/congo_fpe_140.limits.toml"
 # the checkout's description with clk at 7.142 ns, so that every bench run is clocked at the grade
-design = "build/v40/design.json"
+design = "build/design_140.json"
 
 # the run that gives the activity for power, the larger of the two peak candidates; each
 # prints the window of its peak phase
 [vars]
 power_run = "test=mbist"
 
-# a trial layout goes in a build folder of its own: -D build=build/v40trial
-build = "build/v40"
+# a trial layout goes in a build folder of its own: -D build=build/trial
+build = "build"
 
 [files]
 synth = "$build/synth/congo_fpe.v"
@@ -129,12 +129,12 @@ sources.VDD = [["TopMetal1", 435.08, 1687.22], ["TopMetal1", 1335.08, 1687.22], 
 sources.VSS = [["TopMetal1", 459.08, 1687.22], ["TopMetal1", 1359.08, 1687.22], ["TopMetal1", 2259.08, 1687.22],
                ["TopMetal1", 859.08, 10.00], ["TopMetal1", 2359.08, 10.00]]
 
-# Every fault patches the checkout, whose sources release 4.0 reads.
+# Every fault patches the checkout.
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"
 fails = "bench:run/test=mbist"
 
-# mutants of the release 3.1 change, whose function release 4.0 has; each must fail its bench run
+# mutants of the release 3.1 change; each must fail its bench run
 [[fault]]
 name = "v31_disable_reason"
 patch = "tests/cases/v31_disable_reason.patch"
