@@ -103,6 +103,7 @@ def read_lef(path):
             target = pin['rectangles']
         elif key == 'OBS':
             pin = None
+            layer = None
             target = macro['obstructions']
         elif key == 'LAYER':
             layer = words[1]
@@ -111,6 +112,8 @@ def read_lef(path):
             if target is None or layer is None:
                 raise ValueError(f'line {number}: RECT outside a PORT or OBS')
             target.append((layer, *[float(value) for value in values]))
+        elif key in ('POLYGON', 'PATH', 'VIA') and target is macro['obstructions']:
+            raise ValueError(f'line {number}: {key} among the obstructions, which this check does not read')
         elif key == 'END':
             target = None
             if pin is not None and len(words) > 1:
@@ -355,13 +358,20 @@ def check_lef(path, design, die, pins, taps, tap_layer, keepout, settings, sourc
     if not tap_figures:
         faults.append('no supply pin in the layout')
 
-    # obstructions: every block layer closed over the keep-out, nothing on the chip's layers
+    # obstructions: every block layer closed outside the keep-out, no layer inside it, nothing on the chip's layers
     obstructions = {}
     for layer, *box in macro['obstructions']:
         obstructions.setdefault(layer, []).append(box)
+    outside = [(die[0], die[1], corner[0], die[3]), (corner[0], corner[3], die[2], die[3])]
+    closed = [layer for layer in BLOCK_LAYERS if all(covered(obstructions.get(layer, []), box) for box in outside)]
     for layer in BLOCK_LAYERS:
-        if not covered(obstructions.get(layer, []), corner):
-            faults.append(f'{layer} obstructions leave part of the keep-out open')
+        if layer not in closed:
+            faults.append(f'{layer} obstructions leave part of the outline outside the keep-out open')
+    into = {}
+    for layer, *box in macro['obstructions']:
+        if overlaps((layer, *box), corner):
+            into.setdefault(layer, box)
+    faults += [f'{layer} obstruction {box} reaches into the keep-out' for layer, box in into.items()]
     for layer, *box in macro['obstructions'] + [shape for pin in macro['pins'].values() for shape in pin['rectangles']]:
         if layer in CHIP_LAYERS:
             faults.append(f'{layer} shape {box} in the abstract')
@@ -371,8 +381,8 @@ def check_lef(path, design, die, pins, taps, tap_layer, keepout, settings, sourc
                f'{found} of {len(signals)} signal pins on their planned edge and layer, as in the layout',
                f'{tap_layer} taps at the layout positions: {", ".join(tap_figures)}',
                f'obstructions on {", ".join(sorted(obstructions, key=lambda layer: (layer not in BLOCK_LAYERS, layer)))}; '
-               f'the {keepout:g} um keep-out closed on {sum(covered(obstructions.get(layer, []), corner) for layer in BLOCK_LAYERS)} '
-               f'of {len(BLOCK_LAYERS)} block layers']
+               f'the outline outside the {keepout:g} um keep-out closed on {len(closed)} of {len(BLOCK_LAYERS)} block layers, '
+               f'the keep-out obstructed on {len(into)} layers']
     return figures, faults
 
 

@@ -14,6 +14,36 @@ def plant(text, pattern, replacement, count=1, flags=re.M | re.S):
     return changed
 
 
+def bad_abstract(text):
+    # abstract narrower than the die, with a TopMetal2 obstruction, one signal pin gone, one moved,
+    # and one north VDD tap gone
+    expected = []
+    size = re.search(r'^\s*SIZE (\S+) BY (\S+)', text, re.M)
+    width, height = float(size.group(1)), float(size.group(2))
+    text = plant(text, r'^(\s*SIZE )\S+', rf'\g<1>{width - 0.48:.2f}')
+    text = plant(text, r'^(  OBS\n)', rf'\g<1>    LAYER TopMetal2 ;\n     RECT  0 800 2000 820 ;\n')
+    text = plant(text, r'^  PIN act_ready\n.*?^  END act_ready\n', '')
+    text = plant(text, r'(^  PIN cc_rx_valid\n.*?RECT  )(\S+) ', lambda found: f'{found.group(1)}{float(found.group(2)) + 5:.2f} ')
+    text = plant(text, r'(^  PIN VDD\n.*?)^    PORT\n(?:(?!^    END\n).)*^    END\n(^    PORT)', r'\1\2')
+    expected += ['FAIL lef', 'SIZE (', 'signal pin act_ready missing', 'pin cc_rx_valid at (', 'VDD: 4 shapes in the LEF',
+                 'planned three north and two south', 'VDD source (435.08, ', 'TopMetal2 shape [0.0, 800.0, 2000.0, 820.0] in the abstract']
+
+    # Metal3 open over the 100 um of the outline west of the keep-out, Metal4 closed over the whole
+    # die, keep-out included, and TopMetal1 1 um into the keep-out from the north
+    text = plant(text, r'^(    LAYER Metal3 ;\n     RECT  0 0 )(\S+)', lambda found: f'{found.group(1)}{float(found.group(2)) - 100:.2f}')
+    text = plant(text, r'^(    LAYER Metal4 ;\n)(?:     RECT  [^\n]*\n)+', rf'\g<1>     RECT  0 0 {width} {height} ;\n')
+    north = re.search(r'^    LAYER TopMetal1 ;\n     RECT  [^\n]*\n     RECT  ([^;]*?) ;', text, re.M)
+    if not north:
+        sys.exit('handoff_bad: no second TopMetal1 obstruction, so the fault is not planted')
+    box = [float(value) for value in north.group(1).split()]
+    box[1] -= 1
+    text = text[:north.start(1)] + ' '.join(f'{value}' for value in box) + text[north.end(1):]
+    expected += ['Metal3 obstructions leave part of the outline outside the keep-out open',
+                 f'Metal4 obstruction {[0.0, 0.0, width, height]} reaches into the keep-out',
+                 f'TopMetal1 obstruction {box} reaches into the keep-out']
+    return text, expected
+
+
 def main():
     source, target, design, slow, fast = sys.argv[1:6]
     source = Path(source)
@@ -31,21 +61,9 @@ def main():
     expected += ['FAIL gds', 'the GDS is not the one that the sign-off run', 'the layout reaches outside the die', '126/0 reaches into the keep-out',
                  'TopMetal2 134/0 holds shapes']
 
-    # abstract narrower than the die, with a TopMetal2 obstruction, Metal3 open over the keep-out,
-    # one signal pin gone, one moved, and one north VDD tap gone
-    text = (source / f'{design}.lef').read_text()
-    size = re.search(r'^\s*SIZE (\S+) BY (\S+)', text, re.M)
-    width, height = float(size.group(1)), float(size.group(2))
-    text = plant(text, r'^(\s*SIZE )\S+', rf'\g<1>{width - 0.48:.2f}')
-    text = plant(text, r'^(  OBS\n)', rf'\g<1>    LAYER TopMetal2 ;\n     RECT  0 800 2000 820 ;\n')
-    text = plant(text, r'^(    LAYER Metal3 ;\n     RECT  0 0 )\S+ (\S+ ;)', rf'\g<1>{width - 100:.2f} \2')
-    text = plant(text, r'^  PIN act_ready\n.*?^  END act_ready\n', '')
-    text = plant(text, r'(^  PIN cc_rx_valid\n.*?RECT  )(\S+) ', lambda found: f'{found.group(1)}{float(found.group(2)) + 5:.2f} ')
-    text = plant(text, r'(^  PIN VDD\n.*?)^    PORT\n(?:(?!^    END\n).)*^    END\n(^    PORT)', r'\1\2')
+    text, lines = bad_abstract((source / f'{design}.lef').read_text())
     (target / f'{design}.lef').write_text(text)
-    expected += ['FAIL lef', 'SIZE (', 'signal pin act_ready missing', 'pin cc_rx_valid at (', 'VDD: 4 shapes in the LEF',
-                 'planned three north and two south', 'VDD source (435.08, ',
-                 'Metal3 obstructions leave part of the keep-out open', 'TopMetal2 shape [0.0, 800.0, 2000.0, 820.0] in the abstract']
+    expected += lines
 
     # netlist without jtag_tdo
     text = (source / f'{design}.v').read_text()
