@@ -58,7 +58,7 @@ file                             content
                                  layouts merged, exactly the GDS that sign-off
                                  judged
 ``congo_fpe.lef``                abstract: outline, signal pins, the ten supply
-                                 taps and obstructions
+                                 taps and obstructions outside the keep-out
 ``congo_fpe.v``                  the routed netlist with the scan chains
                                  stitched, fill cells left out
 ``congo_fpe_<corner>.spef``      sign-off's parasitics at each corner that it
@@ -124,11 +124,14 @@ edge to y = 250 um. The GDS has no shape of the block in the keep-out on any
 layer, and nothing on TopVia2 or TopMetal2 anywhere.
 
 The abstract closes Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1 over
-the whole outline, keep-out included, and has no obstruction, pin or via on
+the outline outside the keep-out, each with two rectangles, from (0, 0) to
+(2463.92, 1697.22) um and from (2463.92, 250) to (2713.92, 1697.22) um. It
+leaves the keep-out open on every layer and has no obstruction, pin or via on
 TopVia2 or TopMetal2. The chip therefore routes over the block on TopMetal2
-alone. Because the keep-out is obstructed in the abstract like the rest of the
-outline, a chip placer that honours the abstract will not place the monitor
-there unless its flow allows that overlap.
+alone, and it can place the monitor in the keep-out and route to it on any
+layer. The hand-off check fails the abstract if a block layer leaves part of
+the outline outside the keep-out open or if any layer obstructs part of the
+keep-out.
 
 Signal pins are 0.2 um wide and stand on the die edge, on Metal3 on the west
 edge and on Metal2 on the north and south edges. No pin stands on the parts of
@@ -245,9 +248,10 @@ Metal density and fill
 ----------------------
 
 The block has no metal fill, so fill is left to the chip. The abstract closes
-the block's layers, so a chip fill that honours the abstract adds nothing over
-the block. Fill over the block must therefore be added on the merged GDS, and
-none may enter the keep-out. The density of each layer over the whole block is given
+the block's layers outside the keep-out, so a chip fill that honours the
+abstract adds nothing over the block. Fill over the block must therefore be
+added on the merged GDS, and none of it may enter the keep-out, which the
+abstract leaves open for the monitor. The density of each layer over the whole block is given
 below, with the worst 200 um window on the two grid layers.
 
 ==========  ==============  ==================  ==================
@@ -762,7 +766,8 @@ What was not checked
 --------------------
 
 - The abstract has not been placed and routed in a chip. Pin access through
-  the obstructions that close the block's layers was not tried.
+  the obstructions that close the block's layers, and a monitor placed and
+  routed in the open keep-out, were not tried.
 - The timing models are compared with sign-off's timer at nine points of
   their tables, and against the routed design at one. Between those points
   they were not compared. A few late clock-to-output delays at the middle
