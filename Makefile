@@ -205,8 +205,8 @@ ci:
 # fails when any of them failed.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS := scan-sim xsim mbist-faults em-check layout-check density-check handoff gating-report pin-table \
-    spare-check scan-capture spare-splice spare-delay endpoint-groups
+OWN_CHECKS := scan-sim xsim mbist-faults em-check layout-check density-check handoff check-handoff-fails gating-report \
+    pin-table spare-check scan-capture spare-splice spare-delay endpoint-groups
 
 # $(call signoff_layout,CONFIG,RUN,LAYOUT) signs off one layout and runs the own checks on it
 define signoff_layout

@@ -227,12 +227,12 @@ handoff-lef-compare-fails: $(HANDOFF)/$(DESIGN).lef scripts/compare_lef.py tests
 	@echo "handoff-lef-compare fails the planted abstract as planned: $$(wc -l < $(HANDOFF_BAD)/lef/expected.txt) lines as expected"
 	@$(MAKE) --no-print-directory handoff-spares-fails
 
-# The spare list of a copy of the layout with four spare modules added must pass, and each
-# planted list must fail with its own line. The layout without them must give no list.
-handoff-spares-fails: $(HANDOFF_DEF) scripts/spare_list.py tests/cases/spare_def.py tests/cases/spare_list_bad.py
+# The spare list of the layout's own spare modules must pass, and each planted list must fail
+# with its own line. The layout must not pass as one without spare cells.
+handoff-spares-fails: $(HANDOFF_DEF) scripts/spare_list.py tests/cases/spare_list_bad.py
 	@rm -rf $(HANDOFF_BAD)/spares
 	@mkdir -p $(HANDOFF_BAD)/spares
-	@python3 tests/cases/spare_def.py $(HANDOFF_DEF) $(HANDOFF_BAD)/spares/$(DESIGN).def $(SPARE_LEF)
+	@cp $(HANDOFF_DEF) $(HANDOFF_BAD)/spares/$(DESIGN).def
 	@$(SPARE_LIST) write $(HANDOFF_BAD)/spares/$(DESIGN).def --list $(HANDOFF_BAD)/spares/$(DESIGN)_spares.csv --lef $(SPARE_LEF)
 	@$(SPARE_LIST) compare $(HANDOFF_BAD)/spares/$(DESIGN).def --list $(HANDOFF_BAD)/spares/$(DESIGN)_spares.csv \
 	    --lef $(SPARE_LEF) > $(HANDOFF_BAD)/spares/good.log || { cat $(HANDOFF_BAD)/spares/good.log; exit 1; }
@@ -245,5 +245,5 @@ handoff-spares-fails: $(HANDOFF_DEF) scripts/spare_list.py tests/cases/spare_def
 	    while IFS= read -r line; do grep -Fq -- "$$line" $${list%.csv}.log \
 	        || { cat $${list%.csv}.log; echo "the spare list comparison did not report: $$line"; exit 1; }; done < $${list%.csv}.txt; \
 	done
-	@echo "the spare list comparison passes the layout with spare modules and fails the" \
+	@echo "the spare list comparison passes the layout's spare modules and fails the" \
 	    "$$(ls $(HANDOFF_BAD)/spares/bad/*.csv | wc -l) planted lists as planned"

@@ -42,11 +42,11 @@ def main():
     planted = [list(row) for row in rows]
     planted[find('spare_04_buf_0')][column['module']] = 'spare_01'
     extra = list(planted[find('spare_04_inv_0')])
-    extra[column['module']] = 'spare_09'
-    extra[column['instance']] = 'spare_09_inv_0'
+    extra[column['module']] = 'spare_99'
+    extra[column['instance']] = 'spare_99_inv_0'
     planted.append(extra)
     cases['module'] = (planted, ['spare_04_buf_0 is listed in module spare_01 as buf',
-                                 'spare_09_inv_0 of spare_09 is listed but not in the layout'])
+                                 'spare_99_inv_0 of spare_99 is listed but not in the layout'])
 
     for name, (planted, expected) in cases.items():
         with open(target / f'{name}.csv', 'w', newline='') as file:
