@@ -238,13 +238,14 @@ signoff-115: finish
 
 # the layout first, then both grades side by side
 SIGNOFF_GRADES := 140 115
+GRADE_JOBS ?= 6
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@$(MAKE) --no-print-directory finish grade-design
 	@failed=""; \
 	    for grade in $(SIGNOFF_GRADES); do \
 	        rm -f $(BUILD)/signoff/grade_$$grade.status; \
-	        { $(MAKE) --no-print-directory signoff-$$grade SIGNOFF_JOBS=6 > $(BUILD)/signoff/grade_$$grade.log 2>&1; \
+	        { $(MAKE) --no-print-directory signoff-$$grade SIGNOFF_JOBS=$(GRADE_JOBS) > $(BUILD)/signoff/grade_$$grade.log 2>&1; \
 	          echo $$? > $(BUILD)/signoff/grade_$$grade.status; } & \
 	        done; \
 	    wait; \

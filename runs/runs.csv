@@ -88,3 +88,4 @@ r114,v40-grade.rst,sign-off (part),0.299,0.000,-0.040,0,0,2425839,rail spread of
 r115,v40-grade.rst,sign-off,0.299,0.000,-0.040,0,0,2425839,make signoff --record from a clean clone of 209bba4 outside the folder of the locked files (lock N/A); releases 2.0 to 3.1 byte-equal to r104-r107 and SIGNOFF PASS; release 4.0 SIGNOFF PASS with 29 checks; setup +0.215 ns hold +0.100 ns; 92.73 mW; every own check of the five releases passed; 111 min
 r116,v40-grade.rst,sign-off,0.299,0.000,-0.040,0,0,2425839,make signoff --record from a clean clone of 1344869 beside the locked files (run of record); DEFs of 2.0-3.1 byte-equal to r104-r107 and release 4.0's to r114; all five SIGNOFF PASS with every own check passed; release 4.0: 30 checks; setup +0.215 ns hold +0.100 ns; 92.73 mW
 r117,v40-grade.rst,release,0.299,0.000,-0.040,0,0,2425839,signoff --release on r116's result: SIGNOFF PASS with 31 checks; record 19 of 19; faults 17 of 17
+r118,v41-mends.rst,finish,,,,0,,,the flow without its release switches (outline as a setting and the grade settings alone) on release 4.0's sources: synthesis and the routed DEF byte-equal to release 4.0's rebuilt at d6073a6 (r116's recipe); GDS equal record for record but the library and cell date stamps
