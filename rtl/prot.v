@@ -595,7 +595,8 @@ module prot (
             write_config_mask <= update_op == OP_WRITE;
             write_state_mask <= update_op != OP_WRITE || new_reset;
             write_client <= new_client;
-            write_event <= (new_client != old_client) || (new_selected != old_selected);
+            // a change of enable also changes what the working member passes
+            write_event <= (new_client != old_client) || (new_selected != old_selected) || new_reset;
             write_command <= send_command || disable_command;
             write_reason <= command_reason | (disable_command ? REASON_DISABLED : REASON_SF);
         end

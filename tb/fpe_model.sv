@@ -800,14 +800,13 @@ package fpe_model_pkg;
       return 8'd0;
     endfunction
 
-    // A write that changes enable sets the client defect itself and queues a group event when that or the path
-    // changes, ahead of its marked evaluation. A disable on the protection path sends a command to the written working
-    // member with reason 3.
+    // A write that changes enable sets the client defect itself and queues a group event ahead of its marked
+    // evaluation, since the working member then passes its own effective defect or the client defect instead of the
+    // other. A disable on the protection path sends a command to the written working member with reason 3.
     function void write_group(int g, bit [63:0] data);
       group_word_t next;
       bit old_enable;
       bit old_selected;
-      bit new_client;
       group_event_t event_word;
       next = data;
       old_enable = grp[g].enable;
@@ -817,15 +816,12 @@ package fpe_model_pkg;
         grp[g].selected = 0;
         grp[g].phase = PHASE_IDLE;
         if (!next.enable && old_selected) emit_command(2'd3, 0, grp[g].working, g);
-        new_client = next.enable && sf_working[g];
-        if (new_client != client[g] || old_selected) begin
-          client[g] = new_client;
-          event_word.group = g[7:0];
-          event_word.client = new_client;
-          event_word.working = grp[g].working;
-          event_word.after = -1;
-          group_events.push_back(event_word);
-        end
+        client[g] = next.enable && sf_working[g];
+        event_word.group = g[7:0];
+        event_word.client = client[g];
+        event_word.working = grp[g].working;
+        event_word.after = -1;
+        group_events.push_back(event_word);
       end
       dirty[g] = 1;
       evaluate_dirty(-1);
