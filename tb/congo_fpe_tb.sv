@@ -2462,6 +2462,7 @@ module congo_fpe_tb;
       for (int k = 0; k < 4; k++) cfg_check(T_GROUP, 40 * (k + 1));
 
       group_races();
+      disable_races();
     endtask
 
     // configuration writes against the owner's update of a group word
@@ -3507,6 +3508,147 @@ module congo_fpe_tb;
       cfg_drain();
       settle();
       for (int k = 0; k < 6; k++) check_commands(20 + k, earlier[k] + 2, 0, 0, 0, "six groups enabled again");
+    endtask
+
+    // PWs 0 and 1 under working member 10 of group 5: one new AIS and AC-fault raise each, and server 1 and reported 1
+    // read back
+    task automatic check_pw_ais(int earlier_act[2], int earlier_acf[2], string what);
+      longint start;
+      start = cycle;
+      while (cycle - start < 200 && (board.got_list[PORT_ACT][2048].size() == earlier_act[0] ||
+                                     board.got_list[PORT_ACT][2049].size() == earlier_act[1] ||
+                                     board.got_list[PORT_ACF][0].size() == earlier_acf[0] ||
+                                     board.got_list[PORT_ACF][1].size() == earlier_acf[1]))
+        @(sampled);
+      for (int p = 0; p < 2; p++) begin
+        bit [31:0] words[$];
+        bit [63:0] word;
+        words = board.got_list[PORT_ACT][2048 + p];
+        if (words.size() != earlier_act[p] + 1 || words[words.size() - 1] != action_word(CODE_AIS, 1, p, 0, 1))
+          fail($sformatf("%s: PW %0d got %0d action words, expected one AIS with server 1", what, p,
+                         words.size() - earlier_act[p]));
+        words = board.got_list[PORT_ACF][p];
+        if (words.size() != earlier_acf[p] + 1 || words[words.size() - 1] != ac_fault_word(1, p, 16'(p)))
+          fail($sformatf("%s: PW %0d got %0d AC-fault words, expected one raise", what, p, words.size() - earlier_acf[p]));
+        cfg_read(T_PW, p, word);
+        if (!word[57] || !word[58])
+          fail($sformatf("%s: PW %0d reads server %0d, reported %0d, expected 1 and 1", what, p, word[57], word[58]));
+      end
+    endtask
+
+    // commands of group 5 captured since a count: none when the disable came before the marked evaluation, else the
+    // switch with reason 0 and the disable's reason 3; returns 1 for the first
+    function automatic bit disable_came_first(int earlier, string what);
+      bit [31:0] words[$];
+      void'(board.captured_words(PORT_PROT, 5, words));
+      if (words.size() == earlier) return 1;
+      if (words.size() != earlier + 2 || words[earlier] != protection_word(2'd0, 1, 11, 5) ||
+          words[earlier + 1] != protection_word(2'd3, 0, 10, 5))
+        fail($sformatf("%s: group 5 sent %0d protection commands, expected none, or reason 0 to LSP 11 and then reason 3",
+                       what, words.size() - earlier));
+      return 0;
+    endfunction
+
+    // group 5's working member fails at edge E and a write clears enable at offsets -6 to 12 from E, in either order
+    // with the evaluation that the failure marks, then once more while prot_ready is low and the write waits for room
+    task automatic disable_races();
+      int earlier_act[2];
+      int earlier_acf[2];
+      int earlier;
+      int first_late;
+      int ahead;
+      int id;
+      int commands;
+      bit [63:0] enabled_word;
+      bit [63:0] disabled_word;
+      bit [31:0] words[$];
+      string what;
+
+      core_reset(4);
+      wait_release();
+      cfg_write(T_CONTROL, 1, 24'hFFFFFF);
+      cfg_write(T_CONTROL, 2, 24'hFFFFFF);
+      cfg_write(T_CONTROL, 3, 32'hFFFFFFFF);
+      enabled_word = group_word(10, 11, 0, 0, 1);
+      disabled_word = group_word(10, 11, 0, 0, 0);
+      for (int p = 0; p < 2; p++) void'(post_write(T_PW, p, 64'(p)));
+      void'(post_write(T_LSP, 10, lsp_word(0, 2, 0, 0, 0, 1, 5, 0)));
+      void'(post_write(T_LSP, 11, lsp_word(0, 0, 0, 0, 0, 1, 5, 1)));
+      void'(post_write(T_SECTION, 0, section_word(10, 1)));
+      void'(post_write(T_SECTION, 1, section_word(11, 1)));
+      void'(post_write(T_GROUP, 5, enabled_word));
+      cfg_drain();
+      settle();
+
+      first_late = 1000;
+      ahead = 0;
+      for (int offset = -6; offset <= 12; offset++) begin
+        longint sampled_at;
+        int taken;
+        bit [63:0] seen;
+        what = $sformatf("disable at offset %0d to the working member's failure", offset);
+        for (int p = 0; p < 2; p++) begin
+          earlier_act[p] = board.got_list[PORT_ACT][2048 + p].size();
+          earlier_acf[p] = board.got_list[PORT_ACF][p].size();
+        end
+        board.capture(PORT_PROT, 5, 1);
+        earlier = board.captured_words(PORT_PROT, 5, words);
+        race_request(5, 1, disabled_word, 0, 1, cycle + 40, offset, sampled_at, taken, seen);
+        if (taken != offset) fail($sformatf("%s: the write was taken at offset %0d", what, taken));
+        check_pw_ais(earlier_act, earlier_acf, what);
+        settle();
+        if (disable_came_first(earlier, what)) begin
+          if (first_late < offset) fail($sformatf("%s: the disable came before the evaluation, at offset %0d after it", what,
+                                                  first_late));
+          ahead++;
+        end else if (first_late == 1000) begin
+          first_late = offset;
+        end
+        board.capture(PORT_PROT, 5, 0);
+        check_disabled(5, what);
+        void'(sec_set(0, 0));
+        settle();
+        cfg_write(T_GROUP, 5, enabled_word);
+        settle();
+      end
+      if (ahead == 0 || first_late == 1000) fail("the disables did not meet the marked evaluation from both sides");
+      note($sformatf("disables at offsets -6 to 12 to the working member's failure, %0d before the marked evaluation and %0d after it",
+                     ahead, 13 - first_late));
+
+      // groups 20 to 23 switch with prot_ready low and fill the command queue
+      what = "disable while the command queue is full";
+      for (int k = 0; k < 4; k++) begin
+        void'(post_write(T_LSP, 20 + k, lsp_word(0, 0, 0, 0, 0, 1, 20 + k, 0)));
+        void'(post_write(T_LSP, 24 + k, lsp_word(0, 0, 0, 0, 0, 1, 20 + k, 1)));
+        void'(post_write(T_GROUP, 20 + k, group_word(20 + k, 24 + k, 0, 0, 1)));
+      end
+      void'(post_write(T_SECTION, 2, section_word(20, 4)));
+      void'(post_write(T_SECTION, 3, section_word(24, 4)));
+      cfg_drain();
+      settle();
+      for (int p = 0; p < 2; p++) begin
+        earlier_act[p] = board.got_list[PORT_ACT][2048 + p].size();
+        earlier_acf[p] = board.got_list[PORT_ACF][p].size();
+      end
+      board.capture(PORT_PROT, 5, 1);
+      earlier = board.captured_words(PORT_PROT, 5, words);
+      ready_mode[READY_PROT] = LOW;
+      commands = board.transfers[PORT_PROT];
+      void'(sec_set(2, 1));
+      wait_cycles(100);
+      void'(sec_set(0, 1));
+      wait_cycles(100);
+      id = post_write(T_GROUP, 5, disabled_word);
+      wait_cycles(100);
+      if (response_status.exists(id)) fail($sformatf("%s: the write was answered with prot_ready low", what));
+      if (board.transfers[PORT_PROT] != commands) fail("a protection command moved with prot_ready low");
+      ready_mode[READY_PROT] = HIGH;
+      check_pw_ais(earlier_act, earlier_acf, what);
+      settle();
+      note($sformatf("%s: the disable came %s the marked evaluation, PWs 0 and 1 in AIS", what,
+                     disable_came_first(earlier, what) ? "before" : "after"));
+      board.capture(PORT_PROT, 5, 0);
+      check_disabled(5, what);
     endtask
 
     // refresh
