@@ -155,6 +155,12 @@ name = "v31_id_version"
 patch = "tests/cases/v31_id_version.patch"
 fails = "bench:run/test=config"
 
+# the write stage's event term before a change of enable queued an event of its own
+[[fault]]
+name = "v41_disable_event"
+patch = "tests/cases/v41_disable_event.patch"
+fails = "bench:run/test=prot"
+
 # Mutants of the release 2.1 change that still apply to the sources and differ from them in a
 # reachable state. Two are left out:
 # - nonrev_enable_command sends a command when a write changes enable while selected is 1. Only a
