@@ -542,9 +542,12 @@ or reverts at once for 0. A write of ``wtr`` 0 is the way to bring a
 non-revertive group back to the working path while both paths are good.
 
 A write that changes ``enable`` comes before every row. It puts the group on
-the working path in the idle phase, whichever path was selected. A disabled
-group is not evaluated and has no client defect, and re-enabling it sends no
-command. The signal-fail bits of a disabled group keep following the passes.
+the working path in the idle phase, whichever path was selected. It also
+queues a group event whatever the client defect, so that the working member's
+subtree takes what the member now passes: its own effective defect after a
+disable, and the client defect after an enable. A disabled group is not
+evaluated and has no client defect, and re-enabling it sends no command. The
+signal-fail bits of a disabled group keep following the passes.
 
 In release 3.1 a write that clears ``enable`` while the group is on the
 protection path (idle or WTR) sends a protection command with ``selected`` 0,
@@ -558,7 +561,9 @@ path must set the selector outside itself.
 
 Whenever the client defect of a group (the signal-fail bit of the selected
 path) or its selected path changes, a group event is queued. Its pass visits
-the working member and its subtree with the new client defect. If both paths
+the working member and its subtree with the new client defect. A group event
+does not visit the protection member, so children under it take a changed
+client defect only in a later pass that reaches it. If both paths
 fail, the group stays on its path and the client defect is 1. A configuration
 write that leaves a group enabled does not change its client defect. The
 evaluation that the write marks takes the new value, so a write that meets a
@@ -589,7 +594,11 @@ configuration write and owner update on  both take effect, in the order of
 one session or group                     their slots
 configuration write and an evaluation    in the order of their slots: an
 of one group (mark or tick)              evaluation reads ``wtr`` as the
-                                         writes in earlier slots left it
+                                         writes in earlier slots left it.
+                                         After a write that changes
+                                         ``enable`` the working member's
+                                         subtree holds what the member
+                                         passes, in either order
 two configuration writes to one group    the order is free: one evaluation
 and its marked evaluation                may take the last word alone, or
                                          each write its own evaluation

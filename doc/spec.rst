@@ -30,9 +30,9 @@ subtree (a pass). At each LSP and PW that it visits it forms the effective
 defect and sends AIS, LDI or CLEAR on ``act_*`` and, for a PW, a raise or clear
 on ``acf_*``. At a member of a protection group it reports the member's signal
 fail to protection, which runs the group state machines and queues a group
-event when a group's client defect or selected path changes. Between passes the
-walker scans the tables on each refresh tick and repeats AIS for the entries
-still in AIS.
+event when a group's client defect, selected path or ``enable`` changes.
+Between passes the walker scans the tables on each refresh tick and repeats AIS
+for the entries still in AIS.
 
 Units
 -----
@@ -905,7 +905,10 @@ signal-fail bits as they stand in its update cycle.
 On each protection tick protection sweeps all 256 groups, which takes 512
 cycles, and steps their hold-off and wait-to-restore timers. A switch or revert
 sends a protection command on ``prot_*``. A change of client defect or selected
-path queues a group event with the working member and the new client defect.
+path, and every write that changes ``enable``, queues a group event with the
+working member and the new client defect. The event of a write that clears
+``enable`` is needed even when the client defect stays 0, because the working
+member then passes its own effective defect.
 
 A group whose ``wtr`` reads 255 is non-revertive (release 2.1). The
 evaluation decides this from the word that it reads, whether a write, a pass
