@@ -3961,6 +3961,9 @@ module congo_fpe_tb;
       if (captured_dr[15:0] != 16'h0 || captured_dr[19:16] != 4'hF)
         fail($sformatf("MBIST_STAT shifted %h out for ones in, expected 16 zeros before any run", captured_dr[19:0]));
 
+      // the procedure of the integration notes, run after run; the kit's models of make mbist-faults hold no cell
+      if (!$test$plusargs("planted")) mbist_procedure();
+
       mbist_flags_run(-1, status);
       expected = ack_bit() | 16'd1;
       if (status != expected) fail($sformatf("MBIST status %h after a run on good macros, expected %h", status, expected));
@@ -4016,6 +4019,125 @@ module congo_fpe_tb;
       if (status != (ack_bit() | 16'd1)) fail($sformatf("MBIST status %h after the cell was mended", status));
       mbist_request(0);
       mbist_wait_status(ack_bit(), 16'd0, 4000, status);
+    endtask
+
+    // jtag_tck stopped low between accesses
+    task automatic tap_pause(longint count);
+      tck_stopped = 1;
+      wait_cycles(count);
+      tck_stopped = 0;
+    endtask
+
+    // read until the acknowledge is low, with jtag_tck stopped between reads
+    task automatic mbist_wait_lowered(output bit [15:0] status);
+      longint start;
+      start = cycle;
+      forever begin
+        tap_pause(100);
+        mbist_status(status);
+        if ((status & ack_bit()) == 0) break;
+        if (cycle - start > 4000) fail($sformatf("MBIST status %h: the acknowledge stayed high after the request fell", status));
+      end
+    endtask
+
+    // One run made as the integration notes give it, with jtag_tck stopped between accesses and for the given number
+    // of cycles after the request. A stuck cell of prot_tab is mended at the first read 2,000 cycles into the run.
+    task automatic mbist_procedure_run(int run_number, bit [15:0] expected, longint stopped, output longint length);
+      bit [15:0] status;
+      int released;
+      longint start;
+      longint first_ack;
+      released = releases;
+      first_ack = -1;
+      mbist_request(1);
+      start = cycle;
+      tap_pause(stopped);
+
+      // done reads 0 from the acknowledge until the run ends
+      forever begin
+        mbist_status(status);
+        if (fpe_faults_pkg::prot_cell_stuck && cycle - start >= 2000) fpe_faults_pkg::prot_cell_stuck = 0;
+        if ((status & ack_bit()) != 0 && first_ack < 0) first_ack = cycle - start;
+        if ((status & (ack_bit() | 16'd1)) == (ack_bit() | 16'd1)) break;
+        if ((status & ack_bit()) != 0 && status != ack_bit())
+          fail($sformatf("run %0d: MBIST status %h %0d cycles after the request, expected the acknowledge alone until the run ends",
+                         run_number, status, cycle - start));
+        if (cycle - start > 40000)
+          fail($sformatf("run %0d: MBIST status %h, done never read with the acknowledge", run_number, status));
+        tap_pause(300);
+      end
+      fpe_faults_pkg::prot_cell_stuck = 0;
+      if (releases == released)
+        fail($sformatf("run %0d: MBIST status %h read %0d cycles after the request, before the run released the ports",
+                       run_number, status, cycle - start));
+      if (status != expected)
+        fail($sformatf("run %0d: MBIST status %h when done is first read, expected %h", run_number, status, expected));
+      length = release_cycle - start;
+      note($sformatf("run %0d: acknowledge first read after %0d cycles, status %h after %0d, released after %0d", run_number,
+                     first_ack, status, cycle - start, length));
+
+      // the result stays after the request falls
+      mbist_request(0);
+      mbist_wait_lowered(status);
+      if (status != (expected & ~ack_bit()))
+        fail($sformatf("run %0d: MBIST status %h after the request fell, expected %h", run_number, status,
+                       expected & ~ack_bit()));
+    endtask
+
+    // Runs made one after another with no reset: a good run, a run with a stuck cell of prot_tab, a good run with
+    // jtag_tck stopped until it has ended, a run aborted by its falling request, and a run whose request falls during
+    // the final clear.
+    task automatic mbist_procedure();
+      bit [15:0] status;
+      bit [15:0] prot_failed;
+      longint length;
+      longint ignored;
+      longint start;
+      longint lower_cycles;
+      longint fell;
+      prot_failed = ack_bit() | (16'(1) << (model.lanes + 7)) | 16'd3;
+      mbist_procedure_run(1, ack_bit() | 16'd1, 0, length);
+
+      fpe_faults_pkg::prot_cell_word = 77;
+      fpe_faults_pkg::prot_cell_bit = 29;
+      fpe_faults_pkg::prot_cell_stuck = 1;
+      mbist_procedure_run(2, prot_failed, 0, ignored);
+
+      // acknowledge and done reach the tap together
+      mbist_procedure_run(3, ack_bit() | 16'd1, length + 1500, ignored);
+
+      // abort
+      mbist_request(1);
+      tap_pause(1500);
+      start = cycle;
+      mbist_request(0);
+      lower_cycles = cycle - start;
+      clear_start = cycle;
+      release_min = 512;
+      release_max = 800;
+      mbist_wait_lowered(status);
+      wait_release(2000);
+      mbist_status(status);
+      if (status != 16'd0) fail($sformatf("MBIST status %h after a run aborted by its falling request, expected 0", status));
+
+      // the request falls 250 cycles before the release, inside the final clear, and the run completes
+      mbist_request(1);
+      start = cycle;
+      tap_pause(length - 250 - lower_cycles);
+      mbist_request(0);
+      fell = cycle - start;
+      if (fell < length - 400 || fell > length - 100)
+        fail($sformatf("the request fell %0d cycles into a run of %0d, outside the final clear", fell, length));
+      mbist_wait_lowered(status);
+      wait_release(2000);
+      if (release_cycle - start < length - 20 || release_cycle - start > length + 20)
+        fail($sformatf("a run whose request fell during the final clear released after %0d cycles, a whole run takes %0d",
+                       release_cycle - start, length));
+      mbist_status(status);
+      if (status != 16'd1)
+        fail($sformatf("MBIST status %h after a request that fell during the final clear, expected 0001", status));
+      note($sformatf("request fell %0d cycles into a run of %0d, released after %0d, status %h", fell, length,
+                     release_cycle - start, status));
     endtask
 
     // resets
