@@ -9,11 +9,12 @@ set_max_delay $core_period -ignore_clock_latency -from $request -to $request_syn
 set_false_path -hold -from $request -to $request_sync
 
 # mbist acknowledge and done, clk to tck
-set handshake [get_pins {u_mbist.u_request_sync.stable*/CLK u_mbist.done_q*/CLK}]
+set handshake [get_pins {u_mbist.ack_q*/CLK u_mbist.done_q*/CLK}]
 set status_sync [get_pins u_tap.u_status_sync.meta*/D]
 # Acknowledge and done enter a two-flop synchronizer in the tap. The bound of
-# one core period keeps their wires short, and no hold check applies between
-# the unrelated clocks.
+# one core period keeps their wires short, well inside the seven core periods
+# by which done falls before the acknowledge rises, so the pair keeps its
+# order. No hold check applies between the unrelated clocks.
 set_max_delay $core_period -ignore_clock_latency -from $handshake -to $status_sync
 # asynchronous crossing into the status synchronizer, see the bound above
 set_false_path -hold -from $handshake -to $status_sync
@@ -21,8 +22,9 @@ set_false_path -hold -from $handshake -to $status_sync
 # mbist fail flags, clk to tck
 set fail_flags [get_pins u_mbist.fail_q*/CLK]
 set status_copy [get_pins u_tap.status*/D]
-# The fail flags are settled before done rises and are copied two tck edges
-# after the synchronized done rises. One core period keeps them inside that.
+# The fail flags change only as done rises and are copied two tck edges after
+# the synchronized done is first seen at 1. One core period keeps them inside
+# that.
 set_max_delay $core_period -ignore_clock_latency -from $fail_flags -to $status_copy
 # quasi-static flags copied on the synchronized done edge, see the bound above
 set_false_path -hold -from $fail_flags -to $status_copy

@@ -28,6 +28,7 @@ module mbist #(
   reg               run;
   reg               pending;
   reg               march_ok;
+  reg               ack_q;
   reg               done_q;
   reg  [2:0]        state;
   reg  [1:0]        wait_count;
@@ -91,11 +92,16 @@ module mbist #(
       run <= 1'b0;
       pending <= 1'b0;
       march_ok <= 1'b0;
+      ack_q <= 1'b0;
       done_q <= 1'b0;
       element <= 3'd0;
       phase <= 1'b0;
       addr <= 9'd0;
     end else begin
+      // the acknowledge rises once the march runs, at least seven cycles after done falls, so the tap never sees
+      // a new acknowledge with the last run's done
+      ack_q <= request & (ack_q | (state == S_MARCH));
+
       if (fall) begin
         run <= 1'b0;
         pending <= 1'b0;
@@ -180,6 +186,7 @@ module mbist #(
           if ((pending || rise) && !fall) begin
             pending <= 1'b0;
             run <= 1'b1;
+            march_ok <= 1'b0;
             done_q <= 1'b0;
             wait_count <= 2'd0;
             state <= S_HOLD;
@@ -200,7 +207,6 @@ module mbist #(
       data_q <= 1'b0;
       clear_q <= 1'b0;
       hold_q <= 1'b1;
-      fail_q <= {MACROS{1'b0}};
     end else begin
       en_q <= (state == S_EN_ON) || (state == S_START) || (state == S_MARCH) || (state == S_CLEAR) || (state == S_EN_OFF);
       men_q <= (state == S_MARCH) || (state == S_CLEAR);
@@ -210,13 +216,20 @@ module mbist #(
       data_q <= (state == S_MARCH) && op_data;
       clear_q <= (state == S_START);
       hold_q <= (state != S_IDLE);
+    end
+  end
+
+  // fail flags, without reset: they change only in the last cycle of a run or clear, as done is set, so the tap
+  // never copies them while they change, not even across a core reset
+  always @(posedge controller_clk) begin
+    if (state == S_GAP) begin
       fail_q <= bist_fail;
     end
   end
 
   assign bist_ctl = {clear_q, data_q, addr_q, ren_q, wen_q, men_q, en_q};
   assign func_hold = hold_q;
-  assign ack = request;
+  assign ack = ack_q;
   assign done = done_q;
   assign fail_flags = fail_q;
 

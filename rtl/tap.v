@@ -41,6 +41,7 @@ module tap #(
   reg  [3:0]  ir_shift;
   reg  [31:0] dr_shift;
   reg         request;
+  reg         ack_last;
   reg         done_last;
   reg  [MACROS+1:0] status;
   reg         tdo_q;
@@ -106,7 +107,7 @@ module tap #(
       case (ir)
         IR_IDCODE:     dr_shift <= IDCODE;
         IR_MBIST_CTRL: dr_shift <= {31'd0, request};
-        IR_MBIST_STAT: dr_shift <= {{(33-STATUS_BITS){1'b0}}, ack_sync, status};
+        IR_MBIST_STAT: dr_shift <= {{(33-STATUS_BITS){1'b0}}, ack_last, status};
         default:       dr_shift <= 32'd0;
       endcase
     end else begin
@@ -142,18 +143,26 @@ module tap #(
 
   always @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
+      ack_last <= 1'b0;
       done_last <= 1'b0;
     end else begin
+      ack_last <= ack_sync;
       done_last <= done_sync;
     end
   end
 
-  // the fail flags have been stable for hundreds of core cycles when done rises
+  // the controller clears done before it raises the acknowledge and sets the flags only with done, so done seen
+  // rising, or at 1 with a new acknowledge, is a finished run with settled flags, even after jtag_tck stopped
+  // through the whole run; a new acknowledge with done at 0 clears the copy, and the capture takes ack_last, which
+  // changes on the same edge as the copy
+  wire new_ack = ack_sync & ~ack_last;
+  wire status_load = done_sync & (~done_last | new_ack);
+  wire status_clear = ~done_sync & new_ack;
   wire status_clk;
 
   clock_gate u_status_gate (
     .clk         (jtag_tck),
-    .enable      (done_sync & ~done_last),
+    .enable      (status_load | status_clear),
     .test_enable (scan_en),
     .gclk        (status_clk)
   );
@@ -161,8 +170,10 @@ module tap #(
   always @(posedge status_clk or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       status <= {(MACROS+2){1'b0}};
-    end else begin
+    end else if (done_sync) begin
       status <= {fail_flags, |fail_flags, 1'b1};
+    end else begin
+      status <= {(MACROS+2){1'b0}};
     end
   end
 

@@ -4009,8 +4009,8 @@ module congo_fpe_tb;
       mbist_request(0);
       mbist_wait_status(ack_bit(), 16'd0, 4000, status);
 
-      // the next run starts with clear flags and passes on the mended macro; the status copy keeps the last
-      // result until the new one is copied, a few jtag_tck cycles after the release
+      // the next run starts with clear flags and passes on the mended macro; the status copy takes its result a few
+      // jtag_tck cycles after the release
       mbist_request(1);
       while (functional) @(sampled);
       wait_release(10000);
