@@ -134,6 +134,13 @@ sources.VSS = [["TopMetal1", 459.08, 1687.22], ["TopMetal1", 1359.08, 1687.22], 
 patch = "tests/faults/sram_stuck_bit.patch"
 fails = "bench:run/test=mbist"
 
+# the TAP's status copy taken only on a rising edge of the synchronized done, which leaves done 1 from the
+# previous run once the next run is acknowledged
+[[fault]]
+name = "v41_mbist_status"
+patch = "tests/cases/v41_mbist_status.patch"
+fails = "bench:run/test=mbist_flags"
+
 # mutants of the release 3.1 change, whose function release 4.0 has; each must fail its bench run
 [[fault]]
 name = "v31_disable_reason"
