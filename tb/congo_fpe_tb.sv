@@ -4085,8 +4085,8 @@ module congo_fpe_tb;
     endtask
 
     // Runs made one after another with no reset: a good run, a run with a stuck cell of prot_tab, a good run with
-    // jtag_tck stopped until it has ended, a run aborted by its falling request, and a run whose request falls during
-    // the final clear.
+    // jtag_tck stopped until it has ended, a run aborted by its falling request, a good run and one aborted through
+    // Test-Logic-Reset, and a run whose request falls during the final clear.
     task automatic mbist_procedure();
       bit [15:0] status;
       bit [15:0] prot_failed;
@@ -4119,6 +4119,19 @@ module congo_fpe_tb;
       wait_release(2000);
       mbist_status(status);
       if (status != 16'd0) fail($sformatf("MBIST status %h after a run aborted by its falling request, expected 0", status));
+
+      // abort by Test-Logic-Reset through TMS
+      mbist_procedure_run(4, ack_bit() | 16'd1, 0, ignored);
+      mbist_request(1);
+      tap_pause(1500);
+      clear_start = cycle;
+      release_min = 512;
+      release_max = 800;
+      tap_reset();
+      mbist_wait_lowered(status);
+      wait_release(2000);
+      mbist_status(status);
+      if (status != 16'd0) fail($sformatf("MBIST status %h after a run aborted through Test-Logic-Reset, expected 0", status));
 
       // the request falls 250 cycles before the release, inside the final clear, and the run completes
       mbist_request(1);
