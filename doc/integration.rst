@@ -716,21 +716,25 @@ path to ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo`` and
 instruction  code    data register
 ===========  ======  ============================================
 IDCODE       0b0001  32 bits, 0x1CF9E001, selected after reset
-MBIST_CTRL   0b1000  1 bit, the MBIST request level
+MBIST_CTRL   0b1000  1 bit, the MBIST request level, which Capture-DR loads
 MBIST_STAT   0b1001  16 bits, the MBIST status
 BYPASS       0b1111  1 bit
 other        any     BYPASS
 ===========  ======  ============================================
 
 An MBIST run applies March C- to all 12 macros at once and then clears them. It
-takes about 5,640 ``clk`` cycles (49 us at 115 MHz), and both clocks must run.
-A run is made as follows:
+takes about 5,640 ``clk`` cycles (49 us at 115 MHz). ``clk`` must run, and
+``jtag_tck`` may stop between accesses. A run is made as follows:
 
 1. Shift 1 into MBIST_CTRL. The rising request starts the run.
-2. Read MBIST_STAT until bit 14 (acknowledge) and bit 0 (done) are 1.
+2. Read MBIST_STAT until bit 14 (acknowledge) and bit 0 (done) are 1. Done
+   reads 0 from the acknowledge until the run completes, so the first read
+   with both bits at 1 carries this run's result, also when ``jtag_tck`` was
+   stopped through the run.
 3. Read the result from bits 1 to 13. A run on good macros reads 0x4001.
 4. Shift 0 into MBIST_CTRL and wait until bit 14 reads 0 before the next run.
-   A request lowered during a run aborts it.
+   The result stays readable until the next run's acknowledge. A request
+   lowered before the march ends aborts the run, and done then reads 0.
 
 =====  ============================================================
 bits   MBIST status

@@ -112,15 +112,16 @@ range and no defect, every session is disabled and every group is disabled.
 The configuration registers take the reset values given below.
 
 ``jtag_trst_n`` resets the TAP alone. The TAP goes to Test-Logic-Reset, the
-instruction becomes IDCODE and the MBIST request bit becomes 0. If an MBIST
-run is in progress, the falling request aborts it (see MBIST). Otherwise the
-core is not affected. A TAP access can start in the first ``jtag_tck`` cycle
-after ``jtag_trst_n`` rises. ``jtag_tck`` may be stopped low between accesses,
-as IEEE 1149.1 allows, and both resets take effect while it is stopped.
+instruction becomes IDCODE and the MBIST request bit becomes 0.
+Test-Logic-Reset reached through TMS does the same, so it also aborts a run.
+If an MBIST run is in progress, the falling request aborts it (see MBIST and
+TAP). Otherwise the core is not affected. A TAP access can start in the first
+``jtag_tck`` cycle after ``jtag_trst_n`` rises. ``jtag_tck`` may be stopped
+low between accesses, as IEEE 1149.1 allows, and both resets take effect while
+it is stopped.
 
-A core reset alone does not touch the TAP. The MBIST status register, which
-lives in the ``jtag_tck`` domain, keeps its value across a core reset. An
-MBIST request that is held high across a core reset does not start a run.
+A core reset alone does not touch the TAP. An MBIST request that is held high
+across a core reset does not start a run and is not acknowledged.
 
 Configuration packets
 ---------------------
@@ -614,16 +615,20 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 instruction  code    data register
 ===========  ======  ===========================================
 IDCODE       0b0001  32 bits, 0x1CF9E001
-MBIST_CTRL   0b1000  1 bit, the MBIST request level
+MBIST_CTRL   0b1000  1 bit, the MBIST request level, which Capture-DR loads
 MBIST_STAT   0b1001  16 bits, the MBIST status
 BYPASS       0b1111  1 bit
 other        any     BYPASS
 ===========  ======  ===========================================
 
 The MBIST request crosses to ``clk`` as a four-phase handshake. A rising
-request starts a run, and the acknowledge (status bit 14) follows the request.
-A falling request during a run aborts it. The request must be lowered and
-the acknowledge seen low before the next run.
+request starts a run. The acknowledge (status bit 14) rises when the run's
+march begins, after done has been cleared, and falls when the falling request
+reaches ``clk``. A falling request during a run aborts it. A request that
+falls after the march has ended, during the final clear, does not abort the
+run, and the run completes with its result. If the request rises again before
+that result reaches the TAP, done reports only the next run. The request must
+be lowered and the acknowledge seen low before the next run.
 
 A run acts on the functional logic as ``rst_n`` does: ports, queues, timers
 and the packet parser are reset, a packet in progress is cut and the
@@ -646,12 +651,27 @@ bits   content
 
 The fail flags hold one bit for each lane bank and then the eight other
 macros, so with another ``CC_LANES`` the acknowledge sits at bit
-``CC_LANES + 10`` and the register is ``CC_LANES + 12`` bits long. Bits 13:0
-are copied into a ``jtag_tck`` register when the synchronized done flag
-rises, and read from there. A new run clears done in the ``clk`` domain, and
-the copy keeps the previous result until the new run ends. ``jtag_trst_n``
-clears the copy, and it is copied again while done is still 1 in the ``clk``
-domain.
+``CC_LANES + 10`` and the register is ``CC_LANES + 12`` bits long.
+
+Bits 13:0 are read from a copy in the ``jtag_tck`` domain. From the
+acknowledge of a run until the run completes they read 0. Then done reads 1
+with that run's own fail flags until the acknowledge of the next run, also
+after the request falls. This holds when ``jtag_tck`` is stopped through a
+run: the first read after it shows the acknowledge, done and the run's flags.
+The acknowledge and done reach the TAP through two-flop synchronizers clocked
+by ``jtag_tck``. What done reads after other events:
+
+========================================  ====================================
+event                                     done and the fail flags
+========================================  ====================================
+abort by a falling request or core reset  0 if the run's acknowledge has
+                                          reached the TAP, else as before
+abort by ``jtag_trst_n``                  0
+core reset between runs                   as before
+``jtag_trst_n`` between runs              1 with the last run's flags if that
+                                          run completed and no core reset
+                                          followed it, else 0
+========================================  ====================================
 
 A run on good macros reads 0x4001 while the request is still high (done and the
 acknowledge). A fault in one macro sets the fail bit and that macro's flag

@@ -93,8 +93,8 @@ test enables, as `Clock gating`_ specifies.
 ===============  ==============================  ==========================================
 reset            acts on                         release
 ===============  ==============================  ==========================================
-``rst_n``        the whole ``clk`` domain        two-stage reset synchronizer, then the
-                                                 memory clear
+``rst_n``        the ``clk`` domain but the      two-stage reset synchronizer, then the
+                 MBIST fail flags                memory clear
 MBIST request    the functional logic            after the run's clear
 ``jtag_trst_n``  the TAP alone                   asynchronous
 ===============  ==============================  ==========================================
@@ -128,10 +128,11 @@ signal                 direction                   scheme
 =====================  ==========================  ==========================================
 MBIST request          ``jtag_tck`` to ``clk``     level, two-flop synchronizer, four-phase
                                                    handshake
-MBIST acknowledge      ``clk`` to ``jtag_tck``     level, two-flop synchronizer
+MBIST acknowledge      ``clk`` to ``jtag_tck``     level, two-flop synchronizer, rises at
+                                                   least seven cycles after done falls
 MBIST done             ``clk`` to ``jtag_tck``     level, two-flop synchronizer
-MBIST status           ``clk`` to ``jtag_tck``     held stable, copied on the rising edge of
-                                                   the synchronized done flag
+MBIST fail flags       ``clk`` to ``jtag_tck``     change only as done rises, copied when
+                                                   the synchronized done is first seen at 1
 ``rst_n``              input to ``clk``            asserted asynchronously, released through
                                                    ``reset_sync``
 ``jtag_trst_n``        input to ``jtag_tck``       asynchronous
@@ -139,7 +140,20 @@ MBIST status           ``clk`` to ``jtag_tck``     held stable, copied on the ri
 
 The edge detector on the synchronized request is loaded with the request level
 when ``core_rst_n`` is released. A core reset alone therefore never starts a
-run, and a falling request aborts only a run in progress.
+run, and a falling request aborts only a run whose march has not ended.
+
+The controller clears done when it accepts a run and raises the acknowledge
+once the march begins, at least seven cycles later, so acknowledge and done
+never change together and the bound of one core period on their wires keeps
+their order at the TAP. The fail flags load only in the last cycle of a run
+or clear, in which done is set, and a core reset leaves them, so they are
+steady whenever the TAP copies them. The TAP clears its copy of status bits
+13:0 when it sees a new acknowledge with done at 0. It loads the copy when it
+sees done rise, or sees done at 1 together with a new acknowledge, which is
+how a run is read whose acknowledge and done arrive in one ``jtag_tck`` cycle
+after ``jtag_tck`` was stopped through it. The capture of MBIST_STAT takes the
+acknowledge from ``ack_last``, which changes on the same edge as the copy, so
+a read never pairs a new acknowledge with the previous result.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -463,7 +477,8 @@ wires that join them.
      - 32
    * -
      - status copy ``status``
-     - ``done_sync & ~done_last``
+     - ``status_load | status_clear``: done seen rising or at 1 with a new
+       acknowledge, or a new acknowledge with done at 0
      - 14
 
 The 256-bit group arrays of ``prot`` are gated in the sixteen chunks of sixteen
@@ -512,8 +527,8 @@ registers                       flops  reason
                                        enable
 ``u_request_sync``,             3      synchronizer and the edge detector behind
 ``request_last`` in ``mbist``          it, which sample in every cycle
-``u_status_sync``,              5      the same on ``jtag_tck``
-``done_last`` in ``tap``
+``u_status_sync``,              6      the same on ``jtag_tck``
+``ack_last``, ``done_last``
 ``state``, ``ir``,              13     TAP controller and instruction register,
 ``ir_shift``, ``request``              small groups
 ``tdo_q``                       1      falling edge, see `Gating hazards`_
@@ -571,8 +586,8 @@ the functional hold           ``func_release`` rises at one edge, the hold gates
                               enables.
 ``jtag_trst_n``               ``state`` resets to Test-Logic-Reset. The gate of
                               ``dr_shift`` stays closed until Capture-DR, and the
-                              gate of ``status`` opens on the first rise of
-                              ``done_sync``.
+                              gate of ``status`` opens when ``done_sync`` is
+                              first seen at 1, or with a new acknowledge.
 ============================  ===================================================
 
 An enable that reads a register of its own group must contain the condition
@@ -621,11 +636,11 @@ which the update stage still forwards. ``s2_old_hit``, ``s2_old_state`` and
 ``s2_new_hit`` travel with their entry in the update stage's gated payload.
 
 Two registers of ``mbist`` serve the function as well. ``hold_q`` drives the
-functional hold, and ``fail_q`` is read by the TAP after ``done``. It loads in
-every cycle of a run, and the collars' flags no longer change once the march
-has ended, so it holds the final flags after its gate closes. Each collar's
-``en_q`` drives ``BIST_EN`` of its macro and must reach 0 before the gate
-closes.
+functional hold, and ``fail_q`` is read by the TAP after ``done``. It loads
+only in the last cycle of a run or clear, in which the gate is open and the
+collars' flags have not changed since the march ended, and it has no reset.
+Each collar's ``en_q`` drives ``BIST_EN`` of its macro and must reach 0 before
+the gate closes.
 
 The SRAM clock branch stays ungated. ``MEN`` and ``BIST_MEN`` already stop
 each access, both ports of a macro share one clock net, and a gate would add
@@ -1324,6 +1339,18 @@ same bench run with the kit's memory models and holds bit 17 of word 5 at 1 in
 each of the 12 macros in turn. Each fault must set the fail bit and its own
 flag alone, from 0x4007 for ``cc_bank`` 0 (bit 2) to 0x6003 for ``actq_ram``
 (bit 13). Both passed in r76.
+
+Before those runs, ``mbist_flags`` makes seven runs one after another by the
+procedure of *Congo-FPE integration notes*, section "TAP and MBIST", with no
+reset between them and ``jtag_tck`` stopped low between accesses: a good run,
+a run with the stuck cell of ``prot_tab``, a good run with ``jtag_tck``
+stopped until it has ended, a run aborted by its falling request, a good run,
+a run aborted through Test-Logic-Reset by TMS, and a run whose request falls
+250 cycles before its end, in the final clear. Every read between a run's
+acknowledge and its end must show the acknowledge alone, the first read with
+the acknowledge and done must carry that run's own result, the result must
+stay after the request falls, an aborted run must read 0 and the last run
+must read 0x0001.
 
 Sizing by CC_LANES
 ------------------
