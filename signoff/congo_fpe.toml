@@ -89,15 +89,15 @@ reason = "the MBIST request level crosses from jtag_tck into a two-flop synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.u_request_sync.stable*", "u_mbist.done_q*"]
+from = ["u_mbist.ack_q*", "u_mbist.done_q*"]
 to = ["u_tap.u_status_sync.meta*"]
-reason = "acknowledge and done levels cross from clk into a two-flop synchronizer in the TAP"
+reason = "acknowledge and done levels cross from clk into a two-flop synchronizer in the TAP. The controller clears done at least seven clk cycles before it raises the acknowledge, so the TAP never samples a new acknowledge with the previous run's done"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail_q*"]
 to = ["u_tap.status*"]
-reason = "the fail flags are settled before done rises and are copied into the status register on the rising edge of the synchronized done"
+reason = "the fail flags change only in the clk cycle that sets done and then hold until the next run ends, at least 520 clk cycles after that run clears done. The status copy takes them two jtag_tck edges after the TAP first samples done at 1, through a gate that the synchronized acknowledge and done open, and a new acknowledge with done at 0 clears it"
 
 [[crossing]]
 scheme = "reset"
@@ -114,7 +114,7 @@ reason = "test_mode routes rst_n around the reset synchronizer to every reset pi
 [[crossing]]
 scheme = "other"
 from = ["jtag_trst_n"]
-reason = "jtag_trst_n resets the TAP flops directly and asynchronously, as IEEE 1149.1 asks, and touches nothing in the clk domain"
+reason = "jtag_trst_n resets the TAP flops directly and asynchronously, as IEEE 1149.1 asks. In the clk domain it reaches only the MBIST request, through that request's two-flop synchronizer, where the falling request aborts a run"
 
 # The supplies enter only at the five TopMetal1 taps of each net, three on the
 # north edge and two on the south edge. Each point is the centre of a tap pin
@@ -133,6 +133,13 @@ sources.VSS = [["TopMetal1", 459.08, 1687.22], ["TopMetal1", 1359.08, 1687.22], 
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"
 fails = "bench:run/test=mbist"
+
+# the TAP's status copy taken only on a rising edge of the synchronized done, which leaves done 1 from the
+# previous run once the next run is acknowledged
+[[fault]]
+name = "v41_mbist_status"
+patch = "tests/cases/v41_mbist_status.patch"
+fails = "bench:run/test=mbist_flags"
 
 # mutants of the release 3.1 change; each must fail its bench run
 [[fault]]
@@ -154,6 +161,12 @@ fails = "bench:run/test=prot"
 name = "v31_id_version"
 patch = "tests/cases/v31_id_version.patch"
 fails = "bench:run/test=config"
+
+# the write stage's event term before a change of enable queued an event of its own
+[[fault]]
+name = "v41_disable_event"
+patch = "tests/cases/v41_disable_event.patch"
+fails = "bench:run/test=prot"
 
 # Mutants of the release 2.1 change that still apply to the sources and differ from them in a
 # reachable state. Two are left out:

@@ -113,7 +113,7 @@ reason = "test_mode routes rst_n around the reset synchronizer to every reset pi
 [[crossing]]
 scheme = "other"
 from = ["jtag_trst_n"]
-reason = "jtag_trst_n resets the TAP flops directly and asynchronously, as IEEE 1149.1 asks, and touches nothing in the clk domain"
+reason = "jtag_trst_n resets the TAP flops directly and asynchronously, as IEEE 1149.1 asks. In the clk domain it reaches only the MBIST request, through that request's two-flop synchronizer, where the falling request aborts a run"
 
 # The supplies enter only at the five TopMetal1 taps of each net, three on the
 # north edge and two on the south edge. Each point is the centre of a tap pin
