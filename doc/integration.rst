@@ -8,7 +8,17 @@ the chip's process and temperature monitor. The block's function, ports and
 registers are specified in *Congo-FPE interface*, and its floorplan, grid and
 clock tree in *Congo-FPE floorplan and power*.
 
-Release 3.1 is the layout of record: release 3.0 changed in metal alone, so
+Release 4.1 is the layout of record at both grades. It is release 4.0's
+function with three faults mended (*Congo-FPE specification*, section
+*Release 4.1*), laid out at 7.142 ns and signed off at 140 MHz and at 115 MHz
+from the same routed database. Its pins, port cells, port wires, taps, grid and
+spare lattice are release 3.0's, so it fits the same place in a chip top, and
+its abstract equals release 3.0's in size, obstruction layers, 395 pins, 10 tap
+pins and the antenna figures of 358 pins. Releases 2.0 to 4.0 do not carry the
+mends. They are built and signed off by ``make signoff`` at commit d6073a6, and
+the paragraphs and sections below that name them describe that commit.
+
+Release 3.1 was the layout of record at 115 MHz: release 3.0 changed in metal alone, so
 that a write that disables a protection group on its protection path sends a
 protection command (*Congo-FPE interface*, section Protection), and ``id``
 reads version 3. Its base layers are release 3.0's, cell for cell, and it
@@ -39,14 +49,18 @@ checkout of commit 5b2d4e6, and its layout is release 2.0. The ECO leaves the
 outline, pins, taps, clock tree and scan chains below as they were. On its
 layout (run r83) the peak power is 77.18 mW against 77.16 mW, the drop at
 peak 5.23 mV on VDD and 5.02 mV on VSS, and the first supply current limit is
-reached at 160.4 mW as before. Its slack is given in the table of clocks. Release 1.0 (run r61) had three CC lanes and 11 macros. ``make signoff`` rebuilds the layout, runs the sign-off command
-and then writes the views and reports into ``build/handoff`` from that same
-run, so a later run replaces every figure at once. ``make handoff`` writes them
-again from an existing sign-off run and checks them. It takes the layout from
-``LAYOUT_BUILD`` (by default ``build``), the sign-off configuration from
-``LAYOUT_CONFIG`` and the sign-off run from ``LAYOUT_RUN`` (by default the last
-one in ``build/signoff``), and writes into ``LAYOUT_BUILD/handoff``, so the
-views of an ECO layout and of release 2.0 stand side by side.
+reached at 160.4 mW as before. Its slack is given in the table of clocks. Release 1.0 (run r61) had three CC lanes and 11 macros.
+
+``make signoff`` rebuilds the layout, runs the sign-off command at each grade
+and then writes each grade's views and reports from that grade's run, the 140
+MHz grade's into ``build/handoff`` and the 115 MHz grade's into
+``build/grade_115/handoff``, so a later run replaces every figure at once. The
+two sets differ in the clock period of the SDC files and in the power, IR and
+EM reports. ``make handoff`` writes the views again from an existing sign-off
+run and checks them. It takes the layout from ``LAYOUT_BUILD`` (by default
+``build``), the sign-off configuration from ``LAYOUT_CONFIG`` and the sign-off
+run from ``LAYOUT_RUN`` (by default the 140 MHz grade's), and writes into
+``HANDOFF`` (by default ``LAYOUT_BUILD/handoff``).
 
 Hand-off views
 --------------
@@ -75,8 +89,8 @@ file                             content
 ``congo_fpe_em.rpt``             supply current density by layer and the
                                  current at each tap
 ``check.rpt``                    the hand-off check of all of the above
-``lef_compare.rpt``              for an ECO layout only, its abstract's pins,
-                                 taps and antenna figures against release 2.0's
+``lef_compare.rpt``              the abstract's pins, taps and antenna figures
+                                 against release 3.0's
 ``congo_fpe_spares.csv``         for a layout with spare modules only, every
                                  spare cell with its master and place
 ``spare_compare.rpt``            the spare list read back against the routed DEF
@@ -92,21 +106,22 @@ own corner and reads only that corner's SPEF, because with both corners loaded
 a fast model can take the slow clock-to-output delays and hide hold misses at
 the chip.
 
-For a layout other than release 2.0's, ``make handoff`` also runs ``make
-handoff-lef-compare``, which holds the abstract's size, obstruction layers,
-signal pins and tap pins to those of release 2.0's abstract
-(``REFERENCE_LEF``, by default ``build/handoff/congo_fpe.lef``, which the same
-rules write from release 2.0's layout). Every pin must keep its name,
+``make handoff`` also runs ``make handoff-lef-compare``, which holds the
+abstract's size, obstruction layers, signal pins and tap pins to those of
+release 3.0's abstract (``REFERENCE_LEF``, by default the committed
+``tests/cases/abstract_release_3.0.lef``, which the hand-off stage wrote from
+release 3.0's routed layout as built at commit d6073a6). Every pin must keep its name,
 direction, use, layers and shapes. The abstract carries the antenna figures
 that the router's abstract writer finds for each pin, on each layer: the gate
 and diffusion area of the cells at the pin, the partial metal, side and cut
 areas of the block's own wiring to it, and the largest cumulative ratios.
-Only a change that makes the chip's antenna check worse is held. A gate or
-diffusion area may fall, and a wiring area or ratio may rise, by at most 10%
-of release 2.0's figure or 0.1 (um2, or the ratio's unit), whichever is
-larger. A figure on a layer that release 2.0 lacks counts against zero, and a
-pin that loses its gate or diffusion area fails. Release 2.1's figures equal
-release 2.0's on all 358 pins that carry them.
+The comparison holds every figure equal to the reference's (``LEF_EQUAL`` 1,
+the default), since the port cells and port wires are release 2.0's. With
+``LEF_EQUAL`` empty only a change that makes the chip's antenna check worse
+is held. A gate or diffusion area may then fall, and a wiring area or ratio
+may rise, by at most 10% of the reference's figure or 0.1 (um2, or the ratio's
+unit), whichever is larger. A figure on a layer that the reference lacks
+counts against zero, and a pin that loses its gate or diffusion area fails.
 
 Sign-off passed on r76 and r77 (SIGNOFF PASS, 29 checks). The hand-off check
 of r76 failed its IR group on rounded percentages (0.54% at 1.25 times the

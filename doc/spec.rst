@@ -1394,6 +1394,9 @@ against 27,049 with 3 in r61, so 4 lanes are also the nearer count. The outline 
 Release 2.1 ECO
 ---------------
 
+The make targets that this section and those of releases 3.0 to 4.0 name are
+those of commit d6073a6, which builds and signs off releases 2.0 to 4.0.
+
 Release 2.1 adds the non-revertive groups of *Congo-FPE interface* (section
 Protection) as a functional ECO on the routed database of release 2.0. The
 RTL and scripts of release 2.0 stay as they are, so ``make`` still builds its
@@ -1863,7 +1866,7 @@ Release 3.1
 Release 3.1 changes one behaviour of the protection unit, review entry N8 of
 *Congo-FPE design review*, and makes the change in the metal layers alone on
 release 3.0's routed database, from its spare cells. Release 3.0's base
-layers then serve both releases. Releases 2.0, 2.1 and 3.0 stay buildable and
+layers then serve both releases. Releases 2.0, 2.1 and 3.0 stay
 signed off with their figures.
 
 Function
@@ -2141,8 +2144,8 @@ release 3.0's outline, macro places and orientations, halos, keep-out, pins
 with their port cells and port wires, taps, supply grid and clock plan, so its
 abstract equals release 3.0's and it fits the same place in a chip top.
 *Congo-FPE floorplan and power* holds for it except where this section
-differs. Releases 2.0 to 3.1 stay buildable and signed off with their figures
-(runs r104 to r107). The sign-off configuration of the grade is
+differs. Releases 2.0 to 3.1 were signed off with their figures (runs r104 to
+r107) in the same make signoff. The sign-off configuration of the grade is
 ``congo_fpe_140``, with limits of its own for the period.
 
 The sources are release 3.1's. Both grades build from one frozen RTL with
@@ -2558,3 +2561,49 @@ power, IR drop and supply current are measured on the bench run ``mbist`` at
 7.142 ns, MBIST passes on the final netlist at the same period, and the scan
 shift passes at 40 ns. The abstract is compared with release 3.0's, pins, shapes, taps and
 antenna figures included.
+
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 with three faults mended, laid out afresh by release
+4.0's recipe and signed off at both grades. The layout is placed and repaired
+at 7.142 ns, and the sign-off configurations ``congo_fpe_140`` (7.142 ns) and
+``congo_fpe`` (8.695 ns) judge the same routed database, each with its own
+limits, bench period and power run. The outline, macro places, pins with their
+port cells and port wires, taps, supply grid, clock plan, spare lattice and
+the settings of section *Release 4.0* stand, so the abstract equals release
+3.0's. ``id`` reads version 3, as on releases 3.1 and 4.0.
+
+The mends are these:
+
+- Protection. A configuration write that changes a group's ``enable`` queues a
+  group event whatever the client defect (section *Protection*). Before, the
+  write queued one only when the client defect or the selected path changed,
+  so a disable that met the evaluation marked by a failure of the working
+  member left the member's subtree without AIS.
+- MBIST status. Each run reports its own result. The
+  controller raises the acknowledge only once the march runs, and the TAP
+  clears its copy of done on a new acknowledge and takes the result when done
+  rises, or when done is already 1 with a new acknowledge (section *Clocks,
+  resets and modes*). Before, the copy was taken only on a rising done, so a second run read the first run's done
+  as soon as it was acknowledged.
+- Abstract. The LEF abstract closes every block layer over the outline outside
+  the keep-out and leaves the keep-out open on every layer (*Congo-FPE
+  integration notes*, section *Outline, pins and keep-out*).
+
+The bench run ``prot`` meets a disable with the marked evaluation at every
+spacing from six cycles before the failure to twelve after it and during a
+stall of ``prot_ready``, and ``mbist_flags`` makes runs one after another by
+the integration notes' procedure. Each mend has a planted fault that puts the
+old logic back, which sign-off's fault check requires the bench to catch.
+
+Two flow rules follow from the new netlist. Timing-driven placement split the
+TAP reset's port net into two buffers, so a port net with several cells gets
+one port buffer before its cells take release 2.0's places. Legalization pushed
+a clock buffer that the rail spread had moved back onto a shared rail piece, so
+the spread repeats on the legal places and the spread buffers then stay FIRM.
+
+Releases 2.0 to 4.0 and the ECOs of releases 2.1 and 3.1 are built and signed
+off by ``make signoff`` at commit d6073a6. Their make files and sign-off
+configurations stand in ``eco/``, beside the patches, and are not part of the
+build of this release.

@@ -143,15 +143,29 @@ foreach buffer $fixed {
 
 # No two clock buffers of the largest drive that every cycle switches share a
 # rail piece: the tree's buffers move off the pieces of the sram branch and of each other.
+# Legalization can push a moved buffer a row back onto a shared piece, as on release 4.1, so the
+# spread repeats on the legal places, and the buffers then stay FIRM through repair and the later
+# stages.
 if {[llength $rail_spread_masters]} {
-    set moves [spread_clock_buffers $block $rail_spread_masters [lmap buffer $fixed {$buffer getName}] \
-        $rail_spread_rows]
-    foreach move $moves {
-        lassign $move name x0 y0 x1 y1 others
-        puts [format "rail spread: %s moved from (%.2f, %.2f) to (%.2f, %.2f), off the rail piece of %s" $name \
-            [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
-            [expr {$y1 / double($dbu)}] [join $others {, }]]
+    set keep [lmap buffer $fixed {$buffer getName}]
+    for {set round 0} {$round < 3} {incr round} {
+        set moves [spread_clock_buffers $block $rail_spread_masters $keep $rail_spread_rows]
+        foreach move $moves {
+            lassign $move name x0 y0 x1 y1 others
+            puts [format "rail spread: %s moved from (%.2f, %.2f) to (%.2f, %.2f), off the rail piece of %s" $name \
+                [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
+                [expr {$y1 / double($dbu)}] [join $others {, }]]
+        }
+        detailed_placement
+        if {[llength [shared_rail_pieces $block $rail_spread_masters $keep]] == 0} {
+            break
+        }
     }
+    lassign [rail_clock_buffers $block $rail_spread_masters $keep] spread_buffers
+    foreach inst $spread_buffers {
+        $inst setPlacementStatus FIRM
+    }
+    puts "rail spread: [llength $spread_buffers] clock buffers FIRM after [expr {$round + 1}] rounds"
 }
 
 # double width and spacing from the root through the second level of buffers and gates

@@ -32,6 +32,24 @@ foreach bterm [$block getBTerms] {
     if {[llength $wanted] == 0 && [llength $iterms] == 0} {
         continue
     }
+    # Timing-driven placement can split an input's net into several buffers, as it split the TAP
+    # reset on release 4.1, and buffer_ports then leaves the net as it stands. Such a net first gets
+    # one port buffer, with the cells that it had behind it.
+    if {[llength $iterms] > 1 && [llength $wanted] > 0 && [$bterm getIoType] eq "INPUT"} {
+        lassign [lindex $wanted 0] - master
+        set buffer_name "port_[string map {[ _ ] _} $name]_0"
+        set buffer [odb::dbInst_create $block [$lib findMaster $master] $buffer_name]
+        set buffer_net [odb::dbNet_create $block "${buffer_name}_net"]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $buffer_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        puts "ports: [llength $iterms] cells on $name moved behind $buffer_name"
+        set iterms [port_iterms $bterm]
+        incr added
+    }
     if {[llength $iterms] != 1 || [llength $wanted] == 0} {
         error "$name has [llength $iterms] cells on its net here and [llength $wanted] in $pin_table"
     }
