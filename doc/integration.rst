@@ -362,6 +362,13 @@ and the ports, registers, word formats and ``id`` (version 3) are release
 figures included, so the grade takes the same place in a chip top as releases
 3.0 and 3.1. Its timing models and constraints are written for 7.142 ns.
 
+Release 4.1 is release 4.0 with three mends, laid out again at 7.142 ns, and
+its one layout is signed off at both grades. Everything in this section holds
+for it. Its own figures at 140 MHz are those of run r120: 93.39 mW at peak and
+0.70% of static drop at 1.25 times peak, with setup +0.075 ns. The spare
+figures below are release 4.0's, and release 4.1's are in ``make spare-delay``
+of its own layout.
+
 The tick dividers reset to release 3.1's values, which count 115 MHz. At 140
 MHz software writes the following before it enables any session or protection
 group:
