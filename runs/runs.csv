@@ -91,3 +91,5 @@ r117,v40-grade.rst,release,0.299,0.000,-0.040,0,0,2425839,signoff --release on r
 r118,v41-mends.rst,finish,,,,0,,,the flow without its release switches (outline as a setting and the grade settings alone) on release 4.0's sources: synthesis and the routed DEF byte-equal to release 4.0's rebuilt at d6073a6 (r116's recipe); GDS equal record for record but the library and cell date stamps
 r119,v41-mends.rst,sign-off,0.075,0.000,0.075,0,0,2446403,release 4.1 (the mended checkout) in the working tree: both grades SIGNOFF FAIL on the record check alone (figures of the earlier layouts); 140 MHz setup +0.075 ns hold +0.075 ns 93.39 mW; 115 MHz setup +1.628 ns 79.28 mW; own checks 14 of 15 at each grade; layout-check fails utilization 54.9%
 r120,v41-mends.rst,sign-off,0.075,0.000,0.075,0,0,2446403,make signoff --record from a clean clone of 9be8a46 beside the locked files (run of record); routed DEF byte-equal to r119; congo_fpe_140 and congo_fpe SIGNOFF PASS with 30 checks each; 140 MHz setup +0.075 ns hold +0.075 ns 93.39 mW; 115 MHz setup +1.628 ns 79.28 mW; own checks 14 of 15 at each grade; layout-check fails utilization 54.9%; 88 min
+r121,v41-mends.rst,release,0.075,0.000,0.075,0,0,2446403,signoff --release of congo_fpe_140 on r120's result: SIGNOFF PASS with 31 checks; record 19 of 19; faults 19 of 19
+r122,v41-mends.rst,release,1.628,0.000,0.075,0,0,2446403,signoff --release of congo_fpe on r120's result: SIGNOFF PASS with 31 checks; record 19 of 19; faults 19 of 19

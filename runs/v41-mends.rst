@@ -33,8 +33,10 @@ r120      ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
           ``tb/pending`` (SIGNOFF ERROR, two lists of open items); the
           utilization row moved to ``tb/pending``
 r121      ``signoff run signoff/congo_fpe_140.toml --release`` on r120's
-          result
-r122      ``signoff run signoff/congo_fpe.toml --release`` on r120's result
+          result: SIGNOFF PASS with 31 checks, record 19 of 19, faults 19 of
+          19
+r122      ``signoff run signoff/congo_fpe.toml --release`` on r120's result:
+          SIGNOFF PASS with 31 checks, record 19 of 19, faults 19 of 19
 ========  ====================================================================
 
 The mends and their tests
