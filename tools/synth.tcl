@@ -34,8 +34,20 @@ set_keep_registers
 read_rtl -top congo_fpe {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# Operators are built as release 4.0's synthesis built them, where they are the same and lead to
+# the same registers and ports (tools/synth_choices.txt). With SYNTH_CHOICES_OUT set, the run
+# follows no record and writes its own there instead (make synth-choices).
+if {[info exists ::env(SYNTH_CHOICES_OUT)]} {
+    set like {}
+} else {
+    set like [list -like [file join [file dirname [info script]] synth_choices.txt]]
+}
+
 # stages of the mapping, which guide the equivalence check
-synthesize -stages [file join [file dirname $netlist] stages]
+synthesize -stages [file join [file dirname $netlist] stages] {*}$like
 report_results
 stat
 write_netlist $netlist
+if {[info exists ::env(SYNTH_CHOICES_OUT)]} {
+    report_choices > $::env(SYNTH_CHOICES_OUT)
+}
