@@ -88,7 +88,7 @@ $(GRADE_140_DESIGN): design.json scripts/grade_design.py
 # Synthesis at 115 MHz, as for release 3.1, so that the port nets are those of the pin table. The
 # layout is placed and repaired at 140 MHz.
 SYNTH_PERIOD_NS := 8.695
-$(eval $(call stamp,synth,tools/synth.tcl $(SOURCE_INPUTS) $(CONSTRAINTS)))
+$(eval $(call stamp,synth,$(SYNTH_INPUTS) $(SOURCE_INPUTS) $(CONSTRAINTS)))
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256 design.json
 	@echo "synth: $(words $(RTL)) files"
 	@rm -f $@ $@.new
