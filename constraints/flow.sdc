@@ -19,11 +19,15 @@ set_input_delay {*}$core -min 0.0 [get_ports test_mode]
 
 # The core's scan ports move data only in shift, at 40 ns, and test_mode is
 # static. Here the ports are timed against the core period with the shift
-# budget's 8 ns left inside the block, which is tighter than shift needs, so
-# no multicycle path is required.
+# budget's 8 ns left inside the block, or the whole period where it is shorter,
+# which is tighter than shift needs, so no multicycle path is required. The
+# delay stays at or above the -min of 0: below it the two would change places,
+# and hold would be repaired against an input 0.86 ns ahead of the clock at
+# 7.142 ns.
 set shift_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core -max [expr {$clk_period - 8.0}] $shift_inputs
-set_output_delay {*}$core -max [expr {$clk_period - 8.0}] $core_scan_outputs
+set shift_delay [expr {max(0.0, $clk_period - 8.0)}]
+set_input_delay {*}$core -max $shift_delay $shift_inputs
+set_output_delay {*}$core -max $shift_delay $core_scan_outputs
 
 # scan_en also reaches the jtag_tck flops of chain 7, where its clk-based delay
 # sets neither a setup nor a hold case: in shift both clocks come from the
