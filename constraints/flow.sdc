@@ -35,9 +35,16 @@ set_output_delay {*}$core -max $shift_delay $core_scan_outputs
 # analysis. Timed against clk, it met jtag_tck 15 ps after a clk edge.
 set_false_path -from [get_ports scan_en] -to [get_clocks jtag_tck]
 
-# Hold into the sram pins is repaired with 0.15 ns more margin. Their clock
-# branch is mostly long wire, which the router's extraction read up to 0.1 ns
-# earlier than sign-off's at the fast corner, and the pins need 0.3 ns of hold.
-set_clock_uncertainty -hold 0.2 [get_pins -hierarchical {*/A_CLK */B_CLK */A_BIST_CLK */B_BIST_CLK}]
+# Hold into the sram pins is repaired with 0.15 ns more margin on the extracted
+# wires. Their clock branch is mostly long wire, on which the router's
+# extraction read hold up to 0.13 ns better than sign-off's at the fast corner
+# (r119), and the pins need 0.3 ns of hold. The layout stages before extraction
+# set sram_hold_uncertainty lower, since global routes read these pins about
+# 0.1 ns worse than the extraction does (flow/config.tcl).
+if {![info exists ::sram_hold_uncertainty]} {
+    set ::sram_hold_uncertainty 0.2
+}
+set_clock_uncertainty -hold $::sram_hold_uncertainty \
+    [get_pins -hierarchical {*/A_CLK */B_CLK */A_BIST_CLK */B_BIST_CLK}]
 
 source $here/crossings.tcl

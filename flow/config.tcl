@@ -222,7 +222,21 @@ set rail_spread_rows 8
 # Hold repair on the global routes may trade setup slack down to this margin. At 0 it turned two
 # buffers on an SRAM address path into delay cells and left 0.065 ns after routing.
 set setup_margin 0.3
-set hold_margin 0.15
+# Hold is repaired where the wires are best known. After the tree, on placement estimates, only the
+# ends that miss are repaired: from there to the extraction the flops' clock arrivals at the fast
+# corner moved by -0.25 to -0.09 ns (r119), so a margin there pads ends that the routes change
+# again. On the global routes the ends get a small margin, and the ECO rounds on the extraction,
+# scaled as sign-off scales it, repair what is left: there a flop's hold read within 0.045 ns of
+# sign-off's (r119). The constraints' own hold uncertainty, and its extra share at the SRAM clock
+# pins, come on top of each margin.
+set cts_hold_margin 0.0
+set hold_margin 0.05
+set eco_hold_margin 0.05
+# Hold uncertainty at the SRAM clock pins before extraction, against the constraints' 0.2 ns on the
+# extracted wires. On one routed database, global routes read an SRAM input's hold 0.12 ns worse
+# than the extraction at the median, and 0.10 ns better at most (r119), so the stages before
+# extraction take 0.1 ns off and the ECO rounds repair what is left.
+set sram_hold_uncertainty_estimated 0.1
 
 # parasitics: cut resistance in ohms, the technology LEF's figures
 set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}

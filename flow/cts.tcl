@@ -6,6 +6,7 @@ source flow/rail_spread.tcl
 set out $::env(STAGE_DIR)
 
 read_db $::env(INPUT)
+set ::sram_hold_uncertainty $sram_hold_uncertainty_estimated
 read_sdc $::env(SDC)
 source flow/rc.tcl
 set_dont_use $dont_use
@@ -182,7 +183,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -16,12 +16,14 @@ set block [ord::get_db_block]
 
 # Slew, capacitance and setup are repaired again on the extracted wires, since detailed routing
 # lengthened some nets past what the global routes showed (an SRAM data output reached 64.7 fF
-# against its 64 fF limit, and a nand4_1 took 1.2 ns on 84 fF). The extraction is written and read
-# back, because timing sees it only then. Only new and resized cells move, and only their nets are
-# routed again. A rerouted net can itself come out longer around a macro, so the round is repeated
-# while setup is short of the margin.
+# against its 64 fF limit, and a nand4_1 took 1.2 ns on 84 fF). Hold is repaired last to its own
+# margin there (flow/config.tcl). The extraction is written and read back, because timing sees it
+# only then. Only new and resized cells move, and only their nets are routed again. A rerouted net
+# can itself come out longer around a macro, so the round is repeated while setup or hold is short
+# of its margin.
 proc eco_round {round} {
-    global design out platform_dir block eco_slew_margin eco_cap_margin eco_setup_margin fill_cells eco_cap_scales
+    global design out platform_dir block eco_slew_margin eco_cap_margin eco_setup_margin eco_hold_margin fill_cells \
+        eco_cap_scales
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
     write_spef $out/${design}_round$round.spef
     if {[llength $eco_cap_scales]} {
@@ -30,10 +32,11 @@ proc eco_round {round} {
         read_spef $out/${design}_round$round.spef
     }
     set slack [sta::worst_slack -max]
-    puts [format "eco round %d: worst setup slack %.3f ns on the extracted wires" $round $slack]
+    set hold [sta::worst_slack -min]
+    puts [format "eco round %d: worst setup slack %.3f ns, hold %.3f ns on the extracted wires" $round $slack $hold]
     if {$round == 1} {
         report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $out/electrical_before.rpt
-    } elseif {$slack >= $eco_setup_margin} {
+    } elseif {$slack >= $eco_setup_margin && $hold >= $eco_hold_margin} {
         return 0
     }
 
@@ -46,6 +49,7 @@ proc eco_round {round} {
     global_route -start_incremental
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
 
     set new_insts {}
     set resized 0

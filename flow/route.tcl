@@ -6,6 +6,7 @@ source flow/clock_gates.tcl
 set out $::env(STAGE_DIR)
 
 read_db $::env(INPUT)
+set ::sram_hold_uncertainty $sram_hold_uncertainty_estimated
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/rc.tcl
