@@ -760,7 +760,8 @@ takes about 5,640 ``clk`` cycles (49 us at 115 MHz). ``clk`` must run, and
 3. Read the result from bits 1 to 13. A run on good macros reads 0x4001.
 4. Shift 0 into MBIST_CTRL and wait until bit 14 reads 0 before the next run.
    The result stays readable until the next run's acknowledge. A request
-   lowered before the march ends aborts the run, and done then reads 0.
+   lowered after the acknowledge has been read and before the march ends
+   aborts the run, and done then reads 0.
 
 =====  ============================================================
 bits   MBIST status
