@@ -2574,19 +2574,14 @@ port cells and port wires, taps, supply grid, clock plan, spare lattice and
 the settings of section *Release 4.0* stand, so the abstract equals release
 3.0's. ``id`` reads version 3, as on releases 3.1 and 4.0.
 
-The mends are these:
+The mends are these, each carried by release 4.1 alone:
 
 - Protection. A configuration write that changes a group's ``enable`` queues a
-  group event whatever the client defect (section *Protection*). Before, the
-  write queued one only when the client defect or the selected path changed,
-  so a disable that met the evaluation marked by a failure of the working
-  member left the member's subtree without AIS.
-- MBIST status. Each run reports its own result. The
-  controller raises the acknowledge only once the march runs, and the TAP
-  clears its copy of done on a new acknowledge and takes the result when done
-  rises, or when done is already 1 with a new acknowledge (section *Clocks,
-  resets and modes*). Before, the copy was taken only on a rising done, so a second run read the first run's done
-  as soon as it was acknowledged.
+  group event whatever the client defect (section *Protection*).
+- MBIST status. Each run reports its own result: the controller raises the
+  acknowledge only once the march runs, and the TAP clears its copy of done on
+  a new acknowledge and takes the result when done rises, or when done is
+  already 1 with a new acknowledge (section *Clocks, resets and modes*).
 - Abstract. The LEF abstract closes every block layer over the outline outside
   the keep-out and leaves the keep-out open on every layer (*Congo-FPE
   integration notes*, section *Outline, pins and keep-out*).
