@@ -215,6 +215,9 @@ set sram_clock_buffer sg13g2_buf_8
 set sram_clock_feeder sg13g2_buf_16
 set clock_delay_buffer sg13g2_buf_8
 set sram_clock_rounds 10
+# Clearance between an sram branch buffer's input pin and a rail via stack's column, in um. At 0.98
+# um the trunk reached a feeder at the rule's width (r119), and under the stack it did not (r131).
+set sram_stack_clearance 1.0
 # Clock buffers that share no rail piece, and how many rows one may move for it. Three drive-16
 # clock buffers on one VSS rail piece took it to the EM limit at 114 mW (r113).
 set rail_spread_masters {sg13g2_buf_16}

@@ -117,6 +117,56 @@ foreach port {clk jtag_tck} {
 }
 detailed_placement
 
+# The sram branch's buffers keep their input pins clear of the rail via stacks under the supply
+# straps, so that the trunk reaches them at the rule's width. With a feeder's input pin under a
+# stack, the router narrowed the trunk's last Metal3 turn beside the stack's pads over 4.2 um, and
+# the trunk redraw found no room to widen it (r131). A buffer whose pin lies within the clearance
+# of a stack's column moves a site at a time, right first, and then stays FIRM.
+set stack_boxes {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] && [$box getDX] < round(3.0 * $dbu)} {
+                lappend stack_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+proc pin_under_stack {inst} {
+    global stack_boxes sram_stack_clearance dbu
+    set pin [[$inst findITerm A] getBBox]
+    set cell [$inst getBBox]
+    set clearance [expr {round($sram_stack_clearance * $dbu)}]
+    foreach box $stack_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$y1 >= [$cell yMin] && $y0 <= [$cell yMax] && $x0 - $clearance <= [$pin xMax] && [$pin xMin] <= $x1 + $clearance} {
+            return 1
+        }
+    }
+    return 0
+}
+set site [expr {round($site_width * $dbu)}]
+foreach buffer $fixed {
+    if {[$buffer getPlacementStatus] eq "FIRM" || ![pin_under_stack $buffer]} {
+        continue
+    }
+    lassign [$buffer getLocation] x y
+    set moved 0
+    foreach step {1 2 3 4 5 6 7 8 -1 -2 -3 -4 -5 -6 -7 -8} {
+        $buffer setLocation [expr {$x + $step * $site}] $y
+        if {![pin_under_stack $buffer]} {
+            set moved $step
+            break
+        }
+    }
+    if {$moved == 0} {
+        error "[$buffer getName] finds no place within 8 sites whose input pin is clear of the rail via stacks"
+    }
+    $buffer setPlacementStatus FIRM
+    puts [format "sram clock: %s moved %d sites, its input pin clear of the rail via stacks" [$buffer getName] $moved]
+}
+detailed_placement
+
 # Buffers between the pin and the register tree delay every flop until the latest sram leads
 # them by the planned offset. Each new buffer goes in next to the pin.
 for {set round 0} {$round < $sram_clock_rounds} {incr round} {
