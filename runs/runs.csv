@@ -93,3 +93,17 @@ r119,v41-mends.rst,sign-off,0.075,0.000,0.075,0,0,2446403,release 4.1 (the mende
 r120,v41-mends.rst,sign-off,0.075,0.000,0.075,0,0,2446403,make signoff --record from a clean clone of 9be8a46 beside the locked files (run of record); routed DEF byte-equal to r119; congo_fpe_140 and congo_fpe SIGNOFF PASS with 30 checks each; 140 MHz setup +0.075 ns hold +0.075 ns 93.39 mW; 115 MHz setup +1.628 ns 79.28 mW; own checks 14 of 15 at each grade; layout-check fails utilization 54.9%; 88 min
 r121,v41-mends.rst,release,0.075,0.000,0.075,0,0,2446403,signoff --release of congo_fpe_140 on r120's result: SIGNOFF PASS with 31 checks; record 19 of 19; faults 19 of 19
 r122,v41-mends.rst,release,1.628,0.000,0.075,0,0,2446403,signoff --release of congo_fpe on r120's result: SIGNOFF PASS with 31 checks; record 19 of 19; faults 19 of 19
+r123,v41-layout.rst,eco,,,,,0,2448769,synthesis with release 4.0's operator record (28446 cells) and hold repair as before: 54.98% placed; 4354 hold cells 51680 um2; ECO round 1 added 730 cells
+r124,v41-layout.rst,eco,,,,,0,2434976,hold plan alone on release 4.1's own synthesis (no margin after the tree; 0.05 ns on the global routes; hold repair to 0.05 ns in the ECO rounds): 54.67%; 3446 hold cells 41633 um2
+r125,v41-layout.rst,eco,,,,,0,2427465,operator record and hold plan: 54.51%; 3166 hold cells 38044 um2
+r126,v41-layout.rst,eco,,,,,0,2440381,r125 with 0.1 ns of hold uncertainty at the SRAM clock pins before extraction: 54.80%; 3208 hold cells 37984 um2; ECO rounds added 948 56 and 502 cells
+r127,v41-layout.rst,slack,-0.061,,0.103,,,2427465,signoff --only slack electrical on r125 at 140 MHz: setup -0.061 ns on sec_fault[33] into u_sec_mon.sampled[33]
+r128,v41-layout.rst,eco,,,,,0,2412715,r126 with the shift ports' delay kept at or above 0: 54.18%; 2740 hold cells 28464 um2
+r129,v41-layout.rst,eco,,,,,0,2419732,r125 with the shift ports' delay mended and without the SRAM rule of r126: 54.33%; 2882 hold cells 30607 um2
+r130,v41-layout.rst,slack,0.179,0.000,0.097,,,2412715,signoff --only slack electrical on r128 at 140 MHz: PASS
+r131,v41-layout.rst,sign-off,0.179,0.000,0.097,,0,2412715,make signoff --record from a clean clone of e2e0fd6 beside the locked files; routed DEF byte-equal to r128; congo_fpe_140 and congo_fpe SIGNOFF PASS with 30 checks each; 140 MHz setup +0.179 ns hold +0.097 ns 93.36 mW; 115 MHz setup +1.732 ns 79.25 mW; own checks 14 of 15 at each grade; layout-check passes utilization 54.2% and fails the clock trunk (4.18 um of sram_clock_feeder_net narrow over sram_clock_feeder_2); 105 min
+r132,v41-layout.rst,finish,,,,,0,2421938,SRAM branch buffers' input pins kept 1 um clear of the rail via stacks: three buffers moved; layout check passes both groups; 54.4% placed; 2806 hold cells 29410 um2
+r133,v41-layout.rst,slack,0.155,0.000,0.097,,,2421938,signoff --only slack electrical on r132 at 140 MHz: PASS
+r134,v41-layout.rst,sign-off,0.155,0.000,0.097,,0,2421938,make signoff --record from a clean clone of 58debf1 beside the locked files (run of record); routed DEF byte-equal to r132; congo_fpe_140 and congo_fpe SIGNOFF PASS with 30 checks each; 140 MHz setup +0.155 ns hold +0.097 ns 93.45 mW; 115 MHz setup +1.708 ns 79.33 mW; own checks 15 of 15 at each grade; layout-check utilization 54.4% with the spare cells; 101 min
+r135,v41-layout.rst,release,0.155,0.000,0.097,,0,2421938,signoff --release of congo_fpe_140 on r134's result: SIGNOFF PASS with 31 checks; record 19 of 19; faults 19 of 19
+r136,v41-layout.rst,release,1.708,0.000,0.097,,0,2421938,signoff --release of congo_fpe on r134's result: SIGNOFF PASS with 31 checks; record 19 of 19; faults 19 of 19

@@ -3,36 +3,36 @@ congo_fpe,bench_ais_cycles,9
 congo_fpe,bench_peak_from_ns,25818
 congo_fpe,bench_peak_to_ns,76700
 congo_fpe,bench_walk_cycles,3086
-congo_fpe,cell_area_um2,822945
+congo_fpe,cell_area_um2,798479
 congo_fpe,core_area_um2,4.51081e+06
 congo_fpe,die_area_um2,4.60612e+06
 congo_fpe,excepted_endpoints,30243
 congo_fpe,exceptions,21
-congo_fpe,hold_slack_ns,0.075369
+congo_fpe,hold_slack_ns,0.097097
 congo_fpe,max_delays_ns,18.695
 congo_fpe,period_ns,8.695
-congo_fpe,power_mw,79.2766
-congo_fpe,setup_slack_ns,1.62837
-congo_fpe,synth_cells,29467
+congo_fpe,power_mw,79.3264
+congo_fpe,setup_slack_ns,1.70836
+congo_fpe,synth_cells,28434
 congo_fpe,timed_endpoints,95966
-congo_fpe,wire_length_um,3.3595e+06
+congo_fpe,wire_length_um,3.40649e+06
 congo_fpe_140,bench_ais_cycles,9
 congo_fpe_140,bench_peak_from_ns,23926
 congo_fpe_140,bench_peak_to_ns,66660
 congo_fpe_140,bench_walk_cycles,3086
-congo_fpe_140,cell_area_um2,822945
+congo_fpe_140,cell_area_um2,798479
 congo_fpe_140,core_area_um2,4.51081e+06
 congo_fpe_140,die_area_um2,4.60612e+06
 congo_fpe_140,excepted_endpoints,30243
 congo_fpe_140,exceptions,21
-congo_fpe_140,hold_slack_ns,0.075369
+congo_fpe_140,hold_slack_ns,0.097097
 congo_fpe_140,max_delays_ns,17.142
 congo_fpe_140,period_ns,7.142
-congo_fpe_140,power_mw,93.393
-congo_fpe_140,setup_slack_ns,0.075369
-congo_fpe_140,synth_cells,29467
+congo_fpe_140,power_mw,93.4516
+congo_fpe_140,setup_slack_ns,0.155359
+congo_fpe_140,synth_cells,28434
 congo_fpe_140,timed_endpoints,95966
-congo_fpe_140,wire_length_um,3.3595e+06
+congo_fpe_140,wire_length_um,3.40649e+06
 congo_fpe_nonrev,bench_ais_cycles,9
 congo_fpe_nonrev,bench_peak_from_ns,25818
 congo_fpe_nonrev,bench_peak_to_ns,76700
