@@ -364,8 +364,8 @@ figures included, so the grade takes the same place in a chip top as releases
 
 Release 4.1 is release 4.0 with three mends, laid out again at 7.142 ns, and
 its one layout is signed off at both grades. Everything in this section holds
-for it. Its own figures at 140 MHz are those of run r120: 93.39 mW at peak and
-0.70% of static drop at 1.25 times peak, with setup +0.075 ns. The spare
+for it. Its own figures at 140 MHz are those of run r134: 93.45 mW at peak and
+0.69% of static drop at 1.25 times peak, with setup +0.155 ns. The spare
 figures below are release 4.0's, and release 4.1's are in ``make spare-delay``
 of its own layout.
 

@@ -1198,11 +1198,13 @@ enables        38     0.037             none              7
 At the specification's uncertainty the fast offset of r76 is short of what the
 pins of ``sec_tab``, ``lsp_tab`` 0 and 1 and ``evq_ram`` need (0.211 to 0.276
 ns against 0.24 to 0.32 ns), and above it at the other eight macros. Hold
-repair covers these pins. It times hold with the flow's 0.2 ns of uncertainty
-on the SRAM clock pins and put hold cells on the paths of 1,861 of the 2,052
-pins in r76 (the held column), 1,159 cells on their worst paths. On the flow's
-constraints the worst hold slack at an SRAM input after the ECO stage
-is +0.095 ns at fast (a data pin). Meeting 0.37 ns with the offset alone would
+repair covers these pins. On the extracted wires it times hold with the
+flow's 0.2 ns of uncertainty on the SRAM clock pins, and before extraction with
+0.1 ns, since the global routes read these pins about 0.1 ns worse than the
+extraction (section *Release 4.1*). In r76, with 0.2 ns at every stage, it put
+hold cells on the paths of 1,861 of the 2,052 pins (the held column), 1,159
+cells on their worst paths, and on the flow's constraints the worst hold slack
+at an SRAM input after the ECO stage was +0.095 ns at fast (a data pin). Meeting 0.37 ns with the offset alone would
 need 1.32 ns at slow for a macro at 0.28 times, above the upper bound, and the
 paths into the macros would pay for it in setup, so the tree is not changed.
 
@@ -2592,11 +2594,26 @@ stall of ``prot_ready``, and ``mbist_flags`` makes runs one after another by
 the integration notes' procedure. Each mend has a planted fault that puts the
 old logic back, which sign-off's fault check requires the bench to catch.
 
-Two flow rules follow from the new netlist. Timing-driven placement split the
-TAP reset's port net into two buffers, so a port net with several cells gets
-one port buffer before its cells take release 2.0's places. Legalization pushed
-a clock buffer that the rail spread had moved back onto a shared rail piece, so
-the spread repeats on the legal places and the spread buffers then stay FIRM.
+The layout follows release 4.0's recipe with these rules:
+
+- Synthesis builds its operators as release 4.0's synthesis built them, from
+  that synthesis's record, so that a change of a few flops and gates leaves
+  the rest of the mapping as it was.
+- Hold is repaired with no margin on the placement estimates after the clock
+  tree, to 0.05 ns on the global routes, and to 0.05 ns in the ECO rounds on
+  the extraction, scaled at each corner as sign-off scales it. The SRAM clock
+  pins carry 0.1 ns of hold uncertainty before extraction and 0.2 ns on the
+  extraction (section *SRAM clock offset*).
+- The flow constraints time the shift ports against the core period with the
+  shift budget's 8 ns inside the block, or the whole period where it is
+  shorter, so their delay outside the block is never under 0.
+- A port net with several cells gets one port buffer before its cells take
+  release 2.0's places.
+- The rail spread repeats on the legal places, and the spread clock buffers
+  then stay FIRM.
+- The SRAM branch's buffers keep their input pins 1 um clear of the rail via
+  stacks under the supply straps, so that the clock trunk reaches them at its
+  double width.
 
 Releases 2.0 to 4.0 and the ECOs of releases 2.1 and 3.1 are built and signed
 off by ``make signoff`` at commit d6073a6. Their make files and sign-off
